@@ -1,0 +1,1964 @@
+// Test sequences
+
+  logic [11:0] element_reset [6] = '{12'h021, 12'h0C5, 12'h095, 12'h0C7, 12'h097, 12'h001};
+  logic [11:0] element_mask  [6] = '{12'h03F, 12'h0FF, 12'h0FF, 12'h0FF, 12'h0FF, 12'h03F};
+
+  bit          traffic_stop = 0;
+  int          hot_bank [8];
+  int          hot_word [8];
+  int          hot_percent = 0;
+
+  // helpers
+
+  task automatic tick(input int cycles = 1);
+    repeat (cycles) begin
+      @(negedge hclk);
+      #0.1;
+    end
+  endtask
+
+  function automatic logic [13:0] word_address(int bank, int index);
+    return {bank[3:0], index[7:0], 2'b00};
+  endfunction
+
+  function automatic logic [15:0] all_banks();
+    return 16'((32'd1 << num_banks) - 1);
+  endfunction
+
+  function automatic void bench_init();
+    for (int p = 0; p < 3; p++) begin
+      bus_hsel[p] = 0;
+      bus_haddr[p] = '0;
+      bus_htrans[p] = 2'b00;
+      bus_hwrite[p] = 0;
+      bus_hsize[p] = 3'd2;
+      bus_hready[p] = 1;
+      bus_hwdata[p] = '0;
+      address_phase[p] = '{idle: 1, sel: 0, write: 0, seq: 0, addr: '0, size: 3'd2, wdata: '0, other_wait: 0, id: 0};
+      data_phase[p] = address_phase[p];
+      data_live[p] = 0;
+      data_other[p] = 0;
+      other_left[p] = 0;
+      data_e0[p] = 0;
+      data_expect[p] = EXPECT_NORMAL;
+      data_reset[p] = 0;
+      data_untimed[p] = 0;
+      data_contended[p] = 0;
+      load_next[p] = 1;
+      error_first[p] = 0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      applied_edge[p] = -1;
+      applied_bank[p] = 0;
+      applied_word[p] = 0;
+      applied_prior[p] = word_unknown();
+      for (int b = 0; b < 16; b++) begin
+        active_count[p][b] = 0;
+        busy_until[p][b] = -100;
+      end
+    end
+    for (int b = 0; b < 16; b++) begin
+      bank_mode[b] = BANK_OPEN;
+      tbist_bank[b] = 0;
+      for (int i = 0; i < 256; i++) begin
+        memory_model[b][i] = word_unknown();
+        last_ack_edge[b][i] = -1;
+        last_ack_port[b][i] = 0;
+        last_ack_prior[b][i] = word_unknown();
+        last_ack_data[b][i] = '0;
+        last_ack_lanes[b][i] = '0;
+      end
+    end
+    for (int i = 0; i < 32; i++)
+      fuse_words[i] = '0;
+    fuse_program(4, 8'hA5);
+    fuse_absent = 0;
+    fuse_stall_max = 0;
+  endfunction
+
+  function automatic int issue(int p, bit write, logic [13:0] addr, logic [2:0] size, logic [31:0] wdata);
+    request_t r;
+    r = '{idle: 0, sel: 1, write: write, seq: 0, addr: addr, size: size, wdata: wdata, other_wait: 0, id: next_id};
+    next_id++;
+    queue_push(p, r);
+    return r.id;
+  endfunction
+
+  function automatic void issue_idle(int p, int cycles);
+    request_t r;
+    r = '{idle: 1, sel: 1, write: 0, seq: 0, addr: '0, size: 3'd2, wdata: '0, other_wait: 0, id: 0};
+    for (int i = 0; i < cycles; i++) begin
+      r.sel = $urandom_range(0, 1);
+      r.addr = $urandom();
+      queue_push(p, r);
+    end
+  endfunction
+
+  // a transfer to another slave on the same bus, which holds hready low for its wait states
+  function automatic void issue_other(int p, int wait_states);
+    request_t r;
+    r = '{idle: 0, sel: 0, write: $urandom_range(0, 1), seq: 0, addr: $urandom(), size: 3'd2,
+          wdata: $urandom(), other_wait: wait_states, id: 0};
+    queue_push(p, r);
+  endfunction
+
+  task automatic wait_result(input int id, output result_t res);
+    int waited;
+    waited = 0;
+    while (!(results.exists(id) && edge_count >= results[id].done_edge)) begin
+      tick();
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("transfer %0d never finished", id));
+        res = '{error: 1, rdata: '0, e0: 0, done_edge: 0, latency: 0, timed: 0, contended: 0, in_reset: 1};
+        return;
+      end
+    end
+    res = results[id];
+    results.delete(id);
+  endtask
+
+  task automatic access(input int p, input bit write, input logic [13:0] addr, input logic [2:0] size,
+                        input logic [31:0] wdata, output result_t res);
+    int id;
+    id = issue(p, write, addr, size, wdata);
+    wait_result(id, res);
+  endtask
+
+  task automatic write_word(input int p, input logic [13:0] addr, input logic [31:0] data);
+    result_t res;
+    access(p, 1, addr, 3'd2, data, res);
+  endtask
+
+  task automatic read_word(input int p, input logic [13:0] addr, output logic [31:0] data);
+    result_t res;
+    access(p, 0, addr, 3'd2, '0, res);
+    data = res.rdata;
+  endtask
+
+  task automatic wait_port_idle(input int p);
+    int waited;
+    waited = 0;
+    while (queue_size(p) > 0 || data_live[p] || !address_phase[p].idle) begin
+      tick();
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("%s port never went idle", port_name(p)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    result_t res;
+    access(REG, 1, {2'b00, addr}, 3'd2, data, res);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    result_t res;
+    access(REG, 0, {2'b00, addr}, 3'd2, '0, res);
+    data = res.rdata;
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, addr, value,
+                     expected, mask));
+  endtask
+
+  task automatic wait_status(input int bit_index, input bit level, input int max_cycles, output int cycles);
+    logic [31:0] value;
+    longint start;
+    start = edge_count;
+    cycles = -1;
+    while (edge_count - start <= max_cycles) begin
+      reg_read(R_STATUS, value);
+      if (value[bit_index] === level) begin
+        cycles = int'(edge_count - start);
+        return;
+      end
+    end
+    fail($sformatf("STATUS bit %0d not %0d after %0d cycles", bit_index, level, max_cycles));
+  endtask
+
+  task automatic wait_fuse_load(input int max_cycles);
+    longint start;
+    start = edge_count;
+    while (fuse_loading) begin
+      tick();
+      if (edge_count - start > max_cycles) begin
+        fail($sformatf("fuse load not finished %0d cycles after reset", max_cycles));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void all_unknown(int bank_low, int bank_high);
+    for (int b = bank_low; b <= bank_high; b++)
+      for (int i = 0; i < 256; i++)
+        memory_model[b][i] = word_unknown();
+  endfunction
+
+  function automatic void set_modes(int bank_low, int bank_high, int mode);
+    for (int b = bank_low; b <= bank_high; b++)
+      bank_mode[b] = mode;
+  endfunction
+
+  // reset of the hclk side at its minimum length, released at a falling edge
+  task automatic pulse_hresetn(input int cycles);
+    traffic_stop = 1;
+    hresetn = 0;
+    tick(cycles);
+    hresetn = 1;
+    traffic_stop = 0;
+  endtask
+
+  task automatic start_up();
+    fork
+      begin
+        repeat (2) @(posedge tck);
+        #(tck_ns * 0.25);
+        trstn = 1;
+      end
+      begin
+        tick(16);
+        hresetn = 1;
+      end
+    join
+    wait_fuse_load(600);
+    begin
+      logic [31:0] id_value;
+      reg_read(R_ID, id_value);
+      if (id_value[31:16] !== 16'h4D42 || id_value[7:0] !== 8'h01)
+        fail($sformatf("ID reads %08h", id_value));
+      num_banks = int'(id_value[15:8]);
+      if (num_banks < 10 || num_banks > 14) begin
+        fail($sformatf("ID gives %0d banks", num_banks));
+        num_banks = 12;
+      end
+    end
+    begin
+      int cycles;
+      wait_status(ST_SW_OPEN, 1, 60, cycles);
+    end
+  endtask
+
+  task automatic fill_words(input int bank, input int first, input int count);
+    for (int i = 0; i < count; i++)
+      void'(issue(i % 2, 1, word_address(bank, (first + i) % 256), 3'd2, $urandom()));
+    wait_port_idle(CPU);
+    wait_port_idle(DMA);
+  endtask
+
+  task automatic read_back(input int bank_low, input int bank_high, input int step);
+    for (int b = bank_low; b <= bank_high; b++)
+      for (int i = 0; i < 256; i += step)
+        if (memory_model[b][i].known) begin
+          void'(issue(CPU, 0, word_address(b, i), 3'd2, '0));
+          void'(issue(DMA, 0, word_address(b, i), 3'd2, '0));
+          while (queue_size(CPU) > 2)
+            tick();
+        end
+    wait_port_idle(CPU);
+    wait_port_idle(DMA);
+  endtask
+
+  // random traffic of one port
+  task automatic random_traffic(input int p, input int count, input int bank_low, input int bank_high,
+                                input int gap_max, input bit known_only);
+    for (int n = 0; n < count && !traffic_stop; n++) begin
+      int bank;
+      int index;
+      int choice;
+      logic [13:0] addr;
+      if (hot_percent > 0 && $urandom_range(0, 99) < hot_percent) begin
+        int k;
+        k = $urandom_range(0, 7);
+        bank = hot_bank[k];
+        index = hot_word[k];
+      end else begin
+        bank = $urandom_range(bank_low, bank_high);
+        index = $urandom_range(0, 255);
+      end
+      addr = word_address(bank, index);
+      choice = $urandom_range(0, 99);
+      if (choice < 45 && (!known_only || memory_model[bank][index].known)) begin
+        int size;
+        size = $urandom_range(0, 2);
+        if (size == 0)
+          addr = addr | 14'($urandom_range(0, 3));
+        else if (size == 1)
+          addr = addr | 14'(2 * $urandom_range(0, 1));
+        void'(issue(p, 0, addr, 3'(size), '0));
+      end else if (choice < 80 || !memory_model[bank][index].known) begin
+        void'(issue(p, 1, addr, 3'd2, $urandom()));
+      end else if (choice < 88) begin
+        void'(issue(p, 1, addr | 14'($urandom_range(0, 3)), 3'd0, $urandom()));
+      end else if (choice < 96) begin
+        void'(issue(p, 1, addr | 14'(2 * $urandom_range(0, 1)), 3'd1, $urandom()));
+      end else if (choice < 98) begin
+        issue_other(p, $urandom_range(0, 3));
+      end else begin
+        void'(issue(p, 0, addr | 14'd2, 3'd2, '0));
+      end
+      if (gap_max > 0 && $urandom_range(0, 3) == 0)
+        issue_idle(p, $urandom_range(1, gap_max));
+      while (queue_size(p) > 1 && !traffic_stop)
+        tick();
+    end
+    if (!traffic_stop)
+      wait_port_idle(p);
+  endtask
+
+  // parallel March through the register port; cycles from the command to reg_irq
+  int march_operations = 2560;
+
+  task automatic run_march(output int cycles);
+    result_t res;
+    longint start;
+    reg_write(R_IRQ_STATUS, 32'h1FF);
+    reg_write(R_IRQ_ENABLE, 32'd1 << IRQ_BIST_DONE);
+    set_modes(0, 15, BANK_FUZZY);
+    access(REG, 1, {2'b00, R_BIST_CMD}, 3'd2, 32'd1, res);
+    start = res.done_edge;
+    cycles = -1;
+    while (reg_irq !== 1'b1) begin
+      tick();
+      if (edge_count - start > 4000) begin
+        fail("March did not finish within 4,000 cycles");
+        return;
+      end
+    end
+    cycles = int'(edge_count - start);
+    if (cycles > 2600)
+      fail($sformatf("March took %0d cycles from the command to bist_done", cycles));
+    if (cycles < march_operations)
+      fail($sformatf("March ended %0d cycles after its command, its elements need %0d operations", cycles,
+                     march_operations));
+    reg_expect(R_STATUS, 32'h10, 32'h98, "STATUS after the March");
+    reg_write(R_IRQ_STATUS, 32'd1 << IRQ_BIST_DONE);
+    reg_write(R_IRQ_ENABLE, 32'd0);
+    all_unknown(0, 15);
+    set_modes(0, 15, BANK_OPEN);
+  endtask
+
+  task automatic check_march_clean(input string what);
+    reg_expect(R_BIST_RESULT, {all_banks(), 16'h0000}, 32'hFFFF_FFFF, {what, ": BIST_RESULT"});
+    reg_expect(R_BIST_REPAIRABLE, {16'h0000, all_banks()}, 32'hFFFF_FFFF, {what, ": BIST_REPAIRABLE"});
+    for (int b = 0; b < num_banks; b++) begin
+      reg_expect(R_FAIL + 12'(8 * b), 32'h0, 32'hFFFF_FFFF, $sformatf("%s: FAIL_LO %0d", what, b));
+      reg_expect(R_FAIL + 12'(8 * b + 4), 32'h0, 32'h1FF, $sformatf("%s: FAIL_HI %0d", what, b));
+      reg_expect(R_REPAIR + 12'(4 * b), 32'h0, 32'hFFFF_0000, $sformatf("%s: analyzer word %0d", what, b));
+    end
+  endtask
+
+  task automatic check_elements_reset(input string what);
+    for (int n = 0; n < 8; n++)
+      if (n < 6)
+        reg_expect(R_ELEMENT + 12'(4 * n), {20'd0, element_reset[n]}, {20'd0, element_mask[n]},
+                   $sformatf("%s: ELEMENT %0d", what, n));
+      else
+        reg_expect(R_ELEMENT + 12'(4 * n), 32'h0, 32'h1, $sformatf("%s: ELEMENT %0d", what, n));
+  endtask
+
+  function automatic logic [15:0] repair_word(int column0, bit valid0, int column1, bit valid1);
+    logic [7:0] low;
+    logic [7:0] high;
+    low[5:0] = valid0 ? 6'(column0) : 6'd0;
+    low[6] = valid0;
+    low[7] = ^low[6:0];
+    high[5:0] = valid1 ? 6'(column1) : 6'd0;
+    high[6] = valid1;
+    high[7] = ^high[6:0];
+    return {high, low};
+  endfunction
+
+  // 1. parallel March of every bank
+  task automatic test_workload();
+    int cycles;
+    logic [31:0] value;
+    check_elements_reset("after reset");
+    for (int b = 0; b < num_banks; b++)
+      fill_words(b, $urandom_range(0, 255), 4);
+    for (int background = 0; background < 4; background++) begin
+      reg_write(R_BIST_CFG, background);
+      run_march(cycles);
+      if (background == 0)
+        $display("FIGURE march_cycles %0d", cycles);
+      else
+        $display("March with background %0d: %0d cycles", background, cycles);
+      check_march_clean($sformatf("March C-, background %0d", background));
+    end
+
+    // own element store: up (w1), down (r1, w0, r0, w1), up (r1)
+    reg_write(R_BIST_CFG, 0);
+    reg_write(R_ELEMENT + 12'h0, 32'h031);
+    reg_write(R_ELEMENT + 12'h4, 32'hC9F);
+    reg_write(R_ELEMENT + 12'h8, 32'h011);
+    reg_write(R_ELEMENT + 12'hC, 32'h000);
+    reg_expect(R_ELEMENT + 12'h4, 32'hC9F, 32'hFFF, "ELEMENT 1 written");
+    march_operations = 1536;
+    run_march(cycles);
+    march_operations = 2560;
+    $display("March of 6 operations a word: %0d cycles", cycles);
+    if (cycles > 1800)
+      fail($sformatf("6N March took %0d cycles", cycles));
+    check_march_clean("own element store");
+    for (int n = 0; n < 6; n++)
+      reg_write(R_ELEMENT + 12'(4 * n), {20'd0, element_reset[n]});
+    check_elements_reset("rewritten");
+
+    // ports open again
+    for (int b = 0; b < num_banks; b++)
+      fill_words(b, $urandom_range(0, 255), 2);
+    read_back(0, num_banks - 1, 1);
+  endtask
+
+  // 2. random CPU and DMA traffic with directed cases
+  task automatic test_traffic();
+    result_t res;
+    result_t second;
+    int id;
+    int id2;
+    logic [13:0] addr;
+    logic [31:0] value;
+    check_read_latency = 1;
+
+    // isolated reads: 5 cycles
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 4; k++) begin
+        int bank;
+        bank = (k == 3) ? num_banks - 1 : $urandom_range(0, num_banks - 1);
+        addr = word_address(bank, $urandom_range(0, 255));
+        write_word(p, addr, $urandom());
+        tick(12);
+        access(p, 0, addr, 3'd2, '0, res);
+        if (res.latency != 5)
+          fail($sformatf("%s isolated read took %0d cycles", port_name(p), res.latency));
+      end
+
+    // read of the own buffered word
+    for (int p = 0; p < 2; p++)
+      for (int gap = 0; gap < 3; gap++) begin
+        addr = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
+        tick(10);
+        id = issue(p, 1, addr, 3'd2, $urandom());
+        issue_idle(p, gap);
+        id2 = issue(p, 0, addr, 3'd2, '0);
+        wait_result(id, res);
+        wait_result(id2, second);
+        if (second.latency != 5)
+          fail($sformatf("%s read of its buffered word took %0d cycles", port_name(p), second.latency));
+      end
+
+    // byte and halfword write, then a read of the same word (R4)
+    for (int p = 0; p < 2; p++)
+      for (int lane = 0; lane < 6; lane++)
+        for (int gap = 0; gap < 3; gap++) begin
+          logic [2:0] size;
+          logic [13:0] offset;
+          size = lane < 4 ? 3'd0 : 3'd1;
+          offset = lane < 4 ? 14'(lane) : 14'(2 * (lane - 4));
+          addr = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
+          write_word(1 - p, addr, $urandom());
+          tick(10);
+          id = issue(p, 1, addr | offset, size, $urandom());
+          issue_idle(p, gap);
+          id2 = issue(p, 0, addr, 3'd2, '0);
+          wait_result(id, res);
+          wait_result(id2, second);
+          if (second.latency != 5)
+            fail($sformatf("%s read after its own %s write took %0d cycles", port_name(p),
+                           size == 0 ? "byte" : "halfword", second.latency));
+        end
+
+    // two sub-word writes of one port in a row, then a read
+    for (int p = 0; p < 2; p++) begin
+      addr = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
+      write_word(p, addr, $urandom());
+      void'(issue(p, 1, addr | 14'd1, 3'd0, $urandom()));
+      void'(issue(p, 1, addr | 14'd2, 3'd1, $urandom()));
+      void'(issue(p, 1, addr | 14'd0, 3'd0, $urandom()));
+      void'(issue(p, 0, addr, 3'd2, '0));
+      wait_port_idle(p);
+    end
+
+    // CPU and DMA writing one word back to back, both orders (R5)
+    for (int order = 0; order < 2; order++)
+      for (int offset = 0; offset < 4; offset++)
+        for (int sizes = 0; sizes < 4; sizes++) begin
+          int first;
+          logic [2:0] size_first;
+          logic [2:0] size_second;
+          first = order;
+          size_first = sizes[0] ? 3'd0 : 3'd2;
+          size_second = sizes[1] ? 3'd0 : 3'd2;
+          addr = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
+          write_word(CPU, addr, $urandom());
+          tick(10);
+          id = issue(first, 1, addr | (size_first == 0 ? 14'($urandom_range(0, 3)) : 14'd0), size_first, $urandom());
+          issue_idle(1 - first, offset);
+          id2 = issue(1 - first, 1, addr | (size_second == 0 ? 14'($urandom_range(0, 3)) : 14'd0), size_second,
+                      $urandom());
+          wait_result(id, res);
+          wait_result(id2, second);
+          if (res.done_edge == second.done_edge)
+            $display("note: both writes of %04h acknowledged at edge %0d", addr, res.done_edge);
+          void'(issue(CPU, 0, addr, 3'd2, '0));
+          void'(issue(DMA, 0, addr, 3'd2, '0));
+          wait_port_idle(CPU);
+          wait_port_idle(DMA);
+          tick(8);
+          void'(issue(CPU, 0, addr, 3'd2, '0));
+          void'(issue(DMA, 0, addr, 3'd2, '0));
+          wait_port_idle(CPU);
+          wait_port_idle(DMA);
+        end
+
+    // The other port waits for a buffered write whose retire goes first; the owner's read of another bank stays at 5.
+    for (int owner = 0; owner < 2; owner++)
+      for (int gap = 0; gap < 3; gap++)
+        for (int other_gap = 0; other_gap < 2; other_gap++) begin
+          logic [13:0] buffered;
+          logic [13:0] elsewhere;
+          int bank;
+          bank = $urandom_range(0, num_banks - 1);
+          buffered = word_address(bank, $urandom_range(0, 255));
+          elsewhere = word_address((bank + $urandom_range(1, num_banks - 1)) % num_banks, $urandom_range(0, 255));
+          write_word(owner, elsewhere, $urandom());
+          tick(10);
+          id = issue(owner, 1, buffered, 3'd2, $urandom());
+          issue_idle(owner, gap);
+          id2 = issue(owner, 0, elsewhere, 3'd2, '0);
+          issue_idle(1 - owner, other_gap);
+          void'(issue(1 - owner, 0, buffered, 3'd2, '0));
+          wait_result(id, res);
+          wait_result(id2, second);
+          if (second.latency != 5)
+            fail($sformatf("%s read of bank %0d (E0 %0d) took %0d cycles while %s waited on its write to bank %0d (E0 %0d)",
+                           port_name(owner), elsewhere[13:10], second.e0, second.latency, port_name(1 - owner), bank,
+                           res.e0));
+          wait_port_idle(1 - owner);
+        end
+
+    // DMA reads against a CPU write stream on one bank: the DMA loses two arbitration cycles at most
+    begin
+      int bank;
+      int worst;
+      bank = $urandom_range(0, num_banks - 1);
+      for (int i = 0; i < 16; i++)
+        write_word(DMA, word_address(bank, 128 + i), $urandom());
+      worst = 0;
+      traffic_stop = 0;
+      fork
+        begin
+          for (int n = 0; n < 120; n++) begin
+            void'(issue(CPU, 1, word_address(bank, $urandom_range(0, 127)), 3'd2, $urandom()));
+            while (queue_size(CPU) > 1)
+              tick();
+          end
+          wait_port_idle(CPU);
+        end
+        for (int n = 0; n < 30; n++) begin
+          access(DMA, 0, word_address(bank, 128 + $urandom_range(0, 15)), 3'd2, '0, res);
+          if (res.latency > worst)
+            worst = res.latency;
+        end
+      join
+      $display("DMA reads against a CPU write stream: longest %0d cycles", worst);
+      if (worst > 7)
+        fail($sformatf("DMA read took %0d cycles against a CPU write stream on its bank", worst));
+    end
+
+    // decode errors, and a refused write leaves the word alone
+    for (int p = 0; p < 2; p++) begin
+      addr = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
+      write_word(p, addr, $urandom());
+      for (int bank = num_banks; bank < 16; bank++) begin
+        void'(issue(p, 0, word_address(bank, $urandom_range(0, 255)), 3'd2, '0));
+        void'(issue(p, 1, word_address(bank, $urandom_range(0, 255)), 3'd2, $urandom()));
+      end
+      void'(issue(p, 1, addr, 3'd3, $urandom()));
+      void'(issue(p, 1, addr | 14'd2, 3'd2, $urandom()));
+      void'(issue(p, 1, addr | 14'd1, 3'd1, $urandom()));
+      void'(issue(p, 0, addr | 14'd3, 3'd1, '0));
+      void'(issue(p, 0, addr, 3'd2, '0));
+      wait_port_idle(p);
+    end
+
+    // address phases held by another slave, and a burst with SEQ
+    for (int p = 0; p < 2; p++) begin
+      addr = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 250));
+      for (int k = 0; k < 4; k++) begin
+        issue_other(p, k);
+        void'(issue(p, 1, addr + 14'(4 * k), 3'd2, $urandom()));
+      end
+      for (int k = 0; k < 4; k++) begin
+        request_t r;
+        r = '{idle: 0, sel: 1, write: 0, seq: k > 0, addr: addr + 14'(4 * k), size: 3'd2, wdata: '0,
+              other_wait: 0, id: next_id};
+        next_id++;
+        queue_push(p, r);
+        issue_other(p, 2);
+      end
+      wait_port_idle(p);
+    end
+
+    // random traffic on a few hot words and everywhere
+    for (int k = 0; k < 8; k++) begin
+      hot_bank[k] = $urandom_range(0, num_banks - 1);
+      hot_word[k] = $urandom_range(0, 255);
+      write_word(k % 2, word_address(hot_bank[k], hot_word[k]), $urandom());
+    end
+    hot_percent = 30;
+    for (int b = 0; b < num_banks; b++)
+      fill_words(b, $urandom_range(0, 255), 8);
+    fork
+      random_traffic(CPU, 1500, 0, num_banks - 1, 4, 0);
+      random_traffic(DMA, 1500, 0, num_banks - 1, 4, 0);
+    join
+    hot_percent = 0;
+    read_back(0, num_banks - 1, 1);
+
+    if (uncontended_reads < 50)
+      fail($sformatf("only %0d reads without contention", uncontended_reads));
+    $display("FIGURE uncontended_read_cycles %0d", uncontended_max);
+    $display("reads without contention: %0d, from %0d to %0d cycles; simultaneous writes of one word: %0d",
+             uncontended_reads, uncontended_min, uncontended_max, simultaneous_writes);
+  endtask
+
+  function automatic int ones(logic [6:0] value);
+    int count;
+    count = 0;
+    for (int i = 0; i < 7; i++)
+      count += value[i];
+    return count;
+  endfunction
+
+  // ECC_LOG fields: byte address, port, syndrome, uncorrectable, read-modify-write, valid
+  task automatic check_log(input logic [13:0] addr, input int p, input bit uncorrectable, input bit rmw,
+                           output logic [6:0] syndrome, input string what);
+    logic [31:0] log_value;
+    reg_read(R_ECC_LOG, log_value);
+    syndrome = log_value[21:15];
+    if (!log_value[31])
+      fail($sformatf("%s: ECC_LOG not valid (%08h)", what, log_value));
+    if (log_value[13:2] !== addr[13:2])
+      fail($sformatf("%s: ECC_LOG address %04h, expected %04h", what, log_value[13:0], addr));
+    if (!rmw && log_value[14] !== 1'(p))
+      fail($sformatf("%s: ECC_LOG port %0d, expected %0d", what, log_value[14], p));
+    // a read-modify-write over an uncorrectable word may also set the uncorrectable bit
+    if (!rmw && log_value[22] !== uncorrectable)
+      fail($sformatf("%s: ECC_LOG uncorrectable bit %0d", what, log_value[22]));
+    if (log_value[23] !== rmw)
+      fail($sformatf("%s: ECC_LOG read-modify-write bit %0d", what, log_value[23]));
+  endtask
+
+  task automatic check_irq(input logic [31:0] expected, input string what);
+    reg_expect(R_IRQ_STATUS, expected, 32'h1FF, what);
+    tick(2);
+    if (reg_irq !== 1'b1 && expected != 0)
+      fail($sformatf("%s: reg_irq low with IRQ_STATUS %03h enabled", what, expected));
+    if (reg_irq !== 1'b0 && expected == 0)
+      fail($sformatf("%s: reg_irq high with IRQ_STATUS clear", what));
+    reg_write(R_IRQ_STATUS, expected);
+  endtask
+
+  // 3. error injection and correction
+  task automatic test_ecc();
+    logic [13:0] addr;
+    logic [31:0] value;
+    logic [31:0] count;
+    logic [6:0] syndrome;
+    logic [6:0] data_syndrome [32];
+    bit seen [32];
+    result_t res;
+    int bank;
+    int counted [2];
+
+    reg_write(R_IRQ_ENABLE, 32'h1FF);
+    reg_write(R_IRQ_STATUS, 32'h1FF);
+    reg_write(R_ECC_COUNT, 32'h0);
+    reg_expect(R_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "ECC_COUNT cleared");
+    tick(2);
+    if (reg_irq !== 1'b0)
+      fail("reg_irq high with nothing pending");
+    counted[0] = 0;
+    counted[1] = 0;
+    reg_write(R_INJ_DATA, 32'hA5A5_0F0F);
+    reg_expect(R_INJ_DATA, 32'hA5A5_0F0F, 32'hFFFF_FFFF, "INJ_DATA");
+    reg_write(R_INJ_DATA, 32'h0);
+
+    // single data bits, written by one port and read by either
+    for (int k = 0; k < 32; k++)
+      seen[k] = 0;
+    for (int n = 0; n < 10; n++) begin
+      int position;
+      int writer;
+      int reader;
+      position = (n < 3) ? n * 15 + 1 : $urandom_range(0, 31);
+      if (n == 2)
+        position = 31;
+      writer = n % 2;
+      reader = (n / 2) % 2;
+      bank = $urandom_range(0, num_banks - 1);
+      addr = word_address(bank, $urandom_range(0, 255));
+      reg_write(R_INJ_DATA, 32'd1 << position);
+      reg_write(R_INJ_CTRL, 32'd1 << (8 + writer));
+      write_word(writer, addr, $urandom());
+      reg_expect(R_INJ_CTRL, 32'h0, 32'd1 << (8 + writer), "arm bit after its write");
+      memory_model[bank][addr[9:2]].single = 1;
+      read_word(reader, addr, value);
+      counted[reader]++;
+      reg_expect(R_ECC_COUNT, {16'(counted[1]), 16'(counted[0])}, 32'hFFFF_FFFF, "ECC_COUNT after a corrected read");
+      check_log(addr, reader, 0, 0, syndrome, $sformatf("data bit %0d", position));
+      if (ones(syndrome) % 2 != 1 || ones(syndrome) < 3)
+        fail($sformatf("syndrome %b of data bit %0d is not an odd column of weight 3 or more", syndrome, position));
+      for (int k = 0; k < 32; k++)
+        if (seen[k] && k != position && data_syndrome[k] == syndrome)
+          fail($sformatf("data bits %0d and %0d share syndrome %b", k, position, syndrome));
+      if (seen[position] && data_syndrome[position] != syndrome)
+        fail($sformatf("data bit %0d gave syndromes %b and %b", position, data_syndrome[position], syndrome));
+      seen[position] = 1;
+      data_syndrome[position] = syndrome;
+      check_irq(32'd1 << IRQ_ECC_CORRECTED, "corrected read");
+      write_word(writer, addr, $urandom());
+      memory_model[bank][addr[9:2]].single = 0;
+    end
+
+    // single check bits
+    reg_write(R_INJ_DATA, 32'h0);
+    for (int k = 0; k < 7; k++) begin
+      bank = $urandom_range(0, num_banks - 1);
+      addr = word_address(bank, $urandom_range(0, 255));
+      reg_write(R_INJ_CTRL, (32'd1 << k) | (32'd1 << 9));
+      write_word(DMA, addr, $urandom());
+      read_word(DMA, addr, value);
+      counted[1]++;
+      reg_expect(R_ECC_COUNT, {16'(counted[1]), 16'(counted[0])}, 32'hFFFF_FFFF, "ECC_COUNT after a check bit");
+      check_log(addr, DMA, 0, 0, syndrome, $sformatf("check bit %0d", k));
+      if (syndrome !== 7'(1 << k))
+        fail($sformatf("check bit %0d gave syndrome %b", k, syndrome));
+      check_irq(32'd1 << IRQ_ECC_CORRECTED, "corrected check bit");
+    end
+
+    // an armed port waits for its own write
+    reg_write(R_INJ_DATA, 32'h0000_0100);
+    reg_write(R_INJ_CTRL, 32'd1 << 8);
+    addr = word_address(0, $urandom_range(0, 255));
+    write_word(DMA, addr, $urandom());
+    read_word(DMA, addr, value);
+    reg_expect(R_ECC_COUNT, {16'(counted[1]), 16'(counted[0])}, 32'hFFFF_FFFF, "ECC_COUNT after a clean write");
+    reg_expect(R_INJ_CTRL, 32'd1 << 8, 32'h300, "CPU arm bit kept over a DMA write");
+    write_word(CPU, addr, $urandom());
+    memory_model[0][addr[9:2]].single = 1;
+    read_word(CPU, addr, value);
+    counted[0]++;
+    reg_expect(R_ECC_COUNT, {16'(counted[1]), 16'(counted[0])}, 32'hFFFF_FFFF, "ECC_COUNT after the armed write");
+    check_irq(32'd1 << IRQ_ECC_CORRECTED, "armed CPU write");
+
+    // the counter clears on a write
+    reg_write(R_ECC_COUNT, 32'h1234_5678);
+    reg_expect(R_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "ECC_COUNT write clears");
+    counted[0] = 0;
+    counted[1] = 0;
+
+    // double errors: two data bits, and a data bit with a check bit
+    for (int n = 0; n < 4; n++) begin
+      int writer;
+      int a;
+      int b;
+      writer = n % 2;
+      bank = $urandom_range(0, num_banks - 1);
+      addr = word_address(bank, $urandom_range(0, 255));
+      a = $urandom_range(0, 31);
+      b = (a + $urandom_range(1, 31)) % 32;
+      if (n < 2) begin
+        reg_write(R_INJ_DATA, (32'd1 << a) | (32'd1 << b));
+        reg_write(R_INJ_CTRL, 32'd1 << (8 + writer));
+      end else begin
+        reg_write(R_INJ_DATA, 32'd1 << a);
+        reg_write(R_INJ_CTRL, (32'd1 << $urandom_range(0, 6)) | (32'd1 << (8 + writer)));
+      end
+      write_word(writer, addr, $urandom());
+      memory_model[bank][addr[9:2]].poisoned = 1;
+      access(1 - writer, 0, addr, 3'd2, '0, res);
+      if (!res.error)
+        fail("double error read answered OKAY");
+      check_log(addr, 1 - writer, 1, 0, syndrome, "double error");
+      if (syndrome == 0 || ones(syndrome) % 2 != 0)
+        fail($sformatf("double error syndrome %b is not of even weight", syndrome));
+      reg_expect(R_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "ECC_COUNT after an uncorrectable read");
+      check_irq(32'd1 << IRQ_ECC_UNCORR, "uncorrectable read");
+      write_word(writer, addr, $urandom());
+      read_word(1 - writer, addr, value);
+    end
+
+    // sub-word write over a double error keeps the word uncorrectable (R6)
+    reg_write(R_INJ_DATA, 32'h0);
+    for (int n = 0; n < 4; n++) begin
+      int writer;
+      logic [2:0] size;
+      writer = n % 2;
+      size = n < 2 ? 3'd0 : 3'd1;
+      bank = $urandom_range(0, num_banks - 1);
+      addr = word_address(bank, $urandom_range(0, 255));
+      reg_write(R_INJ_DATA, 32'h0000_0011 << n);
+      reg_write(R_INJ_CTRL, 32'd1 << (8 + writer));
+      write_word(writer, addr, $urandom());
+      memory_model[bank][addr[9:2]].poisoned = 1;
+      access(writer, 1, addr | (size == 0 ? 14'($urandom_range(0, 3)) : 14'd2), size, $urandom(), res);
+      tick(12);
+      check_log(addr, writer, 0, 1, syndrome, "read-modify-write over a double error");
+      check_irq(32'd1 << IRQ_RMW_POISONED, "poisoned read-modify-write");
+      access(writer, 0, addr, 3'd2, '0, res);
+      if (!res.error)
+        fail("read after a poisoned read-modify-write answered OKAY");
+      check_log(addr, writer, 1, 0, syndrome, "read of a poisoned word");
+      access(1 - writer, 0, addr, 3'd2, '0, res);
+      if (!res.error)
+        fail("other port read a poisoned word with OKAY");
+      check_irq(32'd1 << IRQ_ECC_UNCORR, "read of a poisoned word");
+      write_word(1 - writer, addr, $urandom());
+      read_word(writer, addr, value);
+    end
+
+    // sub-word write over a single error stores a clean word
+    for (int n = 0; n < 2; n++) begin
+      bank = $urandom_range(0, num_banks - 1);
+      addr = word_address(bank, $urandom_range(0, 255));
+      reg_write(R_INJ_DATA, 32'h0100_0000 << n);
+      reg_write(R_INJ_CTRL, 32'd1 << (8 + n));
+      write_word(n, addr, $urandom());
+      memory_model[bank][addr[9:2]].single = 1;
+      access(n, 1, addr | 14'd2, 3'd1, $urandom(), res);
+      tick(12);
+      reg_write(R_ECC_COUNT, 32'h0);
+      reg_write(R_IRQ_STATUS, 32'h1FF);
+      read_word(1 - n, addr, value);
+      read_word(n, addr, value);
+      reg_expect(R_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "read after a read-modify-write over a single error");
+    end
+
+    // interrupt enable masks reg_irq
+    reg_write(R_IRQ_ENABLE, 32'h0);
+    reg_write(R_INJ_DATA, 32'h8000_0000);
+    reg_write(R_INJ_CTRL, 32'd1 << 8);
+    addr = word_address(1, 7);
+    write_word(CPU, addr, $urandom());
+    memory_model[1][7].single = 1;
+    read_word(CPU, addr, value);
+    tick(2);
+    if (reg_irq !== 1'b0)
+      fail("reg_irq high with IRQ_ENABLE clear");
+    reg_expect(R_IRQ_STATUS, 32'd1 << IRQ_ECC_CORRECTED, 32'h1FF, "IRQ_STATUS with the interrupt disabled");
+    reg_write(R_IRQ_ENABLE, 32'd1 << IRQ_ECC_CORRECTED);
+    tick(2);
+    if (reg_irq !== 1'b1)
+      fail("reg_irq low after IRQ_ENABLE set");
+    reg_write(R_IRQ_STATUS, 32'd1 << IRQ_ECC_UNCORR);
+    reg_expect(R_IRQ_STATUS, 32'd1 << IRQ_ECC_CORRECTED, 32'h1FF, "W1C of another bit");
+    reg_write(R_IRQ_STATUS, 32'd1 << IRQ_ECC_CORRECTED);
+    tick(2);
+    if (reg_irq !== 1'b0)
+      fail("reg_irq high after IRQ_STATUS cleared");
+
+    // an all-zero word, as a clamp returns it, is uncorrectable
+    bank = 2;
+    addr = word_address(bank, 5);
+    write_word(CPU, addr, 32'h0);
+    tick(6);
+    stuck_at_0[bank] = {7'd0, {41{1'b1}}};
+    memory_model[bank][5] = word_unknown();
+    access(CPU, 0, addr, 3'd2, '0, res);
+    if (!res.error)
+      fail($sformatf("all-zero stored word read with OKAY (%08h)", res.rdata));
+    access(DMA, 0, addr | 14'd4, 3'd2, '0, res);
+    if (!res.error)
+      fail($sformatf("all-zero stored word read with OKAY (%08h)", res.rdata));
+    clear_faults();
+    write_word(CPU, addr, $urandom());
+    read_word(DMA, addr, value);
+
+    // register port errors and read-only registers
+    begin
+      logic [31:0] id_value;
+      reg_read(R_ID, id_value);
+      reg_write(R_ID, ~id_value);
+      reg_expect(R_ID, id_value, 32'hFFFF_FFFF, "ID after a write");
+      reg_write(R_BIST_RESULT, 32'hFFFF_FFFF);
+      reg_write(R_FUSE_STATUS, 32'hFFFF_FFFF);
+      access(REG, 0, 14'h024, 3'd2, '0, res);
+      access(REG, 1, 14'h030, 3'd2, 32'h1, res);
+      access(REG, 0, 14'h144, 3'd2, '0, res);
+      access(REG, 0, 14'hFFC, 3'd2, '0, res);
+      access(REG, 0, 14'h004, 3'd0, '0, res);
+      access(REG, 1, 14'h004, 3'd1, 32'h3, res);
+      access(REG, 0, 14'h006, 3'd2, '0, res);
+      reg_expect(R_CTRL, 32'h0, 32'h3, "CTRL after refused writes");
+      reg_write(R_CTRL, 32'h2);
+      reg_expect(R_CTRL, 32'h2, 32'h3, "CTRL steer_en");
+      reg_write(R_CTRL, 32'h0);
+    end
+  endtask
+
+  // background CPU and DMA traffic on one bank under the transparent test
+  task automatic transparent_traffic(input int bank, input int pass);
+    int gap;
+    gap = pass % 3;
+    fork
+      begin
+        // CPU: bursts of writes to the hot words
+        while (!traffic_stop) begin
+          int k;
+          k = $urandom_range(0, 3);
+          for (int n = 0; n < 1 + $urandom_range(0, 2); n++) begin
+            int choice;
+            choice = $urandom_range(0, 9);
+            if (choice < 6)
+              void'(issue(CPU, 1, word_address(bank, hot_word[k]), 3'd2, $urandom()));
+            else if (choice < 8)
+              void'(issue(CPU, 1, word_address(bank, hot_word[k]) | 14'($urandom_range(0, 3)), 3'd0, $urandom()));
+            else
+              void'(issue(CPU, 0, word_address(bank, hot_word[k]), 3'd2, '0));
+          end
+          issue_idle(CPU, gap + $urandom_range(1, 3));
+          while (queue_size(CPU) > 2 && !traffic_stop)
+            tick();
+        end
+      end
+      begin
+        // DMA: reads and writes over the bank, often on the hot words
+        while (!traffic_stop) begin
+          int index;
+          index = $urandom_range(0, 1) ? hot_word[$urandom_range(0, 3)] : $urandom_range(0, 255);
+          if ($urandom_range(0, 2) == 0)
+            void'(issue(DMA, 1, word_address(bank, index), 3'd2, $urandom()));
+          else
+            void'(issue(DMA, 0, word_address(bank, index), 3'd2, '0));
+          issue_idle(DMA, $urandom_range(0, 2));
+          while (queue_size(DMA) > 2 && !traffic_stop)
+            tick();
+        end
+      end
+    join
+  endtask
+
+  // 4. transparent test under traffic
+  task automatic test_transparent();
+    int bank;
+    logic [31:0] value;
+    longint start;
+    bank = $urandom_range(0, 3);
+    reg_write(R_BIST_CFG, bank << 4);
+    reg_expect(R_BIST_CFG, bank << 4, 32'hF3, "BIST_CFG");
+    fill_words(bank, 0, 256);
+    reg_write(R_IRQ_STATUS, 32'h1FF);
+    reg_write(R_IRQ_ENABLE, 32'd1 << IRQ_TBIST_DONE);
+
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int k = 0; k < 4; k++)
+        hot_word[k] = (pass == 0 && k == 0) ? 0 : (pass == 1 && k == 0) ? 255 : $urandom_range(0, 255);
+      tbist_bank[bank] = 1;
+      reg_write(R_BIST_CMD, 32'h2);
+      start = edge_count;
+      traffic_stop = 0;
+      fork
+        transparent_traffic(bank, pass);
+        begin
+          if (pass == 0) begin
+            reg_expect(R_STATUS, 32'h20, 32'h28, "STATUS during the transparent test");
+            reg_write(R_BIST_CMD, 32'h1);
+            reg_write(R_BIST_CMD, 32'h2);
+            reg_expect(R_IRQ_STATUS, 32'd1 << IRQ_CMD_REFUSED, 32'd1 << IRQ_CMD_REFUSED, "start refused while busy");
+            reg_expect(R_STATUS, 32'h20, 32'h28, "no March after a refused start");
+            reg_write(R_IRQ_STATUS, 32'd1 << IRQ_CMD_REFUSED);
+          end
+          while (reg_irq !== 1'b1 && edge_count - start < 20000)
+            tick();
+          if (reg_irq !== 1'b1)
+            fail("transparent test not done after 20,000 cycles of traffic");
+          traffic_stop = 1;
+        end
+      join
+      traffic_stop = 0;
+      wait_port_idle(CPU);
+      wait_port_idle(DMA);
+      $display("transparent pass %0d on bank %0d: %0d cycles", pass, bank, edge_count - start);
+      tick(4);
+      tbist_bank[bank] = 0;
+      reg_expect(R_TBIST_RESULT, 32'h2000, 32'h3000, "TBIST_RESULT after a clean pass");
+      reg_expect(R_STATUS, 32'h40, 32'h60, "STATUS after the transparent test");
+      reg_write(R_IRQ_STATUS, 32'd1 << IRQ_TBIST_DONE);
+      read_back(bank, bank, 1);
+    end
+    $display("FIGURE transparent_read_max_cycles %0d", contended_read_max);
+
+    // stop command
+    tbist_bank[bank] = 1;
+    reg_write(R_BIST_CMD, 32'h2);
+    for (int k = 0; k < 4; k++)
+      hot_word[k] = $urandom_range(0, 255);
+    traffic_stop = 0;
+    fork
+      transparent_traffic(bank, 1);
+      begin
+        tick(300);
+        reg_write(R_BIST_CMD, 32'h8);
+        begin
+          int cycles;
+          wait_status(ST_TBIST_BUSY, 0, 40, cycles);
+        end
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    wait_port_idle(CPU);
+    wait_port_idle(DMA);
+    tick(4);
+    tbist_bank[bank] = 0;
+    read_back(bank, bank, 1);
+
+    // a stuck column is found
+    reg_write(R_IRQ_STATUS, 32'h1FF);
+    stuck_at_1[bank] = 48'd1 << 3;
+    tbist_bank[bank] = 1;
+    reg_write(R_BIST_CMD, 32'h2);
+    start = edge_count;
+    while (reg_irq !== 1'b1 && edge_count - start < 20000)
+      tick();
+    $display("transparent test with a stuck column: %0d cycles", edge_count - start);
+    tbist_bank[bank] = 0;
+    reg_expect(R_TBIST_RESULT, 32'h3000, 32'h3000, "TBIST_RESULT with a stuck column");
+    clear_faults();
+    read_back(bank, bank, 4);
+  endtask
+
+  task automatic wait_sw_idle(input int max_cycles);
+    longint start;
+    start = edge_count;
+    while (sw_idle !== 1'b1) begin
+      tick();
+      if (edge_count - start > max_cycles) begin
+        fail($sformatf("sw_idle not high %0d cycles after close_sw", max_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic standby_enter();
+    reg_write(R_CTRL, 32'h1);
+    wait_sw_idle(60);
+    set_modes(4, 15, BANK_CLOSED);
+    reg_expect(R_STATUS, 32'h3, 32'h3, "STATUS with the switched banks idle");
+    iso_en = 1;
+    tick(3);
+    pwr_good_sw = 0;
+    tick(6);
+    all_unknown(4, 15);
+    reg_expect(R_STATUS, 32'h0, 32'h2, "sw_open in standby");
+  endtask
+
+  task automatic standby_exit();
+    int cycles;
+    pwr_good_sw = 1;
+    tick(4);
+    iso_en = 0;
+    wait_status(ST_SW_OPEN, 1, 40, cycles);
+    if (cycles < 4 || cycles > 16)
+      fail($sformatf("sw_open %0d cycles after iso_en fell", cycles));
+    reg_write(R_CTRL, 32'h0);
+    set_modes(4, 15, BANK_OPEN);
+    tick(2);
+    if (sw_idle !== 1'b0)
+      fail("sw_idle high with close_sw clear");
+  endtask
+
+  task automatic switched_accesses(input bit expect_error);
+    result_t res;
+    for (int n = 0; n < 4; n++) begin
+      logic [13:0] addr;
+      addr = word_address($urandom_range(4, num_banks - 1), $urandom_range(0, 255));
+      access(n % 2, n < 2, addr, 3'd2, $urandom(), res);
+      if (res.error != expect_error)
+        fail($sformatf("switched bank access %04h answered %s", addr, res.error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  // 5. standby entry and exit
+  task automatic test_standby();
+    int cycles;
+    int lost;
+    int okay_reads;
+    logic [31:0] value;
+    logic [13:0] addr;
+    logic [13:0] other;
+    result_t res;
+    int id;
+    int id2;
+    for (int b = 0; b < num_banks; b++)
+      fill_words(b, 0, 8);
+
+    // close and reopen with the power kept: a buffered write finishes first
+    addr = word_address($urandom_range(4, num_banks - 1), 3);
+    traffic_stop = 0;
+    fork
+      random_traffic(DMA, 100000, 0, 3, 3, 1);
+      begin
+        id = issue(CPU, 1, addr, 3'd2, 32'hC0FF_EE01);
+        reg_write(R_CTRL, 32'h1);
+        wait_result(id, res);
+        wait_sw_idle(60);
+        set_modes(4, 15, BANK_CLOSED);
+        reg_expect(R_STATUS, 32'h3, 32'h3, "STATUS closed with power on");
+        switched_accesses(1);
+        for (int n = 0; n < 4; n++)
+          read_word(CPU, word_address($urandom_range(0, 3), $urandom_range(0, 7)), value);
+        reg_write(R_CTRL, 32'h0);
+        set_modes(4, 15, BANK_FUZZY);
+        tick(4);
+        set_modes(4, 15, BANK_OPEN);
+        if (sw_idle !== 1'b0)
+          fail("sw_idle high after close_sw cleared");
+        read_word(CPU, addr, value);
+        read_word(DMA, addr, value);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    wait_port_idle(DMA);
+
+    // standby, exit with power good first
+    fork
+      random_traffic(DMA, 100000, 0, 3, 3, 1);
+      begin
+        standby_enter();
+        switched_accesses(1);
+        standby_exit();
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    wait_port_idle(DMA);
+    for (int b = 4; b < num_banks; b++)
+      fill_words(b, 16, 4);
+    read_back(4, num_banks - 1, 1);
+
+    // isolation released before power good: the banks stay closed (R8)
+    standby_enter();
+    iso_en = 0;
+    reg_write(R_CTRL, 32'h0);
+    for (int n = 0; n < 6; n++)
+      reg_expect(R_STATUS, 32'h0, 32'h2, "sw_open with pwr_good_sw low");
+    switched_accesses(1);
+    pwr_good_sw = 1;
+    wait_status(ST_SW_OPEN, 1, 40, cycles);
+    if (cycles < 4 || cycles > 16)
+      fail($sformatf("sw_open %0d cycles after pwr_good_sw rose", cycles));
+    set_modes(4, 15, BANK_OPEN);
+    for (int b = 4; b < num_banks; b++)
+      fill_words(b, 40, 2);
+    read_back(4, num_banks - 1, 1);
+
+    // standby March: switched banks read as not tested (R7)
+    standby_enter();
+    run_march(cycles);
+    set_modes(4, 15, BANK_CLOSED);
+    reg_expect(R_BIST_RESULT, 32'h000F_0000, {all_banks(), 16'h000F}, "BIST_RESULT in standby");
+    standby_exit();
+
+    // isolation rising in the middle of a March
+    fork
+      run_march(cycles);
+      begin
+        tick(900);
+        iso_en = 1;
+      end
+    join
+    set_modes(4, 15, BANK_CLOSED);
+    reg_expect(R_BIST_RESULT, 32'h000F_0000, {all_banks(), 16'h000F}, "BIST_RESULT with isolation mid-March");
+    standby_exit();
+
+    // isolation rising early in each cycle C0 to C5 of a read (R7)
+    okay_reads = 0;
+    for (int d = 0; d < 12; d++) begin
+      int p;
+      realtime delay;
+      p = d % 2;
+      addr = word_address($urandom_range(4, num_banks - 1), $urandom_range(0, 255));
+      other = word_address($urandom_range(4, num_banks - 1), $urandom_range(0, 255));
+      write_word(p, addr, $urandom());
+      write_word(1 - p, other, $urandom());
+      read_word(p, addr, value);
+      read_word(1 - p, other, value);
+      tick(4);
+      set_modes(4, 15, BANK_FUZZY);
+      id = issue(p, 0, addr, 3'd2, '0);
+      id2 = issue(1 - p, 0, other, 3'd2, '0);
+      while (address_phase[p].id != id)
+        tick();
+      // now in C0, half a cycle before E0
+      if (d / 2 > 0) begin
+        delay = period_ns / 2.0 - 0.1 + (d / 2 - 1) * period_ns + period_ns * $urandom_range(5, 95) / 100.0;
+        #(delay);
+      end
+      iso_en = 1;
+      wait_result(id, res);
+      if (!res.error)
+        okay_reads++;
+      wait_result(id2, res);
+      tick(4);
+      set_modes(4, 15, BANK_CLOSED);
+      all_unknown(4, 15);
+      access(p, 0, addr, 3'd2, '0, res);
+      iso_en = 0;
+      wait_status(ST_SW_OPEN, 1, 40, cycles);
+      set_modes(4, 15, BANK_OPEN);
+    end
+    $display("isolation during a read: %0d of 12 reads answered OKAY with their data", okay_reads);
+
+    // isolation rising with a posted write pending
+    lost = 0;
+    for (int d = 0; d < 8; d++) begin
+      int p;
+      realtime delay;
+      logic [13:0] kept;
+      p = d % 2;
+      addr = word_address($urandom_range(4, num_banks - 1), $urandom_range(0, 255));
+      kept = word_address($urandom_range(0, 3), $urandom_range(0, 255));
+      reg_write(R_IRQ_STATUS, 32'h1FF);
+      set_modes(4, 15, BANK_FUZZY);
+      id = issue(p, 1, addr, 3'd2, $urandom());
+      id2 = issue(p, 1, kept, 3'd2, $urandom());
+      while (address_phase[p].id != id)
+        tick();
+      delay = period_ns / 2.0 - 0.1 + (d / 2) * period_ns + period_ns * $urandom_range(5, 95) / 100.0;
+      #(delay);
+      iso_en = 1;
+      wait_result(id, res);
+      wait_result(id2, res);
+      tick(20);
+      set_modes(4, 15, BANK_CLOSED);
+      all_unknown(4, 15);
+      reg_read(R_IRQ_STATUS, value);
+      if (value[IRQ_WRITE_LOST])
+        lost++;
+      read_word(1 - p, kept, value);
+      read_word(p, kept, value);
+      iso_en = 0;
+      wait_status(ST_SW_OPEN, 1, 40, cycles);
+      set_modes(4, 15, BANK_OPEN);
+    end
+    $display("isolation with a posted write: write_lost set %0d of 8 times", lost);
+    read_back(0, 3, 1);
+  endtask
+
+  // watch STATUS for a transparent test started by a command
+  task automatic watch_transparent(input int polls, output bit started);
+    logic [31:0] value;
+    started = 0;
+    for (int n = 0; n < polls; n++) begin
+      reg_read(R_STATUS, value);
+      if (value[ST_TBIST_BUSY])
+        started = 1;
+      if (value[ST_BIST_BUSY])
+        fail("a March started from a TAP command crossing");
+    end
+  endtask
+
+  task automatic stop_transparent();
+    int cycles;
+    reg_write(R_BIST_CMD, 32'h8);
+    wait_status(ST_TBIST_BUSY, 0, 60, cycles);
+  endtask
+
+  task automatic check_idcode(input string what);
+    logic [255:0] value;
+    tap_shift_dr(32, '0, value);
+    if (value[31:0] !== 32'h15A1_2001)
+      fail($sformatf("%s: IDCODE reads %08h", what, value[31:0]));
+  endtask
+
+  // hresetn released at a falling edge with a transfer on every port in the first cycle
+  task automatic reset_with_accesses(input int cycles, input logic [13:0] write_addr, input logic [13:0] read_addr,
+                                     output result_t write_result, output result_t read_result);
+    int write_id;
+    int read_id;
+    int register_id;
+    longint release_edge;
+    result_t register_result;
+    tick(cycles - 1);
+    write_id = issue(CPU, 1, write_addr, 3'd2, $urandom());
+    read_id = issue(DMA, 0, read_addr, 3'd2, '0);
+    register_id = issue(REG, 0, {2'b00, R_ID}, 3'd2, '0);
+    tick();
+    hresetn = 1;
+    traffic_stop = 0;
+    release_edge = edge_count;
+    wait_result(register_id, register_result);
+    if (register_result.rdata[31:16] !== 16'h4D42 || register_result.e0 != release_edge + 1)
+      fail($sformatf("register read in the first cycle after hresetn: %08h at edge %0d",
+                     register_result.rdata, register_result.e0 - release_edge));
+    wait_result(write_id, write_result);
+    wait_result(read_id, read_result);
+    if (write_result.e0 != release_edge + 1 || read_result.e0 != release_edge + 1)
+      fail("data port did not take its transfer in the first cycle after hresetn");
+    if (write_result.error || read_result.error)
+      fail("transfer in the first cycle after hresetn answered ERROR");
+  endtask
+
+  // 6. resets alone, together, mid-traffic and across a command crossing
+  task automatic test_resets();
+    result_t write_result;
+    result_t read_result;
+    logic [31:0] value;
+    logic [3:0] captured;
+    bit started;
+    int cycles;
+    int run_count;
+    int drop_count;
+
+    check_elements_reset("after power-up");
+    reg_expect(R_CTRL, 32'h0, 32'h3, "CTRL after power-up");
+    reg_expect(R_IRQ_ENABLE, 32'h0, 32'h1FF, "IRQ_ENABLE after power-up");
+    for (int b = 0; b < num_banks; b++)
+      fill_words(b, $urandom_range(0, 255), 6);
+
+    // hresetn alone in mid-traffic, memory kept (R11)
+    for (int n = 0; n < 5; n++) begin
+      logic [13:0] ignored;
+      logic [13:0] first_write;
+      logic [13:0] first_read;
+      int bank;
+      reg_write(R_CTRL, 32'h2);
+      reg_write(R_IRQ_ENABLE, 32'h1FF);
+      traffic_stop = 0;
+      fork
+        random_traffic(CPU, 100000, 0, num_banks - 1, 3, 1);
+        random_traffic(DMA, 100000, 0, num_banks - 1, 3, 1);
+        begin
+          tick($urandom_range(40, 160));
+          #(period_ns * $urandom_range(0, 35) / 100.0);
+          traffic_stop = 1;
+          hresetn = 0;
+        end
+      join
+      // transfers offered during the reset are not taken
+      bank = $urandom_range(0, num_banks - 1);
+      do
+        ignored = word_address(bank, $urandom_range(0, 255));
+      while (!memory_model[bank][ignored[9:2]].known);
+      void'(issue(CPU, 1, ignored, 3'd2, $urandom()));
+      void'(issue(DMA, 1, ignored, 3'd0, $urandom()));
+      void'(issue(REG, 1, {2'b00, R_CTRL}, 3'd2, 32'h1));
+      do
+        first_read = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
+      while (!memory_model[first_read[13:10]][first_read[9:2]].known);
+      first_write = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
+      reset_with_accesses(16 + (n > 2 ? $urandom_range(0, 8) : 0), first_write, first_read, write_result, read_result);
+      if (write_result.done_edge < fuse_end_edge || read_result.done_edge < fuse_end_edge)
+        fail("data transfer finished before the fuse load ended");
+      wait_status(ST_SW_OPEN, 1, 60, cycles);
+      reg_expect(R_CTRL, 32'h0, 32'h3, "CTRL after hresetn");
+      reg_expect(R_IRQ_ENABLE, 32'h0, 32'h1FF, "IRQ_ENABLE after hresetn");
+      reg_expect(R_IRQ_STATUS, 32'h0, 32'h1FF, "IRQ_STATUS after hresetn");
+      read_word(CPU, ignored, value);
+      read_word(DMA, first_write, value);
+    end
+    read_back(0, num_banks - 1, 1);
+
+    // trstn alone after an odd number of TAP commands, with data traffic (R9)
+    for (int n = 0; n < 2; n++) begin
+      tap_shift_ir(IR_BIST_CMD, captured);
+      reg_write(R_IRQ_STATUS, 32'h1FF);
+      if (n == 1) begin
+        tap_command(4'h8);
+        tap_command(4'h8);
+      end
+      tap_command(4'h2);
+      watch_transparent(30, started);
+      if (!started)
+        fail("transparent test not started from the TAP");
+      stop_transparent();
+      traffic_stop = 0;
+      fork
+        random_traffic(CPU, 100000, 0, num_banks - 1, 3, 1);
+        random_traffic(DMA, 100000, 0, num_banks - 1, 3, 1);
+        begin
+          tick($urandom_range(10, 40));
+          trstn = 0;
+          #(2 * tck_ns);
+          trstn = 1;
+          watch_transparent(40, started);
+          if (started)
+            fail("transparent test started again after trstn");
+          traffic_stop = 1;
+        end
+      join
+      traffic_stop = 0;
+      wait_port_idle(CPU);
+      wait_port_idle(DMA);
+      reg_expect(R_IRQ_STATUS, 32'h0, 32'd1 << IRQ_CMD_REFUSED, "no command refused after trstn");
+      check_idcode("after trstn");
+    end
+
+    // trstn with tck stopped
+    tck_running = 0;
+    #(3 * tck_ns);
+    trstn = 0;
+    #(5);
+    trstn = 1;
+    #(tck_ns);
+    tck_running = 1;
+    check_idcode("after trstn with tck stopped");
+
+    // trstn in each cycle of a command crossing: run once or dropped and reported, never replayed
+    run_count = 0;
+    drop_count = 0;
+    for (int step = 0; step < 34; step++) begin
+      realtime offset;
+      bit dropped;
+      offset = 2.0 + step * period_ns * 0.8;
+      tap_shift_ir(IR_BIST_CMD, captured);
+      reg_write(R_IRQ_STATUS, 32'h1FF);
+      tap_command(4'h2);
+      #(offset);
+      trstn = 0;
+      #(2 * tck_ns);
+      trstn = 1;
+      watch_transparent(25, started);
+      reg_read(R_IRQ_STATUS, value);
+      dropped = value[IRQ_CMD_DROPPED];
+      if (value[IRQ_CMD_REFUSED])
+        fail($sformatf("command refused with trstn %0.1f ns after Update-DR", offset));
+      if (!started && !dropped)
+        fail($sformatf("command lost without cmd_dropped, trstn %0.1f ns after Update-DR", offset));
+      if (started) begin
+        run_count++;
+        stop_transparent();
+        watch_transparent(25, started);
+        if (started)
+          fail($sformatf("command replayed, trstn %0.1f ns after Update-DR", offset));
+      end
+      if (dropped)
+        drop_count++;
+    end
+    $display("trstn across a crossing: %0d commands run, %0d reported dropped, of 34", run_count, drop_count);
+
+    // hresetn in each cycle of a command crossing: never replayed, the next command runs
+    tap_shift_ir(IR_BIST_CMD, captured);
+    for (int step = 0; step < 24; step++) begin
+      realtime offset;
+      offset = 1.0 + step * period_ns * 1.1;
+      tap_command(4'h2);
+      #(offset);
+      hresetn = 0;
+      tick(16);
+      hresetn = 1;
+      wait_fuse_load(600);
+      wait_status(ST_SW_OPEN, 1, 60, cycles);
+      watch_transparent(25, started);
+      if (started)
+        fail($sformatf("command ran after hresetn %0.1f ns after Update-DR", offset));
+      reg_write(R_IRQ_STATUS, 32'h1FF);
+      tap_command(4'h2);
+      watch_transparent(30, started);
+      if (!started)
+        fail($sformatf("TAP command after hresetn %0.1f ns after Update-DR did not run", offset));
+      stop_transparent();
+      reg_expect(R_IRQ_STATUS, 32'h0, 32'd1 << IRQ_CMD_REFUSED, "no command refused after hresetn");
+    end
+
+    // both resets together at their minimum lengths, in mid-traffic, after an odd number of commands
+    for (int n = 0; n < 2; n++) begin
+      logic [13:0] first_write;
+      logic [13:0] first_read;
+      tap_shift_ir(IR_BIST_CMD, captured);
+      tap_command(4'h2);
+      watch_transparent(30, started);
+      stop_transparent();
+      traffic_stop = 0;
+      fork
+        random_traffic(CPU, 100000, 0, num_banks - 1, 3, 1);
+        random_traffic(DMA, 100000, 0, num_banks - 1, 3, 1);
+        begin
+          tick($urandom_range(30, 90));
+          traffic_stop = 1;
+          hresetn = 0;
+          trstn = 0;
+          fork
+            begin
+              #(2 * tck_ns);
+              trstn = 1;
+            end
+          join_none
+        end
+      join
+      do
+        first_read = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
+      while (!memory_model[first_read[13:10]][first_read[9:2]].known);
+      first_write = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
+      reset_with_accesses(16, first_write, first_read, write_result, read_result);
+      wait_status(ST_SW_OPEN, 1, 60, cycles);
+      watch_transparent(40, started);
+      if (started)
+        fail("transparent test started after both resets");
+      check_idcode("after both resets");
+    end
+    read_back(0, num_banks - 1, 1);
+  endtask
+
+  // 7. TAP instructions and commands
+  task automatic test_tap();
+    logic [255:0] value;
+    logic [3:0] captured;
+    logic [31:0] status;
+    logic [31:0] register_value;
+    bit tap_won;
+    int cycles;
+    logic [3:0] bypass_codes [5] = '{4'hF, 4'h0, 4'h5, 4'h7, 4'hE};
+
+    check_idcode("after trstn");
+    for (int n = 0; n < 5; n++) begin
+      logic [7:0] pattern;
+      pattern = $urandom();
+      tap_shift_ir(bypass_codes[n], captured);
+      tap_shift_dr(9, {247'd0, 1'b0, pattern}, value);
+      if (value[0] !== 1'b0 || value[8:1] !== pattern)
+        fail($sformatf("BYPASS with code %h shifts %03h for %02h", bypass_codes[n], value[8:0], pattern));
+    end
+    tap_shift_ir(IR_IDCODE, captured);
+    check_idcode("IDCODE instruction");
+    tap_shift_ir(IR_BYPASS, captured);
+    tap_reset_by_tms();
+    check_idcode("after five tms cycles");
+    tap_idle(3);
+    #(1);
+    if (tdo_en !== 1'b0)
+      fail("tdo_en high in Run-Test/Idle");
+
+    tap_status(status);
+    if (status[4] !== 1'b1 || status[1:0] !== 2'b00)
+      fail($sformatf("BIST_STATUS %08h after reset", status));
+
+    // March from the TAP, refused while it runs
+    reg_write(R_IRQ_STATUS, 32'h1FF);
+    tap_shift_ir(IR_BIST_CMD, captured);
+    set_modes(0, 15, BANK_FUZZY);
+    tap_command(4'h1);
+    wait_status(ST_BIST_BUSY, 1, 60, cycles);
+    tap_status(status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("BIST_STATUS %08h during the March", status));
+    tap_shift_ir(IR_BIST_CMD, captured);
+    tap_command(4'h1);
+    tick(10);
+    reg_expect(R_IRQ_STATUS, 32'd1 << IRQ_CMD_REFUSED, 32'd1 << IRQ_CMD_REFUSED, "TAP start during a March");
+    tap_status(status);
+    if (status[2] !== 1'b1)
+      fail($sformatf("BIST_STATUS %08h after a refused command", status));
+    reg_write(R_IRQ_STATUS, 32'd1 << IRQ_CMD_REFUSED);
+    reg_write(R_BIST_CMD, 32'h2);
+    reg_expect(R_IRQ_STATUS, 32'd1 << IRQ_CMD_REFUSED, 32'd1 << IRQ_CMD_REFUSED, "register start during a March");
+    reg_expect(R_STATUS, 32'h80, 32'hA0, "ports closed, no transparent test");
+    set_modes(0, 15, BANK_CLOSED);
+    switched_accesses(1);
+    read_word(CPU, word_address(0, 1), register_value);
+    wait_status(ST_BIST_DONE, 1, 3000, cycles);
+    all_unknown(0, 15);
+    set_modes(0, 15, BANK_OPEN);
+    tap_status(status);
+    if (status[1:0] !== 2'b10 || status[31:16] !== 16'h0 || status[4] !== 1'b1)
+      fail($sformatf("BIST_STATUS %08h after the March", status));
+    check_march_clean("March from the TAP");
+
+    // analyzer words through the TAP
+    tap_read(IR_REPAIR, 16 * num_banks, value);
+    if (value !== '0)
+      fail("REPAIR data register not zero after a clean March");
+
+    // register port and TAP starting together: the register command runs
+    reg_write(R_BIST_CFG, 32'h0);
+    tap_shift_ir(IR_BIST_CMD, captured);
+    tap_won = 0;
+    for (int d = 0; d <= 12 && !tap_won; d++) begin
+      int id;
+      result_t res;
+      logic [31:0] value32;
+      reg_write(R_IRQ_STATUS, 32'h1FF);
+      set_modes(0, 15, BANK_FUZZY);
+      tap_command(4'h1);
+      @(negedge hclk);
+      #0.1;
+      if (d > 0)
+        tick(d);
+      id = issue(REG, 1, {2'b00, R_BIST_CMD}, 3'd2, 32'h2);
+      wait_result(id, res);
+      tick(20);
+      reg_read(R_STATUS, value32);
+      if (value32[ST_BIST_BUSY] && value32[ST_TBIST_BUSY])
+        fail("March and transparent test both running");
+      if (!value32[ST_BIST_BUSY] && !value32[ST_TBIST_BUSY])
+        fail($sformatf("neither start command ran (offset %0d)", d));
+      reg_expect(R_IRQ_STATUS, 32'd1 << IRQ_CMD_REFUSED, 32'd1 << IRQ_CMD_REFUSED, "one of two starts refused");
+      if (value32[ST_BIST_BUSY]) begin
+        tap_won = 1;
+        $display("register and TAP starts: the TAP command ran with the register write %0d cycles after Update-DR", d);
+        wait_status(ST_BIST_DONE, 1, 3000, cycles);
+        all_unknown(0, 15);
+      end else begin
+        stop_transparent();
+      end
+      set_modes(0, 15, BANK_OPEN);
+    end
+    if (!tap_won)
+      fail("TAP start refused although the register start came 12 cycles after Update-DR");
+  endtask
+
+  // Columns move when a repair word changes, so the words stored before can no longer be judged.
+  logic [15:0] repair_in_use [16] = '{default: '0};
+
+  function automatic void repair_changed(int bank, logic [15:0] word);
+    if (repair_in_use[bank] != word)
+      all_unknown(bank, bank);
+    repair_in_use[bank] = word;
+  endfunction
+
+  // fuse load after a reset, checked against the words expected in each bank
+  task automatic fuse_load_check(input logic [15:0] expected [16], input int loaded, input logic [3:0] flags,
+                                 input string what);
+    logic [31:0] value;
+    pulse_hresetn(16);
+    wait_fuse_load(256 * (num_banks + 3));
+    reg_expect(R_FUSE_STATUS, {16'd0, 8'(loaded), 4'd0, flags}, 32'h0000_FF0F, {what, ": FUSE_STATUS"});
+    reg_expect(R_STATUS, 32'h4, 32'h4, {what, ": STATUS fuse_done"});
+    reg_expect(R_IRQ_STATUS, flags[3:1] != 0 ? 32'd1 << IRQ_FUSE_ERROR : 32'd0, 32'd1 << IRQ_FUSE_ERROR,
+               {what, ": fuse_error"});
+    for (int b = 0; b < num_banks; b++) begin
+      reg_expect(R_REPAIR + 12'(4 * b), {16'd0, b < loaded ? expected[b] : 16'h0}, 32'h0000_FFFF,
+                 $sformatf("%s: REPAIR %0d", what, b));
+      repair_changed(b, b < loaded ? expected[b] : 16'h0);
+    end
+    begin
+      int cycles;
+      wait_status(ST_SW_OPEN, 1, 60, cycles);
+    end
+  endtask
+
+  function automatic logic [15:0] random_repair_word();
+    int choice;
+    choice = $urandom_range(0, 3);
+    return repair_word($urandom_range(0, 38), choice[0], $urandom_range(0, 38), choice[1]);
+  endfunction
+
+  // 8. fuse link
+  task automatic test_fuse();
+    logic [15:0] words [16];
+    logic [15:0] corrupt;
+    result_t write_result;
+    result_t read_result;
+    longint release_edge;
+    logic [13:0] addr;
+    logic [31:0] value;
+    int bad;
+
+    for (int b = 0; b < 16; b++)
+      words[b] = b < num_banks ? random_repair_word() : 16'h0;
+    words[0] = repair_word(5, 1, 0, 0);
+    words[1] = 16'h0;
+    words[2] = repair_word(7, 1, 33, 1);
+    words[3] = 16'h0;
+    for (int b = 0; b < num_banks; b++)
+      fill_words(b, $urandom_range(0, 255), 4);
+
+    // full stream, data ports held over the load
+    fuse_program(num_banks, 8'hA5);
+    for (int b = 0; b < num_banks; b++)
+      fuse_words[1 + b] = words[b];
+    fuse_initial_stall = 30;
+    addr = word_address(3, 9);
+    write_word(CPU, addr, 32'h0);
+    hresetn = 0;
+    traffic_stop = 1;
+    reset_with_accesses(16, word_address(1, 1), addr, write_result, read_result);
+    if (write_result.done_edge < fuse_end_edge || read_result.done_edge < fuse_end_edge)
+      fail("data transfer finished before the fuse load ended");
+    fuse_initial_stall = 0;
+    fuse_load_check(words, num_banks, 4'b0001, "full stream");
+
+    // repaired column stuck: traffic stays correct without corrections
+    stuck_at_1[0] = 48'd1 << 5;
+    stuck_at_0[2] = (48'd1 << 7) | (48'd1 << 33);
+    reg_write(R_ECC_COUNT, 32'h0);
+    for (int n = 0; n < 16; n++) begin
+      write_word(n % 2, word_address(n % 4 == 0 ? 0 : 2, n), n % 3 == 0 ? 32'h0 : 32'hFFFF_FFFF);
+      read_word(1 - n % 2, word_address(n % 4 == 0 ? 0 : 2, n), value);
+    end
+    reg_expect(R_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "reads through repaired columns");
+    clear_faults();
+
+    // a short stream and stalls
+    fuse_program(3, 8'hA5);
+    fuse_load_check(words, 3, 4'b0001, "three bank words");
+    fuse_program(num_banks, 8'hA5);
+    fuse_stall_max = 40;
+    fuse_long_stall_word = 4;
+    fuse_long_stall_cycles = 230;
+    fuse_load_check(words, num_banks, 4'b0001, "stalls");
+    fuse_stall_max = 0;
+    fuse_long_stall_word = -1;
+
+    // fuse_valid tied low: time-out
+    fuse_absent = 1;
+    hresetn = 0;
+    traffic_stop = 1;
+    reset_with_accesses(16, word_address(4, 4), word_address(1, 1), write_result, read_result);
+    release_edge = write_result.e0 - 1;
+    if (fuse_end_edge - release_edge > 256 + 16)
+      fail($sformatf("time-out took %0d cycles", fuse_end_edge - release_edge));
+    if (read_result.done_edge < fuse_end_edge)
+      fail("data transfer finished before the time-out");
+    fuse_load_check(words, 0, 4'b0011, "fuse_valid low");
+    fuse_absent = 0;
+
+    // stream ending early: time-out after two bank words
+    fuse_program(num_banks, 8'hA5);
+    fuse_length = 3;
+    fuse_load_check(words, 2, 4'b0011, "stream ends after two words");
+
+    // bad header
+    fuse_program(num_banks, 8'h5A);
+    fuse_load_check(words, 0, 4'b0101, "bad signature");
+
+    // bad parity in either half of one bank word
+    for (int n = 0; n < 2; n++) begin
+      fuse_program(num_banks, 8'hA5);
+      bad = $urandom_range(1, num_banks - 2);
+      corrupt = words[bad] ^ (n == 0 ? 16'h0080 : 16'h8000);
+      fuse_words[1 + bad] = corrupt;
+      fuse_load_check(words, bad, 4'b1001, $sformatf("bad parity in bank word %0d", bad));
+      fuse_words[1 + bad] = words[bad];
+    end
+
+    // hresetn at each word of the stream (R10)
+    fuse_program(num_banks, 8'hA5);
+    fuse_stall_max = 2;
+    for (int k = 0; k <= num_banks + 1; k++) begin
+      hresetn = 0;
+      tick(16);
+      hresetn = 1;
+      while (fuse_taken < k && fuse_loading)
+        tick();
+      hresetn = 0;
+      fuse_load_check(words, num_banks, 4'b0001, $sformatf("hresetn after word %0d", k));
+    end
+    fuse_stall_max = 0;
+    read_back(0, num_banks - 1, 1);
+    if (fuse_ready_gaps > 0)
+      fail($sformatf("fuse_ready fell %0d times before its load ended", fuse_ready_gaps));
+  endtask
+
+  // failing columns of one bank as FAIL_HI and FAIL_LO
+  task automatic check_fail_map(input int bank, input logic [40:0] expected, input string what);
+    reg_expect(R_FAIL + 12'(8 * bank), expected[31:0], 32'hFFFF_FFFF, $sformatf("%s: FAIL_LO %0d", what, bank));
+    reg_expect(R_FAIL + 12'(8 * bank + 4), {23'd0, expected[40:32]}, 32'h1FF, $sformatf("%s: FAIL_HI %0d", what, bank));
+  endtask
+
+  // A repair word must name exactly the expected columns on working spares, with good parity.
+  function automatic bit repair_word_covers(logic [15:0] word, logic [40:0] columns, bit spare0_bad, bit spare1_bad);
+    logic [40:0] covered;
+    covered = '0;
+    if (word[7] != ^word[6:0] || word[15] != ^word[14:8])
+      return 0;
+    if (word[6]) begin
+      if (spare0_bad || word[5:0] > 38)
+        return 0;
+      covered[word[5:0]] = 1;
+    end else if (word[7:0] != 0)
+      return 0;
+    if (word[14]) begin
+      if (spare1_bad || word[13:8] > 38)
+        return 0;
+      if (covered[word[13:8]])
+        return 0;
+      covered[word[13:8]] = 1;
+    end else if (word[15:8] != 0)
+      return 0;
+    return covered == columns;
+  endfunction
+
+  // 9. column faults, repair words, fuse load and retest
+  task automatic test_repair();
+    logic [40:0] fault_map [16];
+    logic [40:0] repairable_map [16];
+    logic [15:0] analyzer [16];
+    logic [15:0] failed_banks;
+    logic [15:0] unrepairable;
+    logic [31:0] value;
+    logic [255:0] chain;
+    logic [3:0] captured;
+    int cycles;
+
+    for (int b = 0; b < 16; b++) begin
+      fault_map[b] = '0;
+      repairable_map[b] = '0;
+    end
+    // one fault, two faults, a failed spare with one fault, three faults
+    stuck_at_0[1] = 48'd1 << 7;
+    stuck_at_1[5] = 48'd1 << 20;
+    stuck_at_0[5] = 48'd1 << 35;
+    stuck_at_1[6] = (48'd1 << 39) | (48'd1 << 11);
+    stuck_at_1[9] = (48'd1 << 3) | (48'd1 << 17) | (48'd1 << 30);
+    for (int b = 0; b < 16; b++)
+      fault_map[b] = stuck_at_0[b][40:0] | stuck_at_1[b][40:0];
+    repairable_map[1] = 41'd1 << 7;
+    repairable_map[5] = (41'd1 << 20) | (41'd1 << 35);
+    repairable_map[6] = 41'd1 << 11;
+    repairable_map[9] = (41'd1 << 3) | (41'd1 << 17);
+    failed_banks = 16'h0262;
+    unrepairable = 16'h0200;
+
+    // faults reach the data path as corrected errors before repair
+    reg_write(R_ECC_COUNT, 32'h0);
+    write_word(CPU, word_address(1, 3), 32'h0000_0080);
+    read_word(DMA, word_address(1, 3), value);
+    reg_expect(R_ECC_COUNT, 32'h0001_0000, 32'hFFFF_FFFF, "corrected read of a faulty column");
+
+    // first March tests all 41 columns
+    run_march(cycles);
+    reg_expect(R_BIST_RESULT, {all_banks(), failed_banks}, 32'hFFFF_FFFF, "BIST_RESULT with faults");
+    reg_expect(R_BIST_REPAIRABLE, {16'h0040, all_banks() & ~unrepairable}, 32'hFFFF_FFFF, "BIST_REPAIRABLE");
+    for (int b = 0; b < num_banks; b++)
+      check_fail_map(b, fault_map[b], "faults");
+    for (int b = 0; b < num_banks; b++) begin
+      reg_read(R_REPAIR + 12'(4 * b), value);
+      analyzer[b] = value[31:16];
+      if (!repair_word_covers(analyzer[b], repairable_map[b], fault_map[b][39], fault_map[b][40]))
+        fail($sformatf("analyzer word %04h of bank %0d, failing columns %011h", analyzer[b], b, fault_map[b]));
+    end
+    tap_read(IR_REPAIR, 16 * num_banks, chain);
+    for (int b = 0; b < num_banks; b++)
+      if (chain[16 * b +: 16] !== analyzer[b])
+        fail($sformatf("TAP REPAIR word %0d reads %04h, register %04h", b, chain[16 * b +: 16], analyzer[b]));
+
+    // apply the analyzer's words, then data through the spares
+    reg_write(R_BIST_CMD, 32'h4);
+    tick(4);
+    for (int b = 0; b < num_banks; b++)
+      reg_expect(R_REPAIR + 12'(4 * b), {16'h0, analyzer[b]}, 32'h0000_FFFF, $sformatf("applied word %0d", b));
+    reg_write(R_ECC_COUNT, 32'h0);
+    for (int n = 0; n < 12; n++) begin
+      int bank;
+      bank = n % 3 == 0 ? 1 : n % 3 == 1 ? 5 : 6;
+      write_word(n % 2, word_address(bank, n), n % 2 ? 32'h0000_0080 : 32'hFFEF_F7FF);
+      read_word(1 - n % 2, word_address(bank, n), value);
+    end
+    reg_expect(R_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "reads through applied repair");
+
+    // fuse words from the analyzer, loaded after hresetn
+    fuse_program(num_banks, 8'hA5);
+    for (int b = 0; b < num_banks; b++)
+      fuse_words[1 + b] = analyzer[b];
+    fuse_load_check(analyzer, num_banks, 4'b0001, "analyzer words from the fuses");
+
+    // retest through the steering
+    reg_write(R_CTRL, 32'h2);
+    run_march(cycles);
+    reg_read(R_BIST_RESULT, value);
+    if (value[31:16] !== all_banks() || (value[15:0] & ~16'h0240) !== 16'h0 || !value[9])
+      fail($sformatf("BIST_RESULT %08h after repair", value));
+    for (int b = 0; b < num_banks; b++)
+      if (b == 9)
+        check_fail_map(b, 41'd1 << 30, "retest");
+      else if (b == 6) begin
+        logic [31:0] high;
+        reg_read(R_FAIL + 12'(8 * b + 4), high);
+        reg_expect(R_FAIL + 12'(8 * b), 32'h0, 32'hFFFF_FFFF, "retest: FAIL_LO 6");
+        if ((high & 32'h1FF) != 0 && (high & 32'h1FF) != 32'h80)
+          fail($sformatf("retest: FAIL_HI 6 reads %03h", high[8:0]));
+        if ((high & 32'h1FF) == 32'h80)
+          $display("retest: the failed unused spare of bank 6 is still tested");
+      end else
+        check_fail_map(b, '0, "retest");
+
+    // data through repaired columns after the fuse load
+    reg_write(R_ECC_COUNT, 32'h0);
+    for (int n = 0; n < 24; n++) begin
+      int bank;
+      logic [13:0] addr;
+      bank = n % 3 == 0 ? 1 : n % 3 == 1 ? 5 : 6;
+      addr = word_address(bank, $urandom_range(0, 255));
+      write_word(n % 2, addr, n % 4 < 2 ? 32'h0010_0080 : ~32'h0010_0880);
+      read_word(1 - n % 2, addr, value);
+    end
+    reg_expect(R_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "reads through fused repair");
+    for (int n = 0; n < 8; n++) begin
+      logic [13:0] addr;
+      addr = word_address(9, n);
+      write_word(CPU, addr, 32'h0);
+      read_word(DMA, addr, value);
+    end
+    reg_expect(R_ECC_COUNT, 32'h0008_0000, 32'hFFFF_FFFF, "corrected reads of the unrepaired column");
+    clear_faults();
+  endtask
+
+  // 10. a March started while DMA streams
+  task automatic test_march_close();
+    longint start;
+    logic [31:0] value;
+    int cycles;
+    bit closed_seen;
+    for (int b = 0; b < num_banks; b++)
+      fill_words(b, $urandom_range(0, 255), 16);
+    reg_write(R_IRQ_STATUS, 32'h1FF);
+    reg_write(R_IRQ_ENABLE, 32'd1 << IRQ_BIST_DONE);
+    traffic_stop = 0;
+    closed_seen = 0;
+    fork
+      random_traffic(DMA, 100000, 0, num_banks - 1, 0, 1);
+      random_traffic(CPU, 100000, 0, num_banks - 1, 3, 1);
+      begin
+        tick(150);
+        set_modes(0, 15, BANK_FUZZY);
+        reg_write(R_BIST_CMD, 32'h1);
+        start = edge_count;
+        while (!closed_seen && edge_count - start < 200) begin
+          reg_read(R_STATUS, value);
+          closed_seen = value[ST_PORTS_CLOSED];
+        end
+        if (!closed_seen)
+          fail("ports_closed not set after the March command");
+        set_modes(0, 15, BANK_CLOSED);
+        // the March needs 2,560 cycles at least, so the ports stay closed until then
+        while (edge_count - start < 2500 && bank_mode[0] == BANK_CLOSED) begin
+          reg_read(R_STATUS, value);
+          if (!value[ST_BIST_BUSY]) begin
+            set_modes(0, 15, BANK_FUZZY);
+            fail($sformatf("March ended %0d cycles after its command", edge_count - start));
+          end
+        end
+        set_modes(0, 15, BANK_FUZZY);
+        while (reg_irq !== 1'b1 && edge_count - start < 4000)
+          tick();
+        if (reg_irq !== 1'b1)
+          fail("March with traffic not done after 4,000 cycles");
+        set_modes(0, 15, BANK_FUZZY);
+        all_unknown(0, 15);
+        tick(10);
+        set_modes(0, 15, BANK_OPEN);
+        reg_expect(R_STATUS, 32'h10, 32'h98, "STATUS after the March");
+        tick(200);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    wait_port_idle(CPU);
+    wait_port_idle(DMA);
+    reg_expect(R_BIST_RESULT, {all_banks(), 16'h0}, 32'hFFFF_FFFF, "March under traffic");
+    for (int b = 0; b < num_banks; b++)
+      fill_words(b, $urandom_range(0, 255), 4);
+    read_back(0, num_banks - 1, 1);
+  endtask
