@@ -1,0 +1,3 @@
+# Functional mode
+set mode func
+source constraints/sram_subsystem.sdc

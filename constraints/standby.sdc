@@ -1,0 +1,3 @@
+# Standby: switched region off, isolation on
+set mode standby
+source constraints/sram_subsystem.sdc
