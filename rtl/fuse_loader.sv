@@ -1,9 +1,10 @@
 // The loader reads the fuse stream once after reset: a header with the signature and the word
-// count, then one repair word a bank in bank order. Every word is registered as it is taken and
-// checked in the next cycle, so the link inputs only reach flop enables. A time-out, a bad header
-// or a word with bad parity ends the load, and the banks not yet loaded keep no repair.
+// count, then one repair word a bank in bank order. fuse_ready stays high until the load ends,
+// and every word is registered as it is taken and checked in the next cycle, so the link inputs
+// only reach flop enables. A time-out, a bad header or a word with bad parity ends the load, and
+// the banks not yet loaded keep no repair.
 module fuse_loader #(
-  parameter int NUM_BANKS = 12
+  parameter int NUM_BANKS = 14
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -59,19 +60,18 @@ module fuse_loader #(
     end else begin
       error_pulse <= 1'b0;
       started <= 1'b1;
+      checking <= 1'b0;
 
-      // first word offered after reset
       if (!started) begin
         fuse_ready <= 1'b1;
-        wait_count <= 8'd0;
       end
 
       // take a word or time out
       if (fuse_ready) begin
         if (fuse_valid) begin
-          fuse_ready <= 1'b0;
           fuse_word <= fuse_data;
           checking <= 1'b1;
+          wait_count <= 8'd0;
         end else if (wait_count == 8'd255) begin
           fuse_ready <= 1'b0;
           load_done <= 1'b1;
@@ -82,32 +82,36 @@ module fuse_loader #(
         end
       end
 
-      // check the word taken
+      // check the word taken at the last edge
+      // A word taken while the load ends is dropped, because the stream then has no more use.
       if (checking) begin
-        checking <= 1'b0;
-        wait_count <= 8'd0;
         if (!header_seen) begin
           if (!header_good) begin
+            fuse_ready <= 1'b0;
+            checking <= 1'b0;
             load_done <= 1'b1;
             err_header <= 1'b1;
             error_pulse <= 1'b1;
           end else if (fuse_word[7:0] == 8'd0) begin
+            fuse_ready <= 1'b0;
+            checking <= 1'b0;
             load_done <= 1'b1;
           end else begin
             header_seen <= 1'b1;
             word_count <= fuse_word[7:0];
-            fuse_ready <= 1'b1;
           end
         end else if (!parity_good) begin
+          fuse_ready <= 1'b0;
+          checking <= 1'b0;
           load_done <= 1'b1;
           err_parity <= 1'b1;
           error_pulse <= 1'b1;
         end else begin
           words_loaded <= words_loaded + 8'd1;
           if (last_word) begin
+            fuse_ready <= 1'b0;
+            checking <= 1'b0;
             load_done <= 1'b1;
-          end else begin
-            fuse_ready <= 1'b1;
           end
         end
       end

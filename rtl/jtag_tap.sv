@@ -1,10 +1,10 @@
-// IEEE 1149.1 TAP with a 4-bit instruction register and one shared data shift register, whose
+// IEEE 1149.1 TAP with a 4-bit instruction register and a single data shift register, whose
 // length follows the instruction. BIST commands cross to hclk by a toggle with held data and an
 // acknowledge toggle back, and status and repair words cross the other way as quasi-static bits.
-// A trstn does not touch the toggles; instead the hclk side drops, and reports, every command
-// that arrives while the synchronized trstn is low or within a few cycles after its release.
+// A trstn does not touch the toggles. Instead, the hclk side drops and reports every command
+// that arrives while the synchronized trstn is low or within three cycles after its release.
 module jtag_tap #(
-  parameter int NUM_BANKS = 12,
+  parameter int NUM_BANKS = 14,
   parameter logic [31:0] IDCODE = 32'h15A12001
 ) (
   input  logic tck,
@@ -73,6 +73,7 @@ module jtag_tap #(
   logic [3:0] command_hold;
   logic acknowledge_tck;
   logic link_free;
+  logic command_update;
 
   logic request_hclk;
   logic request_seen;
@@ -169,7 +170,6 @@ module jtag_tap #(
   always_ff @(posedge tck or negedge trstn) begin
     if (!trstn) begin
       data_shift <= '0;
-      refused <= 1'b0;
     end else begin
       case (state)
         CAPTURE_DR: begin
@@ -177,7 +177,6 @@ module jtag_tap #(
             data_shift[31:0] <= IDCODE;
           end else if (select_status) begin
             data_shift[31:0] <= {status_tck[31:3], status_tck[2] | refused, status_tck[1:0]};
-            refused <= 1'b0;
           end else if (select_repair) begin
             data_shift <= results_stable_tck ? repair_word : '0;
           end else begin
@@ -185,11 +184,6 @@ module jtag_tap #(
           end
         end
         SHIFT_DR: data_shift <= data_next;
-        UPDATE_DR: begin
-          if (select_command & (data_shift[3:0] != 4'd0) & ~link_free) begin
-            refused <= 1'b1;
-          end
-        end
         default: ;
       endcase
     end
@@ -226,14 +220,27 @@ module jtag_tap #(
   );
 
   assign link_free = request_toggle == acknowledge_tck;
+  assign command_update = (state == UPDATE_DR) & select_command & (data_shift[3:0] != 4'd0);
 
-  always_ff @(posedge tck or negedge link_rstn) begin
+  // A command leaves on the falling edge in Update-DR, where IEEE 1149.1 places the update.
+  always_ff @(negedge tck or negedge link_rstn) begin
     if (!link_rstn) begin
       request_toggle <= 1'b0;
       command_hold <= 4'd0;
-    end else if ((state == UPDATE_DR) & select_command & (data_shift[3:0] != 4'd0) & link_free) begin
+    end else if (command_update & link_free) begin
       request_toggle <= ~request_toggle;
       command_hold <= data_shift[3:0];
+    end
+  end
+
+  // refused while crossing, shown once in BIST_STATUS
+  always_ff @(negedge tck or negedge trstn) begin
+    if (!trstn) begin
+      refused <= 1'b0;
+    end else if (command_update & ~link_free) begin
+      refused <= 1'b1;
+    end else if (select_status & ((state == SHIFT_DR) | (state == EXIT1_DR))) begin
+      refused <= 1'b0;
     end
   end
 

@@ -4,7 +4,7 @@
 // boundaries, and each read's expected data follows it two cycles later on the compare bus. The
 // transparent test is a requester of the bank arbiter and moves on only when it is granted.
 module march_engine #(
-  parameter int NUM_BANKS = 12
+  parameter int NUM_BANKS = 14
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -57,8 +57,11 @@ module march_engine #(
     TEST_INVERT,
     TEST_BACK,
     TEST_RESTORE,
+    TEST_PAUSE,
     TEST_FINISH
   } test_state_t;
+
+  localparam int PAUSE_CYCLES = 13;
 
   march_state_t march_state;
   test_state_t test_state;
@@ -94,6 +97,7 @@ module march_engine #(
   logic march_accept;
   logic test_accept;
   logic stop_pending;
+  logic [3:0] pause_count;
   logic [40:0] word_value;
   logic [7:0] back_address;
   logic [1:0] read_pending;
@@ -271,9 +275,12 @@ module march_engine #(
   end
 
   // transparent requests
+  // Everything after the first read of a word goes ahead of the ports. A port that wants the
+  // locked word does not compete for the bank, so a non-urgent inversion could wait behind the
+  // other port's traffic for as long as it lasts while the locked port waits too.
   assign tt_req = ((test_state == TEST_READ) & ~stop_pending) | (test_state == TEST_INVERT) | (test_state == TEST_BACK) | (test_state == TEST_RESTORE);
   assign tt_write = (test_state == TEST_INVERT) | (test_state == TEST_RESTORE);
-  assign tt_urgent = (test_state == TEST_BACK) | (test_state == TEST_RESTORE);
+  assign tt_urgent = (test_state == TEST_INVERT) | (test_state == TEST_BACK) | (test_state == TEST_RESTORE);
   assign tt_lock = tt_req | (test_state == TEST_HOLD);
   assign tt_addr = address;
   assign tt_wdata = (test_state == TEST_INVERT) ? ~word_value : word_value;
@@ -288,6 +295,7 @@ module march_engine #(
       tbist_done <= 1'b0;
       tt_bank <= 2'd0;
       stop_pending <= 1'b0;
+      pause_count <= 4'd0;
     end else begin
       tbist_done <= 1'b0;
       if (stop_transparent & tbist_busy) begin
@@ -335,8 +343,19 @@ module march_engine #(
             if ((address == 8'd255) | stop_pending) begin
               test_state <= TEST_FINISH;
             end else begin
-              test_state <= TEST_READ;
+              test_state <= TEST_PAUSE;
+              pause_count <= 4'd0;
             end
+          end
+        end
+
+        // Words are spaced so that the urgent groups of two words start at least 19 cycles
+        // apart. A port access, which takes at most 17 cycles under port contention, then
+        // meets at most two groups and loses at most 6 cycles to the test.
+        TEST_PAUSE: begin
+          pause_count <= pause_count + 4'd1;
+          if (pause_count == 4'(PAUSE_CYCLES - 1)) begin
+            test_state <= TEST_READ;
           end
         end
 

@@ -1,9 +1,9 @@
-// The analyzer reads the fail map of one bank a cycle over the shared readout bus and gives
+// The analyzer reads the fail map of one bank a cycle over the common readout bus and gives
 // each bank a repair word. The failing logical columns (0 to 38) of a bank are found lowest
 // first in two pipeline stages and assigned in that order to the spares that did not fail.
 // Every result is cleared at start, so a bank reads as not yet analyzed until its word is in.
 module redundancy_analyzer #(
-  parameter int NUM_BANKS = 12
+  parameter int NUM_BANKS = 14
 ) (
   input  logic clk,
   input  logic rst_n,

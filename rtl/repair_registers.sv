@@ -1,6 +1,6 @@
 // Repair words in use by the collars, from the fuses or from the analyzer
 module repair_registers #(
-  parameter int NUM_BANKS = 12
+  parameter int NUM_BANKS = 14
 ) (
   input  logic clk,
   input  logic rst_n,
