@@ -1,0 +1,85 @@
+# Commands of each stage: gatesyn for synthesis, laypnr for the layout and
+# eqcheck for equivalence. The root Makefile includes this file.
+
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+NETLIST := $(SYNTH_DIR)/sram_subsystem.v
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := constraints/sram_subsystem.sdc constraints/func.sdc constraints/standby.sdc \
+	constraints/shift.sdc /opt/signoff/sdc.tcl
+FLOW_LIBRARY := flow/setup.tcl flow/config.tcl $(wildcard flow/lib/*.tcl)
+
+# Threads of gatesyn and laypnr
+NUM_CORES ?= 4
+export NUM_CORES
+
+# Synthesis, from a copy of the RTL that the equivalence check later reads
+# too, so that both see the same sources while the RTL is being edited
+$(SYNTH_DIR)/synth.inputs: design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl FORCE
+	@$(write_stamp)
+
+$(NETLIST): $(SYNTH_DIR)/synth.inputs
+	rm -rf $(SYNTH_DIR)/src
+	mkdir -p $(SYNTH_DIR)/src
+	cp --parents $(RTL_FILES) $(SYNTH_DIR)/src
+	printf '%s\n' $(addprefix $(SYNTH_DIR)/src/,$(RTL_FILES)) > $(SYNTH_DIR)/rtl.f
+	gatesyn tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Floorplan, pins, scan flops and power grid
+$(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(SDC_FILES) $(FLOW_LIBRARY) flow/floorplan.tcl \
+		flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl FORCE
+	@$(write_stamp)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
+	laypnr -exit flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
+
+$(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.odb ;
+
+# Global placement, scan chains and legalization
+$(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/floorplan.odb $(SDC_FILES) $(FLOW_LIBRARY) \
+		flow/global_place.tcl flow/scan_stitch.tcl FORCE
+	@$(write_stamp)
+
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.inputs
+	laypnr -exit flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/global_place.log
+
+$(FLOW_DIR)/global_place.def $(FLOW_DIR)/global_place.v: $(FLOW_DIR)/global_place.odb ;
+
+# Constraints that match nothing, unconstrained endpoints, macros and supplies
+# of the global placement, in each mode
+$(FLOW_DIR)/global_place.check.inputs: $(FLOW_DIR)/global_place.odb $(SDC_FILES) $(FLOW_LIBRARY) \
+		flow/check.tcl FORCE
+	@$(write_stamp)
+
+$(FLOW_DIR)/global_place.check: $(FLOW_DIR)/global_place.check.inputs
+	for mode in func standby shift; do \
+		STAGE=global_place MODE=$$mode laypnr -exit flow/check.tcl || exit 1; \
+	done 2>&1 | tee $@
+
+# Placement, port buffers and repair
+$(FLOW_DIR)/place.inputs: $(FLOW_DIR)/global_place.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/place.tcl FORCE
+	@$(write_stamp)
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
+	laypnr -exit flow/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log
+
+$(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb ;
+
+# Timing of a stage at the slow corner in the functional mode
+$(FLOW_DIR)/%.timing.inputs: $(FLOW_DIR)/%.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/report.tcl FORCE
+	@$(write_stamp)
+
+$(FLOW_DIR)/%.timing.rpt: $(FLOW_DIR)/%.timing.inputs
+	STAGE=$* laypnr -exit flow/report.tcl 2>&1 | tee $@
+
+# Equivalence of the global placement's netlist with the RTL, against the
+# reference and stages of synthesis
+$(FLOW_DIR)/eqcheck.inputs: $(FLOW_DIR)/global_place.v $(NETLIST) tools/eqcheck.sh tools/eqcheck.yaml FORCE
+	@$(write_stamp)
+
+EQUIVALENCE_LOG := $(FLOW_DIR)/eqcheck.log
+
+$(EQUIVALENCE_LOG): $(FLOW_DIR)/eqcheck.inputs
+	tools/eqcheck.sh $(FLOW_DIR)/global_place.v $(FLOW_DIR)/eqcheck $(NUM_CORES) 2>&1 | tee $@
+
+.PRECIOUS: $(FLOW_DIR)/%.timing.inputs
