@@ -6,7 +6,10 @@ if {![info exists mode] || $mode ni {func standby shift}} {
 }
 
 # The layout flow sets TEST_INPUTS_FREE, so that scan_en gets a buffer tree and
-# shift paths get hold repair. Sign-off holds both inputs by mode.
+# shift paths get hold repair. Sign-off holds scan_en by mode. test_mode is
+# held in every run, since it stands still through each mode, and a free
+# test_mode would time its path through the clamps to scan_out at the
+# functional period.
 set test_inputs_free [expr {[info exists ::env(TEST_INPUTS_FREE)] && $::env(TEST_INPUTS_FREE)}]
 
 # Clocks
@@ -35,19 +38,21 @@ set_load 0.01 [all_outputs]
 set_max_capacitance 0.064 [get_pins */A_DOUT*]
 
 # Test inputs
-if {!$test_inputs_free} {
-    if {$mode eq "shift"} {
+if {$mode eq "shift"} {
+    if {!$test_inputs_free} {
         # Shift mode: every flop takes its scan input
         set_case_analysis 1 [get_ports scan_en]
-        # Shift mode: test_mode opens the clamps and bypasses the derived
-        # resets for the whole scan test
-        set_case_analysis 1 [get_ports test_mode]
-    } else {
+    }
+    # Shift mode: test_mode opens the clamps and bypasses the derived
+    # resets for the whole scan test
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    if {!$test_inputs_free} {
         # Functional modes: scan shift is off
         set_case_analysis 0 [get_ports scan_en]
-        # Functional modes: test_mode is tied low outside scan test
-        set_case_analysis 0 [get_ports test_mode]
     }
+    # Functional modes: test_mode is tied low outside scan test
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # Standby

@@ -1,0 +1,77 @@
+# sram_subsystem: synthesis and layout
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+all: place
+
+# Content stamps. A stage depends on a stamp that holds the sha256 of its
+# inputs, and the stamp is rewritten only when that changes, so a stage is
+# redone for new content and never for a new date alone.
+write_stamp = mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+include tools/flow.mk
+
+synth: $(NETLIST)
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+
+global-place: $(FLOW_DIR)/global_place.odb
+
+place: $(FLOW_DIR)/place.odb
+
+# Slow-corner timing in the functional mode at placement
+timing: $(FLOW_DIR)/place.timing.rpt
+
+# Starting utilization, and row utilization by region at placement
+utilization: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/place.odb
+	python3 scripts/region_utilization.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def
+
+# Early sign-off of the constraints on the global placement
+$(FLOW_DIR)/signoff_early.inputs: $(FLOW_DIR)/global_place.def signoff/sram_subsystem.toml \
+		signoff/sram_subsystem.limits.toml design.json $(RTL_FILES) $(SDC_FILES) FORCE
+	@$(write_stamp)
+
+$(FLOW_DIR)/signoff_early.log: $(FLOW_DIR)/signoff_early.inputs
+	signoff run signoff/sram_subsystem.toml --early $(FLOW_DIR)/global_place.def \
+		--out $(FLOW_DIR)/signoff_early -j $(NUM_CORES) 2>&1 | tee $@
+
+# Flow of continuous integration: synthesis to global placement, its checks,
+# equivalence of its netlist with the RTL, and early sign-off
+ci-flow: $(FLOW_DIR)/global_place.check $(EQUIVALENCE_LOG) $(FLOW_DIR)/signoff_early.log
+
+# Floorplan and scan rules on the global placement
+check-floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/global_place.odb
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/global_place.def
+
+# The floorplan check must fail on each doctored copy of the placement, with
+# the miss that the case names
+SELFTEST_CASES := mirrored_macro cell_in_keep_out
+check-floorplan-selftest: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/global_place.odb
+	@mkdir -p $(FLOW_DIR)/selftest
+	@for case in $(SELFTEST_CASES); do \
+		bad=$(FLOW_DIR)/selftest/$$case; \
+		expected=$$(python3 tests/cases/check_floorplan_bad_def.py $$case $(FLOW_DIR)/global_place.def $$bad.def) || exit 1; \
+		python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $$bad.def > $$bad.log 2>&1; \
+		status=$$?; \
+		if [ $$status -ne 1 ] || ! grep -qF -- "$$expected" $$bad.log; then \
+			echo "selftest: $$case was not caught (exit $$status)"; exit 1; \
+		fi; \
+		echo "selftest: $$case caught: $$(grep -F -- "$$expected" $$bad.log)"; \
+	done
+
+# Continuous integration. Every step runs, and any failure fails the whole.
+ci:
+	@status=0; \
+	signoff run signoff/sram_subsystem.toml --only lock,design,bench --out build/signoff-ci -j 8 || status=1; \
+	$(MAKE) ci-flow NUM_CORES=8 || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-floorplan-selftest || status=1; \
+	exit $$status
+
+.PHONY: all synth floorplan global-place place timing utilization ci-flow check-floorplan \
+	check-floorplan-selftest ci FORCE

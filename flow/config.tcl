@@ -1,0 +1,18 @@
+# Layout settings by stage
+
+# Floorplan
+set starting_utilization 0.52
+set macro_halo 10.0
+set street_width 120.0
+set well_gap 4.8
+set clamp_strip_width 10.08
+
+# Grid: TopMetal1 straps of each net repeat every strap_pitch
+set strap_pitch 60.0
+
+# Placement
+set placement_density 0.65
+
+# Routing: signals stay on Metal2 to Metal5, since Metal5 and TopMetal1 carry
+# the grid and TopMetal2 belongs to the chip
+set signal_layers Metal2-Metal5

@@ -1,0 +1,119 @@
+# Switched region: group membership and supply of its cells
+
+# Each cell that the netlist brought is in the switched group, in the clamp
+# strip or marked always_on. A cell that a later step adds is switched if a
+# switched cell drives it or if it drives switched cells alone, and always-on
+# otherwise; cells at the ports stay always-on. A new cell that takes a
+# switched signal anywhere but into a clamp would be a crossing without one.
+proc domain_of {inst switched} {
+    set group [$inst getGroup]
+    if {$group eq $switched} {
+        return switched
+    }
+    if {$group ne "NULL" && [$group getName] eq "CLAMPS"} {
+        return clamp
+    }
+    if {[odb::dbBoolProperty_find $inst always_on] ne "NULL"} {
+        return always_on
+    }
+    if {[[$inst getMaster] isBlock]} {
+        return [expr {[string match u_switched.* [$inst getName]] ? "switched" : "always_on"}]
+    }
+    return new
+}
+
+proc place_new_cells {} {
+    set block [ord::get_db_block]
+    set switched [$block findGroup PD_SW]
+    set counts [dict create switched 0 always_on 0 unclamped 0]
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {[domain_of $inst $switched] ne "new"} continue
+            set sources {}
+            set sinks {}
+            set at_port 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {[llength [$net getBTerms]]} {
+                    set at_port 1
+                }
+                if {[$iterm isInputSignal]} {
+                    set driver [$net getFirstOutput]
+                    if {$driver ne "NULL"} {
+                        lappend sources [domain_of [$driver getInst] $switched]
+                    }
+                } elseif {[$iterm isOutputSignal]} {
+                    foreach load [$net getITerms] {
+                        if {$load ne $iterm} {
+                            lappend sinks [domain_of [$load getInst] $switched]
+                        }
+                    }
+                }
+            }
+            if {"switched" in $sources && !$at_port} {
+                set domain switched
+                if {"always_on" in $sinks} {
+                    dict incr counts unclamped
+                }
+            } elseif {[llength $sinks] && [lsort -unique $sinks] eq "switched" && !$at_port} {
+                set domain switched
+            } elseif {"new" in $sources || "new" in $sinks} {
+                continue
+            } else {
+                set domain always_on
+            }
+            if {$domain eq "switched"} {
+                $switched addInst $inst
+            } else {
+                odb::dbBoolProperty_create $inst always_on 1
+            }
+            dict incr counts $domain
+            set found 1
+        }
+    }
+
+    # Cells left between new cells only
+    foreach inst [$block getInsts] {
+        if {[domain_of $inst $switched] eq "new"} {
+            odb::dbBoolProperty_create $inst always_on 1
+            dict incr counts always_on
+        }
+    }
+    return $counts
+}
+
+# global_connect puts every cell on VDD. Cells of the switched group and the
+# switched macros are moved to VDD_SW afterwards, pin by pin, because a rule
+# with -region leaves them on the first rule's net without a message. Supply
+# pins of dont_touch cells can only be joined while the mark is off.
+proc connect_supplies {} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+    }
+    global_connect
+    set switched [$block findNet VDD_SW]
+    set moved 0
+    foreach inst [$block getInsts] {
+        set group [$inst getGroup]
+        set in_group [expr {$group ne "NULL" && [$group getName] eq "PD_SW"}]
+        set macro [expr {[[$inst getMaster] isBlock] && [string match u_switched.* [$inst getName]]}]
+        if {!$in_group && !$macro} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "POWER"} continue
+            $iterm connect $switched
+            incr moved
+        }
+    }
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+    return $moved
+}

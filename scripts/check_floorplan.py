@@ -1,0 +1,411 @@
+#!/usr/bin/env python3
+"""Holds a placed sram_subsystem and the flow's settings to the floorplan and scan rules.
+
+Usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF
+"""
+
+import glob
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import region_utilization  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+STARTING_UTILIZATION = 52.0
+ROW_UTILIZATION_LIMIT = 65.0
+LEAST_STREET = 100.0
+TOP_SIGNAL_LAYER = "Metal5"
+NORTH = ("cpu_h", "dma_h", "reg_h", "reg_irq", "hresetn")
+WEST = ("tck", "tms", "tdi", "trstn", "tdo", "tdo_en", "fuse_", "iso_en", "pwr_good_sw", "sw_idle",
+        "test_mode", "scan_en", "scan_in", "scan_out")
+CHAINS = {0: ("always-on", "hclk"), 1: ("always-on", "hclk"), 2: ("always-on", "hclk"),
+          3: ("always-on", "hclk"), 4: ("switched", "hclk"), 5: ("switched", "hclk"),
+          6: ("switched", "hclk"), 7: ("always-on", "tck")}
+PASSING = re.compile(r"sg13g2_(buf|inv|dlygate)")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
+
+misses = []
+
+
+def miss(text):
+    misses.append(text)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# Library views
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"size": (0.0, 0.0), "pins": {}, "block": False}
+                elif name is None:
+                    continue
+                elif words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[:2] == ["CLASS", "BLOCK"]:
+                    masters[name]["block"] = True
+                elif words[0] == "PIN":
+                    pin = words[1]
+                    masters[name]["pins"][pin] = {"direction": "INPUT", "use": "SIGNAL", "y": []}
+                elif pin and words[0] == "DIRECTION":
+                    masters[name]["pins"][pin]["direction"] = words[1]
+                elif pin and words[0] == "USE":
+                    masters[name]["pins"][pin]["use"] = words[1]
+                elif pin and words[0] == "RECT":
+                    masters[name]["pins"][pin]["y"] += [float(words[2]), float(words[4])]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return masters
+
+
+# Design
+
+def section(text, name):
+    match = re.search(r"^%s\b.*?;(.*?)^END %s" % (name, name), text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def read_design(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    components = {}
+    for entry in section(text, "COMPONENTS").split(";"):
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", entry)
+        components[words[1]] = {
+            "master": words[2],
+            "at": (int(place.group(1)) / units, int(place.group(2)) / units) if place else None,
+            "orient": place.group(3) if place else None,
+            "halo": tuple(int(value) / units for value in halo.groups()) if halo else None,
+        }
+    pins = {}
+    for entry in section(text, "PINS").split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-" or "SPECIAL" in words:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        layers = re.findall(r"\+ LAYER (\S+)", entry)
+        direction = re.search(r"\+ DIRECTION (\S+)", entry)
+        pins[words[1]] = {
+            "at": (int(place.group(1)) / units, int(place.group(2)) / units) if place else None,
+            "layers": layers,
+            "direction": direction.group(1) if direction else "INPUT",
+        }
+    nets = {}
+    wired = {}
+    for entry in section(text, "NETS").split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        nets[words[1]] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+        wired[words[1]] = set(re.findall(r"(?:ROUTED|NEW) (\S+)", entry))
+    groups = {}
+    for entry in section(text, "GROUPS").split(";"):
+        words = entry.split()
+        if len(words) >= 2 and words[0] == "-":
+            groups[words[1]] = set(entry.split("+")[0].split()[2:])
+    regions = {}
+    for match in re.finditer(r"- (\S+)\s+\(\s*(-?\d+) (-?\d+)\s*\)\s*\(\s*(-?\d+) (-?\d+)\s*\)",
+                             section(text, "REGIONS")):
+        regions[match.group(1)] = tuple(int(value) / units for value in match.groups()[1:])
+    return {"die": die, "components": components, "pins": pins, "nets": nets, "wired": wired,
+            "groups": groups, "regions": regions}
+
+
+def box(design, masters, name):
+    component = design["components"][name]
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["at"]
+    return (x, y, x + width, y + height)
+
+
+def overlap(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+# Checks
+
+def check_utilization(floorplan, placed, sizes, blocks):
+    start = region_utilization.measure(floorplan, sizes, blocks)
+    if abs(start["utilization"] - STARTING_UTILIZATION) > 1.0:
+        miss("starting utilization is %.1f%%, not %.0f%% within a point"
+             % (start["utilization"], STARTING_UTILIZATION))
+    figures = region_utilization.measure(placed, sizes, blocks)
+    if figures["unplaced"]:
+        miss("%d standard cells are not placed" % figures["unplaced"])
+    shares = {}
+    for region in ("always-on, all", "switched"):
+        rows = figures["row_area"][region]
+        shares[region] = 100.0 * figures["cell_area"][region] / rows if rows else 0.0
+        if shares[region] > ROW_UTILIZATION_LIMIT:
+            miss("%s rows are %.1f%% full, over %.0f%%" % (region, shares[region], ROW_UTILIZATION_LIMIT))
+    print("utilization: starting %.1f%%, rows always-on %.1f%%, switched %.1f%%"
+          % (start["utilization"], shares["always-on, all"], shares["switched"]))
+
+
+def check_macros(design, masters):
+    macros = [name for name, component in design["components"].items()
+              if masters[component["master"]]["block"]]
+    boxes = {name: box(design, masters, name) for name in macros}
+    for name in macros:
+        halo = design["components"][name]["halo"]
+        if not halo or min(halo) <= 0:
+            miss("%s has no keep-out on every side" % plain(name))
+            continue
+        x0, y0, x1, y1 = boxes[name]
+        keep_out = (x0 - halo[0], y0 - halo[1], x1 + halo[2], y1 + halo[3])
+        for other, component in design["components"].items():
+            if other in boxes or component["at"] is None:
+                continue
+            if overlap(box(design, masters, other), keep_out):
+                miss("%s stands in the keep-out of %s" % (plain(other), plain(name)))
+
+    # Signal pins lie on one edge of the master, which the orientation turns
+    # towards the street
+    for name in macros:
+        component = design["components"][name]
+        master = masters[component["master"]]
+        heights = [y for pin in master["pins"].values() if pin["use"] == "SIGNAL" for y in pin["y"]]
+        low_edge = max(heights) < master["size"][1] / 2
+        if component["orient"] not in ("N", "FS"):
+            miss("%s is placed %s, not R0 or MX" % (plain(name), component["orient"]))
+            continue
+        facing = "down" if (component["orient"] == "N") == low_edge else "up"
+        x0, y0, x1, y1 = boxes[name]
+        column = [other for other in macros if other != name
+                  and boxes[other][0] < x1 and x0 < boxes[other][2]]
+        if facing == "down":
+            across = [other for other in column if boxes[other][3] <= y0]
+            street = y0 - max([boxes[other][3] for other in across], default=design["die"][1])
+            partner = max(across, key=lambda other: boxes[other][3], default=None)
+        else:
+            across = [other for other in column if boxes[other][1] >= y1]
+            street = min([boxes[other][1] for other in across], default=design["die"][3]) - y1
+            partner = min(across, key=lambda other: boxes[other][1], default=None)
+        if street < LEAST_STREET:
+            miss("%s faces %s onto %.1f um, not a street" % (plain(name), facing, street))
+        elif partner and design["components"][partner]["orient"] == component["orient"]:
+            miss("%s and %s face the same way across their street" % (plain(name), plain(partner)))
+    print("macros: %d, each with a keep-out and facing a street" % len(macros))
+
+
+def check_pins(design):
+    die = design["die"]
+    boundary = design["regions"]["PD_SW"][0]
+    for name, pin in design["pins"].items():
+        if pin["at"] is None:
+            miss("pin %s is not placed" % name)
+            continue
+        x, y = pin["at"]
+        for layer in pin["layers"]:
+            if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(TOP_SIGNAL_LAYER):
+                miss("pin %s is on %s" % (name, layer))
+        if name == "hclk":
+            if abs(y - die[3]) > 1.0 or abs(x - boundary) > 5.0:
+                miss("hclk is at (%.1f, %.1f), not on the north edge at the boundary" % (x, y))
+        elif name.startswith(NORTH):
+            if abs(y - die[3]) > 1.0 or x >= boundary:
+                miss("pin %s is at (%.1f, %.1f), not on the north edge over the always-on region"
+                     % (name, x, y))
+        elif name.startswith(WEST):
+            if abs(x - die[0]) > 1.0 or y < (die[1] + die[3]) / 2:
+                miss("pin %s is at (%.1f, %.1f), not on the upper west edge" % (name, x, y))
+        else:
+            miss("pin %s has no edge in the plan" % name)
+    print("pins: %d on their edges" % len(design["pins"]))
+
+
+def check_chains(design, masters):
+    components = design["components"]
+    switched = design["groups"].get("PD_SW", set())
+    clamps = design["groups"].get("CLAMPS", set())
+    loads = {}
+    driver = {}
+    for net, terminals in design["nets"].items():
+        for owner, pin in terminals:
+            if owner == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    driver[net] = ("PIN", pin)
+                continue
+            direction = masters[components[owner]["master"]]["pins"].get(pin, {}).get("direction")
+            if direction == "OUTPUT":
+                driver[net] = (owner, pin)
+            else:
+                loads.setdefault(net, []).append((owner, pin))
+    net_of = {}
+    for net, terminals in design["nets"].items():
+        for owner, pin in terminals:
+            net_of[(owner, pin)] = net
+
+    def clock_of(flop):
+        net = net_of.get((flop, "CLK"))
+        for _ in range(100):
+            if net is None or net not in driver:
+                return None
+            owner, pin = driver[net]
+            if owner == "PIN":
+                return pin
+            master = components[owner]["master"]
+            if PASSING.match(master):
+                net = net_of.get((owner, "A"))
+            elif CLOCK_GATE.match(master):
+                net = net_of.get((owner, "CLK"))
+            else:
+                return None
+        return None
+
+    flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
+
+    # Repair may hang a flop's SCD deep in the buffer tree of the Q net
+    def scan_successors(net):
+        found = []
+        front = [net]
+        for _ in range(16):
+            ahead = []
+            for here in front:
+                for owner, pin in loads.get(here, []):
+                    if owner in flops and pin == "SCD":
+                        found.append(owner)
+                    elif pin == "A" and PASSING.match(components[owner]["master"]):
+                        ahead.append(net_of.get((owner, "X"), net_of.get((owner, "Y"))))
+            front = [here for here in ahead if here]
+        return found
+
+    def last_flop(number):
+        net = next((net for net, terms in design["nets"].items() if ("PIN", "scan_out[%d]" % number) in terms), None)
+        through_clamp = False
+        for _ in range(20):
+            if net not in driver or driver[net][0] == "PIN":
+                return None, through_clamp
+            owner = driver[net][0]
+            if owner in flops:
+                return owner, through_clamp
+            if owner in clamps and not through_clamp:
+                through_clamp = True
+            elif not PASSING.match(components[owner]["master"]):
+                return None, through_clamp
+            net = net_of.get((owner, "A"))
+        return None, through_clamp
+
+    seen = set()
+    lengths = {}
+    for number, (domain, clock) in CHAINS.items():
+        net = next((net for net, terms in design["nets"].items() if ("PIN", "scan_in[%d]" % number) in terms), None)
+        chain = []
+        while net is not None:
+            successors = scan_successors(net)
+            if len(successors) > 1:
+                miss("chain %d splits after %d flops" % (number, len(chain)))
+            if len(successors) != 1 or successors[0] in seen:
+                break
+            chain.append(successors[0])
+            seen.add(successors[0])
+            net = net_of.get((successors[0], "Q"))
+        last, through_clamp = last_flop(number)
+        if not chain or last != chain[-1]:
+            miss("chain %d does not run from scan_in[%d] to scan_out[%d]" % (number, number, number))
+        if not chain:
+            continue
+        lengths[number] = len(chain)
+        for flop in chain:
+            found_domain = "switched" if flop in switched else "always-on"
+            found_clock = clock_of(flop)
+            if (found_domain, found_clock) != (domain, clock):
+                miss("chain %d holds %s, a %s flop on %s" % (number, plain(flop), found_domain, found_clock))
+                break
+        if re.search(r"\.meta\$", plain(chain[-1])):
+            miss("chain %d ends on %s, the first stage of a synchronizer" % (number, plain(chain[-1])))
+        if domain == "switched" and not through_clamp:
+            miss("chain %d leaves the switched region without a clamp" % number)
+    left = flops - seen
+    if left:
+        miss("%d scan flops are on no chain, such as %s" % (len(left), plain(sorted(left)[0])))
+    for group in ({0, 1, 2, 3}, {4, 5, 6}):
+        counts = [lengths.get(number, 0) for number in group]
+        if max(counts) - min(counts) > 1:
+            miss("chains %s are not balanced: %s flops" % (sorted(group), counts))
+    print("chains: %s flops" % ", ".join("%d" % lengths.get(number, 0) for number in CHAINS))
+
+
+def check_settings(design):
+    settings = {}
+    with open(os.path.join(ROOT, "flow", "config.tcl")) as config:
+        for line in config:
+            words = line.split()
+            if len(words) == 3 and words[0] == "set":
+                settings[words[1]] = words[2]
+    if abs(float(settings.get("starting_utilization", 0)) * 100 - STARTING_UTILIZATION) > 1e-6:
+        miss("flow/config.tcl starts at %s, not %.2f" % (settings.get("starting_utilization"),
+                                                        STARTING_UTILIZATION / 100))
+    ranges = [("flow/config.tcl", settings.get("signal_layers", ""))]
+    for path in sorted(glob.glob(os.path.join(ROOT, "flow", "**", "*.tcl"), recursive=True)):
+        with open(path) as script:
+            for number, line in enumerate(script, 1):
+                where = "%s:%d" % (os.path.relpath(path, ROOT), number)
+                if "set_routing_layers" in line:
+                    ranges += [(where, value) for value in re.findall(r"-(?:signal|clock)\s+(\S+)", line)]
+                if re.search(r"\bplace_pins?\b", line):
+                    for layer in re.findall(r"\b(TopMetal\d)\b", line):
+                        miss("%s puts pins on %s" % (where, layer))
+    for where, value in ranges:
+        top = value.split("-")[-1]
+        if top.startswith("$"):
+            if top != "$signal_layers":
+                miss("%s routes signals up to %s, which flow/config.tcl does not set" % (where, top))
+        elif top not in LAYERS or LAYERS.index(top) > LAYERS.index(TOP_SIGNAL_LAYER):
+            miss("%s routes signals up to %s" % (where, top or "no layer"))
+    for net, layers in design["wired"].items():
+        for layer in layers:
+            if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(TOP_SIGNAL_LAYER):
+                miss("net %s is routed on %s" % (plain(net), layer))
+                break
+    print("settings: starting utilization %s, signals on %s" % (settings.get("starting_utilization"),
+                                                               settings.get("signal_layers")))
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    floorplan, placed = sys.argv[1:]
+    masters = read_lef([os.path.join(PLATFORM, "sg13g2_stdcell.lef"),
+                        os.path.join(PLATFORM, "RM_IHPSG13_1P_256x48_c2_bm_bist.lef")])
+    sizes, blocks = region_utilization.read_sizes()
+    design = read_design(placed)
+    check_utilization(floorplan, placed, sizes, blocks)
+    check_macros(design, masters)
+    check_pins(design)
+    check_chains(design, masters)
+    check_settings(design)
+    for text in misses:
+        print("miss: " + text)
+    if misses:
+        sys.exit("check_floorplan: %d misses in %s" % (len(misses), placed))
+    print("check_floorplan: %s holds to the floorplan and scan rules" % placed)
+
+
+if __name__ == "__main__":
+    main()
