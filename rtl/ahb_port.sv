@@ -6,7 +6,7 @@
 // pipeline run on drain_rstn, so they finish their work while hresetn holds the
 // bus side in reset.
 module ahb_port #(
-  parameter int NUM_BANKS = 12,
+  parameter int NUM_BANKS = 14,
   parameter bit PORT_ID = 1'b0
 ) (
   input  logic                    clk,
@@ -62,6 +62,7 @@ module ahb_port #(
   output logic [7:0]              alloc_word,
   output logic                    buffer_release,
   output logic                    waiting,
+  output logic                    read_pending,
   input  logic                    other_buffer_valid,
   input  logic [3:0]              other_buffer_bank,
   input  logic [7:0]              other_buffer_word,
@@ -70,6 +71,7 @@ module ahb_port #(
   input  logic [7:0]              other_alloc_word,
   input  logic                    other_release,
   input  logic                    other_waiting,
+  input  logic                    other_read_pending,
 
   // error injection
   input  logic [31:0]             inj_data,
@@ -155,6 +157,7 @@ module ahb_port #(
   logic        judge_write;
   logic        judge_invalid;
   logic        judge_closed;
+  logic [11:0] judge_word;
 
   assign take = hsel & hready & htrans[1];
   assign new_invalid = (int'(haddr[13:10]) >= NUM_BANKS)
@@ -165,6 +168,7 @@ module ahb_port #(
   assign judge_write = hreadyout ? hwrite : addr_write;
   assign judge_invalid = hreadyout ? new_invalid : addr_invalid;
   assign judge_closed = hreadyout ? closed_map[haddr[13:10]] : closed_map[addr_bank];
+  assign judge_word = hreadyout ? haddr[13:2] : {addr_bank, addr_word};
 
   // Word matches
   logic own_hit;
@@ -180,8 +184,10 @@ module ahb_port #(
   assign buffer_switched = buffer_bank >= 4'd4;
 
   // Request selection
-  // The port's own read goes first unless the other port waits on this
-  // buffer, then the buffer's read-modify-write read or its retire. A byte or
+  // The port's own read goes first, then the buffer's read-modify-write read
+  // or its retire. A retire that the other port waits on is urgent in the
+  // arbiter, but the own read still goes first, so that a read of another bank
+  // keeps its 5 cycles. The retire then follows in the next cycle. A byte or
   // halfword write reads its old word already in its data phase, before the
   // buffer takes it. The DMA port must not do so while the CPU acknowledges a
   // write to the same word at that edge, because that write comes first.
@@ -207,7 +213,7 @@ module ahb_port #(
                          & ~(PORT_ID & other_writes_same) & ~(addr_switched & ~sw_open);
   assign rmw_candidate = buffer_usable & ~buffer_complete & ~buffer_read_sent;
   assign retire_candidate = buffer_usable & buffer_encoded;
-  assign choose_buffer = (rmw_candidate | retire_candidate) & (urgent | ~read_candidate);
+  assign choose_buffer = (rmw_candidate | retire_candidate) & ~read_candidate;
   assign choose_read = read_candidate & ~choose_buffer;
 
   always_comb begin
@@ -230,6 +236,7 @@ module ahb_port #(
   assign retire_granted = choose_buffer & retire_candidate & grant;
 
   assign waiting = (state == READ_REQUEST) & other_holds;
+  assign read_pending = state == READ_REQUEST;
 
   // Read pipeline tags
   logic kill_rmw;
@@ -381,6 +388,15 @@ module ahb_port #(
   // Writes acknowledged at one edge on one word retire CPU first.
   assign alloc_after_other = (other_holds & ~other_release) | (PORT_ID & other_writes_same);
 
+  // Write held behind the other port's read
+  // A write to a word that the other port has a read pending on waits until
+  // that read is issued. Otherwise a stream of writes to one word could keep
+  // the word in this buffer and starve the read. The other port's address
+  // register arrives as its alloc address.
+  logic write_held;
+
+  assign write_held = other_read_pending & (judge_word == {other_alloc_bank, other_alloc_word});
+
   // Front end
   always_comb begin
     state_next = state;
@@ -402,7 +418,7 @@ module ahb_port #(
           ready_next = 1'b1;
         end
         WRITE_WAIT: begin
-          if (buffer_free) begin
+          if (buffer_free && !write_held) begin
             state_next = WRITE_DATA;
             ready_next = 1'b1;
           end
@@ -437,7 +453,7 @@ module ahb_port #(
         state_next = ERROR_FIRST;
         ready_next = 1'b0;
         resp_next = 1'b1;
-      end else if (judge_write && buffer_free) begin
+      end else if (judge_write && buffer_free && !write_held) begin
         state_next = WRITE_DATA;
         ready_next = 1'b1;
         resp_next = 1'b0;

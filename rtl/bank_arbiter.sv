@@ -4,7 +4,7 @@
 // The arbiter also holds the transparent test's word lock from its first read
 // until the test leaves the word.
 module bank_arbiter #(
-  parameter int NUM_BANKS = 12
+  parameter int NUM_BANKS = 14
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -19,6 +19,7 @@ module bank_arbiter #(
   input  logic [7:0]           tt_addr,
   input  logic                 tt_urgent,
   input  logic                 tt_lock,
+  input  logic                 draining,
 
   // buffered writes, which hold off the test's first read
   input  logic                 cpu_buffer_valid,
@@ -41,6 +42,9 @@ module bank_arbiter #(
 );
 
   // Test request
+  // While hresetn drains the block, the test takes no new word. A word that
+  // it has already read finishes its inversion and restore well within the
+  // drain, before drain_rstn resets the engine.
   logic [1:0] held_bank;
   logic [7:0] held_word;
   logic       tt_same_word;
@@ -52,7 +56,7 @@ module bank_arbiter #(
   assign tt_first = tt_lock & ~tt_same_word;
   assign tt_covered = (cpu_buffer_valid & (cpu_buffer_bank == {2'b00, tt_bank}) & (cpu_buffer_word == tt_addr))
                     | (dma_buffer_valid & (dma_buffer_bank == {2'b00, tt_bank}) & (dma_buffer_word == tt_addr));
-  assign tt_allowed = tt_req & ~(tt_first & tt_covered);
+  assign tt_allowed = tt_req & ~(tt_first & (tt_covered | draining));
 
   // DMA fairness
   logic [1:0] dma_losses;

@@ -4,7 +4,7 @@
 // merged here. A start while a test runs is refused, and when both sides send
 // in one cycle the register port's command runs and the TAP's is refused.
 module control_registers #(
-  parameter int NUM_BANKS = 12
+  parameter int NUM_BANKS = 14
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -252,24 +252,20 @@ module control_registers #(
   end
 
   // Element store
+  // The store takes the free clock and a load enable rather than a clock gate.
+  // When hresetn is low from time zero, a gated flop sees neither a reset edge
+  // nor a clock edge in simulation and would keep its initial value instead of
+  // March C-.
   for (genvar n = 0; n < 8; n++) begin : g_element
     logic        write_element;
-    logic        element_clk;
     logic [11:0] element;
 
     assign write_element = write_en & (write_word == ELEMENT_WORD + 10'(n));
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write_element),
-      .test_enable (scan_en),
-      .gclk        (element_clk)
-    );
-
-    always_ff @(posedge element_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         element <= MARCH_C_MINUS[n];
-      end else begin
+      end else if (write_element) begin
         element <= write_data[11:0];
       end
     end

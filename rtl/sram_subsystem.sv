@@ -3,7 +3,7 @@
 // to 3 and all control are always on. Banks 4 and up sit below u_switched on
 // the switched supply, and every signal out of it passes an iso_clamp.
 module sram_subsystem #(
-  parameter int NUM_BANKS = 12
+  parameter int NUM_BANKS = 14
 ) (
   input  logic        hclk,
   input  logic        hresetn,
@@ -73,8 +73,12 @@ module sram_subsystem #(
   localparam int NUM_AON = 4;
   localparam int NUM_SW = NUM_BANKS - NUM_AON;
 
-  // Scan chains are stitched in the layout.
-  assign scan_out = '0;
+  // Scan chains are stitched in the layout. The switched chains leave
+  // through clamps like every other signal of that region.
+  logic [2:0] sw_scan_tail;
+  logic [2:0] clamped_scan_tail;
+
+  assign scan_out = {1'b0, clamped_scan_tail, 4'b0000};
 
   // Resets and power
   logic drain_rstn;
@@ -100,6 +104,21 @@ module sram_subsystem #(
   );
 
   assign clamp_enable = ~iso_en & (sw_open | test_mode);
+
+  // Drain window
+  // Like the drain counter, the chain is cleared while hresetn is high and
+  // fills with ones while it is low, so hresetn is never sampled as data.
+  logic drain_clear_n;
+  logic draining;
+
+  assign drain_clear_n = test_mode ? hresetn : ~hresetn;
+
+  sync_2ff u_drain_sync (
+    .clk   (hclk),
+    .rst_n (drain_clear_n),
+    .d     (1'b1),
+    .q     (draining)
+  );
 
   // Fuse load and repair state
   logic                    fuse_we;
@@ -275,6 +294,7 @@ module sram_subsystem #(
   logic [7:0]           cpu_alloc_word;
   logic                 cpu_release;
   logic                 cpu_waiting;
+  logic                 cpu_read_pending;
   logic                 dma_buffer_valid;
   logic [3:0]           dma_buffer_bank;
   logic [7:0]           dma_buffer_word;
@@ -283,6 +303,7 @@ module sram_subsystem #(
   logic [7:0]           dma_alloc_word;
   logic                 dma_release;
   logic                 dma_waiting;
+  logic                 dma_read_pending;
 
   bank_arbiter #(
     .NUM_BANKS (NUM_BANKS)
@@ -298,6 +319,7 @@ module sram_subsystem #(
     .tt_addr          (tt_addr),
     .tt_urgent        (tt_urgent),
     .tt_lock          (tt_lock),
+    .draining         (draining),
     .cpu_buffer_valid (cpu_buffer_valid),
     .cpu_buffer_bank  (cpu_buffer_bank),
     .cpu_buffer_word  (cpu_buffer_word),
@@ -409,15 +431,16 @@ module sram_subsystem #(
     .dma_data    (sw_dma_data),
     .dma_live    (sw_dma_live),
     .fail_row    (sw_fail_row),
-    .sw_alive    (sw_alive)
+    .sw_alive    (sw_alive),
+    .scan_tail   (sw_scan_tail)
   );
 
-  localparam int CROSSING = 39 + 1 + 39 + 1 + 41 + 1;
+  localparam int CROSSING = 39 + 1 + 39 + 1 + 41 + 1 + 3;
 
   logic [CROSSING-1:0] crossing;
   logic [CROSSING-1:0] clamped;
 
-  assign crossing = {sw_alive, sw_fail_row, sw_dma_live, sw_dma_data, sw_cpu_live, sw_cpu_data};
+  assign crossing = {sw_scan_tail, sw_alive, sw_fail_row, sw_dma_live, sw_dma_data, sw_cpu_live, sw_cpu_data};
 
   for (genvar i = 0; i < CROSSING; i++) begin : g_clamp
     iso_clamp u_clamp (
@@ -427,7 +450,7 @@ module sram_subsystem #(
     );
   end
 
-  assign {clamped_alive, clamped_fail_row, clamped_dma_live, clamped_dma_data, clamped_cpu_live, clamped_cpu_data} = clamped;
+  assign {clamped_scan_tail, clamped_alive, clamped_fail_row, clamped_dma_live, clamped_dma_data, clamped_cpu_live, clamped_cpu_data} = clamped;
 
   // Always-on banks
   logic                 aon_bist_active;
@@ -589,6 +612,7 @@ module sram_subsystem #(
     .alloc_word         (cpu_alloc_word),
     .buffer_release     (cpu_release),
     .waiting            (cpu_waiting),
+    .read_pending       (cpu_read_pending),
     .other_buffer_valid (dma_buffer_valid),
     .other_buffer_bank  (dma_buffer_bank),
     .other_buffer_word  (dma_buffer_word),
@@ -597,6 +621,7 @@ module sram_subsystem #(
     .other_alloc_word   (dma_alloc_word),
     .other_release      (dma_release),
     .other_waiting      (dma_waiting),
+    .other_read_pending (dma_read_pending),
     .inj_data           (inj_data),
     .inj_check          (inj_check),
     .inj_arm            (inj_arm_cpu),
@@ -656,6 +681,7 @@ module sram_subsystem #(
     .alloc_word         (dma_alloc_word),
     .buffer_release     (dma_release),
     .waiting            (dma_waiting),
+    .read_pending       (dma_read_pending),
     .other_buffer_valid (cpu_buffer_valid),
     .other_buffer_bank  (cpu_buffer_bank),
     .other_buffer_word  (cpu_buffer_word),
@@ -664,6 +690,7 @@ module sram_subsystem #(
     .other_alloc_word   (cpu_alloc_word),
     .other_release      (cpu_release),
     .other_waiting      (cpu_waiting),
+    .other_read_pending (cpu_read_pending),
     .inj_data           (inj_data),
     .inj_check          (inj_check),
     .inj_arm            (inj_arm_dma),

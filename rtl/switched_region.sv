@@ -3,7 +3,7 @@
 // clock gate. Only the return data, the live bits, the fail-map row and
 // sw_alive leave this level, and each of them passes a clamp outside it.
 module switched_region #(
-  parameter int NUM_BANKS = 12
+  parameter int NUM_BANKS = 14
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -42,11 +42,13 @@ module switched_region #(
   output logic [38:0]                   dma_data,
   output logic                          dma_live,
   output logic [40:0]                   fail_row,
-  output logic                          sw_alive
+  output logic                          sw_alive,
+  output logic [2:0]                    scan_tail
 );
 
   localparam int COUNT = NUM_BANKS - 4;
-  localparam int HALF = (COUNT + 1) / 2;
+  // The middle macro column takes whole face-to-face pairs, the east column the rest
+  localparam int HALF = 2 * ((COUNT + 3) / 4);
 
   // Domain clock
   logic gclk;
@@ -57,6 +59,9 @@ module switched_region #(
     .test_enable (scan_en),
     .gclk        (gclk)
   );
+
+  // Ends of the switched scan chains, which the layout stitches
+  assign scan_tail = '0;
 
   // Alive flag
   // A register rather than a tie, so that it also reads 0 while the domain
