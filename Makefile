@@ -75,3 +75,12 @@ ci:
 
 .PHONY: all synth floorplan global-place place timing utilization ci-flow check-floorplan \
 	check-floorplan-selftest ci FORCE
+
+# Layout picture for the README (generated; committed as doc/images/place.png)
+picture: $(FLOW_DIR)/place.def scripts/layout_picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=doc/images/place.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/layout_picture.tcl
+
+.PHONY: picture
+
+include tools/layout_back.mk
