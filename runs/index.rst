@@ -1,0 +1,60 @@
+Runs
+====
+
+One line a run of the flow. Slacks are at the slow corner in the functional
+mode; hold before the clock tree is with ideal clocks. Area is the standard-cell
+area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Synthesis, 12 banks
+     - ``77a2497``
+     - synthesis
+     - -0.92 (estimate)
+     - -10.95 (estimate)
+     - not timed
+     - not routed
+     - not routed
+     - 363,319
+     - Bank count from the first synthesis
+   * - Synthesis, 14 banks
+     - ``77a2497`` with 14 banks
+     - synthesis
+     - -0.86 (estimate)
+     - not read
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - Bank count from the first synthesis
+   * - Trial placement, 12 banks
+     - ``77a2497``
+     - placement
+     - +1.00
+     - 0
+     - -0.41
+     - 8% of the die (trial global route)
+     - not routed
+     - about 418,000
+     - Trial placement at twelve banks
+   * - Placement, 14 banks
+     - ``8cdc874``
+     - placement
+     - +1.08
+     - 0
+     - -0.40
+     - not routed
+     - not routed
+     - 513,078
+     - Placement at fourteen banks
