@@ -248,6 +248,12 @@ module sram_subsystem #(
   logic [NUM_BANKS-1:0]    repairable;
   logic [NUM_BANKS-1:0]    spare_failed;
   logic                    analyzer_busy;
+  logic                    march_running;
+
+  // The analyzer's busy rises one edge after march_done, so the done cycle
+  // itself counts as busy. Otherwise a start in that cycle would clear the
+  // fail maps while the analyzer reads them.
+  assign march_running = march_busy | march_done;
   logic                    analyzer_done;
 
   redundancy_analyzer #(
@@ -789,7 +795,7 @@ module sram_subsystem #(
     .fuse_parity           (fuse_parity),
     .fuse_words            (fuse_words),
     .fuse_error            (fuse_error),
-    .march_busy            (march_busy),
+    .march_busy            (march_running),
     .analyzer_busy         (analyzer_busy),
     .analyzer_done         (analyzer_done),
     .tbist_busy            (tbist_busy),
