@@ -2,8 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, once for rows R1 to R14 and again for S1 to S3, and a
-test marked planned has not run yet.
+requirements and the plan, once for rows R1 to R14 and again for S1 to S3. Rows B1
+to B3 are faults that the testbench found in the RTL. Every bench run named below
+passes on the RTL in the sign-off bench check, and a test marked planned has not
+run yet.
 
 .. list-table::
    :header-rows: 1
@@ -22,17 +24,19 @@ test marked planned has not run yet.
      - The test locks X from its first read, and that read is granted only when
        no buffered write or read-modify-write covers X.
      - Model ``bank_messages`` (planned). Bench run transparent, a CPU write to X
-       in each cycle of the sequence (planned)
+       in each cycle of the sequence
    * - R2
      - After the test inverts X, a port reading X waits on the lock but still
        wants the bank, while the test only takes cycles that no port wants.
        Neither moves and the bus hangs.
      - high
-     - The read-back and restore of an inverted word go ahead of both ports, and
-       a port held by a lock does not count as wanting the bank. The wait is
-       bounded at 6 cycles (Interface specification, Requests that meet).
+     - The inversion, read-back and restore go ahead of both ports, and a port
+       held by a lock does not count as wanting the bank. The inversion is urgent
+       too, because otherwise it could wait behind the other port's traffic while
+       the locked port waits. The test pauses 13 cycles after each word, so a
+       port waits at most 6 cycles (Interface specification, Requests that meet).
      - Models ``bank_messages`` and ``bank_pipeline``, deadlock (planned). Bench
-       run transparent, worst wait (planned)
+       run transparent, worst wait (slowest read of the tested bank 15 cycles)
    * - R3
      - Transparent steps pass the engine register and the broadcast pipe, so they
        are committed two cycles before the arbiter sees a port. Either the port
@@ -42,7 +46,7 @@ test marked planned has not run yet.
        and the engine moves on only when granted. The broadcast pipe serves the
        parallel March only.
      - Model ``bank_pipeline`` (planned). Bench run transparent with dense CPU
-       and DMA traffic to the same bank (planned)
+       and DMA traffic to the same bank
    * - R4
      - The CPU writes one byte of X and then reads X. The read waits for the
        read-modify-write lock and is sampled 10 cycles after its address phase,
@@ -50,8 +54,8 @@ test marked planned has not run yet.
      - high
      - A read of the word that the same port has locked takes the merged word into
        ``hrdata`` at E5, so it stays at 5 cycles.
-     - Bench run traffic, byte and halfword writes each followed by a read of the
-       word, ``FIGURE uncontended_read_cycles`` (planned)
+     - Bench run traffic (seeds 1 and 2), byte and halfword writes each followed
+       by a read of the word, ``FIGURE uncontended_read_cycles`` 5
    * - R5
      - DMA posts a full write of X that retires at E3, while a CPU byte write of X
        reads X at E2 and writes it back later. One of the two acknowledged writes
@@ -60,7 +64,7 @@ test marked planned has not run yet.
      - An access to a word in the other port's write buffer waits until that
        write retires, and the retire goes ahead of all other requesters.
      - Model ``bank_messages`` (planned). Bench run traffic, both ports writing
-       one word back to back in both orders (planned)
+       one word back to back in both orders
    * - R6
      - A byte write over a word with a double-bit error re-encodes it. Later reads
        return wrong data with a zero syndrome, and the posted OKAY cannot report
@@ -69,7 +73,7 @@ test marked planned has not run yet.
      - The merged word is written back with check bits that keep it
        uncorrectable, the address is logged and ``reg_irq`` raised.
      - Bench run ecc, a double error, a byte write, then a read that must get
-       ERROR and a log entry (planned)
+       ERROR and a log entry
    * - R7
      - A clamped return is all zero, which is a valid codeword. A read in flight
        when ``iso_en`` rises returns 0 with OKAY, and a clamped fail flag reads as
@@ -79,7 +83,8 @@ test marked planned has not run yet.
        return path, untested banks reported as not tested, and standby entry by
        the close bit and ``sw_idle`` handshake.
      - Bench run standby, ``iso_en`` rising in each cycle C0 to C5 of a read and
-       with a write buffered (planned). Four-state isolation simulation (planned)
+       with a write buffered, and a March in standby. Four-state isolation
+       simulation (planned)
    * - R8
      - ``iso_en`` falls before ``pwr_good_sw`` rises, or while the switched reset
        is held. The clamps open onto unpowered or reset logic, and unknown or zero
@@ -89,16 +94,18 @@ test marked planned has not run yet.
        ``test_mode``) set. ``sw_open`` is set after power good, isolation off and
        the switched reset release.
      - Four-state isolation simulation in both exit orders (planned). Bench run
-       standby, exit (planned)
+       standby, exit in both orders
    * - R9
      - ``hresetn`` alone clears the ``hclk`` side of the TAP handshake while the
        ``tck`` side holds its toggle, so the March runs again after reset.
        ``trstn`` alone makes up a command from reset values.
      - high
-     - Each side of the handshake is reset by both resets, each synchronized into
-       its own clock. A command in flight at a reset is dropped and reported.
-     - Bench run resets, each reset alone after an odd number of TAP commands and
-       in each cycle of a crossing, with no March started (planned)
+     - Only ``hresetn`` clears the two toggles, on both sides at once, so the
+       sides never disagree. ``trstn`` leaves them alone, and the ``hclk`` side
+       drops and reports every command that arrives while the synchronized
+       ``trstn`` is low or in the 3 cycles after. No command is replayed.
+     - Bench runs resets and tap, each reset alone after an odd number of TAP
+       commands and in each cycle of a crossing, with no command run twice
    * - R10
      - With no fuse bank, or ``hresetn`` during the load, the loader waits forever
        with ``hreadyout`` low, or takes word 5 as bank 0 with good parity and
@@ -108,25 +115,28 @@ test marked planned has not run yet.
        with a header (signature and count), each word has a bounded wait, and a
        failed load gives no repair for the rest, a status bit and ``reg_irq``.
      - Bench run fuse, ``fuse_valid`` held low, ``hresetn`` at each word, bad
-       parity, stalls (planned)
+       header, bad parity, stalls
    * - R11
      - ``hresetn`` released through an internal synchronizer. A transfer taken
        one or two edges after release gets OKAY but is never done.
      - high
      - The chip releases ``hresetn`` in step with ``hclk``, it is timed (input
        delay, recovery, removal), and the ports leave reset on the masters' edge.
-     - Bench run resets, an access on each port in the first cycle after reset
-       (planned). Recovery and removal in the sign-off timing (planned)
+     - Bench run resets, an access on each port in the first cycle after reset.
+       Recovery and removal in the sign-off timing of the routed design (planned)
    * - R12
      - The always-on third holds four macros and about 290,000 um2 of logic, which
        is 69.5% counting macros and about 76% after the clock tree. A bank count
        of 10 makes it worse.
      - high
      - None to the boundary or the 52%, which the specification fixes. Row
-       utilization is measured per region (59% at placement, about 68% after
-       repair, in the plan's floorplan). Above 65% at placement, always-on logic is
-       cut first, then the die grows and the lower utilization is listed as open.
-     - Region utilization script at each placement, in CI (planned)
+       utilization is measured per region. Above 65% at placement, always-on logic
+       is cut first, then the die grows and the lower utilization is listed as
+       open. At 14 banks the core is 17% larger than at 12, while most of
+       the added logic is switched.
+     - Region utilization script at placement: 68.0% at 12 banks (run record
+       Trial placement at twelve banks), 57.2% at 14 banks (run record Placement
+       at fourteen banks), so closed at 14 banks. Floorplan check in CI
    * - R13
      - Address, operation and data travel together through the broadcast pipe,
        but the compare runs two cycles later. At each element boundary the
@@ -134,8 +144,8 @@ test marked planned has not run yet.
      - high
      - The engine sends expected data and the compare enable two cycles behind
        their operation, on a bus of their own.
-     - Bench run workload, a March of all banks with no fail (planned). Bench run
-       repair, only the injected columns fail (planned)
+     - Bench run workload, a March of all banks with no fail. Bench run repair,
+       only the injected columns fail
    * - R14
      - The farthest switched sink is about 2.4 mm from the clock pin, and a stock
        tree reaches about 3.15 to 3.3 ns, over the 3.0 ns limit.
@@ -144,7 +154,7 @@ test marked planned has not run yet.
        double-width rule, the switched clock gate at the centroid of its sinks,
        and a stage budget of about 2.2 ns.
      - Insertion delay script at the slow corner after each clock tree run
-       (planned)
+       (planned, no clock tree yet)
    * - S1
      - Nothing keeps the data ports off the banks during a parallel March. A DMA
        write is acknowledged and then overwritten, or March data is returned with
@@ -153,17 +163,18 @@ test marked planned has not run yet.
      - Before a March the engine closes all banks to the data ports with the
        standby drain, and transfers answer ERROR until the March ends (Interface
        specification, Parallel March).
-     - Bench run march_close (planned)
+     - Bench run march_close
    * - S2
      - An early ``iso_en`` or a drop of ``pwr_good_sw`` tears a word in C3,
        because the clamps close at different times. Three cleared bits with the
        live bit still 1 can decode as a single error and return wrong data with
        OKAY.
      - high
-     - A constant ``sw_alive`` from inside the switched region passes a separate
-       clamp and is sampled at E3 and E4. A switched read answers OKAY, or feeds a
-       read-modify-write, only if both samples are 1.
-     - Bench run standby, ``iso_en`` in each cycle of a read (planned). The
+     - ``sw_alive``, a register inside the switched region that reads 1 only out
+       of reset, passes a separate clamp and is sampled at E3 and E4. A switched
+       read answers OKAY, or feeds a read-modify-write, only if both samples
+       are 1.
+     - Bench run standby, ``iso_en`` in each cycle of a read. The
        zero-delay simulation closes all clamps together, so the bench shows the
        rule but not the skew, and static timing does not check this asynchronous
        path.
@@ -175,4 +186,31 @@ test marked planned has not run yet.
        read-modify-writes and the transparent restore finish, and the logic behind
        the ports resets 12 cycles later (drain reset). The minimum ``hresetn`` is
        16 cycles.
-     - Bench run resets (planned)
+     - Bench run resets
+   * - B1
+     - ``hresetn`` while the transparent test runs. During the 12-cycle drain the
+       test reads a new word and inverts it, and the drain reset comes before the
+       restore, so the word stays inverted after the reset.
+     - high
+     - No new test word starts while ``hresetn`` drains the block. A word that has
+       been read finishes its inversion and restore well within the drain.
+     - Bench run resets, ``hresetn`` at many points of a TAP command that starts
+       the transparent test, then a read-back of every word
+   * - B2
+     - One port writes a word in a stream while the other port reads it. Each new
+       write enters the buffer as the last one retires, so the word is never free
+       of the writer's buffer and the read waits without end.
+     - high
+     - A write to a word on which the other port has a read waiting is held in
+       wait states until that read has been issued to the bank.
+     - Bench runs traffic and transparent, hot words written in bursts by one port
+       and read by the other, with the bounds on every wait
+   * - B3
+     - A port's buffered write becomes urgent because the other port waits for
+       it, and it takes the port's only request slot from the port's own read of
+       another bank. That read takes 6 cycles without contention.
+     - medium
+     - A port's own read goes ahead of its buffer. The urgent retire follows one
+       cycle later.
+     - Bench run traffic, the owner's read of another bank while the other port
+       waits on its write, which must take 5 cycles

@@ -2,8 +2,11 @@ Integration notes
 =================
 
 The SRAM subsystem is delivered as one flat hard block, with its supply taps,
-clock tree and constraints. The chip must drive its power control, resets and fuse
-link in the orders below. Ports and registers are given in the Interface specification.
+clock tree and constraints. It holds 14 banks, 14 KB in all. Each data port
+decodes a 16 KB window, of which bytes ``0x0000`` to ``0x37FF`` are populated and
+the rest answers ERROR. Banks 0 to 3 are always on, and banks 4 to 13 lie on
+``VDD_SW``. The chip must drive its power control, resets and fuse link in the
+orders below. Ports and registers are given in the Interface specification.
 
 Standby
 -------
@@ -20,17 +23,21 @@ Exit:
 1. The power controller turns ``VDD_SW`` on and raises ``pwr_good_sw`` once the
    supply is in range.
 2. It drops ``iso_en``.
-3. Software waits for ``STATUS.sw_open``, which follows about 5 ``hclk`` cycles
-   after both inputs are seen.
+3. Software waits for ``STATUS.sw_open``, which rises at the seventh ``hclk``
+   edge after the later of the two inputs (the eighth if a synchronizer resolves
+   late).
 4. Software clears ``CTRL.close_sw``.
-5. Software writes every word of banks 4 and up before reading it, because their
+5. Software writes every word of banks 4 to 13 before reading it, because their
    contents were lost.
 
 ``hclk`` must run through both sequences. ``pwr_good_sw`` must be low whenever
 ``VDD_SW`` can be below 1.08 V, the macro's lowest operating supply, because the
 block closes the clamps on ``pwr_good_sw`` and not on the supply itself. An early
 ``iso_en`` is safe, but it turns reads in flight into ERROR and drops buffered
-writes to the switched banks (``IRQ_STATUS.write_lost``).
+writes to the switched banks (``IRQ_STATUS.write_lost``). ``sw_idle`` is a
+register and rises one cycle after the switched banks are quiet. A March keeps it
+low, because the March uses every bank. ``hresetn`` clears ``CTRL.close_sw``, so
+after a reset software sets it again before the next standby entry.
 
 Resets
 ------
@@ -39,10 +46,17 @@ Resets
 meeting the recovery and removal in the block's SDC, and it must stay low for at
 least 16 ``hclk`` cycles with ``hclk`` running. The block needs 12 of them to finish
 the writes it has acknowledged and 4 more to reset. Memory contents are kept, and a
-port takes a transfer in the first cycle after release.
+port takes a transfer in the first cycle after release and completes it when the
+fuse load ends. The power inputs are synchronized again after each reset, so banks
+4 to 13 open at the seventh edge after release, and software should wait for
+``STATUS.sw_open`` before it uses them. With a short fuse stream the load can end
+earlier, and a transfer to those banks then answers ERROR.
 
 ``trstn`` must stay low for 2 ``tck`` cycles, or for any length with ``tck``
-stopped. A TAP command in flight at either reset is dropped, never replayed.
+stopped. No TAP command is ever replayed. One in flight at ``hresetn`` is dropped
+without a report, because ``hresetn`` clears ``IRQ_STATUS``. One that reaches
+``hclk`` during ``trstn`` or just after it is dropped and sets
+``IRQ_STATUS.cmd_dropped``.
 
 Fuse bank
 ---------
@@ -54,10 +68,13 @@ the Interface specification (Repair word). Words move on ``hclk`` at each edge
 where ``fuse_valid`` and ``fuse_ready`` are both high. The block allows 3.75 ns of
 outside delay on each of these signals, since the fuse bank is across the die.
 
-The data ports hold ``hreadyout`` low until the load ends. With 12 banks a load
-takes at least 13 cycles. The loader waits at most 256 cycles for each word, so the
-longest load is 13 x 256 = 3,328 cycles (25 us). A missing fuse bank ends the load
-by time-out with no repair.
+The header count must not exceed 14. The data ports hold ``hreadyout`` low until
+the load ends. A full stream is 15 words, so a load takes at least 17 cycles from
+the release of ``hresetn``. The loader waits up to 256 cycles for each word, so the
+longest load is about 15 x 256 = 3,840 cycles (28.8 us). A missing fuse bank ends
+the load by time-out with no repair. ``fuse_ready`` stays high in the cycle after
+the last word is taken, and a word that the fuse bank hands over in that cycle is
+dropped.
 
 Supplies
 --------
@@ -106,5 +123,8 @@ Hand-off
    * - Repair-word format
      - Interface specification (Repair word, Fuse link)
 
-The TAP's ``IDCODE`` is a parameter of the RTL that chip integration sets. In
-functional use ``test_mode`` and ``scan_en`` are tied to 0.
+The TAP's ``IDCODE`` is a parameter of the RTL that chip integration sets. Its
+``REPAIR`` data register is 224 bits long (16 bits for each of the 14 banks), which
+a test program reading the repair words over the chip's scan path must allow for.
+In functional use ``test_mode`` and ``scan_en`` are tied to 0, and the SRAMs are
+disabled while ``scan_en`` is high.

@@ -1,19 +1,19 @@
 Interface specification
 =======================
 
-The SRAM subsystem (``sram_subsystem``) is the 12 KB ECC-protected data RAM of the
+The SRAM subsystem (``sram_subsystem``) is the 14 KB ECC-protected data RAM of the
 microcontroller. It answers two AHB-Lite data ports (CPU and DMA) and one AHB-Lite
-register port, all on ``hclk``. Each of the ``NUM_BANKS`` banks (12, range 10 to 14)
-holds 256 words of 32 data bits, a 7-bit check code and two spare columns. Banks 0
-to 3 are always on. Banks 4 and up sit on the switched supply ``VDD_SW``. This page
-gives everything that can be seen at the ports and registers. A test that follows
-it needs no other document.
+register port, all on ``hclk``. The design has ``NUM_BANKS`` = 14 banks (the
+parameter takes 10 to 14). Each bank holds 256 words of 32 data bits, a 7-bit check
+code and two spare columns. Banks 0 to 3 are always on, and banks 4 to 13 sit on
+the switched supply ``VDD_SW``. This page gives everything that can be seen at the
+ports and registers. A test that follows it needs no other document.
 
 Ports
 -----
 
 All inputs are sampled on the rising edge of their clock. All outputs of the
-AHB-Lite ports, the fuse link and ``reg_irq`` come from registers.
+AHB-Lite ports, the fuse link, ``sw_idle`` and ``reg_irq`` come from registers.
 
 .. list-table:: Clocks, resets and power control
    :header-rows: 1
@@ -49,7 +49,7 @@ AHB-Lite ports, the fuse link and ``reg_irq`` come from registers.
    * - ``sw_idle``
      - out
      - 1
-     - High when nothing of the switched banks is in flight and the close bit is set (standby handshake)
+     - Standby handshake, see Standby
 
 .. list-table:: AHB-Lite ports (``P`` is ``cpu``, ``dma`` or ``reg``)
    :header-rows: 1
@@ -81,7 +81,7 @@ AHB-Lite ports, the fuse link and ``reg_irq`` come from registers.
    * - ``P_hready``
      - in
      - 1
-     - Bus ready; an address phase is taken when ``P_hsel``, ``P_hready`` and ``P_htrans[1]`` are high
+     - Bus ready. An address phase is taken when ``P_hsel``, ``P_hready`` and ``P_htrans[1]`` are high
    * - ``P_hwdata``
      - in
      - 32
@@ -101,7 +101,7 @@ AHB-Lite ports, the fuse link and ``reg_irq`` come from registers.
    * - ``reg_irq``
      - out
      - 1
-     - Interrupt, high while any enabled bit of ``IRQ_STATUS`` is set
+     - Interrupt, high from the cycle after any enabled bit of ``IRQ_STATUS`` is set
 
 .. list-table:: Fuse link, TAP and test
    :header-rows: 1
@@ -129,7 +129,7 @@ AHB-Lite ports, the fuse link and ``reg_irq`` come from registers.
    * - ``tdo``, ``tdo_en``
      - out
      - 1
-     - Test data out, changed on the falling edge of ``tck``, and its enable
+     - Test data out and its enable, both changed on the falling edge of ``tck``
    * - ``test_mode``
      - in
      - 1
@@ -137,11 +137,13 @@ AHB-Lite ports, the fuse link and ``reg_irq`` come from registers.
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable
+     - Scan shift enable. The SRAMs are disabled while it is high
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
-     - Scan chain ends. ``scan_out`` reads 0 in the RTL; chains are stitched in the layout
+     - Scan chain ends. ``scan_out`` reads 0 in the RTL, and the chains are
+       stitched in the layout. ``scan_out[6:4]`` come from the switched region
+       through clamps
 
 Data ports
 ----------
@@ -151,10 +153,15 @@ Address map
 
 Each data port decodes ``haddr[13:0]``. Bank ``b`` occupies bytes ``b * 1024`` to
 ``b * 1024 + 1023``, so ``haddr[13:10]`` is the bank and ``haddr[9:2]`` the word.
-Banks ``NUM_BANKS`` to 15 are not populated. Both ports see the same memory.
+Banks 14 and 15 (``0x3800`` to ``0x3FFF``) are not populated. Both ports see the
+same memory.
 
 Transfers
 ~~~~~~~~~
+
+Edge E0 ends the address phase, and En comes n cycles later. A read is done at the
+edge where the master samples ``hreadyout`` high. A write is acknowledged at its
+data-phase edge, where it enters the port's write buffer.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -164,43 +171,141 @@ Transfers
    * - IDLE or BUSY
      - OKAY with no wait state
    * - Word read
-     - OKAY with the corrected word. The address phase ends at edge E0, and the
-       master samples the data with ``hreadyout`` high at E5 (four wait states)
-       when there is no contention
+     - OKAY with the corrected word. Without contention the master samples the
+       data with ``hreadyout`` high at E5 (four wait states)
    * - Byte or halfword read
-     - As a word read. The whole word is returned; the master picks its lanes
+     - As a word read. The whole word is returned, and the master picks its lanes
    * - Word write
-     - OKAY with no wait state when the port's write buffer is free, else wait
-       states until it is free. The write is posted
+     - OKAY with no wait state when the port's write buffer is free or leaves in
+       that cycle, else wait states until it does. The write is posted
    * - Byte or halfword write
      - As a word write. The port reads, corrects, merges and writes back the word
-       in the background (read-modify-write)
+       in the background (read-modify-write). Without contention it reads the old
+       word in C1, registers the merged word at E4 and writes it back at E6
    * - Unpopulated bank, ``hsize`` above 2, or an address not aligned to ``hsize``
      - ERROR, two cycles, the first in C1
-   * - A closed bank (see Standby and BIST)
+   * - A closed bank (see Standby and Parallel March)
      - ERROR, two cycles, the first in C1
    * - A read whose word is uncorrectable, or whose bank was not open for the
        whole access
      - ERROR, two cycles, the first in C5, done at E6
    * - Any transfer while the fuse load runs
-     - The address phase is taken, ``hreadyout`` stays low until the load ends,
-       and the transfer then runs as above
+     - The address phase is taken and ``hreadyout`` stays low until the load
+       ends. The transfer is then judged against the bank state at that moment
+       and runs as above
 
-The read latency limit of 5 cycles holds for reads returned with OKAY and no
-contention. Contention, as defined below, adds at most 12 cycles to any access.
+The 5-cycle read latency holds for reads returned with OKAY and no contention.
+With contention, a read is done within 17 cycles of E0, a read that answers ERROR
+within 18, and a write is acknowledged within 24. On the bank under transparent
+test each bound is 6 cycles longer.
 
 ECC
 ~~~
 
-Each word is stored as a (39,32) Hsiao SEC-DED codeword. The 7 check bits are
-stored inverted in the pattern ``7'b0001111`` (check bits 0 to 3 inverted), so a
-word of all zeros, as the clamps return from an unpowered bank, decodes as
-uncorrectable. A single-bit error is corrected, the read answers OKAY, the
-port's correctable counter counts, the error log takes the address and syndrome,
-and ``IRQ_STATUS.ecc_corrected`` is set. A double-bit error answers ERROR, is
-logged, and sets ``IRQ_STATUS.ecc_uncorrectable``. A read-modify-write that finds
-the old word uncorrectable writes the merged word back with check bits that keep
-it uncorrectable, logs the address and sets ``IRQ_STATUS.rmw_poisoned``.
+Each word is stored as a (39,32) Hsiao SEC-DED codeword. Columns 0 to 31 hold the
+data bits and columns 32 to 38 check bits 0 to 6. Check bit ``i`` is the XOR of the
+data bits whose syndrome in the table below has bit ``i`` set, and check bits 0 to 3
+are stored inverted (pattern ``7'b0001111``). For example, data ``0x00000000`` is
+stored with check bits ``0x0F`` and data ``0xFFFFFFFF`` with ``0x0C``. A word of all
+zeros, as the clamps return from an unpowered bank, has syndrome ``0x0F`` and
+decodes as uncorrectable.
+
+On a read the port recomputes the stored-form check bits from the data and XORs
+them with the stored ones. This syndrome is 0 for a clean word, the value in the
+table for a single error in a data bit and ``1 << i`` for an error in check bit
+``i``.
+Any other nonzero syndrome is uncorrectable.
+
+.. list-table:: Syndrome of a single error in data bit ``j`` (hex, and binary
+   from check bit 6 to check bit 0)
+   :header-rows: 1
+
+   * - ``j``
+     - Syndrome
+     - ``j``
+     - Syndrome
+     - ``j``
+     - Syndrome
+     - ``j``
+     - Syndrome
+   * - 0
+     - ``0x13`` (0010011)
+     - 8
+     - ``0x29`` (0101001)
+     - 16
+     - ``0x46`` (1000110)
+     - 24
+     - ``0x2C`` (0101100)
+   * - 1
+     - ``0x23`` (0100011)
+     - 9
+     - ``0x49`` (1001001)
+     - 17
+     - ``0x1A`` (0011010)
+     - 25
+     - ``0x4C`` (1001100)
+   * - 2
+     - ``0x43`` (1000011)
+     - 10
+     - ``0x31`` (0110001)
+     - 18
+     - ``0x2A`` (0101010)
+     - 26
+     - ``0x34`` (0110100)
+   * - 3
+     - ``0x0D`` (0001101)
+     - 11
+     - ``0x51`` (1010001)
+     - 19
+     - ``0x4A`` (1001010)
+     - 27
+     - ``0x54`` (1010100)
+   * - 4
+     - ``0x15`` (0010101)
+     - 12
+     - ``0x61`` (1100001)
+     - 20
+     - ``0x32`` (0110010)
+     - 28
+     - ``0x64`` (1100100)
+   * - 5
+     - ``0x25`` (0100101)
+     - 13
+     - ``0x0E`` (0001110)
+     - 21
+     - ``0x52`` (1010010)
+     - 29
+     - ``0x38`` (0111000)
+   * - 6
+     - ``0x45`` (1000101)
+     - 14
+     - ``0x16`` (0010110)
+     - 22
+     - ``0x62`` (1100010)
+     - 30
+     - ``0x58`` (1011000)
+   * - 7
+     - ``0x19`` (0011001)
+     - 15
+     - ``0x26`` (0100110)
+     - 23
+     - ``0x1C`` (0011100)
+     - 31
+     - ``0x68`` (1101000)
+
+A single-bit error is corrected and the read answers OKAY. The stored word is not
+rewritten, so every later read corrects it again. A double-bit error answers ERROR.
+The reading port's event is logged in ``ECC_LOG`` and a corrected one is counted in
+``ECC_COUNT``. A read that is refused because its live bit is missing (see Standby)
+is neither logged nor counted.
+
+A read-modify-write also decodes its old word. A correctable old word is
+corrected, counted, logged with ``ECC_LOG[23]`` set and sets
+``IRQ_STATUS.ecc_corrected``. If the old word is uncorrectable, the merged word is
+written back with its check bits XORed with ``7'b0000011``, so that later reads see
+syndrome ``0x03`` and answer ERROR. The event is logged with ``ECC_LOG[22]`` and
+``[23]`` set and sets ``IRQ_STATUS.rmw_poisoned``, not ``ecc_uncorrectable``. A read
+of that word by the same port while the word is still in its buffer answers ERROR.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -212,28 +317,45 @@ Requests that meet
      - Outcome
    * - CPU and DMA on one bank in one cycle
      - The CPU goes first. The DMA port never loses more than two arbitration
-       cycles in a row, then it goes first once
-   * - CPU and DMA on one word
-     - As on one bank. Between the ports, acknowledged writes take effect in the
-       order of their acknowledgement
+       cycles in a row to the CPU, then it goes first once. Urgent accesses (the
+       transparent test's, and a retire that the other port waits on) still go
+       ahead of it
+   * - Both ports write one word at the same edge
+     - The CPU's write takes effect first, so the DMA's value remains
+   * - Writes of both ports to one word at different edges
+     - They take effect in the order of their acknowledgement
+   * - A read whose address phase ends before the other port's write to the word
+       is acknowledged
+     - Returns the old or the new value. Ending at or after that edge, it
+       returns the new value
    * - A port reads a word held in its own write buffer
-     - The read returns the buffered data in 5 cycles
+     - The read returns the buffered data in 5 cycles, unless the other port's
+       buffer holds the word too
    * - A port accesses a word held in the other port's write buffer
-     - The access waits until that write has retired. The retire goes ahead of
-       every other requester of the bank
+     - A read waits until that write has retired, even if its own buffer also
+       holds the word. The retire is urgent from the cycle after the read starts
+       to wait, but the owner's own read still goes one cycle ahead of it. A
+       write is acknowledged as usual and retires after that write
    * - A port reads the word of its own read-modify-write
      - The read returns the merged word in 5 cycles
    * - A port accesses the word of the other port's read-modify-write
-     - The access waits until the write-back is done
-   * - Transparent test against a port on the tested word
-     - The test takes the word only when no buffered write or read-modify-write
-       covers it. From the test's inversion to its restore, the word is locked and
-       a port waits at most 6 cycles. A port that waits on a lock does not hold
-       off other requesters
-   * - Transparent test against a port on another word
-     - Ports go first. The test takes free cycles only
+     - As above: a read waits until the write-back is done, and a write retires
+       after it
+   * - A port writes a word on which the other port has a read waiting
+     - The write is held in wait states until that read has been issued to the
+       bank
    * - Two writes of the same port back to back
      - The second waits in its data phase until the first has left the buffer
+   * - Transparent test against a port on the tested word
+     - The test takes the word only when no buffered write or read-modify-write
+       covers it. From its first read to the cycle after the restore the word is
+       locked, and a port's read of it waits at most 6 cycles. A port write to
+       it is acknowledged as usual and retires after the restore. A port that
+       waits on the lock does not hold off other requesters
+   * - Transparent test against a port on another word of the tested bank
+     - The test's inversion, read-back and restore take three cycles in a row
+       ahead of both ports. Its first read takes only cycles that no port
+       wants. A port access to the bank loses at most 6 cycles to the test
 
 Register port
 -------------
@@ -241,7 +363,8 @@ Register port
 The register port decodes ``reg_haddr[11:0]``. Only word transfers are accepted.
 Reads take one wait state and writes none. Another size, or an address not in
 the table, answers ERROR. A write to a read-only register is ignored with OKAY.
-``IRQ_STATUS`` bits are cleared by writing 1.
+Bits not listed read 0 and are ignored on write. ``IRQ_STATUS`` bits are cleared
+by writing 1.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -253,7 +376,7 @@ the table, answers ERROR. A write to a read-only register is ignored with OKAY.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x4D42, [15:8] ``NUM_BANKS``, [7:0] 0x01
+     - [31:16] 0x4D42, [15:8] ``NUM_BANKS`` (0x0E), [7:0] 0x01
    * - 0x004
      - ``CTRL``
      - RW
@@ -262,37 +385,38 @@ the table, answers ERROR. A write to a read-only register is ignored with OKAY.
    * - 0x008
      - ``STATUS``
      - RO
-     - [0] ``sw_idle``, [1] ``sw_open``, [2] ``fuse_done``, [3] ``bist_busy``,
-       [4] ``bist_done``, [5] ``tbist_busy``, [6] ``tbist_done``,
-       [7] ``ports_closed`` (all banks closed to the ports for a March)
+     - [0] ``sw_idle``, [1] ``sw_open``, [2] ``fuse_done``, [3] ``bist_busy``
+       (March and analysis), [4] ``bist_done``, [5] ``tbist_busy``,
+       [6] ``tbist_done``, [7] ``ports_closed`` (all banks closed to the ports
+       for a March)
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
-     - [0] ``ecc_corrected``, [1] ``ecc_uncorrectable``, [2] ``rmw_poisoned``,
-       [3] ``fuse_error``, [4] ``bist_done``, [5] ``tbist_done``,
-       [6] ``write_lost``, [7] ``cmd_refused``, [8] ``cmd_dropped``
+     - Interrupt bits, see below
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
      - Same bits as ``IRQ_STATUS``, reset 0
    * - 0x014
      - ``ECC_COUNT``
-     - RO, write clears
+     - RO, a write clears both counts
      - [15:0] CPU correctable count, [31:16] DMA correctable count, saturating
+       at 0xFFFF
    * - 0x018
      - ``ECC_LOG``
      - RO
-     - Last logged event: [13:0] byte address, [14] port (1 DMA), [21:15]
-       syndrome, [22] uncorrectable, [23] read-modify-write, [31] valid
+     - Last logged event: [13:0] byte address of the word (bits 1:0 are 0),
+       [14] port (1 DMA), [21:15] syndrome, [22] uncorrectable,
+       [23] read-modify-write, [31] valid
    * - 0x01C
      - ``INJ_DATA``
      - RW
-     - Mask XORed into data bits 31:0 of the next codeword written
+     - Mask XORed into data bits 31:0 of the armed port's next codeword
    * - 0x020
      - ``INJ_CTRL``
      - RW
-     - [6:0] mask XORed into the check bits, [8] arm for the CPU port, [9] arm for
-       the DMA port. An armed bit clears after one write of that port
+     - [6:0] mask XORed into the check bits, [8] arm the CPU port, [9] arm the
+       DMA port
    * - 0x040
      - ``BIST_CMD``
      - WO
@@ -303,7 +427,7 @@ the table, answers ERROR. A write to a read-only register is ignored with OKAY.
      - ``BIST_CFG``
      - RW
      - [1:0] data background (0 solid, 1 checkerboard, 2 column stripes, 3 row
-       stripes), [7:4] transparent bank (0 to 3)
+       stripes), [5:4] transparent bank (0 to 3)
    * - 0x048
      - ``BIST_RESULT``
      - RO
@@ -312,18 +436,17 @@ the table, answers ERROR. A write to a read-only register is ignored with OKAY.
    * - 0x04C
      - ``BIST_REPAIRABLE``
      - RO
-     - [15:0] bank has at most two failing columns, [31:16] bank failed a spare
-       column
+     - [15:0] bank repairable, [31:16] bank failed a spare column
    * - 0x050
      - ``TBIST_RESULT``
      - RO
-     - [8:0] word address of the first failure, [12] failed, [13] done
+     - [7:0] word address of the first failure, [12] failed, [13] done
    * - 0x060 + 4n
      - ``ELEMENT`` n (0 to 7)
      - RW
-     - March element n, see below. Reset to March C-
+     - [11:0] March element n, see below. Reset to March C-
    * - 0x080 + 8b
-     - ``FAIL_LO`` b
+     - ``FAIL_LO`` b (0 to 13)
      - RO
      - Failing columns 31:0 of bank b in the last March
    * - 0x084 + 8b
@@ -331,7 +454,7 @@ the table, answers ERROR. A write to a read-only register is ignored with OKAY.
      - RO
      - [8:0] failing columns 40:32 of bank b
    * - 0x100 + 4b
-     - ``REPAIR`` b
+     - ``REPAIR`` b (0 to 13)
      - RO
      - [15:0] repair word in use for bank b, [31:16] repair word from the analyzer
    * - 0x140
@@ -339,6 +462,49 @@ the table, answers ERROR. A write to a read-only register is ignored with OKAY.
      - RO
      - [0] done, [1] time-out, [2] bad header, [3] bad parity, [15:8] bank words
        loaded
+
+.. list-table:: ``IRQ_STATUS`` and ``IRQ_ENABLE`` bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - ``ecc_corrected``
+     - A read or a read-modify-write corrected a single-bit error
+   * - 1
+     - ``ecc_uncorrectable``
+     - A read found its word uncorrectable
+   * - 2
+     - ``rmw_poisoned``
+     - A read-modify-write found its old word uncorrectable
+   * - 3
+     - ``fuse_error``
+     - The fuse load ended by time-out, bad header or bad parity
+   * - 4
+     - ``bist_done``
+     - The redundancy analysis after a March ended
+   * - 5
+     - ``tbist_done``
+     - The transparent test finished its last word (not after a stop)
+   * - 6
+     - ``write_lost``
+     - A buffered write to a switched bank was dropped (see Standby)
+   * - 7
+     - ``cmd_refused``
+     - A BIST command was refused (see Commands from both sides)
+   * - 8
+     - ``cmd_dropped``
+     - A TAP command was dropped at ``trstn`` (see Resets)
+
+When both ports log an ECC event in one cycle, ``ECC_LOG`` keeps an uncorrectable
+event before a corrected one, and otherwise the CPU's. Both ports' corrected events
+are counted.
+
+An armed port applies the injection masks when it encodes its next codeword, which
+is the buffer's word for a word write and the merged word for a read-modify-write,
+and its arm bit clears then. The masks also reach the spare copy of a repaired
+column. A read that the port answers from its own buffer returns the clean data.
 
 March test
 ----------
@@ -364,26 +530,56 @@ operations on every word. ``ELEMENT`` n holds:
      - Operations 0 to 3. Bit 1 is 1 for a write and 0 for a read, bit 0 is the
        data: 0 for the background, 1 for its complement
 
-The reset value is March C-: up (w0), up (r0, w1), up (r1, w0), down (r0, w1),
-down (r1, w0), up (r0), which is 10 operations on each of the 256 words.
+The reset value is March C-: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down
+(r1, w0), up (r0), which is 10 operations on each of the 256 words (``ELEMENT`` 0 to
+7 read 0x021, 0x0C5, 0x095, 0x0C7, 0x097, 0x001, 0, 0) from reset on. The engine
+loads element n + 1 from its register when it finishes element n, so a write during
+a March changes the elements that it has not yet begun.
+
+The background gives each physical column ``c`` (0 to 40) of word ``a`` a value,
+and operations with data 1 use its complement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BIST_CFG[1:0]``
+     - Background bit
+   * - 0, solid
+     - 0
+   * - 1, checkerboard
+     - ``c[0] ^ a[0]``
+   * - 2, column stripes
+     - ``c[0]``
+   * - 3, row stripes
+     - ``a[0]``
 
 Parallel March
 ~~~~~~~~~~~~~~
 
-``BIST_CMD[0]`` or the TAP starts a March of every open bank together. The
-engine first closes all banks to the data ports: new transfers answer ERROR,
-write buffers retire and read-modify-writes finish. The March then issues one
-operation every cycle to all banks, with no gap between elements. It tests all
-41 columns unless ``CTRL.steer_en`` is set, in which case it tests through the
-repair steering and leaves out spare columns in use. The ports reopen when the
-March ends. A March C- of all banks takes at most 2,600 cycles from the command
-to ``bist_done``.
+``BIST_CMD[0]`` or the TAP starts a March of every open bank together. From the
+cycle after the start is accepted, ``STATUS.ports_closed`` and ``bist_busy`` are
+set and all banks are closed to the data ports: new transfers answer ERROR,
+buffered writes retire and read-modify-writes finish. The March then issues one
+operation every cycle to all banks, with no gap between elements. It tests all 41
+columns unless ``CTRL.steer_en`` is set. With steering, columns 0 to 38 are written
+and judged through the repair words in use, so a repaired column is judged in its
+spare, and a spare in use is left out. A spare that is not in use is still tested
+and reported. The ports reopen when the March ends, before the analysis.
 
-Each failing column of a bank sets its bit in ``FAIL_LO`` and ``FAIL_HI``. A
-switched bank that was not open for the whole March reads as not tested in
+A bank is tested if it is open when the March starts and in every cycle until the
+March ends. A switched bank that was closed at any point reads as not tested in
 ``BIST_RESULT`` and never as passed.
 
-The redundancy analyzer then gives each bank a repair word:
+The redundancy analyzer then reads the fail map of one bank a cycle.
+``FAIL_LO``, ``FAIL_HI``, ``BIST_RESULT[15:0]``, ``BIST_REPAIRABLE`` and
+``REPAIR[31:16]`` are cleared when the March ends and filled over the next 19
+cycles. ``bist_busy`` covers the March and the analysis, and ``bist_done`` (in
+``STATUS`` and ``IRQ_STATUS``) is set when the analysis ends, so every result is
+readable from then on. With idle ports, a March C- takes 2,586 cycles from the
+``BIST_CMD`` write to ``bist_done`` (the limit is 2,600). Busy ports add the time
+that their transfers take to drain.
+
+The analyzer gives each bank a repair word:
 
 .. list-table:: Repair word (also the fuse word of a bank)
    :header-rows: 1
@@ -403,33 +599,75 @@ The redundancy analyzer then gives each bank a repair word:
    * - [15]
      - Even parity of bits 14:8
 
-Logical columns 0 to 31 are the data bits and 32 to 38 the check bits. Spares
-are physical columns 39 and 40. A failing spare is not used. A bank with more
-than two failing logical columns, or more than there are working spares, is not
-repairable; its word repairs the first ones. A word of all zeros means no repair.
+Logical columns 0 to 31 are the data bits and 32 to 38 the check bits. Spares are
+physical columns 39 and 40, and a valid spare field that names a column above 38
+repairs nothing. The failing logical columns are assigned lowest first to the spares
+that did not fail, spare 0 first. If only spare 1 works, the lowest failing column
+goes to spare 1. An unused half of the word is 0x00, and a word of all zeros means
+no repair. ``BIST_REPAIRABLE[b]`` is 1 when bank ``b`` has at most two failing
+columns, spares included. An unrepairable bank's word repairs its lowest failing
+columns.
+
+``BIST_CMD[2]`` copies the analyzer's words of all banks into the repair
+registers. When a bank's repair word changes, by an apply or a fuse load, its
+stored contents must be taken as unknown and written before they are read.
 
 Transparent test
 ~~~~~~~~~~~~~~~~
 
-``BIST_CMD[1]`` tests the always-on bank in ``BIST_CFG[7:4]`` while the ports
-run. For each word it reads the stored value, writes its complement, reads it
-back, and restores the value. A read-back that differs from the complement is a
-failure, recorded in ``TBIST_RESULT``. The test takes cycles that no port wants,
-except for the read-back and restore (see Requests that meet).
+``BIST_CMD[1]`` tests the always-on bank in ``BIST_CFG[5:4]`` while the ports run.
+For each word, from address 0 up, it reads the stored value of all 41 columns,
+writes its complement, reads it back and restores the value. A read-back that
+differs from the complement is a failure. ``TBIST_RESULT`` keeps the address of
+the first failing word. Its fields are cleared at the next start.
+
+The first read of a word takes only cycles that no port wants. The inversion,
+read-back and restore follow in three cycles ahead of both ports (see Requests
+that meet). After each restore the test pauses for 13 cycles, so the urgent
+accesses of two words start at least 19 cycles apart. Each word takes at least 19
+cycles, and a test of an idle bank takes about 4,860 cycles. Under dense traffic
+to the bank the testbench measured about 5,100 cycles, and its slowest read of the
+tested bank took 15 cycles.
+
+After the read-back of the last word has been judged, ``tbist_busy`` falls and
+``tbist_done`` is set in ``STATUS``, ``TBIST_RESULT`` and ``IRQ_STATUS``.
+``BIST_CMD[3]`` stops the test at the next word boundary, so no word is left
+inverted. After a stop ``tbist_busy`` falls and ``tbist_done`` is not set. A stop
+while no transparent test runs does nothing.
 
 Commands from both sides
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A start command, from the register port or the TAP, while a March or a
-transparent test runs is refused and sets ``IRQ_STATUS.cmd_refused``. When both
-start in one cycle, the register port's command runs and the TAP's is refused.
+Commands from the register port and the TAP are registered once and then judged
+together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A start while the March, the analysis or the transparent test is busy, or
+       within two cycles of an accepted start
+     - Refused
+   * - ``BIST_CMD[0]`` and ``[1]`` set together
+     - The March starts and the transparent start is refused
+   * - A TAP command in the same cycle as a ``BIST_CMD`` write
+     - The register port's command is judged as usual, and the TAP's is refused
+       as a whole
+   * - Apply (``[2]``) or stop (``[3]``)
+     - Always carried out
+   * - A TAP command sent while the previous one is still crossing to ``hclk``
+     - Refused in the TAP (see TAP)
+
+Every refusal except the last sets ``IRQ_STATUS.cmd_refused``.
 
 Fuse link
 ---------
 
-After ``hresetn`` is released the loader raises ``fuse_ready`` and takes words
-at every edge where ``fuse_valid`` and ``fuse_ready`` are high. The fuse bank
-starts its stream at the first word after each ``hresetn``. The stream is:
+After ``hresetn`` is released, the loader raises ``fuse_ready`` at the first edge
+and keeps it high until the load ends. It takes a word at every edge where
+``fuse_valid`` and ``fuse_ready`` are high. The fuse bank starts its stream at
+the first word after each ``hresetn``. The stream is:
 
 .. list-table::
    :header-rows: 1
@@ -437,20 +675,29 @@ starts its stream at the first word after each ``hresetn``. The stream is:
    * - Word
      - Content
    * - 0
-     - Header: [15:8] signature 0xA5, [7:0] number of bank words that follow (at most ``NUM_BANKS``)
+     - Header: [15:8] signature 0xA5, [7:0] number n of bank words that follow, at
+       most 14. A header with n = 0 ends the load with no repair and no error
    * - 1 to n
      - Repair word of bank 0 to n - 1
 
-Banks after the last word get no repair. The loader waits at most 256 cycles for
-each word. A time-out, a bad header or a word with bad parity ends the load:
-the banks not yet loaded get no repair, ``FUSE_STATUS`` tells why, and
-``IRQ_STATUS.fuse_error`` is set. ``fuse_ready`` falls when the load ends.
+Banks after the last word get no repair. A word is accepted at any of the 256 edges
+after the previous word was taken (for the header, after ``fuse_ready`` rose). If
+none comes, the load ends at the 256th by time-out. A time-out, a bad header
+(another signature, or n above 14) or a bank word with bad parity in either byte
+ends the load: the banks not yet loaded get no repair, ``FUSE_STATUS`` tells why,
+and ``IRQ_STATUS.fuse_error`` is set. A word is checked in the cycle after it is
+taken, and ``fuse_ready`` falls at the end of that cycle when the load ends. A word
+that the fuse bank hands over in that cycle is dropped.
+
+An apply (``BIST_CMD[2]``) in the same cycle as a fuse word's write to the repair
+registers wins for all banks.
 
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. Test-Logic-Reset
-selects ``IDCODE``.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
+``0001``. The instruction changes on the rising edge of ``tck`` that leaves
+Update-IR, and Test-Logic-Reset selects ``IDCODE``.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -463,39 +710,50 @@ selects ``IDCODE``.
      - 32 bits, the parameter ``IDCODE`` (default 0x15A12001, set by chip integration)
    * - 0x2
      - ``BIST_CMD``
-     - 4 bits, as ``BIST_CMD`` of the register port. Update-DR sends a non-zero value to ``hclk``
+     - 4 bits, as ``BIST_CMD`` of the register port. Capture-DR loads 0, and
+       Update-DR sends a non-zero value to ``hclk`` on the falling edge of ``tck``
    * - 0x3
      - ``BIST_STATUS``
      - 32 bits: [0] ``bist_busy``, [1] ``bist_done``, [2] ``cmd_refused``,
        [3] ``cmd_dropped``, [4] ``fuse_done``, [31:16] ``BIST_RESULT[15:0]``
    * - 0x4
      - ``REPAIR``
-     - 16 x ``NUM_BANKS`` bits, the analyzer's repair words, bank 0 nearest ``tdo``
+     - 16 x 14 = 224 bits, the analyzer's repair words. Bit 0 of bank 0 comes out
+       of ``tdo`` first. Capture-DR loads zeros during a March and its analysis,
+       and until ``bist_done`` has passed a synchronizer into ``tck``
    * - 0xF
      - ``BYPASS``
      - 1 bit
 
-Other codes select ``BYPASS``. A command sent while another is still crossing to
-``hclk`` is refused.
+Other codes select ``BYPASS``. The ``BIST_STATUS`` bits are the register port's
+bits of the same names in ``STATUS``, ``IRQ_STATUS`` and ``BIST_RESULT``, taken
+into ``tck`` through synchronizers. A command sent while the previous one is still
+crossing to ``hclk`` is refused. That refusal is added to ``BIST_STATUS[2]`` at the
+next Capture-DR of ``BIST_STATUS`` only, and it does not set ``IRQ_STATUS``.
 
 Standby
 -------
 
-Entry is a handshake. Software sets ``CTRL.close_sw``. From then on new transfers
-to banks 4 and up answer ERROR, and the buffered writes and read-modify-writes of
-those banks finish. ``sw_idle`` then rises. The power controller raises
-``iso_en`` only after that, and may then drop ``pwr_good_sw``. While ``iso_en``
-is high, or ``pwr_good_sw`` is low, banks 4 and up are closed, their contents are
-lost, and their transfers answer ERROR.
+Entry is a handshake. Software sets ``CTRL.close_sw``. From then on new transfers to
+banks 4 to 13 answer ERROR, and the buffered writes and read-modify-writes of those
+banks finish. ``sw_idle`` is high from the cycle after ``close_sw`` is set and no
+transfer, buffered write or March that touches a switched bank is in flight, and it
+falls the cycle after either stops being true. The power controller raises
+``iso_en`` only after that, and may then drop ``pwr_good_sw``. While ``iso_en`` is
+high, or ``pwr_good_sw`` is low, banks 4 to 13 are closed (``STATUS.sw_open`` is 0),
+their contents are lost, and their transfers answer ERROR.
 
 Exit: the power controller raises ``pwr_good_sw``, then drops ``iso_en``. The
-switched reset is released 4 cycles after both are seen, and the banks open
-(``STATUS.sw_open``) a cycle later. Software then clears ``CTRL.close_sw`` and
-writes every word before reading it.
+switched reset is released at the sixth ``hclk`` edge after the later of the two,
+and ``STATUS.sw_open`` rises at the seventh (one edge later if a synchronizer
+resolves late). Software then clears ``CTRL.close_sw`` and writes every word before
+reading it.
 
 If ``iso_en`` rises early, before ``sw_idle``, a read in flight to a switched bank
-answers ERROR, never OKAY with wrong data. A buffered write to a switched bank
-that cannot retire is dropped and sets ``IRQ_STATUS.write_lost``.
+answers ERROR, never OKAY with wrong data, because a switched word is used only if
+its live bit and the region's alive flag are both 1. A buffered write to a switched
+bank is dropped and sets ``IRQ_STATUS.write_lost`` when ``sw_open`` falls before it
+retires, or when its read-modify-write gets its old word back without the live bit.
 
 Resets
 ------
@@ -508,21 +766,31 @@ Resets
      - What it does
    * - ``hresetn``
      - 16 ``hclk`` cycles with ``hclk`` running
-     - New transfers stop at once and the ports hold ``hreadyout`` high with
-       OKAY. Buffered writes retire, read-modify-writes and a transparent
-       restore finish within 12 cycles. All ``hclk`` logic then resets, the
-       switched reset asserts, the TAP side of a command crossing is cleared
-       (the command is dropped), and the fuse load restarts at release. Memory
+     - The port front-ends and the registers reset at once. New transfers stop,
+       and the ports hold ``hreadyout`` high with OKAY. The command crossing from
+       the TAP is cleared on both sides, so a command in flight is dropped
+       without a report. Buffered writes retire and read-modify-writes finish. A
+       transparent test word that has been read is restored, and no new word
+       starts. 12 cycles after ``hresetn`` falls, all other ``hclk`` logic resets
+       and the switched reset asserts. At release the fuse load restarts. Memory
        contents are kept
    * - ``trstn``
      - 2 ``tck`` cycles, or any length with ``tck`` stopped
-     - The TAP goes to Test-Logic-Reset with ``IDCODE``. A command in flight is
-       dropped and sets ``IRQ_STATUS.cmd_dropped``. No March starts
+     - The TAP goes to Test-Logic-Reset with ``IDCODE``. The command crossing is
+       not cleared. A command that reaches ``hclk`` while the synchronized
+       ``trstn`` is low, or in the 3 ``hclk`` cycles after, is dropped and sets
+       ``IRQ_STATUS.cmd_dropped``. A command that arrived earlier runs. No
+       command runs twice
    * - Switched reset (internal)
      - 4 ``hclk`` cycles
-     - Held while ``hresetn`` is low, ``pwr_good_sw`` is low or ``iso_en`` is
-       high. Resets the collars and return path of banks 4 and up
+     - Asserted 12 cycles after ``hresetn`` falls, and whenever ``pwr_good_sw``
+       is low or ``iso_en`` is high. Released at the sixth edge after all three
+       are good. Resets the collars and return path of banks 4 to 13
 
-A port answers its first transfer in the first cycle after ``hresetn`` is
-released. A reset that is shorter than its minimum leaves the contents of a word
-that was being written undefined.
+A port takes an address phase in the first cycle after ``hresetn`` is released, and
+completes the transfer when the fuse load ends. The power inputs are synchronized
+again after each ``hresetn``, so the switched banks open at the seventh edge after
+release, and a transfer to them judged earlier answers ERROR. A reset that is
+shorter than its minimum leaves the contents of a word that was being written
+undefined. With ``test_mode`` at 1 the drain and switched resets follow ``hresetn``
+directly.

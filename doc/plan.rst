@@ -1,19 +1,27 @@
 SRAM subsystem plan
 ===================
 
-The SRAM subsystem (``sram_subsystem``) is the 12 KB ECC-protected data RAM of the
+The SRAM subsystem (``sram_subsystem``) is the 14 KB ECC-protected data RAM of the
 microcontroller, built as one flat block in IHP SG13G2 at 133 MHz (``hclk``, 7.5 ns).
-It holds ``NUM_BANKS`` banks (12, range 10 to 14). Each bank is one
-RM_IHPSG13_1P_256x48_c2_bm_bist macro of 256 words, and each word uses 41 of the 48
-columns for 32 data bits, a 7-bit SEC-DED code and two spare columns.
+It holds ``NUM_BANKS`` = 14 banks. Each bank is one RM_IHPSG13_1P_256x48_c2_bm_bist
+macro of 256 words, and each word uses 41 of the 48 columns for 32 data bits, a
+7-bit SEC-DED code and two spare columns.
 
 Two AHB-Lite ports (CPU and DMA) read and write the banks through a bank arbiter.
 A March engine tests all banks in parallel, or one always-on bank at a time while
 the CPU runs, and a repair unit steers failing columns onto the spares. The repair
 words come from the chip's fuse bank at reset. The tests are controlled from an
 AHB-Lite register port and from an IEEE 1149.1 TAP. Banks 0 to 3 and all control
-logic sit on the always-on supply ``VDD``. Banks 4 and up and their collars sit on
+logic sit on the always-on supply ``VDD``. Banks 4 to 13 and their collars sit on
 ``VDD_SW``, which the chip's power controller turns off in standby.
+
+The specification accepts 10 to 14 banks after trial synthesis, and we take the
+count whose synthesized cell count comes nearest the estimate of 31,000 cells. The
+first synthesis gave
+23,269 cells at 12 banks and 26,248 at 14, about 1,490 cells a bank, so
+``NUM_BANKS`` is 14 (run record Bank count from the first synthesis). Every figure
+below is for 14 banks. The RTL and the floorplan scripts take the parameter, and
+the scripts find the macros by query.
 
 What is seen at the ports and registers is given in the Interface specification,
 and is not repeated here.
@@ -124,8 +132,10 @@ alignment, or a closed bank) start in C1.
 
 A word write is posted. The port takes ``hwdata`` into its write buffer at E1 and
 answers OKAY with no wait state if the buffer was free. The word is encoded in the
-next cycle and retires to the bank in a later cycle that the bank has free. A read
-of a word that the same port holds in its buffer is answered from the buffer.
+next cycle, where the port also copies each repaired logical column of its bank
+into the spare that holds it. It retires to the bank in a later cycle that the bank
+has free. A read of a word that the same port holds in its buffer is answered from
+the buffer.
 
 A byte or halfword write needs the whole word to compute the code, so the port
 reads the old word, merges and writes it back, and locks the word from the read
@@ -159,28 +169,34 @@ to the write-back.
 A read of the locked word by the same port takes the merged word, registered at
 E4 of the write, straight into ``hrdata`` at the next edge. For a read whose address
 phase follows the write (its E0 is E1 of the write), that edge is the read's E4, so
-the read still takes 5 cycles. If the
-old word is uncorrectable, the merged word is written back with check bits that
-keep it uncorrectable, and the event is logged with ``IRQ_STATUS.rmw_poisoned``.
-Otherwise a re-encode would hide the error behind a clean code.
+the read still takes 5 cycles. If the old word is uncorrectable, the merged word is
+written back with check bits that keep it uncorrectable, and the event is logged
+with ``IRQ_STATUS.rmw_poisoned``. Otherwise a re-encode would hide the error behind
+a clean code.
 
 Ordering
 --------
 
 The arbiter serves each bank in this order:
 
-1. The transparent test's read-back and restore of an inverted word.
-2. A buffered write that the other port is waiting for.
+1. The transparent test's inversion, read-back and restore of a word.
+2. A buffer access (a retire or a read-modify-write read) that the other port is
+   waiting for, the CPU's before the DMA's. It becomes urgent in the cycle after
+   the other port starts to wait.
 3. The CPU port, then the DMA port. The DMA port goes first after losing two
-   arbitration cycles in a row.
-4. The transparent test's other steps, in cycles that no port wants.
+   arbitration cycles in a row to the CPU.
+4. The transparent test's first read of a word, in cycles that no port wants.
 
-A port that waits on a lock does not count as wanting the bank, so it cannot hold
-off the requester that will free the lock. A new access to a word in the other
-port's write buffer waits until that write has retired, so acknowledged writes take
-effect in the order of their acknowledgement. The outcomes seen at the ports, and
-the bounds on waiting, are listed in the Interface specification (Requests that
-meet).
+Within a port, its own read goes ahead of its buffer, so a read of another bank
+keeps its 5 cycles, and an urgent retire follows one cycle later. A port that waits
+on a lock does not count as wanting the bank, so it cannot hold off the requester
+that will free the lock. A new access to a word in the other port's write buffer
+waits until that write has retired, so acknowledged writes take effect in the order
+of their acknowledgement. A write to a word on which the other port has a read
+waiting is held until that read is issued, so a stream of writes cannot starve the
+read. When both ports acknowledge a write to one word at the same edge, the CPU's
+retires first. The outcomes seen at the ports, and the bounds on waiting, are listed
+in the Interface specification (Requests that meet).
 
 These rules are the main hazard of the block, so two Murphi models check them
 before the port RTL is written. ``bank_messages`` models the messages between the
@@ -196,7 +212,7 @@ A parallel March starts from ``BIST_CMD`` or the TAP. The engine first closes al
 banks to the data ports with the same drain as standby entry: new transfers answer
 ERROR, buffered writes retire and read-modify-writes finish. Without this, a DMA
 write could be acknowledged and then overwritten by the March, or March data could
-be returned as OKAY. The ports reopen when the March ends.
+be returned as OKAY. The ports reopen when the March ends, before the analysis.
 
 The engine then sends one operation a cycle to all open banks, with no gap between
 elements. The operation leaves the engine register at T and passes the
@@ -208,22 +224,32 @@ so the engine sends the expected data and the compare enable two cycles behind t
 operation on a bus of their own, through the same pipe stage. No collar needs a
 delay line.
 
-March C- takes 10 operations on each of 256 words, 2,560 cycles. The drain takes at
-most 12 cycles and the pipe 5 more, so ``bist_done`` comes within about 2,577 cycles
-of the command, under the specification's 2,600.
+The first March runs with repair steering off and tests all 41 columns. When it
+ends, the analyzer reads the fail maps one bank a cycle over a 41-bit readout that
+passes the same clamps as the port returns (the switched maps in parallel would need
+10 x 41 clamps). The select and the row are each registered once more, so the path
+through the switched return mux and the clamps has a whole cycle. A two-stage
+lowest-first search then builds one 16-bit repair word per bank in the fuse-word
+format, so the analysis takes ``NUM_BANKS`` + 5 = 19 cycles. ``bist_busy`` covers
+the March and the analysis, and ``bist_done`` is set when the analysis ends, so
+every result can be read then. Software applies the words with ``BIST_CMD[2]`` and
+runs the March again with ``CTRL.steer_en`` set to test through the steering. The
+words are then programmed into the fuse bank, and from the next ``hresetn`` on the
+loader reads them over the fuse link.
 
-The first March runs with repair steering off and tests all 41 columns. The
-analyzer then reads the fail maps one bank at a time through the return path (the
-switched maps would need 8 x 41 clamps in parallel), about 3 cycles a bank, and
-builds one 16-bit repair word per bank in the fuse-word format. Software applies the
-words with ``BIST_CMD[2]`` and runs the March again with ``CTRL.steer_en`` set to
-test through the steering. The words are then programmed into the fuse bank, and
-from the next ``hresetn`` on the loader reads them over the fuse link.
+With idle ports, the time from the ``BIST_CMD`` write to ``bist_done`` is one cycle
+for the write's data phase, one for the command register, one for the drain check,
+2,560 for the 10 operations on each of 256 words, 3 for the pipe to the last
+compare, 19 for the analysis and one for the flag. That is 2,586 cycles, as the
+workload run measured, under the specification's 2,600. Each bank more or less
+changes it by one cycle.
 
-On a write, the collar copies each repaired logical column into its spare. On a
-read, each logical column is taken from the physical column of the same number or
-from a spare, a 3-to-1 choice in C3. The read register holds the raw 41 columns,
-because the March compare and the transparent test work on raw columns.
+A port write carries the copies of its repaired columns from the port's encode
+stage. A March write gets them in the collar, which copies each repaired logical
+column into its spare while steering is on. On a read, each logical column is taken
+from the physical column of the same number or from a spare, a 3-to-1 choice in
+C3. The read register holds the raw 41 columns, because the March compare and the
+transparent test work on raw columns.
 
 The transparent test is a third requester of the arbiter on the C1 path, not a user
 of the broadcast pipe. For each word of the chosen always-on bank it reads the
@@ -232,31 +258,54 @@ takes a lock on the word and is granted only when no buffered write or
 read-modify-write covers the word. The engine moves on only when a step is
 granted.
 
+The inversion, read-back and restore are all urgent. If the inversion waited for a
+free cycle, it could wait behind the other port's traffic for as long as that
+lasts, while a port that wants the locked word waits too. To bound what the urgent
+steps take from the ports, the test pauses 13 cycles after each restore, so the
+urgent steps of two words start at least 19 cycles apart. A port access, which
+takes at most 17 cycles under port contention, then meets at most two groups of
+three and loses at most 6 cycles. A word takes at least 19 cycles, and an idle bank
+about 4,860 in all. A stop takes effect at the next word boundary, so no word is
+left inverted.
+
 Clocks, resets and modes
 ------------------------
 
 ``hclk`` clocks everything but the TAP. ``tck`` (20 MHz) is asynchronous to it.
 A TAP command crosses to ``hclk`` by a toggle handshake through ``sync_2ff`` with
-its data held. ``iso_en`` and ``pwr_good_sw`` are synchronized for the switched
-reset and the status bits, while the clamps take ``iso_en`` directly.
+its data held. The command leaves on the falling edge of ``tck`` in Update-DR, and
+the toggle, the TAP's refused flag and ``tdo`` are the TAP's only falling-edge
+flops. ``iso_en`` and
+``pwr_good_sw`` are synchronized for the switched reset and the status bits, while
+the clamps and ``sw_open`` take them directly. Both synchronizers are reset by the
+drain reset, so both inputs read as unsafe while it is asserted.
 
 ``hresetn`` is asserted at any time and released by the chip in step with
 ``hclk``, as on any AHB slave, so it has an input delay and timed recovery and
-removal. The port front-ends reset at once and stop taking transfers. Behind them,
-the buffered writes retire and read-modify-writes and a transparent restore finish.
-A drain reset then asserts 12 cycles after ``hresetn`` fell and resets everything
-behind the front-ends, the switched domain included. Without the drain, a reset
-during the transparent test could leave a word inverted, and an acknowledged write
-in a buffer would be lost. The minimum ``hresetn`` of 16 cycles is these 12 plus the
-4 cycles that the switched reset needs. The drain reset is released at the same
-edge as ``hresetn``, and a port takes a transfer in the first cycle after.
+removal. The port front-ends and the registers reset at once, and the ports stop
+taking transfers. Behind them, the buffered writes retire and read-modify-writes
+finish. A transparent test word that has been read is restored, and no new word
+starts while the drain runs. A drain reset then asserts 12 cycles after ``hresetn``
+fell and resets everything behind the front-ends, the switched domain included.
+Without the drain, a reset during the transparent test could leave a word inverted,
+and an acknowledged write in a buffer would be lost. The minimum ``hresetn`` of 16
+cycles is these 12 plus the 4 cycles that the switched reset needs. The drain reset
+is released at the same edge as ``hresetn``, and a port takes a transfer in the
+first cycle after.
 
-Each side of the TAP handshake is reset by both ``hresetn`` and ``trstn``, each
-synchronized into that side's clock, and a command in flight at either reset is
-dropped and reported. The switched reset is held while the drain reset is asserted,
-``pwr_good_sw`` is low or ``iso_en`` is high, and released 4 cycles after all are
-good. In ``test_mode`` the derived resets follow ``hresetn``. The Interface
-specification (Resets) gives each reset's effect and minimum length.
+Only ``hresetn`` clears the two toggles of the TAP handshake, on both sides at once
+(on the ``tck`` side through a synchronizer), so neither reset can make the sides
+disagree and invent or replay a command. A command dropped this way is not
+reported, because ``hresetn`` clears ``IRQ_STATUS`` as well. ``trstn`` leaves the
+toggles alone. Instead, the ``hclk`` side drops and reports every command that
+arrives while the synchronized ``trstn`` is low or in the 3 cycles after its
+release. A toggle leaves its synchronizer at most three edges after it was sent, so
+this catches every command that was in flight at ``trstn``. The switched reset is
+held while the drain reset is asserted, ``pwr_good_sw`` is low or ``iso_en`` is
+high, and released 4 cycles after all are good as seen through the synchronizers.
+In ``test_mode`` the drain reset, the switched reset and the clear of ``sw_open``
+follow ``hresetn``. The Interface specification (Resets) gives each reset's effect
+and minimum length.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -283,8 +332,10 @@ return path (39 code bits and a live bit), 41 for the fail-map readout, one for
 ``sw_alive`` and three for the switched scan chains. A clamp passes while
 ``iso_en`` is low and either ``sw_open`` or ``test_mode`` is 1. ``sw_open`` is set a
 cycle after the switched reset is released, and it clears at once when ``iso_en``
-rises or ``pwr_good_sw`` falls. ``test_mode`` is in the term because ``sw_open`` is
-itself a scan flop and would otherwise cut the switched chains during shift.
+rises, ``pwr_good_sw`` falls or the drain reset asserts. ``test_mode`` is in the
+term because ``sw_open`` is itself a scan flop and would otherwise cut the switched
+chains during shift. The floorplan script finds exactly 125 clamps and no other
+cell that takes a switched signal.
 
 A closed clamp returns 0, and three measures keep a zero from passing for good
 data:
@@ -295,10 +346,11 @@ data:
 * Each port's return path carries a live bit that only a powered, open bank drives
   to 1. A BIST result of a bank that was not open for its whole March reads as not
   tested.
-* ``sw_alive`` is a constant 1 from inside the switched region through its own
-  clamp. The ports sample it with the word at E3 and again at E4, and they answer
-  OKAY for a switched bank, or use the word in a read-modify-write, only if the
-  live bit and both samples are 1.
+* ``sw_alive`` is a register in ``u_switched`` that is reset by the switched reset
+  and reads 1 once the domain is out of reset. It leaves through its own clamp. The
+  ports sample it with the word at E3 and again at E4, and they answer OKAY for a
+  switched bank, or use the word in a read-modify-write, only if the live bit and
+  both samples are 1.
 
 The third measure is what makes an early ``iso_en`` or a drop of ``pwr_good_sw``
 safe. The clamps do not close at the same instant, so a word in C3 can be torn.
@@ -314,9 +366,10 @@ rule but not the spread.
 
 Standby entry is a handshake. Software sets ``CTRL.close_sw``, after which new
 transfers to switched banks answer ERROR and the buffers and locks of those banks
-drain. ``sw_idle`` then rises, and the power controller raises ``iso_en`` only
-after that. A read still in flight when ``iso_en`` rises early answers ERROR, and a
-buffered write that can no longer retire is dropped with ``IRQ_STATUS.write_lost``.
+drain. ``sw_idle``, a register, then rises a cycle later, and the power controller
+raises ``iso_en`` only after that. A read still in flight when ``iso_en`` rises
+early answers ERROR, and a buffered write that can no longer retire is dropped with
+``IRQ_STATUS.write_lost``.
 Exit and the required order at the chip are in the Integration notes.
 
 The UPF has the domains ``PD_AON`` (``VDD``) and ``PD_SW`` (``VDD_SW``, all of
@@ -327,33 +380,39 @@ describes them rather than inserting new ones.
 Floorplan
 ---------
 
+The figures in this section are those of the placement at 14 banks (run record
+Placement at fourteen banks). The floorplan script derives them from the netlist
+each time, so they follow ``NUM_BANKS``.
+
 Die and core
 ~~~~~~~~~~~~
 
 The core follows from the 52% starting utilization, counted as scan-inserted
-standard cells plus macros over the core. The 12 macros take 12 x 596.48 x
-118.78 = 850,199 um2. The cells are estimated at 450,000 um2 until the first
-synthesis replaces the figure.
+standard cells plus macros over the core. The 14 macros take 14 x 596.48 x
+118.78 = 991,899 um2. The first synthesis at 14 banks, with every flop counted as
+its scan twin and every tied pin with a tie cell of its own, gives 491,474 um2 of
+cells.
 
-* Core area: (850,199 + 450,000) / 0.52 = 2,500,383 um2.
-* At 2:1 the height is the square root of 2,500,383 / 2, which is 1,118.1 um. We
-  round up to 296 rows of 3.78 um (1,118.88 um) and 4,659 sites of 0.48 um
-  (2,236.32 um) for the width.
-* Core: 2,236.32 x 1,118.88 um = 2,502,174 um2, at 51.96% utilization.
-* Die: the core plus 20 um on each side for pin access, 2,276.32 x 1,158.88 um
-  (2.64 mm2).
+* Core area: (991,899 + 491,474) / 0.52 = 2,852,640 um2.
+* At 2:1 the height is the square root of 2,852,640 / 2, which is 1,194.3 um. We
+  take the nearest whole number of rows, 316 rows of 3.78 um (1,194.48 um), and
+  4,975 sites of 0.48 um (2,388.00 um) for the width.
+* Core: 2,388.00 x 1,194.48 um = 2,852,418 um2, at 52.0% utilization.
+* Die: the core plus 42 sites (20.16 um) on the west and east sides and 5 rows
+  (18.90 um) on the south and north sides for pin access, 2,428.32 x 1,232.28 um
+  (2.99 mm2).
 
-If ``NUM_BANKS`` changes after the first synthesis, the core is recomputed the same
-way with the same aspect.
+Coordinates below are from the south-west corner of the core.
 
 Regions
 ~~~~~~~
 
 The switched region is the east two thirds of the core, a fenced region with a
-separate grid. The boundary lies at 1,553 sites (745.44 um). Each macro has a 10 um
-halo, which takes 14,705 um2 around it.
+separate grid. The boundary lies at 1,658 sites (795.84 um). The always-on rows stop
+4.80 um short of it, so that the wells on ``VDD`` and on ``VDD_SW`` never meet. Each
+macro has a 10 um halo, which takes 14,705 um2 around it.
 
-.. list-table:: Regions at the starting estimate
+.. list-table:: Regions at placement
    :header-rows: 1
 
    * - Region
@@ -363,29 +422,32 @@ halo, which takes 14,705 um2 around it.
      - Rows left (um2)
      - Cells (um2)
      - Row utilization
-   * - Always on
-     - 745.44 x 1,118.88
-     - 834,058
+   * - Always on, with the clamp strip
+     - 795.84 x 1,194.48
+     - 950,615
      - 4 (283,400)
-     - 491,838
-     - 290,000
-     - 59.0%
+     - 592,824
+     - 339,057
+     - 57.2%
    * - Switched
-     - 1,490.88 x 1,118.88
-     - 1,668,116
-     - 8 (566,799)
-     - 983,675
-     - 160,000
-     - 16.3%
+     - 1,592.16 x 1,194.48
+     - 1,901,803
+     - 10 (708,499)
+     - 1,022,826
+     - 174,021
+     - 17.0%
 
-The rows left are the region less its macros and halos, and row utilization is the
-cells over those rows. Counting its macros, the always-on region is at 68.7%, well
-over the block's 52%, because it holds four macros and all control logic beside
-them. After the clock tree, hold buffers and repair (about 15% more cells) its rows
-reach about 68%. A project script reports the row utilization of each region at
-placement. If the always-on rows pass 65% at placement, we first cut always-on
-logic, and then grow the die with its aspect kept and list the lower starting
-utilization as open.
+The rows left are the region less its macros, halos and the well gap, and row
+utilization is the cells over those rows, as the project's region utilization
+script reports them. Without the clamp strip the always-on rows are at 58.2%.
+Counting its macros, the always-on region is at 65.5%, well over the block's 52%,
+because it holds four macros and all control logic beside them. The always-on rows
+are under the 65% allowed at placement, which closes design review R12 at this bank
+count. At 12 banks the trial placement had them at 68.0% (run record Trial
+placement at twelve banks), because the smaller core left the always-on third less
+room while most of the logic that the two extra banks add sits in the switched
+collars. The clock tree and hold buffers still add cells. At 15% more cells, an
+estimate, the rows would reach about 66%.
 
 The switched rows stay nearly empty, because the two-thirds boundary is fixed by
 the specification and the switched logic is small.
@@ -393,13 +455,16 @@ the specification and the switched logic is small.
 Macros
 ~~~~~~
 
-The macros stand in three columns of four. Column A (banks 0 to 3) is always on,
-and columns B (banks 4 to 7) and C (banks 8 to 11) are switched. The macro's signal
-pins all lie on one long edge (the south edge in R0), so each column holds two
-face-to-face pairs. The upper macro of a pair is placed R0 and faces down, the lower
-one MX and faces up, and the two collars share the street between them. The streets
-line up across the die, and the port buses and the engine's broadcast run east
-along them.
+The macros stand in three columns. Column A (banks 0 to 3) is always on, column B
+(banks 4 to 9) and column C (banks 10 to 13) are switched, and each switched column
+has its own ``bist_pipe`` stage. The macro's signal pins all lie on one long edge
+(the south edge in R0), so each column holds face-to-face pairs: three in column B
+and two in the others. The upper macro of a pair is placed R0 and faces down, the
+lower one MX and faces up, and the two collars share the street between them. Pairs
+stand back to back, halo to halo. The upper macro's offset and the pair pitch are
+rounded up to whole rows, so a street is 123.14 um and two halos back to back take
+21.08 um. The streets line up across the die, and the port buses and the engine's
+broadcast run east along them.
 
 .. list-table:: Stack of each column, from the south edge of the core
    :header-rows: 1
@@ -407,38 +472,50 @@ along them.
    * - Item
      - Height (um)
      - Top at (um)
-   * - Halo
-     - 10
-     - 10
-   * - Macro, MX (bank 3, 7, 11)
+   * - Halo, rounded up to whole rows
+     - 11.34
+     - 11.34
+   * - Macro, MX (bank 3, 9, 13)
      - 118.78
-     - 128.78
+     - 130.12
    * - Street
-     - 120
-     - 248.78
-   * - Macro, R0 (bank 2, 6, 10)
+     - 123.14
+     - 253.26
+   * - Macro, R0 (bank 2, 8, 12)
      - 118.78
-     - 367.56
+     - 372.04
    * - Two halos back to back
-     - 20
-     - 387.56
-   * - Macro, MX (bank 1, 5, 9)
+     - 21.08
+     - 393.12
+   * - Macro, MX (bank 1, 7, 11)
      - 118.78
-     - 506.34
+     - 511.90
    * - Street
-     - 120
-     - 626.34
-   * - Macro, R0 (bank 0, 4, 8)
+     - 123.14
+     - 635.04
+   * - Macro, R0 (bank 0, 6, 10)
      - 118.78
-     - 745.12
+     - 753.82
+   * - Column B only: two halos back to back
+     - 21.08
+     - 774.90
+   * - Column B only: macro, MX (bank 5)
+     - 118.78
+     - 893.68
+   * - Column B only: street
+     - 123.14
+     - 1,016.82
+   * - Column B only: macro, R0 (bank 4)
+     - 118.78
+     - 1,135.60
    * - Halo
      - 10
-     - 755.12
+     - 763.82 (A and C), 1,145.60 (B)
 
-A street of 120 um leaves 100 um of rows between the halos, 59,650 um2 along a
-macro. The switched estimate (160,000 um2, less about 28,000 um2 for the return mux
-and two pipe stages) gives about 16,500 um2 a collar, so a street with two collars
-starts near 55%.
+A street leaves 103.14 um of rows between the halos, 61,521 um2 along a macro. The
+switched cells at placement (174,021 um2) come to about 17,400 um2 a bank with its
+share of the return mux and the pipe stages, so even if all of it sat in the
+streets, a street with two collars would be about 57% full.
 
 .. list-table:: Columns (x of the macro's west edge)
    :header-rows: 1
@@ -447,25 +524,28 @@ starts near 55%.
      - x (um)
      - Gap to its west
    * - A
-     - 40.00
-     - Pipe stage of column A and the west ends of the streets
+     - 10.08
+     - The halo only, against the west edge of the core
    * - B
-     - 865.44
-     - Return mux, pipe stage of column B. The strip of clamps lies on the
-       always-on side, between x = 636.48 and 745.44
+     - 928.80
+     - 132.96 um from the boundary
    * - C
-     - 1,581.92
-     - Pipe stage of column C
+     - 1,658.40
+     - 133.12 um from column B
 
-Column C ends at 2,178.40, 57.92 um from the east edge. Above the macros, the band
-from 755 um to the north edge (364 um tall) holds the ports, arbiter, engine and
-registers over the always-on region, beside their pins. The TAP, fuse loader and
-reset control sit at the west end of that band, and the ports' return registers at
-its south-east corner, next to the clamps.
+Columns B and C share the switched width in equal gaps, and column C ends at
+2,254.88 um, 133.12 um from the east edge. The pipe stages of columns B and C and
+the return mux are placed in the switched rows. Column A ends at 606.56 um, which
+leaves a channel of 189.28 um to the boundary. The clamps stand in a strip 10.08 um
+wide at its east end, against the well gap. Above column A, the band from 763.82 um
+to the north edge (430.66 um tall) holds most of the control logic beside its pins:
+the registers, the TAP, the fuse loader and reset control. Placement puts the ports
+and the arbiter in the channel beside the clamps and in the part of the band above
+it, and spreads the engine and part of the TAP into the streets of column A.
 
-With 10 or 11 banks, column C holds one pair, or a pair and one macro. With 13 or
-14 the core grows as above, and the extra switched banks form a third pair at the
-north end of column B or C, where the switched region has no logic.
+With 10 to 13 banks the middle column takes 2 x ceil((``NUM_BANKS`` - 4) / 4)
+switched macros and the east column the rest, so every collar still shares a street
+with its partner, and the core is recomputed the same way.
 
 Pins
 ~~~~
@@ -485,10 +565,10 @@ Pins
        ``scan_en``, ``scan_in``, ``scan_out``
      - 45
 
-The north pins are on Metal2 and Metal4 at an average pitch of 2.8 um (265 pins over
-745 um), and the west pins on Metal3 at about 8 um (45 over 364 um). Signals use
-Metal1 to Metal5. The grid uses Metal5 and TopMetal1, and TopMetal2 is left to the
-chip.
+The north pins are on Metal2 and Metal4 at an average pitch of 2.9 um (264 pins
+over 756 um, with ``hclk`` apart at the boundary), and the west pins on Metal3 at
+about 9 um (45 over 410 um). Signals use Metal1 to Metal5. The grid uses Metal5 and
+TopMetal1, and TopMetal2 is left to the chip.
 
 Clock tree
 ----------
@@ -496,8 +576,11 @@ Clock tree
 ``hclk`` enters on the north edge at the boundary. From the root it splits into an
 always-on tree on VDD buffers and a switched tree behind the domain clock gate
 (enable ``sw_open``), which is placed inside the switched region at the centroid of
-its sinks, with VDD_SW buffers after it. The farthest sink, a collar at the east
-end of column C's south street, is about 2.4 mm of route from the pin. A stock tree
+its sinks, with VDD_SW buffers after it. In the placed design the farthest sink,
+the read register of bank 13's collar at the east end of column C's south street,
+is about 2.4 mm of route from the pin. The centroid of the switched sinks lies about
+1.2 mm from the pin, and that sink 1.2 mm beyond it. The farthest always-on sink is
+about 2.0 mm from the pin. A stock tree
 with buffers 50 to 200 um apart takes about 3.2 ns over that distance, which is
 over the specification's 3.0 ns. So both trunks are built by script, with
 ``sg13g2_buf_16`` about every 0.7 mm on a double-width rule.
@@ -507,19 +590,19 @@ takes 0.20 ns in the buffer and 0.01 ns in the wire at the slow corner. The loca
 clock gate drives at most about 30 fF (six flops and their wire), which keeps its
 output slew under 150 ps at the typical corner.
 
-.. list-table:: Insertion delay at the slow corner
+.. list-table:: Insertion delay at the slow corner (estimate)
    :header-rows: 1
 
    * - Part
      - Delay (ns)
    * - Pin buffer and root
      - 0.2
-   * - Trunk to the domain clock gate, up to 1.5 mm
-     - 0.7
+   * - Trunk to the domain clock gate, about 1.2 mm
+     - 0.6
    * - Domain clock gate (``sg13g2_slgcp_1`` into one buffer)
      - 0.3
-   * - Three levels of fanout 8 over the last 0.9 mm
-     - 0.7
+   * - Three levels of fanout 8 over the last 1.2 mm
+     - 0.8
    * - Local clock gate
      - 0.3
    * - Total at a flop
@@ -531,7 +614,8 @@ The SRAM clock pins hang off the last buffer level without a local gate and are
 scheduled 0.5 ns earlier than their collar flops. That gives the read access 0.5 ns
 more and eases the SRAM input hold, at the cost of 0.5 ns in C1. A project script
 reads the insertion delay at all flop and macro clock pins after each clock tree
-run. ``tck`` reaches only the TAP at the west end of the band, through a small tree
+run. No clock tree has been built yet, so the table is not yet checked. ``tck``
+reaches only the TAP at the west end of the band, through a small tree
 of two buffer levels.
 
 Timing budgets
@@ -584,9 +668,14 @@ negative, and the control pins need up to 0.40 ns (``A_MEN``, ``A_WEN``).
      - 7.22
      - 5.14
 
-C3 is the tightest stage. In this floorplan its longest route, from the east end of
-column C's south street to the return mux, the clamps and the port registers, is
-about 2.1 mm, so the 2.5 mm in the table leaves room for detours.
+C3 is the tightest stage in this estimate. In the placed design its longest route,
+from the east end of column C's south street to the return mux, the clamps and the
+port registers, is about 2.1 mm, so the 2.5 mm in the table leaves room for
+detours. At placement, with ideal clocks, the worst setup slack at the slow corner
+in ``func`` is +1.08 ns with no failing endpoint, on the SRAM read into the read
+register of bank 1 (C2), and the worst hold slack before the clock tree is
+-0.40 ns at SRAM inputs (run record Placement at fourteen banks). The SRAM hold is
+left to the early SRAM clock and hold repair after the tree.
 
 SRAM hold
 ~~~~~~~~~
@@ -665,8 +754,12 @@ Power grid and IR drop
 ----------------------
 
 The grid has Metal1 rails along the rows, Metal5 stripes that cross the macros'
-Metal4 supply pins, and TopMetal1 straps. The switched region has separate
-``VDD_SW`` rails, stripes and straps, and ``VSS`` is common and joined in metal.
+Metal4 supply pins, and TopMetal1 straps. Each Metal5 stripe lies over a rail of its
+own net, and the stripes of a net repeat every 8 rows (30.24 um), closer than the
+38.8 um between a macro's supply pins, so every macro supply pin is crossed. The
+TopMetal1 straps of each net repeat every 60 um. The switched region has separate
+``VDD_SW`` rails, stripes and straps, and ``VSS`` is common and joined in metal
+across the boundary.
 The supplies enter at the chip's TopMetal2 taps, which the sign-off takes as the
 sources.
 
@@ -678,16 +771,16 @@ sources.
      - Where (core x, y in um)
    * - ``VDD``
      - 5
-     - Over the always-on region: (186, 280), (559, 280), (373, 560), (186, 839),
-       (559, 839)
+     - The centres of the quarters of the always-on region and its centre:
+       (199, 299), (597, 299), (398, 597), (199, 896), (597, 896)
    * - ``VDD_SW``
      - 4
-     - The centres of the quarters of the switched region: (1,118, 280),
-       (1,864, 280), (1,118, 839), (1,864, 839)
+     - The centres of the quarters of the switched region: (1,194, 299),
+       (1,990, 299), (1,194, 896), (1,990, 896)
    * - ``VSS``
      - 5
-     - Across the die on the middle row: x = 224, 671, 1,118, 1,565, 2,013 at
-       y = 560
+     - Across the die on the middle row: x = 239, 716, 1,194, 1,672, 2,149 at
+       y = 597
 
 The specification allows a static drop of 2% at 1.25 times the peak BIST power,
 which is 1.6% at the power of the workload run, the parallel March itself. At
@@ -713,13 +806,13 @@ cell figures on the area estimate.
      - 31 mA
      - 6.2 mA
    * - ``VDD_SW``
-     - 8 macros 46 mW, cells about 6 mW
-     - 43 mA
-     - 10.8 mA
+     - 10 macros 57.5 mW, cells about 6 mW
+     - 53 mA
+     - 13.2 mA
    * - ``VSS``
-     - about 89 mW
-     - 74 mA
-     - 14.8 mA
+     - about 100.5 mW
+     - 84 mA
+     - 16.8 mA
 
 ``VSS`` carries the most current per tap, so its straps set the grid pitch.
 
@@ -774,7 +867,8 @@ has these runs:
        double error, the logs and interrupts
    * - ``transparent``
      - The transparent test under dense traffic to its bank, a CPU write to the
-       tested word in each cycle of its sequence, the worst wait behind the lock
+       tested word in each cycle of its sequence, the worst wait behind the lock,
+       a stop and a stuck column. Prints ``FIGURE transparent_read_max_cycles``
    * - ``standby``
      - Entry and exit in order, ``iso_en`` rising in each cycle C0 to C5 of a read
        and with a write buffered, ``write_lost``
@@ -804,5 +898,14 @@ counterexample becomes a case in one of the runs above.
 The project's scripts cover the scan shift through all chains, the four-state
 simulation with all ``VDD_SW`` nets unknown and ``iso_en`` asserted (no always-on
 flop or output may go unknown), the four-state reset check, the insertion delay,
-the region utilization, and the floorplan and scan rules in CI. At this stage none
-of the runs, models or scripts has run.
+the region utilization, and the floorplan and scan rules in CI.
+
+All eleven bench runs (``workload``, ``traffic`` with seeds 1 and 2, ``ecc``,
+``transparent``, ``standby``, ``resets``, ``tap``, ``fuse``, ``repair`` and
+``march_close``) pass on the RTL in the sign-off bench check. They print 2,586
+cycles for the March, 5 cycles for the slowest uncontended read and 15 cycles for
+the slowest read of the bank under transparent test. The region utilization script
+has run on the placement, and the floorplan check runs in CI with its self-test.
+The Murphi models, the insertion delay script (there is no clock tree yet), the
+scan shift and four-state simulations and the simulations of the netlist have not
+run yet.
