@@ -64,9 +64,14 @@ check-floorplan-selftest: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/global_place.odb
 		echo "selftest: $$case caught: $$(grep -F -- "$$expected" $$bad.log)"; \
 	done
 
+# Reference model's own tests
+model-test:
+	python3 -m unittest tests/test_sram_model.py
+
 # Continuous integration. Every step runs, and any failure fails the whole.
 ci:
 	@status=0; \
+	$(MAKE) model-test || status=1; \
 	signoff run signoff/sram_subsystem.toml --only lock,design,bench --out build/signoff-ci -j 8 || status=1; \
 	$(MAKE) ci-flow NUM_CORES=8 || status=1; \
 	$(MAKE) check-floorplan || status=1; \
@@ -74,7 +79,7 @@ ci:
 	exit $$status
 
 .PHONY: all synth floorplan global-place place timing utilization ci-flow check-floorplan \
-	check-floorplan-selftest ci FORCE
+	check-floorplan-selftest ci model-test FORCE
 
 # Layout picture for the README (generated; committed as doc/images/place.png)
 picture: $(FLOW_DIR)/place.def scripts/layout_picture.tcl
