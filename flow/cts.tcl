@@ -16,7 +16,6 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
 file mkdir $route_dir
-set fence [lindex [[$block findRegion PD_SW] getBoundaries] 0]
 set core [$block getCoreArea]
 estimate_parasitics -placement
 
@@ -32,18 +31,16 @@ foreach inst [$block getInsts] {
 
 # Sinks of hclk: the domain clock gate of the switched region, and the
 # always-on loads beside it
-set hclk_sinks [dict get [clock_network hclk] [[$block findBTerm hclk] getNet]]
+set hclk_net [[$block findBTerm hclk] getNet]
+set tck_net [[$block findBTerm tck] getNet]
 set switched_gate "NULL"
-set always_on_loads {}
-foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
+foreach iterm [$hclk_net getITerms] {
     set inst [$iterm getInst]
     if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "PD_SW"} {
         if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
             error "cts: switched [$inst getName] takes hclk ahead of the domain clock gate"
         }
         set switched_gate $inst
-    } else {
-        lappend always_on_loads $iterm
     }
 }
 if {$switched_gate eq "NULL"} {
@@ -54,7 +51,7 @@ set switched_gclk [[$switched_gate findITerm GCLK] getNet]
 # Macro clock pins come off the tree, which would otherwise balance them with
 # the flops, and are hung back 0.5 ns early once it stands
 set macro_clocks {}
-dict for {net sinks} [concat [clock_network hclk] [clock_network tck]] {
+dict for {net sinks} [concat [clock_network $hclk_net] [clock_network $tck_net]] {
     foreach iterm $sinks {
         if {[[[$iterm getInst] getMaster] isBlock]} {
             dict set macro_clocks $iterm $net
@@ -83,30 +80,31 @@ $switched_gate setLocation $gate_x $gate_y
 puts [format "cts: switched clock gate at %.1f %.1f for %d sinks" \
     [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] [llength $switched_sinks]]
 
-# Trunks: buffers about every 0.7 um on a double-width rule. The always-on
+# Trunks: large buffers about every 700 um on a double-width rule. The always-on
 # trunk runs from the pin into the always-on region and ends at the centroid
 # of its loads, the switched one runs inside the fence and ends at the gate.
 set trunk_pitch 700.0
 set trunk_cell sg13g2_buf_16
-lassign [iterm_location [lindex [[[$block findBTerm hclk] getNet] getITerms] 0]] pin_x pin_y
-foreach box [[$block findBTerm hclk] getBPins] {
-    set pin_box [$box getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-}
+set pin_box [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set start_y [expr {[$core yMax] - round(10 * $dbu)}]
 set always_on_start [list [expr {$pin_x - round(30 * $dbu)}] $start_y]
 set switched_start [list [expr {$pin_x + round(20 * $dbu)}] $start_y]
 
+set always_on_loads {}
+foreach iterm [$hclk_net getITerms] {
+    if {[$iterm getInst] ne $switched_gate} {
+        lappend always_on_loads $iterm
+    }
+}
 set always_on_pins [lmap iterm $always_on_loads {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }]
-set always_on_pins [lmap name $always_on_pins {string map {\\ {}} $name}]
 set always_on_trunk [build_trunk clock_trunk_aon $always_on_pins $always_on_start \
     [pin_centroid $always_on_loads] $trunk_pitch $trunk_cell]
 set switched_trunk [build_trunk clock_trunk_sw \
     [list [string map {\\ {}} [$switched_gate getName]]/CLK] \
     $switched_start [list $gate_x $gate_y] $trunk_pitch $trunk_cell]
-set switched_trunk [lrange $switched_trunk 0 end]
 
 set switched_group [$block findGroup PD_SW]
 foreach buffer $switched_trunk {
@@ -118,7 +116,7 @@ foreach buffer $always_on_trunk {
 puts "cts: trunks of [llength $always_on_trunk] always-on and [llength $switched_trunk] switched buffers"
 
 create_ndr -name clock_trunk -width *2 -spacing *2
-set trunk_nets [list [[$block findBTerm hclk] getNet]]
+set trunk_nets [list $hclk_net]
 foreach buffer [concat [lrange $always_on_trunk 0 end-1] $switched_trunk] {
     lappend trunk_nets [output_net $buffer]
 }
@@ -129,12 +127,10 @@ foreach net $trunk_nets {
 # Trees below the trunk taps, behind every clock gate and on tck, leaves of
 # at most 8 sinks for the library's fanout limit. The trunks get no tree.
 set tree_nets {}
-foreach port {hclk tck} {
-    dict for {net sinks} [clock_network $port] {
-        if {[llength $sinks] || [lsearch -exact $clock_gates [[$net getFirstOutput] getInst]] >= 0} {
-            if {$net ni $trunk_nets} {
-                lappend tree_nets [$net getName]
-            }
+foreach top [list $hclk_net $tck_net] {
+    dict for {net sinks} [clock_network $top] {
+        if {[llength $sinks] && $net ni $trunk_nets} {
+            lappend tree_nets [$net getName]
         }
     }
 }
@@ -148,15 +144,21 @@ puts "cts: new cells by domain [fence_new_cells]"
 detailed_placement
 estimate_parasitics -placement
 
-# Macro clock pins 0.5 ns ahead of the registers around them: each hangs on
-# the tree net of its domain whose arrival, with a buffer at the pin, comes
-# nearest that, among nets whose drivers stand within reach of the pin
+# Macro clock pins 0.5 ns ahead of their collar registers. Each hangs, by a
+# buffer at its pin, on a buffered net of its domain's ungated tree whose
+# arrival with that buffer comes nearest, among nets driven within reach of
+# the pin. All choices are made before any buffer goes in.
 set macro_lead 0.5
+set macro_buffer_delay 0.15
 set macro_reach [expr {round(300 * $dbu)}]
+set always_on_tap [output_net [lindex $always_on_trunk end]]
 set_propagated_clock [all_clocks]
+set macro_hookups {}
+set collar_clocks {}
 dict for {iterm domain_net} $macro_clocks {
     set inst [$iterm getInst]
     set name [string map {\\ {}} [$inst getName]]
+    set collar [join [lrange [split $name .] 0 end-2] .].
     set neighbours {}
     foreach pin [get_pins -quiet $name/* -filter "direction == input"] {
         lappend neighbours {*}[get_fanin -to $pin -startpoints_only -flat]
@@ -165,45 +167,58 @@ dict for {iterm domain_net} $macro_clocks {
         lappend neighbours {*}[get_fanout -from $pin -endpoints_only -flat]
     }
     set arrivals {}
-    foreach pin $neighbours {
-        set cell [get_cells -of_objects $pin]
-        foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
+    foreach cell [lsort -unique [lmap pin $neighbours {get_full_name [get_cells -of_objects $pin]}]] {
+        if {$cell eq $name || ![string equal -length [string length $collar] $collar $cell]} continue
+        foreach clock_pin [get_pins -quiet $cell/* -filter "is_clock==1"] {
             set arrival [get_property $clock_pin arrival_max_rise]
-            if {$arrival ne "" && $arrival > -1e20 && $arrival < 1e20} {
+            if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
                 lappend arrivals $arrival
+                dict lappend collar_clocks $name/[[$iterm getMTerm] getName] [get_full_name $clock_pin]
             }
         }
     }
     if {![llength $arrivals]} {
-        error "cts: no registers found around $name"
+        error "cts: no collar registers found around $name"
     }
     set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_lead}]
 
-    # The domain's tree, from the net that the macro was on
+    set top [expr {$domain_net eq $hclk_net ? $always_on_tap : $domain_net}]
     lassign [iterm_location $iterm] macro_x macro_y
-    set best "NULL"
-    set best_error 1e9
-    dict for {net sinks} [clock_network [expr {[string match u_switched.* [$inst getName]] ? "hclk" : "hclk"}]] {
+    set candidates {}
+    foreach net [dict keys [clock_network $top 0]] {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || $net in $trunk_nets} continue
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
         lassign [iterm_location $driver] x y
-        if {abs($x - $macro_x) + abs($y - $macro_y) > $macro_reach} continue
-        if {![is_below $net $domain_net]} continue
-        set arrival [get_property [get_pins [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]] arrival_max_rise]
-        set error [expr {abs($arrival + 0.15 - $target)}]
-        if {$error < $best_error} {
+        set driver_pin [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+        set miss [expr {abs([get_property [get_pins $driver_pin] arrival_max_rise] + $macro_buffer_delay - $target)}]
+        lappend candidates [list [expr {abs($x - $macro_x) + abs($y - $macro_y)}] $miss $net]
+    }
+    if {![llength $candidates]} {
+        error "cts: the tree of $name has no buffered net"
+    }
+
+    # A pin far from the tree takes the nearest nets
+    set reach [expr {max($macro_reach, [lindex [lsort -integer -index 0 $candidates] 0 0])}]
+    set best "NULL"
+    set best_miss 1e9
+    foreach candidate $candidates {
+        lassign $candidate distance miss net
+        if {$distance <= $reach && $miss < $best_miss} {
             set best $net
-            set best_error $error
+            set best_miss $miss
         }
     }
-    if {$best eq "NULL"} {
-        set best $domain_net
-    }
-    $iterm connect $best
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $name/[[$iterm getMTerm] getName]] \
+    dict set macro_hookups $iterm $best
+    puts [format "cts: %s on %s, aimed at %.3f ns from %d collar registers, missed by %.3f ns" \
+        $name [$best getName] $target [llength $arrivals] $best_miss]
+}
+dict for {iterm net} $macro_hookups {
+    lassign [iterm_location $iterm] macro_x macro_y
+    $iterm connect $net
+    insert_buffer -buffer_cell sg13g2_buf_8 \
+        -load_pins [list [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] \
         -location [list [expr {$macro_x / double($dbu)}] [expr {$macro_y / double($dbu)}]] \
-        -buffer_name clock_macro -net_name clock_macro]
-    puts [format "cts: %s on %s, aimed at %.3f ns" $name [$best getName] $target]
+        -buffer_name clock_macro -net_name clock_macro
 }
 puts "cts: new cells by domain [fence_new_cells]"
 detailed_placement
@@ -221,8 +236,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup, then hold with margin for the SRAM inputs
-repair_timing -setup
+# Setup with margin for the global routes, which read about 0.6 ns worse
+# than placement, then hold with margin for the SRAM inputs
+repair_timing -setup -setup_margin 0.3
 puts "cts: new cells by domain [fence_new_cells]"
 detailed_placement
 estimate_parasitics -placement
@@ -236,6 +252,15 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+# Lead of each macro clock over its collar registers, as built
+dict for {macro_pin pins} $collar_clocks {
+    set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set arrival [get_property [get_pins $macro_pin] arrival_max_rise]
+    puts [format "cts: %s at %.3f ns, its collar registers at %.3f ns on average, lead %.3f ns" \
+        $macro_pin $arrival $mean [expr {$mean - $arrival}]]
+}
 
 write_db $route_dir/cts.odb
 write_def $route_dir/cts.def

@@ -1,11 +1,11 @@
 # Clock network queries, trunk buffers and fence membership of new cells
 
-# Nets of the clock network below a port, walked through buffers, inverters
-# and the clock gates' CLK to GCLK. Returns a dict of net to the sinks (flop
-# and macro clock pins) that it drives directly.
-proc clock_network {port} {
-    set block [ord::get_db_block]
-    set front [list [[$block findBTerm $port] getNet]]
+# Nets of the clock network below a net, walked through buffers, inverters
+# and, unless told not to, the clock gates' CLK to GCLK. Returns a dict of net
+# to the sinks (flop and macro clock pins, and gates not walked through) that
+# it drives directly.
+proc clock_network {top {through_gates 1}} {
+    set front [list $top]
     set seen {}
     set nets {}
     while {[llength $front]} {
@@ -21,7 +21,8 @@ proc clock_network {port} {
                 set output "NULL"
                 if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
                     set output [$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]]
-                } elseif {[string match sg13g2_*lgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                } elseif {$through_gates && [string match sg13g2_*lgcp_* $master]
+                          && [[$iterm getMTerm] getName] eq "CLK"} {
                     set output [$inst findITerm GCLK]
                 }
                 if {$output ne "NULL"} {
