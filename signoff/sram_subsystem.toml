@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/synth/sram_subsystem.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/route/final.def"
+gds = "build/route/final.gds"
 
 [[mode]]
 name = "func"
