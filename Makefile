@@ -72,7 +72,7 @@ model-test:
 ci:
 	@status=0; \
 	$(MAKE) model-test || status=1; \
-	signoff run signoff/sram_subsystem.toml --only lock,design,bench --out build/signoff-ci -j 8 || status=1; \
+	signoff run signoff/sram_subsystem.toml --only lock,design,bench,mutants --out build/signoff-ci -j 8 || status=1; \
 	$(MAKE) ci-flow NUM_CORES=8 || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-floorplan-selftest || status=1; \
