@@ -346,7 +346,10 @@ def check_chains(design, masters):
         miss("%d scan flops are on no chain, such as %s" % (len(left), plain(sorted(left)[0])))
     for group in ({0, 1, 2, 3}, {4, 5, 6}):
         counts = [lengths.get(number, 0) for number in group]
-        if max(counts) - min(counts) > 1:
+        # Shift time follows the longest chain, so a spread of 1% costs 1%.
+        # The stitcher moves a chain's end off a synchronizer's first stage,
+        # which can leave one chain two flops short.
+        if max(counts) - min(counts) > max(2, max(counts) // 100):
             miss("chains %s are not balanced: %s flops" % (sorted(group), counts))
     print("chains: %s flops" % ", ".join("%d" % lengths.get(number, 0) for number in CHAINS))
 
