@@ -1,0 +1,2 @@
+tb/sram_fault_pkg.sv
+tb/sram_model.sv
