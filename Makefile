@@ -89,3 +89,4 @@ picture: $(FLOW_DIR)/place.def scripts/layout_picture.tcl
 .PHONY: picture
 
 include tools/layout_back.mk
+include tools/gatesim.mk

@@ -1,0 +1,129 @@
+"""Connectivity of a flat gate-level design, read from a DEF or a Verilog netlist."""
+
+import re
+
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "Z", "L_HI", "L_LO", "A_DOUT"}
+
+
+class Design:
+    def __init__(self):
+        self.masters = {}
+        self.pins = {}
+        self.drivers = {}
+        self.loads = {}
+        self.inputs = set()
+        self.outputs = set()
+        self.port_nets = {}
+
+    def connect(self, instance, pin, net):
+        self.pins[instance][pin] = net
+        if pin.split("[")[0] in OUTPUT_PINS:
+            self.drivers[net] = (instance, pin)
+        else:
+            self.loads.setdefault(net, []).append((instance, pin))
+
+    def driver(self, net):
+        """The driving (instance, pin) of a net, or None for a port or an open net."""
+        return self.drivers.get(net)
+
+
+def read_def(path):
+    design = Design()
+    section = None
+    record = ""
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and words[-1] == ";":
+                section = words[0]
+                continue
+            if words[0] == "END":
+                section = None
+                continue
+            if section is None:
+                continue
+            record += " " + line.strip()
+            if not record.rstrip().endswith(";"):
+                continue
+            text = record.replace("\\[", "[").replace("\\]", "]")
+            record = ""
+            if section == "COMPONENTS":
+                fields = text.split()
+                design.masters[fields[1]] = fields[2]
+                design.pins[fields[1]] = {}
+            elif section == "PINS":
+                fields = text.split()
+                direction = re.search(r"\+ DIRECTION (\w+)", text)
+                if direction and "+ SPECIAL" not in text:
+                    if direction.group(1) == "INPUT":
+                        design.inputs.add(fields[1])
+                    elif direction.group(1) == "OUTPUT":
+                        design.outputs.add(fields[1])
+            elif section == "NETS":
+                net = text.split()[1]
+                connections = text.split(" + ")[0]
+                for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
+                    if instance == "PIN":
+                        design.port_nets[pin] = net
+                    else:
+                        design.connect(instance, pin, net)
+    return design
+
+
+def _bits(declaration, names):
+    match = re.match(r"\s*(?:\[(\d+):(\d+)\])?\s*(.*)", declaration)
+    high, low, rest = match.groups()
+    for name in re.split(r"[\s,]+", rest.strip().rstrip(";")):
+        if not name:
+            continue
+        if high is None:
+            names.add(name)
+        else:
+            for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                names.add(f"{name}[{bit}]")
+
+
+def _net_name(text):
+    text = text.strip()
+    return text[1:].strip() if text.startswith("\\") else text
+
+
+def read_verilog(path):
+    """Reads a flat netlist as OpenROAD's write_verilog gives it."""
+    design = Design()
+    with open(path) as stream:
+        body = stream.read()
+    for kind, declaration in re.findall(r"^\s*(input|output)\s+([^;]*);", body, re.M):
+        _bits(declaration, design.inputs if kind == "input" else design.outputs)
+    design.port_nets = {port: port for port in design.inputs | design.outputs}
+    instance_pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
+    pin_pattern = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+    for master, instance, connections in instance_pattern.findall(body):
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        instance = _net_name(instance)
+        design.masters[instance] = master
+        design.pins[instance] = {}
+        for pin, net in pin_pattern.findall(connections):
+            net = net.strip()
+            if net.startswith("{"):
+                parts = [part for part in re.split(r",\s*", net.strip("{} \n")) if part.strip()]
+                width = len(parts)
+                for index, part in enumerate(parts):
+                    design.connect(instance, f"{pin}[{width - 1 - index}]", _net_name(part))
+            elif net:
+                design.connect(instance, pin, _net_name(net))
+    return design
+
+
+def read(path):
+    return read_def(path) if path.endswith(".def") else read_verilog(path)
+
+
+def reference(name):
+    """A name as it must be written in a hierarchical reference."""
+    if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name):
+        return name
+    return "\\" + name + " "

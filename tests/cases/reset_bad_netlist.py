@@ -1,0 +1,39 @@
+#!/usr/bin/env python3
+"""Writes a copy of the netlist in which the flop behind one output port has its reset tied off.
+
+    reset_bad_netlist.py PORT NETLIST OUT
+"""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "scripts"))
+
+import gate_netlist  # noqa: E402
+from netlist_edit import set_pin  # noqa: E402
+
+
+def main():
+    port, netlist, out = sys.argv[1:4]
+    design = gate_netlist.read_verilog(netlist)
+    net = port
+    while True:
+        driver = design.driver(net)
+        if driver is None:
+            raise SystemExit(f"{port} has no flop behind it")
+        instance, _ = driver
+        if "RESET_B" in design.pins[instance]:
+            break
+        if not design.masters[instance].startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            raise SystemExit(f"{port} is driven by {design.masters[instance]} {instance}")
+        net = design.pins[instance]["A"]
+    with open(netlist) as stream:
+        body = stream.read()
+    body = set_pin(body, instance, "RESET_B", "1'b1")
+    with open(out, "w") as stream:
+        stream.write(body)
+    print(f"{port}: reset of flop {instance} tied high")
+
+
+if __name__ == "__main__":
+    main()
