@@ -76,6 +76,7 @@ ci:
 	$(MAKE) ci-flow NUM_CORES=8 || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-floorplan-selftest || status=1; \
+	$(MAKE) gate-checks gate-checks-selftest GATE_DEF=$(FLOW_DIR)/global_place.def || status=1; \
 	exit $$status
 
 .PHONY: all synth floorplan global-place place timing utilization ci-flow check-floorplan \
