@@ -98,6 +98,15 @@ def read_verilog(path):
     for kind, declaration in re.findall(r"^\s*(input|output)\s+([^;]*);", body, re.M):
         _bits(declaration, design.inputs if kind == "input" else design.outputs)
     design.port_nets = {port: port for port in design.inputs | design.outputs}
+
+    # Ports joined to a net by an assign, as at a placement without port buffers
+    for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+|\S+)\s*;", body, re.M):
+        left = _net_name(left)
+        right = _net_name(right)
+        if left in design.outputs:
+            design.port_nets[left] = right
+        elif right in design.inputs:
+            design.port_nets[right] = left
     instance_pattern = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
     pin_pattern = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
     for master, instance, connections in instance_pattern.findall(body):
