@@ -58,3 +58,13 @@ area without the macros.
      - not routed
      - 513,078
      - Placement at fourteen banks
+   * - First clock tree and global route
+     - ``ba72383`` on the placement of ``8cdc874``
+     - global route (stopped on overflow)
+     - +0.53
+     - 0
+     - +0.075
+     - 16,075 markers
+     - not routed
+     - not read
+     - First clock tree and global route
