@@ -7,7 +7,7 @@ NETLIST := $(SYNTH_DIR)/sram_subsystem.v
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := constraints/sram_subsystem.sdc constraints/func.sdc constraints/standby.sdc \
 	constraints/shift.sdc /opt/signoff/sdc.tcl
-FLOW_LIBRARY := flow/setup.tcl flow/config.tcl $(wildcard flow/lib/*.tcl)
+FLOW_LIBRARY := flow/setup.tcl flow/config.tcl flow/lib/domains.tcl flow/lib/scan.tcl
 
 # Threads of gatesyn and laypnr
 NUM_CORES ?= 4

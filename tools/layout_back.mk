@@ -5,7 +5,7 @@
 ROUTE_DIR := build/route
 PLACE_DB ?= $(FLOW_DIR)/place.odb
 LAYOUT_HOOKS := tools/layout_hooks.tcl
-BACK_LIBRARY := $(FLOW_LIBRARY) $(LAYOUT_HOOKS)
+BACK_LIBRARY := $(FLOW_LIBRARY) flow/lib/clock_tree.tcl flow/lib/routing.tcl $(LAYOUT_HOOKS)
 
 # Threads: the router stages take 8, the others 4
 ROUTE_CORES := 8
@@ -51,14 +51,24 @@ insertion-delay-selftest: $(ROUTE_DIR)/cts.odb
 	fi; \
 	echo "selftest: late sink caught: $$(grep -F "insertion delay: $$pin at" $(ROUTE_DIR)/insertion_selftest.log)"
 
-# Global route, repair, antennas and detailed route
-$(ROUTE_DIR)/route.inputs: $(ROUTE_DIR)/cts.odb $(SDC_FILES) $(BACK_LIBRARY) flow/route.tcl FORCE
+# Global route, repair on its wires and antennas
+$(ROUTE_DIR)/global_route.inputs: $(ROUTE_DIR)/cts.odb $(SDC_FILES) $(BACK_LIBRARY) flow/global_route.tcl FORCE
+	@$(write_stamp)
+
+$(ROUTE_DIR)/global_route.odb: $(ROUTE_DIR)/global_route.inputs
+	$(back_env) NUM_CORES=$(ROUTE_CORES) laypnr -exit flow/global_route.tcl 2>&1 \
+		| tee $(ROUTE_DIR)/global_route.log
+
+$(ROUTE_DIR)/global_route.def $(ROUTE_DIR)/global_route.status $(ROUTE_DIR)/route.guide: $(ROUTE_DIR)/global_route.odb ;
+
+# Detailed route
+$(ROUTE_DIR)/route.inputs: $(ROUTE_DIR)/global_route.odb $(SDC_FILES) $(BACK_LIBRARY) flow/route.tcl FORCE
 	@$(write_stamp)
 
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/route.inputs
 	$(back_env) NUM_CORES=$(ROUTE_CORES) laypnr -exit flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log
 
-$(ROUTE_DIR)/route.def $(ROUTE_DIR)/global_route.odb $(ROUTE_DIR)/global_route.def: $(ROUTE_DIR)/route.odb ;
+$(ROUTE_DIR)/route.def: $(ROUTE_DIR)/route.odb ;
 
 # Fill cells and the final database
 $(ROUTE_DIR)/final.inputs: $(ROUTE_DIR)/route.odb $(SDC_FILES) $(BACK_LIBRARY) flow/finish.tcl FORCE
@@ -75,6 +85,16 @@ $(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/final.def flow/lib/merge_gds.py
 		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" 2>&1 \
 		| grep -v "No mapping for purpose" | tee $(ROUTE_DIR)/gds.log
 
+# Insertion delay of hclk at the slow corner on the routed wires, extracted
+$(ROUTE_DIR)/final.insertion.inputs: $(ROUTE_DIR)/final.odb $(SDC_FILES) $(FLOW_LIBRARY) \
+		scripts/insertion_delay.tcl FORCE
+	@$(write_stamp)
+
+$(ROUTE_DIR)/final.insertion.rpt: $(ROUTE_DIR)/final.insertion.inputs
+	DB=$(ROUTE_DIR)/final.odb PARASITICS=extracted NUM_CORES=$(STAGE_CORES) \
+		laypnr -exit scripts/insertion_delay.tcl 2>&1 | tee $(ROUTE_DIR)/final.insertion.log
+	cp $(ROUTE_DIR)/final.insertion.log $@
+
 # Picture of the final layout
 $(ROUTE_DIR)/final.png: $(ROUTE_DIR)/final.def scripts/layout_picture.tcl
 	PICTURE_DEF=$(ROUTE_DIR)/final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -84,6 +104,10 @@ cts: $(ROUTE_DIR)/cts.odb
 
 insertion-delay: $(ROUTE_DIR)/cts.insertion.rpt
 
+routed-insertion-delay: $(ROUTE_DIR)/final.insertion.rpt
+
+global-route: $(ROUTE_DIR)/global_route.odb
+
 route: $(ROUTE_DIR)/route.odb
 
 final: $(ROUTE_DIR)/final.odb
@@ -92,4 +116,4 @@ gds: $(ROUTE_DIR)/final.gds
 
 layout-picture: $(ROUTE_DIR)/final.png
 
-.PHONY: cts insertion-delay insertion-delay-selftest route final gds layout-picture
+.PHONY: cts insertion-delay routed-insertion-delay insertion-delay-selftest global-route route final gds layout-picture
