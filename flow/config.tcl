@@ -4,6 +4,8 @@
 set starting_utilization 0.52
 set macro_halo 10.0
 set street_width 120.0
+set west_channel 40.0
+set boundary_gap_share 0.5
 set well_gap 4.8
 set clamp_strip_width 10.08
 

@@ -12,6 +12,7 @@ if {[info exists ::env(PLACE_DB)]} {
 }
 source $root/flow/setup.tcl
 source $root/flow/lib/clock_tree.tcl
+source $root/flow/lib/routing.tcl
 if {[info exists ::env(LAYOUT_HOOKS)]} {
     source $::env(LAYOUT_HOOKS)
 }
@@ -145,15 +146,20 @@ detailed_placement
 estimate_parasitics -placement
 
 # Macro clock pins 0.5 ns ahead of their collar registers. Each hangs, by a
-# buffer at its pin, on a buffered net of its domain's ungated tree whose
-# arrival with that buffer comes nearest, among nets driven within reach of
-# the pin. All choices are made before any buffer goes in.
+# buffer, on a buffered net of its domain's ungated tree whose arrival with
+# that buffer comes nearest, among nets driven within reach of the pin and
+# with room under the fanout limit of 8. All choices are made before any
+# buffer goes in. The buffer stands at the net's driver and drives the long
+# wire to the macro itself, so that the tree net keeps a short wire and the
+# slew of its registers.
 set macro_lead 0.5
 set macro_buffer_delay 0.15
 set macro_reach [expr {round(300 * $dbu)}]
+set clock_fanout 8
 set always_on_tap [output_net [lindex $always_on_trunk end]]
 set_propagated_clock [all_clocks]
 set macro_hookups {}
+set hookup_loads {}
 set collar_clocks {}
 dict for {iterm domain_net} $macro_clocks {
     set inst [$iterm getInst]
@@ -188,6 +194,11 @@ dict for {iterm domain_net} $macro_clocks {
     foreach net [dict keys [clock_network $top 0]] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {[dict exists $hookup_loads $net]} {
+            incr loads [dict get $hookup_loads $net]
+        }
+        if {$loads >= $clock_fanout} continue
         lassign [iterm_location $driver] x y
         set driver_pin [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
         set miss [expr {abs([get_property [get_pins $driver_pin] arrival_max_rise] + $macro_buffer_delay - $target)}]
@@ -209,15 +220,16 @@ dict for {iterm domain_net} $macro_clocks {
         }
     }
     dict set macro_hookups $iterm $best
+    dict incr hookup_loads $best
     puts [format "cts: %s on %s, aimed at %.3f ns from %d collar registers, missed by %.3f ns" \
         $name [$best getName] $target [llength $arrivals] $best_miss]
 }
 dict for {iterm net} $macro_hookups {
-    lassign [iterm_location $iterm] macro_x macro_y
+    lassign [iterm_location [$net getFirstOutput]] driver_x driver_y
     $iterm connect $net
     insert_buffer -buffer_cell sg13g2_buf_8 \
         -load_pins [list [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] \
-        -location [list [expr {$macro_x / double($dbu)}] [expr {$macro_y / double($dbu)}]] \
+        -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
         -buffer_name clock_macro -net_name clock_macro
 }
 puts "cts: new cells by domain [fence_new_cells]"
@@ -237,12 +249,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup with margin for the global routes, which read about 0.6 ns worse
-# than placement, then hold with margin for the SRAM inputs
+# than placement, then hold with the larger margin at the SRAM inputs
 repair_timing -setup -setup_margin 0.3
 puts "cts: new cells by domain [fence_new_cells]"
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.1
+repair_hold
 puts "cts: new cells by domain [fence_new_cells]"
 detailed_placement
 check_placement

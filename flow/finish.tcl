@@ -41,3 +41,16 @@ foreach net {VDD VDD_SW VSS} {
 write_db $route_dir/final.odb
 write_def $route_dir/final.def
 write_verilog $route_dir/final.v
+
+# Timing on extracted wires, after the database is written, since extraction
+# drops the router's patches
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner $corners {
+    report_checks -path_delay max -corner $corner -format end -group_path_count 3
+    report_checks -path_delay min -corner $corner -format end -group_path_count 3
+}

@@ -128,25 +128,34 @@ foreach entry $banks {
     }
     dict lappend switched_columns [dict get $macro_column $name] $entry
 }
-set columns [list $always_on_banks]
+# The shorter switched column stands next to the boundary, so that the rows
+# above it, beside the logic band, stay open for the wires that rise from the
+# streets to the band
+set switched_by_size {}
 foreach column [lsort -integer [dict keys $switched_columns]] {
-    lappend columns [dict get $switched_columns $column]
+    lappend switched_by_size [list [llength [dict get $switched_columns $column]] $column]
+}
+set columns [list $always_on_banks]
+foreach entry [lsort -integer -index 0 $switched_by_size] {
+    lappend columns [dict get $switched_columns [lindex $entry 1]]
 }
 
-# Columns: A always on, against the west edge with only its halo, and B and
-# C sharing the switched width with equal gaps west of B, between them and
-# east of C
+# Columns: A always on, set in from the west edge by a channel for the wires
+# that rise from its streets to the logic band, and C against the east edge,
+# since no wire crosses east of it. B splits the rest of the switched width
+# between the channel west of it and the one between B and C.
 set macro_master [[lindex $banks 0 1] getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
-set gap [expr {($core_ux - $boundary - 2 * $macro_width) / 3.0}]
-if {$gap < 2 * $macro_halo} {
+set gaps [expr {$core_ux - $macro_halo - $boundary - 2 * $macro_width}]
+set gap [expr {$gaps * $boundary_gap_share}]
+if {$gap < 2 * $macro_halo || $gaps - $gap < 2 * $macro_halo} {
     error "floorplan: the switched region is too narrow for two macro columns"
 }
 set column_x [list \
-    [expr {$core_lx + $macro_halo}] \
+    [expr {$core_lx + $macro_halo + $west_channel}] \
     [expr {$boundary + $gap}] \
-    [expr {$boundary + 2 * $gap + $macro_width}]]
+    [expr {$core_ux - $macro_halo - $macro_width}]]
 
 # Each column holds face-to-face pairs, stacked from the south edge so that
 # the streets line up across the die. The upper macro keeps its pins down

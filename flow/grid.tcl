@@ -26,20 +26,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set_voltage_domain -name PD_SW -region PD_SW -power VDD_SW -ground VSS
 
 # Metal5 runs along the rails, so each stripe lies on a rail of its own net
-# (VSS on even row edges, the supply three rows up) and takes it by vias. A
-# rail of the other net under a stripe would get no via stack to TopMetal1.
-# A net's stripes repeat every 8 rows (30.24 um), closer than the 38.8 um of
-# a macro's VDD! pins, so every macro gets crossings on all its supplies.
+# (VSS on even row edges, the supply three rows up). A rail of the other net
+# under a stripe would get no via stack to TopMetal1. A net's stripes repeat
+# every 8 rows (30.24 um), closer than the 38.8 um of a macro's VDD! pins, so
+# every macro gets crossings on all its supplies.
+#
+# A stripe takes its rail by one short via array in each row segment, and
+# otherwise through the stacks at the TopMetal1 crossings. A via along the
+# whole overlap would fill Metal2 to Metal4 over the rail and leave a wall
+# every 15 um that no vertical signal wire can cross.
 set stripe_pitch [expr {8 * $row_height}]
 set stripe_offset [expr {2 * $row_height}]
-set stripe_spacing [expr {3 * $row_height - 2.0}]
+set stripe_width 1.0
+set stripe_spacing [expr {3 * $row_height - $stripe_width}]
+set rail_via_cuts 10
 foreach {grid domain} {core_grid CORE switched_grid PD_SW} {
     define_pdn_grid -name $grid -voltage_domains $domain -pins TopMetal1 -starts_with GROUND
     add_pdn_stripe -grid $grid -layer Metal1 -width 0.44 -followpins
-    add_pdn_stripe -grid $grid -layer Metal5 -width 2.0 -pitch $stripe_pitch \
+    add_pdn_stripe -grid $grid -layer Metal5 -width $stripe_width -pitch $stripe_pitch \
         -spacing $stripe_spacing -offset $stripe_offset
     add_pdn_stripe -grid $grid -layer TopMetal1 -width 5.0 -pitch $strap_pitch -offset 20.0
-    add_pdn_connect -grid $grid -layers {Metal1 Metal5}
+    add_pdn_connect -grid $grid -layers {Metal1 Metal5} -max_columns $rail_via_cuts
     add_pdn_connect -grid $grid -layers {Metal1 TopMetal1}
     add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
 }

@@ -9,6 +9,33 @@ estimate_parasitics -placement
 
 # Port buffers and electrical repair
 buffer_ports
+
+# Ports that buffer_ports leaves bare (outputs behind a dont_touch clamp,
+# inputs held by case analysis in a mode) get their buffer here, clocks aside
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {hclk tck}} continue
+    set buffered 0
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered && [llength [$net getITerms]]} {
+        set held {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] isDoNotTouch]} {
+                [$iterm getInst] setDoNotTouch 0
+                lappend held [$iterm getInst]
+            }
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+            -buffer_name port_buffer -net_name port_buffer
+        foreach inst $held {
+            $inst setDoNotTouch 1
+        }
+    }
+}
 repair_design
 puts "place: new cells by domain [place_new_cells]"
 connect_supplies

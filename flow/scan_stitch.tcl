@@ -62,6 +62,8 @@ proc sync_first_stage {inst} {
 set band [expr {40 * $dbu}]
 dict for {class numbers} $chains {
     set flops [lsort -integer -index 0 [dict get $members $class]]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 0}]] / [llength $flops]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / [llength $flops]}]
     set count [llength $numbers]
     set size [expr {([llength $flops] + $count - 1) / $count}]
     foreach number $numbers {
@@ -78,13 +80,26 @@ dict for {class numbers} $chains {
         foreach flop [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
             lappend order [lindex $flop 3]
         }
-        for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-            if {![sync_first_stage [lindex $order $last]]} break
+
+        # The chain ends on the rising-edge flop nearest the middle of its
+        # class, where the tree's tap stands, so that the register at
+        # scan_out is clocked near the other port registers. A synchronizer's
+        # first stage never ends a chain.
+        set end ""
+        foreach flop $slice {
+            lassign $flop x y inverted inst
+            if {$inverted || [sync_first_stage $inst]} continue
+            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+            if {$end eq "" || $distance < $end_distance} {
+                set end $inst
+                set end_distance $distance
+            }
         }
-        if {$last < 0} {
-            error "scan: chain $number holds only first stages of synchronizers"
+        if {$end eq ""} {
+            error "scan: chain $number has no flop that may end it"
         }
-        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+        set index [lsearch -exact $order $end]
+        set order [concat [lreplace $order $index $index] [list $end]]
 
         # Scan in, then flop to flop
         set scan_in [$block findBTerm "scan_in\[$number\]"]

@@ -1,0 +1,73 @@
+# Global route, repair on its wires and antennas
+
+set root [file normalize [file dirname [info script]]/..]
+set route_dir $root/build/route
+if {[info exists ::env(ROUTE_DIR)]} {
+    set route_dir $::env(ROUTE_DIR)
+}
+set start_db $route_dir/cts.odb
+set ::clock_tree_built 1
+source $root/flow/setup.tcl
+source $root/flow/lib/clock_tree.tcl
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+set_propagated_clock [all_clocks]
+source $root/flow/lib/routing.tcl
+
+route_globally
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Each round puts diodes on the routes' antennas, repairs timing on them,
+# legalizes and routes afresh, since an incremental route leaves the
+# untouched nets where they crowd the new ones. The routes after a repair
+# read slower than the repair assumed, so a few rounds are run while setup or
+# hold fails. Slew and load keep a fifth of their limits in hand, and setup
+# aims 0.3 ns past met, because sign-off's extraction found single buf_1 and
+# inv_1 on 200 fF of wire at over 1 ns of slew, and the long return paths
+# about 0.5 ns slower than the global routes here.
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.3
+    repair_hold
+    puts "global route: new cells by domain [fence_new_cells]"
+    detailed_placement
+
+    route_globally
+    estimate_parasitics -global_routing
+    set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+    set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
+    puts [format "global route: round %d, setup %.3f ns, hold %.3f ns, overflow %d" \
+        $round $setup_slack $hold_slack [overflow_markers]]
+    if {$setup_slack >= 0 && $hold_slack >= 0} break
+}
+check_placement
+set antennas [check_antennas -report_file $route_dir/global_route.antenna.rpt]
+puts "global route: $antennas antenna violations left"
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+set overflow [overflow_markers]
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts [format "global route: overflow markers %d, setup %.3f ns, hold %.3f ns, %d instances" \
+    $overflow $setup_slack $hold_slack [llength [$block getInsts]]]
+
+# The detailed route follows these guides and judges these figures
+set status [open $route_dir/global_route.status w]
+puts $status [list set overflow $overflow]
+puts $status [list set setup_slack $setup_slack]
+puts $status [list set hold_slack $hold_slack]
+close $status
+
+write_db $route_dir/global_route.odb
+write_def $route_dir/global_route.def
