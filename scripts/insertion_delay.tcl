@@ -34,7 +34,7 @@ switch $parasitics {
         estimate_parasitics -global_routing
     }
     extracted {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
     }
     default {
         error "insertion delay: PARASITICS is placement, global_route or extracted"
