@@ -72,7 +72,7 @@ model-test:
 ci:
 	@status=0; \
 	$(MAKE) model-test || status=1; \
-	signoff run signoff/sram_subsystem.toml --only lock,design,bench,mutants --out build/signoff-ci -j 8 || status=1; \
+	signoff run signoff/sram_subsystem.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j 8 || status=1; \
 	$(MAKE) ci-flow NUM_CORES=8 || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-floorplan-selftest || status=1; \
@@ -91,3 +91,18 @@ picture: $(FLOW_DIR)/place.def scripts/layout_picture.tcl
 
 include tools/layout_back.mk
 include tools/gatesim.mk
+
+# Whole sign-off from a clean checkout: the layout to GDS, the sign-off
+# command on it, and the project's own checks of the final layout. Every step
+# runs, and any failure fails the whole.
+signoff:
+	@status=0; \
+	$(MAKE) final gds || status=1; \
+	signoff run signoff/sram_subsystem.toml --out build/signoff/sram_subsystem -j 8 || status=1; \
+	$(MAKE) routed-insertion-delay insertion-delay-selftest || status=1; \
+	$(MAKE) gate-checks gate-checks-selftest GATE_DEF=build/route/final.def || status=1; \
+	python3 scripts/region_utilization.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def || status=1; \
+	$(MAKE) check-floorplan check-floorplan-selftest || status=1; \
+	exit $$status
+
+.PHONY: signoff

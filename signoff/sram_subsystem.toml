@@ -22,6 +22,15 @@ sdc = ["constraints/standby.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Supply entry at the chip's TopMetal2 taps onto the TopMetal1 straps: five
+# for VDD over the always-on region, five for VSS across the die, four for
+# VDD_SW over the switched region
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal1", 190.16, 308.0], ["TopMetal1", 610.16, 308.0], ["TopMetal1", 430.16, 616.0], ["TopMetal1", 190.16, 924.0], ["TopMetal1", 610.16, 924.0]]
+sources.VSS = [["TopMetal1", 400.16, 308.0], ["TopMetal1", 2036.0, 308.0], ["TopMetal1", 1196.0, 616.0], ["TopMetal1", 400.16, 924.0], ["TopMetal1", 2036.0, 924.0]]
+sources.VDD_SW = [["TopMetal1", 1226.0, 308.0], ["TopMetal1", 2006.0, 308.0], ["TopMetal1", 1226.0, 924.0], ["TopMetal1", 2006.0, 924.0]]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = ["tb/sram_model.sv"]

@@ -103,3 +103,60 @@
     tap_read(IR_BIST_STATUS, 32, value);
     status = value[31:0];
   endtask
+
+  // fixed tms walk, bit 0 first
+  task automatic tap_walk(input logic [15:0] tms_bits, input int steps);
+    bit out;
+    for (int i = 0; i < steps; i++)
+      tap_step(tms_bits[i], 0, out);
+  endtask
+
+  // instruction shift with pauses
+  // Capture-IR goes straight to Exit1-IR and Pause-IR before the shift, and Pause-IR comes again
+  // before Update-IR.
+  task automatic tap_shift_ir_paused(input logic [3:0] code, output logic [3:0] captured);
+    bit out;
+    tap_leave_reset();
+    tap_walk(16'b0100_1011, 8);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], out);
+      if (tdo_en !== 1'b1)
+        fail("tdo_en low while shifting the instruction register");
+      captured[i] = out;
+    end
+    tap_walk(16'b0110, 4);
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("Capture-IR gave %b after a pause, its two low bits must be 01", captured));
+  endtask
+
+  // data shift with pauses
+  // Pause-DR follows the first part bits and comes again before Update-DR. Returns at the falling
+  // edge of Update-DR, as tap_shift_dr does.
+  task automatic tap_shift_dr_paused(input int bits, input int part, input logic [255:0] data_in,
+                                     output logic [255:0] data_out);
+    bit out;
+    tap_leave_reset();
+    data_out = '0;
+    tap_walk(16'b001, 3);
+    for (int i = 0; i < bits; i++) begin
+      tap_step(i == part - 1 || i == bits - 1, data_in[i], out);
+      if (tdo_en !== 1'b1)
+        fail("tdo_en low while shifting a data register");
+      data_out[i] = out;
+      if (i == part - 1)
+        tap_walk(16'b01000, 5);
+    end
+    tap_walk(16'b110, 3);
+    @(negedge tck);
+    tms = 0;
+    tap_update_time = $realtime;
+  endtask
+
+  // update without a shift
+  task automatic tap_capture_update();
+    tap_leave_reset();
+    tap_walk(16'b1101, 4);
+    @(negedge tck);
+    tms = 0;
+    tap_update_time = $realtime;
+  endtask

@@ -391,22 +391,48 @@
       else
         $display("March with background %0d: %0d cycles", background, cycles);
       check_march_clean($sformatf("March C-, background %0d", background));
+
+      // words left by the March
+      // March C- ends with the background in all 41 columns, so every word after the solid background
+      // and the even words after row stripes are all zeros, which read as uncorrectable.
+      if (background == 0 || background == 3)
+        for (int n = 0; n < 8; n++) begin
+          int b;
+          int w;
+          logic [6:0] syndrome;
+          b = $urandom_range(0, num_banks - 1);
+          w = 2 * $urandom_range(0, 127) + (background == 0 ? n % 2 : 0);
+          memory_model[b][w].known = 1;
+          memory_model[b][w].poisoned = 1;
+          read_word(n % 2, word_address(b, w), value);
+          check_log(word_address(b, w), n % 2, 1, 0, syndrome, "word left by the March");
+          if (syndrome !== 7'b0001111)
+            fail($sformatf("word %0d of bank %0d after the March, background %0d: syndrome %b", w, b, background,
+                           syndrome));
+        end
     end
 
-    // own element store: up (w1), down (r1, w0, r0, w1), up (r1)
+    // own element store, then no element
+    // The store is up (w1), down (r1, w0, r0, w1), up (r1). The second March has no valid element.
     reg_write(R_BIST_CFG, 0);
-    reg_write(R_ELEMENT + 12'h0, 32'h031);
-    reg_write(R_ELEMENT + 12'h4, 32'hC9F);
-    reg_write(R_ELEMENT + 12'h8, 32'h011);
-    reg_write(R_ELEMENT + 12'hC, 32'h000);
-    reg_expect(R_ELEMENT + 12'h4, 32'hC9F, 32'hFFF, "ELEMENT 1 written");
-    march_operations = 1536;
-    run_march(cycles);
-    march_operations = 2560;
-    $display("March of 6 operations a word: %0d cycles", cycles);
-    if (cycles > 1800)
-      fail($sformatf("6N March took %0d cycles", cycles));
-    check_march_clean("own element store");
+    for (int k = 0; k < 2; k++) begin
+      if (k == 0) begin
+        reg_write(R_ELEMENT + 12'h0, 32'h031);
+        reg_write(R_ELEMENT + 12'h4, 32'hC9F);
+        reg_write(R_ELEMENT + 12'h8, 32'h011);
+        reg_write(R_ELEMENT + 12'hC, 32'h000);
+        reg_expect(R_ELEMENT + 12'h4, 32'hC9F, 32'hFFF, "ELEMENT 1 written");
+      end else begin
+        reg_write(R_ELEMENT + 12'h0, 32'h030);
+      end
+      march_operations = k == 0 ? 1536 : 0;
+      run_march(cycles);
+      march_operations = 2560;
+      $display("March of %0d operations a word: %0d cycles", 6 - 6 * k, cycles);
+      if (cycles > 1800 - 1500 * k)
+        fail($sformatf("March of %0d operations a word took %0d cycles", 6 - 6 * k, cycles));
+      check_march_clean(k == 0 ? "own element store" : "March of no element");
+    end
     for (int n = 0; n < 6; n++)
       reg_write(R_ELEMENT + 12'(4 * n), {20'd0, element_reset[n]});
     check_elements_reset("rewritten");
@@ -623,6 +649,25 @@
     hot_percent = 0;
     read_back(0, num_banks - 1, 1);
 
+    // CPU and DMA reads in one cycle
+    for (int k = 0; k < 6; k++) begin
+      int bank;
+      logic [13:0] other;
+      bank = $urandom_range(0, num_banks - 1);
+      addr = word_address(bank, $urandom_range(0, 127));
+      other = word_address(bank, $urandom_range(128, 255));
+      write_word(CPU, addr, $urandom());
+      write_word(DMA, other, $urandom());
+      tick(12);
+      id = issue(CPU, 0, addr, 3'd2, '0);
+      id2 = issue(DMA, 0, other, 3'd2, '0);
+      wait_result(id, res);
+      wait_result(id2, second);
+      if (res.e0 != second.e0 || res.latency != 5 || second.latency > 7)
+        fail($sformatf("CPU and DMA reads of bank %0d at edges %0d and %0d took %0d and %0d cycles", bank, res.e0,
+                       second.e0, res.latency, second.latency));
+    end
+
     if (uncontended_reads < 50)
       fail($sformatf("only %0d reads without contention", uncontended_reads));
     $display("FIGURE uncontended_read_cycles %0d", uncontended_max);
@@ -826,6 +871,37 @@
       read_word(writer, addr, value);
     end
 
+    // buffered poisoned read-modify-write
+    for (int n = 0; n < 4; n++) begin
+      int writer;
+      int id;
+      int id2;
+      result_t second;
+      logic [2:0] size;
+      writer = n % 2;
+      size = n < 2 ? 3'd0 : 3'd1;
+      bank = $urandom_range(0, num_banks - 1);
+      addr = word_address(bank, $urandom_range(0, 255));
+      reg_write(R_INJ_DATA, 32'h0001_0001 << (3 * n));
+      reg_write(R_INJ_CTRL, 32'd1 << (8 + writer));
+      write_word(writer, addr, $urandom());
+      reg_write(R_IRQ_STATUS, 32'h1FF);
+      memory_model[bank][addr[9:2]].poisoned = 1;
+      id = issue(writer, 1, addr | (size == 0 ? 14'($urandom_range(0, 3)) : 14'd2), size, $urandom());
+      id2 = issue(writer, 0, addr, 3'd2, '0);
+      wait_result(id, res);
+      wait_result(id2, second);
+      if (!second.error)
+        fail($sformatf("%s read of its own poisoned read-modify-write answered OKAY", port_name(writer)));
+      tick(12);
+      reg_expect(R_IRQ_STATUS, 32'd1 << IRQ_RMW_POISONED, 32'd1 << IRQ_RMW_POISONED,
+                 "read-modify-write over a double error, read back from the buffer");
+      reg_write(R_IRQ_STATUS, 32'h1FF);
+      write_word(1 - writer, addr, $urandom());
+      read_word(writer, addr, value);
+    end
+    reg_write(R_INJ_DATA, 32'h0);
+
     // sub-word write over a single error stores a clean word
     for (int n = 0; n < 2; n++) begin
       bank = $urandom_range(0, num_banks - 1);
@@ -960,6 +1036,12 @@
     reg_write(R_IRQ_ENABLE, 32'd1 << IRQ_TBIST_DONE);
 
     for (int pass = 0; pass < 3; pass++) begin
+      // each pass on the next bank
+      if (pass > 0) begin
+        bank = (bank + 1) % 4;
+        reg_write(R_BIST_CFG, bank << 4);
+        fill_words(bank, 0, 256);
+      end
       for (int k = 0; k < 4; k++)
         hot_word[k] = (pass == 0 && k == 0) ? 0 : (pass == 1 && k == 0) ? 255 : $urandom_range(0, 255);
       tbist_bank[bank] = 1;
@@ -997,7 +1079,10 @@
     end
     $display("FIGURE transparent_read_max_cycles %0d", contended_read_max);
 
-    // stop command
+    // stop command on the fourth bank
+    bank = (bank + 1) % 4;
+    reg_write(R_BIST_CFG, bank << 4);
+    fill_words(bank, 0, 256);
     tbist_bank[bank] = 1;
     reg_write(R_BIST_CMD, 32'h2);
     for (int k = 0; k < 4; k++)
@@ -1035,6 +1120,95 @@
     reg_expect(R_TBIST_RESULT, 32'h3000, 32'h3000, "TBIST_RESULT with a stuck column");
     clear_faults();
     read_back(bank, bank, 4);
+
+    // first word of a pass
+    // A stuck column makes the first word tested the first failure.
+    begin
+      logic [13:0] first;
+      logic [13:0] other;
+      int first_word;
+      int read_latency [2];
+      int write_latency [2];
+
+      reg_write(R_IRQ_STATUS, 32'h1FF);
+      stuck_at_1[bank] = 48'd1 << 9;
+      tbist_bank[bank] = 1;
+      reg_write(R_BIST_CMD, 32'h2);
+      start = edge_count;
+      do
+        reg_read(R_TBIST_RESULT, value);
+      while (!value[12] && edge_count - start < 200);
+      stop_transparent();
+      clear_faults();
+      tbist_bank[bank] = 0;
+      if (!value[12])
+        fail("no failure within 200 cycles of a transparent start with a stuck column");
+      first_word = int'(value[7:0]);
+      fill_words(bank, first_word, 8);
+      first = word_address(bank, first_word);
+      other = word_address((bank + 1) % 4, $urandom_range(0, 255));
+
+      // writes meeting the first word
+      // In runs 0 to 35 a DMA write to the word is buffered before the start command. The test must
+      // leave the word alone until the write retires, so the CPU read waiting on it and the next DMA
+      // write take as long as without the test. Runs from 36 on start the test first and write the
+      // word, or its index in the bank 4 higher, in each cycle from the command on.
+      for (int run = 0; run < 180; run++) begin
+        int with_test;
+        int writer;
+        int k;
+        int size;
+        int ids [5];
+        result_t results_of_run [5];
+        logic [13:0] target;
+        logic [13:0] companion;
+        with_test = run < 36 ? run % 2 : 1;
+        writer = run < 36 ? DMA : run % 2;
+        k = run < 36 ? run / 6 : (run - 36) / 8;
+        size = run < 36 ? run / 2 % 3 : (run - 36) % 8 / 2 % 3;
+        target = run < 36 || (run - 36) % 8 < 6 ? first : word_address(bank + 4, first_word);
+        companion = run < 36 ? other : (run - 36) % 8 < 6 ? word_address(bank + 4, first_word) : first;
+        for (int n = 0; n < 2; n++)
+          write_word(DMA, n == 0 ? first : other, $urandom());
+        tick(12);
+        tbist_bank[bank] = with_test;
+        ids[4] = 0;
+        if (run >= 36) begin
+          reg_write(R_IRQ_STATUS, 32'h1FF);
+          ids[4] = issue(REG, 1, {2'b00, R_BIST_CMD}, 3'd2, 32'h2);
+          tick(k);
+        end
+        ids[0] = issue(writer, 1, target | (size == 0 ? 14'($urandom_range(0, 3)) : size == 1 ? 14'd2 : 14'd0),
+                       3'(size), $urandom());
+        ids[1] = issue(writer, 1, companion, 3'd2, $urandom());
+        while (address_phase[writer].id != ids[0])
+          tick();
+        ids[2] = issue(1 - writer, 0, target, 3'd2, '0);
+        if (run < 36) begin
+          tick(k);
+          ids[3] = issue(REG, 1, {2'b00, with_test == 1 ? R_BIST_CMD : R_BIST_CFG}, 3'd2,
+                         with_test == 1 ? 32'h2 : bank << 4);
+        end else begin
+          ids[3] = issue(writer, 0, target, 3'd2, '0);
+        end
+        for (int n = 0; n < 5; n++)
+          if (ids[n] != 0)
+            wait_result(ids[n], results_of_run[n]);
+        read_latency[with_test] = results_of_run[2].latency;
+        write_latency[with_test] = results_of_run[1].latency;
+        if (with_test == 1) begin
+          tick(24);
+          stop_transparent();
+          tbist_bank[bank] = 0;
+          reg_expect(R_TBIST_RESULT, 32'h0, 32'h1000, $sformatf("writes to the first word, run %0d", run));
+          read_word(1 - writer, target, value);
+        end
+        if (run < 36 && with_test == 1 &&
+            (read_latency[1] != read_latency[0] || write_latency[1] != write_latency[0]))
+          fail($sformatf("start %0d cycles after a buffered DMA write of size %0d: CPU read %0d cycles (%0d without the test), next DMA write %0d (%0d)",
+                         k, size, read_latency[1], read_latency[0], write_latency[1], write_latency[0]));
+      end
+    end
   endtask
 
   task automatic wait_sw_idle(input int max_cycles);
@@ -1182,11 +1356,14 @@
     reg_expect(R_BIST_RESULT, 32'h000F_0000, {all_banks(), 16'h000F}, "BIST_RESULT with isolation mid-March");
     standby_exit();
 
-    // isolation rising early in each cycle C0 to C5 of a read (R7)
+    // bank closing during a read (R7)
+    // Isolation rises, or from step 12 on pwr_good_sw falls, in each cycle C0 to C5. A read answers
+    // ERROR when its bank closed before E4, and one that closed in C5 may keep its data.
     okay_reads = 0;
-    for (int d = 0; d < 12; d++) begin
+    for (int d = 0; d < 24; d++) begin
       int p;
       realtime delay;
+      longint close_edge;
       p = d % 2;
       addr = word_address($urandom_range(4, num_banks - 1), $urandom_range(0, 255));
       other = word_address($urandom_range(4, num_banks - 1), $urandom_range(0, 255));
@@ -1201,50 +1378,68 @@
       while (address_phase[p].id != id)
         tick();
       // now in C0, half a cycle before E0
-      if (d / 2 > 0) begin
-        delay = period_ns / 2.0 - 0.1 + (d / 2 - 1) * period_ns + period_ns * $urandom_range(5, 95) / 100.0;
+      if (d % 12 / 2 > 0) begin
+        delay = period_ns / 2.0 - 0.1 + (d % 12 / 2 - 1) * period_ns + period_ns * $urandom_range(5, 95) / 100.0;
         #(delay);
       end
-      iso_en = 1;
+      if (d < 12)
+        iso_en = 1;
+      else
+        pwr_good_sw = 0;
+      close_edge = edge_count;
       wait_result(id, res);
-      if (!res.error)
+      if (!res.error) begin
         okay_reads++;
+        if (close_edge < res.e0 + 4)
+          fail($sformatf("read of %04h answered OKAY, its bank closed after edge %0d of the access", addr,
+                         close_edge - res.e0));
+      end
       wait_result(id2, res);
       tick(4);
       set_modes(4, 15, BANK_CLOSED);
       all_unknown(4, 15);
       access(p, 0, addr, 3'd2, '0, res);
       iso_en = 0;
+      pwr_good_sw = 1;
       wait_status(ST_SW_OPEN, 1, 40, cycles);
       set_modes(4, 15, BANK_OPEN);
     end
-    $display("isolation during a read: %0d of 12 reads answered OKAY with their data", okay_reads);
+    $display("isolation or power lost during a read: %0d of 24 reads answered OKAY with their data", okay_reads);
 
-    // isolation rising with a posted write pending
+    // isolation over a pending write
+    // From step 8 on the port also reads the word of its own read-modify-write.
     lost = 0;
-    for (int d = 0; d < 8; d++) begin
+    okay_reads = 0;
+    for (int d = 0; d < 20; d++) begin
       int p;
+      bit own_read;
       realtime delay;
       logic [13:0] kept;
       p = d % 2;
+      own_read = d >= 8;
       addr = word_address($urandom_range(4, num_banks - 1), $urandom_range(0, 255));
       kept = word_address($urandom_range(0, 3), $urandom_range(0, 255));
+      if (own_read)
+        write_word(1 - p, addr, $urandom());
       reg_write(R_IRQ_STATUS, 32'h1FF);
       set_modes(4, 15, BANK_FUZZY);
-      id = issue(p, 1, addr, 3'd2, $urandom());
-      id2 = issue(p, 1, kept, 3'd2, $urandom());
+      id = issue(p, 1, own_read ? addr | 14'($urandom_range(0, 3)) : addr, own_read ? 3'd0 : 3'd2, $urandom());
+      id2 = issue(p, own_read ? 0 : 1, own_read ? addr : kept, 3'd2, $urandom());
       while (address_phase[p].id != id)
         tick();
-      delay = period_ns / 2.0 - 0.1 + (d / 2) * period_ns + period_ns * $urandom_range(5, 95) / 100.0;
+      delay = period_ns / 2.0 - 0.1 + (own_read ? (d - 8) / 2 : d / 2) * period_ns
+            + period_ns * $urandom_range(5, 95) / 100.0;
       #(delay);
       iso_en = 1;
       wait_result(id, res);
       wait_result(id2, res);
+      if (own_read && !res.error)
+        okay_reads++;
       tick(20);
       set_modes(4, 15, BANK_CLOSED);
       all_unknown(4, 15);
       reg_read(R_IRQ_STATUS, value);
-      if (value[IRQ_WRITE_LOST])
+      if (!own_read && value[IRQ_WRITE_LOST])
         lost++;
       read_word(1 - p, kept, value);
       read_word(p, kept, value);
@@ -1253,7 +1448,47 @@
       set_modes(4, 15, BANK_OPEN);
     end
     $display("isolation with a posted write: write_lost set %0d of 8 times", lost);
+    $display("isolation during a read of the own read-modify-write: %0d of 12 answered OKAY", okay_reads);
     read_back(0, 3, 1);
+
+    // power lost without isolation
+    for (int b = 4; b < num_banks; b++)
+      fill_words(b, 60, 2);
+    reg_write(R_IRQ_STATUS, 32'h1FF);
+    set_modes(4, 15, BANK_FUZZY);
+    pwr_good_sw = 0;
+    tick(2);
+    set_modes(4, 15, BANK_CLOSED);
+    all_unknown(4, 15);
+    reg_expect(R_STATUS, 32'h0, 32'h2, "sw_open after pwr_good_sw fell with iso_en low");
+    switched_accesses(1);
+    tick(10);
+
+    // power good again
+    begin
+      longint rise_edge;
+      int status_id;
+      result_t status_result;
+      pwr_good_sw = 1;
+      rise_edge = edge_count;
+      status_id = issue(REG, 0, {2'b00, R_STATUS}, 3'd2, '0);
+      id = issue(CPU, 0, word_address($urandom_range(4, num_banks - 1), $urandom_range(0, 255)), 3'd2, '0);
+      id2 = issue(DMA, 1, word_address($urandom_range(4, num_banks - 1), $urandom_range(0, 255)), 3'd2, $urandom());
+      wait_result(status_id, status_result);
+      if (status_result.rdata[ST_SW_OPEN] !== 1'b0)
+        fail($sformatf("sw_open read high at edge %0d after pwr_good_sw rose",
+                       status_result.e0 + 1 - rise_edge));
+      wait_result(id, res);
+      wait_result(id2, res);
+      wait_status(ST_SW_OPEN, 1, 40, cycles);
+      cycles = int'(edge_count - rise_edge);
+      if (cycles < 5 || cycles > 20)
+        fail($sformatf("sw_open read high %0d cycles after pwr_good_sw rose", cycles));
+    end
+    set_modes(4, 15, BANK_OPEN);
+    for (int b = 4; b < num_banks; b++)
+      fill_words(b, 60, 2);
+    read_back(4, num_banks - 1, 1);
   endtask
 
   // watch STATUS for a transparent test started by a command
@@ -1283,16 +1518,17 @@
   endtask
 
   // hresetn released at a falling edge with a transfer on every port in the first cycle
-  task automatic reset_with_accesses(input int cycles, input logic [13:0] write_addr, input logic [13:0] read_addr,
-                                     output result_t write_result, output result_t read_result);
+  task automatic reset_with_accesses(input int cycles, input int writer, input logic [13:0] write_addr,
+                                     input logic [13:0] read_addr, output result_t write_result,
+                                     output result_t read_result);
     int write_id;
     int read_id;
     int register_id;
     longint release_edge;
     result_t register_result;
     tick(cycles - 1);
-    write_id = issue(CPU, 1, write_addr, 3'd2, $urandom());
-    read_id = issue(DMA, 0, read_addr, 3'd2, '0);
+    write_id = issue(writer, 1, write_addr, 3'd2, $urandom());
+    read_id = issue(1 - writer, 0, read_addr, 3'd2, '0);
     register_id = issue(REG, 0, {2'b00, R_ID}, 3'd2, '0);
     tick();
     hresetn = 1;
@@ -1310,6 +1546,63 @@
       fail("transfer in the first cycle after hresetn answered ERROR");
   endtask
 
+  // stated reset values
+  // March results read as cleared, since none has run. ECC_LOG is left out at power-up because its
+  // flops take a gated clock, and with hresetn low from time zero the simulation gives them no edge.
+  task automatic check_reset_values(input int fuse_count, input bit power_up, input string what);
+    logic [11:0] addresses [$];
+    logic [31:0] expected [$];
+    logic [31:0] masks [$];
+    addresses = '{R_CTRL, R_STATUS, R_IRQ_STATUS, R_IRQ_ENABLE, R_ECC_COUNT, R_ECC_LOG, R_INJ_CTRL, R_BIST_RESULT,
+                  R_BIST_REPAIRABLE, R_TBIST_RESULT, R_FUSE_STATUS};
+    expected = '{32'h0, 32'h06, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, {16'd0, 8'(fuse_count), 8'h01}};
+    masks = '{32'h3, 32'hFF, 32'h1FF, 32'h1FF, 32'hFFFF_FFFF, 32'h8000_0000, 32'h300, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+              32'h3000, 32'h0000_FF0F};
+    for (int b = 0; b < num_banks; b++) begin
+      addresses.push_back(R_FAIL + 12'(8 * b));
+      expected.push_back(32'h0);
+      masks.push_back(32'hFFFF_FFFF);
+      addresses.push_back(R_FAIL + 12'(8 * b + 4));
+      expected.push_back(32'h0);
+      masks.push_back(32'h1FF);
+      addresses.push_back(R_REPAIR + 12'(4 * b));
+      expected.push_back({16'h0, repair_in_use[b]});
+      masks.push_back(32'hFFFF_FFFF);
+    end
+    for (int n = 0; n < 8; n++) begin
+      addresses.push_back(R_ELEMENT + 12'(4 * n));
+      expected.push_back(n < 6 ? {20'd0, element_reset[n]} : 32'h0);
+      masks.push_back(n < 6 ? {20'd0, element_mask[n]} : 32'h1);
+    end
+    if (power_up)
+      masks[5] = 32'h0;
+    for (int i = 0; i < addresses.size(); i++)
+      reg_expect(addresses[i], expected[i], masks[i], what);
+    tick(2);
+    if (reg_irq !== 1'b0 || sw_idle !== 1'b0)
+      fail($sformatf("%s: reg_irq %b, sw_idle %b", what, reg_irq, sw_idle));
+  endtask
+
+  // element store patterns
+  task automatic check_element_store();
+    logic [11:0] values [8];
+    for (int round = 0; round < 6; round++) begin
+      for (int n = 0; n < 8; n++) begin
+        case (round)
+          0: values[n] = 12'hFFF;
+          1: values[n] = 12'h000;
+          2: values[n] = 12'hA5A ^ 12'(n);
+          3: values[n] = 12'h5A5 ^ 12'(n << 8);
+          4: values[n] = 12'h001 << n;
+          default: values[n] = 12'($urandom());
+        endcase
+        reg_write(R_ELEMENT + 12'(4 * n), {20'd0, values[n]});
+      end
+      for (int n = 0; n < 8; n++)
+        reg_expect(R_ELEMENT + 12'(4 * n), {20'd0, values[n]}, 32'hFFF, $sformatf("ELEMENT %0d written", n));
+    end
+  endtask
+
   // 6. resets alone, together, mid-traffic and across a command crossing
   task automatic test_resets();
     result_t write_result;
@@ -1321,9 +1614,46 @@
     int run_count;
     int drop_count;
 
-    check_elements_reset("after power-up");
-    reg_expect(R_CTRL, 32'h0, 32'h3, "CTRL after power-up");
-    reg_expect(R_IRQ_ENABLE, 32'h0, 32'h1FF, "IRQ_ENABLE after power-up");
+    // reset values, power-up and hresetn
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [13:0] addr;
+      logic [11:0] addresses [$];
+      logic [31:0] values [$];
+      check_reset_values(4, pass == 0, pass == 0 ? "after power-up" : "after hresetn");
+      if (pass == 1)
+        break;
+      check_element_store();
+
+      // one corrected read
+      addr = word_address($urandom_range(0, 3), $urandom_range(0, 255));
+      reg_write(R_INJ_DATA, 32'h0000_0400);
+      reg_write(R_INJ_CTRL, 32'd1 << 8);
+      write_word(CPU, addr, $urandom());
+      memory_model[addr[13:10]][addr[9:2]].single = 1;
+      read_word(DMA, addr, value);
+      reg_expect(R_ECC_COUNT, 32'h0001_0000, 32'hFFFF_FFFF, "ECC_COUNT before hresetn");
+      write_word(CPU, addr, $urandom());
+
+      // Both ports are armed with a check-bit mask that no write uses before the reset.
+      addresses = '{R_INJ_DATA, R_INJ_CTRL, R_BIST_CFG, R_IRQ_ENABLE, R_CTRL};
+      values = '{32'h0, 32'h37F, 32'h31, 32'h1FF, 32'h3};
+      for (int n = 0; n < 8; n++) begin
+        addresses.push_back(R_ELEMENT + 12'(4 * n));
+        values.push_back($urandom());
+      end
+      for (int i = 0; i < addresses.size(); i++)
+        reg_write(addresses[i], values[i]);
+      wait_sw_idle(60);
+      set_modes(4, 15, BANK_CLOSED);
+      tick(2);
+      if (reg_irq !== 1'b1)
+        fail("reg_irq low before hresetn with IRQ_STATUS set and enabled");
+      pulse_hresetn(16);
+      set_modes(4, 15, BANK_OPEN);
+      wait_fuse_load(600);
+      wait_status(ST_SW_OPEN, 1, 60, cycles);
+    end
+
     for (int b = 0; b < num_banks; b++)
       fill_words(b, $urandom_range(0, 255), 6);
 
@@ -1358,7 +1688,8 @@
         first_read = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
       while (!memory_model[first_read[13:10]][first_read[9:2]].known);
       first_write = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
-      reset_with_accesses(16 + (n > 2 ? $urandom_range(0, 8) : 0), first_write, first_read, write_result, read_result);
+      reset_with_accesses(16 + (n > 2 ? $urandom_range(0, 8) : 0), n % 2, first_write, first_read, write_result,
+                          read_result);
       if (write_result.done_edge < fuse_end_edge || read_result.done_edge < fuse_end_edge)
         fail("data transfer finished before the fuse load ended");
       wait_status(ST_SW_OPEN, 1, 60, cycles);
@@ -1501,7 +1832,7 @@
         first_read = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
       while (!memory_model[first_read[13:10]][first_read[9:2]].known);
       first_write = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
-      reset_with_accesses(16, first_write, first_read, write_result, read_result);
+      reset_with_accesses(16, 1 - n, first_write, first_read, write_result, read_result);
       wait_status(ST_SW_OPEN, 1, 60, cycles);
       watch_transparent(40, started);
       if (started)
@@ -1509,6 +1840,51 @@
       check_idcode("after both resets");
     end
     read_back(0, num_banks - 1, 1);
+
+    // scan test mode, scan_en low
+    // The derived resets follow hresetn, so nothing drains. test_mode changes only while hresetn is
+    // low, and the reset back to functional mode is a full one because the drain counter restarts.
+    begin
+      logic [13:0] kept;
+      logic [31:0] old_value;
+      int id;
+      result_t res;
+      kept = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
+      old_value = $urandom();
+      write_word(CPU, kept, old_value);
+      tick(12);
+      for (int step = 0; step < 3; step++) begin
+        case (step)
+          0: begin
+            hresetn = 0;
+            tick(16);
+            test_mode = 1;
+            tick(2);
+          end
+          1: begin
+            // hresetn half a cycle after a write is acknowledged, before it can retire
+            id = issue(CPU, 1, kept, 3'd2, ~old_value);
+            wait_result(id, res);
+            hresetn = 0;
+            tick(16);
+            memory_model[kept[13:10]][kept[9:2]] = word_value(old_value);
+          end
+          default: begin
+            hresetn = 0;
+            tick(2);
+            test_mode = 0;
+            tick(16);
+          end
+        endcase
+        fuse_program(3 + step, 8'hA5);
+        hresetn = 1;
+        wait_fuse_load(600);
+        reg_expect(R_FUSE_STATUS, {16'd0, 8'(3 + step), 8'h01}, 32'h0000_FF0F,
+                   $sformatf("fuse load after hresetn %0d around test mode", step));
+        wait_status(ST_SW_OPEN, 1, 60, cycles);
+        read_word(step % 2, kept, value);
+      end
+    end
   endtask
 
   // 7. TAP instructions and commands
@@ -1532,6 +1908,32 @@
     end
     tap_shift_ir(IR_IDCODE, captured);
     check_idcode("IDCODE instruction");
+
+    // pause states and an empty update
+    for (int n = 0; n < 3; n++) begin
+      logic [3:0] codes [3] = '{IR_BYPASS, IR_IDCODE, IR_BIST_CMD};
+      bit started;
+      tap_shift_ir_paused(codes[n], captured);
+      if (n == 2) begin
+        tap_capture_update();
+        tap_idle(4);
+        reg_expect(R_STATUS, 32'h0, 32'h28, "no command from an Update-DR without a shift");
+        reg_write(R_IRQ_STATUS, 32'h1FF);
+      end
+      tap_shift_dr_paused(n == 0 ? 9 : n == 1 ? 32 : 4, n == 0 ? 4 : n == 1 ? 11 : 2,
+                          n == 0 ? 256'h1A5 : n == 1 ? 256'h0 : 256'h2, value);
+      if (n == 0 && (value[0] !== 1'b0 || value[8:1] !== 8'hA5))
+        fail($sformatf("BYPASS across Pause-DR shifts %03h for 1A5", value[8:0]));
+      if (n == 1 && value[31:0] !== 32'h15A1_2001)
+        fail($sformatf("IDCODE across Pause-DR reads %08h", value[31:0]));
+      if (n == 2) begin
+        watch_transparent(30, started);
+        if (!started)
+          fail("transparent test not started by a command shifted across Pause-DR");
+        stop_transparent();
+        reg_expect(R_IRQ_STATUS, 32'h0, 32'd1 << IRQ_CMD_REFUSED, "command across Pause-DR");
+      end
+    end
     tap_shift_ir(IR_BYPASS, captured);
     tap_reset_by_tms();
     check_idcode("after five tms cycles");
@@ -1616,6 +2018,18 @@
     end
     if (!tap_won)
       fail("TAP start refused although the register start came 12 cycles after Update-DR");
+
+    // BIST_STATUS during hresetn
+    traffic_stop = 1;
+    hresetn = 0;
+    tap_status(status);
+    if (status[4:0] !== 5'b0 || status[31:16] !== 16'h0)
+      fail($sformatf("BIST_STATUS %08h while hresetn is low", status));
+    @(negedge hclk);
+    hresetn = 1;
+    traffic_stop = 0;
+    wait_fuse_load(600);
+    wait_status(ST_SW_OPEN, 1, 60, cycles);
   endtask
 
   // Columns move when a repair word changes, so the words stored before can no longer be judged.
@@ -1683,7 +2097,7 @@
     write_word(CPU, addr, 32'h0);
     hresetn = 0;
     traffic_stop = 1;
-    reset_with_accesses(16, word_address(1, 1), addr, write_result, read_result);
+    reset_with_accesses(16, DMA, word_address(1, 1), addr, write_result, read_result);
     if (write_result.done_edge < fuse_end_edge || read_result.done_edge < fuse_end_edge)
       fail("data transfer finished before the fuse load ended");
     fuse_initial_stall = 0;
@@ -1715,7 +2129,7 @@
     fuse_absent = 1;
     hresetn = 0;
     traffic_stop = 1;
-    reset_with_accesses(16, word_address(4, 4), word_address(1, 1), write_result, read_result);
+    reset_with_accesses(16, CPU, word_address(4, 4), word_address(1, 1), write_result, read_result);
     release_edge = write_result.e0 - 1;
     if (fuse_end_edge - release_edge > 256 + 16)
       fail($sformatf("time-out took %0d cycles", fuse_end_edge - release_edge));
@@ -1729,9 +2143,12 @@
     fuse_length = 3;
     fuse_load_check(words, 2, 4'b0011, "stream ends after two words");
 
-    // bad header
-    fuse_program(num_banks, 8'h5A);
-    fuse_load_check(words, 0, 4'b0101, "bad signature");
+    // bad headers and an empty stream
+    for (int n = 0; n < 3; n++) begin
+      fuse_program(n == 0 ? num_banks : n == 1 ? num_banks + 1 : 0, n == 0 ? 8'h5A : 8'hA5);
+      fuse_load_check(words, 0, n < 2 ? 4'b0101 : 4'b0001,
+                      n == 0 ? "bad signature" : n == 1 ? "more bank words than banks" : "no bank words");
+    end
 
     // bad parity in either half of one bank word
     for (int n = 0; n < 2; n++) begin
@@ -1790,54 +2207,233 @@
     return covered == columns;
   endfunction
 
-  // 9. column faults, repair words, fuse load and retest
-  task automatic test_repair();
-    logic [40:0] fault_map [16];
-    logic [40:0] repairable_map [16];
-    logic [15:0] analyzer [16];
-    logic [15:0] failed_banks;
-    logic [15:0] unrepairable;
-    logic [31:0] value;
-    logic [255:0] chain;
-    logic [3:0] captured;
-    int cycles;
+  function automatic logic [40:0] bank_faults(int bank);
+    return stuck_at_0[bank][40:0] | stuck_at_1[bank][40:0];
+  endfunction
 
-    for (int b = 0; b < 16; b++) begin
-      fault_map[b] = '0;
-      repairable_map[b] = '0;
+  function automatic int count_ones(logic [40:0] value);
+    int count;
+    count = 0;
+    for (int i = 0; i < 41; i++)
+      count += value[i];
+    return count;
+  endfunction
+
+  // columns the analyzer repairs
+  function automatic logic [40:0] columns_repaired(logic [40:0] faults);
+    logic [40:0] columns;
+    int spares;
+    spares = int'(!faults[39]) + int'(!faults[40]);
+    columns = '0;
+    for (int c = 0; c < 39; c++)
+      if (faults[c] && spares > 0) begin
+        columns[c] = 1;
+        spares--;
+      end
+    return columns;
+  endfunction
+
+  // results of a faulty March
+  task automatic check_march_faults(input string what, output logic [15:0] analyzer [16]);
+    logic [15:0] failed;
+    logic [15:0] repairable;
+    logic [15:0] spare_failed;
+    logic [31:0] value;
+    failed = '0;
+    repairable = '0;
+    spare_failed = '0;
+    for (int b = 0; b < 16; b++)
+      analyzer[b] = '0;
+    for (int b = 0; b < num_banks; b++) begin
+      logic [40:0] faults;
+      faults = bank_faults(b);
+      failed[b] = |faults;
+      repairable[b] = count_ones(faults) <= 2;
+      spare_failed[b] = |faults[40:39];
+      check_fail_map(b, faults, what);
+      reg_read(R_REPAIR + 12'(4 * b), value);
+      analyzer[b] = value[31:16];
+      if (!repair_word_covers(analyzer[b], columns_repaired(faults), faults[39], faults[40]))
+        fail($sformatf("%s: analyzer word %04h of bank %0d, failing columns %011h", what, analyzer[b], b, faults));
     end
-    // one fault, two faults, a failed spare with one fault, three faults
+    reg_expect(R_BIST_RESULT, {all_banks(), failed}, 32'hFFFF_FFFF, {what, ": BIST_RESULT"});
+    reg_expect(R_BIST_REPAIRABLE, {spare_failed, repairable}, 32'hFFFF_FFFF, {what, ": BIST_REPAIRABLE"});
+  endtask
+
+  // results of a steered March
+  // A repaired column is judged through its spare, a spare in use is left out, and a failed spare not
+  // in use may be reported.
+  task automatic check_steered_faults(input logic [15:0] words [16], input string what);
+    logic [15:0] must_fail;
+    logic [15:0] may_fail;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] value;
+    must_fail = '0;
+    may_fail = '0;
+    for (int b = 0; b < num_banks; b++) begin
+      logic [40:0] faults;
+      logic [40:0] expected;
+      logic [40:0] optional;
+      logic [40:0] map;
+      faults = bank_faults(b);
+      expected = {2'b00, faults[38:0]};
+      optional = '0;
+      if (words[b][6])
+        expected[words[b][5:0]] = faults[39];
+      else
+        optional[39] = faults[39];
+      if (words[b][14])
+        expected[words[b][13:8]] = faults[40];
+      else
+        optional[40] = faults[40];
+      reg_read(R_FAIL + 12'(8 * b), low);
+      reg_read(R_FAIL + 12'(8 * b + 4), high);
+      map = {high[8:0], low};
+      if ((map & ~optional) !== expected)
+        fail($sformatf("%s: bank %0d fails columns %011h, expected %011h (repair word %04h)", what, b, map,
+                       expected, words[b]));
+      must_fail[b] = |expected;
+      may_fail[b] = |optional;
+    end
+    reg_read(R_BIST_RESULT, value);
+    if (value[31:16] !== all_banks() || (value[15:0] & ~may_fail) !== must_fail)
+      fail($sformatf("%s: BIST_RESULT %08h, banks failing %04h, maybe %04h", what, value, must_fail, may_fail));
+  endtask
+
+  // traffic through the spares
+  // The pattern sets both repaired columns and clears their neighbours at index distance 1 and 4, so a
+  // spare that copies or steers the wrong column shows.
+  task automatic spare_traffic(input int bank, input logic [15:0] word, input bit thorough);
+    logic [31:0] pattern;
+    logic [31:0] value;
+    int steps;
+    pattern = $urandom();
+    for (int k = 0; k < 2; k++) begin
+      int column;
+      column = k == 0 ? int'(word[5:0]) : int'(word[13:8]);
+      if (column < 32) begin
+        pattern[column] = 1'b1;
+        if ((column ^ 1) < 32)
+          pattern[column ^ 1] = 1'b0;
+        if ((column ^ 4) < 32)
+          pattern[column ^ 4] = 1'b0;
+      end
+    end
+    steps = thorough ? 12 : 4;
+    for (int n = 0; n < steps; n++) begin
+      logic [13:0] addr;
+      logic [31:0] data;
+      logic [2:0] size;
+      int column;
+      int writer;
+      result_t res;
+      writer = n % 2;
+      column = n < 8 ? int'(n < 4 ? word[5:0] : word[13:8]) : 0;
+      case (n)
+        0, 1: data = n == 0 ? pattern : ~pattern;
+        2, 3: data = n == 2 ? ~pattern : pattern;
+        4, 6: data = column < 32 ? 32'd1 << column : $urandom();
+        5, 7: data = column < 32 ? 32'd1 << (column ^ 1) : $urandom();
+        default: data = $urandom();
+      endcase
+      size = n >= 10 ? 3'd0 : 3'd2;
+      addr = word_address(bank, $urandom_range(0, 255));
+      if (size == 3'd0)
+        write_word(writer, addr, $urandom());
+      access(writer, 1, addr | (size == 3'd0 ? 14'($urandom_range(0, 3)) : 14'd0), size, data, res);
+      read_word(1 - writer, addr, value);
+    end
+  endtask
+
+  // mostly repairable faults
+  function automatic void repairable_faults();
+    clear_faults();
+    stuck_at_1[0] = 48'd1 << 4;
     stuck_at_0[1] = 48'd1 << 7;
+    stuck_at_1[2] = 48'd1 << 13;
+    stuck_at_0[2] = 48'd1 << 22;
+    stuck_at_0[3] = 48'd1 << 33;
+    stuck_at_1[3] = 48'd1 << 39;
+    stuck_at_1[4] = 48'd1 << 38;
     stuck_at_1[5] = 48'd1 << 20;
     stuck_at_0[5] = 48'd1 << 35;
     stuck_at_1[6] = (48'd1 << 39) | (48'd1 << 11);
+    stuck_at_0[7] = 48'd1 << 5;
+    stuck_at_1[7] = 48'd1 << 40;
+    stuck_at_0[8] = 48'd1 << 39;
+    stuck_at_1[8] = 48'd1 << 40;
     stuck_at_1[9] = (48'd1 << 3) | (48'd1 << 17) | (48'd1 << 30);
+    stuck_at_0[10] = 48'd1 << 6;
+    stuck_at_1[10] = 48'd1 << 29;
+    stuck_at_1[11] = 48'd1 << 12;
+    stuck_at_0[12] = 48'd1 << 0;
+    stuck_at_1[12] = 48'd1 << 1;
+    stuck_at_0[13] = 48'd1 << 36;
+    stuck_at_1[13] = 48'd1 << 15;
+  endfunction
+
+  // every column failing somewhere
+  function automatic void every_column_faults();
+    clear_faults();
+    for (int c = 0; c < 41; c++)
+      if (c % 2 == 1) begin
+        stuck_at_1[c % 4][c] = 1'b1;
+        stuck_at_0[4 + c % (num_banks - 4)][c] = 1'b1;
+      end else begin
+        stuck_at_0[c % 4][c] = 1'b1;
+        stuck_at_1[4 + c % (num_banks - 4)][c] = 1'b1;
+      end
+  endfunction
+
+  // spare column sets
+  // Over the 39 sets every bank has each logical column on each spare once.
+  function automatic void spare_set(int set, output logic [15:0] words [16]);
+    clear_faults();
     for (int b = 0; b < 16; b++)
-      fault_map[b] = stuck_at_0[b][40:0] | stuck_at_1[b][40:0];
-    repairable_map[1] = 41'd1 << 7;
-    repairable_map[5] = (41'd1 << 20) | (41'd1 << 35);
-    repairable_map[6] = 41'd1 << 11;
-    repairable_map[9] = (41'd1 << 3) | (41'd1 << 17);
-    failed_banks = 16'h0262;
-    unrepairable = 16'h0200;
-
-    // faults reach the data path as corrected errors before repair
-    reg_write(R_ECC_COUNT, 32'h0);
-    write_word(CPU, word_address(1, 3), 32'h0000_0080);
-    read_word(DMA, word_address(1, 3), value);
-    reg_expect(R_ECC_COUNT, 32'h0001_0000, 32'hFFFF_FFFF, "corrected read of a faulty column");
-
-    // first March tests all 41 columns
-    run_march(cycles);
-    reg_expect(R_BIST_RESULT, {all_banks(), failed_banks}, 32'hFFFF_FFFF, "BIST_RESULT with faults");
-    reg_expect(R_BIST_REPAIRABLE, {16'h0040, all_banks() & ~unrepairable}, 32'hFFFF_FFFF, "BIST_REPAIRABLE");
-    for (int b = 0; b < num_banks; b++)
-      check_fail_map(b, fault_map[b], "faults");
+      words[b] = '0;
     for (int b = 0; b < num_banks; b++) begin
-      reg_read(R_REPAIR + 12'(4 * b), value);
-      analyzer[b] = value[31:16];
-      if (!repair_word_covers(analyzer[b], repairable_map[b], fault_map[b][39], fault_map[b][40]))
-        fail($sformatf("analyzer word %04h of bank %0d, failing columns %011h", analyzer[b], b, fault_map[b]));
+      int column0;
+      int column1;
+      column0 = (set + 3 * b) % 39;
+      column1 = (column0 + 20) % 39;
+      words[b] = repair_word(column0, 1, column1, 1);
+      if ((b + set) % 2 == 1)
+        stuck_at_1[b][column0] = 1'b1;
+      else
+        stuck_at_0[b][column0] = 1'b1;
+      if ((b + set) % 3 == 0)
+        stuck_at_0[b][column1] = 1'b1;
+      else
+        stuck_at_1[b][column1] = 1'b1;
+    end
+  endfunction
+
+  // 9. column faults, repair words, fuse load and retest
+  task automatic test_repair();
+    logic [15:0] analyzer [16];
+    logic [15:0] words [16];
+    logic [31:0] value;
+    logic [255:0] chain;
+    int cycles;
+
+    // two faulty Marches
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0) begin
+        every_column_faults();
+        reg_write(R_BIST_CFG, $urandom_range(0, 3));
+      end else begin
+        repairable_faults();
+        reg_write(R_BIST_CFG, 32'h0);
+
+        // faults reach the data path as corrected errors before repair
+        reg_write(R_ECC_COUNT, 32'h0);
+        write_word(CPU, word_address(1, 3), 32'h0000_0080);
+        read_word(DMA, word_address(1, 3), value);
+        reg_expect(R_ECC_COUNT, 32'h0001_0000, 32'hFFFF_FFFF, "corrected read of a faulty column");
+      end
+      run_march(cycles);
+      check_march_faults(pass == 0 ? "every column failing" : "repairable faults", analyzer);
     end
     tap_read(IR_REPAIR, 16 * num_banks, chain);
     for (int b = 0; b < num_banks; b++)
@@ -1847,61 +2443,66 @@
     // apply the analyzer's words, then data through the spares
     reg_write(R_BIST_CMD, 32'h4);
     tick(4);
-    for (int b = 0; b < num_banks; b++)
+    for (int b = 0; b < num_banks; b++) begin
       reg_expect(R_REPAIR + 12'(4 * b), {16'h0, analyzer[b]}, 32'h0000_FFFF, $sformatf("applied word %0d", b));
-    reg_write(R_ECC_COUNT, 32'h0);
-    for (int n = 0; n < 12; n++) begin
-      int bank;
-      bank = n % 3 == 0 ? 1 : n % 3 == 1 ? 5 : 6;
-      write_word(n % 2, word_address(bank, n), n % 2 ? 32'h0000_0080 : 32'hFFEF_F7FF);
-      read_word(1 - n % 2, word_address(bank, n), value);
+      repair_changed(b, analyzer[b]);
     end
+    reg_write(R_ECC_COUNT, 32'h0);
+    for (int b = 0; b < num_banks; b++)
+      if (count_ones(bank_faults(b)) <= 2)
+        spare_traffic(b, analyzer[b], 1);
     reg_expect(R_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "reads through applied repair");
 
-    // fuse words from the analyzer, loaded after hresetn
-    fuse_program(num_banks, 8'hA5);
-    for (int b = 0; b < num_banks; b++)
-      fuse_words[1 + b] = analyzer[b];
-    fuse_load_check(analyzer, num_banks, 4'b0001, "analyzer words from the fuses");
+    // fuse loads
+    // The analyzer's words come first, then the spare column sets.
+    for (int set = -1; set < 39; set++) begin
+      string what;
+      what = set < 0 ? "analyzer words from the fuses" : $sformatf("spare columns, set %0d", set);
+      if (set < 0)
+        words = analyzer;
+      else
+        spare_set(set, words);
+      fuse_program(num_banks, 8'hA5);
+      for (int b = 0; b < num_banks; b++)
+        fuse_words[1 + b] = words[b];
+      fuse_load_check(words, num_banks, 4'b0001, what);
 
-    // retest through the steering
-    reg_write(R_CTRL, 32'h2);
-    run_march(cycles);
-    reg_read(R_BIST_RESULT, value);
-    if (value[31:16] !== all_banks() || (value[15:0] & ~16'h0240) !== 16'h0 || !value[9])
-      fail($sformatf("BIST_RESULT %08h after repair", value));
-    for (int b = 0; b < num_banks; b++)
-      if (b == 9)
-        check_fail_map(b, 41'd1 << 30, "retest");
-      else if (b == 6) begin
-        logic [31:0] high;
-        reg_read(R_FAIL + 12'(8 * b + 4), high);
-        reg_expect(R_FAIL + 12'(8 * b), 32'h0, 32'hFFFF_FFFF, "retest: FAIL_LO 6");
-        if ((high & 32'h1FF) != 0 && (high & 32'h1FF) != 32'h80)
-          fail($sformatf("retest: FAIL_HI 6 reads %03h", high[8:0]));
-        if ((high & 32'h1FF) == 32'h80)
-          $display("retest: the failed unused spare of bank 6 is still tested");
-      end else
-        check_fail_map(b, '0, "retest");
+      // steered retests
+      // The first has spare 0 of bank 9 failing in use, the second a checkerboard.
+      if (set < 1) begin
+        if (set < 0) begin
+          reg_expect(R_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT after hresetn");
+          reg_expect(R_BIST_REPAIRABLE, 32'h0, 32'hFFFF_FFFF, "BIST_REPAIRABLE after hresetn");
+          for (int b = 0; b < num_banks; b++) begin
+            check_fail_map(b, '0, "after hresetn");
+            reg_expect(R_REPAIR + 12'(4 * b), 32'h0, 32'hFFFF_0000, $sformatf("analyzer word %0d after hresetn", b));
+          end
+        end
+        stuck_at_0[9][39] = set < 0;
+        reg_write(R_CTRL, 32'h2);
+        reg_write(R_BIST_CFG, set < 0 ? 32'h0 : 32'h1);
+        run_march(cycles);
+        check_steered_faults(words, set < 0 ? "retest" : "checkerboard March through the steering");
+        stuck_at_0[9][39] = 1'b0;
+        reg_write(R_BIST_CFG, 32'h0);
+      end
 
-    // data through repaired columns after the fuse load
-    reg_write(R_ECC_COUNT, 32'h0);
-    for (int n = 0; n < 24; n++) begin
-      int bank;
-      logic [13:0] addr;
-      bank = n % 3 == 0 ? 1 : n % 3 == 1 ? 5 : 6;
-      addr = word_address(bank, $urandom_range(0, 255));
-      write_word(n % 2, addr, n % 4 < 2 ? 32'h0010_0080 : ~32'h0010_0880);
-      read_word(1 - n % 2, addr, value);
+      // traffic through the spares
+      reg_write(R_ECC_COUNT, 32'h0);
+      for (int b = 0; b < num_banks; b++)
+        if (count_ones(bank_faults(b)) <= 2)
+          spare_traffic(b, words[b], set < 3);
+      reg_expect(R_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, {"reads through repaired columns: ", what});
+      if (set < 0) begin
+        for (int n = 0; n < 8; n++) begin
+          logic [13:0] addr;
+          addr = word_address(9, n);
+          write_word(CPU, addr, 32'h0);
+          read_word(DMA, addr, value);
+        end
+        reg_expect(R_ECC_COUNT, 32'h0008_0000, 32'hFFFF_FFFF, "corrected reads of the unrepaired column");
+      end
     end
-    reg_expect(R_ECC_COUNT, 32'h0, 32'hFFFF_FFFF, "reads through fused repair");
-    for (int n = 0; n < 8; n++) begin
-      logic [13:0] addr;
-      addr = word_address(9, n);
-      write_word(CPU, addr, 32'h0);
-      read_word(DMA, addr, value);
-    end
-    reg_expect(R_ECC_COUNT, 32'h0008_0000, 32'hFFFF_FFFF, "corrected reads of the unrepaired column");
     clear_faults();
   endtask
 
