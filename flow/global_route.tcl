@@ -30,7 +30,18 @@ report_tns -min
 # aims 0.3 ns past met, because sign-off's extraction found single buf_1 and
 # inv_1 on 200 fF of wire at over 1 ns of slew, and the long return paths
 # about 0.5 ns slower than the global routes here.
-set rounds 3
+# A round is scored by its worse slack, so setup and hold count alike. Where
+# the layout hooks can keep a round, the stage ends on the best one.
+proc round_score {} {
+    return [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min]) * 1e9}]
+}
+set can_keep [expr {[info procs keep_round] ne ""}]
+set best_score [round_score]
+set best_round 0
+if {$can_keep} {
+    keep_round best_round
+}
+set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 30
     repair_design -slew_margin 20 -cap_margin 20
@@ -45,7 +56,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
     puts [format "global route: round %d, setup %.3f ns, hold %.3f ns, overflow %d" \
         $round $setup_slack $hold_slack [overflow_markers]]
+    if {[round_score] > $best_score} {
+        set best_score [round_score]
+        set best_round $round
+        if {$can_keep} {
+            keep_round best_round
+        }
+    }
     if {$setup_slack >= 0 && $hold_slack >= 0} break
+}
+# The guides and the congestion report on file belong to the last route, so
+# the kept round is routed again.
+if {$can_keep && $best_round != $round} {
+    return_to_round best_round
+    route_globally
+    estimate_parasitics -global_routing
+    puts "global route: back to round $best_round"
 }
 check_placement
 set antennas [check_antennas -report_file $route_dir/global_route.antenna.rpt]

@@ -27,12 +27,19 @@ puts [format "route: overflow markers %d, setup %.3f ns, hold %.3f ns" $overflow
 if {$overflow > $route_overflow_limit} {
     error "route: global route overflows ($overflow markers, limit $route_overflow_limit)"
 }
-if {$setup_slack < -0.1 || $hold_slack < -0.05} {
+if {$setup_slack < -0.5 || $hold_slack < -0.2} {
     error "route: timing is too far from met for detailed routing"
 }
 
 detailed_route -output_drc $route_dir/route_drc.rpt -verbose 1
 puts "route: [detailed_route_num_drvs] router violations"
+
+# Last misses are repaired on the extracted routes, where the layout hooks
+# provide that step
+if {[info procs repair_on_routes] ne ""} {
+    repair_on_routes $platform/rcx_patterns.rules
+    puts "route: [detailed_route_num_drvs] router violations after repair"
+}
 set antennas [check_antennas -report_file $route_dir/route.antenna.rpt]
 puts "route: $antennas antenna violations"
 

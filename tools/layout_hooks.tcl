@@ -5,3 +5,20 @@
 # asks for and which cost thousands of buffers on one large top. Those cures
 # stay off.
 set_signoff_parts -noise_cures 0
+
+# Global-route repair rounds can move the misses between setup and hold, so
+# the stage keeps the best round seen: a snapshot after each better round,
+# and a return to it at the end.
+proc keep_round {name} {
+    save_snapshot -replace $name
+}
+
+proc return_to_round {name} {
+    restore_snapshot $name
+}
+
+# Timing repair on the routed wires, each round extracted and routed again
+# incrementally, as the ECO step ahead of fill
+proc repair_on_routes {rules} {
+    repair_routed_timing -extract_args "-ext_model_file $rules" -all_gains
+}
