@@ -82,9 +82,9 @@ ci:
 .PHONY: all synth floorplan global-place place timing utilization ci-flow check-floorplan \
 	check-floorplan-selftest ci model-test FORCE
 
-# Layout picture for the README (generated; committed as doc/images/place.png)
-picture: $(FLOW_DIR)/place.def scripts/layout_picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=doc/images/place.png QT_QPA_PLATFORM=offscreen \
+# Layout picture for the README (generated; committed as doc/images/layout.png)
+picture: build/route/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=build/route/final.def PICTURE_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_picture.tcl
 
 .PHONY: picture

@@ -68,3 +68,33 @@ area without the macros.
      - not routed
      - not read
      - First clock tree and global route
+   * - Route at 894 markers (netlist of 05:02)
+     - ``5fb82d4``
+     - GDS
+     - -0.213 (sign-off)
+     - -0.64 (sign-off)
+     - -0.003 (sign-off)
+     - 894 markers
+     - 0
+     - not read
+     - Grid, channels and routing to GDS
+   * - First full sign-off (netlist of 05:02)
+     - ``a079346`` flow of the working tree
+     - sign-off
+     - -0.151
+     - -0.151
+     - -0.050
+     - about 1,000 markers
+     - 0 (DRC clean, LVS clean)
+     - 551,540
+     - First full sign-off
+   * - Route on the RTL of ``6b05a7a``
+     - ``0a450e3``
+     - GDS
+     - +0.13 (flow's extraction)
+     - 0
+     - +0.09 (flow's extraction)
+     - 1,587 markers
+     - 0
+     - not read
+     - Grid, channels and routing to GDS
