@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, once for rows R1 to R14 and again for S1 to S3. Rows B1
 to B3 are faults that the testbench found in the RTL. Every bench run named below
-passes on the RTL in the sign-off bench check, and a test marked planned has not
-run yet.
+passes on the RTL in the sign-off bench check. The gate-level checks named below
+run in CI on the global placement and in ``make signoff`` on the final layout. A
+model marked written exists but has not yet run in the project's make, and a test
+marked planned has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +25,8 @@ run yet.
      - high
      - The test locks X from its first read, and that read is granted only when
        no buffered write or read-modify-write covers X.
-     - Model ``bank_messages`` (planned). Bench run transparent, a CPU write to X
-       in each cycle of the sequence
+     - Model ``bank_messages`` (written, not yet run in the project's make). Bench
+       run transparent, a CPU write to X in each cycle of the sequence
    * - R2
      - After the test inverts X, a port reading X waits on the lock but still
        wants the bank, while the test only takes cycles that no port wants.
@@ -35,8 +37,9 @@ run yet.
        too, because otherwise it could wait behind the other port's traffic while
        the locked port waits. The test pauses 13 cycles after each word, so a
        port waits at most 6 cycles (Interface specification, Requests that meet).
-     - Models ``bank_messages`` and ``bank_pipeline``, deadlock (planned). Bench
-       run transparent, worst wait (slowest read of the tested bank 15 cycles)
+     - Models ``bank_messages`` and ``bank_pipeline``, deadlock (written, not
+       yet run in the project's make). Bench run transparent, worst wait (slowest
+       read of the tested bank 15 cycles)
    * - R3
      - Transparent steps pass the engine register and the broadcast pipe, so they
        are committed two cycles before the arbiter sees a port. Either the port
@@ -45,8 +48,8 @@ run yet.
      - The transparent test is a third requester of the arbiter on the C1 path,
        and the engine moves on only when granted. The broadcast pipe serves the
        parallel March only.
-     - Model ``bank_pipeline`` (planned). Bench run transparent with dense CPU
-       and DMA traffic to the same bank
+     - Model ``bank_pipeline`` (written, not yet run in the project's make). Bench
+       run transparent with dense CPU and DMA traffic to the same bank
    * - R4
      - The CPU writes one byte of X and then reads X. The read waits for the
        read-modify-write lock and is sampled 10 cycles after its address phase,
@@ -63,8 +66,8 @@ run yet.
      - high
      - An access to a word in the other port's write buffer waits until that
        write retires, and the retire goes ahead of all other requesters.
-     - Model ``bank_messages`` (planned). Bench run traffic, both ports writing
-       one word back to back in both orders
+     - Model ``bank_messages`` (written, not yet run in the project's make). Bench
+       run traffic, both ports writing one word back to back in both orders
    * - R6
      - A byte write over a word with a double-bit error re-encodes it. Later reads
        return wrong data with a zero syndrome, and the posted OKAY cannot report
@@ -83,8 +86,9 @@ run yet.
        return path, untested banks reported as not tested, and standby entry by
        the close bit and ``sw_idle`` handshake.
      - Bench run standby, ``iso_en`` rising in each cycle C0 to C5 of a read and
-       with a write buffered, and a March in standby. Four-state isolation
-       simulation (planned)
+       with a write buffered, and a March in standby. Four-state isolation check
+       of the netlist (``tests/isolation_tb.sv``) in both exit orders and with an
+       early entry
    * - R8
      - ``iso_en`` falls before ``pwr_good_sw`` rises, or while the switched reset
        is held. The clamps open onto unpowered or reset logic, and unknown or zero
@@ -93,8 +97,9 @@ run yet.
      - A clamp passes only with ``iso_en`` low and ``sw_open`` (or
        ``test_mode``) set. ``sw_open`` is set after power good, isolation off and
        the switched reset release.
-     - Four-state isolation simulation in both exit orders (planned). Bench run
-       standby, exit in both orders
+     - Four-state isolation check of the netlist (``tests/isolation_tb.sv``) in
+       both exit orders and with an early entry. Bench run standby, exit in both
+       orders
    * - R9
      - ``hresetn`` alone clears the ``hclk`` side of the TAP handshake while the
        ``tck`` side holds its toggle, so the March runs again after reset.
@@ -136,7 +141,9 @@ run yet.
        the added logic is switched.
      - Region utilization script at placement: 68.0% at 12 banks (run record
        Trial placement at twelve banks), 57.2% at 14 banks (run record Placement
-       at fourteen banks), so closed at 14 banks. Floorplan check in CI
+       at fourteen banks), so closed at 14 banks, and about 59.7% with the
+       columns as built now. Region utilization script and
+       ``scripts/check_floorplan.py`` in CI
    * - R13
      - Address, operation and data travel together through the broadcast pipe,
        but the compare runs two cycles later. At each element boundary the
@@ -153,8 +160,9 @@ run yet.
      - Trunks built by script with large buffers about every 0.7 mm on a
        double-width rule, the switched clock gate at the centroid of its sinks,
        and a stage budget of about 2.2 ns.
-     - Insertion delay script at the slow corner after each clock tree run
-       (planned, no clock tree yet)
+     - ``scripts/insertion_delay.tcl`` at the slow corner after the clock tree and
+       on the routed layout. Latest sink 2.429 ns on the routed layout, under the
+       limit of 3.0 ns (run record Grid, channels and routing to GDS)
    * - S1
      - Nothing keeps the data ports off the banks during a parallel March. A DMA
        write is acknowledged and then overwritten, or March data is returned with
@@ -174,10 +182,11 @@ run yet.
        of reset, passes a separate clamp and is sampled at E3 and E4. A switched
        read answers OKAY, or feeds a read-modify-write, only if both samples
        are 1.
-     - Bench run standby, ``iso_en`` in each cycle of a read. The
-       zero-delay simulation closes all clamps together, so the bench shows the
-       rule but not the skew, and static timing does not check this asynchronous
-       path.
+     - Bench run standby, ``iso_en`` in each cycle of a read. Four-state
+       isolation check of the netlist (``tests/isolation_tb.sv``) in both exit
+       orders and with an early entry. The zero-delay simulation closes all
+       clamps together, so neither shows the skew, and static timing does not
+       check this asynchronous path.
    * - S3
      - ``hresetn`` during the transparent test leaves a word inverted, and an
        acknowledged write in a buffer is lost.

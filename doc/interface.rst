@@ -186,9 +186,12 @@ data-phase edge, where it enters the port's write buffer.
      - ERROR, two cycles, the first in C1
    * - A closed bank (see Standby and Parallel March)
      - ERROR, two cycles, the first in C1
-   * - A read whose word is uncorrectable, or whose bank was not open for the
-       whole access
+   * - A read whose word is uncorrectable, or whose bank closed before the
+       port's sample at E4
      - ERROR, two cycles, the first in C5, done at E6
+   * - A read whose bank closes between E4 and E5
+     - OKAY with the correct word at E5. The word was taken with the live bit and
+       the region's alive flag at 1 at E3 and E4, so it is complete
    * - Any transfer while the fuse load runs
      - The address phase is taken and ``hreadyout`` stays low until the load
        ends. The transfer is then judged against the bank state at that moment
@@ -364,7 +367,7 @@ The register port decodes ``reg_haddr[11:0]``. Only word transfers are accepted.
 Reads take one wait state and writes none. Another size, or an address not in
 the table, answers ERROR. A write to a read-only register is ignored with OKAY.
 Bits not listed read 0 and are ignored on write. ``IRQ_STATUS`` bits are cleared
-by writing 1.
+by writing 1. Every read-only result register resets to 0.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -616,7 +619,8 @@ Transparent test
 ~~~~~~~~~~~~~~~~
 
 ``BIST_CMD[1]`` tests the always-on bank in ``BIST_CFG[5:4]`` while the ports run.
-For each word, from address 0 up, it reads the stored value of all 41 columns,
+Every pass starts at word 0 of the bank, also after a stop. For each word, from
+address 0 up, it reads the stored value of all 41 columns,
 writes its complement, reads it back and restores the value. A read-back that
 differs from the complement is a failure. ``TBIST_RESULT`` keeps the address of
 the first failing word. Its fields are cleared at the next start.
@@ -751,9 +755,11 @@ reading it.
 
 If ``iso_en`` rises early, before ``sw_idle``, a read in flight to a switched bank
 answers ERROR, never OKAY with wrong data, because a switched word is used only if
-its live bit and the region's alive flag are both 1. A buffered write to a switched
-bank is dropped and sets ``IRQ_STATUS.write_lost`` when ``sw_open`` falls before it
-retires, or when its read-modify-write gets its old word back without the live bit.
+its live bit and the region's alive flag (``sw_alive``) are 1 at E3 and at E4. A
+read whose bank closes between E4 and E5 has already passed both samples, so it
+answers OKAY with the correct word. A buffered write to a switched bank is dropped
+and sets ``IRQ_STATUS.write_lost`` when ``sw_open`` falls before it retires, or when
+its read-modify-write gets its old word back without the live bit.
 
 Resets
 ------
@@ -793,4 +799,5 @@ again after each ``hresetn``, so the switched banks open at the seventh edge aft
 release, and a transfer to them judged earlier answers ERROR. A reset that is
 shorter than its minimum leaves the contents of a word that was being written
 undefined. With ``test_mode`` at 1 the drain and switched resets follow ``hresetn``
-directly.
+directly, so the drain is bypassed and a buffered write is lost on an ``hresetn``
+in test mode.

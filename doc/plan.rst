@@ -402,7 +402,9 @@ cells.
   (18.90 um) on the south and north sides for pin access, 2,428.32 x 1,232.28 um
   (2.99 mm2).
 
-Coordinates below are from the south-west corner of the core.
+The netlist of the current RTL gives 490,891 um2 of cells, which rounds the core
+to 4,973 sites (2,387.04 um) at the same height. The column positions below are
+those of that floorplan. Coordinates are from the south-west corner of the core.
 
 Regions
 ~~~~~~~
@@ -438,14 +440,16 @@ macro has a 10 um halo, which takes 14,705 um2 around it.
      - 17.0%
 
 The rows left are the region less its macros, halos and the well gap, and row
-utilization is the cells over those rows, as the project's region utilization
-script reports them. Without the clamp strip the always-on rows are at 58.2%.
-Counting its macros, the always-on region is at 65.5%, well over the block's 52%,
-because it holds four macros and all control logic beside them. The always-on rows
-are under the 65% allowed at placement, which closes design review R12 at this bank
-count. At 12 banks the trial placement had them at 68.0% (run record Trial
-placement at twelve banks), because the smaller core left the always-on third less
-room while most of the logic that the two extra banks add sits in the switched
+utilization is the cells over those rows, as the project's region utilization script
+reports them. Without the clamp strip the always-on rows are at 58.2%. Counting its
+macros, the always-on region is at 65.5%, well over the block's 52%, because it
+holds four macros and all control logic beside them. The always-on rows are under
+the 65% allowed at placement, which closes design review R12 at this bank count.
+With the columns as built now (see Macros), the region utilization script reads the
+placed always-on rows at about 59.7% with the clamp strip and 60.8% without it,
+still under the 65%. At 12 banks the trial placement had them at 68.0% (run record
+Trial placement at twelve banks), because the smaller core left the always-on third
+less room while most of the logic that the two extra banks add sits in the switched
 collars. The clock tree and hold buffers still add cells. At 15% more cells, an
 estimate, the rows would reach about 66%.
 
@@ -455,16 +459,17 @@ the specification and the switched logic is small.
 Macros
 ~~~~~~
 
-The macros stand in three columns. Column A (banks 0 to 3) is always on, column B
-(banks 4 to 9) and column C (banks 10 to 13) are switched, and each switched column
-has its own ``bist_pipe`` stage. The macro's signal pins all lie on one long edge
-(the south edge in R0), so each column holds face-to-face pairs: three in column B
-and two in the others. The upper macro of a pair is placed R0 and faces down, the
-lower one MX and faces up, and the two collars share the street between them. Pairs
-stand back to back, halo to halo. The upper macro's offset and the pair pitch are
-rounded up to whole rows, so a street is 123.14 um and two halos back to back take
-21.08 um. The streets line up across the die, and the port buses and the engine's
-broadcast run east along them.
+The macros stand in three columns, and each switched column has its own
+``bist_pipe`` stage. Column A (banks 0 to 3) is always on and stands 40 um in from
+the west edge of the core. Column B (banks 10 to 13) is switched and stands next to
+the boundary, and column C (banks 4 to 9), also switched, stands against the east
+edge. The macro's signal pins all lie on one long edge (the south edge in R0), so
+each column holds face-to-face pairs: three in column C and two in the others. The
+upper macro of a pair is placed R0 and faces down, the lower one MX and faces up,
+and the two collars share the street between them. Pairs stand back to back, halo to
+halo. The upper macro's offset and the pair pitch are rounded up to whole rows, so a
+street is 123.14 um and two halos back to back take 21.08 um. The streets line up
+across the die, and the port buses and the engine's broadcast run east along them.
 
 .. list-table:: Stack of each column, from the south edge of the core
    :header-rows: 1
@@ -496,21 +501,21 @@ broadcast run east along them.
    * - Macro, R0 (bank 0, 6, 10)
      - 118.78
      - 753.82
-   * - Column B only: two halos back to back
+   * - Column C only: two halos back to back
      - 21.08
      - 774.90
-   * - Column B only: macro, MX (bank 5)
+   * - Column C only: macro, MX (bank 5)
      - 118.78
      - 893.68
-   * - Column B only: street
+   * - Column C only: street
      - 123.14
      - 1,016.82
-   * - Column B only: macro, R0 (bank 4)
+   * - Column C only: macro, R0 (bank 4)
      - 118.78
      - 1,135.60
    * - Halo
      - 10
-     - 763.82 (A and C), 1,145.60 (B)
+     - 763.82 (A and B), 1,145.60 (C)
 
 A street leaves 103.14 um of rows between the halos, 61,521 um2 along a macro. The
 switched cells at placement (174,021 um2) come to about 17,400 um2 a bank with its
@@ -524,28 +529,37 @@ streets, a street with two collars would be about 57% full.
      - x (um)
      - Gap to its west
    * - A
-     - 10.08
-     - The halo only, against the west edge of the core
+     - 49.92
+     - The halo and a channel of about 40 um to the west edge of the core
    * - B
-     - 928.80
-     - 132.96 um from the boundary
+     - 989.76
+     - 193.92 um from the boundary
    * - C
-     - 1,658.40
-     - 133.12 um from column B
+     - 1,780.32
+     - 194.08 um from column B
 
-Columns B and C share the switched width in equal gaps, and column C ends at
-2,254.88 um, 133.12 um from the east edge. The pipe stages of columns B and C and
-the return mux are placed in the switched rows. Column A ends at 606.56 um, which
-leaves a channel of 189.28 um to the boundary. The clamps stand in a strip 10.08 um
-wide at its east end, against the well gap. Above column A, the band from 763.82 um
-to the north edge (430.66 um tall) holds most of the control logic beside its pins:
-the registers, the TAP, the fuse loader and reset control. Placement puts the ports
-and the arbiter in the channel beside the clamps and in the part of the band above
-it, and spreads the engine and part of the TAP into the streets of column A.
+Columns B and C share the rest of the switched width in equal gaps, and column C
+ends at 2,376.80 um, with only its halo to the east edge. The pipe stages of columns
+B and C and the return mux are placed in the switched rows. Column A ends at 646.40
+um, which leaves a channel of 149.44 um to the boundary. The clamps stand in a strip
+10.08 um wide at its east end, against the well gap. Above column A, the band from
+763.82 um to the north edge (430.66 um tall) holds most of the control logic beside
+its pins: the registers, the TAP, the fuse loader and reset control. Placement puts
+the ports and the arbiter in the channel beside the clamps and in the part of the
+band above it, and spreads the engine and part of the TAP into the streets of column
+A.
 
-With 10 to 13 banks the middle column takes 2 x ceil((``NUM_BANKS`` - 4) / 4)
-switched macros and the east column the rest, so every collar still shares a street
-with its partner, and the core is recomputed the same way.
+The order of the columns is set by routing. About 1,370 nets cross the row of
+column A's upper pair, and the only vertical room at that height is in the
+channels. With the six-macro column next to the boundary, its top pair walled off
+the rows beside the logic band, and the switched return logic sat in the channel.
+With the four-macro column there, that logic is placed above the macros and its
+wires turn west. The change took global route from 5,230 markers to 2,717, and the
+west channel of column A then took it to 1,331 (Grid, channels and routing to GDS,
+Channels). The floorplan script finds each switched macro's column from the
+``bist_pipe`` stage that reaches it and stands the shorter column next to the
+boundary, so this holds for 10 to 13 banks too, and the core is recomputed the
+same way.
 
 Pins
 ~~~~
@@ -570,20 +584,31 @@ over 756 um, with ``hclk`` apart at the boundary), and the west pins on Metal3 a
 about 9 um (45 over 410 um). Signals use Metal1 to Metal5. The grid uses Metal5 and
 TopMetal1, and TopMetal2 is left to the chip.
 
+Routing
+~~~~~~~
+
+Detailed routing starts once global route is at or under 2,000 markers, not only
+at zero overflow. The remaining markers sit in three small spots (the east end of
+column A's lower street, the channel between the switched columns and the west
+channel), and the router clears them. A trial at 1,331 markers closed in 37 s with
+no router violation, and every routed run since has ended with none (Grid, channels
+and routing to GDS, Channels). The figures move by thousands of markers with small
+floorplan changes, so the floorplan is sensitive here.
+
 Clock tree
 ----------
 
 ``hclk`` enters on the north edge at the boundary. From the root it splits into an
 always-on tree on VDD buffers and a switched tree behind the domain clock gate
 (enable ``sw_open``), which is placed inside the switched region at the centroid of
-its sinks, with VDD_SW buffers after it. In the placed design the farthest sink,
-the read register of bank 13's collar at the east end of column C's south street,
-is about 2.4 mm of route from the pin. The centroid of the switched sinks lies about
-1.2 mm from the pin, and that sink 1.2 mm beyond it. The farthest always-on sink is
-about 2.0 mm from the pin. A stock tree
-with buffers 50 to 200 um apart takes about 3.2 ns over that distance, which is
-over the specification's 3.0 ns. So both trunks are built by script, with
-``sg13g2_buf_16`` about every 0.7 mm on a double-width rule.
+its sinks, with VDD_SW buffers after it. In the first placement the farthest sink,
+the read register of the collar at the east end of column C's south street (now bank
+9's), was about 2.4 mm of route from the pin. The centroid of the switched sinks
+lies about 1.2 mm from the pin, and that sink 1.2 mm beyond it. The farthest
+always-on sink is about 2.0 mm from the pin. A stock tree with buffers 50 to 200 um
+apart takes about 3.2 ns over that distance, which is over the specification's 3.0
+ns. So both trunks are built by script, with ``sg13g2_buf_16`` about every 0.7 mm on
+a double-width rule.
 
 A trunk segment drives 0.7 mm of wire (about 0.15 pF) and the next buffer, which
 takes 0.20 ns in the buffer and 0.01 ns in the wire at the slow corner. The local
@@ -614,7 +639,10 @@ The SRAM clock pins hang off the last buffer level without a local gate and are
 scheduled 0.5 ns earlier than their collar flops. That gives the read access 0.5 ns
 more and eases the SRAM input hold, at the cost of 0.5 ns in C1. A project script
 reads the insertion delay at all flop and macro clock pins after each clock tree
-run. No clock tree has been built yet, so the table is not yet checked. ``tck``
+run and on the routed layout. The latest sink is 2.429 ns at the slow corner on the
+routed layout of the current RTL, under the 3.0 ns (Grid, channels and routing to
+GDS, Clock tree and repair). There the switched macros lead their collar flops by
+only 0.20 to 0.46 ns, against the planned 0.5 ns. ``tck``
 reaches only the TAP at the west end of the band, through a small tree
 of two buffer levels.
 
@@ -753,10 +781,14 @@ that edge to the outside delay, less uncertainty.
 Power grid and IR drop
 ----------------------
 
-The grid has Metal1 rails along the rows, Metal5 stripes that cross the macros'
-Metal4 supply pins, and TopMetal1 straps. Each Metal5 stripe lies over a rail of its
-own net, and the stripes of a net repeat every 8 rows (30.24 um), closer than the
-38.8 um between a macro's supply pins, so every macro supply pin is crossed. The
+The grid has Metal1 rails along the rows, Metal5 stripes 1.0 um wide over the whole
+core that cross the macros' Metal4 supply pins, and TopMetal1 straps. Each Metal5
+stripe lies over a rail of its own net and meets each rail segment through one short
+via of 10 cuts, plus the stacks where the straps cross. A via along the whole rail
+would fill Metal2 to Metal4 and leave a wall about every 15 um that no vertical
+wire can cross (First clock tree and global route). The stripes of a net repeat
+every 8 rows (30.24 um), closer than the 38.8 um between a macro's supply pins, so
+every macro supply pin is crossed. The
 TopMetal1 straps of each net repeat every 60 um. The switched region has separate
 ``VDD_SW`` rails, stripes and straps, and ``VSS`` is common and joined in metal
 across the boundary.
@@ -892,13 +924,32 @@ has these runs:
 
 The testbench's SRAM model is a behavioural model of the macro with column-fault
 injection and no timing. The ``repair`` run on the final netlist is the repair
-proof. ``make model`` runs the two Murphi models with rumur, outside CI, and each
-counterexample becomes a case in one of the runs above.
+proof. ``make -f models/model.mk model`` runs the two Murphi models with rumur,
+outside CI, and each counterexample becomes a case in one of the runs above.
 
-The project's scripts cover the scan shift through all chains, the four-state
-simulation with all ``VDD_SW`` nets unknown and ``iso_en`` asserted (no always-on
-flop or output may go unknown), the four-state reset check, the insertion delay,
-the region utilization, and the floorplan and scan rules in CI.
+The project's own gate-level checks simulate the layout's netlist. They run in CI
+on the global placement and in ``make signoff`` on the final layout, each with a
+self-test on doctored netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it drives and checks
+   * - Scan shift
+     - Patterns shifted through all eight chains, with ``scan_en`` and
+       ``test_mode`` at 1
+   * - Four-state isolation
+     - All ``VDD_SW`` nets unknown while ``iso_en`` is asserted, after a handshake
+       entry and after an early entry, and exit in both orders (power good first
+       and isolation off first). No always-on flop or output may go unknown
+   * - Four-state reset
+     - Both resets at their minimum lengths from an all-unknown start, low from
+       power-up or falling after the clocks have run. The controls must stay
+       known for 400 ``hclk`` cycles after reset
+
+The insertion delay script runs after the clock tree and on the routed layout, and
+the region utilization script and the floorplan and scan rules run in CI.
 
 All eleven bench runs (``workload``, ``traffic`` with seeds 1 and 2, ``ecc``,
 ``transparent``, ``standby``, ``resets``, ``tap``, ``fuse``, ``repair`` and
@@ -906,6 +957,6 @@ All eleven bench runs (``workload``, ``traffic`` with seeds 1 and 2, ``ecc``,
 cycles for the March, 5 cycles for the slowest uncontended read and 15 cycles for
 the slowest read of the bank under transparent test. The region utilization script
 has run on the placement, and the floorplan check runs in CI with its self-test.
-The Murphi models, the insertion delay script (there is no clock tree yet), the
-scan shift and four-state simulations and the simulations of the netlist have not
-run yet.
+The gate-level checks pass on a placement of the netlist. The insertion delay
+script gives 2.429 ns for the latest sink on the routed layout. The Murphi models
+are written and have not yet run in the project's make.
