@@ -106,3 +106,4 @@ signoff:
 	exit $$status
 
 .PHONY: signoff
+include models/model.mk

@@ -1,0 +1,950 @@
+-- Bank pipeline cycle by cycle: C1 arbitration, write buffers, read-modify-write and the transparent test
+
+const
+  -- planted fault, 0 for none (make model-faults)
+  FAULT: 0;
+
+  -- cycles that contention may add to a read and to a write's acknowledgement
+  -- on the tested bank, cycles of the test's lock, cycles an access loses to the test
+  READ_WAIT_LIMIT: 18;
+  WRITE_WAIT_LIMIT: 29;
+  LOCK_LIMIT: 6;
+  TEST_LOSS_LIMIT: 6;
+
+  -- cycles the test pauses after each restore
+  TEST_PAUSE: 13;
+
+  -- 0: the CPU writes whole words only, which keeps the run under five
+  -- minutes; 1: both ports write bytes (make model-full)
+  CPU_BYTE_WRITES: 0;
+
+type
+  Port: 0 .. 1;
+  Word: 0 .. 1;
+  Value: 0 .. 3;
+  Lane: 0 .. 1;
+  Bit: 0 .. 1;
+  Count: 0 .. 31;
+  Losses: 0 .. 3;
+  Stage: 0 .. 4;
+  Pause: 1 .. 12;
+
+  -- master commands: 0 idle, 1-2 read, 3-5 word write, 6-8 byte write.
+  -- Only word 0 carries data. Word writes store 0 or 3 and byte writes set
+  -- lane 0, so a lost lane or a stale base of a merge still shows.
+  Command: 0 .. 8;
+
+  -- test start: 0 none, 1 word 0, 2 word 1
+  Start: 0 .. 2;
+
+  Kind: enum { NONE, READ, WRITE_WORD, WRITE_BYTE };
+
+  -- the transfer in its data phase; a read is in C1 at stage 0 and is sampled at the end of stage 4
+  Transfer: record
+    kind: Kind;
+    word: Word;
+    value: Value;
+    lane: Lane;
+    bit: Bit;
+    stage: Stage;
+    bypass: boolean;
+    have: boolean;
+    wait: Count;
+    test_loss: Count;
+    contended: boolean;
+  end;
+
+  -- B_WORD_ENCODE and B_MERGED are the encode cycles; B_READ1 to B_READ3 follow the read of a read-modify-write
+  BufferState: enum { B_EMPTY, B_WORD_ENCODE, B_WORD, B_BYTE, B_READ1, B_READ2, B_READ3, B_MERGED, B_ENCODED };
+
+  -- younger: the other port's buffer holds an older write of the word
+  Buffer: record
+    state: BufferState;
+    word: Word;
+    value: Value;
+    lane: Lane;
+    bit: Bit;
+    younger: boolean;
+    delayed: boolean;
+    expect: Value;
+  end;
+
+  Line: enum { L_NONE, L_READ, L_RETIRE, L_RMW_READ, L_WRITE_BACK };
+  Grant: enum { G_NONE, G_CPU, G_DMA, G_TEST };
+  Destination: enum { D_NONE, D_CPU, D_DMA, D_CPU_RMW, D_DMA_RMW, D_TEST, D_TEST_BACK };
+
+  ReadData: record
+    destination: Destination;
+    value: Value;
+  end;
+
+  -- T_RELEASE is the cycle after the restore, still locked, and the first of the pause
+  TestState: enum { T_IDLE, T_FIRST, T_READ1, T_READ2, T_INVERT, T_BACK, T_RESTORE, T_RELEASE, T_PAUSE };
+  TestOp: enum { TO_NONE, TO_FIRST, TO_INVERT, TO_BACK, TO_RESTORE };
+
+  Test: record
+    state: TestState;
+    word: Word;
+    saved: Value;
+    held: Count;
+    pause: Pause;
+  end;
+
+  -- acknowledged writes of a word not yet in the array, oldest first
+  AckQueue: record
+    count: 0 .. 2;
+    first: Port;
+  end;
+
+var
+  memory: array [Word] of Value;
+  transfer: array [Port] of Transfer;
+  buffer: array [Port] of Buffer;
+  dma_losses: Losses;
+  test: Test;
+
+  -- macro output, valid in the cycle after a read, and the collar read register
+  macro_out: ReadData;
+  collar: ReadData;
+
+  -- Each cycle is two steps: the edge, then the address phases taken at it
+  -- and the test's start. taken marks a port whose data phase ended.
+  edge_done: boolean;
+  taken: array [Port] of boolean;
+
+  -- ghost state of the checks
+  acked: array [Word] of Value;
+  pending: array [Word] of AckQueue;
+  test_truth: Value;
+
+-- helpers
+
+function other(p: Port): Port;
+begin
+  return 1 - p;
+end;
+
+function merge(v: Value; l: Lane; b: Bit): Value;
+begin
+  if l = 0 then
+    return (v / 2) * 2 + b;
+  end;
+  return b * 2 + v % 2;
+end;
+
+function complement(v: Value): Value;
+begin
+  return 3 - v;
+end;
+
+function read_destination(p: Port): Destination;
+begin
+  if p = 0 then
+    return D_CPU;
+  end;
+  return D_DMA;
+end;
+
+function rmw_destination(p: Port): Destination;
+begin
+  if p = 0 then
+    return D_CPU_RMW;
+  end;
+  return D_DMA_RMW;
+end;
+
+function port_grant(p: Port): Grant;
+begin
+  if p = 0 then
+    return G_CPU;
+  end;
+  return G_DMA;
+end;
+
+function is_write(p: Port): boolean;
+begin
+  return transfer[p].kind = WRITE_WORD | transfer[p].kind = WRITE_BYTE;
+end;
+
+function buffer_holds(p: Port; w: Word): boolean;
+begin
+  return buffer[p].state != B_EMPTY & buffer[p].word = w;
+end;
+
+-- the test's lock, from the first read's grant to the cycle after the restore
+function test_holds(w: Word): boolean;
+begin
+  switch test.state
+  case T_IDLE, T_FIRST, T_PAUSE:
+    return false;
+  else
+    return test.word = w;
+  endswitch;
+end;
+
+function buffer_complete(p: Port): boolean;
+begin
+  return buffer[p].state = B_WORD_ENCODE | buffer[p].state = B_WORD
+       | buffer[p].state = B_MERGED | buffer[p].state = B_ENCODED;
+end;
+
+-- an entry waits until the other port's older entry of its word has retired
+function behind(p: Port): boolean;
+begin
+  return buffer[p].state != B_EMPTY & buffer[p].younger & FAULT != 2;
+end;
+
+function buffer_ready(p: Port): boolean;
+begin
+  if buffer[p].state != B_WORD & buffer[p].state != B_BYTE & buffer[p].state != B_ENCODED then
+    return false;
+  end;
+  if behind(p) then
+    return false;
+  end;
+  if buffer[p].state = B_BYTE then
+    return !test_holds(buffer[p].word) | FAULT = 14;
+  end;
+  return !test_holds(buffer[p].word) | FAULT = 9;
+end;
+
+function buffer_line(p: Port): Line;
+begin
+  switch buffer[p].state
+  case B_WORD:
+    return L_RETIRE;
+  case B_BYTE:
+    return L_RMW_READ;
+  else
+    return L_WRITE_BACK;
+  endswitch;
+end;
+
+-- reads in C1: answered by the own buffer, held, or sent to the array
+function read_waiting(p: Port): boolean;
+begin
+  return transfer[p].kind = READ & transfer[p].stage = 0;
+end;
+
+function own_bypass(p: Port): boolean;
+var w: Word;
+begin
+  if !read_waiting(p) then
+    return false;
+  end;
+  w := transfer[p].word;
+  if FAULT = 7 then
+    -- no merged-word bypass: only a buffered word write is returned
+    return buffer_holds(p, w) & !buffer_holds(other(p), w)
+         & (buffer[p].state = B_WORD_ENCODE | buffer[p].state = B_WORD);
+  end;
+  return buffer_holds(p, w) & (!buffer_holds(other(p), w) | FAULT = 12);
+end;
+
+-- held by the test's lock or the other port's buffered write
+function held_by_other(p: Port): boolean;
+var w: Word;
+begin
+  w := transfer[p].word;
+  if FAULT = 3 then
+    return test_holds(w);
+  end;
+  return test_holds(w) | buffer_holds(other(p), w);
+end;
+
+function read_held(p: Port): boolean;
+begin
+  return held_by_other(p) | (FAULT = 7 & buffer_holds(p, transfer[p].word));
+end;
+
+function read_in_c1(p: Port): boolean;
+begin
+  return read_waiting(p) & !own_bypass(p) & (!read_held(p) | FAULT = 5);
+end;
+
+-- A buffer access that the other port has waited for since the last cycle:
+-- its read of the word held by this entry, or its write held by its own
+-- buffer, whose entry waits behind this one.
+function urgent(p: Port): boolean;
+var q: Port;
+var w: Word;
+begin
+  q := other(p);
+  if !buffer_ready(p) | transfer[q].kind = NONE then
+    return false;
+  end;
+  if transfer[q].wait = 0 then
+    return false;
+  end;
+  w := buffer[p].word;
+  if transfer[q].kind = READ then
+    return read_waiting(q) & !own_bypass(q) & transfer[q].word = w;
+  end;
+  return buffer_holds(q, w) & buffer[q].younger;
+end;
+
+-- a write waits while the other port has a read of its word waiting in C1
+function read_of_other_waits(p: Port): boolean;
+begin
+  if FAULT = 17 & is_write(other(p)) then
+    -- a waiting write of the other port holds the write as well
+    return transfer[other(p)].word = transfer[p].word;
+  end;
+  return read_waiting(other(p)) & !own_bypass(other(p))
+       & transfer[other(p)].word = transfer[p].word & FAULT != 10;
+end;
+
+-- A byte write whose read-modify-write read goes in its own data phase. The
+-- DMA's waits when the CPU writes the word at the same edge, because the
+-- CPU's write is the older one.
+function early_rmw(p: Port): boolean;
+var w: Word;
+begin
+  if transfer[p].kind != WRITE_BYTE | buffer[p].state != B_EMPTY then
+    return false;
+  end;
+  w := transfer[p].word;
+  if p = 1 & is_write(0) & transfer[0].word = w & FAULT != 16 then
+    return false;
+  end;
+  return !buffer_holds(other(p), w) & !test_holds(w) & !read_of_other_waits(p);
+end;
+
+-- C1 request of a port: its own read goes ahead of its buffer
+function line_of(p: Port): Line;
+begin
+  if read_in_c1(p) then
+    return L_READ;
+  end;
+  if buffer_ready(p) then
+    return buffer_line(p);
+  end;
+  if early_rmw(p) then
+    return L_RMW_READ;
+  end;
+  return L_NONE;
+end;
+
+function line_word(p: Port): Word;
+begin
+  if line_of(p) = L_READ | buffer[p].state = B_EMPTY then
+    return transfer[p].word;
+  end;
+  return buffer[p].word;
+end;
+
+function line_urgent(p: Port): boolean;
+begin
+  return line_of(p) != L_NONE & line_of(p) != L_READ & urgent(p);
+end;
+
+function test_op(): TestOp;
+begin
+  switch test.state
+  case T_FIRST:
+    return TO_FIRST;
+  case T_INVERT:
+    return TO_INVERT;
+  case T_BACK:
+    return TO_BACK;
+  case T_RESTORE:
+    return TO_RESTORE;
+  else
+    return TO_NONE;
+  endswitch;
+end;
+
+-- the inversion, read-back and restore go ahead of both ports
+function test_urgent(): boolean;
+begin
+  switch test_op()
+  case TO_BACK:
+    return true;
+  case TO_RESTORE:
+    return FAULT != 4;
+  case TO_INVERT:
+    -- faults 5 and 11 let the inversion take free cycles only
+    return FAULT != 5 & FAULT != 11;
+  else
+    return false;
+  endswitch;
+end;
+
+-- the first read waits while a buffered write or read-modify-write covers the word
+function test_may_take_free_cycle(): boolean;
+begin
+  if test_op() = TO_NONE then
+    return false;
+  end;
+  if test_op() = TO_FIRST & FAULT != 1 then
+    return !buffer_holds(0, test.word) & !buffer_holds(1, test.word);
+  end;
+  return true;
+end;
+
+-- C1 arbitration of the bank
+function arbitrate(): Grant;
+begin
+  if test_urgent() then
+    return G_TEST;
+  end;
+  if line_urgent(0) then
+    return G_CPU;
+  end;
+  if line_urgent(1) then
+    return G_DMA;
+  end;
+  if line_of(1) != L_NONE & dma_losses >= 2 & FAULT != 6 then
+    return G_DMA;
+  end;
+  if line_of(0) != L_NONE then
+    return G_CPU;
+  end;
+  if line_of(1) != L_NONE then
+    return G_DMA;
+  end;
+  if test_may_take_free_cycle() then
+    return G_TEST;
+  end;
+  return G_NONE;
+end;
+
+function buffer_leaves(p: Port; g: Grant): boolean;
+begin
+  return g = port_grant(p) & (line_of(p) = L_RETIRE | line_of(p) = L_WRITE_BACK);
+end;
+
+function read_issued(p: Port; g: Grant): boolean;
+begin
+  return g = port_grant(p) & line_of(p) = L_READ & !read_held(p);
+end;
+
+-- a write is acknowledged when its buffer is free or leaves in this cycle,
+-- unless the other port's read of the word is still waiting after this cycle
+function write_acked(p: Port; g: Grant): boolean;
+begin
+  if !is_write(p) then
+    return false;
+  end;
+  if buffer[p].state != B_EMPTY & !buffer_leaves(p, g) then
+    return false;
+  end;
+  return !read_of_other_waits(p) | read_issued(other(p), g);
+end;
+
+function completes(p: Port; g: Grant): boolean;
+begin
+  switch transfer[p].kind
+  case NONE:
+    return true;
+  case READ:
+    return transfer[p].stage = 4;
+  else
+    return write_acked(p, g);
+  endswitch;
+end;
+
+procedure clear_transfer(p: Port);
+begin
+  transfer[p].kind := NONE;
+  undefine transfer[p].word;
+  undefine transfer[p].value;
+  undefine transfer[p].lane;
+  undefine transfer[p].bit;
+  undefine transfer[p].stage;
+  undefine transfer[p].bypass;
+  undefine transfer[p].have;
+  undefine transfer[p].wait;
+  undefine transfer[p].test_loss;
+  undefine transfer[p].contended;
+end;
+
+procedure clear_buffer(p: Port);
+begin
+  buffer[p].state := B_EMPTY;
+  undefine buffer[p].word;
+  undefine buffer[p].value;
+  undefine buffer[p].lane;
+  undefine buffer[p].bit;
+  undefine buffer[p].younger;
+  undefine buffer[p].delayed;
+  undefine buffer[p].expect;
+end;
+
+procedure new_transfer(p: Port; c: Command);
+begin
+  clear_transfer(p);
+  if c = 0 then
+    return;
+  end;
+  transfer[p].wait := 0;
+  transfer[p].test_loss := 0;
+  transfer[p].contended := false;
+  if c <= 2 then
+    transfer[p].kind := READ;
+    transfer[p].word := c - 1;
+    transfer[p].stage := 0;
+    transfer[p].bypass := false;
+  elsif c <= 5 then
+    transfer[p].kind := WRITE_WORD;
+    if c = 5 then
+      transfer[p].word := 1;
+      transfer[p].value := 0;
+    else
+      transfer[p].word := 0;
+      transfer[p].value := (c - 3) * 3;
+    end;
+  else
+    transfer[p].kind := WRITE_BYTE;
+    transfer[p].lane := 0;
+    if c = 8 then
+      transfer[p].word := 1;
+      transfer[p].bit := 0;
+    else
+      transfer[p].word := 0;
+      transfer[p].bit := c - 6;
+    end;
+  end;
+end;
+
+procedure acknowledge(p: Port; w: Word; v: Value);
+begin
+  acked[w] := v;
+  if pending[w].count = 0 then
+    pending[w].first := p;
+  end;
+  pending[w].count := pending[w].count + 1;
+end;
+
+-- order: the write that reaches the array is the oldest acknowledged one
+procedure order_check(p: Port; w: Word);
+begin
+  assert pending[w].count > 0 & pending[w].first = p
+    "order: a write reached the array ahead of an earlier acknowledged write";
+  pending[w].count := pending[w].count - 1;
+  if pending[w].count = 0 then
+    undefine pending[w].first;
+  else
+    pending[w].first := other(p);
+  end;
+end;
+
+function rmw_window(p: Port; w: Word): boolean;
+begin
+  return (buffer[p].state = B_READ1 | buffer[p].state = B_READ2 | buffer[p].state = B_READ3
+          | buffer[p].state = B_MERGED | buffer[p].state = B_ENCODED)
+    & buffer[p].word = w;
+end;
+
+function merged_ready(p: Port; w: Word): boolean;
+begin
+  return (buffer[p].state = B_MERGED | buffer[p].state = B_ENCODED) & buffer[p].word = w;
+end;
+
+-- ownership: the test is not inside a read-modify-write of the word. A
+-- second port writing it out of turn breaks the order check first.
+procedure writer_check(p: Port; w: Word);
+begin
+  assert !test_holds(w) "ownership: a port wrote a word inside the transparent test's window";
+end;
+
+-- A stalled cycle is lost to the test when the test takes a cycle that a
+-- port wanted, or when the test's lock holds the read.
+procedure count_wait(p: Port; contended: boolean; to_test: boolean);
+begin
+  if transfer[p].wait < 31 then
+    transfer[p].wait := transfer[p].wait + 1;
+  end;
+  if to_test & transfer[p].test_loss < 31 then
+    transfer[p].test_loss := transfer[p].test_loss + 1;
+  end;
+  if contended then
+    transfer[p].contended := true;
+  end;
+end;
+
+startstate
+begin
+  for w: Word do
+    memory[w] := 0;
+    acked[w] := 0;
+    pending[w].count := 0;
+    undefine pending[w].first;
+  end;
+  for p: Port do
+    clear_transfer(p);
+    clear_buffer(p);
+    taken[p] := false;
+  end;
+  dma_losses := 0;
+  test.state := T_IDLE;
+  undefine test.word;
+  undefine test.saved;
+  undefine test.held;
+  undefine test.pause;
+  macro_out.destination := D_NONE;
+  undefine macro_out.value;
+  collar.destination := D_NONE;
+  undefine collar.value;
+  undefine test_truth;
+  edge_done := false;
+end;
+
+rule "clock edge"
+  !edge_done
+==>
+var
+  g: Grant;
+  line: array [Port] of Line;
+  word: array [Port] of Word;
+  urgent_line: array [Port] of boolean;
+  ack: array [Port] of boolean;
+  leaves: array [Port] of boolean;
+  done: array [Port] of boolean;
+  bypass: array [Port] of boolean;
+  issued: array [Port] of boolean;
+  held: array [Port] of boolean;
+  in_c1: array [Port] of boolean;
+  holds_before: array [Port] of boolean;
+  taken_by_test: boolean;
+  op: TestOp;
+  read_out: ReadData;
+  old_collar: ReadData;
+  old_acked: array [Word] of Value;
+  w: Word;
+  q: Port;
+begin
+  -- C1: requests and arbitration, from the state before the edge
+  g := arbitrate();
+  op := test_op();
+  for p: Port do
+    line[p] := line_of(p);
+    if line[p] != L_NONE then
+      word[p] := line_word(p);
+    end;
+    urgent_line[p] := line_urgent(p);
+    leaves[p] := buffer_leaves(p, g);
+    bypass[p] := own_bypass(p);
+    in_c1[p] := read_in_c1(p);
+    held[p] := read_waiting(p) & held_by_other(p);
+    issued[p] := read_issued(p, g);
+  end;
+  for p: Port do
+    ack[p] := write_acked(p, g);
+    done[p] := completes(p, g);
+    if is_write(p) then
+      holds_before[p] := buffer_holds(other(p), transfer[p].word) & !leaves[other(p)];
+    end;
+  end;
+  taken_by_test := g = G_TEST & (line[0] != L_NONE | line[1] != L_NONE);
+  old_collar := collar;
+  old_acked := acked;
+  read_out.destination := D_NONE;
+  undefine read_out.value;
+
+  -- DMA bound: losses to ordinary CPU requests in a row
+  if line[1] = L_NONE | g = G_DMA then
+    dma_losses := 0;
+  elsif g = G_CPU & !urgent_line[0] & dma_losses < 3 then
+    dma_losses := dma_losses + 1;
+  end;
+
+  -- bank operation at the edge
+  if g = G_CPU | g = G_DMA then
+    if g = G_CPU then
+      q := 0;
+    else
+      q := 1;
+    end;
+    w := word[q];
+    switch line[q]
+    case L_NONE:
+    case L_READ:
+      if issued[q] then
+        assert memory[w] = acked[w] "data: a read returned a word other than the last acknowledged write";
+        read_out.destination := read_destination(q);
+        read_out.value := memory[w];
+      end;
+    case L_RMW_READ:
+      assert !test_holds(w) "ownership: a read-modify-write opened inside the transparent test's window";
+      read_out.destination := rmw_destination(q);
+      read_out.value := memory[w];
+    case L_RETIRE, L_WRITE_BACK:
+      writer_check(q, w);
+      order_check(q, w);
+      memory[w] := buffer[q].value;
+    endswitch;
+  elsif g = G_TEST then
+    w := test.word;
+    switch op
+    case TO_FIRST:
+      test_truth := memory[w];
+      read_out.destination := D_TEST;
+      read_out.value := memory[w];
+    case TO_INVERT:
+      if FAULT = 15 then
+        -- writes the word back unchanged
+        memory[w] := test.saved;
+      else
+        memory[w] := complement(test.saved);
+      end;
+    case TO_BACK:
+      assert memory[w] = complement(test.saved) "data: read-back is not the complement";
+      read_out.destination := D_TEST_BACK;
+      read_out.value := memory[w];
+    case TO_RESTORE:
+      memory[w] := test.saved;
+    endswitch;
+  end;
+
+  -- data phases and read pipelines
+  for p: Port do
+    if transfer[p].kind != NONE then
+      w := transfer[p].word;
+    end;
+    switch transfer[p].kind
+    case READ:
+      switch transfer[p].stage
+      case 0:
+        if bypass[p] then
+          -- complete data now, or the merged word on its way to hrdata
+          transfer[p].bypass := true;
+          transfer[p].have := buffer_complete(p);
+          if buffer_complete(p) then
+            assert buffer[p].value = old_acked[w] "data: a read returned a word other than the last acknowledged write";
+          elsif buffer[p].delayed then
+            transfer[p].contended := true;
+          end;
+          transfer[p].stage := 1;
+        elsif issued[p] then
+          transfer[p].stage := 1;
+        else
+          count_wait(p, in_c1[p] | held[p], taken_by_test | (held[p] & test_holds(w)));
+        end;
+      case 1, 2:
+        if transfer[p].stage = 2 & !transfer[p].bypass then
+          assert old_collar.destination = read_destination(p) "unexpected data: read data not in the collar register";
+        elsif transfer[p].bypass & merged_ready(p, w) then
+          transfer[p].have := true;
+        end;
+        transfer[p].stage := transfer[p].stage + 1;
+      case 3:
+        if !transfer[p].bypass | transfer[p].have then
+          transfer[p].stage := 4;
+        elsif merged_ready(p, w) then
+          -- merged word straight into hrdata
+          transfer[p].have := true;
+          transfer[p].stage := 4;
+        else
+          count_wait(p, false, taken_by_test);
+        end;
+      case 4:
+      endswitch;
+    case WRITE_WORD, WRITE_BYTE:
+      if !ack[p] then
+        count_wait(p, true, taken_by_test);
+      end;
+    endswitch;
+  end;
+
+  -- write buffers
+  for p: Port do
+    switch buffer[p].state
+    case B_WORD_ENCODE:
+      buffer[p].state := B_WORD;
+    case B_BYTE:
+      if g = port_grant(p) & line[p] = L_RMW_READ then
+        buffer[p].state := B_READ1;
+      end;
+    case B_READ1:
+      buffer[p].state := B_READ2;
+    case B_READ2:
+      assert old_collar.destination = rmw_destination(p)
+        "unexpected data: read-modify-write data not in the collar register";
+      if FAULT = 13 then
+        -- byte placed in the other lane
+        buffer[p].value := merge(old_collar.value, 1 - buffer[p].lane, buffer[p].bit);
+      else
+        buffer[p].value := merge(old_collar.value, buffer[p].lane, buffer[p].bit);
+      end;
+      undefine buffer[p].lane;
+      undefine buffer[p].bit;
+      buffer[p].state := B_READ3;
+    case B_READ3:
+      -- the merged word is the word as it was right after this write
+      assert buffer[p].value = buffer[p].expect "data: merged word differs from the acknowledged write";
+      undefine buffer[p].expect;
+      buffer[p].state := B_MERGED;
+    case B_MERGED:
+      buffer[p].state := B_ENCODED;
+    endswitch;
+  end;
+  for p: Port do
+    if leaves[p] then
+      clear_buffer(p);
+      if buffer[other(p)].state != B_EMPTY then
+        buffer[other(p)].younger := false;
+      end;
+    end;
+  end;
+
+  -- test engine
+  switch test.state
+  case T_FIRST:
+    if g = G_TEST then
+      test.state := T_READ1;
+      test.held := 0;
+    end;
+  case T_READ1:
+    if FAULT = 8 then
+      -- takes the first read's data one cycle early
+      assert old_collar.destination = D_TEST "unexpected data: first read not in the collar register";
+      test.saved := old_collar.value;
+    end;
+    test.state := T_READ2;
+  case T_READ2:
+    if FAULT != 8 then
+      assert old_collar.destination = D_TEST "unexpected data: first read not in the collar register";
+      test.saved := old_collar.value;
+    end;
+    test.state := T_INVERT;
+  case T_INVERT:
+    if g = G_TEST then
+      test.state := T_BACK;
+    end;
+  case T_BACK:
+    if g = G_TEST then
+      test.state := T_RESTORE;
+    end;
+  case T_RESTORE:
+    -- the restore of fault 4 is issued without its grant and lost when a port takes the cycle
+    if g = G_TEST | FAULT = 4 then
+      assert memory[test.word] = test_truth "restore: the tested word does not hold its value from before the test";
+      test.state := T_RELEASE;
+      undefine test.saved;
+      undefine test_truth;
+    end;
+  case T_RELEASE:
+    undefine test.word;
+    undefine test.held;
+    if FAULT = 18 then
+      -- no pause: the next word may start at once
+      test.state := T_IDLE;
+    else
+      test.state := T_PAUSE;
+      test.pause := TEST_PAUSE - 1;
+    end;
+  case T_PAUSE:
+    if test.pause = 1 then
+      test.state := T_IDLE;
+      undefine test.pause;
+    else
+      test.pause := test.pause - 1;
+    end;
+  endswitch;
+  if test_holds(0) | test_holds(1) then
+    if test.held < 31 then
+      test.held := test.held + 1;
+    end;
+  end;
+
+  -- Acknowledged writes enter their buffer. At one edge the CPU's counts as
+  -- the earlier, and a later entry of a word waits behind the older one.
+  for p: Port do
+    if ack[p] then
+      w := transfer[p].word;
+      buffer[p].word := w;
+      buffer[p].younger := holds_before[p] | (p = 1 & ack[0] & transfer[0].word = w);
+      buffer[p].delayed := false;
+      if transfer[p].kind = WRITE_WORD then
+        buffer[p].state := B_WORD_ENCODE;
+        buffer[p].value := transfer[p].value;
+        undefine buffer[p].delayed;
+        acknowledge(p, w, transfer[p].value);
+      else
+        buffer[p].lane := transfer[p].lane;
+        buffer[p].bit := transfer[p].bit;
+        if g = port_grant(p) & line[p] = L_RMW_READ then
+          buffer[p].state := B_READ1;
+        else
+          buffer[p].state := B_BYTE;
+          buffer[p].delayed := true;
+        end;
+        acknowledge(p, w, merge(acked[w], transfer[p].lane, transfer[p].bit));
+        buffer[p].expect := acked[w];
+      end;
+    end;
+  end;
+
+  -- macro output and collar read register
+  collar := macro_out;
+  macro_out := read_out;
+
+  for p: Port do
+    taken[p] := done[p];
+    if done[p] then
+      clear_transfer(p);
+    end;
+  end;
+  edge_done := true;
+end;
+
+ruleset start: Start; cpu: Command; dma: Command do
+  rule "address phases"
+    edge_done
+    & (start = 0 | test.state = T_IDLE)
+    & (cpu = 0 | taken[0])
+    & (dma = 0 | taken[1])
+    & (cpu <= 5 | CPU_BYTE_WRITES = 1)
+  ==>
+  begin
+    if taken[0] then
+      new_transfer(0, cpu);
+    end;
+    if taken[1] then
+      new_transfer(1, dma);
+    end;
+    if start != 0 then
+      test.state := T_FIRST;
+      test.word := start - 1;
+    end;
+    for p: Port do
+      taken[p] := false;
+    end;
+    edge_done := false;
+  end;
+end;
+
+-- checks
+
+invariant "ownership: one read-modify-write window per word"
+  forall w: Word do
+    !(test_holds(w) & (rmw_window(0, w) | rmw_window(1, w)))
+    & !(rmw_window(0, w) & rmw_window(1, w))
+  endforall;
+
+invariant "bounded wait: a read is done within READ_WAIT_LIMIT cycles of its 5"
+  forall p: Port do
+    transfer[p].kind != READ | transfer[p].wait <= READ_WAIT_LIMIT
+  endforall;
+
+invariant "bounded wait: a write is acknowledged within WRITE_WAIT_LIMIT cycles of its first"
+  forall p: Port do
+    !is_write(p) | transfer[p].wait <= WRITE_WAIT_LIMIT
+  endforall;
+
+invariant "bounded wait: the test locks its word at most LOCK_LIMIT cycles"
+  !(test_holds(0) | test_holds(1)) | test.held <= LOCK_LIMIT;
+
+invariant "bounded wait: an access loses at most TEST_LOSS_LIMIT cycles to the test"
+  forall p: Port do
+    transfer[p].kind = NONE | transfer[p].test_loss <= TEST_LOSS_LIMIT
+  endforall;
+
+invariant "bounded wait: the DMA port loses at most two cycles in a row to the CPU"
+  dma_losses <= 2;
+
+invariant "latency: a read without contention returns in 5 cycles"
+  forall p: Port do
+    transfer[p].kind != READ | transfer[p].contended | transfer[p].wait = 0
+  endforall;
