@@ -98,3 +98,13 @@ area without the macros.
      - 0
      - not read
      - Grid, channels and routing to GDS
+   * - Second full sign-off
+     - ``0a450e3``, RTL ``6b05a7a``
+     - sign-off
+     - -0.379
+     - -0.446
+     - +0.075
+     - 1,587 markers at global route
+     - 0 (DRC clean, LVS clean)
+     - 563,643
+     - Second full sign-off
