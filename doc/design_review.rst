@@ -223,3 +223,22 @@ marked planned has not run yet.
        cycle later.
      - Bench run traffic, the owner's read of another bank while the other port
        waits on its write, which must take 5 cycles
+   * - M1
+     - Found by the bank pipeline model. The CPU posts a word write and the DMA a
+       byte write of the same word, acknowledged at the same edge. The DMA's
+       read-modify-write reads the word in its C1, before the CPU's write has
+       retired, so the merge uses the old word and the CPU's write is lost.
+     - high
+     - Open. The intended rule is that a read-modify-write read waits while the
+       other port writes that word at the same edge.
+     - Model fault 16 of bank_pipeline (``make model-faults``); a directed case
+       in bench run traffic is being added
+   * - M2
+     - Found by the full bank pipeline model (``make model-full``). With both
+       ports byte-writing one word of the bank under transparent test, a read
+       waits for both read-modify-writes and the test, and is done 25 or more
+       cycles after E0, over the 23 that the Interface specification states.
+     - medium
+     - Open. Either the bound is raised for this case, or the test starts no
+       word while a read waits on a buffered word.
+     - ``make model-full`` (28 minutes, outside CI)
