@@ -229,10 +229,12 @@ marked planned has not run yet.
        read-modify-write reads the word in its C1, before the CPU's write has
        retired, so the merge uses the old word and the CPU's write is lost.
      - high
-     - Open. The intended rule is that a read-modify-write read waits while the
-       other port writes that word at the same edge.
-     - Model fault 16 of bank_pipeline (``make model-faults``); a directed case
-       in bench run traffic is being added
+     - The RTL takes the CPU's write first in the uncontended case: twelve
+       directed cases (each byte lane and halfword, both ports as the word
+       writer) pass. Open: the model's trace arrives while the bank is busy,
+       which the bench does not reproduce yet.
+     - Model fault 16 of bank_pipeline (``make model-faults``); bench run
+       traffic, same-edge word and sub-word writes of one word
    * - M2
      - Found by the full bank pipeline model (``make model-full``). With both
        ports byte-writing one word of the bank under transparent test, a read

@@ -544,6 +544,48 @@
           wait_port_idle(DMA);
         end
 
+    // word write of one port and sub-word write of the other, acknowledged at one edge
+    // The CPU's write takes effect first, so a CPU word ends merged under the DMA lanes, and a DMA word
+    // remains whole. A read-modify-write that merges into the word read before the CPU's write retired
+    // loses that write.
+    for (int word_port = 0; word_port < 2; word_port++)
+      for (int lane = 0; lane < 6; lane++) begin
+        logic [2:0] size;
+        logic [13:0] offset;
+        logic [31:0] word_data;
+        logic [31:0] part_data;
+        logic [31:0] expected;
+        logic [31:0] cpu_value;
+        logic [31:0] dma_value;
+        string kind;
+        size = lane < 4 ? 3'd0 : 3'd1;
+        kind = "halfword";
+        if (lane < 4)
+          kind = "byte";
+        offset = lane < 4 ? 14'(lane) : 14'(2 * (lane - 4));
+        addr = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
+        word_data = $urandom();
+        part_data = $urandom();
+        write_word(1 - word_port, addr, ~word_data);
+        tick(12);
+        id = issue(word_port, 1, addr, 3'd2, word_data);
+        id2 = issue(1 - word_port, 1, addr | offset, size, part_data);
+        wait_result(id, res);
+        wait_result(id2, second);
+        if (res.e0 != second.e0 || res.done_edge != second.done_edge) begin
+          fail($sformatf("writes of %04h not acknowledged together: E0 %0d and %0d, done %0d and %0d", addr,
+                         res.e0, second.e0, res.done_edge, second.done_edge));
+          continue;
+        end
+        expected = word_port == CPU ? merge_lanes(word_data, part_data, byte_lanes(addr | offset, size)) : word_data;
+        read_word(CPU, addr, cpu_value);
+        read_word(DMA, addr, dma_value);
+        if (cpu_value !== expected || dma_value !== expected)
+          fail($sformatf("%s word %08h and %s %s %08h at %04h on one edge: CPU reads %08h, DMA %08h, expected %08h",
+                         port_name(word_port), word_data, port_name(1 - word_port), kind, part_data, addr | offset,
+                         cpu_value, dma_value, expected));
+      end
+
     // The other port waits for a buffered write whose retire goes first; the owner's read of another bank stays at 5.
     for (int owner = 0; owner < 2; owner++)
       for (int gap = 0; gap < 3; gap++)
