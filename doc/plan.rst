@@ -367,11 +367,13 @@ For example, three cleared bits with the live bit still 1 can decode as a single
 error and return wrong data with OKAY. If any data clamp closed before E3, the
 ``sw_alive`` clamp closes within the spread of the clamp enable, and the E4 sample
 sees the 0. That holds if the spread, seen at the port registers, stays under one
-cycle less setup (about 6.9 ns). The maximum delay that the constraints put on
-``iso_en`` and ``pwr_good_sw`` as asynchronous inputs is therefore set at 5 ns to
-all endpoints behind the clamps. Static timing does not check the rule itself,
-and the zero-delay simulation closes all clamps together, so the bench shows the
-rule but not the spread.
+cycle less setup (about 6.9 ns). The constraints bound every path from
+``iso_en`` and ``pwr_good_sw`` to one ``hclk`` period, and the spread can be no
+larger than the longest of these paths. In the routed layout of ``fe6ae91`` the
+longest takes 5.44 ns at the slow corner (to ``ecc_log``, read with the timer on
+the hand-off parasitics), which leaves 1.5 ns in hand. Static timing does not check
+the spread itself, and the zero-delay simulation closes all clamps together, so the
+bench shows the rule but not the spread.
 
 Standby entry is a handshake. Software sets ``CTRL.close_sw``, after which new
 transfers to switched banks answer ERROR and the buffers and locks of those banks
