@@ -4,10 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, once for rows R1 to R14 and again for S1 to S3. Rows B1
 to B3 are faults that the testbench found in the RTL. Every bench run named below
-passes on the RTL in the sign-off bench check. The gate-level checks named below
-run in CI on the global placement and in ``make signoff`` on the final layout. A
-model marked written exists but has not yet run in the project's make, and a test
-marked planned has not run yet.
+passes on the RTL in the sign-off bench check.
+The gate-level checks named below run in CI on the global placement and in
+``make signoff`` on the final layout. The models run in ``make model`` and
+``make model-faults``, and a test marked planned has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +25,8 @@ marked planned has not run yet.
      - high
      - The test locks X from its first read, and that read is granted only when
        no buffered write or read-modify-write covers X.
-     - Model ``bank_messages`` (written, not yet run in the project's make). Bench
-       run transparent, a CPU write to X in each cycle of the sequence
+     - Model ``bank_messages``. Bench run transparent, a CPU write to X in each
+       cycle of the sequence
    * - R2
      - After the test inverts X, a port reading X waits on the lock but still
        wants the bank, while the test only takes cycles that no port wants.
@@ -37,9 +37,9 @@ marked planned has not run yet.
        too, because otherwise it could wait behind the other port's traffic while
        the locked port waits. The test pauses 13 cycles after each word, so a
        port waits at most 6 cycles (Interface specification, Requests that meet).
-     - Models ``bank_messages`` and ``bank_pipeline``, deadlock (written, not
-       yet run in the project's make). Bench run transparent, worst wait (slowest
-       read of the tested bank 15 cycles)
+     - Model ``bank_messages`` (deadlock) and model ``bank_pipeline`` (bounded
+       waits). Bench run transparent, worst wait (slowest read of the tested
+       bank 15 cycles)
    * - R3
      - Transparent steps pass the engine register and the broadcast pipe, so they
        are committed two cycles before the arbiter sees a port. Either the port
@@ -48,8 +48,8 @@ marked planned has not run yet.
      - The transparent test is a third requester of the arbiter on the C1 path,
        and the engine moves on only when granted. The broadcast pipe serves the
        parallel March only.
-     - Model ``bank_pipeline`` (written, not yet run in the project's make). Bench
-       run transparent with dense CPU and DMA traffic to the same bank
+     - Model ``bank_pipeline``. Bench run transparent with dense CPU and DMA
+       traffic to the same bank
    * - R4
      - The CPU writes one byte of X and then reads X. The read waits for the
        read-modify-write lock and is sampled 10 cycles after its address phase,
@@ -219,10 +219,15 @@ marked planned has not run yet.
        it, and it takes the port's only request slot from the port's own read of
        another bank. That read takes 6 cycles without contention.
      - medium
-     - A port's own read goes ahead of its buffer. The urgent retire follows one
-       cycle later.
+     - A port's own read goes ahead of its buffer, unless the buffer is urgent.
+       The owner's read then waits one or two cycles, which counts as
+       contention. The urgent buffer no longer loses a cycle to its own port,
+       which takes one cycle off the read bounds (Interface specification,
+       Worst read wait).
      - Bench run traffic, the owner's read of another bank while the other port
-       waits on its write, which must take 5 cycles
+       waits on its write, which may take 5 to 7 cycles. Bench run ordering,
+       the Worst read wait chain with a CPU read of another word placed in
+       each cycle near the CPU's write-back
    * - M1
      - Found by the bank pipeline model. The CPU posts a word write and the DMA a
        byte write of the same word, acknowledged at the same edge. If the DMA's
@@ -244,17 +249,15 @@ marked planned has not run yet.
        read waits for both read-modify-writes and the test, and is done 27 or
        more cycles after E0. The test started new words while the read waited,
        and so added its inversion, read-back and restore to the wait. The
-       same two read-modify-writes make a read on any bank wait up to 21
-       cycles, over the 17 that had been stated.
+       same two read-modify-writes make a read on any bank wait longer than
+       the 17 cycles that had been stated.
      - medium
      - The test starts no word while either buffer holds a write of its bank.
        A port's buffered write is urgent while its own read waits on the other
        port's later write of the word. The bounds are restated from the chain
-       of two read-modify-writes: 21 cycles on other banks and 24 on the
-       tested bank (Interface specification, Worst read wait).
-     - ``make -f models/model.mk model`` (byte-write case, a read's age at most
-       24 cycles) and faults 19 and 20 of ``make model-faults``. Bench run
-       ordering
+       of two read-modify-writes (Interface specification, Worst read wait).
+     - ``make model`` (byte-write case) and faults 19 and 20 of ``make
+       model-faults``. Bench run ordering
    * - C1
      - The transparent test runs on bank 0 while one port posts byte writes to
        any words of bank 0 back to back. Each write reads its old word in its
@@ -267,13 +270,14 @@ marked planned has not run yet.
        held the test off, and it started words while the old word was in
        flight.
      - medium
-     - Open. The test must keep making progress under a stream of sub-word
-       writes, for example by holding off its first read only while a port read
-       waits on a buffered word of the bank, or by taking the first read ahead
-       of the ports after a fixed number of refused cycles. Either rule changes
-       the Worst read wait derivation, which must then be redone and run in the
-       byte-write case of the pipeline model.
-     - Bench run transparent with one port writing bytes to the tested bank
-       without idle cycles, which must see ``tbist_done`` within the bench's
-       limit (planned). A model invariant that bounds the cycles between two
-       test words
+     - After 16 refused cycles the test claims its bank. Neither port then
+       acknowledges a new write of the bank or reads an old word for one in
+       its data phase, so the buffers drain and the first read gets a free
+       cycle (Interface specification, Transparent test). The claimed read
+       does not go ahead of port reads, because the model showed that a read
+       freed by a retire would then also wait on the lock, and the bound on
+       the tested bank would grow.
+     - Model ``bank_pipeline``, the bound on the claim's wait (``make model``),
+       and faults 21 and 23 of ``make model-faults``. Bench run transparent,
+       byte-write stream case, which starves the test on the RTL without the
+       claim

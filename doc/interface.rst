@@ -212,14 +212,14 @@ done within 17 cycles.
      - Other banks
      - Bank under transparent test
    * - Read done, OKAY
+     - 20
+     - 23
+   * - Read done, ERROR
      - 21
      - 24
-   * - Read done, ERROR
-     - 22
-     - 25
    * - Write acknowledged
      - 24
-     - 30
+     - 37
 
 ECC
 ~~~
@@ -356,10 +356,11 @@ Requests that meet
    * - A port accesses a word held in the other port's write buffer
      - A read waits until that write has retired, even if its own buffer also
        holds the word. The retire is urgent from the cycle after the read starts
-       to wait, but the owner's own read still goes one cycle ahead of it. When
-       the reading port's own buffer holds an earlier write of the word, that
-       write is urgent from the same cycle, because the other write retires
-       after it. A write is acknowledged as usual and retires after that write
+       to wait, and from then on it goes ahead of the owner's own reads, which
+       can wait one or two cycles for it. When the reading port's own buffer
+       holds an earlier write of the word, that write is urgent from the same
+       cycle, because the other write retires after it. A write is acknowledged
+       as usual and retires after that write
    * - A port reads the word of its own read-modify-write
      - The read returns the merged word in 5 cycles
    * - A port accesses the word of the other port's read-modify-write
@@ -382,7 +383,9 @@ Requests that meet
        ahead of both ports. Its first read takes only cycles that no port
        wants, and only while no buffered write of the bank is held, so a test
        word never starts while a read waits on a buffered word. A port access
-       to the bank loses at most 6 cycles to the test
+       to the bank loses at most 6 cycles to the test. While the test claims
+       the bank, a new write of the bank waits in its data phase (see
+       Transparent test)
 
 Worst read wait
 ~~~~~~~~~~~~~~~
@@ -419,22 +422,27 @@ which waits for the DMA's.
    * - E10
      - The DMA write-back, five cycles after its read
    * - E11
-     - A CPU read of another word, which goes ahead of the CPU's urgent buffer
-   * - E12
-     - The CPU read-modify-write reads X
-   * - E17
+     - The CPU read-modify-write reads X. It is urgent, because the DMA read
+       waits on it, so it goes ahead of a CPU read that wants the same cycle
+   * - E16
      - The CPU write-back. The DMA read is free from the next cycle
-   * - E18, E19
+   * - E17, E18
      - Two ordinary CPU requests, which the DMA may lose in a row
-   * - E20
-     - The DMA read is sampled by the SRAM, and it is done at E24
+   * - E19
+     - The DMA read is sampled by the SRAM, and it is done at E23
 
-The wait is 4 cycles of the lock, 6 and 6 of the two read-modify-writes, 1 of
-the owner's read ahead of its buffer and 2 of CPU priority, which with the 5
-cycles of the read itself gives 24. On a bank without the test, the lock is
-replaced by one cycle that the DMA buffer loses before its urgency takes effect,
-which gives 21. Since the test starts no word while a buffer holds a write of its
-bank, it cannot place its inversion, read-back and restore inside such a chain.
+The wait is 4 cycles of the lock, 6 and 6 of the two read-modify-writes and 2
+of CPU priority, which with the 5 cycles of the read itself gives 23. On a bank
+without the test, the lock is replaced by one cycle that the DMA buffer loses
+before its urgency takes effect, which gives 20. Since the test starts no word
+while a buffer holds a write of its bank, it cannot place its inversion,
+read-back and restore inside such a chain. Its claim of the bank (see
+Transparent test) does not change that, because the claimed first read still
+waits for both buffers and takes no cycle that a port read wants.
+
+A port whose urgent buffer goes ahead of its own read cannot lengthen this
+chain on another bank. The reading port's buffer holds its own write of X, so
+it has no write of another bank that could be urgent.
 
 Register port
 -------------
@@ -701,13 +709,27 @@ writes its complement, reads it back and restores the value. A read-back that
 differs from the complement is a failure. ``TBIST_RESULT`` keeps the address of
 the first failing word. Its fields are cleared at the next start.
 
-The first read of a word takes only cycles that no port wants. The inversion,
-read-back and restore follow in three cycles ahead of both ports (see Requests
-that meet). After each restore the test pauses for 13 cycles, so the urgent
-accesses of two words start at least 19 cycles apart. Each word takes at least 19
-cycles, and a test of an idle bank takes about 4,860 cycles. Under dense traffic
-to the bank the testbench measured about 5,100 cycles, and its slowest read of the
-tested bank took 15 cycles.
+The first read of a word takes only cycles that no port wants, and only while
+neither port's buffer holds a write of the bank. The inversion, read-back and
+restore follow in three cycles ahead of both ports (see Requests that meet).
+After each restore the test pauses for 13 cycles, so the urgent accesses of two
+words start at least 19 cycles apart. Each word takes at least 19 cycles, and a
+test of an idle bank takes about 4,860 cycles. Under dense traffic to the bank
+the testbench measured about 5,100 cycles, and its slowest read of the tested
+bank took 15 cycles.
+
+A port that writes bytes to the tested bank every few cycles keeps its buffer
+busy, so the test claims the bank when its first read has been refused in 16
+cycles. From the next cycle on, neither port acknowledges a new write of the
+bank. Such a write waits in its data phase with ``hreadyout`` low, as a second
+write waits while the buffer is full, and a byte or halfword write of the bank
+does not read its old word in its data phase. A write that was given
+``hreadyout`` high before the claim is acknowledged as usual. Reads, and writes
+of other banks, are not affected. The buffers drain, and the first read then
+takes the next cycle that no port wants. The claim ends when the first read is
+granted, when the test stops, or when ``hresetn`` starts the drain. The first
+read of every word is therefore granted within 37 cycles of the test's first
+request of it, which allows 16 refused cycles before the claim and 21 under it.
 
 After the read-back of the last word has been judged, ``tbist_busy`` falls and
 ``tbist_done`` is set in ``STATUS``, ``TBIST_RESULT`` and ``IRQ_STATUS``.

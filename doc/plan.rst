@@ -210,7 +210,7 @@ too long for ``make model``, so it runs in two cases of under five minutes each.
 In the first the CPU writes whole words only, while the DMA port reads and writes
 words and bytes. In the second both ports read and write bytes and neither
 writes whole words. This is the case of the longest read wait, and its invariant
-holds a read's age to 24 cycles. Neither case has a CPU byte write meeting a DMA
+holds a read's age to the bound of the tested bank in the interface specification. Neither case has a CPU byte write meeting a DMA
 word write, which the message model covers for order and data but not for
 timing.
 

@@ -5,19 +5,33 @@ const
   FAULT: 0;
 
   -- cycles that contention may add to a read and to a write's acknowledgement
-  -- on the tested bank, cycles of the test's lock, cycles an access loses to the test
-  READ_WAIT_LIMIT: 19;
-  WRITE_WAIT_LIMIT: 29;
+  -- on the tested bank, the same on a bank that the test never visits, cycles
+  -- of the test's lock, cycles an access loses to the test
+  READ_WAIT_LIMIT: 18;
+  WRITE_WAIT_LIMIT: 36;
+  OTHER_READ_WAIT_LIMIT: 15;
+  OTHER_WRITE_WAIT_LIMIT: 23;
   LOCK_LIMIT: 6;
   TEST_LOSS_LIMIT: 6;
+
+  -- cycles of the test's claim in which its first read can still be refused
+  CLAIM_WAIT_LIMIT: 20;
+
+  -- saturation of the wait counters
+  COUNT_MAX: 47;
 
   -- cycles the test pauses after each restore
   TEST_PAUSE: 13;
 
   -- 0: the CPU writes whole words only; 1: both ports read and write bytes,
-  -- and neither writes whole words (make model-full). Each case runs in
-  -- under five minutes, where all commands on both ports took half an hour.
+  -- and neither writes whole words (make model-full). All commands on both
+  -- ports took half an hour. With the claim each case explores about 49
+  -- million states in about 12 minutes on four threads, which is over the
+  -- time-out of make model.
   BYTE_WRITE_CASE: 0;
+
+  -- 0: the test never starts, which stands for a bank without the test (make model)
+  TEST_RUNS: 1;
 
 type
   Port: 0 .. 1;
@@ -25,7 +39,7 @@ type
   Value: 0 .. 3;
   Lane: 0 .. 1;
   Bit: 0 .. 1;
-  Count: 0 .. 31;
+  Count: 0 .. COUNT_MAX;
   Losses: 0 .. 3;
   Stage: 0 .. 4;
   Pause: 1 .. 12;
@@ -89,6 +103,7 @@ type
     saved: Value;
     held: Count;
     pause: Pause;
+    claimed: Count;
   end;
 
   -- acknowledged writes of a word not yet in the array, oldest first
@@ -103,6 +118,10 @@ var
   buffer: array [Port] of Buffer;
   dma_losses: Losses;
   test: Test;
+
+  -- the test's claim of the bank, in this cycle and in the one before
+  claim: boolean;
+  claim_before: boolean;
 
   -- macro output, valid in the cycle after a read, and the collar read register
   macro_out: ReadData;
@@ -320,12 +339,17 @@ begin
   if p = 1 & is_write(0) & transfer[0].word = w & FAULT != 16 then
     return false;
   end;
-  return !buffer_holds(other(p), w) & !test_holds(w) & !read_of_other_waits(p);
+  return !buffer_holds(other(p), w) & !test_holds(w) & !read_of_other_waits(p) & !claim;
 end;
 
--- C1 request of a port: its own read goes ahead of its buffer
+-- C1 request of a port: its own read goes ahead of its buffer, unless the
+-- buffer is urgent. With a single bank the model leaves out the owner's read
+-- of another bank that waits on its urgent buffer.
 function line_of(p: Port): Line;
 begin
+  if buffer_ready(p) & urgent(p) & FAULT != 22 then
+    return buffer_line(p);
+  end;
   if read_in_c1(p) then
     return L_READ;
   end;
@@ -412,6 +436,10 @@ begin
   if line_urgent(1) then
     return G_DMA;
   end;
+  if claim & test_op() = TO_FIRST & test_may_take_free_cycle() & FAULT = 23 then
+    -- the claimed first read takes the cycle of a port's read
+    return G_TEST;
+  end;
   if line_of(1) != L_NONE & dma_losses >= 2 & FAULT != 6 then
     return G_DMA;
   end;
@@ -445,6 +473,10 @@ begin
     return false;
   end;
   if buffer[p].state != B_EMPTY & !buffer_leaves(p, g) then
+    return false;
+  end;
+  -- the port judged the write in the cycle before, against the claim of that cycle
+  if claim_before & FAULT != 21 then
     return false;
   end;
   return !read_of_other_waits(p) | read_issued(other(p), g);
@@ -570,10 +602,10 @@ end;
 -- port wanted, or when the test's lock holds the read.
 procedure count_wait(p: Port; contended: boolean; to_test: boolean);
 begin
-  if transfer[p].wait < 31 then
+  if transfer[p].wait < COUNT_MAX then
     transfer[p].wait := transfer[p].wait + 1;
   end;
-  if to_test & transfer[p].test_loss < 31 then
+  if to_test & transfer[p].test_loss < COUNT_MAX then
     transfer[p].test_loss := transfer[p].test_loss + 1;
   end;
   if contended then
@@ -600,6 +632,9 @@ begin
   undefine test.saved;
   undefine test.held;
   undefine test.pause;
+  undefine test.claimed;
+  claim := false;
+  claim_before := false;
   macro_out.destination := D_NONE;
   undefine macro_out.value;
   collar.destination := D_NONE;
@@ -818,12 +853,23 @@ begin
     end;
   end;
 
+  -- Bank claim. It ends with the grant and starts in the address phases.
+  claim_before := claim;
+  if test.state = T_FIRST & g != G_TEST then
+    if claim & test.claimed < COUNT_MAX then
+      test.claimed := test.claimed + 1;
+    end;
+  else
+    claim := false;
+  end;
+
   -- test engine
   switch test.state
   case T_FIRST:
     if g = G_TEST then
       test.state := T_READ1;
       test.held := 0;
+      undefine test.claimed;
     end;
   case T_READ1:
     if FAULT = 8 then
@@ -873,7 +919,7 @@ begin
     end;
   endswitch;
   if test_holds(0) | test_holds(1) then
-    if test.held < 31 then
+    if test.held < COUNT_MAX then
       test.held := test.held + 1;
     end;
   end;
@@ -919,16 +965,25 @@ begin
   edge_done := true;
 end;
 
-ruleset start: Start; cpu: Command; dma: Command do
+-- The RTL claims the bank after 16 refused first reads. The model lets the
+-- claim start after any number of them, which covers 16 and keeps the state
+-- small. The bound on the claim's own wait holds for every start. A stop of
+-- the test and the drain at hresetn, which also end the claim, are left out.
+ruleset start: Start; cpu: Command; dma: Command; claim_start: boolean do
   rule "address phases"
     edge_done
-    & (start = 0 | test.state = T_IDLE)
+    & (start = 0 | (test.state = T_IDLE & TEST_RUNS = 1))
+    & (!claim_start | (test.state = T_FIRST & !claim))
     & (cpu = 0 | taken[0])
     & (dma = 0 | taken[1])
     & (BYTE_WRITE_CASE = 1 | cpu <= 5)
     & (BYTE_WRITE_CASE = 0 | ((cpu <= 2 | cpu >= 6) & (dma <= 2 | dma >= 6)))
   ==>
   begin
+    if claim_start then
+      claim := true;
+      test.claimed := 0;
+    end;
     if taken[0] then
       new_transfer(0, cpu);
     end;
@@ -963,6 +1018,19 @@ invariant "bounded wait: a write is acknowledged within WRITE_WAIT_LIMIT cycles 
   forall p: Port do
     !is_write(p) | transfer[p].wait <= WRITE_WAIT_LIMIT
   endforall;
+
+invariant "bounded wait: without the test, a read is done within OTHER_READ_WAIT_LIMIT cycles of its 5"
+  TEST_RUNS = 1 | forall p: Port do
+    transfer[p].kind != READ | transfer[p].wait <= OTHER_READ_WAIT_LIMIT
+  endforall;
+
+invariant "bounded wait: without the test, a write is acknowledged within OTHER_WRITE_WAIT_LIMIT cycles of its first"
+  TEST_RUNS = 1 | forall p: Port do
+    !is_write(p) | transfer[p].wait <= OTHER_WRITE_WAIT_LIMIT
+  endforall;
+
+invariant "bounded wait: the test's first read is refused at most CLAIM_WAIT_LIMIT cycles of its claim"
+  !claim | test.claimed <= CLAIM_WAIT_LIMIT;
 
 invariant "bounded wait: the test locks its word at most LOCK_LIMIT cycles"
   !(test_holds(0) | test_holds(1)) | test.held <= LOCK_LIMIT;

@@ -10,25 +10,33 @@ bank_pipeline_OPTIONS := --deadlock-detection off --pack-state off
 
 # planted faults, each of which the checker must report
 bank_messages_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12
-bank_pipeline_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18
-bank_pipeline_full_FAULTS := 19 20
+bank_pipeline_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 21
+bank_pipeline_full_FAULTS := 19 20 22 23
 
 .PHONY: model model-full model-faults
-.SECONDARY: $(MODEL_DIR)/bank_messages $(MODEL_DIR)/bank_pipeline $(MODEL_DIR)/bank_pipeline_full
+.SECONDARY: $(MODEL_DIR)/bank_messages $(MODEL_DIR)/bank_pipeline $(MODEL_DIR)/bank_pipeline_full \
+	$(MODEL_DIR)/bank_pipeline_untested $(MODEL_DIR)/bank_pipeline_full_untested
 
-model: $(MODEL_DIR)/bank_messages.log $(MODEL_DIR)/bank_pipeline.log $(MODEL_DIR)/bank_pipeline_full.log
+model: $(MODEL_DIR)/bank_messages.log $(MODEL_DIR)/bank_pipeline.log $(MODEL_DIR)/bank_pipeline_full.log \
+	$(MODEL_DIR)/bank_pipeline_untested.log $(MODEL_DIR)/bank_pipeline_full_untested.log
 
 model-full: $(MODEL_DIR)/bank_pipeline_full.log
 
 # byte writes on both ports, the case of the read bound on the tested bank
-bank_pipeline_full_OPTIONS := $(bank_pipeline_OPTIONS)
-
 $(MODEL_DIR)/bank_pipeline_full.m: models/bank_pipeline.m
 	@mkdir -p $(MODEL_DIR)
 	sed 's/^  BYTE_WRITE_CASE: 0;/  BYTE_WRITE_CASE: 1;/' $< > $@
 
-$(MODEL_DIR)/bank_pipeline_full: $(MODEL_DIR)/bank_pipeline_full.m
-	rumur $(bank_pipeline_full_OPTIONS) --threads $(MODEL_THREADS) --output $@.c $<
+# both cases again without the test, for the bounds of the other banks
+$(MODEL_DIR)/bank_pipeline_untested.m: models/bank_pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	sed 's/^  TEST_RUNS: 1;/  TEST_RUNS: 0;/' $< > $@
+
+$(MODEL_DIR)/bank_pipeline_full_untested.m: $(MODEL_DIR)/bank_pipeline_full.m
+	sed 's/^  TEST_RUNS: 1;/  TEST_RUNS: 0;/' $< > $@
+
+$(MODEL_DIR)/bank_pipeline_full $(MODEL_DIR)/bank_pipeline_untested $(MODEL_DIR)/bank_pipeline_full_untested: %: %.m
+	rumur $(bank_pipeline_OPTIONS) --threads $(MODEL_THREADS) --output $@.c $<
 	$(MODEL_CC) -o $@ $@.c
 
 $(MODEL_DIR)/%: models/%.m
@@ -48,7 +56,8 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%
 # message model runs on one thread, so its traces are the shortest. Fault 5
 # of the message model also runs without deadlock detection to show the
 # liveness property fail. Faults 19 and 20 lengthen a read only when both
-# ports write bytes, so they run in that case.
+# ports write bytes, and faults 22 and 23 were shown in that case, so all four
+# run in it.
 model-faults: $(MODEL_DIR)/bank_pipeline_full.m
 	@mkdir -p $(MODEL_DIR)/faults
 	@status=0; \

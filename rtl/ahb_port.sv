@@ -52,6 +52,8 @@ module ahb_port #(
   input  logic                    lock_valid,
   input  logic [3:0]              lock_bank,
   input  logic [7:0]              lock_word,
+  input  logic                    claim_valid,
+  input  logic [3:0]              claim_bank,
 
   // write buffers of both ports
   output logic                    buffer_valid,
@@ -184,15 +186,15 @@ module ahb_port #(
   assign buffer_switched = buffer_bank >= 4'd4;
 
   // Request selection
-  // The port's own read goes first, then the buffer's read-modify-write read
-  // or its retire. A retire that the other port waits on is urgent in the
-  // arbiter, but the own read still goes first, so that a read of another bank
-  // keeps its 5 cycles. The retire then follows in the next cycle. The buffer
-  // is urgent too while the own read waits on the other port's later write of
-  // the same word, because that write can only go after this one. A byte or
-  // halfword write reads its old word already in its data phase, before the
-  // buffer takes it. The DMA port must not do so while the CPU acknowledges a
-  // write to the same word at that edge, because that write comes first.
+  // The port's own read goes ahead of the buffer's read-modify-write read or
+  // retire, unless the buffer is urgent because the other port waits on it.
+  // The buffer is urgent too while the own read waits on the other port's
+  // later write of the same word, because that write can only go after this
+  // one. A byte or halfword write reads its old word already in its data
+  // phase, before the buffer takes it. The DMA port must not do so while the
+  // CPU acknowledges a write to the same word at that edge, because that write
+  // comes first. Neither port does so on a bank that the transparent test has
+  // claimed.
   logic buffer_usable;
   logic read_candidate;
   logic early_candidate;
@@ -206,16 +208,18 @@ module ahb_port #(
   logic retire_granted;
   logic other_writes_same;
   logic addr_switched;
+  logic addr_claimed;
 
   assign buffer_usable = buffer_valid & ~buffer_after_other & ~buffer_locked & ~(buffer_switched & ~sw_open);
   assign read_candidate = (state == READ_REQUEST) & ~other_holds & ~own_hit & ~read_locked;
   assign other_writes_same = other_alloc & (other_alloc_bank == addr_bank) & (other_alloc_word == addr_word);
   assign addr_switched = addr_bank >= 4'd4;
+  assign addr_claimed = claim_valid & (claim_bank == addr_bank);
   assign early_candidate = (state == WRITE_DATA) & (addr_size != 2'd2) & ~other_holds & ~read_locked
-                         & ~(PORT_ID & other_writes_same) & ~(addr_switched & ~sw_open);
+                         & ~(PORT_ID & other_writes_same) & ~(addr_switched & ~sw_open) & ~addr_claimed;
   assign rmw_candidate = buffer_usable & ~buffer_complete & ~buffer_read_sent;
   assign retire_candidate = buffer_usable & buffer_encoded;
-  assign choose_buffer = (rmw_candidate | retire_candidate) & ~read_candidate;
+  assign choose_buffer = (rmw_candidate | retire_candidate) & (urgent | ~read_candidate);
   assign choose_read = read_candidate & ~choose_buffer;
 
   always_comb begin
@@ -399,6 +403,13 @@ module ahb_port #(
 
   assign write_held = other_read_pending & (judge_word == {other_alloc_bank, other_alloc_word});
 
+  // Write held by the test claim
+  logic write_claimed;
+  logic write_free;
+
+  assign write_claimed = claim_valid & (judge_word[11:8] == claim_bank);
+  assign write_free = buffer_free & ~write_held & ~write_claimed;
+
   // Front end
   always_comb begin
     state_next = state;
@@ -420,7 +431,7 @@ module ahb_port #(
           ready_next = 1'b1;
         end
         WRITE_WAIT: begin
-          if (buffer_free && !write_held) begin
+          if (write_free) begin
             state_next = WRITE_DATA;
             ready_next = 1'b1;
           end
@@ -455,7 +466,7 @@ module ahb_port #(
         state_next = ERROR_FIRST;
         ready_next = 1'b0;
         resp_next = 1'b1;
-      end else if (judge_write && buffer_free && !write_held) begin
+      end else if (judge_write && write_free) begin
         state_next = WRITE_DATA;
         ready_next = 1'b1;
         resp_next = 1'b0;

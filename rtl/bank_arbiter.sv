@@ -1,8 +1,10 @@
 // Each bank goes to one requester a cycle. An urgent test access comes first,
 // then a port's urgent access (a retire that the other port waits on), then
 // the CPU before the DMA, and last a test access that no port competes with.
-// The arbiter also holds the transparent test's word lock from its first read
-// until the test leaves the word.
+// When the test's first read of a word has been refused 16 times, the test
+// claims its bank, and the ports hold back new writes of the bank until the
+// read is granted. The arbiter also holds the test's word lock from its first
+// read until the test leaves the word.
 module bank_arbiter #(
   parameter int NUM_BANKS = 14
 ) (
@@ -38,7 +40,10 @@ module bank_arbiter #(
 
   output logic                 lock_valid,
   output logic [3:0]           lock_bank,
-  output logic [7:0]           lock_word
+  output logic [7:0]           lock_word,
+
+  output logic                 claim_valid,
+  output logic [3:0]           claim_bank
 );
 
   // Test request
@@ -61,6 +66,31 @@ module bank_arbiter #(
   assign tt_buffered = (cpu_buffer_valid & (cpu_buffer_bank == {2'b00, tt_bank}))
                      | (dma_buffer_valid & (dma_buffer_bank == {2'b00, tt_bank}));
   assign tt_allowed = tt_req & ~(tt_first & (tt_buffered | draining));
+
+  // Bank claim
+  // The claimed first read still takes only free cycles. Ahead of the ports
+  // it could take the cycle of a read that a retire has just freed, and that
+  // read would then wait on the lock as well. Once the buffers have drained,
+  // only port reads compete, and each port sends at most one in five cycles.
+  logic       first_request;
+  logic [3:0] refusals;
+
+  assign first_request = tt_req & tt_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claim_valid <= 1'b0;
+      refusals <= '0;
+    end else if (!first_request || tt_grant || draining) begin
+      claim_valid <= 1'b0;
+      refusals <= '0;
+    end else if (!claim_valid) begin
+      claim_valid <= &refusals;
+      refusals <= refusals + 4'd1;
+    end
+  end
+
+  assign claim_bank = {2'b00, tt_bank};
 
   // DMA fairness
   logic [1:0] dma_losses;

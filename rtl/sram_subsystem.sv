@@ -291,6 +291,8 @@ module sram_subsystem #(
   logic                 lock_valid;
   logic [3:0]           lock_bank;
   logic [7:0]           lock_word;
+  logic                 claim_valid;
+  logic [3:0]           claim_bank;
 
   logic                 cpu_buffer_valid;
   logic [3:0]           cpu_buffer_bank;
@@ -340,7 +342,9 @@ module sram_subsystem #(
     .tt_grant         (tt_grant),
     .lock_valid       (lock_valid),
     .lock_bank        (lock_bank),
-    .lock_word        (lock_word)
+    .lock_word        (lock_word),
+    .claim_valid      (claim_valid),
+    .claim_bank       (claim_bank)
   );
 
   // Bank state seen by the ports
@@ -610,6 +614,8 @@ module sram_subsystem #(
     .lock_valid         (lock_valid),
     .lock_bank          (lock_bank),
     .lock_word          (lock_word),
+    .claim_valid        (claim_valid),
+    .claim_bank         (claim_bank),
     .buffer_valid       (cpu_buffer_valid),
     .buffer_bank        (cpu_buffer_bank),
     .buffer_word        (cpu_buffer_word),
@@ -679,6 +685,8 @@ module sram_subsystem #(
     .lock_valid         (lock_valid),
     .lock_bank          (lock_bank),
     .lock_word          (lock_word),
+    .claim_valid        (claim_valid),
+    .claim_bank         (claim_bank),
     .buffer_valid       (dma_buffer_valid),
     .buffer_bank        (dma_buffer_bank),
     .buffer_word        (dma_buffer_word),
