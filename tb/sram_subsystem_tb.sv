@@ -200,7 +200,7 @@ module sram_subsystem_tb;
     void'($urandom(seed));
     clear_faults();
     bench_init();
-    limit_cycles = test_name == "ordering" ? 250000 : 60000;
+    limit_cycles = test_name == "ordering" ? 300000 : test_name == "transparent" ? 120000 : 60000;
     void'($value$plusargs("watchdog_cycles=%d", limit_cycles));
     fork
       begin

@@ -112,10 +112,14 @@
   int       bound_misses = 0;
   int       write_max = 0;
   bit       check_read_latency = 0;
-  int       read_bound = 21;
-  int       write_bound = 24;
-  int       tested_read_extra = 3;
-  int       tested_write_extra = 6;
+
+  // Wait bounds in cycles from E0, as the interface specification states them under Bounds with
+  // contention and Transparent test. A read that answers ERROR may take one cycle more.
+  localparam int READ_BOUND            = 20;
+  localparam int READ_BOUND_TESTED     = 23;
+  localparam int WRITE_BOUND           = 24;
+  localparam int WRITE_BOUND_TESTED    = 37;
+  localparam int TBIST_FIRST_READ_BOUND = 37;
 
   // fuse load in progress: transfers are held and not timed
   bit       fuse_loading = 1;
@@ -367,6 +371,10 @@
     results[data_phase[p].id] = res;
   endfunction
 
+  function automatic int read_bound_of(int bank);
+    return tbist_bank[bank] ? READ_BOUND_TESTED : READ_BOUND;
+  endfunction
+
   // a read of a data port has finished
   function automatic void check_read(int p, bit error, logic [31:0] rdata, longint edge_index);
     request_t r;
@@ -424,8 +432,7 @@
           end
           if (!error && tbist_bank[bank] && latency > tested_read_max)
             tested_read_max = latency;
-          if ((!error && latency > read_bound + (tbist_bank[bank] ? tested_read_extra : 0)) ||
-              (error && latency > read_bound + 1 + (tbist_bank[bank] ? tested_read_extra : 0))) begin
+          if (latency > read_bound_of(bank) + int'(error)) begin
             string where;
             where = "";
             if (tbist_bank[bank])
@@ -480,7 +487,7 @@
       fail($sformatf("%s write %04h answered ERROR", port_name(p), r.addr));
       return;
     end
-    if (!data_untimed[p] && latency > write_bound + (tbist_bank[int'(r.addr[13:10])] ? tested_write_extra : 0))
+    if (!data_untimed[p] && latency > (tbist_bank[int'(r.addr[13:10])] ? WRITE_BOUND_TESTED : WRITE_BOUND))
       bound_miss($sformatf("%s write %04h acknowledged after %0d cycles (E0 at edge %0d)", port_name(p), r.addr,
                            latency, data_e0[p]));
     if (error)
@@ -549,6 +556,24 @@
     bit in_reset;
     edge_index = edge_count + 1;
     in_reset = !hresetn;
+
+    // A read may wait behind its own port's buffered write while the other port's read waits on that
+    // write. A write counts as buffered for WRITE_BOUND cycles after its acknowledgement, which covers the
+    // longest chain of two read-modify-writes.
+    for (int p = 0; p < 2; p++) begin
+      int q;
+      int bank;
+      int index;
+      q = 1 - p;
+      if (!data_live[p] || data_phase[p].write || !data_live[q] || data_phase[q].write ||
+          decode_error(data_phase[q].addr, data_phase[q].size))
+        continue;
+      bank = int'(data_phase[q].addr[13:10]);
+      index = int'(data_phase[q].addr[9:2]);
+      if (last_ack_port[bank][index] == p && last_ack_edge[bank][index] >= 0 &&
+          edge_index - last_ack_edge[bank][index] <= WRITE_BOUND)
+        data_contended[p] = 1;
+    end
 
     // ready for the coming edge
     for (int p = 0; p < 3; p++) begin

@@ -633,7 +633,8 @@
                          cpu_value, dma_value, expected));
       end
 
-    // The other port waits for a buffered write whose retire goes first; the owner's read of another bank stays at 5.
+    // The other port waits for a buffered write, whose retire may then hold the owner's read of another bank
+    // for two cycles.
     for (int owner = 0; owner < 2; owner++)
       for (int gap = 0; gap < 3; gap++)
         for (int other_gap = 0; other_gap < 2; other_gap++) begin
@@ -652,7 +653,7 @@
           void'(issue(1 - owner, 0, buffered, 3'd2, '0));
           wait_result(id, res);
           wait_result(id2, second);
-          if (second.latency != 5)
+          if (second.latency < 5 || second.latency > 7)
             fail($sformatf("%s read of bank %0d (E0 %0d) took %0d cycles while %s waited on its write to bank %0d (E0 %0d)",
                            port_name(owner), elsewhere[13:10], second.e0, second.latency, port_name(1 - owner), bank,
                            res.e0));
@@ -1114,6 +1115,81 @@
     join
   endtask
 
+  // cycles from one word of the transparent test to the next on an idle bank
+  localparam int TBIST_WORD_CYCLES = 19;
+
+  // Byte writes of one port to varied words of the tested bank, one every 5 or 6 cycles or back to back,
+  // which keep that port's buffer busy. The other port reads the bank now and then.
+  task automatic byte_write_stream(input int writer, input int bank, input bit back_to_back);
+    fork
+      while (!traffic_stop) begin
+        void'(issue(writer, 1, lane_address(word_address(bank, $urandom_range(0, 255)), 3'd0), 3'd0, $urandom()));
+        if (!back_to_back)
+          issue_idle(writer, $urandom_range(4, 5));
+        while (queue_size(writer) > 1 && !traffic_stop)
+          tick();
+      end
+      while (!traffic_stop) begin
+        issue_idle(1 - writer, $urandom_range(10, 40));
+        void'(issue(1 - writer, 0, word_address(bank, $urandom_range(0, 255)), 3'd2, '0));
+        while (queue_size(1 - writer) > 0 && !traffic_stop)
+          tick();
+      end
+    join
+  endtask
+
+  // The test must finish its pass under the stream, because a word that waits too long for its first
+  // read claims the bank and holds off the writes. The pass bound allows every word its full wait.
+  task automatic transparent_under_stream(input int bank, input int writer, input bit back_to_back);
+    longint start;
+    int pass_bound;
+    int cycles;
+    string what;
+    what = $sformatf("%s byte writes every 5 or 6 cycles on bank %0d", port_name(writer), bank);
+    if (back_to_back)
+      what = $sformatf("%s byte writes back to back on bank %0d", port_name(writer), bank);
+    pass_bound = 256 * (TBIST_WORD_CYCLES + TBIST_FIRST_READ_BOUND) + 24;
+    transparent_stopped();
+    reg_write(R_BIST_CFG, bank << 4);
+    fill_words(bank, 0, 256);
+    reg_write(R_IRQ_STATUS, 32'h1FF);
+    reg_write(R_IRQ_ENABLE, 32'd1 << IRQ_TBIST_DONE);
+    tbist_bank[bank] = 1;
+    traffic_stop = 0;
+    fork
+      byte_write_stream(writer, bank, back_to_back);
+      begin
+        tick(40);
+        reg_write(R_BIST_CMD, 32'h2);
+        start = edge_count;
+        while (reg_irq !== 1'b1 && edge_count - start <= pass_bound)
+          tick();
+        cycles = int'(edge_count - start);
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    wait_port_idle(CPU);
+    wait_port_idle(DMA);
+    if (reg_irq === 1'b1) begin
+      $display("transparent pass under %s: %0d cycles, bound %0d", what, cycles, pass_bound);
+    end else begin
+      fail($sformatf("transparent pass under %s not done after %0d cycles", what, pass_bound));
+
+      // how far the test got, from the time it needs for the rest of its pass on an idle bank
+      start = edge_count;
+      while (reg_irq !== 1'b1 && edge_count - start < 256 * TBIST_WORD_CYCLES + 24)
+        tick();
+      $display("transparent pass under %s: %0d cycles for the rest once the stream stopped, about %0d words done under the stream",
+               what, edge_count - start, 256 - int'(edge_count - start) / TBIST_WORD_CYCLES);
+    end
+    tick(4);
+    tbist_bank[bank] = 0;
+    reg_expect(R_TBIST_RESULT, 32'h2000, 32'h3000, {"TBIST_RESULT after a pass under ", what});
+    reg_write(R_IRQ_STATUS, 32'd1 << IRQ_TBIST_DONE);
+    read_back(bank, bank, 1);
+  endtask
+
   // 4. transparent test under traffic
   task automatic test_transparent();
     int bank;
@@ -1176,13 +1252,18 @@
     start = edge_count;
     while (reg_irq !== 1'b1 && edge_count - start < 6000)
       tick();
-    if (edge_count - start < 255 * 19 || edge_count - start > 256 * 19 + 24)
-      fail($sformatf("transparent test of an idle bank took %0d cycles, due about %0d", edge_count - start, 256 * 19));
+    if (edge_count - start < 255 * TBIST_WORD_CYCLES || edge_count - start > 256 * TBIST_WORD_CYCLES + 24)
+      fail($sformatf("transparent test of an idle bank took %0d cycles, due about %0d", edge_count - start,
+                     256 * TBIST_WORD_CYCLES));
     $display("transparent test of idle bank %0d: %0d cycles", bank, edge_count - start);
     tick(4);
     tbist_bank[bank] = 0;
     reg_expect(R_TBIST_RESULT, 32'h2000, 32'h3000, "TBIST_RESULT after the idle pass");
     reg_write(R_IRQ_STATUS, 32'd1 << IRQ_TBIST_DONE);
+
+    // byte-write streams that keep a buffer busy
+    transparent_under_stream((bank + 2) % 4, CPU, 0);
+    transparent_under_stream((bank + 3) % 4, DMA, 1);
 
     // stop command on the fourth bank
     bank = (bank + 1) % 4;
@@ -3014,7 +3095,7 @@
         tested_worst_case = $sformatf("%s read from edge %0d to %0d, %s", port_name(read_ports[n]), res.e0,
                                       res.done_edge, what);
       end
-      if (res.latency > read_bound + tested_read_extra)
+      if (res.latency > READ_BOUND_TESTED)
         $display("note: %s read of the tested word took %0d cycles, from edge %0d to %0d; %s", port_name(read_ports[n]),
                  res.latency, res.e0, res.done_edge, what);
       if (res.error || !read_fits(res.rdata, prior, cpu_write, dma_write, res.e0))
@@ -3081,7 +3162,7 @@
         tested_worst = res.latency;
         tested_worst_case = $sformatf("%s read from edge %0d to %0d, %s", port_name(p), res.e0, res.done_edge, what);
       end
-      if (res.latency > read_bound + tested_read_extra)
+      if (res.latency > READ_BOUND_TESTED)
         $display("note: %s read of the tested word took %0d cycles, from edge %0d to %0d; %s", port_name(p),
                  res.latency, res.e0, res.done_edge, what);
       if (res.error || !read_fits(res.rdata, prior, cpu_write, dma_write, res.e0))
@@ -3089,6 +3170,122 @@
                                 response_name(res.error), res.rdata));
     end
     check_final_word(x, ordered_word(prior, cpu_write, dma_write, 2), what);
+  endtask
+
+  // The chain of Worst read wait: the test reads word X, the DMA posts a byte write of X and reads it,
+  // and the CPU posts a byte write of X behind the DMA's. A CPU read of another word Y, issued
+  // `read_gap` cycles after the CPU write (none for a negative gap), meets the CPU's urgent buffer. The
+  // tails add a word write and a read, or two reads, of other words after Y, `tail_gap` idle cycles on.
+  int owner_chain_cases = 0;
+  int owner_chain_worst = 0;
+  string owner_chain_worst_case = "none";
+
+  task automatic owner_read_chain(input int bank, input int offset, input int cpu_delay, input int read_gap,
+                                  input int tail, input int tail_gap, output int latency, output bit y_just_ahead);
+    logic [13:0] x;
+    logic [13:0] y;
+    logic [13:0] z;
+    logic [13:0] cpu_addr;
+    logic [13:0] dma_addr;
+    logic [31:0] prior;
+    logic [31:0] cpu_data;
+    logic [31:0] dma_data;
+    posted_t cpu_write;
+    posted_t dma_write;
+    int write_ids [2];
+    int dma_read;
+    int y_read;
+    result_t res;
+    result_t y_res;
+    result_t write_res [2];
+    string what;
+
+    x = word_address(bank, 0);
+    y = word_address(bank, $urandom_range(2, 15));
+    z = word_address(bank, $urandom_range(128, 254));
+    cpu_addr = lane_address(x, 3'd0);
+    dma_addr = lane_address(x, 3'd0);
+    cpu_data = $urandom();
+    dma_data = $urandom();
+    transparent_stopped();
+    exact_word(x, prior);
+    wait_port_idle(CPU);
+    wait_port_idle(DMA);
+    tick(6);
+    directed_word[bank][0] = 1;
+
+    void'(issue(REG, 1, {2'b00, R_BIST_CMD}, 3'd2, 32'h2));
+    tick(offset);
+    write_ids[DMA] = issue(DMA, 1, dma_addr, 3'd0, dma_data);
+    issue_idle(DMA, 1);
+    dma_read = issue(DMA, 0, x, 3'd2, '0);
+    issue_idle(CPU, cpu_delay);
+    write_ids[CPU] = issue(CPU, 1, cpu_addr, 3'd0, cpu_data);
+    if (read_gap >= 0) begin
+      issue_idle(CPU, read_gap);
+      y_read = issue(CPU, 0, y, 3'd2, '0);
+    end
+    if (tail > 0) begin
+      issue_idle(CPU, tail_gap);
+      if (tail == 1)
+        void'(issue(CPU, 1, z, 3'd2, $urandom()));
+      else
+        void'(issue(CPU, 0, z, 3'd2, '0));
+      void'(issue(CPU, 0, z + 14'd4, 3'd2, '0));
+    end
+    for (int p = 0; p < 2; p++)
+      wait_result(write_ids[p], write_res[p]);
+    cpu_write = posted(write_res[CPU], cpu_addr, 3'd0, cpu_data);
+    dma_write = posted(write_res[DMA], dma_addr, 3'd0, dma_data);
+    wait_result(dma_read, res);
+    latency = res.latency;
+    y_just_ahead = 0;
+    if (read_gap >= 0) begin
+      wait_result(y_read, y_res);
+      y_just_ahead = y_res.done_edge - longint'(y_res.error) == res.done_edge - longint'(res.error) - 1;
+    end
+    what = $sformatf("bank %0d offset %0d, CPU %0d later, no read of Y", bank, offset, cpu_delay);
+    if (read_gap >= 0)
+      what = $sformatf("bank %0d offset %0d, CPU %0d later, read of Y %0d after the CPU write, tail %0d after %0d", bank,
+                       offset, cpu_delay, read_gap, tail, tail_gap);
+    what = $sformatf("%s: DMA byte %08h at %04h acknowledged at %0d, CPU byte %08h at %04h at %0d, prior %08h", what,
+                     dma_data, dma_addr, dma_write.edge_index, cpu_data, cpu_addr, cpu_write.edge_index, prior);
+    owner_chain_cases++;
+    if (!res.error && res.latency > owner_chain_worst) begin
+      owner_chain_worst = res.latency;
+      owner_chain_worst_case = $sformatf("DMA read from edge %0d to %0d, %s", res.e0, res.done_edge, what);
+    end
+    if (res.error || !read_fits(res.rdata, prior, cpu_write, dma_write, res.e0))
+      ordering_miss($sformatf("%s: DMA read from edge %0d returned %s %08h", what, res.e0,
+                              response_name(res.error), res.rdata));
+    check_final_word(x, ordered_word(prior, cpu_write, dma_write, 2), what);
+  endtask
+
+  // While the CPU's buffer is urgent its request goes ahead of the CPU's own reads, so the read of Y
+  // cannot delay the drain that the DMA read waits for. Y may still take the first cycle after the drain
+  // by CPU priority, which costs the DMA read exactly one cycle. Each placement is run first without Y.
+  task automatic owner_read_chains(input int bank, output int cases);
+    cases = 0;
+    for (int offset = 2; offset < 5; offset++)
+      for (int cpu_delay = 0; cpu_delay < 3; cpu_delay++) begin
+        int alone;
+        int latency;
+        bit y_just_ahead;
+        owner_read_chain(bank, offset, cpu_delay, -1, 0, 0, alone, y_just_ahead);
+        cases++;
+        for (int read_gap = 8; read_gap < 13; read_gap++) begin
+          owner_read_chain(bank, offset, cpu_delay, read_gap, 0, 0, latency, y_just_ahead);
+          cases++;
+          if (latency != alone && !(latency == alone + 1 && y_just_ahead))
+            ordering_miss($sformatf("bank %0d offset %0d, CPU %0d later: the CPU read of another word %0d cycles after its byte write moved the DMA read of the word from %0d to %0d cycles",
+                                    bank, offset, cpu_delay, read_gap, alone, latency));
+          for (int tail = 1; tail < 3; tail++)
+            for (int tail_gap = 0; tail_gap < 4; tail_gap++) begin
+              owner_read_chain(bank, offset, cpu_delay, read_gap, tail, tail_gap, latency, y_just_ahead);
+              cases++;
+            end
+        end
+      end
   endtask
 
   // Random plans of both ports on the tested word, placed from the restart of the test
@@ -3227,6 +3424,11 @@
               tested_word_chain(bank, offset, cpu_delay, first_gap, second_gap);
               cases++;
             end
+      begin
+        int chains;
+        owner_read_chains(bank, chains);
+        cases += chains;
+      end
       tested_word_plans(bank, 400);
       cases += 400;
       transparent_stopped();
@@ -3238,6 +3440,8 @@
     end
     $display("byte writes of both ports to the tested word: %0d cases, slowest read %0d cycles (%s)", cases,
              tested_worst, tested_worst_case);
+    $display("owner's read against its urgent buffer: %0d cases, slowest DMA read %0d cycles (%s)", owner_chain_cases,
+             owner_chain_worst, owner_chain_worst_case);
     $display("FIGURE tested_bank_read_max_cycles %0d", tested_read_max);
     if (ordering_misses > 4)
       fail($sformatf("%0d ordering misses in all", ordering_misses));
