@@ -17,8 +17,12 @@ set ground_strap_width 8.0
 set always_on_strap_width 5.0
 set switched_strap_width 10.0
 
-# Placement
-set placement_density 0.60
+# Placement. The target holds in each fenced region unless its cells need
+# more. The always-on rows are nearly full, so their target is raised to
+# about 0.59, and the value acts on the switched cells alone, which fill a
+# sixth of their region. At 0.60 they heaped up beside the boundary and
+# overflowed the global route there.
+set placement_density 0.40
 
 # Strip for the drivers of crossings, east of the boundary; they may fill at
 # most this share of it, so that repair finds room beside them

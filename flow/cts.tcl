@@ -81,6 +81,32 @@ $switched_gate setLocation $gate_x $gate_y
 puts [format "cts: switched clock gate at %.1f %.1f for %d sinks" \
     [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] [llength $switched_sinks]]
 
+# Clock gates outside the collars at the centroid of their registers. The
+# placer leaves a gate beside its enable logic, which can be hundreds of um
+# from the registers, and the tree below it then adds levels that put port
+# registers past the port skew window. The collars' gates stay, because the
+# macro clock leads are set against their trees.
+set gate_reach [expr {round(100 * $dbu)}]
+set gates_moved 0
+foreach inst $clock_gates {
+    if {$inst eq $switched_gate || [string match *u_collar.* [$inst getName]]} {
+        continue
+    }
+    set registers {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend registers $iterm
+        }
+    }
+    lassign [pin_centroid $registers] centre_x centre_y
+    lassign [iterm_location [$inst findITerm GCLK]] gclk_x gclk_y
+    if {abs($centre_x - $gclk_x) + abs($centre_y - $gclk_y) > $gate_reach} {
+        $inst setLocation $centre_x $centre_y
+        incr gates_moved
+    }
+}
+puts "cts: $gates_moved clock gates moved to their registers"
+
 # Trunks: large buffers about every 700 um on a double-width rule. The always-on
 # trunk runs from the pin into the always-on region and ends at the centroid
 # of its loads, the switched one runs inside the fence and ends at the gate.
