@@ -178,3 +178,53 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 562,558
      - Whole sign-off from a clean checkout
+   * - Placement density 0.40 on the old netlist
+     - ``fe6ae91`` with ``placement_density`` 0.40
+     - GDS, sign-off slack, electrical, routing, antenna, placement, macros
+     - +0.043 (sign-off)
+     - 0
+     - +0.083 (sign-off)
+     - 586 markers
+     - 0 router violations
+     - not read
+     - Global-route overflow in the switched region
+   * - Arbitration change, placement density 0.60
+     - ``7058a7c`` netlist, flow of ``fe6ae91``
+     - GDS, sign-off slack, clocks and electrical
+     - +0.024 (flow)
+     - 0
+     - -0.012 (sign-off, standby fast)
+     - 1,488 markers
+     - 0 router violations
+     - not read
+     - Global-route overflow in the switched region
+   * - Arbitration change, placement density 0.40
+     - ``7058a7c`` netlist, density 0.40
+     - GDS, whole sign-off (port skew missed in standby)
+     - +0.115 (flow)
+     - 0
+     - +0.075 (flow)
+     - 1,290 markers
+     - 0 (DRC clean, LVS clean)
+     - not read
+     - Global-route overflow in the switched region
+   * - Clock gates at their registers
+     - ``f1474e4``
+     - GDS, sign-off slack, clocks and electrical
+     - +0.056 (sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - 1,288 markers
+     - 0 router violations
+     - not read
+     - Global-route overflow in the switched region
+   * - Whole sign-off from a clean checkout, SIGNOFF PASS
+     - ``8e88c8e``
+     - GDS, whole sign-off, own checks
+     - +0.056 (sign-off, func slow)
+     - 0
+     - +0.068 (sign-off, func fast)
+     - 1,288 markers
+     - 0 (DRC clean, LVS clean)
+     - 555,515
+     - Whole sign-off from a clean checkout of 8e88c8e
