@@ -413,9 +413,12 @@ cells.
   (18.90 um) on the south and north sides for pin access, 2,428.32 x 1,232.28 um
   (2.99 mm2).
 
-The netlist of the current RTL gives 490,891 um2 of cells, which rounds the core
-to 4,973 sites (2,387.04 um) at the same height. The column positions below are
-those of that floorplan. Coordinates are from the south-west corner of the core.
+The netlist of the RTL of ``7058a7c`` gives 492,125 um2 of cells, which rounds the
+core to 4,978 sites (2,389.44 um) at the same height and the die to 2,429.76 x
+1,232.28 um (2.994 mm2). The column positions below are those of an earlier
+floorplan of 4,973 sites (490,891 um2 of cells). The scripts place by query, so
+each position moves by a few um with the core. Coordinates are from the
+south-west corner of the core.
 
 Regions
 ~~~~~~~
@@ -1051,13 +1054,13 @@ self-test on doctored netlists.
 The insertion delay script runs after the clock tree and on the routed layout, and
 the region utilization script and the floorplan and scan rules run in CI.
 
-All eleven bench runs (``workload``, ``traffic`` with seeds 1 and 2, ``ecc``,
-``transparent``, ``standby``, ``resets``, ``tap``, ``fuse``, ``repair`` and
-``march_close``) pass on the RTL in the sign-off bench check. They print 2,586
-cycles for the March, 5 cycles for the slowest uncontended read and 15 cycles for
-the slowest read of the bank under transparent test. The region utilization script
-has run on the placement, and the floorplan check runs in CI with its self-test.
-The gate-level checks pass on a placement of the netlist. The insertion delay
-script gives 2.429 ns for the latest sink on the routed layout. Both Murphi
-models pass in ``make -f models/model.mk model``, and ``model-faults`` reports
-every planted fault.
+All twelve bench runs (``workload``, ``traffic`` with seeds 1 and 2, ``ecc``,
+``transparent``, ``standby``, ``resets``, ``tap``, ``fuse``, ``repair``,
+``march_close`` and ``ordering``) pass on the RTL in the sign-off bench check of
+the whole sign-off of ``8e88c8e``. They print 2,586 cycles for the March, 5
+cycles for the slowest uncontended read, 15 cycles for the slowest read of the
+bank under transparent test in the transparent run and 22 in the ordering run.
+In the same run the region utilization script, the floorplan check with its
+self-test and the gate-level checks passed on the final layout, and the
+insertion delay script gave 2.476 ns for the latest sink. The Murphi models run
+in ``make model``, and ``model-faults`` must report every planted fault.

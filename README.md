@@ -13,30 +13,31 @@ switched supply VDD_SW.
 
 The picture is the routed layout (always-on column in the west, the switched
 fence over the east two thirds), made by `make picture`. The figures below come
-from one `make signoff` in a clean checkout of commit `9f948ad` (RTL of
-`4145f24`), recorded in `runs/signoff-clean.rst`, with the excerpt in
+from one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
+`8e88c8e`, recorded in `runs/signoff-pass.rst`, with the excerpt in
 `signoff/reports/full-run-excerpt.txt`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| hclk period, every mode and corner | 7.5 ns (50 ns in shift) | setup +0.114 ns (func, slow), hold +0.096 ns (func, fast); standby and shift met | sign-off, slack |
-| hclk insertion delay, every flop and macro clock pin | at most 3.0 ns | 2.573 ns latest of 3,861 sinks (routed, extracted, slow) | `scripts/insertion_delay.tcl` |
-| Static IR drop, 2% at 1.25 times the parallel March's power, so 1.6% at the workload's power | at most 1.6% each | VDD 0.32%, VDD_SW 0.32%, VSS 0.44%, from the plan's 5/4/5 taps | sign-off, ir |
+| hclk period, every mode and corner | 7.5 ns (50 ns in shift) | setup +0.056 ns (func, slow), hold +0.068 ns (fast); standby +0.507 ns and shift +3.559 ns setup at slow | sign-off, slack |
+| hclk insertion delay, every flop and macro clock pin | at most 3.0 ns | 2.476 ns latest of 3,866 sinks (routed, extracted, slow) | `scripts/insertion_delay.tcl` |
+| Static IR drop, 2% at 1.25 times the parallel March's power, so 1.6% at the workload's power | at most 1.6% each | VDD 0.31%, VDD_SW 0.31%, VSS 0.43%, from the plan's 5/4/5 taps | sign-off, ir |
 | Port budgets (AHB 3.4 ns, register 3.0 ns, fuse 3.75 ns, TAP 40%) | as specified | met in every mode and corner; skew at port registers within limits | sign-off, sdc, slack, clocks |
 | Uncontended read latency | at most 5 cycles | 5 | bench run traffic |
+| Read with contention, bank under transparent test | at most 23 cycles | 22 | bench run ordering |
 | Parallel March C- of all banks | about 2,600 cycles | 2,586 | bench run workload |
 | Starting utilization | 52% | 52.0% at floorplan | `flow/floorplan.tcl` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | sign-off, routing |
-| Cells | about 31,000 (estimate, at 12 banks) | 27,045 synthesized at 14 banks, the top of the allowed range; 36,116 placed with scan, tree, repair and ties | sign-off, size |
-| Die area (locked goal) | at most 3.0 mm2 | 2.998 mm2, 2,433.12 x 1,232.28 um | sign-off, goals |
-| DRC, LVS, antennas, routing | clean | clean; global route left 1,522 markers, which the router cleared | sign-off |
+| Cells | about 31,000 (estimate, at 12 banks) | 26,581 synthesized at 14 banks, the top of the allowed range; 35,696 placed with scan, tree, repair and ties | sign-off, size |
+| Die area (locked goal) | at most 3.0 mm2 | 2.994 mm2, 2,429.76 x 1,232.28 um | sign-off, goals |
+| DRC, LVS, antennas, routing | clean | clean; global route left 1,288 markers, which the router cleared | sign-off |
 | Four-state isolation, reset, scan shift | pass | pass on the final netlist | `make gate-checks` |
 | BIST with column faults on the final netlist | detection, repair from fuse words, passing retest | pass | `make repair-proof` |
-| Sign-off in func, standby and shift | SIGNOFF PASS | not signed off: 29 checks pass, `rebuilt` fails | sign-off |
+| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off |
 
-Power at the parallel March is 105.6 mW (typical corner, workload run).
+Power at the parallel March is 105.5 mW (typical corner, workload run).
 
 The repair proof runs BIST on the final netlist with seven stuck columns in five
 banks: bank 0 column 5 at 1, bank 2 columns 13 and 34 at 0, bank 6 columns 0 at
@@ -47,21 +48,17 @@ with steering on find no failing column.
 
 ## Status
 
-The design is not signed off. In the clean run every check of the design
-passes, and the one miss is `rebuilt`: the timing models of the typical and
-fast corners list the two setup arcs of `trstn` in the other order than the
-committed views, so the model writer does not repeat its output exactly. The
-committed views are those of that run. Sorting the arcs in
-`flow/handoff/timing_model.tcl` is the open fix, and until then a later run can
-fail `rebuilt` on the same layout. Release 1.0 was not made.
+The design is signed off at `8e88c8e`: the clean run gave SIGNOFF PASS in func,
+standby and shift, and the scan shift, four-state isolation, reset and repair
+proofs, the routed insertion delay, the region utilization and the floorplan
+rules passed with their self-tests. `signoff/pending` is empty.
 
-Also open, in `signoff/pending` and `doc/design_review.rst`: the read bound
-on the bank under transparent test is 24 cycles, not the 23 stated before the
-arbitration change (the pipeline model's worst case), and the review of that
-change found that a stream of sub-word writes with no idle cycle can hold off
-the transparent test (C1, not simulated). The global route is not at zero
-overflow. One control mutant of an earlier draw (`early_candidate` in
-`ahb_port`) has no check of its own.
+Still open, none of it a sign-off miss: the global route is not at zero
+overflow (the router clears the 1,288 markers, see `runs/route-overflow.rst`);
+the timing models in `views/` are written without the 5% derates and the clock
+uncertainty, and the hand-off SDC is exact only for setup at the slow corner
+and hold at the fast corner (`runs/handoff-views.rst`); one control mutant of
+an earlier draw (`early_candidate` in `ahb_port`) has no check of its own.
 
 ## Using the repository
 
