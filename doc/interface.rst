@@ -176,8 +176,9 @@ data-phase edge, where it enters the port's write buffer.
    * - Byte or halfword read
      - As a word read. The whole word is returned, and the master picks its lanes
    * - Word write
-     - OKAY with no wait state when the port's write buffer is free or leaves in
-       that cycle, else wait states until it does. The write is posted
+     - OKAY with no wait state when the port's write buffer is free, or leaves,
+       in the address phase. Otherwise the port inserts wait states and raises
+       ``hreadyout`` in the cycle after the buffer leaves. The write is posted
    * - Byte or halfword write
      - As a word write. The port reads, corrects, merges and writes back the word
        in the background (read-modify-write). Without contention it reads the old
@@ -212,13 +213,13 @@ done within 17 cycles.
      - Other banks
      - Bank under transparent test
    * - Read done, OKAY
-     - 20
+     - 18
      - 23
    * - Read done, ERROR
-     - 21
+     - 19
      - 24
    * - Write acknowledged
-     - 24
+     - 17
      - 37
 
 ECC
@@ -433,12 +434,14 @@ which waits for the DMA's.
 
 The wait is 4 cycles of the lock, 6 and 6 of the two read-modify-writes and 2
 of CPU priority, which with the 5 cycles of the read itself gives 23. On a bank
-without the test, the lock is replaced by one cycle that the DMA buffer loses
-before its urgency takes effect, which gives 20. Since the test starts no word
-while a buffer holds a write of its bank, it cannot place its inversion,
-read-back and restore inside such a chain. Its claim of the bank (see
-Transparent test) does not change that, because the claimed first read still
-waits for both buffers and takes no cycle that a port read wants.
+without the test, nothing holds the DMA read-modify-write after E-1. The CPU
+can be given ``hreadyout`` high for its write only if its buffer was free in
+the address phase, so it has no request at E0, and the DMA reads X there. Every
+later event comes five cycles earlier, and the read is done at E18. Since the
+test starts no word while a buffer holds a write of its bank, it cannot place
+its inversion, read-back and restore inside such a chain. Its claim of the bank
+(see Transparent test) does not change that, because the claimed first read
+still waits for both buffers and takes no cycle that a port read wants.
 
 A port whose urgent buffer goes ahead of its own read cannot lengthen this
 chain on another bank. The reading port's buffer holds its own write of X, so
@@ -715,8 +718,10 @@ restore follow in three cycles ahead of both ports (see Requests that meet).
 After each restore the test pauses for 13 cycles, so the urgent accesses of two
 words start at least 19 cycles apart. Each word takes at least 19 cycles, and a
 test of an idle bank takes about 4,860 cycles. Under dense traffic to the bank
-the testbench measured about 5,100 cycles, and its slowest read of the tested
-bank took 15 cycles.
+a pass took 5,586 to 5,811 cycles, and the slowest read of the tested bank took
+15 cycles. Under a stream of byte writes to the tested bank a pass took about
+9,800 cycles, with the claim (bench run transparent in the whole sign-off of
+``8e88c8e``).
 
 A port that writes bytes to the tested bank every few cycles keeps its buffer
 busy, so the test claims the bank when its first read has been refused in 16

@@ -206,13 +206,19 @@ cycle with the arbiter's tables and only the stalls and bypasses stated above.
 Both check ownership, data, order and deadlock.
 
 With every command on both ports the pipeline model took half an hour, which is
-too long for ``make model``, so it runs in two cases of under five minutes each.
-In the first the CPU writes whole words only, while the DMA port reads and writes
+too long for ``make model``, so it runs in cases of under five minutes each. In
+the first the CPU writes whole words only, while the DMA port reads and writes
 words and bytes. In the second both ports read and write bytes and neither
 writes whole words. This is the case of the longest read wait, and its invariant
-holds a read's age to the bound of the tested bank in the interface specification. Neither case has a CPU byte write meeting a DMA
-word write, which the message model covers for order and data but not for
-timing.
+holds a read's age to the bound of the tested bank in the interface
+specification. Neither case has a CPU byte write meeting a DMA word write, which
+the message model covers for order and data but not for timing. With the claim
+of the bank each case still took about 40 million states, so each runs twice,
+once with the test visiting only word 0 and once only word 1. A test that moves
+from one word to the other is left out, and so are a stop of the test and the
+drain at ``hresetn``. Both cases run once more without the test, for the bounds
+of the other banks. The model judges a write in its address phase and in each
+wait state, and raises ``hreadyout`` in the next cycle, as the port does.
 
 BIST and repair
 ---------------
@@ -1062,5 +1068,8 @@ cycles for the slowest uncontended read, 15 cycles for the slowest read of the
 bank under transparent test in the transparent run and 22 in the ordering run.
 In the same run the region utilization script, the floorplan check with its
 self-test and the gate-level checks passed on the final layout, and the
-insertion delay script gave 2.476 ns for the latest sink. The Murphi models run
-in ``make model``, and ``model-faults`` must report every planted fault.
+insertion delay script gave 2.476 ns for the latest sink. Both Murphi models
+pass in ``make model`` with 4 threads, the longest of the seven cases in 177 s
+(12.5 million states). Every planted fault of both models was reported by
+``model-faults``, run a few faults at a time rather than in one run of the
+target.

@@ -9,8 +9,8 @@ const
   -- of the test's lock, cycles an access loses to the test
   READ_WAIT_LIMIT: 18;
   WRITE_WAIT_LIMIT: 36;
-  OTHER_READ_WAIT_LIMIT: 15;
-  OTHER_WRITE_WAIT_LIMIT: 23;
+  OTHER_READ_WAIT_LIMIT: 13;
+  OTHER_WRITE_WAIT_LIMIT: 16;
   LOCK_LIMIT: 6;
   TEST_LOSS_LIMIT: 6;
 
@@ -25,13 +25,17 @@ const
 
   -- 0: the CPU writes whole words only; 1: both ports read and write bytes,
   -- and neither writes whole words (make model-full). All commands on both
-  -- ports took half an hour. With the claim each case explores about 49
-  -- million states in about 12 minutes on four threads, which is over the
-  -- time-out of make model.
+  -- ports took half an hour.
   BYTE_WRITE_CASE: 0;
 
   -- 0: the test never starts, which stands for a bank without the test (make model)
   TEST_RUNS: 1;
+
+  -- The word that the test visits, again and again. With both words one case
+  -- took about 40 million states and ten minutes on four threads, so every
+  -- case runs once per word (make model) and leaves out a test that moves from
+  -- one word to the other.
+  TESTED_WORD: 0;
 
 type
   Port: 0 .. 1;
@@ -54,7 +58,9 @@ type
 
   Kind: enum { NONE, READ, WRITE_WORD, WRITE_BYTE };
 
-  -- the transfer in its data phase; a read is in C1 at stage 0 and is sampled at the end of stage 4
+  -- The transfer in its data phase. A read is in C1 at stage 0 and is sampled
+  -- at the end of stage 4. A write with ready set has hreadyout high and is
+  -- acknowledged at the next edge.
   Transfer: record
     kind: Kind;
     word: Word;
@@ -62,6 +68,7 @@ type
     lane: Lane;
     bit: Bit;
     stage: Stage;
+    ready: boolean;
     bypass: boolean;
     have: boolean;
     wait: Count;
@@ -117,9 +124,11 @@ var
   transfer: array [Port] of Transfer;
   buffer: array [Port] of Buffer;
   dma_losses: Losses;
+  urgent_flag: array [Port] of boolean;
   test: Test;
 
-  -- the test's claim of the bank, in this cycle and in the one before
+  -- the test's claim of the bank, and at the address phases the claim of the
+  -- cycle that has just ended
   claim: boolean;
   claim_before: boolean;
 
@@ -283,63 +292,57 @@ begin
   return read_waiting(p) & !own_bypass(p) & (!read_held(p) | FAULT = 5);
 end;
 
--- A buffer access that a port has waited for since the last cycle: the other
--- port's read of the word held by this entry, or its write held by its own
--- buffer, whose entry waits behind this one, or the own read of the word,
--- which waits on the other port's entry behind this one.
-function urgent(p: Port): boolean;
-var q: Port;
-var w: Word;
+-- a read in C1 that the other port's buffer holds off
+function read_held_by_buffer(p: Port): boolean;
 begin
-  q := other(p);
-  if !buffer_ready(p) then
-    return false;
-  end;
-  w := buffer[p].word;
-
-  -- the own read waits on the other port's later write of this word
-  if read_waiting(p) & transfer[p].wait > 0 & transfer[p].word = w
-     & buffer_holds(q, w) & buffer[q].younger & FAULT != 20 then
-    return true;
-  end;
-
-  if transfer[q].kind = NONE then
-    return false;
-  end;
-  if transfer[q].wait = 0 then
-    return false;
-  end;
-  if transfer[q].kind = READ then
-    return read_waiting(q) & !own_bypass(q) & transfer[q].word = w;
-  end;
-  return buffer_holds(q, w) & buffer[q].younger;
+  return read_waiting(p) & buffer_holds(other(p), transfer[p].word);
 end;
 
--- a write waits while the other port has a read of its word waiting in C1
-function read_of_other_waits(p: Port): boolean;
+-- The urgent flag is a register, as in the port. It is set by the other
+-- port's read waiting on this buffer, and by the own read waiting on the other
+-- port's entry of a word that this buffer holds too, because that entry can
+-- only retire after this one.
+function urgent_next(p: Port): boolean;
+begin
+  if read_held_by_buffer(other(p)) then
+    return true;
+  end;
+  return read_held_by_buffer(p) & buffer_holds(p, transfer[p].word) & FAULT != 20;
+end;
+
+function urgent(p: Port): boolean;
+begin
+  return buffer_ready(p) & urgent_flag[p];
+end;
+
+-- A write of word w is held while the other port has a read of w in C1, also
+-- in the cycle of its grant or bypass.
+function write_held(p: Port; w: Word): boolean;
 begin
   if FAULT = 17 & is_write(other(p)) then
     -- a waiting write of the other port holds the write as well
-    return transfer[other(p)].word = transfer[p].word;
+    return transfer[other(p)].word = w;
   end;
-  return read_waiting(other(p)) & !own_bypass(other(p))
-       & transfer[other(p)].word = transfer[p].word & FAULT != 10;
+  return read_waiting(other(p)) & transfer[other(p)].word = w & FAULT != 10;
 end;
 
--- A byte write whose read-modify-write read goes in its own data phase. The
--- DMA's waits when the CPU writes the word at the same edge, because the
--- CPU's write is the older one.
+-- A byte write whose read-modify-write read goes in its own data phase, the
+-- cycle with hreadyout high. The DMA's waits when the CPU writes the word at
+-- the same edge, because the CPU's write is the older one.
 function early_rmw(p: Port): boolean;
 var w: Word;
 begin
-  if transfer[p].kind != WRITE_BYTE | buffer[p].state != B_EMPTY then
+  if transfer[p].kind != WRITE_BYTE then
+    return false;
+  end;
+  if !transfer[p].ready then
     return false;
   end;
   w := transfer[p].word;
-  if p = 1 & is_write(0) & transfer[0].word = w & FAULT != 16 then
+  if p = 1 & is_write(0) & transfer[0].ready & transfer[0].word = w & FAULT != 16 then
     return false;
   end;
-  return !buffer_holds(other(p), w) & !test_holds(w) & !read_of_other_waits(p) & !claim;
+  return !buffer_holds(other(p), w) & !test_holds(w) & !claim;
 end;
 
 -- C1 request of a port: its own read goes ahead of its buffer, unless the
@@ -465,24 +468,27 @@ begin
   return g = port_grant(p) & line_of(p) = L_READ & !read_held(p);
 end;
 
--- a write is acknowledged when its buffer is free or leaves in this cycle,
--- unless the other port's read of the word is still waiting after this cycle
-function write_acked(p: Port; g: Grant): boolean;
+-- A port judges a write in the address phase and then in every wait state.
+-- It raises hreadyout for the next cycle when its buffer is free or leaves in
+-- this one, no read of the other port holds the word and the bank is not
+-- claimed. The write is acknowledged at the end of that next cycle.
+function write_free(p: Port; w: Word; g: Grant): boolean;
 begin
-  if !is_write(p) then
-    return false;
-  end;
   if buffer[p].state != B_EMPTY & !buffer_leaves(p, g) then
     return false;
   end;
-  -- the port judged the write in the cycle before, against the claim of that cycle
-  if claim_before & FAULT != 21 then
+  if claim & FAULT != 21 then
     return false;
   end;
-  return !read_of_other_waits(p) | read_issued(other(p), g);
+  return !write_held(p, w);
 end;
 
-function completes(p: Port; g: Grant): boolean;
+function write_acked(p: Port): boolean;
+begin
+  return is_write(p) & transfer[p].ready;
+end;
+
+function completes(p: Port): boolean;
 begin
   switch transfer[p].kind
   case NONE:
@@ -490,7 +496,7 @@ begin
   case READ:
     return transfer[p].stage = 4;
   else
-    return write_acked(p, g);
+    return write_acked(p);
   endswitch;
 end;
 
@@ -502,6 +508,7 @@ begin
   undefine transfer[p].lane;
   undefine transfer[p].bit;
   undefine transfer[p].stage;
+  undefine transfer[p].ready;
   undefine transfer[p].bypass;
   undefine transfer[p].have;
   undefine transfer[p].wait;
@@ -625,6 +632,7 @@ begin
     clear_transfer(p);
     clear_buffer(p);
     taken[p] := false;
+    urgent_flag[p] := false;
   end;
   dma_losses := 0;
   test.state := T_IDLE;
@@ -653,6 +661,8 @@ var
   word: array [Port] of Word;
   urgent_line: array [Port] of boolean;
   ack: array [Port] of boolean;
+  free: array [Port] of boolean;
+  next_urgent: array [Port] of boolean;
   leaves: array [Port] of boolean;
   done: array [Port] of boolean;
   bypass: array [Port] of boolean;
@@ -668,7 +678,7 @@ var
   w: Word;
   q: Port;
 begin
-  -- edges since the last inversion, undefined from 19 on
+  -- edges since the last inversion, until the test is idle
   if !isundefined(since_inversion) then
     if since_inversion = 18 then
       undefine since_inversion;
@@ -691,12 +701,16 @@ begin
     in_c1[p] := read_in_c1(p);
     held[p] := read_waiting(p) & held_by_other(p);
     issued[p] := read_issued(p, g);
+    next_urgent[p] := urgent_next(p);
   end;
   for p: Port do
-    ack[p] := write_acked(p, g);
-    done[p] := completes(p, g);
+    ack[p] := write_acked(p);
+    done[p] := completes(p);
     if is_write(p) then
       holds_before[p] := buffer_holds(other(p), transfer[p].word) & !leaves[other(p)];
+      if !ack[p] then
+        free[p] := write_free(p, transfer[p].word, g);
+      end;
     end;
   end;
   taken_by_test := g = G_TEST & (line[0] != L_NONE | line[1] != L_NONE);
@@ -741,6 +755,8 @@ begin
     w := test.word;
     switch op
     case TO_FIRST:
+      assert !read_held_by_buffer(0) & !read_held_by_buffer(1)
+        "order: the test started a word while a read waited on a buffered word";
       test_truth := memory[w];
       read_out.destination := D_TEST;
       read_out.value := memory[w];
@@ -808,6 +824,7 @@ begin
     case WRITE_WORD, WRITE_BYTE:
       if !ack[p] then
         count_wait(p, true, taken_by_test);
+        transfer[p].ready := free[p];
       end;
     endswitch;
   end;
@@ -918,6 +935,13 @@ begin
       test.pause := test.pause - 1;
     end;
   endswitch;
+  -- We stop the count when the test is idle, so an idle test carries none. The
+  -- first read, its data and the inversion take at least four more edges, so
+  -- 15 edges here give the 19 cycles.
+  if test.state = T_IDLE & !isundefined(since_inversion) then
+    assert since_inversion >= 15 "bounded wait: the inversions of two words are less than 19 cycles apart";
+    undefine since_inversion;
+  end;
   if test_holds(0) | test_holds(1) then
     if test.held < COUNT_MAX then
       test.held := test.held + 1;
@@ -955,6 +979,12 @@ begin
   -- macro output and collar read register
   collar := macro_out;
   macro_out := read_out;
+  urgent_flag := next_urgent;
+  for p: Port do
+    if buffer[p].state = B_EMPTY then
+      urgent_flag[p] := false;
+    end;
+  end;
 
   for p: Port do
     taken[p] := done[p];
@@ -966,20 +996,48 @@ begin
 end;
 
 -- The RTL claims the bank after 16 refused first reads. The model lets the
--- claim start after any number of them, which covers 16 and keeps the state
--- small. The bound on the claim's own wait holds for every start. A stop of
--- the test and the drain at hresetn, which also end the claim, are left out.
+-- claim start after any number of them, which covers 16. The bound on the
+-- claim's own wait holds for every start. A stop of the test and the drain at
+-- hresetn, which also end the claim, are left out.
 ruleset start: Start; cpu: Command; dma: Command; claim_start: boolean do
   rule "address phases"
     edge_done
-    & (start = 0 | (test.state = T_IDLE & TEST_RUNS = 1))
+    & (start = 0 | (test.state = T_IDLE & TEST_RUNS = 1 & start = TESTED_WORD + 1))
     & (!claim_start | (test.state = T_FIRST & !claim))
     & (cpu = 0 | taken[0])
     & (dma = 0 | taken[1])
     & (BYTE_WRITE_CASE = 1 | cpu <= 5)
     & (BYTE_WRITE_CASE = 0 | ((cpu <= 2 | cpu >= 6) & (dma <= 2 | dma >= 6)))
   ==>
+  var
+    free: array [Port] of array [Word] of boolean;
   begin
+    -- A new write is judged against the cycle that has just ended. Its buffer
+    -- is free now only if it was free or left then and took no write, and a
+    -- read of the other port that was in C1 then is now at stage 0 or 1.
+    for p: Port do
+      for w: Word do
+        free[p][w] := buffer[p].state = B_EMPTY & (!claim_before | FAULT = 21);
+        if FAULT = 17 & is_write(other(p)) then
+          free[p][w] := free[p][w] & transfer[other(p)].word != w;
+        elsif transfer[other(p)].kind = READ & FAULT != 10 then
+          free[p][w] := free[p][w] & (transfer[other(p)].stage > 1 | transfer[other(p)].word != w);
+        end;
+      end;
+    end;
+    claim_before := false;
+
+    -- Counters of an access that can no longer wait were checked in the state
+    -- after the edge. Clearing them here keeps the state space small.
+    for p: Port do
+      if (transfer[p].kind = READ & transfer[p].stage >= 1 & (!transfer[p].bypass | transfer[p].have))
+         | (is_write(p) & transfer[p].ready) then
+        transfer[p].wait := 0;
+        transfer[p].test_loss := 0;
+        transfer[p].contended := false;
+      end;
+    end;
+
     if claim_start then
       claim := true;
       test.claimed := 0;
@@ -989,6 +1047,11 @@ ruleset start: Start; cpu: Command; dma: Command; claim_start: boolean do
     end;
     if taken[1] then
       new_transfer(1, dma);
+    end;
+    for p: Port do
+      if taken[p] & is_write(p) then
+        transfer[p].ready := free[p][transfer[p].word];
+      end;
     end;
     if start != 0 then
       test.state := T_FIRST;

@@ -6,26 +6,38 @@ MODEL_TIMEOUT ?= 300
 MODEL_CC := cc -O2 -mcx16 -pthread
 
 bank_messages_OPTIONS := --deadlock-detection stuck --pack-state off
-bank_pipeline_OPTIONS := --deadlock-detection off --pack-state off
+bank_pipeline_OPTIONS := --deadlock-detection off --pack-state off --set-capacity 1000000000
 
 # planted faults, each of which the checker must report
 bank_messages_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12
-bank_pipeline_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 21
-bank_pipeline_full_FAULTS := 19 20 22 23
+bank_pipeline_FAULTS := 1 2 3 4 5 7 8 9 11 12 13 14 15 16 17 18 21
+bank_pipeline_full_FAULTS := 6 10 19 20 22 23
 
 .PHONY: model model-full model-faults
-.SECONDARY: $(MODEL_DIR)/bank_messages $(MODEL_DIR)/bank_pipeline $(MODEL_DIR)/bank_pipeline_full \
-	$(MODEL_DIR)/bank_pipeline_untested $(MODEL_DIR)/bank_pipeline_full_untested
 
-model: $(MODEL_DIR)/bank_messages.log $(MODEL_DIR)/bank_pipeline.log $(MODEL_DIR)/bank_pipeline_full.log \
-	$(MODEL_DIR)/bank_pipeline_untested.log $(MODEL_DIR)/bank_pipeline_full_untested.log
+PIPELINE_CASES := bank_pipeline_word1 bank_pipeline_full bank_pipeline_full_word1 \
+	bank_pipeline_untested bank_pipeline_full_untested
 
-model-full: $(MODEL_DIR)/bank_pipeline_full.log
+.SECONDARY: $(MODEL_DIR)/bank_messages $(MODEL_DIR)/bank_pipeline \
+	$(addprefix $(MODEL_DIR)/,$(PIPELINE_CASES) $(addsuffix .m,$(PIPELINE_CASES)))
+
+model: $(MODEL_DIR)/bank_messages.log $(MODEL_DIR)/bank_pipeline.log \
+	$(addprefix $(MODEL_DIR)/,$(addsuffix .log,$(PIPELINE_CASES)))
+
+model-full: $(MODEL_DIR)/bank_pipeline_full.log $(MODEL_DIR)/bank_pipeline_full_word1.log
 
 # byte writes on both ports, the case of the read bound on the tested bank
 $(MODEL_DIR)/bank_pipeline_full.m: models/bank_pipeline.m
 	@mkdir -p $(MODEL_DIR)
 	sed 's/^  BYTE_WRITE_CASE: 0;/  BYTE_WRITE_CASE: 1;/' $< > $@
+
+# the test on the other word
+$(MODEL_DIR)/bank_pipeline_word1.m: models/bank_pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	sed 's/^  TESTED_WORD: 0;/  TESTED_WORD: 1;/' $< > $@
+
+$(MODEL_DIR)/bank_pipeline_full_word1.m: $(MODEL_DIR)/bank_pipeline_full.m
+	sed 's/^  TESTED_WORD: 0;/  TESTED_WORD: 1;/' $< > $@
 
 # both cases again without the test, for the bounds of the other banks
 $(MODEL_DIR)/bank_pipeline_untested.m: models/bank_pipeline.m
@@ -35,7 +47,7 @@ $(MODEL_DIR)/bank_pipeline_untested.m: models/bank_pipeline.m
 $(MODEL_DIR)/bank_pipeline_full_untested.m: $(MODEL_DIR)/bank_pipeline_full.m
 	sed 's/^  TEST_RUNS: 1;/  TEST_RUNS: 0;/' $< > $@
 
-$(MODEL_DIR)/bank_pipeline_full $(MODEL_DIR)/bank_pipeline_untested $(MODEL_DIR)/bank_pipeline_full_untested: %: %.m
+$(addprefix $(MODEL_DIR)/,$(PIPELINE_CASES)): %: %.m
 	rumur $(bank_pipeline_OPTIONS) --threads $(MODEL_THREADS) --output $@.c $<
 	$(MODEL_CC) -o $@ $@.c
 
@@ -57,7 +69,10 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%
 # of the message model also runs without deadlock detection to show the
 # liveness property fail. Faults 19 and 20 lengthen a read only when both
 # ports write bytes, and faults 22 and 23 were shown in that case, so all four
-# run in it.
+# run in it. Faults 6 and 10 run there too. A write waits a cycle for
+# hreadyout after its buffer leaves, so a port that writes only whole words
+# never has three requests in a row, and its buffer is free for a cycle
+# between two writes, in which the other port's read can go.
 model-faults: $(MODEL_DIR)/bank_pipeline_full.m
 	@mkdir -p $(MODEL_DIR)/faults
 	@status=0; \
