@@ -115,9 +115,9 @@
 
   // Wait bounds in cycles from E0, as the interface specification states them under Bounds with
   // contention and Transparent test. A read that answers ERROR may take one cycle more.
-  localparam int READ_BOUND            = 20;
+  localparam int READ_BOUND            = 18;
   localparam int READ_BOUND_TESTED     = 23;
-  localparam int WRITE_BOUND           = 24;
+  localparam int WRITE_BOUND           = 17;
   localparam int WRITE_BOUND_TESTED    = 37;
   localparam int TBIST_FIRST_READ_BOUND = 37;
 
