@@ -21,7 +21,7 @@ Outline and pins
 Coordinates here are from the south-west corner of the die, which is the origin
 of the layout's DEF. The plan counts floorplan positions from the corner of the
 core instead, which the first table gives. The tables are generated from the
-layout of the second full sign-off.
+layout of the whole sign-off of 8e88c8e.
 
 .. include:: pin_table.inc
 
@@ -38,9 +38,9 @@ to Metal5, and the grid has Metal1 rails, Metal5 stripes and TopMetal1 straps.
 Chip wiring must therefore stay off Metal1 to TopMetal1 over the outline, except
 where it reaches a pin at the edge. TopMetal2 is left to the chip, which uses it
 for the straps that feed the block and may route over the block on it. In the
-second full sign-off no signal net lies above Metal5 and nothing is drawn on
-TopMetal2. The band between the die edge and the core rows holds no cells, only
-the wires to the pins.
+whole sign-off of 8e88c8e no signal net lies above Metal5, and the DEF has no
+shape on TopMetal2. The band between the die edge and the core rows holds no
+cells, only the wires to the pins.
 
 Supplies
 --------
@@ -63,8 +63,8 @@ TopMetal2 straps that they assume, are given in the plan (Power grid and IR drop
 The sign-off takes the same points as ideal sources, and the IR drop below holds
 only with a tap at each of them.
 
-.. list-table:: Load and static IR drop in the parallel March (second full
-   sign-off, workload run at the typical corner, taps as ideal sources)
+.. list-table:: Load and static IR drop in the parallel March (whole sign-off of
+   8e88c8e, workload run at the typical corner, taps as ideal sources)
    :header-rows: 1
 
    * - Net
@@ -73,20 +73,20 @@ only with a tap at each of them.
      - Worst drop
      - Worst point (x, y in um)
    * - ``VDD``
-     - 41.9 mW
+     - 42.0 mW
      - 35 mA
-     - 14.1 mV (1.18%)
-     - 43.75, 552.16
+     - 3.72 mV (0.31%)
+     - 677.76, 362.39
    * - ``VDD_SW``
-     - 63.8 mW
+     - 63.5 mW
      - 53 mA
-     - 22.8 mV (1.90%)
-     - 1,788.46, 793.31
+     - 3.69 mV (0.31%)
+     - 819.83, 982.41
    * - ``VSS``
-     - 106 mW
+     - 105.5 mW
      - 88 mA
-     - 30.3 mV (2.53%)
-     - 827.98, 630.90
+     - 5.16 mV (0.43%)
+     - 737.39, 117.43
 
 The current is the power over 1.2 V. The limit on each net is the specification's
 2% at 1.25 times the peak power of the parallel March, which is 1.6% (19.2 mV) at
@@ -110,7 +110,7 @@ The specification caps the insertion delay of ``hclk`` at 3.0 ns at each flop an
 macro clock pin at the slow corner.
 
 .. list-table:: ``hclk`` insertion delay at the slow corner, routed and
-   extracted (routed insertion delay run)
+   extracted (routed insertion delay run of the whole sign-off of 8e88c8e)
    :header-rows: 1
 
    * - Domain
@@ -120,24 +120,24 @@ macro clock pin at the slow corner.
      - Latest (ns)
    * - Always on
      - Flops
-     - 2,674
-     - 1.266
-     - 2.328
+     - 2,679
+     - 1.292
+     - 2.476
    * - Always on
      - SRAM clocks
      - 4
-     - 1.252
-     - 1.588
+     - 1.271
+     - 1.557
    * - Switched
      - Flops
      - 1,173
-     - 1.366
-     - 2.429
+     - 1.420
+     - 2.310
    * - Switched
      - SRAM clocks
      - 10
-     - 1.080
-     - 1.599
+     - 1.424
+     - 1.727
 
 The SRAM clock pins are scheduled ahead of their collar flops on purpose. That
 covers the long input hold times of the macros and gives the read access more of
@@ -148,7 +148,7 @@ the block. To time the bus ports, the chip should balance the clock of the CPU a
 the bus matrix to the mean ``hclk`` arrival below, at each corner. The hand-off
 SDC carries these latencies as numbers.
 
-.. list-table:: Mean clock arrival at the port registers (second full sign-off)
+.. list-table:: Mean clock arrival at the port registers (whole sign-off of 8e88c8e)
    :header-rows: 1
 
    * - Clock
@@ -158,23 +158,29 @@ SDC carries these latencies as numbers.
      - Fast (ns)
      - Largest offset from the mean, slow (ns)
    * - ``hclk``
-     - ``func``, ``shift``
-     - 1.643
-     - 1.044
-     - 0.707
-     - 0.452 (limit 0.5)
+     - ``func``
+     - 1.650
+     - 1.050
+     - 0.712
+     - 0.333 (limit 0.5)
+   * - ``hclk``
+     - ``shift``
+     - 1.650
+     - 1.050
+     - 0.712
+     - 0.547 (limit 1.5)
    * - ``hclk``
      - ``standby``
-     - 1.537
-     - 0.977
-     - 0.666
-     - 0.445 (limit 0.5)
+     - 1.521
+     - 0.965
+     - 0.654
+     - 0.426 (limit 0.5)
    * - ``tck``
      - all
-     - 0.851
-     - 0.528
-     - 0.341
-     - 0.521 (limit 1.5)
+     - 0.718
+     - 0.447
+     - 0.289
+     - 0.471 (limit 1.5)
 
 Resets
 ------
@@ -212,12 +218,13 @@ is ever replayed. A command in flight at ``hresetn`` is dropped without a report
 because ``hresetn`` clears ``IRQ_STATUS``. One that reaches ``hclk`` during
 ``trstn`` or just after it is dropped and sets ``IRQ_STATUS.cmd_dropped``.
 
-In the second full sign-off the recovery slack of ``hresetn`` is +0.881 ns at the
-slow corner and its removal slack +0.151 ns at the fast corner. The four-state
+In the whole sign-off of 8e88c8e the least recovery slack of ``hresetn`` is
++0.851 ns (``func``, slow corner) and its least removal slack +0.220 ns
+(``standby``, fast corner). The four-state
 reset check on the final layout holds both resets for their minimum lengths from
 an all-unknown start, once low from power-up and once falling after the clocks
 have run. It passes both times, and the control outputs stay known for 400 cycles
-after the resets (gate-level checks).
+after the resets (gate-level checks of the whole sign-off of 8e88c8e).
 
 Standby
 -------
@@ -259,7 +266,8 @@ banks into ERROR responses and drops their buffered writes, which sets
 ``IRQ_STATUS.write_lost``. The four-state isolation check on the final layout,
 with every ``VDD_SW`` net unknown while ``iso_en`` is high, passes after a
 handshake entry and after an early entry, each with both exit orders, and no
-always-on flop goes unknown (gate-level checks).
+always-on flop goes unknown (gate-level checks of the whole sign-off of
+8e88c8e).
 
 Fuse bank
 ---------
@@ -283,6 +291,10 @@ The fuse bank must meet these rules:
 * It meets the outside delay of 3.75 ns on ``fuse_data``, ``fuse_valid`` and
   ``fuse_ready``, which allows for the fuse bank being across the die.
 
+With these delays the fuse link has at least +1.100 ns of setup slack
+(``fuse_valid``, ``func``, slow corner) and +0.131 ns of hold slack
+(``fuse_data``, ``standby``, fast corner) in the whole sign-off of 8e88c8e.
+
 An unprogrammed bank word (all zeros) means no repair, and a header with a count
 of 0 ends the load at once without an error. The data ports hold ``hreadyout``
 low until the load ends. A full stream is 15 words, so a load takes at least 17
@@ -305,7 +317,8 @@ Scan
 All flops of the block are on eight scan chains. Both clocks shift at 50 ns
 (20 MHz), and the project's scan-shift check runs them in phase.
 
-.. list-table:: Scan chains of the final layout (gate-level checks)
+.. list-table:: Scan chains of the final layout (gate-level checks of the whole
+   sign-off of 8e88c8e)
    :header-rows: 1
 
    * - Chain
@@ -315,19 +328,19 @@ All flops of the block are on eight scan chains. Both clocks shift at 50 ns
    * - 0
      - always on
      - ``hclk``
-     - 669
+     - 670
    * - 1
      - always on
      - ``hclk``
-     - 669
+     - 670
    * - 2
      - always on
      - ``hclk``
-     - 669
+     - 670
    * - 3
      - always on
      - ``hclk``
-     - 667
+     - 669
    * - 4
      - switched, out through clamps
      - ``hclk``
@@ -356,9 +369,9 @@ as outside delay, against ``hclk`` for chains 0 to 6 and against ``tck`` for cha
 7. In functional use ``test_mode`` and ``scan_en`` are tied to 0.
 
 A 64-bit pattern passes through all eight chains of the final layout in the
-scan-shift check (gate-level checks). In the ``shift`` mode of the second full
-sign-off the setup slack is +3.353 ns at the slow corner and the hold slack
-+0.075 ns at the fast corner.
+scan-shift check (gate-level checks). In the ``shift`` mode of the whole sign-off
+of 8e88c8e the setup slack is +3.559 ns at the slow corner and the hold slack
++0.068 ns at the fast corner.
 
 TAP
 ~~~
@@ -405,8 +418,8 @@ whole length, during which their transfers answer ERROR, and it overwrites the
 contents of the open banks. Software must therefore run it from code that keeps no
 stack or data in this RAM, and must write each word again before reading it
 afterwards. The March C- that the element registers hold from reset takes 2,586
-cycles with idle ports, against the specification's 2,600 (second full sign-off,
-bench run workload).
+cycles with idle ports, against the specification's 2,600 (whole sign-off of
+8e88c8e, bench run workload).
 
 From the register port:
 
@@ -445,9 +458,13 @@ that uses only the TAP must keep the switched region powered and open
 
 The transparent test (``BIST_CMD`` = 0x2, bank 0 to 3 in ``BIST_CFG[5:4]``) tests
 one always-on bank while the ports keep running, and it keeps the contents. A port
-access to that bank can wait a few cycles more, with the bounds of the Interface
-specification (Requests that meet). The slowest read of the tested bank took 15
-cycles in the bench run transparent (second full sign-off).
+access to that bank waits longer than one to another bank, up to the bounds in the
+table Bounds with contention (Interface specification, Transfers). Under a stream
+of sub-word writes the test claims the bank, and new writes of the bank then wait
+in their data phase until the buffers drain (Interface specification, Transparent
+test). In the whole sign-off of 8e88c8e the slowest read of the tested bank took
+15 cycles under dense traffic (bench run transparent) and 22 cycles with both
+ports writing bytes of the word being read (bench run ordering).
 
 Hand-off views
 --------------
@@ -492,78 +509,62 @@ views of RM_IHPSG13_1P_256x48_c2_bm_bist.
 Open items
 ----------
 
-The block is not signed off. The second full sign-off ended in SIGNOFF FAIL with
-the checks ir, slack, electrical and record failed. The record miss was a missing
-row of the run table. The others, and the open cases of the Murphi models, are
-listed below.
+The whole sign-off of 8e88c8e ended in SIGNOFF PASS. Its 30 checks passed, none
+failed, and four had nothing to judge (frozen, levels, faults, and record, which
+wrote 17 figures with no earlier row to compare). The project's checks that run
+after it on the final layout passed too: the routed insertion delay, the
+gate-level checks and the floorplan check, each with its self-test catching its
+planted fault, and the region utilization report. No item of the sign-off is
+open, so the list of pending items is empty.
 
-.. list-table:: Open at the second full sign-off
-   :header-rows: 1
+Two things stay open outside the sign-off. The global route leaves 1,288
+overflow markers, and the router clears them (run record Global-route
+overflow in the switched region). The timing models
+in ``views/`` are written without the 5% derates and without the clock
+uncertainty, so a top that times the block by them reads its port slacks
+better than the sign-off, by up to 0.17 ns on the layout of the run record
+Hand-off views.
 
-   * - Item
-     - Figure
-     - Limit
-     - Cause, and what it needs
-   * - Setup, ``func``, slow corner
-     - -0.379 ns at 2 endpoints
-     - 0 ns
-     - The DMA port's C3 return path (``s3_bank`` to ``return_live``). The
-       repair on the routed wires reads it faster than the sign-off's
-       extraction, and an ECO with the sign-off's parasitics must size it
-   * - Slew, slow corner, every mode
-     - 2.736 ns at 11 pins
-     - 2.507 ns
-     - The long wires from the switched return mux to the clamps. They need a
-       buffer near the fence edge, in the same ECO
-   * - IR drop on ``VDD_SW``
-     - 1.90%
-     - 1.6%
-     - The worst point lies between two taps. The switched region needs
-       TopMetal1 straps or Metal5 stripes of lower resistance
-   * - IR drop on ``VSS``
-     - 2.53%
-     - 1.6%
-     - The worst point is at the fence edge, where the two grids share ``VSS``
-       only through Metal1 and Metal5
-   * - Same-edge write (pipeline model)
-     - The CPU write is lost
-     - No acknowledged write is lost
-     - A CPU word write and a DMA byte write of one word acknowledged at the same
-       edge while the bank is busy. The bench passes the case with an idle bank
-       and has no case with a busy one yet
-   * - Read on the bank under transparent test (pipeline model)
-     - 25 cycles or more after E0
-     - 23 cycles (Interface specification)
-     - Both ports byte-write one word of the tested bank
-
-The DRC of the second full sign-off did not check density. The chip's fill and
-density check must cover the block. The sign-off has no capture mode
-(``test_mode`` 1, ``scan_en`` 0). Capture at 20 MHz rests on the functional timing
-at 7.5 ns, and the paths that ``test_mode`` switches are not timed in capture. No
-ATPG patterns are part of the hand-off.
+The DRC of the whole sign-off of 8e88c8e did not check density, and it took the
+SRAM macros as black boxes. The chip's fill and density check must cover the
+block. The crossings of ``iso_en`` and ``trstn`` are listed with a reason and
+were not verified by the sign-off. Equivalence was checked with ``scan_en`` and
+``test_mode`` at 0.
+The sign-off has no capture mode (``test_mode`` 1, ``scan_en`` 0). Capture at
+20 MHz rests on the functional timing at 7.5 ns, and the paths that ``test_mode``
+switches are not timed in capture. No ATPG patterns are part of the hand-off.
 
 Sources of the figures
 ----------------------
 
-All figures above come from the layout that the flow of commit ``0a450e3`` built
-from the RTL of commit ``6b05a7a``, whose DEF has the sha256 that the first line
-of the generated tables gives. To refresh them for a release, rerun each of these
-on the release layout and replace the figures in the tables that name it.
+All figures above come from one run of ``make signoff SIGNOFF_FLAGS=--record`` in
+a clean checkout of commit ``8e88c8e``, which built the layout from the RTL of
+that commit. Its DEF has the sha256 that the first line of the generated tables
+gives. To refresh them for a release, rerun the whole sign-off on the release
+commit and replace the figures in the tables that name it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Part of the run
      - Command
      - Output
-   * - Second full sign-off (run record Second full sign-off)
+   * - Sign-off
      - ``signoff run signoff/sram_subsystem.toml`` on ``build/route/final``
-     - ``build/signoff-full2/report.json`` and the folders beside it
+     - ``build/signoff/sram_subsystem/report.json`` and the folders beside it
+   * - Slacks of ``hresetn`` and the fuse link
+     - The least value of the recovery, removal, setup and hold rows of
+       ``timing/MODE/CORNER/sta.tsv`` in the sign-off folder whose start or end
+       is the port, over the three modes
+     - As the sign-off
+   * - IR drop worst points
+     - The drop item of each net in the ``ir`` check of ``report.json``
+     - As the sign-off
    * - Routed insertion delay
      - ``make routed-insertion-delay``
      - ``build/route/final.insertion.rpt``
    * - Gate-level checks
-     - ``make gate-checks GATE_DEF=build/route/final.def``
+     - ``make gate-checks GATE_DEF=build/route/final.def GATE_NETLIST=build/route/final.v``
      - ``build/checks/scan_chains.log`` and the check logs beside it
    * - Outline and pin tables
      - ``python3 scripts/pin_table.py build/route/final.def -o doc/pin_table.inc``
