@@ -540,8 +540,10 @@ Sources of the figures
 All figures above come from one run of ``make signoff SIGNOFF_FLAGS=--record`` in
 a clean checkout of commit ``8e88c8e``, which built the layout from the RTL of
 that commit. Its DEF has the sha256 that the first line of the generated tables
-gives. To refresh them for a release, rerun the whole sign-off on the release
-commit and replace the figures in the tables that name it.
+gives. Release 1.0 (commit ``5549c6f``, tag ``v1.0``) builds the same layout.
+Its run of ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout gave
+SIGNOFF PASS under the release bars, and its record check found all 19 recorded
+figures within their bands.
 
 .. list-table::
    :header-rows: 1

@@ -228,3 +228,13 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 555,515
      - Whole sign-off from a clean checkout of 8e88c8e
+   * - Release 1.0, under the release bars
+     - ``5549c6f`` (``v1.0``)
+     - GDS, whole sign-off with ``--release``, own checks
+     - +0.056 (sign-off, func slow)
+     - 0
+     - +0.068 (sign-off, func fast)
+     - 1,288 markers
+     - 0 (DRC clean, LVS clean)
+     - 555,515
+     - Release 1.0

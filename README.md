@@ -48,10 +48,18 @@ with steering on find no failing column.
 
 ## Status
 
-The design is signed off at `8e88c8e`: the clean run gave SIGNOFF PASS in func,
+The design is signed off. The clean run of `8e88c8e` gave SIGNOFF PASS in func,
 standby and shift, and the scan shift, four-state isolation, reset and repair
 proofs, the routed insertion delay, the region utilization and the floorplan
 rules passed with their self-tests. `signoff/pending` is empty.
+
+Release 1.0 is commit `5549c6f`, tagged `v1.0`. `make signoff
+SIGNOFF_FLAGS=--release` in a clean checkout of it gave SIGNOFF PASS under the
+release bars, with the figures of the table above (the record check matched all
+19), and every own check passed (`runs/release-1.0.rst`,
+`signoff/reports/release-run-excerpt.txt`). The hand-off is the GDS, netlists,
+LEF, Liberty, SPEF, SDC and UPF that `make handoff` writes into
+`build/handoff/` from that layout, described in `doc/integration.rst`.
 
 Still open, none of it a sign-off miss: the global route is not at zero
 overflow (the router clears the 1,288 markers, see `runs/route-overflow.rst`);
