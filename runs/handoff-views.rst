@@ -279,3 +279,38 @@ Open and not checked
 - The layout misses setup by 0.379 ns and fails the IR and slew checks (see
   "Second full sign-off"), so these views are of a design that is not signed
   off.
+
+Views of release 1.0
+--------------------
+
+The release run of ``5549c6f`` (``v1.0``) built the views again with ``make
+handoff`` in a clean checkout and read each back in a fresh session. The
+abstract has 313 pins (195 inputs and 115 outputs besides the three supplies)
+and supply pins on the TopMetal1 straps under the taps. The timing models carry
+the die area, 2,994,145 um2. Read back on the hand-off netlist, SPEF and SDC, the
+worst slacks equal the sign-off's where the SDC is exact: setup +0.056 ns in
+``func`` at the slow corner and hold +0.068 ns at the fast corner. Hold at the
+slow corner reads -0.359 ns, for the reason given above.
+
+.. list-table:: Views of release 1.0 (``build/handoff/``)
+   :header-rows: 1
+
+   * - View
+     - Size
+   * - ``sram_subsystem.gds``
+     - 54.8 MB
+   * - ``sram_subsystem.lef``
+     - 503 KB
+   * - ``sram_subsystem_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``, ``_fast_1p32V_m40C.lib``
+     - 234 KB each
+   * - ``sram_subsystem.v``, ``sram_subsystem.pg.v``
+     - 5.2 MB, 11.9 MB
+   * - ``sram_subsystem_slow_1p08V_125C.spef`` and the typical and fast ones
+     - 48.1 MB each
+   * - ``sram_subsystem_func.sdc``, ``_standby.sdc``, ``_shift.sdc``
+     - 155 KB each
+   * - ``sram_subsystem.upf``
+     - 1.6 KB
+
+The committed ``views/`` equal the built LEF and Liberty, as the ``rebuilt``
+check of that run found.
