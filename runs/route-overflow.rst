@@ -205,3 +205,41 @@ moves every clock gate outside the collars that stands more than 100 um from
 its registers to their centroid (8 gates). The rerun gave 1,288 markers, and
 ``signoff run --only slack,clocks,electrical`` passed with setup +0.056 ns
 and hold +0.068 ns.
+
+Where the markers of release 1.0 are
+------------------------------------
+
+The release layout (``5549c6f``, the same as that of ``f1474e4``) keeps 1,288
+markers, counted from ``build/route/congestion.rpt`` with
+``scripts/congestion_spots.py``. The global router's last line reads "1788
+gcell edges exceed the adjusted capacity by 3188 tracks; all have free
+tracks", so here too the markers stand against the reserve of the layer
+adjustments, and detailed routing cleared them with no violation.
+
+.. list-table:: Markers by spot, release 1.0
+   :header-rows: 1
+
+   * - Spot
+     - Markers
+   * - Neck between the upper macros of columns A and B
+     - 660
+   * - East end of street A0
+     - 293
+   * - East end of street A1
+     - 49
+   * - West end of street B1
+     - 1
+   * - Channel between columns B and C
+     - 26
+   * - West channel
+     - 119
+   * - Elsewhere, always-on side
+     - 81
+   * - Elsewhere, switched side
+     - 59
+
+Two thirds (858) are now on the always-on side, where the rows hold about 59%
+of cells and the collars' wires leave the streets towards the port logic.
+The neck is again the largest spot. Closing it at global route needs more
+room beside the always-on column than the fixed boundary and die give, and
+this was not tried further.
