@@ -25,3 +25,9 @@ dict for {clock pin} $references {
     puts $arrivals [list $clock $pin [get_property $object arrival_min_rise] [get_property $object arrival_max_rise]]
 }
 close $arrivals
+
+# Worst slacks and the slack at every port under the project's constraints,
+# which the hand-off constraints must repeat on the netlist
+puts [format "constraints: %s %s worst setup %.4f hold %.4f" $mode $corner [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+source [file dirname [info script]]/port_timing.tcl
+write_port_slacks $::env(HANDOFF_DIR)/sdc/$mode.$corner.ports

@@ -1,12 +1,24 @@
-# Liberty model read back by the timer, on a top of its own, with the
-# hand-off constraints of the functional mode
+# Liberty model of one mode and corner read back by the timer, on a top of
+# its own under the hand-off constraints: the writer's plain model, or the
+# early and late models
 
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set stage $::env(HANDOFF_MODEL_STAGE)
 set folder $::env(HANDOFF_DIR)/readback
-read_liberty $::env(HANDOFF_DIR)/sram_subsystem_$corner.lib
+if {$stage eq "plain"} {
+    set library sram_subsystem_${mode}_$corner
+    read_liberty $::env(HANDOFF_DIR)/model/${mode}_$corner.raw.lib
+} else {
+    set library sram_subsystem_${mode}_${corner}_late
+    set model $::env(HANDOFF_DIR)/sram_subsystem_${mode}_$corner
+    read_liberty -max ${model}_late.lib
+    read_liberty -min ${model}_early.lib
+}
+set constraints $::env(HANDOFF_DIR)/sram_subsystem_${mode}_$corner.sdc
 # The board's driving cell of the constraints
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
-set cell [lindex [get_lib_cells */sram_subsystem] 0]
+set cell [lindex [get_lib_cells $library/sram_subsystem] 0]
 set pins [get_lib_pins -of_objects $cell]
 set counts {}
 foreach pin $pins {
@@ -14,7 +26,7 @@ foreach pin $pins {
         dict incr counts [get_property $pin direction]
     }
 }
-puts "readback: model $corner area [get_property $cell area] um2, pins $counts"
+puts "readback: model $stage $mode $corner area [get_property $cell area] um2, pins $counts"
 
 # Top that holds the block alone, with the block's own port names
 set directions {}
@@ -28,7 +40,7 @@ foreach pin $pins {
     }
     dict set directions $name [get_property $pin direction]
 }
-set top [open $folder/model_top_$corner.v w]
+set top [open $folder/model_top_${stage}_${mode}_$corner.v w]
 puts $top "module model_top ([join [dict keys $directions] {, }]);"
 dict for {name direction} $directions {
     set range ""
@@ -40,12 +52,12 @@ dict for {name direction} $directions {
 puts $top "  sram_subsystem u_block ([join [lmap name [dict keys $directions] { format ".%s(%s)" $name $name }] {, }]);"
 puts $top "endmodule"
 close $top
-read_verilog $folder/model_top_$corner.v
+read_verilog $folder/model_top_${stage}_${mode}_$corner.v
 link_design model_top
 
 # The block's inner pins are not in the model.
-set source [open $::env(HANDOFF_DIR)/sram_subsystem_func.sdc]
-set sdc [open $folder/model_top_$corner.sdc w]
+set source [open $constraints]
+set sdc [open $folder/model_top_${stage}_${mode}_$corner.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match {*get_pins*} $line]} {
         puts $sdc $line
@@ -53,32 +65,18 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sdc
-read_sdc $folder/model_top_$corner.sdc
+read_sdc $folder/model_top_${stage}_${mode}_$corner.sdc
+# The model holds its own derates, so the top's derates stay off its arcs.
+set_timing_derate -early 1.0 [get_cells u_block]
+set_timing_derate -late 1.0 [get_cells u_block]
 sta::set_recovery_removal_checks_enabled 1
+check_setup -verbose
 
-# A few ports of each interface: slack at the port, and the arc behind it
-set inputs {cpu_haddr[0] cpu_hwdata[0] dma_haddr[0] dma_hwdata[0] reg_haddr[0] reg_hwdata[0] fuse_data[0] fuse_valid hresetn tdi tms}
-set outputs {cpu_hrdata[0] cpu_hreadyout dma_hrdata[0] dma_hreadyout reg_hrdata[0] reg_irq fuse_ready sw_idle tdo}
-foreach {side ports} [list -from $inputs -to $outputs] {
-    foreach port $ports {
-        # A search frees the paths of the one before, so its slacks are read at once.
-        set slacks {}
-        foreach delay {max min} {
-            set worst {}
-            foreach path [find_timing_paths $side [get_ports $port] -path_delay $delay] {
-                lappend worst [get_property $path slack]
-            }
-            lappend slacks [expr {[llength $worst] ? [format %.3f [tcl::mathfunc::min {*}$worst]] : "none"}]
-        }
-        puts "readback: model $corner [expr {$side eq "-from" ? "input" : "output"}] $port setup slack [lindex $slacks 0] hold slack [lindex $slacks 1]"
-    }
-}
-
-# Arcs of the model behind those ports, at their own slew and load
-foreach port [concat $inputs $outputs] {
-    foreach clock {hclk tck} {
-        if {[llength [get_timing_edges -from [get_pins u_block/$clock] -to [get_pins u_block/$port]]]} {
-            report_edges -from [get_pins u_block/$clock] -to [get_pins u_block/$port]
-        }
-    }
+source [file dirname [info script]]/port_timing.tcl
+if {$stage eq "plain"} {
+    # The plain model's figures of each arc
+    write_arc_figures plain $::env(HANDOFF_DIR)/model/${mode}_$corner.plain.figures
+} else {
+    # Slack at every port
+    write_port_slacks $folder/model_$mode.$corner.ports
 }

@@ -6,6 +6,7 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func standby shift
 HANDOFF_LAYOUT := $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.gds
 HANDOFF_SESSION := flow/handoff/session.tcl
+READBACK_DIR := $(HANDOFF_DIR)/readback
 handoff_env = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(ROUTE_DIR)/final.def
 
 # The views follow the final layout as it stands, so that they never start a
@@ -37,23 +38,60 @@ $(HANDOFF_DIR)/sram_subsystem_%.spef: $(HANDOFF_DIR)/nominal.spef
 
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sram_subsystem_$(corner).spef)
 
-# Each mode's constraints as the timer holds them, with the clock arrivals
-# that its port delays refer to, at the slow and the fast corner
-$(HANDOFF_DIR)/sdc/%.arrivals: $(HANDOFF_SPEF) $(SDC_FILES) $(HANDOFF_SESSION) flow/handoff/constraints.tcl
+# Each mode's constraints as the timer holds them at one corner, with the
+# clock arrivals that its port delays refer to
+$(HANDOFF_DIR)/sdc/%.arrivals: $(HANDOFF_SPEF) $(SDC_FILES) $(HANDOFF_SESSION) flow/handoff/constraints.tcl \
+		flow/handoff/port_timing.tcl
 	@mkdir -p $(@D)
 	$(handoff_env) HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) \
 		openroad -no_init -no_splash -threads 2 -exit flow/handoff/constraints.tcl > $(HANDOFF_DIR)/sdc/$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/sdc/$*.log; exit 1; }
 
-$(HANDOFF_DIR)/sram_subsystem_%.sdc: $(HANDOFF_DIR)/sdc/%.slow_1p08V_125C.arrivals \
-		$(HANDOFF_DIR)/sdc/%.fast_1p32V_m40C.arrivals flow/handoff/standalone_sdc.py
-	python3 flow/handoff/standalone_sdc.py $* $(HANDOFF_DIR) $(ROUTE_DIR)/final.def
+# One SDC for each mode and corner, since the register that the budgets
+# refer to, and its arrival, differ between corners
+define handoff_sdc
+$(HANDOFF_DIR)/sram_subsystem_$(1)_$(2).sdc: $(HANDOFF_DIR)/sdc/$(1).$(2).arrivals flow/handoff/standalone_sdc.py
+	python3 flow/handoff/standalone_sdc.py $(1) $(2) $(HANDOFF_DIR) $(ROUTE_DIR)/final.def
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+HANDOFF_PAIRS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDC := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/sram_subsystem_$(pair).sdc)
 
-# Liberty of each corner, one session a corner
-$(HANDOFF_DIR)/sram_subsystem_%.lib: $(HANDOFF_DIR)/sram_subsystem_func.sdc $(HANDOFF_DIR)/sram_subsystem_%.spef \
-		$(HANDOFF_SESSION) flow/handoff/timing_model.tcl
-	$(handoff_env) HANDOFF_CORNER=$* openroad -no_init -no_splash -threads 2 -exit flow/handoff/timing_model.tcl \
-		> $(HANDOFF_DIR)/sdc/model.$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc/model.$*.log; exit 1; }
+# Liberty models of each mode and corner, each written in a session of its
+# own. The writer's plain model is read on a top of its own under the
+# hand-off constraints, and the early and late models take the derated
+# netlist's figures of each arc over the plain model's.
+define timing_model
+$(HANDOFF_DIR)/model/$(1)_$(2).raw.lib: $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2).sdc \
+		$(HANDOFF_DIR)/sram_subsystem_$(2).spef $(READBACK_DIR)/netlist_$(1).$(2).log $(HANDOFF_SESSION) \
+		flow/handoff/timing_model.tcl
+	@mkdir -p $$(@D)
+	$(handoff_env) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) openroad -no_init -no_splash -threads 2 -exit \
+		flow/handoff/timing_model.tcl > $(HANDOFF_DIR)/model/$(1)_$(2).log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/model/$(1)_$(2).log; exit 1; }
+
+$(HANDOFF_DIR)/model/$(1)_$(2).plain.figures: $(HANDOFF_DIR)/model/$(1)_$(2).raw.lib \
+		flow/handoff/readback_model.tcl flow/handoff/port_timing.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=plain \
+		sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $(HANDOFF_DIR)/model/$(1)_$(2).plain.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/model/$(1)_$(2).plain.log; exit 1; }
+
+$(HANDOFF_DIR)/sram_subsystem_$(1)_$(2)_early.lib $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2)_late.lib &: \
+		$(HANDOFF_DIR)/model/$(1)_$(2).plain.figures flow/handoff/liberty_model.py
+	python3 flow/handoff/liberty_model.py $(1) $(2) $(HANDOFF_DIR) $(ROUTE_DIR)/final.def \
+		> $(HANDOFF_DIR)/model/$(1)_$(2).edit.log || { cat $(HANDOFF_DIR)/model/$(1)_$(2).edit.log; exit 1; }
+
+$(READBACK_DIR)/model_$(1).$(2).log: $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2)_early.lib \
+		$(READBACK_DIR)/netlist_$(1).$(2).log flow/handoff/readback_model.tcl flow/handoff/compare_ports.py
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=final \
+		sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $$@.new 2>&1 || { cat $$@.new; exit 1; }
+	python3 flow/handoff/compare_ports.py model $(READBACK_DIR)/netlist_$(1).$(2).ports \
+		$(READBACK_DIR)/model_$(1).$(2).ports "$(1) $(2)" >> $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
+HANDOFF_MODELS := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/sram_subsystem_$(pair)_early.lib \
+	$(HANDOFF_DIR)/sram_subsystem_$(pair)_late.lib)
 
 # Abstract with its supply pins under the taps of the sign-off configuration
 $(HANDOFF_DIR)/sram_subsystem.lef: $(HANDOFF_DIR)/abstract.raw.lef signoff/sram_subsystem.toml \
@@ -64,14 +102,12 @@ $(HANDOFF_DIR)/sram_subsystem.upf: constraints/sram_subsystem.upf
 	@mkdir -p $(@D)
 	cp $< $@
 
-HANDOFF_VIEWS := $(HANDOFF_DIR)/sram_subsystem.gds $(HANDOFF_DIR)/sram_subsystem.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sram_subsystem_$(corner).lib) \
-	$(HANDOFF_DIR)/sram_subsystem.v $(HANDOFF_DIR)/sram_subsystem.pg.v $(HANDOFF_SPEF) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sram_subsystem_$(mode).sdc) $(HANDOFF_DIR)/sram_subsystem.upf
+HANDOFF_VIEWS := $(HANDOFF_DIR)/sram_subsystem.gds $(HANDOFF_DIR)/sram_subsystem.lef $(HANDOFF_MODELS) \
+	$(HANDOFF_DIR)/sram_subsystem.v $(HANDOFF_DIR)/sram_subsystem.pg.v $(HANDOFF_SPEF) $(HANDOFF_SDC) \
+	$(HANDOFF_DIR)/sram_subsystem.upf
 
 # Each view read back in a fresh session: the abstract by the router, the
 # rest by the timer
-READBACK_DIR := $(HANDOFF_DIR)/readback
 
 $(READBACK_DIR)/lef.log: $(HANDOFF_DIR)/sram_subsystem.lef flow/handoff/readback_lef.tcl
 	@mkdir -p $(@D)
@@ -79,19 +115,19 @@ $(READBACK_DIR)/lef.log: $(HANDOFF_DIR)/sram_subsystem.lef flow/handoff/readback
 		|| { cat $@.new; exit 1; }
 	mv $@.new $@
 
-$(READBACK_DIR)/model_%.log: $(HANDOFF_DIR)/sram_subsystem_%.lib $(HANDOFF_DIR)/sram_subsystem_func.sdc \
-		flow/handoff/readback_model.tcl
-	@mkdir -p $(@D)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* sta -no_init -no_splash -exit flow/handoff/readback_model.tcl \
-		> $@.new 2>&1 || { cat $@.new; exit 1; }
-	mv $@.new $@
-
-$(READBACK_DIR)/netlist_%.log: $(HANDOFF_VIEWS) flow/handoff/readback_netlist.tcl
-	@mkdir -p $(@D)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) \
-		sta -no_init -no_splash -threads 2 -exit flow/handoff/readback_netlist.tcl > $@.new 2>&1 \
-		|| { cat $@.new; exit 1; }
-	mv $@.new $@
+define netlist_readback
+$(READBACK_DIR)/netlist_$(1).$(2).log: $(HANDOFF_DIR)/sram_subsystem.v $(HANDOFF_DIR)/sram_subsystem_$(2).spef \
+		$(HANDOFF_DIR)/sram_subsystem_$(1)_$(2).sdc flow/handoff/readback_netlist.tcl flow/handoff/port_timing.tcl \
+		flow/handoff/compare_ports.py
+	@mkdir -p $$(@D)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+		sta -no_init -no_splash -threads 2 -exit flow/handoff/readback_netlist.tcl > $$@.new 2>&1 \
+		|| { cat $$@.new; exit 1; }
+	python3 flow/handoff/compare_ports.py constraints $(HANDOFF_DIR)/sdc/$(1).$(2).ports $(READBACK_DIR)/netlist_$(1).$(2).ports \
+		"$(1) $(2)" $(HANDOFF_DIR)/sdc/$(1).$(2).log $$@.new >> $$@.new || { cat $$@.new; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call netlist_readback,$(mode),$(corner)))))
 
 $(READBACK_DIR)/netlist_pg.log: $(HANDOFF_DIR)/sram_subsystem.pg.v flow/handoff/readback_pg.tcl
 	@mkdir -p $(@D)
@@ -100,11 +136,10 @@ $(READBACK_DIR)/netlist_pg.log: $(HANDOFF_DIR)/sram_subsystem.pg.v flow/handoff/
 	mv $@.new $@
 
 HANDOFF_READBACK := $(READBACK_DIR)/lef.log $(READBACK_DIR)/netlist_pg.log \
-	$(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/model_$(corner).log) \
-	$(foreach mode,$(HANDOFF_MODES),$(READBACK_DIR)/netlist_$(mode).slow_1p08V_125C.log \
-		$(READBACK_DIR)/netlist_$(mode).fast_1p32V_m40C.log)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/netlist_$(mode).$(corner).log \
+		$(READBACK_DIR)/model_$(mode).$(corner).log))
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK) handoff-selftest
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK) handoff-selftest handoff-timing-selftest
 	@ls -l $(HANDOFF_VIEWS) | awk '{print $$5, $$9}'
 	@grep -h '^readback:' $(HANDOFF_READBACK) | grep -v ' slack '
 
@@ -122,3 +157,56 @@ handoff-selftest: $(HANDOFF_DIR)/abstract.raw.lef
 
 .PHONY: handoff-selftest
 .PRECIOUS: $(HANDOFF_DIR)/sdc/%.arrivals
+
+# The hand-off constraints' comparison must catch a port delay moved by 50 ps,
+# and the models' comparison a setup arc made 50 ps shorter. Each runs in a
+# folder of its own that holds the other views by link.
+TIMING_SELFTEST := $(HANDOFF_DIR)/selftest/timing
+handoff-timing-selftest: $(READBACK_DIR)/model_func.slow_1p08V_125C.log
+	@rm -rf $(TIMING_SELFTEST); mkdir -p $(TIMING_SELFTEST)/readback
+	@for view in sram_subsystem.v sram_subsystem_slow_1p08V_125C.spef sram_subsystem_func_slow_1p08V_125C_early.lib; do \
+		ln -s $(abspath $(HANDOFF_DIR))/$$view $(TIMING_SELFTEST)/$$view; \
+	done
+	@expected=$$(python3 tests/cases/handoff_shifted_sdc.py $(HANDOFF_DIR)/sram_subsystem_func_slow_1p08V_125C.sdc \
+		$(TIMING_SELFTEST)/sram_subsystem_func_slow_1p08V_125C.sdc) || exit 1; \
+	HANDOFF_DIR=$(TIMING_SELFTEST) HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C \
+		sta -no_init -no_splash -threads 2 -exit flow/handoff/readback_netlist.tcl > $(TIMING_SELFTEST)/netlist.log 2>&1 || exit 1; \
+	python3 flow/handoff/compare_ports.py constraints $(HANDOFF_DIR)/sdc/func.slow_1p08V_125C.ports \
+		$(TIMING_SELFTEST)/readback/netlist_func.slow_1p08V_125C.ports "func slow_1p08V_125C" > $(TIMING_SELFTEST)/sdc.log; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qF "FAIL $$expected" $(TIMING_SELFTEST)/sdc.log; then \
+		echo "selftest: the moved port delay was not caught (exit $$status)"; exit 1; \
+	fi; \
+	echo "selftest: moved port delay caught: $$(grep -F "FAIL $$expected" $(TIMING_SELFTEST)/sdc.log)"
+	@cp $(HANDOFF_DIR)/sram_subsystem_func_slow_1p08V_125C.sdc $(TIMING_SELFTEST)/
+	@expected=$$(python3 tests/cases/handoff_fast_model.py $(HANDOFF_DIR)/sram_subsystem_func_slow_1p08V_125C_late.lib \
+		$(TIMING_SELFTEST)/sram_subsystem_func_slow_1p08V_125C_late.lib) || exit 1; \
+	HANDOFF_DIR=$(TIMING_SELFTEST) HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODEL_STAGE=final \
+		sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $(TIMING_SELFTEST)/model_readback.log 2>&1 || exit 1; \
+	python3 flow/handoff/compare_ports.py model $(READBACK_DIR)/netlist_func.slow_1p08V_125C.ports \
+		$(TIMING_SELFTEST)/readback/model_func.slow_1p08V_125C.ports "func slow_1p08V_125C" > $(TIMING_SELFTEST)/model.log; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qF "FAIL $$expected" $(TIMING_SELFTEST)/model.log; then \
+		echo "selftest: the shorter model arc was not caught (exit $$status)"; exit 1; \
+	fi; \
+	echo "selftest: shorter model arc caught: $$(grep -F "FAIL $$expected" $(TIMING_SELFTEST)/model.log)"
+
+.PHONY: handoff-timing-selftest
+
+# After a sign-off run of the same layout: the hand-off netlist's worst
+# slacks must equal the sign-off's within 5 ps in every mode and corner, and
+# the comparison must catch a sign-off figure moved by 10 ps.
+SIGNOFF_REPORT ?= build/signoff/sram_subsystem/report.json
+handoff-timing-signoff: $(HANDOFF_READBACK)
+	python3 flow/handoff/against_signoff.py $(HANDOFF_DIR) $(SIGNOFF_REPORT) $(READBACK_DIR)/signoff_table.rst
+	@bad=$(HANDOFF_DIR)/selftest/report; rm -rf $$bad; mkdir -p $$bad; \
+	ln -s $(abspath $(dir $(SIGNOFF_REPORT)))/timing $$bad/timing; \
+	expected=$$(python3 tests/cases/handoff_bad_report.py $(SIGNOFF_REPORT) $$bad/report.json) || exit 1; \
+	python3 flow/handoff/against_signoff.py $(HANDOFF_DIR) $$bad/report.json $$bad/table.rst > $$bad/compare.log; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qF "FAIL $$expected" $$bad/compare.log; then \
+		echo "selftest: the moved sign-off figure was not caught (exit $$status)"; exit 1; \
+	fi; \
+	echo "selftest: moved sign-off figure caught: $$(grep -F "FAIL $$expected" $$bad/compare.log)"
+
+.PHONY: handoff-timing-signoff
