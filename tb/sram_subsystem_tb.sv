@@ -52,6 +52,7 @@ module sram_subsystem_tb;
   logic    hclk = 0;
   logic    tck = 0;
   bit      tck_running = 1;
+  bit      tck_stop_level = 0;
   logic    hresetn = 0;
   logic    trstn = 0;
   longint  edge_count = 0;
@@ -180,12 +181,12 @@ module sram_subsystem_tb;
   always @(posedge hclk)
     edge_count++;
 
-  // tck starts at a random phase to hclk and can be stopped
+  // tck starts at a random phase to hclk and can be stopped at either level
   initial begin
     #(tck_ns * 0.37);
     forever begin
       #(tck_ns / 2.0);
-      if (tck_running || tck)
+      if (tck_running || tck !== tck_stop_level)
         tck = ~tck;
     end
   end

@@ -548,6 +548,57 @@
                            size == 0 ? "byte" : "halfword", second.latency));
         end
 
+    // read-modify-write timing without contention
+    // The old word is read in the data phase, so the merged word is written back at E6. The next write of
+    // the same port is then acknowledged at E7, and a read of the word by the other port, which the bank
+    // can take only after the write-back, is done at E11.
+    for (int p = 0; p < 2; p++)
+      for (int lane = 0; lane < 6; lane++)
+        for (int gap = 0; gap < 8; gap++) begin
+          logic [2:0] size;
+          logic [13:0] offset;
+          logic [13:0] elsewhere;
+          longint due;
+          bit same_port;
+          int bank;
+          size = lane < 4 ? 3'd0 : 3'd1;
+          offset = lane < 4 ? 14'(lane) : 14'(2 * (lane - 4));
+          same_port = gap % 2 == 0;
+          bank = $urandom_range(0, num_banks - 1);
+          addr = word_address(bank, $urandom_range(0, 255));
+          elsewhere = word_address((bank + $urandom_range(1, num_banks - 1)) % num_banks, $urandom_range(0, 255));
+          write_word(1 - p, addr, $urandom());
+          write_word(p, elsewhere, $urandom());
+          tick(12);
+          id = issue(p, 1, addr | offset, size, $urandom());
+          if (same_port) begin
+            issue_idle(p, gap / 2 * 2);
+            id2 = issue(p, 1, elsewhere, 3'd2, $urandom());
+          end else begin
+            issue_idle(1 - p, 1 + gap / 2 * 2);
+            id2 = issue(1 - p, 0, addr, 3'd2, '0);
+          end
+          wait_result(id, res);
+          wait_result(id2, second);
+          if (res.error || res.latency != 1) begin
+            fail($sformatf("%s %s write of %04h with a free buffer: %s after %0d cycles", port_name(p),
+                           size_name(size), addr | offset, response_name(res.error), res.latency));
+            continue;
+          end
+          if (same_port) begin
+            due = res.e0 + 7 > second.e0 + 1 ? res.e0 + 7 : second.e0 + 1;
+            if (second.done_edge != due)
+              fail($sformatf("%s word write (E0 %0d) after its %s write of %04h (E0 %0d) acknowledged at edge %0d, due at %0d",
+                             port_name(p), second.e0, size_name(size), addr | offset, res.e0, second.done_edge, due));
+          end else begin
+            due = res.e0 + 11 > second.e0 + 5 ? res.e0 + 11 : second.e0 + 5;
+            if (second.done_edge != due)
+              fail($sformatf("%s read of %04h (E0 %0d) after the %s %s write (E0 %0d) done at edge %0d, due at %0d",
+                             port_name(1 - p), addr, second.e0, port_name(p), size_name(size), res.e0,
+                             second.done_edge, due));
+          end
+        end
+
     // two sub-word writes of one port in a row, then a read
     for (int p = 0; p < 2; p++) begin
       addr = word_address($urandom_range(0, num_banks - 1), $urandom_range(0, 255));
@@ -2216,6 +2267,103 @@
     traffic_stop = 0;
     wait_fuse_load(600);
     wait_status(ST_SW_OPEN, 1, 60, cycles);
+
+    // TAP idle with tck stopped low and high, trstn held low or high
+    for (int n = 0; n < 4; n++)
+      tck_stopped(n / 2, n % 2 == 0);
+  endtask
+
+  // One pass of normal use while tck stands still: traffic, a March, standby and a fuse load after
+  // hresetn. The TAP must then answer as usual once tck runs again.
+  task automatic tck_stopped(input bit level, input bit hold_reset);
+    string what;
+    int cycles;
+    bit started;
+    logic [3:0] captured;
+    logic [31:0] status;
+    logic [15:0] words [16];
+    int loaded;
+    what = level ? "tck stopped high" : "tck stopped low";
+    if (hold_reset)
+      what = {what, ", trstn low"};
+    else
+      what = {what, ", trstn high"};
+
+    // park the TAP in Run-Test/Idle and stop tck
+    tap_reset_by_tms();
+    tck_stop_level = level;
+    tck_running = 0;
+    #(2 * tck_ns);
+    if (hold_reset) begin
+      tms = 1;
+      trstn = 0;
+    end
+    #(tck_ns);
+    if (tck !== level || tdo_en !== 1'b0)
+      fail($sformatf("%s: tck %b, tdo_en %b", what, tck, tdo_en));
+    reg_write(R_IRQ_STATUS, 32'h1FF);
+
+    // traffic on both ports
+    for (int b = 0; b < num_banks; b++)
+      fill_words(b, $urandom_range(0, 255), 4);
+    traffic_stop = 0;
+    fork
+      random_traffic(CPU, 300, 0, num_banks - 1, 3, 0);
+      random_traffic(DMA, 300, 0, num_banks - 1, 3, 0);
+    join
+    read_back(0, num_banks - 1, 3);
+
+    // March from the register port
+    reg_write(R_BIST_CFG, 32'h0);
+    run_march(cycles);
+    if (cycles != 2586)
+      fail($sformatf("%s: March C- with idle ports took %0d cycles, 2,586 are due", what, cycles));
+    check_march_clean(what);
+    reg_expect(R_IRQ_STATUS, 32'h0, (32'd1 << IRQ_CMD_REFUSED) | (32'd1 << IRQ_CMD_DROPPED),
+               {what, ": IRQ_STATUS after a register March"});
+
+    // standby entry and exit
+    standby_enter();
+    switched_accesses(1);
+    standby_exit();
+    for (int b = 4; b < num_banks; b++)
+      fill_words(b, $urandom_range(0, 255), 4);
+    read_back(4, num_banks - 1, 1);
+
+    // fuse load after hresetn
+    loaded = $urandom_range(1, num_banks);
+    fuse_program(loaded, 8'hA5);
+    for (int b = 0; b < 16; b++) begin
+      words[b] = b < loaded ? random_repair_word() : 16'h0;
+      fuse_words[b + 1] = words[b];
+    end
+    fuse_load_check(words, loaded, 4'b0001, what);
+    for (int b = 0; b < num_banks; b++)
+      fill_words(b, $urandom_range(0, 255), 4);
+    read_back(0, num_banks - 1, 1);
+    reg_expect(R_IRQ_STATUS, 32'h0, (32'd1 << IRQ_CMD_REFUSED) | (32'd1 << IRQ_CMD_DROPPED),
+               {what, ": IRQ_STATUS at the end"});
+    if (tdo_en !== 1'b0)
+      fail($sformatf("%s: tdo_en high with tck stopped", what));
+
+    // release trstn with tms high, then run tck again
+    if (hold_reset)
+      trstn = 1;
+    #(tck_ns);
+    tck_running = 1;
+    tap_shift_ir(IR_IDCODE, captured);
+    check_idcode(what);
+    tap_status(status);
+    if (status[4:0] !== 5'b10000)
+      fail($sformatf("%s: BIST_STATUS %08h after the fuse load", what, status));
+    tap_shift_ir(IR_BIST_CMD, captured);
+    tap_command(4'h2);
+    watch_transparent(30, started);
+    if (!started)
+      fail($sformatf("%s: TAP command not run once tck runs again", what));
+    stop_transparent();
+    reg_expect(R_IRQ_STATUS, 32'h0, (32'd1 << IRQ_CMD_REFUSED) | (32'd1 << IRQ_CMD_DROPPED),
+               {what, ": IRQ_STATUS after a TAP command"});
   endtask
 
   // Columns move when a repair word changes, so the words stored before can no longer be judged.
