@@ -94,8 +94,9 @@ include tools/gatesim.mk
 include flow/handoff/views.mk
 
 # Whole sign-off from a clean checkout: the layout to GDS with its ECO, the
-# hand-off views that the sign-off compares, the sign-off command, and the
-# project's own checks and proofs on the final layout. Every step runs, and
+# hand-off views that the sign-off compares, the sign-off command, the views
+# against the sign-off's figures and GDS, and the project's own checks and
+# proofs on the final layout. Every step runs, and
 # any failure fails the whole. SIGNOFF_FLAGS=--record writes the run's figures
 # to runs/signoff.csv, against which later runs are compared.
 SIGNOFF_FLAGS ?=
@@ -104,6 +105,7 @@ signoff:
 	$(MAKE) final gds || status=1; \
 	$(MAKE) handoff || status=1; \
 	signoff run signoff/sram_subsystem.toml --out build/signoff/sram_subsystem -j 10 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) handoff-timing-signoff handoff-gds-signoff || status=1; \
 	$(MAKE) routed-insertion-delay insertion-delay-selftest || status=1; \
 	$(MAKE) gate-checks gate-checks-selftest GATE_DEF=build/route/final.def GATE_NETLIST=build/route/final.v || status=1; \
 	python3 scripts/region_utilization.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def || status=1; \

@@ -93,14 +93,23 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 HANDOFF_MODELS := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/sram_subsystem_$(pair)_early.lib \
 	$(HANDOFF_DIR)/sram_subsystem_$(pair)_late.lib)
 
-# Abstract with its supply pins under the taps of the sign-off configuration
-$(HANDOFF_DIR)/sram_subsystem.lef: $(HANDOFF_DIR)/abstract.raw.lef signoff/sram_subsystem.toml \
-		flow/handoff/supply_pins.py
-	python3 flow/handoff/supply_pins.py $< signoff/sram_subsystem.toml $@ $(ROUTE_DIR)/final.def
+# Antenna areas at the signal pins, counted on the routed netlist
+$(HANDOFF_DIR)/antenna.tsv: $(HANDOFF_DIR)/layout.inputs flow/handoff/antenna_pins.py
+	$(handoff_env) openroad -python -no_init -no_splash -exit flow/handoff/antenna_pins.py
 
-$(HANDOFF_DIR)/sram_subsystem.upf: constraints/sram_subsystem.upf
-	@mkdir -p $(@D)
-	cp $< $@
+# Abstract with its supply pins under the taps of the sign-off configuration,
+# and the antenna areas on its signal pins
+$(HANDOFF_DIR)/sram_subsystem.lef: $(HANDOFF_DIR)/abstract.raw.lef signoff/sram_subsystem.toml \
+		flow/handoff/supply_pins.py $(HANDOFF_DIR)/antenna.tsv
+	python3 flow/handoff/supply_pins.py $< signoff/sram_subsystem.toml $@ $(ROUTE_DIR)/final.def $(HANDOFF_DIR)/antenna.tsv
+
+# The constraints' power intent, with PD_SW written out as the netlist cells
+# that the layout powers from VDD_SW, since the netlist has no u_switched
+$(HANDOFF_DIR)/sram_subsystem.upf: constraints/sram_subsystem.upf $(HANDOFF_DIR)/sram_subsystem.v \
+		$(HANDOFF_DIR)/layout.inputs flow/handoff/handoff_upf.tcl
+	$(handoff_env) UPF_SOURCE=$< openroad -no_init -no_splash -exit flow/handoff/handoff_upf.tcl \
+		> $(HANDOFF_DIR)/upf.log 2>&1 || { tail -20 $(HANDOFF_DIR)/upf.log; exit 1; }
+	@grep '^handoff_upf:' $(HANDOFF_DIR)/upf.log
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/sram_subsystem.gds $(HANDOFF_DIR)/sram_subsystem.lef $(HANDOFF_MODELS) \
 	$(HANDOFF_DIR)/sram_subsystem.v $(HANDOFF_DIR)/sram_subsystem.pg.v $(HANDOFF_SPEF) $(HANDOFF_SDC) \
@@ -139,16 +148,89 @@ HANDOFF_READBACK := $(READBACK_DIR)/lef.log $(READBACK_DIR)/netlist_pg.log \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/netlist_$(mode).$(corner).log \
 		$(READBACK_DIR)/model_$(mode).$(corner).log))
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK) handoff-selftest handoff-timing-selftest
+# Antennas, GDS and UPF read back. The GDS must be the file that sign-off's
+# DRC and LVS read, and KLayout reads it with the kit's layer numbers.
+$(READBACK_DIR)/antenna.log: $(HANDOFF_DIR)/sram_subsystem.lef $(HANDOFF_DIR)/antenna.tsv flow/handoff/readback_antenna.py
+	@mkdir -p $(@D)
+	HANDOFF_DIR=$(HANDOFF_DIR) openroad -python -no_init -no_splash -exit flow/handoff/readback_antenna.py > $@.new 2>&1 \
+		|| { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(READBACK_DIR)/gds.log: $(HANDOFF_DIR)/sram_subsystem.gds $(HANDOFF_DIR)/layout.inputs $(HANDOFF_DIR)/sram_subsystem.lef \
+		signoff/sram_subsystem.toml flow/handoff/readback_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/handoff/readback_gds.py $< signoff/sram_subsystem.toml $(HANDOFF_DIR)/sram_subsystem.lef \
+		$(ROUTE_DIR)/final.def > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(READBACK_DIR)/upf.log: $(HANDOFF_DIR)/sram_subsystem.upf $(HANDOFF_DIR)/sram_subsystem.v $(HANDOFF_DIR)/sram_subsystem.lef \
+		$(HANDOFF_DIR)/layout.inputs flow/handoff/readback_upf.tcl
+	@mkdir -p $(@D)
+	$(handoff_env) openroad -no_init -no_splash -exit flow/handoff/readback_upf.tcl > $@.new 2>&1 \
+		|| { cat $@.new; exit 1; }
+	mv $@.new $@
+
+HANDOFF_READBACK += $(READBACK_DIR)/antenna.log $(READBACK_DIR)/gds.log $(READBACK_DIR)/upf.log
+
+# After a sign-off run: the hand-off GDS against the sha256 that the run's
+# report gives for the GDS it read
+SIGNOFF_REPORT ?= build/signoff/sram_subsystem/report.json
+handoff-gds-signoff: $(HANDOFF_DIR)/sram_subsystem.gds $(HANDOFF_DIR)/sram_subsystem.lef
+	$(PYTHON_EXE) flow/handoff/readback_gds.py $< signoff/sram_subsystem.toml $(HANDOFF_DIR)/sram_subsystem.lef \
+		$(ROUTE_DIR)/final.def $(SIGNOFF_REPORT)
+
+# Each read-back and the antenna step must refuse a doctored input, with the
+# miss that its case names
+selftest_caught = status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qF -- "$$expected" $$bad.log; then \
+		echo "selftest: $(1) was not caught (exit $$status)"; exit 1; \
+	fi; \
+	echo "selftest: $(1) caught: $$(grep -F -- "$$expected" $$bad.log | head -1 | cut -c1-200)"
+
+handoff-readback-selftest: $(HANDOFF_DIR)/abstract.raw.lef $(HANDOFF_DIR)/antenna.tsv $(HANDOFF_DIR)/sram_subsystem.lef \
+		$(HANDOFF_DIR)/sram_subsystem.gds $(HANDOFF_DIR)/sram_subsystem.upf $(HANDOFF_DIR)/sram_subsystem.v
+	@mkdir -p $(HANDOFF_DIR)/selftest
+	@bad=$(HANDOFF_DIR)/selftest/bad_antenna_table; \
+	expected=$$(python3 tests/cases/handoff_bad_antenna.py table $(HANDOFF_DIR)/antenna.tsv $$bad.tsv) || exit 1; \
+	python3 flow/handoff/supply_pins.py $< signoff/sram_subsystem.toml $$bad.lef $(ROUTE_DIR)/final.def $$bad.tsv > $$bad.log 2>&1; \
+	$(call selftest_caught,input without an antenna area)
+	@bad=$(HANDOFF_DIR)/selftest/bad_antenna; \
+	expected=$$(python3 tests/cases/handoff_bad_antenna.py lef $(HANDOFF_DIR)/sram_subsystem.lef $$bad.lef) || exit 1; \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_LEF=$$bad.lef openroad -python -no_init -no_splash -exit flow/handoff/readback_antenna.py \
+		> $$bad.log 2>&1; \
+	$(call selftest_caught,abstract pin without an antenna value)
+	@bad=$(HANDOFF_DIR)/selftest/bad_top_metal2; \
+	expected=$$($(PYTHON_EXE) tests/cases/handoff_bad_gds.py $(HANDOFF_DIR)/sram_subsystem.gds $$bad.gds) || exit 1; \
+	$(PYTHON_EXE) flow/handoff/readback_gds.py $$bad.gds signoff/sram_subsystem.toml $(HANDOFF_DIR)/sram_subsystem.lef \
+		$(ROUTE_DIR)/final.def > $$bad.log 2>&1; \
+	$(call selftest_caught,GDS shape on TopMetal2); \
+	rm -f $$bad.gds
+	@bad=$(HANDOFF_DIR)/selftest/bad_supply; \
+	expected=$$(python3 tests/cases/handoff_bad_upf.py supply $(HANDOFF_DIR)/sram_subsystem.upf $$bad.upf) || exit 1; \
+	$(handoff_env) HANDOFF_UPF=$$bad.upf openroad -no_init -no_splash -exit flow/handoff/readback_upf.tcl > $$bad.log 2>&1; \
+	$(call selftest_caught,mistyped supply in the UPF)
+	@bad=$(HANDOFF_DIR)/selftest/bad_missing_element; \
+	expected=$$(python3 tests/cases/handoff_bad_upf.py missing $(HANDOFF_DIR)/sram_subsystem.upf $$bad.upf) || exit 1; \
+	$(handoff_env) HANDOFF_UPF=$$bad.upf openroad -no_init -no_splash -exit flow/handoff/readback_upf.tcl > $$bad.log 2>&1; \
+	$(call selftest_caught,VDD_SW cell left out of PD_SW)
+	@bad=$(HANDOFF_DIR)/selftest/bad_extra_element; \
+	expected=$$(python3 tests/cases/handoff_bad_upf.py extra $(HANDOFF_DIR)/sram_subsystem.upf $$bad.upf \
+		$(HANDOFF_DIR)/sram_subsystem.v) || exit 1; \
+	$(handoff_env) HANDOFF_UPF=$$bad.upf openroad -no_init -no_splash -exit flow/handoff/readback_upf.tcl > $$bad.log 2>&1; \
+	$(call selftest_caught,VDD cell added to PD_SW)
+
+.PHONY: handoff-gds-signoff handoff-readback-selftest
+
+handoff: $(HANDOFF_VIEWS) handoff-selftest handoff-readback-selftest handoff-timing-selftest $(HANDOFF_READBACK)
 	@ls -l $(HANDOFF_VIEWS) | awk '{print $$5, $$9}'
 	@grep -h '^readback:' $(HANDOFF_READBACK) | grep -v ' slack '
 
 # The abstract must refuse a tap that lands on no strap
-handoff-selftest: $(HANDOFF_DIR)/abstract.raw.lef
+handoff-selftest: $(HANDOFF_DIR)/abstract.raw.lef $(HANDOFF_DIR)/antenna.tsv
 	@mkdir -p $(HANDOFF_DIR)/selftest
 	@bad=$(HANDOFF_DIR)/selftest/bad_taps; \
 	expected=$$(python3 tests/cases/handoff_bad_taps.py signoff/sram_subsystem.toml $$bad.toml) || exit 1; \
-	python3 flow/handoff/supply_pins.py $< $$bad.toml $$bad.lef $(ROUTE_DIR)/final.def > $$bad.log 2>&1; \
+	python3 flow/handoff/supply_pins.py $< $$bad.toml $$bad.lef $(ROUTE_DIR)/final.def $(HANDOFF_DIR)/antenna.tsv > $$bad.log 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -qF -- "$$expected" $$bad.log; then \
 		echo "selftest: the tap off its strap was not caught (exit $$status)"; exit 1; \
@@ -196,7 +278,6 @@ handoff-timing-selftest: $(READBACK_DIR)/model_func.slow_1p08V_125C.log
 # After a sign-off run of the same layout: the hand-off netlist's worst
 # slacks must equal the sign-off's within 5 ps in every mode and corner, and
 # the comparison must catch a sign-off figure moved by 10 ps.
-SIGNOFF_REPORT ?= build/signoff/sram_subsystem/report.json
 handoff-timing-signoff: $(HANDOFF_READBACK)
 	python3 flow/handoff/against_signoff.py $(HANDOFF_DIR) $(SIGNOFF_REPORT) $(READBACK_DIR)/signoff_table.rst
 	@bad=$(HANDOFF_DIR)/selftest/report; rm -rf $$bad; mkdir -p $$bad; \
