@@ -128,7 +128,9 @@ The gate-level checks named below run in CI on the global placement and in
      - The chip releases ``hresetn`` in step with ``hclk``, it is timed (input
        delay, recovery, removal), and the ports leave reset on the masters' edge.
      - Bench run resets, an access on each port in the first cycle after reset.
-       Recovery and removal in the sign-off timing of the routed design (planned)
+       Recovery and removal of ``hresetn`` in the sign-off's slack check of the
+       routed design (release run of 5549c6f: recovery +0.851 ns at the slow
+       corner, removal +0.220 ns at the fast corner in ``standby``)
    * - R12
      - The always-on third holds four macros and about 290,000 um2 of logic, which
        is 69.5% counting macros and about 76% after the clock tree. A bank count

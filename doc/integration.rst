@@ -102,9 +102,11 @@ on VDD_SW buffers. The switched trunk starts at a clock gate, which stops it whi
 the region is closed.
 ``tck`` (50 ns, asynchronous to ``hclk``) enters on the west edge and clocks only
 the TAP. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``. ``hclk``
-must keep running through the resets and through the standby sequences. The
-testbench keeps ``tck`` running in all its runs. Operation with ``tck`` stopped,
-outside a TAP reset, has not been simulated.
+must keep running through the resets and through the standby sequences. ``tck``
+may stand still at either level, with ``trstn`` asserted or released. The
+testbench's tap run covers that: traffic on both data ports, a March started from
+the register port, a standby entry and exit and a fuse load after ``hresetn`` pass
+with ``tck`` held low and then high, and the TAP answers again once ``tck`` runs.
 
 The specification caps the insertion delay of ``hclk`` at 3.0 ns at each flop and
 macro clock pin at the slow corner.
@@ -146,7 +148,8 @@ the cycle.
 The port budgets count from the mean arrival of the clock at the port registers of
 the block. To time the bus ports, the chip should balance the clock of the CPU and
 the bus matrix to the mean ``hclk`` arrival below, at each corner. The hand-off
-SDC carries these latencies as numbers.
+SDC of each mode and corner carries the arrival at its reference register as a
+number.
 
 .. list-table:: Mean clock arrival at the port registers (whole sign-off of 8e88c8e)
    :header-rows: 1
@@ -470,41 +473,106 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views into ``build/handoff/`` from the final routed
-database in ``build/route/``. The LEF and Liberty views are also committed in
-``views/``, and the sign-off compares the rebuilt ones with them.
+database in ``build/route/`` and reads each of them back in a fresh session of
+the timer (``sta``), the router (``openroad``) or KLayout. Any read-back that
+finds a difference stops the build. The LEF and the Liberty models are also
+committed in ``views/``, and the sign-off's ``rebuilt`` check compares the rebuilt
+files with them.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
-   * - GDS
-     - The routed layout with the SRAM macros merged
-   * - LEF
-     - Size, signal pins on their layers and edges, obstructions by layer, and the
-       supply pins on the TopMetal1 straps at the taps
-   * - Liberty
-     - Timing model of the block at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-       ``fast_1p32V_m40C``, made from the routed design with its extracted
-       parasitics
-   * - Netlist
-     - Final Verilog netlist with the scan chains, with and without the
-       physical-only cells and supply connections
-   * - SPEF
-     - Extracted parasitics of the final layout at each corner
-   * - SDC
-     - One file each for ``func``, ``standby`` and ``shift``, standing alone with
-       the clock latencies and port delays as numbers
+     - Files in ``build/handoff/``
+     - Read back
+   * - GDS, the routed layout with the SRAM macros merged
+     - ``sram_subsystem.gds``
+     - KLayout: one top cell ``sram_subsystem`` whose outline equals the LEF's
+       size and the DEF's die, the macro RM_IHPSG13_1P_256x48_c2_bm_bist with its
+       geometry and 14 instances, no shape on TopMetal2, and the sha256 of the GDS
+       that the sign-off's DRC and LVS read
+   * - LEF abstract
+     - ``sram_subsystem.lef``
+     - The router: size, signal pins by edge and layer, supply pins on the
+       TopMetal1 straps under the taps, and on each signal pin the antenna gate
+       area (inputs) or diffusion area (outputs, with any diode) of the layout
+   * - Liberty models, an early and a late one for each mode and corner
+     - ``sram_subsystem_MODE_CORNER_early.lib`` and ``_late.lib`` (18 files)
+     - The timer, on a top that holds the block alone, with the hand-off SDC of
+       the same mode and corner: setup and hold of every port, for a rising and a
+       falling edge, against the netlist
+   * - Netlist, without and with the physical cells and supply connections
+     - ``sram_subsystem.v``, ``sram_subsystem.pg.v``
+     - The timer links both
+   * - SPEF of each corner
+     - ``sram_subsystem_CORNER.spef``
+     - With the netlist. The 101 drivers left without parasitics are all
+       unconnected
+   * - SDC of each mode and corner, standing alone
+     - ``sram_subsystem_MODE_CORNER.sdc`` (9 files)
+     - On the netlist and SPEF: every port and the worst setup and hold equal the
+       project's constraints on the layout within 5 ps. After a sign-off run, the
+       worst slacks must equal the sign-off's within 5 ps (``make
+       handoff-timing-signoff``)
    * - UPF
-     - Domains ``PD_AON`` and ``PD_SW``, the supplies, the power states and the
-       existing clamps
+     - ``sram_subsystem.upf``
+     - The router, command by command on the hand-off netlist: domains
+       ``PD_AON`` and ``PD_SW``, supplies against the LEF's supply pins and the
+       layout's connections, the power states and the isolation strategy, and
+       the 125 clamps on the 125 outputs of the ``VDD_SW`` cells
    * - Repair word and fuse stream
      - Interface specification (Parallel March and Fuse link)
+     -
 
-The files in ``constraints/`` source a script of the installed sign-off command,
-so the chip should use the hand-off SDC. The SRAM macros are the kit's. The
-block's DRC and LVS take them as black boxes, and the chip's checks need the kit's
-views of RM_IHPSG13_1P_256x48_c2_bm_bist.
+Three inputs (``cpu_htrans[0]``, ``dma_htrans[0]`` and ``reg_htrans[0]``) reach
+no cell, and their antenna gate area is 0. The LEF gives no partial metal areas,
+so the chip's antenna check sees the gates and drivers behind the pins but not
+the block's own wires.
+
+The netlist is flat, so the hand-off UPF names the elements of ``PD_SW`` one by
+one: the 14,229 instances that the layout powers from ``VDD_SW``, of which 3,844
+are buffers that the flow added outside ``u_switched``. The rest of it is the
+constraints' UPF as the layout was built with it. The router's ``read_upf`` stops
+at ``create_power_domain -include_scope`` (STA-0562), so the read-back gives it
+the file one command at a time and lists the options that it does not hold
+(``-include_scope``, the isolation supplies, and ``map_isolation_cell``, which it
+takes as ``use_interface_cell``). The router has no model of power states, so
+the port states and the state table are checked by name and count only.
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``,
+and the modes ``func``, ``standby`` and ``shift``. The files in ``constraints/``
+source a script of the installed sign-off command, so the chip should use the
+hand-off SDC. The SRAM macros are the kit's. The block's DRC and LVS take them as
+black boxes, and the chip's checks need the kit's views of
+RM_IHPSG13_1P_256x48_c2_bm_bist.
+
+The chip uses the views in one of two ways:
+
+- Timing the block as a macro at the top takes the LEF and the two models of
+  the mode and corner, the early one as the minimum library and the late one as
+  the maximum (``read_liberty -min`` and ``-max`` in OpenSTA).
+- Timing it flat or on its own takes the netlist, the SPEF of the corner and the
+  SDC of the mode and corner.
+
+The models hold the block's 5% on-chip variation. The timer writes its models
+without derates, so each arc is moved onto the derated netlist by
+``flow/handoff/liberty_model.py``. A setup or hold arc gains the slack that the
+derates cost the port's worst path, and a clock-to-output table takes the
+netlist's late or early arrival. One delay table can't give both, which is why
+there are two files. The chip must therefore not derate the block's instance
+again (``set_timing_derate -early 1.0`` and ``-late 1.0`` on it). The models hold
+no clock uncertainty. The chip's SDC adds its own, and the block's sign-off
+counts 0.225 ns for setup and 0.05 ns for hold.
+
+The arcs are exact for the board's driver and load of the hand-off SDC, a
+``sg13g2_buf_4`` on every input and 10 fF on every output. At the slow corner
+that driver gives slews of 0.024 to 0.163 ns on the inputs and 0.085 ns (rise)
+on ``hclk``. The setup and hold arcs are single values, so at another input slew
+they keep these figures, and the clock-to-output tables follow the load with the
+derated slope. One path is not in the models. The assertion of ``trstn`` reaches
+the TAP's asynchronous resets, which no clock captures, and the constraints
+bound it by ``set_max_delay`` alone (slack about 7 ns). A model has no arc for a
+path that ends on no clock, so the chip must keep that bound on its own side.
 
 Open items
 ----------
@@ -517,13 +585,19 @@ gate-level checks and the floorplan check, each with its self-test catching its
 planted fault, and the region utilization report. No item of the sign-off is
 open, so the list of pending items is empty.
 
-Two things stay open outside the sign-off. The global route leaves 1,288
-overflow markers, and the router clears them (run record Global-route
-overflow in the switched region). The timing models
-in ``views/`` are written without the 5% derates and without the clock
-uncertainty, so a top that times the block by them reads its port slacks
-better than the sign-off, by up to 0.17 ns on the layout of the run record
-Hand-off views.
+Some things stay open outside the sign-off. The global route leaves 1,288
+overflow markers, and the router clears them (run record Global-route overflow in
+the switched region). Data slews of up to about 1.5 ns remain at the slow corner.
+On the worst setup path (``fail_select[1]`` to ``fail_row[9]``, +0.056 ns) an
+``sg13g2_a22oi_1`` drives 119 fF at 1.55 ns and an ``sg13g2_nand3_1`` 106 fF at
+1.45 ns, so the capturing flop's setup time is 0.64 ns, and the clamp
+``g_clamp[89]`` (``sg13g2_and2_1``) drives 125 fF. The layout of release 1.0 stays
+as it is, and what a next layout would change is in the run record Data slews of
+release 1.0. The models carry no arc for the assertion of ``trstn`` (see Hand-off
+views). Two single-term mutants of the sub-word write's early read, with the lock
+or the claim factor stuck at 1, move one transfer by a cycle within its bounds,
+and the bench does not catch them. A third, with the closed-bank factor stuck at
+1, changes nothing at the ports.
 
 The DRC of the whole sign-off of 8e88c8e did not check density, and it took the
 SRAM macros as black boxes. The chip's fill and density check must cover the
@@ -540,7 +614,7 @@ Sources of the figures
 All figures above come from one run of ``make signoff SIGNOFF_FLAGS=--record`` in
 a clean checkout of commit ``8e88c8e``, which built the layout from the RTL of
 that commit. Its DEF has the sha256 that the first line of the generated tables
-gives. Release 1.0 (commit ``5549c6f``, tag ``v1.0``) builds the same layout.
+gives. Release 1.0 (commit ``5549c6f``) builds the same layout.
 Its run of ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout gave
 SIGNOFF PASS under the release bars, and its record check found all 19 recorded
 figures within their bands.

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``5549c6f``, tagged ``v1.0``. We cloned it into an empty
+Release 1.0 is commit ``5549c6f``. We cloned it into an empty
 folder with an empty ``build/`` and ran ``make signoff SIGNOFF_FLAGS=--release``,
 which builds the layout from the RTL to GDS with its ECO rounds, writes the
 hand-off views and runs the sign-off under the release bars, under which no item

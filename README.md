@@ -53,20 +53,25 @@ standby and shift, and the scan shift, four-state isolation, reset and repair
 proofs, the routed insertion delay, the region utilization and the floorplan
 rules passed with their self-tests. `signoff/pending` is empty.
 
-Release 1.0 is commit `5549c6f`, tagged `v1.0`. `make signoff
-SIGNOFF_FLAGS=--release` in a clean checkout of it gave SIGNOFF PASS under the
-release bars, with the figures of the table above (the record check matched all
-19), and every own check passed (`runs/release-1.0.rst`,
-`signoff/reports/release-run-excerpt.txt`). The hand-off is the GDS, netlists,
-LEF, Liberty, SPEF, SDC and UPF that `make handoff` writes into
-`build/handoff/` from that layout, described in `doc/integration.rst`.
+## Releases
+
+| Release | Commit | Run | What it hands over |
+|---|---|---|---|
+| 1.0 | `5549c6f` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures (`runs/release-1.0.rst`) | GDS, netlists, LEF, Liberty at three corners, SPEF, SDC of each mode, UPF |
+
+The hand-off is what `make handoff` writes into `build/handoff/` from the final
+layout: since 1.0 an SDC and an early and a late Liberty model for each mode and
+corner, antenna areas on the LEF pins, a UPF that names the flat netlist's
+switched cells, and each view read back. `doc/integration.rst` (Hand-off views)
+lists the files, how each was read back and which view the chip uses for what.
 
 Still open, none of it a sign-off miss: the global route is not at zero
 overflow (the router clears the 1,288 markers, see `runs/route-overflow.rst`);
-the timing models in `views/` are written without the 5% derates and the clock
-uncertainty, and the hand-off SDC is exact only for setup at the slow corner
-and hold at the fast corner (`runs/handoff-views.rst`); one control mutant of
-an earlier draw (`early_candidate` in `ahb_port`) has no check of its own.
+data slews of up to about 1.5 ns remain at the slow corner on the worst setup
+path (`runs/data-slews.rst`); the timing models have no arc for the assertion of
+`trstn`, which ends on no clock; two single-term mutants of the early read of
+sub-word writes (`early_candidate` in `ahb_port`, its lock and claim factors
+stuck at 1) move one transfer by a cycle within its bounds and are not caught.
 
 ## Using the repository
 
