@@ -283,7 +283,7 @@ Open and not checked
 Views of release 1.0
 --------------------
 
-The release run of ``5549c6f`` (``v1.0``) built the views again with ``make
+The release run of ``5549c6f`` built the views again with ``make
 handoff`` in a clean checkout and read each back in a fresh session. The
 abstract has 313 pins (195 inputs and 115 outputs besides the three supplies)
 and supply pins on the TopMetal1 straps under the taps. The timing models carry

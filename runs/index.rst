@@ -229,7 +229,7 @@ area without the macros.
      - 555,515
      - Whole sign-off from a clean checkout of 8e88c8e
    * - Release 1.0, under the release bars
-     - ``5549c6f`` (``v1.0``)
+     - ``5549c6f``
      - GDS, whole sign-off with ``--release``, own checks
      - +0.056 (sign-off, func slow)
      - 0
