@@ -1446,6 +1446,232 @@
                          k, size, read_latency[1], read_latency[0], write_latency[1], write_latency[0]));
       end
     end
+
+    // sub-word writes against the word lock and the bank claim
+    transparent_early_reads($urandom_range(0, 3));
+  endtask
+
+  // macro operations of one bank, by edge
+  longint      bank_ops [$];
+  bit          bank_watch = 0;
+
+  // Runs at the falling edge ahead of the bench's own steps, so they see every operation up to the last
+  // rising edge.
+  task automatic watch_bank(input int bank);
+    int seen;
+    seen = macro_operations[bank];
+    while (bank_watch) begin
+      @(negedge hclk);
+      if (macro_operations[bank] != seen) begin
+        seen = macro_operations[bank];
+        bank_ops.push_back(edge_count);
+      end
+    end
+  endtask
+
+  // Starts a pass on the quiet bank and waits for the restore of word 0, the last of three operations in
+  // a row. The span is the number of cycles from the word's first read to its restore.
+  task automatic word_zero_restore(input int bank, output longint restore, output int span);
+    int n;
+    longint start;
+    tick(12);
+    bank_ops.delete();
+    reg_write(R_BIST_CMD, 32'h2);
+    start = edge_count;
+    restore = 0;
+    span = 0;
+    while (edge_count - start < 200) begin
+      tick();
+      n = bank_ops.size();
+      if (n >= 4 && bank_ops[n - 1] == edge_count - 1 && bank_ops[n - 2] == edge_count - 2 &&
+          bank_ops[n - 3] == edge_count - 3 && bank_ops[n - 4] < edge_count - 4) begin
+        restore = bank_ops[n - 1];
+        span = int'(bank_ops[n - 1] - bank_ops[n - 4]);
+        if (n != 4)
+          fail($sformatf("word 0 of bank %0d not alone on its bank: %0d operations up to its restore", bank, n));
+        return;
+      end
+    end
+    fail($sformatf("no restore of word 0 of bank %0d within 200 cycles of the start", bank));
+  endtask
+
+  function automatic string edge_list(longint edges [$]);
+    string text;
+    text = "";
+    foreach (edges[i])
+      text = {text, $sformatf(" %0d", edges[i])};
+    return text;
+  endfunction
+
+  // operations of the bank after one edge and up to another
+  function automatic string ops_between(longint after, longint last);
+    longint edges [$];
+    foreach (bank_ops[i])
+      if (bank_ops[i] > after && bank_ops[i] <= last)
+        edges.push_back(bank_ops[i]);
+    return edge_list(edges);
+  endfunction
+
+  // Every trial starts the test on the quiet bank. Word 0 runs alone and shows where its restore falls,
+  // and the first read of word 1 comes 14 cycles after that restore.
+  task automatic transparent_early_reads(input int bank);
+    longint restore;
+    longint first_read;
+    longint word_restore;
+    longint due;
+    longint expected [$];
+    int span;
+    int id;
+    int id2;
+    int lock_trials;
+    int ids [5];
+    result_t res;
+    result_t second;
+    result_t stream [5];
+    logic [13:0] target;
+    logic [13:0] elsewhere;
+    logic [2:0] size;
+
+    transparent_stopped();
+    reg_write(R_BIST_CFG, bank << 4);
+    fill_words(bank, 0, 8);
+    fill_words(bank, 64, 8);
+    tbist_bank[bank] = 1;
+    bank_watch = 1;
+    fork
+      watch_bank(bank);
+    join_none
+    lock_trials = 0;
+
+    // sub-word write of word 1 while the test holds its lock
+    // The old word is read in the first cycle after the lock, which ends one cycle after the restore, and
+    // is written back five cycles later. The port's next write is acknowledged in the cycle after that,
+    // and a read of the word by the other port is sampled there and done four cycles on.
+    for (int p = 0; p < 2; p++)
+      for (int trial = 0; trial < 16; trial++) begin
+        bit same_port;
+        bit locked;
+        longint rmw_read;
+        int offset;
+        same_port = trial % 2 == 0;
+        offset = trial / 2;
+        size = trial % 4 < 2 ? 3'd0 : 3'd1;
+        target = word_address(bank, 1);
+        elsewhere = word_address((bank + 1 + $urandom_range(0, num_banks - 2)) % num_banks, $urandom_range(0, 255));
+        write_word(p, elsewhere, $urandom());
+        word_zero_restore(bank, restore, span);
+        first_read = restore + 14;
+        while (edge_count < first_read + offset - 2)
+          tick();
+        id = issue(p, 1, lane_address(target, size), size, $urandom());
+        if (same_port) begin
+          id2 = issue(p, 1, elsewhere, 3'd2, $urandom());
+        end else begin
+          tick();
+          id2 = issue(1 - p, 0, target, 3'd2, '0);
+        end
+        wait_result(id, res);
+        wait_result(id2, second);
+        tick(12);
+        stop_transparent();
+
+        if (ops_between(restore, first_read) != $sformatf(" %0d", first_read)) begin
+          fail($sformatf("first read of word 1 of bank %0d due at edge %0d, 14 cycles after the restore of word 0; operations seen:%s",
+                         bank, first_read, ops_between(restore, first_read + 1)));
+          continue;
+        end
+        if (res.error || res.done_edge != res.e0 + 1) begin
+          fail($sformatf("%s %s write of word 1 of bank %0d with a free buffer (E0 %0d): %s at edge %0d", port_name(p),
+                         size_name(size), bank, res.e0, response_name(res.error), res.done_edge));
+          continue;
+        end
+        word_restore = first_read + span;
+        locked = res.done_edge > first_read && res.done_edge <= word_restore + 1;
+        rmw_read = locked ? word_restore + 2 : res.done_edge;
+        if (locked)
+          lock_trials++;
+        if (same_port)
+          due = rmw_read + 6 > second.e0 + 1 ? rmw_read + 6 : second.e0 + 1;
+        else
+          due = rmw_read + 10 > second.e0 + 5 ? rmw_read + 10 : second.e0 + 5;
+        if (second.done_edge != due && same_port)
+          fail($sformatf("%s word write of %04h (E0 %0d) after its %s write of word 1 acknowledged at %0d (test word read at %0d, restored at %0d): done at edge %0d, due at %0d",
+                         port_name(p), elsewhere, second.e0, size_name(size), res.done_edge, first_read, word_restore,
+                         second.done_edge, due));
+        else if (second.done_edge != due)
+          fail($sformatf("%s read of %04h (E0 %0d) after the %s %s write acknowledged at %0d (test word read at %0d, restored at %0d): done at edge %0d, due at %0d",
+                         port_name(1 - p), target, second.e0, port_name(p), size_name(size), res.done_edge, first_read,
+                         word_restore, second.done_edge, due));
+        expected.delete();
+        expected.push_back(first_read);
+        for (int k = 2; k >= 0; k--)
+          expected.push_back(word_restore - k);
+        expected.push_back(rmw_read);
+        expected.push_back(rmw_read + 5);
+        expected.sort();
+        if (ops_between(restore, rmw_read + 5) != edge_list(expected))
+          fail($sformatf("bank %0d operations after the restore of word 0 at %0d, with the %s %s write of word 1 acknowledged at %0d:%s, due at%s",
+                         bank, restore, port_name(p), size_name(size), res.done_edge, ops_between(restore, rmw_read + 5),
+                         edge_list(expected)));
+      end
+    $display("sub-word writes acknowledged under the test word lock of bank %0d: %0d of 32", bank, lock_trials);
+    if (lock_trials < 16)
+      fail($sformatf("only %0d sub-word writes met the lock of the test word", lock_trials));
+
+    // sub-word write acknowledged in the first cycle of the claim
+    // Four byte or halfword writes back to back keep the buffer busy from 12 cycles after the restore, so
+    // the first read of word 1 is refused from its request 14 cycles after the restore on, and the claim
+    // starts 16 cycles later. The fourth write is acknowledged in that cycle and must not read its old word
+    // there, so the test takes the cycle for its first read of word 1. The buffer reads the old word in the
+    // next cycle, and the write to another bank behind it waits one cycle more than without the claim.
+    for (int p = 0; p < 2; p++)
+      for (int trial = 0; trial < 2; trial++) begin
+        longint claim_start;
+        size = trial == 0 ? 3'd0 : 3'd1;
+        elsewhere = word_address((bank + 1 + $urandom_range(0, num_banks - 2)) % num_banks, $urandom_range(0, 255));
+        write_word(p, elsewhere, $urandom());
+        word_zero_restore(bank, restore, span);
+        claim_start = restore + 14 + 16;
+        while (edge_count < restore + 9)
+          tick();
+        for (int n = 0; n < 4; n++)
+          ids[n] = issue(p, 1, lane_address(word_address(bank, 64 + 2 * n + trial), size), size, $urandom());
+        ids[4] = issue(p, 1, elsewhere, 3'd2, $urandom());
+        for (int n = 0; n < 5; n++)
+          wait_result(ids[n], stream[n]);
+        tick(12);
+        stop_transparent();
+
+        for (int n = 0; n < 4; n++)
+          if (stream[n].error || stream[n].done_edge != restore + 12 + 6 * n)
+            fail($sformatf("%s %s write %0d of bank %0d after the restore of word 0 at %0d (E0 %0d): %s at edge %0d, due at %0d",
+                           port_name(p), size_name(size), n, bank, restore, stream[n].e0,
+                           response_name(stream[n].error), stream[n].done_edge, restore + 12 + 6 * n));
+        if (stream[4].done_edge != claim_start + 7)
+          fail($sformatf("%s word write of %04h (E0 %0d) behind a %s write acknowledged at %0d, the first cycle of the claim of bank %0d: done at edge %0d, due at %0d",
+                         port_name(p), elsewhere, stream[4].e0, size_name(size), stream[3].done_edge, bank,
+                         stream[4].done_edge, claim_start + 7));
+        expected.delete();
+        for (int n = 0; n < 3; n++) begin
+          expected.push_back(restore + 12 + 6 * n);
+          expected.push_back(restore + 17 + 6 * n);
+        end
+        expected.push_back(claim_start);
+        expected.push_back(claim_start + 1);
+        for (int k = 2; k >= 0; k--)
+          expected.push_back(claim_start + span - k);
+        expected.push_back(claim_start + 6);
+        expected.sort();
+        if (ops_between(restore, claim_start + 7) != edge_list(expected))
+          fail($sformatf("bank %0d operations after the restore of word 0 at %0d, with the claim from %0d:%s, due at%s",
+                         bank, restore, claim_start, ops_between(restore, claim_start + 7), edge_list(expected)));
+      end
+
+    bank_watch = 0;
+    tick(2);
+    tbist_bank[bank] = 0;
+    reg_write(R_IRQ_STATUS, 32'h1FF);
+    read_back(bank, bank, 1);
   endtask
 
   task automatic wait_sw_idle(input int max_cycles);
