@@ -103,7 +103,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) final gds || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) -j 6 handoff || status=1; \
 	signoff run signoff/sram_subsystem.toml --out build/signoff/sram_subsystem -j 10 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) handoff-timing-signoff handoff-gds-signoff || status=1; \
 	$(MAKE) routed-insertion-delay insertion-delay-selftest || status=1; \

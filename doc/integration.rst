@@ -567,9 +567,14 @@ counts 0.225 ns for setup and 0.05 ns for hold.
 The arcs are exact for the board's driver and load of the hand-off SDC, a
 ``sg13g2_buf_4`` on every input and 10 fF on every output. At the slow corner
 that driver gives slews of 0.024 to 0.163 ns on the inputs and 0.085 ns (rise)
-on ``hclk``. The setup and hold arcs are single values, so at another input slew
-they keep these figures, and the clock-to-output tables follow the load with the
-derated slope. One path is not in the models. The assertion of ``trstn`` reaches
+on ``hclk``. The clock-to-output tables are also timed on the netlist at 0, 30,
+100 and 300 fF, and with the same driver at 50 fF and 200 fF the models read
+within 7 ps of the netlist. The setup and hold arcs are single values, and no
+arc follows the slew at the clock pin. With a ``sg13g2_buf_1`` on every input,
+which slows the ``hclk`` edge, the models read up to 0.11 ns better than the
+netlist at the slow corner (outputs, and ``tdi`` hold), so the chip must drive
+``hclk`` at least as hard as the SDC's driver.
+One path is not in the models. The assertion of ``trstn`` reaches
 the TAP's asynchronous resets, which no clock captures, and the constraints
 bound it by ``set_max_delay`` alone (slack about 7 ns). A model has no arc for a
 path that ends on no clock, so the chip must keep that bound on its own side.

@@ -16,12 +16,20 @@ def fail(message):
     sys.exit(f"liberty_model: {mode} {corner}: {message}")
 
 
+loads = {}
+for match in re.finditer(r"^set_load (?:-pin_load )?(\S+) \[get_ports \{([^}]+)\}\]", sdc, re.M):
+    for port in match.group(2).split():
+        loads[port] = float(match.group(1))
+
+
 # Figures of each arc under the hand-off constraints, with the board's
 # driving cells and loads: the netlist's with its derates, and the plain
 # model's on a top of its own
 slack = defaultdict(dict)
 arrival = defaultdict(dict)
 figures = [folder / "readback" / f"netlist_{mode}.{corner}.figures", stem.parent / f"{mode}_{corner}.plain.figures"]
+figures += sorted((folder / "readback").glob(f"netlist_{mode}.{corner}.load_*.figures"))
+figures += sorted(stem.parent.glob(f"{mode}_{corner}.plain.load_*.figures"))
 for line in "\n".join(path.read_text() for path in figures).splitlines():
     fields = line.split()
     if not fields:
@@ -29,9 +37,18 @@ for line in "\n".join(path.read_text() for path in figures).splitlines():
     if len(fields) != 8:
         fail(f"unparsed derate line: {line}")
     state, port, direction, edge, delay, clock, kind, value = fields
-    table = slack if kind == "slack" else arrival
-    key = (port, edge, delay, clock)
-    table[state][key] = min(float(value), table[state].get(key, float("inf")))
+    if kind == "slack":
+        key = (port, edge, delay, clock)
+        slack[state][key] = min(float(value), slack[state].get(key, float("inf")))
+    elif kind.startswith("arrival@"):
+        key = (port, edge, delay, clock)
+        label = kind[8:]
+        load = loads.get(port) if label == "sdc" else float(label)
+        if load is None:
+            fail(f"no load on {port} in the constraints")
+        arrival[state].setdefault(key, {})[load] = float(value)
+    else:
+        fail(f"unparsed derate line: {line}")
 
 derate = {}
 for side in ("early", "late"):
@@ -40,17 +57,12 @@ for side in ("early", "late"):
         fail(f"no {side} derate in the constraints")
     derate[side] = float(match.group(1))
 
-loads = {}
-for match in re.finditer(r"^set_load (?:-pin_load )?(\S+) \[get_ports \{([^}]+)\}\]", sdc, re.M):
-    for port in match.group(2).split():
-        loads[port] = float(match.group(1))
-
-
-def interpolate(index, values, x):
-    for left in range(len(index) - 1):
-        if x <= index[left + 1] or left == len(index) - 2:
-            slope = (values[left + 1] - values[left]) / (index[left + 1] - index[left])
-            return values[left] + slope * (x - index[left])
+def interpolate(points, x):
+    loads = sorted(points)
+    for left in range(len(loads) - 1):
+        if x <= loads[left + 1] or left == len(loads) - 2:
+            low, high = loads[left], loads[left + 1]
+            return points[low] + (points[high] - points[low]) * (x - low) / (high - low)
 
 
 def numbers(text):
@@ -65,10 +77,10 @@ def write_values(line, values):
 # The writer leaves the derates out and takes no board driver, so each arc
 # is moved onto the derated netlist. A setup or recovery arc takes what the
 # plain model's worst setup slack has over the netlist's, a hold or removal
-# arc the same for hold. A clock-to-output table takes the derate's slope
-# about the top's load, and is moved by the netlist's late (or early)
-# arrival less the plain model's, so the early table also follows the early
-# path where it is shorter than the late one.
+# arc the same for hold. Each entry of a clock-to-output table is moved by
+# the netlist's late (or early) arrival less the plain model's at that load,
+# so the early table also follows the early path where it is shorter than
+# the late one.
 def edit(view):
     lines = raw.split("\n")
     pin = related = timing_type = group = index = None
@@ -119,21 +131,28 @@ def edit(view):
                 # A combinational arc is timed only by set_max_delay, in the timer's group "path delay".
                 clock = "path_delay" if timing_type == "combinational" else related
                 key = (pin, edge, delay, clock)
-                factor = derate["late" if view == "late" else "early"]
-                if key in arrival["derated"] and key in arrival["plain"]:
-                    move = arrival["derated"][key] - arrival["plain"][key]
-                elif timing_type == "combinational" and delay == "min":
-                    # No hold check reaches these paths, so the early table takes the plain early derate.
-                    move = 0.0
-                else:
-                    fail(f"no arrival behind the {timing_type} arc of {pin} ({edge}, {related})")
                 if pin not in loads:
                     fail(f"no load on {pin} in the constraints")
-                reference = interpolate(index, values, loads[pin] + capacitance[pin])
-                if move == 0.0:
-                    values = [value * factor for value in values]
+                if key in arrival["derated"] and key in arrival["plain"]:
+                    netlist, plain = arrival["derated"][key], arrival["plain"][key]
+                    if set(netlist) != set(plain) or len(netlist) < 2:
+                        fail(f"the loads behind the {timing_type} arc of {pin} differ")
+                    move = {load: netlist[load] - plain[load] for load in netlist}
+                    # The table counts the model pin's own capacitance into its load. The
+                    # timer's arrivals are not linear in the load between the table's
+                    # entries, so the table is then moved as a whole to be exact at the
+                    # constraints' own load.
+                    moved = [value + interpolate(move, max(total - capacitance[pin], 0.0))
+                             for value, total in zip(values, index)]
+                    reference = loads[pin] + capacitance[pin]
+                    residual = (interpolate(dict(zip(index, values)), reference) + move[loads[pin]]
+                                - interpolate(dict(zip(index, moved)), reference))
+                    values = [value + residual for value in moved]
+                elif timing_type == "combinational" and delay == "min":
+                    # No hold check reaches these paths, so the early table takes the plain early derate.
+                    values = [value * derate["early"] for value in values]
                 else:
-                    values = [reference + move + factor * (value - reference) for value in values]
+                    fail(f"no arrival behind the {timing_type} arc of {pin} ({edge}, {related})")
             else:
                 continue
             lines[number] = write_values(line, values)

@@ -40,8 +40,10 @@ proc write_input_slews {file} {
 
 # Each arc's figure: the worst slack at an input for each data edge and
 # capture clock, and the arrival at an output for each edge and clock (its
-# timer group, "path_delay" under set_max_delay alone)
-proc write_arc_figures {state file} {
+# timer group, "path_delay" under set_max_delay alone), labelled with the
+# outputs' load. The timer does not always follow a load changed after its
+# first timing, so each load is set in a session of its own before that.
+proc write_arc_figures {state file load inputs} {
     set out [open $file w]
     foreach object [get_ports *] {
         set port [get_name $object]
@@ -50,6 +52,7 @@ proc write_arc_figures {state file} {
         foreach edge {rise fall} {
             foreach delay {max min} {
                 if {$direction eq "input"} {
+                    if {!$inputs} continue
                     # Only paths into registers belong to the input's constraint arcs. A path
                     # to an output belongs to that output's arcs, and can hide them here.
                     foreach path [find_timing_paths -${edge}_from $object -path_delay $delay -group_path_count 200 -endpoint_path_count 1] {
@@ -71,7 +74,7 @@ proc write_arc_figures {state file} {
                         set clock [string map {{ } _} $group]
                     }
                     if {[string first "$port (output) " $line] == 0} {
-                        puts $out "$state $port output $edge $delay $clock arrival [lindex $line 3]"
+                        puts $out "$state $port output $edge $delay $clock arrival@$load [lindex $line 3]"
                         incr found
                     }
                 }

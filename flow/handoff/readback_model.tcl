@@ -6,6 +6,8 @@ set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set stage $::env(HANDOFF_MODEL_STAGE)
 set folder $::env(HANDOFF_DIR)/readback
+# Sessions at other loads run side by side, so each writes its top files under a name of its own.
+set top_name model_top_${stage}_${mode}_$corner[expr {[info exists ::env(HANDOFF_LOAD)] ? "_load_$::env(HANDOFF_LOAD)" : ""}]
 if {$stage eq "plain"} {
     set library sram_subsystem_${mode}_$corner
     read_liberty $::env(HANDOFF_DIR)/model/${mode}_$corner.raw.lib
@@ -40,7 +42,7 @@ foreach pin $pins {
     }
     dict set directions $name [get_property $pin direction]
 }
-set top [open $folder/model_top_${stage}_${mode}_$corner.v w]
+set top [open $folder/$top_name.v w]
 puts $top "module model_top ([join [dict keys $directions] {, }]);"
 dict for {name direction} $directions {
     set range ""
@@ -52,12 +54,12 @@ dict for {name direction} $directions {
 puts $top "  sram_subsystem u_block ([join [lmap name [dict keys $directions] { format ".%s(%s)" $name $name }] {, }]);"
 puts $top "endmodule"
 close $top
-read_verilog $folder/model_top_${stage}_${mode}_$corner.v
+read_verilog $folder/$top_name.v
 link_design model_top
 
 # The block's inner pins are not in the model.
 set source [open $constraints]
-set sdc [open $folder/model_top_${stage}_${mode}_$corner.sdc w]
+set sdc [open $folder/$top_name.sdc w]
 foreach line [split [read $source] \n] {
     if {![string match {*get_pins*} $line]} {
         puts $sdc $line
@@ -65,17 +67,26 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $sdc
-read_sdc $folder/model_top_${stage}_${mode}_$corner.sdc
+read_sdc $folder/$top_name.sdc
 # The model holds its own derates, so the top's derates stay off its arcs.
 set_timing_derate -early 1.0 [get_cells u_block]
 set_timing_derate -late 1.0 [get_cells u_block]
+# Another load on the outputs, set before the first timing
+if {[info exists ::env(HANDOFF_LOAD)]} {
+    set_load -pin_load $::env(HANDOFF_LOAD) [all_outputs]
+}
 sta::set_recovery_removal_checks_enabled 1
 check_setup -verbose
 
 source [file dirname [info script]]/port_timing.tcl
 if {$stage eq "plain"} {
-    # The plain model's figures of each arc
-    write_arc_figures plain $::env(HANDOFF_DIR)/model/${mode}_$corner.plain.figures
+    # The plain model's figures of each arc, at the constraints' load or another
+    set figures $::env(HANDOFF_DIR)/model/${mode}_$corner.plain
+    if {[info exists ::env(HANDOFF_LOAD)]} {
+        write_arc_figures plain $figures.load_$::env(HANDOFF_LOAD).figures $::env(HANDOFF_LOAD) 0
+    } else {
+        write_arc_figures plain $figures.figures sdc 1
+    }
 } else {
     # Slack at every port
     write_port_slacks $folder/model_$mode.$corner.ports

@@ -14,14 +14,24 @@ puts "readback: netlist sram_subsystem.v [llength [get_cells *]] instances, [lle
 read_spef $::env(HANDOFF_DIR)/sram_subsystem_$corner.spef
 read_sdc $::env(HANDOFF_DIR)/sram_subsystem_${mode}_$corner.sdc
 sta::set_recovery_removal_checks_enabled 1
-report_parasitic_annotation
-check_setup -verbose
-puts [format "readback: netlist %s %s worst setup %.4f hold %.4f" $mode $corner [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
-
-# Slack at every port, and for the models the slew at each input and the
-# figures of each arc
 source [file dirname [info script]]/port_timing.tcl
-set stem $::env(HANDOFF_DIR)/readback/netlist_$mode.$corner
-write_port_slacks $stem.ports
-write_input_slews $stem.slews
-write_arc_figures derated $stem.figures
+
+# Output arrivals at another load, for the models' tables, or the whole
+# read-back at the constraints' load
+if {[info exists ::env(HANDOFF_LOAD)]} {
+    set load $::env(HANDOFF_LOAD)
+    set_load -pin_load $load [all_outputs]
+    write_arc_figures derated $::env(HANDOFF_DIR)/readback/netlist_$mode.$corner.load_$load.figures $load 0
+} else {
+    report_parasitic_annotation
+    check_setup -verbose
+    puts [format "readback: netlist %s %s worst setup %.4f hold %.4f" $mode $corner \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+    # Slack at every port, and for the models the slew at each input and the
+    # figures of each arc
+    set stem $::env(HANDOFF_DIR)/readback/netlist_$mode.$corner
+    write_port_slacks $stem.ports
+    write_input_slews $stem.slews
+    write_arc_figures derated $stem.figures sdc 1
+}

@@ -60,7 +60,9 @@ HANDOFF_SDC := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/sram_subsystem_$(p
 # Liberty models of each mode and corner, each written in a session of its
 # own. The writer's plain model is read on a top of its own under the
 # hand-off constraints, and the early and late models take the derated
-# netlist's figures of each arc over the plain model's.
+# netlist's figures of each arc over the plain model's. Clock-to-output arcs
+# are also timed at these output loads (pF), each in a session of its own.
+MODEL_LOADS := 0.0 0.03 0.1 0.3
 define timing_model
 $(HANDOFF_DIR)/model/$(1)_$(2).raw.lib: $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2).sdc \
 		$(HANDOFF_DIR)/sram_subsystem_$(2).spef $(READBACK_DIR)/netlist_$(1).$(2).log $(HANDOFF_SESSION) \
@@ -76,8 +78,21 @@ $(HANDOFF_DIR)/model/$(1)_$(2).plain.figures: $(HANDOFF_DIR)/model/$(1)_$(2).raw
 		sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $(HANDOFF_DIR)/model/$(1)_$(2).plain.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/model/$(1)_$(2).plain.log; exit 1; }
 
+$(foreach load,$(MODEL_LOADS),$(READBACK_DIR)/netlist_$(1).$(2).load_$(load).figures): \
+		$(READBACK_DIR)/netlist_$(1).$(2).load_%.figures: $(READBACK_DIR)/netlist_$(1).$(2).log
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LOAD=$$* \
+		sta -no_init -no_splash -threads 2 -exit flow/handoff/readback_netlist.tcl > $$@.log 2>&1 \
+		|| { tail -20 $$@.log; exit 1; }
+
+$(foreach load,$(MODEL_LOADS),$(HANDOFF_DIR)/model/$(1)_$(2).plain.load_$(load).figures): \
+		$(HANDOFF_DIR)/model/$(1)_$(2).plain.load_%.figures: $(HANDOFF_DIR)/model/$(1)_$(2).plain.figures
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=plain HANDOFF_LOAD=$$* \
+		sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
 $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2)_early.lib $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2)_late.lib &: \
-		$(HANDOFF_DIR)/model/$(1)_$(2).plain.figures flow/handoff/liberty_model.py
+		$(HANDOFF_DIR)/model/$(1)_$(2).plain.figures flow/handoff/liberty_model.py \
+		$(foreach load,$(MODEL_LOADS),$(READBACK_DIR)/netlist_$(1).$(2).load_$(load).figures \
+			$(HANDOFF_DIR)/model/$(1)_$(2).plain.load_$(load).figures)
 	python3 flow/handoff/liberty_model.py $(1) $(2) $(HANDOFF_DIR) $(ROUTE_DIR)/final.def \
 		> $(HANDOFF_DIR)/model/$(1)_$(2).edit.log || { cat $(HANDOFF_DIR)/model/$(1)_$(2).edit.log; exit 1; }
 
