@@ -599,10 +599,10 @@ On the worst setup path (``fail_select[1]`` to ``fail_row[9]``, +0.056 ns) an
 ``g_clamp[89]`` (``sg13g2_and2_1``) drives 125 fF. The layout of release 1.0 stays
 as it is, and what a next layout would change is in the run record Data slews of
 release 1.0. The models carry no arc for the assertion of ``trstn`` (see Hand-off
-views). Two single-term mutants of the sub-word write's early read, with the lock
-or the claim factor stuck at 1, move one transfer by a cycle within its bounds,
-and the bench does not catch them. A third, with the closed-bank factor stuck at
-1, changes nothing at the ports.
+views). Of the 16 single-term mutants of the sub-word write's early read, applied
+by hand, the bench catches 15. The last, with the closed-bank factor stuck at 1,
+changes nothing at the ports, since the extra read reaches only a closed bank and
+the write is dropped either way.
 
 The DRC of the whole sign-off of 8e88c8e did not check density, and it took the
 SRAM macros as black boxes. The chip's fill and density check must cover the
