@@ -569,10 +569,12 @@ The arcs are exact for the board's driver and load of the hand-off SDC, a
 that driver gives slews of 0.024 to 0.163 ns on the inputs and 0.085 ns (rise)
 on ``hclk``. The clock-to-output tables are also timed on the netlist at 0, 30,
 100 and 300 fF, and with the same driver at 50 fF and 200 fF the models read
-within 7 ps of the netlist. The setup and hold arcs are single values, and no
+within 7 ps of the netlist (a probe outside ``make``, run record Hand-off views
+of release 1.1). The setup and hold arcs are single values, and no
 arc follows the slew at the clock pin. With a ``sg13g2_buf_1`` on every input,
-which slows the ``hclk`` edge, the models read up to 0.11 ns better than the
-netlist at the slow corner (outputs, and ``tdi`` hold), so the chip must drive
+which slows the ``hclk`` edge, the same probe read the models up to 0.11 ns
+better than the netlist at the slow corner (outputs, and ``tdi`` hold), so the
+chip must drive
 ``hclk`` at least as hard as the SDC's driver.
 One path is not in the models. The assertion of ``trstn`` reaches
 the TAP's asynchronous resets, which no clock captures, and the constraints
@@ -619,10 +621,12 @@ Sources of the figures
 All figures above come from one run of ``make signoff SIGNOFF_FLAGS=--record`` in
 a clean checkout of commit ``8e88c8e``, which built the layout from the RTL of
 that commit. Its DEF has the sha256 that the first line of the generated tables
-gives. Release 1.0 (commit ``5549c6f``) builds the same layout.
+gives. Releases 1.0 (commit ``5549c6f``) and 1.1 (commit ``febafa3``) build the
+same layout.
 Its run of ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout gave
 SIGNOFF PASS under the release bars, and its record check found all 19 recorded
-figures within their bands.
+figures within their bands, as did the release run of 1.1. The figures of the
+hand-off views (Hand-off views) come from the release run of 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -238,3 +238,13 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 555,515
      - Release 1.0
+   * - Release 1.1, under the release bars, with the new hand-off views
+     - ``febafa3``
+     - GDS, hand-off views and read-backs, whole sign-off with ``--release``, own checks
+     - +0.056 (sign-off, func slow)
+     - 0
+     - +0.068 (sign-off, func fast)
+     - 1,288 markers
+     - 0 (DRC clean, LVS clean)
+     - 555,515
+     - Release 1.1, Hand-off views of release 1.1

@@ -15,7 +15,8 @@ The picture is the routed layout (always-on column in the west, the switched
 fence over the east two thirds), made by `make picture`. The figures below come
 from one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
 `8e88c8e`, recorded in `runs/signoff-pass.rst`, with the excerpt in
-`signoff/reports/full-run-excerpt.txt`.
+`signoff/reports/full-run-excerpt.txt`. The release run of 1.1 (commit
+`febafa3`) rebuilt the same layout and gave the same figures.
 
 ## Targets and results
 
@@ -58,12 +59,11 @@ rules passed with their self-tests. `signoff/pending` is empty.
 | Release | Commit | Run | What it hands over |
 |---|---|---|---|
 | 1.0 | `5549c6f` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures (`runs/release-1.0.rst`) | GDS, netlists, LEF, Liberty at three corners, SPEF, SDC of each mode, UPF |
+| 1.1 | `febafa3` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures, every read-back and own check passed, same DEF as 1.0 (`runs/release-1.1.rst`) | The same layout, with an SDC and an early and a late Liberty model for each mode and corner, antenna areas on the LEF pins, a UPF for the flat netlist, each view read back (`runs/handoff-views-1.1.rst`) |
 
 The hand-off is what `make handoff` writes into `build/handoff/` from the final
-layout: since 1.0 an SDC and an early and a late Liberty model for each mode and
-corner, antenna areas on the LEF pins, a UPF that names the flat netlist's
-switched cells, and each view read back. `doc/integration.rst` (Hand-off views)
-lists the files, how each was read back and which view the chip uses for what.
+layout. `doc/integration.rst` (Hand-off views) lists the files, how each was
+read back and which view the chip uses for what.
 
 Still open, none of it a sign-off miss: the global route is not at zero
 overflow (the router clears the 1,288 markers, see `runs/route-overflow.rst`);
