@@ -52,5 +52,9 @@ for number in METALS:
     copied += bare.count()
 print("merge_gds: %d pin shapes copied to the drawn metal" % copied)
 
-layout.write(out)
+# No date stamp in the library and structure headers, so that one layout
+# always gives the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("merge_gds: wrote %s with top cell %s and %d cells" % (out, top.name, layout.cells()))
