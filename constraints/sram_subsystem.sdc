@@ -33,6 +33,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
 
+# Electrical limits. Every edge is held to 0.75 ns, a tenth of the period,
+# well inside the kit's limits, because a slower edge into a flop adds to its
+# setup time and leaves the chip no margin. The SRAM pins keep their own,
+# tighter limits.
+set_max_transition 0.75 [current_design]
+
 # SRAM read data is held to the kit's limit of 64 fF here, because the flow
 # platform's Liberty states it as 6.4e-14 pF, which no load meets.
 set_max_capacitance 0.064 [get_pins */A_DOUT*]

@@ -29,6 +29,11 @@ set placement_density 0.40
 set return_strip_width 20.0
 set return_strip_density 0.5
 
+# Timing targets of the layout, in ns: setup at the slow corner and hold at
+# the fast corner, as sign-off reads them, in every mode
+set setup_guard_band 0.375
+set hold_guard_band 0.05
+
 # Routing: signals stay on Metal2 to Metal5, since Metal5 and TopMetal1 carry
 # the grid and TopMetal2 belongs to the chip
 set signal_layers Metal2-Metal5

@@ -135,7 +135,7 @@ proc round_figures {round} {
 }
 
 proc round_met {figures} {
-    expr {[dict get $figures setup] >= 0 && [dict get $figures hold] >= 0
+    expr {[dict get $figures setup] >= $::setup_guard_band && [dict get $figures hold] >= $::hold_guard_band
           && [dict get $figures slew] == 0 && [dict get $figures capacitance] == 0
           && [dict get $figures router] == 0 && [dict get $figures antennas] == 0}
 }
@@ -145,15 +145,16 @@ proc round_met {figures} {
 detailed_route -output_drc $route_dir/${eco_name}_drc.rpt -verbose 0
 set figures [round_figures 0]
 
-# Setup aims a little past met, since the new wires of a round are only
-# known after it is routed
-set setup_margin 0.03
+# Setup aims a little past the guard band, since the new wires of a round
+# are only known after it is routed
+set setup_margin [expr {$setup_guard_band + 0.03}]
 set rounds 3
 for {set round 1} {$round <= $rounds && ![round_met $figures]} {incr round} {
     set cells_before [cell_state]
     set pins_before [net_pins]
     global_route -start_incremental
 
+    puts "eco: round $round, [size_clamps] clamps sized up"
     repair_design -slew_margin 10 -cap_margin 10
     puts "eco: round $round, [size_feeders] feeders of slow pins sized up"
     puts "eco: round $round, [buffer_macro_pins] macro pins buffered"

@@ -14,15 +14,18 @@ report_tns -min
 # Each round puts diodes on the routes' antennas, repairs timing on them,
 # legalizes and routes afresh, since an incremental route leaves the
 # untouched nets where they crowd the new ones. The routes after a repair
-# read slower than the repair assumed, so a few rounds are run while setup or
-# hold fails. Slew and load keep a fifth of their limits in hand, and setup
-# aims 0.3 ns past met, because sign-off's extraction found single buf_1 and
-# inv_1 on 200 fF of wire at over 1 ns of slew, and the long return paths
-# about 0.5 ns slower than the global routes here.
-# A round is scored by its worse slack, so setup and hold count alike. Where
-# the layout hooks can keep a round, the stage ends on the best one.
+# read slower than the repair assumed, so a few rounds are run. Slew and
+# load keep a fifth of their limits in hand. Setup aims 0.3 ns past the
+# guard band, and a round that reaches route_allowance past it with hold met
+# ends the stage, because the detailed routes read up to about 0.15 ns
+# slower than the global routes once the data edges are sharp.
+set setup_margin [expr {$setup_guard_band + 0.3}]
+set route_allowance 0.15
+
+# A round is scored by its worse slack, setup counted from the guard band.
+# Where the layout hooks can keep a round, the stage ends on the best one.
 proc round_score {} {
-    return [expr {min([sta::worst_slack_cmd max], [sta::worst_slack_cmd min]) * 1e9}]
+    return [expr {min([sta::worst_slack_cmd max] * 1e9 - $::setup_guard_band, [sta::worst_slack_cmd min] * 1e9)}]
 }
 set can_keep [expr {[info procs keep_round] ne ""}]
 set best_score [round_score]
@@ -33,8 +36,9 @@ if {$can_keep} {
 set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
     repair_antennas sg13g2_antennanp -ratio_margin 30
+    puts "global route: round $round, [size_clamps] clamps sized up"
     repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.3
+    repair_timing -setup -setup_margin $setup_margin
     repair_hold
     puts "global route: new cells by domain [fence_new_cells]"
     detailed_placement
@@ -52,7 +56,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             keep_round best_round
         }
     }
-    if {$setup_slack >= 0 && $hold_slack >= 0} break
+    if {$setup_slack >= $setup_guard_band + $route_allowance && $hold_slack >= 0} break
 }
 # The guides and the congestion report on file belong to the last route, so
 # the kept round is routed again.

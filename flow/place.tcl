@@ -36,6 +36,7 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+puts "place: [size_clamps] clamps sized up"
 repair_design
 puts "place: new cells by domain [place_new_cells]"
 connect_supplies

@@ -117,3 +117,25 @@ proc connect_supplies {} {
     }
     return $moved
 }
+
+# Clamps stand in their strip at the boundary, and some of their readers are
+# far off in the logic band. Repair may not touch a clamp, so a clamp whose
+# output edge is slower than clamp_slew at the slow corner gets the stronger
+# AND gate here.
+set clamp_slew 0.3
+proc size_clamps {} {
+    set block [ord::get_db_block]
+    set clamps [$block findGroup CLAMPS]
+    set sized 0
+    foreach cell [get_cells -filter "ref_name == sg13g2_and2_1" *] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[$inst getGroup] ne $clamps} continue
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {[get_property $output slew_max] < $::clamp_slew} continue
+        $inst setDoNotTouch 0
+        replace_cell $cell sg13g2_and2_2
+        $inst setDoNotTouch 1
+        incr sized
+    }
+    return $sized
+}

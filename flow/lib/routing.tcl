@@ -31,11 +31,11 @@ proc overflow_markers {} {
     return $count
 }
 
-# Hold with a small margin everywhere and more at the SRAM inputs, whose hold
-# needs about 0.1 ns beyond sign-off's reading. The extra margin is a clock
-# uncertainty on the macro clock pins, over the constraints' 0.05 ns, taken
-# off again after the repair.
-set hold_margin 0.03
+# Hold with the guard band and a little more everywhere, and 0.1 ns beyond
+# sign-off's reading at the SRAM inputs, whose hold needs it. The SRAM's
+# margin is a clock uncertainty on the macro clock pins, over the
+# constraints' 0.05 ns, taken off again after the repair.
+set hold_margin [expr {$hold_guard_band + 0.03}]
 set sram_hold_margin 0.1
 proc repair_hold {} {
     set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name == $::macro" *] \
