@@ -6,6 +6,13 @@ if {[info exists ::env(RESULTS_DIR)]} {
 }
 source [file dirname [info script]]/setup.tcl
 
+# The always-on rows are nearly full, and the collar registers of banks 0 to
+# 3 heaped up at the east ends of their streets, where the global route
+# overflowed. Two sites of padding on each side spread them along the streets.
+set collar_registers [get_cells -filter "ref_name =~ sg13g2_*" {g_bank\[*\].u_collar.*}]
+puts "global placement: [llength $collar_registers] always-on collar registers padded"
+set_placement_padding -instances $collar_registers -left 2 -right 2
+
 # First placement, for the chains
 global_placement -density $placement_density
 source $root/flow/scan_stitch.tcl
