@@ -87,6 +87,62 @@ foreach result [lrange $ranked 0 4] {
     puts [format "  %.3f ns %s" [lindex $result 0] [lindex $result 3]]
 }
 
+# Worst transition on each clock's tree, from its port through buffers,
+# inverters and clock gates to the sinks. It is reported, not judged here.
+set clock_cells {}
+foreach port {hclk tck} {
+    set worst 0.0
+    set worst_pin $port
+    set front [list [[$block findBTerm $port] getNet]]
+    set seen {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set name [$inst getName]/[[$iterm getMTerm] getName]
+                set pin [get_pins -quiet [regsub -all {[][]} $name {\\&}]]
+                if {[llength $pin]} {
+                    set slew [get_property $pin slew_max]
+                    if {$slew > $worst} {
+                        set worst $slew
+                        set worst_pin $name
+                    }
+                }
+                if {![$iterm isInputSignal]} continue
+                set master [[$inst getMaster] getName]
+                if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master] || [dict exists $seen $inst]} continue
+                dict set seen $inst 1
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    puts [format "clock transition: %s worst %.3f ns at %s, %d tree cells" $port $worst $worst_pin [dict size $seen]]
+    foreach inst [dict keys $seen] {
+        dict set clock_cells [$inst getName] 1
+    }
+}
+
+# Worst transition on every other pin
+set worst 0.0
+set worst_pin ""
+foreach pin [get_pins *] {
+    set name [get_full_name $pin]
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $clock_cells $cell] || [get_property $pin is_clock]} continue
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+    }
+}
+puts [format "data transition: worst %.3f ns at %s" $worst $worst_pin]
+
 set late {}
 foreach result $ranked {
     if {[lindex $result 0] > $limit} {
