@@ -177,7 +177,8 @@ estimate_parasitics -placement
 # with room under the fanout limit of 8. All choices are made before any
 # buffer goes in. The buffer stands at the net's driver and drives the long
 # wire to the macro itself, so that the tree net keeps a short wire and the
-# slew of its registers.
+# slew of its registers. With up to 300 um of wire a buf_8 gave the macro
+# pins the slowest clock edges of the tree, so the buffer is a buf_16.
 set macro_lead 0.5
 set macro_buffer_delay 0.15
 set macro_reach [expr {round(300 * $dbu)}]
@@ -253,7 +254,7 @@ dict for {iterm domain_net} $macro_clocks {
 dict for {iterm net} $macro_hookups {
     lassign [iterm_location [$net getFirstOutput]] driver_x driver_y
     $iterm connect $net
-    insert_buffer -buffer_cell sg13g2_buf_8 \
+    insert_buffer -buffer_cell sg13g2_buf_16 \
         -load_pins [list [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]] \
         -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
         -buffer_name clock_macro -net_name clock_macro
