@@ -490,17 +490,20 @@ files with them.
      - KLayout: one top cell ``sram_subsystem`` whose outline equals the LEF's
        size and the DEF's die, the macro RM_IHPSG13_1P_256x48_c2_bm_bist with its
        geometry and 14 instances, no shape on TopMetal2, and the sha256 of the GDS
-       that the sign-off's DRC and LVS read
+       that the sign-off's DRC and LVS read. The GDS carries no date stamp, so
+       two builds of one layout give the same bytes
    * - LEF abstract
      - ``sram_subsystem.lef``
      - The router: size, signal pins by edge and layer, supply pins on the
        TopMetal1 straps under the taps, and on each signal pin the antenna gate
-       area (inputs) or diffusion area (outputs, with any diode) of the layout
+       area (inputs) or diffusion area (outputs, with any diode) of the layout.
+       The footprint must equal that of release 1.1 (see below)
    * - Liberty models, an early and a late one for each mode and corner
      - ``sram_subsystem_MODE_CORNER_early.lib`` and ``_late.lib`` (18 files)
      - The timer, on a top that holds the block alone, with the hand-off SDC of
        the same mode and corner: setup and hold of every port, for a rising and a
-       falling edge, against the netlist
+       falling edge, against the netlist at every point of the tables (four
+       clock edges, and five loads on the outputs)
    * - Netlist, without and with the physical cells and supply connections
      - ``sram_subsystem.v``, ``sram_subsystem.pg.v``
      - The timer links both
@@ -513,7 +516,8 @@ files with them.
      - On the netlist and SPEF: every port and the worst setup and hold equal the
        project's constraints on the layout within 5 ps. After a sign-off run, the
        worst slacks must equal the sign-off's within 5 ps (``make
-       handoff-timing-signoff``)
+       handoff-timing-signoff``). Each file must carry the transition limit of
+       the constraints
    * - UPF
      - ``sram_subsystem.upf``
      - The router, command by command on the hand-off netlist: domains
@@ -528,6 +532,22 @@ Three inputs (``cpu_htrans[0]``, ``dma_htrans[0]`` and ``reg_htrans[0]``) reach
 no cell, and their antenna gate area is 0. The LEF gives no partial metal areas,
 so the chip's antenna check sees the gates and drivers behind the pins but not
 the block's own wires.
+
+A new layout of the block must stay a drop-in for release 1.1.
+``flow/handoff/footprint.py`` reduces an abstract to its footprint: the outline,
+then one line for each shape of each pin with the pin's direction, use and
+layer, supply pins included. Antenna areas and obstructions follow the layout
+and are left out. The footprint of release 1.1 is committed as
+``tests/cases/footprint_release_1_1.txt``, generated from the LEF of commit
+``febafa3``, and ``make handoff`` stops on any line of the new abstract that
+differs from it and lists each one. Its self-tests move one pin by 0.48 um and
+widen the block by 0.48 um, and both are caught.
+
+Every hand-off SDC carries the transition limit of the constraints,
+``set_max_transition 0.75 [current_design]`` (under Electrical limits). It holds
+every net of the block to 0.75 ns, the ports' nets included, and a chip that
+times the block flat or on its own must keep the edges at the ports within it.
+The read-backs refuse an SDC without it.
 
 The netlist is flat, so the hand-off UPF names the elements of ``PD_SW`` one by
 one: the 14,229 instances that the layout powers from ``VDD_SW``, of which 3,844
@@ -564,18 +584,120 @@ again (``set_timing_derate -early 1.0`` and ``-late 1.0`` on it). The models hol
 no clock uncertainty. The chip's SDC adds its own, and the block's sign-off
 counts 0.225 ns for setup and 0.05 ns for hold.
 
-The arcs are exact for the board's driver and load of the hand-off SDC, a
-``sg13g2_buf_4`` on every input and 10 fF on every output. At the slow corner
-that driver gives slews of 0.024 to 0.163 ns on the inputs and 0.085 ns (rise)
-on ``hclk``. The clock-to-output tables are also timed on the netlist at 0, 30,
-100 and 300 fF, and with the same driver at 50 fF and 200 fF the models read
-within 7 ps of the netlist (a probe outside ``make``, run record Hand-off views
-of release 1.1). The setup and hold arcs are single values, and no
-arc follows the slew at the clock pin. With a ``sg13g2_buf_1`` on every input,
-which slows the ``hclk`` edge, the same probe read the models up to 0.11 ns
-better than the netlist at the slow corner (outputs, and ``tdi`` hold), so the
-chip must drive
-``hclk`` at least as hard as the SDC's driver.
+The models follow the edge at the clock pin. A weaker chip driver on ``hclk`` or
+``tck`` slows the edge at the block's clock port, which delays the whole tree
+behind it. Every setup, hold, recovery and removal arc is therefore a table over
+the transition at its clock pin, and every clock-to-output arc a table over that
+transition and the output load. The clock axis has four points. Three are the
+edges that board drivers give at the model's clock pin, and the fourth is an
+ideal edge at the constraints' transition limit.
+
+.. list-table:: Rising edge at the ``hclk`` pin of the models (ns), run record
+   Hand-off models over the clock edge
+   :header-rows: 1
+
+   * - Clock driver
+     - Slow
+     - Typical
+     - Fast
+   * - ``sg13g2_buf_4``, as in the SDC
+     - 0.087
+     - 0.057
+     - 0.039
+   * - ``sg13g2_buf_2``
+     - 0.141
+     - 0.094
+     - 0.063
+   * - ``sg13g2_buf_1``
+     - 0.265
+     - 0.177
+     - 0.119
+   * - None, ideal edge at the limit
+     - 0.750
+     - 0.750
+     - 0.750
+
+``tck`` has the larger load (67 fF against 40 fF), and each driver gives it a
+slower edge (0.126, 0.222 and 0.428 ns at the slow corner). An arc on a falling
+clock edge is tabled over the falling edges. The load axis holds the writer's
+seven loads and the five that are timed on the netlist, 0, 10, 30, 100 and 300
+fF, each plus the pin's own capacitance. At every timed point the table holds
+the derated netlist's figure, which makes the model equal to the netlist there,
+and the timer interpolates in between. Above 0.75 ns it extrapolates, but such
+an edge already breaks the transition limit of the constraints. At the slow
+corner the rising clock-to-output arc of ``cpu_hrdata[0]`` at 10 fF in the late
+model grows from 2.50 ns with a ``sg13g2_buf_4`` to 2.58 ns with a
+``sg13g2_buf_1`` and 2.71 ns at the limit. The clock tree path arcs, which give
+the insertion delay for reports, keep single values at the SDC's driver.
+
+Each point is timed on the netlist and on the writer's plain model with the
+clock ports' driver changed in turn, one session for each output load. The
+timer follows a changed clock driver or clock edge after its first timing: a
+session that went from the ideal edge through ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` to ``sg13g2_buf_4`` gave every port slack and arc figure of a
+fresh session at each driver within 3 fs (``func``, slow corner). A changed
+output load is not always followed, so each load keeps a session of its own.
+Every session that writes or times a model holds the libraries of its own
+corner only, and stops if it finds another.
+
+The read-back times each model on its own top at all 20 points of its tables,
+the four clock edges with the outputs at each of the five loads, and compares
+every port with the netlist at the same point. A model must never read better
+than the netlist, and at most 0.10 ns worse. Its self-test shortens one setup
+arc by 50 ps at the ideal edge alone, and the read-back names that arc and
+point. In the run of the run record Hand-off models over the clock edge all
+nine pairs equalled the netlist within 0.01 ps at all 20 points.
+
+Between the points the timer interpolates, and there the models can read
+slightly better. With the SDC's driver they read within 0.8 ps of the netlist at
+50 fF and within 4.4 ps at 200 fF, at most 4.0 ps better (hold of
+``scan_out[1]`` at 200 fF, slow corner). With an ideal edge on the clock ports
+instead of a driver they read up to 12 ps better at the slow corner. Each
+driver point also holds the difference between the driver's delay into the
+block's port net and into the model's pin capacitance, which an ideal edge
+lacks, and the step from ``sg13g2_buf_1`` to the limit is wide.
+
+The data inputs keep the SDC's driver. The arcs are moved onto the netlist with
+a ``sg13g2_buf_4`` on every data input, which gives slews of 0.024 to 0.163 ns
+at the slow corner, and no arc follows the edge at a data pin. With a
+``sg13g2_buf_1`` on every input the setup of the inputs reads up to 0.107 ns
+better than the netlist at the slow corner (``reg_hwdata[8]``, whose net is 89
+fF) and 0.032 ns at the fast corner. At the slow corner it reads the same with
+the clocks left at ``sg13g2_buf_4``. The chip must therefore drive the data
+inputs at least as hard as a ``sg13g2_buf_4``, or count that much more setup
+margin at the block's inputs. The clocks may be driven by any of the drivers
+above.
+
+.. list-table:: Models against the netlist under weaker drivers, 10 fF on every
+   output, ``func`` (probes outside ``make``, run record Hand-off models over the
+   clock edge)
+   :header-rows: 1
+
+   * - Driver
+     - Corner
+     - Release 1.1
+     - Models over the clock edge
+   * - ``sg13g2_buf_1`` on ``hclk`` and ``tck``
+     - slow
+     - output setups and input holds up to 0.109 ns better
+     - every port within 0.01 ps
+   * - ``sg13g2_buf_1`` on ``hclk`` and ``tck``
+     - fast
+     - output setups and input holds up to 0.036 ns better
+     - every port within 0.01 ps
+   * - ``sg13g2_buf_1`` on every input
+     - slow
+     - output setups up to 0.109 ns, input holds up to 0.105 ns and input
+       setups up to 0.070 ns better
+     - outputs within 0.01 ps, input setups up to 0.107 ns better, input holds
+       worse
+   * - ``sg13g2_buf_1`` on every input
+     - fast
+     - output setups up to 0.036 ns, input holds up to 0.035 ns and input
+       setups up to 0.023 ns better
+     - outputs within 0.01 ps, input setups up to 0.032 ns better, input holds
+       worse
+
 One path is not in the models. The assertion of ``trstn`` reaches
 the TAP's asynchronous resets, which no clock captures, and the constraints
 bound it by ``set_max_delay`` alone (slack about 7 ns). A model has no arc for a
@@ -600,11 +722,12 @@ On the worst setup path (``fail_select[1]`` to ``fail_row[9]``, +0.056 ns) an
 1.45 ns, so the capturing flop's setup time is 0.64 ns, and the clamp
 ``g_clamp[89]`` (``sg13g2_and2_1``) drives 125 fF. The layout of release 1.0 stays
 as it is, and what a next layout would change is in the run record Data slews of
-release 1.0. The models carry no arc for the assertion of ``trstn`` (see Hand-off
-views). Of the 16 single-term mutants of the sub-word write's early read, applied
-by hand, the bench catches 15. The last, with the closed-bank factor stuck at 1,
-changes nothing at the ports, since the extra read reaches only a closed bank and
-the write is dropped either way.
+release 1.0. The models carry no arc for the assertion of ``trstn``, and they do
+not follow the edge at a data input, which they take from the SDC's
+``sg13g2_buf_4`` (see Hand-off views). Of the 16 single-term mutants of the
+sub-word write's early read, applied by hand, the bench catches 15. The last,
+with the closed-bank factor stuck at 1, changes nothing at the ports, since the
+extra read reaches only a closed bank and the write is dropped either way.
 
 The DRC of the whole sign-off of 8e88c8e did not check density, and it took the
 SRAM macros as black boxes. The chip's fill and density check must cover the
@@ -626,7 +749,9 @@ same layout.
 Its run of ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout gave
 SIGNOFF PASS under the release bars, and its record check found all 19 recorded
 figures within their bands, as did the release run of 1.1. The figures of the
-hand-off views (Hand-off views) come from the release run of 1.1.
+hand-off views (Hand-off views) come from the release run of 1.1, except those
+of the models over the clock edge, the footprint and the transition limit,
+which come from the run record Hand-off models over the clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -654,3 +779,8 @@ hand-off views (Hand-off views) come from the release run of 1.1.
    * - Outline and pin tables
      - ``python3 scripts/pin_table.py build/route/final.def -o doc/pin_table.inc``
      - ``doc/pin_table.inc``
+   * - Models over the clock edge, footprint
+     - ``make -j 6 handoff`` on the layout of release 1.1, and probes of the
+       models under other drivers outside ``make``
+     - ``build/handoff/readback/`` (run record Hand-off models over the clock
+       edge)

@@ -1,10 +1,19 @@
-"""Port slacks of a hand-off view against those of its reference in one mode and corner"""
+"""Port slacks of a hand-off view against those of its reference in one mode and corner
+
+Usage: compare_ports.py model|constraints REFERENCE VIEW LABEL [REFERENCE_LOG VIEW_LOG]
+
+REFERENCE and VIEW may each name several files, separated by commas. A line
+gives a port's slacks at the constraints' own clock driver and load, or,
+with two more fields in front, at the load and clock point that they name.
+"""
 
 import re
 import sys
 from pathlib import Path
 
-kind, reference_file, view_file, label = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), sys.argv[4]
+if len(sys.argv) not in (5, 7):
+    sys.exit(__doc__)
+kind, reference_files, view_files, label = sys.argv[1:5]
 
 # A model must never read better than the netlist, nor worse by more than
 # 0.10 ns. The hand-off constraints on the netlist must give the project's
@@ -24,39 +33,52 @@ else:
 unmodelled = {("trstn", "setup fall")}
 
 
-def read(path):
+def read(names):
     found = {}
-    for line in path.read_text().splitlines():
-        fields = line.split()
-        if len(fields) != 6:
-            sys.exit(f"compare_ports: unparsed line in {path}: {line}")
-        found[fields[0]] = tuple(fields[1:])
+    for name in names.split(","):
+        path = Path(name)
+        for line in path.read_text().splitlines():
+            fields = line.split()
+            if len(fields) == 6:
+                fields = ["sdc", "sdc"] + fields
+            if len(fields) != 8:
+                sys.exit(f"compare_ports: unparsed line in {path}: {line}")
+            found[(fields[0], fields[1], fields[2])] = tuple(fields[3:])
     return found
 
 
-reference, view = read(reference_file), read(view_file)
+reference, view = read(reference_files), read(view_files)
 if not reference or set(reference) != set(view):
-    sys.exit(f"compare_ports: {label}: ports differ: {sorted(set(reference) ^ set(view))}")
+    sys.exit(f"compare_ports: {label}: ports differ: {sorted(set(reference) ^ set(view))[:10]}")
+conditions = sorted({key[:2] for key in reference})
+several = conditions != [("sdc", "sdc")]
+
+
+def where(load, point):
+    return f" at {point}, load {load}" if several else ""
+
 
 failures = []
+opened = {}
 spread = {}
-for port, (direction, *reference_slacks) in sorted(reference.items()):
-    for check, ours, theirs in zip(("setup rise", "setup fall", "hold rise", "hold fall"), view[port][1:], reference_slacks):
+for (load, point, port), (direction, *reference_slacks) in sorted(reference.items()):
+    for check, ours, theirs in zip(("setup rise", "setup fall", "hold rise", "hold fall"), view[(load, point, port)][1:],
+                                   reference_slacks):
         if ours == "none" and theirs == "none":
             continue
         if kind == "model" and ours == "none" and (port, check) in unmodelled:
-            print(f"readback: {kind} {label} OPEN {port} {check}: reference {theirs}, no arc in the model (assertion on no clock)")
+            opened.setdefault((port, check), []).append(float(theirs))
             continue
         if "none" in (ours, theirs):
-            failures.append(f"{port} {check}: {kind} {ours}, reference {theirs}")
+            failures.append(f"{port} {check}{where(load, point)}: {kind} {ours}, reference {theirs}")
             continue
         difference = float(theirs) - float(ours)
-        group = (direction, check.split()[0])
-        low, high = spread.get(group, ((port, difference), (port, difference)))
-        spread[group] = (min(low, (port, difference), key=lambda item: item[1]),
-                         max(high, (port, difference), key=lambda item: item[1]))
+        for group in [(direction, check.split()[0], "all")] + [(direction, check.split()[0], (load, point))] * several:
+            low, high = spread.get(group, ((port, difference, load, point),) * 2)
+            spread[group] = (min(low, (port, difference, load, point), key=lambda item: item[1]),
+                             max(high, (port, difference, load, point), key=lambda item: item[1]))
         if not lowest <= difference <= highest:
-            failures.append(f"{port} {check}: {kind} {ours}, reference {theirs}")
+            failures.append(f"{port} {check}{where(load, point)}: {kind} {ours}, reference {theirs}")
 
 # The worst slacks of the whole layout, where both logs give them
 for log_pair in [sys.argv[5:7]] if len(sys.argv) == 7 else []:
@@ -71,10 +93,28 @@ for log_pair in [sys.argv[5:7]] if len(sys.argv) == 7 else []:
         if not lowest <= theirs - ours <= highest:
             failures.append(f"worst {check}: {kind} {ours:.4f}, reference {theirs:.4f}")
 
-# How much worse the view reads than its reference, least and most, for each kind of check
-for (direction, check), ((low_port, low), (high_port, high)) in sorted(spread.items()):
-    print(f"readback: {kind} {label} {direction} {check} below reference by {low:+.4f} ns ({low_port}) to {high:+.4f} ns ({high_port})")
+# How much worse the view reads than its reference, least and most, for each
+# kind of check, over all conditions and then at each
+for (direction, check, condition), (low, high) in sorted(item for item in spread.items() if item[0][2] == "all"):
+    if condition == "all":
+        print(f"readback: {kind} {label} {direction} {check} below reference by {low[1]:+.4f} ns "
+              f"({low[0]}{where(*low[2:])}) to {high[1]:+.4f} ns ({high[0]}{where(*high[2:])})")
+details = [(condition, direction, check, low, high) for (direction, check, condition), (low, high) in spread.items()
+           if condition != "all"]
+for (load, point), direction, check, low, high in sorted(details):
+    print(f"  load {load}, {point}: {direction} {check} below reference by {low[1]:+.4f} ns ({low[0]}) "
+          f"to {high[1]:+.4f} ns ({high[0]})")
+for (port, check), slacks in sorted(opened.items()):
+    print(f"readback: {kind} {label} OPEN {port} {check}: reference {min(slacks):.6f} ns or more, "
+          f"no arc in the model (assertion on no clock)")
 for failure in failures:
     print(f"readback: {kind} {label} FAIL {failure}")
-print(f"readback: {kind} {label} {len(reference)} ports, {len(failures)} failures")
+ports = len({key[2] for key in reference})
+if several:
+    points = sorted({key[1] for key in reference})
+    loads = sorted({key[0] for key in reference})
+    print(f"readback: {kind} {label} {len(conditions)} conditions ({len(points)} clock points: {' '.join(points)}; "
+          f"{len(loads)} loads: {' '.join(loads)}), {ports} ports, {len(failures)} failures")
+else:
+    print(f"readback: {kind} {label} {ports} ports, {len(failures)} failures")
 sys.exit(1 if failures else 0)

@@ -30,4 +30,5 @@ close $arrivals
 # which the hand-off constraints must repeat on the netlist
 puts [format "constraints: %s %s worst setup %.4f hold %.4f" $mode $corner [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 source [file dirname [info script]]/port_timing.tcl
+check_one_corner $corner
 write_port_slacks $::env(HANDOFF_DIR)/sdc/$mode.$corner.ports

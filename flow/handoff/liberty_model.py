@@ -1,4 +1,4 @@
-"""Early and late Liberty models of one mode and corner, from the writer's model and the timer's derate figures"""
+"""Early and late Liberty models of one mode and corner, from the writer's model and the timer's figures"""
 
 import re
 import sys
@@ -22,33 +22,40 @@ for match in re.finditer(r"^set_load (?:-pin_load )?(\S+) \[get_ports \{([^}]+)\
         loads[port] = float(match.group(1))
 
 
-# Figures of each arc under the hand-off constraints, with the board's
-# driving cells and loads: the netlist's with its derates, and the plain
-# model's on a top of its own
+# Figures of each arc at each clock point, with the board's drivers on the
+# data inputs: the netlist's with its derates, and the plain model's on a top
+# of its own. The plain model's figures also give the edge at its clock pins.
 slack = defaultdict(dict)
 arrival = defaultdict(dict)
+slews = {}
+points = defaultdict(set)
 figures = [folder / "readback" / f"netlist_{mode}.{corner}.figures", stem.parent / f"{mode}_{corner}.plain.figures"]
 figures += sorted((folder / "readback").glob(f"netlist_{mode}.{corner}.load_*.figures"))
 figures += sorted(stem.parent.glob(f"{mode}_{corner}.plain.load_*.figures"))
-for line in "\n".join(path.read_text() for path in figures).splitlines():
-    fields = line.split()
-    if not fields:
-        continue
-    if len(fields) != 8:
-        fail(f"unparsed derate line: {line}")
-    state, port, direction, edge, delay, clock, kind, value = fields
-    if kind == "slack":
-        key = (port, edge, delay, clock)
-        slack[state][key] = min(float(value), slack[state].get(key, float("inf")))
-    elif kind.startswith("arrival@"):
-        key = (port, edge, delay, clock)
-        label = kind[8:]
-        load = loads.get(port) if label == "sdc" else float(label)
-        if load is None:
-            fail(f"no load on {port} in the constraints")
-        arrival[state].setdefault(key, {})[load] = float(value)
-    else:
-        fail(f"unparsed derate line: {line}")
+for path in figures:
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 9:
+            fail(f"unparsed figure line in {path.name}: {line}")
+        state, point, port, direction, edge, delay, clock, kind, value = fields
+        key = (point, port, edge, delay, clock)
+        points[state].add(point)
+        if kind == "slack":
+            slack[state][key] = min(float(value), slack[state].get(key, float("inf")))
+        elif kind.startswith("arrival@"):
+            label = kind[8:]
+            load = loads.get(port) if label == "sdc" else float(label)
+            if load is None:
+                fail(f"no load on {port} in the constraints")
+            arrival[state].setdefault(key, {})[load] = float(value)
+        elif kind == "slew" and state == "plain":
+            slews[(point, port, edge)] = float(value)
+        else:
+            fail(f"unparsed figure line in {path.name}: {line}")
+if not points["derated"] or points["derated"] != points["plain"] or len(points["plain"]) < 2:
+    fail(f"the clock points differ: netlist {sorted(points['derated'])}, model {sorted(points['plain'])}")
 
 derate = {}
 for side in ("early", "late"):
@@ -57,37 +64,108 @@ for side in ("early", "late"):
         fail(f"no {side} derate in the constraints")
     derate[side] = float(match.group(1))
 
-def interpolate(points, x):
-    loads = sorted(points)
-    for left in range(len(loads) - 1):
-        if x <= loads[left + 1] or left == len(loads) - 2:
-            low, high = loads[left], loads[left + 1]
-            return points[low] + (points[high] - points[low]) * (x - low) / (high - low)
+
+# Each clock point by the edge that it gives at a clock pin of the model,
+# slowest last
+def clock_index(clock, edge):
+    pairs = []
+    for point in points["plain"]:
+        if (point, clock, edge) not in slews:
+            fail(f"no {edge} edge at {clock} for the clock point {point}")
+        pairs.append((slews[(point, clock, edge)], point))
+    pairs.sort()
+    if any(high - low < 1e-4 for (low, _), (high, _) in zip(pairs, pairs[1:])):
+        fail(f"two clock points give the same {edge} edge at {clock}: {pairs}")
+    return pairs
+
+
+def interpolate(table, x):
+    keys = sorted(table)
+    for left in range(len(keys) - 1):
+        if x <= keys[left + 1] or left == len(keys) - 2:
+            low, high = keys[left], keys[left + 1]
+            return table[low] + (table[high] - table[low]) * (x - low) / (high - low)
 
 
 def numbers(text):
     return [float(value) for value in re.search(r'\("([^"]*)"\)', text).group(1).split(",")]
 
 
-def write_values(line, values):
-    return re.sub(r'\("[^"]*"\)', '("' + ",".join(f"{value:.5f}" for value in values) + '")', line)
+def row(values, digits=6):
+    return ", ".join(f"{value:.{digits}f}" for value in values)
+
+
+# Load axis of a clock-to-output table: the writer's entries and the loads
+# that were timed, each plus the pin's own capacitance, since the table counts
+# it into the load. The table is then exact at every timed load.
+def load_axis(index, timed, capacitance):
+    axis = sorted(set(index) | {round(load + capacitance, 7) for load in timed})
+    merged = [axis[0]]
+    for value in axis[1:]:
+        if value - merged[-1] > 1e-6:
+            merged.append(value)
+    return merged
 
 
 # Arc edits
 # The writer leaves the derates out and takes no board driver, so each arc
-# is moved onto the derated netlist. A setup or recovery arc takes what the
-# plain model's worst setup slack has over the netlist's, a hold or removal
-# arc the same for hold. Each entry of a clock-to-output table is moved by
-# the netlist's late (or early) arrival less the plain model's at that load,
-# so the early table also follows the early path where it is shorter than
-# the late one.
+# is moved onto the derated netlist at each clock point. A setup or recovery
+# arc takes what the plain model's worst setup slack has over the netlist's,
+# a hold or removal arc the same for hold, and the arc becomes a table over
+# the clock pin's edge. Each entry of a clock-to-output table is moved by the
+# netlist's late (or early) arrival less the plain model's at that load, so
+# the early table also follows the early path where it is shorter than the
+# late one, and the table gains the clock pin's edge as its first axis.
+notes = set()
+
+
+def constraint_loss(point, pin, edge, delay, related, timing_type, view):
+    key = (point, pin, edge, delay, related)
+    if key in slack["derated"] and key in slack["plain"]:
+        return slack["plain"][key] - slack["derated"][key]
+    # The constraints cut every path behind this arc (a hold check across the
+    # clock domains, for example), so it takes the port's largest loss on that side.
+    losses = [slack["plain"][other] - slack["derated"][other] for other in slack["derated"]
+              if other[0] == point and other[1] == pin and other[3] == delay and other in slack["plain"]]
+    if not losses:
+        fail(f"no timed path behind the {timing_type} arc of {pin} ({edge}, {related}) at {point}")
+    notes.add(f"liberty_model: {mode} {corner} {view}: {pin} {timing_type} {edge} to {related} is not timed, "
+              f"and takes the port's largest loss at each clock point")
+    return max(losses)
+
+
+def output_rows(pin, edge, delay, clock, timing_type, index, values, capacitance, clock_points):
+    rows = []
+    for point in clock_points:
+        key = (point, pin, edge, delay, clock)
+        if key not in arrival["derated"] or key not in arrival["plain"]:
+            fail(f"no arrival behind the {timing_type} arc of {pin} ({edge}, {clock}) at {point}")
+        netlist, plain = arrival["derated"][key], arrival["plain"][key]
+        if set(netlist) != set(plain) or len(netlist) < 2:
+            fail(f"the loads behind the {timing_type} arc of {pin} differ at {point}")
+        move = {load: netlist[load] - plain[load] for load in netlist}
+        axis = load_axis(index, netlist, capacitance)
+        written = dict(zip(index, values))
+        entries = []
+        for total in axis:
+            external = round(total - capacitance, 7)
+            shift = move[external] if external in move else interpolate(move, max(external, 0.0))
+            entries.append(interpolate(written, total) + shift)
+        rows.append(entries)
+    return axis, rows
+
+
 def edit(view):
     lines = raw.split("\n")
+    out = []
     pin = related = timing_type = group = index = None
     capacitance = {}
     changed = 0
-    for number, line in enumerate(lines):
+    number = 0
+    while number < len(lines):
+        line = lines[number]
         stripped = line.strip()
+        number += 1
         if match := re.fullmatch(r'pin\("(.+)"\) \{', stripped):
             pin = match.group(1)
             related = timing_type = None
@@ -99,68 +177,94 @@ def edit(view):
             related = match.group(1)
         elif match := re.fullmatch(r"timing_type : (\S+);", stripped):
             timing_type = match.group(1)
-        elif match := re.fullmatch(r"(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(\S+\) \{", stripped):
+        elif match := re.fullmatch(r"(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)"
+                                   r"\((\S+)\) \{", stripped):
             group = match.group(1)
-            index = None
-        elif stripped.startswith("index_1("):
-            index = numbers(stripped)
-        elif stripped.startswith("values("):
-            values = numbers(stripped)
+            indent = line[:len(line) - len(line.lstrip())]
+            body = []
+            while lines[number].strip() != "}":
+                body.append(lines[number].strip())
+                number += 1
+            closing = lines[number]
+            number += 1
+            index = next((numbers(item) for item in body if item.startswith("index_1(")), None)
+            values = next((numbers(item) for item in body if item.startswith("values(")), None)
+            if values is None or len(body) != (2 if index else 1):
+                fail(f"unparsed {group} table of {pin}: {body}")
             edge = "rise" if group.startswith(("rise", "cell_rise")) else "fall"
+            clock_edge = "fall" if timing_type and timing_type.endswith(("falling", "falling_edge")) else "rise"
+            inner = indent + "  "
             if timing_type in ("min_clock_tree_path", "max_clock_tree_path"):
                 factor = derate["late" if timing_type.startswith("max") else "early"]
-                values = [value * factor for value in values]
+                table = [f"{indent}{group}(scalar) {{", f'{inner}values("{row([value * factor for value in values], 5)}");']
             elif group.endswith("_constraint"):
+                if len(values) != 1:
+                    fail(f"the {timing_type} arc of {pin} is already a table")
                 delay = "max" if timing_type.startswith(("setup", "recovery")) else "min"
-                key = (pin, edge, delay, related)
-                if key in slack["derated"] and key in slack["plain"]:
-                    loss = slack["plain"][key] - slack["derated"][key]
-                else:
-                    # The constraints cut every path behind this arc (a hold check across the
-                    # clock domains, for example), so it takes the port's largest loss on that side.
-                    losses = [slack["plain"][other] - slack["derated"][other] for other in slack["derated"]
-                              if other[0] == pin and other[2] == delay and other in slack["plain"]]
-                    if not losses:
-                        fail(f"no timed path behind the {timing_type} arc of {pin} ({edge}, {related})")
-                    loss = max(losses)
-                    print(f"liberty_model: {mode} {corner} {view}: {pin} {timing_type} {edge} to {related} is not timed, "
-                          f"and takes the port's largest loss, {loss:.4f} ns")
-                values = [value + loss for value in values]
+                pairs = clock_index(related, clock_edge)
+                entries = [values[0] + constraint_loss(point, pin, edge, delay, related, timing_type, view)
+                           for _, point in pairs]
+                table = [f"{indent}{group}(clock_edge_check) {{",
+                         f'{inner}index_1("{row([slew for slew, _ in pairs], 7)}");',
+                         f'{inner}values("{row(entries)}");']
             elif group.startswith("cell_"):
                 delay = "max" if view == "late" else "min"
-                # A combinational arc is timed only by set_max_delay, in the timer's group "path delay".
-                clock = "path_delay" if timing_type == "combinational" else related
-                key = (pin, edge, delay, clock)
                 if pin not in loads:
                     fail(f"no load on {pin} in the constraints")
-                if key in arrival["derated"] and key in arrival["plain"]:
-                    netlist, plain = arrival["derated"][key], arrival["plain"][key]
-                    if set(netlist) != set(plain) or len(netlist) < 2:
-                        fail(f"the loads behind the {timing_type} arc of {pin} differ")
-                    move = {load: netlist[load] - plain[load] for load in netlist}
-                    # The table counts the model pin's own capacitance into its load. The
-                    # timer's arrivals are not linear in the load between the table's
-                    # entries, so the table is then moved as a whole to be exact at the
-                    # constraints' own load.
-                    moved = [value + interpolate(move, max(total - capacitance[pin], 0.0))
-                             for value, total in zip(values, index)]
-                    reference = loads[pin] + capacitance[pin]
-                    residual = (interpolate(dict(zip(index, values)), reference) + move[loads[pin]]
-                                - interpolate(dict(zip(index, moved)), reference))
-                    values = [value + residual for value in moved]
-                elif timing_type == "combinational" and delay == "min":
-                    # No hold check reaches these paths, so the early table takes the plain early derate.
-                    values = [value * derate["early"] for value in values]
+                if timing_type == "combinational":
+                    # A combinational arc is timed only by set_max_delay, in the timer's group
+                    # "path delay". It does not depend on the clock, and takes the worst of
+                    # the clock points all the same.
+                    if any(key[1:] == (pin, edge, delay, "path_delay") for key in arrival["derated"]):
+                        axis, rows = output_rows(pin, edge, delay, "path_delay", timing_type, index, values,
+                                                 capacitance[pin], sorted(points["plain"]))
+                        worst = [max(column) if delay == "max" else min(column) for column in zip(*rows)]
+                        table = [f"{indent}{group}(template_1) {{", f'{inner}index_1("{row(axis, 7)}");',
+                                 f'{inner}values("{row(worst)}");']
+                    elif delay == "min":
+                        # No hold check reaches these paths, so the early table takes the plain early derate.
+                        table = [f"{indent}{group}(template_1) {{", f'{inner}index_1("{row(index, 7)}");',
+                                 f'{inner}values("{row([value * derate["early"] for value in values])}");']
+                    else:
+                        fail(f"no arrival behind the {timing_type} arc of {pin} ({edge}, {related})")
                 else:
-                    fail(f"no arrival behind the {timing_type} arc of {pin} ({edge}, {related})")
+                    pairs = clock_index(related, clock_edge)
+                    axis, rows = output_rows(pin, edge, delay, related, timing_type, index, values, capacitance[pin],
+                                             [point for _, point in pairs])
+                    table = [f"{indent}{group}(clock_edge_load_delay) {{",
+                             f'{inner}index_1("{row([slew for slew, _ in pairs], 7)}");',
+                             f'{inner}index_2("{row(axis, 7)}");',
+                             f'{inner}values("{row(rows[0])}", \\']
+                    table += [f'{inner}       "{row(entries)}", \\' for entries in rows[1:-1]]
+                    table += [f'{inner}       "{row(rows[-1])}");']
             else:
+                out += [line] + [indent + "  " + item for item in body] + [closing]
                 continue
-            lines[number] = write_values(line, values)
+            out += table + [closing]
             changed += 1
-    return "\n".join(lines), changed
+            continue
+        out.append(line)
+    return "\n".join(out), changed
 
 
 def finish(text, view):
+    # Templates of the tables over the clock pin's edge. Each table gives its
+    # own axes, and the templates hold those of hclk's rising edge.
+    hclk = [slew for slew, _ in clock_index("hclk", "rise")]
+    loads_axis = numbers(re.search(r"lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*"
+                                   r"(index_1\([^)]*\));", text).group(1))
+    templates = (f"  lu_table_template(clock_edge_check) {{\n"
+                 f"    variable_1 : related_pin_transition;\n"
+                 f'    index_1("{row(hclk, 7)}");\n'
+                 f"  }}\n"
+                 f"  lu_table_template(clock_edge_load_delay) {{\n"
+                 f"    variable_1 : input_net_transition;\n"
+                 f"    variable_2 : total_output_net_capacitance;\n"
+                 f'    index_1("{row(hclk, 7)}");\n'
+                 f'    index_2("{row(loads_axis, 7)}");\n'
+                 f"  }}\n")
+    text = text.replace("\n  lu_table_template(template_1)", f"\n{templates}  lu_table_template(template_1)", 1)
+
     # The timer gives the model the area of its cells. The top places the
     # block by its outline, so the model takes the die's area instead.
     text, count = re.subn(r"\n    area : [0-9.]+ ", f"\n    area : {area} ", text, count=1)
@@ -179,7 +283,7 @@ def finish(text, view):
             fail(f"the model has no plain pin {rail} to turn into a supply pin")
         text = text.replace(plain, supply)
         voltage_map += f"  voltage_map ({rail}, {0.0 if kind == 'primary_ground' else volts});\n"
-    text = text.replace("\n  lu_table_template", f"\n{voltage_map}\n  lu_table_template", 1)
+    text = text.replace("\n  lu_table_template(clock_edge_check)", f"\n{voltage_map}\n  lu_table_template(clock_edge_check)", 1)
     text = text.replace(f"library (sram_subsystem_{mode}_{corner})", f"library (sram_subsystem_{mode}_{corner}_{view})", 1)
 
     # The timer lists a pin's arcs in an order that can change between
@@ -209,3 +313,5 @@ for view in ("early", "late"):
     text, changed = edit(view)
     (folder / f"sram_subsystem_{mode}_{corner}_{view}.lib").write_text(finish(text, view))
     print(f"liberty_model: {mode} {corner} {view}: {changed} tables with derates")
+for note in sorted(notes):
+    print(note)

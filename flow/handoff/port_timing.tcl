@@ -1,29 +1,154 @@
 # Port timing shared by the model writer and the read-backs
 
-# Worst setup and hold slack of the paths from each input and to each
-# output, for a rising and a falling edge at the port, one port a line (ns,
-# "none" where no path is timed)
-proc write_port_slacks {file} {
-    set out [open $file w]
-    set names [lsort [lmap object [get_ports *] { get_name $object }]]
-    foreach port $names {
+# A session must hold exactly one corner, so that a view never takes the
+# delays of another. The macro's fast corner is characterized at -55 C.
+proc check_one_corner {corner} {
+    if {[llength [sta::scenes]] != 1} {
+        error "the session holds the scenes [sta::scenes], not one corner"
+    }
+    foreach library [get_libs *] {
+        set file [file tail [get_property $library filename]]
+        if {[string first $corner $file] < 0 && [string first [string map {m40C m55C} $corner] $file] < 0} {
+            error "library [get_name $library] ($file) is not of the corner $corner"
+        }
+    }
+    puts "one corner: $corner, libraries [lsort [lmap library [get_libs *] { get_name $library }]]"
+}
+
+# Clock points
+# The models are tabled over the edge at the clock ports. The slowest point
+# is the constraints' transition limit as an ideal edge, and the others are
+# board drivers from the weakest up. The constraints' own driver comes last,
+# so that a session ends as the constraints stand.
+set clock_points {limit sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
+# The self-tests need the constraints' own point alone.
+if {[info exists ::env(HANDOFF_CLOCK_POINTS)]} {
+    set clock_points $::env(HANDOFF_CLOCK_POINTS)
+}
+
+# Copy of a hand-off SDC without the clock ports' driving cells, which each
+# clock point sets instead, and without the lines that the filter matches.
+# Returns the transition limit of the constraints.
+proc write_free_clocks {source target {drop ""}} {
+    set in [open $source]
+    set out [open $target w]
+    set limit ""
+    set drivers {}
+    foreach line [split [read $in] \n] {
+        if {[regexp {^set_driving_cell -lib_cell (\S+) .*\[get_ports \{(hclk|tck)\}\]$} $line -> cell]} {
+            lappend drivers $cell
+            continue
+        }
+        if {$drop ne "" && [string match $drop $line]} continue
+        regexp {^set_max_transition (\S+) \[current_design\]$} $line -> limit
+        puts $out $line
+    }
+    close $in
+    close $out
+    if {$limit eq ""} {
+        error "$source has no transition limit on the design"
+    }
+    if {[lsort -unique $drivers] ne [lindex $::clock_points end] || [llength $drivers] != 2} {
+        error "the clock drivers of $source ($drivers) are not the last clock point, [lindex $::clock_points end]"
+    }
+    return $limit
+}
+
+proc set_clock_point {point limit} {
+    set clocks [get_ports {hclk tck}]
+    if {$point eq "limit"} {
+        set_input_transition $limit $clocks
+    } else {
+        # A driving cell takes precedence over the ideal edge of the point before.
+        set_driving_cell -lib_cell $point -pin X -input_transition_rise 0 -input_transition_fall 0 $clocks
+    }
+}
+
+# Worst setup and hold slack at every port, for a rising and a falling edge
+# at the port (ns, "none" where no path is timed), one port a line. With a
+# figures channel, each arc's figure also goes there: the worst slack from an
+# input into the registers of each capture clock, and the arrival at an
+# output for each launch clock (its timer group, "path_delay" under
+# set_max_delay alone), labelled with the outputs' load.
+proc time_ports {inputs {figures ""} {state ""} {point ""} {load ""}} {
+    set lines {}
+    foreach port [lsort [lmap object [get_ports *] { get_name $object }]] {
         if {$port in {hclk tck VDD VDD_SW VSS}} continue
         set object [get_ports $port]
         set direction [get_property $object direction]
+        if {$direction eq "input" && !$inputs} continue
         set side [expr {$direction eq "input" ? "from" : "to"}]
-        set figures {}
-        foreach delay {max min} {
-            foreach edge {rise fall} {
-                set worst {}
-                # A search frees the paths of the one before, so its slacks are read at once.
-                foreach path [find_timing_paths -${edge}_$side $object -path_delay $delay] {
-                    lappend worst [get_property $path slack]
+        set worst {}
+        foreach edge {rise fall} {
+            # A search frees the paths of the one before, so its figures are read at once.
+            set clocks {}
+            foreach path [find_timing_paths -${edge}_$side $object -path_delay min_max -group_path_count 200 \
+                              -endpoint_path_count 1] {
+                set delay [$path min_max]
+                set slack [get_property $path slack]
+                dict lappend worst $delay,$edge $slack
+                # Only paths into registers belong to an input's constraint arcs. A path to
+                # an output belongs to that output's arcs, and can hide them here.
+                if {$direction ne "input" || [string first / [sta::get_full_name [get_property $path endpoint]]] < 0} continue
+                # Paths under set_max_delay alone end on no clock.
+                set clock [get_property $path endpoint_clock]
+                set clock [expr {$clock eq "NULL" ? "none" : [get_name $clock]}]
+                if {![dict exists $clocks $delay,$clock] || $slack < [dict get $clocks $delay,$clock]} {
+                    dict set clocks $delay,$clock $slack
                 }
-                lappend figures [expr {[llength $worst] ? [format %.6f [tcl::mathfunc::min {*}$worst]] : "none"}]
+            }
+            if {$figures eq ""} continue
+            dict for {key slack} $clocks {
+                lassign [split $key ,] delay clock
+                puts $figures [format "%s %s %s input %s %s %s slack %.6f" $state $point $port $edge $delay $clock $slack]
+            }
+            if {$direction eq "output"} {
+                foreach delay {max min} {
+                    write_output_arrivals $figures $state $point $port $edge $delay $load
+                }
             }
         }
-        puts $out "$port $direction [join $figures { }]"
+        set slacks {}
+        foreach delay {max min} {
+            foreach edge {rise fall} {
+                if {[dict exists $worst $delay,$edge]} {
+                    lappend slacks [format %.6f [tcl::mathfunc::min {*}[dict get $worst $delay,$edge]]]
+                } else {
+                    lappend slacks none
+                }
+            }
+        }
+        lappend lines "$port $direction [join $slacks { }]"
     }
+    return $lines
+}
+
+proc write_output_arrivals {figures state point port edge delay load} {
+    sta::redirect_string_begin
+    report_checks -${edge}_to [get_ports $port] -path_delay $delay -format end -digits 6
+    set report [sta::redirect_string_end]
+    set clock ""
+    set found 0
+    foreach line [split $report \n] {
+        if {[regexp {group (.+)$} $line -> group]} {
+            set clock [string map {{ } _} $group]
+        }
+        if {[string first "$port (output) " $line] == 0} {
+            puts $figures "$state $point $port output $edge $delay $clock arrival@$load [lindex $line 3]"
+            incr found
+        }
+    }
+    if {!$found && [string match "*$port (output)*" $report]} {
+        error "unparsed end line for $port: $report"
+    }
+}
+
+proc write_port_slacks {file {lines ""}} {
+    if {$lines eq ""} {
+        set lines [time_ports 1]
+    }
+    set out [open $file w]
+    puts $out [join $lines \n]
     close $out
 }
 
@@ -38,51 +163,32 @@ proc write_input_slews {file} {
     close $out
 }
 
-# Each arc's figure: the worst slack at an input for each data edge and
-# capture clock, and the arrival at an output for each edge and clock (its
-# timer group, "path_delay" under set_max_delay alone), labelled with the
-# outputs' load. The timer does not always follow a load changed after its
-# first timing, so each load is set in a session of its own before that.
-proc write_arc_figures {state file load inputs} {
-    set out [open $file w]
-    foreach object [get_ports *] {
-        set port [get_name $object]
-        if {$port in {hclk tck VDD VDD_SW VSS}} continue
-        set direction [get_property $object direction]
-        foreach edge {rise fall} {
-            foreach delay {max min} {
-                if {$direction eq "input"} {
-                    if {!$inputs} continue
-                    # Only paths into registers belong to the input's constraint arcs. A path
-                    # to an output belongs to that output's arcs, and can hide them here.
-                    foreach path [find_timing_paths -${edge}_from $object -path_delay $delay -group_path_count 200 -endpoint_path_count 1] {
-                        if {[string first / [sta::get_full_name [get_property $path endpoint]]] < 0} continue
-                        # Paths under set_max_delay alone end on no clock.
-                        set clock [get_property $path endpoint_clock]
-                        set clock [expr {$clock eq "NULL" ? "none" : [get_name $clock]}]
-                        puts $out [format "%s %s input %s %s %s slack %.6f" $state $port $edge $delay $clock [get_property $path slack]]
-                    }
-                    continue
-                }
-                sta::redirect_string_begin
-                report_checks -${edge}_to $object -path_delay $delay -format end -digits 6
-                set report [sta::redirect_string_end]
-                set clock ""
-                set found 0
-                foreach line [split $report \n] {
-                    if {[regexp {group (.+)$} $line -> group]} {
-                        set clock [string map {{ } _} $group]
-                    }
-                    if {[string first "$port (output) " $line] == 0} {
-                        puts $out "$state $port output $edge $delay $clock arrival@$load [lindex $line 3]"
-                        incr found
-                    }
-                }
-                if {!$found && [string match "*$port (output)*" $report]} {
-                    error "unparsed end line for $port: $report"
+# Port slacks and arc figures at each clock point, the port slacks as lines
+# "LOAD POINT PORT DIRECTION ..." in points_file. Returns the port slacks of the
+# last point. The timer follows a changed clock driver or edge (the same
+# figures as a session of its own, to 3 fs), but not always a changed output
+# load, so each load is set in a session of its own before the first timing.
+proc time_clock_points {limit inputs points_file figures_file state load} {
+    set points [open $points_file w]
+    set figures [open $figures_file w]
+    foreach point $::clock_points {
+        set_clock_point $point $limit
+        set lines [time_ports $inputs $figures $state $point $load]
+        foreach line $lines {
+            puts $points "$load $point $line"
+        }
+        if {$state eq "plain"} {
+            # Edge at the model's clock pins, where the tables are looked up
+            foreach clock {hclk tck} {
+                set pin [get_pins u_block/$clock]
+                foreach edge {rise fall} {
+                    puts $figures [format "plain %s %s clock %s max %s slew %.7f" $point $clock $edge $clock \
+                        [get_property $pin slew_max_$edge]]
                 }
             }
         }
     }
-    close $out
+    close $figures
+    close $points
+    return $lines
 }

@@ -1,13 +1,14 @@
 # Liberty model of one mode and corner read back by the timer, on a top of
-# its own under the hand-off constraints: the writer's plain model, or the
-# early and late models
+# its own under the hand-off constraints at each clock point: the writer's
+# plain model, or the early and late models
 
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set stage $::env(HANDOFF_MODEL_STAGE)
 set folder $::env(HANDOFF_DIR)/readback
-# Sessions at other loads run side by side, so each writes its top files under a name of its own.
-set top_name model_top_${stage}_${mode}_$corner[expr {[info exists ::env(HANDOFF_LOAD)] ? "_load_$::env(HANDOFF_LOAD)" : ""}]
+# Sessions at other loads run side by side, so each writes its files under a name of its own.
+set suffix [expr {[info exists ::env(HANDOFF_LOAD)] ? ".load_$::env(HANDOFF_LOAD)" : ""}]
+set top_name model_top_${stage}_${mode}_$corner[string map {.load _load} $suffix]
 if {$stage eq "plain"} {
     set library sram_subsystem_${mode}_$corner
     read_liberty $::env(HANDOFF_DIR)/model/${mode}_$corner.raw.lib
@@ -20,6 +21,8 @@ if {$stage eq "plain"} {
 set constraints $::env(HANDOFF_DIR)/sram_subsystem_${mode}_$corner.sdc
 # The board's driving cell of the constraints
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
+source [file dirname [info script]]/port_timing.tcl
+check_one_corner $corner
 set cell [lindex [get_lib_cells $library/sram_subsystem] 0]
 set pins [get_lib_pins -of_objects $cell]
 set counts {}
@@ -58,36 +61,31 @@ read_verilog $folder/$top_name.v
 link_design model_top
 
 # The block's inner pins are not in the model.
-set source [open $constraints]
-set sdc [open $folder/$top_name.sdc w]
-foreach line [split [read $source] \n] {
-    if {![string match {*get_pins*} $line]} {
-        puts $sdc $line
-    }
-}
-close $source
-close $sdc
+set limit [write_free_clocks $constraints $folder/$top_name.sdc *get_pins*]
 read_sdc $folder/$top_name.sdc
 # The model holds its own derates, so the top's derates stay off its arcs.
 set_timing_derate -early 1.0 [get_cells u_block]
 set_timing_derate -late 1.0 [get_cells u_block]
 # Another load on the outputs, set before the first timing
 if {[info exists ::env(HANDOFF_LOAD)]} {
-    set_load -pin_load $::env(HANDOFF_LOAD) [all_outputs]
+    set load $::env(HANDOFF_LOAD)
+    set_load -pin_load $load [all_outputs]
+} else {
+    set load sdc
 }
 sta::set_recovery_removal_checks_enabled 1
 check_setup -verbose
 
-source [file dirname [info script]]/port_timing.tcl
+# Inputs are timed at the constraints' load only, since their arcs do not
+# depend on the load.
+set inputs [expr {$load eq "sdc"}]
 if {$stage eq "plain"} {
-    # The plain model's figures of each arc, at the constraints' load or another
-    set figures $::env(HANDOFF_DIR)/model/${mode}_$corner.plain
-    if {[info exists ::env(HANDOFF_LOAD)]} {
-        write_arc_figures plain $figures.load_$::env(HANDOFF_LOAD).figures $::env(HANDOFF_LOAD) 0
-    } else {
-        write_arc_figures plain $figures.figures sdc 1
-    }
+    set stem $::env(HANDOFF_DIR)/model/${mode}_$corner.plain$suffix
+    time_clock_points $limit $inputs $stem.points $stem.figures plain $load
 } else {
-    # Slack at every port
-    write_port_slacks $folder/model_$mode.$corner.ports
+    set stem $folder/model_$mode.$corner$suffix
+    set ports [time_clock_points $limit $inputs $stem.points $stem.figures final $load]
+    if {$inputs} {
+        write_port_slacks $stem.ports $ports
+    }
 }

@@ -33,6 +33,7 @@ labels = {
     "set_load": "Board side",
     "set_case_analysis": "Mode",
     "set_timing_derate": "On-chip variation",
+    "set_max_transition": "Electrical limits",
     "set_max_capacitance": "SRAM read data, held to the kit's 64 fF",
 }
 

@@ -2,6 +2,8 @@
 # timer writes it
 
 source [file dirname [info script]]/session.tcl
+source [file dirname [info script]]/port_timing.tcl
+check_one_corner $corner
 set mode $::env(HANDOFF_MODE)
 set folder $::env(HANDOFF_DIR)/model
 file mkdir $folder

@@ -60,13 +60,15 @@ HANDOFF_SDC := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/sram_subsystem_$(p
 # Liberty models of each mode and corner, each written in a session of its
 # own. The writer's plain model is read on a top of its own under the
 # hand-off constraints, and the early and late models take the derated
-# netlist's figures of each arc over the plain model's. Clock-to-output arcs
-# are also timed at these output loads (pF), each in a session of its own.
+# netlist's figures of each arc over the plain model's, at each clock point
+# of flow/handoff/port_timing.tcl. Clock-to-output arcs are also timed at
+# these output loads (pF), each in a session of its own, and every model is
+# read back at each clock point and load.
 MODEL_LOADS := 0.0 0.03 0.1 0.3
 define timing_model
 $(HANDOFF_DIR)/model/$(1)_$(2).raw.lib: $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2).sdc \
 		$(HANDOFF_DIR)/sram_subsystem_$(2).spef $(READBACK_DIR)/netlist_$(1).$(2).log $(HANDOFF_SESSION) \
-		flow/handoff/timing_model.tcl
+		flow/handoff/timing_model.tcl flow/handoff/port_timing.tcl
 	@mkdir -p $$(@D)
 	$(handoff_env) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) openroad -no_init -no_splash -threads 2 -exit \
 		flow/handoff/timing_model.tcl > $(HANDOFF_DIR)/model/$(1)_$(2).log 2>&1 \
@@ -79,7 +81,8 @@ $(HANDOFF_DIR)/model/$(1)_$(2).plain.figures: $(HANDOFF_DIR)/model/$(1)_$(2).raw
 		|| { tail -20 $(HANDOFF_DIR)/model/$(1)_$(2).plain.log; exit 1; }
 
 $(foreach load,$(MODEL_LOADS),$(READBACK_DIR)/netlist_$(1).$(2).load_$(load).figures): \
-		$(READBACK_DIR)/netlist_$(1).$(2).load_%.figures: $(READBACK_DIR)/netlist_$(1).$(2).log
+		$(READBACK_DIR)/netlist_$(1).$(2).load_%.figures: $(READBACK_DIR)/netlist_$(1).$(2).log \
+		flow/handoff/readback_netlist.tcl flow/handoff/port_timing.tcl
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LOAD=$$* \
 		sta -no_init -no_splash -threads 2 -exit flow/handoff/readback_netlist.tcl > $$@.log 2>&1 \
 		|| { tail -20 $$@.log; exit 1; }
@@ -96,14 +99,30 @@ $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2)_early.lib $(HANDOFF_DIR)/sram_subsystem_
 	python3 flow/handoff/liberty_model.py $(1) $(2) $(HANDOFF_DIR) $(ROUTE_DIR)/final.def \
 		> $(HANDOFF_DIR)/model/$(1)_$(2).edit.log || { cat $(HANDOFF_DIR)/model/$(1)_$(2).edit.log; exit 1; }
 
+$(foreach load,$(MODEL_LOADS),$(READBACK_DIR)/model_$(1).$(2).load_$(load).points): \
+		$(READBACK_DIR)/model_$(1).$(2).load_%.points: $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2)_early.lib \
+		flow/handoff/readback_model.tcl flow/handoff/port_timing.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=final HANDOFF_LOAD=$$* \
+		sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+
 $(READBACK_DIR)/model_$(1).$(2).log: $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2)_early.lib \
-		$(READBACK_DIR)/netlist_$(1).$(2).log flow/handoff/readback_model.tcl flow/handoff/compare_ports.py
+		$(READBACK_DIR)/netlist_$(1).$(2).log flow/handoff/readback_model.tcl flow/handoff/port_timing.tcl \
+		flow/handoff/compare_ports.py $(foreach load,$(MODEL_LOADS),$(READBACK_DIR)/netlist_$(1).$(2).load_$(load).figures \
+			$(READBACK_DIR)/model_$(1).$(2).load_$(load).points)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=final \
 		sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $$@.new 2>&1 || { cat $$@.new; exit 1; }
-	python3 flow/handoff/compare_ports.py model $(READBACK_DIR)/netlist_$(1).$(2).ports \
-		$(READBACK_DIR)/model_$(1).$(2).ports "$(1) $(2)" >> $$@.new || { cat $$@.new; exit 1; }
+	python3 flow/handoff/compare_ports.py model $$(call point_files,netlist_$(1).$(2)) $$(call point_files,model_$(1).$(2)) \
+		"$(1) $(2)" >> $$@.new || { cat $$@.new; exit 1; }
 	mv $$@.new $$@
 endef
+
+# Port slacks of one view at every clock point and load, as compare_ports.py takes them
+empty :=
+space := $(empty) $(empty)
+comma := ,
+point_files = $(subst $(space),$(comma),$(READBACK_DIR)/$(1).points \
+	$(foreach load,$(MODEL_LOADS),$(READBACK_DIR)/$(1).load_$(load).points))
+
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
 HANDOFF_MODELS := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/sram_subsystem_$(pair)_early.lib \
 	$(HANDOFF_DIR)/sram_subsystem_$(pair)_late.lib)
@@ -187,6 +206,16 @@ $(READBACK_DIR)/upf.log: $(HANDOFF_DIR)/sram_subsystem.upf $(HANDOFF_DIR)/sram_s
 
 HANDOFF_READBACK += $(READBACK_DIR)/antenna.log $(READBACK_DIR)/gds.log $(READBACK_DIR)/upf.log
 
+# The block must stay a drop-in for release 1.1: the same outline and the
+# same pins, supplies included, on the same layers and shapes
+FOOTPRINT := tests/cases/footprint_release_1_1.txt
+$(READBACK_DIR)/footprint.log: $(HANDOFF_DIR)/sram_subsystem.lef $(FOOTPRINT) flow/handoff/footprint.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/footprint.py check $< $(FOOTPRINT) > $@.new 2>&1 || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+HANDOFF_READBACK += $(READBACK_DIR)/footprint.log
+
 # After a sign-off run: the hand-off GDS against the sha256 that the run's
 # report gives for the GDS it read
 SIGNOFF_REPORT ?= build/signoff/sram_subsystem/report.json
@@ -203,7 +232,7 @@ selftest_caught = status=$$?; \
 	echo "selftest: $(1) caught: $$(grep -F -- "$$expected" $$bad.log | head -1 | cut -c1-200)"
 
 handoff-readback-selftest: $(HANDOFF_DIR)/abstract.raw.lef $(HANDOFF_DIR)/antenna.tsv $(HANDOFF_DIR)/sram_subsystem.lef \
-		$(HANDOFF_DIR)/sram_subsystem.gds $(HANDOFF_DIR)/sram_subsystem.upf $(HANDOFF_DIR)/sram_subsystem.v
+		$(HANDOFF_DIR)/sram_subsystem.gds $(HANDOFF_DIR)/sram_subsystem.upf $(HANDOFF_DIR)/sram_subsystem.v $(FOOTPRINT)
 	@mkdir -p $(HANDOFF_DIR)/selftest
 	@bad=$(HANDOFF_DIR)/selftest/bad_antenna_table; \
 	expected=$$(python3 tests/cases/handoff_bad_antenna.py table $(HANDOFF_DIR)/antenna.tsv $$bad.tsv) || exit 1; \
@@ -233,6 +262,12 @@ handoff-readback-selftest: $(HANDOFF_DIR)/abstract.raw.lef $(HANDOFF_DIR)/antenn
 		$(HANDOFF_DIR)/sram_subsystem.v) || exit 1; \
 	$(handoff_env) HANDOFF_UPF=$$bad.upf openroad -no_init -no_splash -exit flow/handoff/readback_upf.tcl > $$bad.log 2>&1; \
 	$(call selftest_caught,VDD cell added to PD_SW)
+	@for kind in pin outline; do \
+		bad=$(HANDOFF_DIR)/selftest/bad_footprint_$$kind; \
+		expected=$$(python3 tests/cases/handoff_bad_footprint.py $$kind $(HANDOFF_DIR)/sram_subsystem.lef $$bad.lef) || exit 1; \
+		python3 flow/handoff/footprint.py check $$bad.lef $(FOOTPRINT) > $$bad.log 2>&1; \
+		$(call selftest_caught,footprint ($$kind) changed from release 1.1); \
+	done
 
 .PHONY: handoff-gds-signoff handoff-readback-selftest
 
@@ -256,8 +291,10 @@ handoff-selftest: $(HANDOFF_DIR)/abstract.raw.lef $(HANDOFF_DIR)/antenna.tsv
 .PRECIOUS: $(HANDOFF_DIR)/sdc/%.arrivals
 
 # The hand-off constraints' comparison must catch a port delay moved by 50 ps,
-# and the models' comparison a setup arc made 50 ps shorter. Each runs in a
-# folder of its own that holds the other views by link.
+# the models' comparison a setup arc made 50 ps shorter at the slowest clock
+# edge alone, the read-backs an SDC without its transition limit, and a model
+# session a second corner. Each runs in a folder of its own that holds the
+# other views by link.
 TIMING_SELFTEST := $(HANDOFF_DIR)/selftest/timing
 handoff-timing-selftest: $(READBACK_DIR)/model_func.slow_1p08V_125C.log
 	@rm -rf $(TIMING_SELFTEST); mkdir -p $(TIMING_SELFTEST)/readback
@@ -266,7 +303,7 @@ handoff-timing-selftest: $(READBACK_DIR)/model_func.slow_1p08V_125C.log
 	done
 	@expected=$$(python3 tests/cases/handoff_shifted_sdc.py $(HANDOFF_DIR)/sram_subsystem_func_slow_1p08V_125C.sdc \
 		$(TIMING_SELFTEST)/sram_subsystem_func_slow_1p08V_125C.sdc) || exit 1; \
-	HANDOFF_DIR=$(TIMING_SELFTEST) HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C \
+	HANDOFF_DIR=$(TIMING_SELFTEST) HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C HANDOFF_CLOCK_POINTS=sg13g2_buf_4 \
 		sta -no_init -no_splash -threads 2 -exit flow/handoff/readback_netlist.tcl > $(TIMING_SELFTEST)/netlist.log 2>&1 || exit 1; \
 	python3 flow/handoff/compare_ports.py constraints $(HANDOFF_DIR)/sdc/func.slow_1p08V_125C.ports \
 		$(TIMING_SELFTEST)/readback/netlist_func.slow_1p08V_125C.ports "func slow_1p08V_125C" > $(TIMING_SELFTEST)/sdc.log; \
@@ -280,13 +317,24 @@ handoff-timing-selftest: $(READBACK_DIR)/model_func.slow_1p08V_125C.log
 		$(TIMING_SELFTEST)/sram_subsystem_func_slow_1p08V_125C_late.lib) || exit 1; \
 	HANDOFF_DIR=$(TIMING_SELFTEST) HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODEL_STAGE=final \
 		sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $(TIMING_SELFTEST)/model_readback.log 2>&1 || exit 1; \
-	python3 flow/handoff/compare_ports.py model $(READBACK_DIR)/netlist_func.slow_1p08V_125C.ports \
-		$(TIMING_SELFTEST)/readback/model_func.slow_1p08V_125C.ports "func slow_1p08V_125C" > $(TIMING_SELFTEST)/model.log; \
+	python3 flow/handoff/compare_ports.py model $(READBACK_DIR)/netlist_func.slow_1p08V_125C.points \
+		$(TIMING_SELFTEST)/readback/model_func.slow_1p08V_125C.points "func slow_1p08V_125C" > $(TIMING_SELFTEST)/model.log; \
 	status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -qF "FAIL $$expected" $(TIMING_SELFTEST)/model.log; then \
 		echo "selftest: the shorter model arc was not caught (exit $$status)"; exit 1; \
 	fi; \
 	echo "selftest: shorter model arc caught: $$(grep -F "FAIL $$expected" $(TIMING_SELFTEST)/model.log)"
+	@bad=$(TIMING_SELFTEST)/no_limit; \
+	cp $(HANDOFF_DIR)/sram_subsystem_func_slow_1p08V_125C_late.lib $(TIMING_SELFTEST)/; \
+	expected=$$(python3 tests/cases/handoff_no_transition_limit.py $(HANDOFF_DIR)/sram_subsystem_func_slow_1p08V_125C.sdc \
+		$(TIMING_SELFTEST)/sram_subsystem_func_slow_1p08V_125C.sdc) || exit 1; \
+	HANDOFF_DIR=$(TIMING_SELFTEST) HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C HANDOFF_MODEL_STAGE=final \
+		HANDOFF_CLOCK_POINTS=sg13g2_buf_4 sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $$bad.log 2>&1; \
+	$(call selftest_caught,SDC without its transition limit)
+	@bad=$(TIMING_SELFTEST)/two_corners; \
+	expected="is not of the corner slow_1p08V_125C"; \
+	sta -no_init -no_splash -exit tests/cases/handoff_two_corners.tcl > $$bad.log 2>&1; \
+	$(call selftest_caught,second corner in a session)
 
 .PHONY: handoff-timing-selftest
 

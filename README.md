@@ -69,10 +69,10 @@ Still open, none of it a sign-off miss: the global route is not at zero
 overflow (the router clears the 1,288 markers, see `runs/route-overflow.rst`);
 data slews of up to about 1.5 ns remain at the slow corner on the worst setup
 path (`runs/data-slews.rst`); the timing models have no arc for the assertion of
-`trstn`, which ends on no clock, and follow no clock slew other than that of the
-SDC's driver; of 16 single-term mutants of the early read of sub-word writes
-(`early_candidate` in `ahb_port`), applied by hand, one changes nothing at the
-ports and is not caught.
+`trstn`, which ends on no clock, and follow no edge at a data input other than
+that of the SDC's driver; of 16 single-term mutants of the early read of
+sub-word writes (`early_candidate` in `ahb_port`), applied by hand, one changes
+nothing at the ports and is not caught.
 
 ## Using the repository
 
