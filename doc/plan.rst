@@ -806,6 +806,22 @@ in the band beside the pins.
 ``tdo`` changes on the falling edge of ``tck``, so its path has only the 5 ns from
 that edge to the outside delay, less uncertainty.
 
+Layout margins
+~~~~~~~~~~~~~~
+
+The sign-off has no crosstalk analysis, and the chip's own clock reaches the
+block with a skew of its own, so the layout keeps a guard band beyond the limits.
+Setup must show at least 0.375 ns (5% of the period) in every mode at the slow
+corner, with the same 5% derate and 225 ps of uncertainty, and hold at least
+0.05 ns at the fast corner. The sign-off configuration holds both as goals, with
+the power of the parallel March at most 5% above the 105.5 mW of release
+1.1 (110.8 mW).
+
+Every edge is held to 0.75 ns, a tenth of the period, by ``set_max_transition``
+in the constraints. The kit allows far slower edges, but a weak gate at the end
+of 100 fF of wire gives about 1.5 ns, and at a flop's input that adds about
+0.4 ns to its setup time. The SRAM pins keep their own tighter limits.
+
 Power grid and IR drop
 ----------------------
 

@@ -248,3 +248,73 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 555,515
      - Release 1.1, Hand-off views of release 1.1
+   * - Margin layout trial t1, new repair settings
+     - ``d333fee`` and the repair settings of ``2238e72``
+     - global route
+     - +0.617 (flow)
+     - 0
+     - -0.173 (flow)
+     - 828 markers
+     - not routed
+     - not read
+     - Global-route overflow of the margin layout
+   * - Trial t2, t1 and routability-driven placement
+     - as t1
+     - global route
+     - +0.944 (flow)
+     - 0
+     - +0.056 (flow)
+     - 3,903 markers
+     - not routed
+     - not read
+     - Global-route overflow of the margin layout
+   * - Trial t3, t1 and column B moved east
+     - as t1, ``boundary_gap_share`` 0.7
+     - GDS, sign-off slack, electrical and power
+     - +0.720 (sign-off)
+     - 0
+     - +0.123 (sign-off)
+     - 871 markers
+     - 0 router violations
+     - not read
+     - Global-route overflow of the margin layout
+   * - Trials t4, u1 to u7, floorplan and placement changes
+     - as t1
+     - global route
+     - +0.511 to +1.118 (flow)
+     - 0
+     - +0.006 to +0.088 (flow)
+     - 657 to 3,557 markers
+     - not routed
+     - not read
+     - Global-route overflow of the margin layout
+   * - Margin layout, collar registers padded
+     - ``31e3472``
+     - GDS, whole sign-off on the built layout
+     - +0.775 (flow)
+     - 0
+     - +0.103 (flow)
+     - 657 markers
+     - 0 router violations
+     - not read
+     - Global-route overflow of the margin layout
+   * - Margin layout, macro clock buffers buf_16
+     - ``31e3472`` and the clock tree change of the next commit
+     - GDS
+     - +0.673 (flow)
+     - 0
+     - +0.069 (flow)
+     - 669 markers
+     - 0 router violations
+     - not read
+     - Release 1.2
+   * - Hand-off models over the clock edge, footprint check, SDC transition limit
+     - working checkout on ``3fa5a40``, layout of ``febafa3``
+     - hand-off views and read-backs
+     - +0.056 (hand-off netlist, SPEF and SDC)
+     - not read
+     - +0.068 (hand-off netlist, SPEF and SDC, func fast)
+     - no route run
+     - not run
+     - not read
+     - Hand-off models over the clock edge
