@@ -27,11 +27,12 @@ add_pst_state standby -pst sram_subsystem_pst -state {on off ground}
 
 # Isolation
 # The clamps already stand in the RTL: one iso_clamp (sg13g2_and2_1) for each
-# output of u_switched, on VDD in the top level. This strategy describes them,
-# and no tool is to add cells for it. clamp_enable is low while iso_en is
+# output of u_switched, on VDD in the top level. The layout gives a clamp with
+# a far reader the sg13g2_and2_2. This strategy describes them, and no tool is
+# to add cells for it. clamp_enable is low while iso_en is
 # high, or while the region is not open outside scan test, and the clamped
 # outputs then read 0.
 set_isolation sw_outputs -domain PD_SW -applies_to outputs -clamp_value 0 \
     -isolation_power_net VDD -isolation_ground_net VSS \
     -isolation_signal clamp_enable -isolation_sense low -location parent
-map_isolation_cell sw_outputs -domain PD_SW -lib_cells {sg13g2_and2_1}
+map_isolation_cell sw_outputs -domain PD_SW -lib_cells {sg13g2_and2_1 sg13g2_and2_2}
