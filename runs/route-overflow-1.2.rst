@@ -123,6 +123,15 @@ counted from ``build/route/congestion.rpt`` with ``scripts/congestion_spots.py``
      - 170
      - 177
      - +0.864, +0.006
+   * - f1
+     - ``efe1101`` and the 45 fail row and fail select registers held under the
+       register port during placement
+     - 2,235
+     - 1,015
+     - 262
+     - 39
+     - 33
+     - +0.766, +0.081
 
 The new repair alone took the markers from 1,288 to 828. We did not trace
 which of its parts did that. The markers that are left sit where every always-on wire from below the
@@ -150,6 +159,15 @@ logic band, so that the crossings would enter the band from the side, doubled
 the markers in the neck, since every switched return wire then climbed it on
 the switched side.
 
+The fail readout was also to be placed by its data flow, with the fail row
+registers and their select logic near the register port. After the new repair
+its worst path, from ``fail_select[0]`` to ``fail_row[37]``, had +1.074 ns in
+the sign-off of ``31e3472`` and was no longer near the guard band. Trial f1
+held the 45 registers in a box under the register port pins (x 40 to 290 um, y
+1,000 to 1,210 um) during global placement. The markers rose to 2,235, 1,015 of
+them in the neck, since the fail maps of the always-on collars and the clamped
+fail rows then climbed it to the band. It was not kept.
+
 The committed flow at ``31e3472`` gave the 657 markers of u5 again, exactly, and
 stopped after the third round with setup +0.725 ns and hold +0.080 ns.
 
@@ -160,6 +178,6 @@ The markers stay in the neck (284) and at the east end of street A0 (243). Both
 are always-on wiring that has no other way to the band, and closing them needs
 room on the always-on side, which the fixed outline, the two-thirds boundary and
 the 52% starting utilization do not give. The target of zero markers is listed
-as missed in ``tb/pending`` with this figure, after the five different changes
+as missed in ``tb/pending`` with this figure, after the six different changes
 above. Detailed routing cleared the 657 markers with no violation (run record
 Release 1.2).
