@@ -21,7 +21,7 @@ Outline and pins
 Coordinates here are from the south-west corner of the die, which is the origin
 of the layout's DEF. The plan counts floorplan positions from the corner of the
 core instead, which the first table gives. The tables are generated from the
-layout of the whole sign-off of 8e88c8e.
+layout of the whole sign-off of 23f3836.
 
 .. include:: pin_table.inc
 
@@ -38,7 +38,7 @@ to Metal5, and the grid has Metal1 rails, Metal5 stripes and TopMetal1 straps.
 Chip wiring must therefore stay off Metal1 to TopMetal1 over the outline, except
 where it reaches a pin at the edge. TopMetal2 is left to the chip, which uses it
 for the straps that feed the block and may route over the block on it. In the
-whole sign-off of 8e88c8e no signal net lies above Metal5, and the DEF has no
+whole sign-off of 23f3836 no signal net lies above Metal5, and the DEF has no
 shape on TopMetal2. The band between the die edge and the core rows holds no
 cells, only the wires to the pins.
 
@@ -64,7 +64,7 @@ The sign-off takes the same points as ideal sources, and the IR drop below holds
 only with a tap at each of them.
 
 .. list-table:: Load and static IR drop in the parallel March (whole sign-off of
-   8e88c8e, workload run at the typical corner, taps as ideal sources)
+   23f3836, workload run at the typical corner, taps as ideal sources)
    :header-rows: 1
 
    * - Net
@@ -75,18 +75,18 @@ only with a tap at each of them.
    * - ``VDD``
      - 42.0 mW
      - 35 mA
-     - 3.72 mV (0.31%)
-     - 677.76, 362.39
+     - 3.61 mV (0.30%)
+     - 678.24, 324.66
    * - ``VDD_SW``
-     - 63.5 mW
+     - 64.0 mW
      - 53 mA
-     - 3.69 mV (0.31%)
-     - 819.83, 982.41
+     - 3.66 mV (0.30%)
+     - 847.73, 937.93
    * - ``VSS``
-     - 105.5 mW
+     - 106.0 mW
      - 88 mA
-     - 5.16 mV (0.43%)
-     - 737.39, 117.43
+     - 5.36 mV (0.45%)
+     - 848.40, 752.61
 
 The current is the power over 1.2 V. The limit on each net is the specification's
 2% at 1.25 times the peak power of the parallel March, which is 1.6% (19.2 mV) at
@@ -112,7 +112,7 @@ The specification caps the insertion delay of ``hclk`` at 3.0 ns at each flop an
 macro clock pin at the slow corner.
 
 .. list-table:: ``hclk`` insertion delay at the slow corner, routed and
-   extracted (routed insertion delay run of the whole sign-off of 8e88c8e)
+   extracted (routed insertion delay run of the whole sign-off of 23f3836)
    :header-rows: 1
 
    * - Domain
@@ -123,23 +123,23 @@ macro clock pin at the slow corner.
    * - Always on
      - Flops
      - 2,679
-     - 1.292
-     - 2.476
+     - 1.326
+     - 2.557
    * - Always on
      - SRAM clocks
      - 4
-     - 1.271
-     - 1.557
+     - 1.311
+     - 1.602
    * - Switched
      - Flops
      - 1,173
-     - 1.420
-     - 2.310
+     - 1.348
+     - 2.312
    * - Switched
      - SRAM clocks
      - 10
-     - 1.424
-     - 1.727
+     - 1.354
+     - 1.546
 
 The SRAM clock pins are scheduled ahead of their collar flops on purpose. That
 covers the long input hold times of the macros and gives the read access more of
@@ -151,7 +151,7 @@ the bus matrix to the mean ``hclk`` arrival below, at each corner. The hand-off
 SDC of each mode and corner carries the arrival at its reference register as a
 number.
 
-.. list-table:: Mean clock arrival at the port registers (whole sign-off of 8e88c8e)
+.. list-table:: Mean clock arrival at the port registers (whole sign-off of 23f3836)
    :header-rows: 1
 
    * - Clock
@@ -162,28 +162,28 @@ number.
      - Largest offset from the mean, slow (ns)
    * - ``hclk``
      - ``func``
-     - 1.650
-     - 1.050
-     - 0.712
-     - 0.333 (limit 0.5)
+     - 1.639
+     - 1.037
+     - 0.698
+     - 0.349 (limit 0.5)
    * - ``hclk``
      - ``shift``
-     - 1.650
-     - 1.050
-     - 0.712
-     - 0.547 (limit 1.5)
+     - 1.639
+     - 1.037
+     - 0.698
+     - 0.513 (limit 1.5)
    * - ``hclk``
      - ``standby``
-     - 1.521
-     - 0.965
-     - 0.654
-     - 0.426 (limit 0.5)
+     - 1.552
+     - 0.980
+     - 0.660
+     - 0.436 (limit 0.5)
    * - ``tck``
      - all
-     - 0.718
-     - 0.447
-     - 0.289
-     - 0.471 (limit 1.5)
+     - 0.603
+     - 0.377
+     - 0.248
+     - 0.172 (limit 1.5)
 
 Resets
 ------
@@ -221,13 +221,13 @@ is ever replayed. A command in flight at ``hresetn`` is dropped without a report
 because ``hresetn`` clears ``IRQ_STATUS``. One that reaches ``hclk`` during
 ``trstn`` or just after it is dropped and sets ``IRQ_STATUS.cmd_dropped``.
 
-In the whole sign-off of 8e88c8e the least recovery slack of ``hresetn`` is
-+0.851 ns (``func``, slow corner) and its least removal slack +0.220 ns
-(``standby``, fast corner). The four-state
+In the whole sign-off of 23f3836 the least recovery slack of ``hresetn`` is
++0.882 ns (``func``, slow corner) and its least removal slack +0.147 ns
+(``func``, fast corner). The four-state
 reset check on the final layout holds both resets for their minimum lengths from
 an all-unknown start, once low from power-up and once falling after the clocks
 have run. It passes both times, and the control outputs stay known for 400 cycles
-after the resets (gate-level checks of the whole sign-off of 8e88c8e).
+after the resets (gate-level checks of the whole sign-off of 23f3836).
 
 Standby
 -------
@@ -270,7 +270,7 @@ banks into ERROR responses and drops their buffered writes, which sets
 with every ``VDD_SW`` net unknown while ``iso_en`` is high, passes after a
 handshake entry and after an early entry, each with both exit orders, and no
 always-on flop goes unknown (gate-level checks of the whole sign-off of
-8e88c8e).
+23f3836).
 
 Fuse bank
 ---------
@@ -294,9 +294,9 @@ The fuse bank must meet these rules:
 * It meets the outside delay of 3.75 ns on ``fuse_data``, ``fuse_valid`` and
   ``fuse_ready``, which allows for the fuse bank being across the die.
 
-With these delays the fuse link has at least +1.100 ns of setup slack
-(``fuse_valid``, ``func``, slow corner) and +0.131 ns of hold slack
-(``fuse_data``, ``standby``, fast corner) in the whole sign-off of 8e88c8e.
+With these delays the fuse link has at least +1.565 ns of setup slack
+(``fuse_valid``, ``func``, slow corner) and +0.134 ns of hold slack
+(``fuse_valid``, ``func``, fast corner) in the whole sign-off of 23f3836.
 
 An unprogrammed bank word (all zeros) means no repair, and a header with a count
 of 0 ends the load at once without an error. The data ports hold ``hreadyout``
@@ -321,7 +321,7 @@ All flops of the block are on eight scan chains. Both clocks shift at 50 ns
 (20 MHz), and the project's scan-shift check runs them in phase.
 
 .. list-table:: Scan chains of the final layout (gate-level checks of the whole
-   sign-off of 8e88c8e)
+   sign-off of 23f3836)
    :header-rows: 1
 
    * - Chain
@@ -373,8 +373,8 @@ as outside delay, against ``hclk`` for chains 0 to 6 and against ``tck`` for cha
 
 A 64-bit pattern passes through all eight chains of the final layout in the
 scan-shift check (gate-level checks). In the ``shift`` mode of the whole sign-off
-of 8e88c8e the setup slack is +3.559 ns at the slow corner and the hold slack
-+0.068 ns at the fast corner.
+of 23f3836 the setup slack is +4.050 ns at the slow corner and the hold slack
++0.069 ns at the fast corner.
 
 TAP
 ~~~
@@ -422,7 +422,7 @@ contents of the open banks. Software must therefore run it from code that keeps 
 stack or data in this RAM, and must write each word again before reading it
 afterwards. The March C- that the element registers hold from reset takes 2,586
 cycles with idle ports, against the specification's 2,600 (whole sign-off of
-8e88c8e, bench run workload).
+23f3836, bench run workload).
 
 From the register port:
 
@@ -465,12 +465,21 @@ access to that bank waits longer than one to another bank, up to the bounds in t
 table Bounds with contention (Interface specification, Transfers). Under a stream
 of sub-word writes the test claims the bank, and new writes of the bank then wait
 in their data phase until the buffers drain (Interface specification, Transparent
-test). In the whole sign-off of 8e88c8e the slowest read of the tested bank took
+test). In the whole sign-off of 23f3836 the slowest read of the tested bank took
 15 cycles under dense traffic (bench run transparent) and 22 cycles with both
 ports writing bytes of the word being read (bench run ordering).
 
 Hand-off views
 --------------
+
+Release 1.2 is a new layout of the RTL of release 1.1 and stays a drop-in for
+it. The outline, every pin's name, layer and position, and the supply straps
+under the taps are those of 1.1, which the footprint check below holds. The chip
+gets a new GDS, netlist, SPEF and LEF (the same pins, with the antenna areas of
+the new layout), new Liberty models, now tabled over the clock edge, and SDC
+files that carry the transition limit of 0.75 ns. The UPF now names both clamp
+cells, ``sg13g2_and2_1`` and ``sg13g2_and2_2``, because the layout gives the
+clamps of far readers the stronger cell.
 
 ``make handoff`` builds the views into ``build/handoff/`` from the final routed
 database in ``build/route/`` and reads each of them back in a fresh session of
@@ -550,8 +559,9 @@ times the block flat or on its own must keep the edges at the ports within it.
 The read-backs refuse an SDC without it.
 
 The netlist is flat, so the hand-off UPF names the elements of ``PD_SW`` one by
-one: the 14,229 instances that the layout powers from ``VDD_SW``, of which 3,844
-are buffers that the flow added outside ``u_switched``. The rest of it is the
+one: the 15,982 instances that the layout of release 1.2 powers from
+``VDD_SW``, of which 5,642 are cells that the flow added outside
+``u_switched``. The rest of it is the
 constraints' UPF as the layout was built with it. The router's ``read_upf`` stops
 at ``create_power_domain -include_scope`` (STA-0562), so the read-back gives it
 the file one command at a time and lists the options that it does not hold
@@ -706,30 +716,35 @@ path that ends on no clock, so the chip must keep that bound on its own side.
 Open items
 ----------
 
-The whole sign-off of 8e88c8e ended in SIGNOFF PASS. Its 30 checks passed, none
+The whole sign-off of 23f3836 ended in SIGNOFF PASS. Its 30 checks passed, none
 failed, and four had nothing to judge (frozen, levels, faults, and record, which
-wrote 17 figures with no earlier row to compare). The project's checks that run
-after it on the final layout passed too: the routed insertion delay, the
-gate-level checks and the floorplan check, each with its self-test catching its
-planted fault, and the region utilization report. No item of the sign-off is
-open, so the list of pending items is empty.
+wrote the figures of the new layout). Its goals hold the layout margins of the
+plan (Layout margins): setup +0.772 ns in ``func``, +0.882 ns in ``standby`` and
++4.050 ns in ``shift`` at the slow corner, against 0.375 ns, hold +0.069 ns at the
+fast corner, against 0.05 ns, and 106.0 mW at the parallel March, against
+110.8 mW. Every edge of the block is within the 0.75 ns limit of the
+constraints. The project's checks that run after it on the final layout passed
+too: the hand-off views against the sign-off's figures and GDS, the routed
+insertion delay, the gate-level checks and the floorplan check, each with its
+self-test catching its planted fault, and the region utilization report.
 
-Some things stay open outside the sign-off. The global route leaves 1,288
-overflow markers, and the router clears them (run record Global-route overflow in
-the switched region). Data slews of up to about 1.5 ns remain at the slow corner.
-On the worst setup path (``fail_select[1]`` to ``fail_row[9]``, +0.056 ns) an
-``sg13g2_a22oi_1`` drives 119 fF at 1.55 ns and an ``sg13g2_nand3_1`` 106 fF at
-1.45 ns, so the capturing flop's setup time is 0.64 ns, and the clamp
-``g_clamp[89]`` (``sg13g2_and2_1``) drives 125 fF. The layout of release 1.0 stays
-as it is, and what a next layout would change is in the run record Data slews of
-release 1.0. The models carry no arc for the assertion of ``trstn``, and they do
-not follow the edge at a data input, which they take from the SDC's
-``sg13g2_buf_4`` (see Hand-off views). Of the 16 single-term mutants of the
-sub-word write's early read, applied by hand, the bench catches 15. The last,
-with the closed-bank factor stuck at 1, changes nothing at the ports, since the
-extra read reaches only a closed bank and the write is dropped either way.
+One target of the layout is missed. The global route should end with no
+overflow marker, and it leaves 669, 290 in the neck between the upper macros of
+columns A and B and 244 at the east end of street A0. That is always-on wiring
+which must climb the channel east of column A to the logic band, and six
+different changes to the floorplan and placement did not clear it (run record
+Global-route overflow of the margin layout). The router clears the markers with
+no violation. The item is listed in ``tb/pending``.
 
-The DRC of the whole sign-off of 8e88c8e did not check density, and it took the
+Some things stay open outside the sign-off. The models carry no arc for the
+assertion of ``trstn``, and they do not follow the edge at a data input, which
+they take from the SDC's ``sg13g2_buf_4`` (see Hand-off views). Of the 16
+single-term mutants of the sub-word write's early read, applied by hand, the
+bench catches 15. The last, with the closed-bank factor stuck at 1, changes
+nothing at the ports, since the extra read reaches only a closed bank and the
+write is dropped either way.
+
+The DRC of the whole sign-off of 23f3836 did not check density, and it took the
 SRAM macros as black boxes. The chip's fill and density check must cover the
 block. The crossings of ``iso_en`` and ``trstn`` are listed with a reason and
 were not verified by the sign-off. Equivalence was checked with ``scan_en`` and
@@ -742,16 +757,13 @@ Sources of the figures
 ----------------------
 
 All figures above come from one run of ``make signoff SIGNOFF_FLAGS=--record`` in
-a clean checkout of commit ``8e88c8e``, which built the layout from the RTL of
-that commit. Its DEF has the sha256 that the first line of the generated tables
-gives. Releases 1.0 (commit ``5549c6f``) and 1.1 (commit ``febafa3``) build the
-same layout.
-Its run of ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout gave
-SIGNOFF PASS under the release bars, and its record check found all 19 recorded
-figures within their bands, as did the release run of 1.1. The figures of the
-hand-off views (Hand-off views) come from the release run of 1.1, except those
-of the models over the clock edge, the footprint and the transition limit,
-which come from the run record Hand-off models over the clock edge.
+a clean checkout of commit ``23f3836``, which built the layout of release 1.2
+from the RTL of release 1.1. Its DEF has the sha256 that the first line of the
+generated tables gives. The figures of the hand-off views (Hand-off views) come
+from the release run of 1.1 and, for the models over the clock edge, the
+footprint and the transition limit, from the run record Hand-off models over the
+clock edge. The footprint and the read-backs passed again on the new layout in
+the same run of ``23f3836``.
 
 .. list-table::
    :header-rows: 1

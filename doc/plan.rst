@@ -1079,12 +1079,12 @@ the region utilization script and the floorplan and scan rules run in CI.
 All twelve bench runs (``workload``, ``traffic`` with seeds 1 and 2, ``ecc``,
 ``transparent``, ``standby``, ``resets``, ``tap``, ``fuse``, ``repair``,
 ``march_close`` and ``ordering``) pass on the RTL in the sign-off bench check of
-the whole sign-off of ``8e88c8e``. They print 2,586 cycles for the March, 5
+the whole sign-off of ``23f3836``. They print 2,586 cycles for the March, 5
 cycles for the slowest uncontended read, 15 cycles for the slowest read of the
 bank under transparent test in the transparent run and 22 in the ordering run.
 In the same run the region utilization script, the floorplan check with its
 self-test and the gate-level checks passed on the final layout, and the
-insertion delay script gave 2.476 ns for the latest sink. Both Murphi models
+insertion delay script gave 2.557 ns for the latest sink. Both Murphi models
 pass in ``make model`` with 4 threads, the longest of the seven cases in 177 s
 (12.5 million states). Every planted fault of both models was reported by
 ``model-faults``, run a few faults at a time rather than in one run of the

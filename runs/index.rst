@@ -288,26 +288,36 @@ area without the macros.
      - not routed
      - not read
      - Global-route overflow of the margin layout
-   * - Margin layout, collar registers padded
+   * - Margin layout, collar registers padded, whole sign-off of the built layout
      - ``31e3472``
-     - GDS, whole sign-off on the built layout
-     - +0.775 (flow)
+     - GDS, whole sign-off (views of 1.1, so rebuilt and record failed)
+     - +0.776 (sign-off, func slow)
      - 0
-     - +0.103 (flow)
+     - +0.103 (sign-off, func fast)
      - 657 markers
-     - 0 router violations
-     - not read
-     - Global-route overflow of the margin layout
+     - 0 (DRC clean, LVS clean)
+     - 597,843
+     - Margin layout
    * - Margin layout, macro clock buffers buf_16
-     - ``31e3472`` and the clock tree change of the next commit
-     - GDS
+     - ``31e3472`` and the clock tree change of ``efe1101``
+     - GDS, own checks, hand-off views
      - +0.673 (flow)
      - 0
      - +0.069 (flow)
      - 669 markers
      - 0 router violations
      - not read
-     - Release 1.2
+     - Margin layout
+   * - Whole sign-off from a clean checkout with ``--record``, layout of release 1.2
+     - ``23f3836``
+     - GDS, hand-off views and read-backs, whole sign-off, own checks
+     - +0.772 (sign-off, func slow)
+     - 0
+     - +0.069 (sign-off, func fast)
+     - 669 markers
+     - 0 (DRC clean, LVS clean)
+     - 594,163
+     - Margin layout
    * - Hand-off models over the clock edge, footprint check, SDC transition limit
      - working checkout on ``3fa5a40``, layout of ``febafa3``
      - hand-off views and read-backs

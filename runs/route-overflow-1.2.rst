@@ -169,7 +169,11 @@ them in the neck, since the fail maps of the always-on collars and the clamped
 fail rows then climbed it to the band. It was not kept.
 
 The committed flow at ``31e3472`` gave the 657 markers of u5 again, exactly, and
-stopped after the third round with setup +0.725 ns and hold +0.080 ns.
+stopped after the third round with setup +0.725 ns and hold +0.080 ns. The
+stronger macro clock buffers of ``efe1101`` changed the placement after the clock
+tree, and the layout of release 1.2 ends global route with 669 markers (290 in
+the neck, 244 at the east end of street A0, 28 at the east end of street A1, 21
+between B and C).
 
 What is left
 ------------
@@ -179,5 +183,5 @@ are always-on wiring that has no other way to the band, and closing them needs
 room on the always-on side, which the fixed outline, the two-thirds boundary and
 the 52% starting utilization do not give. The target of zero markers is listed
 as missed in ``tb/pending`` with this figure, after the six different changes
-above. Detailed routing cleared the 657 markers with no violation (run record
-Release 1.2).
+above. Detailed routing cleared the 669 markers with no violation in the whole
+sign-off of ``23f3836``.

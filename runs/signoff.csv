@@ -3,16 +3,16 @@ sram_subsystem,bench_march_cycles,2586
 sram_subsystem,bench_tested_bank_read_max_cycles,22
 sram_subsystem,bench_transparent_read_max_cycles,15
 sram_subsystem,bench_uncontended_read_cycles,5
-sram_subsystem,cell_area_um2,555515
+sram_subsystem,cell_area_um2,594163
 sram_subsystem,core_area_um2,2.85414e+06
 sram_subsystem,die_area_um2,2.99414e+06
 sram_subsystem,excepted_endpoints,4578
 sram_subsystem,exceptions,14
-sram_subsystem,hold_slack_ns,0.068286
+sram_subsystem,hold_slack_ns,0.068594
 sram_subsystem,max_delays_ns,57.5
 sram_subsystem,period_ns,7.5
-sram_subsystem,power_mw,105.502
-sram_subsystem,setup_slack_ns,0.055933
+sram_subsystem,power_mw,105.971
+sram_subsystem,setup_slack_ns,0.77203
 sram_subsystem,synth_cells,26581
 sram_subsystem,timed_endpoints,33253
-sram_subsystem,wire_length_um,3.90265e+06
+sram_subsystem,wire_length_um,3.84937e+06

@@ -14,31 +14,36 @@ switched supply VDD_SW.
 The picture is the routed layout (always-on column in the west, the switched
 fence over the east two thirds), made by `make picture`. The figures below come
 from one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
-`8e88c8e`, recorded in `runs/signoff-pass.rst`, with the excerpt in
-`signoff/reports/full-run-excerpt.txt`. The release run of 1.1 (commit
-`febafa3`) rebuilt the same layout and gave the same figures.
+`23f3836`, which built the layout of release 1.2, with the excerpt in
+`signoff/reports/record-1.2-run-excerpt.txt` and the changes against release 1.1
+in `runs/margin-layout.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| hclk period, every mode and corner | 7.5 ns (50 ns in shift) | setup +0.056 ns (func, slow), hold +0.068 ns (fast); standby +0.507 ns and shift +3.559 ns setup at slow | sign-off, slack |
-| hclk insertion delay, every flop and macro clock pin | at most 3.0 ns | 2.476 ns latest of 3,866 sinks (routed, extracted, slow) | `scripts/insertion_delay.tcl` |
-| Static IR drop, 2% at 1.25 times the parallel March's power, so 1.6% at the workload's power | at most 1.6% each | VDD 0.31%, VDD_SW 0.31%, VSS 0.43%, from the plan's 5/4/5 taps | sign-off, ir |
+| hclk period, every mode and corner | 7.5 ns (50 ns in shift) | met in every mode and corner | sign-off, slack |
+| Setup guard band at the slow corner, every mode | at least +0.375 ns (5% of the period) | func +0.772 ns, standby +0.882 ns, shift +4.050 ns | sign-off, goals |
+| Hold guard band at the fast corner, every mode | at least +0.05 ns | func +0.069 ns, standby +0.071 ns, shift +0.069 ns | sign-off, goals |
+| Transition of every data pin at the slow corner | at most 0.75 ns (`set_max_transition` in each mode) | met; least slack 0.005 ns (0.745 ns) | sign-off, electrical |
+| Worst clock transition of the tree, slow corner | no worse than release 1.1 (hclk 0.188 ns, tck 0.160 ns) | hclk 0.178 ns, tck 0.125 ns (OpenROAD extraction) | `scripts/insertion_delay.tcl` |
+| hclk insertion delay, every flop and macro clock pin | at most 3.0 ns | 2.557 ns latest of 3,866 sinks (routed, extracted, slow) | `scripts/insertion_delay.tcl` |
+| Static IR drop, 2% at 1.25 times the parallel March's power, so 1.6% at the workload's power | at most 1.6% each | VDD 0.30%, VDD_SW 0.30%, VSS 0.45%, from the plan's 5/4/5 taps | sign-off, ir |
+| Power at the parallel March | at most 110.8 mW (5% above release 1.1) | 106.0 mW (typical corner, workload run) | sign-off, power and goals |
+| Global route before detailed routing | no overflow, layer adjustments of release 1.1 | **missed**: 669 markers, which the router cleared (`runs/route-overflow-1.2.rst`) | `scripts/congestion_spots.py` |
 | Port budgets (AHB 3.4 ns, register 3.0 ns, fuse 3.75 ns, TAP 40%) | as specified | met in every mode and corner; skew at port registers within limits | sign-off, sdc, slack, clocks |
+| Outline and pins | those of release 1.1 | equal: outline, 313 pins, 318 pin shapes | `flow/handoff/footprint.py` |
 | Uncontended read latency | at most 5 cycles | 5 | bench run traffic |
 | Read with contention, bank under transparent test | at most 23 cycles | 22 | bench run ordering |
 | Parallel March C- of all banks | about 2,600 cycles | 2,586 | bench run workload |
 | Starting utilization | 52% | 52.0% at floorplan | `flow/floorplan.tcl` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | sign-off, routing |
-| Cells | about 31,000 (estimate, at 12 banks) | 26,581 synthesized at 14 banks, the top of the allowed range; 35,696 placed with scan, tree, repair and ties | sign-off, size |
+| Cells | about 31,000 (estimate, at 12 banks) | 26,581 synthesized at 14 banks, the top of the allowed range; 39,563 placed with scan, tree, repair and ties | sign-off, size |
 | Die area (locked goal) | at most 3.0 mm2 | 2.994 mm2, 2,429.76 x 1,232.28 um | sign-off, goals |
-| DRC, LVS, antennas, routing | clean | clean; global route left 1,288 markers, which the router cleared | sign-off |
+| DRC, LVS, antennas, routing | clean | clean | sign-off |
 | Four-state isolation, reset, scan shift | pass | pass on the final netlist | `make gate-checks` |
 | BIST with column faults on the final netlist | detection, repair from fuse words, passing retest | pass | `make repair-proof` |
 | Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off |
-
-Power at the parallel March is 105.5 mW (typical corner, workload run).
 
 The repair proof runs BIST on the final netlist with seven stuck columns in five
 banks: bank 0 column 5 at 1, bank 2 columns 13 and 34 at 0, bank 6 columns 0 at
@@ -49,10 +54,15 @@ with steering on find no failing column.
 
 ## Status
 
-The design is signed off. The clean run of `8e88c8e` gave SIGNOFF PASS in func,
-standby and shift, and the scan shift, four-state isolation, reset and repair
-proofs, the routed insertion delay, the region utilization and the floorplan
-rules passed with their self-tests. `signoff/pending` is empty.
+The sign-off passes. The clean run of `23f3836` gave SIGNOFF PASS in func,
+standby and shift with the layout margins as goals, and the scan shift,
+four-state isolation, reset and repair proofs, the routed insertion delay, the
+region utilization, the floorplan rules and the hand-off read-backs passed with
+their self-tests. One target of the layout is missed and listed in `tb/pending`:
+the global route ends with 669 overflow markers instead of none, in the channel
+where every always-on wire climbs to the logic band. Six different floorplan and
+placement changes did not clear it (`runs/route-overflow-1.2.rst`), and the
+router clears the markers with no violation.
 
 ## Releases
 
@@ -65,14 +75,11 @@ The hand-off is what `make handoff` writes into `build/handoff/` from the final
 layout. `doc/integration.rst` (Hand-off views) lists the files, how each was
 read back and which view the chip uses for what.
 
-Still open, none of it a sign-off miss: the global route is not at zero
-overflow (the router clears the 1,288 markers, see `runs/route-overflow.rst`);
-data slews of up to about 1.5 ns remain at the slow corner on the worst setup
-path (`runs/data-slews.rst`); the timing models have no arc for the assertion of
-`trstn`, which ends on no clock, and follow no edge at a data input other than
-that of the SDC's driver; of 16 single-term mutants of the early read of
-sub-word writes (`early_candidate` in `ahb_port`), applied by hand, one changes
-nothing at the ports and is not caught.
+Still open besides the overflow target: the timing models have no arc for the
+assertion of `trstn`, which ends on no clock, and follow no edge at a data input
+other than that of the SDC's driver; of 16 single-term mutants of the early read
+of sub-word writes (`early_candidate` in `ahb_port`), applied by hand, one
+changes nothing at the ports and is not caught.
 
 ## Using the repository
 
@@ -107,14 +114,14 @@ OpenROAD, Verilator, Yosys and KLayout, and the IHP SG13G2 kit in
 | Folder | What it holds |
 |---|---|
 | `rtl/` | SystemVerilog of the design, one module per file |
-| `tb/` | Self-checking testbench and the SRAM model with column faults |
+| `tb/` | Self-checking testbench, the SRAM model with column faults, and the list of open items |
 | `tests/` | Reference model tests, gate-level check benches, bad inputs of the checks in `tests/cases/` |
 | `model/`, `models/` | Python reference model, Murphi models of the ordering rules |
 | `constraints/` | SDC for func, standby and shift, and the UPF |
 | `flow/` | Tcl flow library: setup, floorplan, pins, grid, scan, placement, clock tree, routing, finishing |
 | `tools/` | Tool-specific scripts, make include and versions |
 | `scripts/` | Own checks: utilization, floorplan rules, insertion delay, scan chains, picture |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `signoff/` | Sign-off configuration, locked limits and excerpts of sign-off reports |
 | `doc/` | Plan, interface specification, design review, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
 | `views/` | Committed hand-off abstract and timing models, generated by `make handoff` |
