@@ -11,8 +11,14 @@ set test_inputs_held 1
 set faults {}
 
 # Object queries that find nothing, while the constraints are read, are
-# constraints that match nothing. Each pattern is queried on its own.
+# constraints that match nothing. Each pattern is queried on its own. The
+# timer resolves a design object, as in set_max_transition [current_design],
+# by a quiet query of the design's name as a clock and as a port first, so
+# that query is passed over.
 proc checked_query {command args} {
+    if {[lindex $args 0] eq "-quiet" && [llength $args] == 2 && [lindex $args 1] eq [current_design]} {
+        return [${command}_as_found {*}$args]
+    }
     set options {}
     set patterns {}
     for {set i 0} {$i < [llength $args]} {incr i} {
