@@ -763,7 +763,9 @@ generated tables gives. The figures of the hand-off views (Hand-off views) come
 from the release run of 1.1 and, for the models over the clock edge, the
 footprint and the transition limit, from the run record Hand-off models over the
 clock edge. The footprint and the read-backs passed again on the new layout in
-the same run of ``23f3836``.
+the same run of ``23f3836``. The release run of ``b438419`` (``make signoff
+SIGNOFF_FLAGS=--release``) rebuilt the same DEF and GDS and gave the same
+figures.
 
 .. list-table::
    :header-rows: 1

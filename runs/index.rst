@@ -328,3 +328,13 @@ area without the macros.
      - not run
      - not read
      - Hand-off models over the clock edge
+   * - Release 1.2, under the release bars
+     - ``b438419``
+     - GDS, hand-off views and read-backs, whole sign-off with ``--release``, own checks
+     - +0.772 (sign-off, func slow)
+     - 0
+     - +0.069 (sign-off, func fast)
+     - 669 markers
+     - 0 (DRC clean, LVS clean)
+     - 594,163
+     - Release 1.2

@@ -94,6 +94,6 @@ at +0.069 ns, above the guard band but below the +0.103 ns of ``31e3472``.
 
 The DRC of the ``31e3472`` run took 2,297 s and its LVS 1,004 s, against 443 s and 418 s in
 the release run of 1.1. Other layout runs and the hand-off build shared the
-machine meanwhile. In the run of ``23f3836``, with no other run beside it, they
-took 2,130 s and 985 s, so the new layout's DRC and LVS are slower than those
-of 1.1. We did not look into why.
+machine meanwhile. In the runs of ``23f3836`` and ``b438419``, with no other run
+beside them, they took 2,130 s and 985 s, and 915 s and 913 s. We did not look
+into why they vary or why they are slower than in 1.1.

@@ -11,12 +11,14 @@ switched supply VDD_SW.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout (always-on column in the west, the switched
-fence over the east two thirds), made by `make picture`. The figures below come
-from one `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit
-`23f3836`, which built the layout of release 1.2, with the excerpt in
-`signoff/reports/record-1.2-run-excerpt.txt` and the changes against release 1.1
-in `runs/margin-layout.rst`.
+The picture is the routed layout of release 1.2 (always-on column in the west,
+the switched fence over the east two thirds), made by `make picture` in the
+release run. The figures below come from that run, `make signoff
+SIGNOFF_FLAGS=--release` in a clean checkout of commit `b438419`
+(`runs/release-1.2.rst`, excerpt in
+`signoff/reports/release-1.2-run-excerpt.txt`). The run with `--record` on
+`23f3836` built the same layout and gave the same figures. The changes against
+release 1.1 are in `runs/margin-layout.rst`.
 
 ## Targets and results
 
@@ -54,15 +56,16 @@ with steering on find no failing column.
 
 ## Status
 
-The sign-off passes. The clean run of `23f3836` gave SIGNOFF PASS in func,
-standby and shift with the layout margins as goals, and the scan shift,
+Release 1.2 passes the sign-off. The release run of `b438419` gave SIGNOFF PASS
+in func, standby and shift with the layout margins as goals, and the scan shift,
 four-state isolation, reset and repair proofs, the routed insertion delay, the
 region utilization, the floorplan rules and the hand-off read-backs passed with
-their self-tests. One target of the layout is missed and listed in `tb/pending`:
-the global route ends with 669 overflow markers instead of none, in the channel
-where every always-on wire climbs to the logic band. Six different floorplan and
-placement changes did not clear it (`runs/route-overflow-1.2.rst`), and the
-router clears the markers with no violation.
+their self-tests. One target of the layout is missed, so 1.2 is not signed off
+at it, and it is the one row of `tb/pending`: the global route ends with 669
+overflow markers instead of none, in the channel where every always-on wire
+climbs to the logic band. Six different floorplan and placement changes did not
+clear it (`runs/route-overflow-1.2.rst`), and the router clears the markers with
+no violation.
 
 ## Releases
 
@@ -70,6 +73,7 @@ router clears the markers with no violation.
 |---|---|---|---|
 | 1.0 | `5549c6f` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures (`runs/release-1.0.rst`) | GDS, netlists, LEF, Liberty at three corners, SPEF, SDC of each mode, UPF |
 | 1.1 | `febafa3` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures, every read-back and own check passed, same DEF as 1.0 (`runs/release-1.1.rst`) | The same layout, with an SDC and an early and a late Liberty model for each mode and corner, antenna areas on the LEF pins, a UPF for the flat netlist, each view read back (`runs/handoff-views-1.1.rst`) |
+| 1.2 | `b438419` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures, every read-back and own check passed, the same DEF and GDS bytes as the run with `--record` (`runs/release-1.2.rst`); not signed off at the zero-overflow target of the global route (669 markers) | A new layout of the same RTL with the same outline and pins: setup +0.772 ns and hold +0.069 ns, every edge within 0.75 ns; new GDS (no date stamp, the same bytes in both builds), netlist, SPEF, LEF antenna areas, models tabled over the clock edge, SDC with the transition limit, UPF with both clamp cells |
 
 The hand-off is what `make handoff` writes into `build/handoff/` from the final
 layout. `doc/integration.rst` (Hand-off views) lists the files, how each was
