@@ -12,8 +12,8 @@ switched supply VDD_SW.
 ![Routed layout](doc/images/layout.png)
 
 The picture is the routed layout of release 1.2 (always-on column in the west,
-the switched fence over the east two thirds), made by `make picture` in the
-release run. The figures below come from that run, `make signoff
+the switched fence over the east two thirds), made by `make picture` on the
+layout of the release run. The figures below come from that run, `make signoff
 SIGNOFF_FLAGS=--release` in a clean checkout of commit `b438419`
 (`runs/release-1.2.rst`, excerpt in
 `signoff/reports/release-1.2-run-excerpt.txt`). The run with `--record` on
