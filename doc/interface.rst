@@ -387,6 +387,22 @@ Requests that meet
        to the bank loses at most 6 cycles to the test. While the test claims
        the bank, a new write of the bank waits in its data phase (see
        Transparent test)
+   * - Both ports log an ECC event in one cycle
+     - See ECC log. With no uncorrectable event held, the log takes the
+       uncorrectable one of the two, else the CPU's
+   * - An ECC event while ``ECC_LOG`` holds an uncorrectable event
+     - [31] and [23:0] stay. [30] is set if the new event is uncorrectable
+   * - A write that clears ``ECC_LOG`` and an event logged at the edge that ends
+       its data phase
+     - The log holds the new event, with [30] at 0
+   * - A write that clears ``ECC_LOG`` and an event logged at the edge that ends
+       its address phase
+     - The event is logged and then cleared with the log one edge later. Its
+       ``IRQ_STATUS`` bit stays set
+   * - A read of ``ECC_LOG`` and an event
+     - The read returns the log as it stands after the edge that ends the
+       read's address phase. An event logged at that edge is in the data, and
+       one logged at the next edge, which ends the wait state, is not
 
 Worst read wait
 ~~~~~~~~~~~~~~~
@@ -494,10 +510,10 @@ by writing 1. Every read-only result register resets to 0.
        at 0xFFFF
    * - 0x018
      - ``ECC_LOG``
-     - RO
-     - Last logged event: [13:0] byte address of the word (bits 1:0 are 0),
-       [14] port (1 DMA), [21:15] syndrome, [22] uncorrectable,
-       [23] read-modify-write, [31] valid
+     - RO, a write clears it
+     - Logged event, see ECC log: [13:0] byte address of the word (bits 1:0
+       are 0), [14] port (1 DMA), [21:15] syndrome, [22] uncorrectable,
+       [23] read-modify-write, [30] overrun, [31] valid
    * - 0x01C
      - ``INJ_DATA``
      - RW
@@ -587,9 +603,34 @@ by writing 1. Every read-only result register resets to 0.
      - ``cmd_dropped``
      - A TAP command was dropped at ``trstn`` (see Resets)
 
-When both ports log an ECC event in one cycle, ``ECC_LOG`` keeps an uncorrectable
-event before a corrected one, and otherwise the CPU's. Both ports' corrected events
-are counted.
+ECC log
+~~~~~~~
+
+``ECC_LOG`` holds one ECC event. An event is logged at E4 of its transfer, the
+edge where a read registers its data and a read-modify-write its merged word. A
+new event replaces the log, unless the log holds an uncorrectable event ([31]
+and [22] set, from a read or a read-modify-write). That event is held until
+software clears the log, so that the address which the error handler needs is
+never overwritten by a later corrected error. While it is held, an event of
+either port leaves [31] and [23:0] as they are, and an uncorrectable one sets
+[30] (overrun). Every event is still counted and raises its ``IRQ_STATUS`` bit
+as usual.
+
+For example, a read that corrects a single error in word ``0x0100`` and then a
+DMA read that finds word ``0x0204`` uncorrectable leave ``0x80404204`` with the
+DMA's syndrome added in [21:15]. A later corrected CPU read leaves that value, and a
+later uncorrectable read sets [30] as well.
+
+When both ports log an event in one cycle and no uncorrectable event is held,
+``ECC_LOG`` takes the uncorrectable one of the two, and otherwise the CPU's.
+With an uncorrectable event held, the pair sets [30] if either of them is
+uncorrectable. Both ports' corrected events are counted.
+
+A word write to ``ECC_LOG`` clears it to 0, whatever its data, at the edge that
+ends its data phase. An event logged at that same edge goes into the cleared
+register with [30] at 0, so an uncorrectable event is never cleared unseen. A
+write of another size answers ERROR and changes nothing. Releases up to 1.2 keep
+the last event in every case and ignore a write to ``ECC_LOG``.
 
 An armed port applies the injection masks when it encodes its next codeword, which
 is the buffer's word for a word write and the merged word for a read-modify-write,
