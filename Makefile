@@ -114,3 +114,4 @@ signoff:
 
 .PHONY: signoff handoff
 include models/model.mk
+include eco/eco1/sources.mk
