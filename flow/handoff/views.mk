@@ -7,6 +7,8 @@ HANDOFF_MODES := func standby shift
 HANDOFF_LAYOUT := $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.gds
 HANDOFF_SESSION := flow/handoff/session.tcl
 READBACK_DIR := $(HANDOFF_DIR)/readback
+SIGNOFF_CONFIG := signoff/sram_subsystem.toml
+SIGNOFF_SETTINGS := signoff/sram_subsystem.settings.toml
 handoff_env = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(ROUTE_DIR)/final.def
 
 # The views follow the final layout as it stands, so that they never start a
@@ -133,9 +135,9 @@ $(HANDOFF_DIR)/antenna.tsv: $(HANDOFF_DIR)/layout.inputs flow/handoff/antenna_pi
 
 # Abstract with its supply pins under the taps of the sign-off configuration,
 # and the antenna areas on its signal pins
-$(HANDOFF_DIR)/sram_subsystem.lef: $(HANDOFF_DIR)/abstract.raw.lef signoff/sram_subsystem.toml \
+$(HANDOFF_DIR)/sram_subsystem.lef: $(HANDOFF_DIR)/abstract.raw.lef $(SIGNOFF_SETTINGS) \
 		flow/handoff/supply_pins.py $(HANDOFF_DIR)/antenna.tsv
-	python3 flow/handoff/supply_pins.py $< signoff/sram_subsystem.toml $@ $(ROUTE_DIR)/final.def $(HANDOFF_DIR)/antenna.tsv
+	python3 flow/handoff/supply_pins.py $< $(SIGNOFF_SETTINGS) $@ $(ROUTE_DIR)/final.def $(HANDOFF_DIR)/antenna.tsv
 
 # The constraints' power intent, with PD_SW written out as the netlist cells
 # that the layout powers from VDD_SW, since the netlist has no u_switched
@@ -191,9 +193,9 @@ $(READBACK_DIR)/antenna.log: $(HANDOFF_DIR)/sram_subsystem.lef $(HANDOFF_DIR)/an
 	mv $@.new $@
 
 $(READBACK_DIR)/gds.log: $(HANDOFF_DIR)/sram_subsystem.gds $(HANDOFF_DIR)/layout.inputs $(HANDOFF_DIR)/sram_subsystem.lef \
-		signoff/sram_subsystem.toml flow/handoff/readback_gds.py
+		$(SIGNOFF_CONFIG) flow/handoff/readback_gds.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/handoff/readback_gds.py $< signoff/sram_subsystem.toml $(HANDOFF_DIR)/sram_subsystem.lef \
+	$(PYTHON_EXE) flow/handoff/readback_gds.py $< $(SIGNOFF_CONFIG) $(HANDOFF_DIR)/sram_subsystem.lef \
 		$(ROUTE_DIR)/final.def > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 
@@ -220,7 +222,7 @@ HANDOFF_READBACK += $(READBACK_DIR)/footprint.log
 # report gives for the GDS it read
 SIGNOFF_REPORT ?= build/signoff/sram_subsystem/report.json
 handoff-gds-signoff: $(HANDOFF_DIR)/sram_subsystem.gds $(HANDOFF_DIR)/sram_subsystem.lef
-	$(PYTHON_EXE) flow/handoff/readback_gds.py $< signoff/sram_subsystem.toml $(HANDOFF_DIR)/sram_subsystem.lef \
+	$(PYTHON_EXE) flow/handoff/readback_gds.py $< $(SIGNOFF_CONFIG) $(HANDOFF_DIR)/sram_subsystem.lef \
 		$(ROUTE_DIR)/final.def $(SIGNOFF_REPORT)
 
 # Each read-back and the antenna step must refuse a doctored input, with the
@@ -236,7 +238,7 @@ handoff-readback-selftest: $(HANDOFF_DIR)/abstract.raw.lef $(HANDOFF_DIR)/antenn
 	@mkdir -p $(HANDOFF_DIR)/selftest
 	@bad=$(HANDOFF_DIR)/selftest/bad_antenna_table; \
 	expected=$$(python3 tests/cases/handoff_bad_antenna.py table $(HANDOFF_DIR)/antenna.tsv $$bad.tsv) || exit 1; \
-	python3 flow/handoff/supply_pins.py $< signoff/sram_subsystem.toml $$bad.lef $(ROUTE_DIR)/final.def $$bad.tsv > $$bad.log 2>&1; \
+	python3 flow/handoff/supply_pins.py $< $(SIGNOFF_SETTINGS) $$bad.lef $(ROUTE_DIR)/final.def $$bad.tsv > $$bad.log 2>&1; \
 	$(call selftest_caught,input without an antenna area)
 	@bad=$(HANDOFF_DIR)/selftest/bad_antenna; \
 	expected=$$(python3 tests/cases/handoff_bad_antenna.py lef $(HANDOFF_DIR)/sram_subsystem.lef $$bad.lef) || exit 1; \
@@ -245,7 +247,7 @@ handoff-readback-selftest: $(HANDOFF_DIR)/abstract.raw.lef $(HANDOFF_DIR)/antenn
 	$(call selftest_caught,abstract pin without an antenna value)
 	@bad=$(HANDOFF_DIR)/selftest/bad_top_metal2; \
 	expected=$$($(PYTHON_EXE) tests/cases/handoff_bad_gds.py $(HANDOFF_DIR)/sram_subsystem.gds $$bad.gds) || exit 1; \
-	$(PYTHON_EXE) flow/handoff/readback_gds.py $$bad.gds signoff/sram_subsystem.toml $(HANDOFF_DIR)/sram_subsystem.lef \
+	$(PYTHON_EXE) flow/handoff/readback_gds.py $$bad.gds $(SIGNOFF_CONFIG) $(HANDOFF_DIR)/sram_subsystem.lef \
 		$(ROUTE_DIR)/final.def > $$bad.log 2>&1; \
 	$(call selftest_caught,GDS shape on TopMetal2); \
 	rm -f $$bad.gds
@@ -279,7 +281,7 @@ handoff: $(HANDOFF_VIEWS) handoff-selftest handoff-readback-selftest handoff-tim
 handoff-selftest: $(HANDOFF_DIR)/abstract.raw.lef $(HANDOFF_DIR)/antenna.tsv
 	@mkdir -p $(HANDOFF_DIR)/selftest
 	@bad=$(HANDOFF_DIR)/selftest/bad_taps; \
-	expected=$$(python3 tests/cases/handoff_bad_taps.py signoff/sram_subsystem.toml $$bad.toml) || exit 1; \
+	expected=$$(python3 tests/cases/handoff_bad_taps.py $(SIGNOFF_SETTINGS) $$bad.toml) || exit 1; \
 	python3 flow/handoff/supply_pins.py $< $$bad.toml $$bad.lef $(ROUTE_DIR)/final.def $(HANDOFF_DIR)/antenna.tsv > $$bad.log 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -qF -- "$$expected" $$bad.log; then \

@@ -1,0 +1,52 @@
+include = "signoff/sram_subsystem.settings.toml"
+design = "build/eco1/design.json"
+
+[vars]
+layout = "build/eco1/route/final"
+
+# The ECO netlist is compared with the patched RTL, synthesized again
+[files]
+synth = "build/eco1/synth/sram_subsystem.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# Release 1.2's routed layout is the start. Only the patch's cells may come
+# and go, and no start cell moves.
+[frozen]
+start = "build/route/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "a functional ECO on the routed layout of release 1.2"
+
+# Margins of the layout beyond the limits, as for release 1.2, and the size of
+# the patch: at most 1% of release 1.2's 39,563 placed cells
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.375
+
+[[goal]]
+figure = "setup_slack_standby_slow_1p08V_125C_ns"
+min = 0.375
+
+[[goal]]
+figure = "setup_slack_shift_slow_1p08V_125C_ns"
+min = 0.375
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_standby_fast_1p32V_m40C_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_shift_fast_1p32V_m40C_ns"
+min = 0.05
+
+[[goal]]
+figure = "power_mw"
+max = 110.8
+
+[[goal]]
+figure = "cells_added"
+max = 395
