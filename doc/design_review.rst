@@ -283,3 +283,121 @@ The gate-level checks named below run in CI on the global placement and in
        and faults 21 and 23 of ``make model-faults``. Bench run transparent,
        byte-write stream case, which starves the test on the RTL without the
        claim
+
+ECO 1: the held ECC log
+-----------------------
+
+The change of ``ECC_LOG`` for release 1.3 was reviewed by a reviewer who had
+only the plan and the new text of the specification. Its copy of the text lacked
+the new rows of the table of requests that meet, so E7 and part of E9 ask for
+what the specification already holds. The text was then changed as the column
+of fixes says. Where the fix is none, the rule is the one that the change
+request sets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - A corrected event is logged, the handler reads it, a poisoned
+       read-modify-write then replaces it, and the handler's clearing write
+       erases the poisoned event's address. Only ``rmw_poisoned`` is left.
+       Likewise an overrun set between the read and the clear is lost.
+     - high
+     - None in the logic, since the change request clears on any word write.
+       The specification now states the gap and gives a handler sequence that
+       detects it from ``IRQ_STATUS``.
+     - ECO bench run ecc, clearing write cases
+   * - E2
+     - Nothing is held, and both ports find uncorrectable words at one edge.
+       The CPU's is logged, and the DMA's leaves no trace in the log.
+     - medium
+     - None, the change request keeps release 1.2's rule for both ports in
+       one cycle. The specification says that the DMA's event shows only in
+       ``IRQ_STATUS``.
+     - ECO bench run ecc, both ports in one cycle
+   * - E3
+     - A read-modify-write whose old word comes back clamped, or a read torn by
+       the region's alive flag, could be logged as a false uncorrectable event
+       and then held.
+     - medium
+     - The specification now says that a read or read-modify-write refused for
+       its live bit or the alive flag is neither logged nor counted.
+     - Release 1.2 bench run standby (unchanged by the ECO)
+   * - E4
+     - A port reads its own poisoned word from its buffer and gets ERROR. The
+       text left open whether that read is an ECC event that sets [30].
+     - medium
+     - The specification now says that the read decodes nothing and is no ECC
+       event of its own.
+     - ECO bench run ecc, poisoned read-modify-write case
+   * - E5
+     - Software written for release 1.2 never clears the log, so after the
+       first uncorrectable error it keeps reading that address, and a self-test
+       that expects the last event fails.
+     - medium
+     - None in the logic, since the change request makes the hold the only
+       behaviour. The specification and the integration notes state the change
+       for software.
+     - Integration notes, release 1.3
+   * - E6
+     - "Every event is still counted" contradicts the rule that only corrected
+       events are counted in ``ECC_COUNT``.
+     - medium
+     - Reworded: every corrected event is counted, and every event raises its
+       ``IRQ_STATUS`` bit.
+     - ECO bench run ecc, the counts checked with the log
+   * - E7
+     - The reviewed copy had an empty table of requests that meet.
+     - medium
+     - None, the specification holds the rows. The copy was cut short.
+     - None
+   * - E8
+     - "Logged at E4 of its transfer" does not hold with contention, so two
+       readers could order a delayed CPU event and an undelayed DMA event
+       differently.
+     - low
+     - The event is now logged at the edge where its read data are registered,
+       E4 without contention.
+     - ECO bench run ecc, both ports in one cycle
+   * - E9
+     - The text did not say which edge's value a read of ``ECC_LOG`` returns,
+       also right after a clearing write.
+     - low
+     - Covered by the row on a read of ``ECC_LOG`` meeting an event, which
+       takes the value after the edge that ends the read's address phase.
+     - ECO bench run ecc, read meeting an event
+   * - E10
+     - The access column read "RO, a write clears it", while read-only
+       registers ignore writes, and the reset value was not stated.
+     - low
+     - The column now reads "R, a word write clears it", with reset 0.
+     - ECO bench run ecc, reset case
+   * - E11
+     - The syndrome logged for a read-modify-write was not defined.
+     - low
+     - The specification now says it is the old word's.
+     - Release 1.2 bench run ecc (unchanged by the ECO)
+   * - E12
+     - A poisoned read-modify-write cut by ``hresetn`` may leave no record.
+     - low
+     - The specification now says that ``hresetn`` clears the log and that a
+       transfer cut by the reset logs nothing.
+     - ECO bench run ecc, reset case
+   * - E13
+     - A poisoned word that takes one more upset in check bit 0 or 1 decodes as
+       a corrected single error with wrong data.
+     - low
+     - None, a property of the code. The specification now states it.
+     - None
+   * - E14
+     - The example named words by their byte addresses, which a reader can take
+       as word numbers.
+     - low
+     - The example now says byte address.
+     - Reference model test of the example

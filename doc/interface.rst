@@ -319,16 +319,20 @@ Any other nonzero syndrome is uncorrectable.
 A single-bit error is corrected and the read answers OKAY. The stored word is not
 rewritten, so every later read corrects it again. A double-bit error answers ERROR.
 The reading port's event is logged in ``ECC_LOG`` and a corrected one is counted in
-``ECC_COUNT``. A read that is refused because its live bit is missing (see Standby)
-is neither logged nor counted.
+``ECC_COUNT``. A read or read-modify-write whose word is refused because its live
+bit or the region's alive flag is missing (see Standby) is neither logged nor
+counted, and a refused read-modify-write shows only in ``IRQ_STATUS.write_lost``.
 
 A read-modify-write also decodes its old word. A correctable old word is
 corrected, counted, logged with ``ECC_LOG[23]`` set and sets
 ``IRQ_STATUS.ecc_corrected``. If the old word is uncorrectable, the merged word is
 written back with its check bits XORed with ``7'b0000011``, so that later reads see
 syndrome ``0x03`` and answer ERROR. The event is logged with ``ECC_LOG[22]`` and
-``[23]`` set and sets ``IRQ_STATUS.rmw_poisoned``, not ``ecc_uncorrectable``. A read
-of that word by the same port while the word is still in its buffer answers ERROR.
+``[23]`` set and the old word's syndrome, and sets ``IRQ_STATUS.rmw_poisoned``, not
+``ecc_uncorrectable``. A read of that word by the same port while the word is still
+in its buffer answers ERROR, and since it decodes nothing it is no ECC event of its
+own. Note that a poisoned word that takes one more upset in check bit 0 or 1 reads
+syndrome ``0x02`` or ``0x01`` and is then corrected, with wrong data.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -510,8 +514,8 @@ by writing 1. Every read-only result register resets to 0.
        at 0xFFFF
    * - 0x018
      - ``ECC_LOG``
-     - RO, a write clears it
-     - Logged event, see ECC log: [13:0] byte address of the word (bits 1:0
+     - R, a word write clears it
+     - Logged event, reset 0, see ECC log: [13:0] byte address of the word (bits 1:0
        are 0), [14] port (1 DMA), [21:15] syndrome, [22] uncorrectable,
        [23] read-modify-write, [30] overrun, [31] valid
    * - 0x01C
@@ -606,31 +610,44 @@ by writing 1. Every read-only result register resets to 0.
 ECC log
 ~~~~~~~
 
-``ECC_LOG`` holds one ECC event. An event is logged at E4 of its transfer, the
-edge where a read registers its data and a read-modify-write its merged word. A
-new event replaces the log, unless the log holds an uncorrectable event ([31]
-and [22] set, from a read or a read-modify-write). That event is held until
-software clears the log, so that the address which the error handler needs is
-never overwritten by a later corrected error. While it is held, an event of
-either port leaves [31] and [23:0] as they are, and an uncorrectable one sets
-[30] (overrun). Every event is still counted and raises its ``IRQ_STATUS`` bit
-as usual.
+``ECC_LOG`` holds one ECC event. An event is logged at the edge where a read
+registers its data for ``hrdata`` or a read-modify-write its merged word, which is
+E4 without contention. A new event replaces the log, unless the log holds an
+uncorrectable event ([31] and [22] set, from a read or a read-modify-write). That
+event is held until software clears the log, so that the address which the error
+handler needs is never overwritten by a later corrected error. While it is held, an
+event of either port leaves [31] and [23:0] as they are, and an uncorrectable one
+sets [30] (overrun). Every corrected event is still counted in ``ECC_COUNT``, and
+every event raises its ``IRQ_STATUS`` bit as usual.
 
-For example, a read that corrects a single error in word ``0x0100`` and then a
-DMA read that finds word ``0x0204`` uncorrectable leave ``0x80404204`` with the
-DMA's syndrome added in [21:15]. A later corrected CPU read leaves that value, and a
-later uncorrectable read sets [30] as well.
+For example, a read that corrects a single error in the word at byte address
+``0x0100`` and then a DMA read that finds the word at ``0x0204`` uncorrectable leave
+``0x80404204`` with the DMA's syndrome added in [21:15]. A later corrected CPU read
+leaves that value, and a later uncorrectable read sets [30] as well.
 
 When both ports log an event in one cycle and no uncorrectable event is held,
 ``ECC_LOG`` takes the uncorrectable one of the two, and otherwise the CPU's.
-With an uncorrectable event held, the pair sets [30] if either of them is
-uncorrectable. Both ports' corrected events are counted.
+Note that when both are uncorrectable the DMA's shows only in ``IRQ_STATUS``, as in
+release 1.2. With an uncorrectable event held, the pair sets [30] if either of them
+is uncorrectable. Both ports' corrected events are counted.
 
 A word write to ``ECC_LOG`` clears it to 0, whatever its data, at the edge that
 ends its data phase. An event logged at that same edge goes into the cleared
-register with [30] at 0, so an uncorrectable event is never cleared unseen. A
-write of another size answers ERROR and changes nothing. Releases up to 1.2 keep
-the last event in every case and ignore a write to ``ECC_LOG``.
+register with [30] at 0, so the clear never drops an event that meets it. A
+write of another size answers ERROR and changes nothing. ``hresetn`` clears the
+log, and a transfer cut by the reset logs nothing.
+
+An event that arrives between the handler's read of the log and its clearing
+write is cleared unseen, although its ``IRQ_STATUS`` bit stays set. A handler
+that must not lose an address therefore clears the ECC bits of ``IRQ_STATUS``,
+reads ``ECC_LOG``, clears it, and then reads ``IRQ_STATUS`` and ``ECC_LOG`` again.
+An ECC bit set again while the log reads 0 means that an event came after the
+bits were cleared and was either in the first read of the log or cleared unseen.
+A corrected event needs no clearing, since the next event replaces it.
+
+Releases up to 1.2 keep the last event in every case and ignore a write to
+``ECC_LOG``, so software written for them never clears the log and, after the
+first uncorrectable error, reads that error's address until the next reset.
 
 An armed port applies the injection masks when it encodes its next codeword, which
 is the buffer's word for a word write and the merged word for a read-modify-write,
