@@ -73,6 +73,8 @@ ci:
 	@status=0; \
 	$(MAKE) model-test || status=1; \
 	signoff run signoff/sram_subsystem.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j 8 || status=1; \
+	$(MAKE) eco1-model-test || status=1; \
+	signoff run signoff/sram_subsystem_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1 -j 8 || status=1; \
 	$(MAKE) ci-flow NUM_CORES=8 || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-floorplan-selftest || status=1; \
@@ -93,25 +95,45 @@ include tools/layout_back.mk
 include tools/gatesim.mk
 include flow/handoff/views.mk
 
-# Whole sign-off from a clean checkout: the layout to GDS with its ECO, the
-# hand-off views that the sign-off compares, the sign-off command, the views
-# against the sign-off's figures and GDS, and the project's own checks and
-# proofs on the final layout. Every step runs, and
-# any failure fails the whole. SIGNOFF_FLAGS=--record writes the run's figures
-# to runs/signoff.csv, against which later runs are compared.
+# Whole sign-off from a clean checkout, for release 1.2 and for its ECO 1:
+# both layouts to GDS, the hand-off views that the sign-off compares, the
+# sign-off command on each configuration, the views against the sign-off's
+# figures and GDS, and the project's own checks and proofs on both final
+# layouts. Every step runs, and any failure fails the whole. The two sign-off
+# runs go side by side, except with --record, which writes both to
+# runs/signoff.csv, against which later runs are compared.
 SIGNOFF_FLAGS ?=
+SIGNOFF_DIR := build/signoff
+signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j 7 $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1
+
 signoff:
 	@status=0; \
 	$(MAKE) final gds || status=1; \
 	$(MAKE) -j 6 handoff || status=1; \
-	signoff run signoff/sram_subsystem.toml --out build/signoff/sram_subsystem -j 10 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco1-start || status=1; \
+	$(MAKE) eco1 || status=1; \
+	$(MAKE) -j 6 eco1-handoff || status=1; \
+	mkdir -p $(SIGNOFF_DIR); \
+	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
+		$(call signoff_run,sram_subsystem) || status=1; \
+		$(call signoff_run,sram_subsystem_eco1) || status=1; \
+	else \
+		( $(call signoff_run,sram_subsystem) ) & release=$$!; \
+		( $(call signoff_run,sram_subsystem_eco1) ) & eco=$$!; \
+		wait $$release || status=1; \
+		wait $$eco || status=1; \
+	fi; \
+	cat $(SIGNOFF_DIR)/sram_subsystem.log $(SIGNOFF_DIR)/sram_subsystem_eco1.log; \
 	$(MAKE) handoff-timing-signoff handoff-gds-signoff || status=1; \
+	$(MAKE) eco1-handoff-signoff || status=1; \
 	$(MAKE) routed-insertion-delay insertion-delay-selftest || status=1; \
 	$(MAKE) gate-checks gate-checks-selftest GATE_DEF=build/route/final.def GATE_NETLIST=build/route/final.v || status=1; \
 	python3 scripts/region_utilization.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def || status=1; \
 	$(MAKE) check-floorplan check-floorplan-selftest || status=1; \
+	$(MAKE) eco1-checks || status=1; \
 	exit $$status
 
 .PHONY: signoff handoff
 include models/model.mk
-include eco/eco1/sources.mk
+include eco/eco1/eco1.mk
+include tools/eco1.mk

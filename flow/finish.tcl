@@ -8,7 +8,19 @@ source $root/flow/lib/routed_stage.tcl
 
 # Plain fill cells only: the decap cells break Metal1 spacing (M1.b) next to
 # some cells. Fill in the fence joins its group, so that it takes VDD_SW.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# An ECO puts its start's fill back first, wherever the sites are still free,
+# so that those cells keep their names and places. The fill that it adds then
+# gets a prefix of its own.
+if {[info exists ::env(START_FILL)]} {
+    source $root/flow/lib/fill.tcl
+    lassign [restore_fill $::env(START_FILL)] put_back left_out
+    puts "finish: $put_back fill cells of the start put back, $left_out left out"
+    filler_placement -prefix $::env(FILL_PREFIX) $fill_masters
+} else {
+    filler_placement $fill_masters
+}
 set switched_group [$block findGroup PD_SW]
 set fence [lindex [[$block findRegion PD_SW] getBoundaries] 0]
 set fillers {always_on 0 switched 0}

@@ -7,7 +7,7 @@ ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch $(wildcard eco/eco1/tb.patch)
 ECO1_COPIED := design.json $(RTL_FILES) $(wildcard tb/*) model/sram_model.py tests/test_sram_model.py
 
-$(ECO1_DIR)/sources.inputs: $(ECO1_COPIED) $(ECO1_PATCHES) eco/eco1/sources.mk FORCE
+$(ECO1_DIR)/sources.inputs: $(ECO1_COPIED) $(ECO1_PATCHES) eco/eco1/eco1.mk FORCE
 	@$(write_stamp)
 
 # Patched copy, and a design description that points at it
@@ -35,3 +35,63 @@ eco1-model-test: $(ECO1_DIR)/design.json
 	cd $(ECO1_SRC) && python3 -m unittest tests/test_sram_model.py
 
 .PHONY: eco1-sources eco1-model-test
+
+# Hand-off views of the ECO layout, built and read back by the same rules as
+# release 1.2's, in a folder of their own
+ECO1_ROUTE := $(ECO1_DIR)/route
+ECO1_HANDOFF := $(ECO1_DIR)/handoff
+eco1_views_env = ROUTE_DIR=$(ECO1_ROUTE) HANDOFF_DIR=$(ECO1_HANDOFF) \
+	SIGNOFF_CONFIG=signoff/sram_subsystem_eco1.toml SIGNOFF_REPORT=build/signoff/sram_subsystem_eco1/report.json
+
+eco1-handoff: eco1
+	$(MAKE) --no-print-directory handoff $(eco1_views_env)
+
+# Committed models of release 1.3 (generated: a copy of the ECO's hand-off
+# models). The abstract stays release 1.2's, which the sign-off compares.
+eco1-views: eco1-handoff
+	mkdir -p views/eco1
+	cp $(ECO1_HANDOFF)/sram_subsystem_*_early.lib $(ECO1_HANDOFF)/sram_subsystem_*_late.lib views/eco1/
+
+# After the ECO's sign-off run: its views against the run's figures and GDS
+eco1-handoff-signoff:
+	$(MAKE) --no-print-directory handoff-timing-signoff handoff-gds-signoff $(eco1_views_env)
+
+# Own checks on the ECO layout: scan shift, four-state isolation and reset,
+# the repair proof, insertion delay, region utilization, and the floorplan
+# rules. The floorplan check is written for the global placement, so on a
+# routed layout it is held to release 1.2's routed layout: the ECO may add
+# no miss of its own.
+ECO1_CHECKS := $(ECO1_DIR)/checks
+
+eco1-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory gate-checks CHECKS_DIR=$(ECO1_CHECKS) GATE_DEF=$(ECO1_ROUTE)/final.def \
+		GATE_NETLIST=$(ECO1_ROUTE)/final.v || status=1; \
+	$(MAKE) --no-print-directory routed-insertion-delay ROUTE_DIR=$(ECO1_ROUTE) || status=1; \
+	python3 scripts/region_utilization.py $(ROUTE_DIR)/final.def $(ECO1_ROUTE)/final.def || status=1; \
+	$(MAKE) --no-print-directory eco1-floorplan || status=1; \
+	exit $$status
+
+eco1-floorplan:
+	@mkdir -p $(ECO1_CHECKS)
+	@python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $(ROUTE_DIR)/final.def > $(ECO1_CHECKS)/floorplan_release.log; \
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $(ECO1_ROUTE)/final.def > $(ECO1_CHECKS)/floorplan_eco1.log; \
+	grep '^miss' $(ECO1_CHECKS)/floorplan_release.log > $(ECO1_CHECKS)/floorplan_release.miss; \
+	grep '^miss' $(ECO1_CHECKS)/floorplan_eco1.log > $(ECO1_CHECKS)/floorplan_eco1.miss; \
+	if ! grep -q '^chains:' $(ECO1_CHECKS)/floorplan_eco1.log; then \
+		echo "eco1 floorplan: the check gave no chain line"; exit 1; \
+	fi; \
+	if ! diff $(ECO1_CHECKS)/floorplan_release.miss $(ECO1_CHECKS)/floorplan_eco1.miss; then \
+		echo "eco1 floorplan: misses differ from release 1.2's routed layout"; exit 1; \
+	fi; \
+	echo "eco1 floorplan: $$(wc -l < $(ECO1_CHECKS)/floorplan_eco1.miss) misses, as on release 1.2's routed layout"; \
+	grep '^chains:' $(ECO1_CHECKS)/floorplan_eco1.log
+
+.PHONY: eco1-handoff eco1-views eco1-handoff-signoff eco1-checks eco1-floorplan
+
+# The ECO starts from release 1.2's layout exactly: its rebuilt DEF and GDS
+# must carry the release's sha256
+eco1-start: $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.gds
+	sha256sum --check eco/eco1/start.sha256
+
+.PHONY: eco1-start
