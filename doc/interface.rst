@@ -628,7 +628,7 @@ leaves that value, and a later uncorrectable read sets [30] as well.
 When both ports log an event in one cycle and no uncorrectable event is held,
 ``ECC_LOG`` takes the uncorrectable one of the two, and otherwise the CPU's.
 Note that when both are uncorrectable the DMA's shows only in ``IRQ_STATUS``, as in
-release 1.2. With an uncorrectable event held, the pair sets [30] if either of them
+release 1.2, and [30] stays 0. With an uncorrectable event held, the pair sets [30] if either of them
 is uncorrectable. Both ports' corrected events are counted.
 
 A word write to ``ECC_LOG`` clears it to 0, whatever its data, at the edge that
