@@ -62,3 +62,83 @@ max = 110.8
 [[goal]]
 figure = "cells_added"
 max = 395
+
+# Hand-off views, which make eco1-handoff rebuilds from the ECO layout
+[[rebuilt]]
+committed = "views/eco1/sram_subsystem.lef"
+built = "build/eco1/handoff/sram_subsystem.lef"
+
+[[rebuilt]]
+committed = "views/eco1/sram_subsystem_*.lib"
+built = "build/eco1/handoff/sram_subsystem_*.lib"
+
+# Mutants of the ECO's ECC log lines, planted in the patched copy
+[[fault]]
+name = "eco1_held_without_uncorrectable"
+build = "python3 tests/cases/eco1_mutant.py held_without_uncorrectable"
+fails = "bench"
+
+[[fault]]
+name = "eco1_overrun_never_set"
+build = "python3 tests/cases/eco1_mutant.py overrun_never_set"
+fails = "bench"
+
+[[fault]]
+name = "eco1_overrun_always_set"
+build = "python3 tests/cases/eco1_mutant.py overrun_always_set"
+fails = "bench"
+
+[[fault]]
+name = "eco1_overrun_cpu_only"
+build = "python3 tests/cases/eco1_mutant.py overrun_cpu_only"
+fails = "bench"
+
+[[fault]]
+name = "eco1_overrun_dma_only"
+build = "python3 tests/cases/eco1_mutant.py overrun_dma_only"
+fails = "bench"
+
+[[fault]]
+name = "eco1_overrun_without_event"
+build = "python3 tests/cases/eco1_mutant.py overrun_without_event"
+fails = "bench"
+
+[[fault]]
+name = "eco1_held_fields_replaced"
+build = "python3 tests/cases/eco1_mutant.py held_fields_replaced"
+fails = "bench"
+
+[[fault]]
+name = "eco1_held_flags_replaced"
+build = "python3 tests/cases/eco1_mutant.py held_flags_replaced"
+fails = "bench"
+
+[[fault]]
+name = "eco1_clear_ignored"
+build = "python3 tests/cases/eco1_mutant.py clear_ignored"
+fails = "bench"
+
+[[fault]]
+name = "eco1_clear_drops_event"
+build = "python3 tests/cases/eco1_mutant.py clear_drops_event"
+fails = "bench"
+
+[[fault]]
+name = "eco1_clear_keeps_hold"
+build = "python3 tests/cases/eco1_mutant.py clear_keeps_hold"
+fails = "bench"
+
+[[fault]]
+name = "eco1_gate_without_write"
+build = "python3 tests/cases/eco1_mutant.py gate_without_write"
+fails = "bench"
+
+[[fault]]
+name = "eco1_decode_wrong_word"
+build = "python3 tests/cases/eco1_mutant.py decode_wrong_word"
+fails = "bench"
+
+[[fault]]
+name = "eco1_decode_without_write"
+build = "python3 tests/cases/eco1_mutant.py decode_without_write"
+fails = "bench"

@@ -46,11 +46,14 @@ eco1_views_env = ROUTE_DIR=$(ECO1_ROUTE) HANDOFF_DIR=$(ECO1_HANDOFF) \
 eco1-handoff: eco1
 	$(MAKE) --no-print-directory handoff $(eco1_views_env)
 
-# Committed models of release 1.3 (generated: a copy of the ECO's hand-off
-# models). The abstract stays release 1.2's, which the sign-off compares.
+# Committed abstract and models of release 1.3 (generated: a copy of the
+# ECO's hand-off views). The abstract keeps release 1.2's outline and pins,
+# which the footprint check holds, and only its obstructions follow the new
+# wires.
 eco1-views: eco1-handoff
 	mkdir -p views/eco1
-	cp $(ECO1_HANDOFF)/sram_subsystem_*_early.lib $(ECO1_HANDOFF)/sram_subsystem_*_late.lib views/eco1/
+	cp $(ECO1_HANDOFF)/sram_subsystem.lef $(ECO1_HANDOFF)/sram_subsystem_*_early.lib \
+		$(ECO1_HANDOFF)/sram_subsystem_*_late.lib views/eco1/
 
 # After the ECO's sign-off run: its views against the run's figures and GDS
 eco1-handoff-signoff:
@@ -60,24 +63,26 @@ eco1-handoff-signoff:
 # the repair proof, insertion delay, region utilization, and the floorplan
 # rules. The floorplan check is written for the global placement, so on a
 # routed layout it is held to release 1.2's routed layout: the ECO may add
-# no miss of its own.
+# no kind of miss of its own, while the figures in a miss may move.
 ECO1_CHECKS := $(ECO1_DIR)/checks
 
 eco1-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory gate-checks CHECKS_DIR=$(ECO1_CHECKS) GATE_DEF=$(ECO1_ROUTE)/final.def \
 		GATE_NETLIST=$(ECO1_ROUTE)/final.v || status=1; \
-	$(MAKE) --no-print-directory routed-insertion-delay ROUTE_DIR=$(ECO1_ROUTE) || status=1; \
+	$(MAKE) --no-print-directory eco1-insertion-delay || status=1; \
 	python3 scripts/region_utilization.py $(ROUTE_DIR)/final.def $(ECO1_ROUTE)/final.def || status=1; \
-	$(MAKE) --no-print-directory eco1-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco1-floorplan eco1-floorplan-selftest || status=1; \
 	exit $$status
+
+ECO1_PLACED_DEF ?= $(ECO1_ROUTE)/final.def
 
 eco1-floorplan:
 	@mkdir -p $(ECO1_CHECKS)
 	@python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $(ROUTE_DIR)/final.def > $(ECO1_CHECKS)/floorplan_release.log; \
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $(ECO1_ROUTE)/final.def > $(ECO1_CHECKS)/floorplan_eco1.log; \
-	grep '^miss' $(ECO1_CHECKS)/floorplan_release.log > $(ECO1_CHECKS)/floorplan_release.miss; \
-	grep '^miss' $(ECO1_CHECKS)/floorplan_eco1.log > $(ECO1_CHECKS)/floorplan_eco1.miss; \
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $(ECO1_PLACED_DEF) > $(ECO1_CHECKS)/floorplan_eco1.log; \
+	grep '^miss' $(ECO1_CHECKS)/floorplan_release.log | sed 's/[0-9][0-9.]*%/N%/g' > $(ECO1_CHECKS)/floorplan_release.miss; \
+	grep '^miss' $(ECO1_CHECKS)/floorplan_eco1.log | sed 's/[0-9][0-9.]*%/N%/g' > $(ECO1_CHECKS)/floorplan_eco1.miss; \
 	if ! grep -q '^chains:' $(ECO1_CHECKS)/floorplan_eco1.log; then \
 		echo "eco1 floorplan: the check gave no chain line"; exit 1; \
 	fi; \
@@ -85,9 +90,22 @@ eco1-floorplan:
 		echo "eco1 floorplan: misses differ from release 1.2's routed layout"; exit 1; \
 	fi; \
 	echo "eco1 floorplan: $$(wc -l < $(ECO1_CHECKS)/floorplan_eco1.miss) misses, as on release 1.2's routed layout"; \
-	grep '^chains:' $(ECO1_CHECKS)/floorplan_eco1.log
+	grep '^chains:\|^miss' $(ECO1_CHECKS)/floorplan_eco1.log
 
-.PHONY: eco1-handoff eco1-views eco1-handoff-signoff eco1-checks eco1-floorplan
+# The comparison must fail on a copy of the ECO layout with one macro mirrored
+eco1-floorplan-selftest:
+	@mkdir -p $(ECO1_CHECKS)/selftest
+	@bad=$(ECO1_CHECKS)/selftest/mirrored_macro; \
+	expected=$$(python3 tests/cases/check_floorplan_bad_def.py mirrored_macro $(ECO1_ROUTE)/final.def $$bad.def) || exit 1; \
+	$(MAKE) --no-print-directory eco1-floorplan ECO1_PLACED_DEF=$$bad.def > $$bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -qF -- "misses differ" $$bad.log || ! grep -qF -- "$$expected" $$bad.log; then \
+		echo "selftest: the mirrored macro in the ECO layout was not caught (exit $$status)"; exit 1; \
+	fi; \
+	echo "selftest: mirrored macro in the ECO layout caught: $$(grep -F -- "$$expected" $$bad.log)"; \
+	rm -f $$bad.def
+
+.PHONY: eco1-handoff eco1-views eco1-handoff-signoff eco1-checks eco1-floorplan eco1-floorplan-selftest
 
 # The ECO starts from release 1.2's layout exactly: its rebuilt DEF and GDS
 # must carry the release's sha256
