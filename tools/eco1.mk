@@ -74,8 +74,20 @@ $(ECO1_ROUTE_DIR)/final.gds: $(ECO1_ROUTE_DIR)/final.def flow/lib/merge_gds.py
 		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" 2>&1 \
 		| grep -v "No mapping for purpose" | tee $(ECO1_ROUTE_DIR)/gds.log
 
+# Insertion delay of hclk at the slow corner on the ECO's routed wires
+$(ECO1_ROUTE_DIR)/final.insertion.inputs: $(ECO1_ROUTE_DIR)/final.odb $(SDC_FILES) $(FLOW_LIBRARY) \
+		scripts/insertion_delay.tcl FORCE
+	@$(write_stamp)
+
+$(ECO1_ROUTE_DIR)/final.insertion.rpt: $(ECO1_ROUTE_DIR)/final.insertion.inputs
+	DB=$(ECO1_ROUTE_DIR)/final.odb PARASITICS=extracted NUM_CORES=$(STAGE_CORES) \
+		laypnr -exit scripts/insertion_delay.tcl 2>&1 | tee $(ECO1_ROUTE_DIR)/final.insertion.log
+	cp $(ECO1_ROUTE_DIR)/final.insertion.log $@
+
+eco1-insertion-delay: $(ECO1_ROUTE_DIR)/final.insertion.rpt
+
 eco1-synth: $(ECO1_NETLIST)
 
 eco1: $(ECO1_NETLIST) $(ECO1_ROUTE_DIR)/final.gds
 
-.PHONY: eco1-synth eco1
+.PHONY: eco1-synth eco1 eco1-insertion-delay
