@@ -76,6 +76,7 @@ ci:
 	$(MAKE) eco1-model-test || status=1; \
 	signoff run signoff/sram_subsystem_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1 -j 8 || status=1; \
 	$(MAKE) ci-flow NUM_CORES=8 || status=1; \
+	$(MAKE) placement-check-selftest || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-floorplan-selftest || status=1; \
 	$(MAKE) gate-checks gate-checks-selftest GATE_DEF=$(FLOW_DIR)/global_place.def || status=1; \

@@ -10,6 +10,15 @@ set corners slow
 set test_inputs_held 1
 set faults {}
 
+# A self-test reads its own copy of the mode's constraints in place of the
+# mode's file
+if {[info exists ::env(CHECK_SDC)]} {
+    rename read_sdc read_sdc_of_mode
+    proc read_sdc {args} {
+        read_sdc_of_mode {*}[lrange $args 0 end-1] $::env(CHECK_SDC)
+    }
+}
+
 # Object queries that find nothing, while the constraints are read, are
 # constraints that match nothing. Each pattern is queried on its own. The
 # timer resolves a design object, as in set_max_transition [current_design],
@@ -33,12 +42,12 @@ proc checked_query {command args} {
     }
     if {![llength $patterns]} {
         if {![llength [${command}_as_found {*}$options]]} {
-            lappend ::faults "$command $options matches nothing"
+            lappend ::faults "[join [list $command {*}$options]] matches nothing"
         }
     }
     foreach pattern $patterns {
         if {![llength [${command}_as_found {*}$options $pattern]]} {
-            lappend ::faults "$command $options $pattern matches nothing"
+            lappend ::faults "[join [list $command {*}$options $pattern]] matches nothing"
         }
     }
     return [${command}_as_found {*}$args]
