@@ -56,6 +56,21 @@ $(FLOW_DIR)/global_place.check: $(FLOW_DIR)/global_place.check.inputs
 		STAGE=global_place MODE=$$mode laypnr -exit flow/check.tcl || exit 1; \
 	done 2>&1 | tee $@
 
+# The check must fail on a copy of the functional constraints with an input
+# delay on a port that the design does not have
+placement-check-selftest: $(FLOW_DIR)/global_place.odb
+	@mkdir -p $(FLOW_DIR)/selftest
+	@bad=$(FLOW_DIR)/selftest/bogus_port; \
+	expected=$$(python3 tests/cases/placement_check_bad_sdc.py constraints/func.sdc $$bad.sdc) || exit 1; \
+	CHECK_SDC=$$bad.sdc STAGE=global_place MODE=func laypnr -exit flow/check.tcl > $$bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -qxF -- "$$expected" $$bad.log; then \
+		echo "selftest: bogus port was not caught (exit $$status)"; exit 1; \
+	fi; \
+	echo "selftest: bogus port caught (exit $$status): $$(grep -xF -- "$$expected" $$bad.log)"
+
+.PHONY: placement-check-selftest
+
 # Placement, port buffers and repair
 $(FLOW_DIR)/place.inputs: $(FLOW_DIR)/global_place.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/place.tcl FORCE
 	@$(write_stamp)
