@@ -16,3 +16,20 @@ sram_subsystem,setup_slack_ns,0.77203
 sram_subsystem,synth_cells,26581
 sram_subsystem,timed_endpoints,33253
 sram_subsystem,wire_length_um,3.84937e+06
+sram_subsystem_eco1,bench_march_cycles,2586
+sram_subsystem_eco1,bench_tested_bank_read_max_cycles,22
+sram_subsystem_eco1,bench_transparent_read_max_cycles,15
+sram_subsystem_eco1,bench_uncontended_read_cycles,5
+sram_subsystem_eco1,cell_area_um2,594940
+sram_subsystem_eco1,core_area_um2,2.85414e+06
+sram_subsystem_eco1,die_area_um2,2.99414e+06
+sram_subsystem_eco1,excepted_endpoints,4586
+sram_subsystem_eco1,exceptions,14
+sram_subsystem_eco1,hold_slack_ns,0.068594
+sram_subsystem_eco1,max_delays_ns,57.5
+sram_subsystem_eco1,period_ns,7.5
+sram_subsystem_eco1,power_mw,105.556
+sram_subsystem_eco1,setup_slack_ns,0.77041
+sram_subsystem_eco1,synth_cells,26766
+sram_subsystem_eco1,timed_endpoints,33265
+sram_subsystem_eco1,wire_length_um,3.8547e+06
