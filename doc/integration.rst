@@ -469,6 +469,41 @@ test). In the whole sign-off of 23f3836 the slowest read of the tested bank took
 15 cycles under dense traffic (bench run transparent) and 22 cycles with both
 ports writing bytes of the word being read (bench run ordering).
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one functional ECO made on its routed layout.
+``ECC_LOG`` now keeps the first uncorrectable event until software clears it, so a
+later corrected error can no longer overwrite the address that the chip's error
+handler needs (Interface specification, ECC log). The pins, clocks, memories,
+reset, every other register and the repair-word format are those of release 1.2.
+
+For the chip's software the change is this:
+
+* While ``ECC_LOG`` holds an uncorrectable event ([31] and [22] set), new events
+  of either port leave [31] and [23:0] as they are. A new uncorrectable event sets
+  the new bit [30] (overrun).
+* A word write to ``ECC_LOG`` clears it, whatever the data. An event at the edge
+  of the clearing write goes into the cleared log. Other sizes answer ERROR, as
+  before. Releases up to 1.2 ignored the write.
+* Software written for 1.2 never clears the log, so after the first uncorrectable
+  error it would keep reading that address. The error handler must clear the log
+  once it has taken the address, in the order that the specification gives.
+
+The ECO adds 62 cells beside the log's registers and the register port, removes
+three tie cells and moves or resizes no cell of release 1.2. No flop is added, so
+the scan chains keep their lengths (670, 670, 670, 669, 391, 391, 391 and 314
+flops, read from the ECO layout by the scan-shift check). The chip gets a new
+GDS, netlist with and without supplies, SPEF and Liberty models, built and read
+back from the ECO layout by ``make eco1-handoff`` into ``build/eco1/handoff/``.
+The LEF keeps the outline and every pin of release 1.2 (the footprint check finds
+no difference), and only its obstruction shapes follow the new wires near the
+logic band. The constraints and the UPF are unchanged. The hand-off SDC files are
+written again from the ECO layout, and their port delays, which count from the
+mean clock arrival at the registers, moved by at most 2.1 ps. The committed abstract and
+models of release 1.3 are in ``views/eco1/``, and those of release 1.2 stay in
+``views/``.
+
 Hand-off views
 --------------
 
