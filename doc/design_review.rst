@@ -328,7 +328,7 @@ request sets.
      - medium
      - The specification now says that a read or read-modify-write refused for
        its live bit or the alive flag is neither logged nor counted.
-     - Release 1.2 bench run standby (unchanged by the ECO)
+     - None. No bench reads the log after a refused read
    * - E4
      - A port reads its own poisoned word from its buffer and gets ERROR. The
        text left open whether that read is an ECC event that sets [30].
@@ -364,7 +364,7 @@ request sets.
      - low
      - The event is now logged at the edge where its read data are registered,
        E4 without contention.
-     - ECO bench run ecc, both ports in one cycle
+     - ECO bench run ecc, both ports in one cycle, without contention only
    * - E9
      - The text did not say which edge's value a read of ``ECC_LOG`` returns,
        also right after a clearing write.
@@ -382,13 +382,15 @@ request sets.
      - The syndrome logged for a read-modify-write was not defined.
      - low
      - The specification now says it is the old word's.
-     - Release 1.2 bench run ecc (unchanged by the ECO)
+     - ECO bench run ecc, poisoned read-modify-write case, which compares the
+       whole log word
    * - E12
      - A poisoned read-modify-write cut by ``hresetn`` may leave no record.
      - low
      - The specification now says that ``hresetn`` clears the log and that a
        transfer cut by the reset logs nothing.
-     - ECO bench run ecc, reset case
+     - ECO bench run ecc, reset case, which clears a held log. A transfer cut
+       by the reset is not tested
    * - E13
      - A poisoned word that takes one more upset in check bit 0 or 1 decodes as
        a corrected single error with wrong data.
