@@ -138,3 +138,4 @@ signoff:
 include models/model.mk
 include eco/eco1/eco1.mk
 include tools/eco1.mk
+include scripts/gds_xor.mk
