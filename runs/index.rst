@@ -338,3 +338,43 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 594,163
      - Release 1.2
+   * - ECO 1, first patch with a weak decode at the log
+     - working checkout on ``42918db``
+     - ECO rounds (stopped, not kept)
+     - not read
+     - not read
+     - not read
+     - incremental route
+     - 14 slew misses, then 702 hold buffers in the ECO round
+     - not read
+     - ECO 1: the held ECC log
+   * - ECO 1, gate patch on the routed layout of release 1.2, whole sign-off with ``--record``
+     - ``571d41c``
+     - patch, ECO rounds (nothing to repair), fill, GDS, hand-off views, whole sign-off, own checks
+     - +0.770 (sign-off, func slow)
+     - 0
+     - +0.069 (sign-off, func fast)
+     - incremental route
+     - 0 (DRC clean, LVS clean)
+     - 594,940
+     - ECO 1: the held ECC log
+   * - DRC and LVS run time, layouts of releases 1.1 and 1.2
+     - ``febafa3`` rebuilt, GDS of ``b438419``
+     - sign-off drc and lvs, with and without the extra rules
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - 0 (DRC clean, LVS clean)
+     - not read
+     - DRC and LVS run time of release 1.2
+   * - Release 1.3, release 1.2 and ECO 1 under the release bars
+     - ``5c927cc``
+     - both layouts to GDS, hand-off views and read-backs, both whole sign-offs with ``--release``, own checks
+     - +0.770 (sign-off, ECO, func slow)
+     - 0
+     - +0.069 (sign-off, ECO, func fast)
+     - incremental route of the ECO
+     - 0 (DRC clean, LVS clean)
+     - 594,940
+     - Release 1.3

@@ -1,0 +1,140 @@
+ECO 1: the held ECC log
+=======================
+
+``ECC_LOG`` of release 1.2 kept the last event, so a corrected error that came
+after an uncorrectable one overwrote the address that the chip's error handler
+needs. ECO 1 makes the log hold an uncorrectable event until a clearing write,
+with a new overrun bit (Interface specification, ECC log). It was built as a late
+change on the routed layout of release 1.2 (``b438419``): the RTL, bench and
+model changes are patches in ``eco/eco1/``, which ``make eco1-sources`` applies
+to a copy under ``build/eco1/src``, and the layout change is the scripted stage
+``flow/eco1/patch.tcl`` on ``build/route/final.odb``, followed by the ECO rounds
+and the fill stage of the release (``make eco1``).
+
+Patch
+-----
+
+No tool computes a functional patch, and the fan-in cone of ``ECC_LOG`` in the
+resynthesized netlist reaches back through both ports' syndrome decoders. We
+therefore wrote the smallest gate patch that gives the patched RTL's next state,
+on the nets that the release already has: today's entry at each D pin, the log's
+own outputs, the clock gate's enable (the two ports' events), and the register
+port's state and word flops for the clearing write. With ``C`` the clearing write,
+``E`` an event, ``M = E | ~C`` and ``K = ecc_log[31] & ecc_log[22] & ~C``, the
+clock gate takes ``E | C``, bits 23 to 2 take ``K ? Q : entry & M``, bits 1 and 0
+``K & Q``, bit 31 ``M`` and bit 30 ``K & (Q | entry[22] & E)``. Bits 29 to 24
+keep their ties. No flop is added, since ``ecc_log[30]`` was already a scan flop
+on its chain. The sign-off's ``equiv`` check proves the patched layout equal to
+the patched RTL synthesized again with the release's script, and ``frozen``
+proves that no register outside ``ECC_LOG`` changed its logic.
+
+.. list-table:: Cells of the patch (``flow/eco1/patch.tcl``, ``patch.log``)
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Decode of the clearing write, beside the register port's flops
+     - 2 ``nor4_1``, ``and4_1``, ``and3_1``, and an ``inv_4`` that carries its
+       complement to the log
+   * - Clock gate enable
+     - ``nand2b_1``
+   * - ``M`` and ``K``, one copy for each group of up to 8 loads
+     - 3 ``or2_2``, 4 ``and3_2``
+   * - Bits 23 to 2, beside each flop
+     - 22 ``and2_1`` and 22 ``mux2_1``
+   * - Bits 1 and 0
+     - 2 ``and2_1``
+   * - Bit 30 and its event
+     - ``or2_1``, ``and2_1``, ``and2_2``
+   * - Removed
+     - the tie cells of bits 0, 1 and 31
+
+The new cells were placed into free sites beside their loads with every start
+cell held (the script stops if a start cell moves), and only their nets lost their
+wires before the incremental global and detailed route. The fill of the start was
+set aside and put back under its own names, except for 105 cells where the patch
+now stands. The 66 fill cells that close the gaps are named ``eco1_fill_``.
+
+The first build placed a weak decode at the log's end of the die, and its
+150 um nets left 14 slew misses. The ECO round that repaired them also ran hold
+repair, which added 702 buffers, nearly twice the patch's limit of 395 cells. With
+the decode beside the register port, an ``inv_4`` to carry it and the shared
+gates copied for each group of eight loads, the ECO rounds found nothing to
+repair (round 0 met in both modes) and the patch stayed at 62 cells.
+
+Results
+-------
+
+``signoff run signoff/sram_subsystem_eco1.toml --record`` on the ECO layout of
+``571d41c`` (48 min 46 s, beside other runs)::
+
+    PASS  frozen       8 of 8 items passed, 355 s
+    PASS  equiv        6 of 6 items passed, 162 s
+    PASS  faults       14 of 14 items passed, 665 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS sram_subsystem_eco1: 32 passed; not applicable: levels, record
+
+.. list-table:: Sign-off figures, release 1.2 (run record Release 1.2) and ECO 1
+   (the run above)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - ECO 1
+   * - Setup at slow, ``func``, ``standby``, ``shift`` (ns)
+     - +0.772, +0.882, +4.050
+     - +0.770, +0.882, +4.050
+   * - Hold at fast, ``func``, ``standby``, ``shift`` (ns)
+     - +0.069, +0.071, +0.069
+     - +0.069, +0.071, +0.069
+   * - Cells added, removed, resized, moved
+     - 
+     - 62, 3, 0, 0
+   * - Nets rerouted
+     - 
+     - 165 (the patch's 62 and neighbours that the router moved)
+   * - Placed cells, cell area
+     - 39,563, 594,163 um2
+     - 39,622, 594,940 um2
+   * - Power at the parallel March
+     - 106.0 mW
+     - 105.6 mW
+   * - IR drop VDD, VDD_SW, VSS
+     - 0.30%, 0.30%, 0.45%
+     - 0.30%, 0.30%, 0.44%
+   * - Latest hclk insertion delay (routed, extracted, slow)
+     - 2.557 ns
+     - 2.556 ns
+   * - Worst data transition, slow (OpenROAD extraction)
+     - 0.715 ns
+     - 0.715 ns
+
+Setup in ``func`` at the slow corner moved by 2 ps, and we did not look for the
+path that moved. The power of the workload fell by 0.4 mW because the
+patched bench clears the log in the loop that reads the words left by the March,
+which changes the run's activity.
+
+The own checks on the ECO layout (``make eco1-checks``) passed: scan shift through
+all eight chains, the four-state isolation runs in both entries and exit orders,
+the reset check from both power-up states, the repair proof at three seeds, and
+the routed insertion delay. ``scripts/region_utilization.py`` reads 67.2% for the
+always-on rows of the routed layout, against 67.1% for release 1.2's. The
+floorplan check, which is written for the global placement, reports the same two
+misses on both routed layouts (the always-on rows over 65%, a rule at placement,
+and chain 4, whose ends it can't trace through the hold buffers), and its
+comparison caught a mirrored macro planted in the ECO layout.
+
+The bench patch adds the held-log cases to the ``ecc`` run and clears the log
+where the release's checks read several events in turn. It passes on the patched
+RTL (12 runs) and fails on release 1.2's RTL in the ``ecc`` run. The 14 mutants of
+the patched lines (``tests/cases/eco1_mutant.py``) are sign-off faults, each
+caught by the bench. The held test without [31] is left out, since every entry
+sets [31] and only a scan shift could reach [22] without it.
+
+Not checked
+-----------
+
+The patch script's guard against moved start cells and the fill restore have no
+self-test of their own; ``frozen`` holds both outcomes on the result. The
+floorplan rules on a routed layout are compared with release 1.2's instead of
+being met.

@@ -7,45 +7,50 @@ and DMA) with (39,32) SEC-DED correction, tests every bank with a programmable
 March engine, repairs failing columns onto two spares per bank from fuse words,
 and is controlled from an AHB-Lite register port and an IEEE 1149.1 TAP. Banks
 0 to 3 and all control stay on VDD; banks 4 to 13 sit in a fenced region on the
-switched supply VDD_SW.
+switched supply VDD_SW. Release 1.3 is release 1.2 with one functional ECO on
+its routed layout: `ECC_LOG` now keeps the first uncorrectable error until
+software clears it.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of release 1.2 (always-on column in the west,
-the switched fence over the east two thirds), made by `make picture` on the
+The picture is the routed layout of release 1.3 (always-on column in the west,
+the switched fence over the east two thirds), made by `scripts/layout_picture.tcl` on the ECO
 layout of the release run. The figures below come from that run, `make signoff
-SIGNOFF_FLAGS=--release` in a clean checkout of commit `b438419`
-(`runs/release-1.2.rst`, excerpt in
-`signoff/reports/release-1.2-run-excerpt.txt`). The run with `--record` on
-`23f3836` built the same layout and gave the same figures. The changes against
-release 1.1 are in `runs/margin-layout.rst`.
+SIGNOFF_FLAGS=--release` in a clean checkout of commit `5c927cc`
+(`runs/release-1.3.rst`, excerpt in
+`signoff/reports/release-1.3-run-excerpt.txt`), which signs off release 1.2's
+layout and the ECO layout side by side. The ECO and its figures against 1.2 are
+in `runs/eco1.rst`, the margin layout of 1.2 in `runs/margin-layout.rst`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | hclk period, every mode and corner | 7.5 ns (50 ns in shift) | met in every mode and corner | sign-off, slack |
-| Setup guard band at the slow corner, every mode | at least +0.375 ns (5% of the period) | func +0.772 ns, standby +0.882 ns, shift +4.050 ns | sign-off, goals |
+| Setup guard band at the slow corner, every mode | at least +0.375 ns (5% of the period) | func +0.770 ns, standby +0.882 ns, shift +4.050 ns | sign-off, goals |
 | Hold guard band at the fast corner, every mode | at least +0.05 ns | func +0.069 ns, standby +0.071 ns, shift +0.069 ns | sign-off, goals |
 | Transition of every data pin at the slow corner | at most 0.75 ns (`set_max_transition` in each mode) | met; least slack 0.005 ns (0.745 ns) | sign-off, electrical |
 | Worst clock transition of the tree, slow corner | no worse than release 1.1 (hclk 0.188 ns, tck 0.160 ns) | hclk 0.178 ns, tck 0.125 ns (OpenROAD extraction) | `scripts/insertion_delay.tcl` |
-| hclk insertion delay, every flop and macro clock pin | at most 3.0 ns | 2.557 ns latest of 3,866 sinks (routed, extracted, slow) | `scripts/insertion_delay.tcl` |
-| Static IR drop, 2% at 1.25 times the parallel March's power, so 1.6% at the workload's power | at most 1.6% each | VDD 0.30%, VDD_SW 0.30%, VSS 0.45%, from the plan's 5/4/5 taps | sign-off, ir |
-| Power at the parallel March | at most 110.8 mW (5% above release 1.1) | 106.0 mW (typical corner, workload run) | sign-off, power and goals |
-| Global route before detailed routing | no overflow, layer adjustments of release 1.1 | **missed**: 669 markers, which the router cleared (`runs/route-overflow-1.2.rst`) | `scripts/congestion_spots.py` |
+| hclk insertion delay, every flop and macro clock pin | at most 3.0 ns | 2.556 ns latest of 3,866 sinks (routed, extracted, slow) | `scripts/insertion_delay.tcl` |
+| Static IR drop, 2% at 1.25 times the parallel March's power, so 1.6% at the workload's power | at most 1.6% each | VDD 0.30%, VDD_SW 0.30%, VSS 0.44%, from the plan's 5/4/5 taps | sign-off, ir |
+| Power at the parallel March | at most 110.8 mW (5% above release 1.1) | 105.6 mW (typical corner, workload run) | sign-off, power and goals |
+| Global route before detailed routing | no overflow, layer adjustments of release 1.1 | **missed** in release 1.2's layout, which 1.3 keeps: 669 markers, which the router cleared (`runs/route-overflow-1.2.rst`) | `scripts/congestion_spots.py` |
 | Port budgets (AHB 3.4 ns, register 3.0 ns, fuse 3.75 ns, TAP 40%) | as specified | met in every mode and corner; skew at port registers within limits | sign-off, sdc, slack, clocks |
 | Outline and pins | those of release 1.1 | equal: outline, 313 pins, 318 pin shapes | `flow/handoff/footprint.py` |
+| ECO 1: cells added to release 1.2's layout | at most 395 (1% of 39,563) | 62 added, 3 tie cells removed, none moved or resized | sign-off, frozen and goals |
+| ECO 1: logic outside the change | unchanged | no register but the 32 of `ECC_LOG` has new logic | sign-off, frozen (logic) |
+| ECO 1: `ECC_LOG` keeps the first uncorrectable error | as the Interface specification (ECC log) gives it | bench passes on the patched RTL and netlists, fails on release 1.2's RTL; 14 of 14 mutants of the patch caught | sign-off, bench, gatesim, faults |
 | Uncontended read latency | at most 5 cycles | 5 | bench run traffic |
 | Read with contention, bank under transparent test | at most 23 cycles | 22 | bench run ordering |
 | Parallel March C- of all banks | about 2,600 cycles | 2,586 | bench run workload |
 | Starting utilization | 52% | 52.0% at floorplan | `flow/floorplan.tcl` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | sign-off, routing |
-| Cells | about 31,000 (estimate, at 12 banks) | 26,581 synthesized at 14 banks, the top of the allowed range; 39,563 placed with scan, tree, repair and ties | sign-off, size |
+| Cells | about 31,000 (estimate, at 12 banks) | 26,766 synthesized at 14 banks (the patched RTL), the top of the allowed range; 39,622 placed with scan, tree, repair and ties | sign-off, size |
 | Die area (locked goal) | at most 3.0 mm2 | 2.994 mm2, 2,429.76 x 1,232.28 um | sign-off, goals |
 | DRC, LVS, antennas, routing | clean | clean | sign-off |
 | Four-state isolation, reset, scan shift | pass | pass on the final netlist | `make gate-checks` |
 | BIST with column faults on the final netlist | detection, repair from fuse words, passing retest | pass | `make repair-proof` |
-| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS, 30 checks | sign-off |
+| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS for release 1.2 (31 checks) and for the ECO layout of 1.3 (33 checks) | sign-off |
 
 The repair proof runs BIST on the final netlist with seven stuck columns in five
 banks: bank 0 column 5 at 1, bank 2 columns 13 and 34 at 0, bank 6 columns 0 at
@@ -56,16 +61,18 @@ with steering on find no failing column.
 
 ## Status
 
-Release 1.2 passes the sign-off. The release run of `b438419` gave SIGNOFF PASS
-in func, standby and shift with the layout margins as goals, and the scan shift,
-four-state isolation, reset and repair proofs, the routed insertion delay, the
-region utilization, the floorplan rules and the hand-off read-backs passed with
-their self-tests. One target of the layout is missed, so 1.2 is not signed off
-at it, and it is the one row of `tb/pending`: the global route ends with 669
-overflow markers instead of none, in the channel where every always-on wire
-climbs to the logic band. Six different floorplan and placement changes did not
-clear it (`runs/route-overflow-1.2.rst`), and the router clears the markers with
-no violation.
+Release 1.3 passes the sign-off. The release run of `5c927cc` rebuilt release
+1.2's layout with its exact DEF and GDS, made the ECO on it, and gave SIGNOFF PASS
+for both configurations in func, standby and shift, with the layout margins and
+the ECO's limits as goals. The scan shift, four-state isolation, reset and repair
+proofs, the routed insertion delay, the region utilization, the floorplan rules
+and the hand-off read-backs passed on both layouts with their self-tests. One
+target of the layout is missed, so neither 1.2 nor 1.3 is signed off at it, and
+it is the one row of `tb/pending`: the global route of 1.2's layout, which 1.3
+keeps, ends with 669 overflow markers instead of none, in the channel where every
+always-on wire climbs to the logic band. Six different floorplan and placement
+changes did not clear it (`runs/route-overflow-1.2.rst`), and the router clears
+the markers with no violation.
 
 ## Releases
 
@@ -74,9 +81,11 @@ no violation.
 | 1.0 | `5549c6f` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures (`runs/release-1.0.rst`) | GDS, netlists, LEF, Liberty at three corners, SPEF, SDC of each mode, UPF |
 | 1.1 | `febafa3` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures, every read-back and own check passed, same DEF as 1.0 (`runs/release-1.1.rst`) | The same layout, with an SDC and an early and a late Liberty model for each mode and corner, antenna areas on the LEF pins, a UPF for the flat netlist, each view read back (`runs/handoff-views-1.1.rst`) |
 | 1.2 | `b438419` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures, every read-back and own check passed, the same DEF and GDS bytes as the run with `--record` (`runs/release-1.2.rst`); not signed off at the zero-overflow target of the global route (669 markers) | A new layout of the same RTL with the same outline and pins: setup +0.772 ns and hold +0.069 ns, every edge within 0.75 ns; new GDS (no date stamp, the same bytes in both builds), netlist, SPEF, LEF antenna areas, models tabled over the clock edge, SDC with the transition limit, UPF with both clamp cells |
+| 1.3 | `5c927cc` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS for 1.2 (31 checks) and the ECO (33 checks), record matched all 19 figures in both, 1.2 rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.3.rst`); not signed off at the zero-overflow target that it inherits | ECO 1 on 1.2's routed layout: `ECC_LOG` keeps the first uncorrectable error, with an overrun bit and a clearing write (62 cells added, none moved); new GDS, netlist, SPEF and models, the LEF with the same outline and pins (`views/eco1/`), the same SDC constraints and UPF |
 
-The hand-off is what `make handoff` writes into `build/handoff/` from the final
-layout. `doc/integration.rst` (Hand-off views) lists the files, how each was
+The hand-off of 1.3 is what `make eco1-handoff` writes into
+`build/eco1/handoff/` from the ECO layout, and that of 1.2 what `make handoff`
+writes into `build/handoff/`. `doc/integration.rst` (Hand-off views) lists the files, how each was
 read back and which view the chip uses for what.
 
 Still open besides the overflow target: the timing models have no arc for the
@@ -98,10 +107,12 @@ with its checks, the equivalence of that netlist with the RTL, `signoff run
 `scripts/check_floorplan.py`, and the scan-shift, isolation and reset checks on
 the placement, each check with its self-test on a bad input.
 
-`make signoff` builds the layout to GDS from a clean checkout (`build/route/`),
-with its ECO rounds, builds the hand-off views (`make handoff`, into
-`build/handoff/`), runs the whole sign-off and the project's own checks and
-proofs of the final layout.
+`make signoff` builds release 1.2's layout to GDS from a clean checkout
+(`build/route/`), with its ECO rounds, then ECO 1 on it (`make eco1`, into
+`build/eco1/`, from the patches in `eco/eco1/`), builds the hand-off views of
+both, runs the whole sign-off of `signoff/sram_subsystem.toml` and
+`signoff/sram_subsystem_eco1.toml` and the project's own checks and proofs of
+both final layouts. CI also runs the ECO's bench on the patched copy.
 `make model` runs the Murphi models (it needs the Debian package rumur) and
 `make model-faults` shows each planted fault caught. Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
@@ -128,4 +139,5 @@ OpenROAD, Verilator, Yosys and KLayout, and the IHP SG13G2 kit in
 | `signoff/` | Sign-off configuration, locked limits and excerpts of sign-off reports |
 | `doc/` | Plan, interface specification, design review, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
-| `views/` | Committed hand-off abstract and timing models, generated by `make handoff` |
+| `views/` | Committed hand-off abstract and timing models of release 1.2, generated by `make handoff`, and of release 1.3 in `views/eco1/`, generated by `make eco1-views` |
+| `eco/` | Patches of ECO 1 to the RTL, bench and reference model, applied to a copy by `make eco1-sources` |
