@@ -131,6 +131,38 @@ the patched lines (``tests/cases/eco1_mutant.py``) are sign-off faults, each
 caught by the bench. The held test without [31] is left out, since every entry
 sets [31] and only a scan shift could reach [22] without it.
 
+GDS XOR
+-------
+
+``scripts/gds_xor.py`` compared release 1.2's GDS with the ECO's, layer by layer
+(``make gds-xor``, 4 threads, 2 min 56 s), with the base layers held to the boxes
+of the 128 new and 108 removed cells, patch and fill, plus 1 um
+(``make gds-xor-boxes``). It ended with ``PASS, no base-layer difference outside
+the allowed boxes``. Fourteen of 33 layers differ:
+
+.. list-table:: Changed area by layer (um2) and difference polygons
+   :header-rows: 1
+
+   * - Layer
+     - Area
+     - Polygons
+   * - Activ, GatPoly, Cont
+     - 363.9, 299.3, 33.0
+     - 168, 143, 1,291
+   * - Metal1 (drawing, pin)
+     - 254.8, 65.2
+     - 547, 221
+   * - Metal2, Metal3, Metal4, Metal5
+     - 389.9, 771.9, 726.2, 1,170.4
+     - 424, 379, 186, 71
+   * - Via1, Via2, Via3, Via4
+     - 10.2, 19.2, 9.0, 4.9
+     - 315, 539, 249, 137
+
+TopMetal1 and every other layer are equal. The 260 boxes that the script prints
+(up to 20 a layer) lie between x 251.8 and 767.2 um and y 810.1 and 1,200.1 um,
+the logic band beside the register port and the log.
+
 Not checked
 -----------
 
