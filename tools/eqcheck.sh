@@ -12,11 +12,12 @@ work=$(cd "$2" && pwd -P)
 rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
 
+synth=${SYNTH_DIR:-build/synth}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 macro=RM_IHPSG13_1P_256x48_c2_bm_bist
 cp "$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib" "$work/in/cells.lib"
 cp "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib" "$work/in/macro.lib"
-cp -r "$root/build/synth/stages" "$work/in/stages"
+cp -r "$root/$synth/stages" "$work/in/stages"
 
 # Reference from the copy of the RTL that synthesis read. The scan outputs
 # are tied low there and driven by the stitched chains in the layout, so both
@@ -24,7 +25,7 @@ cp -r "$root/build/synth/stages" "$work/in/stages"
 cd "$root"
 gatesyn ref --top sram_subsystem --lib "$work/in/cells.lib" --lib "$work/in/macro.lib" \
     --remove-port scan_out --findings "$work/in/ref.findings" -o "$work/in/ref.v" \
-    $(cat build/synth/rtl.f)
+    $(cat "$synth/rtl.f")
 python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re
 import sys

@@ -4,14 +4,26 @@
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
 NETLIST := $(SYNTH_DIR)/sram_subsystem.v
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := constraints/sram_subsystem.sdc constraints/func.sdc constraints/standby.sdc \
-	constraints/shift.sdc /opt/signoff/sdc.tcl
-FLOW_LIBRARY := flow/setup.tcl flow/config.tcl flow/lib/domains.tcl flow/lib/scan.tcl
+DESIGN_JSON := design.json
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-# Threads of gatesyn and laypnr
+# A speed grade, such as SPEED_GRADE=150, takes its own mode constraints and
+# the layout settings of flow/config_150.tcl on top of the common ones
+SPEED_GRADE :=
+GRADE_SUFFIX := $(if $(SPEED_GRADE),_$(SPEED_GRADE))
+SDC_FILES := constraints/sram_subsystem.sdc $(foreach mode,func standby shift,constraints/$(mode)$(GRADE_SUFFIX).sdc) \
+	/opt/signoff/sdc.tcl
+FLOW_LIBRARY := flow/setup.tcl flow/config.tcl $(if $(SPEED_GRADE),flow/config$(GRADE_SUFFIX).tcl) \
+	flow/lib/domains.tcl flow/lib/scan.tcl
+
+# Threads of gatesyn and laypnr, and the grade, stage folder and netlist that
+# every laypnr session reads
 NUM_CORES ?= 4
 export NUM_CORES
+export SPEED_GRADE
+export RESULTS_DIR := $(FLOW_DIR)
+export SYNTH_NETLIST_FILES := $(NETLIST)
+export SYNTH_DIR
 
 # Synthesis, from a copy of the RTL that the equivalence check later reads
 # too, so that both see the same sources while the RTL is being edited
@@ -23,7 +35,8 @@ $(NETLIST): $(SYNTH_DIR)/synth.inputs
 	mkdir -p $(SYNTH_DIR)/src
 	cp --parents $(RTL_FILES) $(SYNTH_DIR)/src
 	printf '%s\n' $(addprefix $(SYNTH_DIR)/src/,$(RTL_FILES)) > $(SYNTH_DIR)/rtl.f
-	gatesyn tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	SYNTH_SDC=constraints/func$(GRADE_SUFFIX).sdc gatesyn tools/synth.tcl $(SYNTH_DIR)/rtl.f $(SYNTH_DIR) 2>&1 \
+		| tee $(SYNTH_DIR)/synth.log
 
 # Floorplan, pins, scan flops and power grid
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(SDC_FILES) $(FLOW_LIBRARY) flow/floorplan.tcl \

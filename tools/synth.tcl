@@ -68,8 +68,12 @@ if {[llength $kept]} {
     set_dont_touch $kept
 }
 
-# Constraints of the functional mode
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# Constraints of the functional mode, of the speed grade where one is named
+set constraints constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set constraints $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $constraints
 
 # The stages guide the equivalence check of the layout's netlists
 synthesize -stages $out_dir/stages
