@@ -32,12 +32,14 @@ utilization: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/place.odb
 	python3 scripts/region_utilization.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def
 
 # Early sign-off of the constraints on the global placement
-$(FLOW_DIR)/signoff_early.inputs: $(FLOW_DIR)/global_place.def signoff/sram_subsystem.toml \
-		signoff/sram_subsystem.limits.toml design.json $(RTL_FILES) $(SDC_FILES) FORCE
+SIGNOFF_CONFIG := signoff/sram_subsystem.toml
+
+$(FLOW_DIR)/signoff_early.inputs: $(FLOW_DIR)/global_place.def $(wildcard signoff/*.toml) \
+		$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES) FORCE
 	@$(write_stamp)
 
 $(FLOW_DIR)/signoff_early.log: $(FLOW_DIR)/signoff_early.inputs
-	signoff run signoff/sram_subsystem.toml --early $(FLOW_DIR)/global_place.def \
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.def \
 		--out $(FLOW_DIR)/signoff_early -j $(NUM_CORES) 2>&1 | tee $@
 
 # Flow of continuous integration: synthesis to global placement, its checks,
@@ -139,3 +141,16 @@ include models/model.mk
 include eco/eco1/eco1.mk
 include tools/eco1.mk
 include scripts/gds_xor.mk
+
+# 150 MHz speed grade: the function of release 1.3 (the sources of ECO 1) laid
+# out afresh in release 1.2's footprint, with the grade's constraints and
+# layout settings, in a folder of its own. Any target above runs for the
+# grade as grade150-TARGET, for example make grade150-final.
+GRADE150_DIR := build/grade150
+grade150_vars = SPEED_GRADE=150 DESIGN_JSON=$(ECO1_DIR)/design.json SYNTH_DIR=$(GRADE150_DIR)/synth \
+	FLOW_DIR=$(GRADE150_DIR)/flow ROUTE_DIR=$(GRADE150_DIR)/route CHECKS_DIR=$(GRADE150_DIR)/checks \
+	HANDOFF_DIR=$(GRADE150_DIR)/handoff SIGNOFF_CONFIG=signoff/sram_subsystem_150.toml \
+	SIGNOFF_REPORT=build/signoff/sram_subsystem_150/report.json
+
+grade150-%: $(ECO1_DIR)/design.json FORCE
+	$(MAKE) --no-print-directory $* $(grade150_vars)

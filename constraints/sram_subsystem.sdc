@@ -1,8 +1,14 @@
-# sram_subsystem constraints, shared by the modes func, standby and shift.
-# Each mode's file sets mode and sources this one.
+# sram_subsystem constraints, shared by the modes func, standby and shift of
+# each speed grade. Each mode's file sets the mode, the grade's hclk period and
+# its port budgets, and sources this one.
 
 if {![info exists mode] || $mode ni {func standby shift}} {
     error "set mode to func, standby or shift before sourcing this file"
+}
+foreach setting {functional_period ahb_budget register_budget fuse_budget reset_budget idle_budget} {
+    if {![info exists $setting]} {
+        error "set $setting in the mode's file before sourcing this file"
+    }
 }
 
 # The layout flow sets TEST_INPUTS_FREE, so that scan_en gets a buffer tree and
@@ -13,7 +19,7 @@ if {![info exists mode] || $mode ni {func standby shift}} {
 set test_inputs_free [expr {[info exists ::env(TEST_INPUTS_FREE)] && $::env(TEST_INPUTS_FREE)}]
 
 # Clocks
-set hclk_period 7.5
+set hclk_period $functional_period
 if {$mode eq "shift"} {
     set hclk_period 50.0
 }
@@ -33,11 +39,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
 
-# Electrical limits. Every edge is held to 0.75 ns, a tenth of the period,
-# well inside the kit's limits, because a slower edge into a flop adds to its
-# setup time and leaves the chip no margin. The SRAM pins keep their own,
-# tighter limits.
-set_max_transition 0.75 [current_design]
+# Electrical limits. Every edge is held to a tenth of the functional period
+# (0.75 ns at 133 MHz), well inside the kit's limits, because a slower edge
+# into a flop adds to its setup time and leaves the chip no margin. The SRAM
+# pins keep their own, tighter limits.
+set_max_transition [expr {$functional_period / 10.0}] [current_design]
 
 # SRAM read data is held to the kit's limit of 64 fF here, because the flow
 # platform's Liberty states it as 6.4e-14 pF, which no load meets.
@@ -91,24 +97,24 @@ proc port_budget {reference inputs outputs budget} {
 foreach port {cpu dma} {
     port_budget $outside \
         [get_ports -filter "direction == input" ${port}_h*] \
-        [get_ports -filter "direction == output" ${port}_h*] 3.4
+        [get_ports -filter "direction == output" ${port}_h*] $ahb_budget
 }
 
 # Register port and interrupt
 port_budget $outside \
     [get_ports -filter "direction == input" reg_*] \
-    [get_ports -filter "direction == output" reg_*] 3.0
+    [get_ports -filter "direction == output" reg_*] $register_budget
 
 # Fuse link
 port_budget $outside \
     [get_ports -filter "direction == input" fuse_*] \
-    [get_ports -filter "direction == output" fuse_*] 3.75
+    [get_ports -filter "direction == output" fuse_*] $fuse_budget
 
 # Reset, released in step with hclk, so recovery and removal are timed
-port_budget $outside [get_ports hresetn] {} 3.0
+port_budget $outside [get_ports hresetn] {} $reset_budget
 
 # Standby handshake
-port_budget $outside {} [get_ports sw_idle] 3.0
+port_budget $outside {} [get_ports sw_idle] $idle_budget
 
 # TAP, 40% of the tck period
 set tap_budget [expr {0.4 * $tck_period}]

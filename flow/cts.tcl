@@ -269,7 +269,7 @@ foreach inst $clock_gates {
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc $root/constraints/$constraint_mode.sdc
+read_sdc $constraint_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,6 +1,9 @@
 # Floorplan: die, macros, switched fence, clamp strip, pins, scan flops, grid
 
 source [file dirname [info script]]/setup.tcl
+if {[info exists footprint_lef]} {
+    source $root/flow/lib/footprint.tcl
+}
 
 # Starting area: scan-inserted standard cells plus macros. A tie cell counts
 # once for every pin that it drives, because each tied pin gets its own.
@@ -44,7 +47,16 @@ set core_height [expr {$rows * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set margin_x [expr {42 * $site_width}]
 set margin_y [expr {5 * $row_height}]
-if {[info exists ::env(CORE_AREA)]} {
+if {[info exists footprint_lef]} {
+    # The die of the part whose place this one takes, with the same margins
+    lassign [lef_size $footprint_lef] die_width die_height
+    set core_lx $margin_x
+    set core_ly $margin_y
+    set core_ux [expr {$die_width - $margin_x}]
+    set core_uy [expr {$die_height - $margin_y}]
+    set core_width [expr {$core_ux - $core_lx}]
+    set core_height [expr {$core_uy - $core_ly}]
+} elseif {[info exists ::env(CORE_AREA)]} {
     lassign $::env(CORE_AREA) core_lx core_ly core_ux core_uy
     set core_width [expr {$core_ux - $core_lx}]
     set core_height [expr {$core_uy - $core_ly}]
@@ -291,6 +303,11 @@ source $root/flow/scan_swap.tcl
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 puts "floorplan: new cells by domain [place_new_cells]"
+
+# Spare cell groups, where the settings ask for them
+if {[info exists spare_share]} {
+    source $root/flow/spares.tcl
+}
 
 source $root/flow/grid.tcl
 

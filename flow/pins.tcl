@@ -12,6 +12,23 @@ proc port_names {patterns} {
 
 set die_uy [expr {[[$block getDieArea] yMax] / double($dbu)}]
 
+# A part that drops into another's place takes every signal pin of that
+# part's abstract, with its layer and shape
+if {[info exists footprint_lef]} {
+    set placed 0
+    foreach {name layer box} [lef_signal_pins $footprint_lef] {
+        lassign $box x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+    }
+    if {$placed != [llength [$block getBTerms]]} {
+        error "pins: $footprint_lef gives $placed signal pins, and the design has [llength [$block getBTerms]] ports"
+    }
+    puts "pins: $placed pins as in $footprint_lef"
+    return
+}
+
 # hclk enters on the north edge at the boundary, where its tree splits into
 # the always-on and the switched trunk
 place_pin -pin_name hclk -layer Metal4 -location [list $boundary $die_uy] -force_to_die_boundary

@@ -10,6 +10,7 @@ set gate_depth {}
 set falling {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[odb::dbBoolProperty_find $inst spare] ne "NULL"} continue
     lassign [clock_source [$inst findITerm CLK]] clock inverted
     set domain aon
     if {[$inst getGroup] eq $switched_group} {

@@ -9,7 +9,14 @@ if {[info exists ::env(RESULTS_DIR)]} {
     set results $::env(RESULTS_DIR)
 }
 file mkdir $results
+
+# Settings by stage, and those of a speed grade where it differs
 source $root/flow/config.tcl
+set grade_suffix ""
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} {
+    set grade_suffix _$::env(SPEED_GRADE)
+    source $root/flow/config$grade_suffix.tcl
+}
 set threads 4
 if {[info exists ::env(NUM_CORES)]} {
     set threads $::env(NUM_CORES)
@@ -62,7 +69,8 @@ if {![info exists test_inputs_held]} {
 if {![info exists constraint_mode]} {
     set constraint_mode func
 }
-read_sdc $root/constraints/$constraint_mode.sdc
+set constraint_file $root/constraints/$constraint_mode$grade_suffix.sdc
+read_sdc $constraint_file
 
 # Wires; the routing layers need the tracks that the floorplan makes
 source $platform/setRC.tcl

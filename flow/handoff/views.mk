@@ -8,7 +8,7 @@ HANDOFF_LAYOUT := $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.gds
 HANDOFF_SESSION := flow/handoff/session.tcl
 READBACK_DIR := $(HANDOFF_DIR)/readback
 SIGNOFF_CONFIG := signoff/sram_subsystem.toml
-SIGNOFF_SETTINGS := signoff/sram_subsystem.settings.toml
+SIGNOFF_SETTINGS := signoff/sram_subsystem.common.toml
 handoff_env = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(ROUTE_DIR)/final.def
 
 # The views follow the final layout as it stands, so that they never start a

@@ -1,0 +1,271 @@
+# Spare cell groups for metal-only changes, placed ahead of the logic
+
+# Each group holds the gates that most small fixes are built from and one
+# scan flop with reset, in one row. Their inputs are held low by tie cells of
+# at most eight loads, the library's fanout limit.
+set spare_mix {
+    inv_0 sg13g2_inv_2
+    inv_1 sg13g2_inv_2
+    buf sg13g2_buf_2
+    nand2 sg13g2_nand2_2
+    nor2 sg13g2_nor2_2
+    and2 sg13g2_and2_2
+    or2 sg13g2_or2_2
+    mux2 sg13g2_mux2_2
+    xor2 sg13g2_xor2_1
+    flop sg13g2_sdfrbpq_1
+}
+set tie_fanout 8
+set db [ord::get_db]
+set group_width 0
+set group_inputs 0
+foreach {kind master} $spare_mix {
+    incr group_width [[$db findMaster $master] getWidth]
+    foreach mterm [[$db findMaster $master] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            incr group_inputs
+        }
+    }
+}
+set group_ties [expr {($group_inputs + $tie_fanout - 1) / $tie_fanout}]
+incr group_width [expr {$group_ties * [[$db findMaster sg13g2_tielo] getWidth]}]
+set group_cells [expr {[llength $spare_mix] / 2 + $group_ties}]
+
+# Groups per region in proportion to its logic. The placed design has about
+# placed_cell_ratio times the netlist's cells, after buffers, the tree and
+# repair.
+set switched_group [$block findGroup PD_SW]
+set logic [dict create always_on 0 switched 0]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict incr logic [expr {[$inst getGroup] eq $switched_group ? "switched" : "always_on"}]
+}
+set total_groups [expr {round($spare_share * $placed_cell_ratio * ([dict get $logic always_on] + [dict get $logic switched]) / $group_cells)}]
+set switched_groups [expr {round($total_groups * [dict get $logic switched] / double([dict get $logic always_on] + [dict get $logic switched]))}]
+set region_groups [dict create always_on [expr {$total_groups - $switched_groups}] switched $switched_groups]
+
+# Rows of each region, less the clamp strip, the return strip and the band
+# of the hclk pin, where the trunks start
+set fence [lindex [[$block findRegion PD_SW] getBoundaries] 0]
+set strip [lindex [[$block findRegion CLAMPS] getBoundaries] 0]
+set keep_out_west [expr {[$strip xMin] - round($spare_keep_out * $dbu)}]
+set keep_out_east [expr {[$fence xMin] + round(($return_strip_width + $spare_keep_out) * $dbu)}]
+set region_rows [dict create always_on {} switched {}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set region [expr {[$box xMin] >= [$fence xMin] ? "switched" : "always_on"}]
+    dict lappend region_rows $region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $row]
+}
+
+# Start of a group at a point: the row under it, with the group centred on
+# the point and kept inside the row and out of the keep-outs, or nothing
+proc spare_site {rows x y width} {
+    global keep_out_west keep_out_east site_dbu
+    foreach entry $rows {
+        lassign $entry x0 y0 x1 y1 row
+        if {$y < $y0 || $y >= $y1 || $x < $x0 || $x >= $x1} continue
+        set start [expr {$x0 + (($x - $width / 2 - $x0) / $site_dbu) * $site_dbu}]
+        set start [expr {max($x0, min($start, $x1 - $width))}]
+        if {$start < $x0 || $start + $width > $x1} {
+            return {}
+        }
+        if {$start + $width > $keep_out_west && $start < $keep_out_east} {
+            return {}
+        }
+        return [list $start $y0 $row]
+    }
+    return {}
+}
+
+# Group sites by farthest-point selection over the rows of the region, on a
+# grid of sample points spare_sample apart: each new group goes to the free
+# sample point farthest, along x plus y, from every group so far. That keeps
+# the farthest row point from its nearest group about as short as the count
+# allows, wherever the placer will put the logic.
+proc spare_points {rows count width} {
+    global dbu spare_sample spare_rounds
+    set step [expr {round($spare_sample * $dbu)}]
+    set base [tcl::mathfunc::min {*}[lmap entry $rows {lindex $entry 1}]]
+    set samples {}
+    foreach entry $rows {
+        lassign $entry x0 y0 x1 y1
+        set height [expr {$y1 - $y0}]
+        set stride [expr {max(1, round($step / double($height)))}]
+        if {(($y0 - $base) / $height) % $stride != 0} continue
+        set y [expr {($y0 + $y1) / 2}]
+        for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
+            lappend samples [list $x $y [spare_site $rows $x $y $width]]
+        }
+    }
+    set distance [lrepeat [llength $samples] 1e18]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sample $samples {
+        set sum_x [expr {$sum_x + [lindex $sample 0]}]
+        set sum_y [expr {$sum_y + [lindex $sample 1]}]
+    }
+    set target_x [expr {$sum_x / [llength $samples]}]
+    set target_y [expr {$sum_y / [llength $samples]}]
+    set points {}
+    set reach 0
+    while {[llength $points] < $count} {
+        set best -1
+        set best_score -1e18
+        set index -1
+        foreach sample $samples far $distance {
+            incr index
+            lassign $sample x y site
+            if {![llength $site]} continue
+            if {[llength $points]} {
+                set score $far
+            } else {
+                set score [expr {-abs($x - $target_x) - abs($y - $target_y)}]
+            }
+            if {$score > $best_score} {
+                set best $index
+                set best_score $score
+            }
+        }
+        if {$best < 0} break
+        lassign [lindex $samples $best] center_x center_y site
+        lappend points $site
+        set updated {}
+        foreach sample $samples far $distance {
+            lassign $sample x y
+            lappend updated [expr {min($far, abs($x - $center_x) + abs($y - $center_y))}]
+        }
+        set distance $updated
+    }
+
+    # Then each group moves to the middle of the points nearest to it, where
+    # the farthest of them is nearest, and to the free sample point closest
+    # to that, for a few rounds
+    set centers [lmap site $points {list [lindex $site 0] [lindex $site 1]}]
+    for {set round 0} {$round < $spare_rounds} {incr round} {
+        set bounds [lrepeat [llength $centers] {}]
+        foreach sample $samples {
+            lassign $sample x y
+            set nearest 0
+            set nearest_distance 1e18
+            set index 0
+            foreach center $centers {
+                set d [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+                if {$d < $nearest_distance} {
+                    set nearest $index
+                    set nearest_distance $d
+                }
+                incr index
+            }
+            set u [expr {$x + $y}]
+            set v [expr {$x - $y}]
+            set box [lindex $bounds $nearest]
+            if {![llength $box]} {
+                set box [list $u $u $v $v]
+            } else {
+                lassign $box u0 u1 v0 v1
+                set box [list [expr {min($u0, $u)}] [expr {max($u1, $u)}] [expr {min($v0, $v)}] [expr {max($v1, $v)}]]
+            }
+            lset bounds $nearest $box
+        }
+        set moved {}
+        foreach box $bounds center $centers {
+            if {![llength $box]} {
+                lappend moved $center
+                continue
+            }
+            lassign $box u0 u1 v0 v1
+            set want_x [expr {($u0 + $u1 + $v0 + $v1) / 4.0}]
+            set want_y [expr {($u0 + $u1 - $v0 - $v1) / 4.0}]
+            set best $center
+            set best_distance 1e18
+            foreach sample $samples {
+                lassign $sample x y site
+                if {![llength $site] || [list $x $y] in $moved} continue
+                set d [expr {abs($x - $want_x) + abs($y - $want_y)}]
+                if {$d < $best_distance} {
+                    set best [list $x $y]
+                    set best_distance $d
+                }
+            }
+            lappend moved $best
+        }
+        set centers $moved
+    }
+
+    # Sites and the farthest sample point from its nearest group
+    set points {}
+    foreach center $centers {
+        lappend points [spare_site $rows {*}$center $width]
+    }
+    set reach 0
+    foreach sample $samples {
+        lassign $sample x y
+        set nearest 1e18
+        foreach center $centers {
+            set nearest [expr {min($nearest, abs($x - [lindex $center 0]) + abs($y - [lindex $center 1]))}]
+        }
+        set reach [expr {max($reach, $nearest)}]
+    }
+    return [list $points $reach]
+}
+
+set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+set spare_groups {}
+set group_index 0
+foreach region {always_on switched} {
+    lassign [spare_points [dict get $region_rows $region] [dict get $region_groups $region] $group_width] points reach
+    puts [format "spares: %d groups of %d cells in the %s region, every row point within %.0f um of one" \
+        [llength $points] $group_cells $region [expr {$reach / $dbu}]]
+    foreach point $points {
+        lassign $point x y row
+        set prefix [expr {$region eq "switched" ? "u_switched.spare_$group_index" : "spare_$group_index"}]
+
+        # Tie cells first, then the gates and the flop, abutted west to east
+        set gates {}
+        set inputs {}
+        foreach {kind master} $spare_mix {
+            set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend inputs $iterm
+                }
+            }
+            lappend gates $inst
+        }
+        set ties {}
+        for {set tie_index 0} {$tie_index < $group_ties} {incr tie_index} {
+            set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${prefix}_tie_$tie_index]
+            set tie_net [odb::dbNet_create $block ${prefix}_tie_lo_$tie_index]
+            [$tie findITerm L_LO] connect $tie_net
+            foreach iterm [lrange $inputs [expr {$tie_index * $tie_fanout}] [expr {($tie_index + 1) * $tie_fanout - 1}]] {
+                $iterm connect $tie_net
+            }
+            lappend ties $tie
+        }
+        set cells [concat $ties $gates]
+        foreach inst $cells {
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            odb::dbBoolProperty_create $inst spare 1
+            if {$region eq "switched"} {
+                $switched_group addInst $inst
+            } else {
+                odb::dbBoolProperty_create $inst always_on 1
+            }
+            if {![[$inst getMaster] isSequential]} {
+                $inst setDoNotTouch 1
+            }
+            incr x [[$inst getMaster] getWidth]
+        }
+        lappend spare_groups [list $prefix $region [expr {[lindex $point 0] / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr group_index
+    }
+}
+puts "spares: [llength $spare_groups] groups, [expr {[llength $spare_groups] * $group_cells}] cells"
+set table [open $results/spares.tsv w]
+puts $table "group\tregion\tx_um\ty_um"
+foreach entry $spare_groups {
+    puts $table [join $entry \t]
+}
+close $table

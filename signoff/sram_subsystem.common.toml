@@ -1,0 +1,83 @@
+# Power, macros, inserted logic, exceptions and crossings of the block,
+# shared by both speed grades
+patience = 4
+
+# Supply entry at the crossings of the chip's TopMetal2 straps (supply at
+# y = 298, 606 and 914 um, VSS at y = 318, 626 and 934 um) with the block's
+# TopMetal1 straps: five for VDD over the always-on region, five for VSS
+# across the die, four for VDD_SW over the switched region
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal1", 190.16, 298.0], ["TopMetal1", 610.16, 298.0], ["TopMetal1", 430.16, 606.0], ["TopMetal1", 190.16, 914.0], ["TopMetal1", 610.16, 914.0]]
+sources.VSS = [["TopMetal1", 400.16, 318.0], ["TopMetal1", 2020.16, 318.0], ["TopMetal1", 1240.16, 626.0], ["TopMetal1", 400.16, 934.0], ["TopMetal1", 2020.16, 934.0]]
+sources.VDD_SW = [["TopMetal1", 1210.16, 298.0], ["TopMetal1", 1990.16, 298.0], ["TopMetal1", 1210.16, 914.0], ["TopMetal1", 1990.16, 914.0]]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/sram_model.sv"]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan"
+
+[[timing.macro_pin]]
+name = ["*/A_DOUT*"]
+reason = "the flow platform's Liberty of the SRAM states its read data limit as 6.4e-14 pF, a unit slip; the SDC holds the pins to the kit's 64 fF"
+
+[[allow]]
+what = "unread_input"
+names = ["cpu_htrans[0]", "dma_htrans[0]", "reg_htrans[0]"]
+reason = "SEQ and NONSEQ are served alike, so only htrans[1] is read to tell a transfer from IDLE or BUSY"
+
+# Crossings, the specific ones ahead of the general iso_en entry
+[[crossing]]
+scheme = "synchroniser"
+from = ["iso_en", "pwr_good_sw"]
+to = ["u_reset_control.u_iso_sync.meta", "u_reset_control.u_power_good_sync.meta"]
+reason = "the power controller's inputs, asynchronous to hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_registers.results_stable", "u_control_registers.tap_status", "u_jtag_tap.request_seen", "u_jtag_tap.request_toggle"]
+reason = "status bits and the toggles of the command handshake between hclk and tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_redundancy_analyzer.repair_word"]
+to = ["u_jtag_tap.data_shift"]
+reason = "the TAP captures the repair words only while the synchronized results_stable is high, and they change only while it is low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_jtag_tap.command_hold"]
+to = ["u_jtag_tap.cmd"]
+reason = "the command is held on the tck side until the synchronized request toggle has been taken on hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_jtag_tap.u_hresetn_tck.meta", "u_jtag_tap.u_hresetn_tck.q"]
+reason = "hresetn clears the TAP side of the handshake at once and is released through a synchronizer on tck"
+
+[[crossing]]
+scheme = "other"
+from = ["iso_en", "pwr_good_sw"]
+to = ["u_reset_control.sw_open"]
+reason = "sw_open is cleared asynchronously when isolation rises or power good falls, so the clamps close at once; it is set only through the synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["trstn"]
+reason = "IEEE 1149.1 resets the TAP asynchronously. After the release TMS is held high, so the controller stays in Test-Logic-Reset and no tck flop changes at the release edge; the hclk side takes trstn through the synchronizer u_jtag_tap.u_trstn_hclk"
+
+[[crossing]]
+scheme = "other"
+from = ["iso_en"]
+reason = "the clamps close at any time. A port answers OKAY for a switched bank only with the live bit and sw_alive sampled high at E3 and again at E4, so a word torn by the clamps answers ERROR, and a switched bank that was not open for the whole March reads as not tested"
