@@ -86,8 +86,59 @@ $(ECO1_ROUTE_DIR)/final.insertion.rpt: $(ECO1_ROUTE_DIR)/final.insertion.inputs
 
 eco1-insertion-delay: $(ECO1_ROUTE_DIR)/final.insertion.rpt
 
+# The patch must stop on a start cell that a doctored case moves after the
+# legalization, and name exactly that cell
+ECO1_SELFTEST_DIR := $(ECO1_DIR)/selftest
+
+eco1-patch-selftest: $(ECO1_ROUTE_DIR)/start.inputs
+	@mkdir -p $(ECO1_SELFTEST_DIR)
+	@bad=$(ECO1_SELFTEST_DIR)/moved_start_cell; \
+	ROUTE_DIR=$$bad LAYOUT_HOOKS=$(LAYOUT_HOOKS) CASE=tests/cases/eco1_moved_start_cell.tcl \
+		NUM_CORES=$(STAGE_CORES) laypnr -exit flow/eco1/patch.tcl > $$bad.log 2>&1; \
+	status=$$?; \
+	name=$$(sed -n 's/^case: \(.*\) moved by one site$$/\1/p' $$bad.log); \
+	moved=$$(sed -n 's/^Error: .*patch: start cells moved: //p' $$bad.log); \
+	if [ $$status -eq 0 ] || [ -z "$$name" ] || [ "$$moved" != "$$name" ]; then \
+		echo "selftest: the moved start cell was not caught (exit $$status)"; exit 1; \
+	fi; \
+	echo "selftest: moved start cell caught (exit $$status): $$(grep '^Error: ' $$bad.log)"
+
+# The fill restore must leave out exactly the fill cell under a planted cell
+# and put every other back as saved, and must refuse a fill file with a
+# spoiled line before it places anything
+ECO1_FILL_CASES := short_line other_master fractional_place def_orientation repeated_name blank_line
+
+eco1-fill-selftest: $(ECO1_ROUTE_DIR)/start.inputs
+	@mkdir -p $(ECO1_SELFTEST_DIR)
+	@bad=$(ECO1_SELFTEST_DIR)/planted_cell; \
+	DB=$(ROUTE_DIR)/final.odb FILL_FILE=$$bad.tsv NUM_CORES=$(STAGE_CORES) \
+		laypnr -exit tests/cases/fill_restore_planted_cell.tcl > $$bad.log 2>&1; \
+	status=$$?; \
+	name=$$(sed -n 's/^case: \(.*\) is under a planted cell$$/\1/p' $$bad.log); \
+	left_out=$$(sed -n 's/^fill restore: left out //p' $$bad.log); \
+	if [ $$status -ne 0 ] || [ -z "$$name" ] || [ "$$left_out" != "$$name" ] || \
+			! grep -q '^fill restore: [0-9]* put back, 1 left out$$' $$bad.log; then \
+		echo "selftest: the fill cell under the planted cell was not the only one left out (exit $$status)"; exit 1; \
+	fi; \
+	echo "selftest: planted cell caught: $$(grep '^fill restore: [0-9]* put back' $$bad.log), $$name"; \
+	grep '^fill restore: [0-9]* of ' $$bad.log
+	@for case in $(ECO1_FILL_CASES); do \
+		bad=$(ECO1_SELFTEST_DIR)/$$case; \
+		DB=$(ROUTE_DIR)/final.odb FILL_FILE=$$bad.tsv FILL_CASE=$$case NUM_CORES=$(STAGE_CORES) \
+			laypnr -exit tests/cases/fill_restore_bad_file.tcl > $$bad.log 2>&1; \
+		status=$$?; \
+		expected=$$(sed -n 's/^case: .*, refusal expected: //p' $$bad.log); \
+		errors=$$(grep '^Error: ' $$bad.log); \
+		if [ $$status -eq 0 ] || [ -z "$$expected" ] || ! grep -qx 'case: 0 fill cells placed' $$bad.log || \
+				! grep -qF -- "$$expected " <<< "$$errors"; then \
+			echo "selftest: $$case was not caught (exit $$status)"; exit 1; \
+		fi; \
+		echo "selftest: $$case caught: $$errors"; \
+		rm -f $$bad.tsv; \
+	done
+
 eco1-synth: $(ECO1_NETLIST)
 
 eco1: $(ECO1_NETLIST) $(ECO1_ROUTE_DIR)/final.gds
 
-.PHONY: eco1-synth eco1 eco1-insertion-delay
+.PHONY: eco1-synth eco1 eco1-insertion-delay eco1-patch-selftest eco1-fill-selftest
