@@ -163,10 +163,86 @@ TopMetal1 and every other layer are equal. The 260 boxes that the script prints
 (up to 20 a layer) lie between x 251.8 and 767.2 um and y 810.1 and 1,200.1 um,
 the logic band beside the register port and the log.
 
+Self-tests of the patch's checks
+--------------------------------
+
+The sign-off run above had no self-test for the patch script's guard against
+moved start cells or for the fill restore, and neither check had been seen to
+fail. Both now have one, run on release 1.2's routed layout rebuilt by
+``make final`` with the sha256 of ``eco/eco1/start.sha256`` (``1fb11f4`` with the
+self-tests, 4 threads, 30 s for both).
+
+``make eco1-patch-selftest`` runs the patch with the case
+``tests/cases/eco1_moved_start_cell.tcl``, which shifts the flop of
+``ECC_LOG`` bit 0 by one site after the new cells are legalized. The target
+passes only when the stage stops with an error that names exactly that cell.
+The case's line and the error's message were::
+
+    case: u_control_registers.ecc_log\[0\]$_DFF_PN0_ moved by one site
+    patch: start cells moved: u_control_registers.ecc_log\[0\]$_DFF_PN0_
+
+``make eco1-fill-selftest`` saves the fill of the start, plants an
+``inv_1`` on the last three sites of the first ``fill_8`` by name, restores the
+fill, and compares every start fill cell with what is left
+(``tests/cases/fill_restore_planted_cell.tcl``)::
+
+    case: FILLER_0_1368 is under a planted cell
+    fill restore: 89896 put back, 1 left out
+    fill restore: left out FILLER_0_1368
+    fill restore: 89896 of 89897 start fill cells back with their name, master, place, orientation, status and source
+
+The inverter ends exactly where the next fill cell begins, so the test also
+holds the restore to its boundary. A copy of the restore that took a cell
+ending at a fill cell's first site for one standing on it failed the target,
+with 19,520 cells left out.
+
+The restore now reads the whole fill file before it places a cell, and it
+refuses a line that does not hold a fill master, whole database units, one of
+the eight orientations and a new name. ``tests/cases/fill_restore_bad_file.tcl``
+spoils line 44,949 of the saved file in six ways, and the target passes only
+when the restore stops with a message that names that line and no fill cell is
+placed. The same cases on the restore of ``1fb11f4`` show that it stopped on
+five of them, but only after placing about half of the fill, and with a message
+that named neither file nor line:
+
+.. list-table:: Restore of a spoiled fill file, before and after
+   :header-rows: 1
+
+   * - Fault on line 44,949
+     - Before
+     - After
+   * - Orientation missing
+     - stopped after 44,949 cells (``ValueError Unknown orientation``)
+     - refused, no cell placed
+   * - Logic master (``sg13g2_inv_1``)
+     - accepted, the inverter placed under the fill cell's name
+     - refused, no cell placed
+   * - Half a database unit in x
+     - stopped after 44,948 cells (``expected integer``)
+     - refused, no cell placed
+   * - DEF's ``N`` for ``R0``
+     - stopped after 44,949 cells (``ValueError Unknown orientation``)
+     - refused, no cell placed
+   * - Name of line 1 again
+     - stopped after 44,948 cells (``invalid command name "NULL"``)
+     - refused, no cell placed
+   * - Empty line
+     - stopped after 44,948 cells (``invalid command name "NULL"``)
+     - refused, no cell placed
+
+The changes leave the ECO as it was. ``make eco1`` before and after them gave
+the same ``build/eco1/route/final.def`` (sha256
+``458dc370065464a492f083cc488608cfb37fe2c11c72df6ba14c081498d36d32``), GDS and
+netlist, with 89,792 fill cells of the start put back and 105 left out. The
+patch gave the same ``route.odb``, so the ECO rounds were not run again.
+
 Not checked
 -----------
 
-The patch script's guard against moved start cells and the fill restore have no
-self-test of their own; ``frozen`` holds both outcomes on the result. The
-floorplan rules on a routed layout are compared with release 1.2's instead of
-being met.
+The guard compares the start cells once, after the patch's legalization. The
+antenna repair that follows it in the patch script, and the ECO rounds, are not
+covered by it, and a start cell that the patch deletes by mistake is not
+reported. The fill self-test calls the restore directly and does not run the
+final stage, so the way that stage connects the restored fill to the supplies
+is not part of the test. An empty fill file is still read as no fill. The floorplan rules
+on a routed layout are compared with release 1.2's instead of being met.

@@ -378,3 +378,13 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 594,940
      - Release 1.3
+   * - ECO 1, self-tests of the patch's guard and of the fill restore, and the ECO again
+     - ``1fb11f4`` with the self-tests
+     - patch to its guard, fill restore, patch, fill and GDS of the ECO
+     - not timed
+     - not timed
+     - not timed
+     - incremental route of the ECO
+     - 0 (router)
+     - not read
+     - ECO 1: the held ECC log

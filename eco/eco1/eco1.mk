@@ -60,10 +60,11 @@ eco1-handoff-signoff:
 	$(MAKE) --no-print-directory handoff-timing-signoff handoff-gds-signoff $(eco1_views_env)
 
 # Own checks on the ECO layout: scan shift, four-state isolation and reset,
-# the repair proof, insertion delay, region utilization, and the floorplan
-# rules. The floorplan check is written for the global placement, so on a
-# routed layout it is held to release 1.2's routed layout: the ECO may add
-# no kind of miss of its own, while the figures in a miss may move.
+# the repair proof, insertion delay, region utilization, the floorplan rules,
+# and the self-tests of the patch's guard and of the fill restore. The
+# floorplan check is written for the global placement, so on a routed layout
+# it is held to release 1.2's routed layout: the ECO may add no kind of miss
+# of its own, while the figures in a miss may move.
 ECO1_CHECKS := $(ECO1_DIR)/checks
 
 eco1-checks:
@@ -73,6 +74,7 @@ eco1-checks:
 	$(MAKE) --no-print-directory eco1-insertion-delay || status=1; \
 	python3 scripts/region_utilization.py $(ROUTE_DIR)/final.def $(ECO1_ROUTE)/final.def || status=1; \
 	$(MAKE) --no-print-directory eco1-floorplan eco1-floorplan-selftest || status=1; \
+	$(MAKE) --no-print-directory eco1-patch-selftest eco1-fill-selftest || status=1; \
 	exit $$status
 
 ECO1_PLACED_DEF ?= $(ECO1_ROUTE)/final.def

@@ -307,6 +307,11 @@ dict for {name place} $start_places {
     }
 }
 
+# A doctored case from tests/cases edits the placement ahead of the guard
+if {[info exists ::env(CASE)]} {
+    source $::env(CASE)
+}
+
 set moved {}
 dict for {name place} $start_places {
     set inst [$block findInst $name]

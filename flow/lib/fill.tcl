@@ -23,6 +23,29 @@ proc restore_fill {file} {
     set block [ord::get_db_block]
     set db [ord::get_db]
 
+    # Every line is read before any cell is placed, so that a file with a
+    # line that can't be read is refused whole and changes nothing
+    set in [open $file]
+    set lines [split [string trimright [read $in] \n] \n]
+    close $in
+    set saved [dict create]
+    set number 0
+    foreach line $lines {
+        incr number
+        set fields [split $line \t]
+        lassign $fields name master_name x y orient
+        set master [$db findMaster $master_name]
+        if {[llength $fields] != 5 || $master eq "NULL" || [$master getType] ne "CORE_SPACER"
+                || ![regexp {^-?[0-9]+$} $x] || ![regexp {^-?[0-9]+$} $y]
+                || $orient ni {R0 R90 R180 R270 MY MYR90 MX MXR90}} {
+            error "restore_fill: line $number of $file is not a fill cell's name, master, x, y and orientation: $line"
+        }
+        if {[dict exists $saved $name] || [$block findInst $name] ne "NULL"} {
+            error "restore_fill: line $number of $file names $name, which is taken"
+        }
+        dict set saved $name [list $master $x $y $orient]
+    }
+
     # Cells of each row as sorted, disjoint spans
     set rows [dict create]
     foreach inst [$block getInsts] {
@@ -40,10 +63,8 @@ proc restore_fill {file} {
 
     set put_back 0
     set left_out 0
-    set in [open $file]
-    foreach line [split [string trimright [read $in] \n] \n] {
-        lassign [split $line \t] name master_name x y orient
-        set master [$db findMaster $master_name]
+    dict for {name cell} $saved {
+        lassign $cell master x y orient
         set x_end [expr {$x + [$master getWidth]}]
 
         # Only the last span that starts before the fill's end can reach it
@@ -61,6 +82,5 @@ proc restore_fill {file} {
         $inst setSourceType DIST
         incr put_back
     }
-    close $in
     return [list $put_back $left_out]
 }
