@@ -169,8 +169,8 @@ Self-tests of the patch's checks
 The sign-off run above had no self-test for the patch script's guard against
 moved start cells or for the fill restore, and neither check had been seen to
 fail. Both now have one, run on release 1.2's routed layout rebuilt by
-``make final`` with the sha256 of ``eco/eco1/start.sha256`` (``1fb11f4`` with the
-self-tests, 4 threads, 30 s for both).
+``make final`` with the sha256 of ``eco/eco1/start.sha256`` (``9a0de69``,
+4 threads, 30 s for both).
 
 ``make eco1-patch-selftest`` runs the patch with the case
 ``tests/cases/eco1_moved_start_cell.tcl``, which shifts the flop of

@@ -379,7 +379,7 @@ area without the macros.
      - 594,940
      - Release 1.3
    * - ECO 1, self-tests of the patch's guard and of the fill restore, and the ECO again
-     - ``1fb11f4`` with the self-tests
+     - ``9a0de69``
      - patch to its guard, fill restore, patch, fill and GDS of the ECO
      - not timed
      - not timed
