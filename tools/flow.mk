@@ -40,7 +40,8 @@ $(NETLIST): $(SYNTH_DIR)/synth.inputs
 
 # Floorplan, pins, scan flops and power grid
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(SDC_FILES) $(FLOW_LIBRARY) flow/floorplan.tcl \
-		flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl FORCE
+		flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl $(if $(SPEED_GRADE),flow/spares.tcl flow/lib/footprint.tcl \
+		views/sram_subsystem.lef) FORCE
 	@$(write_stamp)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
@@ -50,7 +51,7 @@ $(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.odb ;
 
 # Global placement, scan chains and legalization
 $(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/floorplan.odb $(SDC_FILES) $(FLOW_LIBRARY) \
-		flow/global_place.tcl flow/scan_stitch.tcl FORCE
+		flow/global_place.tcl flow/scan_stitch.tcl $(if $(SPEED_GRADE),flow/lib/spare_reach.tcl) FORCE
 	@$(write_stamp)
 
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.inputs
@@ -82,7 +83,20 @@ placement-check-selftest: $(FLOW_DIR)/global_place.odb
 	fi; \
 	echo "selftest: bogus port caught (exit $$status): $$(grep -xF -- "$$expected" $$bad.log)"
 
-.PHONY: placement-check-selftest
+# The spare reach check of a grade with spares must stop on a copy of the
+# global placement with one always-on cell moved far from its groups
+spare-reach-selftest: $(FLOW_DIR)/global_place.odb
+	@mkdir -p $(FLOW_DIR)/selftest
+	@log=$(FLOW_DIR)/selftest/spare_reach.log; \
+	DB=$(FLOW_DIR)/global_place.odb laypnr -exit tests/cases/spare_reach_far_cell.tcl > $$log 2>&1; \
+	status=$$?; \
+	name=$$(sed -n 's/^case: \(.*\) moved to the east edge$$/\1/p' $$log); \
+	if [ $$status -eq 0 ] || [ -z "$$name" ] || ! grep -qF -- "within $$(sed -n 's/^set spare_reach_limit //p' flow/config$(GRADE_SUFFIX).tcl) um, such as $$name" $$log; then \
+		echo "selftest: the far cell was not caught (exit $$status)"; exit 1; \
+	fi; \
+	echo "selftest: far cell caught (exit $$status): $$(grep 'have no spare group' $$log)"
+
+.PHONY: placement-check-selftest spare-reach-selftest
 
 # Placement, port buffers and repair
 $(FLOW_DIR)/place.inputs: $(FLOW_DIR)/global_place.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/place.tcl FORCE
