@@ -48,23 +48,40 @@ ci-flow: $(FLOW_DIR)/global_place.check $(EQUIVALENCE_LOG) $(FLOW_DIR)/signoff_e
 
 # Floorplan and scan rules on the global placement
 check-floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/global_place.odb
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/global_place.def
+	python3 scripts/check_floorplan.py --stage placement $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/global_place.def
 
-# The floorplan check must fail on each doctored copy of the placement, with
-# the miss that the case names
-SELFTEST_CASES := mirrored_macro cell_in_keep_out
-check-floorplan-selftest: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/global_place.odb
-	@mkdir -p $(FLOW_DIR)/selftest
-	@for case in $(SELFTEST_CASES); do \
-		bad=$(FLOW_DIR)/selftest/$$case; \
-		expected=$$(python3 tests/cases/check_floorplan_bad_def.py $$case $(FLOW_DIR)/global_place.def $$bad.def) || exit 1; \
-		python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $$bad.def > $$bad.log 2>&1; \
+# The floorplan check must fail on each doctored copy of a layout with the
+# miss that the case prints, and pass on a sound copy with the line that it
+# prints. Arguments: stage, layout, folder, cases.
+floorplan_selftest = mkdir -p $(3); \
+	for name in $(4); do \
+		copy=$(3)/$$name; \
+		expected=$$(python3 tests/cases/check_floorplan_bad_def.py $$name $(2) $$copy.def) || exit 1; \
+		want=0; \
+		case "$$expected" in "miss: "*) want=1 ;; esac; \
+		python3 scripts/check_floorplan.py --stage $(1) $(FLOW_DIR)/floorplan.def $$copy.def > $$copy.log 2>&1; \
 		status=$$?; \
-		if [ $$status -ne 1 ] || ! grep -qF -- "$$expected" $$bad.log; then \
-			echo "selftest: $$case was not caught (exit $$status)"; exit 1; \
+		if [ $$status -ne $$want ] || ! grep -qF -- "$$expected" $$copy.log; then \
+			echo "selftest: $$name at the $(1) stage gave exit $$status and not $$want with: $$expected"; exit 1; \
 		fi; \
-		echo "selftest: $$case caught: $$(grep -F -- "$$expected" $$bad.log)"; \
+		echo "selftest: $$name at the $(1) stage (exit $$status): $$(grep -F -- "$$expected" $$copy.log)"; \
+		rm -f $$copy.def; \
 	done
+
+SELFTEST_CASES := mirrored_macro cell_in_keep_out wires_at_placement tied_spares spare_on_chain \
+	spare_drives_chain
+check-floorplan-selftest: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/global_place.odb
+	@$(call floorplan_selftest,placement,$(FLOW_DIR)/global_place.def,$(FLOW_DIR)/selftest,$(SELFTEST_CASES))
+
+# Floorplan and scan rules on release 1.2's routed layout
+ROUTED_DEF ?= $(ROUTE_DIR)/final.def
+
+routed-floorplan:
+	python3 scripts/check_floorplan.py --stage routed $(FLOW_DIR)/floorplan.def $(ROUTED_DEF)
+
+ROUTED_SELFTEST_CASES := chain_cut_after_hold clamp_bypassed spare_on_clock unrouted tied_spares
+routed-floorplan-selftest:
+	@$(call floorplan_selftest,routed,$(ROUTED_DEF),$(ROUTE_DIR)/selftest,$(ROUTED_SELFTEST_CASES))
 
 # Reference model's own tests
 model-test:
@@ -82,10 +99,12 @@ ci:
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-floorplan-selftest || status=1; \
 	$(MAKE) gate-checks gate-checks-selftest GATE_DEF=$(FLOW_DIR)/global_place.def || status=1; \
+	$(MAKE) grade150-ci-flow NUM_CORES=8 || status=1; \
+	$(MAKE) grade150-check-floorplan grade150-spare-reach-selftest || status=1; \
 	exit $$status
 
 .PHONY: all synth floorplan global-place place timing utilization ci-flow check-floorplan \
-	check-floorplan-selftest ci model-test FORCE
+	check-floorplan-selftest routed-floorplan routed-floorplan-selftest ci model-test FORCE
 
 # Layout picture for the README (generated; committed as doc/images/layout.png)
 picture: build/route/final.def scripts/layout_picture.tcl
@@ -98,16 +117,17 @@ include tools/layout_back.mk
 include tools/gatesim.mk
 include flow/handoff/views.mk
 
-# Whole sign-off from a clean checkout, for release 1.2 and for its ECO 1:
-# both layouts to GDS, the hand-off views that the sign-off compares, the
-# sign-off command on each configuration, the views against the sign-off's
-# figures and GDS, and the project's own checks and proofs on both final
-# layouts. Every step runs, and any failure fails the whole. The two sign-off
-# runs go side by side, except with --record, which writes both to
-# runs/signoff.csv, against which later runs are compared.
+# Whole sign-off from a clean checkout, for release 1.2, its ECO 1 and the
+# 150 MHz grade: the three layouts to GDS, the hand-off views that the
+# sign-off compares, the sign-off command on each configuration, the views
+# against the sign-off's figures and GDS, and the project's own checks and
+# proofs on the three final layouts. Every step runs, and any failure fails
+# the whole. The sign-off runs go side by side, except with --record, which
+# writes each to runs/signoff.csv, against which later runs are compared.
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := build/signoff
-signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j 7 $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1
+SIGNOFF_CONFIGS := sram_subsystem sram_subsystem_eco1 sram_subsystem_150
+signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j 5 $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1
 
 signoff:
 	@status=0; \
@@ -116,24 +136,35 @@ signoff:
 	$(MAKE) eco1-start || status=1; \
 	$(MAKE) eco1 || status=1; \
 	$(MAKE) -j 6 eco1-handoff || status=1; \
+	$(MAKE) grade150-final grade150-gds || status=1; \
+	$(MAKE) -j 6 grade150-handoff || status=1; \
 	mkdir -p $(SIGNOFF_DIR); \
 	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
-		$(call signoff_run,sram_subsystem) || status=1; \
-		$(call signoff_run,sram_subsystem_eco1) || status=1; \
+		for config in $(SIGNOFF_CONFIGS); do \
+			$(call signoff_run,$$config) || status=1; \
+		done; \
 	else \
-		( $(call signoff_run,sram_subsystem) ) & release=$$!; \
-		( $(call signoff_run,sram_subsystem_eco1) ) & eco=$$!; \
-		wait $$release || status=1; \
-		wait $$eco || status=1; \
+		pids=""; \
+		for config in $(SIGNOFF_CONFIGS); do \
+			( $(call signoff_run,$$config) ) & pids="$$pids $$!"; \
+		done; \
+		for pid in $$pids; do \
+			wait $$pid || status=1; \
+		done; \
 	fi; \
-	cat $(SIGNOFF_DIR)/sram_subsystem.log $(SIGNOFF_DIR)/sram_subsystem_eco1.log; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		cat $(SIGNOFF_DIR)/$$config.log; \
+	done; \
 	$(MAKE) handoff-timing-signoff handoff-gds-signoff || status=1; \
 	$(MAKE) eco1-handoff-signoff || status=1; \
+	$(MAKE) grade150-handoff-timing-signoff grade150-handoff-gds-signoff || status=1; \
 	$(MAKE) routed-insertion-delay insertion-delay-selftest || status=1; \
 	$(MAKE) gate-checks gate-checks-selftest GATE_DEF=build/route/final.def GATE_NETLIST=build/route/final.v || status=1; \
 	python3 scripts/region_utilization.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def || status=1; \
 	$(MAKE) check-floorplan check-floorplan-selftest || status=1; \
+	$(MAKE) routed-floorplan routed-floorplan-selftest || status=1; \
 	$(MAKE) eco1-checks || status=1; \
+	$(MAKE) grade150-checks || status=1; \
 	exit $$status
 
 .PHONY: signoff handoff
@@ -154,3 +185,27 @@ grade150_vars = SPEED_GRADE=150 DESIGN_JSON=$(ECO1_DIR)/design.json SYNTH_DIR=$(
 
 grade150-%: $(ECO1_DIR)/design.json FORCE
 	$(MAKE) --no-print-directory $* $(grade150_vars)
+
+# Committed abstract and models of the grade (generated: a copy of its
+# hand-off views). The abstract keeps release 1.2's outline and pins, which
+# the footprint check holds.
+grade150-views: grade150-handoff
+	mkdir -p views/grade150
+	cp $(GRADE150_DIR)/handoff/sram_subsystem.lef $(GRADE150_DIR)/handoff/sram_subsystem_*_early.lib \
+		$(GRADE150_DIR)/handoff/sram_subsystem_*_late.lib views/grade150/
+
+# Own checks on the grade's final layout: scan shift, four-state isolation
+# and reset, the repair proof, insertion delay, region utilization, and the
+# floorplan rules, each with its self-test
+grade150-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory grade150-gate-checks grade150-gate-checks-selftest \
+		GATE_DEF=$(GRADE150_DIR)/route/final.def GATE_NETLIST=$(GRADE150_DIR)/route/final.v || status=1; \
+	$(MAKE) --no-print-directory grade150-routed-insertion-delay grade150-insertion-delay-selftest || status=1; \
+	python3 scripts/region_utilization.py $(GRADE150_DIR)/flow/floorplan.def $(GRADE150_DIR)/flow/place.def || status=1; \
+	$(MAKE) --no-print-directory grade150-check-floorplan grade150-check-floorplan-selftest \
+		grade150-spare-reach-selftest || status=1; \
+	$(MAKE) --no-print-directory grade150-routed-floorplan grade150-routed-floorplan-selftest || status=1; \
+	exit $$status
+
+.PHONY: grade150-views grade150-checks

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Holds a placed sram_subsystem and the flow's settings to the floorplan and scan rules.
+"""Holds a placed or routed sram_subsystem and the flow's settings to the floorplan and scan rules.
 
-Usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF
+Usage: check_floorplan.py [--stage placement|routed] FLOORPLAN_DEF LAYOUT_DEF
 """
 
+import argparse
 import glob
 import os
 import re
@@ -28,8 +29,24 @@ CHAINS = {0: ("always-on", "hclk"), 1: ("always-on", "hclk"), 2: ("always-on", "
           6: ("switched", "hclk"), 7: ("always-on", "tck")}
 PASSING = re.compile(r"sg13g2_(buf|inv|dlygate)")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp")
+SPARE = re.compile(r"^(u_switched\.)?spare_\d+_\w+$")
+
+# Rules that a stage does not hold, each with the reason that is printed.
+# The others hold at both stages: starting utilization, placed cells,
+# keep-outs, macro orientation and streets, pin edges, the chains, spare
+# flops, the flow's settings, and that the layout is of the stage given.
+NOT_APPLIED = {
+    "placement": {
+        "signal wire layers": "the placement has no signal wires yet",
+    },
+    "routed": {
+        "row utilization": "the %.0f%% limit is the placement's, and the clock tree, hold buffers and "
+                           "repair add cells after it" % ROW_UTILIZATION_LIMIT,
+    },
+}
 
 misses = []
+stage = "placement"
 
 
 def miss(text):
@@ -38,6 +55,13 @@ def miss(text):
 
 def plain(name):
     return name.replace("\\", "")
+
+
+def applies(rule):
+    reason = NOT_APPLIED[stage].get(rule)
+    if reason:
+        print("not applied at the %s stage: %s, because %s" % (stage, rule, reason))
+    return reason is None
 
 
 # Library views
@@ -158,10 +182,11 @@ def check_utilization(floorplan, placed, sizes, blocks):
     if figures["unplaced"]:
         miss("%d standard cells are not placed" % figures["unplaced"])
     shares = {}
+    held = applies("row utilization")
     for region in ("always-on, all", "switched"):
         rows = figures["row_area"][region]
         shares[region] = 100.0 * figures["cell_area"][region] / rows if rows else 0.0
-        if shares[region] > ROW_UTILIZATION_LIMIT:
+        if held and shares[region] > ROW_UTILIZATION_LIMIT:
             miss("%s rows are %.1f%% full, over %.0f%%" % (region, shares[region], ROW_UTILIZATION_LIMIT))
     print("utilization: starting %.1f%%, rows always-on %.1f%%, switched %.1f%%"
           % (start["utilization"], shares["always-on, all"], shares["switched"]))
@@ -239,14 +264,14 @@ def check_pins(design):
     print("pins: %d on their edges" % len(design["pins"]))
 
 
-def check_chains(design, masters):
+def connectivity(design, masters):
     components = design["components"]
-    switched = design["groups"].get("PD_SW", set())
-    clamps = design["groups"].get("CLAMPS", set())
     loads = {}
     driver = {}
+    net_of = {}
     for net, terminals in design["nets"].items():
         for owner, pin in terminals:
+            net_of[(owner, pin)] = net
             if owner == "PIN":
                 if design["pins"].get(pin, {}).get("direction") == "INPUT":
                     driver[net] = ("PIN", pin)
@@ -256,10 +281,59 @@ def check_chains(design, masters):
                 driver[net] = (owner, pin)
             else:
                 loads.setdefault(net, []).append((owner, pin))
-    net_of = {}
-    for net, terminals in design["nets"].items():
-        for owner, pin in terminals:
-            net_of[(owner, pin)] = net
+    return loads, driver, net_of
+
+
+def port_net(design, port):
+    return next((net for net, terms in design["nets"].items() if ("PIN", port) in terms), None)
+
+
+def output_net(net_of, owner):
+    return net_of.get((owner, "X"), net_of.get((owner, "Y")))
+
+
+def spare_cells(design):
+    spares = {name for name in design["components"] if SPARE.match(plain(name))}
+    flops = {name for name in spares if design["components"][name]["master"].startswith("sg13g2_sdf")}
+    return spares, flops
+
+
+# A flop's SCD can hang deep in the buffer tree of the Q net, and after
+# routing a scan path may also pass the buffers, inverter pairs and delay
+# cells of hold repair. Returns the flops reached and the cells passed on the
+# way to them.
+def scan_successors(design, connections, flops, net):
+    loads, _, net_of = connections
+    components = design["components"]
+    found = []
+    on_path = set()
+    came_from = {net: None}
+    front = [net]
+    while front:
+        ahead = []
+        for here in front:
+            for owner, pin in loads.get(here, []):
+                if owner in flops and pin == "SCD":
+                    found.append(owner)
+                    back = here
+                    while came_from[back]:
+                        on_path.add(came_from[back][0])
+                        back = came_from[back][1]
+                elif pin == "A" and PASSING.match(components[owner]["master"]):
+                    out = output_net(net_of, owner)
+                    if out and out not in came_from:
+                        came_from[out] = (owner, here)
+                        ahead.append(out)
+        front = ahead
+    return found, on_path
+
+
+def check_chains(design, masters):
+    components = design["components"]
+    switched = design["groups"].get("PD_SW", set())
+    clamps = design["groups"].get("CLAMPS", set())
+    connections = connectivity(design, masters)
+    _, driver, net_of = connections
 
     def clock_of(flop):
         net = net_of.get((flop, "CLK"))
@@ -279,59 +353,65 @@ def check_chains(design, masters):
         return None
 
     flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
+    _, spare_flops = spare_cells(design)
 
-    # Repair may hang a flop's SCD deep in the buffer tree of the Q net
-    def scan_successors(net):
-        found = []
-        front = [net]
-        for _ in range(16):
-            ahead = []
-            for here in front:
-                for owner, pin in loads.get(here, []):
-                    if owner in flops and pin == "SCD":
-                        found.append(owner)
-                    elif pin == "A" and PASSING.match(components[owner]["master"]):
-                        ahead.append(net_of.get((owner, "X"), net_of.get((owner, "Y"))))
-            front = [here for here in ahead if here]
-        return found
-
+    # Back from scan_out through buffers and at most one clamp, whose data
+    # input is A. Port buffers of the routed layout can join the clamp
+    # strip's group, so only a gate of that group counts as the clamp.
     def last_flop(number):
-        net = next((net for net, terms in design["nets"].items() if ("PIN", "scan_out[%d]" % number) in terms), None)
-        through_clamp = False
-        for _ in range(20):
-            if net not in driver or driver[net][0] == "PIN":
-                return None, through_clamp
+        net = port_net(design, "scan_out[%d]" % number)
+        clamp = None
+        through = []
+        visited = set()
+        while net in driver and driver[net][0] != "PIN" and net not in visited:
+            visited.add(net)
             owner = driver[net][0]
             if owner in flops:
-                return owner, through_clamp
-            if owner in clamps and not through_clamp:
-                through_clamp = True
-            elif not PASSING.match(components[owner]["master"]):
-                return None, through_clamp
+                return owner, clamp, through
+            if PASSING.match(components[owner]["master"]):
+                through.append(owner)
+            elif owner in clamps and clamp is None:
+                clamp = owner
+            else:
+                break
             net = net_of.get((owner, "A"))
-        return None, through_clamp
+        return None, clamp, through
 
     seen = set()
     lengths = {}
+    passed = set()
+    stitched = set()
     for number, (domain, clock) in CHAINS.items():
-        net = next((net for net, terms in design["nets"].items() if ("PIN", "scan_in[%d]" % number) in terms), None)
+        net = port_net(design, "scan_in[%d]" % number)
         chain = []
         while net is not None:
-            successors = scan_successors(net)
+            successors, on_path = scan_successors(design, connections, flops, net)
             if len(successors) > 1:
                 miss("chain %d splits after %d flops" % (number, len(chain)))
+            for flop in successors:
+                if flop in spare_flops:
+                    miss("spare flop %s is on chain %d" % (plain(flop), number))
+                    stitched.add(flop)
             if len(successors) != 1 or successors[0] in seen:
                 break
+            passed |= on_path
             chain.append(successors[0])
             seen.add(successors[0])
             net = net_of.get((successors[0], "Q"))
-        last, through_clamp = last_flop(number)
+        last, clamp, through = last_flop(number)
         if not chain or last != chain[-1]:
-            miss("chain %d does not run from scan_in[%d] to scan_out[%d]" % (number, number, number))
+            miss("chain %d does not run from scan_in[%d] to scan_out[%d]: the walk stops at %s after %d flops, "
+                 "and scan_out[%d] traces back to %s"
+                 % (number, number, number, plain(chain[-1]) if chain else "scan_in[%d]" % number,
+                    len(chain), number, plain(last) if last else "no flop"))
         if not chain:
             continue
+        if last == chain[-1]:
+            passed |= set(through)
         lengths[number] = len(chain)
         for flop in chain:
+            if flop in stitched:
+                continue
             found_domain = "switched" if flop in switched else "always-on"
             found_clock = clock_of(flop)
             if (found_domain, found_clock) != (domain, clock):
@@ -339,9 +419,9 @@ def check_chains(design, masters):
                 break
         if re.search(r"\.meta\$", plain(chain[-1])):
             miss("chain %d ends on %s, the first stage of a synchronizer" % (number, plain(chain[-1])))
-        if domain == "switched" and not through_clamp:
+        if domain == "switched" and clamp is None:
             miss("chain %d leaves the switched region without a clamp" % number)
-    left = flops - seen
+    left = flops - seen - spare_flops
     if left:
         miss("%d scan flops are on no chain, such as %s" % (len(left), plain(sorted(left)[0])))
     for group in ({0, 1, 2, 3}, {4, 5, 6}):
@@ -351,7 +431,46 @@ def check_chains(design, masters):
         # which can leave one chain two flops short.
         if max(counts) - min(counts) > max(2, max(counts) // 100):
             miss("chains %s are not balanced: %s flops" % (sorted(group), counts))
+    delays = sum(1 for cell in passed if components[cell]["master"].startswith("sg13g2_dlygate"))
     print("chains: %s flops" % ", ".join("%d" % lengths.get(number, 0) for number in CHAINS))
+    print("scan paths: %d buffers and inverters, %d delay cells" % (len(passed) - delays, delays))
+    return stitched
+
+
+# Spare flops stay off the chains and the clock tree, so that a metal-only
+# change can take them without touching either
+def check_spares(design, masters, stitched):
+    components = design["components"]
+    connections = connectivity(design, masters)
+    loads, _, net_of = connections
+    spares, spare_flops = spare_cells(design)
+
+    clock_nets = {}
+    for clock in sorted({clock for _, clock in CHAINS.values()}):
+        front = [port_net(design, clock)]
+        while front:
+            net = front.pop()
+            if net is None or net in clock_nets:
+                continue
+            clock_nets[net] = clock
+            for owner, pin in loads.get(net, []):
+                master = components[owner]["master"]
+                if pin == "A" and PASSING.match(master):
+                    front.append(output_net(net_of, owner))
+                elif pin == "CLK" and CLOCK_GATE.match(master):
+                    front.append(net_of.get((owner, "GCLK")))
+
+    flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
+    for flop in sorted(spare_flops):
+        for pin in sorted(masters[components[flop]["master"]]["pins"]):
+            net = net_of.get((flop, pin))
+            if net in clock_nets:
+                miss("spare flop %s has %s on the clock net %s of %s"
+                     % (plain(flop), pin, plain(net), clock_nets[net]))
+        successors = scan_successors(design, connections, flops, net_of.get((flop, "Q")))[0]
+        if successors and flop not in stitched:
+            miss("spare flop %s drives the scan input of %s" % (plain(flop), plain(successors[0])))
+    print("spares: %d cells, %d of them flops" % (len(spares), len(spare_flops)))
 
 
 def check_settings(design):
@@ -381,19 +500,34 @@ def check_settings(design):
                 miss("%s routes signals up to %s, which flow/config.tcl does not set" % (where, top))
         elif top not in LAYERS or LAYERS.index(top) > LAYERS.index(TOP_SIGNAL_LAYER):
             miss("%s routes signals up to %s" % (where, top or "no layer"))
-    for net, layers in design["wired"].items():
-        for layer in layers:
-            if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(TOP_SIGNAL_LAYER):
-                miss("net %s is routed on %s" % (plain(net), layer))
-                break
+
+    # The stage must match the layout, so that no rule is left out unseen
+    routed = [net for net, layers in design["wired"].items() if layers]
+    if stage == "placement" and routed:
+        miss("routed wires on %d of %d nets, such as %s, so this is no placement"
+             % (len(routed), len(design["wired"]), plain(routed[0])))
+    if stage == "routed" and not routed:
+        miss("no net carries a routed wire, so this is no routed layout")
+    if applies("signal wire layers"):
+        for net in routed:
+            for layer in sorted(design["wired"][net]):
+                if layer in LAYERS and LAYERS.index(layer) > LAYERS.index(TOP_SIGNAL_LAYER):
+                    miss("net %s is routed on %s" % (plain(net), layer))
+                    break
     print("settings: starting utilization %s, signals on %s" % (settings.get("starting_utilization"),
                                                                settings.get("signal_layers")))
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit(__doc__)
-    floorplan, placed = sys.argv[1:]
+    global stage
+    parser = argparse.ArgumentParser(usage=__doc__.split("Usage: ")[1].strip())
+    parser.add_argument("--stage", choices=sorted(NOT_APPLIED), default="placement")
+    parser.add_argument("floorplan", metavar="FLOORPLAN_DEF")
+    parser.add_argument("placed", metavar="LAYOUT_DEF")
+    arguments = parser.parse_args()
+    stage = arguments.stage
+    floorplan, placed = arguments.floorplan, arguments.placed
+    print("stage: %s" % stage)
     masters = read_lef([os.path.join(PLATFORM, "sg13g2_stdcell.lef"),
                         os.path.join(PLATFORM, "RM_IHPSG13_1P_256x48_c2_bm_bist.lef")])
     sizes, blocks = region_utilization.read_sizes()
@@ -401,13 +535,14 @@ def main():
     check_utilization(floorplan, placed, sizes, blocks)
     check_macros(design, masters)
     check_pins(design)
-    check_chains(design, masters)
+    stitched = check_chains(design, masters)
+    check_spares(design, masters, stitched)
     check_settings(design)
     for text in misses:
         print("miss: " + text)
     if misses:
         sys.exit("check_floorplan: %d misses in %s" % (len(misses), placed))
-    print("check_floorplan: %s holds to the floorplan and scan rules" % placed)
+    print("check_floorplan: %s holds to the floorplan and scan rules of the %s stage" % (placed, stage))
 
 
 if __name__ == "__main__":

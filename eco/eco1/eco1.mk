@@ -5,7 +5,8 @@
 ECO1_DIR := build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/model.patch $(wildcard eco/eco1/tb.patch)
-ECO1_COPIED := design.json $(RTL_FILES) $(wildcard tb/*) model/sram_model.py tests/test_sram_model.py
+ECO1_BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO1_COPIED := design.json $(ECO1_BASE_RTL) $(wildcard tb/*) model/sram_model.py tests/test_sram_model.py
 
 $(ECO1_DIR)/sources.inputs: $(ECO1_COPIED) $(ECO1_PATCHES) eco/eco1/eco1.mk FORCE
 	@$(write_stamp)
@@ -26,7 +27,7 @@ $(ECO1_DIR)/design.json: $(ECO1_DIR)/sources.inputs
 		d["model"] = src + "/" + d["model"]; \
 		json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $@
 
-ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(ECO1_BASE_RTL))
 
 eco1-sources: $(ECO1_DIR)/design.json
 
@@ -60,11 +61,9 @@ eco1-handoff-signoff:
 	$(MAKE) --no-print-directory handoff-timing-signoff handoff-gds-signoff $(eco1_views_env)
 
 # Own checks on the ECO layout: scan shift, four-state isolation and reset,
-# the repair proof, insertion delay, region utilization, the floorplan rules,
-# and the self-tests of the patch's guard and of the fill restore. The
-# floorplan check is written for the global placement, so on a routed layout
-# it is held to release 1.2's routed layout: the ECO may add no kind of miss
-# of its own, while the figures in a miss may move.
+# the repair proof, insertion delay, region utilization, the floorplan rules
+# of the routed stage, and the self-tests of the patch's guard and of the
+# fill restore
 ECO1_CHECKS := $(ECO1_DIR)/checks
 
 eco1-checks:
@@ -77,34 +76,25 @@ eco1-checks:
 	$(MAKE) --no-print-directory eco1-patch-selftest eco1-fill-selftest || status=1; \
 	exit $$status
 
-ECO1_PLACED_DEF ?= $(ECO1_ROUTE)/final.def
+ECO1_ROUTED_DEF ?= $(ECO1_ROUTE)/final.def
 
 eco1-floorplan:
 	@mkdir -p $(ECO1_CHECKS)
-	@python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $(ROUTE_DIR)/final.def > $(ECO1_CHECKS)/floorplan_release.log; \
-	python3 scripts/check_floorplan.py $(FLOW_DIR)/floorplan.def $(ECO1_PLACED_DEF) > $(ECO1_CHECKS)/floorplan_eco1.log; \
-	grep '^miss' $(ECO1_CHECKS)/floorplan_release.log | sed 's/[0-9][0-9.]*%/N%/g' > $(ECO1_CHECKS)/floorplan_release.miss; \
-	grep '^miss' $(ECO1_CHECKS)/floorplan_eco1.log | sed 's/[0-9][0-9.]*%/N%/g' > $(ECO1_CHECKS)/floorplan_eco1.miss; \
-	if ! grep -q '^chains:' $(ECO1_CHECKS)/floorplan_eco1.log; then \
-		echo "eco1 floorplan: the check gave no chain line"; exit 1; \
-	fi; \
-	if ! diff $(ECO1_CHECKS)/floorplan_release.miss $(ECO1_CHECKS)/floorplan_eco1.miss; then \
-		echo "eco1 floorplan: misses differ from release 1.2's routed layout"; exit 1; \
-	fi; \
-	echo "eco1 floorplan: $$(wc -l < $(ECO1_CHECKS)/floorplan_eco1.miss) misses, as on release 1.2's routed layout"; \
-	grep '^chains:\|^miss' $(ECO1_CHECKS)/floorplan_eco1.log
+	python3 scripts/check_floorplan.py --stage routed $(FLOW_DIR)/floorplan.def $(ECO1_ROUTED_DEF) 2>&1 \
+		| tee $(ECO1_CHECKS)/floorplan.log
 
-# The comparison must fail on a copy of the ECO layout with one macro mirrored
+# The target must fail on a copy of the ECO layout with one macro mirrored
 eco1-floorplan-selftest:
 	@mkdir -p $(ECO1_CHECKS)/selftest
 	@bad=$(ECO1_CHECKS)/selftest/mirrored_macro; \
 	expected=$$(python3 tests/cases/check_floorplan_bad_def.py mirrored_macro $(ECO1_ROUTE)/final.def $$bad.def) || exit 1; \
-	$(MAKE) --no-print-directory eco1-floorplan ECO1_PLACED_DEF=$$bad.def > $$bad.log 2>&1; \
+	$(MAKE) --no-print-directory eco1-floorplan ECO1_ROUTED_DEF=$$bad.def ECO1_CHECKS=$(ECO1_CHECKS)/selftest \
+		> $$bad.log 2>&1; \
 	status=$$?; \
-	if [ $$status -eq 0 ] || ! grep -qF -- "misses differ" $$bad.log || ! grep -qF -- "$$expected" $$bad.log; then \
+	if [ $$status -eq 0 ] || ! grep -qF -- "$$expected" $$bad.log; then \
 		echo "selftest: the mirrored macro in the ECO layout was not caught (exit $$status)"; exit 1; \
 	fi; \
-	echo "selftest: mirrored macro in the ECO layout caught: $$(grep -F -- "$$expected" $$bad.log)"; \
+	echo "selftest: mirrored macro in the ECO layout caught (exit $$status): $$(grep -F -- "$$expected" $$bad.log)"; \
 	rm -f $$bad.def
 
 .PHONY: eco1-handoff eco1-views eco1-handoff-signoff eco1-checks eco1-floorplan eco1-floorplan-selftest
