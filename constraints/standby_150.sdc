@@ -1,15 +1,15 @@
 # Standby: switched region off, isolation on, 150 MHz speed grade
 set mode standby
 
-# 150 MHz grade: functional hclk period, and the port budgets as the same
-# shares of it that the chip gives the 133 MHz part. hresetn and sw_idle take
-# the register port's 40%, since the chip's reset and power controllers sit
-# beside the register master and keep their share of the cycle.
+# 150 MHz grade: functional hclk period, and each port budget as the share
+# of it that the chip gives the 133 MHz part. hresetn and sw_idle keep the
+# 40% (3.0 ns of 7.5 ns) that they have there. Each budget is rounded up to
+# the picosecond, so that it is never below its share.
 set functional_period 6.667
-set ahb_budget [expr {0.45 * $functional_period}]
-set register_budget [expr {0.40 * $functional_period}]
-set fuse_budget [expr {0.50 * $functional_period}]
-set reset_budget [expr {0.40 * $functional_period}]
-set idle_budget [expr {0.40 * $functional_period}]
+set ahb_budget [expr {ceil(450.0 * $functional_period) / 1000.0}]
+set register_budget [expr {ceil(400.0 * $functional_period) / 1000.0}]
+set fuse_budget [expr {ceil(500.0 * $functional_period) / 1000.0}]
+set reset_budget [expr {ceil(400.0 * $functional_period) / 1000.0}]
+set idle_budget [expr {ceil(400.0 * $functional_period) / 1000.0}]
 
 source constraints/sram_subsystem.sdc

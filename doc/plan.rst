@@ -1000,6 +1000,220 @@ synchronizer. During shift the SRAMs are disabled, ``iso_en`` is held low and
 ``test_mode`` opens the clamps. Chains are balanced within each group, and their
 lengths follow from synthesis.
 
+150 MHz speed grade
+-------------------
+
+The chip also takes a 150 MHz part of this block. It has the function of
+release 1.3 (the RTL with the ECC log change of ECO 1), drops into the same
+place as the 133 MHz part and is laid out afresh. The outline, the signal pins,
+their order and the supply straps are those of release 1.2, and macros and logic
+may move inside them. The switched fence stays the east two thirds, with the
+same rails and clamps. The RTL does not change, so the five-cycle read holds as
+before and every cycle is 6.667 ns.
+
+The grade has its own mode constraints (``constraints/func_150.sdc`` and the
+other two), which set the period and the port budgets and source the block's
+constraints, and its own layout settings (``flow/config_150.tcl``) on top of the
+common ones. ``make grade150-TARGET`` runs any flow target for the grade in
+``build/grade150``.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+At the slow corner a cycle leaves 6.442 ns after 225 ps of setup uncertainty,
+before the 5% derates. The layout keeps 5% of the period (0.333 ns) of setup in
+hand in every mode, as the specification of the grade requires, and 0.05 ns of
+hold at the fast corner. The delays are those of the 133 MHz budget (Timing
+budgets, Read stages), since the logic of each stage is unchanged. The skew
+column is the launch clock's arrival less the capture clock's, as release 1.2's
+routed tree gave it, and it comes out of the stage's slack.
+
+.. list-table:: Read stages at 6.667 ns, slow corner
+   :header-rows: 1
+
+   * - Stage
+     - Delay, derated (ns)
+     - Available (ns)
+     - Skew against the stage (ns)
+     - Slack (ns)
+   * - C1
+     - 3.93
+     - 5.74 (6.442 less 0.5 for the early SRAM clock and 0.2 clock derate)
+     - part of the 0.5 lead
+     - 1.81
+   * - C2
+     - 5.98 (access 5.33 at the tree's clock edge and the read load, derated to
+       5.60, wire 0.05, setup 0.34)
+     - 6.88 (6.442 plus 0.5 early launch, less 0.06 clock derate)
+     - part of the 0.5 lead
+     - 0.90
+   * - C3
+     - 5.70
+     - 6.24 (6.442 less 0.2 clock derate)
+     - 0.35 (switched read register at 2.24 ns, port register at 1.89 ns)
+     - 0.19
+   * - C4
+     - 2.08
+     - 6.39
+     - about 0
+     - 4.31
+
+With the skew of release 1.2's tree, C3 keeps 0.19 ns, under the guard band of
+0.333 ns. Timed on that routed layout with the grade's constraints it misses by
+0.062 ns, because a ``sg13g2_buf_1`` and a ``sg13g2_nand3_1`` drove the 2 mm of
+return wire with 0.45 to 0.49 ns edges as well. The grade's own layout closes C3
+in two ways. Repair for 6.667 ns sizes the return path's drivers up, and the
+tree has to bring the port's E3 registers (``return_syndrome`` and the other
+registers taken at E3) no earlier than the collar read registers that launch
+into them. The run record of the grade gives both arrivals and the C3 slack on
+the routed layout, and the sign-off's setup goal of 0.333 ns covers the stage.
+
+Where C3 still misses, C4 can lend it time by a later clock at the E3 registers,
+set as a latency on their leaf clock nets before timing repair. One buffer there
+adds 0.16 to 0.39 ns at the slow corner, depending on its size and load, so the
+lend is sized from the grade's own routed C4 slack less the guard band, and
+hold repair runs after it. The E3 registers' arrival must also stay under the
+3.0 ns cap. C4 runs from them through correction to ``hrdata``, to the error
+counters and to the ECC log of release 1.3.
+
+The early SRAM clock stays at 0.5 ns ahead of the collar registers. A macro
+works with any lead between ``0.5 - (C2 slack - 0.333)`` and
+``0.5 + (C1 slack - 0.333)``, with the guard band taken off both ends. At the
+first global route of the grade (C1 +0.58 ns and C2 +0.67 ns at their worst
+macros) that is 0.16 to 0.75 ns. The leads of each macro, and the C1, C2 and
+hold slacks that they trade, are read by ``scripts/sram_clock_budget.tcl`` on the
+routed layout, and the sign-off's setup and hold goals hold every macro inside
+its window. Hold does not depend on the period, so the hold budget at the fast
+corner is that of the 133 MHz part.
+
+.. list-table:: Port budgets of the grade
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay
+     - Share of the period
+     - Left inside, less uncertainty
+   * - ``cpu_h*``, ``dma_h*``
+     - 3.001 ns in and out
+     - 45%
+     - 3.441 ns
+   * - ``reg_h*``, ``reg_irq``
+     - 2.667 ns
+     - 40%
+     - 3.775 ns
+   * - ``fuse_*``
+     - 3.334 ns
+     - 50%
+     - 3.108 ns
+   * - ``hresetn``, ``sw_idle``
+     - 2.667 ns in every mode
+     - 40%, the share that the chip gives them at 133 MHz (3.0 ns of 7.5 ns)
+     - 3.775 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``, ``scan_en``, ``test_mode``
+     - 40% of the mode's ``hclk`` period
+     - 40%, as on the TAP
+     - 3.775 ns in ``func``, 29.775 ns in ``shift``
+   * - ``scan_in[7]``, ``scan_out[7]`` (chain 7, on ``tck``), TAP
+     - 40% of ``tck``
+     - 40%
+     - as for the 133 MHz part
+
+Each budget is the share of 6.667 ns rounded up to the picosecond (3.001,
+2.667 and 3.334 ns), so that it is never below the share that the limits give.
+In ``shift`` the bus ports keep the grade's functional budgets (3.001, 2.667 and
+3.334 ns). Every data edge is held to a tenth of the period, 0.667 ns.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as for the 133 MHz part, with the same trunks, switched clock
+gate and macro leads, and the insertion delay cap of 3.0 ns does not change.
+Release 1.3 reached 2.556 ns on its routed layout. The only change that the
+budget above can call for is the lend to the return registers, which adds its
+delay to their arrival.
+
+Floorplan and congestion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script reads the die size and every signal pin, with its layer
+and shape, from release 1.2's abstract (``views/sram_subsystem.lef``). The core
+keeps the margins of the 133 MHz part, so the core, the rows, the fence and the
+grid come out as in release 1.2. Macro columns and the band are placed by the
+same queries.
+
+Release 1.2 ended global route with 669 markers, 290 of them in the channel
+east of column A, where the always-on wiring climbs from the streets to the
+logic band past the upper macros of columns A and B. The only vertical routing
+layers, Metal2 and Metal4, are blocked over the macros, so every wire between the
+streets and the band takes one of the channels beside them. The first layout of
+the grade, with the floorplan of release 1.2 and spare groups up to 20 um from
+the clamp and return strips, ended with 1,311 markers, 1,025 of them in that
+channel. Two changes follow:
+
+* Column B moves east, with 70% of the switched width beside the boundary
+  (``boundary_gap_share`` 0.7, from 0.5). The channel east of column A then
+  reaches from about 655 to 1,080 um at the height of the upper macros, and the
+  channel between columns B and C narrows from 194 to about 116 um.
+* No spare group stands within 60 um of the boundary on either side, where the
+  clamps, the return strip and the wires to the band crowd the channel.
+
+With both, and spares at 2%, global route ended with 715 markers, 13 of them in the channel east
+of column A. The rest moved to the east end of street A0 (259) and to the
+channel between columns B and C (290). The run record of the grade has every
+trial.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries spare cells, so that a later fix can be made in the metal
+layers alone. A group holds two ``sg13g2_inv_2``, a ``sg13g2_buf_2``, one each of
+``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_and2_2``, ``sg13g2_or2_2``,
+``sg13g2_mux2_2`` and ``sg13g2_xor2_1``, and one scan flop with reset
+(``sg13g2_sdfrbpq_1``), in one row, 49.44 um wide with its tie cells. The 21
+inputs are held low by three ``sg13g2_tielo`` of at most eight loads each, the
+library's fanout limit. The outputs are left open. The flop is on no scan chain
+and not on the clock tree, its clock being tied low.
+
+A later fix can only use a spare of its own supply, so each region gets its own
+groups, and the count follows from the reach. Each region starts with its share
+of 1% of the placed cells, in proportion to its logic (62% always on), which is
+21 always-on and 13 switched groups. Release 1.2 placed 1.48 cells for each
+netlist cell, which gives the placed count from the netlist. Groups are then
+added to a region until every point of its rows is within 150 um of one in a
+straight line. The switched rows are wide and thinly used, and their logic
+gathers above column B and beside the boundary, so they need more groups than
+their share of the logic. The first layout of the grade, with 34 groups in
+proportion, had only about 80% of its logic within 150 um of a group.
+
+``flow/spares.tcl`` places the groups in the floorplan stage, before the logic,
+as fixed cells. It finds the rows of each region by query, leaves out a band of
+60 um on both sides of the boundary, and picks sites among row points 20 um
+apart: each new group goes to the point farthest from the groups so far, and
+then each group moves, for a few rounds, to the middle of the box of the points
+nearest to it. Switched groups stand in the fence on ``VDD_SW`` and are named
+under ``u_switched``, so the power intent puts them in ``PD_SW``. After global
+placement ``report_spare_reach`` gives, for each domain, the share of logic cells
+within 150 um of a group of that domain, and the stage stops if a cell is more
+than 170 um from one (150 um and the spacing of the row points). The distance is
+taken between centres and does not follow the routes around the macros, so a
+fix across a macro can need a longer wire.
+
+On the grade's netlist this gives 24 always-on and 42 switched groups, 858
+cells, about 2% of the placed cells. They take about 12,300 um2. The 24
+always-on groups add about 4,500 um2 to the always-on rows, under one point of
+row utilization at placement, which stays under the 65% of design review R12.
+The integration notes list the groups and their positions.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power grows with the clock. Release 1.3 used 105.6 mW at the parallel March at
+7.5 ns (its sign-off run, Release 1.3 record), so the grade should need about
+119 mW at 6.667 ns, under its limit of 125 mW. The static drop grows in the same
+ratio. Release 1.3's sign-off read 0.30%, 0.30% and 0.44% on ``VDD``,
+``VDD_SW`` and ``VSS``, which gives about 0.34%, 0.34% and 0.50%, well within
+1.6% at the workload's power. Both are estimates until the grade's sign-off run.
+
 Verification
 ------------
 
@@ -1075,6 +1289,18 @@ self-test on doctored netlists.
 
 The insertion delay script runs after the clock tree and on the routed layout, and
 the region utilization script and the floorplan and scan rules run in CI.
+
+The floorplan check reads a layout at one of two stages. On the global placement
+it holds every floorplan and scan rule, the 65% row utilization among them, and
+reports the rule on wire layers as not applied because nothing is routed yet. On a
+routed layout the clock tree, hold buffers and repair have added cells since the
+placement, so row utilization is printed but not held to that limit. The chains are
+then followed from ``scan_in`` to ``scan_out`` through the buffers, inverter pairs
+and delay cells that repair put on the scan paths, and no routed wire may lie above
+Metal5. At both stages spare flops must be on no chain and on no clock net, and they
+are not counted among the scan flops that a chain must hold. The check runs on the
+global placement in CI, and on the routed layouts of release 1.2 and ECO 1 in
+``make signoff``.
 
 All twelve bench runs (``workload``, ``traffic`` with seeds 1 and 2, ``ecc``,
 ``transparent``, ``standby``, ``resets``, ``tap``, ``fuse``, ``repair``,

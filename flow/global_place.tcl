@@ -111,6 +111,12 @@ puts "global placement: new cells by domain [place_new_cells]"
 connect_supplies
 detailed_placement
 
+# Reach of the spare groups from the placed logic
+if {[info exists spare_share]} {
+    source $root/flow/lib/spare_reach.tcl
+    report_spare_reach
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

@@ -31,25 +31,22 @@ set group_ties [expr {($group_inputs + $tie_fanout - 1) / $tie_fanout}]
 incr group_width [expr {$group_ties * [[$db findMaster sg13g2_tielo] getWidth]}]
 set group_cells [expr {[llength $spare_mix] / 2 + $group_ties}]
 
-# Groups per region in proportion to its logic. The placed design has about
+# The netlist's logic by region. The placed design has about
 # placed_cell_ratio times the netlist's cells, after buffers, the tree and
-# repair.
+# repair, which gives the groups' share of the placed cells.
 set switched_group [$block findGroup PD_SW]
 set logic [dict create always_on 0 switched 0]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     dict incr logic [expr {[$inst getGroup] eq $switched_group ? "switched" : "always_on"}]
 }
-set total_groups [expr {round($spare_share * $placed_cell_ratio * ([dict get $logic always_on] + [dict get $logic switched]) / $group_cells)}]
-set switched_groups [expr {round($total_groups * [dict get $logic switched] / double([dict get $logic always_on] + [dict get $logic switched]))}]
-set region_groups [dict create always_on [expr {$total_groups - $switched_groups}] switched $switched_groups]
 
-# Rows of each region, less the clamp strip, the return strip and the band
-# of the hclk pin, where the trunks start
+# Rows of each region, less a band on both sides of the boundary. That
+# channel holds the clamps and the return strip and carries every wire
+# between the streets and the logic band, and a group there crowds it.
 set fence [lindex [[$block findRegion PD_SW] getBoundaries] 0]
-set strip [lindex [[$block findRegion CLAMPS] getBoundaries] 0]
-set keep_out_west [expr {[$strip xMin] - round($spare_keep_out * $dbu)}]
-set keep_out_east [expr {[$fence xMin] + round(($return_strip_width + $spare_keep_out) * $dbu)}]
+set keep_out_west [expr {[$fence xMin] - round($spare_boundary_clearance * $dbu)}]
+set keep_out_east [expr {[$fence xMin] + round($spare_boundary_clearance * $dbu)}]
 set region_rows [dict create always_on {} switched {}]
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -79,9 +76,9 @@ proc spare_site {rows x y width} {
 
 # Group sites by farthest-point selection over the rows of the region, on a
 # grid of sample points spare_sample apart: each new group goes to the free
-# sample point farthest, along x plus y, from every group so far. That keeps
-# the farthest row point from its nearest group about as short as the count
-# allows, wherever the placer will put the logic.
+# sample point farthest, in a straight line, from every group so far. That
+# keeps the farthest row point from its nearest group about as short as the
+# count allows, wherever the placer will put the logic.
 proc spare_points {rows count width} {
     global dbu spare_sample spare_rounds
     set step [expr {round($spare_sample * $dbu)}]
@@ -132,14 +129,13 @@ proc spare_points {rows count width} {
         set updated {}
         foreach sample $samples far $distance {
             lassign $sample x y
-            lappend updated [expr {min($far, abs($x - $center_x) + abs($y - $center_y))}]
+            lappend updated [expr {min($far, hypot($x - $center_x, $y - $center_y))}]
         }
         set distance $updated
     }
 
-    # Then each group moves to the middle of the points nearest to it, where
-    # the farthest of them is nearest, and to the free sample point closest
-    # to that, for a few rounds
+    # Then each group moves to the middle of the box of the points nearest to
+    # it, and to the free sample point closest to that, for a few rounds
     set centers [lmap site $points {list [lindex $site 0] [lindex $site 1]}]
     for {set round 0} {$round < $spare_rounds} {incr round} {
         set bounds [lrepeat [llength $centers] {}]
@@ -149,21 +145,19 @@ proc spare_points {rows count width} {
             set nearest_distance 1e18
             set index 0
             foreach center $centers {
-                set d [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+                set d [expr {hypot($x - [lindex $center 0], $y - [lindex $center 1])}]
                 if {$d < $nearest_distance} {
                     set nearest $index
                     set nearest_distance $d
                 }
                 incr index
             }
-            set u [expr {$x + $y}]
-            set v [expr {$x - $y}]
             set box [lindex $bounds $nearest]
             if {![llength $box]} {
-                set box [list $u $u $v $v]
+                set box [list $x $x $y $y]
             } else {
-                lassign $box u0 u1 v0 v1
-                set box [list [expr {min($u0, $u)}] [expr {max($u1, $u)}] [expr {min($v0, $v)}] [expr {max($v1, $v)}]]
+                lassign $box x0 x1 y0 y1
+                set box [list [expr {min($x0, $x)}] [expr {max($x1, $x)}] [expr {min($y0, $y)}] [expr {max($y1, $y)}]]
             }
             lset bounds $nearest $box
         }
@@ -173,15 +167,15 @@ proc spare_points {rows count width} {
                 lappend moved $center
                 continue
             }
-            lassign $box u0 u1 v0 v1
-            set want_x [expr {($u0 + $u1 + $v0 + $v1) / 4.0}]
-            set want_y [expr {($u0 + $u1 - $v0 - $v1) / 4.0}]
+            lassign $box x0 x1 y0 y1
+            set want_x [expr {($x0 + $x1) / 2.0}]
+            set want_y [expr {($y0 + $y1) / 2.0}]
             set best $center
             set best_distance 1e18
             foreach sample $samples {
                 lassign $sample x y site
                 if {![llength $site] || [list $x $y] in $moved} continue
-                set d [expr {abs($x - $want_x) + abs($y - $want_y)}]
+                set d [expr {hypot($x - $want_x, $y - $want_y)}]
                 if {$d < $best_distance} {
                     set best [list $x $y]
                     set best_distance $d
@@ -202,7 +196,7 @@ proc spare_points {rows count width} {
         lassign $sample x y
         set nearest 1e18
         foreach center $centers {
-            set nearest [expr {min($nearest, abs($x - [lindex $center 0]) + abs($y - [lindex $center 1]))}]
+            set nearest [expr {min($nearest, hypot($x - [lindex $center 0], $y - [lindex $center 1]))}]
         }
         set reach [expr {max($reach, $nearest)}]
     }
@@ -213,9 +207,21 @@ set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
 set spare_groups {}
 set group_index 0
 foreach region {always_on switched} {
-    lassign [spare_points [dict get $region_rows $region] [dict get $region_groups $region] $group_width] points reach
-    puts [format "spares: %d groups of %d cells in the %s region, every row point within %.0f um of one" \
-        [llength $points] $group_cells $region [expr {$reach / $dbu}]]
+    # Groups are added until every row point of the region is within
+    # spare_reach_target of one, starting from the region's share of
+    # spare_share of the placed cells
+    set count [expr {max(1, round($spare_share * $placed_cell_ratio * [dict get $logic $region] / $group_cells))}]
+    while {1} {
+        lassign [spare_points [dict get $region_rows $region] $count $group_width] points reach
+        if {$reach <= $spare_reach_target * $dbu || [llength $points] < $count} break
+        incr count
+    }
+    if {$reach > $spare_reach_target * $dbu} {
+        error [format "spares: the %s region has no free sites for its groups, %.0f um from the farthest row point" \
+            $region [expr {$reach / $dbu}]]
+    }
+    puts [format "spares: %d groups of %d cells, %.2f um wide, in the %s region, every row point within %.0f um of one" \
+        [llength $points] $group_cells [expr {$group_width / double($dbu)}] $region [expr {$reach / $dbu}]]
     foreach point $points {
         lassign $point x y row
         set prefix [expr {$region eq "switched" ? "u_switched.spare_$group_index" : "spare_$group_index"}]

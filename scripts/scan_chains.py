@@ -2,11 +2,13 @@
 """Traces the scan chains of a layout from scan_out back to scan_in and writes their lengths."""
 
 import argparse
+import re
 import sys
 
 import gate_netlist
 
 CHAINS = 8
+SPARE_FLOP = re.compile(r"(^|\.)spare_\d+_flop$")
 
 
 def passes_through(design, instance):
@@ -112,7 +114,15 @@ def main():
                   f"(positions {falling[:8]})")
         plusargs += [f"+chain_length_{number}={len(flops)}", f"+chain_inverted_{number}={int(inverted)}"]
 
+    # Spare flops wait, tied, for a metal-only change and belong on no chain
     scan_flops = {name for name in design.masters if is_scan_flop(design, name)}
+    spares = {name for name in scan_flops if SPARE_FLOP.search(name.replace("\\", ""))}
+    stitched_spares = sorted(spares & chained)
+    print(f"scan chains: {len(spares)} spare flops, {len(stitched_spares)} of them on a chain")
+    if stitched_spares:
+        print(f"scan chains: spare flop {stitched_spares[0]} is on a chain")
+        failed = True
+    scan_flops -= spares
     unchained = sorted(scan_flops - chained)
     print(f"scan chains: {len(chained)} of {len(scan_flops)} scan flops on chains")
     if unchained:

@@ -7,7 +7,6 @@ patience = 4
 # TopMetal1 straps: five for VDD over the always-on region, five for VSS
 # across the die, four for VDD_SW over the switched region
 [power]
-workload = "test=workload"
 sources.VDD = [["TopMetal1", 190.16, 298.0], ["TopMetal1", 610.16, 298.0], ["TopMetal1", 430.16, 606.0], ["TopMetal1", 190.16, 914.0], ["TopMetal1", 610.16, 914.0]]
 sources.VSS = [["TopMetal1", 400.16, 318.0], ["TopMetal1", 2020.16, 318.0], ["TopMetal1", 1240.16, 626.0], ["TopMetal1", 400.16, 934.0], ["TopMetal1", 2020.16, 934.0]]
 sources.VDD_SW = [["TopMetal1", 1210.16, 298.0], ["TopMetal1", 1990.16, 298.0], ["TopMetal1", 1210.16, 914.0], ["TopMetal1", 1990.16, 914.0]]

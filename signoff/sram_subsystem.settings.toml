@@ -2,6 +2,10 @@
 # its ECO
 include = ["signoff/sram_subsystem.limits.toml", "signoff/sram_subsystem.common.toml"]
 
+# The parallel March at the bench's own period of 7.5 ns gives the activity
+[power]
+workload = "test=workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -11,6 +11,10 @@ synth = "build/grade150/synth/sram_subsystem.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# The parallel March, run with hclk at the grade's period
+[power]
+workload = "test=workload +period_ns=6.667"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func_150.sdc"]
@@ -30,16 +34,17 @@ start = "build/route/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 150 MHz part drops into the place of the 133 MHz part"
 
-# Reset, released in step with hclk: the register port's 40% of the period,
-# since the chip's reset controller sits beside the register master
+# Reset, released in step with hclk, and the standby handshake to the power
+# controller: the 40% of the period that the chip gives them at 133 MHz
+# (3.0 ns of 7.5 ns), as a time in every mode, since the chip's reset and
+# power controllers keep the functional clock while scan shifts
 [[timing.port]]
 name = "hresetn"
-input_pct = [0, 40]
+input_ns = [0.0, 2.667]
 
-# Standby handshake to the power controller, likewise 40%
 [[timing.port]]
 name = "sw_idle"
-output_pct = [0, 40]
+output_ns = [0.0, 2.667]
 
 # Scan ends and test controls, 40% of the period as on the TAP
 [[timing.port]]

@@ -5,7 +5,11 @@ source [file dirname [info script]]/session.tcl
 set mode $::env(HANDOFF_MODE)
 # The constraints count the port budgets from the routed tree only once it is marked as built.
 set ::clock_tree_built 1
-source constraints/$mode.sdc
+set grade_suffix ""
+if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} {
+    set grade_suffix _$::env(SPEED_GRADE)
+}
+source constraints/$mode$grade_suffix.sdc
 set_propagated_clock [all_clocks]
 set written $::env(HANDOFF_DIR)/sdc/$mode.$corner.written.sdc
 write_sdc -no_timestamp -digits 4 $written
