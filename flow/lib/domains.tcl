@@ -26,6 +26,30 @@ proc place_new_cells {} {
     set block [ord::get_db_block]
     set switched [$block findGroup PD_SW]
     set counts [dict create switched 0 always_on 0 unclamped 0]
+
+    # Repair can put a buffer or delay cell between a switched driver and its
+    # clamp into the group of the clamp that it drives. On VDD its input
+    # would float in standby, so it joins the switched group.
+    set clamps [$block findGroup CLAMPS]
+    set found [expr {$clamps ne "NULL"}]
+    while {$found} {
+        set found 0
+        foreach inst [$clamps getInsts] {
+            if {[string match sg13g2_and2_* [[$inst getMaster] getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver ne "NULL" && [[$driver getInst] getGroup] eq $switched} {
+                    $clamps removeInst $inst
+                    $switched addInst $inst
+                    dict incr counts switched
+                    set found 1
+                    break
+                }
+            }
+        }
+    }
+
     set found 1
     while {$found} {
         set found 0
