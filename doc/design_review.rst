@@ -403,3 +403,106 @@ request sets.
      - low
      - The example now says byte address.
      - Reference model test of the example
+
+150 MHz speed grade
+-------------------
+
+The plan of the grade (Plan, 150 MHz speed grade) was reviewed by a reviewer who
+had only the requirements, the plan and the grade's specification, and who ran
+small timing cases of its own on the kit's views. The plan was then changed as
+the column of fixes says. The runs named in the last column are those of the
+grade's layout in the run record of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1
+     - The C3 budget had no term for skew. On release 1.2's tree the switched
+       read register was clocked 0.35 ns after the port's syndrome register,
+       which leaves 0.19 ns, under the guard band, and a lend of 0.1 ns would
+       not make it up.
+     - high
+     - The budget now carries the skew. C3 is closed by repair of its return
+       path and, if that were short, by a lend set as a latency before repair.
+       On the grade's routed layout the read registers are clocked 2.14 to
+       2.49 ns and the E3 registers 1.86 ns, and C3 still keeps 0.68 ns,
+       because repair took its data path from 5.8 to 4.9 ns.
+     - Routed timing of C3 in the run record; sign-off setup goal of 0.333 ns
+   * - G2
+     - One buffer on the E3 registers' leaf clock nets adds 0.16 to 0.39 ns at
+       the slow corner, more than the lend cap of 0.127 ns from release 1.2's
+       C4, and adds hold at every E3 register.
+     - medium
+     - The lend is now sized from the grade's own routed C4 slack, set before
+       timing repair and followed by hold repair. The grade's layout needed no
+       lend.
+     - Routed timing of C3 and C4 in the run record
+   * - G3
+     - The window of the early SRAM clock left out the guard band, and with it
+       a macro whose lead strays from 0.5 ns can miss C1 or C2.
+     - medium
+     - The window now takes the guard band off both ends (0.16 to 0.75 ns at
+       the first global route). The leads of the grade's routed layout are
+       0.48 to 0.84 ns, with C1 at least 0.54 ns and C2 at least 0.71 ns.
+     - ``scripts/sram_clock_budget.tcl`` on the routed layout; sign-off setup
+       and hold goals
+   * - G4
+     - With the groups in proportion to the logic, the switched rows were
+       reached only to about 210 um, and no check failed on a cell far from
+       every group, or counted a group of the other supply.
+     - medium
+     - Each region now takes groups until every row point is within 150 um
+       of one, 24 always on and 42 switched. ``report_spare_reach`` counts only
+       groups of the cell's own domain and stops the stage beyond 170 um.
+     - ``report_spare_reach`` after global placement, and
+       ``make grade150-spare-reach-selftest``
+   * - G5
+     - Reach is taken in a straight line, through macros, where a fix would
+       have to route around them.
+     - low
+     - None. The plan states that a fix across a macro can need a longer wire.
+     - None
+   * - G6
+     - A spare flop with its clock tied low is an unclocked register pin for
+       the timer, and the plan did not say how the checks take it.
+     - low
+     - None needed. Its data input is constant, so it is no unconstrained
+       endpoint.
+     - The placement check in CI and the sign-off's constrained check, both
+       clean with the 66 spare flops
+   * - G7
+     - ``sw_idle`` took the register port's share with a reason about where the
+       power controller sits, which the pin plan does not support.
+     - low
+     - ``hresetn`` and ``sw_idle`` now keep the share that the chip gives them
+       at 133 MHz, 40% (3.0 ns of 7.5 ns).
+     - Sign-off sdc check
+   * - G8
+     - The plan put every scan pin on ``hclk``, while chain 7 runs on ``tck``.
+     - low
+     - The table now gives ``scan_in[7]`` and ``scan_out[7]`` on ``tck``, as the
+       constraints already had them.
+     - Sign-off sdc and constrained checks
+   * - G9
+     - The access of 5.26 ns is the macro's table at its fastest clock edge and
+       smallest load. At the tree's edge and the read load it is 5.32 to
+       5.35 ns.
+     - low
+     - The budget now takes 5.33 ns.
+     - Routed timing of C2
+   * - G10
+     - A spare group is 49.44 um wide, not 49.2 um.
+     - low
+     - Corrected. The floorplan script prints the width from the cells' LEF.
+     - The floorplan log
+   * - G11
+     - The drop estimate scaled release 1.3's figures without naming the run.
+     - low
+     - The plan now names release 1.3's sign-off run.
+     - The grade's sign-off ir check

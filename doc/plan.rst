@@ -1129,8 +1129,8 @@ Clock tree
 The tree is built as for the 133 MHz part, with the same trunks, switched clock
 gate and macro leads, and the insertion delay cap of 3.0 ns does not change.
 Release 1.3 reached 2.556 ns on its routed layout. The only change that the
-budget above can call for is the lend to the return registers, which adds its
-delay to their arrival.
+budget above can call for is the lend to the E3 registers, which adds its delay
+to their arrival. The grade's routed layout needed none.
 
 Floorplan and congestion
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1157,10 +1157,11 @@ channel. Two changes follow:
 * No spare group stands within 60 um of the boundary on either side, where the
   clamps, the return strip and the wires to the band crowd the channel.
 
-With both, and spares at 2%, global route ended with 715 markers, 13 of them in the channel east
-of column A. The rest moved to the east end of street A0 (259) and to the
-channel between columns B and C (290). The run record of the grade has every
-trial.
+With both, global route of the grade's layout ends with 791 markers, 99 of them
+in the channel east of column A. The rest moved to the places that the change
+narrows or feeds: the channel between columns B and C (327) and the east ends of
+column A's streets (139 and 148). The router clears them with no violation. The
+run record of the grade has every trial.
 
 Spare cells
 ~~~~~~~~~~~
