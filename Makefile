@@ -178,13 +178,21 @@ include scripts/gds_xor.mk
 # layout settings, in a folder of its own. Any target above runs for the
 # grade as grade150-TARGET, for example make grade150-final.
 GRADE150_DIR := build/grade150
-grade150_vars = SPEED_GRADE=150 DESIGN_JSON=$(ECO1_DIR)/design.json SYNTH_DIR=$(GRADE150_DIR)/synth \
+grade150_vars = SPEED_GRADE=150 DESIGN_JSON=$(GRADE150_DIR)/design.json SYNTH_DIR=$(GRADE150_DIR)/synth \
 	FLOW_DIR=$(GRADE150_DIR)/flow ROUTE_DIR=$(GRADE150_DIR)/route CHECKS_DIR=$(GRADE150_DIR)/checks \
 	HANDOFF_DIR=$(GRADE150_DIR)/handoff SIGNOFF_CONFIG=signoff/sram_subsystem_150.toml \
 	SIGNOFF_REPORT=build/signoff/sram_subsystem_150/report.json
 
-grade150-%: $(ECO1_DIR)/design.json FORCE
+grade150-%: $(GRADE150_DIR)/design.json FORCE
 	$(MAKE) --no-print-directory $* $(grade150_vars)
+
+# The design description of ECO 1's sources, with the grade's constraints as
+# the flow's
+$(GRADE150_DIR)/design.json: $(ECO1_DIR)/design.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+		d["flow"]["sdc"] = ["constraints/func_150.sdc"]; \
+		json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
 
 # Committed abstract and models of the grade (generated: a copy of its
 # hand-off views). The abstract keeps release 1.2's outline and pins, which

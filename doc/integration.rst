@@ -504,6 +504,95 @@ mean clock arrival at the registers, moved by at most 2.1 ps. The committed abst
 models of release 1.3 are in ``views/eco1/``, and those of release 1.2 stay in
 ``views/``.
 
+Release 1.4, the 150 MHz part
+-----------------------------
+
+Release 1.4 is a second part of the block for chips that run ``hclk`` at
+150 MHz (6.667 ns). It has the function of release 1.3, the held ECC log
+included, and takes the same place on the chip: the outline, every signal pin
+with its layer and shape, and the supply straps under the taps are those of
+release 1.2, which the footprint check holds. Inside that footprint it is a new
+layout, with column B of the switched macros further east and spare cells for
+later metal-only changes. The registers, reset, clocks, modes, repair-word format
+and fuse stream are unchanged, so the chip's software is that of release 1.3.
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 133 MHz part (releases 1.2 and 1.3)
+     - 150 MHz part (release 1.4)
+   * - ``hclk`` in ``func`` and ``standby``
+     - 7.5 ns
+     - 6.667 ns
+   * - ``cpu_h*``, ``dma_h*``, outside delay
+     - 3.4 ns
+     - 3.001 ns (45%)
+   * - ``reg_h*``, ``reg_irq``
+     - 3.0 ns
+     - 2.667 ns (40%)
+   * - ``fuse_*``
+     - 3.75 ns
+     - 3.334 ns (50%)
+   * - ``hresetn``, ``sw_idle``
+     - 3.0 ns
+     - 2.667 ns (40%)
+   * - Transition limit in the SDC
+     - 0.75 ns
+     - 0.667 ns
+   * - Power at the parallel March
+     - 105.6 mW (release 1.3)
+     - see the release record of 1.4
+   * - Spare cells
+     - none
+     - 66 groups, 858 cells
+
+The shift mode, ``tck``, the TAP's budgets and the scan ports are as before. Each
+budget of the grade is its share of 6.667 ns rounded up to the picosecond, and
+the chip must drive and take the ports within them.
+
+The grade's mode constraints are ``constraints/func_150.sdc``,
+``standby_150.sdc`` and ``shift_150.sdc``, which set the period and the budgets
+and source the same block constraints. Its hand-off is what ``make
+grade150-handoff`` writes into ``build/grade150/handoff/`` from its final layout,
+with the same files and read-backs as the 133 MHz part's below, and its LEF and
+models are committed in ``views/grade150/``. The chip takes the views of the part
+that it builds in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Committed LEF and models
+     - Built hand-off
+   * - Release 1.2, 133 MHz
+     - ``views/``
+     - ``make handoff``, ``build/handoff/``
+   * - Release 1.3, 133 MHz
+     - ``views/eco1/``
+     - ``make eco1-handoff``, ``build/eco1/handoff/``
+   * - Release 1.4, 150 MHz
+     - ``views/grade150/``
+     - ``make grade150-handoff``, ``build/grade150/handoff/``
+
+Spare cells
+~~~~~~~~~~~
+
+Each spare group is one row of cells with their inputs tied low and their
+outputs open, ready to be wired into a fix in the metal layers. The flop is a
+scan flop with reset, on no chain and with its clock tied low, so a fix that
+uses it must also take it to a clock net. Always-on groups are named
+``spare_N_KIND`` and sit on ``VDD``. Switched groups are named
+``u_switched.spare_N_KIND``, sit in the fence on ``VDD_SW`` and are elements of
+``PD_SW`` in the hand-off UPF, so a fix must use a group of the supply of the
+logic that it changes. Every logic cell of the layout has a group of its own
+domain within 150 um in a straight line. The distance does not follow the
+routes around the macros, so a fix across a macro can need a longer wire.
+
+.. include:: spare_groups.inc
+
 Hand-off views
 --------------
 

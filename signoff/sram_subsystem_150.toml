@@ -1,7 +1,7 @@
 # 150 MHz speed grade of release 1.3: its function, laid out afresh in the
 # footprint of release 1.2
 include = ["signoff/sram_subsystem_150.limits.toml", "signoff/sram_subsystem.common.toml"]
-design = "build/eco1/design.json"
+design = "build/grade150/design.json"
 
 [vars]
 layout = "build/grade150/route/final"
