@@ -9,6 +9,7 @@ import gate_netlist
 
 # Flops, latches and the latch of a clock gate. The delay cells sg13g2_dlygate* are not latches.
 SEQUENTIAL = re.compile(r"sg13g2_(s?df|dlh|dll|s?lgcp)")
+SPARE = re.compile(r"^(u_switched\.)?spare_\d+_flop$")
 
 
 def output_pins(paths):
@@ -135,8 +136,15 @@ def main():
         return 1
     macro_outputs = sum(1 for net in forced if design.driver(net)[1].startswith("A_DOUT"))
 
+    # Spare flops wait for a metal-only change with Q open and take no part
+    spares = sorted(name for name, master in design.masters.items()
+                    if SEQUENTIAL.match(master) and SPARE.match(name.replace("\\", "")))
+    open_spares = [name for name in spares if design.pins[name].get("Q")]
+    if open_spares:
+        print(f"switched nets: spare flop {open_spares[0]} drives a net")
+        return 1
     sequential = sorted(name for name, master in design.masters.items()
-                        if SEQUENTIAL.match(master) and name not in switched)
+                        if SEQUENTIAL.match(master) and name not in switched and name not in spares)
     flops = [name for name in sequential if "Q" in design.pins[name]]
     gates = [name for name in sequential if "GCLK" in design.pins[name]]
     if len(flops) + len(gates) != len(sequential):

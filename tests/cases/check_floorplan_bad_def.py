@@ -201,6 +201,17 @@ def main():
         return
 
     layout = Layout(text)
+
+    # Planted groups take numbers after those of any groups that the layout
+    # already carries, whose cells the check counts too
+    existing = [re.match(r"^(?:u_switched\.)?spare_(\d+)_", plain(name)) for name in layout.masters]
+    numbers = [int(match.group(1)) for match in existing if match]
+    spare_cells = sum(1 for match in existing if match)
+    spare_flops = sum(1 for name in layout.masters
+                      if re.match(r"^(?:u_switched\.)?spare_\d+_flop$", plain(name)))
+    first = max(numbers) + 1 if numbers else 0
+    always_on_prefix = "spare_%d" % first
+    switched_prefix = "u_switched.spare_%d" % (first + 1)
     if case == "wires_at_placement":
         index = scan_link(layout)[0]
         layout.nets[index] += "\n      + ROUTED Metal2 ( 100000 100000 ) ( * 104000 ) "
@@ -243,13 +254,13 @@ def main():
         layout.add(clamp_out, last, "Q")
         expected = "miss: chain 4 leaves the switched region without a clamp"
     elif case == "tied_spares":
-        always_on = add_spare_group(layout, "spare_0", first_flop(layout, False))[1]
-        switched = add_spare_group(layout, "u_switched.spare_1", first_flop(layout, True), "PD_SW")[1]
-        expected = "spares: %d cells, 2 of them flops" % (always_on + switched)
+        always_on = add_spare_group(layout, always_on_prefix, first_flop(layout, False))[1]
+        switched = add_spare_group(layout, switched_prefix, first_flop(layout, True), "PD_SW")[1]
+        expected = "spares: %d cells, %d of them flops" % (spare_cells + always_on + switched, spare_flops + 2)
     elif case in ("spare_on_chain", "spare_drives_chain"):
         index, _, follower = scan_link(layout)
         loose = [("flop", "SCD")] if case == "spare_on_chain" else []
-        flop = add_spare_group(layout, "spare_0", follower, loose=loose)[0]
+        flop = add_spare_group(layout, always_on_prefix, follower, loose=loose)[0]
         layout.remove(follower, "SCD")
         if case == "spare_on_chain":
             layout.add(index, flop, "SCD")
@@ -259,7 +270,7 @@ def main():
         layout.new_net("%s_scan" % flop, [(flop, "Q"), (follower, "SCD")])
     else:
         anchor = first_flop(layout, True)
-        flop = add_spare_group(layout, "u_switched.spare_1", anchor, "PD_SW", loose=[("flop", "CLK")])[0]
+        flop = add_spare_group(layout, switched_prefix, anchor, "PD_SW", loose=[("flop", "CLK")])[0]
         clock = layout.find(anchor, "CLK")
         layout.add(clock, flop, "CLK")
         expected = "miss: spare flop %s has CLK on the clock net %s of hclk" % (flop, plain(layout.name(clock)))
