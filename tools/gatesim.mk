@@ -154,6 +154,16 @@ isolation-selftest: $(CHECKS_DIR)/switched_nets.svh $(LAYOUT_STAMP) $(LOCAL_NETL
 		--lef $(KIT_LEF)/sg13g2_stdcell.lef --lef $(KIT_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef > $$bad.log 2>&1; \
 	$(call caught,$$bad.log,not on VDD_SW,switched macro on VDD); \
 	rm -f $$bad.def
+	@if grep -q 'sg13g2_sdfrbpq_1 spare_[0-9]*_flop ' $(GATE_NETLIST); then \
+		bad=$(CASES_DIR)/spare_driving; \
+		python3 tests/cases/spare_driving_netlist.py $(GATE_NETLIST) $$bad.v || exit 1; \
+		python3 scripts/switched_nets.py $$bad.v $$bad.svh --def $(GATE_DEF) \
+			--lef $(KIT_LEF)/sg13g2_stdcell.lef --lef $(KIT_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef > $$bad.log 2>&1; \
+		$(call caught,$$bad.log,drives a net,spare flop driving a net); \
+		rm -f $$bad.v; \
+	else \
+		echo "selftest: the layout has no spare flop, so the spare flop case does not apply"; \
+	fi
 	@for case in $(ISOLATION_BAD_CASES); do \
 		clamp=$${case%:*}; entry=$${case#*:}; bad=$(CASES_DIR)/clamp_$${clamp}_$$entry; \
 		python3 tests/cases/isolation_bad_netlist.py $$clamp $(GATE_NETLIST) $$bad.v || exit 1; \
