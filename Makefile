@@ -122,8 +122,10 @@ include flow/handoff/views.mk
 # sign-off compares, the sign-off command on each configuration, the views
 # against the sign-off's figures and GDS, and the project's own checks and
 # proofs on the three final layouts. Every step runs, and any failure fails
-# the whole. The sign-off runs go side by side, except with --record, which
-# writes each to runs/signoff.csv, against which later runs are compared.
+# the whole. The 133 MHz layouts and the grade are built side by side, and so
+# are the three sets of own checks. The sign-off runs go side by side too,
+# except with --record, which writes each to runs/signoff.csv, against which
+# later runs are compared.
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := build/signoff
 SIGNOFF_CONFIGS := sram_subsystem sram_subsystem_eco1 sram_subsystem_150
@@ -131,13 +133,20 @@ signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j 5 $(SIG
 
 signoff:
 	@status=0; \
-	$(MAKE) final gds || status=1; \
-	$(MAKE) -j 6 handoff || status=1; \
-	$(MAKE) eco1-start || status=1; \
-	$(MAKE) eco1 || status=1; \
-	$(MAKE) -j 6 eco1-handoff || status=1; \
-	$(MAKE) grade150-final grade150-gds || status=1; \
-	$(MAKE) -j 6 grade150-handoff || status=1; \
+	$(MAKE) eco1-sources $(GRADE150_DIR)/design.json || status=1; \
+	( build=0; \
+		$(MAKE) final gds || build=1; \
+		$(MAKE) -j 4 handoff || build=1; \
+		$(MAKE) eco1-start || build=1; \
+		$(MAKE) eco1 || build=1; \
+		$(MAKE) -j 4 eco1-handoff || build=1; \
+		exit $$build ) & release=$$!; \
+	( build=0; \
+		$(MAKE) grade150-final grade150-gds || build=1; \
+		$(MAKE) -j 4 grade150-handoff || build=1; \
+		exit $$build ) & grade=$$!; \
+	wait $$release || status=1; \
+	wait $$grade || status=1; \
 	mkdir -p $(SIGNOFF_DIR); \
 	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
 		for config in $(SIGNOFF_CONFIGS); do \
@@ -158,13 +167,19 @@ signoff:
 	$(MAKE) handoff-timing-signoff handoff-gds-signoff || status=1; \
 	$(MAKE) eco1-handoff-signoff || status=1; \
 	$(MAKE) grade150-handoff-timing-signoff grade150-handoff-gds-signoff || status=1; \
-	$(MAKE) routed-insertion-delay insertion-delay-selftest || status=1; \
-	$(MAKE) gate-checks gate-checks-selftest GATE_DEF=build/route/final.def GATE_NETLIST=build/route/final.v || status=1; \
-	python3 scripts/region_utilization.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def || status=1; \
-	$(MAKE) check-floorplan check-floorplan-selftest || status=1; \
-	$(MAKE) routed-floorplan routed-floorplan-selftest || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	$(MAKE) grade150-checks || status=1; \
+	( checks=0; \
+		$(MAKE) routed-insertion-delay insertion-delay-selftest || checks=1; \
+		$(MAKE) gate-checks gate-checks-selftest GATE_DEF=build/route/final.def GATE_NETLIST=build/route/final.v || checks=1; \
+		python3 scripts/region_utilization.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def || checks=1; \
+		$(MAKE) check-floorplan check-floorplan-selftest || checks=1; \
+		$(MAKE) routed-floorplan routed-floorplan-selftest || checks=1; \
+		exit $$checks ) > $(SIGNOFF_DIR)/checks_release.log 2>&1 & release=$$!; \
+	$(MAKE) eco1-checks > $(SIGNOFF_DIR)/checks_eco1.log 2>&1 & eco=$$!; \
+	$(MAKE) grade150-checks > $(SIGNOFF_DIR)/checks_grade150.log 2>&1 & grade=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	wait $$grade || status=1; \
+	cat $(SIGNOFF_DIR)/checks_release.log $(SIGNOFF_DIR)/checks_eco1.log $(SIGNOFF_DIR)/checks_grade150.log; \
 	exit $$status
 
 .PHONY: signoff handoff
