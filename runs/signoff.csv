@@ -16,6 +16,23 @@ sram_subsystem,setup_slack_ns,0.77203
 sram_subsystem,synth_cells,26581
 sram_subsystem,timed_endpoints,33253
 sram_subsystem,wire_length_um,3.84937e+06
+sram_subsystem_150,bench_march_cycles,2586
+sram_subsystem_150,bench_tested_bank_read_max_cycles,22
+sram_subsystem_150,bench_transparent_read_max_cycles,15
+sram_subsystem_150,bench_uncontended_read_cycles,5
+sram_subsystem_150,cell_area_um2,625984
+sram_subsystem_150,core_area_um2,2.85414e+06
+sram_subsystem_150,die_area_um2,2.99414e+06
+sram_subsystem_150,excepted_endpoints,4586
+sram_subsystem_150,exceptions,14
+sram_subsystem_150,hold_slack_ns,0.101294
+sram_subsystem_150,max_delays_ns,56.667
+sram_subsystem_150,period_ns,6.667
+sram_subsystem_150,power_mw,118.971
+sram_subsystem_150,setup_slack_ns,0.383262
+sram_subsystem_150,synth_cells,26894
+sram_subsystem_150,timed_endpoints,33265
+sram_subsystem_150,wire_length_um,3.92533e+06
 sram_subsystem_eco1,bench_march_cycles,2586
 sram_subsystem_eco1,bench_tested_bank_read_max_cycles,22
 sram_subsystem_eco1,bench_transparent_read_max_cycles,15
