@@ -106,9 +106,10 @@ ci:
 .PHONY: all synth floorplan global-place place timing utilization ci-flow check-floorplan \
 	check-floorplan-selftest routed-floorplan routed-floorplan-selftest ci model-test FORCE
 
-# Layout picture for the README (generated; committed as doc/images/layout.png)
-picture: build/route/final.def scripts/layout_picture.tcl
-	PICTURE_DEF=build/route/final.def PICTURE_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
+# Layout picture for the README, of the 150 MHz part's layout (generated;
+# committed as doc/images/layout.png)
+picture: build/grade150/route/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=build/grade150/route/final.def PICTURE_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_picture.tcl
 
 .PHONY: picture

@@ -542,9 +542,9 @@ What differs for the chip:
    * - Transition limit in the SDC
      - 0.75 ns
      - 0.667 ns
-   * - Power at the parallel March
+   * - Power at the parallel March (sign-off, typical corner)
      - 105.6 mW (release 1.3)
-     - see the release record of 1.4
+     - 119.0 mW, with ``hclk`` at 6.667 ns
    * - Spare cells
      - none
      - 66 groups, 858 cells

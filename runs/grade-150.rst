@@ -238,3 +238,67 @@ their input would float in standby. ``place_new_cells`` now moves any cell of
 that group that a switched cell drives into the switched group, so it stands
 inside the fence on ``VDD_SW``. Release 1.2's layout had no such cell, and its
 rebuild keeps its DEF and GDS.
+
+Sign-off
+--------
+
+``signoff run signoff/sram_subsystem_150.toml --record`` on the final layout
+(``build/grade150`` of ``7cbabcc``, 47 min 16 s with 8 threads) ended with::
+
+    SIGNOFF PASS sram_subsystem_150: 31 passed; not applicable: levels, faults, record
+
+and wrote the grade's 17 figures to ``runs/signoff.csv``.
+
+.. list-table:: The grade's final layout at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Goal or limit
+     - Measured
+   * - Setup at slow, ``func``, ``standby``, ``shift`` (ns)
+     - at least +0.333
+     - +0.383, +0.584, +3.722
+   * - Hold at fast, ``func``, ``standby``, ``shift`` (ns)
+     - at least +0.05
+     - +0.114, +0.101, +0.115
+   * - Worst data transition at slow
+     - at most 0.667 ns
+     - 0.595 ns
+   * - Power at the parallel March, hclk at 6.667 ns
+     - at most 125 mW
+     - 119.0 mW
+   * - Static drop, ``VDD``, ``VDD_SW``, ``VSS``
+     - at most 1.6%
+     - 0.43%, 0.42%, 0.59%
+   * - hclk insertion delay, latest of 3,866 sinks
+     - at most 3.0 ns
+     - 2.404 ns (``scripts/insertion_delay.tcl``, routed, extracted)
+   * - Placed cells, cell area
+     -
+     - 42,743, 625,984 um2
+   * - Outline, ports, pins and pin order against release 1.2's final DEF
+     - unchanged
+     - unchanged (``frozen``)
+
+The worst setup path of ``func`` is the DMA port's address into the collar of
+bank 5, at the top of column C (C1). The own checks passed on the final layout
+(``make grade150-checks``): scan shift through the eight chains (670, 670, 670,
+669, 391, 391, 391 and 314 flops), the four isolation runs, both reset runs, the
+repair proof at three seeds, the insertion delay, the region utilization (always-on
+rows 64.4% at placement) and the floorplan rules at placement and on the routed
+layout, each with its self-test. The hand-off views were built and read back
+(``make grade150-handoff``), with the footprint of release 1.2 (0 differences)
+and the 125 clamps on the 125 outputs of ``PD_SW``.
+
+The picture is the grade's routed layout (``doc/images/layout.png``): column A
+always on in the west, and the switched columns B and C with B east of the middle.
+
+Not checked
+-----------
+
+The always-on rows were at 64.9% after global placement and 64.4% at
+placement, under the 65% of design review R12 by less than one point, so a
+larger netlist would meet that rule only with fewer always-on spare groups. The
+spare reach does not follow the routes around the macros (design review G5). No
+spare group has been used by a fix yet, so no metal-only change has been
+routed on this layout.

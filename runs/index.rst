@@ -388,3 +388,73 @@ area without the macros.
      - 0 (router)
      - not read
      - ECO 1: the held ECC log
+   * - 150 MHz grade, release 1.2's routed layout timed at 6.667 ns
+     - ``1fb11f4``
+     - timing of the routed layout only
+     - -0.062
+     - not read
+     - not read
+     - not routed again
+     - not read
+     - not read
+     - 150 MHz speed grade
+   * - 150 MHz grade, first layout (release 1.2's floorplan, 34 spare groups)
+     - ``1fb11f4``
+     - detailed route
+     - +0.53 (route stage)
+     - 0
+     - +0.03 (route stage)
+     - 1,311 markers
+     - 0 (router)
+     - not read
+     - 150 MHz speed grade
+   * - 150 MHz grade, eight floorplan and spare trials (v1 to v8)
+     - ``1fb11f4`` with the trial's setting
+     - global route
+     - +0.281 to +0.680 (estimate)
+     - not read
+     - +0.040 to +0.088 (estimate)
+     - 641 to 1,053 markers
+     - not routed
+     - not read
+     - 150 MHz speed grade
+   * - 150 MHz grade, 68 spare groups in proportion, column B east
+     - ``1fb11f4`` with column B east and 2% of spares
+     - GDS, sign-off of logic, timing and layout
+     - +0.444 (ECO round 1)
+     - 0
+     - +0.112 (ECO round 1)
+     - 715 markers
+     - 0 (router)
+     - not read
+     - 150 MHz speed grade
+   * - 150 MHz grade, spare groups by reach, before the clamp-group fix
+     - ``f4bdbf1``
+     - GDS, hand-off (stopped in the UPF read-back), whole sign-off without views or record
+     - +0.363 (sign-off, func slow)
+     - 0
+     - +0.084 (sign-off, standby fast)
+     - 796 markers
+     - 0 (DRC clean, LVS clean)
+     - 625,485
+     - 150 MHz speed grade
+   * - 150 MHz grade, final layout, whole sign-off with ``--record``
+     - ``7cbabcc``
+     - GDS, hand-off views and read-backs, whole sign-off, own checks
+     - +0.383 (sign-off, func slow)
+     - 0
+     - +0.101 (sign-off, standby fast)
+     - 791 markers
+     - 0 (DRC clean, LVS clean)
+     - 625,984
+     - 150 MHz speed grade
+   * - Release 1.4, releases 1.2 and 1.3 and the 150 MHz grade under the release bars
+     - ``9f65a96``
+     - three layouts to GDS, hand-off views and read-backs, three whole sign-offs with ``--release``, own checks
+     - +0.383 (sign-off, grade, func slow)
+     - 0
+     - +0.101 (sign-off, grade, standby fast)
+     - 791 markers (grade), 669 (1.2)
+     - 0 (DRC clean, LVS clean)
+     - 625,984 (grade)
+     - Release 1.4

@@ -1,28 +1,34 @@
 # Littoral-MBIST SRAM subsystem
 
 `sram_subsystem` is the 14 KB ECC-protected data RAM of an automotive
-microcontroller, built as one flat block in IHP SG13G2 at 133 MHz. It holds 14
-banks of RM_IHPSG13_1P_256x48_c2_bm_bist, answers two AHB-Lite data ports (CPU
-and DMA) with (39,32) SEC-DED correction, tests every bank with a programmable
-March engine, repairs failing columns onto two spares per bank from fuse words,
-and is controlled from an AHB-Lite register port and an IEEE 1149.1 TAP. Banks
-0 to 3 and all control stay on VDD; banks 4 to 13 sit in a fenced region on the
-switched supply VDD_SW. Release 1.3 is release 1.2 with one functional ECO on
-its routed layout: `ECC_LOG` now keeps the first uncorrectable error until
-software clears it.
+microcontroller, built as one flat block in IHP SG13G2. It holds 14 banks of
+RM_IHPSG13_1P_256x48_c2_bm_bist, answers two AHB-Lite data ports (CPU and DMA)
+with (39,32) SEC-DED correction, tests every bank with a programmable March
+engine, repairs failing columns onto two spares per bank from fuse words, and is
+controlled from an AHB-Lite register port and an IEEE 1149.1 TAP. Banks 0 to 3
+and all control stay on VDD; banks 4 to 13 sit in a fenced region on the
+switched supply VDD_SW. The block comes in two parts with one footprint: the
+133 MHz part (release 1.2, and release 1.3, which is 1.2 with one functional ECO
+on its routed layout so that `ECC_LOG` keeps the first uncorrectable error), and
+the 150 MHz part (release 1.4), a new layout of release 1.3's function with spare
+cells for metal-only changes.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of release 1.3 (always-on column in the west,
-the switched fence over the east two thirds), made by `scripts/layout_picture.tcl` on the ECO
-layout of the release run. The figures below come from that run, `make signoff
-SIGNOFF_FLAGS=--release` in a clean checkout of commit `5c927cc`
-(`runs/release-1.3.rst`, excerpt in
-`signoff/reports/release-1.3-run-excerpt.txt`), which signs off release 1.2's
-layout and the ECO layout side by side. The ECO and its figures against 1.2 are
-in `runs/eco1.rst`, the margin layout of 1.2 in `runs/margin-layout.rst`.
+The picture is the routed layout of the 150 MHz part (always-on column in the
+west, the switched fence over the east two thirds with column B east of the
+middle), made by `scripts/layout_picture.tcl` on the grade's layout of the
+release run. The figures below come from that run, `make signoff
+SIGNOFF_FLAGS=--release` in a clean checkout of commit `9f65a96`
+(`runs/release-1.4.rst`, excerpt in
+`signoff/reports/release-1.4-run-excerpt.txt`), which signs off release 1.2's
+layout, the ECO layout of 1.3 and the 150 MHz layout side by side. The grade's
+closure is in `runs/grade-150.rst`, the ECO in `runs/eco1.rst`, the margin
+layout of 1.2 in `runs/margin-layout.rst`.
 
 ## Targets and results
+
+### 133 MHz part (releases 1.2 and 1.3)
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -59,20 +65,45 @@ report exactly these columns, the repair words are read through the register
 port and the TAP, loaded back over the fuse link after a reset, and two retests
 with steering on find no failing column.
 
+### 150 MHz part (release 1.4)
+
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| hclk period | 6.667 ns in func and standby, 50 ns in shift | met in every mode and corner | sign-off, slack |
+| Setup guard band at the slow corner, every mode | at least +0.333 ns (5% of the period) | func +0.383 ns, standby +0.584 ns, shift +3.722 ns | sign-off, goals |
+| Hold guard band at the fast corner, every mode | at least +0.05 ns | func +0.114 ns, standby +0.101 ns, shift +0.115 ns | sign-off, goals |
+| Port budgets (AHB 45%, register 40%, fuse 50%, TAP 40%; hresetn and sw_idle 40%) | as specified | met in every mode and corner (3.001, 2.667, 3.334 and 2.667 ns) | sign-off, sdc, slack, clocks |
+| Transition of every data pin at the slow corner | at most 0.667 ns (a tenth of the period) | met; worst 0.595 ns | sign-off, electrical |
+| hclk insertion delay, every flop and macro clock pin | at most 3.0 ns | 2.404 ns latest of 3,866 sinks (routed, extracted, slow) | `scripts/insertion_delay.tcl` |
+| Static IR drop at the grade's workload power | at most 1.6% each | VDD 0.43%, VDD_SW 0.42%, VSS 0.59% | sign-off, ir |
+| Power at the parallel March, hclk at 6.667 ns | at most 125 mW | 119.0 mW (typical corner, workload run) | sign-off, power and goals |
+| Outline, pins, pin order and taps | those of release 1.2 | unchanged against 1.2's final DEF; LEF footprint 0 differences | sign-off, frozen; `flow/handoff/footprint.py` |
+| Spare groups | about 1% of the placed cells, every logic cell within about 150 um of a group | 66 groups, 858 cells (about 2%, added until every row point is within 150 um); every logic cell within 150 um of a group of its own domain in a straight line, 96.5% along x plus y | `report_spare_reach` in the flow |
+| Global route before detailed routing | no overflow | **missed**: 791 markers, which the router cleared (`runs/grade-150.rst`) | `scripts/congestion_spots.py` |
+| Die area (locked goal) | at most 3.0 mm2 | 2.994 mm2 | sign-off, goals |
+| Uncontended read latency, parallel March | at most 5 cycles, at most 2,600 cycles | 5, 2,586 | bench runs traffic and workload |
+| DRC, LVS, antennas, routing | clean | clean | sign-off |
+| Four-state isolation, reset, scan shift, repair proof | pass | pass on the final netlist | `make grade150-checks` |
+| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS (31 checks) | sign-off |
+
 ## Status
 
-Release 1.3 passes the sign-off. The release run of `5c927cc` rebuilt release
-1.2's layout with its exact DEF and GDS, made the ECO on it, and gave SIGNOFF PASS
-for both configurations in func, standby and shift, with the layout margins and
-the ECO's limits as goals. The scan shift, four-state isolation, reset and repair
-proofs, the routed insertion delay, the region utilization, the floorplan rules
-and the hand-off read-backs passed on both layouts with their self-tests. One
-target of the layout is missed, so neither 1.2 nor 1.3 is signed off at it, and
-it is the one row of `tb/pending`: the global route of 1.2's layout, which 1.3
-keeps, ends with 669 overflow markers instead of none, in the channel where every
-always-on wire climbs to the logic band. Six different floorplan and placement
-changes did not clear it (`runs/route-overflow-1.2.rst`), and the router clears
-the markers with no violation.
+Releases 1.2, 1.3 and 1.4 pass the sign-off. The release run of `9f65a96`
+rebuilt release 1.2's layout with its exact DEF and GDS, made the ECO of 1.3 on
+it, built the 150 MHz layout, and gave SIGNOFF PASS for all three configurations
+in func, standby and shift, with the layout margins, the ECO's limits and the
+grade's goals. The scan shift, four-state isolation, reset and repair proofs,
+the routed insertion delay, the region utilization, the floorplan rules and the
+hand-off read-backs passed on the three layouts with their self-tests.
+
+One target of the layout is missed in each part, so none of them is signed off
+at it, and each is a row of `tb/pending`: the global route ends with overflow
+markers instead of none. Release 1.2's layout, which 1.3 keeps, has 669, in the
+channel where every always-on wire climbs to the logic band (six different
+changes tried, `runs/route-overflow-1.2.rst`). The 150 MHz layout moved column B
+east, which cleared most of that channel, and has 791, most of them in the
+channel between columns B and C and at the east ends of column A's streets
+(nine trials, `runs/grade-150.rst`). The router clears them with no violation.
 
 ## Releases
 
@@ -82,17 +113,22 @@ the markers with no violation.
 | 1.1 | `febafa3` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures, every read-back and own check passed, same DEF as 1.0 (`runs/release-1.1.rst`) | The same layout, with an SDC and an early and a late Liberty model for each mode and corner, antenna areas on the LEF pins, a UPF for the flat netlist, each view read back (`runs/handoff-views-1.1.rst`) |
 | 1.2 | `b438419` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures, every read-back and own check passed, the same DEF and GDS bytes as the run with `--record` (`runs/release-1.2.rst`); not signed off at the zero-overflow target of the global route (669 markers) | A new layout of the same RTL with the same outline and pins: setup +0.772 ns and hold +0.069 ns, every edge within 0.75 ns; new GDS (no date stamp, the same bytes in both builds), netlist, SPEF, LEF antenna areas, models tabled over the clock edge, SDC with the transition limit, UPF with both clamp cells |
 | 1.3 | `5c927cc` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS for 1.2 (31 checks) and the ECO (33 checks), record matched all 19 figures in both, 1.2 rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.3.rst`); not signed off at the zero-overflow target that it inherits | ECO 1 on 1.2's routed layout: `ECC_LOG` keeps the first uncorrectable error, with an overrun bit and a clearing write (62 cells added, none moved); new GDS, netlist, SPEF and models, the LEF with the same outline and pins (`views/eco1/`), the same SDC constraints and UPF |
+| 1.4 | `9f65a96` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS for 1.2 (31 checks), 1.3 (33 checks) and the 150 MHz grade (31 checks), record matched in all three, 1.2 rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.4.rst`); not signed off at the zero-overflow target of either part | The 150 MHz part of release 1.3's function in release 1.2's footprint: setup +0.383 ns and hold +0.101 ns at 6.667 ns, 119.0 mW, 66 spare groups for metal-only changes; GDS, netlist, SPEF, LEF with 1.2's footprint and models at 150 MHz (`views/grade150/`), the SDC of each mode from `constraints/*_150.sdc`, UPF with the switched spares in `PD_SW` |
 
-The hand-off of 1.3 is what `make eco1-handoff` writes into
-`build/eco1/handoff/` from the ECO layout, and that of 1.2 what `make handoff`
-writes into `build/handoff/`. `doc/integration.rst` (Hand-off views) lists the files, how each was
+The hand-off of 1.4 is what `make grade150-handoff` writes into
+`build/grade150/handoff/` from the grade's layout, that of 1.3 what `make
+eco1-handoff` writes into `build/eco1/handoff/` from the ECO layout, and that of
+1.2 what `make handoff` writes into `build/handoff/`. `doc/integration.rst` (Hand-off views) lists the files, how each was
 read back and which view the chip uses for what.
 
 Still open besides the overflow target: the timing models have no arc for the
 assertion of `trstn`, which ends on no clock, and follow no edge at a data input
 other than that of the SDC's driver; of 16 single-term mutants of the early read
 of sub-word writes (`early_candidate` in `ahb_port`), applied by hand, one
-changes nothing at the ports and is not caught.
+changes nothing at the ports and is not caught. In the 150 MHz part the
+always-on rows stand at 64.4% at placement, under the 65% allowed by less than
+a point, and the spare reach is taken in a straight line, through the macros,
+where a fix would have to route around them.
 
 ## Using the repository
 
@@ -105,14 +141,21 @@ It runs the reference model's tests, `signoff run signoff/sram_subsystem.toml
 with its checks, the equivalence of that netlist with the RTL, `signoff run
 --early` on the placed DEF, the floorplan and scan rules of
 `scripts/check_floorplan.py`, and the scan-shift, isolation and reset checks on
-the placement, each check with its self-test on a bad input.
+the placement, each check with its self-test on a bad input. For the 150 MHz
+grade it adds the flow through global placement with its checks, the
+equivalence of that netlist with the patched RTL, `signoff run
+signoff/sram_subsystem_150.toml --early` on its placed DEF, its floorplan and
+scan rules and the self-test of its spare reach check.
 
 `make signoff` builds release 1.2's layout to GDS from a clean checkout
 (`build/route/`), with its ECO rounds, then ECO 1 on it (`make eco1`, into
 `build/eco1/`, from the patches in `eco/eco1/`), builds the hand-off views of
-both, runs the whole sign-off of `signoff/sram_subsystem.toml` and
-`signoff/sram_subsystem_eco1.toml` and the project's own checks and proofs of
-both final layouts. CI also runs the ECO's bench on the patched copy.
+both, builds the 150 MHz grade side by side (`make grade150-final`, into
+`build/grade150/`, with `constraints/*_150.sdc` and `flow/config_150.tcl`) and
+its views, runs the whole sign-off of `signoff/sram_subsystem.toml`,
+`signoff/sram_subsystem_eco1.toml` and `signoff/sram_subsystem_150.toml` and the
+project's own checks and proofs of the three final layouts. Any flow target runs
+for the grade as `make grade150-TARGET`. CI also runs the ECO's bench on the patched copy.
 `make model` runs the Murphi models (it needs the Debian package rumur) and
 `make model-faults` shows each planted fault caught. Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
@@ -132,12 +175,12 @@ OpenROAD, Verilator, Yosys and KLayout, and the IHP SG13G2 kit in
 | `tb/` | Self-checking testbench, the SRAM model with column faults, and the list of open items |
 | `tests/` | Reference model tests, gate-level check benches, bad inputs of the checks in `tests/cases/` |
 | `model/`, `models/` | Python reference model, Murphi models of the ordering rules |
-| `constraints/` | SDC for func, standby and shift, and the UPF |
+| `constraints/` | SDC for func, standby and shift of each part, and the UPF |
 | `flow/` | Tcl flow library: setup, floorplan, pins, grid, scan, placement, clock tree, routing, finishing |
 | `tools/` | Tool-specific scripts, make include and versions |
 | `scripts/` | Own checks: utilization, floorplan rules, insertion delay, scan chains, picture |
 | `signoff/` | Sign-off configuration, locked limits and excerpts of sign-off reports |
 | `doc/` | Plan, interface specification, design review, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
-| `views/` | Committed hand-off abstract and timing models of release 1.2, generated by `make handoff`, and of release 1.3 in `views/eco1/`, generated by `make eco1-views` |
+| `views/` | Committed hand-off abstract and timing models of release 1.2, generated by `make handoff`, of release 1.3 in `views/eco1/`, generated by `make eco1-views`, and of release 1.4 in `views/grade150/`, generated by `make grade150-views` |
 | `eco/` | Patches of ECO 1 to the RTL, bench and reference model, applied to a copy by `make eco1-sources` |
