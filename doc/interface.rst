@@ -407,6 +407,25 @@ Requests that meet
      - The read returns the log as it stands after the edge that ends the
        read's address phase. An event logged at that edge is in the data, and
        one logged at the next edge, which ends the wait state, is not
+   * - ``IRQ_STATUS.ecc_overrun`` set at the edge where a write to
+       ``IRQ_STATUS`` with bit 9 at 1 ends its data phase
+     - The bit stays set
+   * - A write that clears ``ECC_LOG`` and an uncorrectable event logged at the
+       edge that ends its data phase, with an uncorrectable event held
+     - The log holds the new event with [30] at 0, so ``ecc_overrun`` is not set
+   * - Both ports find their words uncorrectable in one cycle, with no
+       uncorrectable event held
+     - The log takes the CPU's event with [30] at 0, and ``ecc_overrun`` is not
+       set. Both events set their own ``IRQ_STATUS`` bits
+   * - Both ports find their words uncorrectable in one cycle, with an
+       uncorrectable event held
+     - [30] and ``ecc_overrun`` are set at that edge if [30] was 0. If [30] was
+       already 1, nothing changes but the ports' own ``IRQ_STATUS`` bits
+   * - ``hresetn`` asserted while an overrun is being logged
+     - ``ECC_LOG``, ``IRQ_STATUS`` (``ecc_overrun`` too), ``IRQ_ENABLE`` and
+       ``reg_irq`` go to 0 at once. The read cut by the reset logs nothing, so
+       after the release an overrun needs a new uncorrectable event to be held
+       and a second one to arrive
 
 Worst read wait
 ~~~~~~~~~~~~~~~
@@ -486,7 +505,8 @@ by writing 1. Every read-only result register resets to 0.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x4D42, [15:8] ``NUM_BANKS`` (0x0E), [7:0] 0x01
+     - [31:16] 0x4D42, [15:8] ``NUM_BANKS`` (0x0E), [7:0] revision, 0x01 or
+       0x02 (see Revisions)
    * - 0x004
      - ``CTRL``
      - RW
@@ -606,6 +626,13 @@ by writing 1. Every read-only result register resets to 0.
    * - 8
      - ``cmd_dropped``
      - A TAP command was dropped at ``trstn`` (see Resets)
+   * - 9
+     - ``ecc_overrun``
+     - ``ECC_LOG[30]`` changed from 0 to 1 (revision 0x02 only, see ECC log)
+
+An event that sets a bit at the edge where a write to ``IRQ_STATUS`` clears it
+leaves the bit set. Every bit reaches ``reg_irq`` in the same way, one edge after
+it is set while enabled.
 
 ECC log
 ~~~~~~~
@@ -645,6 +672,18 @@ An ECC bit set again while the log reads 0 means that an event came after the
 bits were cleared and was either in the first read of the log or cleared unseen.
 A corrected event needs no clearing, since the next event replaces it.
 
+In revision 0x02, ``IRQ_STATUS.ecc_overrun`` is set at the edge where ``ECC_LOG[30]``
+changes from 0 to 1, which is the edge that logs an uncorrectable event (of either
+port, or both) while an uncorrectable event is held with [30] at 0 and no clearing
+write of ``ECC_LOG`` ends at that edge. The bit is cleared by writing 1 and reset
+to 0 by ``hresetn``, and with ``IRQ_ENABLE[9]`` set it raises ``reg_irq`` one edge
+later, as the other bits do. Further uncorrectable events while [30] is 1 do not
+set it again, so a handler clears ``ECC_LOG`` as well as the bit to be told of the
+next overrun. For example, with the uncorrectable event of ``0x0204`` held, a
+second uncorrectable read sets [30] and ``ecc_overrun`` at the same edge, a
+third sets neither again, and after a clearing write of ``ECC_LOG`` and of the bit
+the next two uncorrectable reads set both once more.
+
 Releases up to 1.2 keep the last event in every case and ignore a write to
 ``ECC_LOG``, so software written for them never clears the log and, after the
 first uncorrectable error, reads that error's address until the next reset.
@@ -653,6 +692,43 @@ An armed port applies the injection masks when it encodes its next codeword, whi
 is the buffer's word for a word write and the merged word for a read-modify-write,
 and its arm bit clears then. The masks also reach the spare copy of a repaired
 column. A read that the port answers from its own buffer returns the clean data.
+
+Revisions
+~~~~~~~~~
+
+Software tells the parts apart by ``ID[7:0]``. The 133 MHz part has no spare
+cells, so the overrun interrupt exists only on the 150 MHz part with ECO 2, which
+is a change of its metal layers alone. Where a revision lacks bit 9, it reads 0 in
+``IRQ_STATUS`` and ``IRQ_ENABLE`` and is ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Part
+     - ``ID[7:0]``
+     - ``ECC_LOG``
+     - ``IRQ_STATUS.ecc_overrun``
+   * - 1.0 to 1.2
+     - 133 MHz
+     - 0x01
+     - Keeps the last event, a write is ignored
+     - No
+   * - 1.3 (ECO 1)
+     - 133 MHz
+     - 0x01
+     - Holds an uncorrectable event until a clearing write
+     - No
+   * - 1.4
+     - 150 MHz
+     - 0x01
+     - As 1.3
+     - No
+   * - 1.5 (ECO 2)
+     - 150 MHz
+     - 0x02
+     - As 1.3
+     - Yes
 
 March test
 ----------
