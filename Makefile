@@ -186,6 +186,7 @@ signoff:
 .PHONY: signoff handoff
 include models/model.mk
 include eco/eco1/eco1.mk
+include eco/eco2/eco2.mk
 include tools/eco1.mk
 include scripts/gds_xor.mk
 

@@ -11,21 +11,27 @@ ECO1_COPIED := design.json $(ECO1_BASE_RTL) $(wildcard tb/*) model/sram_model.py
 $(ECO1_DIR)/sources.inputs: $(ECO1_COPIED) $(ECO1_PATCHES) eco/eco1/eco1.mk FORCE
 	@$(write_stamp)
 
-# Patched copy, and a design description that points at it
+# Patched copy of the sources in folder $(1), with the patches $(2) applied in
+# turn, and a design description that points at it, with the extra settings
+# $(3) (Python statements on its dictionary d)
+define patched_sources
+rm -rf $(1)
+mkdir -p $(1)
+cp --parents $(ECO1_COPIED) $(1)
+for patch in $(2); do \
+	patch -p1 --forward --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
+done
+python3 -c 'import json, sys; \
+	d = json.load(open("design.json")); src = sys.argv[1]; \
+	d["files"] = [src + "/" + f for f in d["files"]]; \
+	d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
+	d["bench"]["inc"] = [src + "/" + f for f in d["bench"]["inc"]]; \
+	d["model"] = src + "/" + d["model"]; $(3) \
+	json.dump(d, open(sys.argv[2], "w"), indent=2)' $(1) $@
+endef
+
 $(ECO1_DIR)/design.json: $(ECO1_DIR)/sources.inputs
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp --parents $(ECO1_COPIED) $(ECO1_SRC)
-	for patch in $(ECO1_PATCHES); do \
-		patch -p1 --forward --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
-	done
-	python3 -c 'import json, sys; \
-		d = json.load(open("design.json")); src = sys.argv[1]; \
-		d["files"] = [src + "/" + f for f in d["files"]]; \
-		d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
-		d["bench"]["inc"] = [src + "/" + f for f in d["bench"]["inc"]]; \
-		d["model"] = src + "/" + d["model"]; \
-		json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO1_SRC) $@
+	$(call patched_sources,$(ECO1_SRC),$(ECO1_PATCHES))
 
 ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(ECO1_BASE_RTL))
 
