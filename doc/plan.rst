@@ -1215,6 +1215,108 @@ ratio. Release 1.3's sign-off read 0.30%, 0.30% and 0.44% on ``VDD``,
 ``VDD_SW`` and ``VSS``, which gives about 0.34%, 0.34% and 0.50%, well within
 1.6% at the workload's power. Both are estimates until the grade's sign-off run.
 
+ECO 2 on the 150 MHz part
+-------------------------
+
+ECO 2 adds the overrun interrupt (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 9) and
+sets ``ID[7:0]`` to 0x02 on the routed layout of release 1.4, in the metal
+layers alone. No cell is added, removed, moved or resized, and every layer below
+Metal1 stays as it is, so the change needs new masks from Metal1 up only. The
+RTL change is a patch on top of ECO 1's (Interface specification, ECC log and
+Revisions), and the layout change is built from the grade's spare groups.
+
+Logic
+~~~~~
+
+The bit rises where ``ECC_LOG[30]`` rises. The log's bits are clocked by the
+log's clock gate, so ``[30]`` can only change at an edge where the gate's enable
+is high, and the set term is that enable, the next value of ``[30]`` (the D pin
+of its flop) and the inverse of its present value. The other terms follow the
+RTL of the other bits. The old read data of bit 9 is 0 for words 3 and 4, and
+that of bits 0 and 1 is 1 and 0 for word 0, so an exclusive OR gives the new
+values with one gate each.
+
+.. list-table:: Gates of ECO 2 and their group
+   :header-rows: 1
+
+   * - Group role
+     - Spare
+     - Function
+   * - overrun
+     - ``nand2``, ``nor2``
+     - set = ~Q30 & enable & D30, as nor2(Q30, nand2(enable, D30))
+   * - overrun
+     - ``and2``, ``or2``, flop
+     - next = set | (bit & keep), the status bit
+   * - enable
+     - ``nand2``
+     - keep = ~(write of ``IRQ_STATUS`` & data bit 9)
+   * - enable
+     - ``mux2``, flop
+     - the enable bit, loaded by a write of ``IRQ_ENABLE``
+   * - enable
+     - ``and2``
+     - request = status bit & enable bit
+   * - interrupt
+     - ``or2``
+     - next ``reg_irq`` = old next value | request
+   * - interrupt
+     - ``and2``, ``mux2``, ``xor2``
+     - read bit 9 = old bit 9 ^ (word 3 ? status bit : word 4 & enable bit)
+   * - revision
+     - ``xor2``, ``or2``
+     - read bit 0 = old bit 0 ^ word 0, read bit 1 = old bit 1 | word 0
+
+Synthesis leaves the register port's decodes (words 0, 3 and 4, and the write
+strobes of words 3 and 4) as anonymous nets, so the patch finds them by
+function. ``scripts/eco2_nets.py`` simulates the start netlist from the cells'
+Liberty functions with random register states and takes each net that equals
+the wanted function on all 4,096 patterns. The equivalence check of the
+sign-off then proves the patched netlist against the patched RTL.
+
+Spare groups and reach
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each role takes the nearest free always-on group to the centre of the cells
+that it joins (the log's bit 30 and clock gate and the status bits for the
+overrun role, the enable bits, the ``reg_irq`` flop and read bit 9, and read bits
+0 and 1). A group of the switched domain is never taken for always-on logic,
+and the patch stops if a role's cells stand in both domains. Where a function
+has several equal nets, the one whose driver is nearest to the group is taken,
+and a net at the fanout limit of eight is passed over.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+Every leaf net of the always-on tree already drives eight sinks, the library's
+fanout limit, so the new flops cannot join a leaf. Each flop takes its group's
+``sg13g2_buf_2`` as a leaf of its own, on the branch net that feeds the leaf
+buffers of its neighbouring register bits. The flop then sits at the same depth
+of the tree as those bits, one leaf buffer below the branch, and ``irq_status``
+and ``irq_enable`` stay on the ungated clock as the RTL has them. Reset and scan
+enable come from the nearest nets of the register block's flops that have room
+for one more load.
+
+Each new flop goes at the end of the always-on ``hclk`` scan chain whose last
+flop is nearest. It takes its scan input from that flop, and its output goes
+through the group's two inverters to the first cell of the chain's way out, so
+the chain grows by one and keeps its polarity. The inverters drive the long wire
+back, which keeps its load off the flop's output.
+
+Routing and closure
+~~~~~~~~~~~~~~~~~~~
+
+Only the changed nets are routed: the spares' inputs and outputs, the tie nets
+that lose a pin, and the nets that gain or lose a load (the taps, the clock
+branches, reset, scan enable and the chain ends). They are routed in Metal1 to
+Metal5 while every other wire stays where it is. Hold and slew are mended with
+the spare buffers and inverter pairs of the groups or with wire, never with a
+new cell. The patch stops, before anything is written, on a cell added, removed,
+moved or resized, on a touched fill cell, and on a spare of the other supply.
+The sign-off's frozen check compares the final layout with the grade's
+(placement and base layers included), and an XOR of the two GDS files lists the
+layers that changed, which are the masks of the revision.
+
 Verification
 ------------
 
