@@ -28,29 +28,24 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Queries
-proc find_inst {name} {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-        error "patch: no cell $name"
+# Queries, each of which stops the patch on an object that is not there
+proc must {object what} {
+    if {$object eq "NULL"} {
+        error "patch: no $what"
     }
-    return $inst
+    return $object
+}
+
+proc find_inst {name} {
+    must [$::block findInst $name] "cell $name"
 }
 
 proc find_net {name} {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-        error "patch: no net $name"
-    }
-    return $net
+    must [$::block findNet $name] "net $name"
 }
 
 proc pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} {
-        error "patch: [$inst getName]/$pin is not connected"
-    }
-    return $net
+    must [[$inst findITerm $pin] getNet] "net on [$inst getName]/$pin"
 }
 
 proc centre {inst} {
@@ -177,10 +172,12 @@ proc take_group {role anchors} {
     return $best
 }
 
-# Candidate of a tapped function nearest to a point, by its driver
-proc nearest_net {name point} {
+# Of equal nets, the one whose driver is nearest to a point and that has
+# room for one more load
+proc nearest_of {nets point} {
     set best ""
-    foreach net [dict get $::tapped $name] {
+    foreach net [lsort -unique $nets] {
+        if {[load_count $net] >= $::max_fanout} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             set box [[lindex [$net getBTerms] 0] getBBox]
@@ -188,7 +185,6 @@ proc nearest_net {name point} {
         } else {
             set where [centre [$driver getInst]]
         }
-        if {[load_count $net] >= $::max_fanout} continue
         set reach [distance $point $where]
         if {$best eq "" || $reach < $best_reach} {
             set best $net
@@ -196,9 +192,15 @@ proc nearest_net {name point} {
         }
     }
     if {$best eq ""} {
-        error "patch: every net of $name is at the fanout limit"
+        error "patch: every candidate net is at the fanout limit: [lmap net [lsort -unique $nets] {
+            list [$net getName] [load_count $net]
+        }]"
     }
     return $best
+}
+
+proc nearest_net {name point} {
+    nearest_of [dict get $::tapped $name] $point
 }
 
 # Connections. A spare's pin leaves its tie net for the given net, and each
@@ -318,22 +320,6 @@ foreach inst [$block getInsts] {
             [$inst findITerm RESET_B] ne "NULL"} {
         lappend block_flops $inst
     }
-}
-proc nearest_of {nets point} {
-    set best ""
-    foreach net [lsort -unique $nets] {
-        if {[load_count $net] >= $::max_fanout} continue
-        set driver [$net getFirstOutput]
-        set reach [distance $point [centre [$driver getInst]]]
-        if {$best eq "" || $reach < $best_reach} {
-            set best $net
-            set best_reach $reach
-        }
-    }
-    if {$best eq ""} {
-        error "patch: every candidate net is at the fanout limit: [lmap net [lsort -unique $nets] {list [$net getName] [load_count $net]}]"
-    }
-    return $best
 }
 
 proc add_register {group neighbours q next} {
