@@ -2,12 +2,12 @@
 """Nets of the start netlist that ECO 2 taps, found by their logic function.
 
 Synthesis leaves the register port's word decode and write strobes as
-anonymous nets, so the patch finds them by simulation: every register output
-and input port takes random values (the word register mostly small ones, so
-that each decoded word turns up often), every gate is evaluated from its
-Liberty function, and a net is taken where it equals the wanted function on
-every pattern. The equivalence check of the sign-off proves the patched
-netlist afterwards, so a false match can't pass unseen.
+anonymous nets, so the patch finds them by simulation. The patterns run
+through every value of the port's word and state registers, every other
+register output and input takes random values, every gate is evaluated from
+its Liberty function, and a net is taken where it equals the wanted function
+on every pattern (16,384 of them). The equivalence check of the sign-off proves the patched
+netlist afterwards.
 """
 
 import argparse
@@ -15,7 +15,9 @@ import random
 import re
 import sys
 
-PATTERNS = 4096
+# Four passes through the 4,096 values of word and state, each with other
+# random values elsewhere
+PATTERNS = 4 * 4096
 WRITE_DATA = 3
 
 # Wanted functions of the register port's word W, state S and write data
@@ -79,8 +81,8 @@ def main():
 
     # Register port state at each pattern
     rng = random.Random(2026)
-    words = [rng.randrange(8) if rng.random() < 0.6 else rng.randrange(1024) for _ in range(PATTERNS)]
-    states = [rng.randrange(4) for _ in range(PATTERNS)]
+    words = [index % 1024 for index in range(PATTERNS)]
+    states = [index // 1024 % 4 for index in range(PATTERNS)]
     data = [rng.randrange(2) for _ in range(PATTERNS)]
 
     def pack(bits):
@@ -116,6 +118,9 @@ def main():
 
     wanted = {name: pack(int(bool(function(w, s, d))) for w, s, d in zip(words, states, data))
               for name, function in FUNCTIONS.items()}
+    for name, target in wanted.items():
+        if target in (0, mask):
+            sys.exit(f"eco2 nets: {name} is constant on the patterns")
     nets = sorted({net for _, _, pins in cells for net in pins.values()})
     found = {name: [] for name in FUNCTIONS}
     for net in nets:

@@ -18,13 +18,10 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
         [$inst getOrient]]
 }
-set start_fill [dict create]
+set start_fill {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        set pins [lmap iterm [$inst getITerms] {
-            expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
-        }]
-        dict set start_fill [$inst getName] $pins
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        lappend start_fill [$inst getName]
     }
 }
 
@@ -253,25 +250,31 @@ if {[info exists ::env(CASE)]} {
     source $::env(CASE)
 }
 
-# Overrun: set where ECC_LOG[30] rises, that is with the log clock
-# enabled, the next bit 1 and the present bit 0
-set overrun_group [take_group overrun [list $log_30 $log_gate {*}$status_bits]]
-set overrun_point [lindex [dict get $roles overrun] 1]
+# Groups, in the order of their roles. The set term stands by the log's bit
+# 30, and the word select by the register port's decoders, since the gates
+# that drive those nets are too weak for a long wire.
+set rise_group [take_group rise [list $log_30 $log_gate]]
+set decoders [lmap net [concat [dict get $tapped word_irq_status] [dict get $tapped word_irq_enable]] {
+    [$net getFirstOutput] getInst
+}]
+set select_group [take_group select $decoders]
+set select_point [lindex [dict get $roles select] 1]
+set overrun_group [take_group overrun $status_bits]
 set enable_group [take_group enable $enable_bits]
 set enable_point [lindex [dict get $roles enable] 1]
 set interrupt_group [take_group interrupt [list $irq $read_bit(9)]]
-set interrupt_point [lindex [dict get $roles interrupt] 1]
 set revision_group [take_group revision [list $read_bit(0) $read_bit(1)]]
-set revision_point [lindex [dict get $roles revision] 1]
 
 set overrun [new_net overrun]
 set overrun_enable [new_net overrun_enable]
 set keep_n [new_net overrun_keep_n]
 
+# Overrun: set where ECC_LOG[30] rises, that is with the log clock
+# enabled, the next bit 1 and the present bit 0
 set rise_n [new_net log_rise_n]
-use $overrun_group nand2 [list A [pin_net $log_gate GATE] B [pin_net $log_30 D]] $rise_n
+use $rise_group nand2 [list A [pin_net $log_gate GATE] B [pin_net $log_30 D]] $rise_n
 set overrun_set [new_net overrun_set]
-use $overrun_group nor2 [list A [pin_net $log_30 Q] B $rise_n] $overrun_set
+use $rise_group nor2 [list A [pin_net $log_30 Q] B $rise_n] $overrun_set
 set kept [new_net overrun_kept]
 use $overrun_group and2 [list A $overrun B $keep_n] $kept
 set overrun_next [new_net overrun_next]
@@ -286,22 +289,25 @@ use $enable_group mux2 [list S [nearest_net write_irq_enable $enable_point] A0 $
 set request [new_net overrun_request]
 use $enable_group and2 [list A $overrun B $overrun_enable] $request
 
-# reg_irq and the read data of bit 9. For words 3 and 4 the old bit 9 is 0,
-# so the xor passes the new bit unchanged.
+# reg_irq and the read data of bit 9. The word select stands by the
+# decoders, whose gates are too weak for the long way to the read data. For
+# words 3 and 4 the old bit 9 is 0, so the xor passes the new bit unchanged.
 set irq_next [new_net irq_next]
 use $interrupt_group or2 [list A [pin_net $irq D] B $request] $irq_next
 connect [$irq findITerm D] $irq_next
 set read_enable [new_net read_overrun_enable]
-use $interrupt_group and2 [list A [nearest_net word_irq_enable $interrupt_point] B $overrun_enable] $read_enable
+use $select_group and2 [list A [nearest_net word_irq_enable $select_point] B $overrun_enable] $read_enable
 set read_overrun [new_net read_overrun]
-use $interrupt_group mux2 [list S [nearest_net word_irq_status $interrupt_point] A0 $read_enable A1 $overrun] \
+use $select_group mux2 [list S [nearest_net word_irq_status $select_point] A0 $read_enable A1 $overrun] \
     $read_overrun
 set read_9 [new_net read_data_9]
 use $interrupt_group xor2 [list A [pin_net $read_bit(9) D] B $read_overrun] $read_9
 connect [$read_bit(9) findITerm D] $read_9
 
-# ID[1:0] from 01 to 10: for word 0 the old bit 0 is 1 and bit 1 is 0
-set word_id [nearest_net word_id $revision_point]
+# ID[1:0] from 01 to 10: for word 0 the old bit 0 is 1 and bit 1 is 0. The
+# decode of word 0 reaches the read data through the select group's buffer.
+set word_id [new_net word_id]
+use $select_group buf [list A [nearest_net word_id $select_point]] $word_id
 set read_0 [new_net read_data_0]
 use $revision_group xor2 [list A [pin_net $read_bit(0) D] B $word_id] $read_0
 connect [$read_bit(0) findITerm D] $read_0
@@ -428,31 +434,42 @@ foreach name [dict keys $start_cells] {
         lappend moved $name
     }
 }
-if {[llength $added]} {
-    lappend problems "cells added: [join $added]"
-}
-if {[llength $removed]} {
-    lappend problems "cells removed: [join $removed]"
-}
-if {[llength $resized]} {
-    lappend problems "cells resized: [join $resized]"
-}
-if {[llength $moved]} {
-    lappend problems "cells moved: [join $moved]"
-}
+# Fill is named apart, since base layers hold it too
 set fill_touched {}
-foreach name [dict keys $start_fill] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set pins [lmap iterm [$inst getITerms] {
-        expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}
-    }]
-    if {$pins ne [dict get $start_fill $name]} {
-        lappend fill_touched $name
+foreach list {removed resized moved} {
+    set cells {}
+    foreach name [set $list] {
+        if {$name in $start_fill} {
+            lappend fill_touched $name
+        } else {
+            lappend cells $name
+        }
+    }
+    set $list $cells
+}
+foreach list {added removed resized moved} {
+    if {[llength [set $list]]} {
+        lappend problems "cells $list: [join [set $list]]"
     }
 }
 if {[llength $fill_touched]} {
-    lappend problems "fill touched: [join $fill_touched]"
+    lappend problems "fill touched: [join [lsort -unique $fill_touched]]"
+}
+set doubled {}
+foreach name [dict keys $changed] {
+    set net [find_net $name]
+    set drivers [llength [lmap term [$net getBTerms] {expr {[$term getIoType] eq "INPUT" ? 1 : [continue]}}]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            incr drivers
+        }
+    }
+    if {$drivers > 1} {
+        lappend doubled $name
+    }
+}
+if {[llength $doubled]} {
+    lappend problems "nets with two drivers: [join $doubled]"
 }
 set other_supply {}
 foreach role [dict keys $roles] {
