@@ -51,8 +51,87 @@ $(ECO2_ROUTE_DIR)/patch.odb: $(ECO2_ROUTE_DIR)/patch.inputs
 
 $(ECO2_ROUTE_DIR)/changed_nets.txt $(ECO2_ROUTE_DIR)/groups_used.tsv: $(ECO2_ROUTE_DIR)/patch.odb ;
 
+# Changed nets routed in a scratch session in which every other net is held
+# as special wiring, their wires drawn into the patched database, and the
+# wiring compared with the start's outside the changed nets
+$(ECO2_ROUTE_DIR)/route.inputs: $(ECO2_ROUTE_DIR)/patch.odb $(FLOW_LIBRARY) flow/lib/routing.tcl \
+		flow/lib/route_changed.tcl flow/eco2/route_changed.tcl flow/eco2/take_routes.tcl \
+		scripts/compare_def_wiring.py FORCE
+	@$(write_stamp)
+
+$(ECO2_ROUTE_DIR)/result.odb: $(ECO2_ROUTE_DIR)/route.inputs
+	ROUTE_DIR=$(ECO2_ROUTE_DIR) PATCHED_DEF=$(ECO2_ROUTE_DIR)/patch.def \
+		CHANGED_NETS=$(ECO2_ROUTE_DIR)/changed_nets.txt SPEED_GRADE=150 NUM_CORES=$(STAGE_CORES) \
+		laypnr -threads $(STAGE_CORES) -exit flow/eco2/route_changed.tcl 2>&1 | tee $(ECO2_ROUTE_DIR)/route_changed.log
+	ROUTE_DIR=$(ECO2_ROUTE_DIR) PATCHED_DB=$(ECO2_ROUTE_DIR)/patch.odb \
+		CHANGED_NETS=$(ECO2_ROUTE_DIR)/routed_nets.txt NUM_CORES=$(STAGE_CORES) \
+		laypnr -threads $(STAGE_CORES) -exit flow/eco2/take_routes.tcl 2>&1 | tee $(ECO2_ROUTE_DIR)/take_routes.log
+	python3 scripts/compare_def_wiring.py $(ECO2_START_DIR)/final.def $(ECO2_ROUTE_DIR)/result.def \
+		$(ECO2_ROUTE_DIR)/routed_nets.txt | tee $(ECO2_ROUTE_DIR)/compare.log
+
+# Final database, its timing on extracted wires, and the GDS
+$(ECO2_ROUTE_DIR)/final.inputs: $(ECO2_ROUTE_DIR)/result.odb $(ECO2_SDC_FILES) $(BACK_LIBRARY) flow/eco2/finish.tcl FORCE
+	@$(write_stamp)
+
+$(ECO2_ROUTE_DIR)/final.odb: $(ECO2_ROUTE_DIR)/final.inputs
+	$(eco2_env) NUM_CORES=$(STAGE_CORES) laypnr -exit flow/eco2/finish.tcl 2>&1 | tee $(ECO2_ROUTE_DIR)/final.log
+
+$(ECO2_ROUTE_DIR)/final.def $(ECO2_ROUTE_DIR)/final.v: $(ECO2_ROUTE_DIR)/final.odb ;
+
+$(ECO2_ROUTE_DIR)/final.gds: $(ECO2_ROUTE_DIR)/final.def flow/lib/merge_gds.py
+	klayout -b -r flow/lib/merge_gds.py -rd def=$(ECO2_ROUTE_DIR)/final.def -rd out=$@ \
+		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" 2>&1 \
+		| grep -v "No mapping for purpose" | tee $(ECO2_ROUTE_DIR)/gds.log
+
 eco2-synth: $(ECO2_NETLIST)
 
 eco2-patch: $(ECO2_ROUTE_DIR)/patch.odb
 
-.PHONY: eco2-start eco2-synth eco2-patch
+eco2-route: $(ECO2_ROUTE_DIR)/result.odb
+
+eco2: $(ECO2_NETLIST) $(ECO2_ROUTE_DIR)/final.gds
+
+.PHONY: eco2-start eco2-synth eco2-patch eco2-route eco2
+
+# Each guard of the patch must stop it on its own fault, naming the cell or
+# group that the case planted
+ECO2_GUARD_CASES := added moved resized fill other_supply doubled
+ECO2_SELFTEST_DIR := $(ECO2_DIR)/selftest
+
+eco2-patch-selftest: $(ECO2_ROUTE_DIR)/nets.tsv
+	@mkdir -p $(ECO2_SELFTEST_DIR)
+	@for case in $(ECO2_GUARD_CASES); do \
+		bad=$(ECO2_SELFTEST_DIR)/$$case; \
+		$(eco2_env) ROUTE_DIR=$$bad ECO2_NETS=$(ECO2_ROUTE_DIR)/nets.tsv CASE=tests/cases/eco2_guard.tcl \
+			GUARD_CASE=$$case NUM_CORES=$(STAGE_CORES) laypnr -exit flow/eco2/patch.tcl > $$bad.log 2>&1; \
+		status=$$?; \
+		name=$$(sed -n 's/^case: \([^ ]*\) .*/\1/p' $$bad.log | head -1); \
+		case $$case in \
+			fill) kind="fill touched" ;; \
+			other_supply) kind="spares of the other supply" ;; \
+			doubled) kind="nets with two drivers" ;; \
+			*) kind="cells $$case" ;; \
+		esac; \
+		if [ $$status -eq 0 ] || [ -z "$$name" ] || ! grep -q "^Error: patch: $$kind: .*$$name" $$bad.log || \
+				[ -e $$bad/patch.odb ]; then \
+			echo "selftest: the $$case case was not caught (exit $$status)"; exit 1; \
+		fi; \
+		echo "selftest: $$case caught: $$(grep "^Error: patch: $$kind" $$bad.log | cut -c1-160)"; \
+	done
+
+# The finder must stop on a netlist in which no net computes the write
+# strobes, and name them
+eco2-nets-selftest: $(ECO2_ROUTE_DIR)/start.inputs
+	@mkdir -p $(ECO2_SELFTEST_DIR)
+	@bad=$(ECO2_SELFTEST_DIR)/state_cut; \
+	python3 tests/cases/eco2_nets_state_cut.py $(ECO2_START_DIR)/final.v $$bad.v || exit 1; \
+	python3 scripts/eco2_nets.py $$bad.v \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $$bad.tsv > $$bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "no net of the start netlist computes write_irq_status, write_irq_enable$$" $$bad.log; then \
+		echo "selftest: the cut state bit was not caught (exit $$status)"; exit 1; \
+	fi; \
+	echo "selftest: cut state bit caught: $$(tail -1 $$bad.log)"; \
+	rm -f $$bad.v
+
+.PHONY: eco2-patch-selftest eco2-nets-selftest
