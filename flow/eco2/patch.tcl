@@ -518,6 +518,12 @@ foreach name $names {
 close $list
 puts "patch: [llength $names] nets changed"
 
+set list [open $route_dir/used_spares.txt w]
+foreach inst [lsort -unique $used] {
+    puts $list [$inst getName]
+}
+close $list
+
 set table [open $route_dir/groups_used.tsv w]
 puts $table "role\tgroup\tx_um\ty_um\tcells\tdistance_um"
 foreach role [dict keys $roles] {
