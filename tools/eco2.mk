@@ -49,7 +49,8 @@ $(ECO2_ROUTE_DIR)/patch.odb: $(ECO2_ROUTE_DIR)/patch.inputs
 	$(eco2_env) ECO2_NETS=$(ECO2_ROUTE_DIR)/nets.tsv NUM_CORES=$(STAGE_CORES) laypnr -exit flow/eco2/patch.tcl 2>&1 \
 		| tee $(ECO2_ROUTE_DIR)/patch.log
 
-$(ECO2_ROUTE_DIR)/changed_nets.txt $(ECO2_ROUTE_DIR)/groups_used.tsv: $(ECO2_ROUTE_DIR)/patch.odb ;
+$(ECO2_ROUTE_DIR)/changed_nets.txt $(ECO2_ROUTE_DIR)/groups_used.tsv $(ECO2_ROUTE_DIR)/used_spares.txt: \
+	$(ECO2_ROUTE_DIR)/patch.odb ;
 
 # Changed nets routed in a scratch session in which every other net is held
 # as special wiring, their wires drawn into the patched database, and the
