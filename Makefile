@@ -101,6 +101,9 @@ ci:
 	$(MAKE) gate-checks gate-checks-selftest GATE_DEF=$(FLOW_DIR)/global_place.def || status=1; \
 	$(MAKE) grade150-ci-flow NUM_CORES=8 || status=1; \
 	$(MAKE) grade150-check-floorplan grade150-spare-reach-selftest || status=1; \
+	$(MAKE) eco2-model-test || status=1; \
+	signoff run signoff/sram_subsystem_150_eco2.toml --only lock,design,bench --out build/signoff-ci-eco2 -j 8 \
+		|| status=1; \
 	exit $$status
 
 .PHONY: all synth floorplan global-place place timing utilization ci-flow check-floorplan \
@@ -118,23 +121,23 @@ include tools/layout_back.mk
 include tools/gatesim.mk
 include flow/handoff/views.mk
 
-# Whole sign-off from a clean checkout, for release 1.2, its ECO 1 and the
-# 150 MHz grade: the three layouts to GDS, the hand-off views that the
-# sign-off compares, the sign-off command on each configuration, the views
-# against the sign-off's figures and GDS, and the project's own checks and
-# proofs on the three final layouts. Every step runs, and any failure fails
-# the whole. The 133 MHz layouts and the grade are built side by side, and so
-# are the three sets of own checks. The sign-off runs go side by side too,
+# Whole sign-off from a clean checkout, for release 1.2, its ECO 1, the
+# 150 MHz grade and its ECO 2: the four layouts to GDS, the hand-off views
+# that the sign-off compares, the sign-off command on each configuration, the
+# views against the sign-off's figures and GDS, and the project's own checks
+# and proofs on the four final layouts. Every step runs, and any failure
+# fails the whole. The 133 MHz layouts and the 150 MHz ones are built side by
+# side, and so are the four sets of own checks. The sign-off runs go side by side too,
 # except with --record, which writes each to runs/signoff.csv, against which
 # later runs are compared.
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := build/signoff
-SIGNOFF_CONFIGS := sram_subsystem sram_subsystem_eco1 sram_subsystem_150
+SIGNOFF_CONFIGS := sram_subsystem sram_subsystem_eco1 sram_subsystem_150 sram_subsystem_150_eco2
 signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j 5 $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1
 
 signoff:
 	@status=0; \
-	$(MAKE) eco1-sources $(GRADE150_DIR)/design.json || status=1; \
+	$(MAKE) eco1-sources eco2-sources $(GRADE150_DIR)/design.json || status=1; \
 	( build=0; \
 		$(MAKE) final gds || build=1; \
 		$(MAKE) -j 4 handoff || build=1; \
@@ -145,6 +148,9 @@ signoff:
 	( build=0; \
 		$(MAKE) grade150-final grade150-gds || build=1; \
 		$(MAKE) -j 4 grade150-handoff || build=1; \
+		$(MAKE) eco2-start || build=1; \
+		$(MAKE) eco2 || build=1; \
+		$(MAKE) -j 4 eco2-handoff || build=1; \
 		exit $$build ) & grade=$$!; \
 	wait $$release || status=1; \
 	wait $$grade || status=1; \
@@ -168,6 +174,7 @@ signoff:
 	$(MAKE) handoff-timing-signoff handoff-gds-signoff || status=1; \
 	$(MAKE) eco1-handoff-signoff || status=1; \
 	$(MAKE) grade150-handoff-timing-signoff grade150-handoff-gds-signoff || status=1; \
+	$(MAKE) eco2-handoff-signoff || status=1; \
 	( checks=0; \
 		$(MAKE) routed-insertion-delay insertion-delay-selftest || checks=1; \
 		$(MAKE) gate-checks gate-checks-selftest GATE_DEF=build/route/final.def GATE_NETLIST=build/route/final.v || checks=1; \
@@ -177,10 +184,13 @@ signoff:
 		exit $$checks ) > $(SIGNOFF_DIR)/checks_release.log 2>&1 & release=$$!; \
 	$(MAKE) eco1-checks > $(SIGNOFF_DIR)/checks_eco1.log 2>&1 & eco=$$!; \
 	$(MAKE) grade150-checks > $(SIGNOFF_DIR)/checks_grade150.log 2>&1 & grade=$$!; \
+	$(MAKE) eco2-checks > $(SIGNOFF_DIR)/checks_eco2.log 2>&1 & eco2=$$!; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
 	wait $$grade || status=1; \
-	cat $(SIGNOFF_DIR)/checks_release.log $(SIGNOFF_DIR)/checks_eco1.log $(SIGNOFF_DIR)/checks_grade150.log; \
+	wait $$eco2 || status=1; \
+	cat $(SIGNOFF_DIR)/checks_release.log $(SIGNOFF_DIR)/checks_eco1.log $(SIGNOFF_DIR)/checks_grade150.log \
+		$(SIGNOFF_DIR)/checks_eco2.log; \
 	exit $$status
 
 .PHONY: signoff handoff

@@ -13,11 +13,28 @@ def = "$layout.def"
 gds = "$layout.gds"
 
 # The grade's routed layout is the start. No cell comes, goes, moves or
-# changes size, and nothing below Metal1 changes.
+# changes size, and nothing below Metal1 changes. The logic check names a
+# change by the register that it reaches, and the tree check by the cell.
 [frozen]
 start = "build/grade150/route/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "logic", "clock_tree"]
 reason = "a metal-only ECO on the routed layout of release 1.4"
+except = [
+    # spare flops that now hold IRQ_STATUS[9] and IRQ_ENABLE[9], and the
+    # spare buffers that clock them as leaves of the always-on tree
+    "spare_14_flop",
+    "spare_8_flop",
+    "spare_14_buf",
+    "spare_8_buf",
+    # reg_irq, which also follows the new bit
+    "u_control_registers.irq",
+    # read data bits 0 and 1 (ID revision 0x02) and bit 9 (the new bits)
+    "u_reg_port.hrdata[0]",
+    "u_reg_port.hrdata[1]",
+    "u_reg_port.hrdata[9]",
+    # scan chain 2, which ends on the two new flops
+    "scan_out[2]",
+]
 
 [[goal]]
 figure = "cells_added"
@@ -34,3 +51,12 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Hand-off views, which make eco2-handoff rebuilds from the ECO layout
+[[rebuilt]]
+committed = "views/eco2/sram_subsystem.lef"
+built = "build/eco2/handoff/sram_subsystem.lef"
+
+[[rebuilt]]
+committed = "views/eco2/sram_subsystem_*.lib"
+built = "build/eco2/handoff/sram_subsystem_*.lib"

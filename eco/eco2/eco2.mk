@@ -22,3 +22,36 @@ eco2-model-test: $(ECO2_DIR)/design.json
 	cd $(ECO2_SRC) && python3 -m unittest tests/test_sram_model.py
 
 .PHONY: eco2-sources eco2-model-test
+
+# Hand-off views of the ECO layout, built and read back by the rules of the
+# grade's, in a folder of their own
+ECO2_ROUTE := $(ECO2_DIR)/route
+ECO2_HANDOFF := $(ECO2_DIR)/handoff
+eco2_views_env = $(grade150_vars) ROUTE_DIR=$(ECO2_ROUTE) HANDOFF_DIR=$(ECO2_HANDOFF) \
+	CHECKS_DIR=$(ECO2_DIR)/checks SIGNOFF_CONFIG=signoff/sram_subsystem_150_eco2.toml \
+	SIGNOFF_REPORT=build/signoff/sram_subsystem_150_eco2/report.json
+
+eco2-handoff: eco2
+	$(MAKE) --no-print-directory handoff $(eco2_views_env)
+
+# Committed abstract and models of release 1.5 (generated: a copy of the
+# ECO's hand-off views)
+eco2-views: eco2-handoff
+	mkdir -p views/eco2
+	cp $(ECO2_HANDOFF)/sram_subsystem.lef $(ECO2_HANDOFF)/sram_subsystem_*_early.lib \
+		$(ECO2_HANDOFF)/sram_subsystem_*_late.lib views/eco2/
+
+# After the ECO's sign-off run: its views against the run's figures and GDS
+eco2-handoff-signoff:
+	$(MAKE) --no-print-directory handoff-timing-signoff handoff-gds-signoff $(eco2_views_env)
+
+.PHONY: eco2-handoff eco2-views eco2-handoff-signoff
+
+# GDS XOR against the grade's: no base layer may change anywhere, and the
+# layers that do are the masks of the revision
+eco2-xor: $(ECO2_ROUTE)/final.gds
+	@mkdir -p $(ECO2_DIR)/xor
+	$(PYTHON_EXE) scripts/gds_xor.py build/grade150/route/final.gds $(ECO2_ROUTE)/final.gds \
+		--threads $(XOR_THREADS) 2>&1 | tee $(ECO2_DIR)/xor/gds_xor.log
+
+.PHONY: eco2-xor

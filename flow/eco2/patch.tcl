@@ -352,32 +352,49 @@ set overrun_flop [add_register $overrun_group $status_bits $overrun $overrun_nex
 set enable_flop [add_register $enable_group $enable_bits $overrun_enable $enable_next]
 
 # Scan: each new flop goes at the end of the always-on hclk chain whose last
-# flop is nearest, between that flop and the first cell of its way out. The
-# group's inverter pair drives the long way back.
-proc chain_end {port} {
-    set net [$port getNet]
-    set previous ""
-    while {1} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            error "patch: nothing drives [$net getName] on the way to [$port getName]"
+# flop is nearest. The way out of a chain often shares its first buffers with
+# the logic that the last flop feeds, so the flop goes in where the way out
+# leaves the last net that has other loads: it takes its scan input from that
+# net, and the cell on it that leads to the port takes the new flop's output.
+# The group's inverter pair drives the long way back.
+proc single_input {inst port} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
         }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isSequential]} {
-            return [list $inst $net $previous]
-        }
-        set inputs {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend inputs $iterm
-            }
-        }
-        if {[llength $inputs] != 1} {
-            error "patch: [$inst getName] on the way to [$port getName] is not a buffer"
-        }
-        set previous [lindex $inputs 0]
-        set net [$previous getNet]
     }
+    if {[llength $inputs] != 1} {
+        error "patch: [$inst getName] on the way to [$port getName] is not a buffer"
+    }
+    return [lindex $inputs 0]
+}
+
+proc driver_of {net port} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "patch: nothing drives [$net getName] on the way to [$port getName]"
+    }
+    return [$driver getInst]
+}
+
+proc chain_end {port} {
+    set inst [driver_of [$port getNet] $port]
+    if {[[$inst getMaster] isSequential]} {
+        error "patch: [$port getName] has no cell on its way out"
+    }
+    while {1} {
+        set entry [single_input $inst $port]
+        set net [$entry getNet]
+        set driver [driver_of $net $port]
+        if {[load_count $net] > 1 || [[$driver getMaster] isSequential]} break
+        set inst $driver
+    }
+    set last $driver
+    while {![[$last getMaster] isSequential]} {
+        set last [driver_of [[single_input $last $port] getNet] $port]
+    }
+    return [list $last $net $entry]
 }
 
 proc stitch {group flop q} {
@@ -392,9 +409,6 @@ proc stitch {group flop q} {
         }
     }
     lassign $best index last net next
-    if {$next eq ""} {
-        error "patch: chain $index ends on its flop without a cell on the way out"
-    }
     connect [$flop findITerm SCD] $net
     set between [new_net [string map {eco2_ ""} [$q getName]]_scan_n]
     use $group inv_0 [list A $q] $between
