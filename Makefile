@@ -226,9 +226,7 @@ $(GRADE150_DIR)/design.json: $(ECO1_DIR)/design.json
 # hand-off views). The abstract keeps release 1.2's outline and pins, which
 # the footprint check holds.
 grade150-views: grade150-handoff
-	mkdir -p views/grade150
-	cp $(GRADE150_DIR)/handoff/sram_subsystem.lef $(GRADE150_DIR)/handoff/sram_subsystem_*_early.lib \
-		$(GRADE150_DIR)/handoff/sram_subsystem_*_late.lib views/grade150/
+	$(call copy_views,$(GRADE150_DIR)/handoff,views/grade150)
 
 # Own checks on the grade's final layout: scan shift, four-state isolation
 # and reset, the repair proof, insertion delay, region utilization, and the

@@ -58,9 +58,7 @@ eco1-handoff: eco1
 # which the footprint check holds, and only its obstructions follow the new
 # wires.
 eco1-views: eco1-handoff
-	mkdir -p views/eco1
-	cp $(ECO1_HANDOFF)/sram_subsystem.lef $(ECO1_HANDOFF)/sram_subsystem_*_early.lib \
-		$(ECO1_HANDOFF)/sram_subsystem_*_late.lib views/eco1/
+	$(call copy_views,$(ECO1_HANDOFF),views/eco1)
 
 # After the ECO's sign-off run: its views against the run's figures and GDS
 eco1-handoff-signoff:

@@ -37,9 +37,7 @@ eco2-handoff: eco2
 # Committed abstract and models of release 1.5 (generated: a copy of the
 # ECO's hand-off views)
 eco2-views: eco2-handoff
-	mkdir -p views/eco2
-	cp $(ECO2_HANDOFF)/sram_subsystem.lef $(ECO2_HANDOFF)/sram_subsystem_*_early.lib \
-		$(ECO2_HANDOFF)/sram_subsystem_*_late.lib views/eco2/
+	$(call copy_views,$(ECO2_HANDOFF),views/eco2)
 
 # After the ECO's sign-off run: its views against the run's figures and GDS
 eco2-handoff-signoff:

@@ -356,3 +356,10 @@ handoff-timing-signoff: $(HANDOFF_READBACK)
 	echo "selftest: moved sign-off figure caught: $$(grep -F "FAIL $$expected" $$bad/compare.log)"
 
 .PHONY: handoff-timing-signoff
+
+# Copy of the hand-off abstract and models in folder $(1) into the committed
+# folder $(2)
+define copy_views
+mkdir -p $(2)
+cp $(1)/sram_subsystem.lef $(1)/sram_subsystem_*_early.lib $(1)/sram_subsystem_*_late.lib $(2)/
+endef
