@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Writes the spare groups of a layout as a reStructuredText table for the integration notes.
 
-Usage: spare_table.py DEF OUTPUT
+Usage: spare_table.py DEF OUTPUT [--used FILE]
+
+With --used (one cell name a line, as an ECO's patch lists them), the tables
+also give the cells that the ECO took and those that remain.
 """
 
 import argparse
@@ -18,7 +21,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("output")
+    parser.add_argument("--used", help="cells taken by an ECO, one a line")
     arguments = parser.parse_args()
+    used = set()
+    if arguments.used:
+        used = {line.strip() for line in open(arguments.used) if line.strip()}
+        if not used:
+            sys.exit(f"spare_table: no cells in {arguments.used}")
 
     text = open(arguments.def_file).read()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
@@ -28,10 +37,13 @@ def main():
     section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
 
     groups = defaultdict(list)
+    taken = defaultdict(list)
     for name, master, x, y, _ in COMPONENT.findall(section):
         match = GROUP.match(name.replace("\\", ""))
         if match:
             groups[(int(match.group(2)), match.group(1))].append((master, int(x), int(y)))
+            if name.replace("\\", "") in used:
+                taken[match.group(1)].append(match.group(3))
     if not groups:
         sys.exit(f"spare_table: no spare groups in {arguments.def_file}")
 
@@ -48,17 +60,28 @@ def main():
     for master, count in sorted(mix.items()):
         lines += [f"   * - ``{master}``", f"     - {count}"]
     regions = Counter("switched" if name.startswith("u_switched.") else "always on" for _, name in groups)
+    if used and sum(len(kinds) for kinds in taken.values()) != len(used):
+        sys.exit(f"spare_table: not every cell of {arguments.used} is a spare of {arguments.def_file}")
+    taken_header = ["     - Taken"] if used else []
     lines += ["", ".. list-table:: Spare groups by region", "   :header-rows: 1", "",
-              "   * - Region", "     - Groups", "     - Cells"]
+              "   * - Region", "     - Groups", "     - Cells"] + (["     - Free cells"] if used else [])
     for region in ("always on", "switched"):
-        lines += [f"   * - {region}", f"     - {regions[region]}", f"     - {regions[region] * sum(mix.values())}"]
+        cells = regions[region] * sum(mix.values())
+        row = [f"   * - {region}", f"     - {regions[region]}", f"     - {cells}"]
+        if used:
+            in_region = sum(len(kinds) for name, kinds in taken.items()
+                            if name.startswith("u_switched.") == (region == "switched"))
+            row.append(f"     - {cells - in_region}")
+        lines += row
     lines += ["", ".. list-table:: Spare groups (south-west corner of the row, um from the die's corner)",
-              "   :header-rows: 1", "", "   * - Group", "     - Region", "     - x", "     - y"]
+              "   :header-rows: 1", "", "   * - Group", "     - Region", "     - x", "     - y"] + taken_header
     for (_, name), cells in sorted(groups.items()):
         x = min(cell[1] for cell in cells) / dbu
         y = min(cell[2] for cell in cells) / dbu
         region = "switched" if name.startswith("u_switched.") else "always on"
         lines += [f"   * - ``{name}``", f"     - {region}", f"     - {x:.2f}", f"     - {y:.2f}"]
+        if used:
+            lines += [f"     - {', '.join(sorted(taken[name])) if taken[name] else 'none'}"]
     with open(arguments.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
 
