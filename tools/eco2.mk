@@ -84,13 +84,18 @@ $(ECO2_ROUTE_DIR)/final.gds: $(ECO2_ROUTE_DIR)/final.def flow/lib/merge_gds.py
 		-rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd layouts="$(GDS_LAYOUTS)" 2>&1 \
 		| grep -v "No mapping for purpose" | tee $(ECO2_ROUTE_DIR)/gds.log
 
+# Groups taken, with the longest routed net of each
+$(ECO2_ROUTE_DIR)/groups_report.tsv: $(ECO2_ROUTE_DIR)/final.odb flow/eco2/groups.tcl
+	ROUTE_DIR=$(ECO2_ROUTE_DIR) laypnr -exit flow/eco2/groups.tcl > $(ECO2_ROUTE_DIR)/groups.log 2>&1 \
+		|| { cat $(ECO2_ROUTE_DIR)/groups.log; exit 1; }
+
 eco2-synth: $(ECO2_NETLIST)
 
 eco2-patch: $(ECO2_ROUTE_DIR)/patch.odb
 
 eco2-route: $(ECO2_ROUTE_DIR)/result.odb
 
-eco2: $(ECO2_NETLIST) $(ECO2_ROUTE_DIR)/final.gds
+eco2: $(ECO2_NETLIST) $(ECO2_ROUTE_DIR)/final.gds $(ECO2_ROUTE_DIR)/groups_report.tsv
 
 .PHONY: eco2-start eco2-synth eco2-patch eco2-route eco2
 
