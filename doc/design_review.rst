@@ -506,3 +506,75 @@ grade's layout in the run record of the grade.
      - low
      - The plan now names release 1.3's sign-off run.
      - The grade's sign-off ir check
+
+ECO 2 on the 150 MHz part
+-------------------------
+
+The plan of ECO 2 (Plan, ECO 2 on the 150 MHz part) was reviewed by a reviewer
+who had only the requirements, the plan, the change's specification and the
+table of spare groups, and who worked the cases from the cells' Liberty views.
+The reviewer found the gate equations right in every request case of the
+specification, and the "old bit is 0, so an exclusive OR passes the new bit"
+argument sound for every word. The runs named in the last column are those of
+the run record of ECO 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - M1
+     - Random register states hit the write strobe of ``IRQ_STATUS`` in about
+       one pattern of 4,096, so the finder can miss it, and then any net that
+       stays 0 matches. A decode that is wrong at one alias word can pass too.
+     - high
+     - The finder runs through every value of the port's word and state
+       registers four times, with other random values elsewhere each time,
+       and stops on a function that is constant on the patterns. The
+       equivalence checks then prove the patched netlist.
+     - Sign-off equiv and rtl, ``make eco2-nets-selftest``
+   * - M2
+     - The branch that feeds the leaf buffers of the neighbouring bits may
+       already drive eight loads, and the new leaf would make nine. The taps
+       also delay the other leaves of the branch.
+     - high
+     - The patch takes a branch only below eight loads (the branches found
+       carry six and seven). The delay of the other leaves is measured by the
+       sign-off hold check, which the grade's hold goal must still pass.
+     - Sign-off electrical and slack, hold goal
+   * - M3
+     - Both flops pick the same chain end, and applied to the start netlist
+       both inverter pairs would drive the way out.
+     - medium
+     - The chain end is found again after each flop, so the second flop goes
+       behind the first. The patch stops on a net with two drivers.
+     - Scan shift on the ECO layout, ``make eco2-patch-selftest``
+   * - M4
+     - The project's own checks require every spare flop to stay off the
+       chains and the clock tree, which ECO 2 breaks.
+     - medium
+     - The checks take the list of spares that the patch used and hold those
+       to the rules of ordinary cells, and the other spares to the old rules.
+     - ``make eco2-checks`` with its self-tests
+   * - M5
+     - The set term adds about 0.5 ns to the longest path from ``iso_en`` into
+       the ECC log, which could leave less than the guard band.
+     - medium
+     - No change. The routed layout and the sign-off time these paths, and the
+       worst setup slack in ``func`` stays that of the grade.
+     - Sign-off slack, setup goals
+   * - M6
+     - No bench case covers ``ecc_overrun`` or ``ID`` 0x02.
+     - medium
+     - The bench patch of ECO 2 adds the cases of the specification, on the
+       patched RTL and on the ECO netlist.
+     - Sign-off bench and gatesim, faults
+   * - M7
+     - The finder and the patch's stop conditions are never seen to fail.
+     - low
+     - Each has a self-test with a planted fault.
+     - ``make eco2-nets-selftest eco2-patch-selftest``
