@@ -542,8 +542,8 @@ the run record of ECO 2.
        already drive eight loads, and the new leaf would make nine. The taps
        also delay the other leaves of the branch.
      - high
-     - The patch takes a branch only below eight loads (the branches found
-       carry six and seven). The delay of the other leaves is measured by the
+     - The patch takes a branch only below eight loads (both branches taken
+       carried seven). The delay of the other leaves is measured by the
        sign-off hold check, which the grade's hold goal must still pass.
      - Sign-off electrical and slack, hold goal
    * - M3
