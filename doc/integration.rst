@@ -576,6 +576,9 @@ that it builds in:
    * - Release 1.4, 150 MHz
      - ``views/grade150/``
      - ``make grade150-handoff``, ``build/grade150/handoff/``
+   * - Release 1.5, 150 MHz with ECO 2
+     - ``views/eco2/``
+     - ``make eco2-handoff``, ``build/eco2/handoff/``
 
 Spare cells
 ~~~~~~~~~~~
@@ -592,6 +595,46 @@ domain within 150 um in a straight line. The distance does not follow the
 routes around the macros, so a fix across a macro can need a longer wire.
 
 .. include:: spare_groups.inc
+
+Release 1.5, ECO 2 on the 150 MHz part
+--------------------------------------
+
+Release 1.5 is release 1.4 with one change made in the metal layers alone, from
+its spare cells. ``IRQ_STATUS`` and ``IRQ_ENABLE`` get bit 9, ``ecc_overrun``,
+which is set where ``ECC_LOG[30]`` rises, and ``ID[7:0]`` reads 0x02
+(Interface specification, ECC log and Revisions). Pins, clocks, reset, timing
+budgets, constraints and every other register are those of release 1.4.
+
+For the chip's software the change is this:
+
+* ``ID`` reads 0x4D420E02, where releases up to 1.4 read 0x4D420E01.
+* ``ecc_overrun`` rises at the edge where an uncorrectable event arrives while
+  the log holds one with [30] at 0. It is cleared by writing 1 and raises
+  ``reg_irq`` one edge later when ``IRQ_ENABLE[9]`` is set, like the other bits.
+* It does not rise again while [30] stays 1, so a handler clears both the bit
+  and ``ECC_LOG`` to be told of the next overrun.
+* On the parts without ECO 2, bit 9 of both registers reads 0 and ignores
+  writes, so software can enable it everywhere and take ``ID`` as the guide.
+
+The bit exists only on the 150 MHz part with ECO 2. The 133 MHz part has no spare
+cells, so there the same change would need new cells, and with them new masks
+of every layer.
+
+No cell of release 1.4 is added, removed, moved or resized, and the fill is as
+it was. The change takes 22 cells from six always-on spare groups and routes 97
+nets again, the 53 that it changes and 44 whose wires passed over the pins that
+it joins. The GDS differs from release 1.4's only on Via1, Metal2, Via2, Metal3,
+Via3, Metal4, Via4 and Metal5, so the revision needs those eight masks and keeps
+every mask from Metal1 down. Two spare flops join scan chain 2 at its end, which
+grows by two. The chip gets a new GDS, netlists, SPEF and Liberty models, built
+and read back by ``make eco2-handoff`` into ``build/eco2/handoff/``, and the LEF
+keeps release 1.2's outline and pins. The committed abstract and models are in
+``views/eco2/``. The constraints are unchanged, and the UPF puts the taken
+spares in ``PD_AON`` with the rest of the always-on logic.
+
+The spare cells left after ECO 2 are these:
+
+.. include:: spare_groups_eco2.inc
 
 Hand-off views
 --------------
