@@ -46,9 +46,17 @@ $(FLOW_DIR)/signoff_early.log: $(FLOW_DIR)/signoff_early.inputs
 # equivalence of its netlist with the RTL, and early sign-off
 ci-flow: $(FLOW_DIR)/global_place.check $(EQUIVALENCE_LOG) $(FLOW_DIR)/signoff_early.log
 
+# Spare cells that a metal-only change wired in, listed by its patch stage.
+# The own checks take them as part of the design and hold every other spare
+# to the rules of spares. Empty for a layout without such a change. The
+# option starts with a space and follows a word directly, so that the other
+# layouts' commands read exactly as before.
+USED_SPARES ?=
+USED_SPARES_OPTION = $(if $(USED_SPARES), --used-spares $(USED_SPARES))
+
 # Floorplan and scan rules on the global placement
 check-floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/global_place.odb
-	python3 scripts/check_floorplan.py --stage placement $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/global_place.def
+	python3 scripts/check_floorplan.py --stage placement$(USED_SPARES_OPTION) $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/global_place.def
 
 # The floorplan check must fail on each doctored copy of a layout with the
 # miss that the case prints, and pass on a sound copy with the line that it
@@ -56,10 +64,11 @@ check-floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/global_place.odb
 floorplan_selftest = mkdir -p $(3); \
 	for name in $(4); do \
 		copy=$(3)/$$name; \
-		expected=$$(python3 tests/cases/check_floorplan_bad_def.py $$name $(2) $$copy.def) || exit 1; \
+		expected=$$(python3 tests/cases/check_floorplan_bad_def.py $$name $(2) $$copy.def $(USED_SPARES)) || exit 1; \
 		want=0; \
 		case "$$expected" in "miss: "*) want=1 ;; esac; \
-		python3 scripts/check_floorplan.py --stage $(1) $(FLOW_DIR)/floorplan.def $$copy.def > $$copy.log 2>&1; \
+		python3 scripts/check_floorplan.py --stage $(1)$(USED_SPARES_OPTION) $(FLOW_DIR)/floorplan.def $$copy.def \
+			> $$copy.log 2>&1; \
 		status=$$?; \
 		if [ $$status -ne $$want ] || ! grep -qF -- "$$expected" $$copy.log; then \
 			echo "selftest: $$name at the $(1) stage gave exit $$status and not $$want with: $$expected"; exit 1; \
@@ -75,13 +84,17 @@ check-floorplan-selftest: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/global_place.odb
 
 # Floorplan and scan rules on release 1.2's routed layout
 ROUTED_DEF ?= $(ROUTE_DIR)/final.def
+ROUTED_SELFTEST_DIR ?= $(ROUTE_DIR)/selftest
 
 routed-floorplan:
-	python3 scripts/check_floorplan.py --stage routed $(FLOW_DIR)/floorplan.def $(ROUTED_DEF)
+	python3 scripts/check_floorplan.py --stage routed$(USED_SPARES_OPTION) $(FLOW_DIR)/floorplan.def $(ROUTED_DEF)
 
-ROUTED_SELFTEST_CASES := chain_cut_after_hold clamp_bypassed spare_on_clock unrouted tied_spares
+# With used spares, a used spare flop must keep its clock, and an unused
+# spare must stay off the clock tree
+ROUTED_SELFTEST_CASES := chain_cut_after_hold clamp_bypassed spare_on_clock unrouted tied_spares \
+	$(if $(USED_SPARES),used_spare_clock_tied unused_spare_on_clock)
 routed-floorplan-selftest:
-	@$(call floorplan_selftest,routed,$(ROUTED_DEF),$(ROUTE_DIR)/selftest,$(ROUTED_SELFTEST_CASES))
+	@$(call floorplan_selftest,routed,$(ROUTED_DEF),$(ROUTED_SELFTEST_DIR),$(ROUTED_SELFTEST_CASES))
 
 # Reference model's own tests
 model-test:

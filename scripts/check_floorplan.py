@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed or routed sram_subsystem and the flow's settings to the floorplan and scan rules.
 
-Usage: check_floorplan.py [--stage placement|routed] FLOORPLAN_DEF LAYOUT_DEF
+Usage: check_floorplan.py [--stage placement|routed] [--used-spares FILE] FLOORPLAN_DEF LAYOUT_DEF
 """
 
 import argparse
@@ -11,6 +11,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import gate_netlist  # noqa: E402
 import region_utilization  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -47,6 +48,7 @@ NOT_APPLIED = {
 
 misses = []
 stage = "placement"
+used = set()
 
 
 def miss(text):
@@ -292,8 +294,10 @@ def output_net(net_of, owner):
     return net_of.get((owner, "X"), net_of.get((owner, "Y")))
 
 
+# Spare cells that a metal-only change wired in are the design's own and
+# are left out here
 def spare_cells(design):
-    spares = {name for name in design["components"] if SPARE.match(plain(name))}
+    spares = {name for name in design["components"] if SPARE.match(plain(name))} - used
     flops = {name for name in spares if design["components"][name]["master"].startswith("sg13g2_sdf")}
     return spares, flops
 
@@ -437,8 +441,8 @@ def check_chains(design, masters):
     return stitched
 
 
-# Spare flops stay off the chains and the clock tree, so that a metal-only
-# change can take them without touching either
+# Spare cells stay off the clock tree and spare flops off the chains, so
+# that a metal-only change can take them without touching either
 def check_spares(design, masters, stitched):
     components = design["components"]
     connections = connectivity(design, masters)
@@ -461,16 +465,22 @@ def check_spares(design, masters, stitched):
                     front.append(net_of.get((owner, "GCLK")))
 
     flops = {name for name, component in components.items() if component["master"].startswith("sg13g2_sdf")}
-    for flop in sorted(spare_flops):
-        for pin in sorted(masters[components[flop]["master"]]["pins"]):
-            net = net_of.get((flop, pin))
+    for cell in sorted(spares):
+        kind = "spare flop" if cell in spare_flops else "spare cell"
+        for pin in sorted(masters[components[cell]["master"]]["pins"]):
+            net = net_of.get((cell, pin))
             if net in clock_nets:
-                miss("spare flop %s has %s on the clock net %s of %s"
-                     % (plain(flop), pin, plain(net), clock_nets[net]))
+                miss("%s %s has %s on the clock net %s of %s"
+                     % (kind, plain(cell), pin, plain(net), clock_nets[net]))
+    for flop in sorted(spare_flops):
         successors = scan_successors(design, connections, flops, net_of.get((flop, "Q")))[0]
         if successors and flop not in stitched:
             miss("spare flop %s drives the scan input of %s" % (plain(flop), plain(successors[0])))
     print("spares: %d cells, %d of them flops" % (len(spares), len(spare_flops)))
+    if used:
+        taken = [name for name in used if components[name]["master"].startswith("sg13g2_sdf")]
+        print("used spares: %d cells taken as the design's, %d of them flops (%s)"
+              % (len(used), len(taken), ", ".join(sorted(plain(name) for name in taken)) or "none"))
 
 
 def check_settings(design):
@@ -522,6 +532,8 @@ def main():
     global stage
     parser = argparse.ArgumentParser(usage=__doc__.split("Usage: ")[1].strip())
     parser.add_argument("--stage", choices=sorted(NOT_APPLIED), default="placement")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spare cells that a metal-only change wired in, one a line")
     parser.add_argument("floorplan", metavar="FLOORPLAN_DEF")
     parser.add_argument("placed", metavar="LAYOUT_DEF")
     arguments = parser.parse_args()
@@ -532,6 +544,12 @@ def main():
                         os.path.join(PLATFORM, "RM_IHPSG13_1P_256x48_c2_bm_bist.lef")])
     sizes, blocks = region_utilization.read_sizes()
     design = read_design(placed)
+    if arguments.used_spares:
+        try:
+            listed = gate_netlist.read_used_spares(arguments.used_spares, design["components"])
+        except (OSError, ValueError) as error:
+            sys.exit("check_floorplan: %s" % error)
+        used.update(name for name in design["components"] if plain(name) in listed)
     check_utilization(floorplan, placed, sizes, blocks)
     check_macros(design, masters)
     check_pins(design)

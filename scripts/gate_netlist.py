@@ -1,8 +1,10 @@
 """Connectivity of a flat gate-level design, read from a DEF or a Verilog netlist."""
 
 import re
+import sys
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "Z", "L_HI", "L_LO", "A_DOUT"}
+SPARE_CELL = re.compile(r"^(u_switched\.)?spare_\d+_\w+$")
 
 
 class Design:
@@ -136,3 +138,35 @@ def reference(name):
     if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name):
         return name
     return "\\" + name + " "
+
+
+def read_used_spares(path, instances):
+    """Spare cells that a metal-only change wired into the logic, one name a line.
+
+    Every name must be a spare cell of the layout, so that a stale or foreign
+    list stops the check instead of passing it.
+    """
+    with open(path) as stream:
+        names = {line.strip().replace("\\", "") for line in stream if line.strip()}
+    if not names:
+        raise ValueError(f"{path} lists no spare cell")
+    present = {name.replace("\\", "") for name in instances}
+    foreign = sorted(name for name in names if not SPARE_CELL.match(name))
+    if foreign:
+        raise ValueError(f"{path} lists {len(foreign)} cells that are no spares, such as {foreign[0]}")
+    missing = sorted(names - present)
+    if missing:
+        raise ValueError(f"{path} lists {len(missing)} spare cells that the layout does not have, "
+                         f"such as {missing[0]}")
+    return names
+
+
+def used_spares(path, instances, label):
+    """The spares of read_used_spares, none without a path; a bad list ends the check."""
+    if not path:
+        return set()
+    try:
+        return read_used_spares(path, instances)
+    except (OSError, ValueError) as error:
+        print(f"{label}: {error}")
+        sys.exit(1)

@@ -86,9 +86,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("layout", help="DEF or flat Verilog netlist")
     parser.add_argument("--plusargs", help="file of simulator plusargs to write")
+    parser.add_argument("--used-spares", help="spare cells that a metal-only change wired in, one a line")
     arguments = parser.parse_args()
 
     design = gate_netlist.read(arguments.layout)
+    used = gate_netlist.used_spares(arguments.used_spares, design.masters, "scan chains")
     failed = False
     chained = set()
     plusargs = []
@@ -114,9 +116,14 @@ def main():
                   f"(positions {falling[:8]})")
         plusargs += [f"+chain_length_{number}={len(flops)}", f"+chain_inverted_{number}={int(inverted)}"]
 
-    # Spare flops wait, tied, for a metal-only change and belong on no chain
+    # Spare flops wait, tied, for a metal-only change and belong on no chain.
+    # A used one is a flop of the design and must be on a chain.
     scan_flops = {name for name in design.masters if is_scan_flop(design, name)}
     spares = {name for name in scan_flops if SPARE_FLOP.search(name.replace("\\", ""))}
+    if arguments.used_spares:
+        taken = sorted(name for name in spares if name.replace("\\", "") in used)
+        spares -= set(taken)
+        print(f"scan chains: {len(taken)} used spare flops taken as the design's: {', '.join(taken) or 'none'}")
     stitched_spares = sorted(spares & chained)
     print(f"scan chains: {len(spares)} spare flops, {len(stitched_spares)} of them on a chain")
     if stitched_spares:

@@ -90,9 +90,11 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--def", dest="layout", required=True, help="DEF with the VDD_SW supply connections")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the cells and macros")
+    parser.add_argument("--used-spares", help="spare cells that a metal-only change wired in, one a line")
     arguments = parser.parse_args()
 
     design = gate_netlist.read_verilog(arguments.netlist)
+    used = gate_netlist.used_spares(arguments.used_spares, design.masters, "switched nets")
     pins = output_pins(arguments.lef)
 
     # The region is every instance on VDD_SW, and the hierarchy and the fence must agree with it
@@ -136,13 +138,23 @@ def main():
         return 1
     macro_outputs = sum(1 for net in forced if design.driver(net)[1].startswith("A_DOUT"))
 
-    # Spare flops wait for a metal-only change with Q open and take no part
+    # Spare flops wait for a metal-only change with Q open and take no part.
+    # A used one is watched like any always-on flop, so its Q must drive a net.
     spares = sorted(name for name, master in design.masters.items()
                     if SEQUENTIAL.match(master) and SPARE.match(name.replace("\\", "")))
+    taken = [name for name in spares if name.replace("\\", "") in used]
+    spares = [name for name in spares if name not in taken]
     open_spares = [name for name in spares if design.pins[name].get("Q")]
     if open_spares:
         print(f"switched nets: spare flop {open_spares[0]} drives a net")
         return 1
+    idle = [name for name in taken if not design.pins[name].get("Q")]
+    if idle:
+        print(f"switched nets: used spare flop {idle[0]} drives no net")
+        return 1
+    if arguments.used_spares:
+        print(f"switched nets: {len(taken)} used spare flops watched with the always-on flops: "
+              f"{', '.join(taken) or 'none'}")
     sequential = sorted(name for name, master in design.masters.items()
                         if SEQUENTIAL.match(master) and name not in switched and name not in spares)
     flops = [name for name in sequential if "Q" in design.pins[name]]

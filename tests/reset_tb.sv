@@ -10,6 +10,9 @@ module reset_tb;
   localparam int WATCH_CYCLES = 400;
   localparam logic [31:0] IDCODE = 32'h15A12001;
 
+  // ID[7:0], which a metal-only change raises, from +id_revision=HEX
+  logic [7:0]  id_revision = 8'h01;
+
   logic        hclk = 1'b0;
   logic        tck = 1'b0;
   logic        hresetn = 1'b0;
@@ -147,6 +150,7 @@ module reset_tb;
     string power_up;
     if (!$value$plusargs("power_up=%s", power_up) || !(power_up inside {"reset_low", "reset_high"}))
       $fatal(1, "give +power_up=reset_low or +power_up=reset_high");
+    void'($value$plusargs("id_revision=%h", id_revision));
     if (power_up == "reset_high") begin
       hresetn = 1'b1;
       trstn = 1'b1;
@@ -188,7 +192,7 @@ module reset_tb;
       reg_htrans = 2'b00;
       do @(posedge hclk); while (reg_hreadyout !== 1'b1 && $realtime < 10us);
       id = reg_hrdata;
-      if (id !== 32'h4D420E01 || reg_hresp !== 1'b0) begin
+      if (id !== {24'h4D420E, id_revision} || reg_hresp !== 1'b0) begin
         errors++;
         $display("%t: ERROR ID register read %h with response %b", $realtime, id, reg_hresp);
       end

@@ -141,3 +141,67 @@ eco2-nets-selftest: $(ECO2_ROUTE_DIR)/start.inputs
 	rm -f $$bad.v
 
 .PHONY: eco2-patch-selftest eco2-nets-selftest
+
+# Insertion delay of hclk at the slow corner on the ECO's routed wires, with
+# the used spare flops among the sinks
+$(ECO2_ROUTE_DIR)/final.insertion.inputs: $(ECO2_ROUTE_DIR)/final.odb $(ECO2_SDC_FILES) $(FLOW_LIBRARY) \
+		flow/config_150.tcl scripts/insertion_delay.tcl FORCE
+	@$(write_stamp)
+
+$(ECO2_ROUTE_DIR)/final.insertion.rpt: $(ECO2_ROUTE_DIR)/final.insertion.inputs
+	DB=$(ECO2_ROUTE_DIR)/final.odb PARASITICS=extracted SPEED_GRADE=150 RESULTS_DIR=$(GRADE150_DIR)/flow \
+		NUM_CORES=$(STAGE_CORES) laypnr -threads $(STAGE_CORES) -exit scripts/insertion_delay.tcl 2>&1 \
+		| tee $(ECO2_ROUTE_DIR)/final.insertion.log
+	cp $(ECO2_ROUTE_DIR)/final.insertion.log $@
+
+eco2-insertion-delay: $(ECO2_ROUTE_DIR)/final.insertion.rpt
+
+# The check must fail on a copy of the ECO layout in which the clock of the
+# first used spare flop comes late. The spare flops hang on branch nets, where
+# the clock arrives at about 1.3 ns on the ECO's extracted wires, so the
+# twelve buffers of the grade's case (about 1.1 ns) leave one under the limit
+# and this case takes 24.
+ECO2_LATE_SINK = $(shell grep -m 1 '_flop$$' $(ECO2_USED_SPARES))/CLK
+
+eco2-insertion-delay-selftest: $(ECO2_ROUTE_DIR)/final.insertion.inputs
+	@mkdir -p $(ECO2_CHECKS)
+	@log=$(ECO2_CHECKS)/insertion_selftest.log; \
+	DB=$(ECO2_ROUTE_DIR)/final.odb PARASITICS=extracted SPEED_GRADE=150 RESULTS_DIR=$(GRADE150_DIR)/flow \
+		CASE=tests/cases/insertion_delay_late_sink.tcl LATE_SINK=$(ECO2_LATE_SINK) LATE_SINK_BUFFERS=24 \
+		NUM_CORES=$(STAGE_CORES) \
+		laypnr -threads $(STAGE_CORES) -exit scripts/insertion_delay.tcl > $$log 2>&1; \
+	status=$$?; \
+	pin=$$(sed -n 's/^case: \([^ ]*\) delayed.*/\1/p' $$log); \
+	if [ $$status -ne 1 ] || [ "$$pin" != "$(ECO2_LATE_SINK)" ] || ! grep -qF "insertion delay: $$pin at" $$log; then \
+		echo "selftest: the late spare flop was not caught (exit $$status)"; exit 1; \
+	fi; \
+	echo "selftest: late spare flop caught: $$(grep -F "insertion delay: $$pin at" $$log)"
+
+.PHONY: eco2-insertion-delay eco2-insertion-delay-selftest
+
+# Own checks on the ECO layout: scan shift, four-state isolation and reset,
+# the repair proof, insertion delay, region utilization, the floorplan rules
+# of the routed stage, each with its self-test, and the self-tests of the
+# patch's guards and of the net finder. Every check takes the spare cells that
+# the patch used as part of the design. The region utilization of the grade's
+# routed layout and of the ECO's is printed side by side and not judged. Each
+# target runs in a make of its own, so that a failed check still leaves its
+# self-test to run.
+eco2_gate_vars = CHECKS_DIR=$(ECO2_CHECKS) GATE_DEF=$(ECO2_ROUTE_DIR)/final.def GATE_NETLIST=$(ECO2_ROUTE_DIR)/final.v \
+	USED_SPARES=$(ECO2_USED_SPARES) ID_REVISION=02
+
+eco2-checks:
+	@status=0; \
+	for target in gate-checks gate-checks-selftest; do \
+		$(MAKE) --no-print-directory $$target $(eco2_gate_vars) || status=1; \
+	done; \
+	for target in eco2-insertion-delay eco2-insertion-delay-selftest; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	python3 scripts/region_utilization.py $(ECO2_START_DIR)/final.def $(ECO2_ROUTE_DIR)/final.def || status=1; \
+	for target in eco2-floorplan eco2-floorplan-selftest eco2-patch-selftest eco2-nets-selftest; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: eco2-checks

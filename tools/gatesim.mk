@@ -10,10 +10,14 @@ CHECKS_DIR := build/checks
 GATE_DEF ?= $(FLOW_DIR)/place.def
 GATE_NETLIST ?= $(CHECKS_DIR)/gate.v
 GATESIM_SEED ?= 1
+
+# Revision that the ID register must read after reset, in hex, where a
+# metal-only change has raised it from 01
+ID_REVISION ?=
 GATESIM_TIMEOUT := 900
 
 LOCAL_NETLIST := $(filter $(CHECKS_DIR)/%,$(GATE_NETLIST))
-LAYOUT_FILES := $(GATE_DEF) $(filter-out $(CHECKS_DIR)/%,$(GATE_NETLIST))
+LAYOUT_FILES := $(GATE_DEF) $(filter-out $(CHECKS_DIR)/%,$(GATE_NETLIST)) $(USED_SPARES)
 LAYOUT_STAMP := $(CHECKS_DIR)/layout.inputs
 
 $(LAYOUT_STAMP): FORCE
@@ -49,11 +53,12 @@ SCAN_SHIFT_RUN = -f tools/sram_kit.f tests/scan_shift_tb.sv -f $(CHECKS_DIR)/sca
 	--top scan_shift_tb --seed $(GATESIM_SEED)
 ISOLATION_RUN = -initreg random:$(GATESIM_SEED) -f tools/sram_bench.f +incdir+$(CHECKS_DIR) \
 	tests/isolation_tb.sv --top isolation_tb --seed $(GATESIM_SEED)
-RESET_RUN = -f tools/sram_kit.f tests/reset_tb.sv --top reset_tb --seed $(GATESIM_SEED)
+RESET_RUN = -f tools/sram_kit.f tests/reset_tb.sv --top reset_tb --seed $(GATESIM_SEED) \
+	$(if $(ID_REVISION),+id_revision=$(ID_REVISION))
 
 # Scan shift
 $(CHECKS_DIR)/scan_chains.f: $(LAYOUT_STAMP) scripts/scan_chains.py scripts/gate_netlist.py
-	python3 scripts/scan_chains.py $(GATE_DEF) --plusargs $@ | tee $(CHECKS_DIR)/scan_chains.log
+	python3 scripts/scan_chains.py $(GATE_DEF)$(USED_SPARES_OPTION) --plusargs $@ | tee $(CHECKS_DIR)/scan_chains.log
 
 scan-shift: $(CHECKS_DIR)/scan_chains.f $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS) tests/scan_shift_tb.sv
 	@$(call gatesim,$(CHECKS_DIR)/scan_shift.log,$(GATE_NETLIST),$(SCAN_SHIFT_RUN))
@@ -65,7 +70,7 @@ ISOLATION_CASES := handshake:power_first handshake:isolation_first early:power_f
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 
 $(CHECKS_DIR)/switched_nets.svh: $(LAYOUT_STAMP) $(LOCAL_NETLIST) scripts/switched_nets.py scripts/gate_netlist.py
-	python3 scripts/switched_nets.py $(GATE_NETLIST) $@ --def $(GATE_DEF) \
+	python3 scripts/switched_nets.py $(GATE_NETLIST) $@ --def $(GATE_DEF)$(USED_SPARES_OPTION) \
 		--lef $(KIT_LEF)/sg13g2_stdcell.lef --lef $(KIT_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 
 isolation: $(CHECKS_DIR)/switched_nets.svh $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS) tests/isolation_tb.sv
@@ -118,6 +123,10 @@ gate-checks:
 # the check's own failure line counts: a crash or a time-out is no catch.
 CASES_DIR := $(CHECKS_DIR)/cases
 SCAN_CASES := cut:2:300 swap:7:2:100
+
+# With used spares, a used spare flop taken off its chain and an unused one
+# stitched into a chain must each stop the chain trace
+USED_SPARE_SCAN_CASES := off_chain unused_on_chain
 # Clamp 121 carries sw_alive, clamp 5 bit 5 of the CPU's return data
 ISOLATION_BAD_CASES := 121:handshake 5:early
 # Most output flops load a known value in the 16 cycles of reset anyway, so a
@@ -138,6 +147,14 @@ scan-shift-selftest: $(CHECKS_DIR)/scan_chains.f $(LAYOUT_STAMP) $(LOCAL_NETLIST
 		( $(call gatesim,$$bad.log,$$bad.v,$(SCAN_SHIFT_RUN)) ) > /dev/null; \
 		$(call caught,$$bad.log,SCAN SHIFT FAIL,scan case $$case); \
 	done
+	@for case in $(if $(USED_SPARES),$(USED_SPARE_SCAN_CASES)); do \
+		bad=$(CASES_DIR)/used_spare_$$case; \
+		expected=$$(python3 tests/cases/used_spare_bad_netlist.py $$case $(USED_SPARES) $(GATE_NETLIST) $$bad.v) \
+			|| exit 1; \
+		python3 scripts/scan_chains.py $$bad.v$(USED_SPARES_OPTION) > $$bad.log 2>&1; \
+		$(call caught,$$bad.log,^$$expected$$,used spare case $$case); \
+		rm -f $$bad.v; \
+	done
 
 # The region is read from the supply connections, so a switched macro moved
 # onto VDD must stop the include before any simulation
@@ -157,12 +174,21 @@ isolation-selftest: $(CHECKS_DIR)/switched_nets.svh $(LAYOUT_STAMP) $(LOCAL_NETL
 	@if grep -q 'sg13g2_sdfrbpq_1 spare_[0-9]*_flop ' $(GATE_NETLIST); then \
 		bad=$(CASES_DIR)/spare_driving; \
 		python3 tests/cases/spare_driving_netlist.py $(GATE_NETLIST) $$bad.v || exit 1; \
-		python3 scripts/switched_nets.py $$bad.v $$bad.svh --def $(GATE_DEF) \
+		python3 scripts/switched_nets.py $$bad.v $$bad.svh --def $(GATE_DEF)$(USED_SPARES_OPTION) \
 			--lef $(KIT_LEF)/sg13g2_stdcell.lef --lef $(KIT_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef > $$bad.log 2>&1; \
 		$(call caught,$$bad.log,drives a net,spare flop driving a net); \
 		rm -f $$bad.v; \
 	else \
 		echo "selftest: the layout has no spare flop, so the spare flop case does not apply"; \
+	fi
+	@if [ -n "$(USED_SPARES)" ]; then \
+		bad=$(CASES_DIR)/used_spare_open_output; \
+		expected=$$(python3 tests/cases/used_spare_bad_netlist.py open_output $(USED_SPARES) $(GATE_NETLIST) $$bad.v) \
+			|| exit 1; \
+		python3 scripts/switched_nets.py $$bad.v $$bad.svh --def $(GATE_DEF)$(USED_SPARES_OPTION) \
+			--lef $(KIT_LEF)/sg13g2_stdcell.lef --lef $(KIT_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef > $$bad.log 2>&1; \
+		$(call caught,$$bad.log,^$$expected$$,used spare flop with Q open); \
+		rm -f $$bad.v; \
 	fi
 	@for case in $(ISOLATION_BAD_CASES); do \
 		clamp=$${case%:*}; entry=$${case#*:}; bad=$(CASES_DIR)/clamp_$${clamp}_$$entry; \

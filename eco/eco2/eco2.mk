@@ -53,3 +53,20 @@ eco2-xor: $(ECO2_ROUTE)/final.gds
 		--threads $(XOR_THREADS) 2>&1 | tee $(ECO2_DIR)/xor/gds_xor.log
 
 .PHONY: eco2-xor
+
+# Floorplan and scan rules of the routed stage on the ECO layout, against the
+# grade's floorplan, with the spare cells that the patch used taken as part
+# of the design
+ECO2_CHECKS := $(ECO2_DIR)/checks
+ECO2_USED_SPARES := $(ECO2_DIR)/route/used_spares.txt
+eco2_floorplan_vars = FLOW_DIR=$(GRADE150_DIR)/flow ROUTED_DEF=$(ECO2_DIR)/route/final.def \
+	ROUTED_SELFTEST_DIR=$(ECO2_CHECKS)/selftest USED_SPARES=$(ECO2_USED_SPARES)
+
+eco2-floorplan:
+	@mkdir -p $(ECO2_CHECKS)
+	$(MAKE) --no-print-directory routed-floorplan $(eco2_floorplan_vars) 2>&1 | tee $(ECO2_CHECKS)/floorplan.log
+
+eco2-floorplan-selftest:
+	@$(MAKE) --no-print-directory routed-floorplan-selftest $(eco2_floorplan_vars)
+
+.PHONY: eco2-floorplan eco2-floorplan-selftest

@@ -2,10 +2,11 @@
 """Writes a copy of a placed or routed DEF with one floorplan or scan fault,
 and prints the line that scripts/check_floorplan.py must print for it.
 
-Usage: check_floorplan_bad_def.py CASE LAYOUT_DEF COPY_DEF
+Usage: check_floorplan_bad_def.py CASE LAYOUT_DEF COPY_DEF [USED_SPARES]
 
 A printed line that starts with "miss: " is a miss that must fail the check.
-Any other line must be printed by a check that passes.
+Any other line must be printed by a check that passes. USED_SPARES is the list
+of spare cells that a metal-only change wired in, which the check is given too.
 
 Cases:
   mirrored_macro       the lower macro of a pair turned to R0, so that both
@@ -20,6 +21,12 @@ Cases:
   spare_on_chain       a spare flop stitched between two flops of a chain
   spare_drives_chain   a spare flop driving the scan input of a chain's flop
   spare_on_clock       a switched spare flop clocked from a flop's clock net
+  used_spare_clock_tied
+                       the clock pin of a used spare flop moved onto a tie
+                       net of its group
+  unused_spare_on_clock
+                       an unused spare buffer put between a clock net and the
+                       clock pin of the last flop of chain 0
 """
 
 import os
@@ -29,7 +36,8 @@ import sys
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
 OUTPUTS = ("Q", "X", "Y", "GCLK", "L_LO", "L_HI")
 CASES = ("mirrored_macro", "cell_in_keep_out", "wires_at_placement", "unrouted", "chain_cut_after_hold",
-         "clamp_bypassed", "tied_spares", "spare_on_chain", "spare_drives_chain", "spare_on_clock")
+         "clamp_bypassed", "tied_spares", "spare_on_chain", "spare_drives_chain", "spare_on_clock",
+         "used_spare_clock_tied", "unused_spare_on_clock")
 
 # Cells of a spare group, in the order of flow/spares.tcl
 SPARE_MIX = (("inv_0", "sg13g2_inv_2"), ("inv_1", "sg13g2_inv_2"), ("buf", "sg13g2_buf_2"),
@@ -175,10 +183,27 @@ def first_flop(layout, switched):
     return next(name for name in sorted(layout.masters) if layout.flop(name) and layout.switched(name) == switched)
 
 
+# Flops of a chain from its last to its first, back from scan_out through
+# the cells on the way
+def chain_flops(layout, number):
+    owner = layout.driver(layout.find("PIN", "scan_out[%d]" % number))[0]
+    flops = []
+    while owner != "PIN":
+        if layout.masters[owner].startswith("sg13g2_sdf"):
+            flops.append(owner)
+            owner = layout.driver(layout.find(owner, "SCD"))[0]
+        else:
+            owner = layout.driver(layout.find(owner, "A"))[0]
+    return flops
+
+
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in CASES:
+    if len(sys.argv) not in (4, 5) or sys.argv[1] not in CASES:
         sys.exit(__doc__)
-    case, source, target = sys.argv[1:]
+    case, source, target = sys.argv[1:4]
+    used = set()
+    if len(sys.argv) == 5:
+        used = {line.strip() for line in open(sys.argv[4]) if line.strip()}
     text = open(source).read()
 
     if case in ("mirrored_macro", "cell_in_keep_out"):
@@ -206,9 +231,9 @@ def main():
     # already carries, whose cells the check counts too
     existing = [re.match(r"^(?:u_switched\.)?spare_(\d+)_", plain(name)) for name in layout.masters]
     numbers = [int(match.group(1)) for match in existing if match]
-    spare_cells = sum(1 for match in existing if match)
+    spare_cells = sum(1 for match in existing if match and match.string not in used)
     spare_flops = sum(1 for name in layout.masters
-                      if re.match(r"^(?:u_switched\.)?spare_\d+_flop$", plain(name)))
+                      if re.match(r"^(?:u_switched\.)?spare_\d+_flop$", plain(name)) and plain(name) not in used)
     first = max(numbers) + 1 if numbers else 0
     always_on_prefix = "spare_%d" % first
     switched_prefix = "u_switched.spare_%d" % (first + 1)
@@ -268,12 +293,45 @@ def main():
         else:
             expected = "miss: spare flop %s drives the scan input of %s" % (flop, plain(follower))
         layout.new_net("%s_scan" % flop, [(flop, "Q"), (follower, "SCD")])
-    else:
+    elif case == "spare_on_clock":
         anchor = first_flop(layout, True)
         flop = add_spare_group(layout, switched_prefix, anchor, "PD_SW", loose=[("flop", "CLK")])[0]
         clock = layout.find(anchor, "CLK")
         layout.add(clock, flop, "CLK")
         expected = "miss: spare flop %s has CLK on the clock net %s of hclk" % (flop, plain(layout.name(clock)))
+    elif case == "used_spare_clock_tied":
+        flops = sorted(name for name in layout.masters
+                       if plain(name) in used and layout.masters[name].startswith("sg13g2_sdf"))
+        if not flops:
+            raise SystemExit("no used spare flop in the list")
+        flop = flops[0]
+        number = next((number for number in range(8) if flop in chain_flops(layout, number)), None)
+        if number is None:
+            raise SystemExit("used spare flop %s is on no chain" % plain(flop))
+        group = re.sub(r"_flop$", "_tie_", plain(flop))
+        tie = next((index for index in range(len(layout.nets))
+                    if (layout.driver(index) or ("", ""))[1] == "L_LO"
+                    and plain(layout.driver(index)[0]).startswith(group)), None)
+        if tie is None:
+            raise SystemExit("no tie net of %s" % group)
+        layout.remove(flop, "CLK")
+        layout.add(tie, flop, "CLK")
+        domain = "switched" if layout.switched(flop) else "always-on"
+        expected = "miss: chain %d holds %s, a %s flop on None" % (number, plain(flop), domain)
+    else:
+        buffer = next((name for name in sorted(layout.masters)
+                       if re.match(r"^spare_\d+_buf$", plain(name)) and plain(name) not in used), None)
+        if buffer is None:
+            raise SystemExit("no unused always-on spare buffer")
+        flop = chain_flops(layout, 0)[0]
+        clock = layout.find(flop, "CLK")
+        layout.remove(buffer, "A")
+        layout.add(clock, buffer, "A")
+        layout.remove(flop, "CLK")
+        if (buffer, "X") in layout.net_of:
+            layout.remove(buffer, "X")
+        layout.new_net("%s_clock" % plain(buffer), [(buffer, "X"), (flop, "CLK")])
+        expected = "miss: spare cell %s has A on the clock net %s of hclk" % (plain(buffer), plain(layout.name(clock)))
     layout.write(target)
     print(expected)
 

@@ -43,3 +43,11 @@ def remove_pin(body, instance, pin):
         raise ValueError(f"{instance} has no pin {pin}")
     text = text.rstrip().rstrip(",")
     return body[:start] + text + body[end:]
+
+
+def add_pin(body, instance, pin, net):
+    """Connects a pin that the instance leaves out of its connection list."""
+    start, end = instance_span(body, instance)
+    if re.search(r"\." + pin + r"\s*\(", body[start:end]):
+        raise ValueError(f"{instance} already lists pin {pin}")
+    return body[:start] + f".{pin}({gate_netlist.reference(net)}),\n    " + body[start:]
