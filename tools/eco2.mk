@@ -199,9 +199,28 @@ eco2-checks:
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	python3 scripts/region_utilization.py $(ECO2_START_DIR)/final.def $(ECO2_ROUTE_DIR)/final.def || status=1; \
-	for target in eco2-floorplan eco2-floorplan-selftest eco2-patch-selftest eco2-nets-selftest; do \
+	for target in eco2-floorplan eco2-floorplan-selftest eco2-patch-selftest eco2-nets-selftest \
+			eco2-route-compare-selftest eco2-xor; do \
 		$(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
 
-.PHONY: eco2-checks
+# The wiring comparison must fail on a copy of the routed result with one
+# other wire moved, and name exactly that net
+eco2-route-compare-selftest: $(ECO2_ROUTE_DIR)/result.odb
+	@mkdir -p $(ECO2_SELFTEST_DIR)
+	@bad=$(ECO2_SELFTEST_DIR)/moved_wire; \
+	expected=$$(python3 tests/cases/def_wiring_moved_wire.py $(ECO2_ROUTE_DIR)/result.def \
+		$(ECO2_ROUTE_DIR)/routed_nets.txt $$bad.def) || exit 1; \
+	net=$$(sed -n 's/^case: \([^ ]*\) has .*/\1/p' <<< "$$expected"); \
+	python3 scripts/compare_def_wiring.py $(ECO2_START_DIR)/final.def $$bad.def $(ECO2_ROUTE_DIR)/routed_nets.txt \
+		> $$bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || [ -z "$$net" ] || \
+			[ "$$(grep '^difference: ' $$bad.log)" != "difference: NETS $$net: differs" ]; then \
+		echo "selftest: the moved wire was not caught alone (exit $$status): $$expected"; exit 1; \
+	fi; \
+	echo "selftest: $$expected, caught (exit $$status): $$(grep '^difference: ' $$bad.log)"; \
+	rm -f $$bad.def
+
+.PHONY: eco2-checks eco2-route-compare-selftest
