@@ -212,6 +212,7 @@ include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
 include tools/eco1.mk
 include tools/eco2.mk
+include tools/early_read.mk
 include scripts/gds_xor.mk
 
 # 150 MHz speed grade: the function of release 1.3 (the sources of ECO 1) laid

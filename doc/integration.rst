@@ -907,9 +907,12 @@ Some things stay open outside the sign-off. The models carry no arc for the
 assertion of ``trstn``, and they do not follow the edge at a data input, which
 they take from the SDC's ``sg13g2_buf_4`` (see Hand-off views). Of the 16
 single-term mutants of the sub-word write's early read, applied by hand, the
-bench catches 15. The last, with the closed-bank factor stuck at 1, changes
-nothing at the ports, since the extra read reaches only a closed bank and the
-write is dropped either way.
+bench catches 15. The last, with the closed-bank factor stuck at 1, does show
+at the ports. Its early read of a bank that closed in the data phase takes the
+bank from the DMA's read of that bank, whose ERROR then comes one edge late.
+The proof from the reset refutes it, and a bench case of its own catches it on
+the RTL (run record Early-read mutant with the closed-bank factor at 1). That
+case is not part of the sign-off's bench.
 
 The DRC of the whole sign-off of 23f3836 did not check density, and it took the
 SRAM macros as black boxes. The chip's fill and density check must cover the

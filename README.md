@@ -124,8 +124,10 @@ read back and which view the chip uses for what.
 Still open besides the overflow target: the timing models have no arc for the
 assertion of `trstn`, which ends on no clock, and follow no edge at a data input
 other than that of the SDC's driver; of 16 single-term mutants of the early read
-of sub-word writes (`early_candidate` in `ahb_port`), applied by hand, one
-changes nothing at the ports and is not caught. In the 150 MHz part the
+of sub-word writes (`early_candidate` in `ahb_port`), applied by hand, the
+sign-off's bench misses one, which delays a DMA read at isolation by one edge
+and is caught only by `make early-read-mutant-bench`
+(`runs/early-read-mutant.rst`). In the 150 MHz part the
 always-on rows stand at 64.4% at placement, under the 65% allowed by less than
 a point, and the spare reach is taken in a straight line, through the macros,
 where a fix would have to route around them.
