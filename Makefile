@@ -114,6 +114,7 @@ ci:
 	$(MAKE) gate-checks gate-checks-selftest GATE_DEF=$(FLOW_DIR)/global_place.def || status=1; \
 	$(MAKE) grade150-ci-flow NUM_CORES=8 || status=1; \
 	$(MAKE) grade150-check-floorplan grade150-spare-reach-selftest || status=1; \
+	$(MAKE) early-read-mutant-bench || status=1; \
 	$(MAKE) eco2-model-test || status=1; \
 	signoff run signoff/sram_subsystem_150_eco2.toml --only lock,design,bench --out build/signoff-ci-eco2 -j 8 \
 		|| status=1; \
@@ -194,6 +195,7 @@ signoff:
 		python3 scripts/region_utilization.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def || checks=1; \
 		$(MAKE) check-floorplan check-floorplan-selftest || checks=1; \
 		$(MAKE) routed-floorplan routed-floorplan-selftest || checks=1; \
+		$(MAKE) early-read-mutant-proof early-read-mutant-bench || checks=1; \
 		exit $$checks ) > $(SIGNOFF_DIR)/checks_release.log 2>&1 & release=$$!; \
 	$(MAKE) eco1-checks > $(SIGNOFF_DIR)/checks_eco1.log 2>&1 & eco=$$!; \
 	$(MAKE) grade150-checks > $(SIGNOFF_DIR)/checks_grade150.log 2>&1 & grade=$$!; \
