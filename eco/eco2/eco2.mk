@@ -70,3 +70,12 @@ eco2-floorplan-selftest:
 	@$(MAKE) --no-print-directory routed-floorplan-selftest $(eco2_floorplan_vars)
 
 .PHONY: eco2-floorplan eco2-floorplan-selftest
+
+# Picture of the changed area, with the changed nets highlighted over the
+# logic band (generated; committed as doc/images/eco2_change.png)
+eco2-picture: $(ECO2_ROUTE)/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$(ECO2_ROUTE)/final.def PICTURE_PNG=doc/images/eco2_change.png PICTURE_AREA="60 940 760 1220" \
+		PICTURE_NETS=$(ECO2_ROUTE)/changed_nets.txt QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init scripts/layout_picture.tcl -exit
+
+.PHONY: eco2-picture
