@@ -60,3 +60,89 @@ built = "build/eco2/handoff/sram_subsystem.lef"
 [[rebuilt]]
 committed = "views/eco2/sram_subsystem_*.lib"
 built = "build/eco2/handoff/sram_subsystem_*.lib"
+
+# Mutants of the ECO's overrun interrupt lines, planted in the patched copy
+[[fault]]
+name = "eco2_overrun_never_set"
+build = "python3 tests/cases/eco2_mutant.py overrun_never_set"
+fails = "bench"
+
+[[fault]]
+name = "eco2_overrun_while_set"
+build = "python3 tests/cases/eco2_mutant.py overrun_while_set"
+fails = "bench"
+
+[[fault]]
+name = "eco2_overrun_any_log_edge"
+build = "python3 tests/cases/eco2_mutant.py overrun_any_log_edge"
+fails = "bench"
+
+[[fault]]
+name = "eco2_overrun_without_hold"
+build = "python3 tests/cases/eco2_mutant.py overrun_without_hold"
+fails = "bench"
+
+[[fault]]
+name = "eco2_overrun_over_clear"
+build = "python3 tests/cases/eco2_mutant.py overrun_over_clear"
+fails = "bench"
+
+[[fault]]
+name = "eco2_overrun_level"
+build = "python3 tests/cases/eco2_mutant.py overrun_level"
+fails = "bench"
+
+[[fault]]
+name = "eco2_overrun_one_edge_late"
+build = "python3 tests/cases/eco2_mutant.py overrun_one_edge_late"
+fails = "bench"
+
+[[fault]]
+name = "eco2_overrun_not_cleared"
+build = "python3 tests/cases/eco2_mutant.py overrun_not_cleared"
+fails = "bench"
+
+[[fault]]
+name = "eco2_overrun_cleared_by_any_write"
+build = "python3 tests/cases/eco2_mutant.py overrun_cleared_by_any_write"
+fails = "bench"
+
+[[fault]]
+name = "eco2_overrun_lost_at_clear"
+build = "python3 tests/cases/eco2_mutant.py overrun_lost_at_clear"
+fails = "bench"
+
+[[fault]]
+name = "eco2_clear_wins"
+build = "python3 tests/cases/eco2_mutant.py clear_wins"
+fails = "bench"
+
+[[fault]]
+name = "eco2_enable_not_written"
+build = "python3 tests/cases/eco2_mutant.py enable_not_written"
+fails = "bench"
+
+[[fault]]
+name = "eco2_irq_without_overrun"
+build = "python3 tests/cases/eco2_mutant.py irq_without_overrun"
+fails = "bench"
+
+[[fault]]
+name = "eco2_status_read_without_overrun"
+build = "python3 tests/cases/eco2_mutant.py status_read_without_overrun"
+fails = "bench"
+
+[[fault]]
+name = "eco2_enable_read_without_overrun"
+build = "python3 tests/cases/eco2_mutant.py enable_read_without_overrun"
+fails = "bench"
+
+[[fault]]
+name = "eco2_id_revision_01"
+build = "python3 tests/cases/eco2_mutant.py id_revision_01"
+fails = "bench"
+
+[[fault]]
+name = "eco2_gate_without_write"
+build = "python3 tests/cases/eco2_mutant.py gate_without_write"
+fails = "bench"
