@@ -1242,7 +1242,7 @@ values with one gate each.
    * - Group role
      - Spare
      - Function
-   * - overrun
+   * - rise
      - ``nand2``, ``nor2``
      - set = ~Q30 & enable & D30, as nor2(Q30, nand2(enable, D30))
    * - overrun
@@ -1260,9 +1260,15 @@ values with one gate each.
    * - interrupt
      - ``or2``
      - next ``reg_irq`` = old next value | request
+   * - select
+     - ``and2``, ``mux2``
+     - word 3 ? status bit : word 4 & enable bit
+   * - select
+     - ``buf``
+     - a copy of the word 0 decode for the read data
    * - interrupt
-     - ``and2``, ``mux2``, ``xor2``
-     - read bit 9 = old bit 9 ^ (word 3 ? status bit : word 4 & enable bit)
+     - ``xor2``
+     - read bit 9 = old bit 9 ^ the select
    * - revision
      - ``xor2``, ``or2``
      - read bit 0 = old bit 0 ^ word 0, read bit 1 = old bit 1 | word 0
@@ -1278,9 +1284,11 @@ Spare groups and reach
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each role takes the nearest free always-on group to the centre of the cells
-that it joins (the log's bit 30 and clock gate and the status bits for the
-overrun role, the enable bits, the ``reg_irq`` flop and read bit 9, and read bits
-0 and 1). A group of the switched domain is never taken for always-on logic,
+that it joins: the log's bit 30 and clock gate for the rise role, the register
+port's decoders for the select role, the status bits, the enable bits, the
+``reg_irq`` flop and read bit 9, and read bits 0 and 1. The rise and select
+roles stand by the nets that they tap, because the log's gates and the decoders
+are too weak to drive a long wire to another group. A group of the switched domain is never taken for always-on logic,
 and the patch stops if a role's cells stand in both domains. Where a function
 has several equal nets, the one whose driver is nearest to the group is taken,
 and a net at the fanout limit of eight is passed over.
