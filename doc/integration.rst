@@ -905,7 +905,15 @@ no violation. The item is listed in ``tb/pending``.
 
 Some things stay open outside the sign-off. The models carry no arc for the
 assertion of ``trstn``, and they do not follow the edge at a data input, which
-they take from the SDC's ``sg13g2_buf_4`` (see Hand-off views). Of the 16
+they take from the SDC's ``sg13g2_buf_4`` (see Hand-off views). Models of the
+150 MHz part with both were built and read back in a working copy during
+release 1.5, but they make each hand-off of that part take about 90 minutes
+instead of about 15, because every data driver needs a timer session of its
+own, so release 1.5 does not carry them. That work also found that the
+falling edge of ``trstn`` reaches the 307 reset pins of the TAP's flops in
+about 1.9 ns at the slow corner, while the constraints' ``set_max_delay`` on
+``trstn`` times only its path into the ``test_mode`` multiplexer of the link
+reset, so no check holds the edge at the TAP's flops. Of the 16
 single-term mutants of the sub-word write's early read, applied by hand, the
 bench catches 15. The last, with the closed-bank factor stuck at 1, does show
 at the ports. Its early read of a bank that closed in the data phase takes the
