@@ -33,6 +33,23 @@ sram_subsystem_150,setup_slack_ns,0.383262
 sram_subsystem_150,synth_cells,26894
 sram_subsystem_150,timed_endpoints,33265
 sram_subsystem_150,wire_length_um,3.92533e+06
+sram_subsystem_150_eco2,bench_march_cycles,2586
+sram_subsystem_150_eco2,bench_tested_bank_read_max_cycles,22
+sram_subsystem_150_eco2,bench_transparent_read_max_cycles,15
+sram_subsystem_150_eco2,bench_uncontended_read_cycles,5
+sram_subsystem_150_eco2,cell_area_um2,625984
+sram_subsystem_150_eco2,core_area_um2,2.85414e+06
+sram_subsystem_150_eco2,die_area_um2,2.99414e+06
+sram_subsystem_150_eco2,excepted_endpoints,4590
+sram_subsystem_150_eco2,exceptions,14
+sram_subsystem_150_eco2,hold_slack_ns,0.102298
+sram_subsystem_150_eco2,max_delays_ns,56.667
+sram_subsystem_150_eco2,period_ns,6.667
+sram_subsystem_150_eco2,power_mw,119.02
+sram_subsystem_150_eco2,setup_slack_ns,0.377334
+sram_subsystem_150_eco2,synth_cells,26929
+sram_subsystem_150_eco2,timed_endpoints,33283
+sram_subsystem_150_eco2,wire_length_um,3.93071e+06
 sram_subsystem_eco1,bench_march_cycles,2586
 sram_subsystem_eco1,bench_tested_bank_read_max_cycles,22
 sram_subsystem_eco1,bench_transparent_read_max_cycles,15
