@@ -458,3 +458,33 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 625,984 (grade)
      - Release 1.4
+   * - ECO 2, word select by the read data (first build)
+     - ``4edf3fd`` (working copy)
+     - patch, routing of the changed nets, final
+     - +0.38 (flow, extracted)
+     - 0
+     - +0.11 (flow, fast)
+     - changed nets only
+     - 0 (router); 2 pins over 0.667 ns of slew
+     - 625,984
+     - ECO 2: the overrun interrupt from spare cells
+   * - ECO 2, six roles, scan stitched after the last flop's first cell
+     - ``69789ec`` (working copy)
+     - patch, routing, final, sign-off logic group
+     - +0.38 (flow, extracted)
+     - 0
+     - +0.11 (flow, fast)
+     - changed nets only
+     - 0 (router); sign-off equiv failed on 2 registers
+     - 625,984
+     - ECO 2: the overrun interrupt from spare cells
+   * - ECO 2, spare cells on the grade's routed layout, whole sign-off with ``--record``
+     - ``835e212``
+     - patch, routing of 97 nets, final, GDS, hand-off views, whole sign-off
+     - +0.377 (sign-off, func slow)
+     - 0
+     - +0.102 (sign-off, standby fast)
+     - changed nets only, 0 router violations
+     - 0 (DRC clean, LVS clean)
+     - 625,984
+     - ECO 2: the overrun interrupt from spare cells
