@@ -469,7 +469,7 @@ area without the macros.
      - 625,984
      - ECO 2: the overrun interrupt from spare cells
    * - ECO 2, six roles, scan stitched after the last flop's first cell
-     - ``69789ec`` (working copy)
+     - ``fd6d85d`` (working copy)
      - patch, routing, final, sign-off logic group
      - +0.38 (flow, extracted)
      - 0
