@@ -488,3 +488,13 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 625,984
      - ECO 2: the overrun interrupt from spare cells
+   * - Release 1.5, releases 1.2, 1.3 and 1.4 and ECO 2 under the release bars
+     - ``f0e3695``
+     - four layouts to GDS, hand-off views and read-backs, four whole sign-offs with ``--release``, own checks
+     - +0.377 (sign-off, ECO 2, func slow)
+     - 0
+     - +0.102 (sign-off, ECO 2, standby fast)
+     - 791 markers (grade, kept by ECO 2), 669 (1.2)
+     - 0 (DRC clean, LVS clean)
+     - 625,984 (ECO 2)
+     - Release 1.5

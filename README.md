@@ -19,14 +19,14 @@ log overruns, and `ID` revision 0x02).
 
 The picture is the routed layout of the 150 MHz part (always-on column in the
 west, the switched fence over the east two thirds with column B east of the
-middle), made by `scripts/layout_picture.tcl` on the grade's layout of the
-release run. The figures below come from that run, `make signoff
-SIGNOFF_FLAGS=--release` in a clean checkout of commit `9f65a96`
-(`runs/release-1.4.rst`, excerpt in
-`signoff/reports/release-1.4-run-excerpt.txt`), which signs off release 1.2's
-layout, the ECO layout of 1.3 and the 150 MHz layout side by side. The grade's
-closure is in `runs/grade-150.rst`, the ECO in `runs/eco1.rst`, the margin
-layout of 1.2 in `runs/margin-layout.rst`.
+middle), made by `scripts/layout_picture.tcl` on the grade's layout, which
+release 1.5 keeps below Metal1. The figures below come from the release run of
+1.5, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout moved to commit
+`f0e3695` before its sign-off half (`runs/release-1.5.rst`, excerpt in
+`signoff/reports/release-1.5-run-excerpt.txt`), which signs off release 1.2's
+layout, the ECO layout of 1.3, the 150 MHz layout and its ECO 2 side by side.
+The grade's closure is in `runs/grade-150.rst`, the ECOs in `runs/eco1.rst` and
+`runs/eco2.rst`, the margin layout of 1.2 in `runs/margin-layout.rst`.
 
 ## Targets and results
 
@@ -107,13 +107,15 @@ with steering on find no failing column.
 
 ## Status
 
-Releases 1.2, 1.3 and 1.4 pass the sign-off. The release run of `9f65a96`
-rebuilt release 1.2's layout with its exact DEF and GDS, made the ECO of 1.3 on
-it, built the 150 MHz layout, and gave SIGNOFF PASS for all three configurations
-in func, standby and shift, with the layout margins, the ECO's limits and the
-grade's goals. The scan shift, four-state isolation, reset and repair proofs,
-the routed insertion delay, the region utilization, the floorplan rules and the
-hand-off read-backs passed on the three layouts with their self-tests.
+Releases 1.2, 1.3, 1.4 and 1.5 pass the sign-off. The release run of `f0e3695`
+rebuilt the layouts of 1.2, 1.3 and 1.4 with their exact DEF and GDS, made ECO 2
+on the 150 MHz layout with the recorded DEF and GDS, and gave SIGNOFF PASS for
+all four configurations in func, standby and shift, with the layout margins,
+the ECOs' limits and the grade's goals. ECO 2 added, removed, moved and resized
+no cell, and its GDS differs from the grade's only on Via1 to Metal5. The scan
+shift, four-state isolation, reset and repair proofs, the routed insertion
+delay, the region utilization, the floorplan rules, the hand-off read-backs and
+the GDS XOR passed on the four layouts with their self-tests.
 
 One target of the layout is missed in each part, so none of them is signed off
 at it, and each is a row of `tb/pending`: the global route ends with overflow
@@ -122,7 +124,8 @@ channel where every always-on wire climbs to the logic band (six different
 changes tried, `runs/route-overflow-1.2.rst`). The 150 MHz layout moved column B
 east, which cleared most of that channel, and has 791, most of them in the
 channel between columns B and C and at the east ends of column A's streets
-(nine trials, `runs/grade-150.rst`). The router clears them with no violation.
+(nine trials, `runs/grade-150.rst`), which release 1.5 keeps, since ECO 2 routed
+only its changed nets. The router clears them with no violation.
 
 ## Releases
 
@@ -132,9 +135,11 @@ channel between columns B and C and at the east ends of column A's streets
 | 1.1 | `febafa3` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures, every read-back and own check passed, same DEF as 1.0 (`runs/release-1.1.rst`) | The same layout, with an SDC and an early and a late Liberty model for each mode and corner, antenna areas on the LEF pins, a UPF for the flat netlist, each view read back (`runs/handoff-views-1.1.rst`) |
 | 1.2 | `b438419` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures, every read-back and own check passed, the same DEF and GDS bytes as the run with `--record` (`runs/release-1.2.rst`); not signed off at the zero-overflow target of the global route (669 markers) | A new layout of the same RTL with the same outline and pins: setup +0.772 ns and hold +0.069 ns, every edge within 0.75 ns; new GDS (no date stamp, the same bytes in both builds), netlist, SPEF, LEF antenna areas, models tabled over the clock edge, SDC with the transition limit, UPF with both clamp cells |
 | 1.3 | `5c927cc` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS for 1.2 (31 checks) and the ECO (33 checks), record matched all 19 figures in both, 1.2 rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.3.rst`); not signed off at the zero-overflow target that it inherits | ECO 1 on 1.2's routed layout: `ECC_LOG` keeps the first uncorrectable error, with an overrun bit and a clearing write (62 cells added, none moved); new GDS, netlist, SPEF and models, the LEF with the same outline and pins (`views/eco1/`), the same SDC constraints and UPF |
+| 1.5 | `f0e3695` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout (its layout half run from `8305f6a`, whose layout inputs are the same): SIGNOFF PASS for 1.2 (31 checks), 1.3 (33), 1.4 (32) and ECO 2 (33), record matched in all four, every layout rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.5.rst`); not signed off at the zero-overflow target of either part | ECO 2 on the 150 MHz layout in the metal layers alone: `IRQ_STATUS` and `IRQ_ENABLE` bit 9 (`ecc_overrun`) and `ID` revision 0x02, from 22 spare cells, no cell added or moved, eight new masks (Via1 to Metal5); new GDS, netlist, SPEF and models, the LEF with 1.2's outline and pins (`views/eco2/`), the same SDC and UPF |
 | 1.4 | `9f65a96` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS for 1.2 (31 checks), 1.3 (33 checks) and the 150 MHz grade (31 checks), record matched in all three, 1.2 rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.4.rst`); not signed off at the zero-overflow target of either part | The 150 MHz part of release 1.3's function in release 1.2's footprint: setup +0.383 ns and hold +0.101 ns at 6.667 ns, 119.0 mW, 66 spare groups for metal-only changes; GDS, netlist, SPEF, LEF with 1.2's footprint and models at 150 MHz (`views/grade150/`), the SDC of each mode from `constraints/*_150.sdc`, UPF with the switched spares in `PD_SW` |
 
-The hand-off of 1.4 is what `make grade150-handoff` writes into
+The hand-off of 1.5 is what `make eco2-handoff` writes into `build/eco2/handoff/`
+from the ECO layout. The hand-off of 1.4 is what `make grade150-handoff` writes into
 `build/grade150/handoff/` from the grade's layout, that of 1.3 what `make
 eco1-handoff` writes into `build/eco1/handoff/` from the ECO layout, and that of
 1.2 what `make handoff` writes into `build/handoff/`. `doc/integration.rst` (Hand-off views) lists the files, how each was
@@ -142,14 +147,18 @@ read back and which view the chip uses for what.
 
 Still open besides the overflow target: the timing models have no arc for the
 assertion of `trstn`, which ends on no clock, and follow no edge at a data input
-other than that of the SDC's driver; of 16 single-term mutants of the early read
+other than that of the SDC's driver (models with both were built in a working
+copy, but each 150 MHz hand-off then takes about 90 minutes, so release 1.5 does
+not carry them), and the constraints time the assertion of `trstn` only into
+the link reset's test multiplexer, not at the TAP's flops; of 16 single-term mutants of the early read
 of sub-word writes (`early_candidate` in `ahb_port`), applied by hand, the
 sign-off's bench misses one, which delays a DMA read at isolation by one edge
 and is caught only by `make early-read-mutant-bench`
 (`runs/early-read-mutant.rst`). In the 150 MHz part the
 always-on rows stand at 64.4% at placement, under the 65% allowed by less than
-a point, and the spare reach is taken in a straight line, through the macros,
-where a fix would have to route around them.
+a point. ECO 2 measured the spare reach along real routes for the six groups
+that it took: their nets run up to about 400 um, against the 150 um straight
+line that the grade's spare plan promised (`runs/eco2.rst`).
 
 ## Using the repository
 
@@ -166,16 +175,20 @@ the placement, each check with its self-test on a bad input. For the 150 MHz
 grade it adds the flow through global placement with its checks, the
 equivalence of that netlist with the patched RTL, `signoff run
 signoff/sram_subsystem_150.toml --early` on its placed DEF, its floorplan and
-scan rules and the self-test of its spare reach check.
+scan rules and the self-test of its spare reach check. It also runs the model
+tests and bench of ECO 2 on its patched copy, and the early-read mutant's bench
+case.
 
 `make signoff` builds release 1.2's layout to GDS from a clean checkout
 (`build/route/`), with its ECO rounds, then ECO 1 on it (`make eco1`, into
 `build/eco1/`, from the patches in `eco/eco1/`), builds the hand-off views of
 both, builds the 150 MHz grade side by side (`make grade150-final`, into
 `build/grade150/`, with `constraints/*_150.sdc` and `flow/config_150.tcl`) and
-its views, runs the whole sign-off of `signoff/sram_subsystem.toml`,
-`signoff/sram_subsystem_eco1.toml` and `signoff/sram_subsystem_150.toml` and the
-project's own checks and proofs of the three final layouts. Any flow target runs
+its views, then ECO 2 on the grade's layout (`make eco2`, into `build/eco2/`,
+from the patches in `eco/eco2/`) and its views, runs the whole sign-off of
+`signoff/sram_subsystem.toml`, `signoff/sram_subsystem_eco1.toml`,
+`signoff/sram_subsystem_150.toml` and `signoff/sram_subsystem_150_eco2.toml` and
+the project's own checks and proofs of the four final layouts. Any flow target runs
 for the grade as `make grade150-TARGET`. CI also runs the ECO's bench on the patched copy.
 `make model` runs the Murphi models (it needs the Debian package rumur) and
 `make model-faults` shows each planted fault caught. Other targets:
