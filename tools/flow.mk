@@ -8,12 +8,17 @@ DESIGN_JSON := design.json
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 # A speed grade, such as SPEED_GRADE=150, takes its own mode constraints and
-# the layout settings of flow/config_150.tcl on top of the common ones
+# the layout settings of flow/config_150.tcl on top of the common ones. A
+# part of another size, such as LAYOUT_PART=bank12, keeps the constraints of
+# its speed and takes the settings of flow/config_bank12.tcl. A layout with
+# either has spare cells.
 SPEED_GRADE :=
+LAYOUT_PART :=
 GRADE_SUFFIX := $(if $(SPEED_GRADE),_$(SPEED_GRADE))
+PART_SETTINGS := $(if $(SPEED_GRADE),flow/config$(GRADE_SUFFIX).tcl)$(if $(LAYOUT_PART),flow/config_$(LAYOUT_PART).tcl)
 SDC_FILES := constraints/sram_subsystem.sdc $(foreach mode,func standby shift,constraints/$(mode)$(GRADE_SUFFIX).sdc) \
 	/opt/signoff/sdc.tcl
-FLOW_LIBRARY := flow/setup.tcl flow/config.tcl $(if $(SPEED_GRADE),flow/config$(GRADE_SUFFIX).tcl) \
+FLOW_LIBRARY := flow/setup.tcl flow/config.tcl $(PART_SETTINGS) \
 	flow/lib/domains.tcl flow/lib/scan.tcl
 
 # Threads of gatesyn and laypnr, and the grade, stage folder and netlist that
@@ -21,6 +26,7 @@ FLOW_LIBRARY := flow/setup.tcl flow/config.tcl $(if $(SPEED_GRADE),flow/config$(
 NUM_CORES ?= 4
 export NUM_CORES
 export SPEED_GRADE
+export LAYOUT_PART
 export RESULTS_DIR := $(FLOW_DIR)
 export SYNTH_NETLIST_FILES := $(NETLIST)
 export SYNTH_DIR
@@ -40,8 +46,8 @@ $(NETLIST): $(SYNTH_DIR)/synth.inputs
 
 # Floorplan, pins, scan flops and power grid
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(SDC_FILES) $(FLOW_LIBRARY) flow/floorplan.tcl \
-		flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl $(if $(SPEED_GRADE),flow/spares.tcl flow/lib/footprint.tcl \
-		views/sram_subsystem.lef) FORCE
+		flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl $(if $(PART_SETTINGS),flow/spares.tcl) \
+		$(if $(SPEED_GRADE),flow/lib/footprint.tcl views/sram_subsystem.lef) FORCE
 	@$(write_stamp)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
@@ -51,7 +57,7 @@ $(FLOW_DIR)/floorplan.def: $(FLOW_DIR)/floorplan.odb ;
 
 # Global placement, scan chains and legalization
 $(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/floorplan.odb $(SDC_FILES) $(FLOW_LIBRARY) \
-		flow/global_place.tcl flow/scan_stitch.tcl $(if $(SPEED_GRADE),flow/lib/spare_reach.tcl) FORCE
+		flow/global_place.tcl flow/scan_stitch.tcl $(if $(PART_SETTINGS),flow/lib/spare_reach.tcl) FORCE
 	@$(write_stamp)
 
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.inputs
@@ -91,7 +97,7 @@ spare-reach-selftest: $(FLOW_DIR)/global_place.odb
 	DB=$(FLOW_DIR)/global_place.odb laypnr -exit tests/cases/spare_reach_far_cell.tcl > $$log 2>&1; \
 	status=$$?; \
 	name=$$(sed -n 's/^case: \(.*\) moved to the east edge$$/\1/p' $$log); \
-	if [ $$status -eq 0 ] || [ -z "$$name" ] || ! grep -qF -- "within $$(sed -n 's/^set spare_reach_limit //p' flow/config$(GRADE_SUFFIX).tcl) um, such as $$name" $$log; then \
+	if [ $$status -eq 0 ] || [ -z "$$name" ] || ! grep -qF -- "within $$(sed -n 's/^set spare_reach_limit //p' $(PART_SETTINGS)) um, such as $$name" $$log; then \
 		echo "selftest: the far cell was not caught (exit $$status)"; exit 1; \
 	fi; \
 	echo "selftest: far cell caught (exit $$status): $$(grep 'have no spare group' $$log)"
