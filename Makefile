@@ -259,3 +259,34 @@ grade150-checks:
 	exit $$status
 
 .PHONY: grade150-views grade150-checks
+
+# 12-bank part at 133 MHz: release 1.5's function (the sources of ECO 1 and
+# ECO 2) with NUM_BANKS = 12, laid out afresh in an outline of its own, with
+# the 133 MHz constraints and the layout settings of flow/config_bank12.tcl,
+# in a folder of its own. Any target above runs for the part as
+# bank12-TARGET, for example make bank12-final.
+BANK12_DIR := build/bank12
+BANK12_SRC := $(BANK12_DIR)/src
+BANK12_BANKS := 12
+bank12_vars = LAYOUT_PART=bank12 DESIGN_JSON=$(BANK12_DIR)/design.json SYNTH_DIR=$(BANK12_DIR)/synth \
+	FLOW_DIR=$(BANK12_DIR)/flow ROUTE_DIR=$(BANK12_DIR)/route CHECKS_DIR=$(BANK12_DIR)/checks \
+	HANDOFF_DIR=$(BANK12_DIR)/handoff SIGNOFF_CONFIG=signoff/sram_subsystem_12bank.toml \
+	SIGNOFF_REPORT=build/signoff/sram_subsystem_12bank/report.json
+
+bank12-%: $(BANK12_DIR)/design.json FORCE
+	$(MAKE) --no-print-directory $* $(bank12_vars)
+
+$(BANK12_DIR)/sources.inputs: $(ECO1_COPIED) $(ECO2_PATCHES) eco/eco1/eco1.mk FORCE
+	@$(write_stamp)
+
+# A copy of ECO 2's sources whose top sets the bank count, so that synthesis,
+# the bench, equivalence and the mutants all see the 12-bank part. The copy
+# must hold exactly one such default, and the bank count must then read 12.
+$(BANK12_DIR)/design.json: $(BANK12_DIR)/sources.inputs
+	$(call patched_sources,$(BANK12_SRC),$(ECO2_PATCHES))
+	sed -i 's/^\(  parameter int NUM_BANKS = \)14$$/\1$(BANK12_BANKS)/' $(BANK12_SRC)/rtl/sram_subsystem.sv
+	test "$$(grep -c '^  parameter int NUM_BANKS = $(BANK12_BANKS)$$' $(BANK12_SRC)/rtl/sram_subsystem.sv)" = 1
+
+bank12-sources: $(BANK12_DIR)/design.json
+
+.PHONY: bank12-sources

@@ -10,12 +10,16 @@ if {[info exists ::env(RESULTS_DIR)]} {
 }
 file mkdir $results
 
-# Settings by stage, and those of a speed grade where it differs
+# Settings by stage, and those of a speed grade or of a part of another
+# size where they differ
 source $root/flow/config.tcl
 set grade_suffix ""
 if {[info exists ::env(SPEED_GRADE)] && $::env(SPEED_GRADE) ne ""} {
     set grade_suffix _$::env(SPEED_GRADE)
     source $root/flow/config$grade_suffix.tcl
+}
+if {[info exists ::env(LAYOUT_PART)] && $::env(LAYOUT_PART) ne ""} {
+    source $root/flow/config_$::env(LAYOUT_PART).tcl
 }
 set threads 4
 if {[info exists ::env(NUM_CORES)]} {
