@@ -1,13 +1,17 @@
 Interface specification
 =======================
 
-The SRAM subsystem (``sram_subsystem``) is the 14 KB ECC-protected data RAM of the
+The SRAM subsystem (``sram_subsystem``) is the ECC-protected data RAM of the
 microcontroller. It answers two AHB-Lite data ports (CPU and DMA) and one AHB-Lite
-register port, all on ``hclk``. The design has ``NUM_BANKS`` = 14 banks (the
-parameter takes 10 to 14). Each bank holds 256 words of 32 data bits, a 7-bit check
-code and two spare columns. Banks 0 to 3 are always on, and banks 4 to 13 sit on
-the switched supply ``VDD_SW``. This page gives everything that can be seen at the
-ports and registers. A test that follows it needs no other document.
+register port, all on ``hclk``. The design has ``NUM_BANKS`` banks (the parameter
+takes 10 to 14) and is built in two sizes: 14 banks (14 KB) in releases 1.0 to 1.5,
+and 12 banks (12 KB) in the 12-bank part of release 1.6. Each bank is one 256 x 48
+SRAM macro and holds 256 words of 32 data bits, a 7-bit check code and two spare
+columns, so 41 of the 48 columns are in use. Banks 0 to 3 are always on, and the
+banks from 4 up (4 to 13, or 4 to 11 in the 12-bank part) sit on the switched
+supply ``VDD_SW``. Both sizes have the same ports, and where a value follows the
+bank count this page gives it for both. This page gives everything that can be
+seen at the ports and registers. A test that follows it needs no other document.
 
 Ports
 -----
@@ -153,8 +157,10 @@ Address map
 
 Each data port decodes ``haddr[13:0]``. Bank ``b`` occupies bytes ``b * 1024`` to
 ``b * 1024 + 1023``, so ``haddr[13:10]`` is the bank and ``haddr[9:2]`` the word.
-Banks 14 and 15 (``0x3800`` to ``0x3FFF``) are not populated. Both ports see the
-same memory.
+The banks are not interleaved. Bank numbers from ``NUM_BANKS`` up are not
+populated, which is banks 14 and 15 (``0x3800`` to ``0x3FFF``) in the 14-bank part
+and banks 12 to 15 (``0x3000`` to ``0x3FFF``) in the 12-bank part. Both ports see
+the same memory.
 
 Transfers
 ~~~~~~~~~
@@ -495,6 +501,11 @@ the table, answers ERROR. A write to a read-only register is ignored with OKAY.
 Bits not listed read 0 and are ignored on write. ``IRQ_STATUS`` bits are cleared
 by writing 1. Every read-only result register resets to 0.
 
+The bank registers ``FAIL_LO``, ``FAIL_HI`` and ``REPAIR`` exist for banks 0 to
+``NUM_BANKS`` - 1. In the 12-bank part they end at 0x0DC and 0x12C, and the
+offsets of banks 12 and 13 (0x0E0 to 0x0EC, 0x130 and 0x134) answer ERROR like
+any other address not in the table.
+
 .. list-table:: Registers
    :header-rows: 1
 
@@ -505,8 +516,8 @@ by writing 1. Every read-only result register resets to 0.
    * - 0x000
      - ``ID``
      - RO
-     - [31:16] 0x4D42, [15:8] ``NUM_BANKS`` (0x0E), [7:0] revision, 0x01 or
-       0x02 (see Revisions)
+     - [31:16] 0x4D42, [15:8] ``NUM_BANKS`` (0x0E, or 0x0C in the 12-bank part),
+       [7:0] revision, 0x01 or 0x02 (see Revisions)
    * - 0x004
      - ``CTRL``
      - RW
@@ -562,11 +573,14 @@ by writing 1. Every read-only result register resets to 0.
      - ``BIST_RESULT``
      - RO
      - [15:0] bank failed in the last March, [31:16] bank tested (open for the
-       whole March)
+       whole March). The bits of bank numbers from ``NUM_BANKS`` up read 0:
+       [15:14] and [31:30] in the 14-bank part, [15:12] and [31:28] in the
+       12-bank part
    * - 0x04C
      - ``BIST_REPAIRABLE``
      - RO
-     - [15:0] bank repairable, [31:16] bank failed a spare column
+     - [15:0] bank repairable, [31:16] bank failed a spare column. Unpopulated
+       banks read 0 as in ``BIST_RESULT``
    * - 0x050
      - ``TBIST_RESULT``
      - RO
@@ -576,7 +590,7 @@ by writing 1. Every read-only result register resets to 0.
      - RW
      - [11:0] March element n, see below. Reset to March C-
    * - 0x080 + 8b
-     - ``FAIL_LO`` b (0 to 13)
+     - ``FAIL_LO`` b (0 to 13, or 0 to 11)
      - RO
      - Failing columns 31:0 of bank b in the last March
    * - 0x084 + 8b
@@ -584,7 +598,7 @@ by writing 1. Every read-only result register resets to 0.
      - RO
      - [8:0] failing columns 40:32 of bank b
    * - 0x100 + 4b
-     - ``REPAIR`` b (0 to 13)
+     - ``REPAIR`` b (0 to 13, or 0 to 11)
      - RO
      - [15:0] repair word in use for bank b, [31:16] repair word from the analyzer
    * - 0x140
@@ -696,37 +710,45 @@ column. A read that the port answers from its own buffer returns the clean data.
 Revisions
 ~~~~~~~~~
 
-Software tells the parts apart by ``ID[7:0]``. The 133 MHz part has no spare
-cells, so the overrun interrupt exists only on the 150 MHz part with ECO 2, which
-is a change of its metal layers alone. Where a revision lacks bit 9, it reads 0 in
-``IRQ_STATUS`` and ``IRQ_ENABLE`` and is ignored on write.
+Software tells the parts apart by ``ID``, whose bits [15:8] give the bank count
+and bits [7:0] the revision. The 14-bank 133 MHz part has no spare cells, so of
+the 14-bank parts only the 150 MHz part with ECO 2 has the overrun interrupt, which
+is a change of its metal layers alone. The RTL of the 12-bank part carries ECO 1
+and ECO 2, so it has the function of release 1.5, reads revision 0x02 and has the
+interrupt. Where a revision lacks bit 9, it reads 0 in ``IRQ_STATUS`` and
+``IRQ_ENABLE`` and is ignored on write.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
      - Part
-     - ``ID[7:0]``
+     - ``ID``
      - ``ECC_LOG``
      - ``IRQ_STATUS.ecc_overrun``
    * - 1.0 to 1.2
-     - 133 MHz
-     - 0x01
+     - 133 MHz, 14 banks
+     - 0x4D420E01
      - Keeps the last event, a write is ignored
      - No
    * - 1.3 (ECO 1)
-     - 133 MHz
-     - 0x01
+     - 133 MHz, 14 banks
+     - 0x4D420E01
      - Holds an uncorrectable event until a clearing write
      - No
    * - 1.4
-     - 150 MHz
-     - 0x01
+     - 150 MHz, 14 banks
+     - 0x4D420E01
      - As 1.3
      - No
    * - 1.5 (ECO 2)
-     - 150 MHz
-     - 0x02
+     - 150 MHz, 14 banks
+     - 0x4D420E02
+     - As 1.3
+     - Yes
+   * - 1.6
+     - 133 MHz, 12 banks
+     - 0x4D420C02
      - As 1.3
      - Yes
 
@@ -796,12 +818,14 @@ March ends. A switched bank that was closed at any point reads as not tested in
 
 The redundancy analyzer then reads the fail map of one bank a cycle.
 ``FAIL_LO``, ``FAIL_HI``, ``BIST_RESULT[15:0]``, ``BIST_REPAIRABLE`` and
-``REPAIR[31:16]`` are cleared when the March ends and filled over the next 19
-cycles. ``bist_busy`` covers the March and the analysis, and ``bist_done`` (in
-``STATUS`` and ``IRQ_STATUS``) is set when the analysis ends, so every result is
-readable from then on. With idle ports, a March C- takes 2,586 cycles from the
-``BIST_CMD`` write to ``bist_done`` (the limit is 2,600). Busy ports add the time
-that their transfers take to drain.
+``REPAIR[31:16]`` are cleared when the March ends and filled over the next
+``NUM_BANKS`` + 5 cycles (19 with 14 banks, 17 with 12). ``bist_busy`` covers the
+March and the analysis, and ``bist_done`` (in ``STATUS`` and ``IRQ_STATUS``) is set
+when the analysis ends, so every result is readable from then on. With idle ports,
+a March C- takes 2,586 cycles from the ``BIST_CMD`` write to ``bist_done`` in the
+14-bank part (the limit is 2,600). Only the analysis depends on the bank count, so
+the 12-bank part takes two cycles fewer, 2,584, as counted from the RTL rather
+than measured. Busy ports add the time that their transfers take to drain.
 
 The analyzer gives each bank a repair word:
 
@@ -831,6 +855,10 @@ goes to spare 1. An unused half of the word is 0x00, and a word of all zeros mea
 no repair. ``BIST_REPAIRABLE[b]`` is 1 when bank ``b`` has at most two failing
 columns, spares included. An unrepairable bank's word repairs its lowest failing
 columns.
+
+The format is the same in both sizes. For example, a bank whose columns 13 and 34
+fail gets ``0xE24D``, with column 13 in spare 0 (``0x4D``) and column 34 in spare 1
+(``0xE2``).
 
 ``BIST_CMD[2]`` copies the analyzer's words of all banks into the repair
 registers. When a bank's repair word changes, by an apply or a fuse load, its
@@ -917,18 +945,24 @@ the first word after each ``hresetn``. The stream is:
      - Content
    * - 0
      - Header: [15:8] signature 0xA5, [7:0] number n of bank words that follow, at
-       most 14. A header with n = 0 ends the load with no repair and no error
+       most ``NUM_BANKS`` (14, or 12 in the 12-bank part). A header with n = 0 ends
+       the load with no repair and no error
    * - 1 to n
      - Repair word of bank 0 to n - 1
 
 Banks after the last word get no repair. A word is accepted at any of the 256 edges
 after the previous word was taken (for the header, after ``fuse_ready`` rose). If
 none comes, the load ends at the 256th by time-out. A time-out, a bad header
-(another signature, or n above 14) or a bank word with bad parity in either byte
-ends the load: the banks not yet loaded get no repair, ``FUSE_STATUS`` tells why,
-and ``IRQ_STATUS.fuse_error`` is set. A word is checked in the cycle after it is
-taken, and ``fuse_ready`` falls at the end of that cycle when the load ends. A word
-that the fuse bank hands over in that cycle is dropped.
+(another signature, or n above ``NUM_BANKS``) or a bank word with bad parity in
+either byte ends the load: the banks not yet loaded get no repair,
+``FUSE_STATUS`` tells why, and ``IRQ_STATUS.fuse_error`` is set. A word is checked
+in the cycle after it is taken, and ``fuse_ready`` falls at the end of that cycle
+when the load ends. A word that the fuse bank hands over in that cycle is dropped.
+
+A full stream is 15 words in the 14-bank part (header ``0xA50E``) and 13 words in
+the 12-bank part (header ``0xA50C``), and the bank words have the format of the
+repair word in both. Note that a stream written for 14 banks with n = 13 or 14
+ends the load of the 12-bank part with a bad header, so no bank gets repair.
 
 An apply (``BIST_CMD[2]``) in the same cycle as a fuse word's write to the repair
 registers wins for all banks.
@@ -959,9 +993,11 @@ Update-IR, and Test-Logic-Reset selects ``IDCODE``.
        [3] ``cmd_dropped``, [4] ``fuse_done``, [31:16] ``BIST_RESULT[15:0]``
    * - 0x4
      - ``REPAIR``
-     - 16 x 14 = 224 bits, the analyzer's repair words. Bit 0 of bank 0 comes out
-       of ``tdo`` first. Capture-DR loads zeros during a March and its analysis,
-       and until ``bist_done`` has passed a synchronizer into ``tck``
+     - 16 x ``NUM_BANKS`` bits, the analyzer's repair words: 224 bits in the
+       14-bank part and 192 in the 12-bank part. Bit 0 of bank 0 comes out of
+       ``tdo`` first, and bank ``b`` fills bits ``16b`` to ``16b + 15``.
+       Capture-DR loads zeros during a March and its analysis, and until
+       ``bist_done`` has passed a synchronizer into ``tck``
    * - 0xF
      - ``BYPASS``
      - 1 bit
@@ -976,13 +1012,14 @@ Standby
 -------
 
 Entry is a handshake. Software sets ``CTRL.close_sw``. From then on new transfers to
-banks 4 to 13 answer ERROR, and the buffered writes and read-modify-writes of those
-banks finish. ``sw_idle`` is high from the cycle after ``close_sw`` is set and no
-transfer, buffered write or March that touches a switched bank is in flight, and it
-falls the cycle after either stops being true. The power controller raises
-``iso_en`` only after that, and may then drop ``pwr_good_sw``. While ``iso_en`` is
-high, or ``pwr_good_sw`` is low, banks 4 to 13 are closed (``STATUS.sw_open`` is 0),
-their contents are lost, and their transfers answer ERROR.
+the switched banks (4 to 13, or 4 to 11 in the 12-bank part) answer ERROR, and the
+buffered writes and read-modify-writes of those banks finish. ``sw_idle`` is high
+from the cycle after ``close_sw`` is set and no transfer, buffered write or March
+that touches a switched bank is in flight, and it falls the cycle after either
+stops being true. The power controller raises ``iso_en`` only after that, and may
+then drop ``pwr_good_sw``. While ``iso_en`` is high, or ``pwr_good_sw`` is low, the
+switched banks are closed (``STATUS.sw_open`` is 0), their contents are lost, and
+their transfers answer ERROR.
 
 Exit: the power controller raises ``pwr_good_sw``, then drops ``iso_en``. The
 switched reset is released at the sixth ``hclk`` edge after the later of the two,
@@ -1028,7 +1065,7 @@ Resets
      - 4 ``hclk`` cycles
      - Asserted 12 cycles after ``hresetn`` falls, and whenever ``pwr_good_sw``
        is low or ``iso_en`` is high. Released at the sixth edge after all three
-       are good. Resets the collars and return path of banks 4 to 13
+       are good. Resets the collars and return path of the switched banks
 
 A port takes an address phase in the first cycle after ``hresetn`` is released, and
 completes the transfer when the fuse load ends. The power inputs are synchronized

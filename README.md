@@ -86,7 +86,7 @@ with steering on find no failing column.
 | Uncontended read latency, parallel March | at most 5 cycles, at most 2,600 cycles | 5, 2,586 | bench runs traffic and workload |
 | DRC, LVS, antennas, routing | clean | clean | sign-off |
 | Four-state isolation, reset, scan shift, repair proof | pass | pass on the final netlist | `make grade150-checks` |
-| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS (31 checks) | sign-off |
+| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS (32 checks in the release runs of 1.4 and 1.5) | sign-off |
 
 ### ECO 2 on the 150 MHz part (release 1.5)
 
@@ -103,7 +103,7 @@ with steering on find no failing column.
 | Static IR drop, power | at most 1.6% each, at most 125 mW | VDD 0.43%, VDD_SW 0.42%, VSS 0.59%; 119.0 mW | sign-off, ir, power |
 | Outline and pins | those of release 1.2 | unchanged; LEF footprint 0 differences | sign-off, frozen; `flow/handoff/footprint.py` |
 | Scan shift, four-state isolation, reset, repair proof | pass, with chain 2 two flops longer | pass on the final netlist (chains 670, 670, 672, 669, 391, 391, 391, 314) | `make eco2-checks` |
-| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS (32 checks) | sign-off |
+| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS (33 checks in the release run of 1.5) | sign-off |
 
 ## Status
 
@@ -135,8 +135,8 @@ only its changed nets. The router clears them with no violation.
 | 1.1 | `febafa3` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures, every read-back and own check passed, same DEF as 1.0 (`runs/release-1.1.rst`) | The same layout, with an SDC and an early and a late Liberty model for each mode and corner, antenna areas on the LEF pins, a UPF for the flat netlist, each view read back (`runs/handoff-views-1.1.rst`) |
 | 1.2 | `b438419` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS, 31 checks, record matched all 19 figures, every read-back and own check passed, the same DEF and GDS bytes as the run with `--record` (`runs/release-1.2.rst`); not signed off at the zero-overflow target of the global route (669 markers) | A new layout of the same RTL with the same outline and pins: setup +0.772 ns and hold +0.069 ns, every edge within 0.75 ns; new GDS (no date stamp, the same bytes in both builds), netlist, SPEF, LEF antenna areas, models tabled over the clock edge, SDC with the transition limit, UPF with both clamp cells |
 | 1.3 | `5c927cc` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS for 1.2 (31 checks) and the ECO (33 checks), record matched all 19 figures in both, 1.2 rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.3.rst`); not signed off at the zero-overflow target that it inherits | ECO 1 on 1.2's routed layout: `ECC_LOG` keeps the first uncorrectable error, with an overrun bit and a clearing write (62 cells added, none moved); new GDS, netlist, SPEF and models, the LEF with the same outline and pins (`views/eco1/`), the same SDC constraints and UPF |
+| 1.4 | `9f65a96` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS for 1.2 (31 checks), 1.3 (33 checks) and the 150 MHz grade (32 checks), record matched in all three, 1.2 rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.4.rst`); not signed off at the zero-overflow target of either part | The 150 MHz part of release 1.3's function in release 1.2's footprint: setup +0.383 ns and hold +0.101 ns at 6.667 ns, 119.0 mW, 66 spare groups for metal-only changes; GDS, netlist, SPEF, LEF with 1.2's footprint and models at 150 MHz (`views/grade150/`), the SDC of each mode from `constraints/*_150.sdc`, UPF with the switched spares in `PD_SW` |
 | 1.5 | `f0e3695` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout (its layout half run from `8305f6a`, whose layout inputs are the same): SIGNOFF PASS for 1.2 (31 checks), 1.3 (33), 1.4 (32) and ECO 2 (33), record matched in all four, every layout rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.5.rst`); not signed off at the zero-overflow target of either part | ECO 2 on the 150 MHz layout in the metal layers alone: `IRQ_STATUS` and `IRQ_ENABLE` bit 9 (`ecc_overrun`) and `ID` revision 0x02, from 22 spare cells, no cell added or moved, eight new masks (Via1 to Metal5); new GDS, netlist, SPEF and models, the LEF with 1.2's outline and pins (`views/eco2/`), the same SDC and UPF |
-| 1.4 | `9f65a96` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS for 1.2 (31 checks), 1.3 (33 checks) and the 150 MHz grade (31 checks), record matched in all three, 1.2 rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.4.rst`); not signed off at the zero-overflow target of either part | The 150 MHz part of release 1.3's function in release 1.2's footprint: setup +0.383 ns and hold +0.101 ns at 6.667 ns, 119.0 mW, 66 spare groups for metal-only changes; GDS, netlist, SPEF, LEF with 1.2's footprint and models at 150 MHz (`views/grade150/`), the SDC of each mode from `constraints/*_150.sdc`, UPF with the switched spares in `PD_SW` |
 
 The hand-off of 1.5 is what `make eco2-handoff` writes into `build/eco2/handoff/`
 from the ECO layout. The hand-off of 1.4 is what `make grade150-handoff` writes into
