@@ -152,6 +152,14 @@ foreach entry [lsort -integer -index 0 $switched_by_size] {
     lappend columns [dict get $switched_columns [lindex $entry 1]]
 }
 
+# A part may keep the full halo on the pin edge alone and a narrower one
+# (macro_back_halo) on the back and sides, where no pin needs room. Its rows
+# are then cut by the halo of each edge.
+set back_halo $macro_halo
+if {[info exists macro_back_halo]} {
+    set back_halo $macro_back_halo
+}
+
 # Columns: A always on, set in from the west edge by a channel for the wires
 # that rise from its streets to the logic band, and C against the east edge,
 # since no wire crosses east of it. B splits the rest of the switched width
@@ -159,24 +167,83 @@ foreach entry [lsort -integer -index 0 $switched_by_size] {
 set macro_master [[lindex $banks 0 1] getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
-set gaps [expr {$core_ux - $macro_halo - $boundary - 2 * $macro_width}]
+set gaps [expr {$core_ux - $back_halo - $boundary - 2 * $macro_width}]
 set gap [expr {$gaps * $boundary_gap_share}]
 if {$gap < 2 * $macro_halo || $gaps - $gap < 2 * $macro_halo} {
     error "floorplan: the switched region is too narrow for two macro columns"
 }
 set column_x [list \
-    [expr {$core_lx + $macro_halo + $west_channel}] \
+    [expr {$core_lx + $back_halo + $west_channel}] \
     [expr {$boundary + $gap}] \
-    [expr {$core_ux - $macro_halo - $macro_width}]]
+    [expr {$core_ux - $back_halo - $macro_width}]]
+
+# Where the always-on third is too narrow for a channel on each side of
+# column A, the column can stand against the clamp strip instead, with the
+# whole channel to its west. Its streets then open on the boundary, and the
+# wires to the band rise beside the west pins.
+if {[info exists always_on_column_east] && $always_on_column_east} {
+    lset column_x 0 [expr {floor(($boundary - $well_gap - $clamp_strip_width - $back_halo - $macro_width) \
+        / $site_width) * $site_width}]
+}
+
+# Rows cut around each macro by its keep-out, the macro with its halo on
+# each edge (x0 y0 x1 y1 in um)
+proc cut_rows_by_keep_out {keep_outs} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach keep_out $keep_outs {
+        lassign [lmap value $keep_out {expr {round($value * $dbu)}}] x0 y0 x1 y1
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+            set site [$row getSite]
+            set step [$site getWidth]
+            set name [$row getName]
+            set orient [$row getOrient]
+            set west_end [expr {[$box xMin] + ($x0 - [$box xMin]) / $step * $step}]
+            set east_start [expr {[$box xMin] + ($x1 - [$box xMin] + $step - 1) / $step * $step}]
+            odb::dbRow_destroy $row
+            if {$west_end > [$box xMin]} {
+                odb::dbRow_create $block ${name}_w $site [$box xMin] [$box yMin] $orient HORIZONTAL \
+                    [expr {($west_end - [$box xMin]) / $step}] $step
+            }
+            if {[$box xMax] > $east_start} {
+                odb::dbRow_create $block ${name}_e $site $east_start [$box yMin] $orient HORIZONTAL \
+                    [expr {([$box xMax] - $east_start) / $step}] $step
+            }
+        }
+    }
+}
 
 # Each column holds face-to-face pairs, stacked from the south edge so that
 # the streets line up across the die. The upper macro keeps its pins down
 # (R0), the lower one is mirrored to face up (MX), and the pair's collars
 # share the street between them. Pairs stand back to back, halo to halo.
+
 set upper_offset [expr {ceil(($macro_height + $street_width) / $row_height) * $row_height}]
-set pair_pitch [expr {ceil(($upper_offset + $macro_height + 2 * $macro_halo) / $row_height) * $row_height}]
-set first_y [expr {$core_ly + ceil($macro_halo / $row_height) * $row_height}]
+set pair_pitch [expr {ceil(($upper_offset + $macro_height + 2 * $back_halo) / $row_height) * $row_height}]
+set first_y [expr {$core_ly + ceil($back_halo / $row_height) * $row_height}]
+
+# A part may turn each column over, so that its top macro faces the band and
+# its collar stands among the logic there. The lowest macro then faces a half
+# street along the south edge, and the two in between share a street.
+set faces_band [expr {[info exists columns_face_band] && $columns_face_band}]
+if {$faces_band} {
+    set back_pitch [expr {ceil(($macro_height + 2 * $back_halo) / $row_height) * $row_height}]
+    set first_y [expr {$core_ly + ceil($street_width / 2.0 / $row_height) * $row_height}]
+}
+
+# A part may raise every column by a share of the height that its tallest
+# column leaves free, so that a second logic band runs along the south edge
+# below the streets
+if {[info exists column_rise_share]} {
+    set tallest [tcl::mathfunc::max {*}[lmap column $columns {llength $column}]]
+    set column_height [expr {(($tallest + 1) / 2 - 1) * $pair_pitch + $upper_offset + $macro_height + $back_halo}]
+    set free [expr {$core_uy - $first_y - $column_height}]
+    set first_y [expr {$first_y + floor($free * $column_rise_share / $row_height) * $row_height}]
+}
 set column_top {}
+set keep_outs {}
 foreach column $columns x $column_x {
     set x [expr {round($x / $site_width) * $site_width}]
     set pairs [expr {([llength $column] + 1) / 2}]
@@ -190,7 +257,18 @@ foreach column $columns x $column_x {
             set y [expr {$y + $upper_offset}]
             set orientation R0
         }
-        set top [expr {max($top, $y + $macro_height + $macro_halo)}]
+        if {$faces_band} {
+            # Counted from the south edge: a macro facing the half street,
+            # its neighbour back to back, then the next pair across a street
+            set from_south [expr {[llength $column] - 1 - $slot}]
+            set y [expr {$first_y + $from_south / 2 * ($back_pitch + $upper_offset)}]
+            set orientation R0
+            if {$from_south % 2 == 1} {
+                set y [expr {$y + $back_pitch}]
+                set orientation MX
+            }
+        }
+        set top [expr {max($top, $y + $macro_height + ($orientation eq "MX" ? $macro_halo : $back_halo))}]
         if {$top > $core_uy} {
             error [format "floorplan: %d macros need %.1f um of column, and the core is %.1f um tall" \
                 [llength $column] [expr {$top - $core_ly}] $core_height]
@@ -198,13 +276,28 @@ foreach column $columns x $column_x {
         set inst [lindex $entry 1]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         $inst setPlacementStatus LOCKED
-        set halo_dbu [expr {round($macro_halo * $dbu)}]
-        odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+        if {$back_halo == $macro_halo} {
+            set halo_dbu [expr {round($macro_halo * $dbu)}]
+            odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+        } else {
+            # The instance's halo box keeps its edges in order, so it takes
+            # the back halo alone, and the keep-out gives the pin edge
+            set back_dbu [expr {round($back_halo * $dbu)}]
+            odb::dbBox_create $inst $back_dbu $back_dbu $back_dbu $back_dbu
+            lappend keep_outs [list [expr {$x - $back_halo}] \
+                [expr {$y - ($orientation eq "MX" ? $back_halo : $macro_halo)}] \
+                [expr {$x + $macro_width + $back_halo}] \
+                [expr {$y + $macro_height + ($orientation eq "MX" ? $macro_halo : $back_halo)}]]
+        }
         incr slot
     }
     lappend column_top $top
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+if {$back_halo == $macro_halo} {
+    cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+} else {
+    cut_rows_by_keep_out $keep_outs
+}
 
 # Rows on the always-on side stop short of the boundary, so that wells on VDD
 # and on VDD_SW never meet, and each domain has rows of its own for the grid

@@ -74,6 +74,15 @@ proc spare_site {rows x y width} {
     return {}
 }
 
+# Distance from a row point to a group, in a straight line or, where a part
+# sets spare_reach_metric to manhattan, along x plus y as a route runs
+proc spare_distance {dx dy} {
+    if {[info exists ::spare_reach_metric] && $::spare_reach_metric eq "manhattan"} {
+        return [expr {abs($dx) + abs($dy)}]
+    }
+    return [expr {hypot($dx, $dy)}]
+}
+
 # Group sites by farthest-point selection over the rows of the region, on a
 # grid of sample points spare_sample apart: each new group goes to the free
 # sample point farthest, in a straight line, from every group so far. That
@@ -129,7 +138,7 @@ proc spare_points {rows count width} {
         set updated {}
         foreach sample $samples far $distance {
             lassign $sample x y
-            lappend updated [expr {min($far, hypot($x - $center_x, $y - $center_y))}]
+            lappend updated [expr {min($far, [spare_distance [expr {$x - $center_x}] [expr {$y - $center_y}]])}]
         }
         set distance $updated
     }
@@ -145,7 +154,7 @@ proc spare_points {rows count width} {
             set nearest_distance 1e18
             set index 0
             foreach center $centers {
-                set d [expr {hypot($x - [lindex $center 0], $y - [lindex $center 1])}]
+                set d [spare_distance [expr {$x - [lindex $center 0]}] [expr {$y - [lindex $center 1]}]]
                 if {$d < $nearest_distance} {
                     set nearest $index
                     set nearest_distance $d
@@ -196,7 +205,7 @@ proc spare_points {rows count width} {
         lassign $sample x y
         set nearest 1e18
         foreach center $centers {
-            set nearest [expr {min($nearest, hypot($x - [lindex $center 0], $y - [lindex $center 1]))}]
+            set nearest [expr {min($nearest, [spare_distance [expr {$x - [lindex $center 0]}] [expr {$y - [lindex $center 1]}]])}]
         }
         set reach [expr {max($reach, $nearest)}]
     }

@@ -61,7 +61,11 @@ proc report_spare_reach {} {
                     dict set farthest_cell $metric [$inst getName]
                 }
             }
-            if {[dict get $nearest straight] > $limit} {
+            set metric straight
+            if {[info exists ::spare_reach_metric]} {
+                set metric $::spare_reach_metric
+            }
+            if {[dict get $nearest $metric] > $limit} {
                 lappend far [$inst getName]
             }
         }
