@@ -130,7 +130,6 @@ port_budget $tap_outside [get_ports {scan_in[7]}] [get_ports {scan_out[7]}] $tap
 
 # Asynchronous inputs
 set_input_delay -clock hclk 0.0 [get_ports {iso_en pwr_good_sw}]
-set_input_delay -clock tck 0.0 [get_ports trstn]
 
 # iso_en and pwr_good_sw change at any time. They reach the clamps and the
 # reset control directly, so their paths are bounded to one hclk period.
@@ -139,11 +138,17 @@ set_max_delay $hclk_period -ignore_clock_latency -from [get_ports {iso_en pwr_go
 # takes either value in the cycle that they change.
 set_false_path -hold -from [get_ports {iso_en pwr_good_sw}]
 
-# trstn is asserted and released at any time and is synchronized on each side
-# of the TAP crossing. Its paths are bounded to one hclk period.
-set_max_delay $hclk_period -ignore_clock_latency -from [get_ports trstn]
-# No hold check on trstn, for the same reason.
-set_false_path -hold -from [get_ports trstn]
+# TAP reset. The chip's test controller releases trstn in step with tck, as
+# it drives tms, so its release has the TAP's budget and is timed as recovery
+# and removal at every tck flop that it resets, on either edge of tck, and in
+# shift also through the link reset's test_mode multiplexer. Its assertion
+# clears these flops at any time and has no check there.
+port_budget $tap_outside [get_ports trstn] {} $tap_budget
+# The hclk side takes trstn through the reset synchronizer u_trstn_hclk, so its
+# path there is bounded to one hclk period beyond the TAP's budget, and it has
+# no removal check because the release is asynchronous to hclk.
+set_max_delay [expr {$tap_budget + $hclk_period}] -ignore_clock_latency -from [get_ports trstn] -to [get_clocks hclk]
+set_false_path -hold -from [get_ports trstn] -to [get_clocks hclk]
 
 # Clock crossings
 # hclk and tck are asynchronous. Commands and status cross by a toggle

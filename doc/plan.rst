@@ -322,6 +322,43 @@ In ``test_mode`` the drain reset, the switched reset and the clear of ``sw_open`
 follow ``hresetn``. The Interface specification (Resets) gives each reset's effect
 and minimum length.
 
+``trstn`` is asserted at any time, and the clear acts on every TAP flop at once, so
+its assertion has no check. Its release is timed like ``tms``. We take it to come
+from the chip's test controller in step with ``tck``, within the TAP's 40% budget,
+and check recovery and removal at every ``tck`` flop that it resets. A release at
+any other time is still safe while ``tms`` is high, because the controller then
+stays in Test-Logic-Reset and only the first stages of the synchronizers into
+``tck`` can take a new value. On the ``hclk`` side ``trstn`` enters the reset
+synchronizer ``u_trstn_hclk``, which is bounded like a crossing.
+
+.. list-table:: Checks on ``trstn``
+   :header-rows: 1
+
+   * - Edge
+     - Endpoints
+     - Check
+     - Bound
+   * - Release
+     - Reset pins of the TAP's ``tck`` flops, on both edges of ``tck``, and in
+       ``test_mode`` also the link flops behind the reset multiplexer
+     - Recovery and removal against ``tck``
+     - Input delay 0 to 20 ns after the mean ``tck`` arrival
+   * - Release
+     - Reset pins of ``u_trstn_hclk``
+     - Recovery only, with no removal, because the release is asynchronous to
+       ``hclk``
+     - One ``hclk`` period beyond the 20 ns, clock latency ignored
+   * - Assertion
+     - All of the above
+     - None
+     - None, the clear is asynchronous
+   * - Assertion
+     - The ``hclk`` flops that sample the output of ``u_trstn_hclk``, which
+       falls with ``trstn`` (``flush_count``, ``cmd_valid``, ``cmd_dropped``)
+     - None
+     - None. The timer does not follow a clear to its flop's output, so this
+       edge is not timed, and it stays listed open
+
 .. list-table:: Modes
    :header-rows: 1
 

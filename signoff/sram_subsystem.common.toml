@@ -20,6 +20,11 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# TAP reset, released in step with tck like tms, with the TAP's budget
+[[timing.port]]
+name = "trstn"
+input_pct = [0, 40]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -74,7 +79,7 @@ reason = "sw_open is cleared asynchronously when isolation rises or power good f
 [[crossing]]
 scheme = "other"
 from = ["trstn"]
-reason = "IEEE 1149.1 resets the TAP asynchronously. After the release TMS is held high, so the controller stays in Test-Logic-Reset and no tck flop changes at the release edge; the hclk side takes trstn through the synchronizer u_jtag_tap.u_trstn_hclk"
+reason = "IEEE 1149.1 resets the TAP asynchronously. The release is timed in step with tck, with recovery and removal at every tck flop that trstn resets. A release at any other time is safe while TMS is high, since the controller stays in Test-Logic-Reset and only the first stages of the synchronizers into tck can change; the hclk side takes trstn through the synchronizer u_jtag_tap.u_trstn_hclk"
 
 [[crossing]]
 scheme = "other"
