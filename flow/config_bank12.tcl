@@ -16,6 +16,8 @@ set macro_back_halo 3.78
 # Spare cells: each region starts with its share of 1% of the placed cells,
 # in proportion to its logic, and takes more groups until every row point is
 # within spare_reach_target of one along x plus y, as a route would run.
+# Within 150 um that took 60 always-on groups, two points of the rows, so
+# the reach is 180 um.
 # Sites are chosen among row points spare_sample apart, and the stage stops
 # for a cell farther than spare_reach_limit from a group of its own domain.
 # No group stands within spare_boundary_clearance of the boundary.
@@ -24,6 +26,6 @@ set placed_cell_ratio 1.48
 set spare_sample 20.0
 set spare_rounds 8
 set spare_reach_metric manhattan
-set spare_reach_target 150.0
-set spare_reach_limit 170.0
+set spare_reach_target 180.0
+set spare_reach_limit 200.0
 set spare_boundary_clearance 60.0
