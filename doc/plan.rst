@@ -1362,6 +1362,155 @@ The sign-off's frozen check compares the final layout with the grade's
 (placement and base layers included), and an XOR of the two GDS files lists the
 layers that changed, which are the masks of the revision.
 
+12-bank part
+------------
+
+The chip's data RAM plan is 12 KB, so the block also comes as a 12-bank part:
+banks 0 to 3 on ``VDD`` and banks 4 to 11 on ``VDD_SW``, with the function of
+release 1.5 (the RTL with the patches of ECO 1 and ECO 2) and the 133 MHz
+constraints. ``make bank12-sources`` copies the sources with both patches and
+sets ``NUM_BANKS`` to 12 in the copy's top, so that synthesis, the testbench,
+equivalence and the mutants all see the same part. ``ID`` then reads
+0x4D420C02. ``make bank12-TARGET`` runs any flow target in ``build/bank12``
+with the part's settings (``flow/config_bank12.tcl``) on top of the common ones.
+The floorplan, pin, grid, clock and spare scripts are those of the 14-bank
+parts and find every object by query.
+
+The bank count reaches little of the logic. Each switched column has four
+collars behind its ``bist_pipe`` stage, where the 14-bank part has six and four,
+the analyzer and the repair registers hold 12 words, and the fuse stream has 13
+words. The always-on logic is nearly that of
+the 14-bank part, while the macros and the core shrink, and that sets the
+floorplan.
+
+Die and core
+~~~~~~~~~~~~
+
+The 12-bank netlist has 23,702 cells. Counted with every flop as its scan
+twin and a tie cell for every tied pin, they take 442,091 um2, and the 12
+macros take 850,199 um2. At the 52% starting utilization the core comes to
+2,228.64 x 1,115.10 um and the die to 2,268.96 x 1,152.90 um (2.616 mm2), above
+the 2.6 mm2 of the specification's limit, which assumed about 420,000 um2 of
+cells. The always-on third of that core is 743 x 1,115 um, and its rows hold
+at most 488,781 um2 beside four macros (the best arrangement below), against
+343,754 um2 of always-on cells at placement, spares included. That is 70.3%,
+over the 65% of design review R12, and every trial at 52% also overflowed the
+global route by 3,300 markers or more.
+
+The always-on logic cannot be cut without changing the RTL, so the core grows
+with its aspect kept, as the Regions section provides. At 49% starting
+utilization the core is 2,294.88 x 1,149.12 um (304 rows, 4,781 sites) and the
+die 2,335.20 x 1,186.92 um (2.772 mm2). The always-on third is then 765 um
+wide, its rows hold 539,269 um2, and the always-on cells fill 63.2% of them at
+placement. The lower starting utilization and the die over the limit stay
+listed open.
+
+Columns and channels
+~~~~~~~~~~~~~~~~~~~~
+
+The always-on third is only 168 um wider than a macro, so column A cannot have
+a channel on each side. With 40 um to the west and about 70 um to the east, as in
+the 14-bank parts, the spare stage had not ended after 20 minutes, and both
+channels would be narrow. Column A therefore stands against the clamp strip, and
+the always-on channel, about 146 um wide, lies to its west beside the TAP and
+fuse pins. The
+east ends of its streets open on the boundary, where the port buses cross to
+the switched streets.
+
+Every column is turned over compared with the 14-bank parts. The top macro is
+mirrored to face north, so its collar stands in the logic band among the ports
+and the engine. The two middle macros face each other across a street, and the
+lowest faces a half street along the south edge. Pairs stand back to back with
+one row between them. In the 14-bank arrangement two collars sit in each street,
+and all of them send their read words, fail maps and repair words up the channel
+past one or three macros to the band. Turned over, one always-on collar needs no
+climb, two climb past one macro and one past three. At global route this took
+the markers from 2,818 to 1,179, and the channel west of column A from 1,159 to
+454.
+
+A macro keeps its 10 um halo on the pin edge alone. The back and the sides need
+no room for pins, so their halo is one row (3.78 um). At 52% that gave back
+23,380 um2 of always-on rows against 10 um all round, 3.4 points. The switched columns B and
+C share the rest of the width in equal gaps. Moving B east, which opened the
+channel east of column A in the 150 MHz part, only moved the switched read
+words' markers into the channel between B and C here.
+
+.. list-table:: Floorplan of the 12-bank part
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 2,294.88 x 1,149.12 um, 49% starting utilization
+   * - Boundary
+     - 765.12 um from the core's west edge, a third of the width
+   * - Column A (banks 0 to 3)
+     - Against the clamp strip, channel of about 146 um to its west
+   * - Columns B (banks 4 to 7) and C (banks 8 to 11)
+     - Equal gaps of the switched width, C against the east edge
+   * - Stack of each column, from the south edge
+     - Half street, macro facing south, one row, macro facing north, street,
+       macro facing south, one row, macro facing north into the band
+   * - Halo
+     - 10 um on the pin edge, 3.78 um elsewhere
+   * - Always-on rows at placement
+     - 63.2%, with the clamp strip and the spares
+
+The run record of the 12-bank part has every floorplan that was tried, with its
+congestion map.
+
+Pins, supply taps and grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the sides and order of release 1.2. The AHB and register port
+pins, ``hresetn`` and ``reg_irq`` stand on the north edge over the always-on
+third, which is 765 um wide, and ``hclk`` at the boundary. The TAP, the fuse
+link, ``iso_en``, ``pwr_good_sw``, ``sw_idle`` and the scan ports stand on the
+west edge beside the band, which starts 707 um above the core's south edge
+because the turned columns end lower.
+
+The grid is that of the 14-bank parts: TopMetal1 straps every 60 um from the
+core's west edge, ``VSS`` 8 um wide, ``VDD`` 5 um over the always-on third and
+``VDD_SW`` 10 um over the switched fence, Metal5 stripes every eight rows and
+the same rail stacks. The chip's TopMetal2 straps keep their rule: three pairs a
+quarter, a half and three quarters of the way up the die, the supply 10 um below
+each centre line and ``VSS`` 10 um above it. On the 12-bank die those centres are
+at y = 297, 593 and 890 um. The five ``VDD``, five ``VSS`` and four ``VDD_SW``
+taps stand at the crossings nearest their planned points, as in the 14-bank
+parts, and ``scripts/supply_points.py`` computes them from the floorplan. Two
+macros fewer take about 11 mW less in the March, and the straps carry less
+current over shorter spans, so the static drop should stay near the 14-bank
+part's 0.3 to 0.45%, well within 1.6%. The sign-off's power and drop figures
+replace these estimates.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the same script, with the macro clock pins taken off the
+tree and hung again at the collars' arrival. The die is about 5% smaller in each
+direction than the 14-bank one, whose routed insertion delay was 2.56 ns, so the
+latest sink should stay under the 3.0 ns target. The switched branch still
+enters the fence through its clock gate at the boundary.
+
+Spare groups
+~~~~~~~~~~~~
+
+The part carries the spare groups of the 150 MHz part, and ECO 2 on that part
+answers two questions of their plan. A role's nets there ran up to about 400 um,
+against a reach of 150 um in a straight line, because a route runs along x and
+y and around the macros, and a role must stand by the cells that it joins. The
+12-bank groups are therefore placed so that every point of their rows is within
+a reach along x plus y. Within 150 um that took 60 always-on groups, about two
+points of the always-on rows, so the reach is 180 um. Placement then stops on any
+logic cell more than 200 um from a group of its domain along x plus y.
+
+ECO 2 also had to route 44 nets again only because their Metal2 covered the
+input pins of the spares that it used. A routing blockage over the groups would
+avoid that, but it would take Metal2 from the always-on rows, which are the most
+crowded part of the die, for a change that may never come. We keep the ECO
+flow's step that routes such covering nets with the change, which left every
+other wire of ECO 2 in place.
+
 Verification
 ------------
 
