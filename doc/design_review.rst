@@ -578,3 +578,116 @@ the run record of ECO 2.
      - low
      - Each has a self-test with a planted fault.
      - ``make eco2-nets-selftest eco2-patch-selftest``
+
+12-bank part
+------------
+
+The plan of the 12-bank part (Plan, 12-bank part) was reviewed by a reviewer
+who had only the requirements and the plan, and who worked the cases below from
+the plan's sizes and widths. The reviewer found the core, die, boundary and row
+areas, the pin pitches, the tap positions, the strap drops and the broadcast's
+timing consistent with the stated inputs. The runs named in the last column are
+those of the run record of the 12-bank part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R12-1
+     - The always-on rows were given as 63.2%, a figure with fewer spare groups
+       than the chosen reach needs. Without the clamp strip the margin to 65%
+       is under 300 um2.
+     - medium
+     - The plan gives both figures of the final placement, 64.5% with the strip
+       and 65.0% without it, with 32 always-on groups. The floorplan check holds
+       the limit on the placement.
+     - Region utilization and the floorplan check on the placement of the
+       final layout
+   * - R12-2
+     - The 49% starting utilization misses the 52% target, and the always-on
+       rows reach 65% only at 49.6% or less. The reviewer did not have the
+       specification's limits, where the 2.6 mm2 die stands.
+     - medium
+     - The lower starting utilization and the die over 2.6 mm2 are listed open
+       with their figures and cause.
+     - The list of open items
+   * - R12-3
+     - About 796 wires must pass the channel west of column A at the height of
+       the top pair, against about 685 vertical tracks in the channel and the
+       strip beside it, fewer after the grid and pin access. The markers there
+       would then be a lack of capacity that the router cannot clear.
+     - high
+     - No change to the floorplan. Metal4 over the macros is partly free in the
+       macro's abstract and the global route counts it, and the turned columns
+       send three collars' wires through the channel instead of four. Global
+       route of the final layout ended with 564 markers, 246 in that channel, and
+       detailed routing ended with no violation.
+     - Global route and detailed route of the final layout
+   * - R12-4
+     - The plan said that the turned columns shorten the climb. Counted from the
+       stack, the street's collars pass two macros and the half street's one
+       passes four, eight macro heights as in the 14-bank arrangement.
+     - medium
+     - The plan now says what changed: the top collar stands in the band, three
+       collars instead of four send their wires through the channel, and the
+       band is 50 um taller. It gives the heights of the stack.
+     - The face trial at global route
+   * - R12-5
+     - The plan put the channel beside the TAP and fuse pins, which stand above
+       the band's lower edge. A supply strap of the switched grid could reach
+       0.12 um over the fence edge.
+     - low
+     - The text is corrected. The grid script places each domain's straps
+       inside its own region, and the sign-off's checks of the grid and LVS
+       judge the straps as drawn.
+     - Sign-off of the 12-bank part
+   * - R12-6
+     - The two macros fewer are switched, so ``VDD`` carries the current of the
+       14-bank part and the stated reason for the drop does not hold for it.
+     - low
+     - The plan gives the drop of each strap, 2.2, 1.7 and 3.0 mV, under the
+       4.8 mV share.
+     - IR drop of the sign-off
+   * - R12-7
+     - The die is about 4% smaller, not 5%, and the latest sink is in column
+       C's half street, about 2.65 mm of wire from the ``hclk`` pin. The switched
+       clock gate stands at the centre of its sinks, not at the boundary.
+     - low
+     - The plan's estimate is 2.6 to 2.7 ns, with the path and the gate's place.
+     - Routed insertion delay of the final layout
+   * - R12-8
+     - Each turned column needs the broadcast at three heights, about 188
+       vertical wires in each switched gap on top of the climbing collars, and
+       the plan does not say where the ``bist_pipe`` stages stand.
+     - medium
+     - The stages are placed by the placer near their collars. The switched
+       side of the final global route had 44 markers.
+     - Global route of the final layout
+   * - R12-9
+     - A row of the clamp strip beside a macro can be 178 to 211 um from the
+       nearest spare group along x plus y, over the reach of 180 um.
+     - medium
+     - The strip holds only clamps, and the placement of the final layout ended
+       with every logic cell within 200 um of a group of its domain (the
+       farthest at 193 um).
+     - Spare reach report of the final layout
+   * - R12-10
+     - The plan gave no group count, and a set cover would need fewer groups
+       than the farthest-point placement.
+     - low
+     - The plan gives the counts (32 always-on, 58 switched) and their cost.
+       The placement of the groups is that of the 150 MHz part.
+     - Spare report of the final layout
+   * - R12-11
+     - A Metal2 blockage only over the spares' input pins would cost about
+       38 um2 a group, far less than the plan says, and the crowded always-on
+       rows may make a change route more covering nets than ECO 2's 44.
+     - low
+     - Not done in this release. It stays listed as a weakness of the spare
+       plan.
+     - None

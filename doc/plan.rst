@@ -1401,9 +1401,10 @@ The always-on logic cannot be cut without changing the RTL, so the core grows
 with its aspect kept, as the Regions section provides. At 49% starting
 utilization the core is 2,294.88 x 1,149.12 um (304 rows, 4,781 sites) and the
 die 2,335.20 x 1,186.92 um (2.772 mm2). The always-on third is then 765 um
-wide, its rows hold 539,269 um2, and the always-on cells fill 63.2% of them at
-placement. The lower starting utilization and the die over the limit stay
-listed open.
+wide and its rows hold 539,269 um2. With the spare groups of the reach below,
+the always-on cells fill 64.5% of them at placement with the clamp strip and
+65.0% without it, so the margin is small. The lower starting utilization and the
+die over the limit stay listed open.
 
 Columns and channels
 ~~~~~~~~~~~~~~~~~~~~
@@ -1412,26 +1413,28 @@ The always-on third is only 168 um wider than a macro, so column A cannot have
 a channel on each side. With 40 um to the west and about 70 um to the east, as in
 the 14-bank parts, the spare stage had not ended after 20 minutes, and both
 channels would be narrow. Column A therefore stands against the clamp strip, and
-the always-on channel, about 146 um wide, lies to its west beside the TAP and
-fuse pins. The
-east ends of its streets open on the boundary, where the port buses cross to
-the switched streets.
+the always-on channel, about 146 um wide, lies to its west. The east ends of
+its streets open on the boundary, where the port buses cross to the switched
+streets.
 
 Every column is turned over compared with the 14-bank parts. The top macro is
 mirrored to face north, so its collar stands in the logic band among the ports
 and the engine. The two middle macros face each other across a street, and the
 lowest faces a half street along the south edge. Pairs stand back to back with
-one row between them. In the 14-bank arrangement two collars sit in each street,
-and all of them send their read words, fail maps and repair words up the channel
-past one or three macros to the band. Turned over, one always-on collar needs no
-climb, two climb past one macro and one past three. At global route this took
-the markers from 2,818 to 1,179, and the channel west of column A from 1,159 to
-454.
+one row between them (see the table for the heights). In the 14-bank
+arrangement two collars sit in each street, and all four always-on collars send
+their read words, fail maps and repair words into the channel. Turned over, the
+top collar reaches the band directly, so only three send their wires through the
+channel, and the band gains the 50 um that the column loses. The climb is not
+shorter in all: the street's two collars pass two macros and the half street's
+one passes four, eight macro heights as before. At global route the change took
+the markers from 2,818 to 1,179, the channel west of column A from 1,159 to 454
+and the streets from 777 to 321.
 
 A macro keeps its 10 um halo on the pin edge alone. The back and the sides need
 no room for pins, so their halo is one row (3.78 um). At 52% that gave back
-23,380 um2 of always-on rows against 10 um all round, 3.4 points. The switched columns B and
-C share the rest of the width in equal gaps. Moving B east, which opened the
+23,380 um2 of always-on rows against 10 um all round, 3.4 points. The switched
+columns B and C share the rest of the width in equal gaps. Moving B east, which opened the
 channel east of column A in the 150 MHz part, only moved the switched read
 words' markers into the channel between B and C here.
 
@@ -1448,13 +1451,15 @@ words' markers into the channel between B and C here.
      - Against the clamp strip, channel of about 146 um to its west
    * - Columns B (banks 4 to 7) and C (banks 8 to 11)
      - Equal gaps of the switched width, C against the east edge
-   * - Stack of each column, from the south edge
-     - Half street, macro facing south, one row, macro facing north, street,
-       macro facing south, one row, macro facing north into the band
+   * - Stack of each column, y on the die from the south edge
+     - Half street from the core's edge at 18.90 um to 79.38 um, macro facing south, one row, macro facing
+       north from 207.90 um, street to 449.82 um, macro facing south, one row,
+       macro facing north from 578.34 to 697.12 um, its 10 um halo, and the band
+       from 707.12 um
    * - Halo
      - 10 um on the pin edge, 3.78 um elsewhere
    * - Always-on rows at placement
-     - 63.2%, with the clamp strip and the spares
+     - 64.5% with the clamp strip, 65.0% without it, spares included
 
 The run record of the 12-bank part has every floorplan that was tried, with its
 congestion map.
@@ -1466,8 +1471,8 @@ The pins keep the sides and order of release 1.2. The AHB and register port
 pins, ``hresetn`` and ``reg_irq`` stand on the north edge over the always-on
 third, which is 765 um wide, and ``hclk`` at the boundary. The TAP, the fuse
 link, ``iso_en``, ``pwr_good_sw``, ``sw_idle`` and the scan ports stand on the
-west edge beside the band, which starts 707 um above the core's south edge
-because the turned columns end lower.
+west edge beside the band, which starts at y = 707 um on the die because the
+turned columns end lower.
 
 The grid is that of the 14-bank parts: TopMetal1 straps every 60 um from the
 core's west edge, ``VSS`` 8 um wide, ``VDD`` 5 um over the always-on third and
@@ -1477,20 +1482,26 @@ quarter, a half and three quarters of the way up the die, the supply 10 um below
 each centre line and ``VSS`` 10 um above it. On the 12-bank die those centres are
 at y = 297, 593 and 890 um. The five ``VDD``, five ``VSS`` and four ``VDD_SW``
 taps stand at the crossings nearest their planned points, as in the 14-bank
-parts, and ``scripts/supply_points.py`` computes them from the floorplan. Two
-macros fewer take about 11 mW less in the March, and the straps carry less
-current over shorter spans, so the static drop should stay near the 14-bank
-part's 0.3 to 0.45%, well within 1.6%. The sign-off's power and drop figures
+parts, and ``scripts/supply_points.py`` computes them from the floorplan. The
+two macros fewer are switched, so ``VDD`` carries the current of the 14-bank
+part, about 35 mA, while ``VDD_SW`` and ``VSS`` carry about 11 mW less. With
+297 um between strap pairs instead of 308 um, the strap drops come to about 2.2,
+1.7 and 3.0 mV on ``VDD``, ``VDD_SW`` and ``VSS``, under the 4.8 mV share of the
+straps, and the block's drop should stay near the 14-bank part's 0.3 to 0.45%
+of its 1.6%. The sign-off's power and drop figures
 replace these estimates.
 
 Clock tree
 ~~~~~~~~~~
 
 The tree is built by the same script, with the macro clock pins taken off the
-tree and hung again at the collars' arrival. The die is about 5% smaller in each
-direction than the 14-bank one, whose routed insertion delay was 2.56 ns, so the
-latest sink should stay under the 3.0 ns target. The switched branch still
-enters the fence through its clock gate at the boundary.
+tree and hung again at the collars' arrival. The die is about 4% smaller in each
+direction than the 14-bank one, whose routed insertion delay was 2.56 ns. The
+farthest sinks are the collars of column C's half street, about 2.65 mm of wire
+from the ``hclk`` pin, against about 2.6 mm to the farthest bank at 14 banks,
+so the latest sink should come to 2.6 to 2.7 ns, under the 3.0 ns target. The
+switched clock gate stands at the centre of its sinks, as in the 14-bank
+parts.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -1501,8 +1512,13 @@ against a reach of 150 um in a straight line, because a route runs along x and
 y and around the macros, and a role must stand by the cells that it joins. The
 12-bank groups are therefore placed so that every point of their rows is within
 a reach along x plus y. Within 150 um that took 60 always-on groups, about two
-points of the always-on rows, so the reach is 180 um. Placement then stops on any
-logic cell more than 200 um from a group of its domain along x plus y.
+points of the always-on rows, so the reach is 180 um. That takes 32 always-on
+and 58 switched groups, 1,170 cells and about 16,800 um2, of which the
+always-on groups add 6,000 um2, 1.1 points of the always-on rows. Placement
+then stops on any logic cell more than 200 um from a group of its domain along
+x plus y. Within 180 um a route along x and y never has to pass a whole pair
+of macros, so the reach is one that a change can route, but a role that joins
+cells in a street and in the band still runs past the macros between them.
 
 ECO 2 also had to route 44 nets again only because their Metal2 covered the
 input pins of the spares that it used. A routing blockage over the groups would
