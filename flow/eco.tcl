@@ -149,21 +149,48 @@ set figures [round_figures 0]
 # are only known after it is routed
 set setup_margin [expr {$setup_guard_band + 0.03}]
 set rounds 3
+
+# A part may ask for only the repairs that the last round's extraction calls
+# for. Slew and load are then repaired on that extraction, ahead of the
+# incremental route, whose estimate can read a long wire as meeting its
+# limit, and hold is not padded while it is met, since each padding round
+# there cost setup that the next extraction showed.
+set by_need [expr {[info exists eco_repairs_by_need] && $eco_repairs_by_need}]
 for {set round 1} {$round <= $rounds && ![round_met $figures]} {incr round} {
     set cells_before [cell_state]
     set pins_before [net_pins]
-    global_route -start_incremental
-
-    puts "eco: round $round, [size_clamps] clamps sized up"
-    repair_design -slew_margin 10 -cap_margin 10
-    puts "eco: round $round, [size_feeders] feeders of slow pins sized up"
-    puts "eco: round $round, [buffer_macro_pins] macro pins buffered"
-    if {[info procs repair_setup_in_place] ne ""} {
-        repair_setup_in_place $setup_margin
+    if {$by_need} {
+        if {[dict get $figures slew] || [dict get $figures capacitance]} {
+            puts "eco: round $round, [size_clamps] clamps sized up"
+            repair_design -slew_margin 10 -cap_margin 10
+            puts "eco: round $round, [size_feeders] feeders of slow pins sized up"
+            puts "eco: round $round, [buffer_macro_pins] macro pins buffered"
+        }
+        global_route -start_incremental
+        if {[dict get $figures setup] < $setup_guard_band} {
+            if {[info procs repair_setup_in_place] ne ""} {
+                repair_setup_in_place $setup_margin
+            } else {
+                repair_timing -setup -setup_margin $setup_margin
+            }
+        }
+        if {[dict get $figures hold] < $hold_guard_band} {
+            repair_hold
+        }
     } else {
-        repair_timing -setup -setup_margin $setup_margin
+        global_route -start_incremental
+
+        puts "eco: round $round, [size_clamps] clamps sized up"
+        repair_design -slew_margin 10 -cap_margin 10
+        puts "eco: round $round, [size_feeders] feeders of slow pins sized up"
+        puts "eco: round $round, [buffer_macro_pins] macro pins buffered"
+        if {[info procs repair_setup_in_place] ne ""} {
+            repair_setup_in_place $setup_margin
+        } else {
+            repair_timing -setup -setup_margin $setup_margin
+        }
+        repair_hold
     }
-    repair_hold
     puts "eco: round $round, new cells by domain [fence_new_cells]"
 
     # Only the changed cells are legalized. The others are held as they
