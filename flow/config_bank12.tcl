@@ -31,6 +31,6 @@ set spare_reach_limit 200.0
 set spare_boundary_clearance 60.0
 
 # Routed ECO rounds repair only what the last extraction missed. In the first
-# layout three slew misses on one long wire kept the rounds going, and the
-# hold padding of each round cost about 0.1 ns of setup.
+# layout three slew misses on one long wire kept the rounds going, and each
+# round's repairs cost about 0.1 ns of setup.
 set eco_repairs_by_need 1

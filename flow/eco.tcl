@@ -117,6 +117,30 @@ proc buffer_macro_pins {} {
 }
 
 # Figures of a round on a fresh extraction
+# Each net with a slew miss on the extraction gets a strong buffer beside its
+# driver, which then drives the long wire in its place
+proc buffer_slow_nets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set done {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
+        if {$net_name in $done} continue
+        lappend done $net_name
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} continue
+        set loads [lmap load [get_pins -of_objects $net -filter "direction == input"] {get_full_name $load}]
+        set box [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getBBox]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $loads \
+            -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name eco_slow_net -net_name eco_slow_net
+    }
+    return [llength $done]
+}
+
 proc round_figures {round} {
     set def $::route_dir/${::eco_name}_$round.def
     write_def $def
@@ -151,20 +175,17 @@ set setup_margin [expr {$setup_guard_band + 0.03}]
 set rounds 3
 
 # A part may ask for only the repairs that the last round's extraction calls
-# for. Slew and load are then repaired on that extraction, ahead of the
-# incremental route, whose estimate can read a long wire as meeting its
-# limit, and hold is not padded while it is met, since each padding round
-# there cost setup that the next extraction showed.
+# for. Slew misses are then buffered from that extraction, since the
+# incremental route's estimate can read a long wire as meeting its limit,
+# and clamps, setup and hold are left alone while they are met, since each
+# such round cost setup that the next extraction showed.
 set by_need [expr {[info exists eco_repairs_by_need] && $eco_repairs_by_need}]
 for {set round 1} {$round <= $rounds && ![round_met $figures]} {incr round} {
     set cells_before [cell_state]
     set pins_before [net_pins]
     if {$by_need} {
         if {[dict get $figures slew] || [dict get $figures capacitance]} {
-            puts "eco: round $round, [size_clamps] clamps sized up"
-            repair_design -slew_margin 10 -cap_margin 10
-            puts "eco: round $round, [size_feeders] feeders of slow pins sized up"
-            puts "eco: round $round, [buffer_macro_pins] macro pins buffered"
+            puts "eco: round $round, [buffer_slow_nets] slow nets buffered at their drivers"
         }
         global_route -start_incremental
         if {[dict get $figures setup] < $setup_guard_band} {

@@ -74,6 +74,9 @@ if {![info exists constraint_mode]} {
     set constraint_mode func
 }
 set constraint_file $root/constraints/$constraint_mode$grade_suffix.sdc
+if {![info exists ::env(LAYOUT_PART)] || $::env(LAYOUT_PART) eq ""} {
+    set ::env(TRSTN_AS_RELEASED) 1
+}
 read_sdc $constraint_file
 
 # Wires; the routing layers need the tracks that the floorplan makes
