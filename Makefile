@@ -96,6 +96,27 @@ ROUTED_SELFTEST_CASES := chain_cut_after_hold clamp_bypassed spare_on_clock unro
 routed-floorplan-selftest:
 	@$(call floorplan_selftest,routed,$(ROUTED_DEF),$(ROUTED_SELFTEST_DIR),$(ROUTED_SELFTEST_CASES))
 
+# Supply taps computed from the floorplan as it stands, against the taps file
+# that sign-off and the abstract read
+SUPPLY_DEF ?= $(FLOW_DIR)/floorplan.def
+
+supply-points:
+	python3 scripts/supply_points.py $(SUPPLY_DEF) --check $(SIGNOFF_TAPS)
+
+# The comparison must fail on a floorplan without the strap under the first
+# VDD tap, with the miss that the case prints
+supply-points-selftest:
+	@mkdir -p $(FLOW_DIR)/selftest
+	@bad=$(FLOW_DIR)/selftest/supply_strap_missing; \
+	expected=$$(python3 tests/cases/supply_points_bad_def.py $(SUPPLY_DEF) $(SIGNOFF_TAPS) $$bad.def) || exit 1; \
+	python3 scripts/supply_points.py $$bad.def --check $(SIGNOFF_TAPS) > $$bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qF -- "$$expected" $$bad.log; then \
+		echo "selftest: the missing VDD strap was not caught (exit $$status)"; exit 1; \
+	fi; \
+	echo "selftest: missing VDD strap caught: $$(grep -F -- "$$expected" $$bad.log)"; \
+	rm -f $$bad.def
+
 # Reference model's own tests
 model-test:
 	python3 -m unittest tests/test_sram_model.py
@@ -111,6 +132,7 @@ ci:
 	$(MAKE) placement-check-selftest || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-floorplan-selftest || status=1; \
+	$(MAKE) supply-points supply-points-selftest || status=1; \
 	$(MAKE) gate-checks gate-checks-selftest GATE_DEF=$(FLOW_DIR)/global_place.def || status=1; \
 	$(MAKE) grade150-ci-flow NUM_CORES=8 || status=1; \
 	$(MAKE) grade150-check-floorplan grade150-spare-reach-selftest || status=1; \
@@ -121,7 +143,8 @@ ci:
 	exit $$status
 
 .PHONY: all synth floorplan global-place place timing utilization ci-flow check-floorplan \
-	check-floorplan-selftest routed-floorplan routed-floorplan-selftest ci model-test FORCE
+	check-floorplan-selftest routed-floorplan routed-floorplan-selftest supply-points supply-points-selftest ci \
+	model-test FORCE
 
 # Layout picture for the README, of the 150 MHz part's layout (generated;
 # committed as doc/images/layout.png)
@@ -271,19 +294,24 @@ BANK12_BANKS := 12
 bank12_vars = LAYOUT_PART=bank12 DESIGN_JSON=$(BANK12_DIR)/design.json SYNTH_DIR=$(BANK12_DIR)/synth \
 	FLOW_DIR=$(BANK12_DIR)/flow ROUTE_DIR=$(BANK12_DIR)/route CHECKS_DIR=$(BANK12_DIR)/checks \
 	HANDOFF_DIR=$(BANK12_DIR)/handoff SIGNOFF_CONFIG=signoff/sram_subsystem_12bank.toml \
-	SIGNOFF_REPORT=build/signoff/sram_subsystem_12bank/report.json
+	SIGNOFF_TAPS=signoff/sram_subsystem_12bank.taps.toml SIGNOFF_REPORT=build/signoff/sram_subsystem_12bank/report.json
 
 bank12-%: $(BANK12_DIR)/design.json FORCE
 	$(MAKE) --no-print-directory $* $(bank12_vars)
 
-$(BANK12_DIR)/sources.inputs: $(ECO1_COPIED) $(ECO2_PATCHES) eco/eco1/eco1.mk FORCE
+# The testbench of release 1.5 expects the 14-bank ID (0x4D420E02) and March
+# count (2,586 cycles) in two checks, so the part's copy takes the 12-bank
+# values of the Interface specification there (0x4D420C02, 2,584 cycles)
+BANK12_PATCHES := $(ECO2_PATCHES) tests/cases/bank12_tb.patch
+
+$(BANK12_DIR)/sources.inputs: $(ECO1_COPIED) $(BANK12_PATCHES) eco/eco1/eco1.mk FORCE
 	@$(write_stamp)
 
 # A copy of ECO 2's sources whose top sets the bank count, so that synthesis,
 # the bench, equivalence and the mutants all see the 12-bank part. The copy
 # must hold exactly one such default, and the bank count must then read 12.
 $(BANK12_DIR)/design.json: $(BANK12_DIR)/sources.inputs
-	$(call patched_sources,$(BANK12_SRC),$(ECO2_PATCHES))
+	$(call patched_sources,$(BANK12_SRC),$(BANK12_PATCHES))
 	sed -i 's/^\(  parameter int NUM_BANKS = \)14$$/\1$(BANK12_BANKS)/' $(BANK12_SRC)/rtl/sram_subsystem.sv
 	test "$$(grep -c '^  parameter int NUM_BANKS = $(BANK12_BANKS)$$' $(BANK12_SRC)/rtl/sram_subsystem.sv)" = 1
 

@@ -931,6 +931,22 @@ crossing nearest its planned point, and the sign-off takes the taps as its sourc
      - (400.16, 318), (2,020.16, 318), (1,240.16, 626), (400.16, 934),
        (2,020.16, 934)
 
+The taps follow from the outline alone. The always-on region runs from the west
+edge of the core to the fence, the switched region is the fence, and a fraction
+across a region is taken along x. Each chip strap lies on the block's TopMetal2
+track nearest its place (tracks every 4 um from y = 2 um), which gives the heights
+above for a die 1,232.28 um tall. A tap then goes to the strap of its net nearest
+the planned point. For example, a quarter of the way across the always-on region
+is x = 219.24 um, between ``VDD`` straps at 190.16 and 250.16 um, so the first
+``VDD`` tap is at 190.16 um, 29.08 um away against 30.92 um. A planned point
+halfway between two straps would have no nearest crossing and is refused.
+
+``scripts/supply_points.py`` computes the taps in this way from a floorplan DEF and
+prints them as the sign-off's lists. On the 14-bank floorplans of the 133 MHz and
+150 MHz parts it gives exactly the taps above, and ``make supply-points`` holds
+the taps file of the outline to its floorplan. The 12-bank part takes its taps from
+its own floorplan by the same rule.
+
 The specification allows a static drop of 2% at 1.25 times the peak BIST power,
 which is 1.6% at the power of the workload run, the parallel March itself. At
 1.2 V that is 19.2 mV. Drops along a path add, so in a hierarchy the limit is

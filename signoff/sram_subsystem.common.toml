@@ -1,15 +1,7 @@
-# Power, macros, inserted logic, exceptions and crossings of the block,
-# shared by both speed grades
+# Macros, inserted logic, exceptions and crossings of the block, shared by
+# every part. The supply taps follow the outline and stand in a file of each
+# outline.
 patience = 4
-
-# Supply entry at the crossings of the chip's TopMetal2 straps (supply at
-# y = 298, 606 and 914 um, VSS at y = 318, 626 and 934 um) with the block's
-# TopMetal1 straps: five for VDD over the always-on region, five for VSS
-# across the die, four for VDD_SW over the switched region
-[power]
-sources.VDD = [["TopMetal1", 190.16, 298.0], ["TopMetal1", 610.16, 298.0], ["TopMetal1", 430.16, 606.0], ["TopMetal1", 190.16, 914.0], ["TopMetal1", 610.16, 914.0]]
-sources.VSS = [["TopMetal1", 400.16, 318.0], ["TopMetal1", 2020.16, 318.0], ["TopMetal1", 1240.16, 626.0], ["TopMetal1", 400.16, 934.0], ["TopMetal1", 2020.16, 934.0]]
-sources.VDD_SW = [["TopMetal1", 1210.16, 298.0], ["TopMetal1", 1990.16, 298.0], ["TopMetal1", 1210.16, 914.0], ["TopMetal1", 1990.16, 914.0]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

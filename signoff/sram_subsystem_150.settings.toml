@@ -1,5 +1,9 @@
 # Settings of the 150 MHz part, which its grade and ECO 2 share
-include = ["signoff/sram_subsystem_150.limits.toml", "signoff/sram_subsystem.common.toml"]
+include = [
+    "signoff/sram_subsystem_150.limits.toml",
+    "signoff/sram_subsystem.common.toml",
+    "signoff/sram_subsystem.taps.toml",
+]
 
 # The parallel March, run with hclk at the grade's period
 [power]

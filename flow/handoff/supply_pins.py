@@ -8,6 +8,14 @@ from pathlib import Path
 
 raw, config, out, layout, antenna = sys.argv[1:6]
 sources = tomllib.loads(Path(config).read_text())["power"]["sources"]
+
+# A taps file of an outline that is not yet fixed holds empty lists. Without
+# this stop every strap would become an obstruction, and the abstract would
+# have no supply pins.
+untapped_nets = [name for name, taps in sources.items() if not taps]
+if untapped_nets:
+    sys.exit("supply_pins: no taps given for " + ", ".join(untapped_nets))
+
 rect = re.compile(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;")
 
 

@@ -8,7 +8,9 @@ HANDOFF_LAYOUT := $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.gds
 HANDOFF_SESSION := flow/handoff/session.tcl
 READBACK_DIR := $(HANDOFF_DIR)/readback
 SIGNOFF_CONFIG := signoff/sram_subsystem.toml
-SIGNOFF_SETTINGS := signoff/sram_subsystem.common.toml
+# Supply taps of the outline, from a file that holds them directly. A part of
+# another size gives its own.
+SIGNOFF_TAPS := signoff/sram_subsystem.taps.toml
 handoff_env = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DEF=$(ROUTE_DIR)/final.def
 
 # The views follow the final layout as it stands, so that they never start a
@@ -135,9 +137,9 @@ $(HANDOFF_DIR)/antenna.tsv: $(HANDOFF_DIR)/layout.inputs flow/handoff/antenna_pi
 
 # Abstract with its supply pins under the taps of the sign-off configuration,
 # and the antenna areas on its signal pins
-$(HANDOFF_DIR)/sram_subsystem.lef: $(HANDOFF_DIR)/abstract.raw.lef $(SIGNOFF_SETTINGS) \
+$(HANDOFF_DIR)/sram_subsystem.lef: $(HANDOFF_DIR)/abstract.raw.lef $(SIGNOFF_TAPS) \
 		flow/handoff/supply_pins.py $(HANDOFF_DIR)/antenna.tsv
-	python3 flow/handoff/supply_pins.py $< $(SIGNOFF_SETTINGS) $@ $(ROUTE_DIR)/final.def $(HANDOFF_DIR)/antenna.tsv
+	python3 flow/handoff/supply_pins.py $< $(SIGNOFF_TAPS) $@ $(ROUTE_DIR)/final.def $(HANDOFF_DIR)/antenna.tsv
 
 # The constraints' power intent, with PD_SW written out as the netlist cells
 # that the layout powers from VDD_SW, since the netlist has no u_switched
@@ -238,7 +240,7 @@ handoff-readback-selftest: $(HANDOFF_DIR)/abstract.raw.lef $(HANDOFF_DIR)/antenn
 	@mkdir -p $(HANDOFF_DIR)/selftest
 	@bad=$(HANDOFF_DIR)/selftest/bad_antenna_table; \
 	expected=$$(python3 tests/cases/handoff_bad_antenna.py table $(HANDOFF_DIR)/antenna.tsv $$bad.tsv) || exit 1; \
-	python3 flow/handoff/supply_pins.py $< $(SIGNOFF_SETTINGS) $$bad.lef $(ROUTE_DIR)/final.def $$bad.tsv > $$bad.log 2>&1; \
+	python3 flow/handoff/supply_pins.py $< $(SIGNOFF_TAPS) $$bad.lef $(ROUTE_DIR)/final.def $$bad.tsv > $$bad.log 2>&1; \
 	$(call selftest_caught,input without an antenna area)
 	@bad=$(HANDOFF_DIR)/selftest/bad_antenna; \
 	expected=$$(python3 tests/cases/handoff_bad_antenna.py lef $(HANDOFF_DIR)/sram_subsystem.lef $$bad.lef) || exit 1; \
@@ -277,17 +279,21 @@ handoff: $(HANDOFF_VIEWS) handoff-selftest handoff-readback-selftest handoff-tim
 	@ls -l $(HANDOFF_VIEWS) | awk '{print $$5, $$9}'
 	@grep -h '^readback:' $(HANDOFF_READBACK) | grep -v ' slack '
 
-# The abstract must refuse a tap that lands on no strap
+# The abstract must refuse a tap that lands on no strap, and a net without taps
 handoff-selftest: $(HANDOFF_DIR)/abstract.raw.lef $(HANDOFF_DIR)/antenna.tsv
 	@mkdir -p $(HANDOFF_DIR)/selftest
 	@bad=$(HANDOFF_DIR)/selftest/bad_taps; \
-	expected=$$(python3 tests/cases/handoff_bad_taps.py $(SIGNOFF_SETTINGS) $$bad.toml) || exit 1; \
+	expected=$$(python3 tests/cases/handoff_bad_taps.py $(SIGNOFF_TAPS) $$bad.toml) || exit 1; \
 	python3 flow/handoff/supply_pins.py $< $$bad.toml $$bad.lef $(ROUTE_DIR)/final.def $(HANDOFF_DIR)/antenna.tsv > $$bad.log 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -qF -- "$$expected" $$bad.log; then \
 		echo "selftest: the tap off its strap was not caught (exit $$status)"; exit 1; \
 	fi; \
 	echo "selftest: tap off its strap caught: $$(cat $$bad.log)"
+	@bad=$(HANDOFF_DIR)/selftest/empty_taps; \
+	expected=$$(python3 tests/cases/handoff_bad_taps.py --empty $(SIGNOFF_TAPS) $$bad.toml) || exit 1; \
+	python3 flow/handoff/supply_pins.py $< $$bad.toml $$bad.lef $(ROUTE_DIR)/final.def $(HANDOFF_DIR)/antenna.tsv > $$bad.log 2>&1; \
+	$(call selftest_caught,net without taps)
 
 .PHONY: handoff-selftest
 .PRECIOUS: $(HANDOFF_DIR)/sdc/%.arrivals

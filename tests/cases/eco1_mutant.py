@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
 """Plants a deliberate test bug: one mutant of the ECO 1 ECC log in the patched control registers.
 
-    eco1_mutant.py NAME
+    eco1_mutant.py NAME [SOURCES]
 
-The copy under build/eco1/src is edited in place, so `make eco1-sources` restores it.
+SOURCES is the patched copy, build/eco1/src unless given (build/bank12/src for the 12-bank part,
+which carries the patch too). The copy is edited in place, so `make eco1-sources` or
+`make bank12-sources` restores it.
 """
 
 import sys
 
-TARGET = "build/eco1/src/rtl/control_registers.sv"
+SOURCES = "build/eco1/src"
 
 MUTANTS = {
     "held_without_uncorrectable": (
@@ -71,17 +73,18 @@ MUTANTS = {
 
 
 def main():
-    if len(sys.argv) != 2 or sys.argv[1] not in MUTANTS:
-        print(f"usage: eco1_mutant.py {{{'|'.join(MUTANTS)}}}", file=sys.stderr)
+    if len(sys.argv) not in (2, 3) or sys.argv[1] not in MUTANTS:
+        print(f"usage: eco1_mutant.py {{{'|'.join(MUTANTS)}}} [SOURCES]", file=sys.stderr)
         return 1
+    target = (sys.argv[2] if len(sys.argv) == 3 else SOURCES) + "/rtl/control_registers.sv"
     old, new = MUTANTS[sys.argv[1]]
-    with open(TARGET) as stream:
+    with open(target) as stream:
         text = stream.read()
     found = text.count(old)
     if found != 1:
-        print(f"{TARGET}: the text of mutant {sys.argv[1]} occurs {found} times, not once", file=sys.stderr)
+        print(f"{target}: the text of mutant {sys.argv[1]} occurs {found} times, not once", file=sys.stderr)
         return 1
-    with open(TARGET, "w") as stream:
+    with open(target, "w") as stream:
         stream.write(text.replace(old, new))
     return 0
 

@@ -1,14 +1,18 @@
 #!/usr/bin/env python3
 """Plants a deliberate test bug: one mutant of the ECO 2 overrun interrupt in the patched control registers.
 
-    eco2_mutant.py NAME
+    eco2_mutant.py NAME [SOURCES]
 
-The copy under build/eco2/src is edited in place, so `make eco2-sources` restores it.
+SOURCES is the patched copy, build/eco2/src unless given (build/bank12/src for the 12-bank part,
+which carries the patch too). The copy is edited in place, so `make eco2-sources` or
+`make bank12-sources` restores it.
 """
 
 import sys
 
-TARGET = "build/eco2/src/rtl/control_registers.sv"
+from mutant_text import plant
+
+SOURCES = "build/eco2/src"
 
 OVERRUN_SET = "irq_set[ECC_OVERRUN] = log_enable & log_next[30] & ~ecc_log[30];"
 STATUS_WRITE = "irq_status <= (irq_status & ~write_data[9:0]) | irq_set;"
@@ -79,20 +83,11 @@ MUTANTS = {
 
 
 def main():
-    if len(sys.argv) != 2 or sys.argv[1] not in MUTANTS:
-        print(f"usage: eco2_mutant.py {{{'|'.join(MUTANTS)}}}", file=sys.stderr)
+    if len(sys.argv) not in (2, 3) or sys.argv[1] not in MUTANTS:
+        print(f"usage: eco2_mutant.py {{{'|'.join(MUTANTS)}}} [SOURCES]", file=sys.stderr)
         return 1
-    with open(TARGET) as stream:
-        text = stream.read()
-    for old, new in MUTANTS[sys.argv[1]]:
-        found = text.count(old)
-        if found != 1:
-            print(f"{TARGET}: the text of mutant {sys.argv[1]} occurs {found} times, not once", file=sys.stderr)
-            return 1
-        text = text.replace(old, new)
-    with open(TARGET, "w") as stream:
-        stream.write(text)
-    return 0
+    target = (sys.argv[2] if len(sys.argv) == 3 else SOURCES) + "/rtl/control_registers.sv"
+    return plant(target, sys.argv[1], MUTANTS[sys.argv[1]])
 
 
 if __name__ == "__main__":

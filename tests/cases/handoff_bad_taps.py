@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Writes a copy of the sign-off configuration with the first VDD tap moved
-between two straps, and prints the miss that flow/handoff/supply_pins.py must
-report for it.
+"""Writes a copy of the taps file with the first VDD tap moved between two
+straps, or with no VDD taps at all (--empty), and prints the miss that
+flow/handoff/supply_pins.py must report for it.
 
-Usage: handoff_bad_taps.py CONFIG BAD_CONFIG
+Usage: handoff_bad_taps.py [--empty] TAPS BAD_TAPS
 """
 
 import re
@@ -11,10 +11,19 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 3:
+    arguments = sys.argv[1:]
+    empty = arguments[:1] == ["--empty"]
+    if empty:
+        arguments = arguments[1:]
+    if len(arguments) != 2:
         sys.exit(__doc__)
-    source, target = sys.argv[1:]
+    source, target = arguments
     text = open(source).read()
+    if empty:
+        line = re.search(r"^sources\.VDD = \[.*\]$", text, re.M)
+        open(target, "w").write(text.replace(line.group(0), "sources.VDD = []", 1))
+        print("no taps given for VDD")
+        return
     line = re.search(r'^sources\.VDD = \[\["(\w+)", ([\d.]+), ([\d.]+)\]', text, re.M)
     x = float(line.group(2)) + 30.0
     y = float(line.group(3))

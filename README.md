@@ -170,8 +170,9 @@ It runs the reference model's tests, `signoff run signoff/sram_subsystem.toml
 --only lock,design,bench,mutants,coverage`, the flow through global placement
 with its checks, the equivalence of that netlist with the RTL, `signoff run
 --early` on the placed DEF, the floorplan and scan rules of
-`scripts/check_floorplan.py`, and the scan-shift, isolation and reset checks on
-the placement, each check with its self-test on a bad input. For the 150 MHz
+`scripts/check_floorplan.py`, the supply taps of `scripts/supply_points.py`
+against the floorplan, and the scan-shift, isolation and reset checks on the
+placement, each check with its self-test on a bad input. For the 150 MHz
 grade it adds the flow through global placement with its checks, the
 equivalence of that netlist with the patched RTL, `signoff run
 signoff/sram_subsystem_150.toml --early` on its placed DEF, its floorplan and
@@ -212,7 +213,7 @@ OpenROAD, Verilator, Yosys and KLayout, and the IHP SG13G2 kit in
 | `constraints/` | SDC for func, standby and shift of each part, and the UPF |
 | `flow/` | Tcl flow library: setup, floorplan, pins, grid, scan, placement, clock tree, routing, finishing |
 | `tools/` | Tool-specific scripts, make include and versions |
-| `scripts/` | Own checks: utilization, floorplan rules, insertion delay, scan chains, picture |
+| `scripts/` | Own checks: utilization, floorplan rules, supply taps, insertion delay, scan chains, picture |
 | `signoff/` | Sign-off configuration, locked limits and excerpts of sign-off reports |
 | `doc/` | Plan, interface specification, design review, integration notes |
 | `runs/` | Table of runs and a record of each run that decided something |
