@@ -579,6 +579,9 @@ that it builds in:
    * - Release 1.5, 150 MHz with ECO 2
      - ``views/eco2/``
      - ``make eco2-handoff``, ``build/eco2/handoff/``
+   * - Release 1.6, 12 banks at 133 MHz
+     - ``views/bank12/``
+     - ``make bank12-handoff``, ``build/bank12/handoff/``
 
 Spare cells
 ~~~~~~~~~~~
@@ -616,9 +619,9 @@ For the chip's software the change is this:
 * On the parts without ECO 2, bit 9 of both registers reads 0 and ignores
   writes, so software can enable it everywhere and take ``ID`` as the guide.
 
-The bit exists only on the 150 MHz part with ECO 2. The 133 MHz part has no spare
-cells, so there the same change would need new cells, and with them new masks
-of every layer.
+The bit exists on the 150 MHz part with ECO 2 and on the 12-bank part. The
+14-bank part at 133 MHz has no spare cells, so there the same change would need
+new cells, and with them new masks of every layer.
 
 No cell of release 1.4 is added, removed, moved or resized, and the fill is as
 it was. The change takes 22 cells from six always-on spare groups and routes 97
@@ -635,6 +638,80 @@ spares in ``PD_AON`` with the rest of the always-on logic.
 The spare cells left after ECO 2 are these:
 
 .. include:: spare_groups_eco2.inc
+
+Release 1.6, the 12-bank part
+-----------------------------
+
+Release 1.6 adds a 12-bank part for chips whose data RAM plan is 12 KB. It has
+the function of release 1.5 (the held ECC log and the overrun interrupt) with
+``NUM_BANKS`` at 12, runs ``hclk`` at 133 MHz with the constraints and port
+budgets of release 1.2, and is a layout of its own in a smaller outline. Banks 0
+to 3 are on ``VDD`` and banks 4 to 11 on ``VDD_SW``. ``ID`` reads 0x4D420C02.
+The registers, address map, repair words and fuse stream follow the Interface
+specification's 12-bank values.
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 14-bank part at 133 MHz (releases 1.2 and 1.3)
+     - 12-bank part (release 1.6)
+   * - Die
+     - 2,429.76 x 1,232.28 um (2.994 mm2)
+     - 2,335.20 x 1,186.92 um (2.772 mm2)
+   * - Switched fence (x on the die)
+     - from 816.48 um
+     - from 785.28 um
+   * - Memory, ``ID``
+     - 14 KB, 0x4D420E01
+     - 12 KB, 0x4D420C02
+   * - Addresses 0x3000 to 0x37FF
+     - banks 12 and 13
+     - unpopulated, answered with ERROR
+   * - Fuse stream
+     - header 0xA50E, 15 words
+     - header 0xA50C, 13 words, a count of at most 12
+   * - TAP ``REPAIR`` register
+     - 224 bits
+     - 192 bits
+   * - ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 9 (``ecc_overrun``)
+     - reads 0
+     - as in release 1.5
+   * - Spare cells
+     - none
+     - 90 groups, 1,170 cells (32 always-on, 58 switched)
+
+The pins keep the sides and order of release 1.2: the register, CPU and DMA
+ports with ``hresetn`` and ``reg_irq`` on the north edge over the always-on
+third, ``hclk`` at the boundary, and the TAP, fuse link, isolation, power good,
+standby handshake and scan ports on the west edge beside the logic band. The
+positions follow the new outline:
+
+.. include:: pin_table_bank12.inc
+
+The supply taps follow the rule of the 14-bank parts on the new die, with the
+chip's TopMetal2 strap pairs centred at y = 297, 593 and 890 um:
+
+.. list-table:: Supply taps of the 12-bank part (x, y in um)
+   :header-rows: 1
+
+   * - Net
+     - Taps
+   * - ``VDD``
+     - (190.16, 286), (610.16, 286), (430.16, 582), (190.16, 882), (610.16, 882)
+   * - ``VSS``
+     - (400.16, 306), (1,960.16, 306), (1,180.16, 602), (400.16, 902),
+       (1,960.16, 902)
+   * - ``VDD_SW``
+     - (1,150.16, 286), (1,930.16, 286), (1,150.16, 882), (1,930.16, 882)
+
+The cell is named ``sram_subsystem`` like the 14-bank parts, and its LEF,
+Liberty models, netlist and GDS use that name. A chip therefore takes one of the
+parts, never both, unless it renames one. The part's hand-off is what ``make
+bank12-handoff`` writes into ``build/bank12/handoff/``, and its LEF and models
+are committed in ``views/bank12/``.
 
 Hand-off views
 --------------
