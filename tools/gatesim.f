@@ -1,5 +1,3 @@
 -nospecify
 --timescale 1ns/1ps
---threads 2
---build-threads 4
 ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v

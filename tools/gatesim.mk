@@ -45,16 +45,25 @@ $(GATE_CELLS): $(KIT_CELLS)
 
 # poppy on a netlist: $(1) log, $(2) netlist, $(3) testbench and options.
 # The log's last lines are shown and the run's exit status is kept.
+GATESIM_THREADS ?= 2
+GATESIM_BUILD_THREADS ?= 4
 gatesim = { TIMEFORMAT='run time %1R s'; time timeout $(GATESIM_TIMEOUT) \
-	poppy sim -f tools/gatesim.f $(GATE_CELLS) $(2) $(3); } > $(1) 2>&1; \
+	poppy sim -f tools/gatesim.f --threads $(GATESIM_THREADS) --build-threads $(GATESIM_BUILD_THREADS) \
+		$(GATE_CELLS) $(2) $(3); } > $(1) 2>&1; \
 	status=$$?; tail -n 4 $(1); exit $$status
 
+BANKS_F := $(CHECKS_DIR)/banks.f
 SCAN_SHIFT_RUN = -f tools/sram_kit.f tests/scan_shift_tb.sv -f $(CHECKS_DIR)/scan_chains.f \
 	--top scan_shift_tb --seed $(GATESIM_SEED)
 ISOLATION_RUN = -initreg random:$(GATESIM_SEED) -f tools/sram_bench.f +incdir+$(CHECKS_DIR) \
-	tests/isolation_tb.sv --top isolation_tb --seed $(GATESIM_SEED)
-RESET_RUN = -f tools/sram_kit.f tests/reset_tb.sv --top reset_tb --seed $(GATESIM_SEED) \
+	tests/isolation_tb.sv -f $(BANKS_F) --top isolation_tb --seed $(GATESIM_SEED)
+RESET_RUN = -f tools/sram_kit.f tests/reset_tb.sv -f $(BANKS_F) --top reset_tb --seed $(GATESIM_SEED) \
 	$(if $(ID_REVISION),+id_revision=$(ID_REVISION))
+
+# Bank count, from the netlist's macros, for the benches that read the ID or
+# address every bank
+$(BANKS_F): $(LAYOUT_STAMP) $(LOCAL_NETLIST) scripts/bank_count.py scripts/gate_netlist.py
+	python3 scripts/bank_count.py $(GATE_NETLIST) --plusargs $@ | tee $(CHECKS_DIR)/banks.log
 
 # Scan shift
 $(CHECKS_DIR)/scan_chains.f: $(LAYOUT_STAMP) scripts/scan_chains.py scripts/gate_netlist.py
@@ -73,7 +82,8 @@ $(CHECKS_DIR)/switched_nets.svh: $(LAYOUT_STAMP) $(LOCAL_NETLIST) scripts/switch
 	python3 scripts/switched_nets.py $(GATE_NETLIST) $@ --def $(GATE_DEF)$(USED_SPARES_OPTION) \
 		--lef $(KIT_LEF)/sg13g2_stdcell.lef --lef $(KIT_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 
-isolation: $(CHECKS_DIR)/switched_nets.svh $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS) tests/isolation_tb.sv
+isolation: $(CHECKS_DIR)/switched_nets.svh $(BANKS_F) $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS) \
+		tests/isolation_tb.sv
 	@status=0; \
 	for case in $(ISOLATION_CASES); do \
 		entry=$${case%:*}; order=$${case#*:}; \
@@ -86,7 +96,7 @@ isolation: $(CHECKS_DIR)/switched_nets.svh $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GA
 # Reset from X, with the resets low from power-up or asserted later
 RESET_CASES := reset_low reset_high
 
-reset-check: $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS) tests/reset_tb.sv
+reset-check: $(BANKS_F) $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS) tests/reset_tb.sv
 	@status=0; \
 	for case in $(RESET_CASES); do \
 		echo "reset, $$case at power-up:"; \
@@ -99,9 +109,10 @@ reset-check: $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS) tests/reset_tb.sv
 # repair from the fuse words after a reset, and a retest through the steering.
 # Each seed gives the flops and the macros another power-up state.
 REPAIR_SEEDS := 1 2 3
-repair_run = -initreg random:$(1) -f tools/sram_bench.f tests/repair_tb.sv --top repair_tb --seed $(1)
+repair_run = -initreg random:$(1) -f tools/sram_bench.f tests/repair_tb.sv -f $(BANKS_F) --top repair_tb \
+	--seed $(1)
 
-repair-proof: $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS) tests/repair_tb.sv
+repair-proof: $(BANKS_F) $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS) tests/repair_tb.sv
 	@status=0; \
 	for seed in $(REPAIR_SEEDS); do \
 		log=$(CHECKS_DIR)/repair_seed$$seed.log; \
@@ -163,7 +174,7 @@ SWITCHED_BAD_INSTANCE := u_switched.g_bank[5].u_collar.u_sram.u_macro
 # A clock gate's enable taken before clamp 0 must show at the gate itself
 ISOLATION_BAD_GATE := u_cpu_port.u_read_gate.u_cell
 
-isolation-selftest: $(CHECKS_DIR)/switched_nets.svh $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS)
+isolation-selftest: $(CHECKS_DIR)/switched_nets.svh $(BANKS_F) $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS)
 	@mkdir -p $(CASES_DIR)
 	@bad=$(CASES_DIR)/switched_supply; \
 	python3 tests/cases/switched_bad_def.py '$(SWITCHED_BAD_INSTANCE)' $(GATE_DEF) $$bad.def || exit 1; \
@@ -201,19 +212,26 @@ isolation-selftest: $(CHECKS_DIR)/switched_nets.svh $(LAYOUT_STAMP) $(LOCAL_NETL
 	( $(call gatesim,$$bad.log,$$bad.v,$(ISOLATION_RUN) +entry=handshake +exit=power_first) ) > /dev/null; \
 	$(call caught,$$bad.log,clock gate $(ISOLATION_BAD_GATE) is unknown,enable of $(ISOLATION_BAD_GATE) unclamped)
 
-reset-check-selftest: $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS)
+# The ID must not match a bank count one below the netlist's
+reset-check-selftest: $(BANKS_F) $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS)
 	@mkdir -p $(CASES_DIR)
 	@bad=$(CASES_DIR)/reset_$(RESET_PORT); \
 	python3 tests/cases/reset_bad_netlist.py $(RESET_PORT) $(GATE_NETLIST) $$bad.v || exit 1; \
 	( $(call gatesim,$$bad.log,$$bad.v,$(RESET_RUN) +power_up=reset_high) ) > /dev/null; \
 	$(call caught,$$bad.log,RESET CHECK FAIL,reset of $(RESET_PORT) cut)
+	@bad=$(CASES_DIR)/reset_bank_count; \
+	banks=$$(sed -n 's/^+banks=//p' $(BANKS_F)); \
+	echo "+banks=$$((banks - 1))" > $$bad.f; \
+	( $(call gatesim,$$bad.log,$(GATE_NETLIST),$(subst $(BANKS_F),$$bad.f,$(RESET_RUN)) +power_up=reset_low) ) \
+		> /dev/null; \
+	$(call caught,$$bad.log,ERROR ID register read,ID expected with $$((banks - 1)) banks instead of $$banks)
 
 # A steering bit stuck at 0 turns spare 0 of bank 2 from column 13 to 12 and
 # that of bank 9 from column 38 to 36. A third stuck column in bank 2 is one
 # more than its spares. Each must fail in the retest of its own bank.
 REPAIR_BAD_CASES := steer:2:0 steer:9:1 beyond:2:20:1
 
-repair-proof-selftest: $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS) tests/repair_tb.sv
+repair-proof-selftest: $(BANKS_F) $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS) tests/repair_tb.sv
 	@mkdir -p $(CASES_DIR)
 	@for case in $(REPAIR_BAD_CASES); do \
 		kind=$${case%%:*}; bank=$$(echo $$case | cut -d: -f2); bad=$(CASES_DIR)/repair_$$(echo $$case | tr : _); \
@@ -227,13 +245,24 @@ repair-proof-selftest: $(LAYOUT_STAMP) $(LOCAL_NETLIST) $(GATE_CELLS) tests/repa
 		grep -q "retest: bank $$bank " $$bad.log || { echo "selftest: repair case $$case failed without a retest miss"; exit 1; }; \
 	done
 
+# The bank count must stop on a copy of the netlist without the macro of
+# bank 5, which both parts have
+bank-count-selftest: $(LAYOUT_STAMP) $(LOCAL_NETLIST)
+	@mkdir -p $(CASES_DIR)
+	@bad=$(CASES_DIR)/bank_5_missing; \
+	python3 tests/cases/bank_count_bad_netlist.py 5 $(GATE_NETLIST) $$bad.v > /dev/null || exit 1; \
+	python3 scripts/bank_count.py $$bad.v > $$bad.log 2>&1; \
+	$(call caught,$$bad.log,no macro of bank 5,macro of bank 5 missing); \
+	rm -f $$bad.v
+
 gate-checks-selftest:
 	@status=0; \
 	$(MAKE) --no-print-directory scan-shift-selftest || status=1; \
+	$(MAKE) --no-print-directory bank-count-selftest || status=1; \
 	$(MAKE) --no-print-directory isolation-selftest || status=1; \
 	$(MAKE) --no-print-directory reset-check-selftest || status=1; \
 	$(MAKE) --no-print-directory repair-proof-selftest || status=1; \
 	exit $$status
 
 .PHONY: scan-shift isolation reset-check repair-proof gate-checks scan-shift-selftest isolation-selftest \
-	reset-check-selftest repair-proof-selftest gate-checks-selftest
+	reset-check-selftest repair-proof-selftest bank-count-selftest gate-checks-selftest
