@@ -54,22 +54,48 @@ ci-flow: $(FLOW_DIR)/global_place.check $(EQUIVALENCE_LOG) $(FLOW_DIR)/signoff_e
 USED_SPARES ?=
 USED_SPARES_OPTION = $(if $(USED_SPARES), --used-spares $(USED_SPARES))
 
+# A part of another size is held to the starting utilization of its own
+# settings, and the check says so
+PART_OPTION = $(if $(LAYOUT_PART), --part-settings flow/config_$(LAYOUT_PART).tcl)
+
 # Floorplan and scan rules on the global placement
 check-floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/global_place.odb
-	python3 scripts/check_floorplan.py --stage placement$(USED_SPARES_OPTION) $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/global_place.def
+	python3 scripts/check_floorplan.py --stage placement$(USED_SPARES_OPTION)$(PART_OPTION) $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/global_place.def
 
 # The floorplan check must fail on each doctored copy of a layout with the
 # miss that the case prints, and pass on a sound copy with the line that it
-# prints. Arguments: stage, layout, folder, cases.
+# prints. A layout that misses rules of its own, such as a trial placement,
+# must keep those misses in a sound copy, figures aside, so the check runs on
+# the layout first. Arguments: stage, layout, folder, cases.
+own_misses = grep '^miss: ' $(1) | sed 's/[0-9][0-9.]*/N/g'
 floorplan_selftest = mkdir -p $(3); \
+	python3 scripts/check_floorplan.py --stage $(1)$(USED_SPARES_OPTION)$(PART_OPTION) $(FLOW_DIR)/floorplan.def $(2) \
+		> $(3)/layout.log 2>&1; \
+	status=$$?; \
+	own=$$($(call own_misses,$(3)/layout.log)); \
+	want=0; \
+	[ -z "$$own" ] || want=1; \
+	if [ $$status -ne $$want ]; then \
+		echo "selftest: the check gave exit $$status on $(2) itself (see $(3)/layout.log)"; exit 1; \
+	fi; \
+	if [ -n "$$own" ]; then \
+		echo "selftest: $(2) fails the $(1) stage by itself, with $$(grep -c '^miss: ' $(3)/layout.log)" \
+			"miss(es) that every sound copy must keep, such as: $$(grep -m 1 '^miss: ' $(3)/layout.log)"; \
+	fi; \
 	for name in $(4); do \
 		copy=$(3)/$$name; \
 		expected=$$(python3 tests/cases/check_floorplan_bad_def.py $$name $(2) $$copy.def $(USED_SPARES)) || exit 1; \
 		want=0; \
 		case "$$expected" in "miss: "*) want=1 ;; esac; \
-		python3 scripts/check_floorplan.py --stage $(1)$(USED_SPARES_OPTION) $(FLOW_DIR)/floorplan.def $$copy.def \
+		python3 scripts/check_floorplan.py --stage $(1)$(USED_SPARES_OPTION)$(PART_OPTION) $(FLOW_DIR)/floorplan.def $$copy.def \
 			> $$copy.log 2>&1; \
 		status=$$?; \
+		if [ $$want -eq 0 ] && [ -n "$$own" ]; then \
+			want=1; \
+			if [ "$$($(call own_misses,$$copy.log))" != "$$own" ]; then \
+				echo "selftest: $$name at the $(1) stage changed the layout's own misses"; exit 1; \
+			fi; \
+		fi; \
 		if [ $$status -ne $$want ] || ! grep -qF -- "$$expected" $$copy.log; then \
 			echo "selftest: $$name at the $(1) stage gave exit $$status and not $$want with: $$expected"; exit 1; \
 		fi; \
@@ -87,7 +113,7 @@ ROUTED_DEF ?= $(ROUTE_DIR)/final.def
 ROUTED_SELFTEST_DIR ?= $(ROUTE_DIR)/selftest
 
 routed-floorplan:
-	python3 scripts/check_floorplan.py --stage routed$(USED_SPARES_OPTION) $(FLOW_DIR)/floorplan.def $(ROUTED_DEF)
+	python3 scripts/check_floorplan.py --stage routed$(USED_SPARES_OPTION)$(PART_OPTION) $(FLOW_DIR)/floorplan.def $(ROUTED_DEF)
 
 # With used spares, a used spare flop must keep its clock, and an unused
 # spare must stay off the clock tree
@@ -121,26 +147,84 @@ supply-points-selftest:
 model-test:
 	python3 -m unittest tests/test_sram_model.py
 
-# Continuous integration. Every step runs, and any failure fails the whole.
+# Continuous integration. The model tests, the early-read bench and the
+# sources of every part come first. Then the sign-off's benches and the three
+# parts' layouts through global placement, each with its checks, run side by
+# side in CI_SLOTS makes of CI_CORES / CI_SLOTS threads each, and each writes
+# a log of its own, which is printed when all are done. Every step runs, and
+# any failure fails the whole. A make takes the next part of CI_PARTS when its
+# last one ends. The longest part, the sign-off's bench with its mutants,
+# comes first, and the order of the rest balances the two makes for the part
+# times of a CI run at two slots of two threads.
+CI_CORES ?= 8
+CI_SLOTS ?= 2
+CI_THREADS = $(shell echo $$(( $(CI_CORES) / $(CI_SLOTS) > 1 ? $(CI_CORES) / $(CI_SLOTS) : 1 )))
+CI_LOGS := build/ci
+CI_PARTS := bench release bank12 eco2-bench grade150 eco1-bench
+
 ci:
 	@status=0; \
 	$(MAKE) model-test || status=1; \
-	signoff run signoff/sram_subsystem.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci -j 8 || status=1; \
 	$(MAKE) eco1-model-test || status=1; \
-	signoff run signoff/sram_subsystem_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1 -j 8 || status=1; \
-	$(MAKE) ci-flow NUM_CORES=8 || status=1; \
+	$(MAKE) eco2-model-test || status=1; \
+	$(MAKE) early-read-mutant-bench || status=1; \
+	$(MAKE) $(GRADE150_DIR)/design.json $(BANK12_DIR)/design.json || status=1; \
+	mkdir -p $(CI_LOGS); \
+	$(MAKE) --no-print-directory -k -j $(CI_SLOTS) $(addprefix ci-part-,$(CI_PARTS)) || status=1; \
+	for part in $(CI_PARTS); do \
+		cat $(CI_LOGS)/$$part.log; \
+	done; \
+	grep -h '^ci part ' $(addprefix $(CI_LOGS)/,$(addsuffix .log,$(CI_PARTS))); \
+	exit $$status
+
+# One part of CI in a make of its own, which takes no more jobs
+ci-part-%:
+	@start=$$(date +%s); \
+	echo "ci part $* started with $(CI_THREADS) threads"; \
+	$(MAKE) --no-print-directory -j 1 ci-$* NUM_CORES=$(CI_THREADS) GATESIM_THREADS=$(CI_THREADS) \
+		GATESIM_BUILD_THREADS=$(CI_THREADS) > $(CI_LOGS)/$*.log 2>&1; \
+	status=$$?; \
+	echo "ci part $*: exit $$status in $$(( $$(date +%s) - start )) s" | tee -a $(CI_LOGS)/$*.log; \
+	exit $$status
+
+ci-bench:
+	signoff run signoff/sram_subsystem.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci \
+		-j $(NUM_CORES)
+
+ci-eco1-bench:
+	signoff run signoff/sram_subsystem_eco1.toml --only lock,design,bench --out build/signoff-ci-eco1 -j $(NUM_CORES)
+
+ci-eco2-bench:
+	signoff run signoff/sram_subsystem_150_eco2.toml --only lock,design,bench --out build/signoff-ci-eco2 \
+		-j $(NUM_CORES)
+
+ci-release:
+	@status=0; \
+	$(MAKE) ci-flow || status=1; \
 	$(MAKE) placement-check-selftest || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-floorplan-selftest || status=1; \
 	$(MAKE) supply-points supply-points-selftest || status=1; \
 	$(MAKE) gate-checks gate-checks-selftest GATE_DEF=$(FLOW_DIR)/global_place.def || status=1; \
-	$(MAKE) grade150-ci-flow NUM_CORES=8 || status=1; \
+	exit $$status
+
+ci-grade150:
+	@status=0; \
+	$(MAKE) grade150-ci-flow || status=1; \
 	$(MAKE) grade150-check-floorplan grade150-spare-reach-selftest || status=1; \
-	$(MAKE) early-read-mutant-bench || status=1; \
-	$(MAKE) eco2-model-test || status=1; \
-	signoff run signoff/sram_subsystem_150_eco2.toml --only lock,design,bench --out build/signoff-ci-eco2 -j 8 \
+	exit $$status
+
+ci-bank12:
+	@status=0; \
+	$(MAKE) bank12-ci-flow || status=1; \
+	$(MAKE) bank12-check-floorplan || status=1; \
+	$(MAKE) bank12-check-floorplan-selftest || status=1; \
+	$(MAKE) bank12-spare-reach-selftest || status=1; \
+	$(MAKE) bank12-gate-checks GATE_DEF=$(BANK12_DIR)/flow/global_place.def ID_REVISION=$(BANK12_ID_REVISION) \
 		|| status=1; \
 	exit $$status
+
+.PHONY: ci-bench ci-eco1-bench ci-eco2-bench ci-release ci-grade150 ci-bank12
 
 .PHONY: all synth floorplan global-place place timing utilization ci-flow check-floorplan \
 	check-floorplan-selftest routed-floorplan routed-floorplan-selftest supply-points supply-points-selftest ci \
@@ -291,9 +375,11 @@ grade150-checks:
 BANK12_DIR := build/bank12
 BANK12_SRC := $(BANK12_DIR)/src
 BANK12_BANKS := 12
+BANK12_ID_REVISION := 02
+BANK12_SIGNOFF_CONFIG ?= signoff/sram_subsystem_12bank.toml
 bank12_vars = LAYOUT_PART=bank12 DESIGN_JSON=$(BANK12_DIR)/design.json SYNTH_DIR=$(BANK12_DIR)/synth \
 	FLOW_DIR=$(BANK12_DIR)/flow ROUTE_DIR=$(BANK12_DIR)/route CHECKS_DIR=$(BANK12_DIR)/checks \
-	HANDOFF_DIR=$(BANK12_DIR)/handoff SIGNOFF_CONFIG=signoff/sram_subsystem_12bank.toml \
+	HANDOFF_DIR=$(BANK12_DIR)/handoff SIGNOFF_CONFIG=$(BANK12_SIGNOFF_CONFIG) \
 	SIGNOFF_TAPS=signoff/sram_subsystem_12bank.taps.toml SIGNOFF_REPORT=build/signoff/sram_subsystem_12bank/report.json
 
 bank12-%: $(BANK12_DIR)/design.json FORCE
@@ -318,3 +404,30 @@ $(BANK12_DIR)/design.json: $(BANK12_DIR)/sources.inputs
 bank12-sources: $(BANK12_DIR)/design.json
 
 .PHONY: bank12-sources
+
+# Own checks on the part's final layout: scan shift, four-state isolation,
+# reset with the ID 0x4D420C02 (the bank count read off the netlist, and
+# revision 0x02 of ECO 2's sources), the repair proof, insertion delay,
+# region utilization, and the floorplan rules, each with its self-test. Each
+# target runs in a make of its own, so that a failed check still leaves its
+# self-test to run. The checks must not start a build of the final layout, so
+# they stop where it is missing.
+bank12_gate_vars = GATE_DEF=$(BANK12_DIR)/route/final.def GATE_NETLIST=$(BANK12_DIR)/route/final.v \
+	ID_REVISION=$(BANK12_ID_REVISION)
+
+bank12-checks:
+	@for file in $(BANK12_DIR)/route/final.odb $(BANK12_DIR)/route/final.def $(BANK12_DIR)/route/final.v; do \
+		test -f $$file || { echo "bank12 checks: no $$file, the final layout is not built"; exit 1; }; \
+	done
+	@status=0; \
+	for target in gate-checks gate-checks-selftest; do \
+		$(MAKE) --no-print-directory bank12-$$target $(bank12_gate_vars) || status=1; \
+	done; \
+	for target in routed-insertion-delay insertion-delay-selftest check-floorplan check-floorplan-selftest \
+			spare-reach-selftest routed-floorplan routed-floorplan-selftest; do \
+		$(MAKE) --no-print-directory bank12-$$target || status=1; \
+	done; \
+	python3 scripts/region_utilization.py $(BANK12_DIR)/flow/floorplan.def $(BANK12_DIR)/flow/place.def || status=1; \
+	exit $$status
+
+.PHONY: bank12-checks

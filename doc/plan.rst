@@ -1616,6 +1616,12 @@ self-test on doctored netlists.
        power-up or falling after the clocks have run. The controls must stay
        known for 400 ``hclk`` cycles after reset
 
+The benches that read the ``ID`` register or address every bank take the bank
+count from the netlist's macros (``scripts/bank_count.py``), which stops on a gap
+in the bank numbers or a macro on the wrong side of ``u_switched``. The same
+benches therefore serve both parts, and on the 12-bank part the reset check
+expects ``ID`` 0x4D420C02 and the repair proof sends a fuse stream of 13 words.
+
 The insertion delay script runs after the clock tree and on the routed layout, and
 the region utilization script and the floorplan and scan rules run in CI.
 
@@ -1628,8 +1634,11 @@ then followed from ``scan_in`` to ``scan_out`` through the buffers, inverter pai
 and delay cells that repair put on the scan paths, and no routed wire may lie above
 Metal5. At both stages spare flops must be on no chain and on no clock net, and they
 are not counted among the scan flops that a chain must hold. The check runs on the
-global placement in CI, and on the routed layouts of release 1.2 and ECO 1 in
-``make signoff``.
+global placement of each part in CI, and on the routed layouts of release 1.2 and
+ECO 1 in ``make signoff``. Its self-test first runs the check on the layout
+itself. A trial layout that misses a rule on its own must keep that miss, figures
+aside, in every copy that a sound case makes, and must show the case's miss in
+every other copy.
 
 All twelve bench runs (``workload``, ``traffic`` with seeds 1 and 2, ``ecc``,
 ``transparent``, ``standby``, ``resets``, ``tap``, ``fuse``, ``repair``,

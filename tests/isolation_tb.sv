@@ -43,6 +43,11 @@ module isolation_tb;
   bit watching = 0;
   int unknown_cycles = 0;
 
+  // Bank count of the netlist, from +banks=N, which the make include reads
+  // off its macros. Recovery writes a word of the last bank.
+  int banks;
+  logic [13:0] last_bank_word;
+
   always #(HCLK_PERIOD / 2) hclk = ~hclk;
 
   // tck runs apart from hclk, as in the chip
@@ -275,6 +280,9 @@ module isolation_tb;
       $fatal(1, "give +entry=handshake or +entry=early");
     if (!$value$plusargs("exit=%s", exit_order) || !(exit_order inside {"power_first", "isolation_first"}))
       $fatal(1, "give +exit=power_first or +exit=isolation_first");
+    if (!$value$plusargs("banks=%d", banks) || banks <= 4 || banks > 16)
+      $fatal(1, "give +banks=N, the bank count of the netlist");
+    last_bank_word = 14'((banks - 1) * 1024 + 'h20);
 
     // Reset, both at more than their minimum lengths
     repeat (20) @(posedge hclk);
@@ -409,9 +417,9 @@ module isolation_tb;
       transfer(REG, 1'b1, 14'h004, 32'h0, unused, response);
     end
     write_word(CPU, 14'h1410, 32'h5EED0105);
-    write_word(DMA, 14'h3420, 32'h5EED010D);
+    write_word(DMA, last_bank_word, 32'h5EED0100 | 32'(banks - 1));
     expect_read(CPU, 14'h1410, 32'h5EED0105);
-    expect_read(CPU, 14'h3420, 32'h5EED010D);
+    expect_read(CPU, last_bank_word, 32'h5EED0100 | 32'(banks - 1));
     expect_read(DMA, 14'h0010, 32'hCAFE0001);
     expect_read(DMA, 14'h0830, 32'hD0A00002);
     if ($isunknown({hreadyout[CPU], hresp[CPU], hreadyout[DMA], hresp[DMA], hreadyout[REG], hresp[REG],

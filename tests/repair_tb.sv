@@ -7,9 +7,8 @@ module repair_tb;
 
   localparam realtime HCLK_PERIOD = 7.5;
   localparam realtime TCK_PERIOD = 50.0;
-  localparam int NUM_BANKS = 14;
+  localparam int MOST_BANKS = 16;
   localparam int NUM_AON = 4;
-  localparam logic [15:0] ALL_BANKS = 16'h3FFF;
   localparam int HRESETN_CYCLES = 20;
   localparam int CPU = 0;
   localparam int DMA = 1;
@@ -27,13 +26,19 @@ module repair_tb;
   localparam logic [11:0] R_FUSE_STATUS = 12'h140;
   localparam logic [3:0] IR_REPAIR = 4'h4;
 
+  // Bank count of the netlist, from +banks=N, which the make include reads
+  // off its macros
+  int banks;
+  logic [15:0] all_banks;
+
   // Injected faults
-  // Two always-on banks and three switched banks, one in the east column, and
-  // a bank with two faulty columns in each domain. Each value is the one that
-  // the data path's test words 0x00000000 and 0xffffffff write the other way,
-  // so every fault also shows in port reads before repair.
+  // Two always-on banks and three switched banks, one in the east column and
+  // one the last bank, whose number is set once the count is read, and a bank
+  // with two faulty columns in each domain. Each value is the one that the
+  // data path's test words 0x00000000 and 0xffffffff write the other way, so
+  // every fault also shows in port reads before repair.
   localparam int FAULTS = 7;
-  int fault_bank [FAULTS] = '{0, 2, 2, 6, 6, 9, 13};
+  int fault_bank [FAULTS] = '{0, 2, 2, 6, 6, 9, -1};
   int fault_column [FAULTS] = '{5, 13, 34, 0, 31, 38, 22};
   bit fault_value [FAULTS] = '{1, 0, 0, 0, 1, 1, 1};
 
@@ -131,7 +136,7 @@ module repair_tb;
   // Fuse bank
   // The stream restarts at its first word on every hresetn. A word is taken
   // at an edge where fuse_valid and fuse_ready are both high.
-  logic [15:0] fuse_words [NUM_BANKS + 1];
+  logic [15:0] fuse_words [MOST_BANKS + 1];
   int fuse_length = 1;
   int fuse_position = 0;
 
@@ -219,7 +224,7 @@ module repair_tb;
     tdo_value = tdo;
   endtask
 
-  task automatic tap_read_repair(output logic [16*NUM_BANKS-1:0] chain);
+  task automatic tap_read_repair(output logic [16*MOST_BANKS-1:0] chain);
     logic out;
     for (int i = 0; i < 5; i++)
       tap_step(1, 0, out);
@@ -239,8 +244,9 @@ module repair_tb;
     tap_step(1, 0, out);
     tap_step(0, 0, out);
     tap_step(0, 0, out);
-    for (int i = 0; i < 16 * NUM_BANKS; i++) begin
-      tap_step(i == 16 * NUM_BANKS - 1, 0, out);
+    chain = '0;
+    for (int i = 0; i < 16 * banks; i++) begin
+      tap_step(i == 16 * banks - 1, 0, out);
       chain[i] = out;
     end
     tap_step(1, 0, out);
@@ -337,14 +343,19 @@ module repair_tb;
   endtask
 
   initial begin
-    logic [40:0] columns [NUM_BANKS];
-    logic [15:0] words [NUM_BANKS];
+    logic [40:0] columns [MOST_BANKS];
+    logic [15:0] words [MOST_BANKS];
     logic [15:0] failed;
     logic [15:0] repairable;
     logic [15:0] spare_failed;
-    logic [16*NUM_BANKS-1:0] chain;
+    logic [16*MOST_BANKS-1:0] chain;
     logic [31:0] value;
     string extra;
+
+    if (!$value$plusargs("banks=%d", banks) || banks <= NUM_AON || banks > MOST_BANKS)
+      $fatal(1, "give +banks=N, the bank count of the netlist");
+    all_banks = 16'((1 << banks) - 1);
+    fault_bank[FAULTS - 1] = banks - 1;
 
     // Faults
     clear_faults();
@@ -359,7 +370,7 @@ module repair_tb;
       int bank;
       int column;
       int stuck;
-      if ($sscanf(extra, "%d:%d:%d", bank, column, stuck) != 3 || bank >= NUM_BANKS || column > 40)
+      if ($sscanf(extra, "%d:%d:%d", bank, column, stuck) != 3 || bank >= banks || column > 40)
         $fatal(1, "give +extra_fault=BANK:COLUMN:VALUE");
       if (stuck != 0)
         stuck_at_1[bank][column] = 1'b1;
@@ -371,7 +382,7 @@ module repair_tb;
     failed = '0;
     repairable = '0;
     spare_failed = '0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
+    for (int b = 0; b < banks; b++) begin
       columns[b] = faulty_columns(b);
       failed[b] = |columns[b];
       repairable[b] = count_ones(columns[b]) <= 2;
@@ -393,14 +404,14 @@ module repair_tb;
     write_register(R_CTRL, 32'h0);
     write_register(R_BIST_CFG, 32'h0);
     run_march("first March");
-    expect_register(R_BIST_RESULT, {ALL_BANKS, failed}, "first March: BIST_RESULT");
+    expect_register(R_BIST_RESULT, {all_banks, failed}, "first March: BIST_RESULT");
     expect_register(R_BIST_REPAIRABLE, {spare_failed, repairable}, "first March: BIST_REPAIRABLE");
-    for (int b = 0; b < NUM_BANKS; b++)
+    for (int b = 0; b < banks; b++)
       check_fail_map(b, columns[b], "first March");
     $display("%t: first March done, banks failed %04h", $realtime, failed);
 
     // Repair words by the register port
-    for (int b = 0; b < NUM_BANKS; b++) begin
+    for (int b = 0; b < banks; b++) begin
       read_register(R_REPAIR + 12'(4 * b), value);
       words[b] = value[31:16];
       if (words[b] !== expected_word(columns[b]))
@@ -412,12 +423,12 @@ module repair_tb;
 
     // The same words by the TAP
     tap_read_repair(chain);
-    for (int b = 0; b < NUM_BANKS; b++)
+    for (int b = 0; b < banks; b++)
       if (chain[16 * b +: 16] !== words[b])
         fail($sformatf("TAP REPAIR word of bank %0d reads %04h, register %04h", b, chain[16 * b +: 16], words[b]));
 
     // Faults on the data path before repair
-    for (int b = 0; b < NUM_BANKS; b++) begin
+    for (int b = 0; b < banks; b++) begin
       int corrected;
       int refused;
       bank_traffic(b, 1'b0, corrected, refused);
@@ -431,18 +442,18 @@ module repair_tb;
     end
 
     // Fuse words after a reset
-    fuse_words[0] = {8'hA5, 8'(NUM_BANKS)};
-    for (int b = 0; b < NUM_BANKS; b++)
+    fuse_words[0] = {8'hA5, 8'(banks)};
+    for (int b = 0; b < banks; b++)
       fuse_words[1 + b] = words[b];
-    fuse_length = NUM_BANKS + 1;
+    fuse_length = banks + 1;
     @(posedge hclk);
     #0.5 hresetn = 1'b0;
     repeat (HRESETN_CYCLES) @(posedge hclk);
     #0.5 hresetn = 1'b1;
     wait_status(2, 200, "fuse load of the repair words");
     wait_status(1, 100, "switched banks open after the fuse load");
-    expect_register(R_FUSE_STATUS, {16'h0, 8'(NUM_BANKS), 8'h01}, "fuse load of the repair words");
-    for (int b = 0; b < NUM_BANKS; b++)
+    expect_register(R_FUSE_STATUS, {16'h0, 8'(banks), 8'h01}, "fuse load of the repair words");
+    for (int b = 0; b < banks; b++)
       expect_register(R_REPAIR + 12'(4 * b), {16'h0, words[b]}, $sformatf("repair word of bank %0d from the fuses", b));
 
     // Retests through the steering
@@ -456,9 +467,9 @@ module repair_tb;
       write_register(R_BIST_CFG, 32'(background));
       run_march(what);
       read_register(R_BIST_RESULT, value);
-      if (value !== {ALL_BANKS, 16'h0})
-        fail($sformatf("%s: BIST_RESULT %h, expected %h", what, value, {ALL_BANKS, 16'h0}));
-      for (int b = 0; b < NUM_BANKS; b++)
+      if (value !== {all_banks, 16'h0})
+        fail($sformatf("%s: BIST_RESULT %h, expected %h", what, value, {all_banks, 16'h0}));
+      for (int b = 0; b < banks; b++)
         check_fail_map(b, '0, what);
       $display("%t: %s done, BIST_RESULT %h", $realtime, what, value);
     end
@@ -466,7 +477,7 @@ module repair_tb;
     write_register(R_BIST_CFG, 32'h0);
 
     // Traffic through the spares
-    for (int b = 0; b < NUM_BANKS; b++) begin
+    for (int b = 0; b < banks; b++) begin
       int corrected;
       int refused;
       bank_traffic(b, 1'b1, corrected, refused);

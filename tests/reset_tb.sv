@@ -10,8 +10,10 @@ module reset_tb;
   localparam int WATCH_CYCLES = 400;
   localparam logic [31:0] IDCODE = 32'h15A12001;
 
-  // ID[7:0], which a metal-only change raises, from +id_revision=HEX
+  // ID[7:0], which a metal-only change raises, from +id_revision=HEX, and
+  // ID[15:8] from +banks=N, the count of the netlist's macros
   logic [7:0]  id_revision = 8'h01;
+  int          banks;
 
   logic        hclk = 1'b0;
   logic        tck = 1'b0;
@@ -151,6 +153,8 @@ module reset_tb;
     if (!$value$plusargs("power_up=%s", power_up) || !(power_up inside {"reset_low", "reset_high"}))
       $fatal(1, "give +power_up=reset_low or +power_up=reset_high");
     void'($value$plusargs("id_revision=%h", id_revision));
+    if (!$value$plusargs("banks=%d", banks) || banks < 1 || banks > 16)
+      $fatal(1, "give +banks=N, the bank count of the netlist");
     if (power_up == "reset_high") begin
       hresetn = 1'b1;
       trstn = 1'b1;
@@ -192,9 +196,10 @@ module reset_tb;
       reg_htrans = 2'b00;
       do @(posedge hclk); while (reg_hreadyout !== 1'b1 && $realtime < 10us);
       id = reg_hrdata;
-      if (id !== {24'h4D420E, id_revision} || reg_hresp !== 1'b0) begin
+      if (id !== {16'h4D42, 8'(banks), id_revision} || reg_hresp !== 1'b0) begin
         errors++;
-        $display("%t: ERROR ID register read %h with response %b", $realtime, id, reg_hresp);
+        $display("%t: ERROR ID register read %h with response %b, expected %h", $realtime, id, reg_hresp,
+                 {16'h4D42, 8'(banks), id_revision});
       end
 
       tap_step(0, out);
@@ -211,6 +216,7 @@ module reset_tb;
         errors++;
         $display("%t: ERROR IDCODE read %h after trstn", $realtime, code);
       end
+      $display("ID read %h, IDCODE read %h", id, code);
     end
 
     $display("controls watched for %0d hclk cycles after reset, cycles with an unknown: %0d",

@@ -216,8 +216,10 @@ def main():
             expected = "miss: %s faces down onto" % name
         else:
             cell = re.search(r"^    - (\S+) (sg13g2_\w+) \+ PLACED \( (\d+) (\d+) \) (\S+) ;$", text, re.M)
+            # Two rows below the macro, or half its halo there where that is narrower
+            below = int(re.search(r"\+ HALO \d+ (\d+)", macro.group(0)).group(1))
             x = int(macro.group(2)) + 20000
-            y = int(macro.group(3)) - 7560
+            y = int(macro.group(3)) - (7560 if below > 7560 else below // 2)
             text = text.replace(cell.group(0), "    - %s %s + PLACED ( %d %d ) %s ;"
                                 % (cell.group(1), cell.group(2), x, y, cell.group(5)), 1)
             expected = "miss: %s stands in the keep-out of %s" % (plain(cell.group(1)), name)

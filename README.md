@@ -65,7 +65,10 @@ banks: bank 0 column 5 at 1, bank 2 columns 13 and 34 at 0, bank 6 columns 0 at
 0 and 31 at 1, bank 9 column 38 at 1 and bank 13 column 22 at 1. The March must
 report exactly these columns, the repair words are read through the register
 port and the TAP, loaded back over the fuse link after a reset, and two retests
-with steering on find no failing column.
+with steering on find no failing column. The gate-level benches read the bank
+count off the netlist's macros, so on the 12-bank part the last fault is in
+bank 11, the fuse stream has 13 words with the header 0xA50C, and the reset
+check expects the ID 0x4D420C02.
 
 ### 150 MHz part (release 1.4)
 
@@ -176,9 +179,17 @@ placement, each check with its self-test on a bad input. For the 150 MHz
 grade it adds the flow through global placement with its checks, the
 equivalence of that netlist with the patched RTL, `signoff run
 signoff/sram_subsystem_150.toml --early` on its placed DEF, its floorplan and
-scan rules and the self-test of its spare reach check. It also runs the model
-tests and bench of ECO 2 on its patched copy, and the early-read mutant's bench
-case.
+scan rules and the self-test of its spare reach check. For the 12-bank part it
+adds the same flow through global placement with its checks, the equivalence of
+that netlist with the part's sources, `signoff run
+signoff/sram_subsystem_12bank.toml --early` on its placed DEF, its floorplan and
+scan rules with their self-test, the self-test of its spare reach check, and the
+scan-shift, isolation, reset and repair checks on its placement. It also runs
+the model tests and bench of ECO 2 on its patched copy, and the early-read
+mutant's bench case. After the model tests, the sign-off's benches and the
+three parts' layouts run side by side in `CI_SLOTS` makes (2 unless set), which
+share `CI_CORES` threads (8 unless set), and the log of each part, in
+`build/ci/`, is printed when all are done.
 
 `make signoff` builds release 1.2's layout to GDS from a clean checkout
 (`build/route/`), with its ECO rounds, then ECO 1 on it (`make eco1`, into
@@ -190,7 +201,10 @@ from the patches in `eco/eco2/`) and its views, runs the whole sign-off of
 `signoff/sram_subsystem.toml`, `signoff/sram_subsystem_eco1.toml`,
 `signoff/sram_subsystem_150.toml` and `signoff/sram_subsystem_150_eco2.toml` and
 the project's own checks and proofs of the four final layouts. Any flow target runs
-for the grade as `make grade150-TARGET`. CI also runs the ECO's bench on the patched copy.
+for the grade as `make grade150-TARGET`, and for the 12-bank part as `make
+bank12-TARGET` (into `build/bank12/`, with `flow/config_bank12.tcl`), whose own
+checks on its final layout are `make bank12-checks`. CI also runs the ECO's
+bench on the patched copy.
 `make model` runs the Murphi models (it needs the Debian package rumur) and
 `make model-faults` shows each planted fault caught. Other targets:
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
