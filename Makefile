@@ -243,22 +243,23 @@ include tools/gatesim.mk
 include flow/handoff/views.mk
 
 # Whole sign-off from a clean checkout, for release 1.2, its ECO 1, the
-# 150 MHz grade and its ECO 2: the four layouts to GDS, the hand-off views
-# that the sign-off compares, the sign-off command on each configuration, the
-# views against the sign-off's figures and GDS, and the project's own checks
-# and proofs on the four final layouts. Every step runs, and any failure
-# fails the whole. The 133 MHz layouts and the 150 MHz ones are built side by
-# side, and so are the four sets of own checks. The sign-off runs go side by side too,
-# except with --record, which writes each to runs/signoff.csv, against which
-# later runs are compared.
+# 150 MHz grade, its ECO 2 and the 12-bank part: the five layouts to GDS, the
+# hand-off views that the sign-off compares, the sign-off command on each
+# configuration, the views against the sign-off's figures and GDS, and the
+# project's own checks and proofs on the five final layouts. Every step runs,
+# and any failure fails the whole. The 133 MHz layouts, the 150 MHz ones and
+# the 12-bank one are built side by side, and so are the five sets of own
+# checks. The sign-off runs go side by side too, except with --record, which
+# writes each to runs/signoff.csv, against which later runs are compared.
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := build/signoff
-SIGNOFF_CONFIGS := sram_subsystem sram_subsystem_eco1 sram_subsystem_150 sram_subsystem_150_eco2
+SIGNOFF_CONFIGS := sram_subsystem sram_subsystem_eco1 sram_subsystem_150 sram_subsystem_150_eco2 \
+	sram_subsystem_12bank
 signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j 5 $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1
 
 signoff:
 	@status=0; \
-	$(MAKE) eco1-sources eco2-sources $(GRADE150_DIR)/design.json || status=1; \
+	$(MAKE) eco1-sources eco2-sources bank12-sources $(GRADE150_DIR)/design.json || status=1; \
 	( build=0; \
 		$(MAKE) final gds || build=1; \
 		$(MAKE) -j 4 handoff || build=1; \
@@ -273,8 +274,13 @@ signoff:
 		$(MAKE) eco2 || build=1; \
 		$(MAKE) -j 4 eco2-handoff || build=1; \
 		exit $$build ) & grade=$$!; \
+	( build=0; \
+		$(MAKE) bank12-final bank12-gds || build=1; \
+		$(MAKE) -j 4 bank12-handoff || build=1; \
+		exit $$build ) & bank12=$$!; \
 	wait $$release || status=1; \
 	wait $$grade || status=1; \
+	wait $$bank12 || status=1; \
 	mkdir -p $(SIGNOFF_DIR); \
 	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
 		for config in $(SIGNOFF_CONFIGS); do \
@@ -296,6 +302,7 @@ signoff:
 	$(MAKE) eco1-handoff-signoff || status=1; \
 	$(MAKE) grade150-handoff-timing-signoff grade150-handoff-gds-signoff || status=1; \
 	$(MAKE) eco2-handoff-signoff || status=1; \
+	$(MAKE) bank12-handoff-timing-signoff bank12-handoff-gds-signoff || status=1; \
 	( checks=0; \
 		$(MAKE) routed-insertion-delay insertion-delay-selftest || checks=1; \
 		$(MAKE) gate-checks gate-checks-selftest GATE_DEF=build/route/final.def GATE_NETLIST=build/route/final.v || checks=1; \
@@ -307,12 +314,14 @@ signoff:
 	$(MAKE) eco1-checks > $(SIGNOFF_DIR)/checks_eco1.log 2>&1 & eco=$$!; \
 	$(MAKE) grade150-checks > $(SIGNOFF_DIR)/checks_grade150.log 2>&1 & grade=$$!; \
 	$(MAKE) eco2-checks > $(SIGNOFF_DIR)/checks_eco2.log 2>&1 & eco2=$$!; \
+	$(MAKE) bank12-checks > $(SIGNOFF_DIR)/checks_bank12.log 2>&1 & bank12=$$!; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
 	wait $$grade || status=1; \
 	wait $$eco2 || status=1; \
+	wait $$bank12 || status=1; \
 	cat $(SIGNOFF_DIR)/checks_release.log $(SIGNOFF_DIR)/checks_eco1.log $(SIGNOFF_DIR)/checks_grade150.log \
-		$(SIGNOFF_DIR)/checks_eco2.log; \
+		$(SIGNOFF_DIR)/checks_eco2.log $(SIGNOFF_DIR)/checks_bank12.log; \
 	exit $$status
 
 .PHONY: signoff handoff
@@ -424,7 +433,7 @@ bank12-checks:
 		$(MAKE) --no-print-directory bank12-$$target $(bank12_gate_vars) || status=1; \
 	done; \
 	for target in routed-insertion-delay insertion-delay-selftest check-floorplan check-floorplan-selftest \
-			spare-reach-selftest routed-floorplan routed-floorplan-selftest; do \
+			spare-reach-selftest routed-floorplan routed-floorplan-selftest supply-points supply-points-selftest; do \
 		$(MAKE) --no-print-directory bank12-$$target || status=1; \
 	done; \
 	python3 scripts/region_utilization.py $(BANK12_DIR)/flow/floorplan.def $(BANK12_DIR)/flow/place.def || status=1; \
