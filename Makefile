@@ -412,7 +412,12 @@ $(BANK12_DIR)/design.json: $(BANK12_DIR)/sources.inputs
 
 bank12-sources: $(BANK12_DIR)/design.json
 
-.PHONY: bank12-sources
+# Committed abstract and models of the part (generated: a copy of its hand-off
+# views)
+bank12-views: bank12-handoff
+	$(call copy_views,$(BANK12_DIR)/handoff,views/bank12)
+
+.PHONY: bank12-sources bank12-views
 
 # Own checks on the part's final layout: scan shift, four-state isolation,
 # reset with the ID 0x4D420C02 (the bank count read off the netlist, and

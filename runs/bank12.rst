@@ -145,3 +145,38 @@ ports in every trial, with the reset and isolation inputs next:
 The face floorplan was kept, with the spare reach taken along x plus y (Plan,
 12-bank part, Spare groups). Its 1,179 markers are under the 2,000 at which the
 plan starts detailed routing, but over the target of zero.
+
+Closure
+-------
+
+The layout was then built to GDS with ``make bank12-final bank12-gds`` on 8
+threads, with the face floorplan and a spare reach of 180 um along x plus y
+(32 always-on and 58 switched groups, 1,170 cells). At placement the always-on
+rows were 64.5% full with the clamp strip and 65.0% without it, and the switched
+rows 15.4%. Global route ended in its first round with 564 markers, 246 of them
+in the channel west of column A and 169 at the west end of its middle street,
+with setup at +0.526 ns and hold at +0.024 ns on the route's estimate.
+Detailed routing ended with no violation and no antenna.
+
+On the extraction after detailed routing, setup was +0.523 ns and hold +0.076
+ns, but three pins missed the 0.75 ns transition limit by 0.02 ns, all on one
+net: a ``sg13g2_nor2_2``, the largest NOR2 of the library, driving 435 um of wire
+from the band to the boundary. The routed ECO stage repairs such misses in
+rounds, and in the first build each round lost setup: +0.341, +0.227 and
++0.134 ns after the three rounds, while the three misses stayed, because the
+repair reads the incremental route's estimate, on which the wire meets its
+limit, and each round also padded hold and sized clamps. The part's settings
+now ask the rounds to act only on what the last extraction missed, and a slow
+net gets a ``sg13g2_buf_4`` beside its driver. One round then buffered two nets
+and ended with setup +0.523 ns, hold +0.076 ns and no transition miss.
+
+.. code-block:: text
+
+   eco: round 0, setup 0.523 ns, hold 0.076 ns, slew 3, capacitance 0, router violations 0, antennas 0
+   eco: round 1, 2 slow nets buffered at their drivers
+   eco: round 1, setup 0.523 ns, hold 0.076 ns, slew 0, capacitance 0, router violations 0, antennas 0
+
+The routed insertion delay of ``hclk`` is 2.298 ns at the latest of 3,518 sinks
+(limit 3.0 ns), the worst clock transitions are 0.224 ns (``hclk``) and 0.128
+ns (``tck``), and the worst data transition is 0.674 ns, all from
+``scripts/insertion_delay.tcl`` on the extracted final layout.
