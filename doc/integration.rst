@@ -756,7 +756,8 @@ files with them.
      - The timer, on a top that holds the block alone, with the hand-off SDC of
        the same mode and corner: setup and hold of every port, for a rising and a
        falling edge, against the netlist at every point of the tables (four
-       clock edges, and five loads on the outputs)
+       clock edges, five loads on the outputs and, in the models over the data
+       edge, four data edges)
    * - Netlist, without and with the physical cells and supply connections
      - ``sram_subsystem.v``, ``sram_subsystem.pg.v``
      - The timer links both
@@ -911,7 +912,8 @@ driver point also holds the difference between the driver's delay into the
 block's port net and into the model's pin capacitance, which an ideal edge
 lacks, and the step from ``sg13g2_buf_1`` to the limit is wide.
 
-The data inputs keep the SDC's driver. The arcs are moved onto the netlist with
+In the models of releases 1.2 to 1.4 the data inputs keep the SDC's driver.
+The arcs are moved onto the netlist with
 a ``sg13g2_buf_4`` on every data input, which gives slews of 0.024 to 0.163 ns
 at the slow corner, and no arc follows the edge at a data pin. With a
 ``sg13g2_buf_1`` on every input the setup of the inputs reads up to 0.107 ns
@@ -919,8 +921,8 @@ better than the netlist at the slow corner (``reg_hwdata[8]``, whose net is 89
 fF) and 0.032 ns at the fast corner. At the slow corner it reads the same with
 the clocks left at ``sg13g2_buf_4``. The chip must therefore drive the data
 inputs at least as hard as a ``sg13g2_buf_4``, or count that much more setup
-margin at the block's inputs. The clocks may be driven by any of the drivers
-above.
+margin at the block's inputs, with those models. The clocks may be driven by
+any of the drivers above.
 
 .. list-table:: Models against the netlist under weaker drivers, 10 fF on every
    output, ``func`` (probes outside ``make``, run record Hand-off models over the
@@ -952,10 +954,107 @@ above.
      - outputs within 0.01 ps, input setups up to 0.032 ns better, input holds
        worse
 
-One path is not in the models. The assertion of ``trstn`` reaches
+One path is not in the models of releases 1.2 to 1.4. The assertion of ``trstn`` reaches
 the TAP's asynchronous resets, which no clock captures, and the constraints
 bound it by ``set_max_delay`` alone (slack about 7 ns). A model has no arc for a
 path that ends on no clock, so the chip must keep that bound on its own side.
+
+Models over the data edge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models of release 1.5 in ``views/eco2/`` and those of the 12-bank part
+(``make bank12-views`` into ``views/bank12/``) also follow the edge at the data
+inputs. The models of releases 1.2 to 1.4 stay as released. The make calls of
+each part set its sign-off configuration, and ``flow/handoff/views.mk`` builds
+the data edge for every configuration except the three of those releases, so
+``make handoff``, ``make eco1-handoff`` and ``make grade150-handoff`` write the
+same models as before.
+
+Every setup, hold, recovery and removal arc of an input is a table over two
+edges, the clock pin's at the four clock points above and the data pin's
+(``constrained_pin_transition``) at four data points. These are the edges that
+``sg13g2_buf_4`` (the SDC's driver), ``sg13g2_buf_2`` and ``sg13g2_buf_1`` give
+at the model's data pin, and an ideal edge at the transition limit of
+0.667 ns. Each entry holds the derated netlist's figure with that clock point
+on the clocks and that driver on every data input, so the table equals the
+netlist at all 16 points. The input ports each drive one nearby buffer, so
+their nets are small, and into so small a load ``sg13g2_buf_4`` and
+``sg13g2_buf_2`` give almost the same edge. Where two data points lie within
+0.1 ps of each other they share a flat stretch of the table at the larger
+entry, which reads up to 0.5 ps worse than the netlist at the other point. The
+clock-to-output and combinational arcs keep the SDC's driver on the inputs.
+
+Here is the late setup arc of ``reg_hwdata[8]`` in ``func`` at the slow corner
+of release 1.5 (ns), with a row for each clock edge and a column for each data
+edge. The second column is the SDC's ``sg13g2_buf_4``, the first
+``sg13g2_buf_2`` and the third ``sg13g2_buf_1``.
+
+.. code-block:: text
+
+   rise_constraint(clock_edge_data_check) {
+     index_1("0.0955080, 0.1578080, 0.3000480, 0.6667000");
+     index_2("0.0340630, 0.0354390, 0.0460350, 0.6667000");
+     values("0.356631, 0.357821, 0.362758, 0.553537", \
+            "0.328526, 0.329716, 0.334654, 0.525432", \
+            "0.278459, 0.279648, 0.284587, 0.475365", \
+            "0.185865, 0.187055, 0.191992, 0.382771");
+   }
+
+The timer cannot take a driving cell off a port again, so each data point other
+than the SDC's own is timed in sessions of its own, one on the netlist and two
+on the model tops for each mode and corner, and ``make -j`` runs them side by
+side. A search from every input at every clock point takes the netlist about
+3.5 minutes. The session reads instead the worst slack that the timer keeps at
+each input pin, which is the figure of the port's arcs wherever every path from
+the port ends on registers of one clock. It takes those ports from the figures
+of the constraints' own point and searches the rest (``hresetn``, ``trstn``,
+``pwr_good_sw``, ``iso_en`` and the ports that no path leaves in the mode).
+On one session both ways gave the same port slacks and arc figures within 4 fs,
+the resolution of the timer's stored slacks. A whole hand-off of release 1.5
+takes about 25 minutes with ``make -j 4``, against about 20 for release 1.2,
+whose models have no data edge (run record Hand-off models over the data
+edge).
+
+The release of ``trstn`` is timed as recovery and removal against ``tck`` at the
+TAP's flops, with the TAP's budget, and the models carry these checks like
+those of any other input, as setup and hold arcs against both edges of ``tck``,
+tabled over both edges. Its assertion has no check in the constraints, so the
+models carry no arc for it. With constraints that bound the assertion by a
+``set_max_delay`` from ``trstn`` alone, as those of release 1.5 did, the models
+also carry the assertion as a ``recovery_rising`` arc on the falling edge of
+``trstn`` against ``tck``. The timer puts no check on the asserting edge at the
+reset pins, so that arc takes the latest arrival of the falling edge at any
+endpoint that the releasing edge reaches, from the netlist, against the bound.
+It was 1.902 ns at the slow corner, 1.173 ns at the typical and 0.772 ns at the
+fast corner with the SDC's driver, and the read-back gave the netlist's slack
+(4.7493 ns in ``func`` at the slow corner).
+
+Note that the removal of ``trstn`` needs a strong ``tck`` driver. With a
+``sg13g2_buf_1`` on ``tck`` and the SDC's driver on ``trstn`` it reads
+-0.100 ns at the slow corner and -0.038 ns at the fast corner, in every mode,
+against +0.379 ns and +0.115 ns with the SDC's ``sg13g2_buf_4``. The models show
+this, and the chip must drive ``tck`` at least as hard as a ``sg13g2_buf_2``
+(+0.213 ns at the slow corner) or hold ``trstn`` longer after the ``tck`` edge.
+
+Each model is read back at 32 points, the 20 of the clock edges and loads and
+the 12 of the clock edges with each other data point on every data input. In
+all nine pairs every port read within 0.5 ps of the netlist and never better,
+except one input that is listed below. After a sign-off run of the same
+layout, the worst slacks of the netlist must equal the sign-off's within 5 ps
+as before. The self-test shortens a setup arc by 50 ps at one data point alone,
+and the read-back names that arc and point. Where the constraints bound the
+assertion, two more self-tests shorten the assertion arc by 50 ps and leave it
+out.
+
+``iso_en`` also reaches ``scan_out[4]`` to ``scan_out[6]`` through combinational
+arcs, and those keep the SDC's driver. At another data point its setup reads
+better than the netlist wherever such a path is its worst. That happens in
+``func`` at the typical and fast corners and in ``shift`` at all three, by up
+to 0.220 ns with an ideal 0.667 ns edge (``shift``, slow corner). The read-back
+reports it as open on every run. The chip must therefore drive ``iso_en`` at
+least as hard as a ``sg13g2_buf_4``, or count that much more margin on those
+paths. Between the points the timer interpolates over both edges, and no probe
+between the data points has been run.
 
 Open items
 ----------
@@ -980,17 +1079,15 @@ different changes to the floorplan and placement did not clear it (run record
 Global-route overflow of the margin layout). The router clears the markers with
 no violation. The item is listed in ``tb/pending``.
 
-Some things stay open outside the sign-off. The models carry no arc for the
-assertion of ``trstn``, and they do not follow the edge at a data input, which
-they take from the SDC's ``sg13g2_buf_4`` (see Hand-off views). Models of the
-150 MHz part with both were built and read back in a working copy during
-release 1.5, but they make each hand-off of that part take about 90 minutes
-instead of about 15, because every data driver needs a timer session of its
-own, so release 1.5 does not carry them. That work also found that the
-falling edge of ``trstn`` reaches the 307 reset pins of the TAP's flops in
-about 1.9 ns at the slow corner, while the constraints' ``set_max_delay`` on
-``trstn`` times only its path into the ``test_mode`` multiplexer of the link
-reset, so no check holds the edge at the TAP's flops. Of the 16
+Some things stay open outside the sign-off. The models of releases 1.2 to 1.4
+do not follow the edge at a data input, which they take from the SDC's
+``sg13g2_buf_4``, and carry no check of ``trstn`` at the TAP's flops (see
+Hand-off views). The models of release 1.5 follow the data edge, and those of
+the 12-bank part are built the same way once its layout exists, but the combinational arcs of ``iso_en`` keep the SDC's driver (see
+Models over the data edge), and the removal of ``trstn`` fails with a
+``sg13g2_buf_1`` on ``tck``. The falling edge of ``trstn`` reaches the 307 reset
+pins of the TAP's flops in about 1.9 ns at the slow corner, and no check holds
+it there, since an asserted reset clears those flops at any time. Of the 16
 single-term mutants of the sub-word write's early read, applied by hand, the
 bench catches 15. The last, with the closed-bank factor stuck at 1, does show
 at the ports. Its early read of a bank that closed in the data phase takes the

@@ -498,3 +498,13 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 625,984 (ECO 2)
      - Release 1.5
+   * - Hand-off models over the data edge, release 1.5 and the 12-bank part
+     - working checkout on ``6dd130b``, layouts of releases 1.2 and 1.5
+     - hand-off views and read-backs
+     - +0.377 (hand-off netlist, release 1.5, func slow)
+     - not read
+     - +0.102 (hand-off netlist, release 1.5, standby fast)
+     - no route run
+     - not run
+     - not read
+     - Hand-off models over the data edge

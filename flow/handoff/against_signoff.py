@@ -11,7 +11,7 @@ corners = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 tolerance = 0.005
 ports = ["cpu_haddr[0]", "cpu_hwdata[0]", "cpu_hrdata[0]", "cpu_hreadyout", "dma_haddr[0]", "dma_hwdata[0]",
          "dma_hrdata[0]", "reg_haddr[0]", "reg_hwdata[0]", "reg_hrdata[0]", "reg_irq", "fuse_data[0]",
-         "fuse_valid", "fuse_ready", "tdi", "tms", "tdo", "hresetn", "scan_in[0]", "scan_out[0]", "sw_idle"]
+         "fuse_valid", "fuse_ready", "tdi", "tms", "tdo", "trstn", "hresetn", "scan_in[0]", "scan_out[0]", "sw_idle"]
 
 report = json.loads(report_file.read_text())
 if report.get("verdict") is None:

@@ -5,8 +5,10 @@ Usage: compare_ports.py model|constraints REFERENCE VIEW LABEL [REFERENCE_LOG VI
 REFERENCE and VIEW may each name several files, separated by commas. A line
 gives a port's slacks at the constraints' own clock driver and load, or,
 with two more fields in front, at the load and clock point that they name.
+A clock point CLOCK/DATA also names the data inputs' driver.
 """
 
+import os
 import re
 import sys
 from pathlib import Path
@@ -28,9 +30,17 @@ else:
 
 # The assertion of trstn reaches the TAP's asynchronous resets, on which no
 # clock captures it. The constraints bound that path by set_max_delay alone,
-# and a Liberty model holds no arc for a path that ends on no clock, so the
-# model cannot carry it. It is reported as open on every run.
-unmodelled = {("trstn", "setup fall")}
+# and the writer gives no arc for a path that ends on no clock. Where the
+# models carry it as an arc of their own (HANDOFF_ASSERTION), a model without
+# it fails. Elsewhere it is reported as open on every run.
+unmodelled = set() if os.environ.get("HANDOFF_ASSERTION") else {("trstn", "setup fall")}
+
+# Inputs that reach outputs through combinational arcs (HANDOFF_UNTABLED). Those
+# arcs keep the constraints' driver on the inputs, so at another data point
+# (CLOCK/DATA) the setup of such an input can read better than the netlist.
+# That is reported as open with its worst figure on every run, and it still
+# fails if it reads worse than the limit.
+untabled = set(os.environ.get("HANDOFF_UNTABLED", "").split())
 
 
 def read(names):
@@ -73,6 +83,9 @@ for (load, point, port), (direction, *reference_slacks) in sorted(reference.item
             failures.append(f"{port} {check}{where(load, point)}: {kind} {ours}, reference {theirs}")
             continue
         difference = float(theirs) - float(ours)
+        if kind == "model" and port in untabled and "/" in point and check.startswith("setup") and difference < lowest:
+            opened.setdefault((port, check), []).append((difference, point))
+            continue
         for group in [(direction, check.split()[0], "all")] + [(direction, check.split()[0], (load, point))] * several:
             low, high = spread.get(group, ((port, difference, load, point),) * 2)
             spread[group] = (min(low, (port, difference, load, point), key=lambda item: item[1]),
@@ -105,16 +118,23 @@ for (load, point), direction, check, low, high in sorted(details):
     print(f"  load {load}, {point}: {direction} {check} below reference by {low[1]:+.4f} ns ({low[0]}) "
           f"to {high[1]:+.4f} ns ({high[0]})")
 for (port, check), slacks in sorted(opened.items()):
+    if isinstance(slacks[0], tuple):
+        difference, point = min(slacks)
+        print(f"readback: {kind} {label} OPEN {port} {check}: better than the reference by up to {-difference:.4f} ns "
+              f"({point}) at {len(slacks)} points, combinational arcs at the constraints' driver")
+        continue
     print(f"readback: {kind} {label} OPEN {port} {check}: reference {min(slacks):.6f} ns or more, "
           f"no arc in the model (assertion on no clock)")
 for failure in failures:
     print(f"readback: {kind} {label} FAIL {failure}")
 ports = len({key[2] for key in reference})
 if several:
-    points = sorted({key[1] for key in reference})
+    points = sorted({key[1].split("/")[0] for key in reference})
+    data = sorted({key[1].split("/")[1] for key in reference if "/" in key[1]})
     loads = sorted({key[0] for key in reference})
+    data_text = f"{len(data) + 1} data points: sdc {' '.join(data)}; " if data else ""
     print(f"readback: {kind} {label} {len(conditions)} conditions ({len(points)} clock points: {' '.join(points)}; "
-          f"{len(loads)} loads: {' '.join(loads)}), {ports} ports, {len(failures)} failures")
+          f"{data_text}{len(loads)} loads: {' '.join(loads)}), {ports} ports, {len(failures)} failures")
 else:
     print(f"readback: {kind} {label} {ports} ports, {len(failures)} failures")
 sys.exit(1 if failures else 0)

@@ -28,10 +28,14 @@ for match in re.finditer(r"^set_load (?:-pin_load )?(\S+) \[get_ports \{([^}]+)\
 slack = defaultdict(dict)
 arrival = defaultdict(dict)
 slews = {}
+data_slews = {}
 points = defaultdict(set)
+data_points = defaultdict(set)
 figures = [folder / "readback" / f"netlist_{mode}.{corner}.figures", stem.parent / f"{mode}_{corner}.plain.figures"]
 figures += sorted((folder / "readback").glob(f"netlist_{mode}.{corner}.load_*.figures"))
 figures += sorted(stem.parent.glob(f"{mode}_{corner}.plain.load_*.figures"))
+figures += sorted((folder / "readback").glob(f"netlist_{mode}.{corner}.data_*.figures"))
+figures += sorted(stem.parent.glob(f"{mode}_{corner}.plain.data_*.figures"))
 for path in figures:
     for line in path.read_text().splitlines():
         fields = line.split()
@@ -40,8 +44,14 @@ for path in figures:
         if len(fields) != 9:
             fail(f"unparsed figure line in {path.name}: {line}")
         state, point, port, direction, edge, delay, clock, kind, value = fields
+        if direction == "data" and kind == "slew" and state == "plain":
+            data_slews[(point, port, edge)] = float(value)
+            continue
+        # A point at a data point of its own is named CLOCK/DATA.
+        clock_point, _, data_point = point.partition("/")
         key = (point, port, edge, delay, clock)
-        points[state].add(point)
+        points[state].add(clock_point)
+        data_points[state].add(data_point or "sdc")
         if kind == "slack":
             slack[state][key] = min(float(value), slack[state].get(key, float("inf")))
         elif kind.startswith("arrival@"):
@@ -56,6 +66,11 @@ for path in figures:
             fail(f"unparsed figure line in {path.name}: {line}")
 if not points["derated"] or points["derated"] != points["plain"] or len(points["plain"]) < 2:
     fail(f"the clock points differ: netlist {sorted(points['derated'])}, model {sorted(points['plain'])}")
+if data_points["derated"] != data_points["plain"] or {point for point, _, _ in data_slews} != (
+        data_points["plain"] if data_slews else set()) | ({"sdc"} if data_slews else set()):
+    fail(f"the data points differ: netlist {sorted(data_points['derated'])}, model {sorted(data_points['plain'])}, "
+         f"edges at the model's pins {sorted({point for point, _, _ in data_slews})}")
+tabled_inputs = len(data_points["plain"]) > 1
 
 derate = {}
 for side in ("early", "late"):
@@ -77,6 +92,40 @@ def clock_index(clock, edge):
     if any(high - low < 1e-4 for (low, _), (high, _) in zip(pairs, pairs[1:])):
         fail(f"two clock points give the same {edge} edge at {clock}: {pairs}")
     return pairs
+
+
+# Data points by the edge that each gives at a data pin of the model, slowest
+# last. Two drivers can give almost the same edge into a small pin, and then
+# differ at the netlist only by their own delay, which the plain model holds
+# too. Points within 0.1 ps share one group. Its edges span a flat stretch of
+# the table at the larger entry, so that the steep step between them never
+# lands between two table entries.
+def data_index(pin, edge):
+    pairs = []
+    for point in data_points["plain"]:
+        if (point, pin, edge) not in data_slews:
+            fail(f"no {edge} edge at {pin} for the data point {point}")
+        pairs.append((data_slews[(point, pin, edge)], point))
+    pairs.sort()
+    groups = [[pairs[0]]]
+    for pair in pairs[1:]:
+        if pair[0] - groups[-1][-1][0] < 1e-4:
+            groups[-1].append(pair)
+        else:
+            groups.append([pair])
+    if len(groups) < 2:
+        fail(f"every data point gives the same {edge} edge at {pin}: {pairs}")
+    columns = []
+    for group in groups:
+        points = [point for _, point in group]
+        columns.append((group[0][0], points))
+        if round(group[-1][0], 7) > round(group[0][0], 7):
+            columns.append((group[-1][0], points))
+    return columns
+
+
+def point_name(clock_point, data_point):
+    return clock_point if data_point == "sdc" else f"{clock_point}/{data_point}"
 
 
 def interpolate(table, x):
@@ -155,6 +204,53 @@ def output_rows(pin, edge, delay, clock, timing_type, index, values, capacitance
     return axis, rows
 
 
+def check_table(group, indent, pin, edge, delay, related, clock_edge, timing_type, view, value, label=None):
+    inner = indent + "  "
+    pairs = clock_index(related, clock_edge)
+    if not tabled_inputs:
+        entries = [value + constraint_loss(point, pin, edge, delay, label or related, timing_type, view)
+                   for _, point in pairs]
+        return [f"{indent}{group}(clock_edge_check) {{",
+                f'{inner}index_1("{row([slew for slew, _ in pairs], 7)}");',
+                f'{inner}values("{row(entries)}");']
+    data = data_index(pin, edge)
+    rows = [[value + max(constraint_loss(point_name(point, data_point), pin, edge, delay, label or related, timing_type,
+                                         view) for data_point in group)
+             for _, group in data] for _, point in pairs]
+    table = [f"{indent}{group}(clock_edge_data_check) {{",
+             f'{inner}index_1("{row([slew for slew, _ in pairs], 7)}");',
+             f'{inner}index_2("{row([slew for slew, _ in data], 7)}");']
+    if len(rows) == 1:
+        return table + [f'{inner}values("{row(rows[0])}");']
+    table += [f'{inner}values("{row(rows[0])}", \\']
+    table += [f'{inner}       "{row(entries)}", \\' for entries in rows[1:-1]]
+    return table + [f'{inner}       "{row(rows[-1])}");']
+
+
+# Assertion arc
+# The writer gives no arc for the asserting edge of a reset input, which ends
+# on no clock. It becomes a recovery check against the clock of the input's
+# port delay, so that under the constraints' max-delay bound the top counts
+# the bound less the arc, which is the block's delay from the pin to the
+# latest reset pin. The arc of zero on the plain model gives its slack.
+asserted = sorted({key[1] for key in slack["derated"] if key[4] == "assertion"})
+if sorted({key[1] for key in slack["plain"] if key[4] == "assertion"}) != asserted or len(asserted) > 1:
+    fail(f"the asserted inputs differ: netlist {asserted}, model "
+         f"{sorted({key[1] for key in slack['plain'] if key[4] == 'assertion'})}")
+
+
+def assertion_group(view):
+    pin = asserted[0]
+    match = re.search(rf"^set_input_delay \S+ -clock \[get_clocks \{{(\S+)\}}\].* \[get_ports \{{{re.escape(pin)}\}}\]$", sdc, re.M)
+    if not match:
+        fail(f"no port delay on {pin} in the constraints")
+    indent = "        "
+    lines = ["      timing() {", f'{indent}related_pin : "{match.group(1)}";', f"{indent}timing_type : recovery_rising;"]
+    lines += check_table("fall_constraint", indent, pin, "fall", "max", match.group(1), "rise", "recovery_rising", view,
+                         0.0, "assertion")
+    return lines + [f"{indent}}}", "      }"]
+
+
 def edit(view):
     lines = raw.split("\n")
     out = []
@@ -201,12 +297,7 @@ def edit(view):
                 if len(values) != 1:
                     fail(f"the {timing_type} arc of {pin} is already a table")
                 delay = "max" if timing_type.startswith(("setup", "recovery")) else "min"
-                pairs = clock_index(related, clock_edge)
-                entries = [values[0] + constraint_loss(point, pin, edge, delay, related, timing_type, view)
-                           for _, point in pairs]
-                table = [f"{indent}{group}(clock_edge_check) {{",
-                         f'{inner}index_1("{row([slew for slew, _ in pairs], 7)}");',
-                         f'{inner}values("{row(entries)}");']
+                table = check_table(group, indent, pin, edge, delay, related, clock_edge, timing_type, view, values[0])
             elif group.startswith("cell_"):
                 delay = "max" if view == "late" else "min"
                 if pin not in loads:
@@ -244,25 +335,42 @@ def edit(view):
             changed += 1
             continue
         out.append(line)
+    if asserted:
+        start = out.index(f'    pin("{asserted[0]}") {{')
+        end = out.index("    }", start)
+        out[end:end] = assertion_group(view)
+        changed += 1
     return "\n".join(out), changed
 
 
 def finish(text, view):
     # Templates of the tables over the clock pin's edge. Each table gives its
-    # own axes, and the templates hold those of hclk's rising edge.
+    # own axes, and the templates hold those of hclk's rising edge and, over
+    # the data pin's edge too, those of the first data pin's rising edge.
     hclk = [slew for slew, _ in clock_index("hclk", "rise")]
     loads_axis = numbers(re.search(r"lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*"
                                    r"(index_1\([^)]*\));", text).group(1))
-    templates = (f"  lu_table_template(clock_edge_check) {{\n"
-                 f"    variable_1 : related_pin_transition;\n"
-                 f'    index_1("{row(hclk, 7)}");\n'
-                 f"  }}\n"
-                 f"  lu_table_template(clock_edge_load_delay) {{\n"
-                 f"    variable_1 : input_net_transition;\n"
-                 f"    variable_2 : total_output_net_capacitance;\n"
-                 f'    index_1("{row(hclk, 7)}");\n'
-                 f'    index_2("{row(loads_axis, 7)}");\n'
-                 f"  }}\n")
+    if tabled_inputs:
+        first = "clock_edge_data_check"
+        data = [slew for slew, _ in data_index(min(port for _, port, _ in data_slews), "rise")]
+        templates = (f"  lu_table_template(clock_edge_data_check) {{\n"
+                     f"    variable_1 : related_pin_transition;\n"
+                     f"    variable_2 : constrained_pin_transition;\n"
+                     f'    index_1("{row(hclk, 7)}");\n'
+                     f'    index_2("{row(data, 7)}");\n'
+                     f"  }}\n")
+    else:
+        first = "clock_edge_check"
+        templates = (f"  lu_table_template(clock_edge_check) {{\n"
+                     f"    variable_1 : related_pin_transition;\n"
+                     f'    index_1("{row(hclk, 7)}");\n'
+                     f"  }}\n")
+    templates += (f"  lu_table_template(clock_edge_load_delay) {{\n"
+                  f"    variable_1 : input_net_transition;\n"
+                  f"    variable_2 : total_output_net_capacitance;\n"
+                  f'    index_1("{row(hclk, 7)}");\n'
+                  f'    index_2("{row(loads_axis, 7)}");\n'
+                  f"  }}\n")
     text = text.replace("\n  lu_table_template(template_1)", f"\n{templates}  lu_table_template(template_1)", 1)
 
     # The timer gives the model the area of its cells. The top places the
@@ -283,7 +391,7 @@ def finish(text, view):
             fail(f"the model has no plain pin {rail} to turn into a supply pin")
         text = text.replace(plain, supply)
         voltage_map += f"  voltage_map ({rail}, {0.0 if kind == 'primary_ground' else volts});\n"
-    text = text.replace("\n  lu_table_template(clock_edge_check)", f"\n{voltage_map}\n  lu_table_template(clock_edge_check)", 1)
+    text = text.replace(f"\n  lu_table_template({first})", f"\n{voltage_map}\n  lu_table_template({first})", 1)
     text = text.replace(f"library (sram_subsystem_{mode}_{corner})", f"library (sram_subsystem_{mode}_{corner}_{view})", 1)
 
     # The timer lists a pin's arcs in an order that can change between

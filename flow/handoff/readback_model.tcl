@@ -8,7 +8,10 @@ set stage $::env(HANDOFF_MODEL_STAGE)
 set folder $::env(HANDOFF_DIR)/readback
 # Sessions at other loads run side by side, so each writes its files under a name of its own.
 set suffix [expr {[info exists ::env(HANDOFF_LOAD)] ? ".load_$::env(HANDOFF_LOAD)" : ""}]
-set top_name model_top_${stage}_${mode}_$corner[string map {.load _load} $suffix]
+if {$suffix eq "" && [info exists ::env(HANDOFF_DATA_POINT)] && $::env(HANDOFF_DATA_POINT) ne ""} {
+    set suffix .data_$::env(HANDOFF_DATA_POINT)
+}
+set top_name model_top_${stage}_${mode}_$corner[string map {.load _load .data _data} $suffix]
 if {$stage eq "plain"} {
     set library sram_subsystem_${mode}_$corner
     read_liberty $::env(HANDOFF_DIR)/model/${mode}_$corner.raw.lib
@@ -85,7 +88,7 @@ if {$stage eq "plain"} {
 } else {
     set stem $folder/model_$mode.$corner$suffix
     set ports [time_clock_points $limit $inputs $stem.points $stem.figures final $load]
-    if {$inputs} {
+    if {$inputs && $data_point eq "sdc"} {
         write_port_slacks $stem.ports $ports
     }
 }

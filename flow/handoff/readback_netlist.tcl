@@ -19,6 +19,8 @@ check_one_corner $corner
 set stem $::env(HANDOFF_DIR)/readback/netlist_$mode.$corner
 if {[info exists ::env(HANDOFF_LOAD)]} {
     set stem $stem.load_$::env(HANDOFF_LOAD)
+} elseif {$data_point ne "sdc"} {
+    set stem $stem.data_$data_point
 }
 set limit [write_free_clocks $::env(HANDOFF_DIR)/sram_subsystem_${mode}_$corner.sdc $stem.sdc]
 puts "readback: netlist $mode $corner transition limit $limit ns"
@@ -31,6 +33,9 @@ if {[info exists ::env(HANDOFF_LOAD)]} {
     set load $::env(HANDOFF_LOAD)
     set_load -pin_load $load [all_outputs]
     time_clock_points $limit 0 $stem.points $stem.figures derated $load
+} elseif {$data_point ne "sdc"} {
+    read_at_pins $::env(HANDOFF_DIR)/readback/netlist_$mode.$corner.figures
+    time_clock_points $limit 1 $stem.points $stem.figures derated sdc
 } else {
     set ports [time_clock_points $limit 1 $stem.points $stem.figures derated sdc]
     report_parasitic_annotation

@@ -82,24 +82,42 @@ def ports(names):
     return "[get_ports {" + " ".join(sorted(names)) + "}]"
 
 
-bounds = []
+# A bound from a port takes precedence over one from its clock, so a port
+# with a bound of its own to the same end is left out where the clock's bound
+# is restated for the ports, and its own bound is restated with its delay.
+parsed = []
+own_ends = {}
 for line in exceptions:
     match = re.fullmatch(r"set_max_delay -ignore_clock_latency (-from .*?) ?(-to \[get_clocks \{(\S+)\}\])? (\S+)", line)
     if not match:
         sys.exit(f"standalone_sdc: unparsed bound: {line}")
     start, end, end_clock, value = match.group(1), match.group(2), match.group(3), float(match.group(4))
     start_clock = re.fullmatch(r"-from \[get_clocks \{(\S+)\}\]", start)
-    late = {clock: arrivals[clock][2] for clock in arrivals}
-    inputs = shifted["set_input_delay"].get(start_clock.group(1), set()) if start_clock else set()
+    names = set() if start_clock else {name for group in re.findall(r"\[get_ports \{([^}]+)\}\]", start)
+                                       for name in group.split()}
+    for name in names:
+        own_ends.setdefault(name, set()).add(end_clock)
+    parsed.append((start, end, end_clock, value, start_clock, names))
+
+bounds = []
+late = {clock: arrivals[clock][2] for clock in arrivals}
+for start, end, end_clock, value, start_clock, names in parsed:
+    if start_clock:
+        sources = {start_clock.group(1): {name for name in shifted["set_input_delay"].get(start_clock.group(1), set())
+                                          if not own_ends.get(name, set()) & {None, end_clock}}}
+    else:
+        sources = {clock: names & inputs for clock, inputs in shifted["set_input_delay"].items()}
+    sources = {clock: inputs for clock, inputs in sorted(sources.items()) if inputs}
     for clock in [end_clock] if end_clock else sorted(shifted["set_output_delay"]):
         outputs = shifted["set_output_delay"].get(clock, set())
         if outputs:
             bounds.append(f"set_max_delay {value - late[clock]:.4f} -ignore_clock_latency {start} -to {ports(outputs)}")
-        if inputs and outputs:
-            bounds.append(f"set_max_delay {value + late[start_clock.group(1)] - late[clock]:.4f} -ignore_clock_latency "
-                          f"-from {ports(inputs)} -to {ports(outputs)}")
-    if inputs:
-        bounds.append(f"set_max_delay {value + late[start_clock.group(1)]:.4f} -ignore_clock_latency "
+        for source, inputs in sources.items():
+            if outputs:
+                bounds.append(f"set_max_delay {value + late[source] - late[clock]:.4f} -ignore_clock_latency "
+                              f"-from {ports(inputs)} -to {ports(outputs)}")
+    for source, inputs in sources.items():
+        bounds.append(f"set_max_delay {value + late[source]:.4f} -ignore_clock_latency "
                       f"-from {ports(inputs)} {end or ''}".rstrip())
 if bounds:
     lines += ["", "# Bounds that ignore clock latency, restated for the port delays above"] + bounds

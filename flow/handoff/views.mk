@@ -7,6 +7,8 @@ HANDOFF_MODES := func standby shift
 HANDOFF_LAYOUT := $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.gds
 HANDOFF_SESSION := flow/handoff/session.tcl
 READBACK_DIR := $(HANDOFF_DIR)/readback
+# Threads of each timer session. Sessions run side by side under make -j.
+HANDOFF_THREADS := 2
 SIGNOFF_CONFIG := signoff/sram_subsystem.toml
 # Supply taps of the outline, from a file that holds them directly. A part of
 # another size gives its own.
@@ -27,7 +29,7 @@ $(HANDOFF_DIR)/sram_subsystem.gds: $(HANDOFF_DIR)/layout.inputs
 # Netlists, nominal parasitics and the raw abstract
 $(HANDOFF_DIR)/sram_subsystem.v $(HANDOFF_DIR)/sram_subsystem.pg.v $(HANDOFF_DIR)/abstract.raw.lef \
 		$(HANDOFF_DIR)/nominal.spef &: $(HANDOFF_DIR)/layout.inputs flow/handoff/export.tcl
-	$(handoff_env) openroad -no_init -no_splash -threads 2 -exit flow/handoff/export.tcl 2>&1 \
+	$(handoff_env) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/export.tcl 2>&1 \
 		| tee $(HANDOFF_DIR)/export.log
 
 # Parasitics of each corner. The extraction rules are nominal, and sign-off
@@ -48,7 +50,7 @@ $(HANDOFF_DIR)/sdc/%.arrivals: $(HANDOFF_SPEF) $(SDC_FILES) $(HANDOFF_SESSION) f
 		flow/handoff/port_timing.tcl
 	@mkdir -p $(@D)
 	$(handoff_env) HANDOFF_MODE=$(word 1,$(subst ., ,$*)) HANDOFF_CORNER=$(word 2,$(subst ., ,$*)) \
-		openroad -no_init -no_splash -threads 2 -exit flow/handoff/constraints.tcl > $(HANDOFF_DIR)/sdc/$*.log 2>&1 \
+		openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/constraints.tcl > $(HANDOFF_DIR)/sdc/$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/sdc/$*.log; exit 1; }
 
 # One SDC for each mode and corner, since the register that the budgets
@@ -69,65 +71,111 @@ HANDOFF_SDC := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/sram_subsystem_$(p
 # these output loads (pF), each in a session of its own, and every model is
 # read back at each clock point and load.
 MODEL_LOADS := 0.0 0.03 0.1 0.3
+
+# The models of a new part also follow the edge at the data inputs, tabled at
+# these data points besides the constraints' own driver, and carry the
+# assertion of trstn as an arc of its own where the constraints bound it by a
+# max delay alone. The models of releases 1.2 to
+# 1.4 stay as released, so the data edge follows the sign-off configuration
+# that each part's make call sets. Each data point is timed in sessions of
+# its own, on the inputs alone, which run side by side under make -j.
+RELEASED_MODELS := signoff/sram_subsystem.toml signoff/sram_subsystem_eco1.toml signoff/sram_subsystem_150.toml
+MODEL_DATA_EDGE := $(if $(filter $(RELEASED_MODELS),$(SIGNOFF_CONFIG)),,yes)
+MODEL_DATA_POINTS := $(if $(MODEL_DATA_EDGE),limit sg13g2_buf_1 sg13g2_buf_2)
+MODEL_ASSERTION := $(if $(MODEL_DATA_EDGE),trstn)
+# iso_en also reaches scan_out[4] to scan_out[6] through combinational arcs,
+# which keep the constraints' driver, so its setup at another data point is
+# reported as open.
+MODEL_UNTABLED := $(if $(MODEL_DATA_EDGE),iso_en)
+model_env = HANDOFF_DATA_POINTS="$(MODEL_DATA_POINTS)" HANDOFF_ASSERTION=$(MODEL_ASSERTION) \
+	HANDOFF_UNTABLED="$(MODEL_UNTABLED)"
+data_files = $(foreach point,$(MODEL_DATA_POINTS),$(1).data_$(point).$(2))
+
 define timing_model
 $(HANDOFF_DIR)/model/$(1)_$(2).raw.lib: $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2).sdc \
 		$(HANDOFF_DIR)/sram_subsystem_$(2).spef $(READBACK_DIR)/netlist_$(1).$(2).log $(HANDOFF_SESSION) \
 		flow/handoff/timing_model.tcl flow/handoff/port_timing.tcl
 	@mkdir -p $$(@D)
-	$(handoff_env) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) openroad -no_init -no_splash -threads 2 -exit \
+	$(handoff_env) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit \
 		flow/handoff/timing_model.tcl > $(HANDOFF_DIR)/model/$(1)_$(2).log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/model/$(1)_$(2).log; exit 1; }
 
 $(HANDOFF_DIR)/model/$(1)_$(2).plain.figures: $(HANDOFF_DIR)/model/$(1)_$(2).raw.lib \
 		flow/handoff/readback_model.tcl flow/handoff/port_timing.tcl
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=plain \
+	$(model_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=plain \
 		sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $(HANDOFF_DIR)/model/$(1)_$(2).plain.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/model/$(1)_$(2).plain.log; exit 1; }
 
 $(foreach load,$(MODEL_LOADS),$(READBACK_DIR)/netlist_$(1).$(2).load_$(load).figures): \
 		$(READBACK_DIR)/netlist_$(1).$(2).load_%.figures: $(READBACK_DIR)/netlist_$(1).$(2).log \
 		flow/handoff/readback_netlist.tcl flow/handoff/port_timing.tcl
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LOAD=$$* \
-		sta -no_init -no_splash -threads 2 -exit flow/handoff/readback_netlist.tcl > $$@.log 2>&1 \
+	$(model_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LOAD=$$* \
+		sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/readback_netlist.tcl > $$@.log 2>&1 \
 		|| { tail -20 $$@.log; exit 1; }
 
 $(foreach load,$(MODEL_LOADS),$(HANDOFF_DIR)/model/$(1)_$(2).plain.load_$(load).figures): \
 		$(HANDOFF_DIR)/model/$(1)_$(2).plain.load_%.figures: $(HANDOFF_DIR)/model/$(1)_$(2).plain.figures
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=plain HANDOFF_LOAD=$$* \
+	$(model_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=plain HANDOFF_LOAD=$$* \
 		sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 
 $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2)_early.lib $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2)_late.lib &: \
 		$(HANDOFF_DIR)/model/$(1)_$(2).plain.figures flow/handoff/liberty_model.py \
 		$(foreach load,$(MODEL_LOADS),$(READBACK_DIR)/netlist_$(1).$(2).load_$(load).figures \
-			$(HANDOFF_DIR)/model/$(1)_$(2).plain.load_$(load).figures)
+			$(HANDOFF_DIR)/model/$(1)_$(2).plain.load_$(load).figures) \
+		$(call data_files,$(READBACK_DIR)/netlist_$(1).$(2),figures) $(call data_files,$(HANDOFF_DIR)/model/$(1)_$(2).plain,figures)
 	python3 flow/handoff/liberty_model.py $(1) $(2) $(HANDOFF_DIR) $(ROUTE_DIR)/final.def \
 		> $(HANDOFF_DIR)/model/$(1)_$(2).edit.log || { cat $(HANDOFF_DIR)/model/$(1)_$(2).edit.log; exit 1; }
 
 $(foreach load,$(MODEL_LOADS),$(READBACK_DIR)/model_$(1).$(2).load_$(load).points): \
 		$(READBACK_DIR)/model_$(1).$(2).load_%.points: $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2)_early.lib \
 		flow/handoff/readback_model.tcl flow/handoff/port_timing.tcl
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=final HANDOFF_LOAD=$$* \
+	$(model_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=final HANDOFF_LOAD=$$* \
 		sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 
 $(READBACK_DIR)/model_$(1).$(2).log: $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2)_early.lib \
 		$(READBACK_DIR)/netlist_$(1).$(2).log flow/handoff/readback_model.tcl flow/handoff/port_timing.tcl \
 		flow/handoff/compare_ports.py $(foreach load,$(MODEL_LOADS),$(READBACK_DIR)/netlist_$(1).$(2).load_$(load).figures \
-			$(READBACK_DIR)/model_$(1).$(2).load_$(load).points)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=final \
+			$(READBACK_DIR)/model_$(1).$(2).load_$(load).points) \
+		$(call data_files,$(READBACK_DIR)/netlist_$(1).$(2),figures) $(call data_files,$(READBACK_DIR)/model_$(1).$(2),points)
+	$(model_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=final \
 		sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $$@.new 2>&1 || { cat $$@.new; exit 1; }
-	python3 flow/handoff/compare_ports.py model $$(call point_files,netlist_$(1).$(2)) $$(call point_files,model_$(1).$(2)) \
-		"$(1) $(2)" >> $$@.new || { cat $$@.new; exit 1; }
+	$(model_env) python3 flow/handoff/compare_ports.py model $$(call point_files,netlist_$(1).$(2)) \
+		$$(call point_files,model_$(1).$(2)) "$(1) $(2)" >> $$@.new || { cat $$@.new; exit 1; }
 	mv $$@.new $$@
+endef
+
+# Sessions of a data point: the netlist, the plain model and the model, each
+# on the inputs alone at every clock point
+define data_point_model
+$(READBACK_DIR)/netlist_$(1).$(2).data_$(3).figures: $(READBACK_DIR)/netlist_$(1).$(2).log \
+		flow/handoff/readback_netlist.tcl flow/handoff/port_timing.tcl
+	$(model_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DATA_POINT=$(3) \
+		sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/readback_netlist.tcl > $$@.log 2>&1 \
+		|| { tail -20 $$@.log; exit 1; }
+
+$(HANDOFF_DIR)/model/$(1)_$(2).plain.data_$(3).figures: $(HANDOFF_DIR)/model/$(1)_$(2).plain.figures
+	$(model_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=plain \
+		HANDOFF_DATA_POINT=$(3) sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $$@.log 2>&1 \
+		|| { tail -20 $$@.log; exit 1; }
+
+$(READBACK_DIR)/model_$(1).$(2).data_$(3).points: $(HANDOFF_DIR)/sram_subsystem_$(1)_$(2)_early.lib \
+		flow/handoff/readback_model.tcl flow/handoff/port_timing.tcl
+	$(model_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODEL_STAGE=final \
+		HANDOFF_DATA_POINT=$(3) sta -no_init -no_splash -exit flow/handoff/readback_model.tcl > $$@.log 2>&1 \
+		|| { tail -20 $$@.log; exit 1; }
 endef
 
 # Port slacks of one view at every clock point and load, as compare_ports.py takes them
 empty :=
 space := $(empty) $(empty)
 comma := ,
-point_files = $(subst $(space),$(comma),$(READBACK_DIR)/$(1).points \
-	$(foreach load,$(MODEL_LOADS),$(READBACK_DIR)/$(1).load_$(load).points))
+point_files = $(subst $(space),$(comma),$(strip $(READBACK_DIR)/$(1).points \
+	$(foreach load,$(MODEL_LOADS),$(READBACK_DIR)/$(1).load_$(load).points) \
+	$(call data_files,$(READBACK_DIR)/$(1),points)))
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach point,$(MODEL_DATA_POINTS), \
+	$(eval $(call data_point_model,$(mode),$(corner),$(point))))))
 HANDOFF_MODELS := $(foreach pair,$(HANDOFF_PAIRS),$(HANDOFF_DIR)/sram_subsystem_$(pair)_early.lib \
 	$(HANDOFF_DIR)/sram_subsystem_$(pair)_late.lib)
 
@@ -167,8 +215,8 @@ $(READBACK_DIR)/netlist_$(1).$(2).log: $(HANDOFF_DIR)/sram_subsystem.v $(HANDOFF
 		$(HANDOFF_DIR)/sram_subsystem_$(1)_$(2).sdc flow/handoff/readback_netlist.tcl flow/handoff/port_timing.tcl \
 		flow/handoff/compare_ports.py
 	@mkdir -p $$(@D)
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
-		sta -no_init -no_splash -threads 2 -exit flow/handoff/readback_netlist.tcl > $$@.new 2>&1 \
+	$(model_env) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+		sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/readback_netlist.tcl > $$@.new 2>&1 \
 		|| { cat $$@.new; exit 1; }
 	python3 flow/handoff/compare_ports.py constraints $(HANDOFF_DIR)/sdc/$(1).$(2).ports $(READBACK_DIR)/netlist_$(1).$(2).ports \
 		"$(1) $(2)" $(HANDOFF_DIR)/sdc/$(1).$(2).log $$@.new >> $$@.new || { cat $$@.new; exit 1; }
@@ -211,14 +259,15 @@ $(READBACK_DIR)/upf.log: $(HANDOFF_DIR)/sram_subsystem.upf $(HANDOFF_DIR)/sram_s
 HANDOFF_READBACK += $(READBACK_DIR)/antenna.log $(READBACK_DIR)/gds.log $(READBACK_DIR)/upf.log
 
 # The block must stay a drop-in for release 1.1: the same outline and the
-# same pins, supplies included, on the same layers and shapes
-FOOTPRINT := tests/cases/footprint_release_1_1.txt
+# same pins, supplies included, on the same layers and shapes. A part of
+# another size has an outline of its own and skips this check.
+FOOTPRINT := $(if $(LAYOUT_PART),,tests/cases/footprint_release_1_1.txt)
 $(READBACK_DIR)/footprint.log: $(HANDOFF_DIR)/sram_subsystem.lef $(FOOTPRINT) flow/handoff/footprint.py
 	@mkdir -p $(@D)
 	python3 flow/handoff/footprint.py check $< $(FOOTPRINT) > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
 
-HANDOFF_READBACK += $(READBACK_DIR)/footprint.log
+HANDOFF_READBACK += $(if $(FOOTPRINT),$(READBACK_DIR)/footprint.log)
 
 # After a sign-off run: the hand-off GDS against the sha256 that the run's
 # report gives for the GDS it read
@@ -266,7 +315,7 @@ handoff-readback-selftest: $(HANDOFF_DIR)/abstract.raw.lef $(HANDOFF_DIR)/antenn
 		$(HANDOFF_DIR)/sram_subsystem.v) || exit 1; \
 	$(handoff_env) HANDOFF_UPF=$$bad.upf openroad -no_init -no_splash -exit flow/handoff/readback_upf.tcl > $$bad.log 2>&1; \
 	$(call selftest_caught,VDD cell added to PD_SW)
-	@for kind in pin outline; do \
+	@for kind in $(if $(FOOTPRINT),pin outline); do \
 		bad=$(HANDOFF_DIR)/selftest/bad_footprint_$$kind; \
 		expected=$$(python3 tests/cases/handoff_bad_footprint.py $$kind $(HANDOFF_DIR)/sram_subsystem.lef $$bad.lef) || exit 1; \
 		python3 flow/handoff/footprint.py check $$bad.lef $(FOOTPRINT) > $$bad.log 2>&1; \
@@ -275,7 +324,8 @@ handoff-readback-selftest: $(HANDOFF_DIR)/abstract.raw.lef $(HANDOFF_DIR)/antenn
 
 .PHONY: handoff-gds-signoff handoff-readback-selftest
 
-handoff: $(HANDOFF_VIEWS) handoff-selftest handoff-readback-selftest handoff-timing-selftest $(HANDOFF_READBACK)
+handoff: $(HANDOFF_VIEWS) handoff-selftest handoff-readback-selftest handoff-timing-selftest \
+		$(if $(MODEL_DATA_POINTS),handoff-input-selftest) $(HANDOFF_READBACK)
 	@ls -l $(HANDOFF_VIEWS) | awk '{print $$5, $$9}'
 	@grep -h '^readback:' $(HANDOFF_READBACK) | grep -v ' slack '
 
@@ -312,7 +362,7 @@ handoff-timing-selftest: $(READBACK_DIR)/model_func.slow_1p08V_125C.log
 	@expected=$$(python3 tests/cases/handoff_shifted_sdc.py $(HANDOFF_DIR)/sram_subsystem_func_slow_1p08V_125C.sdc \
 		$(TIMING_SELFTEST)/sram_subsystem_func_slow_1p08V_125C.sdc) || exit 1; \
 	HANDOFF_DIR=$(TIMING_SELFTEST) HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C HANDOFF_CLOCK_POINTS=sg13g2_buf_4 \
-		sta -no_init -no_splash -threads 2 -exit flow/handoff/readback_netlist.tcl > $(TIMING_SELFTEST)/netlist.log 2>&1 || exit 1; \
+		sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/readback_netlist.tcl > $(TIMING_SELFTEST)/netlist.log 2>&1 || exit 1; \
 	python3 flow/handoff/compare_ports.py constraints $(HANDOFF_DIR)/sdc/func.slow_1p08V_125C.ports \
 		$(TIMING_SELFTEST)/readback/netlist_func.slow_1p08V_125C.ports "func slow_1p08V_125C" > $(TIMING_SELFTEST)/sdc.log; \
 	status=$$?; \
@@ -345,6 +395,40 @@ handoff-timing-selftest: $(READBACK_DIR)/model_func.slow_1p08V_125C.log
 	$(call selftest_caught,second corner in a session)
 
 .PHONY: handoff-timing-selftest
+
+# The data-edge models' comparison must catch a setup arc made 50 ps shorter
+# at one data point alone and, where the constraints bound the assertion of
+# trstn, its arc made 50 ps shorter or left out.
+INPUT_SELFTEST := $(HANDOFF_DIR)/selftest/inputs
+input_selftest_session = $(model_env) HANDOFF_DIR=$(INPUT_SELFTEST) HANDOFF_MODE=func HANDOFF_CORNER=slow_1p08V_125C \
+	HANDOFF_MODEL_STAGE=final sta -no_init -no_splash -exit flow/handoff/readback_model.tcl
+handoff-input-selftest: $(READBACK_DIR)/model_func.slow_1p08V_125C.log
+	@rm -rf $(INPUT_SELFTEST); mkdir -p $(INPUT_SELFTEST)/readback
+	@for view in sram_subsystem_func_slow_1p08V_125C.sdc sram_subsystem_func_slow_1p08V_125C_early.lib; do \
+		ln -s $(abspath $(HANDOFF_DIR))/$$view $(INPUT_SELFTEST)/$$view; \
+	done
+	@bad=$(INPUT_SELFTEST)/data; \
+	expected=$$(python3 tests/cases/handoff_fast_input_model.py data $(HANDOFF_DIR)/sram_subsystem_func_slow_1p08V_125C_late.lib \
+		$(INPUT_SELFTEST)/sram_subsystem_func_slow_1p08V_125C_late.lib) || exit 1; \
+	HANDOFF_DATA_POINT=sg13g2_buf_1 $(input_selftest_session) > $$bad.session.log 2>&1 || { tail -20 $$bad.session.log; exit 1; }; \
+	$(model_env) python3 flow/handoff/compare_ports.py model $(READBACK_DIR)/netlist_func.slow_1p08V_125C.data_sg13g2_buf_1.points \
+		$(INPUT_SELFTEST)/readback/model_func.slow_1p08V_125C.data_sg13g2_buf_1.points "func slow_1p08V_125C" > $$bad.log; \
+	$(call selftest_caught,setup arc shorter at one data point)
+	@if ! grep -q '^assertion: derated ' $(READBACK_DIR)/netlist_func.slow_1p08V_125C.log; then \
+		echo "selftest: assertion arc of trstn not run, since the constraints bound no assertion of trstn"; \
+	fi
+	@for kind in $$(grep -q '^assertion: derated ' $(READBACK_DIR)/netlist_func.slow_1p08V_125C.log && echo assertion missing); do \
+		bad=$(INPUT_SELFTEST)/$$kind; \
+		expected=$$(python3 tests/cases/handoff_fast_input_model.py $$kind \
+			$(HANDOFF_DIR)/sram_subsystem_func_slow_1p08V_125C_late.lib \
+			$(INPUT_SELFTEST)/sram_subsystem_func_slow_1p08V_125C_late.lib) || exit 1; \
+		$(input_selftest_session) > $$bad.session.log 2>&1 || { tail -20 $$bad.session.log; exit 1; }; \
+		$(model_env) python3 flow/handoff/compare_ports.py model $(READBACK_DIR)/netlist_func.slow_1p08V_125C.points \
+			$(INPUT_SELFTEST)/readback/model_func.slow_1p08V_125C.points "func slow_1p08V_125C" > $$bad.log; \
+		$(call selftest_caught,assertion arc of trstn ($$kind)); \
+	done
+
+.PHONY: handoff-input-selftest
 
 # After a sign-off run of the same layout: the hand-off netlist's worst
 # slacks must equal the sign-off's within 5 ps in every mode and corner, and

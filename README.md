@@ -148,12 +148,10 @@ eco1-handoff` writes into `build/eco1/handoff/` from the ECO layout, and that of
 1.2 what `make handoff` writes into `build/handoff/`. `doc/integration.rst` (Hand-off views) lists the files, how each was
 read back and which view the chip uses for what.
 
-Still open besides the overflow target: the timing models have no arc for the
-assertion of `trstn`, which ends on no clock, and follow no edge at a data input
-other than that of the SDC's driver (models with both were built in a working
-copy, but each 150 MHz hand-off then takes about 90 minutes, so release 1.5 does
-not carry them), and the constraints time the assertion of `trstn` only into
-the link reset's test multiplexer, not at the TAP's flops; of 16 single-term mutants of the early read
+Still open besides the overflow target: the timing models of releases 1.2 to
+1.4 follow no edge at a data input other than that of the SDC's driver (those
+of release 1.5 and the 12-bank part do, with the combinational arcs of `iso_en`
+left at the SDC's driver, `runs/handoff-data-edge.rst`); of 16 single-term mutants of the early read
 of sub-word writes (`early_candidate` in `ahb_port`), applied by hand, the
 sign-off's bench misses one, which delays a DMA read at isolation by one edge
 and is caught only by `make early-read-mutant-bench`
