@@ -426,11 +426,21 @@ foreach isolation $isolations {
         set inst [$block findInst $clamp]
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getNet] getName] ne $net} {
+                # Repair may split the enable through buffers or inverter
+                # pairs, so the walk passes both and keeps the polarity
                 set driver [[$iterm getNet] getFirstOutput]
-                while {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+                set inverted 0
+                while {$driver ne "NULL"} {
+                    set master [[[$driver getInst] getMaster] getName]
+                    if {[string match sg13g2_inv_* $master]} {
+                        set inverted [expr {!$inverted}]
+                    } elseif {![string match sg13g2_buf_* $master]} {
+                        break
+                    }
                     set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
                 }
-                dict incr roots [expr {$driver eq "NULL" ? "a port" : [[$driver getInst] getName]}]
+                set root [expr {$driver eq "NULL" ? "a port" : [[$driver getInst] getName]}]
+                dict incr roots [expr {$inverted ? "$root inverted" : $root}]
             }
         }
     }
