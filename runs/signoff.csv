@@ -6,10 +6,10 @@ sram_subsystem,bench_uncontended_read_cycles,5
 sram_subsystem,cell_area_um2,594163
 sram_subsystem,core_area_um2,2.85414e+06
 sram_subsystem,die_area_um2,2.99414e+06
-sram_subsystem,excepted_endpoints,4578
+sram_subsystem,excepted_endpoints,2730
 sram_subsystem,exceptions,14
 sram_subsystem,hold_slack_ns,0.068594
-sram_subsystem,max_delays_ns,57.5
+sram_subsystem,max_delays_ns,155
 sram_subsystem,period_ns,7.5
 sram_subsystem,power_mw,105.971
 sram_subsystem,setup_slack_ns,0.77203
@@ -23,10 +23,10 @@ sram_subsystem_150,bench_uncontended_read_cycles,5
 sram_subsystem_150,cell_area_um2,625984
 sram_subsystem_150,core_area_um2,2.85414e+06
 sram_subsystem_150,die_area_um2,2.99414e+06
-sram_subsystem_150,excepted_endpoints,4586
+sram_subsystem_150,excepted_endpoints,2738
 sram_subsystem_150,exceptions,14
 sram_subsystem_150,hold_slack_ns,0.101294
-sram_subsystem_150,max_delays_ns,56.667
+sram_subsystem_150,max_delays_ns,153.334
 sram_subsystem_150,period_ns,6.667
 sram_subsystem_150,power_mw,118.971
 sram_subsystem_150,setup_slack_ns,0.383262
@@ -40,10 +40,10 @@ sram_subsystem_150_eco2,bench_uncontended_read_cycles,5
 sram_subsystem_150_eco2,cell_area_um2,625984
 sram_subsystem_150_eco2,core_area_um2,2.85414e+06
 sram_subsystem_150_eco2,die_area_um2,2.99414e+06
-sram_subsystem_150_eco2,excepted_endpoints,4590
+sram_subsystem_150_eco2,excepted_endpoints,2742
 sram_subsystem_150_eco2,exceptions,14
 sram_subsystem_150_eco2,hold_slack_ns,0.102298
-sram_subsystem_150_eco2,max_delays_ns,56.667
+sram_subsystem_150_eco2,max_delays_ns,153.334
 sram_subsystem_150_eco2,period_ns,6.667
 sram_subsystem_150_eco2,power_mw,119.02
 sram_subsystem_150_eco2,setup_slack_ns,0.377334
@@ -57,10 +57,10 @@ sram_subsystem_eco1,bench_uncontended_read_cycles,5
 sram_subsystem_eco1,cell_area_um2,594940
 sram_subsystem_eco1,core_area_um2,2.85414e+06
 sram_subsystem_eco1,die_area_um2,2.99414e+06
-sram_subsystem_eco1,excepted_endpoints,4586
+sram_subsystem_eco1,excepted_endpoints,2738
 sram_subsystem_eco1,exceptions,14
 sram_subsystem_eco1,hold_slack_ns,0.068594
-sram_subsystem_eco1,max_delays_ns,57.5
+sram_subsystem_eco1,max_delays_ns,155
 sram_subsystem_eco1,period_ns,7.5
 sram_subsystem_eco1,power_mw,105.556
 sram_subsystem_eco1,setup_slack_ns,0.77041
