@@ -417,7 +417,13 @@ bank12-sources: $(BANK12_DIR)/design.json
 bank12-views: bank12-handoff
 	$(call copy_views,$(BANK12_DIR)/handoff,views/bank12)
 
-.PHONY: bank12-sources bank12-views
+# Layout picture of the part for the README (generated; committed as
+# doc/images/layout_bank12.png)
+bank12-picture: $(BANK12_DIR)/route/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$(BANK12_DIR)/route/final.def PICTURE_PNG=doc/images/layout_bank12.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/layout_picture.tcl
+
+.PHONY: bank12-sources bank12-views bank12-picture
 
 # Own checks on the part's final layout: scan shift, four-state isolation,
 # reset with the ID 0x4D420C02 (the bank count read off the netlist, and

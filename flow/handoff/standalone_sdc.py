@@ -51,8 +51,8 @@ lines.append("# A -max delay takes the late arrival and a -min delay the early o
 # The timer writes some commands over several lines.
 written = (folder / "sdc" / f"{mode}.{corner}.written.sdc").read_text().replace("\\\n", " ").splitlines()
 written = [re.sub(r" +", " ", line) for line in written]
-# Ports whose -max delays hold a reference arrival, by clock
-shifted = {"set_input_delay": {}, "set_output_delay": {}}
+# Outputs whose -max delays hold a reference arrival, by clock
+shifted = {}
 exceptions = []
 for line in written:
     if line.startswith("#") or line.startswith("current_design"):
@@ -67,58 +67,34 @@ for line in written:
             sys.exit(f"standalone_sdc: {command} refers to {pin}, not to the {clock} register {arrivals[clock][0]}")
         value = float(value) + shift(command, side, clock)
         line = f"{command} {value:.4f} -clock [get_clocks {{{clock}}}] {side} {add or ''}{ports}"
-        if side == "-max":
-            shifted[command].setdefault(clock, set()).update(re.findall(r"\[get_ports \{([^}]+)\}\]", ports))
+        if side == "-max" and command == "set_output_delay":
+            shifted.setdefault(clock, set()).update(re.findall(r"\[get_ports \{([^}]+)\}\]", ports))
     elif "-reference_pin" in line:
         sys.exit(f"standalone_sdc: unparsed reference in: {line[:120]}")
     if line.startswith("set_max_delay -ignore_clock_latency"):
         exceptions.append(line)
     lines.append(line)
 
-# A bound that ignores clock latency ignores the latency of a port delay's
-# reference register too, so each such bound is restated for the ports whose
-# delays hold that arrival now.
+# Under a bound that ignores clock latency the timer leaves a reference
+# register's arrival out of an output delay, but keeps it in the arrival at an
+# input, as the delays above do. Each such bound is therefore restated less the
+# arrival for the outputs whose delays hold it now, and stands as written for
+# the inputs.
 def ports(names):
     return "[get_ports {" + " ".join(sorted(names)) + "}]"
 
 
-# A bound from a port takes precedence over one from its clock, so a port
-# with a bound of its own to the same end is left out where the clock's bound
-# is restated for the ports, and its own bound is restated with its delay.
-parsed = []
-own_ends = {}
+bounds = []
+late = {clock: arrivals[clock][2] for clock in arrivals}
 for line in exceptions:
     match = re.fullmatch(r"set_max_delay -ignore_clock_latency (-from .*?) ?(-to \[get_clocks \{(\S+)\}\])? (\S+)", line)
     if not match:
         sys.exit(f"standalone_sdc: unparsed bound: {line}")
-    start, end, end_clock, value = match.group(1), match.group(2), match.group(3), float(match.group(4))
-    start_clock = re.fullmatch(r"-from \[get_clocks \{(\S+)\}\]", start)
-    names = set() if start_clock else {name for group in re.findall(r"\[get_ports \{([^}]+)\}\]", start)
-                                       for name in group.split()}
-    for name in names:
-        own_ends.setdefault(name, set()).add(end_clock)
-    parsed.append((start, end, end_clock, value, start_clock, names))
-
-bounds = []
-late = {clock: arrivals[clock][2] for clock in arrivals}
-for start, end, end_clock, value, start_clock, names in parsed:
-    if start_clock:
-        sources = {start_clock.group(1): {name for name in shifted["set_input_delay"].get(start_clock.group(1), set())
-                                          if not own_ends.get(name, set()) & {None, end_clock}}}
-    else:
-        sources = {clock: names & inputs for clock, inputs in shifted["set_input_delay"].items()}
-    sources = {clock: inputs for clock, inputs in sorted(sources.items()) if inputs}
-    for clock in [end_clock] if end_clock else sorted(shifted["set_output_delay"]):
-        outputs = shifted["set_output_delay"].get(clock, set())
+    start, end_clock, value = match.group(1), match.group(3), float(match.group(4))
+    for clock in [end_clock] if end_clock else sorted(shifted):
+        outputs = shifted.get(clock, set())
         if outputs:
             bounds.append(f"set_max_delay {value - late[clock]:.4f} -ignore_clock_latency {start} -to {ports(outputs)}")
-        for source, inputs in sources.items():
-            if outputs:
-                bounds.append(f"set_max_delay {value + late[source] - late[clock]:.4f} -ignore_clock_latency "
-                              f"-from {ports(inputs)} -to {ports(outputs)}")
-    for source, inputs in sources.items():
-        bounds.append(f"set_max_delay {value + late[source]:.4f} -ignore_clock_latency "
-                      f"-from {ports(inputs)} {end or ''}".rstrip())
 if bounds:
     lines += ["", "# Bounds that ignore clock latency, restated for the port delays above"] + bounds
 
