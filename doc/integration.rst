@@ -1079,15 +1079,25 @@ different changes to the floorplan and placement did not clear it (run record
 Global-route overflow of the margin layout). The router clears the markers with
 no violation. The item is listed in ``tb/pending``.
 
-Some things stay open outside the sign-off. The models of releases 1.2 to 1.4
-do not follow the edge at a data input, which they take from the SDC's
-``sg13g2_buf_4``, and carry no check of ``trstn`` at the TAP's flops (see
-Hand-off views). The models of release 1.5 follow the data edge, and those of
-the 12-bank part are built the same way once its layout exists, but the combinational arcs of ``iso_en`` keep the SDC's driver (see
-Models over the data edge), and the removal of ``trstn`` fails with a
-``sg13g2_buf_1`` on ``tck``. The falling edge of ``trstn`` reaches the 307 reset
-pins of the TAP's flops in about 1.9 ns at the slow corner, and no check holds
-it there, since an asserted reset clears those flops at any time. Of the 16
+Some things stay open outside the sign-off. Release 1.6 rebuilt the views of
+every part under the constraints' checks of ``trstn``, so every model carries
+the recovery and removal of ``trstn`` against ``tck``, while each layout stays
+as released. The same rebuild corrected the hand-off SDC, which had restated
+the bounds that ignore clock latency with the reference arrival on inputs too,
+so that the earlier views read ``hresetn`` into the ``tck`` synchronizer up to
+1.5 ns better than the constraints. The models of releases 1.2 to 1.4 do not
+follow the edge at a data input, which they take from the SDC's
+``sg13g2_buf_4`` (see Hand-off views). Those of release 1.5 and the 12-bank part
+do, but the combinational arcs of ``iso_en`` keep the SDC's driver (see Models
+over the data edge), and the removal of ``trstn`` fails with a ``sg13g2_buf_1``
+on ``tck`` (-0.100 ns at the slow corner on release 1.5's layout) while it
+passes with the constraints' ``sg13g2_buf_4``, so the chip must drive ``tck``
+as strongly as that. The assertion of ``trstn`` has no check: it clears the TAP's
+flops at any time, and where the output of ``u_trstn_hclk`` falls with it, the
+``hclk`` flops that sample that output are not timed, since the timer does not
+follow a clear to its flop's output. The read-back of the hand-off SDC compares
+each port's worst path only, so a wrong bound on another path of the same port
+would pass, which is how the restated input bounds went unseen. Of the 16
 single-term mutants of the sub-word write's early read, applied by hand, the
 bench catches 15. The last, with the closed-bank factor stuck at 1, does show
 at the ports. Its early read of a bank that closed in the data phase takes the
