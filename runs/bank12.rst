@@ -180,3 +180,44 @@ The routed insertion delay of ``hclk`` is 2.298 ns at the latest of 3,518 sinks
 (limit 3.0 ns), the worst clock transitions are 0.224 ns (``hclk``) and 0.128
 ns (``tck``), and the worst data transition is 0.674 ns, all from
 ``scripts/insertion_delay.tcl`` on the extracted final layout.
+
+Sign-off record
+---------------
+
+``signoff run signoff/sram_subsystem_12bank.toml --record`` with every check but
+``rebuilt`` (the hand-off views were built afterwards) ran on this layout in 93
+minutes on a loaded machine. 29 checks passed, and the goals stayed open on the
+die area alone, which is listed: 2.772 mm2 against the 2.6 mm2 of the limit
+(Plan, 12-bank part, Die and core). The 32 faults (the mutants of ECO 1 and ECO 2
+on the part's copy and two of its own) were all caught. The record wrote 17
+figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  faults       32 of 32 items passed
+   OPEN  goals        9 of 10 items passed
+   figures: bench_march_cycles=2584 ... die_area_um2=2.7717e+06 ... power_mw=93.516 period_ns=7.5
+            setup_slack_ns=0.52521 hold_slack_ns=0.075526
+
+.. list-table:: Sign-off figures of the 12-bank part
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at the slow corner, func / standby / shift
+     - +0.525 / +0.671 / +2.554 ns (at least +0.375)
+   * - Hold at the fast corner, func / standby / shift
+     - +0.076 / +0.076 / +0.076 ns (at least +0.05)
+   * - Power at the parallel March
+     - 93.5 mW (at most 106.0)
+   * - Static IR drop, ``VDD`` / ``VDD_SW`` / ``VSS``
+     - 0.31 / 0.27 / 0.45% (at most 1.6%)
+   * - Cells, synthesized / placed
+     - 22,127 / 37,584
+   * - March, uncontended read
+     - 2,584 cycles, 5 cycles
+
+The excerpt of the run is ``signoff/reports/bank12-record-excerpt.txt``.

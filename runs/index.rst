@@ -508,3 +508,23 @@ area without the macros.
      - not run
      - not read
      - Hand-off models over the data edge
+   * - 12-bank floorplan trials (east, halo, rise, gap, west, street, grow, face)
+     - ``346249a``, worktrees with the settings of each trial
+     - global route
+     - +0.508 (face, flow's estimate) to -0.890 (rise)
+     - not read
+     - +0.015 (face) to -0.054 (rise)
+     - 1,179 (face) to 6,478 (rise) markers
+     - not routed
+     - not read
+     - 12-bank part, Floorplans tried
+   * - 12-bank part to GDS
+     - ``f5f793f``
+     - final layout and GDS
+     - +0.523 (flow's extraction)
+     - 0
+     - +0.076 (flow's extraction)
+     - 564 markers
+     - 0 router violations
+     - 560,813
+     - 12-bank part, Closure

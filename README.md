@@ -7,13 +7,16 @@ with (39,32) SEC-DED correction, tests every bank with a programmable March
 engine, repairs failing columns onto two spares per bank from fuse words, and is
 controlled from an AHB-Lite register port and an IEEE 1149.1 TAP. Banks 0 to 3
 and all control stay on VDD; banks 4 to 13 sit in a fenced region on the
-switched supply VDD_SW. The block comes in two parts with one footprint: the
-133 MHz part (release 1.2, and release 1.3, which is 1.2 with one functional ECO
-on its routed layout so that `ECC_LOG` keeps the first uncorrectable error), and
-the 150 MHz part (release 1.4), a new layout of release 1.3's function with spare
-cells for metal-only changes, and release 1.5, which is 1.4 with one change made
-from those spares in the metal layers alone (ECO 2: an interrupt when the ECC
-log overruns, and `ID` revision 0x02).
+switched supply VDD_SW. The 14-bank block comes in two parts with one
+footprint: the 133 MHz part (release 1.2, and release 1.3, which is 1.2 with one
+functional ECO on its routed layout so that `ECC_LOG` keeps the first
+uncorrectable error), and the 150 MHz part (release 1.4), a new layout of release
+1.3's function with spare cells for metal-only changes, and release 1.5, which
+is 1.4 with one change made from those spares in the metal layers alone (ECO 2:
+an interrupt when the ECC log overruns, and `ID` revision 0x02). Release 1.6 adds
+a 12-bank part (12 KB, banks 4 to 11 switched) at 133 MHz with the function of
+release 1.5, laid out afresh in an outline of its own with every column turned
+to face the logic band.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -53,7 +56,7 @@ The grade's closure is in `runs/grade-150.rst`, the ECOs in `runs/eco1.rst` and
 | Parallel March C- of all banks | about 2,600 cycles | 2,586 | bench run workload |
 | Starting utilization | 52% | 52.0% at floorplan | `flow/floorplan.tcl` |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1, nothing on TopMetal2 | sign-off, routing |
-| Cells | about 31,000 (estimate, at 12 banks) | 26,766 synthesized at 14 banks (the patched RTL), the top of the allowed range; 39,622 placed with scan, tree, repair and ties | sign-off, size |
+| Cells | about 31,000 (the first estimate at 12 banks, corrected by the 12-bank part to about 22,000) | 26,766 synthesized at 14 banks (the patched RTL), the top of the allowed range; 39,622 placed with scan, tree, repair and ties | sign-off, size |
 | Die area (locked goal) | at most 3.0 mm2 | 2.994 mm2, 2,429.76 x 1,232.28 um | sign-off, goals |
 | DRC, LVS, antennas, routing | clean | clean | sign-off |
 | Four-state isolation, reset, scan shift | pass | pass on the final netlist | `make gate-checks` |
@@ -108,27 +111,62 @@ check expects the ID 0x4D420C02.
 | Scan shift, four-state isolation, reset, repair proof | pass, with chain 2 two flops longer | pass on the final netlist (chains 670, 670, 672, 669, 391, 391, 391, 314) | `make eco2-checks` |
 | Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS (33 checks in the release run of 1.5) | sign-off |
 
+### 12-bank part (release 1.6)
+
+![12-bank layout](doc/images/layout_bank12.png)
+
+The 12-bank layout (made by `make bank12-picture`): column A against the clamp
+strip with the always-on channel to its west, and every column turned so that
+its top macro faces the logic band along the north edge.
+
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| hclk period | 7.5 ns in func and standby, 50 ns in shift | met in every mode and corner | sign-off, slack |
+| Setup guard band at the slow corner, every mode | at least +0.375 ns | func +0.525 ns, standby +0.671 ns, shift +2.554 ns | sign-off, goals |
+| Hold guard band at the fast corner, every mode | at least +0.05 ns | func +0.076 ns, standby +0.076 ns, shift +0.076 ns | sign-off, goals |
+| Port budgets (AHB 3.4 ns, register 3.0 ns, fuse 3.75 ns, TAP 40%, trstn 40% of tck) | as specified | met in every mode and corner | sign-off, sdc, slack, clocks |
+| Transition of every data pin at the slow corner | at most 0.75 ns | met; worst 0.674 ns | sign-off, electrical; `scripts/insertion_delay.tcl` |
+| hclk insertion delay, every flop and macro clock pin | at most 3.0 ns | 2.298 ns latest of 3,518 sinks (routed, extracted, slow) | `scripts/insertion_delay.tcl` |
+| Static IR drop at the workload's power | at most 1.6% each | VDD 0.31%, VDD_SW 0.27%, VSS 0.45%, from the 5/4/5 taps of the new outline | sign-off, ir |
+| Power at the parallel March | at most 106.0 mW | 93.5 mW (typical corner, workload run) | sign-off, power and goals |
+| Die area (locked goal) | at most 2.6 mm2 | **missed**: 2.772 mm2, 2,335.20 x 1,186.92 um, at 49%; the 12-bank netlist gives 2.616 mm2 even at 52%, so the limit misstates the requirement (listed) | sign-off, goals |
+| Starting utilization | 52% | **missed**: 49%, since at 52% the always-on rows were 70.3% or more in every floorplan tried (listed) | `flow/floorplan.tcl`, `scripts/check_floorplan.py` |
+| Always-on rows at placement, spares counted | at most 65% | 64.5% with the clamp strip, 65.0% without it | `scripts/region_utilization.py` |
+| Global route before detailed routing | no overflow | **missed**: 564 markers, which the router cleared (eight floorplans tried, `runs/bank12.rst`) | `scripts/congestion_map.py` |
+| Outline, pins and taps | a rectangle about twice as wide as tall; AHB pins north, TAP, fuse link, isolation and power good west in release 1.2's order; 5/5/4 taps | 1.97:1; pins on their edges in that order; taps from `scripts/supply_points.py` | `scripts/check_floorplan.py`, `make bank12-supply-points` |
+| Cells | about 31,000 (the estimate at 12 banks) | 22,127 synthesized (sign-off's count), so the planned size at 12 banks is corrected to about 22,000; 37,584 cells placed with scan, tree, repair, ties and spares | sign-off, size; `scripts/region_utilization.py` |
+| Read latency, parallel March | at most 5 cycles, at most 2,600 cycles | 5, 2,584 | bench runs traffic and workload |
+| Spare groups | every logic cell within reach of a group of its own domain | 90 groups, 1,170 cells; every logic cell within 200 um of a group along x plus y (farthest 193 um) | `report_spare_reach` in the flow |
+| DRC, LVS, antennas, routing | clean | clean | sign-off |
+| Scan shift, four-state isolation, reset (ID 0x4D420C02), repair proof | pass | pass on the final netlist (chains 633, 633, 633, 630, 326, 326, 325, 282) | `make bank12-checks` |
+| Sign-off in func, standby and shift | SIGNOFF PASS | every check passes except the die-area goal, which is listed (29 checks passed in the record run; the release run below) | sign-off |
+
 ## Status
 
-Releases 1.2, 1.3, 1.4 and 1.5 pass the sign-off. The release run of `f0e3695`
-rebuilt the layouts of 1.2, 1.3 and 1.4 with their exact DEF and GDS, made ECO 2
-on the 150 MHz layout with the recorded DEF and GDS, and gave SIGNOFF PASS for
-all four configurations in func, standby and shift, with the layout margins,
-the ECOs' limits and the grade's goals. ECO 2 added, removed, moved and resized
-no cell, and its GDS differs from the grade's only on Via1 to Metal5. The scan
-shift, four-state isolation, reset and repair proofs, the routed insertion
-delay, the region utilization, the floorplan rules, the hand-off read-backs and
-the GDS XOR passed on the four layouts with their self-tests.
+Releases 1.2, 1.3, 1.4 and 1.5 pass the sign-off, and so does the 12-bank part
+of release 1.6 in every check but one goal. The release run of 1.6 (below)
+rebuilt the four 14-bank layouts with their exact DEF and GDS and the 12-bank
+layout with the DEF and GDS of its record run, and signed off all five
+configurations in func, standby and shift under the constraints' new checks of
+`trstn`, which every configuration now reads (the 14-bank layout flows keep the
+bound of their release, since the new checks would move their placement). The
+scan shift, four-state isolation, reset and repair proofs, the routed insertion
+delay, the region utilization, the floorplan rules, the supply taps, the
+hand-off read-backs and the GDS XOR passed on the five layouts with their
+self-tests.
 
-One target of the layout is missed in each part, so none of them is signed off
-at it, and each is a row of `tb/pending`: the global route ends with overflow
-markers instead of none. Release 1.2's layout, which 1.3 keeps, has 669, in the
-channel where every always-on wire climbs to the logic band (six different
-changes tried, `runs/route-overflow-1.2.rst`). The 150 MHz layout moved column B
-east, which cleared most of that channel, and has 791, most of them in the
-channel between columns B and C and at the east ends of column A's streets
-(nine trials, `runs/grade-150.rst`), which release 1.5 keeps, since ECO 2 routed
-only its changed nets. The router clears them with no violation.
+The 12-bank part misses three targets, each a row of `tb/pending`. Its die is
+2.772 mm2, over the 2.6 mm2 of its limit, which misstates the requirement: the
+12-bank netlist gives 2.616 mm2 even at 52% starting utilization. It starts at
+49%, not 52%, because at 52% the always-on rows were at 70% or more at placement
+in every floorplan tried, and its global route ends with 564 markers (eight
+floorplans tried, `runs/bank12.rst`). The 14-bank parts each keep their missed
+target of zero overflow: release 1.2's layout, which 1.3 keeps, has 669 markers
+in the channel where every always-on wire climbs to the logic band
+(`runs/route-overflow-1.2.rst`), and the 150 MHz layout, which 1.5 keeps, has
+791, most of them in the channel between columns B and C and at the east ends
+of column A's streets (`runs/grade-150.rst`). The router clears all of them with
+no violation.
 
 ## Releases
 
@@ -141,7 +179,10 @@ only its changed nets. The router clears them with no violation.
 | 1.4 | `9f65a96` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS for 1.2 (31 checks), 1.3 (33 checks) and the 150 MHz grade (32 checks), record matched in all three, 1.2 rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.4.rst`); not signed off at the zero-overflow target of either part | The 150 MHz part of release 1.3's function in release 1.2's footprint: setup +0.383 ns and hold +0.101 ns at 6.667 ns, 119.0 mW, 66 spare groups for metal-only changes; GDS, netlist, SPEF, LEF with 1.2's footprint and models at 150 MHz (`views/grade150/`), the SDC of each mode from `constraints/*_150.sdc`, UPF with the switched spares in `PD_SW` |
 | 1.5 | `f0e3695` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout (its layout half run from `8305f6a`, whose layout inputs are the same): SIGNOFF PASS for 1.2 (31 checks), 1.3 (33), 1.4 (32) and ECO 2 (33), record matched in all four, every layout rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.5.rst`); not signed off at the zero-overflow target of either part | ECO 2 on the 150 MHz layout in the metal layers alone: `IRQ_STATUS` and `IRQ_ENABLE` bit 9 (`ecc_overrun`) and `ID` revision 0x02, from 22 spare cells, no cell added or moved, eight new masks (Via1 to Metal5); new GDS, netlist, SPEF and models, the LEF with 1.2's outline and pins (`views/eco2/`), the same SDC and UPF |
 
-The hand-off of 1.5 is what `make eco2-handoff` writes into `build/eco2/handoff/`
+The hand-off of 1.6 is what `make bank12-handoff` writes into
+`build/bank12/handoff/` from the 12-bank layout, and release 1.6 rebuilds the
+views of every earlier part under the constraints' checks of `trstn`, with the
+same layouts. The hand-off of 1.5 is what `make eco2-handoff` writes into `build/eco2/handoff/`
 from the ECO layout. The hand-off of 1.4 is what `make grade150-handoff` writes into
 `build/grade150/handoff/` from the grade's layout, that of 1.3 what `make
 eco1-handoff` writes into `build/eco1/handoff/` from the ECO layout, and that of
@@ -159,7 +200,15 @@ and is caught only by `make early-read-mutant-bench`
 always-on rows stand at 64.4% at placement, under the 65% allowed by less than
 a point. ECO 2 measured the spare reach along real routes for the six groups
 that it took: their nets run up to about 400 um, against the 150 um straight
-line that the grade's spare plan promised (`runs/eco2.rst`).
+line that the grade's spare plan promised (`runs/eco2.rst`). The 12-bank part
+places its groups by a reach along x plus y instead (180 um), but a role that
+joins cells in a street and in the band still runs past the macros between
+them, and no Metal2 is kept clear over the spares' input pins, so a change there
+may again have to route the nets whose wires cover them. Its always-on rows stand
+at 65.0% at placement without the clamp strip, at the limit. The assertion of
+`trstn` stays untimed where the output of its `hclk` synchronizer falls with it,
+and release 1.5's bench holds the 14-bank `ID` and March count, so the 12-bank
+part's copy of the bench takes the 12-bank values in those two checks.
 
 ## Using the repository
 
