@@ -528,3 +528,13 @@ area without the macros.
      - 0 router violations
      - 560,813
      - 12-bank part, Closure
+   * - Release 1.6, all five parts under the release bars
+     - ``d21b1ce``
+     - five layouts to GDS, hand-off views and read-backs, five whole sign-offs with ``--release``, own checks
+     - +0.525 (sign-off, 12-bank part, func slow)
+     - 0
+     - +0.076 (sign-off, 12-bank part, func fast)
+     - 564 markers (12-bank), 791 (grade), 669 (1.2)
+     - 0 (DRC clean, LVS clean)
+     - 560,813 (12-bank)
+     - Release 1.6

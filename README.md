@@ -24,10 +24,11 @@ The picture is the routed layout of the 150 MHz part (always-on column in the
 west, the switched fence over the east two thirds with column B east of the
 middle), made by `scripts/layout_picture.tcl` on the grade's layout, which
 release 1.5 keeps below Metal1. The figures below come from the release run of
-1.5, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout moved to commit
-`f0e3695` before its sign-off half (`runs/release-1.5.rst`, excerpt in
-`signoff/reports/release-1.5-run-excerpt.txt`), which signs off release 1.2's
-layout, the ECO layout of 1.3, the 150 MHz layout and its ECO 2 side by side.
+1.6, `make signoff SIGNOFF_FLAGS=--release` in a clean checkout moved to commit
+`d21b1ce` before its sign-off half (`runs/release-1.6.rst`, excerpt in
+`signoff/reports/release-1.6-run-excerpt.txt`), which signs off release 1.2's
+layout, the ECO layout of 1.3, the 150 MHz layout, its ECO 2 and the 12-bank
+layout side by side, except where a row names another run.
 The grade's closure is in `runs/grade-150.rst`, the ECOs in `runs/eco1.rst` and
 `runs/eco2.rst`, the margin layout of 1.2 in `runs/margin-layout.rst`.
 
@@ -38,12 +39,12 @@ The grade's closure is in `runs/grade-150.rst`, the ECOs in `runs/eco1.rst` and
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | hclk period, every mode and corner | 7.5 ns (50 ns in shift) | met in every mode and corner | sign-off, slack |
-| Setup guard band at the slow corner, every mode | at least +0.375 ns (5% of the period) | func +0.770 ns, standby +0.882 ns, shift +4.050 ns | sign-off, goals |
+| Setup guard band at the slow corner, every mode | at least +0.375 ns (5% of the period) | func +0.770 ns, standby +0.882 ns, shift +3.261 ns (a `trstn` recovery path since release 1.6's checks; +4.050 ns before) | sign-off, goals |
 | Hold guard band at the fast corner, every mode | at least +0.05 ns | func +0.069 ns, standby +0.071 ns, shift +0.069 ns | sign-off, goals |
 | Transition of every data pin at the slow corner | at most 0.75 ns (`set_max_transition` in each mode) | met; least slack 0.005 ns (0.745 ns) | sign-off, electrical |
 | Worst clock transition of the tree, slow corner | no worse than release 1.1 (hclk 0.188 ns, tck 0.160 ns) | hclk 0.178 ns, tck 0.125 ns (OpenROAD extraction) | `scripts/insertion_delay.tcl` |
 | hclk insertion delay, every flop and macro clock pin | at most 3.0 ns | 2.556 ns latest of 3,866 sinks (routed, extracted, slow) | `scripts/insertion_delay.tcl` |
-| Static IR drop, 2% at 1.25 times the parallel March's power, so 1.6% at the workload's power | at most 1.6% each | VDD 0.30%, VDD_SW 0.30%, VSS 0.44%, from the plan's 5/4/5 taps | sign-off, ir |
+| Static IR drop, 2% at 1.25 times the parallel March's power, so 1.6% at the workload's power | at most 1.6% each | VDD 0.30%, VDD_SW 0.30%, VSS 0.45%, from the plan's 5/4/5 taps | sign-off, ir |
 | Power at the parallel March | at most 110.8 mW (5% above release 1.1) | 105.6 mW (typical corner, workload run) | sign-off, power and goals |
 | Global route before detailed routing | no overflow, layer adjustments of release 1.1 | **missed** in release 1.2's layout, which 1.3 keeps: 669 markers, which the router cleared (`runs/route-overflow-1.2.rst`) | `scripts/congestion_spots.py` |
 | Port budgets (AHB 3.4 ns, register 3.0 ns, fuse 3.75 ns, TAP 40%) | as specified | met in every mode and corner; skew at port registers within limits | sign-off, sdc, slack, clocks |
@@ -78,7 +79,7 @@ check expects the ID 0x4D420C02.
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | hclk period | 6.667 ns in func and standby, 50 ns in shift | met in every mode and corner | sign-off, slack |
-| Setup guard band at the slow corner, every mode | at least +0.333 ns (5% of the period) | func +0.383 ns, standby +0.584 ns, shift +3.722 ns | sign-off, goals |
+| Setup guard band at the slow corner, every mode | at least +0.333 ns (5% of the period) | func +0.383 ns, standby +0.584 ns, shift +3.578 ns (a `trstn` recovery path since release 1.6's checks; +3.722 ns before) | sign-off, goals |
 | Hold guard band at the fast corner, every mode | at least +0.05 ns | func +0.114 ns, standby +0.101 ns, shift +0.115 ns | sign-off, goals |
 | Port budgets (AHB 45%, register 40%, fuse 50%, TAP 40%; hresetn and sw_idle 40%) | as specified | met in every mode and corner (3.001, 2.667, 3.334 and 2.667 ns) | sign-off, sdc, slack, clocks |
 | Transition of every data pin at the slow corner | at most 0.667 ns (a tenth of the period) | met; worst 0.595 ns | sign-off, electrical |
@@ -102,7 +103,7 @@ check expects the ID 0x4D420C02.
 | Layers below Metal1 | unchanged anywhere on the die | unchanged; the GDS differs only on Via1 to Metal5 (eight masks) | `make eco2-xor` |
 | Logic outside the change | unchanged | only the two new bits, `reg_irq`, read data bits 0, 1 and 9 and scan chain 2 changed | sign-off, frozen (logic), equiv, rtl |
 | `ecc_overrun` and `ID` 0x02 | as the Interface specification (ECC log, Revisions) gives them | bench passes on the patched RTL and the ECO netlist, fails on release 1.4's RTL; 17 of 17 mutants of the patch caught | sign-off, bench, gatesim, faults |
-| Setup guard band at the slow corner, every mode | at least +0.333 ns | func +0.377 ns, standby +0.584 ns, shift +3.751 ns | sign-off, goals |
+| Setup guard band at the slow corner, every mode | at least +0.333 ns | func +0.377 ns, standby +0.584 ns, shift +3.548 ns (a `trstn` recovery path since release 1.6's checks; +3.751 ns before) | sign-off, goals |
 | Hold guard band at the fast corner, every mode | at least +0.05 ns | func +0.114 ns, standby +0.102 ns, shift +0.114 ns | sign-off, goals |
 | Transition of every data pin at the slow corner | at most 0.667 ns | met; worst 0.596 ns, at a spare gate's input | sign-off, electrical |
 | hclk insertion delay with the new sinks | at most 3.0 ns | 2.404 ns latest of 3,868 sinks | `make eco2-checks` |
@@ -147,7 +148,9 @@ Releases 1.2, 1.3, 1.4 and 1.5 pass the sign-off, and so does the 12-bank part
 of release 1.6 in every check but one goal. The release run of 1.6 (below)
 rebuilt the four 14-bank layouts with their exact DEF and GDS and the 12-bank
 layout with the DEF and GDS of its record run, and signed off all five
-configurations in func, standby and shift under the constraints' new checks of
+configurations in func, standby and shift (ECO 2's after a rerun of its
+sign-off, whose faults check had first stopped on a full disk) under the
+constraints' new checks of
 `trstn`, which every configuration now reads (the 14-bank layout flows keep the
 bound of their release, since the new checks would move their placement). The
 scan shift, four-state isolation, reset and repair proofs, the routed insertion
@@ -178,6 +181,7 @@ no violation.
 | 1.3 | `5c927cc` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS for 1.2 (31 checks) and the ECO (33 checks), record matched all 19 figures in both, 1.2 rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.3.rst`); not signed off at the zero-overflow target that it inherits | ECO 1 on 1.2's routed layout: `ECC_LOG` keeps the first uncorrectable error, with an overrun bit and a clearing write (62 cells added, none moved); new GDS, netlist, SPEF and models, the LEF with the same outline and pins (`views/eco1/`), the same SDC constraints and UPF |
 | 1.4 | `9f65a96` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout: SIGNOFF PASS for 1.2 (31 checks), 1.3 (33 checks) and the 150 MHz grade (32 checks), record matched in all three, 1.2 rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.4.rst`); not signed off at the zero-overflow target of either part | The 150 MHz part of release 1.3's function in release 1.2's footprint: setup +0.383 ns and hold +0.101 ns at 6.667 ns, 119.0 mW, 66 spare groups for metal-only changes; GDS, netlist, SPEF, LEF with 1.2's footprint and models at 150 MHz (`views/grade150/`), the SDC of each mode from `constraints/*_150.sdc`, UPF with the switched spares in `PD_SW` |
 | 1.5 | `f0e3695` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout (its layout half run from `8305f6a`, whose layout inputs are the same): SIGNOFF PASS for 1.2 (31 checks), 1.3 (33), 1.4 (32) and ECO 2 (33), record matched in all four, every layout rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.5.rst`); not signed off at the zero-overflow target of either part | ECO 2 on the 150 MHz layout in the metal layers alone: `IRQ_STATUS` and `IRQ_ENABLE` bit 9 (`ecc_overrun`) and `ID` revision 0x02, from 22 spare cells, no cell added or moved, eight new masks (Via1 to Metal5); new GDS, netlist, SPEF and models, the LEF with 1.2's outline and pins (`views/eco2/`), the same SDC and UPF |
+| 1.6 | `d21b1ce` | `make signoff SIGNOFF_FLAGS=--release` in a clean checkout (its layout and hand-off halves run from `514914c` and `9d61ed8`, whose layout and hand-off inputs are the same): SIGNOFF PASS for 1.2 (31 checks), 1.3 (33) and 1.4 (32); ECO 2 (1.5) SIGNOFF PASS with 33 checks when its sign-off ran again in that checkout, after the first run's faults check had stopped on a full disk; the 12-bank part 31 checks passed and failed only its die-area goal, which is listed; record and rebuilt matched 19 of 19 in all five, every layout rebuilt with its exact DEF and GDS, every read-back and own check passed (`runs/release-1.6.rst`); not signed off at the zero-overflow target of any part | The 12-bank part of release 1.5's function at 133 MHz in an outline of its own: setup +0.525 ns and hold +0.076 ns, 93.5 mW, 90 spare groups; GDS, netlist, SPEF, LEF and models with data-edge tables (`views/bank12/`), the SDC of each mode, UPF; the constraints time the release of `trstn` at the TAP's flops, and the views of every part are rebuilt with it (layouts unchanged) |
 
 The hand-off of 1.6 is what `make bank12-handoff` writes into
 `build/bank12/handoff/` from the 12-bank layout, and release 1.6 rebuilds the
