@@ -3,8 +3,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the estimate of 31,000 cells at 12 banks
-cells = 62000
+# twice the estimate of about 22,000 cells at 12 banks, corrected from
+# 31,000 by the first 12-bank synthesis (22,127 cells)
+cells = 44000
 
 [limits]
 # 2% of each supply at 1.25 times the peak power of the parallel March
@@ -88,12 +89,12 @@ figure = "bench_max_uncontended_read_cycles"
 max = 5
 
 # outline: 52% starting utilization with 12 banks, from 12 macros of
-# 596.48 x 118.78 um (850,211 um2) and about 420,000 um2 of scan-inserted
-# cells, a core near 2,211 x 1,104 um and a die near 2,252 x 1,142 um
-# (2.57 mm2), rounded up to 2.6 mm2
+# 596.48 x 118.78 um (850,199 um2 as placed) and 442,091 um2 of scan-inserted
+# cells in the 12-bank netlist, a core of 2,228.64 x 1,115.10 um and a die of
+# 2,268.96 x 1,152.90 um (2.616 mm2), with one row of rounding
 [[goal]]
 figure = "die_area_um2"
-max = 2.6e6
+max = 2.625e6
 
 # setup guard band of 5% of the period at the slow corner
 [[goal]]
