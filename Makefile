@@ -8,9 +8,11 @@ all: place
 
 # Content stamps. A stage depends on a stamp that holds the sha256 of its
 # inputs, and the stamp is rewritten only when that changes, so a stage is
-# redone for new content and never for a new date alone.
-write_stamp = mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# redone for new content and never for a new date alone. Parallel makes of
+# several parts reach the same stamps, so a stamp is written under a lock of
+# its own and by one make at a time.
+write_stamp = mkdir -p $(@D); flock $@.lock sh -c 'sha256sum "$$@" > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi' stamp $(filter-out FORCE,$^)
 
 FORCE:
 
