@@ -232,8 +232,8 @@ ci-bank12:
 	check-floorplan-selftest routed-floorplan routed-floorplan-selftest supply-points supply-points-selftest ci \
 	model-test FORCE
 
-# Layout picture for the README, of the 150 MHz part's layout (generated;
-# committed as doc/images/layout.png)
+# Layout picture of the 150 MHz part's layout (generated; committed as
+# doc/images/layout.png)
 picture: build/grade150/route/final.def scripts/layout_picture.tcl
 	PICTURE_DEF=build/grade150/route/final.def PICTURE_PNG=doc/images/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit scripts/layout_picture.tcl

@@ -1079,6 +1079,27 @@ different changes to the floorplan and placement did not clear it (run record
 Global-route overflow of the margin layout). The router clears the markers with
 no violation. The item is listed in ``tb/pending``.
 
+The later layouts miss targets of their own, each listed there as well. Release
+1.3 keeps the 669 markers of release 1.2's layout. The 150 MHz layout, which
+release 1.5 keeps, ends global route with 791 markers, most of them in the
+channel between columns B and C and at the east ends of column A's streets (run
+record 150 MHz speed grade), and the 12-bank layout with 564 (run record
+12-bank part). The router clears them too. The 12-bank part also starts at 49%
+utilization instead of 52%, and its die of 2.772 mm2 is over the limit. The
+Releases document gives the reasons under 12-bank part.
+
+Some margins are thin. The always-on rows stand at 64.4% at placement in the
+150 MHz part and at 65.0% without the clamp strip in the 12-bank part, against
+the 65% allowed. ECO 2 found that the nets of the spare groups that it took run
+up to about 400 um, against the 150 um straight line that the 150 MHz part's
+spare plan promised (run record ECO 2: the overrun interrupt from spare cells).
+The 12-bank part places its groups by a reach of 180 um along x plus y
+instead, but a change there may still run past macros and may again have to
+route the nets whose Metal2 covers the spares' input pins (Plan, 12-bank part,
+Spare groups). Release 1.5's bench holds the 14-bank ``ID`` and March count,
+so the 12-bank part's copy of the bench takes the 12-bank values in those two
+checks.
+
 Some things stay open outside the sign-off. Release 1.6 rebuilt the views of
 every part under the constraints' checks of ``trstn``, so every model carries
 the recovery and removal of ``trstn`` against ``tck``, while each layout stays

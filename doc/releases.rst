@@ -1,0 +1,342 @@
+Releases
+========
+
+A release is signed off by ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+checkout of its commit. The run rebuilds every layout that the release holds
+from its sources and signs them off side by side, so the run of a later release
+also signs off every earlier part. What each release changes for the chip is in
+the Integration notes, and each release run has a run record of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Release run
+     - What it hands over
+   * - 1.0
+     - ``5549c6f``
+     - SIGNOFF PASS, 31 checks, record matched all 19 figures (run record
+       Release 1.0)
+     - GDS, netlists, LEF, Liberty at three corners, SPEF, SDC of each mode, UPF
+   * - 1.1
+     - ``febafa3``
+     - SIGNOFF PASS, 31 checks, record matched all 19 figures, every read-back
+       and own check passed, same DEF as 1.0 (run record Release 1.1)
+     - The same layout, with an SDC and an early and a late Liberty model for
+       each mode and corner, antenna areas on the LEF pins, a UPF for the flat
+       netlist, each view read back (run record Hand-off views of release 1.1)
+   * - 1.2
+     - ``b438419``
+     - SIGNOFF PASS, 31 checks, record matched all 19 figures, every read-back
+       and own check passed, the same DEF and GDS bytes as the run with
+       ``--record`` (run record Release 1.2). Not signed off at the
+       zero-overflow target of the global route (669 markers)
+     - A new layout of the same RTL with the same outline and pins: setup
+       +0.772 ns and hold +0.069 ns, every edge within 0.75 ns. New GDS (no date
+       stamp, the same bytes in both builds), netlist, SPEF, LEF antenna areas,
+       models tabled over the clock edge, SDC with the transition limit, UPF
+       with both clamp cells
+   * - 1.3
+     - ``5c927cc``
+     - SIGNOFF PASS for 1.2 (31 checks) and the ECO (33 checks), record matched
+       all 19 figures in both, 1.2 rebuilt with its exact DEF and GDS, every
+       read-back and own check passed (run record Release 1.3). Not signed off
+       at the zero-overflow target that it inherits
+     - ECO 1 on 1.2's routed layout (Integration notes, Release 1.3). New GDS,
+       netlist, SPEF and models, the LEF with the same outline and pins
+       (``views/eco1/``), the same SDC constraints and UPF
+   * - 1.4
+     - ``9f65a96``
+     - SIGNOFF PASS for 1.2 (31 checks), 1.3 (33 checks) and the 150 MHz part
+       (32 checks), record matched in all three, 1.2 rebuilt with its exact DEF
+       and GDS, every read-back and own check passed (run record Release 1.4).
+       Not signed off at the zero-overflow target of either part
+     - The 150 MHz part of release 1.3's function in release 1.2's footprint:
+       setup +0.383 ns and hold +0.101 ns at 6.667 ns, 119.0 mW, 66 spare groups
+       for metal-only changes. GDS, netlist, SPEF, LEF with 1.2's footprint and
+       models at 150 MHz (``views/grade150/``), the SDC of each mode from
+       ``constraints/*_150.sdc``, UPF with the switched spares in ``PD_SW``
+   * - 1.5
+     - ``f0e3695``
+     - Layout half run from ``8305f6a``, whose layout inputs are the same.
+       SIGNOFF PASS for 1.2 (31 checks), 1.3 (33), 1.4 (32) and ECO 2 (33),
+       record matched in all four, every layout rebuilt with its exact DEF and
+       GDS, every read-back and own check passed (run record Release 1.5). Not
+       signed off at the zero-overflow target of either part
+     - ECO 2 on the 150 MHz layout in the metal layers alone (Integration notes,
+       Release 1.5, ECO 2 on the 150 MHz part), eight new masks (Via1 to
+       Metal5). New GDS, netlist, SPEF and models, the LEF with 1.2's outline
+       and pins (``views/eco2/``), the same SDC and UPF
+   * - 1.6
+     - ``d21b1ce``
+     - Layout and hand-off halves run from ``514914c`` and ``9d61ed8``, whose
+       layout and hand-off inputs are the same. SIGNOFF PASS for 1.2 (31
+       checks), 1.3 (33) and 1.4 (32). ECO 2 (1.5) SIGNOFF PASS with 33 checks
+       when its sign-off ran again in that checkout, after the first run's
+       faults check had stopped on a full disk. The 12-bank part passed 31
+       checks and failed only its die-area goal. Record and rebuilt matched 19
+       of 19 in all five, every layout was rebuilt with its exact DEF and GDS,
+       and every read-back and own check passed (run record Release 1.6). Not
+       signed off at the zero-overflow target of any part
+     - The 12-bank part of release 1.5's function at 133 MHz in an outline of
+       its own (Integration notes, Release 1.6, the 12-bank part): setup
+       +0.525 ns and hold +0.076 ns, 93.5 mW, 90 spare groups. GDS, netlist,
+       SPEF, LEF and models with data-edge tables (``views/bank12/``), the SDC
+       of each mode, UPF. The constraints time the release of ``trstn`` at the
+       TAP's flops, and the views of every part are rebuilt with them, the
+       layouts unchanged
+
+The hand-off files of each part, the make target that writes them and the
+folder of its committed views are listed in the Integration notes (Release 1.4,
+the 150 MHz part, and Hand-off views).
+
+Building the parts
+------------------
+
+``make signoff`` builds three chains of layouts side by side from a clean
+checkout, each followed by the hand-off views of its layouts:
+
+* Release 1.2's layout to GDS (``build/route/``), with its ECO rounds, then
+  ECO 1 on it (``make eco1`` into ``build/eco1/``, from the patches in
+  ``eco/eco1/``).
+* The 150 MHz part (``make grade150-final`` into ``build/grade150/``, with
+  ``constraints/*_150.sdc`` and ``flow/config_150.tcl``), then ECO 2 on its
+  routed layout (``make eco2`` into ``build/eco2/``, from the patches in
+  ``eco/eco2/``).
+* The 12-bank part (``make bank12-final`` into ``build/bank12/``, with
+  ``flow/config_bank12.tcl``).
+
+It then runs the sign-off of each configuration in ``signoff/`` and the
+project's own checks and proofs on the final layouts. Any flow target runs for
+the 150 MHz part as ``make grade150-TARGET`` and for the 12-bank part as
+``make bank12-TARGET``. The own checks of release 1.2's final layout are ``make
+gate-checks`` with ``GATE_DEF=build/route/final.def``, and those of the other
+layouts ``make eco1-checks``, ``make grade150-checks``, ``make eco2-checks``
+and ``make bank12-checks``. Every configuration's sign-off reads the
+constraints' checks of ``trstn``, while the 14-bank layout flows keep the bound
+of their release, because the new checks would move their placement.
+
+``make ci`` runs the reference model's tests, ``signoff run
+signoff/sram_subsystem.toml --only lock,design,bench,mutants,coverage``, the
+flow through global placement with its checks, the equivalence of that netlist
+with the RTL, ``signoff run --early`` on the placed DEF, the floorplan and scan
+rules of ``scripts/check_floorplan.py``, the supply taps of
+``scripts/supply_points.py`` against the floorplan, and the scan-shift,
+isolation and reset checks on the placement, each check with its self-test on
+a bad input. For the 150 MHz part it adds the flow through global placement
+with its checks, the equivalence of that netlist with the patched RTL,
+``signoff run signoff/sram_subsystem_150.toml --early`` on its placed DEF, its
+floorplan and scan rules and the self-test of its spare reach check. For the
+12-bank part it adds the same flow through global placement with its checks,
+the equivalence of that netlist with the part's sources, ``signoff run
+signoff/sram_subsystem_12bank.toml --early`` on its placed DEF, its floorplan
+and scan rules with their self-test, the self-test of its spare reach check,
+and the scan-shift, isolation, reset and repair checks on its placement. It
+also runs the model tests and bench of ECO 1 and ECO 2 on their patched
+copies, and the early-read mutant's bench case.
+
+Figures of each part
+--------------------
+
+The main targets of every part are in the targets table of the README. The
+other targets follow here. Their figures come from the release run of 1.6
+(``d21b1ce``), which rebuilt every layout byte for byte, unless the row names
+another run. The insertion delay counts 3,866 sinks on the 14-bank layouts,
+3,868 with the two flops that ECO 2 adds and 3,518 on the 12-bank part. The
+worst data transition of releases 1.2 and 1.3 leaves 0.005 ns against the
+``set_max_transition`` of each mode, and that of release 1.5 is at a spare
+gate's input. In
+``shift`` the worst setup path of every 14-bank part has been a recovery path
+of ``trstn`` since release 1.6's checks. Before them the setup in ``shift`` was
++4.050 ns on the 133 MHz layouts, +3.722 ns on 1.4 and +3.751 ns on 1.5 (run
+records Release 1.4 and Release 1.5).
+
+133 MHz part (releases 1.2 and 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Where
+   * - ``hclk`` period, every mode and corner
+     - 7.5 ns (50 ns in shift)
+     - met in every mode and corner
+     - sign-off, slack
+   * - Worst clock transition of the tree, slow corner
+     - no worse than release 1.1 (``hclk`` 0.188 ns, ``tck`` 0.160 ns)
+     - ``hclk`` 0.178 ns, ``tck`` 0.125 ns (OpenROAD extraction, run record
+       Release 1.2)
+     - ``scripts/insertion_delay.tcl``
+   * - Port budgets (AHB 3.4 ns, register 3.0 ns, fuse 3.75 ns, TAP 40%)
+     - as specified
+     - met in every mode and corner, skew at the port registers within limits
+     - sign-off, sdc, slack, clocks
+   * - Outline and pins
+     - those of release 1.1
+     - equal: outline, 313 pins, 318 pin shapes
+     - ``flow/handoff/footprint.py``
+   * - Read with contention, bank under transparent test
+     - at most 23 cycles
+     - 22
+     - bench run ordering
+   * - Layers
+     - signals Metal1 to Metal5, grid Metal5 and TopMetal1
+     - signals on Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1,
+       nothing on TopMetal2
+     - sign-off, routing
+   * - ECO 1: cells added to release 1.2's layout
+     - at most 395 (1% of 39,563)
+     - 62 added, 3 tie cells removed, none moved or resized
+     - sign-off, frozen and goals
+   * - ECO 1: logic outside the change
+     - unchanged
+     - no register but the 32 of ``ECC_LOG`` has new logic
+     - sign-off, frozen (logic)
+   * - ECO 1: ``ECC_LOG`` keeps the first uncorrectable error
+     - as the Interface specification (ECC log) gives it
+     - bench passes on the patched RTL and netlists, fails on release 1.2's
+       RTL, 14 of 14 mutants of the patch caught
+     - sign-off, bench, gatesim, faults
+
+The repair proof runs BIST on the final netlist with seven stuck columns in five
+banks: bank 0 column 5 at 1, bank 2 columns 13 and 34 at 0, bank 6 columns 0 at
+0 and 31 at 1, bank 9 column 38 at 1 and bank 13 column 22 at 1. The March must
+report exactly these columns. The repair words are read through the register
+port and the TAP and loaded back over the fuse link after a reset, and two
+retests with steering on find no failing column. The gate-level benches read the
+bank count off the netlist's macros, so on the 12-bank part the last fault is in
+bank 11, the fuse stream has 13 words with the header 0xA50C, and the reset
+check expects the ``ID`` 0x4D420C02.
+
+150 MHz part (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. image:: images/layout.png
+   :alt: Routed layout of the 150 MHz part
+
+The routed layout of the 150 MHz part, made by ``make picture``. Column A is
+always on in the west, and the switched fence covers the east two thirds with
+column B east of the middle. Release 1.5 keeps this layout below Metal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Where
+   * - ``hclk`` period
+     - 6.667 ns in func and standby, 50 ns in shift
+     - met in every mode and corner
+     - sign-off, slack
+   * - Port budgets (AHB 45%, register 40%, fuse 50%, TAP 40%, ``hresetn``
+       and ``sw_idle`` 40%)
+     - as specified
+     - met in every mode and corner (3.001, 2.667, 3.334 and 2.667 ns)
+     - sign-off, sdc, slack, clocks
+   * - Outline, pins, pin order and taps
+     - those of release 1.2
+     - unchanged against 1.2's final DEF, LEF footprint 0 differences
+     - sign-off, frozen, ``flow/handoff/footprint.py``
+   * - Spare groups
+     - about 1% of the placed cells, every logic cell within about 150 um of a
+       group
+     - 66 groups, 858 cells (about 2%, added until every row point is within
+       150 um). Every logic cell is within 150 um of a group of its own domain
+       in a straight line, 96.5% along x plus y
+     - ``report_spare_reach`` in the flow
+   * - Always-on rows at placement
+     - at most 65%
+     - 64.4% (run record 150 MHz speed grade)
+     - ``scripts/region_utilization.py``
+
+ECO 2 on the 150 MHz part (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Where
+   * - Cells added, removed, moved, resized
+     - none
+     - 0, 0, 0, 0. 22 spare cells of six always-on groups wired in, 97 nets
+       routed again
+     - sign-off, frozen and goals
+   * - Layers below Metal1
+     - unchanged anywhere on the die
+     - unchanged, the GDS differs only on Via1 to Metal5 (eight masks)
+     - ``make eco2-xor``
+   * - Logic outside the change
+     - unchanged
+     - only the two new bits, ``reg_irq``, read data bits 0, 1 and 9 and scan
+       chain 2 changed
+     - sign-off, frozen (logic), equiv, rtl
+   * - ``ecc_overrun`` and ``ID`` 0x02
+     - as the Interface specification (ECC log, Revisions) gives them
+     - bench passes on the patched RTL and the ECO netlist, fails on release
+       1.4's RTL, 17 of 17 mutants of the patch caught
+     - sign-off, bench, gatesim, faults
+   * - Outline and pins
+     - those of release 1.2
+     - unchanged, LEF footprint 0 differences
+     - sign-off, frozen, ``flow/handoff/footprint.py``
+   * - Scan chains
+     - those of release 1.4, chain 2 two flops longer
+     - 670, 670, 672, 669, 391, 391, 391 and 314 flops
+     - ``make eco2-checks``
+
+12-bank part (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Where
+   * - ``hclk`` period
+     - 7.5 ns in func and standby, 50 ns in shift
+     - met in every mode and corner
+     - sign-off, slack
+   * - Port budgets (AHB 3.4 ns, register 3.0 ns, fuse 3.75 ns, TAP 40%,
+       ``trstn`` 40% of ``tck``)
+     - as specified
+     - met in every mode and corner
+     - sign-off, sdc, slack, clocks
+   * - Always-on rows at placement, spares counted
+     - at most 65%
+     - 64.5% with the clamp strip, 65.0% without it
+     - ``scripts/region_utilization.py``
+   * - Outline, pins and taps
+     - a rectangle about twice as wide as tall, AHB pins north, TAP, fuse link,
+       isolation and power good west in release 1.2's order, 5/5/4 taps
+     - 1.97:1, pins on their edges in that order, taps from
+       ``scripts/supply_points.py``
+     - ``scripts/check_floorplan.py``, ``make bank12-supply-points``
+   * - Spare groups
+     - every logic cell within reach of a group of its own domain
+     - 90 groups, 1,170 cells. Every logic cell is within 200 um of a group
+       along x plus y (farthest 193 um)
+     - ``report_spare_reach`` in the flow
+   * - Scan chains of the final netlist
+     - eight (Plan, Scan)
+     - 633, 633, 633, 630, 326, 326, 325 and 282 flops
+     - ``make bank12-checks``
+
+The part starts at 49% because at 52% its always-on rows were at 70.3% or
+more at placement in every floorplan tried (run record 12-bank part). Release
+1.6 judged its die of 2.772 mm2 (2,335.20 x 1,186.92 um) against a limit of
+2.6 mm2, which misstated the requirement, because the 12-bank netlist gives a
+die of 2.616 mm2 even at 52%. The locked limit is now 2.625 mm2, that outline
+with one row of rounding (Plan, 12-bank part, Die and core). Its synthesized
+cell count is given two ways. The sign-off's size check counts 22,127 cells
+without buffers and ties, from which the planned size at 12 banks is corrected
+to about 22,000, and the recorded figure with them is 23,702.
