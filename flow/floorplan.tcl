@@ -181,8 +181,13 @@ set column_x [list \
 # column A, the column can stand against the clamp strip instead, with the
 # whole channel to its west. Its streets then open on the boundary, and the
 # wires to the band rise beside the west pins.
+#
+# A part may also keep the clamp strip off the column's height, where no
+# crossing has a clamp to place, and stand the column against the well gap.
+set strip_skips_column [expr {[info exists clamp_strip_skips_column] && $clamp_strip_skips_column}]
 if {[info exists always_on_column_east] && $always_on_column_east} {
-    lset column_x 0 [expr {floor(($boundary - $well_gap - $clamp_strip_width - $back_halo - $macro_width) \
+    set beside [expr {$strip_skips_column ? 0.0 : $clamp_strip_width}]
+    lset column_x 0 [expr {floor(($boundary - $well_gap - $beside - $back_halo - $macro_width) \
         / $site_width) * $site_width}]
 }
 
@@ -244,6 +249,7 @@ if {[info exists column_rise_share]} {
 }
 set column_top {}
 set keep_outs {}
+set column_a_spans {}
 foreach column $columns x $column_x {
     set x [expr {round($x / $site_width) * $site_width}]
     set pairs [expr {([llength $column] + 1) / 2}]
@@ -272,6 +278,10 @@ foreach column $columns x $column_x {
         if {$top > $core_uy} {
             error [format "floorplan: %d macros need %.1f um of column, and the core is %.1f um tall" \
                 [llength $column] [expr {$top - $core_ly}] $core_height]
+        }
+        if {![llength $column_top]} {
+            lappend column_a_spans [list [expr {$y - ($orientation eq "MX" ? $back_halo : $macro_halo)}] \
+                [expr {$y + $macro_height + ($orientation eq "MX" ? $macro_halo : $back_halo)}]]
         }
         set inst [lindex $entry 1]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -353,9 +363,27 @@ foreach inst [$block getInsts] {
 # there is a crossing without a clamp.
 set clamp_region [odb::dbRegion_create $block CLAMPS]
 $clamp_region setRegionType INCLUSIVE
-odb::dbBox_create $clamp_region \
-    [expr {$gap_start - round($clamp_strip_width * $dbu)}] [expr {round($core_ly * $dbu)}] \
-    $gap_start [expr {round($core_uy * $dbu)}]
+set strip_spans [list [list $core_ly $core_uy]]
+if {$strip_skips_column} {
+    set strip_spans {}
+    set from $core_ly
+    foreach span [lsort -real -index 0 $column_a_spans] {
+        lassign $span low high
+        if {$low > $from} {
+            lappend strip_spans [list $from $low]
+        }
+        set from [expr {max($from, $high)}]
+    }
+    if {$from < $core_uy} {
+        lappend strip_spans [list $from $core_uy]
+    }
+}
+foreach span $strip_spans {
+    lassign $span low high
+    odb::dbBox_create $clamp_region \
+        [expr {$gap_start - round($clamp_strip_width * $dbu)}] [expr {round($low * $dbu)}] \
+        $gap_start [expr {round($high * $dbu)}]
+}
 set clamp_group [odb::dbGroup_create $clamp_region CLAMPS]
 set clamps 0
 foreach inst [$block getInsts] {

@@ -36,6 +36,21 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+
+# A part may hold its port buffers against repair. Setup repair on the
+# 12-bank part took the buffer of trstn out and left three TAP flops on the
+# port itself.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach iterm [$net getITerms] {
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                [$iterm getInst] setDoNotTouch 1
+            }
+        }
+    }
+}
 puts "place: [size_clamps] clamps sized up"
 repair_design
 puts "place: new cells by domain [place_new_cells]"

@@ -88,8 +88,11 @@ proc spare_distance {dx dy} {
 # sample point farthest, in a straight line, from every group so far. That
 # keeps the farthest row point from its nearest group about as short as the
 # count allows, wherever the placer will put the logic.
-proc spare_points {rows count width} {
-    global dbu spare_sample spare_rounds
+# Sample points of the rows, spare_sample apart along each sampled row, each
+# with the site of a group centred on it, or none where no group fits or
+# where it is not the stride_x-th point along the row
+proc spare_samples {rows width stride_x} {
+    global dbu spare_sample
     set step [expr {round($spare_sample * $dbu)}]
     set base [tcl::mathfunc::min {*}[lmap entry $rows {lindex $entry 1}]]
     set samples {}
@@ -99,10 +102,36 @@ proc spare_points {rows count width} {
         set stride [expr {max(1, round($step / double($height)))}]
         if {(($y0 - $base) / $height) % $stride != 0} continue
         set y [expr {($y0 + $y1) / 2}]
+        set column 0
         for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
-            lappend samples [list $x $y [spare_site $rows $x $y $width]]
+            set site {}
+            if {$column % $stride_x == 0} {
+                set site [spare_site $rows $x $y $width]
+            }
+            lappend samples [list $x $y $site]
+            incr column
         }
     }
+    return $samples
+}
+
+# Distance from the sample point farthest from its nearest centre
+proc farthest_sample {samples centers} {
+    set farthest 0
+    foreach sample $samples {
+        lassign $sample x y
+        set nearest 1e18
+        foreach center $centers {
+            set nearest [expr {min($nearest, [spare_distance [expr {$x - [lindex $center 0]}] [expr {$y - [lindex $center 1]}]])}]
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+    }
+    return $farthest
+}
+
+proc spare_points {rows count width} {
+    global dbu spare_rounds
+    set samples [spare_samples $rows $width 1]
     set distance [lrepeat [llength $samples] 1e18]
     set sum_x 0.0
     set sum_y 0.0
@@ -200,16 +229,153 @@ proc spare_points {rows count width} {
     foreach center $centers {
         lappend points [spare_site $rows {*}$center $width]
     }
-    set reach 0
+    return [list $points [farthest_sample $samples $centers]]
+}
+
+# Group sites as a greedy set cover, where a part sets spare_placement to
+# cover. A group may stand at every few sample points along a row, so that
+# two never overlap. Each new group goes to the free point that brings the
+# most sample points still uncovered within spare_reach_target of a group,
+# and a group that the others make redundant is dropped. Where the cover
+# needs fewer groups than the region's share, the rest go to the free points
+# farthest from every group.
+proc spare_cover {rows count width} {
+    global dbu spare_sample spare_reach_target
+    set reach [expr {$spare_reach_target * $dbu}]
+    set samples [spare_samples $rows $width [expr {int(ceil($width / ($spare_sample * $dbu)))}]]
+
+    # Sample points that each free point reaches, and the reverse
+    set reached {}
+    set reached_by [lrepeat [llength $samples] {}]
+    set candidate 0
     foreach sample $samples {
-        lassign $sample x y
-        set nearest 1e18
-        foreach center $centers {
-            set nearest [expr {min($nearest, [spare_distance [expr {$x - [lindex $center 0]}] [expr {$y - [lindex $center 1]}]])}]
+        lassign $sample center_x center_y site
+        set near {}
+        if {[llength $site]} {
+            set index 0
+            foreach point $samples {
+                set dx [expr {[lindex $point 0] - $center_x}]
+                if {abs($dx) <= $reach && [spare_distance $dx [expr {[lindex $point 1] - $center_y}]] <= $reach} {
+                    lappend near $index
+                    lset reached_by $index [concat [lindex $reached_by $index] $candidate]
+                }
+                incr index
+            }
         }
-        set reach [expr {max($reach, $nearest)}]
+        lappend reached $near
+        incr candidate
     }
-    return [list $points $reach]
+    set gain [lmap near $reached {llength $near}]
+    set covered [lrepeat [llength $samples] 0]
+    set uncovered [llength $samples]
+    foreach by $reached_by sample $samples {
+        if {![llength $by]} {
+            error [format "spares: the row point at (%.1f, %.1f) um lies beyond spare_reach_target of every free site" \
+                [expr {[lindex $sample 0] / double($dbu)}] [expr {[lindex $sample 1] / double($dbu)}]]
+        }
+    }
+
+    set chosen {}
+    while {$uncovered > 0} {
+        set best -1
+        set best_gain 0
+        set index 0
+        foreach count $gain {
+            if {$count > $best_gain} {
+                set best $index
+                set best_gain $count
+            }
+            incr index
+        }
+        if {$best < 0} {
+            error "spares: $uncovered row points lie beyond spare_reach_target of every free site"
+        }
+        lappend chosen $best
+
+        # Points whose group would overlap this one are no longer free
+        lassign [lindex $samples $best 2] best_start best_y
+        set index 0
+        foreach sample $samples {
+            set site [lindex $sample 2]
+            if {[llength $site] && [lindex $site 1] == $best_y && abs([lindex $site 0] - $best_start) < $width} {
+                lset gain $index -1000000
+            }
+            incr index
+        }
+        foreach index [lindex $reached $best] {
+            if {[lindex $covered $index]} continue
+            lset covered $index 1
+            incr uncovered -1
+            foreach other [lindex $reached_by $index] {
+                lset gain $other [expr {[lindex $gain $other] - 1}]
+            }
+        }
+    }
+
+    # Drop a group whose every point another group also reaches
+    set times [lrepeat [llength $samples] 0]
+    foreach group $chosen {
+        foreach index [lindex $reached $group] {
+            lset times $index [expr {[lindex $times $index] + 1}]
+        }
+    }
+    set kept {}
+    foreach group [lreverse $chosen] {
+        set needed 0
+        foreach index [lindex $reached $group] {
+            if {[lindex $times $index] == 1} {
+                set needed 1
+                break
+            }
+        }
+        if {$needed} {
+            lappend kept $group
+        } else {
+            foreach index [lindex $reached $group] {
+                lset times $index [expr {[lindex $times $index] - 1}]
+            }
+        }
+    }
+
+    set kept [lreverse $kept]
+    while {[llength $kept] < $count} {
+        set best -1
+        set best_distance -1
+        set index 0
+        foreach sample $samples {
+            lassign $sample x y site
+            set free [llength $site]
+            foreach group $kept {
+                lassign [lindex $samples $group 2] start group_y
+                if {$free && [lindex $site 1] == $group_y && abs([lindex $site 0] - $start) < $width} {
+                    set free 0
+                }
+            }
+            if {$free} {
+                set nearest 1e18
+                foreach group $kept {
+                    lassign [lindex $samples $group] group_x group_y
+                    set nearest [expr {min($nearest, [spare_distance [expr {$x - $group_x}] [expr {$y - $group_y}]])}]
+                }
+                if {$nearest > $best_distance} {
+                    set best $index
+                    set best_distance $nearest
+                }
+            }
+            incr index
+        }
+        if {$best < 0} break
+        lappend kept $best
+    }
+
+    set points {}
+    set centers {}
+    foreach group $kept {
+        lassign [lindex $samples $group] x y site
+        lappend points $site
+        lappend centers [list $x $y]
+    }
+    return [list $points [farthest_sample $samples $centers]]
 }
 
 set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -220,10 +386,14 @@ foreach region {always_on switched} {
     # spare_reach_target of one, starting from the region's share of
     # spare_share of the placed cells
     set count [expr {max(1, round($spare_share * $placed_cell_ratio * [dict get $logic $region] / $group_cells))}]
-    while {1} {
-        lassign [spare_points [dict get $region_rows $region] $count $group_width] points reach
-        if {$reach <= $spare_reach_target * $dbu || [llength $points] < $count} break
-        incr count
+    if {[info exists spare_placement] && $spare_placement eq "cover"} {
+        lassign [spare_cover [dict get $region_rows $region] $count $group_width] points reach
+    } else {
+        while {1} {
+            lassign [spare_points [dict get $region_rows $region] $count $group_width] points reach
+            if {$reach <= $spare_reach_target * $dbu || [llength $points] < $count} break
+            incr count
+        }
     }
     if {$reach > $spare_reach_target * $dbu} {
         error [format "spares: the %s region has no free sites for its groups, %.0f um from the farthest row point" \

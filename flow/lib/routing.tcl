@@ -7,11 +7,13 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
-# Detailed routing starts on at most this many global route markers. About
-# 1,600 in small spots beside the macro columns cleared in the router within
-# a minute, while a route crowded over whole channels leaves ten thousand and
-# more and stalls it.
-set route_overflow_limit 2000
+# Detailed routing starts on at most this many global route markers, unless
+# a part sets its own. About 1,600 in small spots beside the macro columns
+# cleared in the router within a minute, while a route crowded over whole
+# channels leaves ten thousand and more and stalls it.
+if {![info exists route_overflow_limit]} {
+    set route_overflow_limit 2000
+}
 
 proc route_globally {} {
     set report $::route_dir/congestion.rpt
