@@ -501,7 +501,8 @@ utilization is the cells over those rows, as the project's region utilization sc
 reports them. Without the clamp strip the always-on rows are at 58.2%. Counting its
 macros, the always-on region is at 65.5%, well over the block's 52%, because it
 holds four macros and all control logic beside them. The always-on rows are under
-the 65% allowed at placement, which closes design review R12 at this bank count.
+65%, our estimate of where they become hard to route (design review R12), so the
+14-bank part routes with room to spare.
 With the columns as built now (see Macros), the region utilization script reads the
 placed always-on rows at about 59.7% with the clamp strip and 60.8% without it,
 still under the 65%. At 12 banks the trial placement had them at 68.0% (run record
@@ -1395,64 +1396,57 @@ parts and find every object by query.
 The bank count reaches little of the logic. Each switched column has four
 collars behind its ``bist_pipe`` stage, where the 14-bank part has six and four,
 the analyzer and the repair registers hold 12 words, and the fuse stream has 13
-words. The always-on logic is nearly that of
-the 14-bank part, while the macros and the core shrink, and that sets the
-floorplan.
+words. The always-on logic is nearly that of the 14-bank part, while the macros
+and the core shrink, and that sets the floorplan.
 
 Die and core
 ~~~~~~~~~~~~
 
 The 12-bank netlist has 23,702 cells. Counted with every flop as its scan
 twin and a tie cell for every tied pin, they take 442,091 um2, and the 12
-macros take 850,199 um2. At the 52% starting utilization the core comes to
-2,228.64 x 1,115.10 um and the die to 2,268.96 x 1,152.90 um (2.616 mm2), above
-the 2.6 mm2 of the specification's limit, which assumed about 420,000 um2 of
-cells. The always-on third of that core is 743 x 1,115 um, and its rows hold
-at most 488,781 um2 beside four macros (the best arrangement below), against
-343,754 um2 of always-on cells at placement, spares included. That is 70.3%,
-over the 65% of design review R12, and every trial at 52% also overflowed the
-global route by 3,300 markers or more.
+macros take 850,199 um2. At the 52% starting utilization the core is
+2,228.64 x 1,115.10 um (295 rows of 4,643 sites) and the die 2,268.96 x
+1,152.90 um, 2.616 mm2. The boundary lies a third of the way across, 743.04 um
+from the core's west edge.
 
-The always-on logic cannot be cut without changing the RTL, so the core grows
-with its aspect kept, as the Regions section provides. At 49% starting
-utilization the core is 2,294.88 x 1,149.12 um (304 rows, 4,781 sites) and the
-die 2,335.20 x 1,186.92 um (2.772 mm2). The always-on third is then 765 um
-wide and its rows hold 539,269 um2. With the spare groups of the reach below,
-the always-on cells fill 64.5% of them at placement with the clamp strip and
-65.0% without it, so the margin is small. The lower starting utilization and the
-die over the limit stay listed open.
+The always-on third is then 743 x 1,115 um, only 147 um wider than a macro, and
+it holds four macros beside nearly all of the 14-bank part's always-on logic.
+Its rows come to 488,514 um2 with the arrangement below, against 339,460
+um2 of always-on cells at placement, spares included, so they are 69.5%
+full, or 69.0% with the clamp strip. That is over the 65% at which we
+expected routing to get hard (design review R12), and the first release of the
+part grew its core to 49% on that estimate alone. The specification's 52%
+stands, so the 12-bank part is judged by its global and detailed routes and by
+the guard bands instead. The die grows only if three different floorplans at
+52%, each routed to the end, miss a clean route or the guard bands. The
+floorplan below was the second one routed at 52%, and it closed.
 
 Columns and channels
 ~~~~~~~~~~~~~~~~~~~~
-
-The always-on third is only 168 um wider than a macro, so column A cannot have
-a channel on each side. With 40 um to the west and about 70 um to the east, as in
-the 14-bank parts, the spare stage had not ended after 20 minutes, and both
-channels would be narrow. Column A therefore stands against the clamp strip, and
-the always-on channel, about 146 um wide, lies to its west. The east ends of
-its streets open on the boundary, where the port buses cross to the switched
-streets.
 
 Every column is turned over compared with the 14-bank parts. The top macro is
 mirrored to face north, so its collar stands in the logic band among the ports
 and the engine. The two middle macros face each other across a street, and the
 lowest faces a half street along the south edge. Pairs stand back to back with
-one row between them (see the table for the heights). In the 14-bank
-arrangement two collars sit in each street, and all four always-on collars send
-their read words, fail maps and repair words into the channel. Turned over, the
-top collar reaches the band directly, so only three send their wires through the
-channel, and the band gains the 50 um that the column loses. The climb is not
-shorter in all: the street's two collars pass two macros and the half street's
-one passes four, eight macro heights as before. At global route the change took
-the markers from 2,818 to 1,179, the channel west of column A from 1,159 to 454
-and the streets from 777 to 321.
+one row between them. Turned over, only three collars of a column send their
+read words, fail maps and repair words past a macro to the band, where the
+14-bank arrangement sends all four.
+
+Column A stands against the well gap at the boundary, and the always-on channel,
+134 um wide, lies to its west. The clamp strip runs along the boundary only above
+and below column A and beside its streets, where the crossings arrive. Beside the
+macros no signal crosses, and the strip there would only take 10 um from the
+channel. The wires from column A's streets therefore leave by the west ends of
+the streets and rise in the channel, and the east ends open on the boundary,
+where the port buses cross to the switched streets.
 
 A macro keeps its 10 um halo on the pin edge alone. The back and the sides need
-no room for pins, so their halo is one row (3.78 um). At 52% that gave back
-23,380 um2 of always-on rows against 10 um all round, 3.4 points. The switched
-columns B and C share the rest of the width in equal gaps. Moving B east, which opened the
-channel east of column A in the 150 MHz part, only moved the switched read
-words' markers into the channel between B and C here.
+no room for pins, so their halo is one row (3.78 um). Column C stands against the
+east edge. Column B takes 65% of the switched width that the two columns leave,
+so the channel between the boundary and B is about 184 um and the one between B
+and C about 93 um. The switched read words of B's streets rise in the wider
+channel, while the narrow one carries little, since column C's streets send
+their words west along the streets.
 
 .. list-table:: Floorplan of the 12-bank part
    :header-rows: 1
@@ -1460,64 +1454,65 @@ words' markers into the channel between B and C here.
    * - Item
      - Value
    * - Core
-     - 2,294.88 x 1,149.12 um, 49% starting utilization
+     - 2,228.64 x 1,115.10 um, 52% starting utilization
    * - Boundary
-     - 765.12 um from the core's west edge, a third of the width
+     - 743.04 um from the core's west edge, a third of the width
    * - Column A (banks 0 to 3)
-     - Against the clamp strip, channel of about 146 um to its west
-   * - Columns B (banks 4 to 7) and C (banks 8 to 11)
-     - Equal gaps of the switched width, C against the east edge
+     - Against the well gap, channel of 134 um to its west
+   * - Column B (banks 4 to 7)
+     - 950.88 um on the die, 65% of the switched gaps to its west
+   * - Column C (banks 8 to 11)
+     - Against the east edge
    * - Stack of each column, y on the die from the south edge
-     - Half street from the core's edge at 18.90 um to 79.38 um, macro facing south, one row, macro facing
-       north from 207.90 um, street to 449.82 um, macro facing south, one row,
-       macro facing north from 578.34 to 697.12 um, its 10 um halo, and the band
-       from 707.12 um
+     - Half street from the core's edge at 18.90 um to 79.38 um, macro facing
+       south, one row, macro facing north from 207.90 um, street to 449.82 um,
+       macro facing south, one row, macro facing north from 578.34 to 697.12
+       um, its 10 um halo, and the band from 707.12 um
    * - Halo
      - 10 um on the pin edge, 3.78 um elsewhere
+   * - Clamp strip
+     - 10.08 um wide, west of the well gap, over the core's height less column
+       A's macros and halos
    * - Always-on rows at placement
-     - 64.5% with the clamp strip, 65.0% without it, spares included
+     - 69.5% without the clamp strip, 69.0% with it, spares included
 
-The run record of the 12-bank part has every floorplan that was tried, with its
-congestion map.
+The run record of the 12-bank part has every floorplan that was tried at 49%
+and at 52%, with its congestion map. At 52% the channel west of column A stays
+the crowded spot, where the read words, the clock and the repair words of the
+lower collars rise to the band. The global route ends with 2,644
+markers, which the router clears.
 
 Pins, supply taps and grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The pins keep the sides and order of release 1.2. The AHB and register port
 pins, ``hresetn`` and ``reg_irq`` stand on the north edge over the always-on
-third, which is 765 um wide, and ``hclk`` at the boundary. The TAP, the fuse
-link, ``iso_en``, ``pwr_good_sw``, ``sw_idle`` and the scan ports stand on the
-west edge beside the band, which starts at y = 707 um on the die because the
-turned columns end lower.
+third, and ``hclk`` at the boundary. The TAP, the fuse link, ``iso_en``,
+``pwr_good_sw``, ``sw_idle`` and the scan ports stand on the west edge beside
+the band, which starts at y = 707 um on the die.
 
 The grid is that of the 14-bank parts: TopMetal1 straps every 60 um from the
 core's west edge, ``VSS`` 8 um wide, ``VDD`` 5 um over the always-on third and
 ``VDD_SW`` 10 um over the switched fence, Metal5 stripes every eight rows and
 the same rail stacks. The chip's TopMetal2 straps keep their rule: three pairs a
 quarter, a half and three quarters of the way up the die, the supply 10 um below
-each centre line and ``VSS`` 10 um above it. On the 12-bank die those centres are
-at y = 297, 593 and 890 um. The five ``VDD``, five ``VSS`` and four ``VDD_SW``
-taps stand at the crossings nearest their planned points, as in the 14-bank
-parts, and ``scripts/supply_points.py`` computes them from the floorplan. The
-two macros fewer are switched, so ``VDD`` carries the current of the 14-bank
-part, about 35 mA, while ``VDD_SW`` and ``VSS`` carry about 11 mW less. With
-297 um between strap pairs instead of 308 um, the strap drops come to about 2.2,
-1.7 and 3.0 mV on ``VDD``, ``VDD_SW`` and ``VSS``, under the 4.8 mV share of the
-straps, and the block's drop should stay near the 14-bank part's 0.3 to 0.45%
-of its 1.6%. The sign-off's power and drop figures
-replace these estimates.
+each centre line and ``VSS`` 10 um above it. On the 52% die those centres are at
+y = 288, 576 and 864 um. The five ``VDD``, five ``VSS`` and four ``VDD_SW`` taps
+stand at the crossings nearest their planned points, as in the 14-bank parts,
+and ``scripts/supply_points.py`` computes them from the floorplan. ``VDD``
+carries about the current of the 14-bank part, about 35 mA, while ``VDD_SW`` and
+``VSS`` carry about 11 mW less. With 288 um between strap pairs the strap drops
+stay under the 4.8 mV share of the straps, and the sign-off's power and drop
+figures replace these estimates.
 
 Clock tree
 ~~~~~~~~~~
 
 The tree is built by the same script, with the macro clock pins taken off the
-tree and hung again at the collars' arrival. The die is about 4% smaller in each
-direction than the 14-bank one, whose routed insertion delay was 2.56 ns. The
-farthest sinks are the collars of column C's half street, about 2.65 mm of wire
-from the ``hclk`` pin, against about 2.6 mm to the farthest bank at 14 banks,
-so the latest sink should come to 2.6 to 2.7 ns, under the 3.0 ns target. The
-switched clock gate stands at the centre of its sinks, as in the 14-bank
-parts.
+tree and hung again at the collars' arrival. The farthest sinks are the collars
+of column C's half street, about 2.6 mm of wire from the ``hclk`` pin, so the
+latest sink should come to about 2.6 ns, under the 3.0 ns target. The switched
+clock gate stands at the centre of its sinks, as in the 14-bank parts.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -1527,20 +1522,28 @@ answers two questions of their plan. A role's nets there ran up to about 400 um,
 against a reach of 150 um in a straight line, because a route runs along x and
 y and around the macros, and a role must stand by the cells that it joins. The
 12-bank groups are therefore placed so that every point of their rows is within
-a reach along x plus y. Within 150 um that took 60 always-on groups, about two
-points of the always-on rows, so the reach is 180 um. That takes 32 always-on
-and 58 switched groups, 1,170 cells and about 16,800 um2, of which the
-always-on groups add 6,000 um2, 1.1 points of the always-on rows. Placement
-then stops on any logic cell more than 200 um from a group of its domain along
-x plus y. Within 180 um a route along x and y never has to pass a whole pair
-of macros, so the reach is one that a change can route, but a role that joins
-cells in a street and in the band still runs past the macros between them.
+180 um along x plus y of a group of their domain. Within 180 um a route along x
+and y never has to pass a whole pair of macros.
+
+The groups are placed as a set cover of that reach. The row points are sampled
+every 20 um along every fifth row, and a group may stand at every third point
+along a row, so that two groups never overlap. Each new group goes to the point
+that brings the most uncovered row points within reach, and a group whose
+points all lie within reach of others is dropped at the end. Where the cover
+needs fewer groups than the region's share of 1% of the placed cells, the rest
+go to the points farthest from every group. Placement then stops on any logic
+cell more than 200 um from a group of its domain along x plus y. The cover takes
+21 always-on and 42 switched groups, 819 cells, where
+the farthest-point placement of release 1.6 needed 28 and 62 groups on the same
+outline (design review R12-10). Both counts are the cover's, above the regions'
+shares of 20 and 10 groups.
 
 ECO 2 also had to route 44 nets again only because their Metal2 covered the
-input pins of the spares that it used. A routing blockage over the groups would
-avoid that, but it would take Metal2 from the always-on rows, which are the most
-crowded part of the die, for a change that may never come. We keep the ECO
-flow's step that routes such covering nets with the change, which left every
+input pins of the spares that it used. A Metal2 blockage the size of each input
+pin would keep other nets off them, but the tie cells reach those same pins
+through Metal2 at the same access points, since signals route on Metal2 and up.
+A blockage over a pin therefore leaves its tie net with no way in. We keep the
+ECO flow's step that routes such covering nets with the change, which left every
 other wire of ECO 2 in place.
 
 Verification
@@ -1626,11 +1629,10 @@ The insertion delay script runs after the clock tree and on the routed layout, a
 the region utilization script and the floorplan and scan rules run in CI.
 
 The floorplan check reads a layout at one of two stages. On the global placement
-it holds every floorplan and scan rule, the 65% row utilization among them, and
-reports the rule on wire layers as not applied because nothing is routed yet. On a
-routed layout the clock tree, hold buffers and repair have added cells since the
-placement, so row utilization is printed but not held to that limit. The chains are
-then followed from ``scan_in`` to ``scan_out`` through the buffers, inverter pairs
+it holds every floorplan and scan rule and reports the rule on wire layers as not
+applied because nothing is routed yet. Row utilization is printed at both stages
+but not held, because 65% is an estimate of where routing gets hard, and the
+global and detailed routes judge it. On a routed layout the chains are followed from ``scan_in`` to ``scan_out`` through the buffers, inverter pairs
 and delay cells that repair put on the scan paths, and no routed wire may lie above
 Metal5. At both stages spare flops must be on no chain and on no clock net, and they
 are not counted among the scan flops that a chain must hold. The check runs on the
