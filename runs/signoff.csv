@@ -20,19 +20,19 @@ sram_subsystem_12bank,bench_march_cycles,2584
 sram_subsystem_12bank,bench_tested_bank_read_max_cycles,22
 sram_subsystem_12bank,bench_transparent_read_max_cycles,14
 sram_subsystem_12bank,bench_uncontended_read_cycles,5
-sram_subsystem_12bank,cell_area_um2,560813
-sram_subsystem_12bank,core_area_um2,2.63709e+06
-sram_subsystem_12bank,die_area_um2,2.7717e+06
+sram_subsystem_12bank,cell_area_um2,551960
+sram_subsystem_12bank,core_area_um2,2.48516e+06
+sram_subsystem_12bank,die_area_um2,2.61588e+06
 sram_subsystem_12bank,excepted_endpoints,2550
 sram_subsystem_12bank,exceptions,14
-sram_subsystem_12bank,hold_slack_ns,0.075526
+sram_subsystem_12bank,hold_slack_ns,0.069717
 sram_subsystem_12bank,max_delays_ns,155
 sram_subsystem_12bank,period_ns,7.5
-sram_subsystem_12bank,power_mw,93.5162
-sram_subsystem_12bank,setup_slack_ns,0.525215
+sram_subsystem_12bank,power_mw,95.1135
+sram_subsystem_12bank,setup_slack_ns,0.540838
 sram_subsystem_12bank,synth_cells,23702
 sram_subsystem_12bank,timed_endpoints,30497
-sram_subsystem_12bank,wire_length_um,3.41476e+06
+sram_subsystem_12bank,wire_length_um,3.47569e+06
 sram_subsystem_150,bench_march_cycles,2586
 sram_subsystem_150,bench_tested_bank_read_max_cycles,22
 sram_subsystem_150,bench_transparent_read_max_cycles,15

@@ -5,6 +5,6 @@
 # four for VDD_SW over the switched region, at the crossings of the chip's
 # TopMetal2 straps with the block's TopMetal1 straps.
 [power]
-sources.VDD = [["TopMetal1", 190.16, 286.0], ["TopMetal1", 610.16, 286.0], ["TopMetal1", 430.16, 582.0], ["TopMetal1", 190.16, 882.0], ["TopMetal1", 610.16, 882.0]]
-sources.VSS = [["TopMetal1", 400.16, 306.0], ["TopMetal1", 1960.16, 306.0], ["TopMetal1", 1180.16, 602.0], ["TopMetal1", 400.16, 902.0], ["TopMetal1", 1960.16, 902.0]]
-sources.VDD_SW = [["TopMetal1", 1150.16, 286.0], ["TopMetal1", 1930.16, 286.0], ["TopMetal1", 1150.16, 882.0], ["TopMetal1", 1930.16, 882.0]]
+sources.VDD = [["TopMetal1", 190.16, 278.0], ["TopMetal1", 550.16, 278.0], ["TopMetal1", 370.16, 566.0], ["TopMetal1", 190.16, 854.0], ["TopMetal1", 550.16, 854.0]]
+sources.VSS = [["TopMetal1", 400.16, 298.0], ["TopMetal1", 1900.16, 298.0], ["TopMetal1", 1120.16, 586.0], ["TopMetal1", 400.16, 874.0], ["TopMetal1", 1900.16, 874.0]]
+sources.VDD_SW = [["TopMetal1", 1150.16, 278.0], ["TopMetal1", 1870.16, 278.0], ["TopMetal1", 1150.16, 854.0], ["TopMetal1", 1870.16, 854.0]]
