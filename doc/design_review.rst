@@ -691,3 +691,103 @@ those of the run record of the 12-bank part.
      - Not done in this release. It stays listed as a weakness of the spare
        plan.
      - None
+
+The first layout of the part grew its core to 49% on R12's 65%, after its 52%
+floorplans had been judged at global route alone and before the turned columns
+had been tried at 52%. R12's fix had let a planning estimate outrank the
+specification's starting utilization. The plan now treats 65% as an estimate
+of routing difficulty, and the die grows only after three different floorplans
+at 52%, each routed to the end, miss a clean route or the guard bands. The
+covering run is the 12-bank layout at 52%, routed in full, with its row figure
+and congestion map in the run record of the 12-bank part.
+
+12-bank part at 52%
+-------------------
+
+The revised 12-bank section of the plan (Plan, 12-bank part) was reviewed by a
+reviewer who had only the requirements and the plan. The reviewer reproduced the
+core, die, boundary, column positions, channel widths, row areas, pin pitches,
+tap crossings and strap drops from the stated inputs, and worked the wire counts
+from the plan's units at their smallest widths. The runs named are those of the
+run record of the 12-bank part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R52-1
+     - The three lower collars of column A and the broadcast, write codewords
+       and addresses of its streets need about 674 wires past the top macros,
+       against about 558 vertical tracks in the 134 um channel.
+     - high
+     - No RTL change in this release, so no wire is cut. The placer keeps the
+       bank selects, the column's broadcast stage and the return registers
+       beside the collars, so fewer wires climb than the count assumes. The
+       router routes the channel, and its global-route markers stay listed.
+     - Final layout: global route 2,644 markers (1,082 in the channel), detailed route with no violation and no antenna, setup +0.541 ns at sign-off
+   * - R52-2
+     - The plan starts detailed routing at 2,000 markers, while the layout's
+       global route ends with 2,644. The tree and repair add cells after
+       placement, which raises the rows further.
+     - medium
+     - The part sets its own limit of 3,000 markers, with the reason in its
+       settings: the router cleared routes of 2,041, 2,611 and 2,644 markers on
+       this floorplan to no violation. The rows after the clock tree are
+       reported.
+     - Detailed route of the final layout from 2,644 markers to no violation; always-on rows 69.5% at placement, 73.2% after the clock tree and 75.7% on the final layout
+   * - R52-3
+     - Clamps below the band must send their outputs west along column A's
+       middle street and up the channel, which adds wires and length to C3.
+     - medium
+     - The strip stays where the crossings arrive. On the final layout 93 of the 125 clamps stand beside the band and 32 at the height of column A's middle street, where crossings from column B's street arrive, and setup holds with +0.541 ns.
+     - Clamp positions and setup of the final layout at the slow corner
+   * - R52-4
+     - The half street's west end is 60 um tall and must carry about 288
+       wires against about 252 horizontal tracks.
+     - medium
+     - None to the stack. The half street carries one collar's wires, and the
+       broadcast and port buses reach it from the band by the channel.
+     - Global route of the final layout: no marker below or above column A's macros, the half street included
+   * - R52-5
+     - The 8 um ``VSS`` strap at x = 760.16 um on the die crosses the fence edge
+       at 763.20 um and leaves a 0.96 um piece inside the fence.
+     - medium
+     - The grid leaves that strap out of both domains, so there is no piece, and
+       the ``VSS`` straps stand 120 um apart at the boundary. The drop is judged
+       by the sign-off.
+     - Sign-off DRC and IR of the final layout: DRC clean, ``VSS`` drop 0.55%
+   * - R52-6
+     - The plan gives the block the whole 2% drop, while the requirements share
+       it between the levels.
+     - medium
+     - None in the block. The block's limit of 1.6% at the workload's power is
+       the specification's locked figure, and the integration notes give the
+       block's drop for the chip's budget.
+     - Sign-off IR of the final layout
+   * - R52-7
+     - The cover guarantees 180 um only at the sample points. A row point can
+       lie up to about 213 um from a group.
+     - medium
+     - The plan now says so. Placement holds every logic cell to 200 um of a
+       group of its domain along x plus y, and stops otherwise.
+     - Spare reach report of the final layout: every logic cell within 200 um, the farthest at 196 um in both domains
+   * - R52-8
+     - Routing the tie nets first and then blocking each input pin but the tie's
+       via would keep other nets off the spares' pins.
+     - low
+     - Not done in this release, and listed as a weakness of the spare plan.
+     - None
+   * - R52-9
+     - Three figures do not reproduce: the row share with the clamp strip, the
+       groups of the regions' shares, and the one row between pairs, where the
+       back halos leave 2.18 um.
+     - low
+     - The plan counts the clamp strip's cells with its rows, gives the shares
+       from the floorplan's instances (20 always-on, 10 switched), and says
+       that the pairs' back halos meet with 2.18 um between them.
+     - None

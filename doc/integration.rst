@@ -639,10 +639,12 @@ The spare cells left after ECO 2 are these:
 
 .. include:: spare_groups_eco2.inc
 
-Release 1.6, the 12-bank part
------------------------------
+The 12-bank part, releases 1.6 and 1.7
+--------------------------------------
 
-Release 1.6 adds a 12-bank part for chips whose data RAM plan is 12 KB. It has
+Release 1.6 added a 12-bank part for chips whose data RAM plan is 12 KB, and
+release 1.7 lays it out again at the specification's 52% starting utilization,
+in a smaller outline with new pin positions and taps. The part has
 the function of release 1.5 (the held ECC log and the overrun interrupt) with
 ``NUM_BANKS`` at 12, runs ``hclk`` at 133 MHz with the constraints and port
 budgets of release 1.2, and is a layout of its own in a smaller outline. Banks 0
@@ -657,13 +659,13 @@ What differs for the chip:
 
    * - Item
      - 14-bank part at 133 MHz (releases 1.2 and 1.3)
-     - 12-bank part (release 1.6)
+     - 12-bank part (release 1.7)
    * - Die
      - 2,429.76 x 1,232.28 um (2.994 mm2)
-     - 2,335.20 x 1,186.92 um (2.772 mm2)
+     - 2,268.96 x 1,152.90 um (2.616 mm2), 2,335.20 x 1,186.92 um in release 1.6
    * - Switched fence (x on the die)
      - from 816.48 um
-     - from 785.28 um
+     - from 763.20 um
    * - Memory, ``ID``
      - 14 KB, 0x4D420E01
      - 12 KB, 0x4D420C02
@@ -681,7 +683,7 @@ What differs for the chip:
      - as in release 1.5
    * - Spare cells
      - none
-     - 90 groups, 1,170 cells (32 always-on, 58 switched)
+     - 63 groups, 819 cells (21 always-on, 42 switched)
 
 The pins keep the sides and order of release 1.2: the register, CPU and DMA
 ports with ``hresetn`` and ``reg_irq`` on the north edge over the always-on
@@ -692,7 +694,7 @@ positions follow the new outline:
 .. include:: pin_table_bank12.inc
 
 The supply taps follow the rule of the 14-bank parts on the new die, with the
-chip's TopMetal2 strap pairs centred at y = 297, 593 and 890 um:
+chip's TopMetal2 strap pairs centred at y = 288, 576 and 864 um:
 
 .. list-table:: Supply taps of the 12-bank part (x, y in um)
    :header-rows: 1
@@ -700,12 +702,12 @@ chip's TopMetal2 strap pairs centred at y = 297, 593 and 890 um:
    * - Net
      - Taps
    * - ``VDD``
-     - (190.16, 286), (610.16, 286), (430.16, 582), (190.16, 882), (610.16, 882)
+     - (190.16, 278), (550.16, 278), (370.16, 566), (190.16, 854), (550.16, 854)
    * - ``VSS``
-     - (400.16, 306), (1,960.16, 306), (1,180.16, 602), (400.16, 902),
-       (1,960.16, 902)
+     - (400.16, 298), (1,900.16, 298), (1,120.16, 586), (400.16, 874),
+       (1,900.16, 874)
    * - ``VDD_SW``
-     - (1,150.16, 286), (1,930.16, 286), (1,150.16, 882), (1,930.16, 882)
+     - (1,150.16, 278), (1,870.16, 278), (1,150.16, 854), (1,870.16, 854)
 
 The cell is named ``sram_subsystem`` like the 14-bank parts, and its LEF,
 Liberty models, netlist and GDS use that name. A chip therefore takes one of the
@@ -1083,20 +1085,20 @@ The later layouts miss targets of their own, each listed there as well. Release
 1.3 keeps the 669 markers of release 1.2's layout. The 150 MHz layout, which
 release 1.5 keeps, ends global route with 791 markers, most of them in the
 channel between columns B and C and at the east ends of column A's streets (run
-record 150 MHz speed grade), and the 12-bank layout with 564 (run record
-12-bank part). The router clears them too. The 12-bank part also starts at 49%
-utilization instead of 52%, and its die of 2.772 mm2 is over the limit. The
-Releases document gives the reasons under 12-bank part.
+record 150 MHz speed grade), and the 12-bank layout of release 1.7 with 2,644,
+most of them in the channel west of column A (run record 12-bank part, At 52%).
+The router clears them too.
 
 Some margins are thin. The always-on rows stand at 64.4% at placement in the
-150 MHz part and at 65.0% without the clamp strip in the 12-bank part, against
-the 65% allowed. ECO 2 found that the nets of the spare groups that it took run
+150 MHz part, within a point of 65%, our estimate of where routing gets hard. In
+the 12-bank part at 52% they are at 69.5% at placement and 75.7% on the final
+layout, and its routes and guard bands, not that estimate, judge them. ECO 2 found that the nets of the spare groups that it took run
 up to about 400 um, against the 150 um straight line that the 150 MHz part's
 spare plan promised (run record ECO 2: the overrun interrupt from spare cells).
-The 12-bank part places its groups by a reach of 180 um along x plus y
-instead, but a change there may still run past macros and may again have to
-route the nets whose Metal2 covers the spares' input pins (Plan, 12-bank part,
-Spare groups). Release 1.5's bench holds the 14-bank ``ID`` and March count,
+The 12-bank part places its groups as a set cover of a reach of 180 um along x
+plus y instead, but a change there may still run past macros and may again have
+to route the nets whose Metal2 covers the spares' input pins (Plan, 12-bank
+part, Spare groups). Release 1.5's bench holds the 14-bank ``ID`` and March count,
 so the 12-bank part's copy of the bench takes the 12-bank values in those two
 checks.
 

@@ -1411,9 +1411,10 @@ from the core's west edge.
 
 The always-on third is then 743 x 1,115 um, only 147 um wider than a macro, and
 it holds four macros beside nearly all of the 14-bank part's always-on logic.
-Its rows come to 488,514 um2 with the arrangement below, against 339,460
-um2 of always-on cells at placement, spares included, so they are 69.5%
-full, or 69.0% with the clamp strip. That is over the 65% at which we
+Its rows outside the clamp strip come to 488,514 um2 with the arrangement
+below, against 339,460 um2 of always-on cells there at placement, spares
+included, so they are 69.5% full, or 69.0% counting the clamp strip's rows and
+clamps. That is over the 65% at which we
 expected routing to get hard (design review R12), and the first release of the
 part grew its core to 49% on that estimate alone. The specification's 52%
 stands, so the 12-bank part is judged by its global and detailed routes and by
@@ -1427,8 +1428,9 @@ Columns and channels
 Every column is turned over compared with the 14-bank parts. The top macro is
 mirrored to face north, so its collar stands in the logic band among the ports
 and the engine. The two middle macros face each other across a street, and the
-lowest faces a half street along the south edge. Pairs stand back to back with
-one row between them. Turned over, only three collars of a column send their
+lowest faces a half street along the south edge. Pairs stand back to back,
+9.74 um apart, so that their one-row back halos leave 2.18 um between them.
+Turned over, only three collars of a column send their
 read words, fail maps and repair words past a macro to the band, where the
 14-bank arrangement sends all four.
 
@@ -1480,7 +1482,11 @@ The run record of the 12-bank part has every floorplan that was tried at 49%
 and at 52%, with its congestion map. At 52% the channel west of column A stays
 the crowded spot, where the read words, the clock and the repair words of the
 lower collars rise to the band. The global route ends with 2,644
-markers, which the router clears.
+markers. The flow starts detailed routing on at most 2,000 markers, a figure
+from the 14-bank layouts, whose markers lay in small spots. Here they fill the
+channel, and the router cleared routes of 2,041, 2,611 and 2,644 markers on
+this floorplan to no violation within five minutes, so the part sets its limit
+at 3,000.
 
 Pins, supply taps and grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1529,20 +1535,26 @@ The groups are placed as a set cover of that reach. The row points are sampled
 every 20 um along every fifth row, and a group may stand at every third point
 along a row, so that two groups never overlap. Each new group goes to the point
 that brings the most uncovered row points within reach, and a group whose
-points all lie within reach of others is dropped at the end. Where the cover
+points all lie within reach of others is dropped at the end. The reach holds at
+the sample points, so a row point between them can lie up to about 18 um
+farther from a group. Where the cover
 needs fewer groups than the region's share of 1% of the placed cells, the rest
 go to the points farthest from every group. Placement then stops on any logic
 cell more than 200 um from a group of its domain along x plus y. The cover takes
 21 always-on and 42 switched groups, 819 cells, where
 the farthest-point placement of release 1.6 needed 28 and 62 groups on the same
 outline (design review R12-10). Both counts are the cover's, above the regions'
-shares of 20 and 10 groups.
+shares of 20 and 10 groups, which follow from the floorplan's instances (17,314
+always-on and 9,106 switched, ties included).
 
 ECO 2 also had to route 44 nets again only because their Metal2 covered the
 input pins of the spares that it used. A Metal2 blockage the size of each input
 pin would keep other nets off them, but the tie cells reach those same pins
-through Metal2 at the same access points, since signals route on Metal2 and up.
-A blockage over a pin therefore leaves its tie net with no way in. We keep the
+through the same Metal2 access points, since the flow routes signals on Metal2
+to Metal5 and reaches every Metal1 pin by a via. A blockage over a pin would
+leave its tie net with no way in, unless the tie nets were routed first and the
+blockage left a hole for each tie's via (design review R52-8), which we have not
+tried. We keep the
 ECO flow's step that routes such covering nets with the change, which left every
 other wire of ECO 2 in place.
 

@@ -538,3 +538,33 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 560,813 (12-bank)
      - Release 1.6
+   * - 12-bank trials at 52% (face52, gap65, cover, centre, strip)
+     - ``611e7ce``, worktrees with the settings of each trial
+     - global route
+     - +0.757 (face52, flow's estimate) to +0.650 (centre)
+     - not read
+     - +0.094 (face52) to +0.020 (cover)
+     - 1,679 (gap65) to 3,299 (centre) markers
+     - not routed
+     - not read
+     - 12-bank part, At 52%
+   * - 12-bank trials routed at 52% (cover, strip, strip with port buffers held)
+     - ``611e7ce``, worktrees, route limit raised to 3,000
+     - detailed route; strip to GDS with sign-off's slack and electrical checks
+     - +0.557 (strip, sign-off), +0.541 (port buffers held, sign-off)
+     - 0
+     - +0.050 (strip, sign-off), +0.070 (port buffers held, sign-off)
+     - 2,041, 2,611 and 2,644 markers
+     - 0 router violations in all three
+     - not read
+     - 12-bank part, Routed at 52%
+   * - 12-bank part at 52% to GDS, sign-off with ``--record`` on every layout check
+     - ``51c385e``
+     - final layout and GDS, hand-off views, 24 sign-off checks, own checks
+     - +0.541 (sign-off, func slow)
+     - 0
+     - +0.070 (sign-off, func fast)
+     - 2,644 markers
+     - 0 (DRC clean, LVS clean)
+     - 551,960
+     - 12-bank part, Closure at 52%

@@ -16,44 +16,47 @@ keep the first uncorrectable error. The 150 MHz part of release 1.4 is a new
 layout of the same function in the same footprint, with spare cells, and
 release 1.5 adds ECO 2 from those spares in the metal layers alone (an
 interrupt when the ECC log overruns, and `ID` revision 0x02). The 12-bank part
-of release 1.6 has release 1.5's function at 133 MHz in an outline of its own.
+has release 1.5's function at 133 MHz in an outline of its own, laid out at 49%
+starting utilization in release 1.6 and at the specification's 52% in release
+1.7.
 
 ![Routed layout of the 12-bank part](doc/images/layout_bank12.png)
 
-The routed layout of the 12-bank part, made by `make bank12-picture`. Column A
-stands against the clamp strip with the always-on channel to its west, and every
-column is turned so that its top macro faces the logic band along the north
-edge.
+The routed layout of the 12-bank part at 52%, made by `make bank12-picture`.
+Column A stands against the boundary with the always-on channel to its west, and
+every column is turned so that its top macro faces the logic band along the
+north edge.
 
 ## Targets and results
 
-The figures come from the release run of 1.6, `make signoff
-SIGNOFF_FLAGS=--release` in a clean checkout of commit `d21b1ce`
+The figures of the 14-bank parts come from the release run of 1.6, `make
+signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit `d21b1ce`
 ([run record Release 1.6](runs/release-1.6.rst)), which rebuilt every layout
-byte for byte and signed off all five side by side. The global-route markers
-come from the run that built each layout (see Status). Setup and hold are given
-for func / standby / shift in ns.
+byte for byte and signed off all five side by side. Those of the 12-bank part
+come from its layout at 52% (commit `51c385e`), signed off with `--record` on
+every check that reads the layout ([run record 12-bank part](runs/bank12.rst),
+At 52%). The global-route markers come from the run that built each layout (see
+Status). Setup and hold are given for func / standby / shift in ns.
 
 | Target | Specification | 1.2 | 1.3, ECO 1 | 1.4, 150 MHz | 1.5, ECO 2 | 12-bank |
 |---|---|---|---|---|---|---|
-| Setup guard band, slow corner | at least 5% of the period (0.375 ns, at 150 MHz 0.333 ns) | +0.772 / +0.882 / +3.261 | +0.770 / +0.882 / +3.261 | +0.383 / +0.584 / +3.578 | +0.377 / +0.584 / +3.548 | +0.525 / +0.671 / +2.554 |
-| Hold guard band, fast corner | at least +0.05 ns | +0.069 / +0.071 / +0.069 | +0.069 / +0.071 / +0.069 | +0.114 / +0.101 / +0.114 | +0.114 / +0.102 / +0.114 | +0.076 / +0.076 / +0.076 |
-| Worst data transition, slow corner | at most 0.75 ns (at 150 MHz 0.667 ns) | 0.745 ns | 0.745 ns | 0.595 ns | 0.596 ns | 0.674 ns |
-| `hclk` insertion delay, latest sink, routed | at most 3.0 ns | 2.557 ns | 2.556 ns | 2.404 ns | 2.404 ns | 2.298 ns |
-| Static IR drop, `VDD` / `VDD_SW` / `VSS` | at most 1.6% each | 0.30 / 0.30 / 0.45% | 0.30 / 0.30 / 0.44% | 0.43 / 0.42 / 0.59% | 0.43 / 0.42 / 0.59% | 0.31 / 0.27 / 0.45% |
-| Power at the parallel March, typical corner | at most 110.8 mW (14 banks), 125 mW (150 MHz), 106.0 mW (12 banks) | 106.0 mW | 105.6 mW | 119.0 mW | 119.0 mW | 93.5 mW |
-| Die area | at most 3.0 mm2 (14 banks), 2.625 mm2 (12 banks) | 2.994 mm2 | 2.994 mm2 | 2.994 mm2 | 2.994 mm2 | **missed**: 2.772 mm2 |
-| Starting utilization | 52% | 52.0% | 52.0% (1.2's layout) | 1.2's core | as 1.4 (1.4's layout) | **missed**: 49% |
-| Global route before detailed routing | no overflow | **missed**: 669 markers | **missed**: 669 (1.2's layout) | **missed**: 791 markers | **missed**: 791 (1.4's layout) | **missed**: 564 markers |
+| Setup guard band, slow corner | at least 5% of the period (0.375 ns, at 150 MHz 0.333 ns) | +0.772 / +0.882 / +3.261 | +0.770 / +0.882 / +3.261 | +0.383 / +0.584 / +3.578 | +0.377 / +0.584 / +3.548 | +0.541 / +0.541 / +2.852 |
+| Hold guard band, fast corner | at least +0.05 ns | +0.069 / +0.071 / +0.069 | +0.069 / +0.071 / +0.069 | +0.114 / +0.101 / +0.114 | +0.114 / +0.102 / +0.114 | +0.070 / +0.070 / +0.070 |
+| Worst data transition, slow corner | at most 0.75 ns (at 150 MHz 0.667 ns) | 0.745 ns | 0.745 ns | 0.595 ns | 0.596 ns | 0.701 ns |
+| `hclk` insertion delay, latest sink, routed | at most 3.0 ns | 2.557 ns | 2.556 ns | 2.404 ns | 2.404 ns | 2.569 ns |
+| Static IR drop, `VDD` / `VDD_SW` / `VSS` | at most 1.6% each | 0.30 / 0.30 / 0.45% | 0.30 / 0.30 / 0.44% | 0.43 / 0.42 / 0.59% | 0.43 / 0.42 / 0.59% | 0.30 / 0.29 / 0.55% |
+| Power at the parallel March, typical corner | at most 110.8 mW (14 banks), 125 mW (150 MHz), 106.0 mW (12 banks) | 106.0 mW | 105.6 mW | 119.0 mW | 119.0 mW | 95.1 mW |
+| Die area | at most 3.0 mm2 (14 banks), 2.625 mm2 (12 banks) | 2.994 mm2 | 2.994 mm2 | 2.994 mm2 | 2.994 mm2 | 2.616 mm2 |
+| Starting utilization | 52% | 52.0% | 52.0% (1.2's layout) | 1.2's core | as 1.4 (1.4's layout) | 52.0% |
+| Global route before detailed routing | no overflow | **missed**: 669 markers | **missed**: 669 (1.2's layout) | **missed**: 791 markers | **missed**: 791 (1.4's layout) | **missed**: 2,644 markers |
 | Uncontended read latency | at most 5 cycles | 5 | 5 | 5 | 5 | 5 |
 | Parallel March C- | about 2,600 cycles | 2,586 | 2,586 | 2,586 | 2,586 | 2,584 |
-| Cells, synthesized / placed | about 31,000 at 12 banks, corrected to about 22,000 | 26,581 / 39,563 | 26,766 / 39,622 | 26,894 / 42,743 | 26,929 / 42,743 | 22,127 / 37,584 |
+| Cells, synthesized / placed | about 31,000 at 12 banks, corrected to about 22,000 | 26,581 / 39,563 | 26,766 / 39,622 | 26,894 / 42,743 | 26,929 / 42,743 | 23,702 / 36,632 |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean |
 | Scan shift, isolation, reset, repair proof | pass on the final netlist | pass | pass | pass | pass | pass |
-| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks | **missed**: die-area goal failed, 31 checks passed |
+| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks | 24 layout checks passed; the whole sign-off is the release run of 1.7 |
 
-The synthesized counts are the recorded figures, except the 12-bank part's,
-which is the sign-off's count without buffers and ties. The placed counts of
+The synthesized counts are the recorded figures. The placed counts of
 1.4 and 1.5 come from the release run of 1.4, on the same layout. Every part's
 other targets (port budgets, outline and pins, spare groups, the ECO checks)
 are in [Releases](doc/releases.rst), with the commit and release run of every
@@ -65,16 +68,14 @@ release.
 |---|---|---|
 | Sign-off of 1.2, 1.3 and 1.4 | SIGNOFF PASS (31, 33 and 32 checks) | release run of 1.6, `d21b1ce` |
 | Sign-off of 1.5 | SIGNOFF PASS (33 checks) when run again, after a full disk had stopped its faults check | release run of 1.6, `d21b1ce` |
-| Sign-off of the 12-bank part | not signed off: 31 checks passed, the die-area goal failed | release run of 1.6, `d21b1ce` |
+| Sign-off of the 12-bank part at 52% | 24 checks that read the layout passed, DRC and LVS among them | sign-off with `--record`, `51c385e` ([record](runs/bank12.rst)) |
 | Global route of 1.2, kept by 1.3 | **missed**: 669 markers | release run of 1.2, `b438419` ([overflow record](runs/route-overflow-1.2.rst)) |
 | Global route of 1.4, kept by 1.5 | **missed**: 791 markers | record run of the 150 MHz part, `7cbabcc` ([record](runs/grade-150.rst)) |
-| Global route of the 12-bank part | **missed**: 564 markers | 12-bank part to GDS, `f5f793f` ([record](runs/bank12.rst)) |
-| Die and starting utilization of the 12-bank part | **missed**: 2.772 mm2 at 49% | release run of 1.6, `d21b1ce` |
+| Global route of the 12-bank part at 52% | **missed**: 2,644 markers | 12-bank part at 52% to GDS, `51c385e` ([record](runs/bank12.rst)) |
 
 The router clears every global-route marker with no violation, and each missed
-target is a row of `tb/pending`. Release 1.6 judged the 12-bank die against
-2.6 mm2. The locked limit is now 2.625 mm2, the 52% outline of the 12-bank
-netlist (2.616 mm2), which the 49% layout of release 1.6 still exceeds. The
+target is a row of `tb/pending`. The 12-bank part now meets the die-area limit
+of 2.625 mm2 at 52%, where release 1.6 missed it at 49%. The
 other open items (thin always-on and spare margins, the hand-off models' driver
 assumptions, the untimed assertion of `trstn`, the early-read mutant) are
 described in the [Integration notes](doc/integration.rst) under Open items.
