@@ -579,7 +579,7 @@ that it builds in:
    * - Release 1.5, 150 MHz with ECO 2
      - ``views/eco2/``
      - ``make eco2-handoff``, ``build/eco2/handoff/``
-   * - Release 1.6, 12 banks at 133 MHz
+   * - Release 1.7, 12 banks at 133 MHz (1.6 at 49%)
      - ``views/bank12/``
      - ``make bank12-handoff``, ``build/bank12/handoff/``
 

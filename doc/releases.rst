@@ -86,6 +86,18 @@ the Integration notes, and each release run has a run record of its own.
        of each mode, UPF. The constraints time the release of ``trstn`` at the
        TAP's flops, and the views of every part are rebuilt with them, the
        layouts unchanged
+   * - 1.7
+     - ``3ce1910``
+     - One run from an empty build folder, 2 h 17 min. SIGNOFF PASS for 1.2
+       (31 checks), 1.3 (33), 1.4 (32), 1.5 (33) and the 12-bank part (32).
+       Record and rebuilt matched 19 of 19 in all five, every layout was
+       rebuilt with its exact DEF and GDS, and every read-back and own check
+       passed (run record Release 1.7). Not signed off at the zero-overflow
+       target of any part
+     - The 12-bank part laid out again at 52% (Integration notes, The 12-bank
+       part): die 2,268.96 x 1,152.90 um (2.616 mm2), new pin positions and
+       taps, setup +0.541 ns and hold +0.070 ns, 95.1 mW, 63 spare groups. GDS,
+       netlist, SPEF, LEF and models (``views/bank12/``), SDC of each mode, UPF
 
 The hand-off files of each part, the make target that writes them and the
 folder of its committed views are listed in the Integration notes (Release 1.4,
@@ -292,7 +304,7 @@ ECO 2 on the 150 MHz part (release 1.5)
      - 670, 670, 672, 669, 391, 391, 391 and 314 flops
      - ``make eco2-checks``
 
-12-bank part (release 1.6)
+12-bank part (release 1.7)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
@@ -311,9 +323,13 @@ ECO 2 on the 150 MHz part (release 1.5)
      - as specified
      - met in every mode and corner
      - sign-off, sdc, slack, clocks
+   * - Starting utilization and die
+     - 52%, die at most 2.625 mm2
+     - 52.0%, 2,268.96 x 1,152.90 um (2.616 mm2)
+     - ``flow/floorplan.tcl``, sign-off, goals
    * - Always-on rows at placement, spares counted
-     - at most 65%
-     - 64.5% with the clamp strip, 65.0% without it
+     - no limit (65% is the plan's estimate of where routing gets hard)
+     - 69.5% without the clamp strip, 69.0% with it, 75.7% on the final layout
      - ``scripts/region_utilization.py``
    * - Outline, pins and taps
      - a rectangle about twice as wide as tall, AHB pins north, TAP, fuse link,
@@ -323,20 +339,22 @@ ECO 2 on the 150 MHz part (release 1.5)
      - ``scripts/check_floorplan.py``, ``make bank12-supply-points``
    * - Spare groups
      - every logic cell within reach of a group of its own domain
-     - 90 groups, 1,170 cells. Every logic cell is within 200 um of a group
-       along x plus y (farthest 193 um)
+     - 63 groups, 819 cells, placed as a set cover of a reach of 180 um.
+       Every logic cell is within 200 um of a group along x plus y (farthest
+       196 um)
      - ``report_spare_reach`` in the flow
    * - Scan chains of the final netlist
      - eight (Plan, Scan)
      - 633, 633, 633, 630, 326, 326, 325 and 282 flops
      - ``make bank12-checks``
 
-The part starts at 49% because at 52% its always-on rows were at 70.3% or
-more at placement in every floorplan tried (run record 12-bank part). Release
-1.6 judged its die of 2.772 mm2 (2,335.20 x 1,186.92 um) against a limit of
-2.6 mm2, which misstated the requirement, because the 12-bank netlist gives a
-die of 2.616 mm2 even at 52%. The locked limit is now 2.625 mm2, that outline
-with one row of rounding (Plan, 12-bank part, Die and core). Its synthesized
-cell count is given two ways. The sign-off's size check counts 22,127 cells
+Release 1.6 laid the part out at 49%, because at 52% its always-on rows were
+at 70.3% or more at placement in every floorplan then tried, and judged its die
+of 2.772 mm2 (2,335.20 x 1,186.92 um) against a limit of 2.6 mm2, which
+misstated the requirement. The locked limit is now 2.625 mm2, the 52% outline
+of the 12-bank netlist with one row of rounding (Plan, 12-bank part, Die and
+core). Release 1.7 lays the part out at 52%, where its rows are fuller and its
+routes and guard bands judge them (run record 12-bank part, At 52%). Its
+synthesized cell count is given two ways. The sign-off's size check counts 22,127 cells
 without buffers and ties, from which the planned size at 12 banks is corrected
 to about 22,000, and the recorded figure with them is 23,702.

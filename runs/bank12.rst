@@ -301,7 +301,11 @@ lay within the usual 60 um clearance.
 Putting column A in the middle split the channel in two, but both halves then
 crowded, and the street's two ends with them. Taking the clamp strip off column
 A's macros gave the channel 10 um and the always-on rows 1.1 points, since no
-signal crosses the boundary beside the macros.
+signal crosses the boundary beside the macros. The other row area that carries
+no function was left as it was. The 4.8 um well gap keeps the wells on ``VDD``
+and ``VDD_SW`` apart, the back and side halos are already one row, and the
+band's height follows from the column's stack, whose streets carry the
+crowded wires.
 
 The marker counts of the last three rows vary more between runs than the
 changes explain. Timing-driven placement moves the logic of the channel and the

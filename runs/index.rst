@@ -568,3 +568,13 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 551,960
      - 12-bank part, Closure at 52%
+   * - Release 1.7, all five parts under the release bars, one run from an empty build folder
+     - ``3ce1910``
+     - five layouts to GDS, hand-off views and read-backs, five whole sign-offs with ``--release``, own checks
+     - +0.541 (sign-off, 12-bank part, func slow)
+     - 0
+     - +0.070 (sign-off, 12-bank part, func fast)
+     - 2,644 markers (12-bank), 791 (grade), 669 (1.2)
+     - 0 (DRC clean, LVS clean)
+     - 551,960 (12-bank)
+     - Release 1.7

@@ -29,14 +29,14 @@ north edge.
 
 ## Targets and results
 
-The figures of the 14-bank parts come from the release run of 1.6, `make
-signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit `d21b1ce`
-([run record Release 1.6](runs/release-1.6.rst)), which rebuilt every layout
-byte for byte and signed off all five side by side. Those of the 12-bank part
-come from its layout at 52% (commit `51c385e`), signed off with `--record` on
-every check that reads the layout ([run record 12-bank part](runs/bank12.rst),
-At 52%). The global-route markers come from the run that built each layout (see
-Status). Setup and hold are given for func / standby / shift in ns.
+The figures come from the release run of 1.7, one `make signoff
+SIGNOFF_FLAGS=--release` in a clean checkout of commit `3ce1910` with an empty
+build folder ([run record Release 1.7](runs/release-1.7.rst)), which rebuilt
+every layout byte for byte and signed off all five side by side. Its record
+check matched every part's recorded figures, so the per-mode slacks, IR drops
+and cell counts are those of each part's record run. The global-route markers
+come from the run that built each layout (see Status). Setup and hold are given
+for func / standby / shift in ns.
 
 | Target | Specification | 1.2 | 1.3, ECO 1 | 1.4, 150 MHz | 1.5, ECO 2 | 12-bank |
 |---|---|---|---|---|---|---|
@@ -54,7 +54,7 @@ Status). Setup and hold are given for func / standby / shift in ns.
 | Cells, synthesized / placed | about 31,000 at 12 banks, corrected to about 22,000 | 26,581 / 39,563 | 26,766 / 39,622 | 26,894 / 42,743 | 26,929 / 42,743 | 23,702 / 36,632 |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean | clean | clean |
 | Scan shift, isolation, reset, repair proof | pass on the final netlist | pass | pass | pass | pass | pass |
-| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks | 24 layout checks passed; the whole sign-off is the release run of 1.7 |
+| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 33 checks | SIGNOFF PASS, 32 checks |
 
 The synthesized counts are the recorded figures. The placed counts of
 1.4 and 1.5 come from the release run of 1.4, on the same layout. Every part's
@@ -66,9 +66,8 @@ release.
 
 | Item | Result | Run and commit |
 |---|---|---|
-| Sign-off of 1.2, 1.3 and 1.4 | SIGNOFF PASS (31, 33 and 32 checks) | release run of 1.6, `d21b1ce` |
-| Sign-off of 1.5 | SIGNOFF PASS (33 checks) when run again, after a full disk had stopped its faults check | release run of 1.6, `d21b1ce` |
-| Sign-off of the 12-bank part at 52% | 24 checks that read the layout passed, DRC and LVS among them | sign-off with `--record`, `51c385e` ([record](runs/bank12.rst)) |
+| Sign-off of 1.2, 1.3, 1.4 and 1.5 | SIGNOFF PASS (31, 33, 32 and 33 checks) | release run of 1.7, `3ce1910` |
+| Sign-off of the 12-bank part at 52% | SIGNOFF PASS (32 checks), die 2.616 mm2 | release run of 1.7, `3ce1910` |
 | Global route of 1.2, kept by 1.3 | **missed**: 669 markers | release run of 1.2, `b438419` ([overflow record](runs/route-overflow-1.2.rst)) |
 | Global route of 1.4, kept by 1.5 | **missed**: 791 markers | record run of the 150 MHz part, `7cbabcc` ([record](runs/grade-150.rst)) |
 | Global route of the 12-bank part at 52% | **missed**: 2,644 markers | 12-bank part at 52% to GDS, `51c385e` ([record](runs/bank12.rst)) |
@@ -105,13 +104,14 @@ caught. `build/` holds every generated file.
 
 Time and disk:
 
-* `make signoff SIGNOFF_FLAGS=--release` took 77 min 12 s for the sign-offs
-  and own checks in the release run of 1.6, after its layout and hand-off
-  halves (11 min 41 s and 34 min).
-* `make ci` took 18 min 46 s on `835e212` (run record Release 1.5), before the
-  12-bank part was added to it, and has not been timed since.
-* No disk figure has been measured. The sign-off's faults check copies the
-  project for every fault, which filled the disk in the release run of 1.6.
+* `make signoff SIGNOFF_FLAGS=--release` took 2 h 17 min from an empty build
+  folder in the release run of 1.7, about an hour of it for the layouts and
+  hand-off views.
+* That run needs about 30 GB of free disk: the build folder reached 19.4 GB,
+  and the sign-off's copies of the project for its faults held up to 10 GB in
+  `/var/tmp`.
+* `make ci` took 17 min 34 s on `e7fae7c` with an empty `HOME`, beside the
+  release run.
 
 ## Tools
 
