@@ -382,6 +382,21 @@ gave the DEF and GDS of the trial exactly (``45605e51...``, ``c79adc0b...``).
      - 560,813 um2
      - 551,960 um2
 
+The worst setup paths after detailed routing, on the flow's extraction at the
+slow corner, are the DMA port's own state logic and its bank address into the
+switched macros of column C:
+
+.. code-block:: text
+
+   setup slow:    0.540 ns  u_dma_port.state[0]$_DFFE_PN0P_/D  from u_dma_port.addr_word[3]$_DFFE_PN0P_/Q
+   setup slow:    0.618 ns  u_switched.g_bank[11].u_collar.u_sram.u_macro/A_WEN  from u_dma_port.addr_bank[2]$_DFFE_PN0P_/Q
+   setup slow:    0.704 ns  u_switched.g_bank[7].u_collar.u_sram.u_macro/A_ADDR[0]  from u_dma_port.addr_bank[2]$_DFFE_PN0P_/Q
+
+In the first strip layout, before the port buffers were held, the worst hold
+path at sign-off's fast corner was a write data bit from column B's broadcast
+stage into bank 4's ``A_DIN`` at +0.050 ns, and the worst setup path a bank
+address into bank 11's ``A_ADDR`` at +0.555 ns.
+
 Every logic cell stands within 200 um of a spare group of its domain along x
 plus y, the farthest at 196 um in both domains. Of the 125 clamps, 93 stand in
 the strip beside the band and 32 at the height of column A's middle street,
