@@ -453,3 +453,5 @@ bank12-checks:
 	exit $$status
 
 .PHONY: bank12-checks
+
+include gating/gating.mk

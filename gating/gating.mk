@@ -1,0 +1,31 @@
+# Clock-gated 12-bank part: the 12-bank part's sources with the clock gates
+# of gating/rtl.patch, laid out in the 12-bank part's outline, pins and taps
+# (flow/config_gated12.tcl) in a folder of its own. Any target of the root
+# Makefile runs for the part as gated12-TARGET, for example make gated12-final.
+GATED12_DIR := build/gated12
+GATED12_SRC := $(GATED12_DIR)/src
+GATED12_PATCHES := $(BANK12_PATCHES) gating/rtl.patch
+GATED12_SIGNOFF_CONFIG ?= signoff/sram_subsystem_12bank_gated.toml
+gated12_vars = LAYOUT_PART=gated12 DESIGN_JSON=$(GATED12_DIR)/design.json SYNTH_DIR=$(GATED12_DIR)/synth \
+	FLOW_DIR=$(GATED12_DIR)/flow ROUTE_DIR=$(GATED12_DIR)/route CHECKS_DIR=$(GATED12_DIR)/checks \
+	HANDOFF_DIR=$(GATED12_DIR)/handoff SIGNOFF_CONFIG=$(GATED12_SIGNOFF_CONFIG) \
+	SIGNOFF_TAPS=signoff/sram_subsystem_12bank.taps.toml \
+	SIGNOFF_REPORT=build/signoff/sram_subsystem_12bank_gated/report.json
+
+gated12-%: $(GATED12_DIR)/design.json FORCE
+	$(MAKE) --no-print-directory $* $(gated12_vars)
+
+$(GATED12_DIR)/sources.inputs: $(ECO1_COPIED) $(GATED12_PATCHES) eco/eco1/eco1.mk gating/gating.mk FORCE
+	@$(write_stamp)
+
+# The 12-bank copy, made and checked for the bank count as the 12-bank
+# part's is, with the gates on top
+$(GATED12_DIR)/design.json: $(GATED12_DIR)/sources.inputs
+	$(call patched_sources,$(GATED12_SRC),$(BANK12_PATCHES))
+	sed -i 's/^\(  parameter int NUM_BANKS = \)14$$/\1$(BANK12_BANKS)/' $(GATED12_SRC)/rtl/sram_subsystem.sv
+	test "$$(grep -c '^  parameter int NUM_BANKS = $(BANK12_BANKS)$$' $(GATED12_SRC)/rtl/sram_subsystem.sv)" = 1
+	patch -p1 --forward --no-backup-if-mismatch -d $(GATED12_SRC) < gating/rtl.patch
+
+gated12-sources: $(GATED12_DIR)/design.json
+
+.PHONY: gated12-sources
