@@ -16,6 +16,12 @@ SPEED_GRADE :=
 LAYOUT_PART :=
 GRADE_SUFFIX := $(if $(SPEED_GRADE),_$(SPEED_GRADE))
 PART_SETTINGS := $(if $(SPEED_GRADE),flow/config$(GRADE_SUFFIX).tcl)$(if $(LAYOUT_PART),flow/config_$(LAYOUT_PART).tcl)
+
+# The clock-gated 12-bank part takes the 12-bank part's settings and its
+# abstract as the footprint, as the speed grade takes release 1.2's
+PART_SETTINGS += $(if $(filter gated12,$(LAYOUT_PART)),flow/config_bank12.tcl)
+FOOTPRINT_INPUTS := $(if $(SPEED_GRADE),flow/lib/footprint.tcl views/sram_subsystem.lef)
+FOOTPRINT_INPUTS += $(if $(filter gated12,$(LAYOUT_PART)),flow/lib/footprint.tcl views/bank12/sram_subsystem.lef)
 SDC_FILES := constraints/sram_subsystem.sdc $(foreach mode,func standby shift,constraints/$(mode)$(GRADE_SUFFIX).sdc) \
 	/opt/signoff/sdc.tcl
 FLOW_LIBRARY := flow/setup.tcl flow/config.tcl $(PART_SETTINGS) \
@@ -47,7 +53,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.inputs
 # Floorplan, pins, scan flops and power grid
 $(FLOW_DIR)/floorplan.inputs: $(NETLIST) $(SDC_FILES) $(FLOW_LIBRARY) flow/floorplan.tcl \
 		flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl $(if $(PART_SETTINGS),flow/spares.tcl) \
-		$(if $(SPEED_GRADE),flow/lib/footprint.tcl views/sram_subsystem.lef) FORCE
+		$(FOOTPRINT_INPUTS) FORCE
 	@$(write_stamp)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
