@@ -245,23 +245,23 @@ include tools/gatesim.mk
 include flow/handoff/views.mk
 
 # Whole sign-off from a clean checkout, for release 1.2, its ECO 1, the
-# 150 MHz grade, its ECO 2 and the 12-bank part: the five layouts to GDS, the
-# hand-off views that the sign-off compares, the sign-off command on each
-# configuration, the views against the sign-off's figures and GDS, and the
-# project's own checks and proofs on the five final layouts. Every step runs,
-# and any failure fails the whole. The 133 MHz layouts, the 150 MHz ones and
-# the 12-bank one are built side by side, and so are the five sets of own
-# checks. The sign-off runs go side by side too, except with --record, which
+# 150 MHz grade, its ECO 2, the 12-bank part and its clock-gated part: the six
+# layouts to GDS, the hand-off views that the sign-off compares, the sign-off
+# command on each configuration, the views against the sign-off's figures and
+# GDS, and the project's own checks and proofs on the six final layouts. Every
+# step runs, and any failure fails the whole. The 133 MHz layouts, the 150 MHz
+# ones and the two 12-bank ones are built side by side, the two 12-bank parts
+# one after the other, and so are the six sets of own checks. The sign-off runs go side by side too, except with --record, which
 # writes each to runs/signoff.csv, against which later runs are compared.
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := build/signoff
 SIGNOFF_CONFIGS := sram_subsystem sram_subsystem_eco1 sram_subsystem_150 sram_subsystem_150_eco2 \
-	sram_subsystem_12bank
+	sram_subsystem_12bank sram_subsystem_12bank_gated
 signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j 5 $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1
 
 signoff:
 	@status=0; \
-	$(MAKE) eco1-sources eco2-sources bank12-sources $(GRADE150_DIR)/design.json || status=1; \
+	$(MAKE) eco1-sources eco2-sources bank12-sources gated12-sources $(GRADE150_DIR)/design.json || status=1; \
 	( build=0; \
 		$(MAKE) final gds || build=1; \
 		$(MAKE) -j 4 handoff || build=1; \
@@ -279,6 +279,8 @@ signoff:
 	( build=0; \
 		$(MAKE) bank12-final bank12-gds || build=1; \
 		$(MAKE) -j 4 bank12-handoff || build=1; \
+		$(MAKE) gated12-final gated12-gds || build=1; \
+		$(MAKE) -j 4 gated12-handoff || build=1; \
 		exit $$build ) & bank12=$$!; \
 	wait $$release || status=1; \
 	wait $$grade || status=1; \
@@ -305,6 +307,7 @@ signoff:
 	$(MAKE) grade150-handoff-timing-signoff grade150-handoff-gds-signoff || status=1; \
 	$(MAKE) eco2-handoff-signoff || status=1; \
 	$(MAKE) bank12-handoff-timing-signoff bank12-handoff-gds-signoff || status=1; \
+	$(MAKE) gated12-handoff-timing-signoff gated12-handoff-gds-signoff || status=1; \
 	( checks=0; \
 		$(MAKE) routed-insertion-delay insertion-delay-selftest || checks=1; \
 		$(MAKE) gate-checks gate-checks-selftest GATE_DEF=build/route/final.def GATE_NETLIST=build/route/final.v || checks=1; \
@@ -317,13 +320,15 @@ signoff:
 	$(MAKE) grade150-checks > $(SIGNOFF_DIR)/checks_grade150.log 2>&1 & grade=$$!; \
 	$(MAKE) eco2-checks > $(SIGNOFF_DIR)/checks_eco2.log 2>&1 & eco2=$$!; \
 	$(MAKE) bank12-checks > $(SIGNOFF_DIR)/checks_bank12.log 2>&1 & bank12=$$!; \
+	$(MAKE) gated12-checks > $(SIGNOFF_DIR)/checks_gated12.log 2>&1 & gated12=$$!; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
 	wait $$grade || status=1; \
 	wait $$eco2 || status=1; \
 	wait $$bank12 || status=1; \
+	wait $$gated12 || status=1; \
 	cat $(SIGNOFF_DIR)/checks_release.log $(SIGNOFF_DIR)/checks_eco1.log $(SIGNOFF_DIR)/checks_grade150.log \
-		$(SIGNOFF_DIR)/checks_eco2.log $(SIGNOFF_DIR)/checks_bank12.log; \
+		$(SIGNOFF_DIR)/checks_eco2.log $(SIGNOFF_DIR)/checks_bank12.log $(SIGNOFF_DIR)/checks_gated12.log; \
 	exit $$status
 
 .PHONY: signoff handoff

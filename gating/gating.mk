@@ -29,3 +29,38 @@ $(GATED12_DIR)/design.json: $(GATED12_DIR)/sources.inputs
 gated12-sources: $(GATED12_DIR)/design.json
 
 .PHONY: gated12-sources
+
+# Committed abstract and models of the part (generated: a copy of its hand-off
+# views)
+gated12-views: gated12-handoff
+	$(call copy_views,$(GATED12_DIR)/handoff,views/gated12)
+
+# Layout picture of the part (generated; committed as
+# doc/images/layout_gated12.png)
+gated12-picture: $(GATED12_DIR)/route/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$(GATED12_DIR)/route/final.def PICTURE_PNG=doc/images/layout_gated12.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit scripts/layout_picture.tcl
+
+.PHONY: gated12-views gated12-picture
+
+# Own checks on the part's final layout, as on the 12-bank part's, with the
+# same ID (0x4D420C02)
+gated12_gate_vars = GATE_DEF=$(GATED12_DIR)/route/final.def GATE_NETLIST=$(GATED12_DIR)/route/final.v \
+	ID_REVISION=$(BANK12_ID_REVISION)
+
+gated12-checks:
+	@for file in $(GATED12_DIR)/route/final.odb $(GATED12_DIR)/route/final.def $(GATED12_DIR)/route/final.v; do \
+		test -f $$file || { echo "gated12 checks: no $$file, the final layout is not built"; exit 1; }; \
+	done
+	@status=0; \
+	for target in gate-checks gate-checks-selftest; do \
+		$(MAKE) --no-print-directory gated12-$$target $(gated12_gate_vars) || status=1; \
+	done; \
+	for target in routed-insertion-delay insertion-delay-selftest check-floorplan check-floorplan-selftest \
+			spare-reach-selftest routed-floorplan routed-floorplan-selftest supply-points supply-points-selftest; do \
+		$(MAKE) --no-print-directory gated12-$$target || status=1; \
+	done; \
+	python3 scripts/region_utilization.py $(GATED12_DIR)/flow/floorplan.def $(GATED12_DIR)/flow/place.def || status=1; \
+	exit $$status
+
+.PHONY: gated12-checks

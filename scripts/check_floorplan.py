@@ -52,6 +52,7 @@ stage = "placement"
 used = set()
 waived = []
 part_start = None
+part_outline = None
 
 
 def miss(text):
@@ -181,9 +182,14 @@ def overlap(first, second):
 def check_utilization(floorplan, placed, sizes, blocks):
     start = region_utilization.measure(floorplan, sizes, blocks)
     target = STARTING_UTILIZATION if part_start is None else part_start
-    if abs(start["utilization"] - target) > 1.0:
+    if part_outline:
+        # A part that takes another part's place keeps that outline, so its
+        # own netlist sets the figure
+        print("starting utilization %.1f%% in the outline of %s, reported and not held"
+              % (start["utilization"], part_outline))
+    elif abs(start["utilization"] - target) > 1.0:
         miss("starting utilization is %.1f%%, not %.0f%% within a point" % (start["utilization"], target))
-    if target != STARTING_UTILIZATION:
+    if target != STARTING_UTILIZATION and not part_outline:
         waived.append("starting utilization %.1f%% against the specification's %.0f%%, because the part's "
                       "settings start at %.0f%% (an open item)" % (start["utilization"], STARTING_UTILIZATION, target))
     figures = region_utilization.measure(placed, sizes, blocks)
@@ -534,8 +540,23 @@ def check_settings(design):
                                                                settings.get("signal_layers")))
 
 
+def read_part_settings(path):
+    """Starting utilization and footprint of a part, through the settings that it sources"""
+    start, outline = None, None
+    with open(path) as settings:
+        for line in settings:
+            words = line.split()
+            if len(words) == 2 and words[0] == "source":
+                start, outline = read_part_settings(words[1].replace("$root", ROOT))
+            if len(words) == 3 and words[:2] == ["set", "starting_utilization"]:
+                start = float(words[2]) * 100
+            if len(words) == 3 and words[:2] == ["set", "footprint_lef"]:
+                outline = os.path.relpath(words[2].replace("$root", ROOT), ROOT)
+    return start, outline
+
+
 def main():
-    global stage, part_start
+    global stage, part_start, part_outline
     parser = argparse.ArgumentParser(usage=__doc__.split("Usage: ")[1].strip())
     parser.add_argument("--stage", choices=sorted(NOT_APPLIED), default="placement")
     parser.add_argument("--used-spares", metavar="FILE",
@@ -547,11 +568,7 @@ def main():
     arguments = parser.parse_args()
     stage = arguments.stage
     if arguments.part_settings:
-        with open(arguments.part_settings) as settings:
-            for line in settings:
-                words = line.split()
-                if len(words) == 3 and words[:2] == ["set", "starting_utilization"]:
-                    part_start = float(words[2]) * 100
+        part_start, part_outline = read_part_settings(arguments.part_settings)
     floorplan, placed = arguments.floorplan, arguments.placed
     print("stage: %s" % stage)
     masters = read_lef([os.path.join(PLATFORM, "sg13g2_stdcell.lef"),

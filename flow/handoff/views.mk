@@ -260,8 +260,11 @@ HANDOFF_READBACK += $(READBACK_DIR)/antenna.log $(READBACK_DIR)/gds.log $(READBA
 
 # The block must stay a drop-in for release 1.1: the same outline and the
 # same pins, supplies included, on the same layers and shapes. A part of
-# another size has an outline of its own and skips this check.
+# another size has an outline of its own and skips this check, except the
+# clock-gated 12-bank part, which must be a drop-in for release 1.7's.
 FOOTPRINT := $(if $(LAYOUT_PART),,tests/cases/footprint_release_1_1.txt)
+FOOTPRINT += $(if $(filter gated12,$(LAYOUT_PART)),tests/cases/footprint_12bank_release_1_7.txt)
+FOOTPRINT := $(strip $(FOOTPRINT))
 $(READBACK_DIR)/footprint.log: $(HANDOFF_DIR)/sram_subsystem.lef $(FOOTPRINT) flow/handoff/footprint.py
 	@mkdir -p $(@D)
 	python3 flow/handoff/footprint.py check $< $(FOOTPRINT) > $@.new 2>&1 || { cat $@.new; exit 1; }

@@ -1,0 +1,9 @@
+# Layout settings of the clock-gated 12-bank part: those of the 12-bank part,
+# in its outline
+source $root/flow/config_bank12.tcl
+
+# Floorplan: the die, pins and supply straps of the 12-bank part, whose place
+# on the chip this part takes. The gates replace muxes, so the netlist is
+# smaller and starts below 52% in that outline, which the floorplan check
+# reports and does not hold.
+set footprint_lef $root/views/bank12/sram_subsystem.lef
