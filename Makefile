@@ -442,20 +442,25 @@ bank12-picture: $(BANK12_DIR)/route/final.def scripts/layout_picture.tcl
 bank12_gate_vars = GATE_DEF=$(BANK12_DIR)/route/final.def GATE_NETLIST=$(BANK12_DIR)/route/final.v \
 	ID_REVISION=$(BANK12_ID_REVISION)
 
+# $(1) part, $(2) its folder, $(3) the gate checks' variables
+define part_checks
+@for file in $(2)/route/final.odb $(2)/route/final.def $(2)/route/final.v; do \
+	test -f $$file || { echo "$(1) checks: no $$file, the final layout is not built"; exit 1; }; \
+done
+@status=0; \
+for target in gate-checks gate-checks-selftest; do \
+	$(MAKE) --no-print-directory $(1)-$$target $(3) || status=1; \
+done; \
+for target in routed-insertion-delay insertion-delay-selftest check-floorplan check-floorplan-selftest \
+		spare-reach-selftest routed-floorplan routed-floorplan-selftest supply-points supply-points-selftest; do \
+	$(MAKE) --no-print-directory $(1)-$$target || status=1; \
+done; \
+python3 scripts/region_utilization.py $(2)/flow/floorplan.def $(2)/flow/place.def || status=1; \
+exit $$status
+endef
+
 bank12-checks:
-	@for file in $(BANK12_DIR)/route/final.odb $(BANK12_DIR)/route/final.def $(BANK12_DIR)/route/final.v; do \
-		test -f $$file || { echo "bank12 checks: no $$file, the final layout is not built"; exit 1; }; \
-	done
-	@status=0; \
-	for target in gate-checks gate-checks-selftest; do \
-		$(MAKE) --no-print-directory bank12-$$target $(bank12_gate_vars) || status=1; \
-	done; \
-	for target in routed-insertion-delay insertion-delay-selftest check-floorplan check-floorplan-selftest \
-			spare-reach-selftest routed-floorplan routed-floorplan-selftest supply-points supply-points-selftest; do \
-		$(MAKE) --no-print-directory bank12-$$target || status=1; \
-	done; \
-	python3 scripts/region_utilization.py $(BANK12_DIR)/flow/floorplan.def $(BANK12_DIR)/flow/place.def || status=1; \
-	exit $$status
+	$(call part_checks,bank12,$(BANK12_DIR),$(bank12_gate_vars))
 
 .PHONY: bank12-checks
 

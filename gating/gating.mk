@@ -49,18 +49,6 @@ gated12_gate_vars = GATE_DEF=$(GATED12_DIR)/route/final.def GATE_NETLIST=$(GATED
 	ID_REVISION=$(BANK12_ID_REVISION)
 
 gated12-checks:
-	@for file in $(GATED12_DIR)/route/final.odb $(GATED12_DIR)/route/final.def $(GATED12_DIR)/route/final.v; do \
-		test -f $$file || { echo "gated12 checks: no $$file, the final layout is not built"; exit 1; }; \
-	done
-	@status=0; \
-	for target in gate-checks gate-checks-selftest; do \
-		$(MAKE) --no-print-directory gated12-$$target $(gated12_gate_vars) || status=1; \
-	done; \
-	for target in routed-insertion-delay insertion-delay-selftest check-floorplan check-floorplan-selftest \
-			spare-reach-selftest routed-floorplan routed-floorplan-selftest supply-points supply-points-selftest; do \
-		$(MAKE) --no-print-directory gated12-$$target || status=1; \
-	done; \
-	python3 scripts/region_utilization.py $(GATED12_DIR)/flow/floorplan.def $(GATED12_DIR)/flow/place.def || status=1; \
-	exit $$status
+	$(call part_checks,gated12,$(GATED12_DIR),$(gated12_gate_vars))
 
 .PHONY: gated12-checks
