@@ -242,6 +242,7 @@ picture: build/grade150/route/final.def scripts/layout_picture.tcl
 
 include tools/layout_back.mk
 include tools/gatesim.mk
+include tools/power.mk
 include flow/handoff/views.mk
 
 # Whole sign-off from a clean checkout, for release 1.2, its ECO 1, the
