@@ -51,9 +51,9 @@ proc changed_cells {before} {
 }
 
 # Slew misses at the slow corner
-proc slew_violators {} {
+proc slew_violators {{checks -max_slew}} {
     sta::redirect_string_begin
-    report_check_types -max_slew -violators -corner slow
+    report_check_types {*}$checks -violators -corner slow
     set text [sta::redirect_string_end]
     set pins {}
     foreach line [split $text \n] {
@@ -123,7 +123,7 @@ proc buffer_slow_nets {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set done {}
-    foreach name [slew_violators] {
+    foreach name [slew_violators {-max_slew -max_capacitance}] {
         set pin [get_pins -quiet $name]
         if {![llength $pin]} continue
         set net [get_nets -of_objects $pin]
@@ -133,10 +133,36 @@ proc buffer_slow_nets {} {
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {![llength $driver]} continue
         set loads [lmap load [get_pins -of_objects $net -filter "direction == input"] {get_full_name $load}]
-        set box [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getBBox]
-        insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $loads \
+        set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+        set box [$driver_inst getBBox]
+        if {[[$driver_inst getMaster] isBlock]} {
+            set box [[$driver_inst findITerm [get_property $driver lib_pin_name]] getBBox]
+        }
+
+        # A clock gate's enable takes the buffer too. The gate is dont_touch
+        # against repair, which also refuses a buffer at its pin, so that is
+        # lifted while the buffer goes in.
+        set held {}
+        foreach load $loads {
+            set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $load]]]]
+            if {[$inst isDoNotTouch]} {
+                $inst setDoNotTouch 0
+                lappend held $inst
+            }
+        }
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $loads \
             -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-            -buffer_name eco_slow_net -net_name eco_slow_net
+            -buffer_name eco_slow_net -net_name eco_slow_net]
+        foreach inst $held {
+            $inst setDoNotTouch 1
+        }
+
+        # The buffer keeps the domain of an always-on driver. Left to its
+        # loads, one that drives only switched pins would join the fence and
+        # leave the driver with the long wire.
+        if {[domain_of $driver_inst [$block findGroup PD_SW]] eq "always_on"} {
+            odb::dbBoolProperty_create [$block findInst [get_full_name $buffer]] always_on 1
+        }
     }
     return [llength $done]
 }
