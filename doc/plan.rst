@@ -1558,6 +1558,191 @@ tried. We keep the
 ECO flow's step that routes such covering nets with the change, which left every
 other wire of ECO 2 in place.
 
+Clock-gated 12-bank part
+------------------------
+
+The 12-bank part gates only 36 places: the collars' read and fail registers,
+four register groups in each port, the register port's read register, the
+injection and log registers, and the switched domain as a whole. Every other
+register with a load enable holds its value through a mux and takes every
+``hclk`` edge. The clock-gated part keeps the 12-bank part's function,
+registers, ``ID``, outline, pins and supply taps, so that the chip can take it
+in the same place, and adds 86 clock gates. ``make gated12-sources`` copies the
+12-bank sources and applies ``gating/rtl.patch`` to the copy, and
+``make gated12-TARGET`` runs any flow target in ``build/gated12`` with the
+12-bank settings and ``flow/config_gated12.tcl``, which reads the die, the pins
+and the straps from the 12-bank abstract (``views/bank12``).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The project's power script (``scripts/power_groups.py``) simulates a workload
+on the final netlist and computes power at the typical corner with the final
+parasitics, by domain and by group. On release 1.7's layout it gives 94.9 mW
+for the parallel March, against the sign-off's 95.1 mW, and it also measures
+the testbench's sustained CPU and DMA traffic and idle standby
+(runs/power-baseline-12bank.rst):
+
+.. list-table:: Release 1.7's 12-bank layout, mW
+   :header-rows: 1
+
+   * - Group
+     - March
+     - Traffic
+     - Idle standby, always-on
+   * - Macros
+     - 53.1
+     - 2.2
+     - 0.2
+   * - Clock network
+     - 9.8
+     - 7.7
+     - 6.0
+   * - Registers
+     - 19.5
+     - 12.9
+     - 10.7
+   * - Other logic
+     - 12.5
+     - 1.5
+     - 0.0
+   * - Total
+     - 94.9
+     - 24.4
+     - 16.8
+
+Outside the March the registers and the clock network are nearly all of the
+power, and most of it is clock pins that load nothing new. Of the 3,788 sinks,
+2,361 keep their value through the whole March run, 2,767 through the traffic
+run and every one in standby. The largest idle groups are the analyzer's fail
+map and repair words (785 of 824 flops idle in the March), the TAP's data
+registers, the control registers and the repair registers. The targets are at
+most 92.0 mW in the March, at most 85% of 24.4 mW in traffic, and at most
+8.4 mW always-on in idle standby, where the tree above the gates and the
+always-on trunk keep running.
+
+Enable rules
+~~~~~~~~~~~~
+
+Every gate is a ``clock_gate`` wrapper with ``scan_en`` as its test enable,
+so every flop stays in its chain while scan shifts. A gate's enable must be high
+in every cycle in which one of its registers can take a new value. We follow
+four rules to get there:
+
+- The registers that take a port's address phase (``haddr``, ``hwrite``,
+  ``hsize``, the state and ``hreadyout``) stay on the ungated clock, so that a
+  transfer in the first cycle after reset or after an idle stretch is always
+  taken. The pipeline and write buffer registers are gated by the valid bit of
+  the stage that they load. A buffered write keeps the buffer enabled until it
+  retires, and a lock wait and the second ERROR cycle are held in the ungated
+  front end, so that a posted write drains with the port idle and the standby
+  drain completes.
+- The engine, the analyzer and the broadcast stages are enabled from the start
+  command until their busy bits fall, which is after the last compare enable
+  has passed every collar. The valid and enable bits of the broadcast
+  (``op_valid``, ``cmp_valid``, ``clear_fail``) stay ungated and write their
+  idle values themselves, so ``A_MEN`` and the compare enable return to 0 in the
+  cycle after the run. The transparent test and the analyzer's work after a run
+  (``busy``, ``row_valid``, ``first_valid``) count as active.
+- A decoded write or command to a unit, from the register port or the TAP,
+  enables the unit's gates in the cycle of its strobe (for example
+  ``write_element`` for the element store and ``apply`` for the repair
+  registers).
+- A register that changes on an event of its own (a counter, a status bit, a
+  sticky flag) has the event and every synchronous clear in its enable.
+
+The element store resets to March C- and not to zero. Its gates also open
+while ``hresetn`` is asserted, through the drain window's synchronized reset,
+so that a simulation that holds ``hresetn`` low from time zero still loads the
+reset value on a clock edge. A flop's asynchronous reset does not need the
+clock.
+
+Group size and where the gates stand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ``sg13g2_slgcp_1`` takes 30.8 um2 and about 0.022 pJ a cycle at its clock
+pin, and about 0.015 pJ more in a cycle in which it passes the clock. A scan
+flop's clock pin takes about 0.025 pJ a cycle, and the mux that a gate replaces
+takes 18.1 um2. For area, n flops save n x 18.1 um2 against the gate and about
+9 um2 of enable logic, so n must be at least 3. For power, with the group enabled
+a fraction a of the cycles, n x 0.025 x (1 - a) must exceed 0.022 + 0.015 a,
+which needs n of at least 1 when the group is always idle and 2.3 at a = 0.5.
+We gate groups of 3 flops or more and leave the 2-flop groups (``close_sw`` with
+``steer_en``, the ports' read-modify-write flags) on their muxes.
+
+.. list-table:: Gated flops by unit, synthesis netlists
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Gated, 12-bank part
+     - Gated, clock-gated part
+   * - Redundancy analyzer
+     - 824
+     - 0
+     - 822
+   * - Repair registers
+     - 192
+     - 0
+     - 192
+   * - Control registers
+     - 272
+     - 64
+     - 265
+   * - Each AHB port
+     - 209
+     - 146
+     - 177
+   * - March engine
+     - 140
+     - 0
+     - 129
+   * - Always-on broadcast stage
+     - 96
+     - 0
+     - 91
+   * - Fuse loader
+     - 49
+     - 0
+     - 40
+   * - Bank arbiter
+     - 18
+     - 0
+     - 14
+   * - TAP (``tck``)
+     - 295
+     - 0
+     - 192
+   * - Always-on collars and fail row
+     - 437
+     - 328
+     - 429
+   * - Switched collars
+     - 784
+     - 656
+     - 768
+   * - Switched broadcast stages
+     - 192
+     - 0
+     - 182
+
+The clock-gated netlist has 122 gates. 3,510 of its 3,788 flops stand behind
+one of them, and it is 1,837 cells and 12,236 um2 of standard cells smaller than
+the 12-bank netlist. The flops left on the ungated clock are the ports'
+address phase and front end, the synchronizers and the command handshake of the
+TAP, the reset control, the valid bits of the broadcast and single control
+bits.
+
+No gate drives another gate, except that the switched domain gate drives the
+gates of the switched collars and broadcast stages, as in the 12-bank part.
+A stacked gate with the buffer that it needs would add about 0.5 ns, and the
+12-bank part's routed insertion delay of 2.569 ns leaves 0.43 ns to the 3.0 ns
+target. A unit's idle condition is therefore folded into the enable of each of
+its gates, and no gate stands at a unit's root. The gates outside the collars
+are placed at the centre of their registers before the tree is built, as in the
+12-bank part, and the macro clock pins are still hung about 0.5 ns ahead of
+their collar registers.
+
 Verification
 ------------
 
