@@ -275,10 +275,10 @@ def main():
         while ".u_clamp." not in owner:
             owner = layout.driver(layout.find(owner, "A"))[0]
         clamp_out = layout.find(owner, "X")
-        last = layout.driver(layout.find(owner, "A"))[0]
-        layout.remove(last, "Q")
+        last, last_pin = layout.driver(layout.find(owner, "A"))
+        layout.remove(last, last_pin)
         layout.remove(owner, "X")
-        layout.add(clamp_out, last, "Q")
+        layout.add(clamp_out, last, last_pin)
         expected = "miss: chain 4 leaves the switched region without a clamp"
     elif case == "tied_spares":
         always_on = add_spare_group(layout, always_on_prefix, first_flop(layout, False))[1]
