@@ -19,6 +19,9 @@ POWER_BENCH ?= $(if $(filter build/%,$(DESIGN_JSON)),$(dir $(DESIGN_JSON))src/tb
 POWER_REFERENCE ?= $(wildcard $(SIGNOFF_REPORT))
 POWER_TOLERANCE ?= 2
 
+# A part's power targets, WORKLOAD,DOMAIN,MW each
+POWER_LIMITS ?=
+
 # Idle standby: activity from a fixed time after the standby entry, for a
 # fixed number of hclk cycles
 POWER_IDLE_FROM_NS ?= 5000
@@ -84,7 +87,7 @@ power: $(GATE_CELLS) $(POWER_MACRO_LIB)
 	python3 scripts/power_groups.py report $(POWER_NETLIST) $(POWER_DEF) $(POWER_DIR)/power.tsv \
 		$(foreach workload,$(POWER_WORKLOADS),$(call power_spec,$(workload))) \
 		$(if $(POWER_REFERENCE),--signoff-report $(POWER_REFERENCE) --tolerance $(POWER_TOLERANCE)) \
-		| tee $(POWER_DIR)/power.log
+		$(addprefix --limit ,$(POWER_LIMITS)) | tee $(POWER_DIR)/power.log
 
 $(addprefix power-workload-,$(POWER_WORKLOADS)): power-workload-%: $(GATE_CELLS) $(POWER_MACRO_LIB)
 	@$(call power_workload,$*,$(POWER_NETLIST),$(POWER_RUN_$*),$(POWER_DIR))
