@@ -150,19 +150,18 @@ model-test:
 	python3 -m unittest tests/test_sram_model.py
 
 # Continuous integration. The model tests, the early-read bench and the
-# sources of every part come first. Then the sign-off's benches and the three
+# sources of every part come first. Then the sign-off's benches and the four
 # parts' layouts through global placement, each with its checks, run side by
 # side in CI_SLOTS makes of CI_CORES / CI_SLOTS threads each, and each writes
 # a log of its own, which is printed when all are done. Every step runs, and
 # any failure fails the whole. A make takes the next part of CI_PARTS when its
 # last one ends. The longest part, the sign-off's bench with its mutants,
-# comes first, and the order of the rest balances the two makes for the part
-# times of a CI run at two slots of two threads.
-CI_CORES ?= 8
-CI_SLOTS ?= 2
+# comes first, and the order of the rest balances the three makes.
+CI_CORES ?= 12
+CI_SLOTS ?= 3
 CI_THREADS = $(shell echo $$(( $(CI_CORES) / $(CI_SLOTS) > 1 ? $(CI_CORES) / $(CI_SLOTS) : 1 )))
 CI_LOGS := build/ci
-CI_PARTS := bench release bank12 eco2-bench grade150 eco1-bench
+CI_PARTS := bench release gated12 bank12 eco2-bench grade150 eco1-bench
 
 ci:
 	@status=0; \
@@ -170,7 +169,7 @@ ci:
 	$(MAKE) eco1-model-test || status=1; \
 	$(MAKE) eco2-model-test || status=1; \
 	$(MAKE) early-read-mutant-bench || status=1; \
-	$(MAKE) $(GRADE150_DIR)/design.json $(BANK12_DIR)/design.json || status=1; \
+	$(MAKE) $(GRADE150_DIR)/design.json $(BANK12_DIR)/design.json $(GATED12_DIR)/design.json || status=1; \
 	mkdir -p $(CI_LOGS); \
 	$(MAKE) --no-print-directory -k -j $(CI_SLOTS) $(addprefix ci-part-,$(CI_PARTS)) || status=1; \
 	for part in $(CI_PARTS); do \
@@ -226,7 +225,18 @@ ci-bank12:
 		|| status=1; \
 	exit $$status
 
-.PHONY: ci-bench ci-eco1-bench ci-eco2-bench ci-release ci-grade150 ci-bank12
+# The clock-gated part: the locked bench and the gating tests on its RTL, and
+# its flow through global placement with the floorplan rules
+ci-gated12:
+	@status=0; \
+	signoff run $(GATED12_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci-gated12 -j $(NUM_CORES) \
+		|| status=1; \
+	$(MAKE) gated12-gating-tests || status=1; \
+	$(MAKE) gated12-ci-flow || status=1; \
+	$(MAKE) gated12-check-floorplan || status=1; \
+	exit $$status
+
+.PHONY: ci-bench ci-eco1-bench ci-eco2-bench ci-release ci-grade150 ci-bank12 ci-gated12
 
 .PHONY: all synth floorplan global-place place timing utilization ci-flow check-floorplan \
 	check-floorplan-selftest routed-floorplan routed-floorplan-selftest supply-points supply-points-selftest ci \
@@ -453,7 +463,8 @@ for target in gate-checks gate-checks-selftest; do \
 	$(MAKE) --no-print-directory $(1)-$$target $(3) || status=1; \
 done; \
 for target in routed-insertion-delay insertion-delay-selftest check-floorplan check-floorplan-selftest \
-		spare-reach-selftest routed-floorplan routed-floorplan-selftest supply-points supply-points-selftest; do \
+		spare-reach-selftest routed-floorplan routed-floorplan-selftest supply-points supply-points-selftest \
+		power power-selftest; do \
 	$(MAKE) --no-print-directory $(1)-$$target || status=1; \
 done; \
 python3 scripts/region_utilization.py $(2)/flow/floorplan.def $(2)/flow/place.def || status=1; \

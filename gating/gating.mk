@@ -12,6 +12,12 @@ gated12_vars = LAYOUT_PART=gated12 DESIGN_JSON=$(GATED12_DIR)/design.json SYNTH_
 	SIGNOFF_TAPS=signoff/sram_subsystem_12bank.taps.toml \
 	SIGNOFF_REPORT=build/signoff/sram_subsystem_12bank_gated/report.json
 
+# Power targets in the script's workloads: 85% of release 1.7's 24.360 mW in
+# traffic and half of its 16.798 mW always-on in idle standby
+# (runs/power-baseline-12bank.rst)
+GATED12_POWER_LIMITS := traffic,all,20.706 idle,always-on,8.399
+POWER_LIMITS = $(if $(filter gated12,$(LAYOUT_PART)),$(GATED12_POWER_LIMITS))
+
 gated12-%: $(GATED12_DIR)/design.json FORCE
 	$(MAKE) --no-print-directory $* $(gated12_vars)
 
@@ -29,6 +35,8 @@ $(GATED12_DIR)/design.json: $(GATED12_DIR)/sources.inputs
 gated12-sources: $(GATED12_DIR)/design.json
 
 .PHONY: gated12-sources
+
+include tools/gating.mk
 
 # Committed abstract and models of the part (generated: a copy of its hand-off
 # views)
@@ -48,7 +56,16 @@ gated12-picture: $(GATED12_DIR)/route/final.def scripts/layout_picture.tcl
 gated12_gate_vars = GATE_DEF=$(GATED12_DIR)/route/final.def GATE_NETLIST=$(GATED12_DIR)/route/final.v \
 	ID_REVISION=$(BANK12_ID_REVISION)
 
-gated12-checks:
+gated12-part-checks:
 	$(call part_checks,gated12,$(GATED12_DIR),$(gated12_gate_vars))
 
-.PHONY: gated12-checks
+# and the gating cases on its RTL and final netlist, and their mutants
+gated12-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory gated12-part-checks || status=1; \
+	$(MAKE) --no-print-directory gated12-gating-tests || status=1; \
+	$(MAKE) --no-print-directory gated12-gating-tests-netlist GATE_NETLIST=$(GATED12_DIR)/route/final.v || status=1; \
+	$(MAKE) --no-print-directory gated12-gating-mutants || status=1; \
+	exit $$status
+
+.PHONY: gated12-part-checks gated12-checks

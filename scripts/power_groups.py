@@ -397,6 +397,21 @@ def report(arguments):
         if arguments.signoff_workload not in results:
             raise Failure(f"no workload {arguments.signoff_workload} to compare with the sign-off")
         compare_signoff(results[arguments.signoff_workload], arguments.signoff_report, arguments.tolerance)
+    missed = []
+    for limit in arguments.limit or []:
+        name, place, most = limit.split(",")
+        if name not in results:
+            raise Failure(f"no workload {name} for the limit {limit}")
+        if place == "all":
+            figure = results[name]["total"]
+        else:
+            figure = sum(value for (group, where), value in results[name]["power"].items() if where == place)
+        verdict = "met" if figure <= float(most) else "missed"
+        print(f"limit: {name} {place} {figure:.3f} mW against at most {float(most):.3f} mW, {verdict}")
+        if verdict == "missed":
+            missed.append(limit)
+    if missed:
+        raise Failure(f"{len(missed)} power limits missed: {' '.join(missed)}")
     with open(arguments.tsv, "w") as stream:
         stream.write("table\tworkload\tgroup_or_unit\tdomain\tfigure\n")
         for row in rows:
@@ -430,6 +445,8 @@ def main():
     tables.add_argument("--signoff-report", help="sign-off report.json of the same layout")
     tables.add_argument("--signoff-workload", default="march")
     tables.add_argument("--tolerance", type=float, default=2.0, help="percent")
+    tables.add_argument("--limit", action="append",
+                        help="WORKLOAD,DOMAIN,MW: at most this power, DOMAIN always-on, switched or all")
     arguments = parser.parse_args()
     try:
         if arguments.command == "pins":
