@@ -7,3 +7,9 @@ source $root/flow/config_bank12.tcl
 # smaller and starts below 52% in that outline, which the floorplan check
 # reports and does not hold.
 set footprint_lef $root/views/bank12/sram_subsystem.lef
+
+# Clock tree: registers on port paths within 0.15 ns of their mean arrival
+# as the tree is built. The routed gated branches came out later still, so
+# the first try at 0.35 ns left a spread of 0.68 ns against the 0.5 ns that
+# the port budgets allow with macros.
+set port_register_window 0.15

@@ -262,6 +262,57 @@ dict for {iterm net} $macro_hookups {
 puts "cts: new cells by domain [fence_new_cells]"
 detailed_placement
 
+# Registers on the port paths of hclk within a window of their mean arrival,
+# counting data, scan and the reset's recovery paths as the port budgets do.
+# Where a part gates most of a port, its ungated address phase registers sit
+# on leaves of the tree well ahead of the gated ones, so each early group of
+# a leaf net gets a clock buffer of its own in front of it, for as many
+# rounds as it takes. The buffer is a buf_4, since chains of buf_2 gave
+# clock edges of up to 167 ps at the typical corner against 150 ps.
+if {[info exists port_register_window]} {
+    set port_clock_pins {}
+    set budget_inputs [get_ports -quiet {cpu_h* dma_h* reg_h* fuse_* hresetn scan_in*} -filter "direction == input"]
+    set budget_outputs [get_ports -quiet {cpu_h* dma_h* reg_h* reg_irq fuse_* sw_idle scan_out*} \
+        -filter "direction == output"]
+    foreach pin [concat [get_fanout -from $budget_inputs -endpoints_only -flat] \
+            [get_fanin -to $budget_outputs -startpoints_only -flat]] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell] || ![string match sg13g2_sdf* [get_property $cell ref_name]]} continue
+        if {[get_property $pin lib_pin_name] ni {D SCD CLK RESET_B}} continue
+        set clock_pin [get_pins [get_full_name $cell]/CLK]
+        if {"hclk" ni [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} continue
+        dict set port_clock_pins [get_full_name $clock_pin] 1
+    }
+    set port_clock_pins [dict keys $port_clock_pins]
+    for {set round 1} {$round <= 8} {incr round} {
+        estimate_parasitics -placement
+        set arrivals {}
+        foreach pin $port_clock_pins {
+            dict set arrivals $pin [get_property [get_pins $pin] arrival_max_rise]
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+        set early {}
+        dict for {pin arrival} $arrivals {
+            if {$arrival < $mean - $port_register_window} {
+                dict lappend early [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+            }
+        }
+        puts [format "cts: round %d, %d port registers at %.3f ns on average, %d of them earlier than %.3f ns" \
+            $round [dict size $arrivals] $mean [llength [concat {*}[dict values $early]]] \
+            [expr {$mean - $port_register_window}]]
+        if {![dict size $early]} break
+        dict for {net pins} $early {
+            set iterms [lmap pin $pins {sta::sta_to_db_pin [get_pins $pin]}]
+            lassign [pin_centroid $iterms] x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clock_port_delay -net_name clock_port_delay
+        }
+        puts "cts: new cells by domain [fence_new_cells]"
+        detailed_placement
+    }
+}
+
 # Clock gates are left alone by repair again
 foreach inst $clock_gates {
     $inst setDoNotTouch 1
