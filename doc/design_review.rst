@@ -791,3 +791,132 @@ run record of the 12-bank part.
        from the floorplan's instances (20 always-on, 10 switched), and says
        that the pairs' back halos meet with 2.18 um between them.
      - None
+
+Clock-gated 12-bank part
+------------------------
+
+Rows P1 to P7 come from the review of the plan's section on power recovery,
+held before the gating RTL was written, and rows G1 to G7 from a second
+reviewer who had only the requirements, the plan with its new section
+(Plan, Clock-gated 12-bank part) and the Interface specification. The gating
+bench is ``tests/gating_tb.sv``, run by ``make gated12-gating-tests`` on the
+part's RTL and on its final netlist. The gating mutants are those of
+``tests/cases/gating_mutant.py``, each of which drops one term of an enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - A port gated on "no transfer in flight" leaves a posted write in its
+       buffer once the CPU goes idle, so a DMA read of that word and the
+       standby drain wait for ever, and a NONSEQ in the first cycle after idle
+       is never captured.
+     - high
+     - The address phase registers stay on the ungated clock. Pipeline and
+       buffer registers are gated by their valid bits, and a buffered write
+       keeps its stage enabled until it retires.
+     - Gating bench cases posted_write_other_read, first_cycle_after_idle and
+       standby_with_buffered_write. Mutants of the buffer and address phase
+       terms
+   * - P2
+     - Engine, analyzer and broadcast gated outside BIST leave the last two
+       reads uncompared and the broadcast frozen with a read and compare
+       enable set.
+     - high
+     - These units stay enabled from the start command until their busy bits
+       fall, after the last compare. The broadcast's valid and enable bits are
+       not gated and write their idle values themselves.
+     - Gating bench case bist_stop_then_reads. Mutants of the engine's run and
+       start terms
+   * - P3
+     - A TAP or register write to the element store while the engine is gated
+       completes its handshake and never reaches the register.
+     - medium
+     - A decoded write or command enables its unit's gates in the strobe cycle.
+     - Gating bench case tap_element_store
+   * - P4
+     - A unit gate near the root stacked on local gates adds about 0.5 ns and
+       takes an east-column sink past 3.0 ns.
+     - high
+     - One gate at most between the root and a flop besides the domain gate.
+     - Routed insertion delay of the part, 2.247 ns at the latest sink
+   * - P5
+     - Gates inferred by synthesis leave their test enable to the tool, and a
+       tied-low one drops its flops out of the chains in shift.
+     - low
+     - Only ``clock_gate`` wrappers, each with ``scan_en`` as test enable.
+     - Scan shift check on the part's final netlist, all eight chains
+   * - P6
+     - Targets without a count of idle sinks behind them.
+     - medium
+     - Targets from the power script's baseline on release 1.7's layout, which
+       reproduces the sign-off's March within 2%.
+     - Run record Power baseline of the 12-bank part
+   * - P7
+     - The gated netlist starts below 52% in release 1.7's outline, which the
+       floorplan check would call a miss.
+     - low
+     - The part keeps the outline, and the floorplan check reports the figure
+       against it.
+     - Floorplan check of the part, 52.0% in the outline at the routed stage
+   * - G1
+     - The plan said a buffered write keeps "the buffer" enabled until it
+       retires. Read as the buffer's address and data registers, a transfer
+       to another word in the next cycle would overwrite the waiting write.
+     - high
+     - The RTL loads the buffer's address, lanes and data only when a write is
+       allocated, and only its state stays enabled until the retire. The plan
+       now says so.
+     - Bench runs traffic and ordering (back-to-back writes to one bank), gating
+       bench case posted_write_other_read. Mutant buffer_fields
+   * - G2
+     - ``hrdata`` is also loaded by a read served from the port's own buffer or
+       read-modify-write word, which passes no pipeline stage, so a gate on the
+       stage valids alone would return the last read's data.
+     - medium
+     - The read register keeps the gate of release 1.7, whose enable covers
+       every source of ``hrdata``. The new stage gates do not feed it.
+     - Bench runs traffic and ordering (reads of the port's own buffered and
+       locked words), mutants stage2_early_read and stage2_rmw_read
+   * - G3
+     - The rule as written keeps the analyzer enabled through the whole March,
+       which would leave its 822 flops clocking and the March over 92 mW.
+     - medium
+     - The analyzer's map and word gates open at its own start (the March's
+       end) and for the rows of their bank, so they are idle in the March. The
+       plan now says so.
+     - Sign-off power of the part, and the power script's March table
+   * - G4
+     - A stop of the transparent test at the restore could drop the judge of
+       the last word if busy fell before it.
+     - low
+     - None needed. The test's busy bit falls only after its last read-back is
+       compared, and the judge registers are behind the test's gate.
+     - Bench run transparent. No bench case stops the test at a failing word,
+       which stays open
+   * - G5
+     - The plan said the switched broadcast stages were gated "as in the
+       12-bank part", where none of their flops were gated, and their launch
+       into the SRAM inputs moves.
+     - low
+     - The plan is corrected. Their paths into the macros are timed by the
+       sign-off at both corners.
+     - Sign-off setup and hold of the part in every mode
+   * - G6
+     - The area model of 18.1 um2 a flop predicts 35,275 um2 of saving, the
+       synthesis gave 12,236 um2, so groups under about 7 flops cost area.
+     - low
+     - The plan now takes the saving from the two netlists and keeps the group
+       size of 3 on power, which is the target.
+     - Synthesis area of both netlists
+   * - G7
+     - The table of gated flops by unit left out 71 flops.
+     - low
+     - The table now has the register port and reset control rows.
+     - Gating coverage table of the power script on the final netlist

@@ -1633,13 +1633,18 @@ four rules to get there:
   ``hsize``, the state and ``hreadyout``) stay on the ungated clock, so that a
   transfer in the first cycle after reset or after an idle stretch is always
   taken. The pipeline and write buffer registers are gated by the valid bit of
-  the stage that they load. A buffered write keeps the buffer enabled until it
-  retires, and a lock wait and the second ERROR cycle are held in the ungated
+  the stage that they load. The write buffer's address, lanes and data load
+  only when a write is allocated, and its state stays enabled until the write
+  retires. A lock wait and the second ERROR cycle are held in the ungated
   front end, so that a posted write drains with the port idle and the standby
-  drain completes.
-- The engine, the analyzer and the broadcast stages are enabled from the start
-  command until their busy bits fall, which is after the last compare enable
-  has passed every collar. The valid and enable bits of the broadcast
+  drain completes. The read register keeps the gate of the 12-bank part, whose
+  enable covers every source of ``hrdata``, the buffer and the locked word
+  included.
+- The engine and the broadcast stages are enabled from the start command
+  until their busy bits fall, which is after the last compare enable has passed
+  every collar. The analyzer starts at the end of the March, and each bank's
+  fail map and repair word are enabled from that start and in the cycles that
+  carry that bank's rows, so the analyzer is idle through the March. The valid and enable bits of the broadcast
   (``op_valid``, ``cmp_valid``, ``clear_fail``) stay ungated and write their
   idle values themselves, so ``A_MEN`` and the compare enable return to 0 in the
   cycle after the run. The transparent test and the analyzer's work after a run
@@ -1668,7 +1673,11 @@ takes 18.1 um2. For area, n flops save n x 18.1 um2 against the gate and about
 a fraction a of the cycles, n x 0.025 x (1 - a) must exceed 0.022 + 0.015 a,
 which needs n of at least 1 when the group is always idle and 2.3 at a = 0.5.
 We gate groups of 3 flops or more and leave the 2-flop groups (``close_sw`` with
-``steer_en``, the ports' read-modify-write flags) on their muxes.
+``steer_en``, the ports' read-modify-write flags) on their muxes. Synthesis
+saves less area than the mux suggests, 12,236 um2 for the 2,138 newly gated
+flops or about 5.7 um2 a flop, because it had built most hold muxes into the
+logic in front of the flop. On area alone a group would then need about 7
+flops, but power is the target, so the size of 3 stands.
 
 .. list-table:: Gated flops by unit, synthesis netlists
    :header-rows: 1
@@ -1725,6 +1734,18 @@ We gate groups of 3 flops or more and leave the 2-flop groups (``close_sw`` with
      - 192
      - 0
      - 182
+   * - Register port
+     - 46
+     - 32
+     - 32
+   * - Reset control and drain synchronizer
+     - 24
+     - 0
+     - 0
+   * - Switched region's ``sw_alive``
+     - 1
+     - 0
+     - 0
 
 The clock-gated netlist has 122 gates. 3,510 of its 3,788 flops stand behind
 one of them, and it is 1,837 cells and 12,236 um2 of standard cells smaller than
@@ -1734,7 +1755,9 @@ TAP, the reset control, the valid bits of the broadcast and single control
 bits.
 
 No gate drives another gate, except that the switched domain gate drives the
-gates of the switched collars and broadcast stages, as in the 12-bank part.
+gates of the switched collars, as in the 12-bank part, and now also those of
+the switched broadcast stages, whose paths into the macros the sign-off times
+at both corners.
 A stacked gate with the buffer that it needs would add about 0.5 ns, and the
 12-bank part's routed insertion delay of 2.569 ns leaves 0.43 ns to the 3.0 ns
 target. A unit's idle condition is therefore folded into the enable of each of
@@ -1742,6 +1765,18 @@ its gates, and no gate stands at a unit's root. The gates outside the collars
 are placed at the centre of their registers before the tree is built, as in the
 12-bank part, and the macro clock pins are still hung about 0.5 ns ahead of
 their collar registers.
+
+The port budgets count from the mean clock arrival of the registers on port
+paths, and the sign-off holds every one of them within 0.5 ns of that mean.
+Gating moves most of those registers behind a gate and a tree of their own,
+while the address phase registers stay on leaves of the ungated tree, about
+0.7 ns earlier once routed. The tree script therefore collects the 564 ``hclk``
+registers on port paths (data and scan paths to and from the ports with
+budgets, and the recovery paths of ``hresetn``) and puts a clock buffer in
+front of each leaf group that stands more than 0.15 ns ahead of their mean, in
+rounds, until none does (``port_register_window`` in
+``flow/config_gated12.tcl``). The window is tighter than the sign-off's because
+the gated branches come out later once routed.
 
 Verification
 ------------

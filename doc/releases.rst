@@ -117,15 +117,22 @@ checkout, each followed by the hand-off views of its layouts:
   routed layout (``make eco2`` into ``build/eco2/``, from the patches in
   ``eco/eco2/``).
 * The 12-bank part (``make bank12-final`` into ``build/bank12/``, with
-  ``flow/config_bank12.tcl``).
+  ``flow/config_bank12.tcl``), then the clock-gated 12-bank part (``make
+  gated12-final`` into ``build/gated12/``, from ``gating/rtl.patch`` on the
+  12-bank sources, with ``flow/config_gated12.tcl``).
 
 It then runs the sign-off of each configuration in ``signoff/`` and the
 project's own checks and proofs on the final layouts. Any flow target runs for
-the 150 MHz part as ``make grade150-TARGET`` and for the 12-bank part as
-``make bank12-TARGET``. The own checks of release 1.2's final layout are ``make
+the 150 MHz part as ``make grade150-TARGET``, for the 12-bank part as
+``make bank12-TARGET`` and for the clock-gated part as ``make
+gated12-TARGET``. The own checks of release 1.2's final layout are ``make
 gate-checks`` with ``GATE_DEF=build/route/final.def``, and those of the other
 layouts ``make eco1-checks``, ``make grade150-checks``, ``make eco2-checks``
-and ``make bank12-checks``. Every configuration's sign-off reads the
+``make bank12-checks`` and ``make gated12-checks``. The checks of the two
+12-bank parts include the power script on three workloads (``make
+bank12-power``, ``make gated12-power``), which must meet the part's sign-off
+figure of the parallel March within 2%, and on the clock-gated part its
+traffic and idle standby targets. Every configuration's sign-off reads the
 constraints' checks of ``trstn``, while the 14-bank layout flows keep the bound
 of their release, because the new checks would move their placement.
 
@@ -144,9 +151,13 @@ floorplan and scan rules and the self-test of its spare reach check. For the
 the equivalence of that netlist with the part's sources, ``signoff run
 signoff/sram_subsystem_12bank.toml --early`` on its placed DEF, its floorplan
 and scan rules with their self-test, the self-test of its spare reach check,
-and the scan-shift, isolation, reset and repair checks on its placement. It
-also runs the model tests and bench of ECO 1 and ECO 2 on their patched
-copies, and the early-read mutant's bench case.
+and the scan-shift, isolation, reset and repair checks on its placement. For
+the clock-gated part it runs ``signoff run
+signoff/sram_subsystem_12bank_gated.toml --only lock,design,bench``, the gating
+bench on the part's RTL (``make gated12-gating-tests``), the flow through
+global placement with its checks and the floorplan and scan rules. It also
+runs the model tests and bench of ECO 1 and ECO 2 on their patched copies, and
+the early-read mutant's bench case.
 
 Figures of each part
 --------------------
