@@ -715,6 +715,66 @@ parts, never both, unless it renames one. The part's hand-off is what ``make
 bank12-handoff`` writes into ``build/bank12/handoff/``, and its LEF and models
 are committed in ``views/bank12/``.
 
+The clock-gated 12-bank part, release 1.8
+-----------------------------------------
+
+Release 1.8 adds a clock-gated copy of the 12-bank part. It has the same
+function, registers, ``ID`` (0x4D420C02), outline, pins, supply taps and cell
+name as release 1.7's 12-bank part, so a chip built for that part takes it in
+place, with the same pin table and taps as above. The hand-off footprint check
+holds its abstract to release 1.7's. Its views are built by ``make
+gated12-handoff`` into ``build/gated12/handoff/``, and its LEF and models are
+committed in ``views/gated12/``.
+
+What differs for the chip is power, the clock gates and their behaviour in
+scan capture:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 12-bank part (release 1.7)
+     - Clock-gated part (release 1.8)
+   * - Power in the parallel March (sign-off, typical corner)
+     - 95.1 mW
+     - 81.4 mW
+   * - Power in sustained CPU and DMA traffic (power script)
+     - 24.4 mW
+     - 8.6 mW
+   * - Always-on power in idle standby (power script)
+     - 16.8 mW
+     - 3.4 mW
+   * - Clock gates, flops behind a local gate
+     - 36, 1,372 of 3,788
+     - 122, 3,510 of 3,788
+   * - Routed ``hclk`` insertion delay, latest sink
+     - 2.569 ns
+     - 2.247 ns
+   * - Setup at slow, func, standby, shift
+     - +0.541, +0.541, +2.852 ns
+     - +0.559, +0.576, +2.494 ns
+   * - Hold at fast, func, standby, shift
+     - +0.070 ns in every mode
+     - +0.067, +0.062, +0.067 ns
+
+The traffic and idle figures come from the project's power script on each
+final layout (runs/power-baseline-12bank.rst and the part's run record), with
+idle standby taken over 2,000 cycles after the standby handshake, ``iso_en`` at
+1, ``pwr_good_sw`` low and ``hclk`` running. In standby the tree above the gates
+and the always-on trunk keep running, and they are most of the 3.4 mW. The
+sign-off's figures above come from the part's record run on its final layout
+(runs/gated12.rst).
+
+Every gate is an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``. While
+``scan_en`` is high every gate passes the clock, so the eight chains shift as
+in release 1.7 and hold the same flop counts. In capture (``scan_en`` at 0) a
+gated flop takes a clock edge only when its functional enable is high in that
+cycle, so a flop behind a closed gate keeps its shifted value. An ATPG tool
+must model the gates from the netlist (the latch and the AND of each
+``sg13g2_slgcp_1``) and not assume that every flop captures. The enables come
+from ordinary scan flops, so a pattern can open a gate by loading its enable's
+source. The domain gate of the switched region behaves as in release 1.7.
+
 Hand-off views
 --------------
 
@@ -1087,7 +1147,9 @@ release 1.5 keeps, ends global route with 791 markers, most of them in the
 channel between columns B and C and at the east ends of column A's streets (run
 record 150 MHz speed grade), and the 12-bank layout of release 1.7 with 2,644,
 most of them in the channel west of column A (run record 12-bank part, At 52%).
-The router clears them too.
+The clock-gated part of release 1.8 keeps that floorplan and ends with 2,664
+at the same spots (run record Clock-gated 12-bank part). The router clears them
+too.
 
 Some margins are thin. The always-on rows stand at 64.4% at placement in the
 150 MHz part, within a point of 65%, our estimate of where routing gets hard. In
@@ -1137,6 +1199,13 @@ were not verified by the sign-off. Equivalence was checked with ``scan_en`` and
 The sign-off has no capture mode (``test_mode`` 1, ``scan_en`` 0). Capture at
 20 MHz rests on the functional timing at 7.5 ns, and the paths that ``test_mode``
 switches are not timed in capture. No ATPG patterns are part of the hand-off.
+In the clock-gated part a gated flop captures only when its enable is high,
+and no ATPG run has been made with the gates. Its gating bench catches every
+mutant that drops one term of a rule's enable, but four terms that only keep a
+register exact survive it: ``bist_active_out`` in the broadcast's field gate,
+whose fields are read only while their ungated valid bits are set, the
+refusal and TAP-conflict terms of the command gate, and the saturation term of
+the ECC counters. No bench case stops the transparent test at a failing word.
 
 Sources of the figures
 ----------------------

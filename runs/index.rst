@@ -578,3 +578,43 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 551,960 (12-bank)
      - Release 1.7
+   * - Power baseline of release 1.7's 12-bank layout, three workloads
+     - ``d3dad31``, the script uncommitted
+     - power script on the final layout
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not routed again
+     - 551,960
+     - Power baseline of the 12-bank part
+   * - Clock-gated part, first layout, with the flow's own sign-off
+     - ``4bd0cee`` and the ECO fixes of ``7673af1``
+     - final layout and GDS, whole sign-off but for the views
+     - +0.398 (flow's extraction)
+     - 0
+     - +0.075 (flow's extraction)
+     - 2,628 markers
+     - 0 router violations; sign-off port skew 0.684 ns over 0.5
+     - not read
+     - Clock-gated 12-bank part, First layout
+   * - Clock-gated part, layouts 2 and 3, port register window
+     - working tree between ``4bd0cee`` and ``c02ceb1``: 0.35 ns with ``buf_1``, then 0.15 ns with ``buf_2``
+     - final layout and GDS, sign-off
+     - +0.440, +0.679 (flow's extraction)
+     - 0
+     - +0.072, +0.077 (flow's extraction)
+     - 2,711 and 2,781 markers
+     - 0 router violations; sign-off clocks missed (port skew, then clock slew of 4 pins)
+     - not read
+     - Clock-gated 12-bank part, Port registers in the window
+   * - Clock-gated part, layout 4, record run
+     - ``c02ceb1`` (``buf_4``), views committed in ``e057266``
+     - final layout and GDS, hand-off views, sign-off with ``--record`` on the main figures
+     - +0.559 (sign-off, func slow)
+     - 0
+     - +0.062 (sign-off, standby fast)
+     - 2,664 markers
+     - 0 router violations (sign-off routing, lvs passed)
+     - 540,715
+     - Clock-gated 12-bank part, Results
