@@ -758,12 +758,13 @@ scan capture:
      - +0.067, +0.062, +0.067 ns
 
 The traffic and idle figures come from the project's power script on each
-final layout (runs/power-baseline-12bank.rst and the part's run record), with
+final layout (run records Power baseline of the 12-bank part and Clock-gated
+12-bank part), with
 idle standby taken over 2,000 cycles after the standby handshake, ``iso_en`` at
 1, ``pwr_good_sw`` low and ``hclk`` running. In standby the tree above the gates
 and the always-on trunk keep running, and they are most of the 3.4 mW. The
 sign-off's figures above come from the part's record run on its final layout
-(runs/gated12.rst).
+(run record Clock-gated 12-bank part).
 
 Every gate is an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``. While
 ``scan_en`` is high every gate passes the clock, so the eight chains shift as

@@ -1561,7 +1561,7 @@ other wire of ECO 2 in place.
 Clock-gated 12-bank part
 ------------------------
 
-The 12-bank part gates only 36 places: the collars' read and fail registers,
+The 12-bank part has only 36 clock gates, on the collars' read and fail registers,
 four register groups in each port, the register port's read register, the
 injection and log registers, and the switched domain as a whole. Every other
 register with a load enable holds its value through a mux and takes every
@@ -1581,7 +1581,7 @@ on the final netlist and computes power at the typical corner with the final
 parasitics, by domain and by group. On release 1.7's layout it gives 94.9 mW
 for the parallel March, against the sign-off's 95.1 mW, and it also measures
 the testbench's sustained CPU and DMA traffic and idle standby
-(runs/power-baseline-12bank.rst):
+(run record Power baseline of the 12-bank part):
 
 .. list-table:: Release 1.7's 12-bank layout, mW
    :header-rows: 1

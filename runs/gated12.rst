@@ -95,9 +95,18 @@ rounds for slew:
    eco: round 2, setup 0.560 ns, hold 0.066 ns, slew 0, capacitance 0, router violations 0, antennas 0
 
 Its sign-off (``signoff run signoff/sram_subsystem_12bank_gated.toml``, started
-before the views were committed) passed every check that had reported when the
-release run began, clocks, lvs, ir, gatesim and mutants included, and only
-``rebuilt`` failed, for want of the views. The figures below are those of its
+before the views were committed) passed 31 checks, faults 32 of 32 and record
+19 of 19 against the rows written meanwhile among them, and failed only
+``rebuilt``, for want of the views:
+
+.. code-block:: text
+
+   PASS  clocks       24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  faults       32 of 32 items passed
+   SIGNOFF FAIL sram_subsystem_12bank_gated (not signed off): 31 passed; failed: rebuilt; not applicable: frozen, levels
+
+The figures below are those of its
 record run (``--record`` with the checks that give the main figures), which
 wrote the part's rows of ``runs/signoff.csv``. The release run of 1.8 signs the
 part off in full (run record Release 1.8).
