@@ -270,6 +270,11 @@ SIGNOFF_CONFIGS := sram_subsystem sram_subsystem_eco1 sram_subsystem_150 sram_su
 	sram_subsystem_12bank sram_subsystem_12bank_gated
 signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j 5 $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1
 
+# Sign-offs side by side. Six at once ran out of the machine's 47 GB in the
+# release run of 1.8, where the kernel stopped ECO 1's, so at most three run
+# at a time.
+SIGNOFF_PARALLEL ?= 3
+
 signoff:
 	@status=0; \
 	$(MAKE) eco1-sources eco2-sources bank12-sources gated12-sources $(GRADE150_DIR)/design.json || status=1; \
@@ -302,13 +307,8 @@ signoff:
 			$(call signoff_run,$$config) || status=1; \
 		done; \
 	else \
-		pids=""; \
-		for config in $(SIGNOFF_CONFIGS); do \
-			( $(call signoff_run,$$config) ) & pids="$$pids $$!"; \
-		done; \
-		for pid in $$pids; do \
-			wait $$pid || status=1; \
-		done; \
+		printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I '{}' \
+			sh -c '$(call signoff_run,{})' || status=1; \
 	fi; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		cat $(SIGNOFF_DIR)/$$config.log; \

@@ -845,7 +845,7 @@ part's RTL and on its final netlist. The gating mutants are those of
        takes an east-column sink past 3.0 ns.
      - high
      - One gate at most between the root and a flop besides the domain gate.
-     - Routed insertion delay of the part, 2.247 ns at the latest sink
+     - Routed insertion delay of the part, 2.257 ns at the latest sink
    * - P5
      - Gates inferred by synthesis leave their test enable to the tool, and a
        tied-low one drops its flops out of the chains in shift.

@@ -749,7 +749,7 @@ scan capture:
      - 122, 3,510 of 3,788
    * - Routed ``hclk`` insertion delay, latest sink
      - 2.569 ns
-     - 2.247 ns
+     - 2.257 ns
    * - Setup at slow, func, standby, shift
      - +0.541, +0.541, +2.852 ns
      - +0.559, +0.576, +2.494 ns

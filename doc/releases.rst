@@ -99,6 +99,22 @@ the Integration notes, and each release run has a run record of its own.
        taps, setup +0.541 ns and hold +0.070 ns, 95.1 mW, 63 spare groups. GDS,
        netlist, SPEF, LEF and models (``views/bank12/``), SDC of each mode, UPF
 
+   * - 1.8
+     - ``812476f``
+     - One run from an empty build folder, 2 h 20 min, exit 2. SIGNOFF PASS for
+       1.2 (31 checks), 1.4 (32), 1.5 (33), the 12-bank part (32) and the
+       clock-gated part (32). The kernel stopped ECO 1's sign-off for want of
+       memory with six sign-offs running, and it passed (33 checks) in a run
+       of its own on the same build. Record and rebuilt matched in every part,
+       every layout was rebuilt with its exact DEF and GDS, and every own check
+       passed (run record Release 1.8). Not signed off at the zero-overflow
+       target of any part
+     - The clock-gated 12-bank part in release 1.7's outline, pins and taps
+       (Integration notes, The clock-gated 12-bank part): 122 clock gates,
+       81.4 mW in the parallel March, 8.61 mW in traffic and 3.39 mW
+       always-on in idle standby, setup +0.559 ns and hold +0.062 ns. GDS,
+       netlist, SPEF, LEF and models (``views/gated12/``), SDC of each mode, UPF
+
 The hand-off files of each part, the make target that writes them and the
 folder of its committed views are listed in the Integration notes (Release 1.4,
 the 150 MHz part, and Hand-off views).
@@ -369,3 +385,52 @@ routes and guard bands judge them (run record 12-bank part, At 52%). Its
 synthesized cell count is given two ways. The sign-off's size check counts 22,127 cells
 without buffers and ties, from which the planned size at 12 banks is corrected
 to about 22,000, and the recorded figure with them is 23,702.
+
+Clock-gated 12-bank part (release 1.8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part takes the 12-bank part's place, so its outline, pins, taps, spare
+groups and scan chains are held to release 1.7's, and only the figures that the
+gates move are listed. They come from the part's record run and the power
+script on its final layout (run record Clock-gated 12-bank part).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Where
+   * - Power in the parallel March
+     - at most 92.0 mW
+     - 81.4 mW
+     - sign-off, goals
+   * - Power in the testbench's traffic
+     - at most 85% of release 1.7's 24.36 mW (20.71 mW)
+     - 8.61 mW
+     - ``make gated12-power``
+   * - Always-on power in idle standby
+     - at most half of release 1.7's 16.80 mW (8.40 mW)
+     - 3.39 mW
+     - ``make gated12-power``
+   * - Outline, pins and supply straps
+     - those of release 1.7's 12-bank part
+     - equal, 313 pins and 318 shapes, no difference
+     - hand-off footprint check
+   * - Starting utilization in that outline
+     - reported
+     - 52.0% (the 12-bank netlist 52.5% by the same check)
+     - ``scripts/check_floorplan.py``
+   * - Always-on rows
+     - no limit
+     - 65.5% at global placement, 74.0% on the final layout
+     - ``scripts/check_floorplan.py``
+   * - Registers on port paths within 0.5 ns of their mean arrival
+     - sign-off, clocks
+     - met, 564 registers
+     - sign-off, clocks
+   * - Gating rules
+     - every enable term needed
+     - 35 of 35 mutants caught by the gating bench
+     - ``make gated12-gating-mutants``
+

@@ -148,7 +148,7 @@ Results
    * - Routed ``hclk`` insertion delay
      - at most 3.0 ns
      - 2.569 ns
-     - 2.247 ns
+     - 2.257 ns
    * - Starting utilization in the outline (floorplan check)
      - reported
      - 52.5%
