@@ -618,3 +618,13 @@ area without the macros.
      - 0 router violations (sign-off routing, lvs passed)
      - 540,715
      - Clock-gated 12-bank part, Results
+   * - Release 1.8, all six parts under the release bars, one run from an empty build folder
+     - ``812476f``
+     - six layouts to GDS, hand-off views and read-backs, six whole sign-offs with ``--release`` (ECO 1's stopped for memory, then run alone on the same build), own checks
+     - +0.559 (sign-off, clock-gated part, func slow)
+     - 0
+     - +0.062 (sign-off, clock-gated part, standby fast)
+     - 2,664 markers (clock-gated), 2,644 (12-bank), 791 (grade), 669 (1.2)
+     - 0 (DRC clean, LVS clean)
+     - 540,715 (clock-gated)
+     - Release 1.8
