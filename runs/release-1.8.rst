@@ -65,3 +65,11 @@ CI
 
 CI (``.ci/run`` with an empty ``HOME``) passed on ``e057266`` in 9 min 42 s,
 at the start of the release run, with the clock-gated part as a part of its own.
+
+Models
+------
+
+``make model model-faults`` ran during the release run's sign-offs and passed:
+the seven model runs explored their state spaces, and every planted fault of
+both models was caught. A first try, at the full load of the release run's
+layouts, cut ``bank_pipeline_word1`` at its five-minute limit.
