@@ -195,7 +195,7 @@ Resets
      - Minimum length
      - Release
    * - ``hresetn``
-     - 16 ``hclk`` cycles, with ``hclk`` running
+     - 22 ``hclk`` cycles, with ``hclk`` running
      - In step with ``hclk``, within the 3.0 ns input budget
    * - ``trstn``
      - 2 ``tck`` cycles, or any length with ``tck`` stopped
@@ -204,7 +204,7 @@ Resets
      - 4 ``hclk`` cycles
      - Made by the block from ``hresetn``, ``pwr_good_sw`` and ``iso_en``
 
-``hresetn`` may be asserted at any time. The block uses the first 12 cycles to
+``hresetn`` may be asserted at any time. The block uses the first 18 cycles to
 retire the writes that it has acknowledged and to restore a word under transparent
 test, and the last 4 to reset the switched region. Memory contents are kept. Its
 recovery and removal are timed like a synchronous input. A port takes an address

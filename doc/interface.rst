@@ -5,13 +5,13 @@ The SRAM subsystem (``sram_subsystem``) is the ECC-protected data RAM of the
 microcontroller. It answers two AHB-Lite data ports (CPU and DMA) and one AHB-Lite
 register port, all on ``hclk``. The design has ``NUM_BANKS`` banks (the parameter
 takes 10 to 14) and is built in two sizes: 14 banks (14 KB) in releases 1.0 to 1.5,
-and 12 banks (12 KB) in the 12-bank part of release 1.6. Each bank is one 256 x 48
-SRAM macro and holds 256 words of 32 data bits, a 7-bit check code and two spare
-columns, so 41 of the 48 columns are in use. Banks 0 to 3 are always on, and the
-banks from 4 up (4 to 13, or 4 to 11 in the 12-bank part) sit on the switched
+and 12 banks (12 KB) in the 12-bank parts of releases 1.6 to 1.8. Each bank is one
+256 x 48 SRAM macro and holds 256 words of 32 data bits, a 7-bit check code and two
+spare columns, so 41 of the 48 columns are in use. Banks 0 to 3 are always on, and
+the banks from 4 up (4 to 13, or 4 to 11 in the 12-bank part) sit on the switched
 supply ``VDD_SW``. Both sizes have the same ports, and where a value follows the
-bank count this page gives it for both. This page gives everything that can be
-seen at the ports and registers. A test that follows it needs no other document.
+bank count this page gives it for both. This page gives everything that can be seen
+at the ports and registers. A test that follows it needs no other document.
 
 Ports
 -----
@@ -29,7 +29,7 @@ AHB-Lite ports, the fuse link, ``sw_idle`` and ``reg_irq`` come from registers.
    * - ``hclk``
      - in
      - 1
-     - Main clock, 133 MHz (7.5 ns)
+     - Main clock, at most 133 MHz (7.5 ns)
    * - ``hresetn``
      - in
      - 1
@@ -37,7 +37,7 @@ AHB-Lite ports, the fuse link, ``sw_idle`` and ``reg_irq`` come from registers.
    * - ``tck``
      - in
      - 1
-     - Test clock, 20 MHz, asynchronous to ``hclk``
+     - Test clock, at most 20 MHz, asynchronous to ``hclk`` and in any ratio to it
    * - ``trstn``
      - in
      - 1
@@ -201,8 +201,10 @@ data-phase edge, where it enters the port's write buffer.
        the region's alive flag at 1 at E3 and E4, so it is complete
    * - Any transfer while the fuse load runs
      - The address phase is taken and ``hreadyout`` stays low until the load
-       ends. The transfer is then judged against the bank state at that moment
-       and runs as above
+       ends. The transfer is judged at the edge after ``fuse_ready`` falls,
+       against the bank state at that moment, and then runs as above. A
+       transfer whose address phase ends at the edge where ``fuse_ready`` falls
+       is held too
 
 The 5-cycle read latency holds for reads returned with OKAY and no contention.
 With contention the bounds below hold, in cycles from E0. A read that answers
@@ -410,9 +412,9 @@ Requests that meet
      - The event is logged and then cleared with the log one edge later. Its
        ``IRQ_STATUS`` bit stays set
    * - A read of ``ECC_LOG`` and an event
-     - The read returns the log as it stands after the edge that ends the
-       read's address phase. An event logged at that edge is in the data, and
-       one logged at the next edge, which ends the wait state, is not
+     - An event logged at the edge that ends the read's address phase is in
+       the data, and one logged at the next edge, which ends the wait state, is
+       not (see Register port)
    * - ``IRQ_STATUS.ecc_overrun`` set at the edge where a write to
        ``IRQ_STATUS`` with bit 9 at 1 ends its data phase
      - The bit stays set
@@ -496,8 +498,9 @@ Register port
 -------------
 
 The register port decodes ``reg_haddr[11:0]``. Only word transfers are accepted.
-Reads take one wait state and writes none. Another size, or an address not in
-the table, answers ERROR. A write to a read-only register is ignored with OKAY.
+Reads take one wait state and writes none. A read returns the register as it
+stands after the edge that ends its address phase. Another size, or an address not
+in the table, answers ERROR. A write to a read-only register is ignored with OKAY.
 Bits not listed read 0 and are ignored on write. ``IRQ_STATUS`` bits are cleared
 by writing 1. Every read-only result register resets to 0.
 
@@ -529,7 +532,8 @@ any other address not in the table.
      - [0] ``sw_idle``, [1] ``sw_open``, [2] ``fuse_done``, [3] ``bist_busy``
        (March and analysis), [4] ``bist_done``, [5] ``tbist_busy``,
        [6] ``tbist_done``, [7] ``ports_closed`` (all banks closed to the ports
-       for a March)
+       for a March). ``bist_done`` clears when the next March is accepted, and
+       ``tbist_done`` when the next transparent test is
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
@@ -542,7 +546,8 @@ any other address not in the table.
      - ``ECC_COUNT``
      - RO, a write clears both counts
      - [15:0] CPU correctable count, [31:16] DMA correctable count, saturating
-       at 0xFFFF
+       at 0xFFFF. A corrected event at the edge that ends the clearing write's
+       data phase is not counted
    * - 0x018
      - ``ECC_LOG``
      - R, a word write clears it
@@ -552,15 +557,16 @@ any other address not in the table.
    * - 0x01C
      - ``INJ_DATA``
      - RW
-     - Mask XORed into data bits 31:0 of the armed port's next codeword
+     - Mask XORed into data bits 31:0 of the armed port's next codeword,
+       reset 0
    * - 0x020
      - ``INJ_CTRL``
      - RW
      - [6:0] mask XORed into the check bits, [8] arm the CPU port, [9] arm the
-       DMA port
+       DMA port, reset 0
    * - 0x040
      - ``BIST_CMD``
-     - WO
+     - WO, reads 0
      - [0] start the parallel March, [1] start the transparent test, [2] apply
        the analyzer's repair words to the repair registers, [3] stop the
        transparent test
@@ -568,7 +574,7 @@ any other address not in the table.
      - ``BIST_CFG``
      - RW
      - [1:0] data background (0 solid, 1 checkerboard, 2 column stripes, 3 row
-       stripes), [5:4] transparent bank (0 to 3)
+       stripes), [5:4] transparent bank (0 to 3), reset 0
    * - 0x048
      - ``BIST_RESULT``
      - RO
@@ -658,7 +664,7 @@ uncorrectable event ([31] and [22] set, from a read or a read-modify-write). Tha
 event is held until software clears the log, so that the address which the error
 handler needs is never overwritten by a later corrected error. While it is held, an
 event of either port leaves [31] and [23:0] as they are, and an uncorrectable one
-sets [30] (overrun). Every corrected event is still counted in ``ECC_COUNT``, and
+sets [30] (overrun). Corrected events are still counted in ``ECC_COUNT``, and
 every event raises its ``IRQ_STATUS`` bit as usual.
 
 For example, a read that corrects a single error in the word at byte address
@@ -751,6 +757,16 @@ interrupt. Where a revision lacks bit 9, it reads 0 in ``IRQ_STATUS`` and
      - 0x4D420C02
      - As 1.3
      - Yes
+   * - 1.7
+     - 133 MHz, 12 banks
+     - 0x4D420C02
+     - As 1.3
+     - Yes
+   * - 1.8 (clock gating)
+     - 133 MHz, 12 banks
+     - 0x4D420C02
+     - As 1.3
+     - Yes
 
 March test
 ----------
@@ -808,13 +824,15 @@ set and all banks are closed to the data ports: new transfers answer ERROR,
 buffered writes retire and read-modify-writes finish. The March then issues one
 operation every cycle to all banks, with no gap between elements. It tests all 41
 columns unless ``CTRL.steer_en`` is set. With steering, columns 0 to 38 are written
-and judged through the repair words in use, so a repaired column is judged in its
-spare, and a spare in use is left out. A spare that is not in use is still tested
-and reported. The ports reopen when the March ends, before the analysis.
+and judged through the repair words in use, so a spare in use takes the background
+of the column that it repairs, and that column is judged in its spare. A spare in
+use is left out, and a spare that is not in use is still tested and reported. The
+ports reopen when the March ends, before the analysis.
 
 A bank is tested if it is open when the March starts and in every cycle until the
-March ends. A switched bank that was closed at any point reads as not tested in
-``BIST_RESULT`` and never as passed.
+March ends. A switched bank counts as open for the March while ``STATUS.sw_open``
+is 1, whether ``CTRL.close_sw`` is set or not. A switched bank that was closed at
+any point reads as not tested in ``BIST_RESULT`` and never as passed.
 
 The redundancy analyzer then reads the fail map of one bank a cycle.
 ``FAIL_LO``, ``FAIL_HI``, ``BIST_RESULT[15:0]``, ``BIST_REPAIRABLE`` and
@@ -861,8 +879,10 @@ fail gets ``0xE24D``, with column 13 in spare 0 (``0x4D``) and column 34 in spar
 (``0xE2``).
 
 ``BIST_CMD[2]`` copies the analyzer's words of all banks into the repair
-registers. When a bank's repair word changes, by an apply or a fuse load, its
-stored contents must be taken as unknown and written before they are read.
+registers. A port write stores each repaired column in its spare and also in its
+own place, and it writes 0 to a spare that is not in use. When a bank's repair
+word changes, by an apply or a fuse load, its stored contents must be taken as
+unknown and written before they are read.
 
 Transparent test
 ~~~~~~~~~~~~~~~~
@@ -920,6 +940,8 @@ together:
      - Refused
    * - ``BIST_CMD[0]`` and ``[1]`` set together
      - The March starts and the transparent start is refused
+   * - ``BIST_CMD[1]`` and ``[3]`` set together
+     - The transparent test starts, and the stop does nothing
    * - A TAP command in the same cycle as a ``BIST_CMD`` write
      - The register port's command is judged as usual, and the TAP's is refused
        as a whole
@@ -934,9 +956,11 @@ Fuse link
 ---------
 
 After ``hresetn`` is released, the loader raises ``fuse_ready`` at the first edge
-and keeps it high until the load ends. It takes a word at every edge where
-``fuse_valid`` and ``fuse_ready`` are high. The fuse bank starts its stream at
-the first word after each ``hresetn``. The stream is:
+and keeps it high until the load ends. During ``hresetn`` the load goes on until
+the drain reset, 18 cycles after ``hresetn`` falls, which drops ``fuse_ready``. It
+takes a word at every edge where ``fuse_valid`` and ``fuse_ready`` are high. The
+fuse bank starts its stream at the first word after each ``hresetn``. The stream
+is:
 
 .. list-table::
    :header-rows: 1
@@ -1013,13 +1037,15 @@ Standby
 
 Entry is a handshake. Software sets ``CTRL.close_sw``. From then on new transfers to
 the switched banks (4 to 13, or 4 to 11 in the 12-bank part) answer ERROR, and the
-buffered writes and read-modify-writes of those banks finish. ``sw_idle`` is high
-from the cycle after ``close_sw`` is set and no transfer, buffered write or March
-that touches a switched bank is in flight, and it falls the cycle after either
-stops being true. The power controller raises ``iso_en`` only after that, and may
-then drop ``pwr_good_sw``. While ``iso_en`` is high, or ``pwr_good_sw`` is low, the
-switched banks are closed (``STATUS.sw_open`` is 0), their contents are lost, and
-their transfers answer ERROR.
+buffered writes and read-modify-writes of those banks finish. A transfer whose
+address phase ends at the same edge as the data phase of that ``CTRL`` write is
+judged by the old value of ``close_sw``, both when it is set and when it is cleared.
+``sw_idle`` is high from the cycle after ``close_sw`` is set and no transfer,
+buffered write or March that touches a switched bank is in flight, and it falls the
+cycle after either stops being true. The power controller raises ``iso_en`` only
+after that, and may then drop ``pwr_good_sw``. While ``iso_en`` is high, or
+``pwr_good_sw`` is low, the switched banks are closed (``STATUS.sw_open`` is 0),
+their contents are lost, and their transfers answer ERROR.
 
 Exit: the power controller raises ``pwr_good_sw``, then drops ``iso_en``. The
 switched reset is released at the sixth ``hclk`` edge after the later of the two,
@@ -1045,13 +1071,13 @@ Resets
      - Minimum length
      - What it does
    * - ``hresetn``
-     - 16 ``hclk`` cycles with ``hclk`` running
+     - 22 ``hclk`` cycles with ``hclk`` running
      - The port front-ends and the registers reset at once. New transfers stop,
        and the ports hold ``hreadyout`` high with OKAY. The command crossing from
        the TAP is cleared on both sides, so a command in flight is dropped
        without a report. Buffered writes retire and read-modify-writes finish. A
        transparent test word that has been read is restored, and no new word
-       starts. 12 cycles after ``hresetn`` falls, all other ``hclk`` logic resets
+       starts. 18 cycles after ``hresetn`` falls, all other ``hclk`` logic resets
        and the switched reset asserts. At release the fuse load restarts. Memory
        contents are kept
    * - ``trstn``
@@ -1063,7 +1089,7 @@ Resets
        command runs twice
    * - Switched reset (internal)
      - 4 ``hclk`` cycles
-     - Asserted 12 cycles after ``hresetn`` falls, and whenever ``pwr_good_sw``
+     - Asserted 18 cycles after ``hresetn`` falls, and whenever ``pwr_good_sw``
        is low or ``iso_en`` is high. Released at the sixth edge after all three
        are good. Resets the collars and return path of the switched banks
 
@@ -1074,4 +1100,5 @@ release, and a transfer to them judged earlier answers ERROR. A reset that is
 shorter than its minimum leaves the contents of a word that was being written
 undefined. With ``test_mode`` at 1 the drain and switched resets follow ``hresetn``
 directly, so the drain is bypassed and a buffered write is lost on an ``hresetn``
-in test mode.
+in test mode. ``test_mode`` may fall only while ``hresetn`` is low, and ``hresetn``
+must stay low for at least 22 cycles after ``test_mode`` has fallen.
