@@ -4,7 +4,7 @@
 # Makefile runs for the part as gated12-TARGET, for example make gated12-final.
 GATED12_DIR := build/gated12
 GATED12_SRC := $(GATED12_DIR)/src
-GATED12_PATCHES := $(BANK12_PATCHES) gating/rtl.patch
+GATED12_PATCHES := $(BANK12_PATCHES) gating/rtl.patch resets/rtl.patch resets/tb.patch
 GATED12_SIGNOFF_CONFIG ?= signoff/sram_subsystem_12bank_gated.toml
 gated12_vars = LAYOUT_PART=gated12 DESIGN_JSON=$(GATED12_DIR)/design.json SYNTH_DIR=$(GATED12_DIR)/synth \
 	FLOW_DIR=$(GATED12_DIR)/flow ROUTE_DIR=$(GATED12_DIR)/route CHECKS_DIR=$(GATED12_DIR)/checks \
@@ -31,6 +31,8 @@ $(GATED12_DIR)/design.json: $(GATED12_DIR)/sources.inputs
 	sed -i 's/^\(  parameter int NUM_BANKS = \)14$$/\1$(BANK12_BANKS)/' $(GATED12_SRC)/rtl/sram_subsystem.sv
 	test "$$(grep -c '^  parameter int NUM_BANKS = $(BANK12_BANKS)$$' $(GATED12_SRC)/rtl/sram_subsystem.sv)" = 1
 	patch -p1 --forward --no-backup-if-mismatch -d $(GATED12_SRC) < gating/rtl.patch
+	patch -p1 --forward --no-backup-if-mismatch -d $(GATED12_SRC) < resets/rtl.patch
+	patch -p1 --forward --no-backup-if-mismatch -d $(GATED12_SRC) < resets/tb.patch
 
 gated12-sources: $(GATED12_DIR)/design.json
 
