@@ -37,6 +37,7 @@ gated12-sources: $(GATED12_DIR)/design.json
 .PHONY: gated12-sources
 
 include tools/gating.mk
+include tools/reset_pulse.mk
 
 # Committed abstract and models of the part (generated: a copy of its hand-off
 # views)

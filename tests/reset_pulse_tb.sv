@@ -1,0 +1,958 @@
+// Drain at hresetn and short pulses on the power inputs, on a part's RTL or on a netlist
+`timescale 1ns/1ps
+
+module reset_pulse_tb;
+
+  localparam realtime HCLK_PERIOD = 7.5;
+  localparam realtime TCK_PERIOD = 50.0;
+  localparam int CPU = 0;
+  localparam int DMA = 1;
+  localparam int REG = 2;
+
+  localparam logic [11:0] R_ID         = 12'h000;
+  localparam logic [11:0] R_STATUS     = 12'h008;
+  localparam logic [11:0] R_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] R_INJ_DATA   = 12'h01C;
+  localparam logic [11:0] R_INJ_CTRL   = 12'h020;
+  localparam logic [11:0] R_BIST_CMD   = 12'h040;
+  localparam logic [11:0] R_BIST_CFG   = 12'h044;
+  localparam int ST_SW_OPEN = 1;
+  localparam int IRQ_WRITE_LOST = 6;
+
+  // Interface specification, Resets and Standby, as the part is to meet them
+  localparam int RESET_CYCLES = 22;
+  localparam int DRAIN_EDGES = 18;
+  localparam int SWITCHED_RELEASE_EDGE = 6;
+  localparam int SW_OPEN_EDGE = 7;
+  localparam int READ_CYCLES = 5;
+  localparam int ERROR_CYCLES = 2;
+
+  localparam int TRANSFER_LIMIT = 300;
+  localparam int PRINTED_FAILURES = 40;
+
+  logic        hclk = 1'b0;
+  logic        tck = 1'b0;
+  logic        hresetn = 1'b0;
+  logic        trstn = 1'b0;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  wire         tdo;
+  wire         tdo_en;
+  logic        iso_en = 1'b0;
+  logic        pwr_good_sw = 1'b1;
+  wire         sw_idle;
+  wire         reg_irq;
+  logic [15:0] fuse_data = '0;
+  logic        fuse_valid = 1'b0;
+  wire         fuse_ready;
+  wire  [7:0]  scan_out;
+
+  logic        hsel [3] = '{default: 1'b0};
+  logic [13:0] haddr [3] = '{default: '0};
+  logic [1:0]  htrans [3] = '{default: '0};
+  logic        hwrite [3] = '{default: 1'b0};
+  logic [2:0]  hsize [3] = '{default: 3'd2};
+  logic [31:0] hwdata [3] = '{default: '0};
+  wire  [31:0] hrdata [3];
+  wire         hreadyout [3];
+  wire         hresp [3];
+
+  always #(HCLK_PERIOD / 2) hclk = ~hclk;
+
+  initial begin
+    #11.3;
+    forever #(TCK_PERIOD / 2) tck = ~tck;
+  end
+
+  sram_subsystem dut (
+    .hclk, .hresetn, .tck, .trstn, .tms, .tdi, .tdo, .tdo_en, .iso_en, .pwr_good_sw, .sw_idle, .reg_irq,
+    .test_mode(1'b0), .scan_en(1'b0), .scan_in(8'h00), .scan_out, .fuse_data, .fuse_valid, .fuse_ready,
+    .cpu_hsel(hsel[CPU]), .cpu_haddr(haddr[CPU]), .cpu_htrans(htrans[CPU]), .cpu_hwrite(hwrite[CPU]),
+    .cpu_hsize(hsize[CPU]), .cpu_hready(hreadyout[CPU]), .cpu_hwdata(hwdata[CPU]), .cpu_hrdata(hrdata[CPU]),
+    .cpu_hreadyout(hreadyout[CPU]), .cpu_hresp(hresp[CPU]),
+    .dma_hsel(hsel[DMA]), .dma_haddr(haddr[DMA]), .dma_htrans(htrans[DMA]), .dma_hwrite(hwrite[DMA]),
+    .dma_hsize(hsize[DMA]), .dma_hready(hreadyout[DMA]), .dma_hwdata(hwdata[DMA]), .dma_hrdata(hrdata[DMA]),
+    .dma_hreadyout(hreadyout[DMA]), .dma_hresp(hresp[DMA]),
+    .reg_hsel(hsel[REG]), .reg_haddr(haddr[REG][11:0]), .reg_htrans(htrans[REG]), .reg_hwrite(hwrite[REG]),
+    .reg_hsize(hsize[REG]), .reg_hready(hreadyout[REG]), .reg_hwdata(hwdata[REG]), .reg_hrdata(hrdata[REG]),
+    .reg_hreadyout(hreadyout[REG]), .reg_hresp(hresp[REG])
+  );
+
+  // results
+  string case_name = "start-up";
+  int    checks = 0;
+  int    failures = 0;
+  int    case_checks = 0;
+  int    case_failures = 0;
+  string failed_cases [$];
+
+  function automatic void fail(string message);
+    failures++;
+    case_failures++;
+    if (case_failures <= PRINTED_FAILURES)
+      $display("FAIL %s: %s (%0t)", case_name, message, $realtime);
+  endfunction
+
+  function automatic void check(bit ok, string message);
+    checks++;
+    case_checks++;
+    if (ok)
+      $display("PASS %s: %s", case_name, message);
+    else
+      fail(message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE %s: %s", case_name, message);
+  endfunction
+
+  function automatic string port_name(int p);
+    return p == CPU ? "CPU" : p == DMA ? "DMA" : "register";
+  endfunction
+
+  function automatic string edge_name(string origin, longint k, longint base);
+    return k == base ? origin : $sformatf("%s%s%0d", origin, k > base ? "+" : "-", k > base ? k - base : base - k);
+  endfunction
+
+  function automatic logic [13:0] word_address(int bank, int index);
+    return {bank[3:0], index[7:0], 2'b00};
+  endfunction
+
+  function automatic logic [31:0] merge_lanes(logic [31:0] old, logic [31:0] data, logic [13:0] addr,
+                                              logic [2:0] size);
+    logic [3:0] lanes;
+    logic [31:0] mask;
+    lanes = size == 3'd0 ? 4'b0001 << addr[1:0] : size == 3'd1 ? (addr[1] ? 4'b1100 : 4'b0011) : 4'b1111;
+    for (int i = 0; i < 4; i++)
+      mask[8*i +: 8] = {8{lanes[i]}};
+    return (old & ~mask) | (data & mask);
+  endfunction
+
+  // Edge k is the k-th rising edge of hclk. Inputs change 0.5 ns after an edge, and outputs are taken
+  // 1 ns before the next one, which is what a master samples there. A level recorded "after edge k"
+  // is the one taken in the cycle that edge k starts.
+  longint edge_count = 0;
+  logic   seen_ready [3];
+  logic   seen_resp [3];
+  logic [31:0] seen_rdata [3];
+  logic   fuse_ready_after [longint];
+  logic   switched_reset_after [longint];
+  bit     in_data [3] = '{default: 1'b0};
+  bit     watching = 0;
+
+  always @(posedge hclk)
+    edge_count++;
+
+  function automatic longint edge_of(realtime t);
+    return longint'($floor((t - HCLK_PERIOD / 2 + 0.001) / HCLK_PERIOD)) + 1;
+  endfunction
+
+  task automatic edge_wait(input int cycles = 1);
+    repeat (cycles) begin
+      @(posedge hclk);
+      #0.5;
+    end
+  endtask
+
+  task automatic wait_until_edge(input longint target);
+    while (edge_count < target)
+      edge_wait();
+  endtask
+
+`ifdef NETLIST
+  wire switched_reset_probe = 1'bx;
+`else
+  wire switched_reset_probe = dut.u_reset_control.sw_rstn;
+`endif
+
+  always @(negedge hclk) begin
+    #(HCLK_PERIOD / 2 - 1.0);
+    for (int p = 0; p < 3; p++) begin
+      seen_ready[p] = hreadyout[p];
+      seen_resp[p] = hresp[p];
+      seen_rdata[p] = hrdata[p];
+    end
+    fuse_ready_after[edge_count] = fuse_ready;
+    switched_reset_after[edge_count] = switched_reset_probe;
+    if (watching && hresetn)
+      for (int p = 0; p < 3; p++)
+        if (!in_data[p] && (hreadyout[p] !== 1'b1 || hresp[p] !== 1'b0))
+          fail($sformatf("%s port shows hreadyout %b and hresp %b with no transfer in its data phase",
+                         port_name(p), hreadyout[p], hresp[p]));
+  end
+
+  // Macro operations, from a monitor bound into every macro model. The bank is the number that follows
+  // g_bank in the instance path, in the RTL and in a netlist alike.
+  typedef struct {
+    int          bank;
+    longint      at;
+    bit          write;
+    logic [7:0]  index;
+    logic [47:0] data;
+  } operation_t;
+
+  operation_t operations [$];
+
+  function automatic int bank_in_path(string path);
+    string tail;
+    tail = "";
+    for (int i = 0; i + 6 <= path.len(); i++)
+      if (path.substr(i, i + 5) == "g_bank") begin
+        tail = path.substr(i + 6, path.len() - 1);
+        break;
+      end
+    while (tail.len() > 0 && (tail[0] < "0" || tail[0] > "9"))
+      tail = tail.substr(1, tail.len() - 1);
+    return tail.len() > 0 ? tail.atoi() : -1;
+  endfunction
+
+  function automatic void note_operation(int bank, realtime t, bit write, logic [7:0] index, logic [47:0] data);
+    operations.push_back('{bank: bank, at: edge_of(t), write: write, index: index, data: data});
+  endfunction
+
+  // the operations on one word of a bank from an edge on
+  function automatic string word_history(int bank, logic [7:0] index, longint from, longint origin);
+    string text;
+    text = "";
+    foreach (operations[i])
+      if (operations[i].bank == bank && operations[i].index == index && operations[i].at >= from)
+        text = {text, $sformatf(" %s@%0d", operations[i].write ? "W" : "R", operations[i].at - origin)};
+    return text == "" ? " none" : text;
+  endfunction
+
+  // fuse bank: a header of no bank words after every hresetn, or nothing while it is held silent
+  bit fuse_silent = 0;
+  bit fuse_header_taken = 0;
+
+  always @(posedge hclk)
+    if (fuse_valid === 1'b1 && fuse_ready === 1'b1)
+      fuse_header_taken = 1;
+
+  always @(negedge hclk) begin
+    if (!hresetn)
+      fuse_header_taken = 0;
+    fuse_valid = hresetn && !fuse_silent && !fuse_header_taken;
+    fuse_data = fuse_valid ? 16'hA500 : 16'h0000;
+  end
+
+  // bus master
+  // A port runs a list of transfers, each with the earliest edge that may end its address phase. The
+  // next address phase is given during the data phase before it, as AHB-Lite allows, also in the
+  // second cycle of an ERROR.
+  typedef struct {
+    bit          write;
+    logic [13:0] addr;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+    longint      at;
+    bit          timeout;
+    bit          error;
+    bit          error_form;
+    logic [31:0] rdata;
+    longint      e0;
+    longint      done;
+  } transfer_t;
+
+  function automatic transfer_t make_transfer(bit write, logic [13:0] addr, logic [2:0] size, logic [31:0] wdata,
+                                              longint at = 0);
+    return '{write: write, addr: addr, size: size, wdata: wdata, at: at, timeout: 0, error: 0, error_form: 1,
+             rdata: '0, e0: -1, done: -1};
+  endfunction
+
+  function automatic void drive_idle(int p);
+    hsel[p] = 1'b0;
+    htrans[p] = 2'b00;
+  endfunction
+
+  task automatic run_port(input int p, ref transfer_t list [$]);
+    int next;
+    int active;
+    bit offered;
+    longint first_error;
+    longint waited_from;
+    next = 0;
+    active = -1;
+    offered = 0;
+    first_error = -1;
+    waited_from = edge_count;
+    while (next < list.size() || active >= 0) begin
+      if (!offered && next < list.size() && list[next].at <= edge_count + 1) begin
+        hsel[p] = 1'b1;
+        htrans[p] = 2'b10;
+        hwrite[p] = list[next].write;
+        haddr[p] = list[next].addr;
+        hsize[p] = list[next].size;
+        offered = 1;
+      end else if (!offered) begin
+        drive_idle(p);
+      end
+      edge_wait();
+      if (seen_ready[p] === 1'b1) begin
+        if (active >= 0) begin
+          list[active].done = edge_count;
+          list[active].error = seen_resp[p] === 1'b1;
+          list[active].rdata = seen_rdata[p];
+          if (seen_resp[p] !== 1'b0 && seen_resp[p] !== 1'b1)
+            fail($sformatf("%s hresp unknown at the end of %04h", port_name(p), list[active].addr));
+          if (list[active].error != (first_error == edge_count - 1))
+            list[active].error_form = 0;
+        end
+        active = -1;
+        if (offered) begin
+          active = next;
+          next++;
+          offered = 0;
+          list[active].e0 = edge_count;
+          hwdata[p] = list[active].write ? list[active].wdata : $urandom();
+          first_error = -1;
+          waited_from = edge_count;
+        end else begin
+          drive_idle(p);
+        end
+        in_data[p] = active >= 0;
+      end else begin
+        if (seen_ready[p] !== 1'b0)
+          fail($sformatf("%s hreadyout unknown", port_name(p)));
+        if (active >= 0 && seen_resp[p] === 1'b1) begin
+          if (first_error >= 0)
+            list[active].error_form = 0;
+          first_error = edge_count;
+        end
+        if (edge_count - waited_from >= TRANSFER_LIMIT) begin
+          fail($sformatf("%s port stuck for %0d cycles at %04h", port_name(p), TRANSFER_LIMIT,
+                         active >= 0 ? list[active].addr : list[next].addr));
+          if (active >= 0)
+            list[active].timeout = 1;
+          else
+            list[next].timeout = 1;
+          drive_idle(p);
+          in_data[p] = 0;
+          return;
+        end
+      end
+    end
+    drive_idle(p);
+  endtask
+
+  task automatic transfer(input int p, input bit write, input logic [13:0] addr, input logic [2:0] size,
+                          input logic [31:0] wdata, output transfer_t result);
+    transfer_t list [$];
+    list.push_back(make_transfer(write, addr, size, wdata));
+    run_port(p, list);
+    result = list[0];
+  endtask
+
+  function automatic string outcome(transfer_t t);
+    if (t.timeout)
+      return "no end";
+    return $sformatf("%s after %0d cycles%s", t.error ? "ERROR" : "OKAY", t.done - t.e0,
+                     t.error_form ? "" : " in a malformed response");
+  endfunction
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    transfer_t result;
+    transfer(REG, 1'b1, {2'b00, addr}, 3'd2, data, result);
+    if (result.timeout || result.error || result.done - result.e0 != 1)
+      fail($sformatf("register write %03h: %s, OKAY due after 1", addr, outcome(result)));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    transfer_t result;
+    transfer(REG, 1'b0, {2'b00, addr}, 3'd2, '0, result);
+    data = result.rdata;
+    if (result.timeout || result.error || result.done - result.e0 != 2)
+      fail($sformatf("register read %03h: %s, OKAY due after 2", addr, outcome(result)));
+  endtask
+
+  task automatic wait_sw_open(input int limit, output longint seen);
+    logic [31:0] value;
+    longint start;
+    start = edge_count;
+    seen = -1;
+    while (edge_count - start <= limit) begin
+      reg_read(R_STATUS, value);
+      if (value[ST_SW_OPEN] === 1'b1) begin
+        seen = edge_count;
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_word(input int p, input logic [13:0] addr, input logic [2:0] size, input logic [31:0] data,
+                            input string what);
+    transfer_t result;
+    transfer(p, 1'b1, addr, size, data, result);
+    if (result.timeout || result.error)
+      fail($sformatf("%s: %s write of %04h: %s", what, port_name(p), addr, outcome(result)));
+  endtask
+
+  task automatic read_expect(input int p, input logic [13:0] addr, input logic [31:0] expected, input string what);
+    transfer_t result;
+    transfer(p, 1'b0, addr, 3'd2, '0, result);
+    check(!result.timeout && !result.error && result.rdata === expected && result.done - result.e0 == READ_CYCLES,
+          $sformatf("%s: %s read of %04h gave %08h, %s, OKAY %08h due after %0d", what, port_name(p), addr,
+                    result.rdata, outcome(result), expected, READ_CYCLES));
+  endtask
+
+  // reset and start-up
+  task automatic hold_reset(input realtime offset);
+    #(offset);
+    watching = 0;
+    hresetn = 1'b0;
+  endtask
+
+  // released 0.5 ns after the edge that takes it low for the last time
+  task automatic release_reset();
+    hresetn = 1'b1;
+  endtask
+
+  task automatic wait_fuse_end(input int limit, output longint end_edge);
+    longint start;
+    start = edge_count;
+    end_edge = -1;
+    while (edge_count - start < limit) begin
+      edge_wait();
+      if (fuse_header_taken && fuse_ready_after[edge_count - 1] === 1'b0) begin
+        end_edge = edge_count;
+        return;
+      end
+    end
+    fail($sformatf("fuse load not ended %0d cycles after hresetn", limit));
+  endtask
+
+  task automatic reset_and_load();
+    longint fuse_end;
+    hold_reset(0);
+    edge_wait(RESET_CYCLES);
+    release_reset();
+    wait_fuse_end(400, fuse_end);
+    watching = 1;
+  endtask
+
+  task automatic start_up();
+    logic [31:0] id;
+    longint seen;
+    for (int p = 0; p < 3; p++) begin
+      drive_idle(p);
+      in_data[p] = 0;
+    end
+    iso_en = 1'b0;
+    pwr_good_sw = 1'b1;
+    fuse_silent = 0;
+    reset_and_load();
+    reg_read(R_ID, id);
+    if (id[31:16] !== 16'h4D42 || id[15:8] !== 8'h0C)
+      fail($sformatf("ID reads %08h, a 12-bank part due", id));
+    wait_sw_open(60, seen);
+    if (seen < 0)
+      fail("STATUS.sw_open not set after hresetn");
+    reg_write(R_IRQ_STATUS, 32'h3FF);
+
+    // the injection registers have no reset value, and an armed port would corrupt its next codeword
+    reg_write(R_INJ_CTRL, 32'h0);
+    reg_write(R_INJ_DATA, 32'h0);
+  endtask
+
+  //
+  // Drain of an acknowledged chain of read-modify-writes on the word under transparent test
+  //
+  localparam int TESTED_BANK = 1;
+
+  function automatic longint first_read(int bank, int index, longint from);
+    foreach (operations[i])
+      if (operations[i].bank == bank && operations[i].index == index && !operations[i].write &&
+          operations[i].at >= from)
+        return operations[i].at;
+    return -1;
+  endfunction
+
+  function automatic int bank_operations(int bank, longint from);
+    int count;
+    count = 0;
+    foreach (operations[i])
+      if (operations[i].bank == bank && operations[i].at >= from)
+        count++;
+    return count;
+  endfunction
+
+  task automatic case_drain_chain();
+    localparam logic [13:0] X = 14'h0414;
+    localparam logic [31:0] X_VALUE = 32'h7782_A16F;
+    localparam logic [31:0] X_DUE = 32'hE31E_A16F;
+    longint start;
+    longint word_3;
+    longint word_4;
+    longint t;
+    transfer_t cpu_result;
+    transfer_t dma_result;
+
+    for (int i = 0; i < 8; i++)
+      write_word(i % 2, word_address(TESTED_BANK, i), 3'd2, i == 5 ? X_VALUE : $urandom(), "preset");
+    edge_wait(12);
+
+    // With idle ports every operation of the bank is the test's, and its words start at a fixed
+    // distance, so the first read of word 5 is due one distance after that of word 4.
+    reg_write(R_BIST_CFG, 32'h10);
+    start = edge_count;
+    reg_write(R_BIST_CMD, 32'h2);
+    while (bank_operations(TESTED_BANK, start) < 17 && edge_count - start < 400)
+      edge_wait();
+    word_3 = first_read(TESTED_BANK, 3, start);
+    word_4 = first_read(TESTED_BANK, 4, start);
+    t = 2 * word_4 - word_3;
+    note($sformatf("transparent test: first reads of words 3 and 4 at edges %0d and %0d after its start, word 5 due at %0d",
+                   word_3 - start, word_4 - start, t - start));
+    if (word_3 < 0 || word_4 <= word_3 || t - 1 <= edge_count) begin
+      fail("the transparent test's words could not be timed");
+      return;
+    end
+    wait_until_edge(t - 1);
+
+    fork
+      begin
+        transfer_t list [$];
+        list.push_back(make_transfer(1'b1, X | 14'd2, 3'd1, 32'hE30A_0000, t));
+        run_port(CPU, list);
+        cpu_result = list[0];
+      end
+      begin
+        transfer_t list [$];
+        list.push_back(make_transfer(1'b1, X | 14'd2, 3'd0, 32'h001E_0000, t + 1));
+        run_port(DMA, list);
+        dma_result = list[0];
+      end
+      begin
+        wait_until_edge(t + 2);
+        hold_reset(HCLK_PERIOD / 2 - 0.5);
+        edge_wait(RESET_CYCLES);
+        release_reset();
+      end
+    join
+
+    check(first_read(TESTED_BANK, 5, start) == t, $sformatf("the test's first read of X at edge T (seen at %s)",
+                                                            edge_name("T", first_read(TESTED_BANK, 5, start), t)));
+    check(!cpu_result.timeout && !cpu_result.error && cpu_result.e0 == t && cpu_result.done == t + 1,
+          $sformatf("CPU halfword write of 0416 acknowledged at T+1: address phase ended at %s, %s",
+                    edge_name("T", cpu_result.e0, t), outcome(cpu_result)));
+    check(!dma_result.timeout && !dma_result.error && dma_result.e0 == t + 1 && dma_result.done == t + 2,
+          $sformatf("DMA byte write of 0416 acknowledged at T+2: address phase ended at %s, %s",
+                    edge_name("T", dma_result.e0, t), outcome(dma_result)));
+    begin
+      longint fuse_end;
+      wait_fuse_end(400, fuse_end);
+    end
+    watching = 1;
+    note($sformatf("operations on X, in edges after the fall of hresetn:%s",
+                   word_history(TESTED_BANK, 5, t, t + 2)));
+    read_expect(CPU, X, X_DUE, "X after hresetn, both acknowledged writes in their order");
+    read_expect(DMA, X, X_DUE, "X after hresetn, from the other port");
+  endtask
+
+  // The DMA port keeps its buffer busy with byte writes of another word of the bank, so the test's first
+  // read of X is refused for 16 cycles and the test claims the bank. A CPU halfword write and a DMA byte
+  // write of X, given in the claim, wait in their data phase and are acknowledged at one edge after the
+  // first read, and hresetn falls in the next cycle. The drain must then hold the lock and both
+  // read-modify-writes, the CPU's first.
+  function automatic longint test_first_read(int bank, logic [7:0] index, longint from);
+    foreach (operations[i])
+      if (operations[i].bank == bank && operations[i].index == index && !operations[i].write &&
+          operations[i].at >= from && operation_at(bank, index, operations[i].at + 3) == 1 &&
+          operation_at(bank, index, operations[i].at + 4) == 0 && operation_at(bank, index, operations[i].at + 5) == 1)
+        return operations[i].at;
+    return -1;
+  endfunction
+
+  function automatic int operation_at(int bank, logic [7:0] index, longint k);
+    foreach (operations[i])
+      if (operations[i].bank == bank && operations[i].index == index && operations[i].at == k)
+        return operations[i].write ? 1 : 0;
+    return -1;
+  endfunction
+
+  task automatic case_drain_claim();
+    localparam int WORD = 3;
+    localparam int OTHER = 7;
+    logic [13:0] x;
+    logic [31:0] x_due;
+    logic [31:0] other_due;
+    longint start;
+    longint request;
+    longint t;
+    transfer_t results [2];
+
+    x = word_address(TESTED_BANK, WORD);
+    x_due = $urandom();
+    other_due = $urandom();
+    for (int i = 0; i < 8; i++)
+      write_word(i % 2, word_address(TESTED_BANK, i), 3'd2, i == WORD ? x_due : i == OTHER ? other_due : $urandom(),
+                 "preset");
+    edge_wait(12);
+    reg_write(R_BIST_CFG, 32'h10);
+    start = edge_count;
+    reg_write(R_BIST_CMD, 32'h2);
+    while (bank_operations(TESTED_BANK, start) < 4 * WORD && edge_count - start < 400)
+      edge_wait();
+
+    // The idle test asks for the first read of a word 19 edges after that of the word before.
+    request = first_read(TESTED_BANK, WORD - 1, start) + 19;
+    fork
+      begin
+        transfer_t stream;
+        while (edge_count + 1 <= request + 9) begin
+          logic [31:0] data;
+          data = $urandom();
+          transfer(DMA, 1'b1, word_address(TESTED_BANK, OTHER) | 14'd1, 3'd0, data, stream);
+          if (!stream.timeout && !stream.error)
+            other_due = merge_lanes(other_due, data, word_address(TESTED_BANK, OTHER) | 14'd1, 3'd0);
+        end
+        wait_until_edge(request + 16);
+        transfer(DMA, 1'b1, x | 14'd2, 3'd0, $urandom(), results[DMA]);
+      end
+      begin
+        wait_until_edge(request + 16);
+        transfer(CPU, 1'b1, x | 14'd2, 3'd1, $urandom(), results[CPU]);
+      end
+      begin
+        wait_until_edge(request + 17);
+        while (!(results[CPU].done == edge_count && results[DMA].done == edge_count) && edge_count < request + 60) begin
+          @(posedge hclk);
+          #0.6;
+        end
+        hold_reset(HCLK_PERIOD / 2 - 0.6);
+        edge_wait(RESET_CYCLES);
+        release_reset();
+      end
+    join
+
+    t = test_first_read(TESTED_BANK, WORD, start);
+    check(t >= 0 && results[CPU].done == results[DMA].done && results[CPU].done > t &&
+          results[CPU].done - results[CPU].e0 > 2 && results[DMA].done - results[DMA].e0 > 2 &&
+          !results[CPU].error && !results[DMA].error,
+          $sformatf("writes of X held in the claim: CPU %s, DMA %s, acknowledged at the edge %s, the test's first read of X at T",
+                    outcome(results[CPU]), outcome(results[DMA]), edge_name("T", results[CPU].done, t)));
+    x_due = merge_lanes(merge_lanes(x_due, results[CPU].wdata, x | 14'd2, 3'd1), results[DMA].wdata, x | 14'd2, 3'd0);
+    begin
+      longint fuse_end;
+      wait_fuse_end(400, fuse_end);
+    end
+    watching = 1;
+    note($sformatf("operations on X, in edges after the fall of hresetn:%s",
+                   word_history(TESTED_BANK, WORD, t, results[CPU].done)));
+    read_expect(CPU, x, x_due, "X after hresetn, the CPU's write and then the DMA's");
+    read_expect(DMA, x, x_due, "X after hresetn, from the other port");
+    read_expect(CPU, word_address(TESTED_BANK, OTHER), other_due, "word of the DMA's byte writes before the claim");
+  endtask
+
+  //
+  // Drain time at the pins: the fuse loader keeps fuse_ready until the drain reset
+  //
+  task automatic case_drain_time();
+    longint fall;
+    longint fuse_end;
+    bit early;
+    logic [31:0] id;
+
+    fuse_silent = 1;
+    hold_reset(0);
+    edge_wait(RESET_CYCLES);
+    release_reset();
+    edge_wait(12);
+    check(fuse_ready_after[edge_count - 11] === 1'b1 && fuse_ready_after[edge_count - 1] === 1'b1,
+          "fuse_ready high while the loader waits for a silent fuse bank");
+
+    // hresetn falls in the middle of the cycle after edge F
+    fall = edge_count;
+    hold_reset(HCLK_PERIOD / 2 - 0.5);
+    edge_wait(RESET_CYCLES);
+    release_reset();
+    early = 0;
+    for (longint k = fall; k < fall + DRAIN_EDGES; k++)
+      if (fuse_ready_after[k] !== 1'b1)
+        early = 1;
+    check(!early && fuse_ready_after[fall + DRAIN_EDGES - 1] === 1'b1,
+          $sformatf("fuse_ready still high after the 17th edge after the fall of hresetn (%b, first low after edge %0d)",
+                    fuse_ready_after[fall + DRAIN_EDGES - 1], first_low(fall)));
+    check(fuse_ready_after[fall + DRAIN_EDGES] === 1'b0,
+          $sformatf("fuse_ready low after the 18th edge after the fall of hresetn (%b)",
+                    fuse_ready_after[fall + DRAIN_EDGES]));
+
+    fuse_silent = 0;
+    wait_fuse_end(400, fuse_end);
+    watching = 1;
+    reg_read(R_ID, id);
+    check(id[31:16] === 16'h4D42, $sformatf("ID after the second load reads %08h", id));
+  endtask
+
+  function automatic longint first_low(longint fall);
+    for (longint k = fall; k <= fall + RESET_CYCLES; k++)
+      if (fuse_ready_after[k] !== 1'b1)
+        return k - fall;
+    return -1;
+  endfunction
+
+  //
+  // Pulses on pwr_good_sw and iso_en with the switched region open and idle
+  //
+  // Edge N precedes the pulse. The last edge before the input returns is R, so the switched reset is
+  // released at R + 6 and sw_open rises at R + 7. A STATUS read returns the register as it stands
+  // after the edge that ends its address phase, so reads every second edge, started on one parity or
+  // the other, place the rise to the edge.
+  localparam int PULSE_ONE_EDGE = 0;
+  localparam int PULSE_BETWEEN_EDGES = 1;
+  localparam int PULSE_LONG = 2;
+
+  int switched_index = 0;
+
+  function automatic logic [13:0] switched_word(int bank);
+    switched_index = (switched_index + 1) % 200;
+    return word_address(bank, 20 + switched_index);
+  endfunction
+
+  task automatic pulse(input bit on_isolation, input realtime low_time);
+    if (on_isolation)
+      iso_en = 1'b1;
+    else
+      pwr_good_sw = 1'b0;
+    #(low_time);
+    iso_en = 1'b0;
+    pwr_good_sw = 1'b1;
+  endtask
+
+  task automatic pulse_run(input int kind, input bit on_isolation, input int parity);
+    longint n;
+    longint last_low;
+    longint rise;
+    longint first_probe;
+    int main;
+    transfer_t probes [2][$];
+    transfer_t reads [$];
+    string what;
+    logic [31:0] irq;
+
+    what = $sformatf("%s %s, STATUS read on %s edges", on_isolation ? "iso_en" : "pwr_good_sw",
+                     kind == PULSE_ONE_EDGE ? "pulse seen by one edge" :
+                     kind == PULSE_BETWEEN_EDGES ? "pulse between two edges" : "low for 20 edges",
+                     parity ? "odd" : "even");
+    reg_write(R_IRQ_STATUS, 32'h3FF);
+    edge_wait(4);
+    n = edge_count + 2;
+    last_low = kind == PULSE_ONE_EDGE ? n + 1 : kind == PULSE_BETWEEN_EDGES ? n : n + 20;
+    rise = last_low + SW_OPEN_EDGE;
+    main = kind == PULSE_BETWEEN_EDGES ? DMA : CPU;
+    first_probe = (kind == PULSE_LONG ? last_low : n + 1) + 2;
+
+    // switched word writes every second edge on each port from N + 3, none at the rise
+    for (int p = 0; p < 2; p++) begin
+      longint at;
+      at = first_probe + (p == main ? 0 : 1);
+      while (at < rise) begin
+        logic [13:0] addr;
+        addr = probes[p].size() == 0 && p == main ? (main == CPU ? 14'h1C04 : 14'h1004) :
+               switched_word(p == CPU ? 7 : 9);
+        probes[p].push_back(make_transfer(1'b1, addr, 3'd2, $urandom(), at));
+        at += 2;
+      end
+      probes[p].push_back(make_transfer(1'b1, switched_word(p == CPU ? 11 : 5), 3'd2, $urandom(),
+                                        at == rise ? rise + 1 : at));
+    end
+    for (longint k = (kind == PULSE_LONG ? last_low - 1 : n + 1) + parity; k <= rise + 2; k += 2)
+      reads.push_back(make_transfer(1'b0, {2'b00, R_STATUS}, 3'd2, '0, k));
+
+    fork
+      begin
+        wait_until_edge(n);
+        if (kind == PULSE_BETWEEN_EDGES) begin
+          #(2.0);
+          pulse(on_isolation, 1.6);
+        end else begin
+          #(0.8);
+          pulse(on_isolation, (last_low - n) * HCLK_PERIOD);
+        end
+      end
+      run_port(CPU, probes[CPU]);
+      run_port(DMA, probes[DMA]);
+      run_port(REG, reads);
+    join
+
+    // responses of the switched transfers
+    for (int p = 0; p < 2; p++)
+      for (int i = 0; i < probes[p].size(); i++) begin
+        transfer_t t;
+        bit closed;
+        t = probes[p][i];
+        closed = t.e0 < rise;
+        check(!t.timeout && t.e0 != rise && (i > 0 || p != main || t.e0 == first_probe) && (closed ? t.error && t.error_form && t.done == t.e0 + ERROR_CYCLES :
+                                                      !t.error),
+              $sformatf("%s: %s word write of %04h, address phase ended at %s: %s, %s due", what, port_name(p),
+                        t.addr, edge_name("N", t.e0, n), outcome(t), closed ? "ERROR with its first cycle in C1" : "OKAY"));
+      end
+
+    // STATUS.sw_open and the switched reset
+    foreach (reads[i]) begin
+      bit open_due;
+      open_due = reads[i].e0 >= rise;
+      check(!reads[i].timeout && !reads[i].error && reads[i].rdata[ST_SW_OPEN] === open_due,
+            $sformatf("%s: STATUS read ending its address phase at %s gives sw_open %b, %0d due (rise at %s)",
+                      what, edge_name("N", reads[i].e0, n), reads[i].rdata[ST_SW_OPEN], open_due,
+                      edge_name("N", rise, n)));
+    end
+`ifndef NETLIST
+    begin
+      longint release_edge;
+      bit held;
+      release_edge = last_low + SWITCHED_RELEASE_EDGE;
+      held = switched_reset_after[release_edge - 1] === 1'b0;
+      for (longint k = n; k < release_edge - 1; k++)
+        if (switched_reset_after[k] === 1'b0 && switched_reset_after[k + 1] !== 1'b0)
+          held = 0;
+      check(switched_reset_after[n - 1] === 1'b1 && held && switched_reset_after[release_edge] === 1'b1,
+            $sformatf("%s: switched reset asserted, held and released at edge %s (levels after edges N-1 on: %s)",
+                      what, edge_name("N", release_edge, n), switched_reset_levels(n - 1, release_edge + 1)));
+    end
+`endif
+
+    // no acknowledged write dropped, and the switched banks in use again
+    begin
+      longint seen;
+      wait_sw_open(60, seen);
+      check(seen >= 0, $sformatf("%s: STATUS.sw_open set again", what));
+    end
+    reg_read(R_IRQ_STATUS, irq);
+    check(irq[IRQ_WRITE_LOST] === 1'b0, $sformatf("%s: IRQ_STATUS.write_lost %b, 0 due", what, irq[IRQ_WRITE_LOST]));
+    begin
+      logic [13:0] words [2];
+      logic [31:0] values [2];
+      words[CPU] = main == CPU ? 14'h1C04 : 14'h1004;
+      words[DMA] = switched_word(10);
+      for (int p = 0; p < 2; p++) begin
+        values[p] = $urandom();
+        write_word(p, words[p], 3'd2, values[p], what);
+      end
+      edge_wait(12);
+      for (int p = 0; p < 2; p++)
+        read_expect(1 - p, words[p], values[p], {what, ", switched word written again"});
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < probes[p].size(); i++)
+          if (probes[p][i].e0 > rise && !probes[p][i].error)
+            read_expect(1 - p, probes[p][i].addr, probes[p][i].wdata, {what, ", write taken after the rise"});
+    end
+  endtask
+
+  function automatic string switched_reset_levels(longint from, longint to);
+    string text;
+    text = "";
+    for (longint k = from; k <= to; k++)
+      text = {text, $sformatf("%b", switched_reset_after.exists(k) ? switched_reset_after[k] : 1'bx)};
+    return text;
+  endfunction
+
+  task automatic pulse_case(input int kind);
+    for (int on_isolation = 0; on_isolation < 2; on_isolation++)
+      for (int parity = 0; parity < 2; parity++)
+        pulse_run(kind, on_isolation, parity);
+  endtask
+
+  // run selection
+  string cases [5] = '{"drain_chain", "drain_time", "drain_claim", "pulse_one_edge", "pulse_between_edges"};
+  string reference_cases [1] = '{"long_pulse"};
+
+  task automatic run_case(input string name);
+    case_name = name;
+    case_checks = 0;
+    case_failures = 0;
+    operations.delete();
+    start_up();
+    case (name)
+      "drain_chain":         case_drain_chain();
+      "drain_time":          case_drain_time();
+      "drain_claim":         case_drain_claim();
+      "pulse_one_edge":      pulse_case(PULSE_ONE_EDGE);
+      "pulse_between_edges": pulse_case(PULSE_BETWEEN_EDGES);
+      "long_pulse":          pulse_case(PULSE_LONG);
+    endcase
+    edge_wait(8);
+    if (case_checks == 0)
+      fail("no check ran");
+    if (case_failures == 0)
+      $display("CASE %s PASS: %0d checks", name, case_checks);
+    else begin
+      $display("CASE %s FAIL: %0d failures in %0d checks", name, case_failures, case_checks);
+      failed_cases.push_back(name);
+    end
+  endtask
+
+  function automatic void finish_bench();
+`ifdef NETLIST
+    $display("NOT RUN: the switched reset's release edge, an internal net that only the RTL names");
+`endif
+    if (failures == 0 && checks > 0)
+      $display("RESET PULSE TESTS PASS: %0d checks", checks);
+    else begin
+      string names;
+      names = "";
+      foreach (failed_cases[i])
+        names = {names, " ", failed_cases[i]};
+      $display("RESET PULSE TESTS FAIL: %0d failures in %0d checks, cases:%s", failures, checks, names);
+      $error("reset and pulse cases failed");
+    end
+    $finish;
+  endfunction
+
+  initial begin
+    string selected;
+    bit known;
+    if (!$value$plusargs("case=%s", selected))
+      selected = "all";
+    known = selected == "all" || selected == reference_cases[0];
+    foreach (cases[i])
+      if (cases[i] == selected)
+        known = 1;
+    if (!known)
+      $fatal(1, "unknown case %s", selected);
+    fork
+      begin
+        #(2ms);
+        fail("watchdog: the run did not end in 2 ms");
+        finish_bench();
+      end
+    join_none
+    fork
+      begin
+        repeat (3) @(posedge tck);
+        #(TCK_PERIOD / 4);
+        trstn = 1'b1;
+      end
+    join_none
+    @(posedge hclk);
+    #0.5;
+    foreach (cases[i])
+      if (selected == "all" || selected == cases[i])
+        run_case(cases[i]);
+    if (selected == "all" || selected == reference_cases[0])
+      run_case(reference_cases[0]);
+    finish_bench();
+  end
+
+endmodule
+
+module macro_monitor (
+  input        A_CLK,
+  input        A_MEN,
+  input        A_WEN,
+  input        A_REN,
+  input [7:0]  A_ADDR,
+  input [47:0] A_DIN
+);
+
+  int bank;
+
+  initial
+    bank = reset_pulse_tb.bank_in_path($sformatf("%m"));
+
+  always @(posedge A_CLK)
+    if (A_MEN === 1'b1 && (A_WEN === 1'b1 || A_REN === 1'b1))
+      reset_pulse_tb.note_operation(bank, $realtime, A_WEN === 1'b1, A_ADDR, A_DIN);
+
+endmodule
+
+bind RM_IHPSG13_1P_256x48_c2_bm_bist macro_monitor u_macro_monitor (.*);
