@@ -477,3 +477,4 @@ bank12-checks:
 .PHONY: bank12-checks
 
 include gating/gating.mk
+include scripts/reset_domains.mk
