@@ -15,4 +15,29 @@ gated12-reset-domains:
 	$(call reset_domains,$(or $(RESET_NETLIST),$(GATED12_DIR)/synth/sram_subsystem.v),$(RESET_ACCEPTED),$(RESET_DIR)/reset_domains.rpt) \
 		2>&1 | tee $(RESET_DIR)/reset_domains.log
 
-.PHONY: gated12-reset-domains
+# The check must fail on the raw copy of the block with the crossing into the
+# buffer and the buffer's release through the counter's clear, and pass on the
+# mended block
+RESET_SELFTEST_DIR := build/reset_domains_selftest
+
+reset-domains-selftest:
+	@mkdir -p $(RESET_SELFTEST_DIR)
+	@dir=$(RESET_SELFTEST_DIR); \
+	cp tests/cases/reset_domains_mended.v $$dir/raw.v; \
+	python3 tests/cases/reset_domains_raw.py $$dir/raw.v || exit 1; \
+	$(call reset_domains,$$dir/raw.v,tests/cases/reset_domains.toml,$$dir/raw.rpt) > $$dir/raw.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qxF 'crossing: hresetn=0 -> u_port.buffer/D (count_q=1) from u_port.front' $$dir/raw.rpt \
+		|| ! grep -qF 'release: u_port.buffer/RESET_B (hclk) released by u_reset.count (fall)' $$dir/raw.rpt \
+		|| [ $$(grep -c '^crossing: \|^release: ' $$dir/raw.rpt) -ne 2 ]; then \
+		echo "selftest: the raw block was not failed for its crossing and release (exit $$status, see $$dir/raw.log)"; exit 1; \
+	fi; \
+	echo "selftest: raw block failed (exit $$status): $$(tail -1 $$dir/raw.log)"; \
+	$(call reset_domains,tests/cases/reset_domains_mended.v,tests/cases/reset_domains.toml,$$dir/mended.rpt) > $$dir/mended.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -q '^reset domains: PASS' $$dir/mended.log; then \
+		echo "selftest: the mended block did not pass (exit $$status, see $$dir/mended.log)"; exit 1; \
+	fi; \
+	echo "selftest: mended block passed: $$(tail -1 $$dir/mended.log)"
+
+.PHONY: gated12-reset-domains reset-domains-selftest
