@@ -57,8 +57,9 @@ SCAN_SHIFT_RUN = -f tools/sram_kit.f tests/scan_shift_tb.sv -f $(CHECKS_DIR)/sca
 	--top scan_shift_tb --seed $(GATESIM_SEED)
 ISOLATION_RUN = -initreg random:$(GATESIM_SEED) -f tools/sram_bench.f +incdir+$(CHECKS_DIR) \
 	tests/isolation_tb.sv -f $(BANKS_F) --top isolation_tb --seed $(GATESIM_SEED)
+HRESETN_CYCLES ?= 16
 RESET_RUN = -f tools/sram_kit.f tests/reset_tb.sv -f $(BANKS_F) --top reset_tb --seed $(GATESIM_SEED) \
-	$(if $(ID_REVISION),+id_revision=$(ID_REVISION))
+	+hresetn_cycles=$(HRESETN_CYCLES) $(if $(ID_REVISION),+id_revision=$(ID_REVISION))
 
 # Bank count, from the netlist's macros, for the benches that read the ID or
 # address every bank
@@ -140,9 +141,10 @@ SCAN_CASES := cut:2:300 swap:7:2:100
 USED_SPARE_SCAN_CASES := off_chain unused_on_chain
 # Clamp 121 carries sw_alive, clamp 5 bit 5 of the CPU's return data
 ISOLATION_BAD_CASES := 121:handshake 5:early
-# Most output flops load a known value in the 16 cycles of reset anyway, so a
-# cut reset shows only on one that holds its own value, as cpu_hreadyout does
-RESET_PORT := cpu_hreadyout
+# Most output flops load a known value during the reset anyway, so a cut reset
+# shows only on one that holds its own value, as cpu_hreadyout does. A part
+# whose bus outputs copy a front-end register names that register instead.
+RESET_PORT ?= cpu_hreadyout
 
 caught = status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q "$(2)" $(1); then \
