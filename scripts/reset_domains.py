@@ -876,7 +876,9 @@ class Accepted:
                 raise CheckError(f"{kind} entry {number}: through must be \"clamps\"")
             if clock is not None and kind != "release":
                 raise CheckError(f"{kind} entry {number}: only a release entry names a clock")
-            if not sources or (not targets and not clamps):
+            if kind == "assertion" and (targets or clamps or clock is not None):
+                raise CheckError(f"{kind} entry {number} names only the reset in from")
+            if not sources or (not targets and not clamps and kind != "assertion"):
                 raise CheckError(f"{kind} entry {number} needs from and to")
             self.entries.append({
                 "number": number,
@@ -900,6 +902,15 @@ class Accepted:
                 return True
         return False
 
+    def registered(self, names):
+        """An assertion entry whose patterns match every root of a reset group."""
+        for entry in self.entries:
+            hits = [text for text, pattern in entry["from"] if any(pattern.match(n) for n in names)]
+            if hits and all(any(pattern.match(n) for _, pattern in entry["from"]) for n in names):
+                entry["used_from"].update(hits)
+                return True
+        return False
+
     def unmatched(self):
         lines = []
         for entry in self.entries:
@@ -907,15 +918,22 @@ class Accepted:
                 if text not in entry["used_from"]:
                     lines.append(f"{self.kind} entry {entry['number']}: from {text} matches nothing")
             for text, _ in entry["to"]:
-                if text not in entry["used_to"] and not (entry["clamps"] and text == "*"):
+                if text not in entry["used_to"] and not (entry["clamps"] and text == "*") \
+                        and self.kind != "assertion":
                     lines.append(f"{self.kind} entry {entry['number']}: to {text} matches nothing")
         return lines
 
 
-def rule_crossings(check, accepted, data_inputs, report):
+def rule_crossings(check, accepted, assertions, data_inputs, report):
     design = check.design
     raw_groups = {key: check.raw(key) for key in check.roots if key}
     raw_groups = {key: ports for key, ports in raw_groups.items() if ports}
+
+    # A reset that an input releases at any time but that asserts only at a
+    # clock edge, through a register, is not raw for its crossings.
+    registered = [key for key in raw_groups if assertions.registered([check.net_label(root) for root, _ in key])]
+    for key in registered:
+        del raw_groups[key]
 
     # sources: outputs of raw elements, and the data inputs themselves
     sources = []
@@ -976,6 +994,11 @@ def rule_crossings(check, accepted, data_inputs, report):
         prefixes = sorted({prefix(name) for name in members})
         report.append(f"raw group {check.group_label(key)}: {len(members)} elements in {', '.join(prefixes)}, "
                       f"asynchronous through {', '.join(ports)}")
+    for key in sorted(registered, key=check.group_label):
+        members = check.roots[key]
+        prefixes = sorted({prefix(name) for name in members})
+        report.append(f"registered group {check.group_label(key)}: {len(members)} elements in "
+                      f"{', '.join(prefixes)}, asserted at an edge")
     report.append("")
     return violations
 
@@ -1074,6 +1097,7 @@ def main():
         settings = accepted_file["design"]
         crossings = Accepted(accepted_file.get("crossing", []), "crossing")
         releases = Accepted(accepted_file.get("release", []), "release")
+        assertions = Accepted(accepted_file.get("assertion", []), "assertion")
         cells = read_liberty(arguments.liberty)
         netlist = read_verilog(arguments.netlist, settings["top"])
         design = Design(netlist, cells)
@@ -1081,7 +1105,7 @@ def main():
         check = Check(design, analysis, settings)
         check.assign_groups()
         report = []
-        crossing_violations = rule_crossings(check, crossings, settings["data_inputs"], report)
+        crossing_violations = rule_crossings(check, crossings, assertions, settings["data_inputs"], report)
         release_violations = rule_releases(check, releases)
     except (CheckError, KeyError, tomllib.TOMLDecodeError, OSError) as error:
         print(f"reset domains: cannot check {arguments.netlist}: {error}")
@@ -1090,7 +1114,7 @@ def main():
 
     groups = list(report)
     summary = groups + write_report(check, report, crossing_violations, release_violations)
-    unmatched = crossings.unmatched() + releases.unmatched()
+    unmatched = crossings.unmatched() + releases.unmatched() + assertions.unmatched()
     report.append("Accepted list")
     report.append("")
     report.extend(unmatched or ["every entry matches"])
