@@ -10,7 +10,7 @@ gated12_vars = LAYOUT_PART=gated12 DESIGN_JSON=$(GATED12_DIR)/design.json SYNTH_
 	FLOW_DIR=$(GATED12_DIR)/flow ROUTE_DIR=$(GATED12_DIR)/route CHECKS_DIR=$(GATED12_DIR)/checks \
 	HANDOFF_DIR=$(GATED12_DIR)/handoff SIGNOFF_CONFIG=$(GATED12_SIGNOFF_CONFIG) \
 	SIGNOFF_TAPS=signoff/sram_subsystem_12bank.taps.toml \
-	SIGNOFF_REPORT=build/signoff/sram_subsystem_12bank_gated/report.json
+	SIGNOFF_REPORT=build/signoff/sram_subsystem_12bank_gated/report.json HRESETN_CYCLES=22 RESET_PORT=u_cpu_port.ready
 
 # Power targets in the script's workloads: 85% of release 1.7's 24.360 mW in
 # traffic and half of its 16.798 mW always-on in idle standby

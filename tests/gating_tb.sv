@@ -519,7 +519,7 @@ module gating_tb;
     iso_en = 1'b0;
     pwr_good_sw = 1'b1;
     clear_faults();
-    reset_pulse(20);
+    reset_pulse(22);
     hresetn = 1'b1;
     wait_fuse_end(400, fuse_end);
     watching = 1;
@@ -1073,7 +1073,7 @@ module gating_tb;
           preset_word(1 - p, words[p], values[p]);
       end
       idle_cycles(4);
-      reset_pulse(20);
+      reset_pulse(22);
       release_edge = edge_count;
       hresetn = 1'b1;
       fork

@@ -285,7 +285,7 @@ module isolation_tb;
     last_bank_word = 14'((banks - 1) * 1024 + 'h20);
 
     // Reset, both at more than their minimum lengths
-    repeat (20) @(posedge hclk);
+    repeat (22) @(posedge hclk);
     #0.5 hresetn = 1'b1;
     trstn = 1'b1;
 

@@ -171,7 +171,7 @@ module power_idle_tb;
     void'($value$plusargs("window_from_ns=%d", window_from_ns));
     void'($value$plusargs("window_cycles=%d", window_cycles));
 
-    repeat (20) @(posedge hclk);
+    repeat (22) @(posedge hclk);
     #0.5 hresetn = 1'b1;
     trstn = 1'b1;
 

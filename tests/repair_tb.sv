@@ -9,7 +9,7 @@ module repair_tb;
   localparam realtime TCK_PERIOD = 50.0;
   localparam int MOST_BANKS = 16;
   localparam int NUM_AON = 4;
-  localparam int HRESETN_CYCLES = 20;
+  localparam int HRESETN_CYCLES = 22;
   localparam int CPU = 0;
   localparam int DMA = 1;
   localparam int REG = 2;

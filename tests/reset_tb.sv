@@ -5,15 +5,16 @@ module reset_tb;
 
   localparam realtime HCLK_PERIOD = 7.5;
   localparam realtime TCK_PERIOD = 50.0;
-  localparam int HRESETN_CYCLES = 16;
   localparam int TRSTN_CYCLES = 2;
   localparam int WATCH_CYCLES = 400;
   localparam logic [31:0] IDCODE = 32'h15A12001;
 
   // ID[7:0], which a metal-only change raises, from +id_revision=HEX, and
-  // ID[15:8] from +banks=N, the count of the netlist's macros
+  // ID[15:8] from +banks=N, the count of the netlist's macros. The part's
+  // minimum hresetn length comes from +hresetn_cycles=N.
   logic [7:0]  id_revision = 8'h01;
   int          banks;
+  int          hresetn_cycles = 16;
 
   logic        hclk = 1'b0;
   logic        tck = 1'b0;
@@ -153,6 +154,7 @@ module reset_tb;
     if (!$value$plusargs("power_up=%s", power_up) || !(power_up inside {"reset_low", "reset_high"}))
       $fatal(1, "give +power_up=reset_low or +power_up=reset_high");
     void'($value$plusargs("id_revision=%h", id_revision));
+    void'($value$plusargs("hresetn_cycles=%d", hresetn_cycles));
     if (!$value$plusargs("banks=%d", banks) || banks < 1 || banks > 16)
       $fatal(1, "give +banks=N, the bank count of the netlist");
     if (power_up == "reset_high") begin
@@ -168,7 +170,7 @@ module reset_tb;
     end
     fork
       begin
-        repeat (HRESETN_CYCLES) @(posedge hclk);
+        repeat (hresetn_cycles) @(posedge hclk);
         #0.5 hresetn = 1'b1;
       end
       begin

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Writes a copy of the netlist in which the flop behind one output port has its reset tied off.
+"""Writes a copy of the netlist in which the flop behind one output port, or the flop of
+one register named by its instance, has its reset tied off.
 
-    reset_bad_netlist.py PORT NETLIST OUT
+    reset_bad_netlist.py PORT|REGISTER NETLIST OUT
 """
 
 import os
@@ -16,6 +17,9 @@ from netlist_edit import set_pin  # noqa: E402
 def main():
     port, netlist, out = sys.argv[1:4]
     design = gate_netlist.read_verilog(netlist)
+    registers = [name for name in design.pins if name.split("$")[0] == port and "RESET_B" in design.pins[name]]
+    if registers:
+        return tie_reset(netlist, out, port, registers[0])
     net = port
     while True:
         driver = design.driver(net)
@@ -27,12 +31,16 @@ def main():
         if not design.masters[instance].startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")):
             raise SystemExit(f"{port} is driven by {design.masters[instance]} {instance}")
         net = design.pins[instance]["A"]
+    tie_reset(netlist, out, port, instance)
+
+
+def tie_reset(netlist, out, name, instance):
     with open(netlist) as stream:
         body = stream.read()
     body = set_pin(body, instance, "RESET_B", "1'b1")
     with open(out, "w") as stream:
         stream.write(body)
-    print(f"{port}: reset of flop {instance} tied high")
+    print(f"{name}: reset of flop {instance} tied high")
 
 
 if __name__ == "__main__":
