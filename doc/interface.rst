@@ -5,7 +5,7 @@ The SRAM subsystem (``sram_subsystem``) is the ECC-protected data RAM of the
 microcontroller. It answers two AHB-Lite data ports (CPU and DMA) and one AHB-Lite
 register port, all on ``hclk``. The design has ``NUM_BANKS`` banks (the parameter
 takes 10 to 14) and is built in two sizes: 14 banks (14 KB) in releases 1.0 to 1.5,
-and 12 banks (12 KB) in the 12-bank parts of releases 1.6 to 1.8. Each bank is one
+and 12 banks (12 KB) in the 12-bank parts of releases 1.6 to 1.9. Each bank is one
 256 x 48 SRAM macro and holds 256 words of 32 data bits, a 7-bit check code and two
 spare columns, so 41 of the 48 columns are in use. Banks 0 to 3 are always on, and
 the banks from 4 up (4 to 13, or 4 to 11 in the 12-bank part) sit on the switched
@@ -767,6 +767,17 @@ interrupt. Where a revision lacks bit 9, it reads 0 in ``IRQ_STATUS`` and
      - 0x4D420C02
      - As 1.3
      - Yes
+   * - 1.9 (resets)
+     - 133 MHz, 12 banks
+     - 0x4D420C02
+     - As 1.3
+     - Yes
+
+Release 1.9 keeps the ``ID`` of 1.6 to 1.8 and differs from them at the ports only
+in Resets and Standby. Up to release 1.8 the minimum ``hresetn`` is 16 cycles, the
+drain reset comes 12 cycles after ``hresetn`` falls, the front-ends and registers
+reset at once, and a pulse on a power input that no edge samples leaves the
+switched reset released.
 
 March test
 ----------
@@ -1044,8 +1055,13 @@ judged by the old value of ``close_sw``, both when it is set and when it is clea
 buffered write or March that touches a switched bank is in flight, and it falls the
 cycle after either stops being true. The power controller raises ``iso_en`` only
 after that, and may then drop ``pwr_good_sw``. While ``iso_en`` is high, or
-``pwr_good_sw`` is low, the switched banks are closed (``STATUS.sw_open`` is 0),
-their contents are lost, and their transfers answer ERROR.
+``pwr_good_sw`` is low, the switched banks are closed, their contents are lost,
+and their transfers answer ERROR. ``STATUS.sw_open`` falls at the first ``hclk``
+edge after ``iso_en`` rises or ``pwr_good_sw`` falls, and a transfer to a
+switched bank whose address phase ends at or after that edge answers ERROR. A
+pulse of any length on either input closes the switched banks in the same way,
+even one that no edge samples, and runs the whole exit sequence below again from
+the end of the pulse.
 
 Exit: the power controller raises ``pwr_good_sw``, then drops ``iso_en``. The
 switched reset is released at the sixth ``hclk`` edge after the later of the two,
@@ -1057,9 +1073,10 @@ If ``iso_en`` rises early, before ``sw_idle``, a read in flight to a switched ba
 answers ERROR, never OKAY with wrong data, because a switched word is used only if
 its live bit and the region's alive flag (``sw_alive``) are 1 at E3 and at E4. A
 read whose bank closes between E4 and E5 has already passed both samples, so it
-answers OKAY with the correct word. A buffered write to a switched bank is dropped
-and sets ``IRQ_STATUS.write_lost`` when ``sw_open`` falls before it retires, or when
-its read-modify-write gets its old word back without the live bit.
+answers OKAY with the correct word. A buffered write to a switched bank that has
+not retired at the edge where ``STATUS.sw_open`` falls is dropped and sets
+``IRQ_STATUS.write_lost``, and so is one whose read-modify-write gets its old word
+back without the live bit.
 
 Resets
 ------
@@ -1072,14 +1089,17 @@ Resets
      - What it does
    * - ``hresetn``
      - 22 ``hclk`` cycles with ``hclk`` running
-     - The port front-ends and the registers reset at once. New transfers stop,
-       and the ports hold ``hreadyout`` high with OKAY. The command crossing from
-       the TAP is cleared on both sides, so a command in flight is dropped
-       without a report. Buffered writes retire and read-modify-writes finish. A
+     - At once, the three ports hold ``hreadyout`` high with OKAY and
+       ``hrdata`` at 0, and ``reg_irq`` falls. At the first ``hclk`` edge at
+       which ``hresetn`` is low, the port front-ends and the registers reset and
+       new transfers stop. A transfer whose data phase ends at that edge is not
+       completed, and a write in it is dropped. The command crossing from the TAP
+       is cleared on both sides, so a command in flight is dropped without a
+       report. Buffered writes retire and read-modify-writes finish. A
        transparent test word that has been read is restored, and no new word
-       starts. 18 cycles after ``hresetn`` falls, all other ``hclk`` logic resets
-       and the switched reset asserts. At release the fuse load restarts. Memory
-       contents are kept
+       starts. At the 18th edge after ``hresetn`` falls, all other ``hclk`` logic
+       resets and the switched reset asserts. At release the fuse load restarts.
+       Memory contents are kept
    * - ``trstn``
      - 2 ``tck`` cycles, or any length with ``tck`` stopped
      - The TAP goes to Test-Logic-Reset with ``IDCODE``. The command crossing is
@@ -1090,8 +1110,9 @@ Resets
    * - Switched reset (internal)
      - 4 ``hclk`` cycles
      - Asserted 18 cycles after ``hresetn`` falls, and whenever ``pwr_good_sw``
-       is low or ``iso_en`` is high. Released at the sixth edge after all three
-       are good. Resets the collars and return path of the switched banks
+       is low or ``iso_en`` is high, also for a pulse that no ``hclk`` edge
+       samples. Released at the sixth edge after all three are good. Resets the
+       collars and return path of the switched banks
 
 A port takes an address phase in the first cycle after ``hresetn`` is released, and
 completes the transfer when the fuse load ends. The power inputs are synchronized

@@ -292,21 +292,74 @@ its data held. The command leaves on the falling edge of ``tck`` in Update-DR, a
 the toggle, the TAP's refused flag and ``tdo`` are the TAP's only falling-edge
 flops. ``iso_en`` and
 ``pwr_good_sw`` are synchronized for the switched reset and the status bits, while
-the clamps and ``sw_open`` take them directly. Both synchronizers are reset by the
-drain reset, so both inputs read as unsafe while it is asserted.
+the clamps and ``sw_open`` take them directly. A low ``pwr_good_sw`` or a high
+``iso_en`` clears both synchronizers at once, with the same term that clears
+``sw_open``, so a pulse of any length, even one that no edge samples, restarts the
+whole exit sequence. The drain reset clears them too, so both inputs read as unsafe
+while it is asserted.
 
 ``hresetn`` is asserted at any time and released by the chip in step with
 ``hclk``, as on any AHB slave, so it has an input delay and timed recovery and
-removal. The port front-ends and the registers reset at once, and the ports stop
-taking transfers. Behind them, the buffered writes retire and read-modify-writes
+removal. Reset control takes it as data into a counter of the cycles that it has
+been low, and derives every internal reset from that counter, so each one asserts
+at an ``hclk`` edge. An assertion at any time is therefore seen by one flop, the
+counter's first stage, and not by each register through paths of different delay.
+Only the bus outputs of the three ports (``hreadyout``, ``hresp`` and ``hrdata``)
+and ``reg_irq`` are cleared by ``hresetn`` itself, at once. They are copies of
+registers that the logic reads in their place.
+
+At the first edge at which ``hresetn`` is low, the port front-ends, the register
+port, the registers and the ``hclk`` side of the TAP reset (``front_rstn``), and
+the ports stop taking transfers. A write whose data phase ends at that edge was cut
+by the reset. The port takes it into its buffer and drops it at the next edge, once
+the counter shows that the edge saw ``hresetn`` low, and nothing of it reaches a
+bank. Behind the front-ends, the buffered writes retire and read-modify-writes
 finish. A transparent test word that has been read is restored, and no new word
-starts while the drain runs. A drain reset then asserts 12 cycles after ``hresetn``
-fell and resets everything behind the front-ends, the switched domain included.
-Without the drain, a reset during the transparent test could leave a word inverted,
-and an acknowledged write in a buffer would be lost. The minimum ``hresetn`` of 16
-cycles is these 12 plus the 4 cycles that the switched reset needs. The drain reset
-is released at the same edge as ``hresetn``, and a port takes a transfer in the
-first cycle after.
+starts from the second edge. The drain reset asserts at the 18th edge and resets
+everything behind the front-ends, the switched domain included. Without the drain,
+a reset during the transparent test could leave a word inverted, and an
+acknowledged write in a buffer would be lost.
+
+The drain must outlast the longest work that was acknowledged before ``hresetn``
+fell, which is the chain of the Interface specification's Worst read wait at its
+earliest start. The test's claim of a bank stops the ports' byte writes from
+reading their old word in the data phase, so both ports' byte writes of word X can
+be acknowledged at edge T, where the claimed first read of X is granted and locks
+it. ``hresetn`` can fall just after T:
+
+.. list-table:: Longest drain, edges from the test's first read of X
+   :header-rows: 1
+
+   * - Edge
+     - Event at the bank
+   * - T
+     - The test's first read of X, and both byte writes of X acknowledged
+   * - T+3 to T+5
+     - The test's inversion, read-back and restore
+   * - T+6
+     - The last cycle of the lock
+   * - T+7
+     - The CPU's read-modify-write reads X (writes acknowledged at one edge
+       retire CPU first)
+   * - T+12
+     - The CPU's write-back
+   * - T+13
+     - The DMA's read-modify-write reads X
+   * - T+18
+     - The DMA's write-back, the 18th edge after ``hresetn`` fell
+
+Without the claim, a byte write reads its old word in its data phase, so the test
+cannot take that cycle, the writes are acknowledged at T+1 at the earliest and the
+chain ends at the 17th edge. The drain reset therefore asserts after the 18th edge,
+and the minimum ``hresetn`` of 22 cycles is these 18 plus the 4 cycles that the
+switched reset needs.
+
+The front-end reset and the drain reset are each ``hresetn`` or-ed with a stage of
+the counter, the first and the 18th. A stage rises only at an edge, so each reset
+asserts at an edge, and ``hresetn`` alone releases both. Their release is therefore
+timed from the ``hresetn`` pin, within its input budget, as recovery and removal at
+every flop that they reset, and a port takes a transfer in the first cycle after
+it. The counter is cleared at the first edge that sees ``hresetn`` high.
 
 Only ``hresetn`` clears the two toggles of the TAP handshake, on both sides at once
 (on the ``tck`` side through a synchronizer), so neither reset can make the sides
@@ -315,11 +368,14 @@ reported, because ``hresetn`` clears ``IRQ_STATUS`` as well. ``trstn`` leaves th
 toggles alone. Instead, the ``hclk`` side drops and reports every command that
 arrives while the synchronized ``trstn`` is low or in the 3 cycles after its
 release. A toggle leaves its synchronizer at most three edges after it was sent, so
-this catches every command that was in flight at ``trstn``. The switched reset is
+this catches every command that was in flight at ``trstn``. The synchronized
+``trstn`` is registered once more before the command logic reads it, because the
+synchronizer's output falls at any time with ``trstn`` and several registers
+decide on it. The switched reset is
 held while the drain reset is asserted, ``pwr_good_sw`` is low or ``iso_en`` is
 high, and released 4 cycles after all are good as seen through the synchronizers.
-In ``test_mode`` the drain reset, the switched reset and the clear of ``sw_open``
-follow ``hresetn``. The Interface specification (Resets) gives each reset's effect
+In ``test_mode`` the front-end, drain and switched resets and the clear of
+``sw_open`` follow ``hresetn``. The Interface specification (Resets) gives each reset's effect
 and minimum length.
 
 ``trstn`` is asserted at any time, and the clear acts on every TAP flop at once, so
@@ -386,7 +442,12 @@ return path (39 code bits and a live bit), 41 for the fail-map readout, one for
 cycle after the switched reset is released, and it clears at once when ``iso_en``
 rises, ``pwr_good_sw`` falls or the drain reset asserts. ``test_mode`` is in the
 term because ``sw_open`` is itself a scan flop and would otherwise cut the switched
-chains during shift. The floorplan script finds exactly 125 clamps and no other
+chains during shift. Only the clamps take ``sw_open``. The ports, the registers,
+the March engine and the switched domain's clock gate take ``sw_open_q``, a
+register with the same next state and no asynchronous clear, which falls at the
+first edge after the close because the cleared synchronizers hold its next state
+low. A port then drops a buffered write of a switched bank, and sets
+``write_lost``, from that one register. The floorplan script finds exactly 125 clamps and no other
 cell that takes a switched signal.
 
 A closed clamp returns 0, and three measures keep a zero from passing for good
@@ -658,7 +719,7 @@ Clock tree
 
 ``hclk`` enters on the north edge at the boundary. From the root it splits into an
 always-on tree on VDD buffers and a switched tree behind the domain clock gate
-(enable ``sw_open``), which is placed inside the switched region at the centroid of
+(enable ``sw_open_q``), which is placed inside the switched region at the centroid of
 its sinks, with VDD_SW buffers after it. In the first placement the farthest sink,
 the read register of the collar at the east end of column C's south street (now bank
 9's), was about 2.4 mm of route from the pin. The centroid of the switched sinks
@@ -1657,8 +1718,8 @@ four rules to get there:
   sticky flag) has the event and every synchronous clear in its enable.
 
 The element store resets to March C- and not to zero. Its gates also open
-while ``hresetn`` is asserted, through the drain window's synchronized reset,
-so that a simulation that holds ``hresetn`` low from time zero still loads the
+while ``hresetn`` is asserted, through the drain flag from the second stage of
+reset control's counter, so that a simulation that holds ``hresetn`` low from time zero still loads the
 reset value on a clock edge. A flop's asynchronous reset does not need the
 clock.
 
