@@ -82,12 +82,29 @@ MUTANTS = {
 }
 
 
+# The same register in a copy whose registers clear synchronously (the clock-gated part)
+SYNCHRONOUS_LATE = [
+    (OVERRUN_SET, "irq_set[ECC_OVERRUN] = overrun_late;"),
+    ("  // Interrupts\n",
+     "  logic overrun_late;\n"
+     "  always_ff @(posedge clk)\n"
+     "    if (front_clear) overrun_late <= 1'b0;\n"
+     "    else overrun_late <= log_enable & log_next[30] & ~ecc_log[30];\n\n"
+     "  // Interrupts\n"),
+]
+
+
 def main():
     if len(sys.argv) not in (2, 3) or sys.argv[1] not in MUTANTS:
         print(f"usage: eco2_mutant.py {{{'|'.join(MUTANTS)}}} [SOURCES]", file=sys.stderr)
         return 1
     target = (sys.argv[2] if len(sys.argv) == 3 else SOURCES) + "/rtl/control_registers.sv"
-    return plant(target, sys.argv[1], MUTANTS[sys.argv[1]])
+    pairs = MUTANTS[sys.argv[1]]
+    with open(target) as stream:
+        synchronous = "input  logic                    front_clear," in stream.read()
+    if sys.argv[1] == "overrun_one_edge_late" and synchronous:
+        pairs = SYNCHRONOUS_LATE
+    return plant(target, sys.argv[1], pairs)
 
 
 if __name__ == "__main__":

@@ -21,8 +21,8 @@ def enable(old, new):
 
 # The front end of a port put behind a gate of its own. Its full enable is the address phase, any state
 # but IDLE and the second ERROR cycle, which is IDLE with hresp high, and the cases pass with it.
-FRONT_END = """  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+FRONT_END = """  always_ff @(posedge clk) begin
+    if (front_clear) begin
       state <= IDLE;"""
 
 
@@ -32,17 +32,17 @@ def front_end_gate(term):
   clock_gate u_front_gate (
     .clk         (clk),
     .enable      ({term}),
-    .test_enable (scan_en),
+    .test_enable (scan_en | front_clear),
     .gclk        (front_clk)
   );
 
-  always_ff @(posedge front_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge front_clk) begin
+    if (front_clear) begin
       state <= IDLE;""")
 
 
-ADDRESS = """  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+ADDRESS = """  always_ff @(posedge clk) begin
+    if (front_clear) begin
       addr_bank <= '0;"""
 
 # broadcast valid bits moved behind the field gate
@@ -95,12 +95,12 @@ MUTANTS = {
   clock_gate u_address_gate (
     .clk         (clk),
     .enable      (state != IDLE),
-    .test_enable (scan_en),
+    .test_enable (scan_en | front_clear),
     .gclk        (address_clk)
   );
 
-  always_ff @(posedge address_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge address_clk) begin
+    if (front_clear) begin
       addr_bank <= '0;""")]),
 
     # engine, analyzer and broadcast from the start command to the last compare
