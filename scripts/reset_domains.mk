@@ -41,3 +41,17 @@ reset-domains-selftest:
 	echo "selftest: mended block passed: $$(tail -1 $$dir/mended.log)"
 
 .PHONY: gated12-reset-domains reset-domains-selftest
+
+# Assertion of the front-end and drain resets through the flops that they
+# clear, timed with the clear-to-Q arcs that the sign-off leaves out, on the
+# part's final layout at the slow corner (setup) or the fast one (hold)
+RESET_TIMING_CORNER ?= slow
+
+gated12-reset-assertion-timing:
+	@mkdir -p $(RESET_DIR)
+	RESET_TIMING_CORNER=$(RESET_TIMING_CORNER) RESET_TIMING_DEF=$(GATED12_DIR)/route/final.def \
+		RESET_TIMING_SPEF=$(GATED12_DIR)/route/final.$(RESET_TIMING_CORNER).spef NUM_CORES=$(NUM_CORES) \
+		openroad -no_init -no_splash -exit scripts/reset_assertion_timing.tcl \
+		2>&1 | tee $(RESET_DIR)/assertion_timing_$(RESET_TIMING_CORNER).log
+
+.PHONY: gated12-reset-assertion-timing

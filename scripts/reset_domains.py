@@ -700,6 +700,7 @@ class Check:
 
     def assign_groups(self):
         design = self.design
+        held = []
         for name in self.elements:
             cell = design.masters[name]
             key = []
@@ -710,13 +711,22 @@ class Check:
                 level = cell.active_level(pin)
                 if net in self.analysis.constants:
                     if self.analysis.constants[net] == level:
-                        raise CheckError(f"{name}/{pin} holds the element in reset")
+                        held.append(name)
+                        break
                     continue
                 root, parity = self.trace_root(net)
                 key.append((root, level ^ parity))
-            key = tuple(sorted(key))
-            self.group_of[name] = key
-            self.roots.setdefault(key, []).append(name)
+            else:
+                key = tuple(sorted(key))
+                self.group_of[name] = key
+                self.roots.setdefault(key, []).append(name)
+
+        # Spare flops of a layout are tied in reset, so their outputs are constant.
+        unused = [name for name in held if not name.split(".")[-1].startswith("spare_")]
+        if unused:
+            raise CheckError(f"{unused[0]} is held in reset and is not a spare cell")
+        self.held = held
+        self.elements = [name for name in self.elements if name not in set(held)]
 
         # A clock gate has no reset of its own. While its enable changes
         # with a reset, every element behind it is held by that same reset,
@@ -1127,7 +1137,8 @@ def main():
         print(line)
     elapsed = time.time() - start
     failed = crossing_violations or release_violations or unmatched
-    counts = (f"{len(check.elements)} elements, {len(check.roots)} reset groups, "
+    counts = (f"{len(check.elements)} elements ({len(check.held)} spares held in reset left out), "
+              f"{len(check.roots)} reset groups, "
               f"rule 1: {len(crossing_violations)} crossings, rule 2: {len(release_violations)} releases, "
               f"{len(unmatched)} unmatched entries, {elapsed:.0f} s")
     print(f"reset domains: {'FAIL' if failed else 'PASS'} ({counts})")
