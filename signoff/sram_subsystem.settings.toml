@@ -2,6 +2,7 @@
 include = [
     "signoff/sram_subsystem.limits.toml",
     "signoff/sram_subsystem.common.toml",
+    "signoff/sram_subsystem.crossings.toml",
     "signoff/sram_subsystem.133mhz.toml",
     "signoff/sram_subsystem.taps.toml",
 ]

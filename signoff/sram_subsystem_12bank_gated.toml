@@ -3,6 +3,7 @@
 include = [
     "signoff/sram_subsystem_12bank.limits.toml",
     "signoff/sram_subsystem.common.toml",
+    "signoff/sram_subsystem_gated.crossings.toml",
     "signoff/sram_subsystem.133mhz.toml",
     "signoff/sram_subsystem_12bank.taps.toml",
 ]

@@ -2,6 +2,7 @@
 include = [
     "signoff/sram_subsystem_150.limits.toml",
     "signoff/sram_subsystem.common.toml",
+    "signoff/sram_subsystem.crossings.toml",
     "signoff/sram_subsystem.taps.toml",
 ]
 
