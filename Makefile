@@ -150,26 +150,24 @@ model-test:
 	python3 -m unittest tests/test_sram_model.py
 
 # Continuous integration. The model tests, the early-read bench and the
-# sources of every part come first. Then the sign-off's benches and the four
-# parts' layouts through global placement, each with its checks, run side by
-# side in CI_SLOTS makes of CI_CORES / CI_SLOTS threads each, and each writes
-# a log of its own, which is printed when all are done. Every step runs, and
-# any failure fails the whole. A make takes the next part of CI_PARTS when its
-# last one ends. The longest part, the sign-off's bench with its mutants,
-# comes first, and the order of the rest balances the three makes.
+# delivered part's sources come first. Then the sign-off's bench with its
+# mutants on the frozen RTL, and the clock-gated part's bench, own tests and
+# layout through global placement with its checks, run side by side in
+# CI_SLOTS makes of CI_CORES / CI_SLOTS threads each, and each writes a log of
+# its own, which is printed when all are done. Every step runs, and any
+# failure fails the whole.
 CI_CORES ?= 12
-CI_SLOTS ?= 3
+CI_SLOTS ?= 2
 CI_THREADS = $(shell echo $$(( $(CI_CORES) / $(CI_SLOTS) > 1 ? $(CI_CORES) / $(CI_SLOTS) : 1 )))
 CI_LOGS := build/ci
-CI_PARTS := bench release gated12 bank12 eco2-bench grade150 eco1-bench
+CI_PARTS := bench gated12
 
 ci:
 	@status=0; \
 	$(MAKE) model-test || status=1; \
-	$(MAKE) eco1-model-test || status=1; \
 	$(MAKE) eco2-model-test || status=1; \
 	$(MAKE) early-read-mutant-bench || status=1; \
-	$(MAKE) $(GRADE150_DIR)/design.json $(BANK12_DIR)/design.json $(GATED12_DIR)/design.json || status=1; \
+	$(MAKE) $(GATED12_DIR)/design.json || status=1; \
 	mkdir -p $(CI_LOGS); \
 	$(MAKE) --no-print-directory -k -j $(CI_SLOTS) $(addprefix ci-part-,$(CI_PARTS)) || status=1; \
 	for part in $(CI_PARTS); do \
@@ -225,15 +223,20 @@ ci-bank12:
 		|| status=1; \
 	exit $$status
 
-# The clock-gated part: the locked bench and the gating tests on its RTL, and
-# its flow through global placement with the floorplan rules
+# The clock-gated part: the locked bench, the gating and reset tests on its
+# RTL, the reset-domain check of its synthesis netlist, and its flow through
+# global placement with the floorplan rules and the gate-level checks
 ci-gated12:
 	@status=0; \
 	signoff run $(GATED12_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci-gated12 -j $(NUM_CORES) \
 		|| status=1; \
 	$(MAKE) gated12-gating-tests || status=1; \
+	$(MAKE) gated12-reset-tests || status=1; \
+	$(MAKE) gated12-reset-domains reset-domains-selftest || status=1; \
 	$(MAKE) gated12-ci-flow || status=1; \
-	$(MAKE) gated12-check-floorplan || status=1; \
+	$(MAKE) gated12-check-floorplan gated12-check-floorplan-selftest || status=1; \
+	$(MAKE) gated12-gate-checks gated12-gate-checks-selftest GATE_DEF=$(GATED12_DIR)/flow/global_place.def \
+		GATE_NETLIST=$(GATED12_DIR)/flow/global_place.v ID_REVISION=$(BANK12_ID_REVISION) || status=1; \
 	exit $$status
 
 .PHONY: ci-bench ci-eco1-bench ci-eco2-bench ci-release ci-grade150 ci-bank12 ci-gated12
@@ -255,94 +258,36 @@ include tools/gatesim.mk
 include tools/power.mk
 include flow/handoff/views.mk
 
-# Whole sign-off from a clean checkout, for release 1.2, its ECO 1, the
-# 150 MHz grade, its ECO 2, the 12-bank part and its clock-gated part: the six
-# layouts to GDS, the hand-off views that the sign-off compares, the sign-off
-# command on each configuration, the views against the sign-off's figures and
-# GDS, and the project's own checks and proofs on the six final layouts. Every
-# step runs, and any failure fails the whole. The 133 MHz layouts, the 150 MHz
-# ones and the two 12-bank ones are built side by side, the two 12-bank parts
-# one after the other, and so are the six sets of own checks. The sign-off runs go side by side too, except with --record, which
-# writes each to runs/signoff.csv, against which later runs are compared.
+# Whole sign-off from a clean checkout of the delivered part, the clock-gated
+# 12-bank part: its layout to GDS, the hand-off views that the sign-off
+# compares, the sign-off command, the views against the sign-off's figures and
+# GDS, and the project's own checks and proofs on the final layout. Every step
+# runs, and any failure fails the whole. With --record the sign-off writes its
+# figures to runs/signoff.csv, against which later runs are compared. The
+# earlier parts (releases 1.2 to 1.7) are no longer delivered, and their
+# layouts rebuild at the commit that the README names.
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR := build/signoff
-SIGNOFF_CONFIGS := sram_subsystem sram_subsystem_eco1 sram_subsystem_150 sram_subsystem_150_eco2 \
-	sram_subsystem_12bank sram_subsystem_12bank_gated
-signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j 5 $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1
-
-# Sign-offs side by side. Six at once ran out of the machine's 47 GB in the
-# release run of 1.8, where the kernel stopped ECO 1's, so at most three run
-# at a time.
-SIGNOFF_PARALLEL ?= 3
+SIGNOFF_CONFIGS := sram_subsystem_12bank_gated
+signoff_run = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j 8 $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1
 
 signoff:
 	@status=0; \
-	$(MAKE) eco1-sources eco2-sources bank12-sources gated12-sources $(GRADE150_DIR)/design.json || status=1; \
-	( build=0; \
-		$(MAKE) final gds || build=1; \
-		$(MAKE) -j 4 handoff || build=1; \
-		$(MAKE) eco1-start || build=1; \
-		$(MAKE) eco1 || build=1; \
-		$(MAKE) -j 4 eco1-handoff || build=1; \
-		exit $$build ) & release=$$!; \
-	( build=0; \
-		$(MAKE) grade150-final grade150-gds || build=1; \
-		$(MAKE) -j 4 grade150-handoff || build=1; \
-		$(MAKE) eco2-start || build=1; \
-		$(MAKE) eco2 || build=1; \
-		$(MAKE) -j 4 eco2-handoff || build=1; \
-		exit $$build ) & grade=$$!; \
-	( build=0; \
-		$(MAKE) bank12-final bank12-gds || build=1; \
-		$(MAKE) -j 4 bank12-handoff || build=1; \
-		$(MAKE) gated12-final gated12-gds || build=1; \
-		$(MAKE) -j 4 gated12-handoff || build=1; \
-		exit $$build ) & bank12=$$!; \
-	wait $$release || status=1; \
-	wait $$grade || status=1; \
-	wait $$bank12 || status=1; \
+	$(MAKE) gated12-sources || status=1; \
+	$(MAKE) gated12-final gated12-gds || status=1; \
+	$(MAKE) -j 4 gated12-handoff || status=1; \
 	mkdir -p $(SIGNOFF_DIR); \
-	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
-		for config in $(SIGNOFF_CONFIGS); do \
-			$(call signoff_run,$$config) || status=1; \
-		done; \
-	else \
-		printf '%s\n' $(SIGNOFF_CONFIGS) | xargs -P $(SIGNOFF_PARALLEL) -I '{}' \
-			sh -c '$(call signoff_run,{})' || status=1; \
-	fi; \
 	for config in $(SIGNOFF_CONFIGS); do \
+		$(call signoff_run,$$config) || status=1; \
 		cat $(SIGNOFF_DIR)/$$config.log; \
 	done; \
-	$(MAKE) handoff-timing-signoff handoff-gds-signoff || status=1; \
-	$(MAKE) eco1-handoff-signoff || status=1; \
-	$(MAKE) grade150-handoff-timing-signoff grade150-handoff-gds-signoff || status=1; \
-	$(MAKE) eco2-handoff-signoff || status=1; \
-	$(MAKE) bank12-handoff-timing-signoff bank12-handoff-gds-signoff || status=1; \
 	$(MAKE) gated12-handoff-timing-signoff gated12-handoff-gds-signoff || status=1; \
-	( checks=0; \
-		$(MAKE) routed-insertion-delay insertion-delay-selftest || checks=1; \
-		$(MAKE) gate-checks gate-checks-selftest GATE_DEF=build/route/final.def GATE_NETLIST=build/route/final.v || checks=1; \
-		python3 scripts/region_utilization.py $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/place.def || checks=1; \
-		$(MAKE) check-floorplan check-floorplan-selftest || checks=1; \
-		$(MAKE) routed-floorplan routed-floorplan-selftest || checks=1; \
-		$(MAKE) early-read-mutant-proof early-read-mutant-bench || checks=1; \
-		exit $$checks ) > $(SIGNOFF_DIR)/checks_release.log 2>&1 & release=$$!; \
-	$(MAKE) eco1-checks > $(SIGNOFF_DIR)/checks_eco1.log 2>&1 & eco=$$!; \
-	$(MAKE) grade150-checks > $(SIGNOFF_DIR)/checks_grade150.log 2>&1 & grade=$$!; \
-	$(MAKE) eco2-checks > $(SIGNOFF_DIR)/checks_eco2.log 2>&1 & eco2=$$!; \
-	$(MAKE) bank12-checks > $(SIGNOFF_DIR)/checks_bank12.log 2>&1 & bank12=$$!; \
-	$(MAKE) gated12-checks > $(SIGNOFF_DIR)/checks_gated12.log 2>&1 & gated12=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	wait $$grade || status=1; \
-	wait $$eco2 || status=1; \
-	wait $$bank12 || status=1; \
-	wait $$gated12 || status=1; \
-	cat $(SIGNOFF_DIR)/checks_release.log $(SIGNOFF_DIR)/checks_eco1.log $(SIGNOFF_DIR)/checks_grade150.log \
-		$(SIGNOFF_DIR)/checks_eco2.log $(SIGNOFF_DIR)/checks_bank12.log $(SIGNOFF_DIR)/checks_gated12.log; \
+	$(MAKE) gated12-checks > $(SIGNOFF_DIR)/checks_gated12.log 2>&1 || status=1; \
+	cat $(SIGNOFF_DIR)/checks_gated12.log; \
 	exit $$status
 
 .PHONY: signoff handoff
+
 include models/model.mk
 include eco/eco1/eco1.mk
 include eco/eco2/eco2.mk
