@@ -920,3 +920,127 @@ part's RTL and on its final netlist. The gating mutants are those of
      - low
      - The table now has the register port and reset control rows.
      - Gating coverage table of the power script on the final netlist
+
+Resets and power inputs, release 1.9
+------------------------------------
+
+The plan's new reset scheme (Plan, Clocks, resets and modes, with the Interface
+specification's Resets and Standby) was reviewed by a reviewer who had only the
+requirements, the plan, the Interface specification and the Integration notes,
+and who worked the cases cycle by cycle from the documents alone. The review ran
+on the plan with an asynchronous front-end reset asserted from the counter, and
+H5 led to the synchronous clear that the part now has. The drain and pulse bench
+is ``tests/reset_pulse_tb.sv``, run by ``make gated12-reset-tests``, and the
+reset-domain check is ``make gated12-reset-domains``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - H1
+     - A dip on ``pwr_good_sw`` with ``close_sw`` at 0 closes, resets and
+       reopens the switched banks by itself. About a third of the lost words
+       then read as OKAY with wrong data, and software sees only
+       ``STATUS.sw_open`` low for 7 cycles.
+     - high
+     - Open. A sticky status bit or an automatic ``close_sw`` would be a new
+       function, outside this release. The Integration notes require the
+       power controller to drive both inputs from registers and to follow the
+       handshake.
+     - None, listed in the Integration notes
+   * - H2
+     - The front-end clear at the second edge could drop a read-modify-write
+       that waits on the test's lock, if its lock wait were front-end state.
+     - high
+     - None needed. The buffer, its read-modify-write and lock wait and the
+       read pipeline are on the drain reset, and the plan now names the
+       front-end registers.
+     - Bench cases drain_chain and drain_claim
+   * - H3
+     - The analyzer reads the switched fail maps through the clamps after the
+       March. A close during the analysis turns a failing switched bank into
+       tested and passed.
+     - high
+     - Open. It does not come from this change's resets or power inputs, and
+       the fix (a live bit on the fail-map readout, ``sw_idle`` low while the
+       analysis runs) changes the analyzer.
+     - None, listed in the Integration notes
+   * - H4
+     - The registers clear during the drain, so a transparent test could
+       restore its word in the bank that ``BIST_CFG`` names after the clear.
+     - medium
+     - None needed. The engine takes the bank at the start of the test.
+     - Bench case drain_chain, on bank 1
+   * - H5
+     - The first stage of the counter drives an asynchronous front-end reset,
+       so its clear reaches the bank side through clear-to-Q arcs that the
+       timer does not follow, and ``sw_open_q`` samples a signal that clears
+       at any time.
+     - medium
+     - The front-ends, registers and TAP ``hclk`` side now clear
+       synchronously, and ``front_reset`` masks their requests and commands
+       in the cycle before. The report of the old scheme gave up to -2.922 ns
+       at the macros. ``STATUS.sw_open`` is given with its one-edge
+       uncertainty.
+     - Sign-off setup and hold; make gated12-reset-assertion-timing; the
+       reset-domain check
+   * - H6
+     - A pulse shorter than the clear pins' minimum width closes the clamps
+       without clearing ``sw_open``, so a torn word can pass with its live bit.
+     - medium
+     - The Integration notes require a pulse of 1 ns at least.
+     - None, a rule of integration
+   * - H7
+     - With ``tck`` slow or stopped, a ``tck`` side cleared only through its
+       synchronizer would keep its toggle and replay a command.
+     - medium
+     - None needed. The ``tck`` side clears at once, and only its release
+       waits for ``tck``. The plan now says so.
+     - Locked bench, test tap (resets at every cycle of a crossing)
+   * - H8
+     - A March or apply accepted just before ``hresetn`` runs through the
+       drain and overwrites words of every bank.
+     - low
+     - Open. A March destroys the contents by design, and the behaviour is
+       that of every release. A command written at the first edge of the
+       reset is masked now.
+     - None, listed
+   * - H9
+     - A fuse bank already out of reset can hand over its header while
+       ``hresetn`` is low, and the load then ends with a bad header.
+     - low
+     - The Integration notes now require ``fuse_valid`` low while ``hresetn``
+       is low.
+     - Locked bench, test fuse
+   * - H10
+     - The outcome of a reset shorter than 18 cycles was wrong in the
+       specification.
+     - low
+     - Corrected in the Interface specification (Resets).
+     - None
+   * - H11
+     - ``test_mode`` falling soon after ``hresetn`` releases the drain reset
+       until the 18th edge.
+     - low
+     - Open. The rule that ``hresetn`` stays low 22 cycles after
+       ``test_mode`` falls gives a full reset before release.
+     - None, listed
+   * - H12
+     - Two outcomes were open: a switched write that retires at the edge where
+       ``sw_open`` falls, and a read served from the port's own buffer when
+       its bank closes.
+     - low
+     - The first is now specified (it retires). The second stays open.
+     - Bench cases pulse_one_edge and pulse_between_edges
+   * - H13
+     - Four sentences contradicted the new scheme (registers reset "at once",
+       TAP toggles "at once", "18 cycles after" against "the 18th edge", and
+       the reason for 22 cycles).
+     - low
+     - Corrected in the plan and the Interface specification.
+     - None

@@ -204,11 +204,15 @@ Resets
      - 4 ``hclk`` cycles
      - Made by the block from ``hresetn``, ``pwr_good_sw`` and ``iso_en``
 
-``hresetn`` may be asserted at any time. The block uses the first 18 cycles to
-retire the writes that it has acknowledged and to restore a word under transparent
-test, and the last 4 to reset the switched region. Memory contents are kept. Its
-recovery and removal are timed like a synchronous input. A port takes an address
-phase in the first cycle after release and completes it when the fuse load ends.
+``hresetn`` may be asserted at any time. The bus outputs and ``reg_irq`` take
+their reset values at once, and the rest of the block takes the reset at the first
+``hclk`` edge after it falls, so a transfer whose data phase ends at that edge is
+not completed. The block uses the first 18 cycles to retire the writes that it has
+acknowledged and to restore a word under transparent test, and the last 4 to reset
+the switched region. Memory contents are kept. Its recovery and removal are timed
+like a synchronous input, at every flop that it resets through the block's own
+resets as well. A port takes an address phase in the first cycle after release and
+completes it when the fuse load ends.
 The power inputs are synchronized again after each reset, so banks 4 to 13 open at
 the seventh edge after release. Software should wait for ``STATUS.sw_open`` before
 using them, because with a short fuse stream the load can end earlier, and a
@@ -262,7 +266,11 @@ A March keeps it low, because the March uses every bank. ``hresetn`` clears
 supply at which the macros are characterized, because the block closes its clamps
 on ``pwr_good_sw`` and not on the supply itself. ``iso_en`` and ``pwr_good_sw``
 are asynchronous to ``hclk``. The power controller should drive both from
-registers, because even a short pulse on either can close the switched banks.
+registers, because even a short pulse on either, one that no ``hclk`` edge
+samples, closes the switched banks, resets them and runs the exit sequence again
+from the end of the pulse, so their contents are lost. A pulse must still last
+1 ns at least, because a shorter one can close the clamps without clearing
+``sw_open`` and the synchronizers, whose clear pins need a minimum pulse width.
 
 An early ``iso_en`` is safe, but it turns the reads in flight to the switched
 banks into ERROR responses and drops their buffered writes, which sets
@@ -283,7 +291,8 @@ each edge where ``fuse_valid`` and ``fuse_ready`` are both high.
 
 The fuse bank must meet these rules:
 
-* It restarts its stream at the header after each ``hresetn``.
+* It restarts its stream at the header after each ``hresetn``, and holds
+  ``fuse_valid`` low while ``hresetn`` is low.
 * It holds each word on ``fuse_data`` with ``fuse_valid`` high until the word is
   taken.
 * It offers each word within 256 cycles of the previous one being taken (for the

@@ -430,8 +430,10 @@ Requests that meet
      - [30] and ``ecc_overrun`` are set at that edge if [30] was 0. If [30] was
        already 1, nothing changes but the ports' own ``IRQ_STATUS`` bits
    * - ``hresetn`` asserted while an overrun is being logged
-     - ``ECC_LOG``, ``IRQ_STATUS`` (``ecc_overrun`` too), ``IRQ_ENABLE`` and
-       ``reg_irq`` go to 0 at once. The read cut by the reset logs nothing, so
+     - ``reg_irq`` falls at once, and ``ECC_LOG``, ``IRQ_STATUS``
+       (``ecc_overrun`` too) and ``IRQ_ENABLE`` are 0 from the edge after the
+       first one at which ``hresetn`` is low. The read cut by the reset logs
+       nothing, so
        after the release an overrun needs a new uncorrectable event to be held
        and a second one to arrive
 
@@ -1057,7 +1059,8 @@ cycle after either stops being true. The power controller raises ``iso_en`` only
 after that, and may then drop ``pwr_good_sw``. While ``iso_en`` is high, or
 ``pwr_good_sw`` is low, the switched banks are closed, their contents are lost,
 and their transfers answer ERROR. ``STATUS.sw_open`` falls at the first ``hclk``
-edge after ``iso_en`` rises or ``pwr_good_sw`` falls, and a transfer to a
+edge after ``iso_en`` rises or ``pwr_good_sw`` falls (one edge later if the input
+changes just before an edge), and a transfer to a
 switched bank whose address phase ends at or after that edge answers ERROR. A
 pulse of any length on either input closes the switched banks in the same way,
 even one that no edge samples, and runs the whole exit sequence below again from
@@ -1091,9 +1094,10 @@ Resets
      - 22 ``hclk`` cycles with ``hclk`` running
      - At once, the three ports hold ``hreadyout`` high with OKAY and
        ``hrdata`` at 0, and ``reg_irq`` falls. At the first ``hclk`` edge at
-       which ``hresetn`` is low, the port front-ends and the registers reset and
-       new transfers stop. A transfer whose data phase ends at that edge is not
-       completed, and a write in it is dropped. The command crossing from the TAP
+       which ``hresetn`` is low new transfers stop. A transfer whose data phase
+       ends at that edge is not completed: a data port drops the write, and a
+       register write is undone at the next edge, from which the port
+       front-ends and the registers hold their reset values. The command crossing from the TAP
        is cleared on both sides, so a command in flight is dropped without a
        report. Buffered writes retire and read-modify-writes finish. A
        transparent test word that has been read is restored, and no new word
@@ -1117,8 +1121,10 @@ Resets
 A port takes an address phase in the first cycle after ``hresetn`` is released, and
 completes the transfer when the fuse load ends. The power inputs are synchronized
 again after each ``hresetn``, so the switched banks open at the seventh edge after
-release, and a transfer to them judged earlier answers ERROR. A reset that is
-shorter than its minimum leaves the contents of a word that was being written
+release, and a transfer to them judged earlier answers ERROR. A reset shorter
+than 18 cycles clears only the front-ends and the registers, so the fuse load does
+not restart and the power inputs are not synchronized again. One that is shorter
+than its minimum leaves the contents of a word that was being written
 undefined. With ``test_mode`` at 1 the drain and switched resets follow ``hresetn``
 directly, so the drain is bypassed and a buffered write is lost on an ``hresetn``
 in test mode. ``test_mode`` may fall only while ``hresetn`` is low, and ``hresetn``

@@ -308,12 +308,22 @@ Only the bus outputs of the three ports (``hreadyout``, ``hresp`` and ``hrdata``
 and ``reg_irq`` are cleared by ``hresetn`` itself, at once. They are copies of
 registers that the logic reads in their place.
 
-At the first edge at which ``hresetn`` is low, the port front-ends, the register
-port, the registers and the ``hclk`` side of the TAP reset (``front_rstn``), and
-the ports stop taking transfers. A write whose data phase ends at that edge was cut
-by the reset. The port takes it into its buffer and drops it at the next edge, once
-the counter shows that the edge saw ``hresetn`` low, and nothing of it reaches a
-bank. Behind the front-ends, the buffered writes retire and read-modify-writes
+From the edge after the first one at which ``hresetn`` is low, the port
+front-ends (each port's address phase, state, ``ready`` and ``resp`` registers),
+the register port, the registers and the ``hclk`` side of the TAP are cleared
+synchronously (``front_clear``), and the ports stop taking transfers. A port's
+write buffer, with its read-modify-write and lock wait, and its read pipeline stand
+behind the front-end on the drain reset. In
+the cycle between, the counter's first stage (``front_reset``) already masks the
+front-ends' requests to the banks, the buffers' allocation and the register file's
+start, apply and injection outputs. So nothing that a front-end takes at that first
+edge, from masters that may be resetting too, reaches the bank side. A write whose
+data phase ends at that edge was cut by the reset. The port takes it into its buffer
+and drops it at the next edge, and nothing of it reaches a bank. The clear is
+synchronous so that every change it makes is launched at an edge and timed like any
+other path. Through the flops' asynchronous pins it would reach the macros up to
+2.9 ns after the next edge (Resets and power inputs, release 1.9, in the run
+records). Behind the front-ends, the buffered writes retire and read-modify-writes
 finish. A transparent test word that has been read is restored, and no new word
 starts from the second edge. The drain reset asserts at the 18th edge and resets
 everything behind the front-ends, the switched domain included. Without the drain,
@@ -351,19 +361,22 @@ it. ``hresetn`` can fall just after T:
 Without the claim, a byte write reads its old word in its data phase, so the test
 cannot take that cycle, the writes are acknowledged at T+1 at the earliest and the
 chain ends at the 17th edge. The drain reset therefore asserts after the 18th edge,
-and the minimum ``hresetn`` of 22 cycles is these 18 plus the 4 cycles that the
-switched reset needs.
+and the minimum ``hresetn`` of 22 cycles is these 18 plus 4 cycles in which the
+drain reset and the switched reset are held.
 
-The front-end reset and the drain reset are each ``hresetn`` or-ed with a stage of
-the counter, the first and the 18th. A stage rises only at an edge, so each reset
-asserts at an edge, and ``hresetn`` alone releases both. Their release is therefore
-timed from the ``hresetn`` pin, within its input budget, as recovery and removal at
-every flop that they reset, and a port takes a transfer in the first cycle after
-it. The counter is cleared at the first edge that sees ``hresetn`` high.
+The front-end clear is ``hresetn`` low with the counter's first stage high, and the
+drain reset is ``hresetn`` or-ed with the inverted 18th stage. A stage rises only at
+an edge, so each takes effect from an edge, and ``hresetn`` alone ends both. Their
+release is therefore timed from the ``hresetn`` pin within its input budget, as
+setup and hold at every front-end flop and as recovery and removal at every flop on
+the drain reset, and a port takes a transfer in the first cycle after it. The
+counter is cleared at the first edge that sees ``hresetn`` high.
 
-Only ``hresetn`` clears the two toggles of the TAP handshake, on both sides at once
-(on the ``tck`` side through a synchronizer), so neither reset can make the sides
-disagree and invent or replay a command. A command dropped this way is not
+Only ``hresetn`` clears the two toggles of the TAP handshake. The ``tck`` side
+clears at once, through the asynchronous clear of a synchronizer whose release
+waits for two ``tck`` edges, and the ``hclk`` side at the edge after the first one
+that sees ``hresetn`` low, so neither reset can make the sides disagree and invent
+or replay a command. A command dropped this way is not
 reported, because ``hresetn`` clears ``IRQ_STATUS`` as well. ``trstn`` leaves the
 toggles alone. Instead, the ``hclk`` side drops and reports every command that
 arrives while the synchronized ``trstn`` is low or in the 3 cycles after its
@@ -1092,7 +1105,8 @@ Scan
 ----
 
 All flops are scan flops, and each clock gate is a ``clock_gate`` wrapper whose
-test enable is ``scan_en``. There are 8 chains.
+test enable is ``scan_en`` (in the register file ``scan_en`` or ``front_clear``).
+There are 8 chains.
 
 .. list-table::
    :header-rows: 1
@@ -1685,7 +1699,7 @@ always-on trunk keep running.
 Enable rules
 ~~~~~~~~~~~~
 
-Every gate is a ``clock_gate`` wrapper with ``scan_en`` as its test enable,
+Every gate is a ``clock_gate`` wrapper with ``scan_en`` in its test enable,
 so every flop stays in its chain while scan shifts. A gate's enable must be high
 in every cycle in which one of its registers can take a new value. We follow
 four rules to get there:
@@ -1717,11 +1731,11 @@ four rules to get there:
 - A register that changes on an event of its own (a counter, a status bit, a
   sticky flag) has the event and every synchronous clear in its enable.
 
-The element store resets to March C- and not to zero. Its gates also open
-while ``hresetn`` is asserted, through the drain flag from the second stage of
-reset control's counter, so that a simulation that holds ``hresetn`` low from time zero still loads the
-reset value on a clock edge. A flop's asynchronous reset does not need the
-clock.
+The register file clears synchronously, so the test enable of each of its gates
+is ``scan_en`` or ``front_clear``, and every gate opens for the clear. The element
+store resets to March C- and not to zero. Its gates also open on the drain flag
+from the second stage of reset control's counter, which the clear's test enable
+covers as well.
 
 Group size and where the gates stand
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
