@@ -16,8 +16,15 @@ module reset_pulse_tb;
   localparam logic [11:0] R_INJ_CTRL   = 12'h020;
   localparam logic [11:0] R_BIST_CMD   = 12'h040;
   localparam logic [11:0] R_BIST_CFG   = 12'h044;
+  localparam logic [11:0] R_BIST_RESULT  = 12'h048;
+  localparam logic [11:0] R_TBIST_RESULT = 12'h050;
   localparam int ST_SW_OPEN = 1;
+  localparam int ST_BIST_BUSY = 3;
+  localparam int ST_TBIST_BUSY = 5;
+  localparam int IRQ_BIST_DONE = 4;
+  localparam int IRQ_TBIST_DONE = 5;
   localparam int IRQ_WRITE_LOST = 6;
+  localparam int IRQ_CMD_REFUSED = 7;
 
   // Interface specification, Resets and Standby, as the part is to meet them
   localparam int RESET_CYCLES = 22;
@@ -26,6 +33,7 @@ module reset_pulse_tb;
   localparam int SW_OPEN_EDGE = 7;
   localparam int READ_CYCLES = 5;
   localparam int ERROR_CYCLES = 2;
+  localparam int START_WINDOW = 2;
 
   localparam int TRANSFER_LIMIT = 300;
   localparam int PRINTED_FAILURES = 40;
@@ -852,8 +860,118 @@ module reset_pulse_tb;
         pulse_run(kind, on_isolation, parity);
   endtask
 
+  //
+  // A second start within two cycles of an accepted start
+  //
+  // Both starts come from the register port, as writes of BIST_CMD whose data phases end one or two
+  // edges apart, so the two commands are judged that many cycles apart. The second must be refused
+  // with IRQ_STATUS.cmd_refused, whatever its kind, and the first test must run to its end as usual.
+  localparam int MARCH = 0;
+  localparam int TRANSPARENT = 1;
+  localparam int TEST_LIMIT = 20000;
+
+  function automatic string test_name(int kind);
+    return kind == MARCH ? "March" : "transparent test";
+  endfunction
+
+  task automatic wait_irq(input int bit_index, input int limit, output logic [31:0] irq);
+    longint start;
+    start = edge_count;
+    do begin
+      edge_wait(16);
+      reg_read(R_IRQ_STATUS, irq);
+    end while (irq[bit_index] !== 1'b1 && edge_count - start < limit);
+  endtask
+
+  task automatic start_pair(input int first, input int second, input int distance);
+    transfer_t writes [$];
+    longint at;
+    string what;
+    logic [31:0] irq, status, result;
+    int done_bit;
+
+    what = $sformatf("%s start, then a %s start %0d cycle%s later", test_name(first), test_name(second), distance,
+                     distance > 1 ? "s" : "");
+    reg_write(R_BIST_CFG, 32'h0);
+    reg_write(R_IRQ_STATUS, 32'h3FF);
+    edge_wait(4);
+    at = edge_count + 2;
+    writes.push_back(make_transfer(1'b1, {2'b00, R_BIST_CMD}, 3'd2, 32'd1 << first, at));
+    writes.push_back(make_transfer(1'b1, {2'b00, R_BIST_CMD}, 3'd2, 32'd1 << second, at + distance));
+    run_port(REG, writes);
+    check(!writes[0].timeout && !writes[0].error && !writes[1].timeout && !writes[1].error &&
+          writes[1].done - writes[0].done == distance,
+          $sformatf("%s: BIST_CMD writes %s and %s, data phases ended %0d edges apart, %0d due", what,
+                    outcome(writes[0]), outcome(writes[1]), writes[1].done - writes[0].done, distance));
+
+    done_bit = first == MARCH ? IRQ_BIST_DONE : IRQ_TBIST_DONE;
+    wait_irq(done_bit, TEST_LIMIT, irq);
+    edge_wait(16);
+    reg_read(R_STATUS, status);
+    reg_read(R_IRQ_STATUS, irq);
+    check(irq[IRQ_CMD_REFUSED] === 1'b1, $sformatf("%s: IRQ_STATUS.cmd_refused %b, 1 due", what, irq[IRQ_CMD_REFUSED]));
+    check(irq[done_bit] === 1'b1 && status[ST_BIST_BUSY] === 1'b0 && status[ST_TBIST_BUSY] === 1'b0,
+          $sformatf("%s: the %s ended within %0d cycles (IRQ_STATUS %03h, STATUS %02h)", what, test_name(first),
+                    TEST_LIMIT, irq[9:0], status[7:0]));
+    if (second != first)
+      check(irq[first == MARCH ? IRQ_TBIST_DONE : IRQ_BIST_DONE] === 1'b0,
+            $sformatf("%s: no %s ran (IRQ_STATUS %03h)", what, test_name(second), irq[9:0]));
+    if (first == MARCH) begin
+      reg_read(R_BIST_RESULT, result);
+      check(result === 32'h0FFF_0000, $sformatf("%s: BIST_RESULT %08h, every bank tested and none failed due",
+                                                what, result));
+    end else begin
+      reg_read(R_TBIST_RESULT, result);
+      check(result[13] === 1'b1 && result[12] === 1'b0,
+            $sformatf("%s: TBIST_RESULT %08h, done and not failed due", what, result));
+    end
+  endtask
+
+  // A stop, which is always carried out, ends the transparent test in the cycle after its start. A start
+  // two cycles after the accepted one must still be refused, although no test runs by then.
+  task automatic start_after_stop(input int second);
+    transfer_t writes [$];
+    longint at;
+    string what;
+    logic [31:0] irq;
+    logic [31:0] status;
+
+    what = $sformatf("transparent test start, a stop 1 cycle later, then a %s start %0d cycles after the first",
+                     test_name(second), START_WINDOW);
+    reg_write(R_BIST_CFG, 32'h0);
+    reg_write(R_IRQ_STATUS, 32'h3FF);
+    edge_wait(4);
+    at = edge_count + 2;
+    writes.push_back(make_transfer(1'b1, {2'b00, R_BIST_CMD}, 3'd2, 32'h2, at));
+    writes.push_back(make_transfer(1'b1, {2'b00, R_BIST_CMD}, 3'd2, 32'h8, at + 1));
+    writes.push_back(make_transfer(1'b1, {2'b00, R_BIST_CMD}, 3'd2, 32'd1 << second, at + START_WINDOW));
+    run_port(REG, writes);
+    check(!writes[0].error && !writes[1].error && !writes[2].error && !writes[2].timeout &&
+          writes[1].done - writes[0].done == 1 && writes[2].done - writes[0].done == START_WINDOW,
+          $sformatf("%s: BIST_CMD writes acknowledged at edges %0d, %0d and %0d, 1 cycle apart due", what,
+                    writes[0].done, writes[1].done, writes[2].done));
+
+    edge_wait(64);
+    reg_read(R_STATUS, status);
+    reg_read(R_IRQ_STATUS, irq);
+    check(irq[IRQ_CMD_REFUSED] === 1'b1, $sformatf("%s: IRQ_STATUS.cmd_refused %b, 1 due", what, irq[IRQ_CMD_REFUSED]));
+    check(status[ST_BIST_BUSY] === 1'b0 && status[ST_TBIST_BUSY] === 1'b0 && irq[IRQ_TBIST_DONE] === 1'b0,
+          $sformatf("%s: no test running 64 cycles later and none finished (STATUS %02h, IRQ_STATUS %03h)", what,
+                    status[7:0], irq[9:0]));
+  endtask
+
+  task automatic case_start_window();
+    for (int first = MARCH; first <= TRANSPARENT; first++)
+      for (int second = MARCH; second <= TRANSPARENT; second++)
+        for (int distance = 1; distance <= START_WINDOW; distance++)
+          start_pair(first, second, distance);
+    for (int second = MARCH; second <= TRANSPARENT; second++)
+      start_after_stop(second);
+  endtask
+
   // run selection
-  string cases [5] = '{"drain_chain", "drain_time", "drain_claim", "pulse_one_edge", "pulse_between_edges"};
+  string cases [6] = '{"drain_chain", "drain_time", "drain_claim", "start_window", "pulse_one_edge",
+                       "pulse_between_edges"};
   string reference_cases [1] = '{"long_pulse"};
 
   task automatic run_case(input string name);
@@ -866,6 +984,7 @@ module reset_pulse_tb;
       "drain_chain":         case_drain_chain();
       "drain_time":          case_drain_time();
       "drain_claim":         case_drain_claim();
+      "start_window":        case_start_window();
       "pulse_one_edge":      pulse_case(PULSE_ONE_EDGE);
       "pulse_between_edges": pulse_case(PULSE_BETWEEN_EDGES);
       "long_pulse":          pulse_case(PULSE_LONG);
