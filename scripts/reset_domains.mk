@@ -42,6 +42,28 @@ reset-domains-selftest:
 
 .PHONY: gated12-reset-domains reset-domains-selftest
 
+# A copy of the part's sources with a planted reset fault (RESET_COPY holds
+# it in src/), synthesized in its own folder and checked against the part's
+# accepted list. The check's own exit status goes to reset_domains.exit.
+RESET_COPY ?=
+
+reset-domains-copy:
+	@test -d "$(RESET_COPY)/src" || { echo "reset domains of a copy: no sources in $(RESET_COPY)/src"; exit 2; }
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		design["files"] = [f.replace(sys.argv[2], sys.argv[3] + "/src", 1) for f in design["files"]]; \
+		json.dump(design, open(sys.argv[3] + "/design.json", "w"), indent=2)' \
+		$(GATED12_DIR)/design.json $(GATED12_SRC) $(RESET_COPY)
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(RESET_COPY)/design.json SYNTH_DIR=$(RESET_COPY)/synth \
+		LAYOUT_PART=gated12 > $(RESET_COPY)/synth.log 2>&1 \
+		|| { echo "reset domains of a copy: synthesis failed ($(RESET_COPY)/synth.log)"; exit 2; }
+	@rm -f $(RESET_COPY)/reset_domains.exit; status=0; \
+	$(call reset_domains,$(RESET_COPY)/synth/sram_subsystem.v,$(RESET_ACCEPTED),$(RESET_COPY)/reset_domains.rpt) \
+		> $(RESET_COPY)/reset_domains.log 2>&1 || status=$$?; \
+	echo $$status > $(RESET_COPY)/reset_domains.exit; \
+	exit $$status
+
+.PHONY: reset-domains-copy
+
 # Assertion of the front-end and drain resets through the flops that they
 # clear, timed with the clear-to-Q arcs that the sign-off leaves out, on the
 # part's final layout at the slow corner (setup) or the fast one (hold)

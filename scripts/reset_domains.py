@@ -985,7 +985,11 @@ def rule_crossings(check, accepted, assertions, data_inputs, report):
             source, key = labels[bit]
             if key is not None and key == target_key:
                 continue
-            names = [source] + ([check.net_label(root) for root, _ in key] if key else [])
+            # A data input named in an entry stands for its data path. Elements that it clears
+            # asynchronously are accepted only by their own names, or a raw clear could hide behind
+            # an entry written for a synchronous one.
+            names = [source] + ([label for label in (check.net_label(root) for root, _ in key)
+                                 if label not in data_inputs] if key else [])
             if accepted.accepts(names, name, clamp):
                 continue
             group = check.group_label(key) if key else f"input {source}"
