@@ -6,7 +6,7 @@
 #   make gated12-reset-tests-netlist GATE_NETLIST=build/gated12/route/final.v
 # long_pulse holds each input for 20 edges, which the part already meets, and
 # shows that the bench's edge counting agrees with the RTL.
-RESET_PULSE_CASES := drain_chain drain_time drain_claim pulse_one_edge pulse_between_edges long_pulse
+RESET_PULSE_CASES := drain_chain drain_time drain_claim start_window pulse_one_edge pulse_between_edges long_pulse
 RESET_PULSE_LOGS = $(CHECKS_DIR)/reset_pulse
 RESET_PULSE_BENCH = tests/reset_pulse_tb.sv --top reset_pulse_tb --seed $(GATESIM_SEED)
 
@@ -56,3 +56,80 @@ reset-tests-netlist: $(LOCAL_NETLIST) $(GATE_CELLS) tests/reset_pulse_tb.sv
 	exit $$status
 
 .PHONY: reset-tests reset-tests-netlist
+
+# Mutants of the reset logic (tests/cases/reset_mutant.py), each in a fresh
+# copy of the gated part's sources. The cases named for a mutant must pass on
+# the part's own copy and end on the mutant with exit 1 and the bench's
+# failure line for that case, in four or in two states. A crash, a time-out
+# or a compile error is no catch. A mutant with no cases is for the
+# reset-domain check of its synthesized copy, which must end with exit 1 and
+# a crossing or release, since an unmatched entry alone names no fault.
+RESET_MUTANT_DIR := $(GATED12_DIR)/reset_mutants
+RESET_MUTANTS = $(shell python3 tests/cases/reset_mutant.py --list | cut -f 1)
+RESET_MUTANT_CASES_front_rstn_raw :=
+RESET_MUTANT_CASES_power_good_meta_high := pulse_one_edge pulse_between_edges long_pulse
+RESET_MUTANT_CASES_start_window_open := start_window
+RESET_MUTANT_ALL_CASES = $(sort $(foreach mutant,$(RESET_MUTANTS),$(RESET_MUTANT_CASES_$(mutant))))
+
+# Runs a case on a copy in four and two states and adds a word per run to
+# the shell variable verdict. Arguments: sources, case, log stem.
+reset_mutant_case = for mode in four two; do \
+		log=$(3).$(2).$$mode.log; \
+		( $(call reset_pulse_rtl_run,$$log,$(call gating_files,$(1)),+case=$(2) \
+			$$([ $$mode = two ] && echo '$(GATING_TWO_STATE)')) ); \
+		result=$$?; \
+		if [ $$result -eq 0 ] && grep -q '^RESET PULSE TESTS PASS' $$log; then \
+			verdict="$$verdict $(2)/$$mode:pass"; \
+		elif [ $$result -eq 1 ] && grep -q '^CASE $(2) FAIL' $$log && grep -q '^RESET PULSE TESTS FAIL' $$log; then \
+			verdict="$$verdict $(2)/$$mode:caught"; \
+		else \
+			verdict="$$verdict $(2)/$$mode:no-verdict(exit-$$result)"; \
+		fi; \
+	done;
+
+# One mutant: plant, run its cases or the reset-domain check, and print its
+# line. Arguments: mutant, cases.
+reset_mutant_run = copy=$(RESET_MUTANT_DIR)/$(1); \
+	rm -rf $$copy $$copy.*.log; mkdir -p $$copy; cp -r $(GATED12_SRC) $$copy/src; \
+	verdict=""; \
+	if ! python3 tests/cases/reset_mutant.py $(1) $$copy/src; then \
+		verdict=" not-planted"; \
+	elif [ -n "$(2)" ]; then \
+		: ; $(foreach case,$(2),$(call reset_mutant_case,$$copy/src,$(case),$$copy)) \
+	else \
+		$(MAKE) --no-print-directory reset-domains-copy RESET_COPY=$$copy > $$copy.domains.log 2>&1; \
+		result=$$(cat $$copy/reset_domains.exit 2>/dev/null || echo none); \
+		if [ "$$result" = 1 ] && grep -q '^crossing: \|^release: ' $$copy/reset_domains.rpt; then \
+			verdict=" reset-domains:caught"; \
+		else \
+			verdict=" reset-domains:no-verdict(exit-$$result)"; \
+		fi; \
+	fi; \
+	if echo "$$verdict" | grep -q ':caught' && ! echo "$$verdict" | grep -q 'no-verdict\|not-planted'; then \
+		first="$$(grep -h -m 1 '^FAIL\|^crossing: \|^release: ' $$copy.*.log $$copy/reset_domains.rpt 2>/dev/null \
+			| head -n 1 | cut -c 1-200)"; \
+		echo "reset mutant $(1) caught:$$verdict"; \
+		echo "  $$first"; \
+	else \
+		echo "reset mutant $(1) NOT caught:$$verdict (copy $$copy)"; \
+		status=1; \
+	fi;
+
+gated12-reset-mutants: $(GATED12_DIR)/design.json tests/reset_pulse_tb.sv tests/cases/reset_mutant.py \
+		tests/cases/mutant_text.py scripts/reset_domains.py scripts/reset_crossings.toml
+	@mkdir -p $(RESET_MUTANT_DIR)
+	@verdict=""; \
+	$(foreach case,$(RESET_MUTANT_ALL_CASES),$(call reset_mutant_case,$(GATED12_SRC),$(case),$(RESET_MUTANT_DIR)/own)) \
+	echo "reset mutants: the part's own copy:$$verdict"; \
+	if echo "$$verdict" | grep -q ':caught\|no-verdict'; then exit 1; fi
+	@copy=$(RESET_MUTANT_DIR)/own; rm -rf $$copy; mkdir -p $$copy; cp -r $(GATED12_SRC) $$copy/src; \
+	$(MAKE) --no-print-directory reset-domains-copy RESET_COPY=$$copy > $$copy.domains.log 2>&1; \
+	if [ "$$(cat $$copy/reset_domains.exit 2>/dev/null)" != 0 ]; then \
+		echo "reset mutants: the part's own copy fails the reset-domain check ($$copy/reset_domains.log)"; exit 1; \
+	fi; \
+	echo "reset mutants: the part's own copy: $$(tail -n 1 $$copy/reset_domains.log)"
+	@status=0; \
+	$(foreach mutant,$(RESET_MUTANTS),$(call reset_mutant_run,$(mutant),$(RESET_MUTANT_CASES_$(mutant)))) \
+	exit $$status
+
+.PHONY: gated12-reset-mutants
