@@ -169,6 +169,27 @@ clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -apply_ndr non
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 puts "cts: new cells by domain [fence_new_cells]"
 detailed_placement
+
+# The tree limits its leaves to 8 sinks but not its upper branches, and one
+# of a trunk tap's trees came out with 9. The loads beyond the 8th along x
+# then take a buffer of their own at their centre, which adds one stage to
+# a few branches.
+foreach top [list $hclk_net $tck_net] {
+    dict for {net sinks} [clock_network $top] {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] <= 8} continue
+        set by_x [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [iterm_location $iterm] 0]}]]
+        set moved [lmap entry [lrange $by_x 7 end] {lindex $entry 0}]
+        lassign [pin_centroid $moved] x y
+        set pins [lmap iterm $moved {string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_fanout_split -net_name clock_fanout_split
+        puts "cts: [$net getName] drove [llength $loads] loads, [llength $moved] of them now behind a buffer"
+    }
+}
+puts "cts: new cells by domain [fence_new_cells]"
+detailed_placement
 estimate_parasitics -placement
 
 # Macro clock pins 0.5 ns ahead of their collar registers. Each hangs, by a
