@@ -31,10 +31,16 @@ to = ["u_jtag_tap.u_hresetn_tck.meta", "u_jtag_tap.u_hresetn_tck.q"]
 reason = "hresetn clears the TAP side of the handshake at once and is released through a synchronizer on tck"
 
 [[crossing]]
+scheme = "reset"
+from = ["iso_en", "pwr_good_sw"]
+to = ["u_reset_control.u_iso_sync.meta", "u_reset_control.u_iso_sync.q", "u_reset_control.u_power_good_sync.meta", "u_reset_control.u_power_good_sync.q"]
+reason = "a high iso_en or a low pwr_good_sw clears both power synchronizers at once with the term that clears sw_open, so a pulse of any length restarts the exit sequence; each is released with its input good and its second stage takes the first stage's 0"
+
+[[crossing]]
 scheme = "other"
 from = ["iso_en", "pwr_good_sw"]
 to = ["u_reset_control.sw_open"]
-reason = "sw_open is cleared asynchronously when isolation rises or power good falls, so the clamps close at once; it is set only through the synchronizers"
+reason = "sw_open is cleared asynchronously when isolation rises or power good falls, so the clamps close at once; it is set only through the synchronizers, which the same term clears, and it feeds only the clamps"
 
 [[crossing]]
 scheme = "other"
@@ -44,4 +50,15 @@ reason = "IEEE 1149.1 resets the TAP asynchronously. The release is timed in ste
 [[crossing]]
 scheme = "other"
 from = ["iso_en"]
-reason = "the clamps close at any time. A port answers OKAY for a switched bank only with the live bit and sw_alive sampled high at E3 and again at E4, so a word torn by the clamps answers ERROR, and a switched bank that was not open for the whole March reads as not tested"
+to = [
+    "u_cpu_port.return_*", "u_cpu_port.s3_valid", "u_cpu_port.s4_valid", "u_cpu_port.buffer_*",
+    "u_cpu_port.state", "u_cpu_port.ready", "u_cpu_port.resp", "u_cpu_port.hreadyout", "u_cpu_port.hresp",
+    "u_cpu_port.hrdata", "u_cpu_port.u_data_gate.u_cell", "u_cpu_port.u_read_gate.u_cell",
+    "u_dma_port.return_*", "u_dma_port.s3_valid", "u_dma_port.s4_valid", "u_dma_port.buffer_*",
+    "u_dma_port.state", "u_dma_port.ready", "u_dma_port.resp", "u_dma_port.hreadyout", "u_dma_port.hresp",
+    "u_dma_port.hrdata", "u_dma_port.u_data_gate.u_cell", "u_dma_port.u_read_gate.u_cell",
+    "u_control_registers.ecc_log", "u_control_registers.irq_status", "u_control_registers.u_log_gate.u_cell",
+    "u_control_registers.u_irq_status_gate.u_cell", "u_control_registers.u_cpu_count_gate.u_cell",
+    "u_control_registers.u_dma_count_gate.u_cell", "fail_row",
+]
+reason = "the clamps close at any time, and these registers take the clamped return paths and fail rows. A port uses a switched word only with its live bit and sw_alive sampled high at E3 and again at E4, so a word torn by the clamps answers ERROR, its read-modify-write drops the buffered write with write_lost, and it logs no ECC event; a switched bank that was not open for the whole March reads as not tested"
