@@ -1754,7 +1754,7 @@ flops or about 5.7 um2 a flop, because it had built most hold muxes into the
 logic in front of the flop. On area alone a group would then need about 7
 flops, but power is the target, so the size of 3 stands.
 
-.. list-table:: Gated flops by unit, synthesis netlists
+.. list-table:: Gated flops by unit, synthesis netlists (flop counts of release 1.9)
    :header-rows: 1
 
    * - Unit
@@ -1774,7 +1774,7 @@ flops, but power is the target, so the size of 3 stands.
      - 64
      - 265
    * - Each AHB port
-     - 209
+     - 212
      - 146
      - 177
    * - March engine
@@ -1794,7 +1794,7 @@ flops, but power is the target, so the size of 3 stands.
      - 0
      - 14
    * - TAP (``tck``)
-     - 295
+     - 296
      - 0
      - 192
    * - Always-on collars and fail row
@@ -1810,11 +1810,11 @@ flops, but power is the target, so the size of 3 stands.
      - 0
      - 182
    * - Register port
-     - 46
+     - 48
      - 32
      - 32
-   * - Reset control and drain synchronizer
-     - 24
+   * - Reset control
+     - 29
      - 0
      - 0
    * - Switched region's ``sw_alive``
@@ -1822,9 +1822,10 @@ flops, but power is the target, so the size of 3 stands.
      - 0
      - 0
 
-The clock-gated netlist has 122 gates. 3,510 of its 3,788 flops stand behind
-one of them, and it is 1,837 cells and 12,236 um2 of standard cells smaller than
-the 12-bank netlist. The flops left on the ungated clock are the ports'
+The clock-gated netlist has 122 gates. 3,510 of its 3,802 flops stand behind
+one of them. The gates made release 1.8's netlist 1,837 cells and 12,236 um2 of
+standard cells smaller than the 12-bank netlist, and the mended resets of
+release 1.9 added 14 ungated flops and 368 cells. The flops left on the ungated clock are the ports'
 address phase and front end, the synchronizers and the command handshake of the
 TAP, the reset control, the valid bits of the broadcast and single control
 bits.
