@@ -423,3 +423,4 @@ bank12-checks:
 
 include gating/gating.mk
 include scripts/reset_domains.mk
+include scripts/mutant_proof.mk
