@@ -67,14 +67,15 @@ gating-tests-netlist: $(LOCAL_NETLIST) $(GATE_CELLS) tests/gating_tb.sv
 # the gated part's sources. The cases must pass on the part's own copy and
 # fail on every mutant with the bench's failure line. A crash, a time-out or
 # a failure without that line is no catch. Each mutant's log names the cases
-# that caught it.
+# that caught it. A mutant that passes the cases in both states counts as
+# equivalent only with a passing proof of scripts/mutant_proof.mk.
 GATING_MUTANT_DIR := $(GATED12_DIR)/mutants
 GATING_MUTANTS = $(shell python3 tests/cases/gating_mutant.py --list | cut -f 1)
 gating_files = $$(python3 -c 'import json, sys; print(" ".join(f.replace(sys.argv[2], sys.argv[3], 1) \
 	for f in json.load(open(sys.argv[1]))["files"]))' $(GATED12_DIR)/design.json $(GATED12_SRC) $(1))
 
 gated12-gating-mutants: $(GATED12_DIR)/design.json tests/gating_tb.sv tests/cases/gating_mutant.py \
-		tests/cases/mutant_text.py
+		tests/cases/mutant_text.py scripts/mutant_proof.py
 	@mkdir -p $(GATING_MUTANT_DIR)
 	@for mode in four two; do \
 		log=$(GATING_MUTANT_DIR)/design_$$mode.log; \
@@ -107,7 +108,14 @@ gated12-gating-mutants: $(GATED12_DIR)/design.json tests/gating_tb.sv tests/case
 			echo "  $$(grep -h -m 1 '^FAIL' $$copy.four.log $$copy.two.log | head -n 1 | cut -c 1-200)"; \
 			rm -rf $$copy; \
 		else \
-			echo "gating mutant $$mutant NOT caught:$$verdict (logs $$copy.four.log, $$copy.two.log)"; status=1; \
+			proof=""; \
+			if [ -z "$$verdict" ]; then $(call mutant_proof,$$mutant); fi; \
+			if [ "$${proof%% *}" = equivalent ]; then \
+				echo "gating mutant $$mutant not caught, $$proof"; \
+			else \
+				echo "gating mutant $$mutant NOT caught:$$verdict (logs $$copy.four.log, $$copy.two.log)$${proof:+, $$proof}"; \
+				status=1; \
+			fi; \
 		fi; \
 	done; \
 	exit $$status

@@ -63,7 +63,9 @@ reset-tests-netlist: $(LOCAL_NETLIST) $(GATE_CELLS) tests/reset_pulse_tb.sv
 # failure line for that case, in four or in two states. A crash, a time-out
 # or a compile error is no catch. A mutant with no cases is for the
 # reset-domain check of its synthesized copy, which must end with exit 1 and
-# a crossing or release, since an unmatched entry alone names no fault.
+# a crossing or release, since an unmatched entry alone names no fault. A
+# mutant that passes all its cases counts as equivalent only with a passing
+# proof of scripts/mutant_proof.mk.
 RESET_MUTANT_DIR := $(GATED12_DIR)/reset_mutants
 RESET_MUTANTS = $(shell python3 tests/cases/reset_mutant.py --list | cut -f 1)
 RESET_MUTANT_CASES_front_rstn_raw :=
@@ -111,12 +113,18 @@ reset_mutant_run = copy=$(RESET_MUTANT_DIR)/$(1); \
 		echo "reset mutant $(1) caught:$$verdict"; \
 		echo "  $$first"; \
 	else \
-		echo "reset mutant $(1) NOT caught:$$verdict (copy $$copy)"; \
-		status=1; \
+		proof=""; \
+		if ! echo "$$verdict" | grep -q 'caught\|no-verdict\|not-planted'; then $(call mutant_proof,$(1)); fi; \
+		if [ "$${proof%% *}" = equivalent ]; then \
+			echo "reset mutant $(1) not caught:$$verdict, $$proof"; \
+		else \
+			echo "reset mutant $(1) NOT caught:$$verdict (copy $$copy)$${proof:+, $$proof}"; \
+			status=1; \
+		fi; \
 	fi;
 
 gated12-reset-mutants: $(GATED12_DIR)/design.json tests/reset_pulse_tb.sv tests/cases/reset_mutant.py \
-		tests/cases/mutant_text.py scripts/reset_domains.py scripts/reset_crossings.toml
+		tests/cases/mutant_text.py scripts/reset_domains.py scripts/reset_crossings.toml scripts/mutant_proof.py
 	@mkdir -p $(RESET_MUTANT_DIR)
 	@verdict=""; \
 	$(foreach case,$(RESET_MUTANT_ALL_CASES),$(call reset_mutant_case,$(GATED12_SRC),$(case),$(RESET_MUTANT_DIR)/own)) \
