@@ -9,8 +9,10 @@ project's own mutant script in a copy of SOURCES. Exit 0 with a PROOF PASS line,
 PROOF UNDECIDED, 2 if the proof could not run.
 """
 
+import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -172,13 +174,17 @@ def run_variant(work, module, files, parameters, time_limit):
                                         + "".join(f"mutant only {q}\n" for q in gate_only))
 
     shutil.copy(CASES_DIR / "mutant_proof.sby", work / "proof.sby")
+    # The solver runs in a process group of its own, so a time-out ends all of it
+    proof = subprocess.Popen(["sby", "-f", "proof.sby"], cwd=work, start_new_session=True,
+                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     try:
-        proof = subprocess.run(["sby", "-f", "proof.sby"], cwd=work, timeout=time_limit,
-                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        output, _ = proof.communicate(timeout=time_limit)
     except subprocess.TimeoutExpired:
+        os.killpg(proof.pid, signal.SIGKILL)
+        proof.communicate()
         return "UNDECIDED", f"no answer in {time_limit} s; {note}"
-    (work / "sby.log").write_text(proof.stdout)
-    done = re.findall(r"DONE \((\w+), rc=(\d+)\)", proof.stdout)
+    (work / "sby.log").write_text(output)
+    done = re.findall(r"DONE \((\w+), rc=(\d+)\)", output)
     status = done[-1][0] if done else None
     if status == "PASS" and proof.returncode == 0:
         return "PASS", note
