@@ -225,13 +225,17 @@ is ever replayed. A command in flight at ``hresetn`` is dropped without a report
 because ``hresetn`` clears ``IRQ_STATUS``. One that reaches ``hclk`` during
 ``trstn`` or just after it is dropped and sets ``IRQ_STATUS.cmd_dropped``.
 
-In the whole sign-off of 23f3836 the least recovery slack of ``hresetn`` is
-+0.882 ns (``func``, slow corner) and its least removal slack +0.147 ns
-(``func``, fast corner). The four-state
-reset check on the final layout holds both resets for their minimum lengths from
-an all-unknown start, once low from power-up and once falling after the clocks
-have run. It passes both times, and the control outputs stay known for 400 cycles
-after the resets (gate-level checks of the whole sign-off of 23f3836).
+The release of ``hresetn`` is timed from the pin at every flop that it resets,
+directly or through the block's own resets. In the record run of release 1.9
+the least recovery slack is +1.031 ns (``func``, slow corner), at a collar
+register on the drain reset, and the least removal slack +0.108 ns
+(``standby``, fast corner), at a data port's ``hrdata`` register. The
+synchronous clear of the front-ends and registers has +1.212 ns of setup
+(``func``, slow) and +0.336 ns of hold (``standby``, fast). The four-state reset
+check on the final layout holds both resets for their minimum lengths from an
+all-unknown start, once low from power-up and once falling after the clocks
+have run. It passes both times, and the control outputs stay known for 400
+cycles after the resets (gate-level checks on release 1.9's final layout).
 
 Standby
 -------
@@ -784,6 +788,60 @@ must model the gates from the netlist (the latch and the AND of each
 ``sg13g2_slgcp_1``) and not assume that every flop captures. The enables come
 from ordinary scan flops, so a pattern can open a gate by loading its enable's
 source. The domain gate of the switched region behaves as in release 1.7.
+
+The mended resets, release 1.9
+------------------------------
+
+Release 1.9 is the clock-gated part with its resets and power inputs mended
+(Plan, Clocks, resets and modes). It keeps the function, registers, ``ID``
+(0x4D420C02), outline, pins, supply taps and cell name of releases 1.7 and 1.8,
+and its views are committed in ``views/gated12/`` in place of release 1.8's. It
+is the one part that the project delivers from this release on. What differs
+for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.8
+     - Release 1.9
+   * - Minimum ``hresetn``
+     - 16 cycles
+     - 22 cycles
+   * - Drain reset after ``hresetn`` falls
+     - 12th edge
+     - 18th edge
+   * - Port front-ends and registers
+     - reset at once
+     - held in reset from the edge after the first one that sees ``hresetn``
+       low, and a transfer whose data phase ends at that first edge is not
+       completed
+   * - A pulse on ``pwr_good_sw`` or ``iso_en`` that no edge samples
+     - closes the clamps for its length only
+     - closes and resets the switched banks and runs the exit sequence again
+   * - ``fuse_valid`` while ``hresetn`` is low
+     - not stated
+     - low
+   * - Least setup at slow, func, standby, shift
+     - +0.559, +0.576, +2.494 ns
+     - +0.564, +0.564, +1.327 ns
+   * - Least hold at fast, func, standby, shift
+     - +0.067, +0.062, +0.067 ns
+     - +0.066, +0.068, +0.066 ns
+   * - Routed ``hclk`` insertion delay, latest sink
+     - 2.257 ns
+     - 2.315 ns
+   * - Global-route markers
+     - 2,664
+     - 3,258
+
+The release 1.9 figures come from the part's record run on its final layout
+(run record Resets and power inputs, release 1.9). A chip that holds
+``hresetn`` for 16 cycles, as release 1.8 allowed, resets only the front-ends
+and registers of release 1.9, so the fuse load does not restart. Each gate of
+the register file takes ``scan_en`` or the synchronous clear as its test
+enable, so in scan capture with ``hresetn`` low every gate of the register file
+passes the clock.
 
 Hand-off views
 --------------

@@ -628,3 +628,54 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 540,715 (clock-gated)
      - Release 1.8
+   * - Release 1.9, drain counter released from the counter, front-ends cleared through their reset pins
+     - ``4e1a2e9``, RTL only
+     - RTL benches
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - Resets and power inputs, release 1.9, How the mend was reached
+   * - Release 1.9, front-ends cleared through their reset pins from the counter
+     - ``8969b30``
+     - final layout, report of the reset assertions through clear-to-Q arcs
+     - +0.731 at global route; -2.922 in the report (front-end clear at the macros)
+     - 0
+     - +0.019 at global route
+     - 1,642 markers
+     - 0 router violations
+     - not read
+     - Resets and power inputs, release 1.9, How the mend was reached
+   * - Release 1.9, synchronous front-end clear
+     - ``852efea``
+     - global route
+     - +0.669 (flow's estimate)
+     - 0
+     - +0.039 (flow's estimate)
+     - 3,203 markers, over the guard of 3,000
+     - not routed
+     - not read
+     - Resets and power inputs, release 1.9, Layouts
+   * - Release 1.9, guard of 4,000 markers
+     - ``cb41f4a``
+     - final layout and GDS, hand-off views, sign-off with ``--record``
+     - +0.51 (flow's extraction)
+     - 0
+     - +0.13 (flow's extraction)
+     - 3,203 markers
+     - 0 router violations; sign-off, stopped before its faults and record checks, missed crossings (4 unlisted) and fanout (a tree root of 9)
+     - not read
+     - Resets and power inputs, release 1.9, Layouts
+   * - Release 1.9, tree roots split above 8 loads, record run
+     - ``4d0dc62``
+     - final layout and GDS, hand-off views, sign-off with ``--record`` on the main figures
+     - +0.564 (sign-off, func slow)
+     - 0
+     - +0.066 (sign-off, func fast)
+     - 3,258 markers
+     - 0 router violations (sign-off routing, lvs and drc passed)
+     - 546,202
+     - Resets and power inputs, release 1.9, Layouts
+
