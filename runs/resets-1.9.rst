@@ -173,8 +173,8 @@ sign-off with ``--record`` passed:
      - +0.067 / +0.062 / +0.067 ns
      - +0.066 / +0.068 / +0.066 ns
    * - Least recovery and removal of ``hresetn``
-     - +0.882 ns (release 1.2's figure) at the front-ends only
-     - +1.031 ns at the drain reset, +0.108 ns removal
+     - not timed from the pin at the drain reset
+     - +1.031 ns recovery at the drain reset, +0.108 ns removal
    * - Power in the parallel March, typical corner
      - 81.4 mW
      - 82.1 mW
