@@ -1189,6 +1189,34 @@ between the data points has been run.
 Open items
 ----------
 
+Release 1.9 is signed off by the part's record run (SIGNOFF PASS, 31 checks)
+except at the zero-overflow target of the global route, which ends with 3,258
+markers at the spots of release 1.7's floorplan, and the router clears them.
+The review of its reset scheme (Design review, Resets and power inputs, release
+1.9) left these open:
+
+* A dip on ``pwr_good_sw`` with ``CTRL.close_sw`` at 0 closes, resets and
+  reopens the switched banks by themselves, and a read of a word lost that way
+  can answer OKAY with wrong data. Nothing but ``STATUS.sw_open`` shows it, so
+  the power controller must follow the handshake.
+* The analyzer reads the switched fail maps through the clamps after the
+  March, and a close during the analysis turns a failing switched bank into
+  tested and passed. ``sw_idle`` can rise during the analysis, so software
+  should wait for ``STATUS.bist_done`` after a March before it sets
+  ``CTRL.close_sw``.
+* A March or apply accepted just before ``hresetn`` runs in the drain and
+  writes words of every bank.
+* ``test_mode`` falling soon after ``hresetn`` releases the drain reset until
+  the 18th edge.
+* A read served from the port's own buffer when its switched bank closes has
+  no stated outcome.
+
+The start window's register, held clear, is a mutant that the bench and no
+proof catches (``make gated12-reset-mutants``). The drain reset's assertion
+reaches the bank side through clear-to-Q arcs that no sign-off check times;
+the bank requests are idle by then. No bench case reaches the 18-edge drain
+under the test's claim. The items of earlier releases follow.
+
 The whole sign-off of 23f3836 ended in SIGNOFF PASS. Its 30 checks passed, none
 failed, and four had nothing to judge (frozen, levels, faults, and record, which
 wrote the figures of the new layout). Its goals hold the layout margins of the
