@@ -2,9 +2,13 @@ Releases
 ========
 
 A release is signed off by ``make signoff SIGNOFF_FLAGS=--release`` in a clean
-checkout of its commit. The run rebuilds every layout that the release holds
-from its sources and signs them off side by side, so the run of a later release
-also signs off every earlier part. What each release changes for the chip is in
+checkout of its commit. Up to release 1.8 the run rebuilt every layout that the
+release held and signed them off side by side, so the run of a later release
+also signed off every earlier part. From release 1.9 the project delivers one
+part, the clock-gated 12-bank part, and the run builds and signs off that part
+alone. The earlier parts, their ECO scripts and their sign-off configurations
+stay in the tree, and their layouts rebuild with ``make signoff`` at
+``ad3815d``, the last commit whose run holds them. What each release changes for the chip is in
 the Integration notes, and each release run has a run record of its own.
 
 .. list-table::
@@ -114,6 +118,19 @@ the Integration notes, and each release run has a run record of its own.
        81.4 mW in the parallel March, 8.61 mW in traffic and 3.39 mW
        always-on in idle standby, setup +0.559 ns and hold +0.062 ns. GDS,
        netlist, SPEF, LEF and models (``views/gated12/``), SDC of each mode, UPF
+   * - 1.9
+     - ``3d96bba``
+     - One run from an empty build folder, 61 min, exit 0. SIGNOFF PASS for the
+       clock-gated part (32 checks), record matched all 19 figures, the DEF and
+       GDS of the record run, every read-back and own check passed (run record
+       Release 1.9). Not signed off at the zero-overflow target of the global
+       route (3,258 markers)
+     - The clock-gated 12-bank part with its resets and power inputs mended
+       (Integration notes, The mended resets, release 1.9): drain of 18
+       cycles, minimum ``hresetn`` of 22, every internal reset asserted at an
+       edge, short power pulses that reset the switched banks. Setup +0.564 ns,
+       hold +0.066 ns, 82.1 mW. GDS, netlist, SPEF, LEF and models
+       (``views/gated12/``), SDC of each mode, UPF. The one part delivered
 
 The hand-off files of each part, the make target that writes them and the
 folder of its committed views are listed in the Integration notes (Release 1.4,

@@ -678,4 +678,13 @@ area without the macros.
      - 0 router violations (sign-off routing, lvs and drc passed)
      - 546,202
      - Resets and power inputs, release 1.9, Layouts
-
+   * - Release 1.9, the delivered part under the release bars, one run from an empty build folder
+     - ``3d96bba``
+     - layout to GDS, hand-off views and read-backs, whole sign-off with ``--release``, own checks
+     - +0.564 (sign-off, func slow)
+     - 0
+     - +0.066 (sign-off, func fast)
+     - 3,258 markers
+     - 0 (DRC clean, LVS clean)
+     - 546,202
+     - Release 1.9
