@@ -195,8 +195,9 @@ The gate-level checks named below run in CI on the global placement and in
      - high
      - At ``hresetn`` new accesses stop at once. Buffers, locks,
        read-modify-writes and the transparent restore finish, and the logic behind
-       the ports resets 12 cycles later (drain reset). The minimum ``hresetn`` is
-       16 cycles.
+       the ports resets later (drain reset), 18 cycles after ``hresetn`` falls
+       from release 1.9 (H1 to H13 below), when the minimum ``hresetn`` became
+       22 cycles.
      - Bench run resets
    * - B1
      - ``hresetn`` while the transparent test runs. During the 12-cycle drain the
