@@ -263,9 +263,7 @@ next edge. The block uses the first 18 cycles to retire the writes that it has
 acknowledged and to restore a word under transparent test, and the last 4 to reset
 the switched region. Memory contents are kept. A reset shorter than 18 cycles
 resets only the front-ends and the registers, so the fuse load does not restart
-(Interface specification, Resets). The release of ``hresetn`` is timed like a
-synchronous input, at every flop that it resets through the block's own resets
-as well. A port takes an address phase in the first cycle after release and
+(Interface specification, Resets). A port takes an address phase in the first cycle after release and
 completes it when the fuse load ends.
 The power inputs are synchronized again after each reset, so banks 4 to 11 open at
 the seventh edge after release. Software should wait for ``STATUS.sw_open`` before
@@ -279,8 +277,9 @@ is ever replayed. A command in flight at ``hresetn`` is dropped without a report
 because ``hresetn`` clears ``IRQ_STATUS``. One that reaches ``hclk`` during
 ``trstn`` or just after it is dropped and sets ``IRQ_STATUS.cmd_dropped``.
 
-The release of ``hresetn`` is timed from the pin at every flop that it resets,
-directly or through the block's own resets. In the release run of 1.9 the least
+The release of ``hresetn`` is timed like a synchronous input from the pin, at
+every flop that it resets directly or through the block's own resets. In the
+release run of 1.9 the least
 recovery slack is +1.031 ns (``func``, slow corner), at a collar register on the
 drain reset, and the least removal slack +0.108 ns (``standby``, fast corner), at
 a data port's ``hrdata`` register. The synchronous clear of the front-ends and
