@@ -8,8 +8,9 @@ also signed off every earlier part. From release 1.9 the project delivers one
 part, the clock-gated 12-bank part, and the run builds and signs off that part
 alone. The earlier parts, their ECO scripts and their sign-off configurations
 stay in the tree, and their layouts rebuild with ``make signoff`` at
-``ad3815d``, the last commit whose run holds them. What each release changes for the chip is in
-the Integration notes, and each release run has a run record of its own.
+``ad3815d``, the last commit whose run holds them. The Integration notes give
+what the delivered release means for the chip, those at ``ad3815d`` what each
+earlier release changed, and each release run has a run record of its own.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +48,7 @@ the Integration notes, and each release run has a run record of its own.
        all 19 figures in both, 1.2 rebuilt with its exact DEF and GDS, every
        read-back and own check passed (run record Release 1.3). Not signed off
        at the zero-overflow target that it inherits
-     - ECO 1 on 1.2's routed layout (Integration notes, Release 1.3). New GDS,
+     - ECO 1 on 1.2's routed layout (Integration notes at ``ad3815d``, Release 1.3). New GDS,
        netlist, SPEF and models, the LEF with the same outline and pins
        (``views/eco1/``), the same SDC constraints and UPF
    * - 1.4
@@ -68,7 +69,7 @@ the Integration notes, and each release run has a run record of its own.
        record matched in all four, every layout rebuilt with its exact DEF and
        GDS, every read-back and own check passed (run record Release 1.5). Not
        signed off at the zero-overflow target of either part
-     - ECO 2 on the 150 MHz layout in the metal layers alone (Integration notes,
+     - ECO 2 on the 150 MHz layout in the metal layers alone (Integration notes at ``ad3815d``,
        Release 1.5, ECO 2 on the 150 MHz part), eight new masks (Via1 to
        Metal5). New GDS, netlist, SPEF and models, the LEF with 1.2's outline
        and pins (``views/eco2/``), the same SDC and UPF
@@ -84,7 +85,7 @@ the Integration notes, and each release run has a run record of its own.
        and every read-back and own check passed (run record Release 1.6). Not
        signed off at the zero-overflow target of any part
      - The 12-bank part of release 1.5's function at 133 MHz in an outline of
-       its own (Integration notes, Release 1.6, the 12-bank part): setup
+       its own (Integration notes at ``ad3815d``, Release 1.6, the 12-bank part): setup
        +0.525 ns and hold +0.076 ns, 93.5 mW, 90 spare groups. GDS, netlist,
        SPEF, LEF and models with data-edge tables (``views/bank12/``), the SDC
        of each mode, UPF. The constraints time the release of ``trstn`` at the
@@ -98,7 +99,7 @@ the Integration notes, and each release run has a run record of its own.
        rebuilt with its exact DEF and GDS, and every read-back and own check
        passed (run record Release 1.7). Not signed off at the zero-overflow
        target of any part
-     - The 12-bank part laid out again at 52% (Integration notes, The 12-bank
+     - The 12-bank part laid out again at 52% (Integration notes at ``ad3815d``, The 12-bank
        part): die 2,268.96 x 1,152.90 um (2.616 mm2), new pin positions and
        taps, setup +0.541 ns and hold +0.070 ns, 95.1 mW, 63 spare groups. GDS,
        netlist, SPEF, LEF and models (``views/bank12/``), SDC of each mode, UPF
@@ -114,7 +115,7 @@ the Integration notes, and each release run has a run record of its own.
        passed (run record Release 1.8). Not signed off at the zero-overflow
        target of any part
      - The clock-gated 12-bank part in release 1.7's outline, pins and taps
-       (Integration notes, The clock-gated 12-bank part): 122 clock gates,
+       (Integration notes at ``ad3815d``, The clock-gated 12-bank part): 122 clock gates,
        81.4 mW in the parallel March, 8.61 mW in traffic and 3.39 mW
        always-on in idle standby, setup +0.559 ns and hold +0.062 ns. GDS,
        netlist, SPEF, LEF and models (``views/gated12/``), SDC of each mode, UPF
@@ -126,77 +127,53 @@ the Integration notes, and each release run has a run record of its own.
        Release 1.9). Not signed off at the zero-overflow target of the global
        route (3,258 markers)
      - The clock-gated 12-bank part with its resets and power inputs mended
-       (Integration notes, The mended resets, release 1.9): drain of 18
+       (Integration notes, Resets and Standby): drain of 18
        cycles, minimum ``hresetn`` of 22, every internal reset asserted at an
        edge, short power pulses that reset the switched banks. Setup +0.564 ns,
        hold +0.066 ns, 82.1 mW. GDS, netlist, SPEF, LEF and models
        (``views/gated12/``), SDC of each mode, UPF. The one part delivered
 
 The hand-off files of each part, the make target that writes them and the
-folder of its committed views are listed in the Integration notes (Release 1.4,
+folder of its committed views are listed in the Integration notes at ``ad3815d`` (Release 1.4,
 the 150 MHz part, and Hand-off views).
 
 Building the parts
 ------------------
 
-``make signoff`` builds three chains of layouts side by side from a clean
-checkout, each followed by the hand-off views of its layouts:
-
-* Release 1.2's layout to GDS (``build/route/``), with its ECO rounds, then
-  ECO 1 on it (``make eco1`` into ``build/eco1/``, from the patches in
-  ``eco/eco1/``).
-* The 150 MHz part (``make grade150-final`` into ``build/grade150/``, with
-  ``constraints/*_150.sdc`` and ``flow/config_150.tcl``), then ECO 2 on its
-  routed layout (``make eco2`` into ``build/eco2/``, from the patches in
-  ``eco/eco2/``).
-* The 12-bank part (``make bank12-final`` into ``build/bank12/``, with
-  ``flow/config_bank12.tcl``), then the clock-gated 12-bank part (``make
-  gated12-final`` into ``build/gated12/``, from ``gating/rtl.patch`` on the
-  12-bank sources, with ``flow/config_gated12.tcl``).
-
-It then runs the sign-off of each configuration in ``signoff/`` and the
-project's own checks and proofs on the final layouts. Any flow target runs for
-the 150 MHz part as ``make grade150-TARGET``, for the 12-bank part as
-``make bank12-TARGET`` and for the clock-gated part as ``make
-gated12-TARGET``. The own checks of release 1.2's final layout are ``make
-gate-checks`` with ``GATE_DEF=build/route/final.def``, and those of the other
-layouts ``make eco1-checks``, ``make grade150-checks``, ``make eco2-checks``
-``make bank12-checks`` and ``make gated12-checks``. The checks of the two
-12-bank parts include the power script on three workloads (``make
-bank12-power``, ``make gated12-power``), which must meet the part's sign-off
-figure of the parallel March within 2%, and on the clock-gated part its
-traffic and idle standby targets. Every configuration's sign-off reads the
-constraints' checks of ``trstn``, while the 14-bank layout flows keep the bound
-of their release, because the new checks would move their placement.
+``make signoff`` builds the delivered part from a clean checkout: its sources
+(``rtl/`` and ``tb/`` with the patches of ``eco/eco1/``, ``eco/eco2/``, the
+bank count, ``gating/rtl.patch`` and ``resets/``), its layout to GDS (``make
+gated12-final`` into ``build/gated12/``, with ``flow/config_gated12.tcl``), its
+hand-off views, the sign-off of ``signoff/sram_subsystem_12bank_gated.toml``,
+the read-backs of the views against the sign-off's figures and GDS, and ``make
+gated12-checks``. Those checks are the scan-shift, isolation, reset and repair
+checks on the final netlist, the insertion delay, the floorplan rules, the
+supply taps, the power script on three workloads against the part's limits,
+the gating cases on the RTL and final netlist with their mutants and proofs,
+the drain and pulse cases on both, and the reset-domain check of the synthesis
+and final netlists, each with its self-test. Any flow target runs for the part
+as ``make gated12-TARGET``.
 
 ``make ci`` runs the reference model's tests, ``signoff run
-signoff/sram_subsystem.toml --only lock,design,bench,mutants,coverage``, the
-flow through global placement with its checks, the equivalence of that netlist
-with the RTL, ``signoff run --early`` on the placed DEF, the floorplan and scan
-rules of ``scripts/check_floorplan.py``, the supply taps of
-``scripts/supply_points.py`` against the floorplan, and the scan-shift,
-isolation and reset checks on the placement, each check with its self-test on
-a bad input. For the 150 MHz part it adds the flow through global placement
-with its checks, the equivalence of that netlist with the patched RTL,
-``signoff run signoff/sram_subsystem_150.toml --early`` on its placed DEF, its
-floorplan and scan rules and the self-test of its spare reach check. For the
-12-bank part it adds the same flow through global placement with its checks,
-the equivalence of that netlist with the part's sources, ``signoff run
-signoff/sram_subsystem_12bank.toml --early`` on its placed DEF, its floorplan
-and scan rules with their self-test, the self-test of its spare reach check,
-and the scan-shift, isolation, reset and repair checks on its placement. For
-the clock-gated part it runs ``signoff run
-signoff/sram_subsystem_12bank_gated.toml --only lock,design,bench``, the gating
-bench on the part's RTL (``make gated12-gating-tests``), the flow through
-global placement with its checks and the floorplan and scan rules. It also
-runs the model tests and bench of ECO 1 and ECO 2 on their patched copies, and
-the early-read mutant's bench case.
+signoff/sram_subsystem.toml --only lock,design,bench,mutants,coverage`` on the
+frozen RTL, the model tests of ECO 2's patched copy and the early-read
+mutant's bench case, and for the delivered part ``signoff run
+signoff/sram_subsystem_12bank_gated.toml --only lock,design,bench``, its gating
+and drain cases on the RTL, the reset-domain check of its synthesis with its
+self-test, the flow through global placement with its checks, the equivalence
+of that netlist with the part's sources, ``signoff run --early`` on the placed
+DEF, the floorplan and scan rules with their self-test, and the scan-shift,
+isolation, reset and repair checks on the placement with their self-tests.
+
+At ``ad3815d``, ``make signoff`` built three chains side by side, release 1.2
+with ECO 1, the 150 MHz part with ECO 2, and the 12-bank part with the
+clock-gated part, and signed off all six, and ``make ci`` covered every part.
 
 Figures of each part
 --------------------
 
-The main targets of every part are in the targets table of the README. The
-other targets follow here. Their figures come from the release run of 1.6
+The README gives the targets of the delivered part, release 1.9. The figures
+of the earlier parts follow here. They come from the release run of 1.6
 (``d21b1ce``), which rebuilt every layout byte for byte, unless the row names
 another run. The insertion delay counts 3,866 sinks on the 14-bank layouts,
 3,868 with the two flops that ECO 2 adds and 3,518 on the 12-bank part. The
