@@ -112,8 +112,8 @@ Time and disk:
 * It needs about 30 GB of free disk: the build folder reached 6.2 GB, and the
   sign-off's copies of the project for its faults held up to 17.8 GB in
   `/var/tmp`.
-* `make ci` took 5 min 40 s on `3d96bba` with an empty `HOME` and
-  `CI_CORES=6`, beside the release run.
+* `make ci` took 3 min 49 s on `1ab25ae` with an empty `HOME`, and 5 min 40 s
+  on `3d96bba` with `CI_CORES=6` beside the release run.
 
 ## Tools
 
