@@ -778,8 +778,9 @@ interrupt. Where a revision lacks bit 9, it reads 0 in ``IRQ_STATUS`` and
 Release 1.9 keeps the ``ID`` of 1.6 to 1.8 and differs from them at the ports only
 in Resets and Standby. Up to release 1.8 the minimum ``hresetn`` is 16 cycles, the
 drain reset comes 12 cycles after ``hresetn`` falls, the front-ends and registers
-reset at once, and a pulse on a power input that no edge samples leaves the
-switched reset released.
+reset at once, a pulse on a power input that no edge samples leaves the
+switched reset released, and a transfer whose address phase ends at the edge
+where ``sw_open`` falls answers ERROR in C1.
 
 March test
 ----------
@@ -1061,10 +1062,12 @@ after that, and may then drop ``pwr_good_sw``. While ``iso_en`` is high, or
 and their transfers answer ERROR. ``STATUS.sw_open`` falls at the first ``hclk``
 edge after ``iso_en`` rises or ``pwr_good_sw`` falls (one edge later if the input
 changes just before an edge), and a transfer to a
-switched bank whose address phase ends at or after that edge answers ERROR. A
-pulse of any length on either input closes the switched banks in the same way,
-even one that no edge samples, and runs the whole exit sequence below again from
-the end of the pulse.
+switched bank whose address phase ends after that edge answers ERROR. One whose
+address phase ends at that edge is still taken as open: a read answers ERROR at
+E6, and a write is acknowledged and then dropped with ``IRQ_STATUS.write_lost``.
+A pulse of at least 1 ns on either input closes the switched banks in the same
+way, even one that no edge samples, and runs the whole exit sequence below again
+from the end of the pulse.
 
 Exit: the power controller raises ``pwr_good_sw``, then drops ``iso_en``. The
 switched reset is released at the sixth ``hclk`` edge after the later of the two,
@@ -1114,8 +1117,8 @@ Resets
    * - Switched reset (internal)
      - 4 ``hclk`` cycles
      - Asserted 18 cycles after ``hresetn`` falls, and whenever ``pwr_good_sw``
-       is low or ``iso_en`` is high, also for a pulse that no ``hclk`` edge
-       samples. Released at the sixth edge after all three are good. Resets the
+       is low or ``iso_en`` is high, also for a pulse of at least 1 ns that no
+       ``hclk`` edge samples. Released at the sixth edge after all three are good. Resets the
        collars and return path of the switched banks
 
 A port takes an address phase in the first cycle after ``hresetn`` is released, and

@@ -294,8 +294,8 @@ flops. ``iso_en`` and
 ``pwr_good_sw`` are synchronized for the switched reset and the status bits, while
 the clamps and ``sw_open`` take them directly. A low ``pwr_good_sw`` or a high
 ``iso_en`` clears both synchronizers at once, with the same term that clears
-``sw_open``, so a pulse of any length, even one that no edge samples, restarts the
-whole exit sequence. The drain reset clears them too, so both inputs read as unsafe
+``sw_open``, so a pulse of at least 1 ns, even one that no edge samples, restarts
+the whole exit sequence. The drain reset clears them too, so both inputs read as unsafe
 while it is asserted.
 
 ``hresetn`` is asserted at any time and released by the chip in step with

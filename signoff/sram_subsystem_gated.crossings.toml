@@ -34,7 +34,7 @@ reason = "hresetn clears the TAP side of the handshake at once and is released t
 scheme = "reset"
 from = ["iso_en", "pwr_good_sw"]
 to = ["u_reset_control.u_iso_sync.meta", "u_reset_control.u_iso_sync.q", "u_reset_control.u_power_good_sync.meta", "u_reset_control.u_power_good_sync.q"]
-reason = "a high iso_en or a low pwr_good_sw clears both power synchronizers at once with the term that clears sw_open, so a pulse of any length restarts the exit sequence; each is released with its input good and its second stage takes the first stage's 0"
+reason = "a high iso_en or a low pwr_good_sw clears both power synchronizers at once with the term that clears sw_open, so a pulse of at least 1 ns restarts the exit sequence; each is released with its input good and its second stage takes the first stage's 0"
 
 [[crossing]]
 scheme = "other"

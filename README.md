@@ -14,7 +14,7 @@ The delivered part is release 1.9: the clock-gated 12-bank part, whose 122
 clock gates stop most of its flops when they have nothing to load, with its
 resets and power inputs mended. Every reset inside the block now asserts at an
 `hclk` edge, the drain that lets acknowledged writes finish lasts 18 cycles
-(the minimum `hresetn` is 22), and a pulse of any length on `pwr_good_sw` or
+(the minimum `hresetn` is 22), and a pulse of at least 1 ns on `pwr_good_sw` or
 `iso_en` closes and resets the switched banks. It keeps the outline, pins,
 supply taps and `ID` of releases 1.7 and 1.8, so a chip built for them takes it
 in place. The earlier parts (the 14-bank parts of releases 1.2 to 1.5 and the
