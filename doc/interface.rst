@@ -17,7 +17,10 @@ Ports
 -----
 
 All inputs are sampled on the rising edge of their clock. All outputs of the
-AHB-Lite ports, the fuse link, ``sw_idle`` and ``reg_irq`` come from registers.
+AHB-Lite ports, the fuse link, ``sw_idle`` and ``reg_irq`` come from registers,
+except ``hreadyout`` and ``hresp`` of the data ports, which pass one gate after
+their registers so that a switched word refused by the port's last check at E4
+answers ERROR from C5 (see Standby).
 
 .. list-table:: Clocks, resets and power control
    :header-rows: 1
@@ -197,8 +200,8 @@ data-phase edge, where it enters the port's write buffer.
        port's sample at E4
      - ERROR, two cycles, the first in C5, done at E6
    * - A read whose bank closes between E4 and E5
-     - OKAY with the correct word at E5. The word was taken with the live bit and
-       the region's alive flag at 1 at E3 and E4, so it is complete
+     - OKAY with the correct word at E5. The word was taken with its live bit at
+       1 at E3 and the port's alive sample at E4 was 1, so it is complete
    * - Any transfer while the fuse load runs
      - The address phase is taken and ``hreadyout`` stays low until the load
        ends. The transfer is judged at the edge after ``fuse_ready`` falls,
@@ -659,9 +662,10 @@ it is set while enabled.
 ECC log
 ~~~~~~~
 
-``ECC_LOG`` holds one ECC event. An event is logged at the edge where a read
+``ECC_LOG`` holds one ECC event. An event is logged one edge after a read
 registers its data for ``hrdata`` or a read-modify-write its merged word, which is
-E4 without contention. A new event replaces the log, unless the log holds an
+E5 without contention, because the word of a switched bank is accepted only at
+that edge (see Standby). A new event replaces the log, unless the log holds an
 uncorrectable event ([31] and [22] set, from a read or a read-modify-write). That
 event is held until software clears the log, so that the address which the error
 handler needs is never overwritten by a later corrected error. While it is held, an
@@ -1076,13 +1080,17 @@ resolves late). Software then clears ``CTRL.close_sw`` and writes every word bef
 reading it.
 
 If ``iso_en`` rises early, before ``sw_idle``, a read in flight to a switched bank
-answers ERROR, never OKAY with wrong data, because a switched word is used only if
-its live bit and the region's alive flag (``sw_alive``) are 1 at E3 and at E4. A
-read whose bank closes between E4 and E5 has already passed both samples, so it
+answers ERROR, never OKAY with wrong data. The port takes a switched word with its
+live bit at E3 and samples the region's alive flag (``sw_alive``) once more at E4,
+in one register, and every decision on the word follows from that sample. A word
+whose live bit is 0 is refused at E4. One that E4 accepts with the alive sample
+at 0 is refused in C5: a read answers ERROR with its first cycle in C5, done at
+E6, as in the Responses table, and a read-modify-write drops its merged write at
+E5. A read whose bank closes between E4 and E5 has passed both samples, so it
 answers OKAY with the correct word. A buffered write to a switched bank that has
 not retired at the edge where ``STATUS.sw_open`` falls is dropped and sets
 ``IRQ_STATUS.write_lost``, and so is one whose read-modify-write gets its old word
-back without the live bit.
+back without the live bit or with the alive sample at 0.
 
 Resets
 ------
