@@ -16,8 +16,8 @@ gated12-reset-domains:
 		2>&1 | tee $(RESET_DIR)/reset_domains.log
 
 # The check must fail on the raw copy of the block with the crossing into the
-# buffer and the buffer's release through the counter's clear, and pass on the
-# mended block
+# buffer, the buffer's release through the counter's clear and the clamped
+# alive flag at hreadyout, and pass on the mended block
 RESET_SELFTEST_DIR := build/reset_domains_selftest
 
 reset-domains-selftest:
@@ -29,8 +29,9 @@ reset-domains-selftest:
 	status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -qxF 'crossing: hresetn=0 -> u_port.buffer/D (count_q=1) from u_port.front' $$dir/raw.rpt \
 		|| ! grep -qF 'release: u_port.buffer/RESET_B (hclk) released by u_reset.count (fall)' $$dir/raw.rpt \
-		|| [ $$(grep -c '^crossing: \|^release: ' $$dir/raw.rpt) -ne 2 ]; then \
-		echo "selftest: the raw block was not failed for its crossing and release (exit $$status, see $$dir/raw.log)"; exit 1; \
+		|| ! grep -qxF 'crossing: clamp alive -> u_port.hreadyout/D (hresetn=0) from g_clamp[1].u_clamp.u_cell' $$dir/raw.rpt \
+		|| [ $$(grep -c '^crossing: \|^release: ' $$dir/raw.rpt) -ne 3 ]; then \
+		echo "selftest: the raw block was not failed for its crossings and release (exit $$status, see $$dir/raw.log)"; exit 1; \
 	fi; \
 	echo "selftest: raw block failed (exit $$status): $$(tail -1 $$dir/raw.log)"; \
 	$(call reset_domains,tests/cases/reset_domains_mended.v,tests/cases/reset_domains.toml,$$dir/mended.rpt) > $$dir/mended.log 2>&1; \

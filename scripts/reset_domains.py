@@ -633,6 +633,7 @@ class Check:
         self.clamps = {name for name in design.masters if any(p.match(name) for p in self.clamp_patterns)}
         if settings.get("clamps") and not self.clamps:
             raise CheckError(f"no clamp cell matches {', '.join(settings['clamps'])}")
+        self.clamp_groups = self.group_clamps(settings.get("clamps", []), settings.get("clamp_groups"))
         self.port_of_net = {net: driver[1] for net, driver in design.driver.items() if driver[0] == "port"}
         self.elements = sorted(name for name in design.masters if design.is_element(name))
         if not self.elements:
@@ -641,6 +642,54 @@ class Check:
         self.roots = {}
         self.clock_of = {}
         self.labels = {}
+
+    def group_clamps(self, patterns, groups):
+        """Clamp cells by the group of signals that they carry, from index ranges of the clamps' wildcard."""
+        if not self.clamps:
+            if groups:
+                raise CheckError("clamp_groups without clamps")
+            return {}
+        if not groups:
+            raise CheckError("clamps without clamp_groups: every clamp output must belong to a group")
+        captures = [re.compile("".join("(.*)" if part == "*" else re.escape(part)
+                                       for part in re.split(r"(\*)", pattern)) + "$") for pattern in patterns]
+        index_of = {}
+        for name in self.clamps:
+            for capture in captures:
+                match = capture.match(name)
+                if match:
+                    break
+            if len(match.groups()) != 1 or not match.group(1).isdigit():
+                raise CheckError(f"clamp {name} has no index: its pattern needs exactly one * that stands for "
+                                 f"a number")
+            index_of[name] = int(match.group(1))
+
+        members = {}
+        owner = {}
+        for group, ranges in groups.items():
+            indices = set()
+            for part in str(ranges).split(","):
+                bounds = re.fullmatch(r"\s*(\d+)\s*(?:-\s*(\d+)\s*)?", part)
+                if not bounds:
+                    raise CheckError(f"clamp group {group}: cannot read the range {part.strip()!r}")
+                low = int(bounds.group(1))
+                high = int(bounds.group(2) or low)
+                indices.update(range(low, high + 1))
+            found = sorted((name for name, index in index_of.items() if index in indices), key=index_of.get)
+            if not found:
+                raise CheckError(f"clamp group {group} ({ranges}) matches no clamp cell")
+            missing = sorted(indices - {index_of[name] for name in found})
+            if missing:
+                raise CheckError(f"clamp group {group} ({ranges}) has no clamp cell at index {missing[0]}")
+            for name in found:
+                if name in owner:
+                    raise CheckError(f"clamp {name} is in the groups {owner[name]} and {group}")
+                owner[name] = group
+            members[group] = found
+        alone = sorted(set(self.clamps) - set(owner), key=index_of.get)
+        if alone:
+            raise CheckError(f"{count(len(alone), 'clamp cell')} in no clamp group, such as {alone[0]}")
+        return members
 
     # reset groups
 
@@ -852,6 +901,10 @@ class Check:
         return reached
 
 
+def count(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
+
+
 def bits_of(value):
     while value:
         low = value & -value
@@ -882,27 +935,53 @@ class Accepted:
             targets = entry.get("to", [])
             clamps = entry.get("through") == "clamps"
             clock = entry.get("clock")
+            returns = "from_clamps" in entry
             if "through" in entry and not clamps:
                 raise CheckError(f"{kind} entry {number}: through must be \"clamps\"")
             if clock is not None and kind != "release":
                 raise CheckError(f"{kind} entry {number}: only a release entry names a clock")
             if kind == "assertion" and (targets or clamps or clock is not None):
                 raise CheckError(f"{kind} entry {number} names only the reset in from")
+            if returns:
+                if kind != "crossing" or sources or clamps:
+                    raise CheckError(f"{kind} entry {number}: from_clamps goes in a crossing entry, "
+                                     f"without from and through")
+                sources = entry["from_clamps"]
             if not sources or (not targets and not clamps and kind != "assertion"):
-                raise CheckError(f"{kind} entry {number} needs from and to")
+                raise CheckError(f"{kind} entry {number} needs {'from_clamps' if returns else 'from'} and to")
             self.entries.append({
                 "number": number,
                 "from": [(text, wildcard(text)) for text in sources],
                 "to": [(text, wildcard(text)) for text in (targets or ["*"])],
                 "clamps": clamps,
+                "returns": returns,
                 "clock": clock,
                 "used_from": set(),
                 "used_to": set(),
             })
 
+    def check_clamp_groups(self, groups):
+        for entry in self.entries:
+            for text, _ in entry["from"] if entry["returns"] else []:
+                if text not in groups:
+                    raise CheckError(f"{self.kind} entry {entry['number']}: {text} is no clamp group "
+                                     f"(clamp_groups has {', '.join(sorted(groups))})")
+
+    def accepts_return(self, group, target):
+        """A crossing entry that names the clamp group and the element behind it."""
+        for entry in self.entries:
+            if not entry["returns"] or group not in [text for text, _ in entry["from"]]:
+                continue
+            target_hit = [text for text, pattern in entry["to"] if pattern.match(target)]
+            if target_hit:
+                entry["used_from"].add(group)
+                entry["used_to"].update(target_hit)
+                return True
+        return False
+
     def accepts(self, names, target, clamp, clock=None):
         for entry in self.entries:
-            if entry["clamps"] != clamp or entry["clock"] not in (None, clock):
+            if entry["returns"] or entry["clamps"] != clamp or entry["clock"] not in (None, clock):
                 continue
             source_hit = [text for text, pattern in entry["from"] if any(pattern.match(n) for n in names)]
             target_hit = [text for text, pattern in entry["to"] if pattern.match(target)]
@@ -926,7 +1005,8 @@ class Accepted:
         for entry in self.entries:
             for text, _ in entry["from"]:
                 if text not in entry["used_from"]:
-                    lines.append(f"{self.kind} entry {entry['number']}: from {text} matches nothing")
+                    key = "from_clamps" if entry["returns"] else "from"
+                    lines.append(f"{self.kind} entry {entry['number']}: {key} {text} matches nothing")
             for text, _ in entry["to"]:
                 if text not in entry["used_to"] and not (entry["clamps"] and text == "*") \
                         and self.kind != "assertion":
@@ -1013,6 +1093,66 @@ def rule_crossings(check, accepted, assertions, data_inputs, report):
         prefixes = sorted({prefix(name) for name in members})
         report.append(f"registered group {check.group_label(key)}: {len(members)} elements in "
                       f"{', '.join(prefixes)}, asserted at an edge")
+    report.append("")
+    return violations
+
+
+def rule_returns(check, accepted, report):
+    """Element inputs that a clamp output reaches. A clamp can close at any time, so each is a crossing."""
+    design = check.design
+    sources = []
+    labels = []
+    for group, members in check.clamp_groups.items():
+        for name in members:
+            cell = design.masters[name]
+            sources.append([design.pins[name][pin] for pin in cell.functions if pin in design.pins[name]])
+            labels.append((name, group))
+    reached = check.reach(sources)
+
+    violations = defaultdict(lambda: {"sources": set()})
+    reach_of = defaultdict(lambda: {"pins": 0, "elements": set(), "ports": []})
+    decided = {}
+    for instance in check.elements:
+        name = element_name(instance)
+        for pin in check.endpoints(instance):
+            value = reached.get(design.pins[instance][pin], 0)
+            found = defaultdict(set)
+            for bit in bits_of(value):
+                source, group = labels[bit]
+                found[group].add(source)
+            for group, clamps in found.items():
+                reach_of[group]["pins"] += 1
+                reach_of[group]["elements"].add(name)
+                if (group, name) not in decided:
+                    decided[(group, name)] = accepted.accepts_return(group, name)
+                if decided[(group, name)]:
+                    continue
+                record = violations[(f"clamp {group}", name, pin)]
+                record["sources"].update(clamps)
+                record["target"] = check.group_label(check.endpoint_group(instance))
+    for net, ports in design.output_nets.items():
+        for bit in bits_of(reached.get(net, 0)):
+            reach_of[labels[bit][1]]["ports"].extend(ports)
+    if not reach_of:
+        raise CheckError("the clamp outputs reach no endpoint and no output")
+
+    report.append("Rule 3, clamped returns")
+    report.append("")
+    for group, members in check.clamp_groups.items():
+        reach = reach_of.get(group)
+        if reach is None:
+            where = "reaching nothing"
+        else:
+            parts = []
+            if reach["pins"]:
+                prefixes = sorted({prefix(name) for name in reach["elements"]})
+                parts.append(f"{count(reach['pins'], 'pin')} of {count(len(reach['elements']), 'element')} "
+                             f"in {', '.join(prefixes)}")
+            if reach["ports"]:
+                parts.append(f"the outputs {', '.join(sorted(set(reach['ports'])))}")
+            where = "reaching " + " and ".join(parts)
+        span = members[0] if len(members) == 1 else f"{members[0]} to {members[-1]}"
+        report.append(f"clamp group {group}: {count(len(members), 'clamp')} ({span}), {where}")
     report.append("")
     return violations
 
@@ -1119,15 +1259,19 @@ def main():
         check = Check(design, analysis, settings)
         check.assign_groups()
         report = []
+        crossings.check_clamp_groups(check.clamp_groups)
         crossing_violations = rule_crossings(check, crossings, assertions, settings["data_inputs"], report)
         release_violations = rule_releases(check, releases)
+        clamp_report = []
+        return_violations = rule_returns(check, crossings, clamp_report) if check.clamp_groups else {}
     except (CheckError, KeyError, tomllib.TOMLDecodeError, OSError) as error:
         print(f"reset domains: cannot check {arguments.netlist}: {error}")
         print("reset domains: FAIL (no verdict)")
         return 2
 
     groups = list(report)
-    summary = groups + write_report(check, report, crossing_violations, release_violations)
+    summary = groups + write_report(check, report, crossing_violations, release_violations,
+                                    return_violations, clamp_report)
     unmatched = crossings.unmatched() + releases.unmatched() + assertions.unmatched()
     report.append("Accepted list")
     report.append("")
@@ -1140,23 +1284,18 @@ def main():
     for line in unmatched:
         print(line)
     elapsed = time.time() - start
-    failed = crossing_violations or release_violations or unmatched
+    failed = crossing_violations or release_violations or return_violations or unmatched
     counts = (f"{len(check.elements)} elements ({len(check.held)} spares held in reset left out), "
-              f"{len(check.roots)} reset groups, "
+              f"{len(check.roots)} reset groups, {len(check.clamp_groups)} clamp groups, "
               f"rule 1: {len(crossing_violations)} crossings, rule 2: {len(release_violations)} releases, "
+              f"rule 3: {len(return_violations)} clamped returns, "
               f"{len(unmatched)} unmatched entries, {elapsed:.0f} s")
     print(f"reset domains: {'FAIL' if failed else 'PASS'} ({counts})")
     return 1 if failed else 0
 
 
-def write_report(check, report, crossing_violations, release_violations):
-    crossings = defaultdict(list)
-    for (group, name, pin), record in sorted(crossing_violations.items()):
-        sources = sorted(record["sources"])
-        more = f" and {len(sources) - 3} more" if len(sources) > 3 else ""
-        report.append(f"crossing: {group} -> {name}/{pin} ({record['target']}) from {', '.join(sources[:3])}{more}")
-        for source_prefix in sorted({prefix(source) for source in sources}):
-            crossings[f"[{group}] {source_prefix} -> [{record['target']}] {prefix(name)}"].append(f"{name}/{pin}")
+def write_report(check, report, crossing_violations, release_violations, return_violations, clamp_report):
+    crossings = crossing_lines(report, crossing_violations)
     report.append("")
 
     report.append("Rule 2, timed release")
@@ -1167,11 +1306,34 @@ def write_report(check, report, crossing_violations, release_violations):
         releases[f"{leaf} ({edge}, {problem}) -> {prefix(name)}"].append(f"{name}/{pin}")
     report.append("")
 
+    report.extend(clamp_report)
+    returns = crossing_lines(report, return_violations)
+    if clamp_report:
+        report.append("")
+
     summary = [f"Rule 1: {len(crossing_violations)} endpoint pins reached across reset groups"]
     summary += table(crossings)
     summary.append(f"Rule 2: {len(release_violations)} reset pins released untimed")
     summary += table(releases)
+    if clamp_report:
+        summary.append("")
+        summary += [line for line in clamp_report if line.startswith("clamp group ")]
+        summary.append(f"Rule 3: {len(return_violations)} endpoint pins reached from clamp outputs, not accepted")
+        summary += table(returns)
+    else:
+        summary.append("Rule 3: not run, the design table names no clamps")
     return summary
+
+
+def crossing_lines(report, violations):
+    rows = defaultdict(list)
+    for (group, name, pin), record in sorted(violations.items()):
+        sources = sorted(record["sources"])
+        more = f" and {len(sources) - 3} more" if len(sources) > 3 else ""
+        report.append(f"crossing: {group} -> {name}/{pin} ({record['target']}) from {', '.join(sources[:3])}{more}")
+        for source_prefix in sorted({prefix(source) for source in sources}):
+            rows[f"[{group}] {source_prefix} -> [{record['target']}] {prefix(name)}"].append(f"{name}/{pin}")
+    return rows
 
 
 def table(rows):

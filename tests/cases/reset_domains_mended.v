@@ -1,13 +1,15 @@
 // Port front-end, drain and write buffer, with the reset assertion registered on hclk
-module reset_block(hclk, hresetn, iso_en, test_mode, scan_en, request, ready, data_out);
+module reset_block(hclk, hresetn, iso_en, test_mode, scan_en, request, alive, ready, data_out, error);
   input hclk;
   input hresetn;
   input iso_en;
   input test_mode;
   input scan_en;
   input request;
+  input alive;
   output ready;
   output data_out;
+  output error;
   wire high;
   wire reset_copy;
   wire count_clear_n;
@@ -19,6 +21,8 @@ module reset_block(hclk, hresetn, iso_en, test_mode, scan_en, request, ready, da
   wire take;
   wire buffer_q;
   wire iso_n;
+  wire alive_clamped;
+  wire alive_sample;
 
   sg13g2_tiehi u_tie (
     .L_HI(high)
@@ -94,5 +98,22 @@ module reset_block(hclk, hresetn, iso_en, test_mode, scan_en, request, ready, da
     .X(data_out),
     .A(buffer_q),
     .B(iso_n)
+  );
+
+  // alive flag of the switched side, sampled by one register
+  sg13g2_and2_1 \g_clamp[1].u_clamp.u_cell  (
+    .X(alive_clamped),
+    .A(alive),
+    .B(iso_n)
+  );
+  sg13g2_dfrbpq_1 \u_port.alive_sample  (
+    .Q(alive_sample),
+    .CLK(hclk),
+    .D(alive_clamped),
+    .RESET_B(high)
+  );
+  sg13g2_inv_1 u_error (
+    .Y(error),
+    .A(alive_sample)
   );
 endmodule
