@@ -51,14 +51,6 @@ reason = "IEEE 1149.1 resets the TAP asynchronously. The release is timed in ste
 scheme = "other"
 from = ["iso_en"]
 to = [
-    "u_cpu_port.return_*", "u_cpu_port.s3_valid", "u_cpu_port.s4_valid", "u_cpu_port.buffer_*",
-    "u_cpu_port.state", "u_cpu_port.ready", "u_cpu_port.resp", "u_cpu_port.hreadyout", "u_cpu_port.hresp",
-    "u_cpu_port.hrdata", "u_cpu_port.u_data_gate.u_cell", "u_cpu_port.u_read_gate.u_cell",
-    "u_dma_port.return_*", "u_dma_port.s3_valid", "u_dma_port.s4_valid", "u_dma_port.buffer_*",
-    "u_dma_port.state", "u_dma_port.ready", "u_dma_port.resp", "u_dma_port.hreadyout", "u_dma_port.hresp",
-    "u_dma_port.hrdata", "u_dma_port.u_data_gate.u_cell", "u_dma_port.u_read_gate.u_cell",
-    "u_control_registers.ecc_log", "u_control_registers.irq_status", "u_control_registers.u_log_gate.u_cell",
-    "u_control_registers.u_irq_status_gate.u_cell", "u_control_registers.u_cpu_count_gate.u_cell",
-    "u_control_registers.u_dma_count_gate.u_cell", "fail_row",
+    "u_cpu_port.return_*", "u_cpu_port.alive_sample", "u_dma_port.return_*", "u_dma_port.alive_sample", "fail_row",
 ]
-reason = "the clamps close at any time, and these registers take the clamped return paths and fail rows. A port uses a switched word only with its live bit and sw_alive sampled high at E3 and again at E4, so a word torn by the clamps answers ERROR, its read-modify-write drops the buffered write with write_lost, and it logs no ECC event; a switched bank that was not open for the whole March reads as not tested"
+reason = "the clamps close at any time, and these registers take the clamped return words, the alive flag and the fail rows. A port takes a switched word and its live bit at E3 and uses it only if its one alive_sample register, which takes sw_alive at E4, is high, so a word torn by the clamps answers ERROR, its read-modify-write drops the buffered write with write_lost, and it logs no ECC event. A switched bank that was not open for the whole March reads as not tested, but a close during the analysis after the March is not detected (an open weakness of the fail-row readout)"
