@@ -120,13 +120,15 @@ contention returns OKAY data in 5 cycles, which is the specification's limit.
      - E3, port return register
    * - C4
      - Correction and response mux
-     - E4, ``hrdata`` register
+     - E4, ``hrdata`` register and the port's ``alive_sample``
    * - C5
-     - ``hreadyout`` high with OKAY
-     - Master samples at E5
+     - ``hreadyout`` high with OKAY, unless ``alive_sample`` refuses a switched
+       word
+     - Master samples at E5, ECC event logged
 
 An uncorrectable word is known only once the syndrome is registered at E3, so a
-read that ends in ERROR has its first ERROR cycle in C5 and completes at E6.
+read that ends in ERROR has its first ERROR cycle in C5 and completes at E6. So
+does a switched word whose alive sample at E4 is 0 (see Power and isolation).
 ERRORs that the address alone decides (an unpopulated bank, a bad size or
 alignment, or a closed bank) start in C1.
 
@@ -473,10 +475,11 @@ data:
   to 1. A BIST result of a bank that was not open for its whole March reads as not
   tested.
 * ``sw_alive`` is a register in ``u_switched`` that is reset by the switched reset
-  and reads 1 once the domain is out of reset. It leaves through its own clamp. The
-  ports sample it with the word at E3 and again at E4, and they answer OKAY for a
-  switched bank, or use the word in a read-modify-write, only if the live bit and
-  both samples are 1.
+  and reads 1 once the domain is out of reset. It leaves through its own clamp.
+  Each port samples it in one register, ``alive_sample``, which nothing else in
+  the block duplicates. The word and its live bit are taken at E3, E4 judges them,
+  and a switched word that E4 accepted is used only if ``alive_sample``, taken at
+  E4, is 1.
 
 The third measure is what makes an early ``iso_en`` or a drop of ``pwr_good_sw``
 safe. The clamps do not close at the same instant, so a word in C3 can be torn.
@@ -486,11 +489,23 @@ error and return wrong data with OKAY. If any data clamp closed before E3, the
 sees the 0. That holds if the spread, seen at the port registers, stays under one
 cycle less setup (about 6.9 ns). The constraints bound every path from
 ``iso_en`` and ``pwr_good_sw`` to one ``hclk`` period, and the spread can be no
-larger than the longest of these paths. In the routed layout of ``fe6ae91`` the
-longest takes 5.44 ns at the slow corner (to ``ecc_log``, read with the timer on
-the hand-off parasitics), which leaves 1.5 ns in hand. Static timing does not check
-the spread itself, and the zero-delay simulation closes all clamps together, so the
-bench shows the rule but not the spread.
+larger than the longest of these paths. In the routed layout of release 1.10 the
+longest takes 4.70 ns at the slow corner with the 5% derate (to the DMA port's
+``return_syndrome``, ``make gated12-isolation-paths`` on the layout's slow
+parasitics), which
+leaves 2.2 ns in hand, and the alive samples are reached after 1.63 ns. Static
+timing does not check the spread itself, and the zero-delay simulation closes all
+clamps together, so the bench shows the rule but not the spread.
+
+Every decision on the sample follows from the one register, because registers
+that sample a changing input at the same edge can disagree. In C5 a low sample
+behind a word that E4 accepted turns the read's OKAY into the first ERROR cycle,
+drops a merged write at E5 with ``write_lost`` and cancels the word's ECC event.
+So that the read still completes in five cycles, ``hreadyout`` and ``hresp`` of the
+data ports pass one gate after their registers, and ECC events leave the ports one
+edge after their word is judged (E5 without contention). The reset-domain check
+(``make gated12-reset-domains``) treats each clamp output as an asynchronous
+source and fails if ``sw_alive`` reaches any register but the two samples.
 
 Standby entry is a handshake. Software sets ``CTRL.close_sw``, after which new
 transfers to switched banks answer ERROR and the buffers and locks of those banks

@@ -78,3 +78,13 @@ gated12-reset-assertion-timing:
 		2>&1 | tee $(RESET_DIR)/assertion_timing_$(RESET_TIMING_CORNER).log
 
 .PHONY: gated12-reset-assertion-timing
+
+# Longest paths from iso_en through the clamps, for the spread that the alive
+# samples must cover (Power and isolation in the plan)
+gated12-isolation-paths:
+	@mkdir -p $(RESET_DIR)
+	ISOLATION_DEF=$(GATED12_DIR)/route/final.def ISOLATION_SPEF=$(GATED12_DIR)/route/final.slow.spef \
+		NUM_CORES=$(NUM_CORES) openroad -no_init -no_splash -exit scripts/isolation_paths.tcl \
+		2>&1 | tee $(RESET_DIR)/isolation_paths.log
+
+.PHONY: gated12-isolation-paths
