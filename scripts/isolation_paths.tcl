@@ -6,16 +6,10 @@
 # against their one-period bound, so we list the longest ones and the alive
 # samples for the plan.
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set macro RM_IHPSG13_1P_256x48_c2_bm_bist
+set corner slow
+set layout_def $::env(ISOLATION_DEF)
 set_thread_count $::env(NUM_CORES)
-
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/$macro.lef
-read_def $::env(ISOLATION_DEF)
+source scripts/layout_views.tcl
 read_sdc constraints/func.sdc
 foreach clock [all_clocks] {
     set_propagated_clock $clock

@@ -8,23 +8,10 @@
 # This is a report for the run records, not a sign-off check: the drain's paths
 # end in registers that it holds in reset or that no valid bit reads.
 
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set macro RM_IHPSG13_1P_256x48_c2_bm_bist
 set corner $::env(RESET_TIMING_CORNER)
+set layout_def $::env(RESET_TIMING_DEF)
 set_thread_count $::env(NUM_CORES)
-
-# Views of one corner
-if {$corner eq "slow"} {
-    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-} else {
-    read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
-}
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $platform/lef/$macro.lef
-read_def $::env(RESET_TIMING_DEF)
+source scripts/layout_views.tcl
 
 set mode func
 read_sdc constraints/func.sdc
