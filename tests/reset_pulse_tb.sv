@@ -12,6 +12,8 @@ module reset_pulse_tb;
   localparam logic [11:0] R_ID         = 12'h000;
   localparam logic [11:0] R_STATUS     = 12'h008;
   localparam logic [11:0] R_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] R_ECC_COUNT  = 12'h014;
+  localparam logic [11:0] R_ECC_LOG    = 12'h018;
   localparam logic [11:0] R_INJ_DATA   = 12'h01C;
   localparam logic [11:0] R_INJ_CTRL   = 12'h020;
   localparam logic [11:0] R_BIST_CMD   = 12'h040;
@@ -21,6 +23,9 @@ module reset_pulse_tb;
   localparam int ST_SW_OPEN = 1;
   localparam int ST_BIST_BUSY = 3;
   localparam int ST_TBIST_BUSY = 5;
+  localparam int IRQ_ECC_CORRECTED = 0;
+  localparam int IRQ_ECC_UNCORRECTABLE = 1;
+  localparam int IRQ_RMW_POISONED = 2;
   localparam int IRQ_BIST_DONE = 4;
   localparam int IRQ_TBIST_DONE = 5;
   localparam int IRQ_WRITE_LOST = 6;
@@ -137,8 +142,9 @@ module reset_pulse_tb;
   endfunction
 
   // Edge k is the k-th rising edge of hclk. Inputs change 0.5 ns after an edge, and outputs are taken
-  // 1 ns before the next one, which is what a master samples there. A level recorded "after edge k"
-  // is the one taken in the cycle that edge k starts.
+  // output_lead (1 ns) before the next one, which is what a master samples there. A level recorded
+  // "after edge k" is the one taken in the cycle that edge k starts.
+  realtime output_lead = 1.0;
   longint edge_count = 0;
   logic   seen_ready [3];
   logic   seen_resp [3];
@@ -174,7 +180,7 @@ module reset_pulse_tb;
 `endif
 
   always @(negedge hclk) begin
-    #(HCLK_PERIOD / 2 - 1.0);
+    #(HCLK_PERIOD / 2 - output_lead);
     for (int p = 0; p < 3; p++) begin
       seen_ready[p] = hreadyout[p];
       seen_resp[p] = hresp[p];
@@ -321,11 +327,11 @@ module reset_pulse_tb;
       end else begin
         if (seen_ready[p] !== 1'b0)
           fail($sformatf("%s hreadyout unknown", port_name(p)));
-        if (active >= 0 && seen_resp[p] === 1'b1) begin
-          if (first_error >= 0)
-            list[active].error_form = 0;
+        // the first cycle of an ERROR must be the last wait state
+        if (active >= 0 && (first_error >= 0 || (seen_resp[p] !== 1'b0 && seen_resp[p] !== 1'b1)))
+          list[active].error_form = 0;
+        if (active >= 0 && seen_resp[p] === 1'b1)
           first_error = edge_count;
-        end
         if (edge_count - waited_from >= TRANSFER_LIMIT) begin
           fail($sformatf("%s port stuck for %0d cycles at %04h", port_name(p), TRANSFER_LIMIT,
                          active >= 0 ? list[active].addr : list[next].addr));
@@ -969,25 +975,396 @@ module reset_pulse_tb;
       start_after_stop(second);
   endtask
 
+  //
+  // Early iso_en across a switched read or read-modify-write
+  //
+  // Each run raises iso_en at one point of one cycle of the transfer under test and ends with the power
+  // exit. Cycle Cn ends at edge En of that transfer, so C0 ends at the edge that ends its address phase.
+  // The points keep 0.2 ns from the edges, because an input that changes at an edge races in a zero-delay
+  // simulation. Outputs are then taken 0.05 ns before each edge, so that a rise 0.2 ns before an edge
+  // shows in what the master samples there. A STATUS read whose address phase ends with that of the
+  // transfer gives sw_open as it stands after that edge, which decides whether the bank was closed there.
+  localparam logic [13:0] LATE_WORD = 14'h1404;
+  localparam logic [7:0]  LATE_INDEX = 8'd1;
+  localparam logic [13:0] ALWAYS_ON_WORD = 14'h0810;
+  localparam int CLOSE_POINTS = 3;
+  localparam realtime CLOSE_MARGIN = 0.2;
+  localparam realtime LATE_OUTPUT_LEAD = 0.05;
+  localparam int READ_SWEEP = 7;
+  localparam int WRITE_SWEEP = 8;
+  localparam int WRITE_BACK_CYCLES = 6;
+  localparam int LATE_READ = 0;
+  localparam int LATE_RMW = 1;
+  localparam int LATE_OWN = 2;
+  localparam int LATE_ECC = 3;
+
+  // syndrome of a single error in each data bit
+  localparam logic [6:0] DATA_SYNDROME [32] = '{
+    7'h13, 7'h23, 7'h43, 7'h0D, 7'h15, 7'h25, 7'h45, 7'h19,
+    7'h29, 7'h49, 7'h31, 7'h51, 7'h61, 7'h0E, 7'h16, 7'h26,
+    7'h46, 7'h1A, 7'h2A, 7'h4A, 7'h32, 7'h52, 7'h62, 7'h1C,
+    7'h2C, 7'h4C, 7'h34, 7'h54, 7'h64, 7'h38, 7'h58, 7'h68};
+  localparam logic [6:0] CHECK_INVERTED = 7'b0001111;
+  localparam int ECC_BIT [2] = '{9, 22};
+
+  function automatic logic [38:0] codeword(logic [31:0] data);
+    logic [6:0] bits;
+    bits = CHECK_INVERTED;
+    for (int j = 0; j < 32; j++)
+      if (data[j])
+        bits ^= DATA_SYNDROME[j];
+    return {bits, data};
+  endfunction
+
+  // The macro model keeps its contents while the region is closed, so a write-back that never took
+  // place leaves the old word in it.
+  function automatic logic [38:0] stored_word(logic [7:0] index);
+`ifdef NETLIST
+    return dut.\u_switched.g_bank[5].u_collar.u_sram.u_macro .memory[index][38:0];
+`else
+    return dut.u_switched.g_bank[5].u_collar.u_sram.u_macro.memory[index][38:0];
+`endif
+  endfunction
+
+  function automatic realtime edge_time(longint k);
+    return HCLK_PERIOD / 2 + (k - 1) * HCLK_PERIOD;
+  endfunction
+
+  function automatic string close_name(int cycle, int point);
+    if (point == 0)
+      return $sformatf("in C%0d, %.1f ns after E%0d", cycle, CLOSE_MARGIN, cycle - 1);
+    if (point == CLOSE_POINTS - 1)
+      return $sformatf("in C%0d, %.1f ns before E%0d", cycle, CLOSE_MARGIN, cycle);
+    return $sformatf("in the middle of C%0d", cycle);
+  endfunction
+
+  // iso_en rises in the cycle that ends at edge closing
+  task automatic close_at(input longint closing, input int point);
+    realtime offset;
+    offset = point == 0 ? CLOSE_MARGIN : point == CLOSE_POINTS - 1 ? HCLK_PERIOD - CLOSE_MARGIN : HCLK_PERIOD / 2;
+    #(edge_time(closing - 1) + offset - $realtime);
+    iso_en = 1'b1;
+  endtask
+
+  // sw_open falls at the closing edge, or one edge later for a rise just before it
+  localparam int OPEN = 0;
+  localparam int CLOSED = 1;
+  localparam int EITHER = 2;
+
+  function automatic int closed_after(longint k, longint closing, int point);
+    if (closing > k)
+      return OPEN;
+    return point == CLOSE_POINTS - 1 && closing == k ? EITHER : CLOSED;
+  endfunction
+
+  // The bank is closed for a transfer whose address phase ends at edge e0 if STATUS read after e0, or
+  // after an earlier edge, shows sw_open low.
+  function automatic int closed_at(longint e0, transfer_t status, longint closing, int point);
+    if (!status.timeout && !status.error && status.e0 <= e0 && status.rdata[ST_SW_OPEN] === 1'b0)
+      return CLOSED;
+    if (!status.timeout && !status.error && status.e0 == e0 && status.rdata[ST_SW_OPEN] === 1'b1)
+      return OPEN;
+    return closed_after(e0, closing, point);
+  endfunction
+
+  function automatic void status_check(transfer_t status, longint closing, int point, string what);
+    int due;
+    due = closed_after(status.e0, closing, point);
+    check(!status.timeout && !status.error && (due == EITHER || status.rdata[ST_SW_OPEN] === (due == OPEN)),
+          $sformatf("%s: STATUS read beside it gives sw_open %b, %s due", what, status.rdata[ST_SW_OPEN],
+                    due == EITHER ? "0 or 1" : due == OPEN ? "1" : "0"));
+  endfunction
+
+  // Outcomes of a switched read with its address phase ending at e0 that the Responses table allows:
+  // ERROR in C1 for a bank closed there, ERROR in C5 for one closed before the sample at E4, OKAY at
+  // E5 for one that closes after it. A read answered from the port's own buffer has no stated outcome
+  // once its address phase is taken, so only the response rule holds for it.
+  typedef struct {
+    bit okay;
+    bit error_early;
+    bit error_late;
+    bit unstated;
+  } read_due_t;
+
+  function automatic read_due_t read_due(longint e0, int closed, longint closing, bit from_buffer);
+    read_due_t due;
+    due.error_early = closed != OPEN;
+    due.error_late = closed != CLOSED && closing <= e0 + 4;
+    due.okay = closed == OPEN && closing > e0 + 4;
+    due.unstated = from_buffer && closed == OPEN;
+    return due;
+  endfunction
+
+  function automatic string read_due_text(read_due_t due, logic [31:0] word);
+    string text;
+    if (due.unstated)
+      return $sformatf("OKAY %08h or ERROR, no outcome stated", word);
+    text = due.okay ? $sformatf("OKAY %08h after %0d", word, READ_CYCLES) : "";
+    if (due.error_early)
+      text = {text, text == "" ? "" : " or ", $sformatf("ERROR after %0d", ERROR_CYCLES)};
+    if (due.error_late)
+      text = {text, text == "" ? "" : " or ", $sformatf("ERROR after %0d", READ_CYCLES + 1)};
+    return text;
+  endfunction
+
+  // Every run: OKAY with the word and no more wait states than without the close, or an ERROR of two
+  // cycles that ends at most one cycle later than that
+  function automatic bit read_in_rule(transfer_t t, logic [31:0] word);
+    if (t.timeout || !t.error_form)
+      return 0;
+    if (t.error)
+      return t.done - t.e0 <= READ_CYCLES + 1;
+    return t.rdata === word && t.done - t.e0 <= READ_CYCLES;
+  endfunction
+
+  function automatic bit read_as_due(transfer_t t, read_due_t due, logic [31:0] word);
+    if (!read_in_rule(t, word))
+      return 0;
+    if (due.unstated)
+      return 1;
+    if (!t.error)
+      return due.okay && t.done == t.e0 + READ_CYCLES;
+    return (due.error_early && t.done == t.e0 + ERROR_CYCLES) || (due.error_late && t.done == t.e0 + READ_CYCLES + 1);
+  endfunction
+
+  function automatic void late_read_check(transfer_t t, longint e0, transfer_t status, longint closing, int point,
+                                          logic [31:0] word, bit from_buffer, string what);
+    read_due_t due;
+    int closed;
+    closed = closed_at(e0, status, closing, point);
+    due = read_due(e0, closed, closing, from_buffer);
+    check(t.e0 == e0 && read_as_due(t, due, word),
+          $sformatf("%s: address phase ended at E%0d (bank %s there), %s with %08h, %s due%s", what, t.e0 - e0,
+                    closed == OPEN ? "open" : closed == CLOSED ? "closed" : "open or closed", outcome(t), t.rdata,
+                    read_due_text(due, word), read_in_rule(t, word) ? "" : ", and outside the response rule"));
+  endfunction
+
+  task automatic always_on_check(input transfer_t t, input logic [31:0] word, input string what);
+    check(!t.timeout && !t.error && t.rdata === word && t.done - t.e0 == READ_CYCLES,
+          $sformatf("%s: the next read, of %04h, gave %08h, %s, OKAY %08h due after %0d", what, t.addr, t.rdata,
+                    outcome(t), word, READ_CYCLES));
+  endtask
+
+  // A byte write to a bank closed at its address phase answers ERROR and changes nothing. An acknowledged
+  // one must reach the bank or set write_lost, and one written back before the close must be in the bank.
+  task automatic late_write_check(input transfer_t t, input longint e0, input transfer_t status, input longint closing,
+                                  input int point, input logic [31:0] old, input logic [31:0] merged,
+                                  input bit written_back_due, input string what);
+    logic [38:0] stored;
+    logic [31:0] irq;
+    bit reached;
+    bit kept;
+    bit lost;
+    int closed;
+    string due;
+
+    stored = stored_word(LATE_INDEX);
+    reg_read(R_IRQ_STATUS, irq);
+    reached = stored === codeword(merged);
+    kept = stored === codeword(old);
+    lost = irq[IRQ_WRITE_LOST] === 1'b1;
+    closed = closed_at(e0, status, closing, point);
+    due = closed == OPEN ? "OKAY after 1" : closed == CLOSED ? "ERROR after 2" : "ERROR after 2 or OKAY after 1";
+    if (t.timeout || t.e0 != e0 || t.error) begin
+      check(!t.timeout && t.e0 == e0 && closed != OPEN && t.error_form && t.done == e0 + ERROR_CYCLES && kept && !lost,
+            $sformatf("%s: address phase ended at E%0d, %s, stored %010h (old word %010h), write_lost %b, %s due, and a refused write changes neither",
+                      what, t.e0 - e0, outcome(t), stored, codeword(old), lost, due));
+      return;
+    end
+    check(closed != CLOSED && t.done == e0 + 1, $sformatf("%s: %s, %s due", what, outcome(t), due));
+    check(reached || lost,
+          $sformatf("%s: acknowledged write: stored %010h (merged %010h, old %010h), write_lost %b", what, stored,
+                    codeword(merged), codeword(old), lost));
+    if (written_back_due && closing > e0 + WRITE_BACK_CYCLES)
+      check(reached && !lost,
+            $sformatf("%s: written back at E%0d before the close: stored %010h, %010h due, write_lost %b, 0 due",
+                      what, WRITE_BACK_CYCLES, stored, codeword(merged), lost));
+    else if (reached && lost)
+      note($sformatf("%s: the write reached the bank and set write_lost", what));
+  endtask
+
+  // switched word written while open, then left to retire
+  task automatic late_store(input int p, input logic [31:0] value, input logic [31:0] flip, input string what);
+    if (flip != 0) begin
+      reg_write(R_INJ_DATA, flip);
+      reg_write(R_INJ_CTRL, 32'h100 << p);
+    end
+    write_word(p, LATE_WORD, 3'd2, value, what);
+    edge_wait(12);
+    if (stored_word(LATE_INDEX) !== (codeword(value) ^ {7'b0, flip}))
+      fail($sformatf("%s: %04h stores %010h before the run, %010h due", what, LATE_WORD, stored_word(LATE_INDEX),
+                     codeword(value) ^ {7'b0, flip}));
+  endtask
+
+  // Transfers of one port from edge at, a STATUS read ending its address phase at status_at, and
+  // iso_en rising in the cycle that ends at edge closing
+  task automatic late_run(input int p, ref transfer_t list [$], input longint status_at, input longint closing,
+                          input int point, output transfer_t status);
+    transfer_t reads [$];
+    reads.push_back(make_transfer(1'b0, {2'b00, R_STATUS}, 3'd2, '0, status_at));
+    fork
+      close_at(closing, point);
+      run_port(p, list);
+      run_port(REG, reads);
+    join
+    status = reads[0];
+  endtask
+
+  // power exit (Standby): pwr_good_sw stays high, so iso_en falls alone
+  task automatic late_exit(input string what);
+    longint seen;
+    iso_en = 1'b0;
+    wait_sw_open(60, seen);
+    check(seen >= 0, $sformatf("%s: STATUS.sw_open set again after iso_en falls", what));
+  endtask
+
+  task automatic late_read_run(input int p, input int cycle, input int point, input logic [31:0] always_on_value);
+    transfer_t list [$];
+    transfer_t status;
+    logic [31:0] value;
+    longint at;
+    string what;
+
+    what = $sformatf("%s word read of %04h, iso_en rising %s", port_name(p), LATE_WORD, close_name(cycle, point));
+    value = $urandom();
+    reg_write(R_IRQ_STATUS, 32'h3FF);
+    late_store(p, value, '0, what);
+    at = edge_count + 4;
+    list.push_back(make_transfer(1'b0, LATE_WORD, 3'd2, '0, at));
+    list.push_back(make_transfer(1'b0, ALWAYS_ON_WORD, 3'd2, '0, at));
+    late_run(p, list, at, at + cycle, point, status);
+    status_check(status, at + cycle, point, what);
+    late_read_check(list[0], at, status, at + cycle, point, value, 0, what);
+    always_on_check(list[1], always_on_value, what);
+    late_exit(what);
+  endtask
+
+  // A byte write, and with with_read a read of the word whose address phase ends at the write's
+  // acknowledgement, E1 of the write, where STATUS is read as well
+  task automatic late_write_run(input int p, input int cycle, input int point, input bit with_read);
+    transfer_t list [$];
+    transfer_t status;
+    logic [31:0] old;
+    logic [31:0] data;
+    logic [31:0] merged;
+    logic [13:0] addr;
+    longint at;
+    string what;
+
+    addr = LATE_WORD | (with_read ? 14'd2 : 14'd1);
+    what = $sformatf("%s byte write of %04h%s, iso_en rising %s%s", port_name(p), addr,
+                     with_read ? $sformatf(" and read of %04h", LATE_WORD) : "", close_name(cycle, point),
+                     with_read ? " of the write" : "");
+    old = $urandom();
+    data = ~old;
+    merged = merge_lanes(old, data, addr, 3'd0);
+    reg_write(R_IRQ_STATUS, 32'h3FF);
+    late_store(p, old, '0, what);
+    at = edge_count + 4;
+    list.push_back(make_transfer(1'b1, addr, 3'd0, data, at));
+    if (with_read)
+      list.push_back(make_transfer(1'b0, LATE_WORD, 3'd2, '0, at));
+    late_run(p, list, at + with_read, at + cycle, point, status);
+    wait_until_edge(at + 12);
+    status_check(status, at + cycle, point, what);
+    if (with_read) begin
+      late_read_check(list[1], list[0].done, status, at + cycle, point, merged, 1, {what, ", the read"});
+      late_write_check(list[0], at, status, at + cycle, point, old, merged, 0, {what, ", the write"});
+    end else begin
+      late_write_check(list[0], at, status, at + cycle, point, old, merged, 1, what);
+    end
+    late_exit(what);
+  endtask
+
+  task automatic late_ecc_run(input int p, input int cycle, input int point, input logic [31:0] always_on_value);
+    transfer_t list [$];
+    transfer_t status;
+    logic [31:0] value;
+    logic [31:0] log;
+    logic [31:0] count;
+    logic [31:0] irq;
+    logic [31:0] log_due;
+    longint at;
+    string what;
+
+    what = $sformatf("%s word read of %04h with data bit %0d flipped, iso_en rising %s", port_name(p), LATE_WORD,
+                     ECC_BIT[p], close_name(cycle, point));
+    value = $urandom();
+    late_store(p, value, 32'd1 << ECC_BIT[p], what);
+    reg_write(R_ECC_COUNT, 32'h0);
+    reg_write(R_ECC_LOG, 32'h0);
+    reg_write(R_IRQ_STATUS, 32'h3FF);
+    at = edge_count + 4;
+    list.push_back(make_transfer(1'b0, LATE_WORD, 3'd2, '0, at));
+    list.push_back(make_transfer(1'b0, ALWAYS_ON_WORD, 3'd2, '0, at));
+    late_run(p, list, at, at + cycle, point, status);
+    status_check(status, at + cycle, point, what);
+    late_read_check(list[0], at, status, at + cycle, point, value, 0, what);
+    always_on_check(list[1], always_on_value, what);
+
+    // read back through the register port, since the edge that logs the event is not fixed here
+    edge_wait(4);
+    reg_read(R_ECC_LOG, log);
+    reg_read(R_ECC_COUNT, count);
+    reg_read(R_IRQ_STATUS, irq);
+    log_due = {1'b1, 8'b0, 1'b0, DATA_SYNDROME[ECC_BIT[p]], p == DMA, LATE_WORD};
+    if (!list[0].timeout && !list[0].error)
+      check(log === log_due && count === (p == CPU ? 32'h1 : 32'h1_0000) && irq[IRQ_ECC_CORRECTED] === 1'b1 &&
+            irq[IRQ_ECC_UNCORRECTABLE] === 1'b0,
+            $sformatf("%s: corrected read: ECC_LOG %08h, %08h due, ECC_COUNT %08h, one %s event due, IRQ_STATUS %03h",
+                      what, log, log_due, count, port_name(p), irq[9:0]));
+    else
+      check(log === 32'h0 && count === 32'h0 && irq[IRQ_ECC_CORRECTED] === 1'b0 &&
+            irq[IRQ_ECC_UNCORRECTABLE] === 1'b0 && irq[IRQ_RMW_POISONED] === 1'b0,
+            $sformatf("%s: read refused: ECC_LOG %08h, ECC_COUNT %08h, IRQ_STATUS %03h, neither logged nor counted due",
+                      what, log, count, irq[9:0]));
+    late_exit(what);
+  endtask
+
+  task automatic late_case(input int kind);
+    logic [31:0] always_on_value;
+    output_lead = LATE_OUTPUT_LEAD;
+    if (codeword(32'h0) !== {7'h0F, 32'h0} || codeword(32'hFFFF_FFFF) !== {7'h0C, 32'hFFFF_FFFF})
+      fail("the bench's encoder gives wrong check bits for all zeros or all ones");
+    always_on_value = $urandom();
+    write_word(CPU, ALWAYS_ON_WORD, 3'd2, always_on_value, "always-on word");
+    edge_wait(12);
+    for (int p = CPU; p <= DMA; p++)
+      for (int cycle = 0; cycle < (kind == LATE_READ || kind == LATE_ECC ? READ_SWEEP : WRITE_SWEEP); cycle++)
+        for (int point = 0; point < CLOSE_POINTS; point++)
+          case (kind)
+            LATE_READ: late_read_run(p, cycle, point, always_on_value);
+            LATE_RMW:  late_write_run(p, cycle, point, 0);
+            LATE_OWN:  late_write_run(p, cycle, point, 1);
+            LATE_ECC:  late_ecc_run(p, cycle, point, always_on_value);
+          endcase
+  endtask
+
   // run selection
-  string cases [6] = '{"drain_chain", "drain_time", "drain_claim", "start_window", "pulse_one_edge",
-                       "pulse_between_edges"};
+  string cases [10] = '{"drain_chain", "drain_time", "drain_claim", "start_window", "pulse_one_edge",
+                        "pulse_between_edges", "late_close_read", "late_close_rmw", "late_close_read_own_write",
+                        "late_close_ecc"};
   string reference_cases [1] = '{"long_pulse"};
 
   task automatic run_case(input string name);
     case_name = name;
     case_checks = 0;
     case_failures = 0;
+    output_lead = 1.0;
     operations.delete();
     start_up();
     case (name)
-      "drain_chain":         case_drain_chain();
-      "drain_time":          case_drain_time();
-      "drain_claim":         case_drain_claim();
-      "start_window":        case_start_window();
-      "pulse_one_edge":      pulse_case(PULSE_ONE_EDGE);
-      "pulse_between_edges": pulse_case(PULSE_BETWEEN_EDGES);
-      "long_pulse":          pulse_case(PULSE_LONG);
+      "drain_chain":               case_drain_chain();
+      "drain_time":                case_drain_time();
+      "drain_claim":               case_drain_claim();
+      "start_window":              case_start_window();
+      "pulse_one_edge":            pulse_case(PULSE_ONE_EDGE);
+      "pulse_between_edges":       pulse_case(PULSE_BETWEEN_EDGES);
+      "long_pulse":                pulse_case(PULSE_LONG);
+      "late_close_read":           late_case(LATE_READ);
+      "late_close_rmw":            late_case(LATE_RMW);
+      "late_close_read_own_write": late_case(LATE_OWN);
+      "late_close_ecc":            late_case(LATE_ECC);
     endcase
     edge_wait(8);
     if (case_checks == 0)
