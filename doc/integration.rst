@@ -334,7 +334,7 @@ from the end of the pulse, so their contents are lost. A pulse must still last
 ``sw_open`` and the synchronizers, whose clear pins need a minimum pulse width.
 
 An early ``iso_en`` is safe, but it turns the reads in flight to the switched
-banks into ERROR responses and drops their buffered writes, which sets
+banks into ERROR responses, unless the port checked their words before the close, and drops their buffered writes, which sets
 ``IRQ_STATUS.write_lost``. The four-state isolation check on the final layout,
 with every ``VDD_SW`` net unknown while ``iso_en`` is high, passes after a
 handshake entry and after an early entry, each with both exit orders. None of

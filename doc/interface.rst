@@ -5,7 +5,7 @@ The SRAM subsystem (``sram_subsystem``) is the ECC-protected data RAM of the
 microcontroller. It answers two AHB-Lite data ports (CPU and DMA) and one AHB-Lite
 register port, all on ``hclk``. The design has ``NUM_BANKS`` banks (the parameter
 takes 10 to 14) and is built in two sizes: 14 banks (14 KB) in releases 1.0 to 1.5,
-and 12 banks (12 KB) in the 12-bank parts of releases 1.6 to 1.9. Each bank is one
+and 12 banks (12 KB) in the 12-bank parts of releases 1.6 to 1.10. Each bank is one
 256 x 48 SRAM macro and holds 256 words of 32 data bits, a 7-bit check code and two
 spare columns, so 41 of the 48 columns are in use. Banks 0 to 3 are always on, and
 the banks from 4 up (4 to 13, or 4 to 11 in the 12-bank part) sit on the switched
@@ -716,7 +716,8 @@ first uncorrectable error, reads that error's address until the next reset.
 
 An armed port applies the injection masks when it encodes its next codeword, which
 is the buffer's word for a word write and the merged word for a read-modify-write,
-and its arm bit clears then. The masks also reach the spare copy of a repaired
+and its arm bit clears then, also for a word that is dropped afterwards (see
+Standby). The masks also reach the spare copy of a repaired
 column. A read that the port answers from its own buffer returns the clean data.
 
 Revisions
@@ -1080,17 +1081,21 @@ resolves late). Software then clears ``CTRL.close_sw`` and writes every word bef
 reading it.
 
 If ``iso_en`` rises early, before ``sw_idle``, a read in flight to a switched bank
-answers ERROR, never OKAY with wrong data. The port takes a switched word with its
-live bit at E3 and samples the region's alive flag (``sw_alive``) once more at E4,
-in one register, and every decision on the word follows from that sample. A word
-whose live bit is 0 is refused at E4. One that E4 accepts with the alive sample
-at 0 is refused in C5: a read answers ERROR with its first cycle in C5, done at
-E6, as in the Responses table, and a read-modify-write drops its merged write at
-E5. A read whose bank closes between E4 and E5 has passed both samples, so it
-answers OKAY with the correct word. A buffered write to a switched bank that has
-not retired at the edge where ``STATUS.sw_open`` falls is dropped and sets
-``IRQ_STATUS.write_lost``, and so is one whose read-modify-write gets its old word
-back without the live bit or with the alive sample at 0.
+answers ERROR, or OKAY with the correct word, never OKAY with wrong data. The port
+takes a switched word with its live bit at E3 and samples the region's alive flag
+(``sw_alive``) once more at E4, in one register, and every decision on the word
+follows from that sample. A word whose live bit is 0 is refused at E4. One that E4
+accepts with the alive sample at 0 is refused in C5: a read answers ERROR with its
+first cycle in C5, done at E6, as in the Responses table, and a read-modify-write
+drops its merged write at E5. A read whose bank closes between E4 and E5 has passed
+both samples, so it answers OKAY with the correct word. ``iso_en`` reaches the
+sample within about 2 ns (1.63 ns at the slow corner in the layout of release 1.10),
+so a read whose ``iso_en`` rises less than that before E4 may also answer OKAY,
+again with the correct word. The ECC event of a switched word whose sample is 0 is
+neither logged nor counted, whatever its syndrome. A buffered write to a switched
+bank that has not retired at the edge where ``STATUS.sw_open`` falls is dropped and
+sets ``IRQ_STATUS.write_lost``, and so is one whose read-modify-write gets its old
+word back without the live bit or with the alive sample at 0.
 
 Resets
 ------

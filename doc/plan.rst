@@ -306,9 +306,10 @@ removal. Reset control takes it as data into a counter of the cycles that it has
 been low, and derives every internal reset from that counter, so each one asserts
 at an ``hclk`` edge. An assertion at any time is therefore seen by one flop, the
 counter's first stage, and not by each register through paths of different delay.
-Only the bus outputs of the three ports (``hreadyout``, ``hresp`` and ``hrdata``)
-and ``reg_irq`` are cleared by ``hresetn`` itself, at once. They are copies of
-registers that the logic reads in their place.
+Only the bus outputs of the three ports (``hreadyout``, ``hresp`` and ``hrdata``,
+with the data ports' copy of the late refusal that gates ``hreadyout`` and
+``hresp``) and ``reg_irq`` are cleared by ``hresetn`` itself, at once. They are
+copies of registers that the logic reads in their place.
 
 From the edge after the first one at which ``hresetn`` is low, the port
 front-ends (each port's address phase, state, ``ready`` and ``resp`` registers),
@@ -499,8 +500,9 @@ clamps together, so the bench shows the rule but not the spread.
 
 Every decision on the sample follows from the one register, because registers
 that sample a changing input at the same edge can disagree. In C5 a low sample
-behind a word that E4 accepted turns the read's OKAY into the first ERROR cycle,
-drops a merged write at E5 with ``write_lost`` and cancels the word's ECC event.
+turns the OKAY of a switched word that E4 accepted into the first ERROR cycle,
+drops a merged write at E5 with ``write_lost``, and cancels the ECC event of every
+switched word judged at E4, whatever its syndrome.
 So that the read still completes in five cycles, ``hreadyout`` and ``hresp`` of the
 data ports pass one gate after their registers, and ECC events leave the ports one
 edge after their word is judged (E5 without contention). The reset-domain check
@@ -511,7 +513,8 @@ Standby entry is a handshake. Software sets ``CTRL.close_sw``, after which new
 transfers to switched banks answer ERROR and the buffers and locks of those banks
 drain. ``sw_idle``, a register, then rises a cycle later, and the power controller
 raises ``iso_en`` only after that. A read still in flight when ``iso_en`` rises
-early answers ERROR, and a buffered write that can no longer retire is dropped with
+early answers ERROR, or OKAY with the correct word if the port checked it before
+the close, and a buffered write that can no longer retire is dropped with
 ``IRQ_STATUS.write_lost``.
 Exit and the required order at the chip are in the Integration notes.
 
@@ -1861,8 +1864,8 @@ The port budgets count from the mean clock arrival of the registers on port
 paths, and the sign-off holds every one of them within 0.5 ns of that mean.
 Gating moves most of those registers behind a gate and a tree of their own,
 while the address phase registers stay on leaves of the ungated tree, about
-0.7 ns earlier once routed. The tree script therefore collects the 564 ``hclk``
-registers on port paths (data and scan paths to and from the ports with
+0.7 ns earlier once routed. The tree script therefore collects the ``hclk``
+registers on port paths (2,208 in the layout of release 1.10) (data and scan paths to and from the ports with
 budgets, and the recovery paths of ``hresetn``) and puts a clock buffer in
 front of each leaf group that stands more than 0.15 ns ahead of their mean, in
 rounds, until none does (``port_register_window`` in
@@ -1897,7 +1900,10 @@ has these runs:
        a stop and a stuck column. Prints ``FIGURE transparent_read_max_cycles``
    * - ``standby``
      - Entry and exit in order, ``iso_en`` rising in each cycle C0 to C5 of a read
-       and with a write buffered, ``write_lost``
+       and with a write buffered, ``write_lost``. The project's reset bench adds
+       ``iso_en`` at three points of every cycle of a read, a byte write, a byte
+       write with a read of its word and a corrected read (cases ``late_close_*``
+       of ``make gated12-reset-tests``)
    * - ``resets``
      - Each reset alone in mid-traffic and at its minimum length, both together,
        from a random start, in each cycle of a TAP command crossing, during the
