@@ -494,7 +494,9 @@ larger than the longest of these paths. In the routed layout of release 1.10 the
 longest takes 4.70 ns at the slow corner with the 5% derate (to the DMA port's
 ``return_syndrome``, ``make gated12-isolation-paths`` on the layout's slow
 parasitics), which
-leaves 2.2 ns in hand, and the alive samples are reached after 1.63 ns. Static
+leaves 2.2 ns in hand, and the alive samples are reached after 1.63 ns. The
+return registers' clock arrives up to 0.09 ns after the alive samples' there,
+which the margin covers. Static
 timing does not check the spread itself, and the zero-delay simulation closes all
 clamps together, so the bench shows the rule but not the spread.
 
@@ -508,6 +510,12 @@ data ports pass one gate after their registers, and ECC events leave the ports o
 edge after their word is judged (E5 without contention). The reset-domain check
 (``make gated12-reset-domains``) treats each clamp output as an asynchronous
 source and fails if ``sw_alive`` reaches any register but the two samples.
+
+The sample is a single flop, so it can go metastable when ``iso_en`` rises right
+at E4 with a switched word at E4, which the standby handshake keeps out of
+normal operation. Its slowest path, to ``cpu_hreadyout``, leaves it 0.40 ns to
+settle at the slow corner in the layout of release 1.10 (same report). The kit
+gives no resolution constant for its flops, so the plan states no failure rate.
 
 Standby entry is a handshake. Software sets ``CTRL.close_sw``, after which new
 transfers to switched banks answer ERROR and the buffers and locks of those banks
@@ -902,7 +910,10 @@ Ports
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay does not enter them. The output paths come straight from registers
-in the band beside the pins.
+in the band beside the pins, except ``hreadyout`` and ``hresp`` of the data ports,
+which pass the late refusal's gate after their registers. In the layout of release
+1.10 the slowest of them, ``cpu_hreadyout`` from the alive sample, leaves 0.40 ns
+at the slow corner (``make gated12-isolation-paths``).
 
 .. list-table::
    :header-rows: 1

@@ -26,3 +26,17 @@ if {[llength $samples] != 2} {
     exit 1
 }
 report_checks -from [get_ports iso_en] -to $samples -path_delay max -format end -group_path_count 2
+
+# Time left to the alive samples to settle, and their clock against the return
+# registers' clock
+report_checks -from [get_pins -hierarchical *alive_sample*/CLK] -path_delay max -format end -group_path_count 4 \
+    -endpoint_path_count 1
+foreach pattern {*alive_sample*/CLK *return_syndrome*/CLK *return_data*/CLK *return_live*/CLK} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical $pattern] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    puts [format "clock arrival %-24s %d pins, %.3f to %.3f ns" $pattern [llength $arrivals] \
+        [lindex $arrivals 0] [lindex $arrivals end]]
+}
