@@ -983,7 +983,9 @@ module reset_pulse_tb;
   // The points keep 0.2 ns from the edges, because an input that changes at an edge races in a zero-delay
   // simulation. Outputs are then taken 0.05 ns before each edge, so that a rise 0.2 ns before an edge
   // shows in what the master samples there. A STATUS read whose address phase ends with that of the
-  // transfer gives sw_open as it stands after that edge, which decides whether the bank was closed there.
+  // transfer gives sw_open as it stands after that edge. A transfer whose address phase ends at the edge
+  // where sw_open falls is still taken as open and refused later, and only one that ends after it
+  // answers ERROR in C1.
   localparam logic [13:0] LATE_WORD = 14'h1404;
   localparam logic [7:0]  LATE_INDEX = 8'd1;
   localparam logic [13:0] ALWAYS_ON_WORD = 14'h0810;
@@ -1057,14 +1059,41 @@ module reset_pulse_tb;
     return point == CLOSE_POINTS - 1 && closing == k ? EITHER : CLOSED;
   endfunction
 
-  // The bank is closed for a transfer whose address phase ends at edge e0 if STATUS read after e0, or
-  // after an earlier edge, shows sw_open low.
-  function automatic int closed_at(longint e0, transfer_t status, longint closing, int point);
-    if (!status.timeout && !status.error && status.e0 <= e0 && status.rdata[ST_SW_OPEN] === 1'b0)
+  // sw_open after edge k as the STATUS read shows it, or else as the close point makes it due. It never
+  // rises again within a run, so a read after a later edge that shows it high tells as much.
+  function automatic int closed_seen(longint k, transfer_t status, longint closing, int point);
+    if (!status.timeout && !status.error && status.e0 <= k && status.rdata[ST_SW_OPEN] === 1'b0)
       return CLOSED;
-    if (!status.timeout && !status.error && status.e0 == e0 && status.rdata[ST_SW_OPEN] === 1'b1)
+    if (!status.timeout && !status.error && status.e0 >= k && status.rdata[ST_SW_OPEN] === 1'b1)
       return OPEN;
-    return closed_after(e0, closing, point);
+    return closed_after(k, closing, point);
+  endfunction
+
+  // The bank as a transfer whose address phase ends at edge e0 finds it: open, closing (sw_open falls at
+  // e0) or closed (it fell before), as a set of those the run leaves possible
+  localparam int BANK_OPEN = 1;
+  localparam int BANK_CLOSING = 2;
+  localparam int BANK_CLOSED = 4;
+  localparam string BANK_NAMES [3] = '{"open", "closing", "closed"};
+
+  function automatic int bank_at(longint e0, transfer_t status, longint closing, int point);
+    int earlier;
+    int later;
+    earlier = closed_seen(e0 - 1, status, closing, point);
+    later = closed_seen(e0, status, closing, point);
+    if (later == OPEN)
+      return BANK_OPEN;
+    return (later == EITHER ? BANK_OPEN : 0) | (earlier != CLOSED ? BANK_CLOSING : 0) |
+           (earlier != OPEN ? BANK_CLOSED : 0);
+  endfunction
+
+  function automatic string bank_text(int bank);
+    string text;
+    text = "";
+    foreach (BANK_NAMES[i])
+      if (bank & (1 << i))
+        text = {text, text == "" ? "" : " or ", BANK_NAMES[i]};
+    return text;
   endfunction
 
   function automatic void status_check(transfer_t status, longint closing, int point, string what);
@@ -1075,10 +1104,10 @@ module reset_pulse_tb;
                     due == EITHER ? "0 or 1" : due == OPEN ? "1" : "0"));
   endfunction
 
-  // Outcomes of a switched read with its address phase ending at e0 that the Responses table allows:
-  // ERROR in C1 for a bank closed there, ERROR in C5 for one closed before the sample at E4, OKAY at
-  // E5 for one that closes after it. A read answered from the port's own buffer has no stated outcome
-  // once its address phase is taken, so only the response rule holds for it.
+  // Outcomes of a switched read with its address phase ending at e0 that the Responses table and Standby
+  // allow: ERROR in C1 for a bank closed there, ERROR in C5 for one closing there or closed before the
+  // sample at E4, OKAY at E5 for one that closes after it. A read answered from the port's own buffer
+  // has no stated outcome while its bank is open, so only the response rule holds for it then.
   typedef struct {
     bit okay;
     bit error_early;
@@ -1086,12 +1115,12 @@ module reset_pulse_tb;
     bit unstated;
   } read_due_t;
 
-  function automatic read_due_t read_due(longint e0, int closed, longint closing, bit from_buffer);
+  function automatic read_due_t read_due(longint e0, int bank, longint closing, bit from_buffer);
     read_due_t due;
-    due.error_early = closed != OPEN;
-    due.error_late = closed != CLOSED && closing <= e0 + 4;
-    due.okay = closed == OPEN && closing > e0 + 4;
-    due.unstated = from_buffer && closed == OPEN;
+    due.error_early = (bank & BANK_CLOSED) != 0;
+    due.error_late = (bank & BANK_CLOSING) != 0 || ((bank & BANK_OPEN) != 0 && closing <= e0 + 4);
+    due.okay = (bank & BANK_OPEN) != 0 && closing > e0 + 4;
+    due.unstated = from_buffer && (bank & BANK_OPEN) != 0;
     return due;
   endfunction
 
@@ -1130,13 +1159,13 @@ module reset_pulse_tb;
   function automatic void late_read_check(transfer_t t, longint e0, transfer_t status, longint closing, int point,
                                           logic [31:0] word, bit from_buffer, string what);
     read_due_t due;
-    int closed;
-    closed = closed_at(e0, status, closing, point);
-    due = read_due(e0, closed, closing, from_buffer);
+    int bank;
+    bank = bank_at(e0, status, closing, point);
+    due = read_due(e0, bank, closing, from_buffer);
     check(t.e0 == e0 && read_as_due(t, due, word),
           $sformatf("%s: address phase ended at E%0d (bank %s there), %s with %08h, %s due%s", what, t.e0 - e0,
-                    closed == OPEN ? "open" : closed == CLOSED ? "closed" : "open or closed", outcome(t), t.rdata,
-                    read_due_text(due, word), read_in_rule(t, word) ? "" : ", and outside the response rule"));
+                    bank_text(bank), outcome(t), t.rdata, read_due_text(due, word),
+                    read_in_rule(t, word) ? "" : ", and outside the response rule"));
   endfunction
 
   task automatic always_on_check(input transfer_t t, input logic [31:0] word, input string what);
@@ -1145,7 +1174,8 @@ module reset_pulse_tb;
                     outcome(t), word, READ_CYCLES));
   endtask
 
-  // A byte write to a bank closed at its address phase answers ERROR and changes nothing. An acknowledged
+  // A byte write to a bank closed at its address phase answers ERROR and changes nothing. One to a bank
+  // closing there is acknowledged, never reaches the bank and sets write_lost. Any other acknowledged
   // one must reach the bank or set write_lost, and one written back before the close must be in the bank.
   task automatic late_write_check(input transfer_t t, input longint e0, input transfer_t status, input longint closing,
                                   input int point, input logic [31:0] old, input logic [31:0] merged,
@@ -1155,7 +1185,7 @@ module reset_pulse_tb;
     bit reached;
     bit kept;
     bit lost;
-    int closed;
+    int bank;
     string due;
 
     stored = stored_word(LATE_INDEX);
@@ -1163,18 +1193,26 @@ module reset_pulse_tb;
     reached = stored === codeword(merged);
     kept = stored === codeword(old);
     lost = irq[IRQ_WRITE_LOST] === 1'b1;
-    closed = closed_at(e0, status, closing, point);
-    due = closed == OPEN ? "OKAY after 1" : closed == CLOSED ? "ERROR after 2" : "ERROR after 2 or OKAY after 1";
+    bank = bank_at(e0, status, closing, point);
+    due = (bank & BANK_CLOSED) == 0 ? "OKAY after 1" : (bank & ~BANK_CLOSED) == 0 ? "ERROR after 2" :
+          "ERROR after 2 or OKAY after 1";
     if (t.timeout || t.e0 != e0 || t.error) begin
-      check(!t.timeout && t.e0 == e0 && closed != OPEN && t.error_form && t.done == e0 + ERROR_CYCLES && kept && !lost,
-            $sformatf("%s: address phase ended at E%0d, %s, stored %010h (old word %010h), write_lost %b, %s due, and a refused write changes neither",
-                      what, t.e0 - e0, outcome(t), stored, codeword(old), lost, due));
+      check(!t.timeout && t.e0 == e0 && (bank & BANK_CLOSED) != 0 && t.error_form && t.done == e0 + ERROR_CYCLES &&
+            kept && !lost,
+            $sformatf("%s: address phase ended at E%0d (bank %s there), %s, stored %010h (old word %010h), write_lost %b, %s due, and a refused write changes neither",
+                      what, t.e0 - e0, bank_text(bank), outcome(t), stored, codeword(old), lost, due));
       return;
     end
-    check(closed != CLOSED && t.done == e0 + 1, $sformatf("%s: %s, %s due", what, outcome(t), due));
-    check(reached || lost,
-          $sformatf("%s: acknowledged write: stored %010h (merged %010h, old %010h), write_lost %b", what, stored,
-                    codeword(merged), codeword(old), lost));
+    check((bank & ~BANK_CLOSED) != 0 && t.done == e0 + 1,
+          $sformatf("%s: bank %s there, %s, %s due", what, bank_text(bank), outcome(t), due));
+    if ((bank & BANK_OPEN) != 0)
+      check(reached || lost,
+            $sformatf("%s: acknowledged write: stored %010h (merged %010h, old %010h), write_lost %b", what, stored,
+                      codeword(merged), codeword(old), lost));
+    else
+      check(kept && lost,
+            $sformatf("%s: write acknowledged as the bank closed: stored %010h, old word %010h due, write_lost %b, 1 due",
+                      what, stored, codeword(old), lost));
     if (written_back_due && closing > e0 + WRITE_BACK_CYCLES)
       check(reached && !lost,
             $sformatf("%s: written back at E%0d before the close: stored %010h, %010h due, write_lost %b, 0 due",

@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Plants a deliberate test bug in the gated 12-bank copy: a port that mishandles a switched word refused at E4.
+"""Plants a deliberate test bug in the gated 12-bank copy: a port that mishandles a switched word at an early iso_en.
 
     late_close_mutant.py NAME [SOURCES]
     late_close_mutant.py --list
 
 SOURCES is the copy, build/gated12/src unless given. It is edited in place, so `make gated12-sources` restores
 it. --list prints each mutant with its file and the behaviour of the Interface specification that it breaks.
-The texts are those of release 1.9's port.
+The texts are those of release 1.10's port.
 """
 
 import sys
@@ -16,33 +16,44 @@ from mutant_text import plant
 SOURCES = "build/gated12/src"
 PORT = "rtl/ahb_port.sv"
 
+# The E4 refusal of a word with its live bit low is backed by the refusal in C5, since the alive sample is
+# low whenever the live bit was, and switched_lost drops a merged write in the same cycle as the late drop.
+# Faults of either alone pass the cases, so the mutants break the C5 refusal and its outputs.
+
 # name: (behaviour, [(text, replacement)])
 MUTANTS = {
     "alive_ignored": ("a read whose bank closes before the sample at E4 answers ERROR (Responses, Standby)",
-                      [("assign live_ok = s4_switched ? (return_live & return_alive & sw_alive) : return_live;",
-                        "assign live_ok = return_live;")]),
-    "refused_okay": ("a read refused for its live bit never answers OKAY with wrong data (Standby)",
-                     [("      respond_ok = live_ok & ~uncorrectable;\n"
-                       "      respond_error = ~(live_ok & ~uncorrectable);",
-                       "      respond_ok = 1'b1;\n"
-                       "      respond_error = 1'b0;")]),
+                      [("    alive_sample <= sw_alive;", "    alive_sample <= 1'b1;")]),
+    "late_refusal_ignored": ("a read that E4 accepted with the alive sample low answers ERROR in C5 (Standby)",
+                             [("assign late_error = switched_answer & ~alive_sample;", "assign late_error = 1'b0;"),
+                              ("assign bus_late_error = bus_answer & ~alive_sample;",
+                               "assign bus_late_error = 1'b0;")]),
+    "bus_alive_ignored": ("a read refused in C5 never answers OKAY (Responses, Standby)",
+                          [("assign bus_late_error = bus_answer & ~alive_sample;",
+                            "assign bus_late_error = 1'b0;")]),
+    "front_alive_ignored": ("the second cycle of a read refused in C5 is ERROR too (Transfers, Standby)",
+                            [("assign late_error = switched_answer & ~alive_sample;",
+                              "assign late_error = 1'b0;")]),
+    "merge_always_dropped": ("a read-modify-write whose bank stays open is written back (Standby)",
+                             [("assign late_lost = switched_merge & ~alive_sample & buffer_valid;",
+                               "assign late_lost = switched_merge & buffer_valid;")]),
     "write_lost_dropped": ("a dropped buffered write sets IRQ_STATUS.write_lost (Standby)",
-                           [("assign write_lost = rmw_lost | switched_lost;", "assign write_lost = 1'b0;")]),
+                           [("assign write_lost = rmw_lost | late_lost | switched_lost;",
+                             "assign write_lost = 1'b0;")]),
     "error_take_lost": ("the port takes the address phase given in the second cycle of an ERROR (Transfers)",
                         [("      judge = take;", "      judge = take & ~resp;")]),
     "wait_resp_high": ("hresp high in a wait state only as the first cycle of an ERROR (Transfers)",
-                       [("      hresp <= resp_next;",
-                         "      hresp <= resp_next | ((state_next == READ_FLIGHT) & (state != READ_FLIGHT));")]),
+                       [("      bus_resp <= resp_next;",
+                         "      bus_resp <= resp_next | ((state_next == READ_FLIGHT) & (state != READ_FLIGHT));")]),
     "stale_write_lost": ("write_lost only for a write that did not retire before the close (Standby)",
-                         [("assign write_lost = rmw_lost | switched_lost;",
-                           "assign write_lost = rmw_lost | (buffer_switched & ~sw_open);")]),
-    "refused_logged": ("a refused word is neither logged nor counted (ECC)",
-                       [("assign ecc_event = (current_return | rmw_return) & live_ok & (correctable | uncorrectable);",
-                         "assign ecc_event = (current_return | rmw_return) & (correctable | uncorrectable);")]),
+                         [("assign write_lost = rmw_lost | late_lost | switched_lost;",
+                           "assign write_lost = rmw_lost | late_lost | (buffer_switched & ~sw_open);")]),
+    "late_refused_logged": ("a word refused in C5 is neither logged nor counted (ECC)",
+                            [("assign ecc_event = event_valid & ~(event_switched & ~alive_sample);",
+                              "assign ecc_event = event_valid;")]),
     "switched_unlogged": ("a corrected read is logged in ECC_LOG and counted in ECC_COUNT (ECC)",
-                          [("assign ecc_event = (current_return | rmw_return) & live_ok & (correctable | uncorrectable);",
-                            "assign ecc_event = (current_return | rmw_return) & live_ok & ~s4_switched\n"
-                            "                   & (correctable | uncorrectable);")]),
+                          [("assign ecc_event = event_valid & ~(event_switched & ~alive_sample);",
+                            "assign ecc_event = event_valid & ~event_switched;")]),
 }
 
 
