@@ -146,57 +146,24 @@ gated12-reset-mutants: $(GATED12_DIR)/design.json tests/reset_pulse_tb.sv tests/
 
 .PHONY: gated12-reset-mutants
 
-# Mutants of the port's refusal at E4 (tests/cases/late_close_mutant.py), each
-# in a fresh copy of the gated part's sources, on every late_close case in
-# four and two states. Release 1.9 fails these cases where the address phase
-# ends at the edge that closes the bank, so a run catches a mutant only with
-# exit 1 and a failure line that the part's own copy does not give in the
-# same case and mode (times and data words left out of the comparison). A
-# crash, a time-out or a compile error is no catch, and every mutant must be
-# caught in at least one run.
+# Mutants of the port's refusal of a switched word at an early iso_en
+# (tests/cases/late_close_mutant.py), each in a fresh copy of the gated
+# part's sources, on every late_close case in four and two states. The cases
+# must pass on the part's own copy, and a run catches a mutant with exit 1
+# and the bench's failure line for its case. A crash, a time-out or a
+# compile error is no catch, and every mutant must be caught in at least one
+# run.
 LATE_CLOSE_MUTANT_DIR := $(GATED12_DIR)/late_close_mutants
 LATE_CLOSE_MUTANTS = $(shell python3 tests/cases/late_close_mutant.py --list | cut -f 1)
 LATE_CLOSE_CASES := late_close_read late_close_rmw late_close_read_own_write late_close_ecc
 
-# Failure lines without times and data words. Argument: log.
-late_close_normal = sed -E 's/ \([0-9]+\)$$//; s/\b[0-9a-fx]{8,10}\b/\#/g'
-late_close_fails = grep '^FAIL' $(1) | $(late_close_normal) | sort -u
-
-# Runs a case on a copy in four and two states and adds a word per run to the
-# shell variable verdict. Arguments: sources, case, log stem.
-late_close_mutant_case = for mode in four two; do \
-		log=$(3).$(2).$$mode.log; own=$(LATE_CLOSE_MUTANT_DIR)/own.$(2).$$mode.log; \
-		( $(call reset_pulse_rtl_run,$$log,$(call gating_files,$(1)),+case=$(2) \
-			$$([ $$mode = two ] && echo '$(GATING_TWO_STATE)')) ); \
-		result=$$?; \
-		$(call late_close_fails,$$own) > $$log.own_fails; \
-		$(call late_close_fails,$$log) > $$log.fails; \
-		if [ $$result -eq 1 ] && grep -q '^RESET PULSE TESTS FAIL' $$log && \
-				[ -n "$$(comm -13 $$log.own_fails $$log.fails)" ]; then \
-			verdict="$$verdict $(2)/$$mode:caught"; \
-		elif [ $$result -le 1 ] && grep -q '^RESET PULSE TESTS' $$log; then \
-			verdict="$$verdict $(2)/$$mode:pass"; \
-		else \
-			verdict="$$verdict $(2)/$$mode:no-verdict(exit-$$result)"; \
-		fi; \
-	done;
-
 gated12-late-close-mutants: $(GATED12_DIR)/design.json tests/reset_pulse_tb.sv tests/cases/late_close_mutant.py \
 		tests/cases/mutant_text.py
 	@mkdir -p $(LATE_CLOSE_MUTANT_DIR)
-	@for case in $(LATE_CLOSE_CASES); do \
-		for mode in four two; do \
-			log=$(LATE_CLOSE_MUTANT_DIR)/own.$$case.$$mode.log; \
-			( $(call reset_pulse_rtl_run,$$log,$(call gating_files,$(GATED12_SRC)),+case=$$case \
-				$$([ $$mode = two ] && echo '$(GATING_TWO_STATE)')) ); \
-			result=$$?; \
-			if [ $$result -gt 1 ] || ! grep -q '^RESET PULSE TESTS' $$log; then \
-				echo "late-close mutants: the part's own copy gives no verdict in $$case/$$mode (exit $$result, $$log)"; \
-				exit 1; \
-			fi; \
-			echo "late-close mutants: the part's own copy, $$case/$$mode: $$(grep -c '^FAIL' $$log) failure lines"; \
-		done; \
-	done
+	@verdict=""; \
+	$(foreach case,$(LATE_CLOSE_CASES),$(call reset_mutant_case,$(GATED12_SRC),$(case),$(LATE_CLOSE_MUTANT_DIR)/own)) \
+	echo "late-close mutants: the part's own copy:$$verdict"; \
+	if echo "$$verdict" | grep -q ':caught\|no-verdict'; then exit 1; fi
 	@status=0; \
 	for mutant in $(LATE_CLOSE_MUTANTS); do \
 		copy=$(LATE_CLOSE_MUTANT_DIR)/$$mutant; \
@@ -205,16 +172,11 @@ gated12-late-close-mutants: $(GATED12_DIR)/design.json tests/reset_pulse_tb.sv t
 		if ! python3 tests/cases/late_close_mutant.py $$mutant $$copy/src; then \
 			verdict=" not-planted"; \
 		else \
-			: ; $(foreach case,$(LATE_CLOSE_CASES),$(call late_close_mutant_case,$$copy/src,$(case),$$copy)) \
+			: ; $(foreach case,$(LATE_CLOSE_CASES),$(call reset_mutant_case,$$copy/src,$(case),$$copy)) \
 		fi; \
 		if echo "$$verdict" | grep -q ':caught' && ! echo "$$verdict" | grep -q 'no-verdict\|not-planted'; then \
 			echo "late-close mutant $$mutant caught:$$verdict"; \
-			for log in $$copy.*.log; do \
-				grep '^FAIL' $$log | while IFS= read -r line; do \
-					printf '%s\n' "$$line" | $(late_close_normal) | grep -qxF -f - $$log.own_fails \
-						|| { printf '  %s\n' "$$line"; break; }; \
-				done; \
-			done | head -n 1 | cut -c 1-300; \
+			echo "  $$(grep -h -m 1 '^FAIL' $$copy.*.log | head -n 1 | cut -c 1-300)"; \
 		else \
 			echo "late-close mutant $$mutant NOT caught:$$verdict (copy $$copy)"; \
 			status=1; \
