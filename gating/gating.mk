@@ -64,14 +64,15 @@ gated12-part-checks:
 	$(call part_checks,gated12,$(GATED12_DIR),$(gated12_gate_vars))
 
 # and the gating cases on its RTL and final netlist, and their mutants, the
-# drain and power pulse cases on both, and the reset-domain check of the
-# synthesis and final netlists
+# drain and power pulse cases on both, the port's mutants at an early iso_en,
+# and the reset-domain check of the synthesis and final netlists
 gated12-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory gated12-part-checks || status=1; \
 	$(MAKE) --no-print-directory gated12-gating-tests || status=1; \
 	$(MAKE) --no-print-directory gated12-gating-tests-netlist GATE_NETLIST=$(GATED12_DIR)/route/final.v || status=1; \
 	$(MAKE) --no-print-directory gated12-gating-mutants || status=1; \
+	$(MAKE) --no-print-directory gated12-late-close-mutants || status=1; \
 	$(MAKE) --no-print-directory gated12-reset-tests || status=1; \
 	$(MAKE) --no-print-directory gated12-reset-tests-netlist GATE_NETLIST=$(GATED12_DIR)/route/final.v || status=1; \
 	$(MAKE) --no-print-directory gated12-reset-domains || status=1; \
