@@ -1040,11 +1040,13 @@ module reset_pulse_tb;
     return $sformatf("in the middle of C%0d", cycle);
   endfunction
 
+  function automatic realtime close_offset(int point);
+    return point == 0 ? CLOSE_MARGIN : point == CLOSE_POINTS - 1 ? HCLK_PERIOD - CLOSE_MARGIN : HCLK_PERIOD / 2;
+  endfunction
+
   // iso_en rises in the cycle that ends at edge closing
   task automatic close_at(input longint closing, input int point);
-    realtime offset;
-    offset = point == 0 ? CLOSE_MARGIN : point == CLOSE_POINTS - 1 ? HCLK_PERIOD - CLOSE_MARGIN : HCLK_PERIOD / 2;
-    #(edge_time(closing - 1) + offset - $realtime);
+    #(edge_time(closing - 1) + close_offset(point) - $realtime);
     iso_en = 1'b1;
   endtask
 
@@ -1314,6 +1316,11 @@ module reset_pulse_tb;
     late_exit(what);
   endtask
 
+  function automatic bit no_ecc_event(logic [31:0] log, logic [31:0] count, logic [31:0] irq);
+    return log === 32'h0 && count === 32'h0 && irq[IRQ_ECC_CORRECTED] === 1'b0 && irq[IRQ_ECC_UNCORRECTABLE] === 1'b0 &&
+           irq[IRQ_RMW_POISONED] === 1'b0;
+  endfunction
+
   task automatic late_ecc_run(input int p, input int cycle, input int point, input logic [31:0] always_on_value);
     transfer_t list [$];
     transfer_t status;
@@ -1352,21 +1359,24 @@ module reset_pulse_tb;
             $sformatf("%s: corrected read: ECC_LOG %08h, %08h due, ECC_COUNT %08h, one %s event due, IRQ_STATUS %03h",
                       what, log, log_due, count, port_name(p), irq[9:0]));
     else
-      check(log === 32'h0 && count === 32'h0 && irq[IRQ_ECC_CORRECTED] === 1'b0 &&
-            irq[IRQ_ECC_UNCORRECTABLE] === 1'b0 && irq[IRQ_RMW_POISONED] === 1'b0,
+      check(no_ecc_event(log, count, irq),
             $sformatf("%s: read refused: ECC_LOG %08h, ECC_COUNT %08h, IRQ_STATUS %03h, neither logged nor counted due",
                       what, log, count, irq[9:0]));
     late_exit(what);
   endtask
 
-  task automatic late_case(input int kind);
-    logic [31:0] always_on_value;
+  task automatic late_setup(output logic [31:0] always_on_value);
     output_lead = LATE_OUTPUT_LEAD;
     if (codeword(32'h0) !== {7'h0F, 32'h0} || codeword(32'hFFFF_FFFF) !== {7'h0C, 32'hFFFF_FFFF})
       fail("the bench's encoder gives wrong check bits for all zeros or all ones");
     always_on_value = $urandom();
     write_word(CPU, ALWAYS_ON_WORD, 3'd2, always_on_value, "always-on word");
     edge_wait(12);
+  endtask
+
+  task automatic late_case(input int kind);
+    logic [31:0] always_on_value;
+    late_setup(always_on_value);
     for (int p = CPU; p <= DMA; p++)
       for (int cycle = 0; cycle < (kind == LATE_READ || kind == LATE_ECC ? READ_SWEEP : WRITE_SWEEP); cycle++)
         for (int point = 0; point < CLOSE_POINTS; point++)
@@ -1378,11 +1388,272 @@ module reset_pulse_tb;
           endcase
   endtask
 
+  //
+  // Clamp skew across a switched read or read-modify-write
+  //
+  // The clamp enable reaches some clamps before others, which a zero-delay simulation cannot show, so
+  // these runs force clamp outputs of the RTL ahead of iso_en. Set bits of the port's return word are
+  // cleared from 0.2 ns before E3 with its live bit still 1, the alive flag is cleared in C4, and iso_en
+  // rises 0.2 ns after E4. The alive sample thus sees the close at E4 and sw_open_q only at E5. The
+  // forced nets are the RTL's, so a netlist run leaves these cases out.
+`ifndef NETLIST
+  localparam int TEAR_NONE = 0;
+  localparam int TEAR_SINGLE = 1;
+  localparam int TEAR_DOUBLE = 2;
+  localparam string TEAR_NAMES [3] = '{"", " torn as a single error", " torn as uncorrectable"};
+  localparam int SKEW_READ_EDGE = 1;
+  localparam realtime SKEW_RELEASE = 0.1;
+
+  // return words in the top level's vector of clamp outputs
+  localparam int CLAMPED_CPU_DATA = 0;
+  localparam int CLAMPED_DMA_DATA = 40;
+
+  logic [38:0] tear = '0;
+
+  function automatic logic [6:0] bit_column(int i);
+    return i < 32 ? DATA_SYNDROME[i] : 7'd1 << (i - 32);
+  endfunction
+
+  // Bits of a codeword to clear, all set in it: three whose columns add up to that of another data bit,
+  // so the word is miscorrected, or one data and one check bit, which is uncorrectable. Data bits in the
+  // lanes of keep are left alone, and so is the miscorrected bit.
+  function automatic logic [38:0] tear_mask(logic [38:0] word, int kind, logic [3:0] keep);
+    logic [38:0] usable;
+    for (int i = 0; i < 39; i++)
+      usable[i] = word[i] === 1'b1 && !(i < 32 && keep[i / 8]);
+    if (kind == TEAR_DOUBLE) begin
+      for (int i = 0; i < 32; i++)
+        for (int j = 32; j < 39; j++)
+          if (usable[i] && usable[j])
+            return (39'd1 << i) | (39'd1 << j);
+    end else if (kind == TEAR_SINGLE) begin
+      for (int i = 0; i < 39; i++)
+        for (int j = i + 1; j < 39; j++)
+          for (int k = j + 1; k < 39; k++)
+            if (usable[i] && usable[j] && usable[k])
+              for (int d = 0; d < 32; d++)
+                if (!keep[d / 8] && DATA_SYNDROME[d] == (bit_column(i) ^ bit_column(j) ^ bit_column(k)))
+                  return (39'd1 << i) | (39'd1 << j) | (39'd1 << k);
+    end
+    return '0;
+  endfunction
+
+  function automatic string tear_text(logic [38:0] mask);
+    string text;
+    logic [6:0] syndrome;
+    text = "";
+    syndrome = '0;
+    for (int i = 0; i < 39; i++)
+      if (mask[i]) begin
+        text = {text, text == "" ? "" : ", ", i < 32 ? $sformatf("data %0d", i) : $sformatf("check %0d", i - 32)};
+        syndrome ^= bit_column(i);
+      end
+    foreach (DATA_SYNDROME[d])
+      if (DATA_SYNDROME[d] == syndrome)
+        return $sformatf("bits %s cleared, syndrome %02h, which miscorrects data bit %0d", text, syndrome, d);
+    return $sformatf("bits %s cleared, syndrome %02h, %s", text, syndrome,
+                     $countones(syndrome) == 1 ? "a single error in a check bit" : "uncorrectable");
+  endfunction
+
+  function automatic string skew_time(longint k, longint e0);
+    realtime offset;
+    offset = $realtime - edge_time(k);
+    return $sformatf("E%0d%s%.2f ns (%.3f ns)", k - e0, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset,
+                     $realtime);
+  endfunction
+
+  // Forces and iso_en for the transfer whose address phase ends at edge e0. The port's return word must
+  // carry word in C3, and the alive flag is cleared at a close point of C4.
+  task automatic clamp_skew(input int p, input longint e0, input logic [38:0] word, input logic [38:0] mask,
+                            input int alive_point, input string what);
+    logic [38:0] untorn;
+    logic [38:0] torn;
+    string net;
+
+    net = p == CPU ? "clamped_cpu_data" : "clamped_dma_data";
+    tear = mask;
+    if (mask != 0) begin
+      #(edge_time(e0 + 3) - CLOSE_MARGIN - $realtime);
+      untorn = p == CPU ? dut.clamped_cpu_data : dut.clamped_dma_data;
+      if (p == CPU)
+        force dut.clamped_cpu_data = dut.clamped[CLAMPED_CPU_DATA +: 39] & ~tear;
+      else
+        force dut.clamped_dma_data = dut.clamped[CLAMPED_DMA_DATA +: 39] & ~tear;
+      #0.001;
+      torn = p == CPU ? dut.clamped_cpu_data : dut.clamped_dma_data;
+      note($sformatf("%s: %s forced from %010h to %010h at %s, %s", what, net, untorn, torn,
+                     skew_time(e0 + 3, e0), tear_text(mask)));
+      check(untorn === word && torn === (word & ~mask),
+            $sformatf("%s: %s carries the stored word %010h in C3 and the torn word %010h after the force", what,
+                      net, word, word & ~mask));
+    end
+    #(edge_time(e0 + 3) + close_offset(alive_point) - $realtime);
+    force dut.clamped_alive = 1'b0;
+    note($sformatf("%s: clamped_alive forced to 0 at %s", what,
+                   skew_time(alive_point == CLOSE_POINTS - 1 ? e0 + 4 : e0 + 3, e0)));
+    #(edge_time(e0 + 4) + CLOSE_MARGIN - $realtime);
+    iso_en = 1'b1;
+    note($sformatf("%s: iso_en raised at %s", what, skew_time(e0 + 4, e0)));
+    #(SKEW_RELEASE);
+    if (mask != 0 && p == CPU)
+      release dut.clamped_cpu_data;
+    if (mask != 0 && p == DMA)
+      release dut.clamped_dma_data;
+    release dut.clamped_alive;
+    note($sformatf("%s: forces released at %s", what, skew_time(e0 + 4, e0)));
+  endtask
+
+  task automatic ecc_clear();
+    reg_write(R_ECC_COUNT, 32'h0);
+    reg_write(R_ECC_LOG, 32'h0);
+    reg_write(R_IRQ_STATUS, 32'h3FF);
+  endtask
+
+  task automatic no_event_check(input string what, output logic [31:0] irq);
+    logic [31:0] log;
+    logic [31:0] count;
+    edge_wait(4);
+    reg_read(R_ECC_LOG, log);
+    reg_read(R_ECC_COUNT, count);
+    reg_read(R_IRQ_STATUS, irq);
+    check(no_ecc_event(log, count, irq),
+          $sformatf("%s: ECC_LOG %08h, ECC_COUNT %08h, IRQ_STATUS %03h, unchanged from 0 and no ECC bit due", what, log,
+                    count, irq[9:0]));
+  endtask
+
+  // the bank read that returns the word in C3, and no other operation on it
+  function automatic void skew_read_check(longint e0, string what);
+    check(operation_at(5, LATE_INDEX, e0 + SKEW_READ_EDGE) == 0 && word_history(5, LATE_INDEX, e0, e0) ==
+          $sformatf(" R@%0d", SKEW_READ_EDGE),
+          $sformatf("%s: the bank reads the word at E%0d and does nothing else with it (operations from E0:%s)", what,
+                    SKEW_READ_EDGE, word_history(5, LATE_INDEX, e0, e0)));
+  endfunction
+
+  // Stores value in the word and runs the transfers of list, whose address phases may end from edge at
+  // on, on port p, with a read of a register whose address phase ends read_after edges later. A word with
+  // no torn pattern of the kind asked for is a failure.
+  task automatic skew_run(input int p, input int kind, input logic [31:0] value, input logic [3:0] keep,
+                          input int alive_point, ref transfer_t list [$], input logic [11:0] register,
+                          input int read_after, input string what, output transfer_t read, output longint at,
+                          output bit ran);
+    transfer_t reads [$];
+    logic [38:0] mask;
+
+    mask = tear_mask(codeword(value), kind, keep);
+    ran = kind == TEAR_NONE || mask != 0;
+    if (!ran) begin
+      fail($sformatf("%s: no torn pattern in %010h", what, codeword(value)));
+      return;
+    end
+    late_store(p, value, '0, what);
+    ecc_clear();
+    at = edge_count + 4;
+    foreach (list[i])
+      list[i].at = at;
+    reads.push_back(make_transfer(1'b0, {2'b00, register}, 3'd2, '0, at + read_after));
+    fork
+      clamp_skew(p, at, codeword(value), mask, alive_point, what);
+      run_port(p, list);
+      run_port(REG, reads);
+    join
+    read = reads[0];
+    skew_read_check(at, what);
+  endtask
+
+  task automatic skew_read_run(input int p, input int kind, input int alive_point, input logic [31:0] always_on_value);
+    transfer_t list [$];
+    transfer_t status;
+    logic [31:0] value;
+    logic [31:0] irq;
+    longint at;
+    bit ran;
+    string what;
+
+    value = $urandom();
+    what = $sformatf("%s word read of %04h%s, alive flag cleared %s", port_name(p), LATE_WORD, TEAR_NAMES[kind],
+                     close_name(4, alive_point));
+    list.push_back(make_transfer(1'b0, LATE_WORD, 3'd2, '0));
+    list.push_back(make_transfer(1'b0, ALWAYS_ON_WORD, 3'd2, '0));
+    skew_run(p, kind, value, 4'b0000, alive_point, list, R_STATUS, 4, what, status, at, ran);
+    if (!ran)
+      return;
+    check(!status.timeout && !status.error && status.rdata[ST_SW_OPEN] === 1'b1,
+          $sformatf("%s: STATUS read at E4 gives sw_open %b, 1 due", what, status.rdata[ST_SW_OPEN]));
+    check(!list[0].timeout && list[0].e0 == at && list[0].error && list[0].error_form &&
+          list[0].done == at + READ_CYCLES + 1,
+          $sformatf("%s: %s with %08h, ERROR after %0d with its first cycle in C5 due", what, outcome(list[0]),
+                    list[0].rdata, READ_CYCLES + 1));
+    always_on_check(list[1], always_on_value, what);
+    no_event_check(what, irq);
+    late_exit(what);
+  endtask
+
+  // The IRQ_STATUS read that ends its address phase at E5 shows the drop of the merged write at E5.
+  task automatic skew_write_run(input int p, input int kind, input int alive_point);
+    transfer_t list [$];
+    transfer_t irq_read;
+    logic [31:0] old;
+    logic [31:0] data;
+    logic [31:0] irq;
+    logic [38:0] stored;
+    logic [13:0] addr;
+    longint at;
+    bit ran;
+    string what;
+
+    addr = LATE_WORD | 14'd1;
+    old = $urandom();
+    data = ~old;
+    what = $sformatf("%s byte write of %04h%s, alive flag cleared %s", port_name(p), addr, TEAR_NAMES[kind],
+                     close_name(4, alive_point));
+    list.push_back(make_transfer(1'b1, addr, 3'd0, data));
+    skew_run(p, kind, old, 4'b0010, alive_point, list, R_IRQ_STATUS, 5, what, irq_read, at, ran);
+    if (!ran)
+      return;
+    wait_until_edge(at + 12);
+    check(!list[0].timeout && list[0].e0 == at && !list[0].error && list[0].done == at + 1,
+          $sformatf("%s: %s, OKAY after 1 due", what, outcome(list[0])));
+    check(!irq_read.timeout && !irq_read.error && irq_read.rdata[IRQ_WRITE_LOST] === 1'b1,
+          $sformatf("%s: IRQ_STATUS read at E5 gives write_lost %b, 1 due", what, irq_read.rdata[IRQ_WRITE_LOST]));
+    stored = stored_word(LATE_INDEX);
+    check(stored === codeword(old),
+          $sformatf("%s: merged write dropped: stored %010h, old word %010h due (merged %010h)", what, stored,
+                    codeword(old), codeword(merge_lanes(old, data, addr, 3'd0))));
+    no_event_check(what, irq);
+    check(irq[IRQ_WRITE_LOST] === 1'b1, $sformatf("%s: IRQ_STATUS.write_lost %b, 1 due", what, irq[IRQ_WRITE_LOST]));
+    late_exit(what);
+  endtask
+
+  localparam int SKEW_TORN_READ = 0;
+  localparam int SKEW_TORN_MERGE = 1;
+  localparam int SKEW_ALIVE = 2;
+
+  task automatic skew_case(input int kind);
+    logic [31:0] always_on_value;
+    late_setup(always_on_value);
+    for (int p = CPU; p <= DMA; p++)
+      case (kind)
+        SKEW_TORN_READ:
+          for (int pattern = TEAR_SINGLE; pattern <= TEAR_DOUBLE; pattern++)
+            skew_read_run(p, pattern, CLOSE_POINTS - 1, always_on_value);
+        SKEW_TORN_MERGE:
+          for (int pattern = TEAR_SINGLE; pattern <= TEAR_DOUBLE; pattern++)
+            skew_write_run(p, pattern, CLOSE_POINTS - 1);
+        SKEW_ALIVE:
+          for (int point = 0; point < CLOSE_POINTS; point++) begin
+            skew_read_run(p, TEAR_NONE, point, always_on_value);
+            skew_write_run(p, TEAR_NONE, point);
+          end
+      endcase
+  endtask
+`endif
+
   // run selection
   string cases [10] = '{"drain_chain", "drain_time", "drain_claim", "start_window", "pulse_one_edge",
                         "pulse_between_edges", "late_close_read", "late_close_rmw", "late_close_read_own_write",
                         "late_close_ecc"};
   string reference_cases [1] = '{"long_pulse"};
+  string rtl_cases [3] = '{"torn_word", "torn_merge", "alive_skew"};
 
   task automatic run_case(input string name);
     case_name = name;
@@ -1403,6 +1674,11 @@ module reset_pulse_tb;
       "late_close_rmw":            late_case(LATE_RMW);
       "late_close_read_own_write": late_case(LATE_OWN);
       "late_close_ecc":            late_case(LATE_ECC);
+`ifndef NETLIST
+      "torn_word":                 skew_case(SKEW_TORN_READ);
+      "torn_merge":                skew_case(SKEW_TORN_MERGE);
+      "alive_skew":                skew_case(SKEW_ALIVE);
+`endif
     endcase
     edge_wait(8);
     if (case_checks == 0)
@@ -1418,6 +1694,7 @@ module reset_pulse_tb;
   function automatic void finish_bench();
 `ifdef NETLIST
     $display("NOT RUN: the switched reset's release edge, an internal net that only the RTL names");
+    $display("NOT RUN: torn_word, torn_merge and alive_skew, which force clamp outputs that only the RTL names");
 `endif
     if (failures == 0 && checks > 0)
       $display("RESET PULSE TESTS PASS: %0d checks", checks);
@@ -1441,6 +1718,13 @@ module reset_pulse_tb;
     foreach (cases[i])
       if (cases[i] == selected)
         known = 1;
+    foreach (rtl_cases[i])
+      if (rtl_cases[i] == selected)
+`ifdef NETLIST
+        $fatal(1, "case %s forces nets of the RTL and runs on the RTL only", selected);
+`else
+        known = 1;
+`endif
     if (!known)
       $fatal(1, "unknown case %s", selected);
     fork
@@ -1462,6 +1746,11 @@ module reset_pulse_tb;
     foreach (cases[i])
       if (selected == "all" || selected == cases[i])
         run_case(cases[i]);
+`ifndef NETLIST
+    foreach (rtl_cases[i])
+      if (selected == "all" || selected == rtl_cases[i])
+        run_case(rtl_cases[i]);
+`endif
     if (selected == "all" || selected == reference_cases[0])
       run_case(reference_cases[0]);
     finish_bench();

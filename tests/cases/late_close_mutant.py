@@ -17,8 +17,10 @@ SOURCES = "build/gated12/src"
 PORT = "rtl/ahb_port.sv"
 
 # The E4 refusal of a word with its live bit low is backed by the refusal in C5, since the alive sample is
-# low whenever the live bit was, and switched_lost drops a merged write in the same cycle as the late drop.
-# Faults of either alone pass the cases, so the mutants break the C5 refusal and its outputs.
+# low whenever the live bit was. Faults of the E4 refusal alone pass the cases, so the mutants break the C5
+# refusal and its outputs. With iso_en closing every clamp, switched_lost drops a merged write in the same
+# cycle as the late drop, so only the cases that clear the alive flag an edge before sw_open_q falls catch
+# the late drop mutants.
 
 # name: (behaviour, [(text, replacement)])
 MUTANTS = {
@@ -54,6 +56,13 @@ MUTANTS = {
     "switched_unlogged": ("a corrected read is logged in ECC_LOG and counted in ECC_COUNT (ECC)",
                           [("assign ecc_event = event_valid & ~(event_switched & ~alive_sample);",
                             "assign ecc_event = event_valid & ~event_switched;")]),
+    "late_drop_unreported": ("a merged write dropped at E5 for a low alive sample sets IRQ_STATUS.write_lost (Standby)",
+                             [("assign write_lost = rmw_lost | late_lost | switched_lost;",
+                               "assign write_lost = rmw_lost | switched_lost;")]),
+    "late_drop_missing": ("a read-modify-write accepted at E4 with the alive sample low drops its merged write at E5 "
+                          "(Standby)",
+                          [("assign late_lost = switched_merge & ~alive_sample & buffer_valid;",
+                            "assign late_lost = 1'b0;")]),
 }
 
 
