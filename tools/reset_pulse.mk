@@ -7,10 +7,13 @@
 # long_pulse holds each input for 20 edges, which the part already meets, and
 # shows that the bench's edge counting agrees with the RTL. The late_close
 # cases raise iso_en across a switched read, read-modify-write, read of the
-# port's own write and corrected read. A case list given on the command line
-# runs those cases alone, for example RESET_PULSE_CASES=late_close_read.
+# port's own write and corrected read. torn_word, torn_merge and alive_skew
+# force clamp outputs of the RTL ahead of iso_en, so a netlist run leaves
+# them out and says so. A case list given on the command line runs those
+# cases alone, for example RESET_PULSE_CASES=late_close_read.
+RESET_PULSE_RTL_CASES := torn_word torn_merge alive_skew
 RESET_PULSE_CASES := drain_chain drain_time drain_claim start_window pulse_one_edge pulse_between_edges long_pulse \
-	late_close_read late_close_rmw late_close_read_own_write late_close_ecc
+	late_close_read late_close_rmw late_close_read_own_write late_close_ecc $(RESET_PULSE_RTL_CASES)
 RESET_PULSE_LOGS = $(CHECKS_DIR)/reset_pulse
 RESET_PULSE_BENCH = tests/reset_pulse_tb.sv --top reset_pulse_tb --seed $(GATESIM_SEED)
 
@@ -44,13 +47,20 @@ reset-tests: $(RTL_FILES) tests/reset_pulse_tb.sv
 	done; \
 	exit $$status
 
-# A netlist names no switched reset, so NETLIST leaves out the bench's probe
-# of it and the log says so in its NOT RUN line
+# A netlist names no switched reset and none of the clamp outputs, so
+# NETLIST leaves out the bench's probe and the RTL cases and the log says so
+# in its NOT RUN lines. A list of RTL cases alone fails.
+RESET_PULSE_NETLIST_CASES = $(filter-out $(RESET_PULSE_RTL_CASES),$(RESET_PULSE_CASES))
+
 reset-tests-netlist: $(LOCAL_NETLIST) $(GATE_CELLS) tests/reset_pulse_tb.sv
 	@test -f $(GATE_NETLIST) || { echo "reset cases: no netlist $(GATE_NETLIST)"; exit 1; }
+	@test -n "$(RESET_PULSE_NETLIST_CASES)" || { echo "reset cases: none of $(RESET_PULSE_CASES) runs on a netlist"; exit 1; }
 	@mkdir -p $(RESET_PULSE_LOGS)
+	@for case in $(filter $(RESET_PULSE_RTL_CASES),$(RESET_PULSE_CASES)); do \
+		echo "reset case $$case on $(GATE_NETLIST): NOT RUN, it forces clamp outputs that only the RTL names"; \
+	done
 	@status=0; \
-	for case in $(RESET_PULSE_CASES); do \
+	for case in $(RESET_PULSE_NETLIST_CASES); do \
 		log=$(RESET_PULSE_LOGS)/netlist_$$case.log; \
 		( $(call gatesim,$$log,$(GATE_NETLIST),-initreg random:$(GATESIM_SEED) -f tools/sram_bench.f \
 			+define+NETLIST $(RESET_PULSE_BENCH) +case=$$case) ) > /dev/null; \
@@ -148,14 +158,14 @@ gated12-reset-mutants: $(GATED12_DIR)/design.json tests/reset_pulse_tb.sv tests/
 
 # Mutants of the port's refusal of a switched word at an early iso_en
 # (tests/cases/late_close_mutant.py), each in a fresh copy of the gated
-# part's sources, on every late_close case in four and two states. The cases
-# must pass on the part's own copy, and a run catches a mutant with exit 1
-# and the bench's failure line for its case. A crash, a time-out or a
-# compile error is no catch, and every mutant must be caught in at least one
-# run.
+# part's sources, on every late_close case and every case that forces clamp
+# outputs, in four and two states. The cases must pass on the part's own
+# copy, and a run catches a mutant with exit 1 and the bench's failure line
+# for its case. A crash, a time-out or a compile error is no catch, and
+# every mutant must be caught in at least one run.
 LATE_CLOSE_MUTANT_DIR := $(GATED12_DIR)/late_close_mutants
 LATE_CLOSE_MUTANTS = $(shell python3 tests/cases/late_close_mutant.py --list | cut -f 1)
-LATE_CLOSE_CASES := late_close_read late_close_rmw late_close_read_own_write late_close_ecc
+LATE_CLOSE_CASES := late_close_read late_close_rmw late_close_read_own_write late_close_ecc $(RESET_PULSE_RTL_CASES)
 
 gated12-late-close-mutants: $(GATED12_DIR)/design.json tests/reset_pulse_tb.sv tests/cases/late_close_mutant.py \
 		tests/cases/mutant_text.py
