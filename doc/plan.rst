@@ -1914,7 +1914,10 @@ has these runs:
        and with a write buffered, ``write_lost``. The project's reset bench adds
        ``iso_en`` at three points of every cycle of a read, a byte write, a byte
        write with a read of its word and a corrected read (cases ``late_close_*``
-       of ``make gated12-reset-tests``)
+       of ``make gated12-reset-tests``). On the RTL only, it also forces clamp
+       outputs ahead of ``iso_en``, a return word torn at E3 and the alive flag
+       cleared in C4, with ``iso_en`` rising after E4 (cases ``torn_word``,
+       ``torn_merge`` and ``alive_skew``)
    * - ``resets``
      - Each reset alone in mid-traffic and at its minimum length, both together,
        from a random start, in each cycle of a TAP command crossing, during the
