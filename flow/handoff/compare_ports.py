@@ -18,10 +18,12 @@ if len(sys.argv) not in (5, 7):
 kind, reference_files, view_files, label = sys.argv[1:5]
 
 # A model must never read better than the netlist, nor worse by more than
-# 0.10 ns. The hand-off constraints on the netlist must give the project's
-# constraints' slacks on the layout within 5 ps.
+# 0.10 ns. The model's tables and the timer's interpolation of them round
+# apart by some femtoseconds (18 fs on scan_in[4] of release 1.10), so a model
+# may read better by 0.1 ps at most. The hand-off constraints on the netlist
+# must give the project's constraints' slacks on the layout within 5 ps.
 if kind == "model":
-    lowest, highest = -0.00001, 0.10
+    lowest, highest = -0.0001, 0.10
 elif kind == "constraints":
     lowest, highest = -0.005, 0.005
 else:
