@@ -15,6 +15,13 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
 }
 read_spef $::env(ISOLATION_SPEF)
+
+# Port budgets from the mean clock arrival, as the sign-off reads them
+set clock_tree_built 1
+read_sdc constraints/func.sdc
+foreach clock [all_clocks] {
+    set_propagated_clock $clock
+}
 set_timing_derate -late 1.05
 
 # Longest endpoints, and the alive samples
