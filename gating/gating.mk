@@ -4,7 +4,8 @@
 # Makefile runs for the part as gated12-TARGET, for example make gated12-final.
 GATED12_DIR := build/gated12
 GATED12_SRC := $(GATED12_DIR)/src
-GATED12_PATCHES := $(BANK12_PATCHES) gating/rtl.patch resets/rtl.patch resets/tb.patch isolation/rtl.patch
+GATED12_PATCHES := $(BANK12_PATCHES) gating/rtl.patch resets/rtl.patch resets/tb.patch isolation/rtl.patch \
+	isolation/tb.patch
 GATED12_SIGNOFF_CONFIG ?= signoff/sram_subsystem_12bank_gated.toml
 gated12_vars = LAYOUT_PART=gated12 DESIGN_JSON=$(GATED12_DIR)/design.json SYNTH_DIR=$(GATED12_DIR)/synth \
 	FLOW_DIR=$(GATED12_DIR)/flow ROUTE_DIR=$(GATED12_DIR)/route CHECKS_DIR=$(GATED12_DIR)/checks \
@@ -34,6 +35,7 @@ $(GATED12_DIR)/design.json: $(GATED12_DIR)/sources.inputs
 	patch -p1 --forward --no-backup-if-mismatch -d $(GATED12_SRC) < resets/rtl.patch
 	patch -p1 --forward --no-backup-if-mismatch -d $(GATED12_SRC) < resets/tb.patch
 	patch -p1 --forward --no-backup-if-mismatch -d $(GATED12_SRC) < isolation/rtl.patch
+	patch -p1 --forward --no-backup-if-mismatch -d $(GATED12_SRC) < isolation/tb.patch
 
 gated12-sources: $(GATED12_DIR)/design.json
 
