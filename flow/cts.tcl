@@ -305,6 +305,86 @@ if {[info exists port_register_window]} {
         dict set port_clock_pins [get_full_name $clock_pin] 1
     }
     set port_clock_pins [dict keys $port_clock_pins]
+
+    # A gate whose port registers are spread wide drives a deep tree of its
+    # own, and they come out late. Each gate whose port registers average more
+    # than the window after the mean hangs, by a buffer as the macros do, on the
+    # net of the ungated tree whose arrival brings them nearest to the mean. Of
+    # the nets that miss by at most the window more than the best one, the
+    # nearest to the gate is taken.
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin $port_clock_pins {
+        dict set arrivals $pin [get_property [get_pins $pin] arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set ungated_nets [dict keys [clock_network $always_on_tap 0]]
+    set gate_hookups {}
+    foreach inst $clock_gates {
+        if {$inst eq $switched_gate || [string match *u_collar.* [$inst getName]]} continue
+        set behind {}
+        dict for {net sinks} [clock_network [[$inst findITerm GCLK] getNet] 0] {
+            foreach iterm $sinks {
+                set pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+                if {[dict exists $arrivals $pin]} {
+                    lappend behind [dict get $arrivals $pin]
+                }
+            }
+        }
+        if {![llength $behind]} continue
+        set late [expr {[tcl::mathop::+ {*}$behind] / [llength $behind] - $mean}]
+        if {$late <= $port_register_window} continue
+
+        set name [string map {\\ {}} [$inst getName]]
+        set target [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $late}]
+        lassign [iterm_location [$inst findITerm CLK]] gate_x gate_y
+        set candidates {}
+        foreach net $ungated_nets {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+            set loads [expr {[llength [$net getITerms]] - 1}]
+            if {[dict exists $gate_hookups $net]} {
+                incr loads [llength [dict get $gate_hookups $net]]
+            }
+            if {$loads >= $clock_fanout} continue
+            lassign [iterm_location $driver] x y
+            set driver_pin [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+            set miss [expr {abs([get_property [get_pins $driver_pin] arrival_max_rise] + $macro_buffer_delay \
+                - $target)}]
+            lappend candidates [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $miss $net]
+        }
+        if {![llength $candidates]} {
+            error "cts: the ungated tree has no net with room for $name"
+        }
+        set best_miss [lindex [lsort -real -index 1 $candidates] 0 1]
+        set best "NULL"
+        foreach candidate [lsort -integer -index 0 $candidates] {
+            lassign $candidate distance miss net
+            if {$miss <= $best_miss + $port_register_window} {
+                set best $net
+                set best_miss $miss
+                break
+            }
+        }
+        dict lappend gate_hookups $best [$inst findITerm CLK]
+        puts [format "cts: %s, %d port registers %.3f ns late, on %s, %.0f um away, missed by %.3f ns" $name \
+            [llength $behind] $late [$best getName] [expr {$distance / double($dbu)}] $best_miss]
+    }
+    dict for {net iterms} $gate_hookups {
+        lassign [iterm_location [$net getFirstOutput]] driver_x driver_y
+        set pins {}
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+            lappend pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+            -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+            -buffer_name clock_gate_lift -net_name clock_gate_lift
+    }
+    puts "cts: new cells by domain [fence_new_cells]"
+    detailed_placement
+
     for {set round 1} {$round <= 8} {incr round} {
         estimate_parasitics -placement
         set arrivals {}
