@@ -183,7 +183,8 @@ The gate-level checks named below run in CI on the global placement and in
      - ``sw_alive``, a register inside the switched region that reads 1 only out
        of reset, passes a separate clamp and is sampled at E3 and E4. A switched
        read answers OKAY, or feeds a read-modify-write, only if both samples
-       are 1.
+       are 1. From release 1.10 one register per port takes the E4 sample (see
+       Alive check, release 1.10).
      - Bench run standby, ``iso_en`` in each cycle of a read. Four-state
        isolation check of the netlist (``tests/isolation_tb.sv``) in both exit
        orders and with an early entry. The zero-delay simulation closes all
@@ -1045,3 +1046,79 @@ reset-domain check is ``make gated12-reset-domains``.
      - low
      - Corrected in the plan and the Interface specification.
      - None
+
+Alive check, release 1.10
+-------------------------
+
+Release 1.10 takes the region's alive flag into one register per port at E4 and
+decides everything about a switched word from it in C5 (Plan, Power and
+isolation). The change was reviewed by a reviewer who had only the requirements,
+the plan, the Interface specification and the Integration notes. Worked through
+the documents, the ordinary cases held together: the merged word against the
+same-port read that takes it, the front-end against its bus copies at every
+``hresetn`` edge, and the late drop against the drop by ``sw_open_q``, which set
+``write_lost`` once. The findings follow. A zero-delay simulation closes every
+clamp at once, so the bench cases ``torn_word`` and ``torn_merge`` force the
+clamp outputs to model the skew.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - A1
+     - A word torn in C3 that decodes as uncorrectable, with its live bit at 1,
+       is refused at E4 for its syndrome. The plan cancelled the ECC event only
+       behind a word that E4 accepted, so the torn word would be logged and
+       held as an uncorrectable error.
+     - medium
+     - None needed in the design, which drops the event of every switched word
+       whose sample is 0, whatever its syndrome. The plan's sentence was wrong
+       and is corrected, and Standby in the Interface specification says so.
+     - Bench cases torn_word and late_close_ecc
+   * - A2
+     - ``iso_en`` rising 1 ns before E4 reaches the alive sample too late, so
+       the read answers OKAY where the specification said ERROR.
+     - low
+     - Standby now gives the window (about 2 ns, 1.65 ns in the 1.10 layout),
+       in which the read may answer OKAY, always with the correct word.
+     - ``make gated12-isolation-paths``. Not simulated with delays
+   * - A3
+     - An armed error injection is spent on a merged write that is refused
+       late and dropped.
+     - low
+     - Specified. The arm clears at the encode, also for a word that is
+       dropped afterwards, as for any buffered write dropped after its encode.
+     - None
+   * - A4
+     - Standby, the plan and the Integration notes said that every read in
+       flight at an early ``iso_en`` answers ERROR, against the Responses
+       table's OKAY for a close between E4 and E5.
+     - low
+     - Corrected: ERROR, or OKAY with the correct word. The outcome of a read
+       served from the port's own buffer when its bank closes stays open (H12).
+     - Bench cases late_close_read and late_close_read_own_write
+   * - A5
+     - Sentences that the change made untrue: outputs "straight from
+       registers", the registers that ``hresetn`` clears at once, the revision
+       table without 1.10, the 564 port registers, the standby run's list.
+     - low
+     - Corrected in the plan and the Interface specification.
+     - None
+   * - A6
+     - The alive sample is a single flop. Its slowest path, to
+       ``cpu_hreadyout``, leaves it 1.28 ns to settle at the slow corner, and
+       no document gives a failure rate.
+     - low
+     - Open. The kit gives no resolution constant for its flops. The standby
+       handshake keeps switched reads away from a rising ``iso_en`` in normal
+       operation, and the plan states the figure.
+     - ``make gated12-isolation-paths``
+
+The reviewer also proposed a case with ``hresetn`` falling in C4 and C5 of a
+read that is refused late. It is not in the benches.
+

@@ -1089,7 +1089,7 @@ accepts with the alive sample at 0 is refused in C5: a read answers ERROR with i
 first cycle in C5, done at E6, as in the Responses table, and a read-modify-write
 drops its merged write at E5. A read whose bank closes between E4 and E5 has passed
 both samples, so it answers OKAY with the correct word. ``iso_en`` reaches the
-sample within about 2 ns (1.63 ns at the slow corner in the layout of release 1.10),
+sample within about 2 ns (1.65 ns at the slow corner in the layout of release 1.10),
 so a read whose ``iso_en`` rises less than that before E4 may also answer OKAY,
 again with the correct word. The ECC event of a switched word whose sample is 0 is
 neither logged nor counted, whatever its syndrome. A buffered write to a switched

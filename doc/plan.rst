@@ -491,14 +491,15 @@ sees the 0. That holds if the spread, seen at the port registers, stays under on
 cycle less setup (about 6.9 ns). The constraints bound every path from
 ``iso_en`` and ``pwr_good_sw`` to one ``hclk`` period, and the spread can be no
 larger than the longest of these paths. In the routed layout of release 1.10 the
-longest takes 4.70 ns at the slow corner with the 5% derate (to the DMA port's
-``return_syndrome``, ``make gated12-isolation-paths`` on the layout's slow
-parasitics), which
-leaves 2.2 ns in hand, and the alive samples are reached after 1.63 ns. The
-return registers' clock arrives up to 0.09 ns after the alive samples' there,
-which the margin covers. Static
-timing does not check the spread itself, and the zero-delay simulation closes all
-clamps together, so the bench shows the rule but not the spread.
+longest path to a port's return registers takes 4.58 ns at the slow corner with
+the 5% derate (to the CPU port's ``return_syndrome``, ``make
+gated12-isolation-paths`` on the layout's slow parasitics), and the alive samples
+are reached after 1.65 ns. The return registers' clock arrives up to 0.20 ns after
+the samples' clock, so 2.1 ns of the 6.9 ns are left in hand. Static timing does
+not check the spread itself, and a zero-delay simulation closes all clamps
+together. The reset bench's cases ``torn_word``, ``torn_merge`` and
+``alive_skew`` therefore force clamp outputs ahead of ``iso_en`` to show the rule
+on a torn word, but no simulation shows the spread.
 
 Every decision on the sample follows from the one register, because registers
 that sample a changing input at the same edge can disagree. In C5 a low sample
@@ -513,7 +514,7 @@ source and fails if ``sw_alive`` reaches any register but the two samples.
 
 The sample is a single flop, so it can go metastable when ``iso_en`` rises right
 at E4 with a switched word at E4, which the standby handshake keeps out of
-normal operation. Its slowest path, to ``cpu_hreadyout``, leaves it 0.40 ns to
+normal operation. Its slowest path, to ``cpu_hreadyout``, leaves it 1.28 ns to
 settle at the slow corner in the layout of release 1.10 (same report). The kit
 gives no resolution constant for its flops, so the plan states no failure rate.
 
@@ -912,7 +913,7 @@ Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay does not enter them. The output paths come straight from registers
 in the band beside the pins, except ``hreadyout`` and ``hresp`` of the data ports,
 which pass the late refusal's gate after their registers. In the layout of release
-1.10 the slowest of them, ``cpu_hreadyout`` from the alive sample, leaves 0.40 ns
+1.10 the slowest of them, ``cpu_hreadyout`` from the alive sample, leaves 1.28 ns
 at the slow corner (``make gated12-isolation-paths``).
 
 .. list-table::

@@ -33,6 +33,8 @@ if {[llength $samples] != 2} {
     exit 1
 }
 report_checks -from [get_ports iso_en] -to $samples -path_delay max -format end -group_path_count 2
+report_checks -from [get_ports iso_en] -to [get_pins -hierarchical *port.return_*/D] -path_delay max -format end \
+    -group_path_count 2
 
 # Time left to the alive samples to settle, and their clock against the return
 # registers' clock
