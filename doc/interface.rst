@@ -779,6 +779,17 @@ interrupt. Where a revision lacks bit 9, it reads 0 in ``IRQ_STATUS`` and
      - 0x4D420C02
      - As 1.3
      - Yes
+   * - 1.10 (alive check)
+     - 133 MHz, 12 banks
+     - 0x4D420C02
+     - As 1.3, each event one edge later
+     - Yes
+
+Release 1.10 keeps the ``ID`` of 1.6 to 1.9 and differs from 1.9 only in the
+timing of the ECC events and in Standby. Up to release 1.9 an ECC event is logged
+at E4 without contention, so ``ECC_LOG``, ``ECC_COUNT``, the event's
+``IRQ_STATUS`` bit and ``reg_irq`` change one edge earlier than in 1.10, and
+``hreadyout`` and ``hresp`` come straight from registers.
 
 Release 1.9 keeps the ``ID`` of 1.6 to 1.8 and differs from them at the ports only
 in Resets and Standby. Up to release 1.8 the minimum ``hresetn`` is 16 cycles, the

@@ -1784,7 +1784,7 @@ flops or about 5.7 um2 a flop, because it had built most hold muxes into the
 logic in front of the flop. On area alone a group would then need about 7
 flops, but power is the target, so the size of 3 stands.
 
-.. list-table:: Gated flops by unit, synthesis netlists (flop counts of release 1.9)
+.. list-table:: Gated flops by unit, synthesis netlists (flop counts of release 1.10)
    :header-rows: 1
 
    * - Unit
@@ -1804,9 +1804,9 @@ flops, but power is the target, so the size of 3 stands.
      - 64
      - 265
    * - Each AHB port
-     - 212
+     - 212, and 238 in the clock-gated part
      - 146
-     - 177
+     - 198
    * - March engine
      - 140
      - 0
@@ -1852,10 +1852,12 @@ flops, but power is the target, so the size of 3 stands.
      - 0
      - 0
 
-The clock-gated netlist has 122 gates. 3,510 of its 3,802 flops stand behind
+The clock-gated netlist has 124 gates. 3,552 of its 3,854 flops stand behind
 one of them. The gates made release 1.8's netlist 1,837 cells and 12,236 um2 of
-standard cells smaller than the 12-bank netlist, and the mended resets of
-release 1.9 added 14 ungated flops and 368 cells. The flops left on the ungated clock are the ports'
+standard cells smaller than the 12-bank netlist, the mended resets of release 1.9
+added 14 ungated flops and 368 cells, and the alive check of release 1.10 adds
+26 flops to each port (27 new ones, 22 of them behind the port's new event gate,
+less ``return_alive``). The flops left on the ungated clock are the ports'
 address phase and front end, the synchronizers and the command handshake of the
 TAP, the reset control, the valid bits of the broadcast and single control
 bits.

@@ -142,7 +142,7 @@ Building the parts
 
 ``make signoff`` builds the delivered part from a clean checkout: its sources
 (``rtl/`` and ``tb/`` with the patches of ``eco/eco1/``, ``eco/eco2/``, the
-bank count, ``gating/rtl.patch`` and ``resets/``), its layout to GDS (``make
+bank count, ``gating/rtl.patch``, ``resets/`` and ``isolation/``), its layout to GDS (``make
 gated12-final`` into ``build/gated12/``, with ``flow/config_gated12.tcl``), its
 hand-off views, the sign-off of ``signoff/sram_subsystem_12bank_gated.toml``,
 the read-backs of the views against the sign-off's figures and GDS, and ``make
@@ -150,8 +150,9 @@ gated12-checks``. Those checks are the scan-shift, isolation, reset and repair
 checks on the final netlist, the insertion delay, the floorplan rules, the
 supply taps, the power script on three workloads against the part's limits,
 the gating cases on the RTL and final netlist with their mutants and proofs,
-the drain and pulse cases on both, and the reset-domain check of the synthesis
-and final netlists, each with its self-test. Any flow target runs for the part
+the drain, pulse and late-close cases on both with the late-close mutants, and
+the reset-domain check of the synthesis and final netlists, each with its
+self-test. Any flow target runs for the part
 as ``make gated12-TARGET``.
 
 ``make ci`` runs the reference model's tests, ``signoff run

@@ -37,19 +37,19 @@ sram_subsystem_12bank_gated,bench_march_cycles,2584
 sram_subsystem_12bank_gated,bench_tested_bank_read_max_cycles,22
 sram_subsystem_12bank_gated,bench_transparent_read_max_cycles,14
 sram_subsystem_12bank_gated,bench_uncontended_read_cycles,5
-sram_subsystem_12bank_gated,cell_area_um2,546202
+sram_subsystem_12bank_gated,cell_area_um2,552779
 sram_subsystem_12bank_gated,core_area_um2,2.48516e+06
 sram_subsystem_12bank_gated,die_area_um2,2.61588e+06
-sram_subsystem_12bank_gated,excepted_endpoints,2458
+sram_subsystem_12bank_gated,excepted_endpoints,1950
 sram_subsystem_12bank_gated,exceptions,14
-sram_subsystem_12bank_gated,hold_slack_ns,0.066446
+sram_subsystem_12bank_gated,hold_slack_ns,0.089901
 sram_subsystem_12bank_gated,max_delays_ns,155
 sram_subsystem_12bank_gated,period_ns,7.5
-sram_subsystem_12bank_gated,power_mw,82.0887
-sram_subsystem_12bank_gated,setup_slack_ns,0.564008
-sram_subsystem_12bank_gated,synth_cells,22221
-sram_subsystem_12bank_gated,timed_endpoints,29820
-sram_subsystem_12bank_gated,wire_length_um,3.56005e+06
+sram_subsystem_12bank_gated,power_mw,81.8906
+sram_subsystem_12bank_gated,setup_slack_ns,0.569108
+sram_subsystem_12bank_gated,synth_cells,22090
+sram_subsystem_12bank_gated,timed_endpoints,30156
+sram_subsystem_12bank_gated,wire_length_um,3.42731e+06
 sram_subsystem_150,bench_march_cycles,2586
 sram_subsystem_150,bench_tested_bank_read_max_cycles,22
 sram_subsystem_150,bench_transparent_read_max_cycles,15

@@ -10,14 +10,16 @@ controlled from an AHB-Lite register port and an IEEE 1149.1 TAP. Banks 0 to 3
 and all control stay on `VDD`, and the other eight banks sit in a fenced region
 on the switched supply `VDD_SW`.
 
-The delivered part is release 1.9: the clock-gated 12-bank part, whose 122
-clock gates stop most of its flops when they have nothing to load, with its
-resets and power inputs mended. Every reset inside the block now asserts at an
-`hclk` edge, the drain that lets acknowledged writes finish lasts 18 cycles
-(the minimum `hresetn` is 22), and a pulse of at least 1 ns on `pwr_good_sw` or
-`iso_en` closes and resets the switched banks. It keeps the outline, pins,
-supply taps and `ID` of releases 1.7 and 1.8, so a chip built for them takes it
-in place. The earlier parts (the 14-bank parts of releases 1.2 to 1.5 and the
+The delivered part is release 1.10: the clock-gated 12-bank part, whose 124
+clock gates stop most of its flops when they have nothing to load. Every reset
+inside the block asserts at an `hclk` edge, the drain that lets acknowledged
+writes finish lasts 18 cycles (the minimum `hresetn` is 22), and a pulse of at
+least 1 ns on `pwr_good_sw` or `iso_en` closes and resets the switched banks.
+Each data port now takes the switched region's alive flag into one register at
+E4 and decides everything about a switched word from it, so an early `iso_en`
+can no longer split one decision between registers. ECC events are logged one
+edge later than in release 1.9. It keeps the outline, pins, supply taps and `ID`
+of releases 1.7 to 1.9, so a chip built for them takes it in place. The earlier parts (the 14-bank parts of releases 1.2 to 1.5 and the
 ungated 12-bank part of releases 1.6 and 1.7) are no longer delivered. Their layouts, ECO
 scripts and sign-off configurations stay in the tree and rebuild at commit
 `ad3815d`, as [Releases](doc/releases.rst) describes.
@@ -129,7 +131,7 @@ The Murphi models need the Debian package rumur.
 | Folder | What it holds |
 |---|---|
 | `rtl/` | SystemVerilog of the design as frozen at release 1.2, one module per file |
-| `eco/`, `gating/`, `resets/` | Patches that make the delivered part's sources from `rtl/` and `tb/` in a copy: ECO 1 and ECO 2, the clock gates, and the mended resets |
+| `eco/`, `gating/`, `resets/`, `isolation/` | Patches that make the delivered part's sources from `rtl/` and `tb/` in a copy: ECO 1 and ECO 2, the clock gates, the mended resets, and the ports' alive check |
 | `tb/` | Self-checking testbench, the SRAM model with column faults, and the list of open items |
 | `tests/` | Reference model tests, the part's own benches, bad inputs of the checks in `tests/cases/` |
 | `model/`, `models/` | Python reference model, Murphi models of the ordering rules |
