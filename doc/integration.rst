@@ -3,7 +3,7 @@ Integration notes
 
 The SRAM subsystem (``sram_subsystem``) reaches the chip as one flat hard block
 with its power grid, clock tree and constraints. The delivered part is release
-1.9, the clock-gated 12-bank part. It holds 12 banks, 12 KB in all, behind two
+1.10, the clock-gated 12-bank part. It holds 12 banks, 12 KB in all, behind two
 AHB-Lite data ports (CPU and DMA) and an AHB-Lite register port, all on
 ``hclk``, and ``ID`` reads 0x4D420C02. Each data port decodes a 16 KB window, of
 which bytes ``0x0000`` to ``0x2FFF`` are populated and the rest answers ERROR.
@@ -14,7 +14,7 @@ TAP, fuse link, power control and scan ports on the west edge.
 
 The ports and registers are specified in the Interface specification. Each
 measured figure below names its run, and the runs are listed under Sources of the
-figures at the end. Most come from the release run of 1.9.
+figures at the end. Most come from the record run of 1.10.
 
 Outline and pins
 ----------------
@@ -22,7 +22,7 @@ Outline and pins
 Coordinates here are from the south-west corner of the die, which is the origin
 of the layout's DEF. The plan counts floorplan positions from the corner of the
 core instead, which the first table gives. The tables are generated from the
-final layout of the release run of 1.9.
+final layout of the record run of 1.10.
 
 .. include:: pin_table.inc
 
@@ -40,7 +40,7 @@ to Metal5, and the grid has Metal1 rails, Metal5 stripes and TopMetal1 straps.
 Chip wiring must therefore stay off Metal1 to TopMetal1 over the outline, except
 where it reaches a pin at the edge. TopMetal2 is left to the chip, which uses it
 for the straps that feed the block and may route over the block on it. In the
-release run of 1.9 no signal net lies above Metal5, and the GDS has no shape on
+record run of 1.10 no signal net lies above Metal5, and the GDS has no shape on
 TopMetal2. The band between the die edge and the core rows holds no cells, only
 the wires to the pins.
 
@@ -76,11 +76,11 @@ The block needs these taps:
      - (1,150.16, 278), (1,870.16, 278), (1,150.16, 854), (1,870.16, 854)
 
 The sign-off takes the same points as ideal sources, and the IR drop below holds
-only with a tap at each of them. The supply-tap check of the release run of 1.9
+only with a tap at each of them. The supply-tap check of the record run of 1.10
 computed them again from the floorplan and found them equal.
 
-.. list-table:: Load and static IR drop in the parallel March (release run of
-   1.9, workload run at the typical corner, taps as ideal sources)
+.. list-table:: Load and static IR drop in the parallel March (record run of
+   1.10, workload run at the typical corner, taps as ideal sources)
    :header-rows: 1
 
    * - Net
@@ -89,20 +89,20 @@ computed them again from the floorplan and found them equal.
      - Worst drop
      - Worst point (x, y in um)
    * - ``VDD``
-     - 31.2 mW
+     - 31.5 mW
      - 26 mA
-     - 3.01 mV (0.25%)
-     - 36.24, 113.07
+     - 2.97 mV (0.25%)
+     - 108.532, 143.148
    * - ``VDD_SW``
-     - 50.9 mW
+     - 50.4 mW
      - 42 mA
-     - 3.26 mV (0.27%)
-     - 1,560.53, 582.61
+     - 3.63 mV (0.30%)
+     - 778.151, 128.242
    * - ``VSS``
-     - 82.1 mW
+     - 81.9 mW
      - 68 mA
-     - 5.58 mV (0.46%)
-     - 1,563.12, 578.73
+     - 4.84 mV (0.40%)
+     - 143.555, 291.215
 
 The current is the power over 1.2 V. The limit on each net is the specification's
 2% at 1.25 times the peak power of the parallel March, which is 1.6% (19.2 mV).
@@ -110,8 +110,8 @@ It is counted from the taps down. Drops add, so the chip's grid from its pads to
 the taps needs a separate share on top of this one.
 
 The power script gives the block's power in the three workloads that the chip's
-budget needs (release run of 1.9, final layout, typical corner). Its March
-agrees with the sign-off's 82.09 mW within 0.04%.
+budget needs (record run of 1.10, final layout, typical corner). Its March
+reads 0.25% below the sign-off's 81.89 mW.
 
 .. list-table:: Power by workload (mW)
    :header-rows: 1
@@ -121,20 +121,20 @@ agrees with the sign-off's 82.09 mW within 0.04%.
      - Switched
      - Total
    * - Parallel March
-     - 31.26
-     - 50.80
-     - 82.05
+     - 31.38
+     - 50.31
+     - 81.68
    * - Sustained CPU and DMA traffic
-     - 5.59
-     - 3.06
-     - 8.65
+     - 6.12
+     - 2.98
+     - 9.10
    * - Idle standby, 2,000 cycles after the standby handshake, ``hclk`` running
-     - 3.52
-     - 0.10
-     - 3.61
+     - 3.95
+     - 0.09
+     - 4.04
 
 In idle standby the tree above the clock gates and the always-on trunk keep
-running, and the clock network is 2.27 mW of the always-on 3.52 mW.
+running, and the clock network is 2.64 mW of the always-on 3.95 mW.
 
 Clocks
 ------
@@ -151,19 +151,19 @@ testbench's tap run covers that: traffic on both data ports, a March started fro
 the register port, a standby entry and exit and a fuse load after ``hresetn`` pass
 with ``tck`` held low and then high, and the TAP answers again once ``tck`` runs.
 
-The final netlist of the release run of 1.9 has 122 clock gates
-(``sg13g2_slgcp_1``), and the power script of that run counts 3,510 of the 3,802
-flops behind a local gate. A unit's idle
-condition is folded into the enable of each of its gates, and no gate drives
-another except the switched domain gate, which drives the gates of the switched
-collars and broadcast stages (Plan, Clock-gated 12-bank part). Scan and capture
-through the gates are described under Test.
+The final netlist of the record run of 1.10 has 124 clock gates
+(``sg13g2_slgcp_1``), and the power script of that run counts 3,552 of the 3,854
+flops behind a local gate. A unit's idle condition is folded into the enable of
+each of its gates, and no gate drives another except the switched domain gate,
+which drives the gates of the switched collars and broadcast stages (Plan,
+Clock-gated 12-bank part). Scan and capture through the gates are described
+under Test.
 
 The specification caps the insertion delay of ``hclk`` at 3.0 ns at each flop and
 macro clock pin at the slow corner.
 
 .. list-table:: ``hclk`` insertion delay at the slow corner, routed and
-   extracted (routed insertion delay of the release run of 1.9)
+   extracted (routed insertion delay of the record run of 1.10)
    :header-rows: 1
 
    * - Domain
@@ -173,24 +173,24 @@ macro clock pin at the slow corner.
      - Latest (ns)
    * - Always on
      - Flops
-     - 2,543
-     - 0.768
-     - 2.058
+     - 2,595
+     - 1.062
+     - 2.095
    * - Always on
      - SRAM clocks
      - 4
-     - 1.013
-     - 1.101
+     - 1.233
+     - 1.266
    * - Switched
      - Flops
      - 977
-     - 1.272
-     - 2.315
+     - 1.336
+     - 2.230
    * - Switched
      - SRAM clocks
      - 8
-     - 1.306
-     - 1.480
+     - 1.348
+     - 1.690
 
 The SRAM clock pins are hung ahead of their collar flops on purpose (Plan,
 Clock-gated 12-bank part). That covers the long input hold times of the macros
@@ -202,7 +202,7 @@ the bus matrix to the mean ``hclk`` arrival below, at each corner. The hand-off
 SDC of each mode and corner carries the arrival at its reference register as a
 number.
 
-.. list-table:: Mean clock arrival at the port registers (release run of 1.9)
+.. list-table:: Mean clock arrival at the port registers (record run of 1.10)
    :header-rows: 1
 
    * - Clock
@@ -213,28 +213,41 @@ number.
      - Largest offset from the mean, slow (ns)
    * - ``hclk``
      - ``func``
-     - 1.575
-     - 1.004
-     - 0.678
-     - 0.389 (limit 0.5)
+     - 1.775
+     - 1.137
+     - 0.773
+     - 0.303 (limit 0.5)
    * - ``hclk``
      - ``shift``
-     - 1.575
-     - 1.004
-     - 0.678
-     - 0.479 (limit 1.5)
+     - 1.775
+     - 1.137
+     - 0.773
+     - 0.445 (limit 1.5)
    * - ``hclk``
      - ``standby``
-     - 1.436
-     - 0.914
-     - 0.616
-     - 0.458 (limit 0.5)
+     - 1.694
+     - 1.091
+     - 0.747
+     - 0.383 (limit 0.5)
    * - ``tck``
      - all
-     - 1.122
-     - 0.695
-     - 0.452
-     - 0.632 (limit 1.5)
+     - 0.909
+     - 0.574
+     - 0.385
+     - 0.434 (limit 1.5)
+
+The outputs of the three ports come from registers, except ``hreadyout`` and
+``hresp`` of the data ports, which pass one gate after their registers. The gate
+lets a switched read that the port refuses late answer ERROR from C5 (see
+Standby). Their slowest path starts at the CPU port's alive sample
+(``u_cpu_port.alive_sample``) and leaves ``cpu_hreadyout`` +1.280 ns of output
+setup slack in ``func`` and +1.195 ns in ``standby``, both at the slow corner
+with the SDC's load of 10 fF (record run of 1.10). With 300 fF on the pin,
+``cpu_hreadyout`` misses its budget by 0.130 ns (``standby``, slow corner) even
+with the SDC's clock driver, and with a ``sg13g2_buf_1`` on the clocks all four
+of these outputs miss it. Every output meets its budget at 100 fF with each of
+the clock drivers under Models (read-back points of the record run of 1.10), so
+the chip should load these four with 100 fF at most.
 
 Resets
 ------
@@ -279,20 +292,20 @@ because ``hresetn`` clears ``IRQ_STATUS``. One that reaches ``hclk`` during
 
 The release of ``hresetn`` is timed like a synchronous input from the pin, at
 every flop that it resets directly or through the block's own resets. In the
-release run of 1.9 the least
-recovery slack is +1.031 ns (``func``, slow corner), at a collar register on the
-drain reset, and the least removal slack +0.108 ns (``standby``, fast corner), at
-a data port's ``hrdata`` register. The synchronous clear of the front-ends and
-registers has +1.212 ns of setup (``func``, slow) and +0.336 ns of hold
-(``standby``, fast). The four-state reset check on the final layout holds both
-resets for their minimum lengths from an all-unknown start, once low from
-power-up and once falling after the clocks have run. It passes both times, reads
-``ID`` 0x4D420C02 and ``IDCODE`` 0x15A12001, and the control outputs stay known
-for 400 cycles after the resets (gate-level checks of the release run of 1.9).
-The drain and pulse cases pass on the RTL and on the final netlist, and the
-reset-domain check finds no crossing out of a reset that asserts at any time and
-no release that the timer does not follow, on the synthesis and the final
-netlist (run record Resets and power inputs, release 1.9, and the release run).
+record run of 1.10 the least recovery slack is +1.329 ns (``func``, slow
+corner), at a collar register on the drain reset, and the least removal slack
++0.273 ns (``standby``, fast corner), at a register of the redundancy analyzer
+on the drain reset. The synchronous clear of the front-ends and registers has
++1.565 ns of setup (``func``, slow) and +0.367 ns of hold (``standby``, fast).
+The four-state reset check on the final layout holds both resets for their
+minimum lengths from an all-unknown start, once low from power-up and once
+falling after the clocks have run. It passes both times, reads ``ID`` 0x4D420C02
+and ``IDCODE`` 0x15A12001, and the control outputs stay known for 400 cycles
+after the resets (gate-level checks of the record run of 1.10). The drain and
+pulse cases pass on the RTL and on the final netlist, and the reset-domain check
+finds no crossing out of a reset that asserts at any time and no release that
+the timer does not follow, on the synthesis and the final netlist (run record
+Resets and power inputs, release 1.9, and the record run of 1.10).
 
 Standby
 -------
@@ -333,14 +346,22 @@ from the end of the pulse, so their contents are lost. A pulse must still last
 1 ns at least, because a shorter one can close the clamps without clearing
 ``sw_open`` and the synchronizers, whose clear pins need a minimum pulse width.
 
-An early ``iso_en`` is safe, but it turns the reads in flight to the switched
-banks into ERROR responses, unless the port checked their words before the close, and drops their buffered writes, which sets
-``IRQ_STATUS.write_lost``. The four-state isolation check on the final layout,
-with every ``VDD_SW`` net unknown while ``iso_en`` is high, passes after a
-handshake entry and after an early entry, each with both exit orders. None of
-the 2,825 always-on flops, 95 always-on clock gates and 115 output bits that it
-watches goes unknown, and ``sw_open`` rises at the seventh edge after each exit
-(gate-level checks of the release run of 1.9).
+An early ``iso_en`` is safe. A read in flight to a switched bank answers ERROR,
+or OKAY with the correct word if the port took the word before the close, but
+never OKAY with wrong data, and a buffered write that can no longer retire is
+dropped and sets ``IRQ_STATUS.write_lost``. Each port samples the region's alive
+flag in one register at E4 and refuses a switched word late if that sample is 0.
+A read that E4 accepted then answers ERROR with ``hreadyout`` low and ``hresp``
+high in C5, done at E6, and a read-modify-write drops its merged write at E5 with
+``write_lost``. The ECC event of a word refused this way is neither logged nor
+counted (Interface specification, Standby).
+
+The four-state isolation check on the final layout, with every ``VDD_SW`` net
+unknown while ``iso_en`` is high, passes after a handshake entry and after an
+early entry, each with both exit orders. None of the 2,877 always-on flops, 97
+always-on clock gates and 115 output bits that it watches goes unknown, and
+``sw_open`` rises at the seventh edge after each exit (gate-level checks of the
+record run of 1.10).
 
 Fuse bank
 ---------
@@ -368,9 +389,9 @@ The fuse bank must meet these rules:
 * It meets the outside delay of 3.75 ns on ``fuse_data``, ``fuse_valid`` and
   ``fuse_ready``, which allows for the fuse bank being across the die.
 
-With these delays the fuse link has at least +1.421 ns of setup slack
-(``fuse_valid``, ``func``, slow corner) and +0.105 ns of hold slack
-(``fuse_ready``, ``shift``, fast corner) in the release run of 1.9.
+With these delays the fuse link has at least +1.394 ns of setup slack
+(``fuse_valid``, ``func``, slow corner) and +0.120 ns of hold slack
+(``fuse_data``, ``standby``, fast corner) in the record run of 1.10.
 
 An unprogrammed bank word (all zeros) means no repair, and a header with a count
 of 0 ends the load at once without an error. The data ports hold ``hreadyout``
@@ -396,7 +417,7 @@ clocks shift at 50 ns (20 MHz), and the project's scan-shift check runs them in
 phase.
 
 .. list-table:: Scan chains of the final layout (gate-level checks of the
-   release run of 1.9)
+   record run of 1.10)
    :header-rows: 1
 
    * - Chain
@@ -406,19 +427,19 @@ phase.
    * - 0
      - always on
      - ``hclk``
-     - 636
+     - 649
    * - 1
      - always on
      - ``hclk``
-     - 636
+     - 649
    * - 2
      - always on
      - ``hclk``
-     - 636
+     - 649
    * - 3
      - always on
      - ``hclk``
-     - 635
+     - 648
    * - 4
      - switched, out through clamps
      - ``hclk``
@@ -447,9 +468,9 @@ as outside delay, against ``hclk`` for chains 0 to 6 and against ``tck`` for cha
 7. In functional use ``test_mode`` and ``scan_en`` are tied to 0.
 
 A 64-bit pattern passes through all eight chains of the final layout in the
-scan-shift check (gate-level checks). In the ``shift`` mode of the release run
-of 1.9 the setup slack is +1.327 ns at the slow corner, on a recovery path of
-``trstn``, and the hold slack +0.066 ns at the fast corner.
+scan-shift check (gate-level checks). In the ``shift`` mode of the record run
+of 1.10 the setup slack is +3.020 ns at the slow corner, on a recovery path of
+``trstn``, and the hold slack +0.111 ns at the fast corner.
 
 Every clock gate takes ``scan_en`` as its test enable, except that each gate of
 the register file takes ``scan_en`` or the synchronous clear. While ``scan_en``
@@ -507,7 +528,7 @@ whole length, during which their transfers answer ERROR, and it overwrites the
 contents of the open banks. Software must therefore run it from code that keeps no
 stack or data in this RAM, and must write each word again before reading it
 afterwards. The March C- that the element registers hold from reset takes 2,584
-cycles with idle ports, against the specification's 2,600 (release run of 1.9,
+cycles with idle ports, against the specification's 2,600 (record run of 1.10,
 bench run workload).
 
 From the register port:
@@ -551,7 +572,7 @@ access to that bank waits longer than one to another bank, up to the bounds in t
 table Bounds with contention (Interface specification, Transfers). Under a stream
 of sub-word writes the test claims the bank, and new writes of the bank then wait
 in their data phase until the buffers drain (Interface specification, Transparent
-test). In the release run of 1.9 the slowest read of the tested bank took 14
+test). In the record run of 1.10 the slowest read of the tested bank took 14
 cycles under dense traffic (bench run transparent) and 22 cycles with both ports
 writing bytes of the word being read (bench run ordering).
 
@@ -568,7 +589,7 @@ uses it must also take it to a clock net. Always-on groups are named
 ``PD_SW`` in the hand-off UPF, so a fix must use a group of the supply of the
 logic that it changes. The groups are placed as a set cover of a reach of 180 um
 along x plus y (Plan, 12-bank part, Spare groups). At global placement in the
-release run of 1.9 every logic cell is within 180 um in a straight line of a
+record run of 1.10 every logic cell is within 181 um in a straight line of a
 group of its own domain, and within 198 um along x plus y. The distance does not
 follow the routes around the macros, so a fix across a macro can need a longer
 wire, and a fix may have to route again the nets whose Metal2 covers the spares'
@@ -584,7 +605,7 @@ the final routed database in ``build/gated12/route/`` and reads each of them bac
 in a fresh session of the timer (``sta``), the router (``openroad``) or KLayout.
 Any read-back that finds a difference stops the build. The LEF and the Liberty
 models are also committed in ``views/gated12/``, and the sign-off's ``rebuilt``
-check compares the rebuilt files with them. In the release run of 1.9 every
+check compares the rebuilt files with them. In the record run of 1.10 every
 read-back passed and the 19 committed files equalled the rebuilt ones.
 
 .. list-table::
@@ -647,7 +668,7 @@ direction, use and layer, supply pins included. Antenna areas and obstructions
 follow the layout and are left out. The committed footprint is
 ``tests/cases/footprint_12bank_release_1_7.txt``, generated from the 12-bank
 LEF of commit ``3ce1910``, and ``make gated12-handoff`` stops on any line of the
-new abstract that differs from it and lists each one. In the release run of 1.9
+new abstract that differs from it and lists each one. In the record run of 1.10
 it found 313 pins, 318 pin shapes and no difference.
 
 Every hand-off SDC carries the transition limit of the constraints,
@@ -657,8 +678,8 @@ times the block flat or on its own must keep the edges at the ports within it.
 The read-backs refuse an SDC without it.
 
 The netlist is flat, so the hand-off UPF names the elements of ``PD_SW`` one by
-one: the 13,429 instances of the netlist that the layout powers from ``VDD_SW``
-(release run of 1.9). The rest of it is the constraints' UPF as the layout was
+one: the 13,306 instances of the netlist that the layout powers from ``VDD_SW``
+(record run of 1.10). The rest of it is the constraints' UPF as the layout was
 built with it. The router's ``read_upf`` stops at ``create_power_domain
 -include_scope`` (STA-0562), so the read-back gives it the file one command at a
 time and lists the options that it does not hold (``-include_scope``, the
@@ -706,8 +727,8 @@ Three are the edges that ``sg13g2_buf_4`` (the SDC's driver), ``sg13g2_buf_2``
 and ``sg13g2_buf_1`` give at the model's pin, and the fourth is an ideal edge at
 the constraints' transition limit of 0.75 ns.
 
-.. list-table:: Rising edge at the ``hclk`` pin of the models (ns), release run
-   of 1.9
+.. list-table:: Rising edge at the ``hclk`` pin of the models (ns), record run
+   of 1.10
    :header-rows: 1
 
    * - Clock driver
@@ -724,44 +745,44 @@ the constraints' transition limit of 0.75 ns.
      - 0.067
    * - ``sg13g2_buf_1``
      - 0.286
-     - 0.189
-     - 0.125
+     - 0.190
+     - 0.126
    * - None, ideal edge at the limit
      - 0.750
      - 0.750
      - 0.750
 
-``tck`` has about the same pin capacitance (44 fF at the slow corner), and each
-driver gives it nearly the same edge (0.093, 0.153 and 0.290 ns at the slow
-corner). An arc on a falling clock edge is tabled over the falling edges. The
-input ports each drive one nearby buffer, so their nets are small, and into so
-small a load ``sg13g2_buf_4`` and ``sg13g2_buf_2`` give almost the same edge.
-Where two data points lie within 0.1 ps of each other they share a flat stretch
-of the table at the larger entry, which reads up to 0.5 ps worse than the
-netlist at the other point. The load axis holds the writer's seven loads and
-the five that are timed on the netlist, 0, 10, 30, 100 and 300 fF, each plus
-the pin's own capacitance. At every timed point the table holds the derated
-netlist's figure, which makes the model equal to the netlist there, and the
-timer interpolates in between. Above 0.75 ns it extrapolates, but such an edge
-already breaks the transition limit of the constraints. The clock-to-output and
-combinational arcs keep the SDC's driver on the data inputs, and the clock tree
-path arcs, which give the insertion delay for reports, keep single values at the
-SDC's driver.
+``tck`` has a larger pin capacitance than ``hclk`` (54 fF against 44 fF at the
+slow corner), so each driver gives it a slower edge (0.107, 0.182 and 0.349 ns
+at the slow corner). An arc on a falling clock edge is tabled over the falling
+edges. The input ports each drive one nearby buffer, so their nets are small,
+and into so small a load ``sg13g2_buf_4`` and ``sg13g2_buf_2`` give almost the
+same edge. Where two data points lie within 0.1 ps of each other they share a
+flat stretch of the table at the larger entry, which reads up to 0.5 ps worse
+than the netlist at the other point. The load axis holds the writer's seven
+loads and the five that are timed on the netlist, 0, 10, 30, 100 and 300 fF,
+each plus the pin's own capacitance. At every timed point the table holds the
+derated netlist's figure, which makes the model equal to the netlist there, and
+the timer interpolates in between. Above 0.75 ns it extrapolates, but such an
+edge already breaks the transition limit of the constraints. The clock-to-output
+and combinational arcs keep the SDC's driver on the data inputs, and the clock
+tree path arcs, which give the insertion delay for reports, keep single values
+at the SDC's driver.
 
 Here is the late setup arc of ``reg_hwdata[8]`` in ``func`` at the slow corner
-(ns, release run of 1.9), with a row for each clock edge and a column for each
+(ns, record run of 1.10), with a row for each clock edge and a column for each
 data edge, from the fastest edge to the limit. The SDC's driver gives that pin
-0.035 ns.
+0.036 ns.
 
 .. code-block:: text
 
    rise_constraint(clock_edge_data_check) {
-     index_1("0.0921470, 0.1508830, 0.2857520, 0.7500000");
-     index_2("0.0334610, 0.0351470, 0.0448060, 0.7500000");
-     values("0.137471, 0.138626, 0.143432, 0.342736", \
-            "0.110672, 0.111826, 0.116631, 0.315936", \
-            "0.062498, 0.063653, 0.068459, 0.267763", \
-            "-0.050311, -0.049157, -0.044351, 0.154953");
+     index_1("0.0922930, 0.1511840, 0.2863740, 0.7500000");
+     index_2("0.0346650, 0.0357320, 0.0472640, 0.7500000");
+     values("0.589224, 0.590096, 0.595910, 0.793242", \
+            "0.562786, 0.563659, 0.569473, 0.766804", \
+            "0.515247, 0.516119, 0.521933, 0.719264", \
+            "0.403877, 0.404749, 0.410563, 0.607894");
    }
 
 Each point is timed on the netlist and on the writer's plain model with the
@@ -782,23 +803,24 @@ data edge).
 The read-back times each model on its own top at 32 points, the 20 of the four
 clock edges with the outputs at each of the five loads and the 12 of the clock
 edges with each other data point on every data input, and compares every port
-with the netlist at the same point. A model must never read better than the
-netlist, and at most 0.10 ns worse. In the release run of 1.9 all nine pairs
-read within 0.7 ps of the netlist at every point and never better, except
-``iso_en``, which is listed below. After a sign-off run of the same layout, the
-worst slacks of the netlist must equal the sign-off's within 5 ps. The
-self-test changes the setup arc of one input at the ideal clock edge alone, and
-the read-back names that arc and point.
+with the netlist at the same point. A model may read better than the netlist by
+0.1 ps at most, the rounding between its tables and the timer's interpolation of
+them, and worse by 0.10 ns at most. In the record run of 1.10 all nine pairs
+read within 0.6 ps of the netlist at every point and never better by as much as
+0.1 ps, except ``iso_en``, which is listed below. After a sign-off run of the
+same layout, the worst slacks of the netlist must equal the sign-off's within 5
+ps. The self-test changes the setup arc of one input at the ideal clock edge
+alone, and the read-back names that arc and point.
 
-The chip may drive the clocks with any of the three drivers above, but not
-with a slower edge. Over all modes, corners and data points, the netlist's least
-port slack is +0.068 ns with the SDC's ``sg13g2_buf_4`` on the clocks (hold of
-``dma_hrdata[8]``, ``func``, fast corner). With a ``sg13g2_buf_2`` it is
-+0.063 ns and with a ``sg13g2_buf_1`` +0.002 ns, and with an ideal edge at the
-limit the hold of ``scan_in[0]`` fails by 0.007 ns, all three at that hold in
-``standby`` at the fast corner (read-back points of the release run of 1.9). The
-models carry these figures. The removal of ``trstn`` holds with every driver on
-``tck``, +0.254 ns with a ``sg13g2_buf_1`` at the fast corner against +0.337 ns
+The chip may drive the clocks with ``sg13g2_buf_4`` or ``sg13g2_buf_2``, but
+not with a slower edge. Over all modes, corners and data points, with the SDC's
+load on the outputs, the netlist's least port slack is +0.090 ns with the SDC's
+``sg13g2_buf_4`` on the clocks and +0.058 ns with a ``sg13g2_buf_2``. With a
+``sg13g2_buf_1`` the same hold fails by 0.003 ns, and with an ideal edge at the
+limit by 0.009 ns. All four are the hold of ``reg_hwdata[13]`` in ``standby`` at
+the fast corner (read-back points of the record run of 1.10). The models carry
+these figures. The removal of ``trstn`` holds with every driver on ``tck``,
++0.449 ns with an ideal edge at the limit at the fast corner against +0.549 ns
 with the SDC's driver.
 
 The release of ``trstn`` is timed as recovery and removal against ``tck`` at the
@@ -809,26 +831,26 @@ models carry no arc for it.
 
 ``iso_en`` also reaches ``scan_out[4]`` to ``scan_out[6]`` through combinational
 arcs, and those keep the SDC's driver. At another data point its setup reads
-better than the netlist wherever such a path is its worst. In the release run of
-1.9 that happens in ``func`` at the typical and fast corners and in ``shift`` at
-all three, by up to 0.208 ns with an ideal 0.75 ns edge on clock and data
-(``shift``, slow corner). The read-back reports it as open on every run. The
-chip must therefore drive ``iso_en`` at least as hard as a ``sg13g2_buf_4``, or
-count that much more margin on those paths. Between the points the timer
-interpolates over both edges, and no probe between the points has been run on
-this layout.
+better than the netlist wherever such a path is its worst. In the record run of
+1.10 that happens in ``func`` and ``shift`` at all three corners, by up to
+0.2085 ns with an ideal 0.75 ns edge on clock and data (slow corner). The
+read-back reports it as open on every run. The chip must therefore drive
+``iso_en`` at least as hard as a ``sg13g2_buf_4``, or count that much more
+margin on those paths. Between the points the timer interpolates over both
+edges, and no probe between the points has been run on this layout.
 
 Open items
 ----------
 
-Release 1.9 is signed off by its release run (SIGNOFF PASS, 32 checks, with
-frozen and levels not applicable) except at the zero-overflow target of the
-global route, which ends with 3,258 markers at the spots of the 12-bank
-floorplan: the channel west of column A, the boundary and street A0. The router
-clears them with no violation, and the item is listed in ``tb/pending``. The
-always-on rows stand at 67.3% at placement and 74.1% on the final layout
-(floorplan check of the release run), above the plan's estimate of 65% for
-where routing gets hard, and the routes and guard bands judge them.
+Release 1.10 is signed off by its record run (SIGNOFF PASS, 31 checks, with
+frozen, levels and record not applicable) except at the zero-overflow target of
+the global route, which ends with 2,740 markers at the spots of the 12-bank
+floorplan, most of them in the channel west of column A and at the east end of
+column A by the boundary. The router clears them with no violation, and the item
+is listed in ``tb/pending``. The always-on rows stand at 67.2% at placement and
+75.9% on the final layout (floorplan check of the record run), above the plan's
+estimate of 65% for where routing gets hard, and the routes and guard bands
+judge them.
 
 The review of the reset scheme (Design review, Resets and power inputs, release
 1.9) left these open:
@@ -850,7 +872,7 @@ The review of the reset scheme (Design review, Resets and power inputs, release
   no stated outcome.
 
 The start window's register, held clear, is a mutant that the bench and no
-proof catches (``make gated12-reset-mutants``, not part of the release run). The
+proof catches (``make gated12-reset-mutants``, not part of the record run). The
 drain reset's assertion reaches the bank side through clear-to-Q arcs that no
 sign-off check times; the bank requests are idle by then. No bench case reaches
 the 18-edge drain under the test's claim.
@@ -870,7 +892,7 @@ comes one edge late. The proof from the reset refutes it, and a bench case of
 its own catches it on the RTL (run record Early-read mutant with the
 closed-bank factor at 1). That case is not part of the sign-off's bench.
 
-The DRC of the release run did not check density, and it took the SRAM macros
+The DRC of the record run did not check density, and it took the SRAM macros
 as black boxes. The chip's fill and density check must cover the block. The
 crossings of ``iso_en`` and ``trstn`` are listed with a reason and were not
 verified by the sign-off. Equivalence was checked with ``scan_en`` and
@@ -879,7 +901,7 @@ verified by the sign-off. Equivalence was checked with ``scan_en`` and
 The sign-off has no capture mode (``test_mode`` 1, ``scan_en`` 0). Capture at
 20 MHz rests on the functional timing at 7.5 ns, and the paths that ``test_mode``
 switches are not timed in capture. No ATPG patterns are part of the hand-off,
-and no ATPG run has been made with the clock gates. The release run's gating
+and no ATPG run has been made with the clock gates. The record run's gating
 bench caught 33 of the project's 35 gating mutants, and the other two were
 proved equivalent at their module's outputs. Four terms that only keep a
 register exact survive the bench: ``bist_active_out`` in the broadcast's field
@@ -888,26 +910,47 @@ refusal and TAP-conflict terms of the command gate, and the saturation term of
 the ECC counters (run record Clock-gated 12-bank part). No bench case stops the
 transparent test at a failing word.
 
+The port's alive sample is a single flop, and a rising ``iso_en`` right at E4 can
+leave it metastable. Its slowest path, to ``cpu_hreadyout``, leaves it 1.28 ns
+to settle at the slow corner (``make gated12-isolation-paths`` on the layout of
+release 1.10), and no failure rate is given, because the kit gives no resolution
+constant for its flops (Design review, Alive check, release 1.10, A6). The
+standby handshake keeps switched reads away from a rising ``iso_en``. No bench
+case asserts ``hresetn`` in C4 or C5 of a read that the port refuses late. The
+clamp skew cases (``torn_word``, ``torn_merge`` and ``alive_skew``) force clamp
+outputs that only the RTL names, so they run on the RTL alone.
+
 Earlier parts
 -------------
 
 The project no longer delivers the 14-bank parts of releases 1.2 to 1.5, the
-ungated 12-bank part of releases 1.6 and 1.7, or the clock-gated part of
-release 1.8. Their layouts, views and sign-off rebuild with ``make signoff`` at
-``ad3815d``. Their descriptions are in these notes at that commit, in Releases,
-and in the run record of each release. Release 1.9 keeps the outline, pins,
-supply taps, cell name and ``ID`` of releases 1.7 and 1.8, and differs from them
-at the ports only in Resets and Standby (Interface specification, Revisions).
+ungated 12-bank part of releases 1.6 and 1.7, or the clock-gated parts of
+releases 1.8 and 1.9. The layouts, views and sign-off of the parts up to 1.8
+rebuild with ``make signoff`` at ``ad3815d``, and those of release 1.9 at
+``3d96bba``. These notes describe the parts up to 1.8 at ``ad3815d`` and
+release 1.9 at ``7bb7319``, and Releases and the run record of each release
+describe them too. Release 1.9 differs from 1.7 and 1.8 at the ports only in
+Resets and Standby.
+
+Release 1.10 keeps the outline, pins, supply taps, cell name and ``ID`` of
+releases 1.7 to 1.9. At the ports it differs from 1.9 in the late refusal of a
+switched word (see Standby), with ``hreadyout`` and ``hresp`` of the data ports
+one gate after their registers (see Clocks), and in the timing of ECC events.
+An event is logged and counted one edge later than in 1.9, at E5 without
+contention, so ``ECC_LOG``, ``ECC_COUNT``, the event's ``IRQ_STATUS`` bit and
+``reg_irq`` all change one edge later (Interface specification, Revisions).
 
 Sources of the figures
 ----------------------
 
-The figures above come from the release run of 1.9, one ``make signoff
-SIGNOFF_FLAGS=--release`` in a clean clone of commit ``3d96bba`` with an empty
-build folder, unless the text names another run. It built the clock-gated
-12-bank part's layout with the DEF and GDS of the record run on ``4d0dc62``,
-whose DEF has the sha256 that the first line of the generated tables gives, and
-the record check matched all 19 recorded figures (run record Release 1.9).
+The figures above come from the record run of 1.10 unless the text names
+another run. It built the clock-gated 12-bank part's layout from the sources of
+``1e49d9d``, whose DEF has the sha256 that the first line of the generated
+tables gives, with the steps below, and ran the sign-off with ``--record`` on
+the working tree of ``2fd7fdc``, which wrote 17 figures to ``runs/signoff.csv``
+(run record Alive check, release 1.10). The read-back of the hand-off views
+against the sign-off (``make gated12-handoff-timing-signoff
+gated12-handoff-gds-signoff``) was not part of that run.
 
 .. list-table::
    :header-rows: 1
@@ -921,7 +964,7 @@ the record check matched all 19 recorded figures (run record Release 1.9).
      - ``build/gated12/route/`` and ``build/gated12/handoff/`` with its
        ``readback/`` logs
    * - Sign-off
-     - ``signoff run signoff/sram_subsystem_12bank_gated.toml --release`` on
+     - ``signoff run signoff/sram_subsystem_12bank_gated.toml --record`` on
        ``build/gated12/route/final``
      - ``build/signoff/sram_subsystem_12bank_gated/report.json`` and the folders
        beside it
@@ -937,14 +980,11 @@ the record check matched all 19 recorded figures (run record Release 1.9).
    * - Mean clock arrival
      - The ``port_skew`` items of the ``clocks`` check of ``report.json``
      - As the sign-off
-   * - Hand-off views against the sign-off
-     - ``make gated12-handoff-timing-signoff gated12-handoff-gds-signoff``
-     - ``build/gated12/handoff/readback/signoff_table.rst``
    * - Own checks: scan chains, isolation, reset, repair proof, routed insertion
        delay, floorplan, supply taps, power script, gating, drain and pulse
        cases, reset domains
      - ``make gated12-checks``, which runs ``make gated12-power`` among them
-     - ``build/signoff/checks_gated12.log``, ``build/gated12/checks/`` and
+     - The make output, ``build/gated12/checks/`` and
        ``build/gated12/route/final.insertion.rpt``
    * - Clock gates
      - The ``sg13g2_slgcp_1`` instances of ``build/gated12/route/final.v``
@@ -952,8 +992,9 @@ the record check matched all 19 recorded figures (run record Release 1.9).
    * - Spare reach
      - The flow's spare report at global placement
      - ``build/gated12/flow/global_place.log``
-   * - Model points under other drivers
-     - The read-back's points files of the netlist at each clock and data point
+   * - Port slacks under other drivers and loads
+     - The read-back's points files of the netlist at each clock point, data
+       point and load
      - ``build/gated12/handoff/readback/netlist_MODE.CORNER*.points``
    * - Outline, pin and spare tables
      - ``python3 scripts/pin_table.py build/gated12/route/final.def -o
