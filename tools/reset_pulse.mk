@@ -7,11 +7,11 @@
 # long_pulse holds each input for 20 edges, which the part already meets, and
 # shows that the bench's edge counting agrees with the RTL. The late_close
 # cases raise iso_en across a switched read, read-modify-write, read of the
-# port's own write and corrected read. torn_word, torn_merge and alive_skew
-# force clamp outputs of the RTL ahead of iso_en, so a netlist run leaves
-# them out and says so. A case list given on the command line runs those
-# cases alone, for example RESET_PULSE_CASES=late_close_read.
-RESET_PULSE_RTL_CASES := torn_word torn_merge alive_skew
+# port's own write and corrected read. torn_word, torn_merge, alive_skew and
+# late_refusal_reset force clamp outputs of the RTL ahead of iso_en, so a
+# netlist run leaves them out and says so. A case list given on the command
+# line runs those cases alone, for example RESET_PULSE_CASES=late_close_read.
+RESET_PULSE_RTL_CASES := torn_word torn_merge alive_skew late_refusal_reset
 RESET_PULSE_CASES := drain_chain drain_time drain_claim start_window pulse_one_edge pulse_between_edges long_pulse \
 	late_close_read late_close_rmw late_close_read_own_write late_close_ecc $(RESET_PULSE_RTL_CASES)
 RESET_PULSE_LOGS = $(CHECKS_DIR)/reset_pulse
