@@ -1646,6 +1646,116 @@ module reset_pulse_tb;
           end
       endcase
   endtask
+
+  //
+  // hresetn across a switched read refused in C5
+  //
+  // The alive flag is forced low 0.2 ns after E3 and iso_en rises 0.2 ns after E4, as in alive_skew, so
+  // E4 accepts the read and the port refuses it in C5. hresetn falls at a point of C4 or C5 and the bus
+  // outputs of all three ports are watched from 1 ns after the fall until the release.
+  localparam realtime RESET_HOLD_DELAY = 1.0;
+  localparam int RESET_POINTS = 3;
+
+  function automatic realtime reset_offset(int point);
+    return point == 0 ? 0.5 : point == 1 ? HCLK_PERIOD / 2 : HCLK_PERIOD - CLOSE_MARGIN;
+  endfunction
+
+  function automatic string reset_point_name(int cycle, int point);
+    return point == 0 ? $sformatf("in C%0d, 0.5 ns after E%0d", cycle, cycle - 1) :
+           point == 1 ? $sformatf("in the middle of C%0d", cycle) :
+           $sformatf("in C%0d, %.1f ns before E%0d", cycle, CLOSE_MARGIN, cycle);
+  endfunction
+
+  // the first level at any port that breaks the hold, from 1 ns after the fall until the release
+  task automatic reset_hold_watch(output string broken, output realtime broken_at);
+    broken = "";
+    broken_at = -1;
+    #(RESET_HOLD_DELAY);
+    while (hresetn === 1'b0) begin
+      for (int p = 0; p < 3; p++)
+        if (broken == "" && (hreadyout[p] !== 1'b1 || hresp[p] !== 1'b0 || hrdata[p] !== '0)) begin
+          broken = $sformatf("%s port hreadyout %b, hresp %b, hrdata %08h", port_name(p), hreadyout[p], hresp[p],
+                             hrdata[p]);
+          broken_at = $realtime;
+        end
+      if (broken == "" && reg_irq !== 1'b0) begin
+        broken = $sformatf("reg_irq %b", reg_irq);
+        broken_at = $realtime;
+      end
+      @(hresetn, hreadyout[CPU], hresp[CPU], hrdata[CPU], hreadyout[DMA], hresp[DMA], hrdata[DMA],
+        hreadyout[REG], hresp[REG], hrdata[REG], reg_irq);
+    end
+  endtask
+
+  task automatic reset_refusal_run(input int p, input int cycle, input int point, input logic [31:0] always_on_value);
+    longint at;
+    longint release_edge;
+    longint fuse_end;
+    logic [31:0] value;
+    transfer_t list [$];
+    transfer_t next;
+    realtime fall_time;
+    realtime broken_at;
+    logic before_ready;
+    logic before_resp;
+    string broken;
+    string what;
+
+    value = $urandom();
+    what = $sformatf("%s word read of %04h refused in C5, hresetn falling %s", port_name(p), LATE_WORD,
+                     reset_point_name(cycle, point));
+    late_store(p, value, '0, what);
+    at = edge_count + 4;
+    list.push_back(make_transfer(1'b0, LATE_WORD, 3'd2, '0, at));
+    fork
+      clamp_skew(p, at, codeword(value), '0, 0, what);
+      run_port(p, list);
+      begin
+        #(edge_time(at + cycle - 1) + reset_offset(point) - $realtime);
+        fall_time = $realtime;
+        before_ready = hreadyout[p];
+        before_resp = hresp[p];
+        hold_reset(0);
+        fork
+          reset_hold_watch(broken, broken_at);
+        join_none
+        edge_wait(RESET_CYCLES);
+        release_reset();
+        release_edge = edge_count;
+        wait fork;
+      end
+    join
+    skew_read_check(at, what);
+    check(before_ready === 1'b0 && before_resp === (cycle == 5),
+          $sformatf("%s: hreadyout %b and hresp %b ahead of the fall, %s due", what, before_ready, before_resp,
+                    cycle == 5 ? "the first cycle of ERROR" : "a wait state"));
+    check(broken == "",
+          $sformatf("%s: bus outputs of every port held from 1 ns after the fall at %.3f ns until the release%s", what,
+                    fall_time, broken == "" ? "" : $sformatf(", but %s at %.3f ns", broken, broken_at)));
+
+    // a read in the first cycle after the release is held until the fuse load ends
+    fork
+      transfer(p, 1'b0, ALWAYS_ON_WORD, 3'd2, '0, next);
+      wait_fuse_end(400, fuse_end);
+    join
+    watching = 1;
+    check(!next.timeout && next.e0 == release_edge + 1 && !next.error && next.rdata === always_on_value &&
+          next.done == fuse_end + READ_CYCLES,
+          $sformatf("%s: read of %04h with its address phase ending at R+%0d, %s with %08h, OKAY %08h due at R+1 and done %0d after the fuse load ends at R+%0d",
+                    what, ALWAYS_ON_WORD, next.e0 - release_edge, outcome(next), next.rdata, always_on_value,
+                    READ_CYCLES, fuse_end - release_edge));
+    late_exit(what);
+    read_expect(p, LATE_WORD, value, {what, ", word kept"});
+  endtask
+
+  task automatic late_refusal_reset_case();
+    logic [31:0] always_on_value;
+    late_setup(always_on_value);
+    for (int p = CPU; p <= DMA; p++)
+      for (int cycle = 4; cycle <= 5; cycle++)
+        for (int point = 0; point < RESET_POINTS; point++)
+          reset_refusal_run(p, cycle, point, always_on_value);
+  endtask
 `endif
 
   // run selection
@@ -1653,7 +1763,7 @@ module reset_pulse_tb;
                         "pulse_between_edges", "late_close_read", "late_close_rmw", "late_close_read_own_write",
                         "late_close_ecc"};
   string reference_cases [1] = '{"long_pulse"};
-  string rtl_cases [3] = '{"torn_word", "torn_merge", "alive_skew"};
+  string rtl_cases [4] = '{"torn_word", "torn_merge", "alive_skew", "late_refusal_reset"};
 
   task automatic run_case(input string name);
     case_name = name;
@@ -1678,6 +1788,7 @@ module reset_pulse_tb;
       "torn_word":                 skew_case(SKEW_TORN_READ);
       "torn_merge":                skew_case(SKEW_TORN_MERGE);
       "alive_skew":                skew_case(SKEW_ALIVE);
+      "late_refusal_reset":        late_refusal_reset_case();
 `endif
     endcase
     edge_wait(8);
@@ -1694,7 +1805,8 @@ module reset_pulse_tb;
   function automatic void finish_bench();
 `ifdef NETLIST
     $display("NOT RUN: the switched reset's release edge, an internal net that only the RTL names");
-    $display("NOT RUN: torn_word, torn_merge and alive_skew, which force clamp outputs that only the RTL names");
+    $display("NOT RUN: torn_word, torn_merge, alive_skew and late_refusal_reset, which force clamp outputs that ",
+             "only the RTL names");
 `endif
     if (failures == 0 && checks > 0)
       $display("RESET PULSE TESTS PASS: %0d checks", checks);

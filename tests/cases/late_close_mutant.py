@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Plants a deliberate test bug in the gated 12-bank copy: a port that mishandles a switched word at an early iso_en.
+"""Plants a deliberate test bug in the gated 12-bank copy: a port that mishandles a switched word refused late.
 
     late_close_mutant.py NAME [SOURCES]
     late_close_mutant.py --list
@@ -63,6 +63,11 @@ MUTANTS = {
                           "(Standby)",
                           [("assign late_lost = switched_merge & ~alive_sample & buffer_valid;",
                             "assign late_lost = 1'b0;")]),
+    "bus_answer_unreset": ("at once at hresetn the ports hold hreadyout high with OKAY (Resets)",
+                           [("      bus_answer <= 1'b0;\n", ""),
+                            ("      bus_answer <= answer_now;\n    end\n  end\n",
+                             "    end\n  end\n\n  always_ff @(posedge clk) begin\n"
+                             "    bus_answer <= answer_now;\n  end\n")]),
 }
 
 
