@@ -1120,5 +1120,5 @@ clamp outputs to model the skew.
      - ``make gated12-isolation-paths``
 
 The reviewer also proposed a case with ``hresetn`` falling in C4 and C5 of a
-read that is refused late. It is not in the benches.
+read that is refused late. It is the bench case late_refusal_reset.
 

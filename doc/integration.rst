@@ -915,10 +915,11 @@ leave it metastable. Its slowest path, to ``cpu_hreadyout``, leaves it 1.28 ns
 to settle at the slow corner (``make gated12-isolation-paths`` on the layout of
 release 1.10), and no failure rate is given, because the kit gives no resolution
 constant for its flops (Design review, Alive check, release 1.10, A6). The
-standby handshake keeps switched reads away from a rising ``iso_en``. No bench
-case asserts ``hresetn`` in C4 or C5 of a read that the port refuses late. The
-clamp skew cases (``torn_word``, ``torn_merge`` and ``alive_skew``) force clamp
-outputs that only the RTL names, so they run on the RTL alone.
+standby handshake keeps switched reads away from a rising ``iso_en``. The clamp
+skew cases (``torn_word``, ``torn_merge``, ``alive_skew`` and
+``late_refusal_reset``, which asserts ``hresetn`` in C4 or C5 of a read that the
+port refuses late) force clamp outputs that only the RTL names, so they run on
+the RTL alone.
 
 Earlier parts
 -------------

@@ -210,8 +210,6 @@ Not run or still open
   on static timing of the paths from ``iso_en`` (``make gated12-isolation-paths``).
 * The alive sample is one flop. Its slowest path leaves it 1.28 ns to settle
   at the slow corner, and no failure rate is given (Design review, A6).
-* The review's case with ``hresetn`` falling in C4 and C5 of a read that is
-  refused late is not in the benches.
 * The fail rows reach the analyzer through the clamps with no alive check
   (Design review, H3), which the reset-domain check accepts as an open
   weakness.

@@ -18,68 +18,73 @@ least 1 ns on `pwr_good_sw` or `iso_en` closes and resets the switched banks.
 Each data port now takes the switched region's alive flag into one register at
 E4 and decides everything about a switched word from it, so an early `iso_en`
 can no longer split one decision between registers. ECC events are logged one
-edge later than in release 1.9. It keeps the outline, pins, supply taps and `ID`
-of releases 1.7 to 1.9, so a chip built for them takes it in place. The earlier parts (the 14-bank parts of releases 1.2 to 1.5 and the
-ungated 12-bank part of releases 1.6 and 1.7) are no longer delivered. Their layouts, ECO
-scripts and sign-off configurations stay in the tree and rebuild at commit
-`ad3815d`, as [Releases](doc/releases.rst) describes.
+edge later than in release 1.9. It keeps the outline, pins, supply taps and
+`ID` of releases 1.7 to 1.9. A chip built for them takes it in place if it
+drives the clocks at least as strongly as `sg13g2_buf_2` (release 1.9 allowed
+`sg13g2_buf_1`) and loads `hreadyout` and `hresp` of the data ports with 100
+fF at most, as the [Integration notes](doc/integration.rst) say. The earlier
+parts (the 14-bank parts of releases 1.2 to 1.5 and the ungated 12-bank part
+of releases 1.6 and 1.7) are no longer delivered. Their layouts, ECO scripts
+and sign-off configurations stay in the tree and rebuild at commit `ad3815d`,
+as [Releases](doc/releases.rst) describes.
 
-![Routed layout of release 1.9](doc/images/layout_gated12.png)
+![Routed layout of release 1.10](doc/images/layout_gated12.png)
 
-The routed layout of release 1.9, made by `make gated12-picture`. Column A
+The routed layout of release 1.10, made by `make gated12-picture`. Column A
 stands against the boundary with the always-on channel to its west, and every
 column is turned so that its top macro faces the logic band along the north
 edge.
 
 ## Targets and results
 
-The figures come from the record run of release 1.9: `make gated12-final
+The figures come from the record run of release 1.10: `make gated12-final
 gated12-gds`, the hand-off views and the part's sign-off with `--record` on
-the working tree of commit `4d0dc62`, whose layout the release commit keeps
-(run record [Resets and power inputs, release 1.9](runs/resets-1.9.rst)). The
+the working tree of commit `2fd7fdc`, whose layout the release commit keeps
+(run record [Alive check, release 1.10](runs/isolation-1.10.rst)). The
 traffic and idle standby power come from `make gated12-power` on that final
 layout, and the global-route markers from the flow's own count. Setup and hold
 are given for func / standby / shift in ns.
 
-| Target | Specification | Release 1.9 |
+| Target | Specification | Release 1.10 |
 |---|---|---|
-| Setup guard band, slow corner | at least 5% of the period (0.375 ns) | +0.564 / +0.564 / +1.327 |
-| Hold guard band, fast corner | at least +0.05 ns | +0.066 / +0.068 / +0.066 |
-| Worst data transition, slow corner | at most 0.75 ns | 0.732 ns |
-| `hclk` insertion delay, latest sink, routed | at most 3.0 ns | 2.315 ns |
-| Static IR drop, `VDD` / `VDD_SW` / `VSS` | at most 1.6% each | 0.25 / 0.27 / 0.46% |
-| Power at the parallel March, typical corner | at most 92.0 mW | 82.1 mW |
-| Power in CPU and DMA traffic, power script | at most 20.71 mW (85% of release 1.7's) | 8.65 mW |
-| Always-on power in idle standby, power script | at most 8.40 mW (half of release 1.7's) | 3.52 mW |
-| Release of `hresetn`, recovery and removal at every flop it resets | timed like a synchronous input | +1.031 / +0.108 ns |
+| Setup guard band, slow corner | at least 5% of the period (0.375 ns) | +0.569 / +0.569 / +3.020 |
+| Hold guard band, fast corner | at least +0.05 ns | +0.111 / +0.090 / +0.111 |
+| Worst data transition, slow corner | at most 0.75 ns | 0.748 ns |
+| `hclk` insertion delay, latest sink, routed | at most 3.0 ns | 2.230 ns |
+| Static IR drop, `VDD` / `VDD_SW` / `VSS` | at most 1.6% each | 0.25 / 0.30 / 0.40% |
+| Power at the parallel March, typical corner | at most 92.0 mW | 81.9 mW |
+| Power in CPU and DMA traffic, power script | at most 20.71 mW (85% of release 1.7's) | 9.10 mW |
+| Always-on power in idle standby, power script | at most 8.40 mW (half of release 1.7's) | 3.95 mW |
+| Release of `hresetn`, recovery and removal at every flop it resets | timed like a synchronous input | +1.329 / +0.273 ns |
 | Drain at `hresetn`, minimum `hresetn` | every acknowledged write lands | 18 cycles, 22 cycles |
 | Die area | at most 2.625 mm2 | 2.616 mm2 |
 | Starting utilization | 52% | 52.2% in release 1.7's outline |
-| Global route before detailed routing | no overflow | **missed**: 3,258 markers |
+| Global route before detailed routing | no overflow | **missed**: 2,740 markers |
 | Uncontended read latency | at most 5 cycles | 5 |
 | Parallel March C- | about 2,600 cycles | 2,584 |
-| Cells, synthesized / placed | about 31,000 at 12 banks, corrected to about 22,000 | 22,221 / 35,040 |
+| Cells, synthesized / placed | about 31,000 at 12 banks, corrected to about 22,000 | 22,090 / 35,175 |
 | DRC, LVS, antennas, routing | clean | clean |
 | Scan shift, isolation, reset, repair proof | pass on the final netlist | pass |
-| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS, 32 checks in the release run |
+| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks in the record run |
 
 ## Status
 
 | Item | Result | Run and commit |
 |---|---|---|
-| Sign-off of release 1.9 in func, standby and shift | SIGNOFF PASS, 31 checks with the figures recorded, 32 with them compared | record run on `4d0dc62`; release run of `3d96bba` (32 checks with the record check, [record](runs/release-1.9.rst)) |
-| Own checks on the final layout (scan shift, isolation, reset, repair proof, insertion delay, floorplan, taps, power, gating cases and mutants, drain and pulse cases, reset domains) | pass, each with its self-test | release run of `3d96bba` |
-| Global route of the part | **missed**: 3,258 markers, at the spots of release 1.7's floorplan | record run on `4d0dc62` ([record](runs/resets-1.9.rst)) |
-| Mutants of the reset logic | one of three survivors of the sign-off's bench, the start window's register held clear, is caught by no test and has no proof | `make gated12-reset-mutants` |
+| Sign-off of release 1.10 in func, standby and shift | SIGNOFF PASS, 31 checks with the figures recorded | record run on `2fd7fdc` ([record](runs/isolation-1.10.rst)) |
+| Own checks on the final layout (scan shift, isolation, reset, repair proof, insertion delay, floorplan, taps, power, gating cases and mutants, drain, pulse, late-close and clamp skew cases with their mutants, reset domains with the clamped returns) | pass, each with its self-test | `make gated12-checks` on the record run's layout |
+| Global route of the part | **missed**: 2,740 markers, at the spots of release 1.7's floorplan | record run on `2fd7fdc` |
+| Margins at the chip, hand-off models | the clocks need at least `sg13g2_buf_2` (hold of `reg_hwdata[13]` fails by 0.003 ns with `sg13g2_buf_1`), and `cpu_hreadyout` misses its budget by 0.130 ns at 300 fF, so the data ports' `hreadyout` and `hresp` take 100 fF at most; release 1.9 met both | model read-backs of the record run's layout |
+| Mutants of the reset logic | one of the sign-off bench's survivors, the start window's register held clear, is caught by no test and has no proof | `make gated12-reset-mutants` |
 | Earlier parts (releases 1.2 to 1.8) | no longer delivered; they rebuild with `make signoff` at `ad3815d` | release run of 1.8 on `812476f` |
 
 The router clears every global-route marker with no violation, and each missed
-target is a row of `tb/pending`. The design review of the reset scheme left
-five cases open, among them a dip on `pwr_good_sw` that reopens the switched
-banks by itself, and those and the other open items (the drain's untimed
-assertion, capture mode and ATPG with the clock gates, the untimed assertion of
-`trstn`) are described in the [Integration notes](doc/integration.rst) under
-Open items.
+target is a row of `tb/pending`. The design reviews left cases open, among them
+a dip on `pwr_good_sw` that reopens the switched banks by itself and the alive
+sample's time to settle, which has no failure rate, and those and the other open
+items (the drain's untimed assertion, capture mode and ATPG with the clock
+gates, the untimed assertion of `trstn`) are described in the
+[Integration notes](doc/integration.rst) under Open items.
 
 ## Building and testing
 
