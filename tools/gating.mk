@@ -47,7 +47,9 @@ gating-tests: $(RTL_FILES) tests/gating_tb.sv
 	exit $$status
 
 # On a netlist with the kit's models of 100 ps clock to Q, from random flop
-# states
+# states. A netlist keeps no hierarchy for the bench's probes of internal
+# nets, so NETLIST leaves them out and the log and the verdict name each one
+# in a NOT RUN line.
 gating-tests-netlist: $(LOCAL_NETLIST) $(GATE_CELLS) tests/gating_tb.sv
 	@test -f $(GATE_NETLIST) || { echo "gating cases: no netlist $(GATE_NETLIST)"; exit 1; }
 	@mkdir -p $(GATING_LOGS)
@@ -55,9 +57,10 @@ gating-tests-netlist: $(LOCAL_NETLIST) $(GATE_CELLS) tests/gating_tb.sv
 	for case in $(GATING_CASES); do \
 		log=$(GATING_LOGS)/netlist_$$case.log; \
 		( $(call gatesim,$$log,$(GATE_NETLIST),-initreg random:$(GATESIM_SEED) -f tools/sram_bench.f \
-			$(GATING_BENCH) +case=$$case) ) > /dev/null; \
+			+define+NETLIST $(GATING_BENCH) +case=$$case) ) > /dev/null; \
 		result=$$?; \
 		$(call gating_verdict,$$log,$$result,gating case $$case on $(GATE_NETLIST)); \
+		grep '^NOT RUN' $$log | sed 's/^/  /'; \
 	done; \
 	exit $$status
 
