@@ -803,7 +803,8 @@ reviewer who had only the requirements, the plan with its new section
 (Plan, Clock-gated 12-bank part) and the Interface specification. The gating
 bench is ``tests/gating_tb.sv``, run by ``make gated12-gating-tests`` on the
 part's RTL and on its final netlist. The gating mutants are those of
-``tests/cases/gating_mutant.py``, each of which drops one term of an enable.
+``tests/cases/gating_mutant.py``, each of which drops one term of an enable,
+except one that holds a switched column's broadcast field gate open.
 
 .. list-table::
    :header-rows: 1

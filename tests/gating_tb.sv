@@ -482,6 +482,41 @@ module gating_tb;
                                       busy[0], macro_enables[busy[0]]) : ""));
   endtask
 
+  // broadcast field clocks
+  // Only the RTL keeps the stages' hierarchy, so a netlist run counts nothing and says so.
+  localparam int FIELD_GATES = 3;
+  string field_gate_names [FIELD_GATES] = '{"u_bist_pipe", "u_switched.g_column[0].u_bist_pipe",
+                                            "u_switched.g_column[1].u_bist_pipe"};
+  int    field_edges [FIELD_GATES] = '{default: 0};
+
+`ifndef NETLIST
+  always @(posedge dut.u_bist_pipe.u_field_gate.gclk)
+    field_edges[0]++;
+  always @(posedge dut.u_switched.g_column[0].u_bist_pipe.u_field_gate.gclk)
+    field_edges[1]++;
+  always @(posedge dut.u_switched.g_column[1].u_bist_pipe.u_field_gate.gclk)
+    field_edges[2]++;
+`endif
+
+  function automatic void clear_field_edges();
+    foreach (field_edges[i])
+      field_edges[i] = 0;
+  endfunction
+
+  // Every stage's field clock must give at least one edge an operation while a March runs, and none
+  // while no March runs
+  function automatic void field_clocks_expect(input int least, input int most, input string what);
+`ifdef NETLIST
+    $display("NOT RUN %s: %s: field clocks of the broadcast stages, internal nets that only the RTL names",
+             case_name, what);
+`else
+    foreach (field_edges[i])
+      check(field_edges[i] >= least && field_edges[i] <= most,
+            $sformatf("%s: %0d edges of the field clock of %s, %0d to %0d due", what, field_edges[i],
+                      field_gate_names[i], least, most));
+`endif
+  endfunction
+
   // reset and start-up
   int banks = 12;
 
@@ -1116,14 +1151,19 @@ module gating_tb;
     // March C- with the checkerboard background
     bank_traffic(60, "before the first March");
     reg_write(R_BIST_CFG, 32'h1);
+    clear_field_edges();
     march_by_register(cycles);
     check(cycles == MARCH_C_CYCLES, $sformatf("first March: bist_done %0d cycles after the command, %0d due",
                                               cycles, MARCH_C_CYCLES));
+    field_clocks_expect(MARCH_C_OPERATIONS, MARCH_C_CYCLES, "first March");
     macro_quiet_expect(30, "after the first March");
-    march_result_expect(16'h0, clean, "first March, checkerboard");
 
+    // no March, with register, CPU and DMA traffic
+    clear_field_edges();
+    march_result_expect(16'h0, clean, "first March, checkerboard");
     bank_traffic(70, "after the first March");
     macro_quiet_expect(30, "after traffic");
+    field_clocks_expect(0, 0, "results, traffic and idle after the first March");
 
     // second March, solid background
     reg_write(R_BIST_CFG, 32'h0);

@@ -63,7 +63,7 @@ VALID_FIELDS = ("""      op_write_out <= op_write_in;
       cmp_valid_out <= cmp_valid_in;
 """)
 
-# name: (rule, file, [(text, replacement)])
+# name: (rule, file, [(text, replacement)]), or (rule, (file, ...), ([(text, replacement)], ...))
 MUTANTS = {
     # ports: pipeline and buffer registers by their own valid bits
     "buffer_retire": ("buffered write held until it retires", "rtl/ahb_port.sv",
@@ -128,6 +128,14 @@ MUTANTS = {
     "broadcast_run": ("broadcast fields enabled through the run", "rtl/bist_pipe.sv",
                       [enable("bist_active_in | bist_active_out", "bist_active_out")]),
 
+    # one column's field gate held open by a parameter, so the other stages keep their own gate
+    "broadcast_column_idle": ("broadcast fields stopped while no March runs",
+                              ("rtl/bist_pipe.sv", "rtl/switched_region.sv"),
+                              ([("module bist_pipe (", "module bist_pipe #(\n  parameter bit FIELD_OPEN = 1'b0\n) ("),
+                                enable("bist_active_in | bist_active_out",
+                                       "FIELD_OPEN | bist_active_in | bist_active_out")],
+                               [("    bist_pipe u_bist_pipe (", "    bist_pipe #(.FIELD_OPEN(k == 0)) u_bist_pipe (")])),
+
     # the cycle that writes idle values: with the broadcast's valid bits behind the field gate, only the
     # edge after the run writes A_MEN and the compare enable at 0
     "broadcast_idle_write": ("one cycle that writes idle values after the run",
@@ -179,14 +187,19 @@ MUTANTS = {
 def main():
     if len(sys.argv) == 2 and sys.argv[1] == "--list":
         for name, (rule, path, _) in MUTANTS.items():
-            print(f"{name}\t{path}\t{rule}")
+            print(f"{name}\t{path if isinstance(path, str) else ','.join(path)}\t{rule}")
         return 0
     if len(sys.argv) not in (2, 3) or sys.argv[1] not in MUTANTS:
         print(f"usage: gating_mutant.py {{{'|'.join(MUTANTS)}}} [SOURCES]", file=sys.stderr)
         return 1
-    _, path, pairs = MUTANTS[sys.argv[1]]
-    target = (sys.argv[2] if len(sys.argv) == 3 else SOURCES) + "/" + path
-    return plant(target, sys.argv[1], pairs)
+    _, paths, pairs = MUTANTS[sys.argv[1]]
+    if isinstance(paths, str):
+        paths, pairs = (paths,), (pairs,)
+    sources = sys.argv[2] if len(sys.argv) == 3 else SOURCES
+    for path, file_pairs in zip(paths, pairs):
+        if plant(f"{sources}/{path}", sys.argv[1], file_pairs):
+            return 1
+    return 0
 
 
 if __name__ == "__main__":
