@@ -198,10 +198,19 @@ the working tree of ``2fd7fdc`` passed:
 
 The idle standby power rose by 0.43 mW, mostly in the always-on clock network:
 the five lifted gates hang on buffers that toggle every cycle and drive up to
-587 um of wire. It stays under half of its limit. The sign-off's mutant check
-names the same two survivors as in 1.9, the counter's first stage stuck at 1 in
-``front_rstn`` and the power synchronizer's first stage stuck at 1 (run record
-Mutant proofs).
+587 um of wire. It stays under half of its limit.
+
+The sign-off's mutant check passed with 26 of 30 caught (86.7%, at least 85
+needed) and named five survivors. Three are those of 1.9: the counter's first
+stage stuck at 1 in ``front_rstn``, which fails the reset-domain check, the power
+synchronizer's first stage stuck at 1, proved equivalent (run record Mutant
+proofs), and the start window's register held clear, the listed miss. Two are
+new. ``bus_answer`` without its reset is now caught by the reset bench's case
+``late_refusal_reset``, which asserts ``hresetn`` in C4 and C5 of a read that
+is refused late, and the field gate of one broadcast stage held open, which
+costs only power, by a count of the stages' field clocks in the gating case
+``bist_stop_then_reads`` (zero edges while no March runs). Both are planted by
+the project's mutant scripts and caught there.
 
 Not run or still open
 ---------------------
