@@ -131,6 +131,19 @@ earlier release changed, and each release run has a run record of its own.
        cycles, minimum ``hresetn`` of 22, every internal reset asserted at an
        edge, short power pulses that reset the switched banks. Setup +0.564 ns,
        hold +0.066 ns, 82.1 mW. GDS, netlist, SPEF, LEF and models
+       (``views/gated12/``), SDC of each mode, UPF
+   * - 1.10
+     - ``7c835f1``
+     - One run from an empty build folder, 48 min, exit 0. SIGNOFF PASS for the
+       clock-gated part (32 checks), record matched all 19 figures, the DEF and
+       GDS of the record run, every read-back and own check passed (run record
+       Release 1.10). Not signed off at the zero-overflow target of the global
+       route (2,740 markers)
+     - The clock-gated 12-bank part with the ports' alive check (Interface
+       specification, Standby and Revisions): one alive sample per port at E4,
+       a switched word refused late answering ERROR in C5, ECC events one edge
+       later, clocks driven at least as strongly as ``sg13g2_buf_2``. Setup
+       +0.569 ns, hold +0.090 ns, 81.9 mW. GDS, netlist, SPEF, LEF and models
        (``views/gated12/``), SDC of each mode, UPF. The one part delivered
 
 The hand-off files of each part, the make target that writes them and the
@@ -173,7 +186,7 @@ clock-gated part, and signed off all six, and ``make ci`` covered every part.
 Figures of each part
 --------------------
 
-The README gives the targets of the delivered part, release 1.9. The figures
+The README gives the targets of the delivered part, release 1.10. The figures
 of the earlier parts follow here. They come from the release run of 1.6
 (``d21b1ce``), which rebuilt every layout byte for byte, unless the row names
 another run. The insertion delay counts 3,866 sinks on the 14-bank layouts,

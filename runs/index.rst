@@ -688,3 +688,33 @@ area without the macros.
      - 0 (DRC clean, LVS clean)
      - 546,202
      - Release 1.9
+   * - Release 1.10, alive samples, first layout
+     - ``c25f386``
+     - final layout and GDS, hand-off views, sign-off
+     - +0.657 (flow's extraction)
+     - 0
+     - +0.11 (flow's extraction)
+     - 2,718 markers
+     - 0 router violations; sign-off failed port skew (0.567 and 0.644 ns) and the part's bench (ECC events one edge later)
+     - not read
+     - Alive check, release 1.10, Layouts
+   * - Release 1.10, late gates lifted, record run
+     - ``1e49d9d``, signed off on ``2fd7fdc``
+     - final layout and GDS, hand-off views, sign-off with ``--record``
+     - +0.569 (sign-off, func slow)
+     - 0
+     - +0.090 (sign-off, standby fast)
+     - 2,740 markers
+     - 0 router violations (sign-off routing, lvs and drc passed)
+     - 552,779
+     - Alive check, release 1.10, Record run
+   * - Release 1.10, the delivered part under the release bars, one run from an empty build folder
+     - ``7c835f1``
+     - layout to GDS, hand-off views and read-backs, whole sign-off with ``--release``, own checks
+     - +0.569 (sign-off, func slow)
+     - 0
+     - +0.090 (sign-off, standby fast)
+     - 2,740 markers
+     - 0 (DRC clean, LVS clean)
+     - 552,779
+     - Release 1.10

@@ -58,21 +58,21 @@ are given for func / standby / shift in ns.
 | Release of `hresetn`, recovery and removal at every flop it resets | timed like a synchronous input | +1.329 / +0.273 ns |
 | Drain at `hresetn`, minimum `hresetn` | every acknowledged write lands | 18 cycles, 22 cycles |
 | Die area | at most 2.625 mm2 | 2.616 mm2 |
-| Starting utilization | 52% | 52.2% in release 1.7's outline |
+| Starting utilization | 52% | 52.3% in release 1.7's outline |
 | Global route before detailed routing | no overflow | **missed**: 2,740 markers |
 | Uncontended read latency | at most 5 cycles | 5 |
 | Parallel March C- | about 2,600 cycles | 2,584 |
 | Cells, synthesized / placed | about 31,000 at 12 banks, corrected to about 22,000 | 22,090 / 35,175 |
 | DRC, LVS, antennas, routing | clean | clean |
 | Scan shift, isolation, reset, repair proof | pass on the final netlist | pass |
-| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS, 31 checks in the record run |
+| Sign-off in func, standby and shift | SIGNOFF PASS | SIGNOFF PASS, 32 checks in the release run |
 
 ## Status
 
 | Item | Result | Run and commit |
 |---|---|---|
-| Sign-off of release 1.10 in func, standby and shift | SIGNOFF PASS, 31 checks with the figures recorded | record run on `2fd7fdc` ([record](runs/isolation-1.10.rst)) |
-| Own checks on the final layout (scan shift, isolation, reset, repair proof, insertion delay, floorplan, taps, power, gating cases and mutants, drain, pulse, late-close and clamp skew cases with their mutants, reset domains with the clamped returns) | pass, each with its self-test | `make gated12-checks` on the record run's layout |
+| Sign-off of release 1.10 in func, standby and shift | SIGNOFF PASS, 31 checks with the figures recorded, 32 with them compared | record run on `2fd7fdc`; release run of `7c835f1` (32 checks with the record check, [record](runs/release-1.10.rst)) |
+| Own checks on the final layout (scan shift, isolation, reset, repair proof, insertion delay, floorplan, taps, power, gating cases and mutants, drain, pulse, late-close and clamp skew cases with their mutants, reset domains with the clamped returns) | pass, each with its self-test | release run of `7c835f1` |
 | Global route of the part | **missed**: 2,740 markers, at the spots of release 1.7's floorplan | record run on `2fd7fdc` |
 | Margins at the chip, hand-off models | the clocks need at least `sg13g2_buf_2` (hold of `reg_hwdata[13]` fails by 0.003 ns with `sg13g2_buf_1`), and `cpu_hreadyout` misses its budget by 0.130 ns at 300 fF, so the data ports' `hreadyout` and `hresp` take 100 fF at most; release 1.9 met both | model read-backs of the record run's layout |
 | Mutants of the reset logic | one of the sign-off bench's survivors, the start window's register held clear, is caught by no test and has no proof | `make gated12-reset-mutants` |
@@ -114,13 +114,13 @@ fault caught. `build/` holds every generated file.
 
 Time and disk:
 
-* `make signoff SIGNOFF_FLAGS=--release` took 61 min from an empty build folder
-  in the release run of 1.9, with exit 0.
-* It needs about 30 GB of free disk: the build folder reached 6.2 GB, and the
+* `make signoff SIGNOFF_FLAGS=--release` took 48 min from an empty build folder
+  in the release run of 1.10, with exit 0.
+* It needs about 30 GB of free disk: the build folder reached 5.9 GB, and the
   sign-off's copies of the project for its faults held up to 17.8 GB in
   `/var/tmp`.
-* `make ci` took 3 min 49 s on `1ab25ae` with an empty `HOME`, and 5 min 40 s
-  on `3d96bba` with `CI_CORES=6` beside the release run.
+* `make ci` took 6 min 39 s on `7c835f1` with an empty `HOME` and
+  `CI_CORES=6` beside the release run.
 
 ## Tools
 
