@@ -901,9 +901,11 @@ verified by the sign-off. Equivalence was checked with ``scan_en`` and
 The sign-off has no capture mode (``test_mode`` 1, ``scan_en`` 0). Capture at
 20 MHz rests on the functional timing at 7.5 ns, and the paths that ``test_mode``
 switches are not timed in capture. No ATPG patterns are part of the hand-off,
-and no ATPG run has been made with the clock gates. The record run's gating
-bench caught 33 of the project's 35 gating mutants, and the other two were
-proved equivalent at their module's outputs. Four terms that only keep a
+and no ATPG run has been made with the clock gates. The release run's gating
+bench caught 34 of the project's 36 gating mutants, among them a broadcast
+field gate held open, which the bench finds by counting the stages' field
+clocks while no March runs, and the other two were proved equivalent at their
+module's outputs. Four terms that only keep a
 register exact survive the bench: ``bist_active_out`` in the broadcast's field
 gate, whose fields are read only while their ungated valid bits are set, the
 refusal and TAP-conflict terms of the command gate, and the saturation term of
@@ -951,7 +953,11 @@ tables gives, with the steps below, and ran the sign-off with ``--record`` on
 the working tree of ``2fd7fdc``, which wrote 17 figures to ``runs/signoff.csv``
 (run record Alive check, release 1.10). The read-back of the hand-off views
 against the sign-off (``make gated12-handoff-timing-signoff
-gated12-handoff-gds-signoff``) was not part of that run.
+gated12-handoff-gds-signoff``) was not part of that run. The release run of
+1.10, one ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+``7c835f1``, rebuilt the same DEF and GDS, matched all 19 recorded figures,
+read the hand-off views back against its own sign-off and passed every own
+check (run record Release 1.10).
 
 .. list-table::
    :header-rows: 1
