@@ -119,8 +119,8 @@ Time and disk:
 * It needs about 30 GB of free disk: the build folder reached 5.9 GB, and the
   sign-off's copies of the project for its faults held up to 17.8 GB in
   `/var/tmp`.
-* `make ci` took 6 min 39 s on `7c835f1` with an empty `HOME` and
-  `CI_CORES=6` beside the release run.
+* `make ci` took 3 min 14 s on `5cd0335` with an empty `HOME`, and 6 min 39 s
+  on `7c835f1` with `CI_CORES=6` beside the release run.
 
 ## Tools
 
